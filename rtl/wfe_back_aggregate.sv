@@ -1,0 +1,155 @@
+// Back aggregate: running value of the selected aggregate over the rows that
+// the end pointer has passed since the back region began. Each cycle's step
+// group is reduced in two stages ahead of the accumulator, so a result reads
+// the value exactly four cycles after its last step.
+module wfe_back_aggregate
+  import wfe_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+
+  input  logic                      group_valid,
+  input  logic                      group_reset,
+  input  logic                      group_clear,
+  input  logic [1:0]                group_aggregate,
+  input  logic [KEYS_PER_CYCLE-1:0] group_mask,
+  input  logic [31:0]               group_value [KEYS_PER_CYCLE],
+
+  output logic [55:0]               back_value
+);
+
+  localparam int K = KEYS_PER_CYCLE;
+  localparam int PAIRS = (K + 1) / 2;
+  localparam int QUADS = (PAIRS + 1) / 2;
+
+  logic [39:0] identity;
+  logic [55:0] wide_identity;
+
+  always_comb begin
+    case (group_aggregate)
+      AGG_MIN: identity = 40'h7f_ffff_ffff;
+      AGG_MAX: identity = 40'h80_0000_0000;
+      default: identity = '0;
+    endcase
+  end
+
+  // first reduction stage
+  logic [39:0] leaf [2*PAIRS];
+  logic [39:0] pair [PAIRS];
+  logic [39:0] quad [QUADS];
+
+  always_comb begin
+    for (int i = 0; i < 2 * PAIRS; i++) begin
+      leaf[i] = (i < K && group_mask[i]) ? {{8{group_value[i][31]}}, group_value[i]} : identity;
+    end
+  end
+
+  for (genvar i = 0; i < PAIRS; i++) begin : g_pair
+    wfe_combine #(.WIDTH(40)) u_pair (
+      .aggregate (group_aggregate),
+      .a         (leaf[2*i]),
+      .b         (leaf[2*i+1]),
+      .y         (pair[i])
+    );
+  end
+
+  for (genvar i = 0; i < QUADS; i++) begin : g_quad
+    if (2 * i + 1 < PAIRS) begin : g_two
+      wfe_combine #(.WIDTH(40)) u_quad (
+        .aggregate (group_aggregate),
+        .a         (pair[2*i]),
+        .b         (pair[2*i+1]),
+        .y         (quad[i])
+      );
+    end else begin : g_one
+      assign quad[i] = pair[2*i];
+    end
+  end
+
+  logic [39:0] stage_quad [QUADS];
+  logic [1:0]  stage_aggregate;
+  logic        stage_valid;
+  logic        stage_reset;
+  logic        stage_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_quad <= quad;
+    stage_aggregate <= group_aggregate;
+    stage_reset <= group_reset;
+    stage_clear <= group_clear;
+  end
+
+  // second reduction stage
+  logic [39:0] tree [QUADS];
+
+  assign tree[0] = stage_quad[0];
+
+  for (genvar i = 1; i < QUADS; i++) begin : g_tree
+    wfe_combine #(.WIDTH(40)) u_tree (
+      .aggregate (stage_aggregate),
+      .a         (tree[i-1]),
+      .b         (stage_quad[i]),
+      .y         (tree[i])
+    );
+  end
+
+  logic [39:0] total;
+  logic [1:0]  total_aggregate;
+  logic        total_valid;
+  logic        total_reset;
+  logic        total_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total <= tree[QUADS-1];
+    total_aggregate <= stage_aggregate;
+    total_reset <= stage_reset;
+    total_clear <= stage_clear;
+  end
+
+  // accumulator
+  logic [55:0] accumulate_in;
+  logic [55:0] accumulated;
+
+  always_comb begin
+    case (total_aggregate)
+      AGG_MIN: wide_identity = 56'h7f_ffff_ffff_ffff;
+      AGG_MAX: wide_identity = 56'h80_0000_0000_0000;
+      default: wide_identity = '0;
+    endcase
+  end
+
+  assign accumulate_in = total_reset ? wide_identity : back_value;
+
+  wfe_combine #(.WIDTH(56)) u_accumulate (
+    .aggregate (total_aggregate),
+    .a         (accumulate_in),
+    .b         ({{16{total[39]}}, total}),
+    .y         (accumulated)
+  );
+
+  // a clear after the group empties the back region behind an empty frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      back_value <= '0;
+    end else if (total_valid) begin
+      back_value <= total_clear ? wide_identity : accumulated;
+    end
+  end
+
+endmodule

@@ -1,0 +1,195 @@
+// Current-row reader: reads the current copy in row order and forms each
+// row's record for the pointers, with both frame thresholds computed here so
+// that the pointer loops hold one compare. The floor keeps the frame start far
+// enough ahead that the next row's word can always be written.
+module wfe_lane_current
+  import wfe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic [ROW_BITS-1:0] written_end,
+  input  logic                ring_busy,
+  output logic                mem_ce,
+  output logic [7:0]          mem_addr,
+  input  logic [127:0]        mem_rdata,
+
+  input  logic [7:0]          part_valid,
+  input  logic [ROW_BITS-1:0] part_first_row [8],
+  input  logic [7:0]          part_slot,
+  input  config_t             slot_config [2],
+
+  output logic                row_valid,
+  input  logic                row_ready,
+  output logic [ROW_BITS-1:0] row_number,
+  output logic [31:0]         row_key,
+  output logic [31:0]         row_value,
+  output logic [33:0]         row_start_threshold,
+  output logic [33:0]         row_end_threshold,
+  output logic [ROW_BITS-1:0] row_floor,
+  output logic [ROW_BITS-1:0] row_first,
+  output logic [2:0]          row_part,
+  output logic                row_new_partition,
+  output config_t             row_config,
+  output logic                idle
+);
+
+  // reads
+  logic [ROW_BITS-1:0] read_row;
+  logic                read_pair;
+  logic                read_issue;
+  logic                read_back;
+  logic                read_back_pair;
+  logic [ROW_BITS-1:0] read_back_row;
+  logic                capture;
+  logic                capture_pair;
+  logic [ROW_BITS-1:0] capture_row;
+  logic [127:0]        capture_word;
+  logic [3:0]          queue_count;
+  logic [3:0]          in_flight;
+
+  assign read_pair = !read_row[0] && (written_end - read_row) > ROW_BITS'(1);
+  assign read_issue = (read_row != written_end)
+                   && !ring_busy
+                   && (queue_count + in_flight) <= 4'd6;
+  assign mem_ce = read_issue;
+  assign mem_addr = read_row[8:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_row <= '0;
+      read_back <= 1'b0;
+      capture <= 1'b0;
+    end else begin
+      if (read_issue) begin
+        read_row <= read_row + (read_pair ? ROW_BITS'(2) : ROW_BITS'(1));
+      end
+      read_back <= read_issue;
+      capture <= read_back;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_back_pair <= read_pair;
+      read_back_row <= read_row;
+    end
+    if (read_back) begin
+      capture_pair <= read_back_pair;
+      capture_row <= read_back_row;
+      capture_word <= mem_rdata;
+    end
+  end
+
+  assign in_flight = {3'd0, read_back} + {3'd0, capture} + {3'd0, read_back && read_back_pair} + {3'd0, capture && capture_pair};
+
+  // row queue
+  logic [63:0]         queue_row [8];
+  logic [ROW_BITS-1:0] queue_number [8];
+  logic [2:0]          queue_read;
+  logic [2:0]          queue_write;
+  logic                queue_pop;
+  logic [1:0]          queue_push_count;
+
+  assign queue_push_count = capture ? (capture_pair ? 2'd2 : 2'd1) : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      queue_row[queue_write] <= capture_row[0] ? capture_word[127:64] : capture_word[63:0];
+      queue_number[queue_write] <= capture_row;
+      if (capture_pair) begin
+        queue_row[queue_write + 1'b1] <= capture_word[127:64];
+        queue_number[queue_write + 1'b1] <= capture_row + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      queue_write <= queue_write + 3'(queue_push_count);
+      queue_read <= queue_read + 3'(queue_pop);
+      queue_count <= queue_count + 4'(queue_push_count) - 4'(queue_pop);
+    end
+  end
+
+  // partition of the head row
+  logic [2:0]          part_index;
+  logic [2:0]          part_next;
+  logic [ROW_BITS-1:0] head_number;
+  logic                head_in_next;
+  logic                head_first;
+  logic [31:0]         head_key;
+  logic [31:0]         head_value;
+  config_t             head_config;
+  logic                started;
+
+  assign head_number = queue_number[queue_read];
+  assign head_key = queue_row[queue_read][63:32];
+  assign head_value = queue_row[queue_read][31:0];
+  assign part_next = part_index + 1'b1;
+  assign head_in_next = started && part_valid[part_next] && (head_number == part_first_row[part_next]);
+  assign head_first = !started || head_in_next;
+  assign head_config = slot_config[part_slot[head_in_next ? part_next : part_index]];
+
+  // thresholds
+  logic [33:0] key_wide;
+  logic [33:0] start_offset;
+  logic [33:0] end_offset;
+
+  assign key_wide = {{2{head_key[31]}}, head_key};
+
+  always_comb begin
+    case (head_config.start_mode)
+      START_PRECEDING: start_offset = -{2'b00, head_config.start_offset};
+      START_FOLLOWING: start_offset = {2'b00, head_config.start_offset};
+      default: start_offset = '0;
+    endcase
+    case (head_config.end_mode)
+      END_PRECEDING: end_offset = -{2'b00, head_config.end_offset};
+      END_FOLLOWING: end_offset = {2'b00, head_config.end_offset};
+      default: end_offset = '0;
+    endcase
+  end
+
+  assign queue_pop = (queue_count != 4'd0) && (!row_valid || row_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_valid <= 1'b0;
+      part_index <= 3'd0;
+      started <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        row_valid <= 1'b1;
+        started <= 1'b1;
+        if (head_in_next) begin
+          part_index <= part_next;
+        end
+      end else if (row_ready) begin
+        row_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      row_number <= head_number;
+      row_key <= head_key;
+      row_value <= head_value;
+      row_start_threshold <= key_wide + start_offset;
+      row_end_threshold <= key_wide + end_offset;
+      row_floor <= (head_number + 1'b1 | ROW_BITS'(1)) - ROW_BITS'(RING_ROWS - 1);
+      row_first <= head_first ? head_number : part_first_row[part_index];
+      row_part <= head_in_next ? part_next : part_index;
+      row_new_partition <= head_first;
+      row_config <= head_config;
+    end
+  end
+
+  assign idle = !row_valid && queue_count == 4'd0 && !read_back && !capture && read_row == written_end;
+
+endmodule

@@ -1,0 +1,851 @@
+// Frame pointers of one lane. The end pointer steps through a window of the
+// rows after the frame end, comparing KEYS_PER_CYCLE keys with the end
+// threshold each cycle; the rows it passes stay in the same shift register as
+// the recent rows. The start pointer pops front-stack entries (key and suffix
+// aggregate) from its own window. When the front stack is used up, a start that
+// lies among the recent rows is served directly from them (the fast path);
+// otherwise the back region is rebuilt into the front stack. Every row passed
+// by the end pointer is sent to the back aggregate as a step group.
+module wfe_lane_frame
+  import wfe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // current row
+  input  logic                row_valid,
+  output logic                row_ready,
+  input  logic [ROW_BITS-1:0] row_number,
+  input  logic [31:0]         row_value,
+  input  logic [33:0]         row_start_threshold,
+  input  logic [33:0]         row_end_threshold,
+  input  logic [ROW_BITS-1:0] row_floor,
+  input  logic [ROW_BITS-1:0] row_first,
+  input  logic [2:0]          row_part,
+  input  logic                row_new_partition,
+  input  config_t             row_config,
+
+  // partitions and ring
+  input  logic [7:0]          part_end_known,
+  input  logic [ROW_BITS-1:0] part_last_row [8],
+  input  logic [ROW_BITS-1:0] written_end,
+  output logic [ROW_BITS-1:0] lo,
+
+  // end copy
+  input  logic                ring_busy,
+  output logic                end_ce,
+  output logic [7:0]          end_addr,
+  input  logic [127:0]        end_rdata,
+
+  // front-stack macros, read side
+  output logic                front_ce,
+  output logic [7:0]          front_addr,
+  input  logic [127:0]        front_even_rdata,
+  input  logic [127:0]        front_odd_rdata,
+
+  // rebuild
+  output logic                rebuild_start,
+  output logic [ROW_BITS-1:0] rebuild_first,
+  output logic [ROW_BITS-1:0] rebuild_last,
+  output logic [1:0]          rebuild_aggregate,
+  input  logic                rebuild_busy,
+  input  logic                rebuild_done,
+  input  logic                entry_valid,
+  input  logic [ROW_BITS-1:0] entry_row,
+  input  logic                entry_even_ok,
+  input  logic                entry_odd_ok,
+  input  logic [31:0]         entry_even_key,
+  input  logic [47:0]         entry_even_suffix,
+  input  logic [31:0]         entry_odd_key,
+  input  logic [47:0]         entry_odd_suffix,
+
+  // step groups to the back aggregate
+  output logic                group_valid,
+  output logic                group_reset,
+  output logic                group_clear,
+  output logic [1:0]          group_aggregate,
+  output logic [KEYS_PER_CYCLE-1:0] group_mask,
+  output logic [31:0]         group_value [KEYS_PER_CYCLE],
+
+  // finished rows
+  input  logic                done_ready,
+  output logic                done_valid,
+  output logic [ROW_BITS-1:0] done_row,
+  output logic [31:0]         done_value,
+  output logic [ROW_BITS-1:0] done_first,
+  output logic [2:0]          done_part,
+  output logic                done_new_partition,
+  output config_t             done_config,
+  output logic [1:0]          done_source,
+  output logic [47:0]         done_suffix,
+  output logic [ROW_BITS-1:0] done_count,
+  output logic                done_wide,
+  output logic [2*KEYS_PER_CYCLE-1:0] done_fast_mask,
+  output logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
+
+  output logic                idle
+);
+
+  localparam int K = KEYS_PER_CYCLE;
+  localparam int AHEAD = K + 4;
+  localparam int WINDOW = K + AHEAD;
+  localparam int FRONT = K + 4;
+
+  // result sources
+  localparam logic [1:0] SOURCE_EMPTY = 2'd0;
+  localparam logic [1:0] SOURCE_BACK = 2'd1;
+  localparam logic [1:0] SOURCE_FRONT = 2'd2;
+  localparam logic [1:0] SOURCE_FAST = 2'd3;
+
+  // row in the stage
+  logic                busy;
+  logic [ROW_BITS-1:0] c;
+  logic [31:0]         value;
+  logic [33:0]         start_threshold;
+  logic [33:0]         end_threshold;
+  logic [ROW_BITS-1:0] floor_row;
+  logic [ROW_BITS-1:0] first;
+  logic [2:0]          part;
+  logic                new_partition;
+  config_t             cfg;
+  logic                entering;
+  logic                finishing;
+  logic                start_unbounded;
+  logic                end_unbounded;
+
+  assign start_unbounded = cfg.start_mode == START_UNBOUNDED;
+  assign end_unbounded = cfg.end_mode == END_UNBOUNDED;
+  assign row_ready = !busy || finishing;
+  assign entering = row_valid && row_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else if (entering) begin
+      busy <= 1'b1;
+    end else if (finishing) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg <= '0;
+    end else if (entering) begin
+      cfg <= row_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entering) begin
+      value <= row_value;
+      start_threshold <= row_start_threshold;
+      end_threshold <= row_end_threshold;
+      floor_row <= row_floor;
+      first <= row_first;
+      part <= row_part;
+      new_partition <= row_new_partition;
+    end
+  end
+
+  // the first cycle of a partition's first row resets the pointers
+  logic fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= entering && row_new_partition;
+    end
+  end
+
+  logic partition_reset;
+  assign partition_reset = fresh && new_partition;
+
+  // ---------------------------------------------------------------------------
+  // end pointer
+
+  logic [ROW_BITS-1:0] e;
+  logic [31:0]         window_key [WINDOW];
+  logic [31:0]         window_value [WINDOW];
+  logic [4:0]          ahead;
+  logic                end_done;
+  logic [ROW_BITS-1:0] last_row;
+  logic                last_known;
+
+  assign last_row = part_last_row[part];
+  assign last_known = part_end_known[part];
+
+  logic [K-1:0]        step;
+  logic [K-1:0]        stop;
+  logic [K-1:0]        skip;
+  logic [ROW_BITS-1:0] probe_row [K];
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      probe_row[i] = e + ROW_BITS'(i + 1);
+      skip[i] = $signed(probe_row[i] - first) < 0;
+      stop[i] = !skip[i]
+             && ((last_known && $signed(probe_row[i] - last_row) > 0)
+              || (i < ahead && !end_unbounded
+                  && $signed({{2{window_key[K+i][31]}}, window_key[K+i]}) > $signed(end_threshold)));
+      step[i] = (i < ahead) && !stop[i];
+    end
+  end
+
+  // leading steps this cycle
+  logic [4:0] step_count;
+  logic       stop_found;
+  logic [4:0] skip_count;
+
+  always_comb begin
+    step_count = '0;
+    stop_found = 1'b0;
+    for (int i = K - 1; i >= 0; i--) begin
+      if (!step[i]) begin
+        step_count = 5'(i);
+        stop_found = stop[i];
+      end
+    end
+    if (&step) begin
+      step_count = 5'(K);
+      stop_found = 1'b0;
+    end
+  end
+
+  always_comb begin
+    skip_count = '0;
+    for (int i = 0; i < K; i++) begin
+      if (skip[i] && i < step_count) begin
+        skip_count = 5'(i + 1);
+      end
+    end
+  end
+
+  // capacity: the next row cannot come while its word still holds needed rows
+  logic [ROW_BITS-1:0] next_probe;
+  logic                blocked;
+  logic                lo_final;
+  logic                end_active;
+  logic                end_settle;
+  logic                end_wide;
+  logic [4:0]          advance;
+
+  assign end_active = busy && !fresh && !end_done;
+  assign next_probe = e + ROW_BITS'(step_count) + 1'b1;
+  assign blocked = $signed((next_probe | ROW_BITS'(1)) - lo_now) > $signed(ROW_BITS'(RING_ROWS - 1));
+  assign end_settle = end_active && (stop_found || (step_count < 5'(K) && blocked && lo_final && !skip[0]));
+  assign advance = end_active ? step_count : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c <= '0;
+    end else if (entering) begin
+      c <= row_number;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e <= '1;
+      end_done <= 1'b0;
+      end_wide <= 1'b0;
+    end else begin
+      e <= e + ROW_BITS'(advance);
+      if (entering) begin
+        end_done <= 1'b0;
+        end_wide <= 1'b0;
+      end else if (end_settle) begin
+        end_done <= 1'b1;
+        end_wide <= !stop_found;
+      end
+    end
+  end
+
+  // end window refill, two rows a read
+  logic [ROW_BITS-1:0] fetch_row;
+  logic                fetch_pair;
+  logic                fetch_issue;
+  logic [1:0]          fetch_rows;
+  logic                read_valid;
+  logic [1:0]          read_rows;
+  logic                read_odd;
+  logic                load_valid;
+  logic [1:0]          load_rows;
+  logic                load_odd;
+  logic [127:0]        load_word;
+  logic [2:0]          pending_rows;
+
+  assign fetch_pair = !fetch_row[0] && (written_end - fetch_row) > ROW_BITS'(1);
+  assign fetch_rows = fetch_pair ? 2'd2 : 2'd1;
+  assign pending_rows = (read_valid ? {1'b0, read_rows} : 3'd0) + (load_valid ? {1'b0, load_rows} : 3'd0);
+  assign fetch_issue = (fetch_row != written_end)
+                    && !ring_busy
+                    && (5'(ahead) + 5'(pending_rows) + 5'd2) <= 5'(AHEAD);
+  assign end_ce = fetch_issue;
+  assign end_addr = fetch_row[8:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_row <= '0;
+      read_valid <= 1'b0;
+      load_valid <= 1'b0;
+    end else begin
+      if (fetch_issue) begin
+        fetch_row <= fetch_row + ROW_BITS'(fetch_rows);
+      end
+      read_valid <= fetch_issue;
+      load_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue) begin
+      read_rows <= fetch_rows;
+      read_odd <= fetch_row[0];
+    end
+    if (read_valid) begin
+      load_rows <= read_rows;
+      load_odd <= read_odd;
+      load_word <= end_rdata;
+    end
+  end
+
+  // window shift and append
+  logic [63:0] incoming [2];
+
+  assign incoming[0] = load_odd ? load_word[127:64] : load_word[63:0];
+  assign incoming[1] = load_word[127:64];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead - advance + (load_valid ? 5'(load_rows) : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < WINDOW; j++) begin
+      logic [4:0] source;
+      logic [4:0] slot;
+      source = 5'(j) + advance;
+      if (source < 5'(WINDOW)) begin
+        window_key[j] <= window_key[source];
+        window_value[j] <= window_value[source];
+      end
+      if (load_valid) begin
+        slot = 5'(K) + ahead - advance;
+        if (5'(j) == slot) begin
+          window_key[j] <= incoming[0][63:32];
+          window_value[j] <= incoming[0][31:0];
+        end
+        if (load_rows == 2'd2 && 5'(j) == slot + 5'd1) begin
+          window_key[j] <= incoming[1][63:32];
+          window_value[j] <= incoming[1][31:0];
+        end
+      end
+    end
+  end
+
+  // step groups
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= 1'b1;
+    end
+  end
+
+  logic back_reset;
+  logic back_clear;
+
+  always_ff @(posedge clk) begin
+    group_reset <= back_reset;
+    group_clear <= back_clear;
+    group_aggregate <= cfg.aggregate;
+    for (int i = 0; i < K; i++) begin
+      group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
+      group_value[i] <= window_value[K + i];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // start pointer
+
+  logic [ROW_BITS-1:0] s;
+  logic [ROW_BITS-1:0] s_next;
+  logic [ROW_BITS-1:0] b;
+  logic                waiting_end_only;
+  logic                start_front_hold;
+  logic [47:0]         held_suffix;
+  logic                back_ok;
+  logic [31:0]         back_key;
+  logic                prev_ok;
+  logic [31:0]         prev_key;
+  logic [31:0]         front_key [FRONT];
+  logic [47:0]         front_suffix [FRONT];
+  logic [4:0]          front_count;
+  logic [ROW_BITS-1:0] front_fetch;
+  logic                start_done;
+  logic                waiting_rebuild;
+
+  // lo is the oldest row still needed: the frame start or the current row
+  logic [ROW_BITS-1:0] lo_now;
+
+  logic [ROW_BITS-1:0] s_front;
+
+  assign s_front = s + ROW_BITS'(front_take);
+  assign lo_now = start_unbounded ? c
+                : ($signed(s_front - c) < 0 ? s_front : c);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lo <= '0;
+    end else if (busy) begin
+      lo <= lo_now;
+    end
+  end
+
+  logic [K-1:0]        pop;
+  logic [K-1:0]        in_front;
+  logic [K-1:0]        have;
+  logic [ROW_BITS-1:0] front_row [K];
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      front_row[i] = s + ROW_BITS'(i);
+      in_front[i] = $signed(front_row[i] - b) < 0;
+      have[i] = 5'(i) < front_count;
+      pop[i] = have[i] && in_front[i]
+            && ($signed({{2{front_key[i][31]}}, front_key[i]}) < $signed(start_threshold)
+             || $signed(front_row[i] - floor_row) < 0);
+    end
+  end
+
+  logic [4:0] pop_count;
+  logic       pop_all;
+
+  always_comb begin
+    pop_count = 5'(K);
+    for (int i = K - 1; i >= 0; i--) begin
+      if (!pop[i]) begin
+        pop_count = 5'(i);
+      end
+    end
+  end
+
+  // outcome of the front search this cycle
+  logic       front_active;
+  logic       front_found;
+  logic       front_exhausted;
+  logic [4:0] front_take;
+
+  assign front_active = busy && !fresh && !start_done && !waiting_rebuild && !rebuild_busy && !start_unbounded
+                     && $signed(s - b) < 0;
+  assign front_found = front_active && pop_count < 5'(K) && have[pop_count[2:0]] && in_front[pop_count[2:0]];
+  assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[2:0]];
+  assign front_take = front_active ? pop_count : 5'd0;
+
+  // back region and the fast path
+  logic                back_phase;
+  logic [ROW_BITS-1:0] e_final;
+  logic                end_known_now;
+  logic [ROW_BITS-1:0] back_span;
+  logic                back_short;
+  logic                back_holds_start;
+  logic                fast;
+  logic                empty_back;
+  logic                need_rebuild;
+  logic                start_settle;
+
+  assign back_phase = busy && !fresh && !start_done && !waiting_rebuild && !rebuild_busy
+                   && (start_unbounded || s == b);
+  assign end_known_now = end_done || end_settle;
+  assign e_final = e + ROW_BITS'(advance);
+  assign back_span = e - b + 1'b1;
+  assign back_short = $signed(back_span - ROW_BITS'(K)) <= 0;
+  assign back_holds_start = back_ok
+                         && $signed({{2{back_key[31]}}, back_key}) >= $signed(start_threshold)
+                         && $signed(b - floor_row) >= 0;
+  assign empty_back = $signed(e_final - b) < 0;
+
+  // fast path over the recent rows and the rows stepped this cycle
+  logic [2*K-1:0]      reach;
+  logic [2*K-1:0]      at_least;
+  logic [ROW_BITS-1:0] fast_row [2*K];
+  logic [4:0]          fast_start;
+  logic [4:0]          fast_end;
+  logic [ROW_BITS-1:0] fast_s;
+
+  always_comb begin
+    for (int i = 0; i < 2 * K; i++) begin
+      fast_row[i] = e - ROW_BITS'(K - 1) + ROW_BITS'(i);
+      reach[i] = $signed(fast_row[i] - b) >= 0 && 5'(i) < 5'(K) + advance;
+      at_least[i] = reach[i]
+                 && $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold)
+                 && $signed(fast_row[i] - floor_row) >= 0;
+    end
+  end
+
+  always_comb begin
+    fast_start = 5'(K) + advance;
+    for (int i = 2 * K - 1; i >= 0; i--) begin
+      if (at_least[i]) begin
+        fast_start = 5'(i);
+      end
+    end
+  end
+
+  assign fast_end = 5'(K) - 5'd1 + advance;
+  assign fast_s = e - ROW_BITS'(K - 1) + ROW_BITS'(fast_start);
+
+  // a settle in the back region finishes the row in the same cycle, so it
+  // waits for room in the result pipeline
+  always_comb begin
+    fast = 1'b0;
+    need_rebuild = 1'b0;
+    start_settle = 1'b0;
+    if (back_phase) begin
+      if (start_unbounded) begin
+        start_settle = 1'b1;
+      end else if ($signed(e - b) >= 0 && back_holds_start) begin
+        start_settle = 1'b1;
+      end else if (end_known_now) begin
+        if (!back_short) begin
+          need_rebuild = 1'b1;
+        end else if (done_ready) begin
+          start_settle = 1'b1;
+          fast = !empty_back;
+        end
+      end else if (!back_short) begin
+        need_rebuild = 1'b1;
+      end
+    end
+    if (front_found) begin
+      start_settle = 1'b1;
+    end
+  end
+
+  assign rebuild_start = need_rebuild;
+  assign rebuild_first = b;
+  assign rebuild_last = e;
+  assign rebuild_aggregate = cfg.aggregate;
+
+  // the frame cannot grow past the lane's reach once the start is known
+  // While the start waits among the recent rows it lies within K rows of the
+  // frame end, so a blocked end pointer is held by the current row alone.
+  assign waiting_end_only = back_phase && back_short && !back_holds_start;
+  assign lo_final = start_unbounded || start_done || front_found || waiting_end_only
+                 || $signed(c - s) <= 0;
+
+  // finishing the row
+  logic end_ready;
+  logic start_ready;
+
+  assign end_ready = end_done || end_settle;
+  assign start_ready = start_done || start_settle;
+  assign finishing = busy && !fresh && end_ready && start_ready && done_ready;
+
+  // start state
+  logic [31:0]         popped_key;
+
+  always_comb begin
+    popped_key = prev_key;
+    for (int i = 0; i < K; i++) begin
+      if (5'(i) < front_take) begin
+        popped_key = front_key[i];
+      end
+    end
+    if (fast && fast_s != s) begin
+      popped_key = window_key[fast_start - 5'd1];
+    end
+  end
+
+  always_comb begin
+    s_next = s + ROW_BITS'(front_take);
+    if (fast) begin
+      s_next = fast_s;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_done <= 1'b0;
+      waiting_rebuild <= 1'b0;
+    end else begin
+      if (entering) begin
+        start_done <= 1'b0;
+      end else if (start_settle && !finishing) begin
+        start_done <= 1'b1;
+      end
+      if (need_rebuild) begin
+        waiting_rebuild <= 1'b1;
+      end else if (rebuild_done) begin
+        waiting_rebuild <= 1'b0;
+      end
+    end
+  end
+
+  // The back aggregate restarts before the next rows at a new partition and at
+  // a rebuild. Behind an empty frame it is cleared after this cycle's rows,
+  // which all lie before the new back region.
+  assign back_reset = partition_reset || need_rebuild;
+  assign back_clear = start_settle && back_phase && !start_unbounded && end_known_now
+                   && (empty_back || (fast && $signed(fast_s - e_final) > 0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s <= '0;
+      b <= '0;
+      back_ok <= 1'b1;
+      prev_ok <= 1'b0;
+    end else if (partition_reset) begin
+      s <= first;
+      b <= first;
+      back_ok <= 1'b1;
+      prev_ok <= 1'b0;
+    end else begin
+      s <= s_next;
+      if (front_take != 5'd0 || (fast && fast_s != s)) begin
+        prev_ok <= 1'b1;
+      end
+      if (need_rebuild) begin
+        b <= e + 1'b1;
+        back_ok <= 1'b1;
+      end else if (fast) begin
+        if ($signed(fast_s - e_final) > 0) begin
+          b <= e_final + 1'b1;
+          back_ok <= 1'b1;
+        end else if (fast_s != b) begin
+          b <= fast_s;
+          back_ok <= 1'b0;
+        end
+      end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
+        b <= e_final + 1'b1;
+        back_ok <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_take != 5'd0 || (fast && fast_s != s)) begin
+      prev_key <= popped_key;
+    end
+  end
+
+  // the key of the back region's first row
+  logic back_empty_now;
+  assign back_empty_now = $signed(e - b) < 0 || partition_reset || need_rebuild;
+
+  always_ff @(posedge clk) begin
+    if (fast && $signed(fast_s - e_final) <= 0) begin
+      back_key <= window_key[fast_start];
+    end else if (back_empty_now && advance > skip_count) begin
+      back_key <= window_key[5'(K) + skip_count];
+    end
+  end
+
+  // front window: refill from the front-stack macros, or loaded by a rebuild
+  logic [ROW_BITS-1:0] front_end;
+  logic                front_issue;
+  logic                front_read_valid;
+  logic                front_load_valid;
+  logic [ROW_BITS-1:0] front_read_row;
+  logic [ROW_BITS-1:0] front_load_row;
+  logic [127:0]        front_load_even;
+  logic [127:0]        front_load_odd;
+  logic [2:0]          front_pending;
+  logic                front_flush;
+
+  // the window holds front-stack rows only, so it restarts whenever the
+  // start leaves the front stack other than by popping
+  assign front_flush = partition_reset || need_rebuild || fast;
+  assign front_end = b;
+  assign front_pending = (front_read_valid ? 3'd2 : 3'd0) + (front_load_valid ? 3'd2 : 3'd0);
+  assign front_issue = !rebuild_busy && !waiting_rebuild && !front_flush
+                    && $signed(front_fetch - front_end) < 0
+                    && (front_count + 5'(front_pending) + 5'd2) <= 5'(FRONT);
+  assign front_ce = front_issue;
+  assign front_addr = front_fetch[8:1];
+
+  always_ff @(posedge clk) begin
+    if (rst || front_flush) begin
+      front_read_valid <= 1'b0;
+      front_load_valid <= 1'b0;
+    end else begin
+      front_read_valid <= front_issue;
+      front_load_valid <= front_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_issue) begin
+      front_read_row <= front_fetch;
+    end
+    if (front_read_valid) begin
+      front_load_row <= front_read_row;
+      front_load_even <= front_even_rdata;
+      front_load_odd <= front_odd_rdata;
+    end
+  end
+
+  // rows that arrive for the window this cycle
+  logic                add_valid [2];
+  logic [31:0]         add_key [2];
+  logic [47:0]         add_suffix [2];
+  logic [1:0]          add_count;
+  logic [ROW_BITS-1:0] window_end;
+
+  assign window_end = s + ROW_BITS'(front_count);
+
+  always_comb begin
+    add_valid[0] = 1'b0;
+    add_valid[1] = 1'b0;
+    add_key[0] = front_load_even[79:48];
+    add_suffix[0] = front_load_even[47:0];
+    add_key[1] = front_load_odd[79:48];
+    add_suffix[1] = front_load_odd[47:0];
+    if (front_load_valid) begin
+      if (front_load_row[0]) begin
+        add_valid[0] = 1'b1;
+        add_key[0] = front_load_odd[79:48];
+        add_suffix[0] = front_load_odd[47:0];
+      end else begin
+        add_valid[0] = 1'b1;
+        add_valid[1] = $signed(front_load_row + 1'b1 - front_end) < 0;
+      end
+    end
+    if (entry_valid && waiting_rebuild) begin
+      add_valid[0] = entry_even_ok && entry_row == window_end;
+      add_valid[1] = entry_odd_ok && (add_valid[0] || (entry_row + 1'b1) == window_end);
+      add_key[0] = entry_even_key;
+      add_suffix[0] = entry_even_suffix;
+      add_key[1] = entry_odd_key;
+      add_suffix[1] = entry_odd_suffix;
+    end
+  end
+
+  assign add_count = {1'b0, add_valid[0]} + {1'b0, add_valid[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst || partition_reset) begin
+      front_count <= '0;
+      front_fetch <= first;
+    end else if (need_rebuild || fast) begin
+      front_count <= '0;
+      front_fetch <= s_next;
+    end else begin
+      front_count <= front_count - front_take + 5'(add_count);
+      if (rebuild_done) begin
+        front_fetch <= window_end + ROW_BITS'(add_count);
+      end else if (front_issue) begin
+        front_fetch <= front_fetch + (front_fetch[0] ? ROW_BITS'(1) : ROW_BITS'(2));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < FRONT; j++) begin
+      logic [4:0] source;
+      logic [4:0] slot;
+      source = 5'(j) + front_take;
+      if (source < 5'(FRONT)) begin
+        front_key[j] <= front_key[source[3:0]];
+        front_suffix[j] <= front_suffix[source[3:0]];
+      end
+      slot = front_count - front_take;
+      if (add_valid[0] && 5'(j) == slot) begin
+        front_key[j] <= add_key[0];
+        front_suffix[j] <= add_suffix[0];
+      end
+      if (add_valid[1] && 5'(j) == slot + {4'd0, add_valid[0]}) begin
+        front_key[j] <= add_key[1];
+        front_suffix[j] <= add_suffix[1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // finished row
+
+  logic                start_wide;
+  logic [ROW_BITS-1:0] final_s;
+  logic [1:0]          source;
+  logic [47:0]         suffix_out;
+
+  always_comb begin
+    final_s = s_next;
+    source = SOURCE_BACK;
+    suffix_out = front_suffix[{1'b0, pop_count[2:0]}];
+    if (start_done) begin
+      final_s = s;
+    end
+    if (fast) begin
+      source = SOURCE_FAST;
+    end else if (front_found || start_front_hold) begin
+      source = SOURCE_FRONT;
+      if (start_done) begin
+        suffix_out = held_suffix;
+      end
+    end
+    if ($signed(e_final - final_s) < 0) begin
+      source = SOURCE_EMPTY;
+    end
+  end
+
+  // a settled start waits here while the end pointer finishes
+
+  always_ff @(posedge clk) begin
+    if (rst || entering) begin
+      start_front_hold <= 1'b0;
+    end else if (front_found && !finishing) begin
+      start_front_hold <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_found) begin
+      held_suffix <= front_suffix[{1'b0, pop_count[2:0]}];
+    end
+  end
+
+  // a dropped row of the frame's key range at the start makes the result wide
+  logic        prev_ok_now;
+  logic [31:0] prev_key_now;
+
+  assign prev_ok_now = (front_take != 5'd0 || (fast && fast_s != s)) ? 1'b1 : prev_ok;
+  assign prev_key_now = (front_take != 5'd0 || (fast && fast_s != s)) ? popped_key : prev_key;
+  assign start_wide = !start_unbounded && prev_ok_now
+                   && $signed({{2{prev_key_now[31]}}, prev_key_now}) >= $signed(start_threshold);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= finishing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finishing) begin
+      done_row <= c;
+      done_value <= value;
+      done_first <= first;
+      done_part <= part;
+      done_new_partition <= new_partition;
+      done_config <= cfg;
+      done_source <= source;
+      done_suffix <= suffix_out;
+      done_count <= $signed(e_final - final_s) < 0 ? '0 : e_final - final_s + 1'b1;
+      done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;
+      for (int i = 0; i < 2 * K; i++) begin
+        done_fast_value[i] <= window_value[i];
+        done_fast_mask[i] <= 5'(i) >= fast_start && 5'(i) <= fast_end;
+      end
+    end
+  end
+
+  assign idle = !busy && !done_valid && !waiting_rebuild && !rebuild_busy;
+
+endmodule

@@ -1,0 +1,279 @@
+// Lane input: skid buffer, partition boundaries, index check and ring writes.
+// Rows are numbered in arrival order and stored two to a word in all three
+// row-buffer copies. An even row is written alone as soon as its partner is not
+// accepted in the next cycle, and the word is written again when the partner
+// comes. A word may be overwritten only once both of its older rows are below
+// the oldest row that the lane still needs (lo).
+module wfe_lane_input
+  import wfe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                loaded,
+  input  logic                newest,
+
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [31:0]         in_key,
+  input  logic [31:0]         in_value,
+  input  logic [23:0]         in_index,
+  input  logic [1:0]          in_flags,
+
+  input  logic [ROW_BITS-1:0] lo,
+
+  // ring write, all three copies
+  output logic                ring_we,
+  output logic [7:0]          ring_addr,
+  output logic [127:0]        ring_wdata,
+  output logic [ROW_BITS-1:0] written_end,
+  output logic [ROW_BITS-1:0] accepted_end,
+
+  // boundary queue
+  output logic [7:0]          part_valid,
+  output logic [ROW_BITS-1:0] part_first_row [8],
+  output logic [23:0]         part_first_index [8],
+  output logic [7:0]          part_slot,
+  output logic [7:0]          part_end_known,
+  output logic [ROW_BITS-1:0] part_last_row [8],
+  input  logic                part_release,
+  output logic [1:0]          slot_in_use,
+
+  // rows with a bad index
+  output logic                error_valid,
+  output logic [ROW_BITS-1:0] error_row,
+  input  logic                error_release,
+
+  output logic                idle
+);
+
+  // skid buffer
+  logic [89:0] skid_data [2];
+  logic [1:0]  skid_count;
+  logic        skid_read;
+  logic        skid_pop;
+  logic        skid_push;
+  logic [89:0] head;
+
+  assign skid_push = in_valid && in_ready;
+  assign head = skid_data[skid_read];
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid_data[skid_read ^ (skid_count != 2'd0)] <= {in_flags, in_index, in_value, in_key};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= 2'd0;
+      skid_read <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      skid_count <= skid_count + skid_push - skid_pop;
+      skid_read <= skid_read ^ skid_pop;
+      in_ready <= loaded && (skid_count + skid_push - skid_pop) < 2'd2;
+    end
+  end
+
+  // row fields at the head
+  logic [31:0] head_key;
+  logic [31:0] head_value;
+  logic [23:0] head_index;
+  logic        head_first;
+  logic        head_last;
+
+  assign head_key = head[31:0];
+  assign head_value = head[63:32];
+  assign head_index = head[87:64];
+  assign head_first = head[88];
+  assign head_last = head[89];
+
+  // row numbering and partitions
+  logic [ROW_BITS-1:0] next_row;
+  logic                start_pending;
+  logic                new_partition;
+  logic [2:0]          part_tail;
+  logic [2:0]          part_head;
+  logic [2:0]          part_current;
+  logic [3:0]          part_count;
+  logic                part_full;
+
+  assign new_partition = start_pending || head_first;
+  assign part_full = part_count == 4'd8;
+
+  // pair register
+  logic                pair_valid;
+  logic                pair_written;
+  logic [63:0]         pair_row;
+  logic [ROW_BITS-1:0] pair_number;
+  logic                word_permitted;
+  logic                is_odd;
+  logic                accept;
+
+  assign is_odd = next_row[0];
+  assign word_permitted = $signed((next_row | ROW_BITS'(1)) - lo) <= $signed(ROW_BITS'(RING_ROWS - 1));
+
+  // index check
+  logic [23:0]         expected_index;
+  logic                index_bad;
+  logic [ROW_BITS-1:0] error_rows [4];
+  logic [1:0]          error_head;
+  logic [1:0]          error_tail;
+  logic [2:0]          error_count;
+
+  assign expected_index = part_first_index[part_current] + 24'(next_row - part_first_row[part_current]);
+  assign index_bad = !new_partition && (head_index != expected_index);
+
+  // an odd row completes its word, an even row needs an empty pair register
+  assign accept = (skid_count != 2'd0)
+               && word_permitted
+               && !(new_partition && part_full)
+               && !(index_bad && error_count == 3'd4)
+               && (is_odd ? pair_valid : (!pair_valid || pair_written));
+  assign skid_pop = accept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_row <= '0;
+      start_pending <= 1'b1;
+    end else if (accept) begin
+      next_row <= next_row + 1'b1;
+      start_pending <= head_last;
+    end
+  end
+
+  // boundary queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_tail <= 3'd0;
+      part_head <= 3'd0;
+      part_current <= 3'd0;
+      part_count <= 4'd0;
+      part_valid <= 8'd0;
+    end else begin
+      if (accept && new_partition) begin
+        part_tail <= part_tail + 1'b1;
+        part_current <= part_tail;
+        part_valid[part_tail] <= 1'b1;
+      end
+      if (part_release) begin
+        part_head <= part_head + 1'b1;
+        part_valid[part_head] <= 1'b0;
+      end
+      part_count <= part_count + (accept && new_partition) - part_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_end_known <= 8'd0;
+    end else if (accept) begin
+      if (new_partition) begin
+        part_end_known[part_tail] <= head_last;
+        if (!start_pending) begin
+          part_end_known[part_current] <= 1'b1;
+        end
+      end else if (head_last) begin
+        part_end_known[part_current] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      if (new_partition) begin
+        part_first_row[part_tail] <= next_row;
+        part_first_index[part_tail] <= head_index;
+        part_slot[part_tail] <= newest;
+        part_last_row[part_tail] <= next_row;
+        if (!start_pending) begin
+          part_last_row[part_current] <= next_row - 1'b1;
+        end
+      end else if (head_last) begin
+        part_last_row[part_current] <= next_row;
+      end
+    end
+  end
+
+  always_comb begin
+    slot_in_use = 2'b00;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (part_valid[entry]) begin
+        slot_in_use[part_slot[entry]] = 1'b1;
+      end
+    end
+  end
+
+  // error queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_head <= 2'd0;
+      error_tail <= 2'd0;
+      error_count <= 3'd0;
+    end else begin
+      if (accept && index_bad) begin
+        error_tail <= error_tail + 1'b1;
+      end
+      if (error_release) begin
+        error_head <= error_head + 1'b1;
+      end
+      error_count <= error_count + (accept && index_bad) - error_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && index_bad) begin
+      error_rows[error_tail] <= next_row;
+    end
+  end
+
+  assign error_valid = error_count != 3'd0;
+  assign error_row = error_rows[error_head];
+
+  // ring writes
+  logic lone_write;
+  logic pair_write;
+
+  assign pair_write = accept && is_odd;
+  assign lone_write = pair_valid && !pair_written && !pair_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+      pair_written <= 1'b0;
+    end else if (accept && !is_odd) begin
+      pair_valid <= 1'b1;
+      pair_written <= 1'b0;
+    end else if (pair_write) begin
+      pair_valid <= 1'b0;
+    end else if (lone_write) begin
+      pair_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !is_odd) begin
+      pair_row <= {head_key, head_value};
+      pair_number <= next_row;
+    end
+  end
+
+  assign ring_we = pair_write || lone_write;
+  assign ring_addr = pair_number[8:1];
+  assign ring_wdata = pair_write ? {head_key, head_value, pair_row} : {64'd0, pair_row};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_end <= '0;
+    end else if (pair_write) begin
+      written_end <= next_row + 1'b1;
+    end else if (lone_write) begin
+      written_end <= pair_number + 1'b1;
+    end
+  end
+
+  assign accepted_end = next_row;
+  assign idle = (skid_count == 2'd0) && !pair_valid;
+
+endmodule

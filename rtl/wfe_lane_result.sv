@@ -1,0 +1,473 @@
+// Lane result: forms each row's aggregate from the front suffix, the back
+// aggregate or the recent rows, attaches flags, and serves LEAD and LAG from
+// the delay buffer. LAG reads the value written n rows earlier. LEAD keeps each
+// finished result in the buffer until the row n places later is current, and
+// a partition's end releases the rest flagged as outside the partition.
+module wfe_lane_result
+  import wfe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  // finished rows from the pointers
+  output logic                done_ready,
+  input  logic                done_valid,
+  input  logic [ROW_BITS-1:0] done_row,
+  input  logic [31:0]         done_value,
+  input  logic [ROW_BITS-1:0] done_first,
+  input  logic [2:0]          done_part,
+  input  config_t             done_config,
+  input  logic [1:0]          done_source,
+  input  logic [47:0]         done_suffix,
+  input  logic [ROW_BITS-1:0] done_count,
+  input  logic                done_wide,
+  input  logic [2*KEYS_PER_CYCLE-1:0] done_fast_mask,
+  input  logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
+
+  input  logic [55:0]         back_value,
+
+  // partitions
+  input  logic [7:0]          part_end_known,
+  input  logic [ROW_BITS-1:0] part_last_row [8],
+  input  logic [23:0]         part_first_index [8],
+  input  logic [ROW_BITS-1:0] accepted_end,
+  output logic                part_release,
+  input  logic                error_valid,
+  input  logic [ROW_BITS-1:0] error_row,
+  output logic                error_release,
+
+  // delay buffer
+  output logic                delay_wen,
+  output logic [6:0]          delay_waddr,
+  output logic [63:0]         delay_wdata,
+  output logic                delay_ren,
+  output logic [6:0]          delay_raddr,
+  input  logic [63:0]         delay_rdata,
+
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [23:0]         out_index,
+  output logic [47:0]         out_agg,
+  output logic [31:0]         out_offset_value,
+  output logic [7:0]          out_flags,
+
+  output logic                ev_wide,
+  output logic                ev_index_error,
+  output logic                ev_overflow,
+  output logic                idle
+);
+
+  localparam int LEAVES = 2 * KEYS_PER_CYCLE;
+
+  localparam logic [1:0] SOURCE_EMPTY = 2'd0;
+  localparam logic [1:0] SOURCE_BACK = 2'd1;
+  localparam logic [1:0] SOURCE_FRONT = 2'd2;
+  localparam logic [1:0] SOURCE_FAST = 2'd3;
+
+  typedef struct packed {
+    logic [ROW_BITS-1:0] row;
+    logic [31:0]         value;
+    logic [ROW_BITS-1:0] first;
+    logic [2:0]          part;
+    logic [1:0]          aggregate;
+    logic                lead;
+    logic [6:0]          offset;
+    logic [1:0]          source;
+    logic [47:0]         suffix;
+    logic [ROW_BITS-1:0] count;
+    logic                wide;
+  } row_t;
+
+  // stage 1: recent rows, first half of the tree
+  row_t        stage1;
+  row_t        stage2;
+  row_t        stage3;
+  logic        valid1;
+  logic        valid2;
+  logic        valid3;
+
+  function automatic logic [39:0] identity_of(input logic [1:0] aggregate);
+    case (aggregate)
+      AGG_MIN: return 40'h7f_ffff_ffff;
+      AGG_MAX: return 40'h80_0000_0000;
+      default: return '0;
+    endcase
+  endfunction
+
+  logic [39:0]       leaf [LEAVES];
+  logic [39:0]       level1 [LEAVES/2];
+  logic [39:0]       level2 [LEAVES/4];
+  logic [LEAVES-1:0] fast_mask1;
+  logic [31:0]       fast_value1 [LEAVES];
+
+  always_comb begin
+    for (int i = 0; i < LEAVES; i++) begin
+      leaf[i] = fast_mask1[i] ? {{8{fast_value1[i][31]}}, fast_value1[i]} : identity_of(stage1.aggregate);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      valid1 <= done_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done_valid) begin
+      stage1.row <= done_row;
+      stage1.value <= done_value;
+      stage1.first <= done_first;
+      stage1.part <= done_part;
+      stage1.aggregate <= done_config.aggregate;
+      stage1.lead <= done_config.lead;
+      stage1.offset <= done_config.offset;
+      stage1.source <= done_source;
+      stage1.suffix <= done_suffix;
+      stage1.count <= done_count;
+      stage1.wide <= done_wide;
+      fast_mask1 <= done_fast_mask;
+      fast_value1 <= done_fast_value;
+    end
+  end
+
+  for (genvar i = 0; i < LEAVES / 2; i++) begin : g_level1
+    wfe_combine #(.WIDTH(40)) u_combine (
+      .aggregate (stage1.aggregate),
+      .a         (leaf[2*i]),
+      .b         (leaf[2*i+1]),
+      .y         (level1[i])
+    );
+  end
+
+  for (genvar i = 0; i < LEAVES / 4; i++) begin : g_level2
+    wfe_combine #(.WIDTH(40)) u_combine (
+      .aggregate (stage1.aggregate),
+      .a         (level1[2*i]),
+      .b         (level1[2*i+1]),
+      .y         (level2[i])
+    );
+  end
+
+  // stage 2: second half of the tree
+  logic [39:0] partial2 [LEAVES/4];
+  logic [39:0] level3 [LEAVES/8];
+  logic [39:0] fast_total;
+
+  always_ff @(posedge clk) begin
+    if (valid1) begin
+      stage2 <= stage1;
+      partial2 <= level2;
+    end
+  end
+
+  for (genvar i = 0; i < LEAVES / 8; i++) begin : g_level3
+    wfe_combine #(.WIDTH(40)) u_combine (
+      .aggregate (stage2.aggregate),
+      .a         (partial2[2*i]),
+      .b         (partial2[2*i+1]),
+      .y         (level3[i])
+    );
+  end
+
+  wfe_combine #(.WIDTH(40)) u_level4 (
+    .aggregate (stage2.aggregate),
+    .a         (level3[0]),
+    .b         (level3[1]),
+    .y         (fast_total)
+  );
+
+  // stage 3: waits for the back aggregate of this row's last step
+  logic [39:0] fast3;
+
+  always_ff @(posedge clk) begin
+    if (valid2) begin
+      stage3 <= stage2;
+      fast3 <= fast_total;
+    end
+  end
+
+  // stage 4: combine
+  logic [55:0] suffix_wide;
+  logic [55:0] front_and_back;
+  logic [55:0] total;
+
+  assign suffix_wide = {{8{stage3.suffix[47]}}, stage3.suffix};
+
+  wfe_combine #(.WIDTH(56)) u_front_back (
+    .aggregate (stage3.aggregate),
+    .a         (suffix_wide),
+    .b         (back_value),
+    .y         (front_and_back)
+  );
+
+  always_comb begin
+    case (stage3.source)
+      SOURCE_FRONT: total = front_and_back;
+      SOURCE_BACK: total = back_value;
+      SOURCE_FAST: total = {{16{fast3[39]}}, fast3};
+      default: total = '0;
+    endcase
+    if (stage3.aggregate == AGG_COUNT) begin
+      total = 56'(stage3.count);
+    end
+  end
+
+  // result queue; done_ready keeps room for every row in the stages above
+  typedef struct packed {
+    logic [ROW_BITS-1:0] row;
+    logic [31:0]         value;
+    logic [ROW_BITS-1:0] first;
+    logic [2:0]          part;
+    logic                lead;
+    logic [6:0]          offset;
+    logic [47:0]         agg;
+    logic                overflow;
+    logic                empty;
+    logic                wide;
+  } result_t;
+
+  result_t     queue [8];
+  logic [2:0]  queue_read;
+  logic [2:0]  queue_write;
+  logic [3:0]  queue_count;
+  logic        queue_pop;
+  result_t     head;
+  logic [3:0]  in_stages;
+
+  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3};
+  assign done_ready = (queue_count + in_stages) < 4'd8;
+
+  always_ff @(posedge clk) begin
+    if (valid3) begin
+      queue[queue_write].row <= stage3.row;
+      queue[queue_write].value <= stage3.value;
+      queue[queue_write].first <= stage3.first;
+      queue[queue_write].part <= stage3.part;
+      queue[queue_write].lead <= stage3.lead;
+      queue[queue_write].offset <= stage3.offset;
+      queue[queue_write].agg <= total[47:0];
+      queue[queue_write].overflow <= stage3.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
+      queue[queue_write].empty <= stage3.count == '0;
+      queue[queue_write].wide <= stage3.wide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      queue_write <= queue_write + valid3;
+      queue_read <= queue_read + queue_pop;
+      queue_count <= queue_count + valid3 - queue_pop;
+    end
+  end
+
+  assign head = queue[queue_read];
+
+  // ---------------------------------------------------------------------------
+  // LEAD and LAG
+
+  logic                head_valid;
+  logic                head_last;
+  logic                head_last_known;
+  logic                head_error;
+  logic                flushing;
+  logic [ROW_BITS-1:0] flush_row;
+  logic [ROW_BITS-1:0] flush_end;
+  logic [ROW_BITS-1:0] flush_first;
+  logic [2:0]          flush_part;
+  logic                room;
+  logic                emit_valid;
+  logic [2:0]          out_count;
+
+  assign head_valid = queue_count != 4'd0;
+  assign head_last_known = part_end_known[head.part] || $signed(accepted_end - head.row) > 1;
+  assign head_last = part_end_known[head.part] && part_last_row[head.part] == head.row;
+  assign head_error = error_valid && error_row == head.row;
+  assign room = (out_count + {2'd0, emit_valid}) < 3'd3;
+
+  // the next action: one row from the queue, or one row of a LEAD flush
+  logic take;
+  logic flush_step;
+  logic lead_hold;
+
+  assign lead_hold = head.lead && head.offset != 7'd0;
+  assign flush_step = flushing && room;
+  assign take = !flushing && head_valid && head_last_known && room;
+  assign queue_pop = take;
+
+  // buffer access
+  logic [ROW_BITS-1:0] lag_row;
+  logic                lag_inside;
+  logic [ROW_BITS-1:0] lead_row;
+  logic                lead_inside;
+
+  // LEAD n pairs row c's value with the result of row c - n
+
+  assign lag_row = head.row - ROW_BITS'(head.offset);
+  assign lag_inside = $signed(lag_row - head.first) >= 0;
+  assign lead_row = head.row - ROW_BITS'(head.offset);
+  assign lead_inside = $signed(lead_row - head.first) >= 0;
+
+  always_comb begin
+    delay_wen = 1'b0;
+    delay_waddr = head.row[6:0];
+    delay_wdata = {32'd0, head.value};
+    delay_ren = 1'b0;
+    delay_raddr = lag_row[6:0];
+    if (take) begin
+      delay_wen = 1'b1;
+      if (lead_hold) begin
+        delay_wdata = {8'd0, head.wide, head.empty, head.overflow, head_error, head_last, head.row == head.first, 2'b00, head.agg};
+        delay_ren = lead_inside;
+        delay_raddr = lead_row[6:0];
+      end else begin
+        delay_ren = head.offset != 7'd0 && lag_inside;
+      end
+    end
+    if (flush_step) begin
+      delay_ren = 1'b1;
+      delay_raddr = flush_row[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushing <= 1'b0;
+    end else if (take && lead_hold && head_last) begin
+      flushing <= 1'b1;
+    end else if (flush_step && flush_row == flush_end) begin
+      flushing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && lead_hold && head_last) begin
+      flush_row <= lead_inside ? lead_row + 1'b1 : head.first;
+      flush_end <= head.row;
+      flush_first <= head.first;
+      flush_part <= head.part;
+    end else if (flush_step) begin
+      flush_row <= flush_row + 1'b1;
+    end
+  end
+
+  // emit stage, one cycle after the buffer read
+  logic                emit_from_buffer;
+  logic                emit_read_value;
+  logic                emit_outside;
+  logic [ROW_BITS-1:0] emit_row;
+  logic [ROW_BITS-1:0] emit_first;
+  logic [2:0]          emit_part;
+  logic [31:0]         emit_value;
+  logic [47:0]         emit_agg;
+  logic [5:0]          emit_flags;
+  logic                emit_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emit_valid <= 1'b0;
+    end else begin
+      emit_valid <= flush_step || (take && (!lead_hold || lead_inside));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_step) begin
+      emit_from_buffer <= 1'b1;
+      emit_read_value <= 1'b0;
+      emit_row <= flush_row;
+      emit_first <= flush_first;
+      emit_part <= flush_part;
+      emit_outside <= 1'b1;
+      emit_value <= 32'd0;
+      emit_release <= flush_row == flush_end;
+    end else begin
+      emit_from_buffer <= lead_hold;
+      emit_read_value <= !lead_hold && head.offset != 7'd0 && lag_inside;
+      emit_row <= lead_hold ? lead_row : head.row;
+      emit_first <= head.first;
+      emit_part <= head.part;
+      emit_outside <= !lead_hold && head.offset != 7'd0 && !lag_inside;
+      emit_value <= (lead_hold || head.offset == 7'd0) ? head.value : 32'd0;
+      emit_release <= !lead_hold && head_last;
+    end
+    if (!flush_step) begin
+      emit_agg <= head.agg;
+      emit_flags <= {head.wide, head.empty, head.overflow, head_error, head_last, head.row == head.first};
+    end
+  end
+
+  // flags in order: wide, empty, overflow, index error, last, first
+  logic [47:0] result_agg;
+  logic [5:0]  result_flags;
+  logic [31:0] result_value;
+
+  assign result_agg = emit_from_buffer ? delay_rdata[47:0] : emit_agg;
+  assign result_flags = emit_from_buffer ? delay_rdata[55:50] : emit_flags;
+  assign result_value = emit_read_value ? delay_rdata[31:0] : emit_value;
+
+  // output buffer with a registered valid
+  logic [111:0] out_data [4];
+  logic [1:0]   out_read;
+  logic [1:0]   out_write;
+  logic [111:0] emit_data;
+  logic [23:0]  emit_index;
+
+  assign emit_index = part_first_index[emit_part] + 24'(emit_row - emit_first);
+  assign emit_data = {1'b0, result_flags[4], result_flags[2], result_flags[3], emit_outside, result_flags[5], result_flags[1:0],
+                      result_value, result_agg, emit_index};
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) begin
+      out_data[out_write] <= emit_data;
+    end
+  end
+
+  logic out_pop;
+  assign out_pop = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_read <= 2'd0;
+      out_write <= 2'd0;
+      out_count <= 3'd0;
+      out_valid <= 1'b0;
+    end else begin
+      out_write <= out_write + emit_valid;
+      out_read <= out_read + out_pop;
+      out_count <= out_count + emit_valid - out_pop;
+      out_valid <= (out_count + emit_valid - out_pop) != 3'd0;
+    end
+  end
+
+  assign out_index = out_data[out_read][23:0];
+  assign out_agg = out_data[out_read][71:24];
+  assign out_offset_value = out_data[out_read][103:72];
+  assign out_flags = out_data[out_read][111:104];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_wide <= 1'b0;
+      ev_index_error <= 1'b0;
+      ev_overflow <= 1'b0;
+    end else begin
+      ev_wide <= emit_valid && result_flags[5];
+      ev_index_error <= emit_valid && result_flags[2];
+      ev_overflow <= emit_valid && result_flags[3];
+    end
+  end
+
+  assign part_release = emit_valid && emit_release;
+  assign error_release = take && head_error;
+  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
+
+endmodule
