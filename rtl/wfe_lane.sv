@@ -71,12 +71,12 @@ module wfe_lane
   logic [127:0]        ring_wdata;
   logic [ROW_BITS-1:0] written_end;
   logic [ROW_BITS-1:0] accepted_end;
-  logic [7:0]          part_valid;
-  logic [ROW_BITS-1:0] part_first_row [8];
-  logic [23:0]         part_first_index [8];
-  logic [7:0]          part_slot;
-  logic [7:0]          part_end_known;
-  logic [ROW_BITS-1:0] part_last_row [8];
+  logic [PARTITIONS-1:0] part_valid;
+  logic [ROW_BITS-1:0] part_first_row [PARTITIONS];
+  logic [23:0]         part_first_index [PARTITIONS];
+  logic [PARTITIONS-1:0] part_slot;
+  logic [PARTITIONS-1:0] part_end_known;
+  logic [ROW_BITS-1:0] part_last_row [PARTITIONS];
   logic                part_release;
   logic                error_valid;
   logic [ROW_BITS-1:0] error_row;
@@ -127,7 +127,7 @@ module wfe_lane
   logic [33:0]         row_end_threshold;
   logic [ROW_BITS-1:0] row_floor;
   logic [ROW_BITS-1:0] row_first;
-  logic [2:0]          row_part;
+  logic [PART_BITS-1:0] row_part;
   logic                row_new_partition;
   config_t             row_config;
   logic                current_idle;
@@ -192,7 +192,7 @@ module wfe_lane
   logic [ROW_BITS-1:0] done_row;
   logic [31:0]         done_value;
   logic [ROW_BITS-1:0] done_first;
-  logic [2:0]          done_part;
+  logic [PART_BITS-1:0] done_part;
   logic                done_new_partition;
   config_t             done_config;
   logic [1:0]          done_source;

@@ -14,9 +14,9 @@ module wfe_lane_current
   output logic [7:0]          mem_addr,
   input  logic [127:0]        mem_rdata,
 
-  input  logic [7:0]          part_valid,
-  input  logic [ROW_BITS-1:0] part_first_row [8],
-  input  logic [7:0]          part_slot,
+  input  logic [PARTITIONS-1:0] part_valid,
+  input  logic [ROW_BITS-1:0] part_first_row [PARTITIONS],
+  input  logic [PARTITIONS-1:0] part_slot,
   input  config_t             slot_config [2],
 
   output logic                row_valid,
@@ -28,7 +28,7 @@ module wfe_lane_current
   output logic [33:0]         row_end_threshold,
   output logic [ROW_BITS-1:0] row_floor,
   output logic [ROW_BITS-1:0] row_first,
-  output logic [2:0]          row_part,
+  output logic [PART_BITS-1:0] row_part,
   output logic                row_new_partition,
   output config_t             row_config,
   output logic                idle
@@ -117,8 +117,8 @@ module wfe_lane_current
   end
 
   // partition of the head row
-  logic [2:0]          part_index;
-  logic [2:0]          part_next;
+  logic [PART_BITS-1:0] part_index;
+  logic [PART_BITS-1:0] part_next;
   logic [ROW_BITS-1:0] head_number;
   logic                head_in_next;
   logic                head_first;
@@ -160,7 +160,7 @@ module wfe_lane_current
   always_ff @(posedge clk) begin
     if (rst) begin
       row_valid <= 1'b0;
-      part_index <= 3'd0;
+      part_index <= '0;
       started <= 1'b0;
     end else begin
       if (queue_pop) begin

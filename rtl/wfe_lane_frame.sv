@@ -21,13 +21,13 @@ module wfe_lane_frame
   input  logic [33:0]         row_end_threshold,
   input  logic [ROW_BITS-1:0] row_floor,
   input  logic [ROW_BITS-1:0] row_first,
-  input  logic [2:0]          row_part,
+  input  logic [PART_BITS-1:0] row_part,
   input  logic                row_new_partition,
   input  config_t             row_config,
 
   // partitions and ring
-  input  logic [7:0]          part_end_known,
-  input  logic [ROW_BITS-1:0] part_last_row [8],
+  input  logic [PARTITIONS-1:0] part_end_known,
+  input  logic [ROW_BITS-1:0] part_last_row [PARTITIONS],
   input  logic [ROW_BITS-1:0] written_end,
   output logic [ROW_BITS-1:0] lo,
 
@@ -73,7 +73,7 @@ module wfe_lane_frame
   output logic [ROW_BITS-1:0] done_row,
   output logic [31:0]         done_value,
   output logic [ROW_BITS-1:0] done_first,
-  output logic [2:0]          done_part,
+  output logic [PART_BITS-1:0] done_part,
   output logic                done_new_partition,
   output config_t             done_config,
   output logic [1:0]          done_source,
@@ -105,7 +105,7 @@ module wfe_lane_frame
   logic [33:0]         end_threshold;
   logic [ROW_BITS-1:0] floor_row;
   logic [ROW_BITS-1:0] first;
-  logic [2:0]          part;
+  logic [PART_BITS-1:0] part;
   logic                new_partition;
   config_t             cfg;
   logic                entering;
@@ -148,19 +148,12 @@ module wfe_lane_frame
     end
   end
 
-  // the first cycle of a partition's first row resets the pointers
+  // a partition's first row restarts both pointers as it enters
+  logic partition_reset;
   logic fresh;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fresh <= 1'b0;
-    end else begin
-      fresh <= entering && row_new_partition;
-    end
-  end
-
-  logic partition_reset;
-  assign partition_reset = fresh && new_partition;
+  assign partition_reset = entering && row_new_partition;
+  assign fresh = 1'b0;
 
   // ---------------------------------------------------------------------------
   // end pointer
@@ -587,10 +580,20 @@ module wfe_lane_frame
     end
   end
 
-  // The back aggregate restarts before the next rows at a new partition and at
-  // a rebuild. Behind an empty frame it is cleared after this cycle's rows,
-  // which all lie before the new back region.
-  assign back_reset = partition_reset || need_rebuild;
+  // The back aggregate restarts before the rows of a partition's first step
+  // cycle and at a rebuild. Behind an empty frame it is cleared after this
+  // cycle's rows, which all lie before the new back region.
+  logic partition_started;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partition_started <= 1'b0;
+    end else begin
+      partition_started <= partition_reset;
+    end
+  end
+
+  assign back_reset = need_rebuild || partition_started;
   assign back_clear = start_settle && back_phase && !start_unbounded && end_known_now
                    && (empty_back || (fast && $signed(fast_s - e_final) > 0));
 
@@ -601,8 +604,8 @@ module wfe_lane_frame
       back_ok <= 1'b1;
       prev_ok <= 1'b0;
     end else if (partition_reset) begin
-      s <= first;
-      b <= first;
+      s <= row_first;
+      b <= row_first;
       back_ok <= 1'b1;
       prev_ok <= 1'b0;
     end else begin
@@ -636,7 +639,7 @@ module wfe_lane_frame
 
   // the key of the back region's first row
   logic back_empty_now;
-  assign back_empty_now = $signed(e - b) < 0 || partition_reset || need_rebuild;
+  assign back_empty_now = $signed(e - b) < 0 || need_rebuild;
 
   always_ff @(posedge clk) begin
     if (fast && $signed(fast_s - e_final) <= 0) begin
@@ -731,7 +734,7 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin
       front_count <= '0;
-      front_fetch <= first;
+      front_fetch <= row_first;
     end else if (need_rebuild || fast) begin
       front_count <= '0;
       front_fetch <= s_next;

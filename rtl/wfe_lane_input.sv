@@ -30,12 +30,12 @@ module wfe_lane_input
   output logic [ROW_BITS-1:0] accepted_end,
 
   // boundary queue
-  output logic [7:0]          part_valid,
-  output logic [ROW_BITS-1:0] part_first_row [8],
-  output logic [23:0]         part_first_index [8],
-  output logic [7:0]          part_slot,
-  output logic [7:0]          part_end_known,
-  output logic [ROW_BITS-1:0] part_last_row [8],
+  output logic [PARTITIONS-1:0] part_valid,
+  output logic [ROW_BITS-1:0] part_first_row [PARTITIONS],
+  output logic [23:0]         part_first_index [PARTITIONS],
+  output logic [PARTITIONS-1:0] part_slot,
+  output logic [PARTITIONS-1:0] part_end_known,
+  output logic [ROW_BITS-1:0] part_last_row [PARTITIONS],
   input  logic                part_release,
   output logic [1:0]          slot_in_use,
 
@@ -93,14 +93,14 @@ module wfe_lane_input
   logic [ROW_BITS-1:0] next_row;
   logic                start_pending;
   logic                new_partition;
-  logic [2:0]          part_tail;
-  logic [2:0]          part_head;
-  logic [2:0]          part_current;
-  logic [3:0]          part_count;
+  logic [PART_BITS-1:0] part_tail;
+  logic [PART_BITS-1:0] part_head;
+  logic [PART_BITS-1:0] part_current;
+  logic [PART_BITS:0]  part_count;
   logic                part_full;
 
   assign new_partition = start_pending || head_first;
-  assign part_full = part_count == 4'd8;
+  assign part_full = part_count == (PART_BITS+1)'(PARTITIONS);
 
   // pair register
   logic                pair_valid;
@@ -146,11 +146,11 @@ module wfe_lane_input
   // boundary queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      part_tail <= 3'd0;
-      part_head <= 3'd0;
-      part_current <= 3'd0;
-      part_count <= 4'd0;
-      part_valid <= 8'd0;
+      part_tail <= '0;
+      part_head <= '0;
+      part_current <= '0;
+      part_count <= '0;
+      part_valid <= '0;
     end else begin
       if (accept && new_partition) begin
         part_tail <= part_tail + 1'b1;
@@ -167,7 +167,7 @@ module wfe_lane_input
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      part_end_known <= 8'd0;
+      part_end_known <= '0;
     end else if (accept) begin
       if (new_partition) begin
         part_end_known[part_tail] <= head_last;
@@ -198,7 +198,7 @@ module wfe_lane_input
 
   always_comb begin
     slot_in_use = 2'b00;
-    for (int entry = 0; entry < 8; entry++) begin
+    for (int entry = 0; entry < PARTITIONS; entry++) begin
       if (part_valid[entry]) begin
         slot_in_use[part_slot[entry]] = 1'b1;
       end

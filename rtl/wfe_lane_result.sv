@@ -15,7 +15,7 @@ module wfe_lane_result
   input  logic [ROW_BITS-1:0] done_row,
   input  logic [31:0]         done_value,
   input  logic [ROW_BITS-1:0] done_first,
-  input  logic [2:0]          done_part,
+  input  logic [PART_BITS-1:0] done_part,
   input  config_t             done_config,
   input  logic [1:0]          done_source,
   input  logic [47:0]         done_suffix,
@@ -27,9 +27,9 @@ module wfe_lane_result
   input  logic [55:0]         back_value,
 
   // partitions
-  input  logic [7:0]          part_end_known,
-  input  logic [ROW_BITS-1:0] part_last_row [8],
-  input  logic [23:0]         part_first_index [8],
+  input  logic [PARTITIONS-1:0] part_end_known,
+  input  logic [ROW_BITS-1:0] part_last_row [PARTITIONS],
+  input  logic [23:0]         part_first_index [PARTITIONS],
   input  logic [ROW_BITS-1:0] accepted_end,
   output logic                part_release,
   input  logic                error_valid,
@@ -68,7 +68,7 @@ module wfe_lane_result
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
     logic [ROW_BITS-1:0] first;
-    logic [2:0]          part;
+    logic [PART_BITS-1:0] part;
     logic [1:0]          aggregate;
     logic                lead;
     logic [6:0]          offset;
@@ -223,7 +223,7 @@ module wfe_lane_result
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
     logic [ROW_BITS-1:0] first;
-    logic [2:0]          part;
+    logic [PART_BITS-1:0] part;
     logic                lead;
     logic [6:0]          offset;
     logic [47:0]         agg;
@@ -283,7 +283,7 @@ module wfe_lane_result
   logic [ROW_BITS-1:0] flush_row;
   logic [ROW_BITS-1:0] flush_end;
   logic [ROW_BITS-1:0] flush_first;
-  logic [2:0]          flush_part;
+  logic [PART_BITS-1:0] flush_part;
   logic                room;
   logic                emit_valid;
   logic [2:0]          out_count;
@@ -366,7 +366,7 @@ module wfe_lane_result
   logic                emit_outside;
   logic [ROW_BITS-1:0] emit_row;
   logic [ROW_BITS-1:0] emit_first;
-  logic [2:0]          emit_part;
+  logic [PART_BITS-1:0] emit_part;
   logic [31:0]         emit_value;
   logic [47:0]         emit_agg;
   logic [5:0]          emit_flags;

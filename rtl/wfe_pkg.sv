@@ -11,6 +11,10 @@ package wfe_pkg;
   localparam int RING_ROWS = 512;
   localparam int RING_WORDS = 256;
 
+  // boundary queue: partitions in flight per lane
+  localparam int PARTITIONS = 16;
+  localparam int PART_BITS = 4;
+
   // LEAD and LAG distance
   localparam int OFFSET_BITS = 7;
 
