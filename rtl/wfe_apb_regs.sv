@@ -42,14 +42,14 @@ module wfe_apb_regs
   localparam logic [31:0] ID_VALUE = 32'h5746_4501;
 
   // running SUM from the partition start to the current row, LAG 0
-  localparam config_t RESET_CONFIG = '{
-    start_mode: START_UNBOUNDED,
-    start_offset: 32'd0,
-    end_mode: END_CURRENT,
-    end_offset: 32'd0,
-    aggregate: AGG_SUM,
-    lead: 1'b0,
-    offset: '0
+  localparam config_t RESET_CONFIG = {
+    START_UNBOUNDED,
+    32'd0,
+    END_CURRENT,
+    32'd0,
+    AGG_SUM,
+    1'b0,
+    {OFFSET_BITS{1'b0}}
   };
 
   config_t     staged;

@@ -11,11 +11,13 @@ module wfe_back_aggregate
   input  logic                      group_valid,
   input  logic                      group_reset,
   input  logic                      group_clear,
+  input  logic                      group_move,
   input  logic [1:0]                group_aggregate,
   input  logic [KEYS_PER_CYCLE-1:0] group_mask,
   input  logic [31:0]               group_value [KEYS_PER_CYCLE],
 
-  output logic [55:0]               back_value
+  output logic [55:0]               back_value,
+  output logic [55:0]               middle_value
 );
 
   localparam int K = KEYS_PER_CYCLE;
@@ -71,6 +73,7 @@ module wfe_back_aggregate
   logic        stage_valid;
   logic        stage_reset;
   logic        stage_clear;
+  logic        stage_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,6 +88,7 @@ module wfe_back_aggregate
     stage_aggregate <= group_aggregate;
     stage_reset <= group_reset;
     stage_clear <= group_clear;
+    stage_move <= group_move;
   end
 
   // second reduction stage
@@ -106,6 +110,7 @@ module wfe_back_aggregate
   logic        total_valid;
   logic        total_reset;
   logic        total_clear;
+  logic        total_move;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,6 +125,7 @@ module wfe_back_aggregate
     total_aggregate <= stage_aggregate;
     total_reset <= stage_reset;
     total_clear <= stage_clear;
+    total_move <= stage_move;
   end
 
   // accumulator
@@ -134,7 +140,7 @@ module wfe_back_aggregate
     endcase
   end
 
-  assign accumulate_in = total_reset ? wide_identity : back_value;
+  assign accumulate_in = (total_reset || total_move) ? wide_identity : back_value;
 
   wfe_combine #(.WIDTH(56)) u_accumulate (
     .aggregate (total_aggregate),
@@ -143,12 +149,21 @@ module wfe_back_aggregate
     .y         (accumulated)
   );
 
-  // a clear after the group empties the back region behind an empty frame
+  // a clear after the group empties the back region behind an empty frame;
+  // a move hands the back region to the rebuild as the middle segment
   always_ff @(posedge clk) begin
     if (rst) begin
       back_value <= '0;
     end else if (total_valid) begin
       back_value <= total_clear ? wide_identity : accumulated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      middle_value <= '0;
+    end else if (total_valid && total_move) begin
+      middle_value <= back_value;
     end
   end
 

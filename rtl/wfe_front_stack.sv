@@ -13,6 +13,7 @@ module wfe_front_stack
   input  logic [ROW_BITS-1:0] first_row,
   input  logic [ROW_BITS-1:0] last_row,
   input  logic [1:0]          aggregate,
+  input  logic                port_taken,
   output logic                busy,
   output logic                done,
 
@@ -46,8 +47,12 @@ module wfe_front_stack
   logic                issue;
   logic [1:0]          op;
 
-  // word reads, last word first
-  assign issue = reading && !ring_busy;
+  // word reads, last word first, while the write queue has room for every
+  // word in flight
+  logic [3:0] queue_count;
+  logic [2:0] in_flight;
+
+  assign issue = reading && !ring_busy && (queue_count + 4'(in_flight)) < 4'd7;
   assign ring_ce = issue;
   assign ring_addr = word_row[8:1];
 
@@ -198,34 +203,65 @@ module wfe_front_stack
     end
   end
 
-  // macro writes and window entries
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= 1'b0;
-      done <= 1'b0;
-    end else begin
-      entry_valid <= sum_valid;
-      done <= sum_valid && sum_last;
-    end
-  end
+  // Finished words wait in a queue and are written whenever the start window
+  // leaves the macro ports free, so a rebuild behind a working front stack
+  // never stalls the start pointer.
+  typedef struct packed {
+    logic [ROW_BITS-1:0] row;
+    logic                even_ok;
+    logic                odd_ok;
+    logic [31:0]         even_key;
+    logic [47:0]         even_suffix;
+    logic [31:0]         odd_key;
+    logic [47:0]         odd_suffix;
+    logic                last;
+  } word_t;
+
+  word_t      queue [8];
+  logic [2:0] queue_read;
+  logic [2:0] queue_write;
+  word_t      head;
+  logic       write;
+
+  assign in_flight = {2'd0, back_valid} + {2'd0, pair_valid} + {2'd0, sum_valid};
+  assign head = queue[queue_read];
+  assign write = queue_count != 4'd0 && !port_taken;
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      entry_row <= sum_row;
-      entry_even_ok <= sum_even_ok;
-      entry_odd_ok <= sum_odd_ok;
-      entry_even_key <= sum_even_key;
-      entry_even_suffix <= next_suffix;
-      entry_odd_key <= sum_odd_key;
-      entry_odd_suffix <= odd_suffix;
+      queue[queue_write] <= '{row: sum_row, even_ok: sum_even_ok, odd_ok: sum_odd_ok,
+                              even_key: sum_even_key, even_suffix: next_suffix,
+                              odd_key: sum_odd_key, odd_suffix: odd_suffix, last: sum_last};
     end
   end
 
-  assign front_we = entry_valid;
-  assign front_addr = entry_row[8:1];
-  assign front_even_wdata = {48'd0, entry_even_key, entry_even_suffix};
-  assign front_odd_wdata = {48'd0, entry_odd_key, entry_odd_suffix};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      queue_write <= queue_write + 3'(sum_valid);
+      queue_read <= queue_read + 3'(write);
+      queue_count <= queue_count + 4'(sum_valid) - 4'(write);
+    end
+  end
 
-  assign busy = reading || back_valid || pair_valid || sum_valid || entry_valid || done;
+  assign entry_valid = write;
+  assign entry_row = head.row;
+  assign entry_even_ok = head.even_ok;
+  assign entry_odd_ok = head.odd_ok;
+  assign entry_even_key = head.even_key;
+  assign entry_even_suffix = head.even_suffix;
+  assign entry_odd_key = head.odd_key;
+  assign entry_odd_suffix = head.odd_suffix;
+  assign done = write && head.last;
+
+  assign front_we = write;
+  assign front_addr = head.row[8:1];
+  assign front_even_wdata = {48'd0, head.even_key, head.even_suffix};
+  assign front_odd_wdata = {48'd0, head.odd_key, head.odd_suffix};
+
+  assign busy = reading || back_valid || pair_valid || sum_valid || queue_count != 4'd0;
 
 endmodule

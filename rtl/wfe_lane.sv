@@ -184,6 +184,7 @@ module wfe_lane
   logic                group_valid;
   logic                group_reset;
   logic                group_clear;
+  logic                group_move;
   logic [1:0]          group_aggregate;
   logic [K-1:0]        group_mask;
   logic [31:0]         group_value [K];
@@ -196,6 +197,7 @@ module wfe_lane
   logic                done_new_partition;
   config_t             done_config;
   logic [1:0]          done_source;
+  logic                done_middle;
   logic [47:0]         done_suffix;
   logic [ROW_BITS-1:0] done_count;
   logic                done_wide;
@@ -246,6 +248,7 @@ module wfe_lane
     .group_valid         (group_valid),
     .group_reset         (group_reset),
     .group_clear         (group_clear),
+    .group_move          (group_move),
     .group_aggregate     (group_aggregate),
     .group_mask          (group_mask),
     .group_value         (group_value),
@@ -258,6 +261,7 @@ module wfe_lane
     .done_new_partition  (done_new_partition),
     .done_config         (done_config),
     .done_source         (done_source),
+    .done_middle         (done_middle),
     .done_suffix         (done_suffix),
     .done_count          (done_count),
     .done_wide           (done_wide),
@@ -282,6 +286,7 @@ module wfe_lane
     .first_row         (rebuild_first),
     .last_row          (rebuild_last),
     .aggregate         (rebuild_aggregate),
+    .port_taken        (front_read_ce),
     .busy              (rebuild_busy),
     .done              (rebuild_done),
     .ring_busy         (ring_we),
@@ -304,6 +309,7 @@ module wfe_lane
 
   // back aggregate
   logic [55:0] back_value;
+  logic [55:0] middle_value;
 
   wfe_back_aggregate u_back (
     .clk             (lane_clk),
@@ -311,10 +317,12 @@ module wfe_lane
     .group_valid     (group_valid),
     .group_reset     (group_reset),
     .group_clear     (group_clear),
+    .group_move      (group_move),
     .group_aggregate (group_aggregate),
     .group_mask      (group_mask),
     .group_value     (group_value),
-    .back_value      (back_value)
+    .back_value      (back_value),
+    .middle_value    (middle_value)
   );
 
   // result and delay buffer
@@ -337,12 +345,14 @@ module wfe_lane
     .done_part        (done_part),
     .done_config      (done_config),
     .done_source      (done_source),
+    .done_middle      (done_middle),
     .done_suffix      (done_suffix),
     .done_count       (done_count),
     .done_wide        (done_wide),
     .done_fast_mask   (done_fast_mask),
     .done_fast_value  (done_fast_value),
     .back_value       (back_value),
+    .middle_value     (middle_value),
     .part_end_known   (part_end_known),
     .part_last_row    (part_last_row),
     .part_first_index (part_first_index),

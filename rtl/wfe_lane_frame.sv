@@ -63,6 +63,7 @@ module wfe_lane_frame
   output logic                group_valid,
   output logic                group_reset,
   output logic                group_clear,
+  output logic                group_move,
   output logic [1:0]          group_aggregate,
   output logic [KEYS_PER_CYCLE-1:0] group_mask,
   output logic [31:0]         group_value [KEYS_PER_CYCLE],
@@ -77,6 +78,7 @@ module wfe_lane_frame
   output logic                done_new_partition,
   output config_t             done_config,
   output logic [1:0]          done_source,
+  output logic                done_middle,
   output logic [47:0]         done_suffix,
   output logic [ROW_BITS-1:0] done_count,
   output logic                done_wide,
@@ -96,6 +98,16 @@ module wfe_lane_frame
   localparam logic [1:0] SOURCE_BACK = 2'd1;
   localparam logic [1:0] SOURCE_FRONT = 2'd2;
   localparam logic [1:0] SOURCE_FAST = 2'd3;
+
+  // shared between the pointers
+  logic [ROW_BITS-1:0] lo_now;
+  logic                mid_valid;
+  logic                mid_ready;
+  logic [ROW_BITS-1:0] mid_end;
+  logic [31:0]         mid_key;
+  logic                background_start;
+  logic                swap;
+  logic [4:0]          front_take;
 
   // row in the stage
   logic                busy;
@@ -356,6 +368,7 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     group_reset <= back_reset;
     group_clear <= back_clear;
+    group_move <= background_start;
     group_aggregate <= cfg.aggregate;
     for (int i = 0; i < K; i++) begin
       group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
@@ -384,7 +397,6 @@ module wfe_lane_frame
   logic                waiting_rebuild;
 
   // lo is the oldest row still needed: the frame start or the current row
-  logic [ROW_BITS-1:0] lo_now;
 
   logic [ROW_BITS-1:0] s_front;
 
@@ -432,9 +444,8 @@ module wfe_lane_frame
   logic       front_active;
   logic       front_found;
   logic       front_exhausted;
-  logic [4:0] front_take;
 
-  assign front_active = busy && !fresh && !start_done && !waiting_rebuild && !rebuild_busy && !start_unbounded
+  assign front_active = busy && !fresh && !start_done && !waiting_rebuild && !start_unbounded
                      && $signed(s - b) < 0;
   assign front_found = front_active && pop_count < 5'(K) && have[pop_count[2:0]] && in_front[pop_count[2:0]];
   assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[2:0]];
@@ -452,7 +463,7 @@ module wfe_lane_frame
   logic                need_rebuild;
   logic                start_settle;
 
-  assign back_phase = busy && !fresh && !start_done && !waiting_rebuild && !rebuild_busy
+  assign back_phase = busy && !fresh && !start_done && !waiting_rebuild
                    && (start_unbounded || s == b);
   assign end_known_now = end_done || end_settle;
   assign e_final = e + ROW_BITS'(advance);
@@ -495,13 +506,27 @@ module wfe_lane_frame
 
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
+  logic middle_holds_start;
+
+  assign middle_holds_start = $signed({{2{mid_key[31]}}, mid_key}) >= $signed(start_threshold)
+                           && $signed(b - floor_row) >= 0;
+
   always_comb begin
     fast = 1'b0;
     need_rebuild = 1'b0;
     start_settle = 1'b0;
+    swap = 1'b0;
     if (back_phase) begin
       if (start_unbounded) begin
         start_settle = 1'b1;
+      end else if (mid_valid) begin
+        if (middle_holds_start) begin
+          start_settle = 1'b1;
+        end else if (mid_ready) begin
+          swap = 1'b1;
+        end
+      end else if (rebuild_busy) begin
+        start_settle = 1'b0;
       end else if ($signed(e - b) >= 0 && back_holds_start) begin
         start_settle = 1'b1;
       end else if (end_known_now) begin
@@ -520,10 +545,44 @@ module wfe_lane_frame
     end
   end
 
-  assign rebuild_start = need_rebuild;
+  // The next back region is rebuilt behind the front stack once the rows left
+  // in the front are about as many as the rebuild takes cycles, so the swap
+  // finds it ready and the segments stay balanced.
+  logic [ROW_BITS-1:0] front_left;
+  logic [ROW_BITS-1:0] back_rows;
+
+  assign front_left = b - s;
+  assign back_rows = e - b + 1'b1;
+  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !start_unbounded
+                         && !partition_reset && $signed(s - b) < 0
+                         && $signed(back_rows - ROW_BITS'(K)) > 0
+                         && $signed(front_left - back_rows - ROW_BITS'(8)) <= 0;
+
+  assign rebuild_start = need_rebuild || background_start;
   assign rebuild_first = b;
   assign rebuild_last = e;
   assign rebuild_aggregate = cfg.aggregate;
+
+  always_ff @(posedge clk) begin
+    if (rst || partition_reset) begin
+      mid_valid <= 1'b0;
+      mid_ready <= 1'b0;
+    end else if (background_start) begin
+      mid_valid <= 1'b1;
+      mid_ready <= 1'b0;
+    end else if (swap) begin
+      mid_valid <= 1'b0;
+    end else if (rebuild_done && !waiting_rebuild) begin
+      mid_ready <= mid_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (background_start) begin
+      mid_end <= e;
+      mid_key <= back_key;
+    end
+  end
 
   // the frame cannot grow past the lane's reach once the start is known
   // While the start waits among the recent rows it lies within K rows of the
@@ -616,6 +675,8 @@ module wfe_lane_frame
       if (need_rebuild) begin
         b <= e + 1'b1;
         back_ok <= 1'b1;
+      end else if (swap) begin
+        b <= mid_end + 1'b1;
       end else if (fast) begin
         if ($signed(fast_s - e_final) > 0) begin
           b <= e_final + 1'b1;
@@ -639,7 +700,7 @@ module wfe_lane_frame
 
   // the key of the back region's first row
   logic back_empty_now;
-  assign back_empty_now = $signed(e - b) < 0 || need_rebuild;
+  assign back_empty_now = $signed(e - (mid_valid ? mid_end + 1'b1 : b)) < 0 || need_rebuild || background_start;
 
   always_ff @(posedge clk) begin
     if (fast && $signed(fast_s - e_final) <= 0) begin
@@ -663,10 +724,10 @@ module wfe_lane_frame
 
   // the window holds front-stack rows only, so it restarts whenever the
   // start leaves the front stack other than by popping
-  assign front_flush = partition_reset || need_rebuild || fast;
+  assign front_flush = partition_reset || need_rebuild || fast || swap;
   assign front_end = b;
   assign front_pending = (front_read_valid ? 3'd2 : 3'd0) + (front_load_valid ? 3'd2 : 3'd0);
-  assign front_issue = !rebuild_busy && !waiting_rebuild && !front_flush
+  assign front_issue = !waiting_rebuild && !front_flush
                     && $signed(front_fetch - front_end) < 0
                     && (front_count + 5'(front_pending) + 5'd2) <= 5'(FRONT);
   assign front_ce = front_issue;
@@ -735,12 +796,12 @@ module wfe_lane_frame
     if (rst || partition_reset) begin
       front_count <= '0;
       front_fetch <= row_first;
-    end else if (need_rebuild || fast) begin
+    end else if (need_rebuild || fast || swap) begin
       front_count <= '0;
       front_fetch <= s_next;
     end else begin
       front_count <= front_count - front_take + 5'(add_count);
-      if (rebuild_done) begin
+      if (rebuild_done && waiting_rebuild) begin
         front_fetch <= window_end + ROW_BITS'(add_count);
       end else if (front_issue) begin
         front_fetch <= front_fetch + (front_fetch[0] ? ROW_BITS'(1) : ROW_BITS'(2));
@@ -839,6 +900,7 @@ module wfe_lane_frame
       done_new_partition <= new_partition;
       done_config <= cfg;
       done_source <= source;
+      done_middle <= mid_valid || background_start;
       done_suffix <= suffix_out;
       done_count <= $signed(e_final - final_s) < 0 ? '0 : e_final - final_s + 1'b1;
       done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;

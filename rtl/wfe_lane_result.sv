@@ -18,6 +18,7 @@ module wfe_lane_result
   input  logic [PART_BITS-1:0] done_part,
   input  config_t             done_config,
   input  logic [1:0]          done_source,
+  input  logic                done_middle,
   input  logic [47:0]         done_suffix,
   input  logic [ROW_BITS-1:0] done_count,
   input  logic                done_wide,
@@ -25,6 +26,7 @@ module wfe_lane_result
   input  logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
 
   input  logic [55:0]         back_value,
+  input  logic [55:0]         middle_value,
 
   // partitions
   input  logic [PARTITIONS-1:0] part_end_known,
@@ -73,6 +75,7 @@ module wfe_lane_result
     logic                lead;
     logic [6:0]          offset;
     logic [1:0]          source;
+    logic                middle;
     logic [47:0]         suffix;
     logic [ROW_BITS-1:0] count;
     logic                wide;
@@ -82,9 +85,11 @@ module wfe_lane_result
   row_t        stage1;
   row_t        stage2;
   row_t        stage3;
+  row_t        stage4;
   logic        valid1;
   logic        valid2;
   logic        valid3;
+  logic        valid4;
 
   function automatic logic [39:0] identity_of(input logic [1:0] aggregate);
     case (aggregate)
@@ -111,10 +116,12 @@ module wfe_lane_result
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      valid4 <= 1'b0;
     end else begin
       valid1 <= done_valid;
       valid2 <= valid1;
       valid3 <= valid2;
+      valid4 <= valid3;
     end
   end
 
@@ -128,6 +135,7 @@ module wfe_lane_result
       stage1.lead <= done_config.lead;
       stage1.offset <= done_config.offset;
       stage1.source <= done_source;
+      stage1.middle <= done_middle;
       stage1.suffix <= done_suffix;
       stage1.count <= done_count;
       stage1.wide <= done_wide;
@@ -192,29 +200,53 @@ module wfe_lane_result
     end
   end
 
-  // stage 4: combine
+  // stage 4: the middle segment and the back region, read four cycles after
+  // the row's last step
+  logic [55:0] middle_and_back;
+  logic [55:0] rest;
+  logic [55:0] rest4;
+  logic [39:0] fast4;
+
+  wfe_combine #(.WIDTH(56)) u_middle_back (
+    .aggregate (stage3.aggregate),
+    .a         (middle_value),
+    .b         (back_value),
+    .y         (middle_and_back)
+  );
+
+  assign rest = stage3.middle ? middle_and_back : back_value;
+
+  always_ff @(posedge clk) begin
+    if (valid3) begin
+      stage4 <= stage3;
+      rest4 <= rest;
+      fast4 <= fast3;
+    end
+  end
+
+  // stage 5: the front suffix
   logic [55:0] suffix_wide;
-  logic [55:0] front_and_back;
+  logic [55:0] front_and_rest;
   logic [55:0] total;
 
-  assign suffix_wide = {{8{stage3.suffix[47]}}, stage3.suffix};
+  assign suffix_wide = {{8{stage4.suffix[47]}}, stage4.suffix};
 
-  wfe_combine #(.WIDTH(56)) u_front_back (
-    .aggregate (stage3.aggregate),
+  wfe_combine #(.WIDTH(56)) u_front_rest (
+    .aggregate (stage4.aggregate),
     .a         (suffix_wide),
-    .b         (back_value),
-    .y         (front_and_back)
+    .b         (rest4),
+    .y         (front_and_rest)
   );
 
   always_comb begin
-    case (stage3.source)
-      SOURCE_FRONT: total = front_and_back;
-      SOURCE_BACK: total = back_value;
-      SOURCE_FAST: total = {{16{fast3[39]}}, fast3};
+    case (stage4.source)
+      SOURCE_FRONT: total = front_and_rest;
+      SOURCE_BACK: total = rest4;
+      SOURCE_FAST: total = {{16{fast4[39]}}, fast4};
       default: total = '0;
     endcase
-    if (stage3.aggregate == AGG_COUNT) begin
-      total = 56'(stage3.count);
+    if (stage4.aggregate == AGG_COUNT) begin
+      total = 56'(stage4.count);
     end
   end
 
@@ -240,21 +272,21 @@ module wfe_lane_result
   result_t     head;
   logic [3:0]  in_stages;
 
-  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3};
+  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
   assign done_ready = (queue_count + in_stages) < 4'd8;
 
   always_ff @(posedge clk) begin
-    if (valid3) begin
-      queue[queue_write].row <= stage3.row;
-      queue[queue_write].value <= stage3.value;
-      queue[queue_write].first <= stage3.first;
-      queue[queue_write].part <= stage3.part;
-      queue[queue_write].lead <= stage3.lead;
-      queue[queue_write].offset <= stage3.offset;
+    if (valid4) begin
+      queue[queue_write].row <= stage4.row;
+      queue[queue_write].value <= stage4.value;
+      queue[queue_write].first <= stage4.first;
+      queue[queue_write].part <= stage4.part;
+      queue[queue_write].lead <= stage4.lead;
+      queue[queue_write].offset <= stage4.offset;
       queue[queue_write].agg <= total[47:0];
-      queue[queue_write].overflow <= stage3.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
-      queue[queue_write].empty <= stage3.count == '0;
-      queue[queue_write].wide <= stage3.wide;
+      queue[queue_write].overflow <= stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
+      queue[queue_write].empty <= stage4.count == '0;
+      queue[queue_write].wide <= stage4.wide;
     end
   end
 
@@ -264,9 +296,9 @@ module wfe_lane_result
       queue_write <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + valid3;
+      queue_write <= queue_write + valid4;
       queue_read <= queue_read + queue_pop;
-      queue_count <= queue_count + valid3 - queue_pop;
+      queue_count <= queue_count + valid4 - queue_pop;
     end
   end
 
@@ -468,6 +500,6 @@ module wfe_lane_result
 
   assign part_release = emit_valid && emit_release;
   assign error_release = take && head_error;
-  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
+  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !valid4 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
 
 endmodule
