@@ -129,8 +129,14 @@ module wfe_front_stack
     endcase
   end
 
-  assign even_value = pair_even_ok ? {{16{pair_word_even[31]}}, pair_word_even[31:0]} : identity;
-  assign odd_value = pair_odd_ok ? {{16{pair_word_odd[31]}}, pair_word_odd[31:0]} : identity;
+  // COUNT is the sum of ones
+  logic [47:0] even_row;
+  logic [47:0] odd_row;
+
+  assign even_row = op == AGG_COUNT ? 48'd1 : {{16{pair_word_even[31]}}, pair_word_even[31:0]};
+  assign odd_row = op == AGG_COUNT ? 48'd1 : {{16{pair_word_odd[31]}}, pair_word_odd[31:0]};
+  assign even_value = pair_even_ok ? even_row : identity;
+  assign odd_value = pair_odd_ok ? odd_row : identity;
 
   wfe_combine #(.WIDTH(48)) u_pair (
     .aggregate (op),

@@ -127,6 +127,7 @@ module wfe_lane
   logic [33:0]         row_end_threshold;
   logic [ROW_BITS-1:0] row_floor;
   logic [ROW_BITS-1:0] row_first;
+  logic [POSITION_BITS-1:0] row_position;
   logic [PART_BITS-1:0] row_part;
   logic                row_new_partition;
   config_t             row_config;
@@ -153,6 +154,7 @@ module wfe_lane
     .row_end_threshold   (row_end_threshold),
     .row_floor           (row_floor),
     .row_first           (row_first),
+    .row_position        (row_position),
     .row_part            (row_part),
     .row_new_partition   (row_new_partition),
     .row_config          (row_config),
@@ -199,7 +201,8 @@ module wfe_lane
   logic [1:0]          done_source;
   logic                done_middle;
   logic [47:0]         done_suffix;
-  logic [ROW_BITS-1:0] done_count;
+  logic                done_empty;
+  logic [POSITION_BITS-1:0] done_position;
   logic                done_wide;
   logic [2*K-1:0]      done_fast_mask;
   logic [31:0]         done_fast_value [2*K];
@@ -216,6 +219,7 @@ module wfe_lane
     .row_end_threshold   (row_end_threshold),
     .row_floor           (row_floor),
     .row_first           (row_first),
+    .row_position        (row_position),
     .row_part            (row_part),
     .row_new_partition   (row_new_partition),
     .row_config          (row_config),
@@ -263,7 +267,8 @@ module wfe_lane
     .done_source         (done_source),
     .done_middle         (done_middle),
     .done_suffix         (done_suffix),
-    .done_count          (done_count),
+    .done_empty          (done_empty),
+    .done_position       (done_position),
     .done_wide           (done_wide),
     .done_fast_mask      (done_fast_mask),
     .done_fast_value     (done_fast_value),
@@ -347,7 +352,8 @@ module wfe_lane
     .done_source      (done_source),
     .done_middle      (done_middle),
     .done_suffix      (done_suffix),
-    .done_count       (done_count),
+    .done_empty       (done_empty),
+    .done_position    (done_position),
     .done_wide        (done_wide),
     .done_fast_mask   (done_fast_mask),
     .done_fast_value  (done_fast_value),

@@ -28,6 +28,7 @@ module wfe_lane_current
   output logic [33:0]         row_end_threshold,
   output logic [ROW_BITS-1:0] row_floor,
   output logic [ROW_BITS-1:0] row_first,
+  output logic [POSITION_BITS-1:0] row_position,
   output logic [PART_BITS-1:0] row_part,
   output logic                row_new_partition,
   output config_t             row_config,
@@ -175,8 +176,24 @@ module wfe_lane_current
     end
   end
 
+  // place in the partition, held at its largest value
+  logic [POSITION_BITS-1:0] next_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_position <= '0;
+    end else if (queue_pop) begin
+      if (head_first) begin
+        next_position <= POSITION_BITS'(1);
+      end else if (next_position != '1) begin
+        next_position <= next_position + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
+      row_position <= head_first ? '0 : next_position;
       row_number <= head_number;
       row_key <= head_key;
       row_value <= head_value;

@@ -21,6 +21,7 @@ module wfe_lane_frame
   input  logic [33:0]         row_end_threshold,
   input  logic [ROW_BITS-1:0] row_floor,
   input  logic [ROW_BITS-1:0] row_first,
+  input  logic [POSITION_BITS-1:0] row_position,
   input  logic [PART_BITS-1:0] row_part,
   input  logic                row_new_partition,
   input  config_t             row_config,
@@ -80,7 +81,8 @@ module wfe_lane_frame
   output logic [1:0]          done_source,
   output logic                done_middle,
   output logic [47:0]         done_suffix,
-  output logic [ROW_BITS-1:0] done_count,
+  output logic                done_empty,
+  output logic [POSITION_BITS-1:0] done_position,
   output logic                done_wide,
   output logic [2*KEYS_PER_CYCLE-1:0] done_fast_mask,
   output logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
@@ -117,6 +119,7 @@ module wfe_lane_frame
   logic [33:0]         end_threshold;
   logic [ROW_BITS-1:0] floor_row;
   logic [ROW_BITS-1:0] first;
+  logic [POSITION_BITS-1:0] position;
   logic [PART_BITS-1:0] part;
   logic                new_partition;
   config_t             cfg;
@@ -155,6 +158,7 @@ module wfe_lane_frame
       end_threshold <= row_end_threshold;
       floor_row <= row_floor;
       first <= row_first;
+      position <= row_position;
       part <= row_part;
       new_partition <= row_new_partition;
     end
@@ -184,12 +188,13 @@ module wfe_lane_frame
   logic [K-1:0]        step;
   logic [K-1:0]        stop;
   logic [K-1:0]        skip;
+  logic [ROW_BITS-1:0] skip_left;
   logic [ROW_BITS-1:0] probe_row [K];
 
   always_comb begin
     for (int i = 0; i < K; i++) begin
       probe_row[i] = e + ROW_BITS'(i + 1);
-      skip[i] = $signed(probe_row[i] - first) < 0;
+      skip[i] = ROW_BITS'(i) < skip_left;
       stop[i] = !skip[i]
              && ((last_known && $signed(probe_row[i] - last_row) > 0)
               || (i < ahead && !end_unbounded
@@ -241,6 +246,17 @@ module wfe_lane_frame
   assign blocked = $signed((next_probe | ROW_BITS'(1)) - lo_now) > $signed(ROW_BITS'(RING_ROWS - 1));
   assign end_settle = end_active && (stop_found || (step_count < 5'(K) && blocked && lo_final && !skip[0]));
   assign advance = end_active ? step_count : 5'd0;
+
+  // rows of the previous partition that the end pointer still has to pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_left <= '0;
+    end else if (partition_reset) begin
+      skip_left <= row_first - (e + ROW_BITS'(advance)) - 1'b1;
+    end else begin
+      skip_left <= skip_left - ROW_BITS'(skip_count);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -372,7 +388,7 @@ module wfe_lane_frame
     group_aggregate <= cfg.aggregate;
     for (int i = 0; i < K; i++) begin
       group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
-      group_value[i] <= window_value[K + i];
+      group_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[K + i];
     end
   end
 
@@ -833,6 +849,21 @@ module wfe_lane_frame
   // ---------------------------------------------------------------------------
   // finished row
 
+  // An UNBOUNDED start may lie more than half the row-number range behind the
+  // end, so its frame is empty only while no row of the partition was passed.
+  logic stepped;
+  logic frame_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || partition_reset) begin
+      stepped <= 1'b0;
+    end else if (advance > skip_count) begin
+      stepped <= 1'b1;
+    end
+  end
+
+  assign frame_empty = start_unbounded ? !(stepped || advance > skip_count) : final_s == e_final + 1'b1;
+
   logic                start_wide;
   logic [ROW_BITS-1:0] final_s;
   logic [1:0]          source;
@@ -853,7 +884,7 @@ module wfe_lane_frame
         suffix_out = held_suffix;
       end
     end
-    if ($signed(e_final - final_s) < 0) begin
+    if (frame_empty) begin
       source = SOURCE_EMPTY;
     end
   end
@@ -902,10 +933,11 @@ module wfe_lane_frame
       done_source <= source;
       done_middle <= mid_valid || background_start;
       done_suffix <= suffix_out;
-      done_count <= $signed(e_final - final_s) < 0 ? '0 : e_final - final_s + 1'b1;
+      done_empty <= frame_empty;
+      done_position <= position;
       done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;
       for (int i = 0; i < 2 * K; i++) begin
-        done_fast_value[i] <= window_value[i];
+        done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];
         done_fast_mask[i] <= 5'(i) >= fast_start && 5'(i) <= fast_end;
       end
     end

@@ -122,8 +122,13 @@ module wfe_lane_input
   logic [1:0]          error_tail;
   logic [2:0]          error_count;
 
-  assign expected_index = part_first_index[part_current] + 24'(next_row - part_first_row[part_current]);
   assign index_bad = !new_partition && (head_index != expected_index);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      expected_index <= (new_partition ? head_index : expected_index) + 1'b1;
+    end
+  end
 
   // an odd row completes its word, an even row needs an empty pair register
   assign accept = (skid_count != 2'd0)

@@ -20,7 +20,8 @@ module wfe_lane_result
   input  logic [1:0]          done_source,
   input  logic                done_middle,
   input  logic [47:0]         done_suffix,
-  input  logic [ROW_BITS-1:0] done_count,
+  input  logic                done_empty,
+  input  logic [POSITION_BITS-1:0] done_position,
   input  logic                done_wide,
   input  logic [2*KEYS_PER_CYCLE-1:0] done_fast_mask,
   input  logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
@@ -77,7 +78,8 @@ module wfe_lane_result
     logic [1:0]          source;
     logic                middle;
     logic [47:0]         suffix;
-    logic [ROW_BITS-1:0] count;
+    logic                empty;
+    logic [POSITION_BITS-1:0] position;
     logic                wide;
   } row_t;
 
@@ -137,7 +139,8 @@ module wfe_lane_result
       stage1.source <= done_source;
       stage1.middle <= done_middle;
       stage1.suffix <= done_suffix;
-      stage1.count <= done_count;
+      stage1.empty <= done_empty;
+      stage1.position <= done_position;
       stage1.wide <= done_wide;
       fast_mask1 <= done_fast_mask;
       fast_value1 <= done_fast_value;
@@ -245,9 +248,6 @@ module wfe_lane_result
       SOURCE_FAST: total = {{16{fast4[39]}}, fast4};
       default: total = '0;
     endcase
-    if (stage4.aggregate == AGG_COUNT) begin
-      total = 56'(stage4.count);
-    end
   end
 
   // result queue; done_ready keeps room for every row in the stages above
@@ -255,6 +255,7 @@ module wfe_lane_result
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
     logic [ROW_BITS-1:0] first;
+    logic [POSITION_BITS-1:0] position;
     logic [PART_BITS-1:0] part;
     logic                lead;
     logic [6:0]          offset;
@@ -285,7 +286,8 @@ module wfe_lane_result
       queue[queue_write].offset <= stage4.offset;
       queue[queue_write].agg <= total[47:0];
       queue[queue_write].overflow <= stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
-      queue[queue_write].empty <= stage4.count == '0;
+      queue[queue_write].empty <= stage4.empty;
+      queue[queue_write].position <= stage4.position;
       queue[queue_write].wide <= stage4.wide;
     end
   end
@@ -345,9 +347,9 @@ module wfe_lane_result
   // LEAD n pairs row c's value with the result of row c - n
 
   assign lag_row = head.row - ROW_BITS'(head.offset);
-  assign lag_inside = $signed(lag_row - head.first) >= 0;
+  assign lag_inside = head.position >= POSITION_BITS'(head.offset);
   assign lead_row = head.row - ROW_BITS'(head.offset);
-  assign lead_inside = $signed(lead_row - head.first) >= 0;
+  assign lead_inside = head.position >= POSITION_BITS'(head.offset);
 
   always_comb begin
     delay_wen = 1'b0;
@@ -358,7 +360,7 @@ module wfe_lane_result
     if (take) begin
       delay_wen = 1'b1;
       if (lead_hold) begin
-        delay_wdata = {8'd0, head.wide, head.empty, head.overflow, head_error, head_last, head.row == head.first, 2'b00, head.agg};
+        delay_wdata = {8'd0, head.wide, head.empty, head.overflow, head_error, head_last, head.position == '0, 2'b00, head.agg};
         delay_ren = lead_inside;
         delay_raddr = lead_row[6:0];
       end else begin
@@ -383,7 +385,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (take && lead_hold && head_last) begin
-      flush_row <= lead_inside ? lead_row + 1'b1 : head.first;
+      flush_row <= lead_inside ? lead_row + 1'b1 : head.row - ROW_BITS'(head.position);
       flush_end <= head.row;
       flush_first <= head.first;
       flush_part <= head.part;
@@ -434,7 +436,7 @@ module wfe_lane_result
     end
     if (!flush_step) begin
       emit_agg <= head.agg;
-      emit_flags <= {head.wide, head.empty, head.overflow, head_error, head_last, head.row == head.first};
+      emit_flags <= {head.wide, head.empty, head.overflow, head_error, head_last, head.position == '0};
     end
   end
 
@@ -454,7 +456,16 @@ module wfe_lane_result
   logic [111:0] emit_data;
   logic [23:0]  emit_index;
 
-  assign emit_index = part_first_index[emit_part] + 24'(emit_row - emit_first);
+  logic [23:0]  next_index;
+
+  // indices count up from the partition's first, in emission order
+  assign emit_index = result_flags[0] ? part_first_index[emit_part] : next_index;
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) begin
+      next_index <= emit_index + 1'b1;
+    end
+  end
   assign emit_data = {1'b0, result_flags[4], result_flags[2], result_flags[3], emit_outside, result_flags[5], result_flags[1:0],
                       result_value, result_agg, emit_index};
 

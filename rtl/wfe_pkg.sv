@@ -4,8 +4,12 @@ package wfe_pkg;
   // keys compared per pointer per cycle (4 to 12)
   localparam int KEYS_PER_CYCLE = 8;
 
-  // row sequence numbers; differences stay well inside 2^25
-  localparam int ROW_BITS = 26;
+  // Row numbers wrap at 4096. Every two rows that the lane compares lie within
+  // the ring's reach of each other, far inside half that range.
+  localparam int ROW_BITS = 12;
+
+  // a row's place in its partition, saturating; enough for LEAD and LAG
+  localparam int POSITION_BITS = 8;
 
   // ring of 512 rows, two rows per word
   localparam int RING_ROWS = 512;
