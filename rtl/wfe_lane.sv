@@ -204,8 +204,8 @@ module wfe_lane
   logic                done_empty;
   logic [POSITION_BITS-1:0] done_position;
   logic                done_wide;
-  logic [2*K-1:0]      done_fast_mask;
-  logic [31:0]         done_fast_value [2*K];
+  logic [FAST_ROWS-1:0] done_fast_mask;
+  logic [31:0]         done_fast_value [FAST_ROWS];
   logic                frame_idle;
 
   wfe_lane_frame u_frame (

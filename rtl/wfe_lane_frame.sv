@@ -84,16 +84,19 @@ module wfe_lane_frame
   output logic                done_empty,
   output logic [POSITION_BITS-1:0] done_position,
   output logic                done_wide,
-  output logic [2*KEYS_PER_CYCLE-1:0] done_fast_mask,
-  output logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
+  output logic [FAST_ROWS-1:0] done_fast_mask,
+  output logic [31:0]         done_fast_value [FAST_ROWS],
 
   output logic                idle
 );
 
   localparam int K = KEYS_PER_CYCLE;
+  localparam int RECENT = RECENT_ROWS;
   localparam int AHEAD = K + 4;
-  localparam int WINDOW = K + AHEAD;
+  localparam int WINDOW = RECENT + AHEAD;
   localparam int FRONT = K + 4;
+  localparam int K_BITS = $clog2(K);
+  localparam int FRONT_BITS = $clog2(FRONT);
 
   // result sources
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -198,7 +201,7 @@ module wfe_lane_frame
       stop[i] = !skip[i]
              && ((last_known && $signed(probe_row[i] - last_row) > 0)
               || (i < ahead && !end_unbounded
-                  && $signed({{2{window_key[K+i][31]}}, window_key[K+i]}) > $signed(end_threshold)));
+                  && $signed({{2{window_key[RECENT+i][31]}}, window_key[RECENT+i]}) > $signed(end_threshold)));
       step[i] = (i < ahead) && !stop[i];
     end
   end
@@ -356,7 +359,7 @@ module wfe_lane_frame
         window_value[j] <= window_value[source];
       end
       if (load_valid) begin
-        slot = 5'(K) + ahead - advance;
+        slot = 5'(RECENT) + ahead - advance;
         if (5'(j) == slot) begin
           window_key[j] <= incoming[0][63:32];
           window_value[j] <= incoming[0][31:0];
@@ -388,7 +391,7 @@ module wfe_lane_frame
     group_aggregate <= cfg.aggregate;
     for (int i = 0; i < K; i++) begin
       group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
-      group_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[K + i];
+      group_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i];
     end
   end
 
@@ -463,8 +466,8 @@ module wfe_lane_frame
 
   assign front_active = busy && !fresh && !start_done && !waiting_rebuild && !start_unbounded
                      && $signed(s - b) < 0;
-  assign front_found = front_active && pop_count < 5'(K) && have[pop_count[2:0]] && in_front[pop_count[2:0]];
-  assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[2:0]];
+  assign front_found = front_active && pop_count < 5'(K) && have[pop_count[K_BITS-1:0]] && in_front[pop_count[K_BITS-1:0]];
+  assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[K_BITS-1:0]];
   assign front_take = front_active ? pop_count : 5'd0;
 
   // back region and the fast path
@@ -484,24 +487,24 @@ module wfe_lane_frame
   assign end_known_now = end_done || end_settle;
   assign e_final = e + ROW_BITS'(advance);
   assign back_span = e - b + 1'b1;
-  assign back_short = $signed(back_span - ROW_BITS'(K)) <= 0;
+  assign back_short = $signed(back_span - ROW_BITS'(RECENT)) <= 0;
   assign back_holds_start = back_ok
                          && $signed({{2{back_key[31]}}, back_key}) >= $signed(start_threshold)
                          && $signed(b - floor_row) >= 0;
   assign empty_back = $signed(e_final - b) < 0;
 
   // fast path over the recent rows and the rows stepped this cycle
-  logic [2*K-1:0]      reach;
-  logic [2*K-1:0]      at_least;
-  logic [ROW_BITS-1:0] fast_row [2*K];
+  logic [FAST_ROWS-1:0] reach;
+  logic [FAST_ROWS-1:0] at_least;
+  logic [ROW_BITS-1:0]  fast_row [FAST_ROWS];
   logic [4:0]          fast_start;
   logic [4:0]          fast_end;
   logic [ROW_BITS-1:0] fast_s;
 
   always_comb begin
-    for (int i = 0; i < 2 * K; i++) begin
-      fast_row[i] = e - ROW_BITS'(K - 1) + ROW_BITS'(i);
-      reach[i] = $signed(fast_row[i] - b) >= 0 && 5'(i) < 5'(K) + advance;
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      fast_row[i] = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(i);
+      reach[i] = $signed(fast_row[i] - b) >= 0 && 5'(i) < 5'(RECENT) + advance;
       at_least[i] = reach[i]
                  && $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold)
                  && $signed(fast_row[i] - floor_row) >= 0;
@@ -509,16 +512,16 @@ module wfe_lane_frame
   end
 
   always_comb begin
-    fast_start = 5'(K) + advance;
-    for (int i = 2 * K - 1; i >= 0; i--) begin
+    fast_start = 5'(RECENT) + advance;
+    for (int i = FAST_ROWS - 1; i >= 0; i--) begin
       if (at_least[i]) begin
         fast_start = 5'(i);
       end
     end
   end
 
-  assign fast_end = 5'(K) - 5'd1 + advance;
-  assign fast_s = e - ROW_BITS'(K - 1) + ROW_BITS'(fast_start);
+  assign fast_end = 5'(RECENT) - 5'd1 + advance;
+  assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
 
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
@@ -571,7 +574,7 @@ module wfe_lane_frame
   assign back_rows = e - b + 1'b1;
   assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !start_unbounded
                          && !partition_reset && $signed(s - b) < 0
-                         && $signed(back_rows - ROW_BITS'(K)) > 0
+                         && $signed(back_rows - ROW_BITS'(RECENT)) > 0
                          && $signed(front_left - back_rows - ROW_BITS'(8)) <= 0;
 
   assign rebuild_start = need_rebuild || background_start;
@@ -601,7 +604,7 @@ module wfe_lane_frame
   end
 
   // the frame cannot grow past the lane's reach once the start is known
-  // While the start waits among the recent rows it lies within K rows of the
+  // While the start waits among the recent rows it lies within RECENT rows of the
   // frame end, so a blocked end pointer is held by the current row alone.
   assign waiting_end_only = back_phase && back_short && !back_holds_start;
   assign lo_final = start_unbounded || start_done || front_found || waiting_end_only
@@ -722,7 +725,7 @@ module wfe_lane_frame
     if (fast && $signed(fast_s - e_final) <= 0) begin
       back_key <= window_key[fast_start];
     end else if (back_empty_now && advance > skip_count) begin
-      back_key <= window_key[5'(K) + skip_count];
+      back_key <= window_key[5'(RECENT) + skip_count];
     end
   end
 
@@ -831,8 +834,8 @@ module wfe_lane_frame
       logic [4:0] slot;
       source = 5'(j) + front_take;
       if (source < 5'(FRONT)) begin
-        front_key[j] <= front_key[source[3:0]];
-        front_suffix[j] <= front_suffix[source[3:0]];
+        front_key[j] <= front_key[FRONT_BITS'(source)];
+        front_suffix[j] <= front_suffix[FRONT_BITS'(source)];
       end
       slot = front_count - front_take;
       if (add_valid[0] && 5'(j) == slot) begin
@@ -872,7 +875,7 @@ module wfe_lane_frame
   always_comb begin
     final_s = s_next;
     source = SOURCE_BACK;
-    suffix_out = front_suffix[{1'b0, pop_count[2:0]}];
+    suffix_out = front_suffix[FRONT_BITS'(pop_count)];
     if (start_done) begin
       final_s = s;
     end
@@ -901,7 +904,7 @@ module wfe_lane_frame
 
   always_ff @(posedge clk) begin
     if (front_found) begin
-      held_suffix <= front_suffix[{1'b0, pop_count[2:0]}];
+      held_suffix <= front_suffix[FRONT_BITS'(pop_count)];
     end
   end
 
@@ -936,7 +939,7 @@ module wfe_lane_frame
       done_empty <= frame_empty;
       done_position <= position;
       done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;
-      for (int i = 0; i < 2 * K; i++) begin
+      for (int i = 0; i < FAST_ROWS; i++) begin
         done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];
         done_fast_mask[i] <= 5'(i) >= fast_start && 5'(i) <= fast_end;
       end

@@ -23,8 +23,8 @@ module wfe_lane_result
   input  logic                done_empty,
   input  logic [POSITION_BITS-1:0] done_position,
   input  logic                done_wide,
-  input  logic [2*KEYS_PER_CYCLE-1:0] done_fast_mask,
-  input  logic [31:0]         done_fast_value [2*KEYS_PER_CYCLE],
+  input  logic [FAST_ROWS-1:0] done_fast_mask,
+  input  logic [31:0]         done_fast_value [FAST_ROWS],
 
   input  logic [55:0]         back_value,
   input  logic [55:0]         middle_value,
@@ -60,7 +60,7 @@ module wfe_lane_result
   output logic                idle
 );
 
-  localparam int LEAVES = 2 * KEYS_PER_CYCLE;
+  localparam int LEAVES = 1 << $clog2(FAST_ROWS);
 
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
   localparam logic [1:0] SOURCE_BACK = 2'd1;
@@ -102,14 +102,13 @@ module wfe_lane_result
   endfunction
 
   logic [39:0]       leaf [LEAVES];
-  logic [39:0]       level1 [LEAVES/2];
-  logic [39:0]       level2 [LEAVES/4];
-  logic [LEAVES-1:0] fast_mask1;
-  logic [31:0]       fast_value1 [LEAVES];
+  logic [39:0]       level2 [4];
+  logic [FAST_ROWS-1:0] fast_mask1;
+  logic [31:0]       fast_value1 [FAST_ROWS];
 
   always_comb begin
     for (int i = 0; i < LEAVES; i++) begin
-      leaf[i] = fast_mask1[i] ? {{8{fast_value1[i][31]}}, fast_value1[i]} : identity_of(stage1.aggregate);
+      leaf[i] = (i < FAST_ROWS && fast_mask1[i]) ? {{8{fast_value1[i][31]}}, fast_value1[i]} : identity_of(stage1.aggregate);
     end
   end
 
@@ -147,27 +146,23 @@ module wfe_lane_result
     end
   end
 
-  for (genvar i = 0; i < LEAVES / 2; i++) begin : g_level1
-    wfe_combine #(.WIDTH(40)) u_combine (
-      .aggregate (stage1.aggregate),
-      .a         (leaf[2*i]),
-      .b         (leaf[2*i+1]),
-      .y         (level1[i])
-    );
-  end
+  // four partial results per row after the first stage
+  logic [39:0] quarter [4][LEAVES/4];
 
-  for (genvar i = 0; i < LEAVES / 4; i++) begin : g_level2
-    wfe_combine #(.WIDTH(40)) u_combine (
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    for (genvar i = 0; i < LEAVES / 4; i++) begin : g_leaf
+      assign quarter[q][i] = leaf[q * LEAVES / 4 + i];
+    end
+
+    wfe_reduce #(.COUNT(LEAVES/4), .WIDTH(40)) u_reduce (
       .aggregate (stage1.aggregate),
-      .a         (level1[2*i]),
-      .b         (level1[2*i+1]),
-      .y         (level2[i])
+      .values    (quarter[q]),
+      .total     (level2[q])
     );
   end
 
   // stage 2: second half of the tree
-  logic [39:0] partial2 [LEAVES/4];
-  logic [39:0] level3 [LEAVES/8];
+  logic [39:0] partial2 [4];
   logic [39:0] fast_total;
 
   always_ff @(posedge clk) begin
@@ -177,20 +172,10 @@ module wfe_lane_result
     end
   end
 
-  for (genvar i = 0; i < LEAVES / 8; i++) begin : g_level3
-    wfe_combine #(.WIDTH(40)) u_combine (
-      .aggregate (stage2.aggregate),
-      .a         (partial2[2*i]),
-      .b         (partial2[2*i+1]),
-      .y         (level3[i])
-    );
-  end
-
-  wfe_combine #(.WIDTH(40)) u_level4 (
+  wfe_reduce #(.COUNT(4), .WIDTH(40)) u_second (
     .aggregate (stage2.aggregate),
-    .a         (level3[0]),
-    .b         (level3[1]),
-    .y         (fast_total)
+    .values    (partial2),
+    .total     (fast_total)
   );
 
   // stage 3: waits for the back aggregate of this row's last step

@@ -2,7 +2,12 @@
 package wfe_pkg;
 
   // keys compared per pointer per cycle (4 to 12)
-  localparam int KEYS_PER_CYCLE = 8;
+  localparam int KEYS_PER_CYCLE = 4;
+
+  // recent rows kept behind the frame end; a frame that starts among them
+  // is summed directly
+  localparam int RECENT_ROWS = 8;
+  localparam int FAST_ROWS = RECENT_ROWS + KEYS_PER_CYCLE;
 
   // Row numbers wrap at 4096. Every two rows that the lane compares lie within
   // the ring's reach of each other, far inside half that range.
