@@ -854,8 +854,12 @@ module wfe_lane_frame
 
   // An UNBOUNDED start may lie more than half the row-number range behind the
   // end, so its frame is empty only while no row of the partition was passed.
-  logic stepped;
-  logic frame_empty;
+  logic                stepped;
+  logic                frame_empty;
+  logic                start_wide;
+  logic [ROW_BITS-1:0] final_s;
+  logic [1:0]          source;
+  logic [47:0]         suffix_out;
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin
@@ -866,11 +870,6 @@ module wfe_lane_frame
   end
 
   assign frame_empty = start_unbounded ? !(stepped || advance > skip_count) : final_s == e_final + 1'b1;
-
-  logic                start_wide;
-  logic [ROW_BITS-1:0] final_s;
-  logic [1:0]          source;
-  logic [47:0]         suffix_out;
 
   always_comb begin
     final_s = s_next;
