@@ -24,7 +24,8 @@ module wfe_front_stack
   input  logic [127:0]        ring_rdata,
 
   // front-stack macros
-  output logic                front_we,
+  output logic                front_even_we,
+  output logic                front_odd_we,
   output logic [7:0]          front_addr,
   output logic [127:0]        front_even_wdata,
   output logic [127:0]        front_odd_wdata,
@@ -263,7 +264,9 @@ module wfe_front_stack
   assign entry_odd_suffix = head.odd_suffix;
   assign done = write && head.last;
 
-  assign front_we = write;
+  // a word at the region's edge holds a row of the working front stack too
+  assign front_even_we = write && head.even_ok;
+  assign front_odd_we = write && head.odd_ok;
   assign front_addr = head.row[8:1];
   assign front_even_wdata = {48'd0, head.even_key, head.even_suffix};
   assign front_odd_wdata = {48'd0, head.odd_key, head.odd_suffix};

@@ -64,6 +64,14 @@ module wfe_lane
     .loaded        (loaded)
   );
 
+  // Both handshakes drop with the synchronised reset level, two edges after
+  // the reset port falls, so no transfer completes once the lane is in reset.
+  logic input_ready;
+  logic result_valid;
+
+  assign in_ready = input_ready && !rst;
+  assign out_valid = result_valid && !rst;
+
   // input
   logic [ROW_BITS-1:0] lo;
   logic                ring_we;
@@ -89,7 +97,7 @@ module wfe_lane
     .loaded           (loaded),
     .newest           (newest),
     .in_valid         (in_valid),
-    .in_ready         (in_ready),
+    .in_ready         (input_ready),
     .in_key           (in_key),
     .in_value         (in_value),
     .in_index         (in_index),
@@ -279,7 +287,8 @@ module wfe_lane
   logic         start_ce;
   logic [7:0]   start_addr;
   logic [127:0] start_rdata;
-  logic         front_we;
+  logic         front_even_we;
+  logic         front_odd_we;
   logic [7:0]   front_write_addr;
   logic [127:0] front_even_wdata;
   logic [127:0] front_odd_wdata;
@@ -298,7 +307,8 @@ module wfe_lane
     .ring_ce           (start_ce),
     .ring_addr         (start_addr),
     .ring_rdata        (start_rdata),
-    .front_we          (front_we),
+    .front_even_we     (front_even_we),
+    .front_odd_we      (front_odd_we),
     .front_addr        (front_write_addr),
     .front_even_wdata  (front_even_wdata),
     .front_odd_wdata   (front_odd_wdata),
@@ -373,7 +383,7 @@ module wfe_lane
     .delay_ren        (delay_ren),
     .delay_raddr      (delay_raddr),
     .delay_rdata      (delay_rdata),
-    .out_valid        (out_valid),
+    .out_valid        (result_valid),
     .out_ready        (out_ready),
     .out_index        (out_index),
     .out_agg          (out_agg),
@@ -418,18 +428,18 @@ module wfe_lane
   // front stack, even rows and odd rows
   wfe_sram_256x128 u_front_even (
     .clk   (lane_clk),
-    .ce    (front_we || front_read_ce),
-    .we    (front_we),
-    .addr  (front_we ? front_write_addr : front_read_addr),
+    .ce    (front_even_we || front_read_ce),
+    .we    (front_even_we),
+    .addr  (front_even_we ? front_write_addr : front_read_addr),
     .wdata (front_even_wdata),
     .rdata (front_even_rdata)
   );
 
   wfe_sram_256x128 u_front_odd (
     .clk   (lane_clk),
-    .ce    (front_we || front_read_ce),
-    .we    (front_we),
-    .addr  (front_we ? front_write_addr : front_read_addr),
+    .ce    (front_odd_we || front_read_ce),
+    .we    (front_odd_we),
+    .addr  (front_odd_we ? front_write_addr : front_read_addr),
     .wdata (front_odd_wdata),
     .rdata (front_odd_rdata)
   );

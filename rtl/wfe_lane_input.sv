@@ -279,6 +279,7 @@ module wfe_lane_input
   end
 
   assign accepted_end = next_row;
-  assign idle = (skid_count == 2'd0) && !pair_valid;
+  // a lone even row that is already written waits for its partner as data only
+  assign idle = (skid_count == 2'd0) && !(pair_valid && !pair_written);
 
 endmodule
