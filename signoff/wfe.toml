@@ -1,0 +1,66 @@
+include = "signoff/wfe.limits.toml"
+design = "design.json"
+
+# ORFS results of the base outline
+[files]
+synth = "build/flow/results/asap7/wfe/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/wfe/base/6_final.odb"
+gds = "build/flow/results/asap7/wfe/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+vars = { WFE_SCAN_FREE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset passes its own two-flop synchroniser, which takes assertion and release on its clock edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so scan test drives the registers' resets from the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc/send_toggle", "u_cfg_cdc/toggle_seen", "u_cfg_cdc/request"]
+reason = "configuration send toggle, its acknowledge and the core's request for a set, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc/held"]
+reason = "configuration set held stable while its send is in flight, captured when the synchronised toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status*/send_toggle", "u_status*/toggle_seen", "u_status*/busy_reg", "u_status*/loaded_reg"]
+reason = "status send toggle, its acknowledge, and the busy and loaded levels, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status*/held"]
+reason = "event bits held stable while their send is in flight, taken when the synchronised toggle changes"
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are added after synthesis"
