@@ -599,6 +599,18 @@ module wfe_tb;
     ready_percent[lane] = out_percent;
   endfunction
 
+  function automatic void show_lane(int lane);
+    int part;
+    $display("lane %0d: in_valid %0b in_ready %0b out_valid %0b out_ready %0b, %0d rows accepted, %0d results, %0d rows queued",
+             lane, in_valid[lane], in_ready[lane], out_valid[lane], out_ready[lane], lanes[lane].rows(), out_count[lane],
+             row_queue[lane].size());
+    if (out_count[lane] < lanes[lane].rows()) begin
+      part = lanes[lane].partition_of(out_count[lane]);
+      $display("lane %0d: next result is row %0d of partition %0d, rows %0d to %0d (-1: end not yet known)", lane,
+               out_count[lane], part, lanes[lane].partition_first[part], lanes[lane].partition_last[part]);
+    end
+  endfunction
+
   // -------------------------------------------------------------------------
   // Lane ports: results are checked before the rows of the same edge are
   // taken in, so that a result can only rest on rows accepted earlier.
@@ -680,10 +692,13 @@ module wfe_tb;
     if (activity || core_state != CORE_RUN) begin
       last_progress = cycle;
     end else begin
-      for (int lane = 0; lane < LANES; lane++)
-        if (rows_pending(lane) && !stall_allowed && cycle - last_progress > WATCHDOG_CYCLES)
+      for (int lane = 0; lane < LANES && !failed; lane++)
+        if (rows_pending(lane) && !stall_allowed && cycle - last_progress > WATCHDOG_CYCLES) begin
+          for (int other = 0; other < LANES; other++)
+            show_lane(other);
           fail($sformatf("no row accepted and no result given for %0d cycles; lane %0d holds %0d rows and has given %0d results",
                          WATCHDOG_CYCLES, lane, lanes[lane].rows(), out_count[lane]));
+        end
     end
     if ($realtime > deadline_ns)
       fail($sformatf("the run passed its time limit of %0.0f ns", deadline_ns));
@@ -707,7 +722,7 @@ module wfe_tb;
     bit may;
     logic [31:0] value;
     value = data;
-    for (int b = 0; b < 12; b++) begin
+    for (int b = 0; b < 12 && !failed; b++) begin
       must = event_first[b] > event_clear_end[b] + status_delay_ns;
       may = event_out[b] >= event_clear_start[b] - status_delay_ns;
       if (must && !value[b])
@@ -984,8 +999,7 @@ module wfe_tb;
       waited++;
       if (waited > timeout_cycles) begin
         for (int lane = 0; lane < LANES; lane++)
-          $display("lane %0d: %0d rows accepted, %0d results, %0d rows queued", lane, lanes[lane].rows(),
-                   out_count[lane], row_queue[lane].size());
+          show_lane(lane);
         fail($sformatf("results still missing %0d cycles after the last row was offered", timeout_cycles));
       end
     end while (busy);
