@@ -86,9 +86,8 @@ module wfe_lane
   logic [PARTITIONS-1:0] part_end_known;
   logic [ROW_BITS-1:0] part_last_row [PARTITIONS];
   logic                part_release;
-  logic                error_valid;
-  logic [ROW_BITS-1:0] error_row;
-  logic                error_release;
+  logic [ROW_BITS-1:0] check_row;
+  logic                check_error;
   logic                input_idle;
 
   wfe_lane_input u_input (
@@ -116,9 +115,8 @@ module wfe_lane
     .part_last_row    (part_last_row),
     .part_release     (part_release),
     .slot_in_use      (slot_in_use),
-    .error_valid      (error_valid),
-    .error_row        (error_row),
-    .error_release    (error_release),
+    .check_row        (check_row),
+    .check_error      (check_error),
     .idle             (input_idle)
   );
 
@@ -374,9 +372,8 @@ module wfe_lane
     .part_first_index (part_first_index),
     .accepted_end     (accepted_end),
     .part_release     (part_release),
-    .error_valid      (error_valid),
-    .error_row        (error_row),
-    .error_release    (error_release),
+    .check_row        (check_row),
+    .check_error      (check_error),
     .delay_wen        (delay_wen),
     .delay_waddr      (delay_waddr),
     .delay_wdata      (delay_wdata),

@@ -40,9 +40,8 @@ module wfe_lane_input
   output logic [1:0]          slot_in_use,
 
   // rows with a bad index
-  output logic                error_valid,
-  output logic [ROW_BITS-1:0] error_row,
-  input  logic                error_release,
+  input  logic [ROW_BITS-1:0] check_row,
+  output logic                check_error,
 
   output logic                idle
 );
@@ -117,10 +116,6 @@ module wfe_lane_input
   // index check
   logic [23:0]         expected_index;
   logic                index_bad;
-  logic [ROW_BITS-1:0] error_rows [4];
-  logic [1:0]          error_head;
-  logic [1:0]          error_tail;
-  logic [2:0]          error_count;
 
   assign index_bad = !new_partition && (head_index != expected_index);
 
@@ -134,7 +129,6 @@ module wfe_lane_input
   assign accept = (skid_count != 2'd0)
                && word_permitted
                && !(new_partition && part_full)
-               && !(index_bad && error_count == 3'd4)
                && (is_odd ? pair_valid : (!pair_valid || pair_written));
   assign skid_pop = accept;
 
@@ -210,31 +204,16 @@ module wfe_lane_input
     end
   end
 
-  // error queue
+  // one index-error bit for each ring place, read back with the result
+  logic [RING_ROWS-1:0] error_bits;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      error_head <= 2'd0;
-      error_tail <= 2'd0;
-      error_count <= 3'd0;
-    end else begin
-      if (accept && index_bad) begin
-        error_tail <= error_tail + 1'b1;
-      end
-      if (error_release) begin
-        error_head <= error_head + 1'b1;
-      end
-      error_count <= error_count + (accept && index_bad) - error_release;
+    if (accept) begin
+      error_bits[next_row[8:0]] <= index_bad;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && index_bad) begin
-      error_rows[error_tail] <= next_row;
-    end
-  end
-
-  assign error_valid = error_count != 3'd0;
-  assign error_row = error_rows[error_head];
+  assign check_error = error_bits[check_row[8:0]];
 
   // ring writes
   logic lone_write;

@@ -35,9 +35,8 @@ module wfe_lane_result
   input  logic [23:0]         part_first_index [PARTITIONS],
   input  logic [ROW_BITS-1:0] accepted_end,
   output logic                part_release,
-  input  logic                error_valid,
-  input  logic [ROW_BITS-1:0] error_row,
-  output logic                error_release,
+  output logic [ROW_BITS-1:0] check_row,
+  input  logic                check_error,
 
   // delay buffer
   output logic                delay_wen,
@@ -310,7 +309,8 @@ module wfe_lane_result
   assign head_valid = queue_count != 4'd0;
   assign head_last_known = part_end_known[head.part] || $signed(accepted_end - head.row) > 1;
   assign head_last = part_end_known[head.part] && part_last_row[head.part] == head.row;
-  assign head_error = error_valid && error_row == head.row;
+  assign check_row = head.row;
+  assign head_error = check_error;
   assign room = (out_count + {2'd0, emit_valid}) < 3'd3;
 
   // the next action: one row from the queue, or one row of a LEAD flush
@@ -495,7 +495,6 @@ module wfe_lane_result
   end
 
   assign part_release = emit_valid && emit_release;
-  assign error_release = take && head_error;
   assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !valid4 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
 
 endmodule
