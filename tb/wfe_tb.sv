@@ -232,17 +232,22 @@ module wfe_tb;
   // -------------------------------------------------------------------------
   // Configuration sets that the lanes may hold
 
+  // A commit may reach a lane from the start of its APB transfer, and surely
+  // has once its bound has passed after the transfer completed.
   frame_set_t commit_set [$];
   real commit_time [$];
+  real commit_done [$];
   real commit_bound [$];
   bit commit_doubt [$];
   int floor_commit;
 
-  function automatic void add_commit(frame_set_t set, real bound);
+  function automatic void add_commit(frame_set_t set, real earliest, real bound);
     if (verbose)
-      $display("%0.3f ns: commit %0d [%s]%s", $realtime, commit_set.size(), describe(set), presetn ? "" : " in APB reset");
+      $display("%0.3f ns: commit %0d [%s], transfer from %0.3f ns%s", $realtime, commit_set.size(), describe(set), earliest,
+               presetn ? "" : ", in APB reset");
     commit_set.push_back(set);
-    commit_time.push_back($realtime);
+    commit_time.push_back(earliest);
+    commit_done.push_back($realtime);
     commit_bound.push_back(bound);
     commit_doubt.push_back(!presetn);
   endfunction
@@ -352,7 +357,7 @@ module wfe_tb;
       drain = -NEVER_NS;
       if (j - 1 > floor_commit)
         drain = drain_before(lane, bounds[j - 1 - floor_commit]);
-      from = commit_time[j] > drain ? commit_time[j] : drain;
+      from = commit_done[j] > drain ? commit_done[j] : drain;
       bounds.push_back(from + commit_bound[j]);
     end
 
@@ -710,6 +715,7 @@ module wfe_tb;
 
   apb_request_t apb_queue [$];
   apb_request_t apb_current;
+  real apb_start;
   int apb_state;
   int apb_wait;
   int apb_issued;
@@ -754,7 +760,7 @@ module wfe_tb;
             event_clear_end[b] = $realtime;
           end
       if (commit)
-        add_commit(registers.staged(), commit_bound_ns);
+        add_commit(registers.staged(), apb_start, commit_bound_ns);
     end else begin
       expected_error = registers.read(request.address, expected, known);
       if (error !== expected_error)
@@ -801,6 +807,7 @@ module wfe_tb;
       if (apb_queue.size() > 0) begin
         next = apb_queue.pop_front();
         apb_current = next;
+        apb_start = $realtime;
         psel <= 1;
         penable <= 0;
         pwrite <= next.write;
@@ -899,12 +906,12 @@ module wfe_tb;
       $display("%0.3f ns: presetn low", $realtime);
     presetn = 0;
     for (int j = 0; j < commit_set.size(); j++)
-      if (commit_time[j] + commit_bound[j] > $realtime)
+      if (commit_done[j] + commit_bound[j] > $realtime)
         commit_doubt[j] = 1;
 
     // The register file holds its reset values from here on, and a crossing
     // under way may carry them, so the reset set is possible but not certain.
-    add_commit(reset_set(), apb_reset_bound_ns);
+    add_commit(reset_set(), $realtime, apb_reset_bound_ns);
     for (int b = 0; b < 12; b++) begin
       event_clear_start[b] = $realtime;
       event_clear_end[b] = NEVER_NS;
@@ -913,7 +920,7 @@ module wfe_tb;
 
   task automatic release_apb_reset();
     presetn = 1;
-    add_commit(reset_set(), apb_reset_bound_ns);
+    add_commit(reset_set(), $realtime, apb_reset_bound_ns);
     for (int b = 0; b < 12; b++)
       event_clear_end[b] = $realtime + 2 * PCLK_PERIOD_NS;
   endtask
@@ -1619,6 +1626,7 @@ module wfe_tb;
     registers = new();
     commit_set.delete();
     commit_time.delete();
+    commit_done.delete();
     commit_bound.delete();
     commit_doubt.delete();
     floor_commit = 0;
@@ -1638,6 +1646,7 @@ module wfe_tb;
     apb_completed = 0;
     apb_low_edges = 0;
     apb_last_data = 0;
+    apb_start = 0.0;
     for (int b = 0; b < 12; b++) begin
       event_first[b] = -NEVER_NS;
       event_out[b] = -NEVER_NS;
