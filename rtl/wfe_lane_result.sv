@@ -319,6 +319,10 @@ module wfe_lane_result
   logic lead_hold;
 
   assign lead_hold = head.lead && head.offset != 7'd0;
+
+  // the only row of a partition has no LEAD row and nothing ahead of it to wait for
+  logic lone;
+  assign lone = head_last && head.position == '0;
   assign flush_step = flushing && room;
   assign take = !flushing && head_valid && head_last_known && room;
   assign queue_pop = take;
@@ -361,7 +365,7 @@ module wfe_lane_result
   always_ff @(posedge clk) begin
     if (rst) begin
       flushing <= 1'b0;
-    end else if (take && lead_hold && head_last) begin
+    end else if (take && lead_hold && head_last && !lone) begin
       flushing <= 1'b1;
     end else if (flush_step && flush_row == flush_end) begin
       flushing <= 1'b0;
@@ -395,7 +399,7 @@ module wfe_lane_result
     if (rst) begin
       emit_valid <= 1'b0;
     end else begin
-      emit_valid <= flush_step || (take && (!lead_hold || lead_inside));
+      emit_valid <= flush_step || (take && (!lead_hold || lead_inside || lone));
     end
   end
 
@@ -410,14 +414,14 @@ module wfe_lane_result
       emit_value <= 32'd0;
       emit_release <= flush_row == flush_end;
     end else begin
-      emit_from_buffer <= lead_hold;
+      emit_from_buffer <= lead_hold && !lone;
       emit_read_value <= !lead_hold && head.offset != 7'd0 && lag_inside;
-      emit_row <= lead_hold ? lead_row : head.row;
+      emit_row <= (lead_hold && !lone) ? lead_row : head.row;
       emit_first <= head.first;
       emit_part <= head.part;
-      emit_outside <= !lead_hold && head.offset != 7'd0 && !lag_inside;
-      emit_value <= (lead_hold || head.offset == 7'd0) ? head.value : 32'd0;
-      emit_release <= !lead_hold && head_last;
+      emit_outside <= head.offset != 7'd0 && (lead_hold ? lone : !lag_inside);
+      emit_value <= (lead_hold && !lone) || head.offset == 7'd0 ? head.value : 32'd0;
+      emit_release <= (!lead_hold || lone) && head_last;
     end
     if (!flush_step) begin
       emit_agg <= head.agg;
