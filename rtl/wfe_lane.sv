@@ -134,6 +134,7 @@ module wfe_lane
   logic [ROW_BITS-1:0] row_floor;
   logic [ROW_BITS-1:0] row_first;
   logic [POSITION_BITS-1:0] row_position;
+  logic                row_error;
   logic [PART_BITS-1:0] row_part;
   logic                row_new_partition;
   config_t             row_config;
@@ -161,6 +162,9 @@ module wfe_lane
     .row_floor           (row_floor),
     .row_first           (row_first),
     .row_position        (row_position),
+    .row_error           (row_error),
+    .check_row           (check_row),
+    .check_error         (check_error),
     .row_part            (row_part),
     .row_new_partition   (row_new_partition),
     .row_config          (row_config),
@@ -209,6 +213,7 @@ module wfe_lane
   logic [47:0]         done_suffix;
   logic                done_empty;
   logic [POSITION_BITS-1:0] done_position;
+  logic                done_error;
   logic                done_wide;
   logic [FAST_ROWS-1:0] done_fast_mask;
   logic [31:0]         done_fast_value [FAST_ROWS];
@@ -226,6 +231,7 @@ module wfe_lane
     .row_floor           (row_floor),
     .row_first           (row_first),
     .row_position        (row_position),
+    .row_error           (row_error),
     .row_part            (row_part),
     .row_new_partition   (row_new_partition),
     .row_config          (row_config),
@@ -275,6 +281,7 @@ module wfe_lane
     .done_suffix         (done_suffix),
     .done_empty          (done_empty),
     .done_position       (done_position),
+    .done_error          (done_error),
     .done_wide           (done_wide),
     .done_fast_mask      (done_fast_mask),
     .done_fast_value     (done_fast_value),
@@ -372,8 +379,7 @@ module wfe_lane
     .part_first_index (part_first_index),
     .accepted_end     (accepted_end),
     .part_release     (part_release),
-    .check_row        (check_row),
-    .check_error      (check_error),
+    .done_error       (done_error),
     .delay_wen        (delay_wen),
     .delay_waddr      (delay_waddr),
     .delay_wdata      (delay_wdata),

@@ -29,6 +29,9 @@ module wfe_lane_current
   output logic [ROW_BITS-1:0] row_floor,
   output logic [ROW_BITS-1:0] row_first,
   output logic [POSITION_BITS-1:0] row_position,
+  output logic                row_error,
+  output logic [ROW_BITS-1:0] check_row,
+  input  logic                check_error,
   output logic [PART_BITS-1:0] row_part,
   output logic                row_new_partition,
   output config_t             row_config,
@@ -129,6 +132,9 @@ module wfe_lane_current
   logic                started;
 
   assign head_number = queue_number[queue_read];
+
+  // the index-error bit is read while the row's ring place is still its own
+  assign check_row = head_number;
   assign head_key = queue_row[queue_read][63:32];
   assign head_value = queue_row[queue_read][31:0];
   assign part_next = part_index + 1'b1;
@@ -194,6 +200,7 @@ module wfe_lane_current
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       row_position <= head_first ? '0 : next_position;
+      row_error <= check_error;
       row_number <= head_number;
       row_key <= head_key;
       row_value <= head_value;

@@ -22,6 +22,7 @@ module wfe_lane_frame
   input  logic [ROW_BITS-1:0] row_floor,
   input  logic [ROW_BITS-1:0] row_first,
   input  logic [POSITION_BITS-1:0] row_position,
+  input  logic                row_error,
   input  logic [PART_BITS-1:0] row_part,
   input  logic                row_new_partition,
   input  config_t             row_config,
@@ -83,6 +84,7 @@ module wfe_lane_frame
   output logic [47:0]         done_suffix,
   output logic                done_empty,
   output logic [POSITION_BITS-1:0] done_position,
+  output logic                done_error,
   output logic                done_wide,
   output logic [FAST_ROWS-1:0] done_fast_mask,
   output logic [31:0]         done_fast_value [FAST_ROWS],
@@ -123,6 +125,7 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] floor_row;
   logic [ROW_BITS-1:0] first;
   logic [POSITION_BITS-1:0] position;
+  logic                index_error;
   logic [PART_BITS-1:0] part;
   logic                new_partition;
   config_t             cfg;
@@ -162,6 +165,7 @@ module wfe_lane_frame
       floor_row <= row_floor;
       first <= row_first;
       position <= row_position;
+      index_error <= row_error;
       part <= row_part;
       new_partition <= row_new_partition;
     end
@@ -937,6 +941,7 @@ module wfe_lane_frame
       done_suffix <= suffix_out;
       done_empty <= frame_empty;
       done_position <= position;
+      done_error <= index_error;
       done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;
       for (int i = 0; i < FAST_ROWS; i++) begin
         done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];

@@ -47,19 +47,20 @@ module wfe_lane_input
 );
 
   // skid buffer
-  logic [89:0] skid_data [2];
+  // the configuration slot is bound when the row is taken at the port
+  logic [90:0] skid_data [2];
   logic [1:0]  skid_count;
   logic        skid_read;
   logic        skid_pop;
   logic        skid_push;
-  logic [89:0] head;
+  logic [90:0] head;
 
   assign skid_push = in_valid && in_ready;
   assign head = skid_data[skid_read];
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
-      skid_data[skid_read ^ (skid_count != 2'd0)] <= {in_flags, in_index, in_value, in_key};
+      skid_data[skid_read ^ (skid_count != 2'd0)] <= {newest, in_flags, in_index, in_value, in_key};
     end
   end
 
@@ -81,12 +82,14 @@ module wfe_lane_input
   logic [23:0] head_index;
   logic        head_first;
   logic        head_last;
+  logic        head_slot;
 
   assign head_key = head[31:0];
   assign head_value = head[63:32];
   assign head_index = head[87:64];
   assign head_first = head[88];
   assign head_last = head[89];
+  assign head_slot = head[90];
 
   // row numbering and partitions
   logic [ROW_BITS-1:0] next_row;
@@ -184,7 +187,7 @@ module wfe_lane_input
       if (new_partition) begin
         part_first_row[part_tail] <= next_row;
         part_first_index[part_tail] <= head_index;
-        part_slot[part_tail] <= newest;
+        part_slot[part_tail] <= head_slot;
         part_last_row[part_tail] <= next_row;
         if (!start_pending) begin
           part_last_row[part_current] <= next_row - 1'b1;
@@ -195,12 +198,19 @@ module wfe_lane_input
     end
   end
 
+  // rows still in the skid buffer hold their slot too
   always_comb begin
     slot_in_use = 2'b00;
     for (int entry = 0; entry < PARTITIONS; entry++) begin
       if (part_valid[entry]) begin
         slot_in_use[part_slot[entry]] = 1'b1;
       end
+    end
+    if (skid_count != 2'd0) begin
+      slot_in_use[skid_data[skid_read][90]] = 1'b1;
+    end
+    if (skid_count == 2'd2) begin
+      slot_in_use[skid_data[!skid_read][90]] = 1'b1;
     end
   end
 

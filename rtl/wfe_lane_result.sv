@@ -35,8 +35,7 @@ module wfe_lane_result
   input  logic [23:0]         part_first_index [PARTITIONS],
   input  logic [ROW_BITS-1:0] accepted_end,
   output logic                part_release,
-  output logic [ROW_BITS-1:0] check_row,
-  input  logic                check_error,
+  input  logic                done_error,
 
   // delay buffer
   output logic                delay_wen,
@@ -79,6 +78,7 @@ module wfe_lane_result
     logic [47:0]         suffix;
     logic                empty;
     logic [POSITION_BITS-1:0] position;
+    logic                error;
     logic                wide;
   } row_t;
 
@@ -139,6 +139,7 @@ module wfe_lane_result
       stage1.suffix <= done_suffix;
       stage1.empty <= done_empty;
       stage1.position <= done_position;
+      stage1.error <= done_error;
       stage1.wide <= done_wide;
       fast_mask1 <= done_fast_mask;
       fast_value1 <= done_fast_value;
@@ -246,6 +247,7 @@ module wfe_lane_result
     logic [47:0]         agg;
     logic                overflow;
     logic                empty;
+    logic                error;
     logic                wide;
   } result_t;
 
@@ -272,6 +274,7 @@ module wfe_lane_result
       queue[queue_write].overflow <= stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
       queue[queue_write].empty <= stage4.empty;
       queue[queue_write].position <= stage4.position;
+      queue[queue_write].error <= stage4.error;
       queue[queue_write].wide <= stage4.wide;
     end
   end
@@ -309,8 +312,7 @@ module wfe_lane_result
   assign head_valid = queue_count != 4'd0;
   assign head_last_known = part_end_known[head.part] || $signed(accepted_end - head.row) > 1;
   assign head_last = part_end_known[head.part] && part_last_row[head.part] == head.row;
-  assign check_row = head.row;
-  assign head_error = check_error;
+  assign head_error = head.error;
   assign room = (out_count + {2'd0, emit_valid}) < 3'd3;
 
   // the next action: one row from the queue, or one row of a LEAD flush
