@@ -50,10 +50,10 @@ module wfe_front_stack
 
   // word reads, last word first, while the write queue has room for every
   // word in flight
-  logic [3:0] queue_count;
+  logic [2:0] queue_count;
   logic [2:0] in_flight;
 
-  assign issue = reading && !ring_busy && (queue_count + 4'(in_flight)) < 4'd7;
+  assign issue = reading && !ring_busy && (queue_count + in_flight) < 3'd4;
   assign ring_ce = issue;
   assign ring_addr = word_row[8:1];
 
@@ -224,15 +224,15 @@ module wfe_front_stack
     logic                last;
   } word_t;
 
-  word_t      queue [8];
-  logic [2:0] queue_read;
-  logic [2:0] queue_write;
+  word_t      queue [4];
+  logic [1:0] queue_read;
+  logic [1:0] queue_write;
   word_t      head;
   logic       write;
 
   assign in_flight = {2'd0, back_valid} + {2'd0, pair_valid} + {2'd0, sum_valid};
   assign head = queue[queue_read];
-  assign write = queue_count != 4'd0 && !port_taken;
+  assign write = queue_count != 3'd0 && !port_taken;
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
@@ -244,13 +244,13 @@ module wfe_front_stack
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
-      queue_write <= 3'd0;
-      queue_count <= 4'd0;
+      queue_read <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
     end else begin
-      queue_write <= queue_write + 3'(sum_valid);
-      queue_read <= queue_read + 3'(write);
-      queue_count <= queue_count + 4'(sum_valid) - 4'(write);
+      queue_write <= queue_write + 2'(sum_valid);
+      queue_read <= queue_read + 2'(write);
+      queue_count <= queue_count + 3'(sum_valid) - 3'(write);
     end
   end
 
@@ -271,6 +271,6 @@ module wfe_front_stack
   assign front_even_wdata = {48'd0, head.even_key, head.even_suffix};
   assign front_odd_wdata = {48'd0, head.odd_key, head.odd_suffix};
 
-  assign busy = reading || back_valid || pair_valid || sum_valid || queue_count != 4'd0;
+  assign busy = reading || back_valid || pair_valid || sum_valid || queue_count != 3'd0;
 
 endmodule

@@ -204,7 +204,6 @@ module wfe_lane
   logic                done_valid;
   logic [ROW_BITS-1:0] done_row;
   logic [31:0]         done_value;
-  logic [ROW_BITS-1:0] done_first;
   logic [PART_BITS-1:0] done_part;
   logic                done_new_partition;
   config_t             done_config;
@@ -272,7 +271,6 @@ module wfe_lane
     .done_valid          (done_valid),
     .done_row            (done_row),
     .done_value          (done_value),
-    .done_first          (done_first),
     .done_part           (done_part),
     .done_new_partition  (done_new_partition),
     .done_config         (done_config),
@@ -361,7 +359,6 @@ module wfe_lane
     .done_valid       (done_valid),
     .done_row         (done_row),
     .done_value       (done_value),
-    .done_first       (done_first),
     .done_part        (done_part),
     .done_config      (done_config),
     .done_source      (done_source),

@@ -75,7 +75,6 @@ module wfe_lane_frame
   output logic                done_valid,
   output logic [ROW_BITS-1:0] done_row,
   output logic [31:0]         done_value,
-  output logic [ROW_BITS-1:0] done_first,
   output logic [PART_BITS-1:0] done_part,
   output logic                done_new_partition,
   output config_t             done_config,
@@ -932,7 +931,6 @@ module wfe_lane_frame
     if (finishing) begin
       done_row <= c;
       done_value <= value;
-      done_first <= first;
       done_part <= part;
       done_new_partition <= new_partition;
       done_config <= cfg;

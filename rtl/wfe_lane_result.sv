@@ -14,7 +14,6 @@ module wfe_lane_result
   input  logic                done_valid,
   input  logic [ROW_BITS-1:0] done_row,
   input  logic [31:0]         done_value,
-  input  logic [ROW_BITS-1:0] done_first,
   input  logic [PART_BITS-1:0] done_part,
   input  config_t             done_config,
   input  logic [1:0]          done_source,
@@ -68,7 +67,6 @@ module wfe_lane_result
   typedef struct packed {
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
-    logic [ROW_BITS-1:0] first;
     logic [PART_BITS-1:0] part;
     logic [1:0]          aggregate;
     logic                lead;
@@ -82,7 +80,7 @@ module wfe_lane_result
     logic                wide;
   } row_t;
 
-  // stage 1: recent rows, first half of the tree
+  // stage 1: recent rows, first half of the tree from the frame's registers
   row_t        stage1;
   row_t        stage2;
   row_t        stage3;
@@ -102,12 +100,11 @@ module wfe_lane_result
 
   logic [39:0]       leaf [LEAVES];
   logic [39:0]       level2 [4];
-  logic [FAST_ROWS-1:0] fast_mask1;
-  logic [31:0]       fast_value1 [FAST_ROWS];
+  logic [39:0]       partial1 [4];
 
   always_comb begin
     for (int i = 0; i < LEAVES; i++) begin
-      leaf[i] = (i < FAST_ROWS && fast_mask1[i]) ? {{8{fast_value1[i][31]}}, fast_value1[i]} : identity_of(stage1.aggregate);
+      leaf[i] = (i < FAST_ROWS && done_fast_mask[i]) ? {{8{done_fast_value[i][31]}}, done_fast_value[i]} : identity_of(done_config.aggregate);
     end
   end
 
@@ -129,7 +126,6 @@ module wfe_lane_result
     if (done_valid) begin
       stage1.row <= done_row;
       stage1.value <= done_value;
-      stage1.first <= done_first;
       stage1.part <= done_part;
       stage1.aggregate <= done_config.aggregate;
       stage1.lead <= done_config.lead;
@@ -141,8 +137,7 @@ module wfe_lane_result
       stage1.position <= done_position;
       stage1.error <= done_error;
       stage1.wide <= done_wide;
-      fast_mask1 <= done_fast_mask;
-      fast_value1 <= done_fast_value;
+      partial1 <= level2;
     end
   end
 
@@ -155,7 +150,7 @@ module wfe_lane_result
     end
 
     wfe_reduce #(.COUNT(LEAVES/4), .WIDTH(40)) u_reduce (
-      .aggregate (stage1.aggregate),
+      .aggregate (done_config.aggregate),
       .values    (quarter[q]),
       .total     (level2[q])
     );
@@ -168,7 +163,7 @@ module wfe_lane_result
   always_ff @(posedge clk) begin
     if (valid1) begin
       stage2 <= stage1;
-      partial2 <= level2;
+      partial2 <= partial1;
     end
   end
 
@@ -239,7 +234,6 @@ module wfe_lane_result
   typedef struct packed {
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
-    logic [ROW_BITS-1:0] first;
     logic [POSITION_BITS-1:0] position;
     logic [PART_BITS-1:0] part;
     logic                lead;
@@ -266,7 +260,6 @@ module wfe_lane_result
     if (valid4) begin
       queue[queue_write].row <= stage4.row;
       queue[queue_write].value <= stage4.value;
-      queue[queue_write].first <= stage4.first;
       queue[queue_write].part <= stage4.part;
       queue[queue_write].lead <= stage4.lead;
       queue[queue_write].offset <= stage4.offset;
@@ -303,7 +296,6 @@ module wfe_lane_result
   logic                flushing;
   logic [ROW_BITS-1:0] flush_row;
   logic [ROW_BITS-1:0] flush_end;
-  logic [ROW_BITS-1:0] flush_first;
   logic [PART_BITS-1:0] flush_part;
   logic                room;
   logic                emit_valid;
@@ -378,7 +370,6 @@ module wfe_lane_result
     if (take && lead_hold && head_last) begin
       flush_row <= lead_inside ? lead_row + 1'b1 : head.row - ROW_BITS'(head.position);
       flush_end <= head.row;
-      flush_first <= head.first;
       flush_part <= head.part;
     end else if (flush_step) begin
       flush_row <= flush_row + 1'b1;
@@ -390,7 +381,6 @@ module wfe_lane_result
   logic                emit_read_value;
   logic                emit_outside;
   logic [ROW_BITS-1:0] emit_row;
-  logic [ROW_BITS-1:0] emit_first;
   logic [PART_BITS-1:0] emit_part;
   logic [31:0]         emit_value;
   logic [47:0]         emit_agg;
@@ -410,7 +400,6 @@ module wfe_lane_result
       emit_from_buffer <= 1'b1;
       emit_read_value <= 1'b0;
       emit_row <= flush_row;
-      emit_first <= flush_first;
       emit_part <= flush_part;
       emit_outside <= 1'b1;
       emit_value <= 32'd0;
@@ -419,7 +408,6 @@ module wfe_lane_result
       emit_from_buffer <= lead_hold && !lone;
       emit_read_value <= !lead_hold && head.offset != 7'd0 && lag_inside;
       emit_row <= (lead_hold && !lone) ? lead_row : head.row;
-      emit_first <= head.first;
       emit_part <= head.part;
       emit_outside <= head.offset != 7'd0 && (lead_hold ? lone : !lag_inside);
       emit_value <= (lead_hold && !lone) || head.offset == 7'd0 ? head.value : 32'd0;
