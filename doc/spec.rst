@@ -8,9 +8,11 @@ one result per row: an aggregate (SUM, COUNT, MIN or MAX) over the frame and a
 LEAD or LAG value. The block is one flat level, ``wfe``, in ASAP7 at 900 MHz
 (SS, 0.63 V, 100 C). The chip carries 16 copies, one per query pipeline.
 
-The ports and registers are listed in :doc:`interface`. This document gives the
-behaviour that a result must show, then the implementation: memories, clocks,
-resets, floorplan and the budgets behind them.
+The ports and registers are listed in the Compass-WFE interface document, and
+the Compass-WFE integration notes cover clocks, resets, scan and hand-off
+views. This document first gives the behaviour that a result must show, then
+the implementation: the lane as built, its memories, throughput, size, timing,
+floorplan and power grid.
 
 Rows and partitions
 -------------------
@@ -36,9 +38,10 @@ always carries the expected index.
 Frames
 ------
 
-Each partition uses the configuration that its lane holds when the partition's
-first row is accepted. The configuration gives a start mode, an end mode, two
-unsigned 32-bit offsets, the aggregate and the offset function.
+Each partition uses the configuration set that its lane holds at the ``clk``
+edge where the handshake of the partition's first row completes. The set gives
+a start mode, an end mode, two unsigned 32-bit offsets, the aggregate and the
+offset function.
 
 For the current row ``c`` with key ``k``, in a partition of rows ``p0`` to
 ``p1``, the thresholds are computed in 34-bit signed arithmetic, so they never
@@ -82,10 +85,11 @@ the wide-frame flag. The rule is exact:
    the result is wide.
 6. The result covers rows ``sc`` to ``ec`` and is empty when ``ec < sc``.
 
-Frames whose span from ``lo`` through the row after the frame is at most 510
-rows are therefore always exact. An UNBOUNDED start keeps no rows behind the
-current row, so running aggregates are exact over partitions of any length.
-Examples:
+In practice a frame of up to 510 rows is always exact. A frame of 511 rows is
+exact only when ``lo`` is even, and one of 512 rows only when it also ends on
+the partition's last row, so the lane falls two rows short of the plan's 512.
+An UNBOUNDED start keeps no rows behind the current row, so running aggregates
+are exact over partitions of any length. Examples:
 
 - ``100 PRECEDING AND CURRENT ROW`` on keys 0, 1, 2 and so on is exact.
 - ``511 PRECEDING AND CURRENT ROW`` on consecutive keys: for row 600 the true
@@ -144,51 +148,480 @@ in the EVENT register.
 Configuration
 -------------
 
-Software writes the staging registers over APB and then writes COMMIT. The
-whole set crosses to the core clock as held data with one synchronised toggle,
-lands in a core copy at the west end and travels east through one register
-stage per lane. Each lane keeps two configuration slots. A partition takes the
-newest set that its lane holds when its first row is accepted, and its entry in
-the boundary queue names the slot, so rows that are still draining keep their
-own set. A lane does not accept rows (``inK_ready`` low) until it holds a set.
-While both slots are in use, a newer set waits in the lane's pipeline register
-until the older partition has drained.
+Software writes the staging registers over APB and then writes COMMIT
+(CONTROL bit 0). The whole set crosses to the core clock as held data with one
+synchronised toggle, lands in a core copy at the west end and travels east
+through one register stage per lane. We call one such transfer a send. A send
+starts after a COMMIT, once after the APB reset, and in answer to the core's
+request after a core reset. CONTROL bit 0 reads 1 while any send is in flight
+or waiting to start. A COMMIT written meanwhile waits with ``pready`` low until
+no send is in flight or waiting, that is until the core has acknowledged
+them.
+
+Each lane keeps two configuration slots. A partition binds the set that its
+lane holds at the ``clk`` edge where its first row's handshake completes, and
+its entry in the boundary queue names the slot, so rows that are still draining
+keep their own set. A new set goes into the slot that does not hold the lane's
+newest set. It waits in the lane's hop register while a partition in flight, or
+a row still in the lane's input buffer, uses that slot, and a later set that
+arrives meanwhile replaces it. A lane does not accept rows (``inK_ready`` low)
+until it holds a set.
+
+When no other send is in flight, a set committed by a COMMIT access reaches
+every lane within 3 ``pclk`` plus 8 ``clk`` cycles after the access completes
+(38.9 ns at the functional clocks). A partition whose first row is accepted
+before the COMMIT transfer starts uses an older set. One accepted after that
+bound uses the new set, unless the slot rule above holds the set back. In
+between the order is free, and a partition uses either set as a whole.
 
 After the core reset ends, the core copy asks for the committed set again, and
 the register file sends it. After the APB reset ends, the register file holds
 its reset values and sends them as if they had been committed, so the lanes
-and the registers always agree.
+and the registers agree again. Before them a lane may receive one extra set
+equal to the last one sent, because the APB reset returns the send toggle to
+its reset value and the core may take that as a new send. The order of the two
+is fixed and their timing is free, but the reset values reach every lane
+within 5 ``pclk`` plus 8 ``clk`` cycles after ``presetn`` rises. A commit that
+has not reached the lanes when ``presetn`` falls may be lost.
+
+Lane status (STATUS busy and holds a set) and events reach the ``pclk`` side
+within 12 ``pclk`` cycles. Events are held in the core until the ``pclk`` side
+acknowledges them through a toggle handshake, so two events of one lane in
+quick succession both set their bits. EVENT bits are sticky, and a new event
+wins over a clear in the same cycle.
 
 Resets
 ------
 
-Each clock domain has its own reset. Both the assertion and the release are
-synchronised to the domain's clock with two flip-flops, so the ports change
-only on clock edges and a neighbour never sees a partial transfer. Clocks must
-run while a reset is asserted.
+Each clock domain has its own reset. Both the assertion and the release pass a
+two-flop synchroniser on the domain's clock, so the ports change only on clock
+edges and a neighbour never sees a partial transfer. Clocks must run while a
+reset is asserted.
 
 ================ =============================================================
 event            behaviour
 ================ =============================================================
-``rst_n`` low    Two ``clk`` edges after ``rst_n`` falls, every core register
-                 is cleared: rows and results in flight are discarded,
-                 ``inK_ready`` and ``outK_valid`` go low. A transfer that
-                 completes before that edge is part of the old run.
-``rst_n`` high   Two ``clk`` edges after ``rst_n`` rises the core leaves reset,
-                 requests the configuration and raises ``inK_ready`` once the
-                 lane holds it. The APB registers, including EVENT, keep their
-                 contents.
-``presetn`` low  Two ``pclk`` edges after ``presetn`` falls, the register file
-                 is cleared and ``pready`` goes low. The lanes keep running
-                 with the sets they hold.
-``presetn`` high The registers hold their reset values and the register file
-                 sends them to the core as one commit.
+``rst_n`` low    The synchronised reset level rises on the second ``clk``
+                 edge after ``rst_n`` falls. ``inK_ready`` and ``outK_valid``
+                 are gated by that level, so they drop then, and the core
+                 registers are cleared on the third edge. Rows and results in
+                 flight are discarded. A transfer that completes on the first
+                 or second edge belongs to the old run: a row taken then is
+                 discarded, a result taken then is valid.
+``rst_n`` high   The level falls two ``clk`` edges after ``rst_n`` rises. The
+                 core then requests the configuration and raises
+                 ``inK_ready`` once the lane holds it. The APB registers,
+                 including EVENT, keep their contents.
+``presetn`` low  The same on ``pclk``: the level rises on the second edge,
+                 ``pready`` drops with it, and the register file is cleared on
+                 the third edge. The lanes keep running with the sets they
+                 hold.
+``presetn`` high The level falls two ``pclk`` edges after ``presetn`` rises.
+                 The registers hold their reset values and the register file
+                 sends them to the core (see Configuration).
 ================ =============================================================
 
-The minimum reset length is 4 cycles of the domain's clock: two to pass the
-synchroniser and two more for the registers that the reset clears and for the
-crossings that it must restart. Both resets may be asserted together in any
-order.
+Each reset must be low across at least 4 rising edges of its domain's clock:
+two to pass the synchroniser and two more for the registers that the reset
+clears and for the crossings that it must restart. Either reset may be
+asserted alone, and both may be asserted together in any order.
+
+At power-up both resets must be asserted. The send toggle of the
+configuration crossing has no defined value until the APB reset clears it on
+its third ``pclk`` edge, and the held set has none until the first send. The
+toggle's change at that edge takes up to 4 ``clk`` edges to reach the core
+copy, which must still be in reset to drop it. ``rst_n``
+must therefore stay low until ``presetn`` has been low across 3 ``pclk`` edges
+and 2 more ``clk`` edges have passed. At the functional clocks this holds when
+``rst_n`` stays low until ``presetn`` has been low across 4 ``pclk`` edges.
 
 In ``test_mode`` the synchronisers are bypassed, so the reset ports act on the
 registers directly during scan test.
+
+Lane as built
+-------------
+
+A lane is a pipeline from the row port to the result port, with its six
+memories beside it. Rows enter the input unit, which writes them in pairs into
+three copies of the row buffer. The current-row reader streams them back in
+order and computes each row's thresholds. The frame stage moves the two
+pointers for one row at a time, and the result pipeline combines the partial
+aggregates, attaches LEAD or LAG and leaves through a small output buffer.
+
+The aggregate over a frame is split into three parts. Take ``64 PRECEDING AND
+CURRENT ROW`` on consecutive keys at row 1000, whose frame is rows 936 to 1000.
+The front stack might hold rows 936 to 970 as suffix aggregates, so its entry
+for row 936 is the aggregate of 936 to 970. Rows 971 to 990 might form the
+middle segment, being rebuilt into the front-stack macros in the background,
+with their aggregate held as one value. Rows 991 to 1000 form the back region,
+summed by a running accumulator as the end pointer steps over them. The result
+is the combination of the three. When the start pointer has used up the front
+stack, the middle segment becomes the new front stack and the back region the
+next middle segment.
+
+Input
+~~~~~
+
+The input unit has a two-entry skid buffer with a registered ready, so
+``inK_ready`` comes from a register. The slot of the lane's newest set is
+stored with every row as it is taken at the port. Rows are numbered in 12 bits
+in arrival order. Every two rows that the lane compares lie within the ring's
+512 rows plus the 127 rows that LEAD holds back and the few rows in the lane's
+queues, under 700 in all, far inside the 2,048 rows that a signed 12-bit
+difference resolves.
+
+An even row waits in the pair register. The odd row after it completes the
+word, and one write stores both rows in all three copies of the row buffer. An
+even row whose partner is not accepted in the next cycle is written alone, and
+the word is written again when the partner comes. A word may be overwritten
+only while ``(next_row | 1) - lo <= 511``, where ``lo`` comes back from the
+frame stage.
+
+Partition boundaries go into a 16-entry queue, one entry per partition in
+flight: first row number, first index, configuration slot, last row and
+whether that is known yet. An entry lives from the partition's first row to
+its last result, which is about as many cycles as the lane's pipeline is long,
+so one-row partitions at one a cycle need that many entries. The index check
+keeps one error bit for each of the 512 ring places, which the current-row
+reader reads while the place still holds its row.
+
+Current row
+~~~~~~~~~~~
+
+The current-row reader reads the current copy in row order, a word (two rows)
+per read, into an 8-row queue. For the row at its head it computes both
+thresholds in 34 bits, the floor ``f``, the partition's first row and the
+row's position in its partition. The position saturates at 255 in 8 bits,
+which is enough because LEAD and LAG only ask whether it is at least ``n``.
+
+Frame pointers
+~~~~~~~~~~~~~~
+
+The end pointer works on a window of 16 key and value registers: the 8 most
+recent rows behind the frame end and 8 look-ahead rows, refilled from the end
+copy two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4``
+look-ahead keys with ``Te`` and the partition's last row, steps over the rows
+of the frame and shifts the window by the step count. Every row that it passes
+goes to the back aggregate as part of a step group of four masked values.
+
+The start pointer works on a window of 8 front-stack entries, each a key and a
+48-bit suffix aggregate, refilled from the front-stack macros one word of each
+(an even and an odd entry) per read, or loaded straight from a rebuild. Each
+cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
+behind the floor. The oldest row still needed, ``lo``, is the start or the
+current row, whichever is older (the current row for an UNBOUNDED start), and
+it returns to the input unit.
+
+Three mechanisms keep the start pointer supplied once the front stack runs
+out:
+
+- Background rebuild. While the front stack still serves, the back region is
+  handed to the rebuild as the middle segment once the rows left in the front
+  are at most the back rows plus 8 and the back holds more than 8 rows. When
+  the front runs out, the start swaps to the middle segment and needs only the
+  window's refill from the macros, not a rebuild.
+- Fast path. A start that lies among the 8 recent rows, or the rows stepped in
+  this cycle, is summed straight from the window by a tree in the result
+  pipeline. Frames of up to 8 rows therefore never rebuild.
+- Foreground rebuild. A start that must enter a back region of more than 8
+  rows with no middle segment ready waits while the back region is rebuilt.
+  The rebuild's entries go straight into the start window.
+
+Front stack
+~~~~~~~~~~~
+
+A rebuild reads its rows from the start copy, last word first, forms each
+pair's aggregate one stage ahead, and runs the suffix loop with one operator
+per cycle, two rows a cycle. Finished words wait in an 8-word queue and are
+written into the even and odd macros whenever the start window is not reading
+them. Each macro has its own write enable, because the word at a region's edge
+can hold one row of the working front stack. COUNT is a sum of ones here and
+in every other sum, so no unit counts rows by subtraction.
+
+Back aggregate
+~~~~~~~~~~~~~~
+
+Each step group is reduced in two registered stages (pairs, then the two
+pairs) ahead of a 56-bit accumulator. At a background rebuild the accumulator
+value moves to the middle value and the accumulator restarts. A result reads
+both exactly four cycles after its row's last step, which its pipeline
+matches.
+
+Result and LEAD/LAG
+~~~~~~~~~~~~~~~~~~~
+
+The result pipeline has five stages: the finished-row register, two stages of
+the fast-path tree, one that reads the middle and back values and one that
+adds the front suffix. Results then wait in an 8-entry queue. The queue's
+credit counts the rows in the stages, so a full queue holds the pointers and
+no result is dropped.
+
+The LEAD and LAG stage uses the 128 x 64 delay buffer, one write and at most
+one read per row. Every row's value is written for LAG, and ``LAG n`` reads
+the value written ``n`` rows earlier. ``LEAD n`` writes each finished result
+(aggregate and flags) instead, and emits the result of row ``c - n`` with row
+``c``'s value when row ``c`` is taken. At the partition's end the results still
+waiting are flushed with the outside flag, and the only row of a one-row
+partition leaves at once. An offset of 0 takes the row's own value, because
+its entry is being written in the same cycle. Indices are counted in emission
+order from the partition's first index. A 4-entry output buffer with a
+registered valid drives the result port.
+
+Clocking and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has one clock gate, enabled by the reset level, ``inK_valid`` or
+the lane's busy state. The configuration hop and the two slots stay on the
+free clock, so a lane loads a set while it idles.
+
+Memories and sizes
+------------------
+
+================== ================== ========== ==================================
+instance           macro              words      contents
+================== ================== ========== ==================================
+``u_rowbuf_cur``   fakeram_256x128    256 x 128  rows ``2w`` and ``2w+1``, key and
+                                                 value each
+``u_rowbuf_end``   fakeram_256x128    256 x 128  same
+``u_rowbuf_start`` fakeram_256x128    256 x 128  same
+``u_front_even``   fakeram_256x128    256 x 128  even rows: key and 48-bit suffix
+``u_front_odd``    fakeram_256x128    256 x 128  odd rows: key and 48-bit suffix
+``u_delay``        fakeregfile_128x64 128 x 64   LAG values or waiting LEAD results
+================== ================== ========== ==================================
+
+The widths follow from the data:
+
+- A row is 32 bits of key and 32 of value, so a 128-bit word holds two rows
+  and 256 words hold 512. The 24-bit index does not fit, since two rows with
+  their indices would need 2 x 88 = 176 bits, so the lane rebuilds indices.
+- A threshold is a signed 32-bit key plus or minus an unsigned 32-bit offset.
+  It lies between -2^31 - (2^32 - 1) and 2^31 - 1 + 2^32 - 1, about
+  3 x 2^31 either way, which needs 34 signed bits.
+- A sum over 2^24 rows of 32-bit values stays below 2^55 in magnitude, so 56
+  bits hold it exactly. The front stack never covers more than 512 rows,
+  below 2^40, so its 48-bit suffix is exact. A step group or fast-path sum of
+  at most 12 rows fits the 40-bit reduction trees.
+- LAG 127 needs the 127 previous values plus the entry being written, 128
+  entries of 32 bits. A waiting LEAD result is 48 bits of aggregate and 6 flag
+  bits, 54 of the 64.
+
+Throughput
+----------
+
+The requirement is 2.6 rows per cycle over four lanes, which is 2.6 / 4 = 0.65
+rows per cycle per lane. The frame stage finishes at most one row per cycle,
+so a lane cannot pass 1.0 and the block cannot pass 4.0.
+
+Every memory is single-ported except the delay buffer. The input's writes win
+over reads on the row-buffer copies, and the rebuild's writes to the front
+stack wait for the start window's reads. A pair write stores two rows, and
+each row passes through at most one rebuild, so the port use per row is:
+
+========================== ============== ==================== ==============
+memory                     writes per row reads per row        use at 0.65
+                                                               rows per cycle
+========================== ============== ==================== ==============
+each row-buffer copy       0.5            0.5 (current, end or 0.65
+                                          rebuild reads)
+each front-stack macro     0.5 (rebuild)  0.5 (start window)   0.65
+delay buffer               1 (own port)   at most 1 (own port) 0.65 per port
+========================== ============== ==================== ==============
+
+At the required rate every port therefore has 35% of its cycles free, and a
+port is fully booked only at one row per cycle, where the lane stops anyway.
+A lone write while the input idles adds one write per word, which costs
+nothing at full input rate.
+
+The figures below come from the top-level testbench on the RTL, in the bench
+check of the sign-off command (``--only lock,design,bench``) at commit 5d2e744
+and later. Inputs are always valid and outputs always ready, and a segment's
+rate is measured between 15% and 85% of its results.
+
+=============================================== ============= ===============
+run                                             rows / cycle  against 2.6
+=============================================== ============= ===============
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.083         met
+frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
+frames of 64 rows, even and odd                 about 3.06    met
+frames of 512 rows, even and odd start          0.892, 0.891  missed
+one-row and two-row partitions                  4.000         met
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.122         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.419         missed
+=============================================== ============= ===============
+
+A lane-level probe outside the bench also ran sliding frames of 9 to about 30
+rows at about 0.4 rows per cycle per lane, about 1.6 for the block. These
+cases miss the requirement:
+
+- Frames of 9 to about 30 rows. They are too long for the fast path, and the
+  middle segment, which is as long as the back region, is too short to hide
+  the rebuild's latency (reads, pair stage, suffix loop, write queue and the
+  window's refill), so the start pointer waits on most rebuilds. The bench has
+  no run of these lengths yet.
+- Frames of 512 rows. With the ring full, the row after the frame can be
+  written only after the start has moved, so every row waits for the start
+  move, the ring write and the end-copy read in turn. That is about
+  4 / 0.892 = 4.5 cycles per row per lane.
+- The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
+  pointer moves 8 rows for one row while its window refills two rows per read.
+  With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
+  move at most 4 rows for one row, but the window refill would limit the rate
+  at 8 keys as well, so the run is kept and listed as a miss.
+
+Size and KEYS_PER_CYCLE
+-----------------------
+
+The plan sized the block at about 50,000 cells with ``KEYS_PER_CYCLE = 8`` and
+allowed 4 to 12 after trial synthesis. A trial synthesis of one lane at 8
+(generic Yosys and ABC mapping on ASAP7 LVT cells) gave about 85,000 cells, far
+over the 50,000 planned for the whole block. At 4 the same trial gave about
+67,000 cells per lane, so we set ``KEYS_PER_CYCLE = 4``, the smallest value
+allowed, and added the 8 recent rows so that frames of up to 8 rows keep one
+row per cycle. The flow's synthesis gives the block's figure of record, in the
+run table, and the README gives the placed count.
+
+The block is far above its planned size: four lanes at about 67,000 cells
+are some 268,000 cells, more than five times the plan and above the
+specification's ceiling of 100,000. Most of it sits in three kinds of logic
+that the plan counted too lightly:
+
+- Windows built as shift registers, whose every entry has a 5-way shift and
+  append mux.
+- Reduction trees: the step groups, the 16-leaf fast-path tree, and the three
+  48-bit operators of the rebuild.
+- Queues held in flip-flops rather than memories.
+
+The queues and windows alone hold about 6,760 flip-flops per lane:
+
+=========================== ====================== =========
+structure                   entries x bits         bits
+=========================== ====================== =========
+rebuild write queue         8 x 175                1,400
+end window                  16 x 64                1,024
+result queue                8 x 116                928
+boundary queue              16 x 51                816
+start window                8 x 80                 640
+current-row queue           8 x 76                 608
+index-error bits            512 x 1                512
+output buffer               4 x 112                448
+fast-path values            12 x 32                384
+=========================== ====================== =========
+
+Timing
+------
+
+The clock period is 1,111 ps. With 30 ps of setup uncertainty, 1,081 ps remain
+for clock-to-output, logic and setup, and the 5% late derate lengthens every
+delay in them. Four loops must close in one cycle:
+
+============================ ==================================================
+loop                         logic in the cycle
+============================ ==================================================
+end pointer                  four 34-bit compares with ``Te`` and four 12-bit
+                             compares with the partition end, the pick of the
+                             leading steps, the 5-way shift of the 16-entry
+                             window and the pointer add
+start pointer                four 34-bit compares with ``Ts`` and four 12-bit
+                             compares with the floor, the pick, the 5-way
+                             shift of the 8-entry window
+back accumulator             one 56-bit add or compare and select
+suffix loop                  one 48-bit add or compare and select
+============================ ==================================================
+
+The thresholds are computed in the current-row reader and the pair aggregates
+a stage ahead of the suffix loop, so each loop holds one compare level or one
+operator. Every macro output is registered before use. Macro addresses and
+data come from registers through the port's address mux, but the enables are
+decoded in the same cycle, the row-buffer enables behind the input's 12-bit
+capacity compare. No timing run on a placed design has measured these loops
+yet. The SRAM views are typical only, so paths through a
+macro carry a 10% derate, and their figures are estimates.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock's insertion delay does not reduce them. What does is a register's offset
+from that mean, held to 5% of the period, 56 ps (design review finding R8):
+
+============== ============= =============================================
+ports          outside       inside, after uncertainty and the worst offset
+============== ============= =============================================
+north, in*     400 ps        1,111 - 400 - 30 - 56 = 625 ps
+south, out*    450 ps        1,111 - 450 - 30 - 56 = 575 ps
+APB and irq    5.0 ns        10,000 - 5,000 - 30 = 4,970 ps
+============== ============= =============================================
+
+``inK_ready`` and ``outK_valid`` leave a register through the reset gate, and
+the ``outK_ready`` path passes the output buffer's pointer logic. ``inK_valid``
+also feeds the lane's clock gate. That gate sits above the lane's register
+tree, so its clock arrives earlier than the port registers' by the tree below
+it, and that much comes off its 625 ps.
+
+The planned clock structure runs ``clk`` unloaded from the west pin along the
+north band to the middle of the strip. A balanced two-level H then reaches one
+tap at the centre of each lane, the first level spanning one lane pitch either
+side and the second half a pitch, with equal wire and buffer counts. Each
+lane's registers, and the clock pins of its six macros, hang below its tap. A
+trunk that tapped each lane in turn would, by the design review's estimate of
+30 to 40 ps per 100 um, put lane 3 some 130 to 175 ps behind lane 0, so the
+port registers of both end lanes would lie 65 to 87 ps from the mean.
+
+Floorplan
+---------
+
+The outline is 5:1, width to height, between the sort engine to the north and
+the result writer to the south. The four lanes lie west to east, lane 0 at the
+west. Each slice holds its six macros upright in one row, flush with the south
+core edge. The macros' pins lie on one vertical edge, so they stay R0 or MY and
+face each other in pairs across three channels:
+
+``u_rowbuf_cur`` (MY), current-row channel, ``u_delay`` (R0) and
+``u_rowbuf_end`` (MY), pointer channel, ``u_rowbuf_start`` (R0) and
+``u_front_even`` (MY), aggregate channel, ``u_front_odd`` (R0).
+
+================= =============================================================
+region            contents
+================= =============================================================
+west end          clock and reset entry, reset synchronisers, APB registers,
+                  crossings, configuration root
+lane slices       six macros each, flush with the south edge, with each lane's
+                  windows and aggregator in its own channels
+north band        input stages, current-row units, thresholds, configuration
+                  and status pipeline, clock trunk
+east end          scan ports
+================= =============================================================
+
+The macro sizes fix the rest. A fakeram_256x128 is 16.72 by 84.0 um and a
+fakeregfile_128x64 8.36 by 33.6 um, so the macros cover
+20 x 1,404.48 + 4 x 280.90 = 28,089.6 + 1,123.6 = 29,213 um2. A slice needs
+5 x 16.72 + 8.36 = 91.96 um of macro width, and 84.0 um of the core height.
+
+The outline follows from the placed cell area at 50% utilization, so the core
+area is twice the cells plus the macros. The plan's estimate of 7,500 um2 of
+cells gave (7,500 + 29,213) / 0.5 = 73,426 um2, about 606 by 121 um at 5:1,
+with a north band of 121 - 84 = 37 um. The cells came out far larger, so the
+outline grew with them. The flow's floorplan settings now set a die of 907.2
+by 181.44 um (5.0:1) and a core of 902.88 by 177.12 um, 159,918 um2, which
+holds 0.5 x 159,918 - 29,213 = 50,746 um2 of cells at 50%. With a 20 um west
+end and an 8 um east end a slice is (902.88 - 28) / 4 = 218.72 um wide. After
+the macros and three 1.08 um back-to-back gaps each channel is
+(218.72 - 91.96 - 3.24) / 3 = 41.17 um, and the north band is
+177.12 - 84.0 = 93.12 um.
+
+The late change takes 3% of the block's height off the north edge,
+0.03 x 181.44 = 5.44 um. The macros, flush with the south edge, stay put, the
+north band shrinks to 87.68 um, and the same cells then fill
+50 / (1 - 5.44 / 177.12) = 51.6% of the core, which leaves 4.4 points below
+the 56% limit for the buffers and resizing that the smaller outline needs.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails, M5 straps, denser over the macros to reach their M4 pins, and M6 to M9
+straps, with the block's supply pins on M9.
+
+Static IR drop is held to 3% per rail, VDD and VSS each. That 3% is the
+block's own share, measured from its M9 supply pins. The chip's grid above
+those pins takes its own share of the chip's budget, and the two drops add.
+At full activity the macros draw 20 x 1.5 + 4 x 0.7 = 32.8 mW, about 52 mA at
+0.63 V. The cells' power comes from the workload run's activity, and no power
+run has been made yet.

@@ -1,0 +1,198 @@
+Compass-WFE design review
+=========================
+
+The plan was reviewed twice, each time from the requirements and the plan
+alone, by working concrete cases through it. The first review gave findings R1
+to R8 and the second S1 to S6. Rows P1 to P7 are faults found while the block
+was built. Bench runs name the top-level testbench's test (for example
+``wide``). Severity is high where a result is wrong, the lane deadlocks or a
+target is missed, medium where the neighbours must follow a rule or a margin
+is at risk, and low where only a document was wrong. A row marked open is not
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - 400 PRECEDING AND CURRENT ROW with LEAD 127 on consecutive keys: a
+       current stream 127 rows ahead needs 528 rows in a 512-row ring, and the
+       lane deadlocks on a frame that is not wide.
+     - high
+     - The current stream never runs ahead. LEAD keeps finished results in
+       the delay buffer, the row after a frame is compared from the window,
+       and the floor keeps the next row's word free. Frames are exact up to
+       510 rows (see P1).
+     - ``wide``: spans of 380 to 513 rows with LEAD 0, 1 and 127 and LAG 127
+   * - R2
+     - LAG 0 on a partition of more than 128 rows reads the delay-buffer entry
+       being written and returns the row 128 earlier.
+     - high
+     - Offset 0 takes the row's own value from the stream.
+     - ``wide``: LAG 0 and LEAD 0 on 300-row partitions
+   * - R3
+     - Two APB writes switch the frame and a partition starting between them
+       gets half of each. A reset of one side leaves lanes and registers
+       disagreeing. A lane with one copy applies new offsets to rows still
+       draining.
+     - high
+     - Staging registers and one COMMIT. The core asks for the set after its
+       reset and the register file resends after its own. Two slots per lane,
+       named by the boundary queue entry.
+     - ``commit``, ``resets``, ``reset_sweep``
+   * - R4
+     - ``rst_n`` falls while a row is on the port: the registered ready stays
+       high to the next edge and the row is counted as sent, then lost.
+       A lane clock gate enabled by lane state gives no edge in reset.
+     - high
+     - ``inK_ready``, ``outK_valid`` and ``pready`` are gated by the
+       synchronised reset level. The level is in every clock gate enable.
+     - ``resets``: ``rst_n`` in each tenth of the cycle with rows offered.
+       ``reset_sweep``: random start. The four-state reset simulation is not
+       written yet.
+   * - R5
+     - 3 PRECEDING AND CURRENT ROW: the start copy carries writes, refills and
+       rebuild reads, 7 cycles per 4 rows, 2.29 rows per cycle for the block.
+     - high
+     - Lazy rebuilds, and a start window of front-stack entries loaded
+       straight from the rebuild, so the start copy serves only writes and
+       rebuild reads. The fast path and the middle segment came later (S2).
+     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at about 3.06,
+       512 rows at 0.892 and 0.891, open (S4)
+   * - R6
+     - One-row partitions on all lanes, with only two partitions tracked:
+       1.3 to 1.6 rows per cycle.
+     - high
+     - Boundary queue per lane, 16 entries as built (P3).
+     - ``rate_partitions``: one- and two-row partitions at 4.000
+   * - R7
+     - A three-row partition, then idle input: the last row waits in the pair
+       register for a partner, and LEAD results past the end wait too.
+     - high
+     - A lone even row is written when its partner does not follow, and
+       rewritten with it. LEAD results left at the end are flushed flagged.
+     - ``frames`` and ``wide``: odd partitions and a LEAD partition followed
+       by idle input
+   * - R8
+     - A clock trunk tapping each lane in turn puts lanes 0 and 3 some 65 to
+       87 ps from the mean arrival, against 56 ps.
+     - high
+     - Unloaded trunk to the middle of the strip, then a balanced two-level
+       H to one tap per lane.
+     - Skew at the port registers after clock tree synthesis, in the sign-off
+       timing checks. Not run yet: the block has not been through CTS.
+   * - S1
+     - Rows of a partition whose indices are not consecutive: every result
+       after the break carries the expected index, not the row's own.
+     - high
+     - Not fixed. The row index is not stored, because the 128-bit word
+       holds two rows of key and value with no room for two 24-bit indices.
+       The specification states the consecutive-index contract, and the
+       index-error flag and EVENT bit mark each break. Open.
+     - ``frames``: indices broken at 2% of rows, flag and expected index
+       checked
+   * - S2
+     - Sliding frames a little longer than the fast path wait for a rebuild
+       on almost every row.
+     - high
+     - Fixed in part. Frames starting among the 8 recent rows take the fast
+       path, and a background rebuild prepares a middle segment. Frames of 9
+       to about 30 rows still run at about 0.4 rows per cycle per lane
+       (about 1.6 for the block). Open.
+     - ``rate_frames`` covers 1, 3, 7, 8, 64 and 512 rows. The 9 to 30 row
+       case was seen in a lane-level probe only and has no bench run yet.
+   * - S3
+     - An asynchronous reset assertion drops ``inK_ready`` between edges,
+       so a neighbour sees a partial transfer.
+     - high
+     - Fixed. Assertion is synchronised as well as release, and the ports
+       are gated by the clocked reset level.
+     - ``resets``, ``reset_sweep``
+   * - S4
+     - A 512-row frame fills the ring, so the row that would move the frame
+       on cannot be written.
+     - high
+     - Handled differently. The floor keeps the next row's word free, so the
+       lane never deadlocks, but 512-row frames are wide and run at 0.892 and
+       0.891 rows per cycle. Open.
+     - ``wide``; ``rate_frames``, listed as a miss
+   * - S5
+     - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
+       but the windows refill two rows a cycle.
+     - high
+     - Open. The pattern runs at 2.122 (PRECEDING) and 2.419 (FOLLOWING)
+       rows per cycle.
+     - ``rate_partitions``, listed as a miss
+   * - S6
+     - A one-cycle lane event is lost while it crosses to ``pclk``, or
+       cleared by a write in the same cycle.
+     - high
+     - Fixed. Events are held in the core until the ``pclk`` side
+       acknowledges them through a toggle handshake. EVENT bits are sticky,
+       and a new event wins over a clear.
+     - ``commit`` and ``frames``: EVENT read and checked after each phase
+   * - P1
+     - 510 PRECEDING AND CURRENT ROW on consecutive keys, a 511-row frame:
+       at row 601 the floor, (602 | 1) - 511 = 92, cuts the true start 91,
+       so the result is wide (R1 holds only in part).
+     - medium
+     - None. Rows are stored in pairs and the next row's word must stay
+       free, so frames are exact up to 510 rows, 511 and 512 only in the
+       cases that the specification lists.
+     - ``wide``: frames of 510 to 513 rows from even and odd rows
+   * - P2
+     - One lane at ``KEYS_PER_CYCLE = 8`` gave about 85,000 cells in a trial
+       synthesis, against 50,000 planned for the whole block.
+     - high
+     - ``KEYS_PER_CYCLE = 4``, with 8 recent rows for short frames. A lane
+       is still about 67,000 cells, so the block stays far above the plan and
+       the specification's ceiling of 100,000 cells. Open.
+     - Trial synthesis of one lane. The flow's synthesis gives the block's
+       figure.
+   * - P3
+     - One-row partitions with an eight-entry boundary queue: a partition
+       stays in the queue until its last result leaves, so eight entries and
+       an idle cycle at each restart held a lane to 0.49 rows per cycle in a
+       lane-level check.
+     - high
+     - 16 entries, and a partition restart without an idle cycle.
+     - ``rate_partitions``: one-row partitions at 4.000
+   * - P4
+     - Power-up with ``rst_n`` released just after the third ``pclk`` edge
+       of ``presetn``: the APB reset's return of the send toggle reaches the
+       core after the core reset has ended, and the lanes load the held set,
+       which no send has defined, as a configuration.
+     - medium
+     - ``rst_n`` must stay low for 2 ``clk`` edges after that third edge
+       (4 ``pclk`` edges of ``presetn`` are enough at the functional clocks),
+       stated in the specification.
+     - Not tested. The testbench's power-up holds ``presetn`` low for 6
+       ``pclk`` edges first, and its random-start power-up offers no row
+       before the reset values arrive.
+   * - P5
+     - After a core reset the ready register runs on the lane's gated clock,
+       so ``inK_ready`` stays low until ``inK_valid`` rises. A sender that
+       waits for ready before raising valid never sends.
+     - medium
+     - None in the RTL. The interface requires that valid never waits for
+       ready.
+     - Every bench run raises valid without waiting. No run waits.
+   * - P6
+     - ``inK_valid`` enables the lane's clock gate, which sits above the
+       lane's register tree. Its clock arrives early by the tree below it,
+       which comes out of the 625 ps left inside the north budget.
+     - medium
+     - None yet. The gate must sit near the north band and its tree below
+       be kept short.
+     - Port budget checks after clock tree synthesis. Not run yet.
+   * - P7
+     - The interface said ``outK_ready`` goes straight into a register. It
+       drives the output buffer's pointer and count logic first.
+     - low
+     - Interface corrected. The path is a few gates inside 575 ps.
+     - Port budget checks in sign-off timing. Not run yet.

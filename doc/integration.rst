@@ -1,0 +1,167 @@
+Compass-WFE integration notes
+=============================
+
+Compass-WFE sits in each query pipeline between the sort engine to the north
+and the result writer to the south, as one hard block of 5:1 outline. Rows
+enter on the north edge over their own lane, results leave on the south edge
+under their own lane, and the clocks, resets and APB enter at the west end.
+The behaviour at the ports and registers is in the Compass-WFE interface
+document, and the timing of configuration and resets in the Compass-WFE
+specification.
+
+Ports and edges
+---------------
+
+========= ====== ==============================================================
+edge      pins   ports
+========= ====== ==============================================================
+north     368    ``in0_*`` to ``in3_*``, lane 0 at the west, 92 a lane
+south     456    ``out0_*`` to ``out3_*``, lane 0 at the west, 114 a lane,
+                 spread over the lane's three channels
+west      86     ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB, ``irq``
+east      20     ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
+                 ``scan_out[8:0]``
+========= ====== ==============================================================
+
+That makes 930 pins. A lane's north pins are its 90 bits of row plus valid and
+ready, and its south pins its 112 bits of result plus valid and ready. Pins
+keep lane order west to east and bit order within a bus, at a fixed pitch per
+edge, and the pin file lists their coordinates.
+
+Every port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and loaded with
+5 fF. Budgets count from the mean clock arrival at the block's port registers.
+In ``func`` they are:
+
+==================================== ========== ==================================
+ports                                clock      outside, inputs and outputs alike
+==================================== ========== ==================================
+``in*``                              ``clk``    400 ps
+``out*``                             ``clk``    450 ps
+APB and ``irq``                      ``pclk``   5.0 ns
+``scan_in[7:0]``, ``scan_out[7:0]``  ``clk``    555 ps
+``scan_in[8]``, ``scan_out[8]``      ``pclk``   5.0 ns
+==================================== ========== ==================================
+
+In ``shift`` every port has 5.0 ns of the 10 ns period.
+
+``inK_ready`` and ``outK_valid`` come from registers, so the neighbours can
+register them in turn. ``inK_valid`` must not wait for ``inK_ready``.
+
+Clocks and resets
+-----------------
+
+================ ========= ========= ==========================================
+clock            ``func``  ``shift`` sinks
+================ ========= ========= ==========================================
+``clk``          1.111 ns  10 ns     every lane register and macro, the
+                                     west-end core logic
+``pclk``         10 ns     10 ns     APB register file and its side of the
+                                     crossings
+================ ========= ========= ==========================================
+
+The two clocks are asynchronous to each other in ``func``, and the block
+crosses between them itself. Both must run while either reset is asserted,
+because each reset is synchronised on its own clock.
+
+Each reset must be low across at least 4 rising edges of its own clock, alone
+or together with the other in any order. At power-up both resets must be
+asserted, and ``rst_n`` must stay low until ``presetn`` has been low across 3
+``pclk`` edges and 2 more ``clk`` edges have passed. Holding ``rst_n`` until
+``presetn`` has been low across 4 ``pclk`` edges meets this at the functional
+clocks. After a reset the ports change only on clock edges: ``inK_ready``,
+``outK_valid`` and ``pready`` drop on the second edge after the reset port
+falls, and come back after the port rises, ``inK_ready`` only once the lane
+holds a configuration.
+
+Configuration
+-------------
+
+The block powers up with a running SUM (UNBOUNDED PRECEDING to CURRENT ROW)
+and LAG 0. To load a new set:
+
+1. Write START_MODE, START_OFFSET, END_MODE, END_OFFSET and FUNCTION. These
+   are staging registers, and the lanes see none of them yet.
+2. Write 1 to CONTROL. The access waits with ``pready`` low if a send is
+   still in flight.
+3. Poll CONTROL until bit 0 reads 0.
+
+When bit 0 reads 0 again, the core has taken the set, and every lane holds it
+unless that lane's other slot is still used by partitions in flight. The
+acknowledge needs at least one ``pclk`` period, 10 ns, to come back, while the
+set needs at most 6 ``clk`` cycles, 6.7 ns, to pass the lane hops. Each
+partition uses the set that its lane held when its first row was accepted, so
+software that needs a clean switch holds the next partition back until bit 0
+reads 0. A COMMIT during traffic is safe: every partition uses one set as a
+whole, and rows already in the lane keep theirs.
+
+A reset of either side alone restores agreement by itself. After ``rst_n``
+the core asks for the committed set again, and after ``presetn`` the register
+file sends its reset values, so software must commit its set again after an
+APB reset.
+
+Interrupt
+---------
+
+``irq`` is a level on ``pclk``, high while any bit of EVENT is set with its
+IRQ_ENABLE bit. It is registered and follows EVENT one ``pclk`` cycle later.
+EVENT has one sticky bit per lane for wide frames, index errors and SUM
+overflow. Software clears a bit by writing 1 to it, and an event in the cycle
+of the clear keeps the bit set. STATUS gives each lane's busy and holds-a-set levels.
+
+Scan
+----
+
+The block has full scan in nine chains, inserted and stitched in the layout.
+Chains 0 to 7 are on ``clk``, two a lane with lane 0 west, and chain 8 is on
+``pclk``. Each chain enters from ``scan_in`` on the east edge, runs west
+through the northern half of its flip-flops and returns east through the
+southern half to ``scan_out``.
+
+=========== =========== ============= ========================================
+mode        ``scan_en`` ``test_mode`` clocks
+=========== =========== ============= ========================================
+``func``    0           0             ``clk`` 900 MHz, ``pclk`` 100 MHz
+``shift``   1           1             both at 100 MHz
+=========== =========== ============= ========================================
+
+In ``shift`` every clock gate is open and ``test_mode`` bypasses the reset
+synchronisers, so ``rst_n`` and ``presetn`` act on the registers directly.
+``scan_en`` and ``test_mode`` may change only while the clocks are stopped.
+
+Hand-off views
+--------------
+
+Each outline is handed over with the views below, the base outline first and
+the reduced-height outline after the base signs off. Both come from one
+synthesised netlist.
+
+============================= ================================= ==============
+view                          contents                          available
+============================= ================================= ==============
+netlist                       synthesised, then final with      synthesised
+                              scan, buffers and clock tree      now, final
+                                                                after routing
+SDC                           ``func`` and ``shift`` modes      now
+pin file                      every pin's layer and position    from the
+                                                                floorplan
+GDS                           layout                            after routing
+LEF                           abstract with pins and blockages  after routing
+Liberty                       timing model, SS and FF corners   after routing
+SPEF                          extracted parasitics              after routing
+============================= ================================= ==============
+
+The flow has not yet routed the block, so the GDS, LEF, Liberty, SPEF and final
+netlist do not exist yet. The SRAM views are typical only, so every timing
+figure through a macro, in the Liberty models too, is an estimate.
+
+Late north-edge cut
+-------------------
+
+The sort engine's growth takes a strip of 3% of the block's height off the
+north edge, 5.44 um of the present 181.44 um. The north pins move down with
+the edge and keep their order and x offsets. The south, west and east pins
+keep their exact coordinates, so the west and east pin columns lie below the
+cut line in both outlines. The macros are flush with the south edge and do not
+move, and the cells may move, resize or gain buffers. A comparison of the pin
+coordinates of the south, west and east edges between the two outlines shows
+that they are unchanged.
