@@ -36,12 +36,15 @@ module wfe_lane
 
   localparam int K = KEYS_PER_CYCLE;
 
-  // lane clock
+  // lane clock; it also runs until the input is ready, so inK_ready rises
+  // without waiting for inK_valid
   logic lane_clk;
+  logic input_ready;
+  logic result_valid;
 
   wfe_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (rst || in_valid || busy),
+    .enable      (rst || in_valid || busy || !input_ready),
     .test_enable (scan_en),
     .gclk        (lane_clk)
   );
@@ -66,9 +69,6 @@ module wfe_lane
 
   // Both handshakes drop with the synchronised reset level, two edges after
   // the reset port falls, so no transfer completes once the lane is in reset.
-  logic input_ready;
-  logic result_valid;
-
   assign in_ready = input_ready && !rst;
   assign out_valid = result_valid && !rst;
 

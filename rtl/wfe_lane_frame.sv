@@ -98,6 +98,7 @@ module wfe_lane_frame
   localparam int FRONT = K + 4;
   localparam int K_BITS = $clog2(K);
   localparam int FRONT_BITS = $clog2(FRONT);
+  localparam int WINDOW_BITS = $clog2(WINDOW);
 
   // result sources
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -172,10 +173,8 @@ module wfe_lane_frame
 
   // a partition's first row restarts both pointers as it enters
   logic partition_reset;
-  logic fresh;
 
   assign partition_reset = entering && row_new_partition;
-  assign fresh = 1'b0;
 
   // ---------------------------------------------------------------------------
   // end pointer
@@ -247,9 +246,9 @@ module wfe_lane_frame
   logic                end_wide;
   logic [4:0]          advance;
 
-  assign end_active = busy && !fresh && !end_done;
+  assign end_active = busy && !end_done;
   assign next_probe = e + ROW_BITS'(step_count) + 1'b1;
-  assign blocked = $signed((next_probe | ROW_BITS'(1)) - lo_now) > $signed(ROW_BITS'(RING_ROWS - 1));
+  assign blocked = $signed((next_probe | ROW_BITS'(1)) - lo) > $signed(ROW_BITS'(RING_ROWS - 1));
   assign end_settle = end_active && (stop_found || (step_count < 5'(K) && blocked && lo_final && !skip[0]));
   assign advance = end_active ? step_count : 5'd0;
 
@@ -352,25 +351,30 @@ module wfe_lane_frame
     end
   end
 
+  // rows read from the end copy go in behind the valid ones before the shift
+  logic [31:0] window_key_in [WINDOW];
+  logic [31:0] window_value_in [WINDOW];
+
+  always_comb begin
+    for (int j = 0; j < WINDOW; j++) begin
+      window_key_in[j] = window_key[j];
+      window_value_in[j] = window_value[j];
+      if (load_valid && 5'(j) == 5'(RECENT) + ahead) begin
+        window_key_in[j] = incoming[0][63:32];
+        window_value_in[j] = incoming[0][31:0];
+      end
+      if (load_valid && load_rows == 2'd2 && 5'(j) == 5'(RECENT) + ahead + 5'd1) begin
+        window_key_in[j] = incoming[1][63:32];
+        window_value_in[j] = incoming[1][31:0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < WINDOW; j++) begin
-      logic [4:0] source;
-      logic [4:0] slot;
-      source = 5'(j) + advance;
-      if (source < 5'(WINDOW)) begin
-        window_key[j] <= window_key[source];
-        window_value[j] <= window_value[source];
-      end
-      if (load_valid) begin
-        slot = 5'(RECENT) + ahead - advance;
-        if (5'(j) == slot) begin
-          window_key[j] <= incoming[0][63:32];
-          window_value[j] <= incoming[0][31:0];
-        end
-        if (load_rows == 2'd2 && 5'(j) == slot + 5'd1) begin
-          window_key[j] <= incoming[1][63:32];
-          window_value[j] <= incoming[1][31:0];
-        end
+      if (5'(j) + advance < 5'(WINDOW)) begin
+        window_key[j] <= window_key_in[WINDOW_BITS'(5'(j) + advance)];
+        window_value[j] <= window_value_in[WINDOW_BITS'(5'(j) + advance)];
       end
     end
   end
@@ -420,16 +424,16 @@ module wfe_lane_frame
 
   // lo is the oldest row still needed: the frame start or the current row
 
-  logic [ROW_BITS-1:0] s_front;
-
-  assign s_front = s + ROW_BITS'(front_take);
+  // Taken from the registered start, one cycle behind it. Since lo only
+  // rises, the lag can delay a row's entry or a wide end by a cycle, never
+  // release a word that is still needed.
   assign lo_now = start_unbounded ? c
-                : ($signed(s_front - c) < 0 ? s_front : c);
+                : ($signed(s - c) < 0 ? s : c);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lo <= '0;
-    end else if (busy) begin
+    end else begin
       lo <= lo_now;
     end
   end
@@ -437,16 +441,18 @@ module wfe_lane_frame
   logic [K-1:0]        pop;
   logic [K-1:0]        in_front;
   logic [K-1:0]        have;
-  logic [ROW_BITS-1:0] front_row [K];
+  logic [ROW_BITS-1:0] front_left;
+  logic [ROW_BITS-1:0] floor_gap;
 
+  // front_left is b - s and floor_gap the floor - s, both kept in registers
+  // so that the pop decision holds one compare
   always_comb begin
     for (int i = 0; i < K; i++) begin
-      front_row[i] = s + ROW_BITS'(i);
-      in_front[i] = $signed(front_row[i] - b) < 0;
+      in_front[i] = $signed(front_left) > $signed(ROW_BITS'(i));
       have[i] = 5'(i) < front_count;
       pop[i] = have[i] && in_front[i]
             && ($signed({{2{front_key[i][31]}}, front_key[i]}) < $signed(start_threshold)
-             || $signed(front_row[i] - floor_row) < 0);
+             || $signed(floor_gap) > $signed(ROW_BITS'(i)));
     end
   end
 
@@ -467,8 +473,8 @@ module wfe_lane_frame
   logic       front_found;
   logic       front_exhausted;
 
-  assign front_active = busy && !fresh && !start_done && !waiting_rebuild && !start_unbounded
-                     && $signed(s - b) < 0;
+  assign front_active = busy && !start_done && !waiting_rebuild && !start_unbounded
+                     && front_left != '0;
   assign front_found = front_active && pop_count < 5'(K) && have[pop_count[K_BITS-1:0]] && in_front[pop_count[K_BITS-1:0]];
   assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[K_BITS-1:0]];
   assign front_take = front_active ? pop_count : 5'd0;
@@ -485,8 +491,8 @@ module wfe_lane_frame
   logic                need_rebuild;
   logic                start_settle;
 
-  assign back_phase = busy && !fresh && !start_done && !waiting_rebuild
-                   && (start_unbounded || s == b);
+  assign back_phase = busy && !start_done && !waiting_rebuild
+                   && (start_unbounded || front_left == '0);
   assign end_known_now = end_done || end_settle;
   assign e_final = e + ROW_BITS'(advance);
   assign back_span = e - b + 1'b1;
@@ -498,6 +504,20 @@ module wfe_lane_frame
 
   // fast path over the recent rows and the rows stepped this cycle
   logic [FAST_ROWS-1:0] reach;
+  logic [FAST_ROWS-1:0] passed;
+
+  // passed[i]: window row i is at or before the frame end after this cycle's steps
+  always_comb begin
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      if (i < RECENT) begin
+        passed[i] = 1'b1;
+      end else if (i == RECENT) begin
+        passed[i] = end_active && step[0];
+      end else begin
+        passed[i] = passed[i-1] && step[i - RECENT];
+      end
+    end
+  end
   logic [FAST_ROWS-1:0] at_least;
   logic [ROW_BITS-1:0]  fast_row [FAST_ROWS];
   logic [4:0]          fast_start;
@@ -507,7 +527,7 @@ module wfe_lane_frame
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
       fast_row[i] = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(i);
-      reach[i] = $signed(fast_row[i] - b) >= 0 && 5'(i) < 5'(RECENT) + advance;
+      reach[i] = $signed(fast_row[i] - b) >= 0 && passed[i];
       at_least[i] = reach[i]
                  && $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold)
                  && $signed(fast_row[i] - floor_row) >= 0;
@@ -570,10 +590,8 @@ module wfe_lane_frame
   // The next back region is rebuilt behind the front stack once the rows left
   // in the front are about as many as the rebuild takes cycles, so the swap
   // finds it ready and the segments stay balanced.
-  logic [ROW_BITS-1:0] front_left;
   logic [ROW_BITS-1:0] back_rows;
 
-  assign front_left = b - s;
   assign back_rows = e - b + 1'b1;
   assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !start_unbounded
                          && !partition_reset && $signed(s - b) < 0
@@ -610,8 +628,8 @@ module wfe_lane_frame
   // While the start waits among the recent rows it lies within RECENT rows of the
   // frame end, so a blocked end pointer is held by the current row alone.
   assign waiting_end_only = back_phase && back_short && !back_holds_start;
-  assign lo_final = start_unbounded || start_done || front_found || waiting_end_only
-                 || $signed(c - s) <= 0;
+  assign lo_final = lo == lo_now
+                 && (start_unbounded || start_done || waiting_end_only || $signed(c - s) <= 0);
 
   // finishing the row
   logic end_ready;
@@ -619,7 +637,7 @@ module wfe_lane_frame
 
   assign end_ready = end_done || end_settle;
   assign start_ready = start_done || start_settle;
-  assign finishing = busy && !fresh && end_ready && start_ready && done_ready;
+  assign finishing = busy && end_ready && start_ready && done_ready;
 
   // start state
   logic [31:0]         popped_key;
@@ -678,38 +696,56 @@ module wfe_lane_frame
   assign back_clear = start_settle && back_phase && !start_unbounded && end_known_now
                    && (empty_back || (fast && $signed(fast_s - e_final) > 0));
 
+  logic [ROW_BITS-1:0] s_update;
+  logic [ROW_BITS-1:0] b_update;
+  logic                back_ok_update;
+
+  always_comb begin
+    s_update = s_next;
+    b_update = b;
+    back_ok_update = back_ok;
+    if (need_rebuild) begin
+      b_update = e + 1'b1;
+      back_ok_update = 1'b1;
+    end else if (swap) begin
+      b_update = mid_end + 1'b1;
+    end else if (fast) begin
+      if ($signed(fast_s - e_final) > 0) begin
+        b_update = e_final + 1'b1;
+        back_ok_update = 1'b1;
+      end else if (fast_s != b) begin
+        b_update = fast_s;
+        back_ok_update = 1'b0;
+      end
+    end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
+      b_update = e_final + 1'b1;
+      back_ok_update = 1'b1;
+    end
+    if (partition_reset) begin
+      s_update = row_first;
+      b_update = row_first;
+      back_ok_update = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s <= '0;
       b <= '0;
       back_ok <= 1'b1;
       prev_ok <= 1'b0;
-    end else if (partition_reset) begin
-      s <= row_first;
-      b <= row_first;
-      back_ok <= 1'b1;
-      prev_ok <= 1'b0;
+      front_left <= '0;
+      floor_gap <= '0;
     end else begin
-      s <= s_next;
-      if (front_take != 5'd0 || (fast && fast_s != s)) begin
+      s <= s_update;
+      b <= b_update;
+      back_ok <= back_ok_update;
+      front_left <= b_update - s_update;
+      floor_gap <= (entering ? row_floor : floor_row) - s_update;
+      if (partition_reset) begin
+        prev_ok <= 1'b0;
+      end else if (front_take != 5'd0 || (fast && fast_s != s)) begin
         prev_ok <= 1'b1;
-      end
-      if (need_rebuild) begin
-        b <= e + 1'b1;
-        back_ok <= 1'b1;
-      end else if (swap) begin
-        b <= mid_end + 1'b1;
-      end else if (fast) begin
-        if ($signed(fast_s - e_final) > 0) begin
-          b <= e_final + 1'b1;
-          back_ok <= 1'b1;
-        end else if (fast_s != b) begin
-          b <= fast_s;
-          back_ok <= 1'b0;
-        end
-      end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
-        b <= e_final + 1'b1;
-        back_ok <= 1'b1;
       end
     end
   end
@@ -747,9 +783,20 @@ module wfe_lane_frame
   // the window holds front-stack rows only, so it restarts whenever the
   // start leaves the front stack other than by popping
   assign front_flush = partition_reset || need_rebuild || fast || swap;
+
+  // the fetch address restarts from the registered start a cycle later
+  logic front_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_restart <= 1'b0;
+    end else begin
+      front_restart <= need_rebuild || fast || swap;
+    end
+  end
   assign front_end = b;
   assign front_pending = (front_read_valid ? 3'd2 : 3'd0) + (front_load_valid ? 3'd2 : 3'd0);
-  assign front_issue = !waiting_rebuild && !front_flush
+  assign front_issue = !waiting_rebuild && !front_flush && !front_restart
                     && $signed(front_fetch - front_end) < 0
                     && (front_count + 5'(front_pending) + 5'd2) <= 5'(FRONT);
   assign front_ce = front_issue;
@@ -820,8 +867,10 @@ module wfe_lane_frame
       front_fetch <= row_first;
     end else if (need_rebuild || fast || swap) begin
       front_count <= '0;
-      front_fetch <= s_next;
     end else begin
+      if (front_restart) begin
+        front_fetch <= s;
+      end
       front_count <= front_count - front_take + 5'(add_count);
       if (rebuild_done && waiting_rebuild) begin
         front_fetch <= window_end + ROW_BITS'(add_count);
@@ -831,23 +880,30 @@ module wfe_lane_frame
     end
   end
 
+  // new entries go in behind the valid ones, then the window shifts by the pops
+  logic [31:0] front_key_in [FRONT];
+  logic [47:0] front_suffix_in [FRONT];
+
+  always_comb begin
+    for (int j = 0; j < FRONT; j++) begin
+      front_key_in[j] = front_key[j];
+      front_suffix_in[j] = front_suffix[j];
+      if (add_valid[0] && 5'(j) == front_count) begin
+        front_key_in[j] = add_key[0];
+        front_suffix_in[j] = add_suffix[0];
+      end
+      if (add_valid[1] && 5'(j) == front_count + {4'd0, add_valid[0]}) begin
+        front_key_in[j] = add_key[1];
+        front_suffix_in[j] = add_suffix[1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < FRONT; j++) begin
-      logic [4:0] source;
-      logic [4:0] slot;
-      source = 5'(j) + front_take;
-      if (source < 5'(FRONT)) begin
-        front_key[j] <= front_key[FRONT_BITS'(source)];
-        front_suffix[j] <= front_suffix[FRONT_BITS'(source)];
-      end
-      slot = front_count - front_take;
-      if (add_valid[0] && 5'(j) == slot) begin
-        front_key[j] <= add_key[0];
-        front_suffix[j] <= add_suffix[0];
-      end
-      if (add_valid[1] && 5'(j) == slot + {4'd0, add_valid[0]}) begin
-        front_key[j] <= add_key[1];
-        front_suffix[j] <= add_suffix[1];
+      if (5'(j) + front_take < 5'(FRONT)) begin
+        front_key[j] <= front_key_in[FRONT_BITS'(5'(j) + front_take)];
+        front_suffix[j] <= front_suffix_in[FRONT_BITS'(5'(j) + front_take)];
       end
     end
   end
@@ -943,7 +999,7 @@ module wfe_lane_frame
       done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;
       for (int i = 0; i < FAST_ROWS; i++) begin
         done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];
-        done_fast_mask[i] <= 5'(i) >= fast_start && 5'(i) <= fast_end;
+        done_fast_mask[i] <= 5'(i) >= fast_start && passed[i];
       end
     end
   end
