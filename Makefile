@@ -1,0 +1,134 @@
+# Compass-WFE build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+WORK := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/wfe/base
+REPORTS := $(WORK)/reports/asap7/wfe/base
+STAMPS := $(WORK)/stamps
+
+include flow/config.mk
+
+# The platform overwrites DONT_USE_CELLS from the design configuration, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := $(wildcard rtl/*.sv)
+SDC := flow/constraints/func.sdc
+FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl
+PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+
+.PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
+  check-floorplan check-floorplan-bad signoff clean-flow FORCE
+all: place
+
+# Each stage sees config.mk up to the end of its own section, so an edit
+# reruns that stage and the ones after it.
+$(STAMPS)/%.cfg: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' flow/config.mk; \
+	  echo 'DONT_USE_CELLS = $(DONT_USE)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+NEXT_SECTION_synth := floorplan
+NEXT_SECTION_floorplan := placement
+NEXT_SECTION_place := routing
+
+# Synthesis in two parts that run side by side: one lane, and the top with
+# the lane as a black box. The four lanes then share one netlist module and
+# still keep their own registers, and Yosys maps the lane once, not four times.
+# The black box instances carry the lane's local parameter, which the lane
+# module no longer has, so it is dropped when the parts are joined.
+LANE_NETLIST := $(WORK)/results/asap7/wfe/lane/1_2_yosys.v
+TOP_NETLIST := $(WORK)/results/asap7/wfe/top/1_2_yosys.v
+NETLIST := $(WORK)/synth/wfe.v
+
+$(LANE_NETLIST): $(RTL) $(SDC) $(STAMPS)/synth.cfg
+	rm -f $(dir $@)1_*
+	$(ORFS) FLOW_VARIANT=lane DESIGN_NAME=wfe_lane \
+	  do-yosys-canonicalize do-yosys
+
+$(TOP_NETLIST): $(RTL) $(SDC) $(STAMPS)/synth.cfg
+	rm -f $(dir $@)1_*
+	$(ORFS) FLOW_VARIANT=top SYNTH_BLACKBOXES=wfe_lane \
+	  do-yosys-canonicalize do-yosys
+
+$(NETLIST): $(LANE_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cat $^ | perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' > $@.new
+	@! grep -h '^module ' $@.new | sort | uniq -d | grep . \
+	  || { echo "modules defined twice in $@"; exit 1; }
+	mv $@.new $@
+
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(STAMPS)/synth.cfg
+	$(MAKE) -j2 $(NETLIST)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+# Later stages start from the saved database of the one before, so they
+# run ORFS's do- targets and leave the dependencies to this file.
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
+  $(STAMPS)/floorplan.cfg
+	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) \
+  $(STAMPS)/place.cfg
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place
+	$(ORFS) do-cts
+
+route: cts
+	$(ORFS) do-route
+
+final: route
+	$(ORFS) do-finish do-gds
+
+# checks on the globally placed design, run with the flow's settings
+PLACED := $(RESULTS)/3_3_place_gp.odb
+RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+ci-flow:
+	scripts/ci_flow.sh
+
+ci-place: $(PLACED)
+
+ci-check: $(PLACED)
+	WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) \
+	  $(call RUN,flow/ci_checks.tcl,ci_checks_$(basename $(notdir $(CHECK_SDC))))
+
+check-floorplan: $(PLACED)
+	WFE_ODB=$(PLACED) $(call RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+# A placed design with a flipped macro, a pin on the wrong edge, an open
+# chain and M8 for signals must fail the check with exactly these misses.
+check-floorplan-bad: $(PLACED)
+	WFE_ODB=$(PLACED) WFE_BAD_ODB=$(WORK)/bad/floorplan_bad.odb \
+	  $(call RUN,tests/cases/floorplan_bad.tcl,floorplan_bad)
+	! WFE_ODB=$(WORK)/bad/floorplan_bad.odb \
+	  $(call RUN,scripts/check_floorplan.tcl,check_floorplan_bad) \
+	  MAX_ROUTING_LAYER=M8 > $(WORK)/bad/check_floorplan.log 2>&1
+	grep '^FAIL' $(WORK)/bad/check_floorplan.log \
+	  | diff - tests/cases/floorplan_bad.expected
+	@echo "check_floorplan failed on the bad design as expected"
+
+signoff:
+	signoff run signoff/wfe.toml
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,62 @@
+# Compass-WFE, ORFS design configuration
+
+WFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = wfe
+export DESIGN_NICKNAME = wfe
+export PLATFORM = asap7
+
+# sources
+export VERILOG_FILES = $(WFE_ROOT)/rtl/wfe_pkg.sv \
+  $(filter-out %/wfe_pkg.sv,$(sort $(wildcard $(WFE_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(WFE_ROOT)/flow/constraints/func.sdc
+export WFE_SCAN_FREE = 1
+
+# macros
+export ADDITIONAL_LEFS = $(ASAP7)/lef/fakeram_256x128.lef \
+  $(ASAP7)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(ASAP7)/lib/NLDM/fakeram_256x128.lib \
+  $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: WC maps, slow and fast are repaired
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# Every module keeps its own boundary, so each lane keeps its own registers
+# and cells keep their module path. The clock gates stand in the RTL.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export DIE_AREA = 0 0 907.2 181.44
+export CORE_AREA = 2.16 2.16 905.04 179.28
+# Setup repair waits for placement. Before it the netlist has no wires, and at
+# this size the repair would run for most of an hour.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(WFE_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(WFE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(WFE_ROOT)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(WFE_ROOT)/flow/pdn.tcl
+export LAYER_PARASITICS_FILE = $(WFE_ROOT)/flow/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WFE_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(WFE_ROOT)/flow/place_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,18 @@
+# Setup repair on the legal placement, both corners loaded, then the reports
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+utl::info FLW 900 "Placement violations after repair [check_placement -verbose]."
+estimate_parasitics -placement
+
+# reports
+set report [file join $::env(REPORTS_DIR) 3_place_timing.rpt]
+report_tns > $report
+report_wns >> $report
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -format end >> $report
+report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint \
+  -fields {fanout capacitance slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "Placement timing in $report"

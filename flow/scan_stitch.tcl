@@ -1,0 +1,189 @@
+# Scan chains by location: 0 to 7 on clk, two a lane with lane 0 west,
+# 8 on pclk. Each chain leaves scan_in on the east edge, runs west through the
+# north half of its flops and returns east through the south half.
+
+source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The pins are fixed, so the flow skips its placement without them. A rough
+# placement of our own gives the locations.
+global_placement -skip_io -density [place_density_with_lb_addon]
+
+# scan flops by domain and lane
+set geometry [wfe_geometry]
+set slice [dict get $geometry slice]
+set lanes_x0 [dict get [lindex [dict get $geometry lanes] 0] x0]
+set groups {}
+set location {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  dict set location $name [list $x $y]
+  set source [clock_source [$inst findITerm CLK]]
+  if { $source eq "pclk" } {
+    dict lappend groups 8 $name
+  } elseif { $source eq "clk" } {
+    if { ![regexp {^u_lane([0-3])/} $name -> lane] } {
+      set lane [expr {max(0, min(3, int(floor(($x - $lanes_x0) / $slice))))}]
+    }
+    dict lappend groups lane$lane $name
+  } else {
+    error "scan flop $name has no clock from a port"
+  }
+}
+
+set first_stages [synchroniser_first_stages [dict keys $location]]
+puts "Scan stitch: [dict size $first_stages] synchroniser first stages"
+
+# Serpentine through columns of flops, east to west or west to east.
+proc serpentine { names location westward } {
+  set columns {}
+  foreach name $names {
+    lassign [dict get $location $name] x y
+    dict lappend columns [expr {int(floor($x / 10.0))}] [list $name $y]
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if { $westward } {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set up 1
+  foreach key $keys {
+    set column [lsort -real -index 1 [dict get $columns $key]]
+    if { !$up } {
+      set column [lreverse $column]
+    }
+    foreach entry $column {
+      lappend order [lindex $entry 0]
+    }
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+proc loop_order { names location } {
+  set ys {}
+  foreach name $names {
+    lappend ys [lindex [dict get $location $name] 1]
+  }
+  set ys [lsort -real $ys]
+  set median [lindex $ys [expr {[llength $ys] / 2}]]
+  set north {}
+  set south {}
+  foreach name $names {
+    if { [lindex [dict get $location $name] 1] >= $median } {
+      lappend north $name
+    } else {
+      lappend south $name
+    }
+  }
+  return [concat [serpentine $north $location 1] [serpentine $south $location 0]]
+}
+
+# chains: each lane split at its middle flop by x
+set chains {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  if { ![dict exists $groups lane$lane] } {
+    error "lane $lane has no scan flops"
+  }
+  set by_x {}
+  foreach name [dict get $groups lane$lane] {
+    lappend by_x [list [lindex [dict get $location $name] 0] $name]
+  }
+  set flops {}
+  foreach entry [lsort -real -index 0 $by_x] {
+    lappend flops [lindex $entry 1]
+  }
+  set half [expr {[llength $flops] / 2}]
+  dict set chains [expr {2 * $lane}] [loop_order [lrange $flops 0 [expr {$half - 1}]] $location]
+  dict set chains [expr {2 * $lane + 1}] [loop_order [lrange $flops $half end] $location]
+}
+if { ![dict exists $groups 8] } {
+  error "no scan flops on pclk"
+}
+dict set chains 8 [loop_order [dict get $groups 8] $location]
+
+# A chain that ends on a synchroniser's first stage would put that stage on a
+# port, so such a flop moves up the chain.
+dict for {chain order} $chains {
+  set last [expr {[llength $order] - 1}]
+  while { $last > 0 && [dict exists $first_stages [lindex $order $last]] } {
+    set order [lreplace $order [expr {$last - 1}] $last \
+      [lindex $order $last] [lindex $order [expr {$last - 1}]]]
+    incr last -1
+  }
+  if { [dict exists $first_stages [lindex $order end]] } {
+    error "chain $chain can only end on a synchroniser first stage"
+  }
+  dict set chains $chain $order
+}
+
+proc port_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net { inst } {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# stitch
+set chain_file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
+dict for {chain order} $chains {
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach name $order {
+    set inst [$block findInst $name]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # scan_out is tied low in the RTL
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $previous
+  if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+
+  puts $chain_file "chain $chain length [llength $order] in scan_in\[$chain\] out scan_out\[$chain\]"
+  foreach name $order {
+    puts $chain_file "  $name"
+  }
+  puts "Scan stitch: chain $chain, [llength $order] flops"
+}
+close $chain_file

@@ -1,0 +1,54 @@
+# Scan flops: every DFFHQN becomes the SDFH of the same drive and Vt
+
+# SDFH has SE and SI beyond the pins of DFFHQN, so each flop is rebuilt under
+# its own name rather than swapped in place. SI stays open until the chains
+# are stitched after the first placement.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findBTerm scan_en]
+if { $scan_enable == "NULL" || [$scan_enable getNet] == "NULL" } {
+  error "port scan_en is missing or has no net"
+}
+set scan_enable_net [$scan_enable getNet]
+
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name] } {
+    continue
+  }
+  if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt] } {
+    dict incr kept $master_name
+    continue
+  }
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+  if { $scan_master == "NULL" } {
+    error "no scan master for $master_name"
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if { $net != "NULL" } {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable_net
+  incr swapped
+}
+
+puts "Scan swap: $swapped flops now SDFH"
+dict for {master_name count} $kept {
+  if { ![string match ICG* $master_name] } {
+    puts "Scan swap: $count $master_name left without scan"
+  }
+}

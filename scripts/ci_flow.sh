@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# CI flow: synthesis to global placement, then the gates on the placed design
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/flow/logs/asap7/wfe/base
+placed=build/flow/results/asap7/wfe/base/3_3_place_gp.odb
+failures=()
+
+stage() {
+  echo "ci_flow: $1 at $((SECONDS / 60)) min"
+}
+
+# a check that can't run fails too
+fail() {
+  echo "ci_flow: FAIL $1"
+  failures+=("$1")
+}
+
+stage "synthesis to global placement"
+if ! make ci-place; then
+  echo "ci_flow: FAIL the flow stopped before global placement"
+  exit 1
+fi
+
+# Constraints as the flow reads them: check_setup clean and every get_* matching.
+for sdc in flow/constraints/func.sdc flow/constraints/shift.sdc; do
+  stage "constraints $sdc"
+  name=$(basename "$sdc" .sdc)
+  if ! make ci-check CHECK_SDC="$sdc"; then
+    fail "placed design with $sdc (see $logs/ci_checks_$name.log)"
+  fi
+  log="$logs/ci_checks_$name.log"
+  if [ ! -f "$log" ] || ! grep -q '^== read_sdc done' "$log"; then
+    fail "$sdc was not read"
+    continue
+  fi
+  unmatched=$(sed -n '/^== read_sdc /,/^== read_sdc done/p' "$log" \
+    | grep -E '\[WARNING STA-[0-9]+\] .* not found' || true)
+  if [ -n "$unmatched" ]; then
+    echo "$unmatched"
+    fail "$sdc names objects that do not exist"
+  fi
+done
+
+if [ -f signoff/wfe.toml ]; then
+  stage "signoff --early"
+  if ! signoff run signoff/wfe.toml --early "$placed"; then
+    fail "signoff run --early"
+  fi
+fi
+
+stage "floorplan and scan targets"
+if ! make check-floorplan; then
+  fail "check_floorplan (see $logs/check_floorplan.log)"
+fi
+
+stage "done"
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "ci_flow: ${#failures[@]} failed"
+  exit 1
+fi
+echo "ci_flow: all passed"
