@@ -84,7 +84,9 @@ module wfe_back_aggregate
   end
 
   always_ff @(posedge clk) begin
-    stage_quad <= quad;
+    for (int i = 0; i < QUADS; i++) begin
+      stage_quad[i] <= quad[i];
+    end
     stage_aggregate <= group_aggregate;
     stage_reset <= group_reset;
     stage_clear <= group_clear;

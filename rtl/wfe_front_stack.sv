@@ -234,11 +234,22 @@ module wfe_front_stack
   assign head = queue[queue_read];
   assign write = queue_count != 3'd0 && !port_taken;
 
+  word_t finished;
+
+  always_comb begin
+    finished.row = sum_row;
+    finished.even_ok = sum_even_ok;
+    finished.odd_ok = sum_odd_ok;
+    finished.even_key = sum_even_key;
+    finished.even_suffix = next_suffix;
+    finished.odd_key = sum_odd_key;
+    finished.odd_suffix = odd_suffix;
+    finished.last = sum_last;
+  end
+
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      queue[queue_write] <= '{row: sum_row, even_ok: sum_even_ok, odd_ok: sum_odd_ok,
-                              even_key: sum_even_key, even_suffix: next_suffix,
-                              odd_key: sum_odd_key, odd_suffix: odd_suffix, last: sum_last};
+      queue[queue_write] <= finished;
     end
   end
 

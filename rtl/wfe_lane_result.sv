@@ -137,21 +137,23 @@ module wfe_lane_result
       stage1.position <= done_position;
       stage1.error <= done_error;
       stage1.wide <= done_wide;
-      partial1 <= level2;
+      for (int q = 0; q < 4; q++) begin
+        partial1[q] <= level2[q];
+      end
     end
   end
 
   // four partial results per row after the first stage
-  logic [39:0] quarter [4][LEAVES/4];
-
   for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [39:0] quarter [LEAVES/4];
+
     for (genvar i = 0; i < LEAVES / 4; i++) begin : g_leaf
-      assign quarter[q][i] = leaf[q * LEAVES / 4 + i];
+      assign quarter[i] = leaf[q * LEAVES / 4 + i];
     end
 
     wfe_reduce #(.COUNT(LEAVES/4), .WIDTH(40)) u_reduce (
       .aggregate (done_config.aggregate),
-      .values    (quarter[q]),
+      .values    (quarter),
       .total     (level2[q])
     );
   end
@@ -163,7 +165,9 @@ module wfe_lane_result
   always_ff @(posedge clk) begin
     if (valid1) begin
       stage2 <= stage1;
-      partial2 <= partial1;
+      for (int q = 0; q < 4; q++) begin
+        partial2[q] <= partial1[q];
+      end
     end
   end
 
@@ -256,19 +260,25 @@ module wfe_lane_result
   assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
   assign done_ready = (queue_count + in_stages) < 4'd8;
 
+  result_t finished;
+
+  always_comb begin
+    finished.row = stage4.row;
+    finished.value = stage4.value;
+    finished.part = stage4.part;
+    finished.lead = stage4.lead;
+    finished.offset = stage4.offset;
+    finished.agg = total[47:0];
+    finished.overflow = stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
+    finished.empty = stage4.empty;
+    finished.position = stage4.position;
+    finished.error = stage4.error;
+    finished.wide = stage4.wide;
+  end
+
   always_ff @(posedge clk) begin
     if (valid4) begin
-      queue[queue_write].row <= stage4.row;
-      queue[queue_write].value <= stage4.value;
-      queue[queue_write].part <= stage4.part;
-      queue[queue_write].lead <= stage4.lead;
-      queue[queue_write].offset <= stage4.offset;
-      queue[queue_write].agg <= total[47:0];
-      queue[queue_write].overflow <= stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
-      queue[queue_write].empty <= stage4.empty;
-      queue[queue_write].position <= stage4.position;
-      queue[queue_write].error <= stage4.error;
-      queue[queue_write].wide <= stage4.wide;
+      queue[queue_write] <= finished;
     end
   end
 
