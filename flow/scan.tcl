@@ -1,35 +1,36 @@
 # Scan helpers: clock domains and synchroniser first stages
 
 # Clock source of a pin: through buffers, inverters and clock gates to a port.
+# Results are kept by net, because every flop of a gated branch shares one.
+set ::clock_sources {}
 proc clock_source { iterm } {
-  for { set depth 0 } { $depth < 20 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net == "NULL" } {
-      return ""
-    }
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  set name [$net getName]
+  if { [dict exists $::clock_sources $name] } {
+    return [dict get $::clock_sources $name]
+  }
+  set source ""
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
+      if { [$bterm getIoType] eq "INPUT" } {
+        set source [$bterm getName]
       }
     }
-    if { $driver eq "" } {
-      return ""
-    }
+  } else {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if { [string match ICG* $master_name] } {
-      set iterm [$inst findITerm CLK]
-    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master_name] } {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
+      set source [clock_source [$inst findITerm CLK]]
+    } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
+      set source [clock_source [$inst findITerm A]]
     }
   }
-  return ""
+  dict set ::clock_sources $name $source
+  return $source
 }
 
 # Instance paths of synchronisers, from the hierarchy of the synthesised netlist.
@@ -40,7 +41,7 @@ proc synchroniser_paths { netlist } {
   set modules {}
   set current ""
   foreach line [split $text "\n"] {
-    if { [regexp {^module\s+(\S+)} $line -> current] } {
+    if { [regexp {^module\s+([^\s(]+)} $line -> current] } {
       dict set modules $current {}
     } elseif { $current ne "" && [regexp {^\s+(\S+)\s+(\S+)\s+\($} $line -> type name] } {
       dict lappend modules $current [list $type $name]
@@ -82,26 +83,34 @@ proc synchroniser_first_stages { names } {
     if { ![dict exists $sync_paths $path] } {
       continue
     }
+    # through the gates inside the synchroniser, the reset among them
     set fed_inside 0
-    set net [[[$block findInst $name] findITerm D] getNet]
-    for { set depth 0 } { $depth < 4 && $net != "NULL" } { incr depth } {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isOutputSignal] } {
+    set frontier [list [[[$block findInst $name] findITerm D] getNet]]
+    for { set depth 0 } { $depth < 4 && !$fed_inside } { incr depth } {
+      set next {}
+      foreach net $frontier {
+        if { $net == "NULL" } {
           continue
         }
-        set driver [$iterm getInst]
-        if { [string first "$path/" [$driver getName]] != 0 } {
+        set driver [$net getFirstOutput]
+        if { $driver == "NULL" } {
           continue
         }
-        set driver_master [[$driver getMaster] getName]
-        if { [string match SDFH* $driver_master] } {
+        set inst [$driver getInst]
+        if { [string first "$path/" [$inst getName]] != 0 } {
+          continue
+        }
+        if { [string match SDFH* [[$inst getMaster] getName]] } {
           set fed_inside 1
-        } elseif { [regexp {^(BUF|INV)} $driver_master] } {
-          set next [[$driver findITerm A] getNet]
+        } else {
+          foreach iterm [$inst getITerms] {
+            if { [$iterm isInputSignal] } {
+              lappend next [$iterm getNet]
+            }
+          }
         }
       }
-      set net $next
+      set frontier $next
     }
     if { !$fed_inside } {
       dict set first_stages $name 1

@@ -1,16 +1,13 @@
-# Scan chains by location: 0 to 7 on clk, two a lane with lane 0 west,
-# 8 on pclk. Each chain leaves scan_in on the east edge, runs west through the
-# north half of its flops and returns east through the south half.
+# Scan chains by location after global placement: 0 to 7 on clk, two a lane
+# with lane 0 west, 8 on pclk. Each chain leaves scan_in on the east edge, runs
+# west through the north half of its flops and returns east through the south
+# half. The placer has not seen the chain nets, but each joins neighbours.
 
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# The pins are fixed, so the flow skips its placement without them. A rough
-# placement of our own gives the locations.
-global_placement -skip_io -density [place_density_with_lb_addon]
 
 # scan flops by domain and lane
 set geometry [wfe_geometry]
@@ -112,18 +109,17 @@ if { ![dict exists $groups 8] } {
 dict set chains 8 [loop_order [dict get $groups 8] $location]
 
 # A chain that ends on a synchroniser's first stage would put that stage on a
-# port, so such a flop moves up the chain.
+# port, so the last other flop of the chain moves to its end.
 dict for {chain order} $chains {
-  set last [expr {[llength $order] - 1}]
-  while { $last > 0 && [dict exists $first_stages [lindex $order $last]] } {
-    set order [lreplace $order [expr {$last - 1}] $last \
-      [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-    incr last -1
+  set index [expr {[llength $order] - 1}]
+  while { $index >= 0 && [dict exists $first_stages [lindex $order $index]] } {
+    incr index -1
   }
-  if { [dict exists $first_stages [lindex $order end]] } {
-    error "chain $chain can only end on a synchroniser first stage"
+  if { $index < 0 } {
+    error "chain $chain holds only synchroniser first stages"
   }
-  dict set chains $chain $order
+  set last [lindex $order $index]
+  dict set chains $chain [concat [lreplace $order $index $index] [list $last]]
 }
 
 proc port_net { name } {
@@ -136,6 +132,14 @@ proc port_net { name } {
   if { $net == "NULL" } {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
+  }
+  # past the port buffer, where the flow has put one
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] &&
+         [[$iterm getMTerm] getName] eq "A" && [[$inst findITerm Y] getNet] != "NULL" } {
+      return [[$inst findITerm Y] getNet]
+    }
   }
   return $net
 }
@@ -150,6 +154,34 @@ proc output_net { inst } {
   return $net
 }
 
+# A net left without loads goes, with its buffer or tie cell and what only
+# that cell needed.
+proc remove_dead_driver { net } {
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        return
+      }
+      set driver $iterm
+    }
+    set next "NULL"
+    if { $driver != "NULL" } {
+      set inst [$driver getInst]
+      if { ![regexp {^(BUF|TIE)} [[$inst getMaster] getName]] } {
+        return
+      }
+      set input [$inst findITerm A]
+      if { $input != "NULL" } {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # stitch
 set chain_file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]
 dict for {chain order} $chains {
@@ -160,25 +192,12 @@ dict for {chain order} $chains {
     set previous [output_net $inst]
   }
 
-  # scan_out is tied low in the RTL
+  # scan_out is tied low in the RTL, and the port buffer behind it goes too
   set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$bterm getNet]
+  set old_net [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
-  if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
-    set loads 0
-    foreach iterm [$tie_net getITerms] {
-      if { ![$iterm isOutputSignal] } {
-        incr loads
-      }
-    }
-    if { $loads == 0 } {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  remove_dead_driver $old_net
 
   puts $chain_file "chain $chain length [llength $order] in scan_in\[$chain\] out scan_out\[$chain\]"
   foreach name $order {

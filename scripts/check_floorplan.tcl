@@ -70,6 +70,12 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+foreach supply {VDD VSS} {
+  set bterm [$block findBTerm $supply]
+  if { $bterm == "NULL" || [llength [$bterm getBPins]] == 0 } {
+    lappend problems "supply $supply has no block pin"
+  }
+}
 verdict "routing layers M2 to M7, supply pins on M9" $problems
 
 # outline
@@ -337,6 +343,7 @@ for { set chain 0 } { $chain < 9 } { incr chain } {
     }
   }
   if { $length == 0 } {
+    lappend problems "chain $chain has no flop on scan_in\[$chain\]"
     continue
   }
   if { $net == "NULL" || ![reaches_port $net "scan_out\[$chain\]"] } {

@@ -8,8 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a mirrored macro turned back to R0, its pins away from the channel
 set macro [$block findInst u_lane1/u_rowbuf_end/u_ram]
+set x [[$macro getBBox] xMin]
+set y [[$macro getBBox] yMin]
 $macro setPlacementStatus PLACED
 $macro setOrient R0
+$macro setLocation $x $y
 $macro setPlacementStatus FIRM
 
 # a result pin moved to the north edge
