@@ -34,17 +34,13 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
 # crossings
+# Shift only moves the chains, which are built from scan flops, so it is not
+# searched and the test_mode path around the reset synchronisers needs no entry.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset passes its own two-flop synchroniser, which takes assertion and release on its clock edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, so scan test drives the registers' resets from the ports"
 
 [[crossing]]
 scheme = "synchroniser"
