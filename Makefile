@@ -17,14 +17,17 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# an OpenROAD script of our own in the flow's environment
+RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
 RTL := $(wildcard rtl/*.sv)
 SDC := flow/constraints/func.sdc
 FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
-  flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl
+  flow/pdn.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 
 .PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
-  check-floorplan check-floorplan-bad signoff clean-flow FORCE
+  check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
 all: place
 
 # Each stage sees config.mk up to the end of its own section, so an edit
@@ -66,11 +69,12 @@ $(NETLIST): $(LANE_NETLIST) $(TOP_NETLIST)
 	mv $@.new $@
 
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(STAMPS)/synth.cfg
+$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(STAMPS)/synth.cfg flow/scan_swap.tcl
 	$(MAKE) -j2 $(NETLIST)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
 	  do-yosys-canonicalize do-yosys do-1_synth
+	$(call RUN,flow/scan_swap.tcl,1_3_scan_swap)
 
 # Later stages start from the saved database of the one before, so they
 # run ORFS's do- targets and leave the dependencies to this file.
@@ -101,7 +105,6 @@ final: route
 
 # checks on the globally placed design, run with the flow's settings
 PLACED := $(RESULTS)/3_3_place_gp.odb
-RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 ci-flow:
 	scripts/ci_flow.sh
@@ -126,6 +129,15 @@ check-floorplan-bad: $(PLACED)
 	grep '^FAIL' $(WORK)/bad/check_floorplan.log \
 	  | diff - tests/cases/floorplan_bad.expected
 	@echo "check_floorplan failed on the bad design as expected"
+
+# Constraints with unclocked endpoints and a port name that matches nothing
+# must fail the CI gate on both counts.
+check-ci-bad: $(PLACED)
+	! WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/tests/cases/constraints_bad.sdc \
+	  WFE_TIMING_ONLY=1 $(call RUN,flow/ci_checks.tcl,ci_checks_bad)
+	grep -q 'unconstrained endpoints' $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
+	grep -q "WARNING STA-0366.*in0_keys" $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
+	@echo "the CI gate failed on the bad constraints as expected"
 
 signoff:
 	signoff run signoff/wfe.toml

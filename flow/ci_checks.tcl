@@ -1,6 +1,7 @@
 # CI gate on the placed design: constraints, macros and supplies.
 # WFE_ODB names the database, WFE_CHECK_SDC the constraints to read.
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WFE_ODB)
 

@@ -38,13 +38,15 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
+# The stock stage reports take minutes each at this size. The flow writes its
+# own placement timing report instead.
+export SKIP_REPORT_METRICS = 1
 export DIE_AREA = 0 0 907.2 181.44
 export CORE_AREA = 2.16 2.16 905.04 179.28
 # Setup repair waits for placement. Before it the netlist has no wires, and at
 # this size the repair would run for most of an hour.
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(WFE_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL = $(WFE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(WFE_ROOT)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -1,7 +1,9 @@
 # Setup repair on the legal placement, both corners loaded, then the reports
 
+# The worst fifth of the failing endpoints only: at 400,000 cells a full TNS
+# repair runs for hours, and the long paths are the RTL's to shorten.
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing -setup -repair_tns 20 -verbose
 detailed_placement
 utl::info FLW 900 "Placement violations after repair [check_placement -verbose]."
 estimate_parasitics -placement

@@ -1,9 +1,13 @@
 # Scan flops: every DFFHQN becomes the SDFH of the same drive and Vt
 
 # SDFH has SE and SI beyond the pins of DFFHQN, so each flop is rebuilt under
-# its own name rather than swapped in place. SI stays open until the chains
-# are stitched after the first placement.
+# its own name rather than swapped in place. This runs on the synthesised
+# database before any constraint is read, because an exception that names a
+# destroyed instance loses that end and then covers every path from the other.
+# SI stays open until the chains are stitched after global placement.
 
+set database [file join $::env(RESULTS_DIR) 1_synth.odb]
+read_db $database
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -52,3 +56,5 @@ dict for {master_name count} $kept {
     puts "Scan swap: $count $master_name left without scan"
   }
 }
+
+write_db $database

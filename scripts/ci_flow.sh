@@ -43,6 +43,23 @@ for sdc in flow/constraints/func.sdc flow/constraints/shift.sdc; do
   fi
 done
 
+# The timing exceptions must reach placement as synthesis wrote them. An
+# exception that loses an end to a rebuilt instance covers every path from the
+# other end, and the tools say nothing.
+stage "exceptions carried through"
+exceptions() {
+  awk '/^set_(max_delay|min_delay|false_path|multicycle_path)/ {keep = 1}
+       keep {print} keep && !/\\$/ {keep = 0}' "$1"
+}
+results=build/flow/results/asap7/wfe/base
+if [ ! -f "$results/1_synth.sdc" ] || [ ! -f "$results/2_floorplan.sdc" ]; then
+  fail "flow SDC files missing"
+elif ! diff <(exceptions "$results/1_synth.sdc") \
+    <(exceptions "$results/2_floorplan.sdc") > /dev/null; then
+  diff <(exceptions "$results/1_synth.sdc") <(exceptions "$results/2_floorplan.sdc") | head -20
+  fail "timing exceptions changed between synthesis and placement"
+fi
+
 if [ -f signoff/wfe.toml ]; then
   stage "signoff --early"
   if ! signoff run signoff/wfe.toml --early "$placed"; then
