@@ -31,9 +31,11 @@ placement predates it, so the fix is not measured here.
 
 The flow's own worst slack, -12.8 ns, is not a register path. It is a
 1,111 ps maximum-delay bound from ``clk`` that reaches the delay buffer's
-clock pin through the lane's clock gate, with the ideal clock undriven by any
-tree yet; which line of the constraints applies it was not traced in this run.
-Scan shift paths into ``SI`` pins also read -0.9 to -1.4 ns before hold and
-shift repair. Both are open.
+clock pin through the lane's clock gate. The cause was traced after this run:
+the scan swap rebuilt the flip-flops while the constraints were loaded, which
+stripped the ``-to`` lists of the crossing bounds and left them covering every
+path from ``clk`` and ``pclk`` (record ``scan_swap_exceptions.rst``). Scan shift
+paths into ``SI`` pins also read -0.9 to -1.4 ns before hold and shift repair;
+they are open.
 
 Not run: clock tree, routing, hold, DRC, LVS and sign-off timing.
