@@ -62,8 +62,8 @@ fixed.
      - Lazy rebuilds, and a start window of front-stack entries loaded
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
-     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at about 3.06,
-       512 rows at 0.892 and 0.891, open (S4)
+     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.019 and 3.027,
+       512 rows at 0.800 and 0.799, open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
@@ -118,14 +118,14 @@ fixed.
        on cannot be written.
      - high
      - Handled differently. The floor keeps the next row's word free, so the
-       lane never deadlocks, but 512-row frames are wide and run at 0.892 and
-       0.891 rows per cycle. Open.
+       lane never deadlocks, but 512-row frames are wide and run at 0.800 and
+       0.799 rows per cycle. Open.
      - ``wide``; ``rate_frames``, listed as a miss
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
        but the windows refill two rows a cycle.
      - high
-     - Open. The pattern runs at 2.122 (PRECEDING) and 2.419 (FOLLOWING)
+     - Open. The pattern runs at 2.012 (PRECEDING) and 2.311 (FOLLOWING)
        rows per cycle.
      - ``rate_partitions``, listed as a miss
    * - S6

@@ -433,20 +433,20 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit 5d2e744
+check of the sign-off command (``--only lock,design,bench``) at commit f0e66e4
 and later. Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.083         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.009         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 about 3.06    met
-frames of 512 rows, even and odd start          0.892, 0.891  missed
+frames of 64 rows, even and odd                 3.019, 3.027  met
+frames of 512 rows, even and odd start          0.800, 0.799  missed
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.122         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.419         missed
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.012         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.311         missed
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
@@ -461,7 +461,7 @@ cases miss the requirement:
 - Frames of 512 rows. With the ring full, the row after the frame can be
   written only after the start has moved, so every row waits for the start
   move, the ring write and the end-copy read in turn. That is about
-  4 / 0.892 = 4.5 cycles per row per lane.
+  4 / 0.800 = 5.0 cycles per row per lane.
 - The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
   pointer moves 8 rows for one row while its window refills two rows per read.
   With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
@@ -491,12 +491,12 @@ that the plan counted too lightly:
   48-bit operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
-The queues and windows alone hold about 6,760 flip-flops per lane:
+The queues and windows alone hold about 6,060 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
 =========================== ====================== =========
-rebuild write queue         8 x 175                1,400
+rebuild write queue         4 x 175                700
 end window                  16 x 64                1,024
 result queue                8 x 116                928
 boundary queue              16 x 51                816

@@ -25,7 +25,7 @@ in `tb/pending` and `signoff/pending`, and below.
 |---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.009 | bench `workload`, RTL at WORKLOAD_COMMIT |
 | frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` |
-| frames of 64 rows | 2.6 | about 3.06 | bench `rate_frames` |
+| frames of 64 rows | 2.6 | 3.019 and 3.027 | bench `rate_frames` |
 | frames of 512 rows | 2.6 | 0.800, **missed** | bench `rate_frames` |
 | one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` |
 | 448/56 key pattern | 2.6 | 2.012 and 2.311, **missed** | bench `rate_partitions` |
