@@ -17,13 +17,13 @@ vars = { WFE_SCAN_FREE = "0" }
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
-# Scan ports carry nothing in func, but the stitched chains reach them, so they
-# keep half the period of the core clock outside (chain 8 has half of pclk).
+# Scan ports carry nothing in func, but the stitched chains reach them, so
+# they keep a nominal 100 ps outside.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # memories
 [[macro]]

@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode bypasses the reset synchronisers, so the reset ports reach the registers directly.
 set_case_analysis 1 [get_ports test_mode]
+# Shift holds both resets inactive. Through the test_mode bypass they would
+# otherwise gate the ready and valid outputs within one shift cycle.
+set_case_analysis 1 [get_ports rst_n]
+# The APB reset is held inactive in shift for the same reason (pready).
+set_case_analysis 1 [get_ports presetn]
 
 # on-chip variation
 set_timing_derate -early 0.95
