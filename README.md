@@ -19,20 +19,24 @@ with the six macros of each lane along the south edge, lane 0 at the west
 
 The design is **not signed off**. The RTL passes every functional run of its
 testbench; the flow has reached global placement. What stands open is listed
-in `tb/pending` and `signoff/pending`, and below.
+in `tb/pending` and below. The block is one flat level, so there is no
+hierarchy to time flat. Mutants and coverage cannot run while two bench runs
+miss their throughput figure, and the scan shift simulation is not written
+yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.009 | bench `workload`, RTL at WORKLOAD_COMMIT |
+| throughput, sustained workload | 2.6 rows per cycle | 3.009 | bench `workload`, `signoff run --only lock,design,bench` at f0e66e4 |
 | frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` |
 | frames of 64 rows | 2.6 | 3.019 and 3.027 | bench `rate_frames` |
 | frames of 512 rows | 2.6 | 0.800, **missed** | bench `rate_frames` |
 | one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` |
 | 448/56 key pattern | 2.6 | 2.012 and 2.311, **missed** | bench `rate_partitions` |
-| cells (ceiling) | 100,000 | CELLS_FIGURE, **missed** | flow synthesis SYNTH_COMMIT |
-| utilization at freeze | 50% | UTIL_FIGURE | global placement |
-| setup at SS, placed | 0 ps (issue gate: -55 ps) | WNS_FIGURE, **missed** | global placement |
-| hold, routing, DRC, LVS, IR | see the specification | not run | |
+| sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
+| cells (ceiling) | 100,000 | 409,291 placed, **missed** | run `place-1` (RTL e22a2f4) |
+| utilization (cells and macros over the core) | 50% | 49.0% | run `place-1` |
+| setup at SS after global placement | 0 ps | -672 ps on lane register paths, **missed** | run `place-1`, RTL e22a2f4; the RTL fix in 7220757 is not measured yet |
+| clock tree, hold, routing, DRC, LVS, power, IR | see the specification | not run | |
 
 ## Using it
 
