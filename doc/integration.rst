@@ -127,6 +127,9 @@ mode        ``scan_en`` ``test_mode`` clocks
 In ``shift`` every clock gate is open and ``test_mode`` bypasses the reset
 synchronisers, so ``rst_n`` and ``presetn`` act on the registers directly.
 ``scan_en`` and ``test_mode`` may change only while the clocks are stopped.
+The tester must hold both resets inactive (high) during shift, because the
+bypass would otherwise reach ``inK_ready``, ``outK_valid`` and ``pready`` within
+one shift cycle; the shift constraints assume it.
 
 Hand-off views
 --------------
