@@ -24,7 +24,8 @@ RTL := $(wildcard rtl/*.sv)
 SDC := flow/constraints/func.sdc
 FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
   flow/pdn.tcl flow/layer_rc.tcl
-PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
+  flow/place_repair.tcl
 
 .PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
@@ -113,6 +114,7 @@ ci-place: $(PLACED)
 
 ci-check: $(PLACED)
 	WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) \
+	  $(if $(findstring shift,$(CHECK_SDC)),WFE_SHIFT_MODE=1) \
 	  $(call RUN,flow/ci_checks.tcl,ci_checks_$(basename $(notdir $(CHECK_SDC))))
 
 check-floorplan: $(PLACED)
