@@ -83,7 +83,8 @@ proc synchroniser_first_stages { names } {
     if { ![dict exists $sync_paths $path] } {
       continue
     }
-    # through the gates inside the synchroniser, the reset among them
+    # through the gates inside the synchroniser, the reset among them, and
+    # through buffers that placement may have put between its stages
     set fed_inside 0
     set frontier [list [[[$block findInst $name] findITerm D] getNet]]
     for { set depth 0 } { $depth < 4 && !$fed_inside } { incr depth } {
@@ -97,10 +98,11 @@ proc synchroniser_first_stages { names } {
           continue
         }
         set inst [$driver getInst]
-        if { [string first "$path/" [$inst getName]] != 0 } {
+        set inside [expr {[string first "$path/" [$inst getName]] == 0}]
+        if { !$inside && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
           continue
         }
-        if { [string match SDFH* [[$inst getMaster] getName]] } {
+        if { $inside && [string match SDFH* [[$inst getMaster] getName]] } {
           set fed_inside 1
         } else {
           foreach iterm [$inst getITerms] {

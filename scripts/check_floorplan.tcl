@@ -4,9 +4,11 @@
 source [file join [file dirname [info script]] .. flow geometry.tcl]
 source [file join [file dirname [info script]] .. flow scan.tcl]
 
-# Macros and cells fill half the core. Routing grows the cell area by up to a
-# quarter and the reduced outline loses 3% of the height, against 56% at most
-# then, so the placed design may not exceed 51.5%.
+# Macros and cells fill half the core. The reduced outline loses 3% of the
+# height and must stay at 56% or less, so with the macros at 18% of this core
+# a placed design at 51.5% leaves the cells 8.5% to grow through the clock
+# tree, hold repair and routing, the growth of a run that meets timing. The
+# same margin below keeps the outline from outgrowing the cells.
 set utilization_target 50.0
 set utilization_tolerance 1.5
 
