@@ -163,8 +163,14 @@ foreach row [$block getRows] {
     }
   }
 }
+# Global placement leaves cells unlegalized, some over the macros, so the
+# cells are held to the keep-outs only from detailed placement on.
+set legalized [expr {![string match *place_gp* $::env(WFE_ODB)]}]
+if { !$legalized } {
+  puts "  cells not checked against the macros: global placement is not legalized"
+}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced] } {
+  if { !$legalized || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced] } {
     continue
   }
   set cell [$inst getBBox]
