@@ -2,3 +2,4 @@ run,rtl commit,flow commit,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,cell
 trial-k8,before 13fabfe,none,synthesis (generic Yosys and ABC; one lane),,,,,,84802 per lane,8865 per lane,,trial_synthesis.rst
 trial-k4,d6fe7a4,none,synthesis (generic Yosys and ABC; one lane),,,,,,67208 per lane,7245 per lane,,trial_synthesis.rst
 place-1,e22a2f4,2b31c67,global placement,-672,,not run,,not run,409291,49106,49.0,place_1.rst
+place-2,e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
