@@ -3,3 +3,4 @@ trial-k8,before 13fabfe,none,synthesis (generic Yosys and ABC; one lane),,,,,,84
 trial-k4,d6fe7a4,none,synthesis (generic Yosys and ABC; one lane),,,,,,67208 per lane,7245 per lane,,trial_synthesis.rst
 place-1,e22a2f4,2b31c67,global placement,-672,,not run,,not run,409291,49106,49.0,place_1.rst
 place-2,e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
+place-3,88dd36d,89b9ce0,detailed placement with setup repair,-609,-3173,not run,,not run,407831,48765,48.8,place_3.rst
