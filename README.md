@@ -35,7 +35,7 @@ yet.
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
 | cells (ceiling) | 100,000 | 409,291 placed, **missed** | run `place-1` (RTL e22a2f4) |
 | utilization (cells and macros over the core) | 50% | 49.0% | run `place-1` |
-| setup at SS after global placement | 0 ps | -817 ps on lane register paths, **missed** | run `place-2`, RTL e87e467 (run `place-1` at e22a2f4: -672 ps) |
+| setup at SS, placed and repaired | 0 ps | -609 ps, **missed** | run `place-3` (RTL 88dd36d, detailed placement with setup repair); global placement alone: -672 ps (`place-1`), -817 ps (`place-2`) |
 | clock tree, hold, routing, DRC, LVS, power, IR | see the specification | not run | |
 
 ## Using it
