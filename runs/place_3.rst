@@ -68,6 +68,11 @@ would be 2 x (48,765 + 29,213) = 155,956 um2 of core, a die of about 896 by
 inside the 50% +/- 1.5 of the floorplan check, so it was not changed while the
 lane is still being reworked.
 
+On this database ``tests/cases/floorplan_bad.tcl`` (a mirrored macro turned to
+R0, a result pin moved north, chain 3 opened, ``MAX_ROUTING_LAYER=M8``) made
+the floorplan check fail with exactly the four misses of
+``floorplan_bad.expected``, and no other.
+
 Not run: clock tree, hold repair, routing, sign-off timing. Shift timing was
 not judged. The fast corner was loaded during the repair but its figures were
 not read.
