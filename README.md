@@ -46,7 +46,7 @@ Icarus Verilog, GNU make, bash.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: sign-off's lock, design and bench checks, the four-state reset check and its planted fault, and `scripts/ci_flow.sh` (the flow through global placement with its gates, `signoff run --early` and the floorplan and scan check) |
+| `.ci/run` | the test command (about 65 minutes, most of it global placement): sign-off's lock, design and bench checks, the four-state reset check and its planted fault, and `scripts/ci_flow.sh` (the flow through global placement with its gates, `signoff run --early` and the floorplan and scan check) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each stage restarts from the database of the one before |
 | `make signoff` | `signoff run signoff/wfe.toml` |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
