@@ -40,14 +40,3 @@ after ``repair_design`` (``3_4_place_resized.odb``) in both modes.
 
 The setup repair was stopped before it ended, to free the cores for a CI run,
 so the repaired slack of the fast placement was not measured.
-
-With the supplies of the ``repair_design`` buffers connected
-(``flow/post_resize.tcl``), the gates on the fast database passed: the func
-constraint gate with 0 failures and the floorplan check with 7 of 7. The CI
-flow part then took 21 min on a tree whose synthesis and floorplan were
-already built (8 min to the placed database, 3 min of constraint gates,
-8 min of ``signoff run --early``, 1 min of the floorplan check). From a clean
-checkout synthesis, the scan swap and the floorplan add about 13.5 min, so
-about 35 min in all, still above the aim of 20, because the design is four
-times the specification's cell ceiling. The shift gate was not run again
-after the supply fix.
