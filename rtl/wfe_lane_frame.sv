@@ -187,8 +187,28 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] last_row;
   logic                last_known;
 
-  assign last_row = part_last_row[part];
-  assign last_known = part_end_known[part];
+  // The current partition's end is copied every cycle, so the stop test
+  // starts from a register and not from the 16-entry queue select. The copy
+  // lags the queue by one cycle, which is safe because a row of the next
+  // partition reaches the window at least three cycles after its acceptance
+  // marks this partition's end.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_known <= 1'b0;
+    end else if (entering) begin
+      last_known <= part_end_known[row_part];
+    end else begin
+      last_known <= part_end_known[part];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entering) begin
+      last_row <= part_last_row[row_part];
+    end else begin
+      last_row <= part_last_row[part];
+    end
+  end
 
   logic [K-1:0]        step;
   logic [K-1:0]        stop;
