@@ -25,18 +25,28 @@ SDC := flow/constraints/func.sdc
 FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
   flow/pdn.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
-  flow/place_repair.tcl
+  flow/post_resize.tcl flow/place_repair.tcl
 
 .PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
 all: place
 
+# Global placement is timing-driven. CI gates the placed design for its
+# structure only (constraints, macros, supplies, floorplan and scan), so it
+# places with PLACE_MODE=fast: about 7 instead of 39 minutes, at a worst slack
+# of -2.4 ns instead of -0.8 ns after detailed placement.
+PLACE_MODE ?= timing
+ifeq ($(PLACE_MODE),fast)
+  PLACE_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+endif
+
 # Each stage sees config.mk up to the end of its own section, so an edit
-# reruns that stage and the ones after it.
+# reruns that stage and the ones after it. The placement mode counts too.
 $(STAMPS)/%.cfg: FORCE
 	@mkdir -p $(STAMPS)
 	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' flow/config.mk; \
-	  echo 'DONT_USE_CELLS = $(DONT_USE)'; } > $@.new
+	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
+	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 NEXT_SECTION_synth := floorplan
@@ -88,12 +98,17 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) \
   $(STAMPS)/place.cfg
 	rm -f $(RESULTS)/3_*
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) $(PLACE_ARGS) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized
 
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
+	rm -f $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
 	$(ORFS) do-cts
@@ -104,8 +119,10 @@ route: cts
 final: route
 	$(ORFS) do-finish do-gds
 
-# checks on the globally placed design, run with the flow's settings
-PLACED := $(RESULTS)/3_3_place_gp.odb
+# Checks on the globally placed design after repair_design, run with the
+# flow's settings. Without the buffers that repair adds, the utilization
+# would be judged short of the design that goes on.
+PLACED := $(RESULTS)/3_4_place_resized.odb
 
 ci-flow:
 	scripts/ci_flow.sh

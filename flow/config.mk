@@ -56,6 +56,7 @@ export LAYER_PARASITICS_FILE = $(WFE_ROOT)/flow/layer_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(WFE_ROOT)/flow/post_global_place.tcl
+export POST_RESIZE_TCL = $(WFE_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(WFE_ROOT)/flow/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 

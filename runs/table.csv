@@ -4,3 +4,4 @@ trial-k4,d6fe7a4,none,synthesis (generic Yosys and ABC; one lane),,,,,,67208 per
 place-1,e22a2f4,2b31c67,global placement,-672,,not run,,not run,409291,49106,49.0,place_1.rst
 place-2,e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
 place-3,88dd36d,89b9ce0,detailed placement with setup repair,-609,-3173,not run,,not run,407831,48765,48.8,place_3.rst
+place-fast,88dd36d,89b9ce0,detailed placement without timing-driven global placement (6 threads),-2425 before setup repair,-6835,not run,,not run,,,,place_fast.rst

@@ -163,11 +163,25 @@ foreach row [$block getRows] {
     }
   }
 }
-# Global placement leaves cells unlegalized, some over the macros, so the
-# cells are held to the keep-outs only from detailed placement on.
-set legalized [expr {![string match *place_gp* $::env(WFE_ODB)]}]
+# Global placement leaves cells off the rows, some over the macros, so the
+# cells are held to the keep-outs only once every cell stands on a row site.
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] row_x row_y
+set site_width [[$first_row getSite] getWidth]
+set site_height [[$first_row getSite] getHeight]
+set legalized 1
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { ($x - $row_x) % $site_width != 0 || ($y - $row_y) % $site_height != 0 } {
+    set legalized 0
+    break
+  }
+}
 if { !$legalized } {
-  puts "  cells not checked against the macros: global placement is not legalized"
+  puts "  cells not checked against the macros: placement is not legalized"
 }
 foreach inst [$block getInsts] {
   if { !$legalized || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced] } {

@@ -3,8 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# structure gates only, so the quick global placement serves
+export PLACE_MODE=fast
+
 logs=build/flow/logs/asap7/wfe/base
-placed=build/flow/results/asap7/wfe/base/3_3_place_gp.odb
+placed=build/flow/results/asap7/wfe/base/3_4_place_resized.odb
 failures=()
 
 stage() {
@@ -17,7 +20,7 @@ fail() {
   failures+=("$1")
 }
 
-stage "synthesis to global placement"
+stage "synthesis to global placement and repair_design"
 if ! make ci-place; then
   echo "ci_flow: FAIL the flow stopped before global placement"
   exit 1
