@@ -158,6 +158,64 @@ check-ci-bad: $(PLACED)
 	grep -q "WARNING STA-0366.*in0_keys" $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	@echo "the CI gate failed on the bad constraints as expected"
 
+# SLVT share, pins against the pin file, and the two outlines of the late
+# change, on the placed design unless CHECK_ODB names another database.
+# check-outlines also needs CUT_ODB, the reduced-height database.
+CHECK_ODB ?= $(PLACED)
+PIN_FILE ?= $(RESULTS)/wfe.pins
+.PHONY: check-vt check-vt-bad check-pins check-pins-bad check-outlines \
+  check-outlines-bad
+
+check-vt: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) $(call RUN,scripts/check_vt.tcl,check_vt)
+
+check-pins: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) WFE_PIN_FILE=$(PIN_FILE) \
+	  $(call RUN,scripts/check_pins.tcl,check_pins)
+
+check-outlines: $(CHECK_ODB)
+	$(if $(CUT_ODB),,$(error CUT_ODB must name the reduced-height database))
+	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(CUT_ODB) \
+	  $(call RUN,scripts/check_pins.tcl,check_outlines)
+
+# Logic cells swapped to SLVT until 35% of them are SLVT must fail the check.
+check-vt-bad: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/vt_bad.odb \
+	  $(call RUN,tests/cases/vt_bad.tcl,vt_bad)
+	! WFE_ODB=$(WORK)/bad/vt_bad.odb \
+	  $(call RUN,scripts/check_vt.tcl,check_vt_bad) > $(WORK)/bad/check_vt.log 2>&1
+	grep -E '^(FAIL |  )' $(WORK)/bad/check_vt.log | diff - tests/cases/vt_bad.expected
+	@echo "check_vt failed on the bad design as expected"
+
+# A result pin moved by a track and two input bits swapped, in the database
+# against the good pin file and then in both. The misses are compared without
+# their coordinates, which follow the floorplan.
+check-pins-bad: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) WFE_PIN_FILE=$(PIN_FILE) \
+	  WFE_BAD_ODB=$(WORK)/bad/pins_bad.odb WFE_BAD_PIN_FILE=$(WORK)/bad/pins_bad.pins \
+	  $(call RUN,tests/cases/pins_bad.tcl,pins_bad)
+	! WFE_ODB=$(WORK)/bad/pins_bad.odb WFE_PIN_FILE=$(PIN_FILE) \
+	  $(call RUN,scripts/check_pins.tcl,check_pins_bad) > $(WORK)/bad/check_pins.log 2>&1
+	! WFE_ODB=$(WORK)/bad/pins_bad.odb WFE_PIN_FILE=$(WORK)/bad/pins_bad.pins \
+	  $(call RUN,scripts/check_pins.tcl,check_pins_bad_file) >> $(WORK)/bad/check_pins.log 2>&1
+	grep -E '^(FAIL |  )' $(WORK)/bad/check_pins.log | sed -E 's/\([-0-9. ]+\)/(x y)/g' \
+	  | diff - tests/cases/pins_bad.expected
+	@echo "check_pins failed on the bad pins as expected"
+
+# A reduced outline made from the placed design must pass, and the same with
+# one south pin moved by a track must fail on that pin alone.
+check-outlines-bad: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(WORK)/bad/outline_cut.odb \
+	  WFE_CUT_BAD_ODB=$(WORK)/bad/outline_cut_moved.odb \
+	  $(call RUN,tests/cases/outlines_bad.tcl,outlines_bad)
+	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(WORK)/bad/outline_cut.odb \
+	  $(call RUN,scripts/check_pins.tcl,check_outlines_cut)
+	! WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(WORK)/bad/outline_cut_moved.odb \
+	  $(call RUN,scripts/check_pins.tcl,check_outlines_bad) > $(WORK)/bad/check_outlines.log 2>&1
+	grep -E '^(FAIL |  )' $(WORK)/bad/check_outlines.log | sed -E 's/\([-0-9. ]+\)/(x y)/g' \
+	  | diff - tests/cases/outlines_bad.expected
+	@echo "check_outlines failed on the moved south pin as expected"
+
 signoff:
 	signoff run signoff/wfe.toml
 
