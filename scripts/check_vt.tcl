@@ -18,9 +18,8 @@ if { $block == "NULL" } {
 }
 set dbu [$block getDbUnitsPerMicron]
 
-# Taps, fill and decap hold no logic and are placed at the primary Vt, so
-# they are counted apart and left out of the judged share. Counting them in
-# would dilute the SLVT share.
+# Taps, fill and decap hold no logic, so they are counted apart and left out
+# of the judged share. Mostly at LVT or RVT, they would dilute it.
 set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL
   ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT
   ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
