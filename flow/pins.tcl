@@ -47,6 +47,8 @@ proc bus_pins { buses } {
   return $pins
 }
 
+# The location is the pin's centre, so each edge passes a centre half a pin
+# length inside the die, and the pin ends on the edge.
 proc add_pin { name layer x y } {
   if { [dict exists $::pins_placed $name] } {
     error "port $name placed twice"
@@ -87,7 +89,7 @@ foreach slice [dict get $geometry lanes] {
   set rows [bus_pins [list in${lane}_valid in${lane}_ready in${lane}_key \
     in${lane}_value in${lane}_index in${lane}_flags]]
   set center [expr {([dict get $slice x0] + [dict get $slice x1]) / 2.0}]
-  add_row $rows M5 $center $die_y1 $::wfe_north_pitch
+  add_row $rows M5 $center [expr {$die_y1 - $::pin_length / 2.0}] $::wfe_north_pitch
 
   # results split evenly over the three channels of the lane
   set results [bus_pins [list out${lane}_valid out${lane}_ready out${lane}_index \
@@ -97,7 +99,8 @@ foreach slice [dict get $geometry lanes] {
   foreach channel [dict get $slice channels] {
     lassign $channel x0 x1
     set group [lrange $results $first [expr {$first + $share - 1}]]
-    add_row $group M5 [expr {($x0 + $x1) / 2.0}] 0.0 $::wfe_south_pitch
+    add_row $group M5 [expr {($x0 + $x1) / 2.0}] [expr {$::pin_length / 2.0}] \
+      $::wfe_south_pitch
     incr first $share
   }
   incr lane
@@ -114,7 +117,7 @@ if { $west_bottom < 1.0 } {
 if { $west_top - 2 * $::wfe_side_pitch < [dict get $geometry macro_top] } {
   error "clk and rst_n would enter beside the macros"
 }
-add_column $west M4 0.0 $west_top $::wfe_side_pitch
+add_column $west M4 [expr {$::pin_length / 2.0}] $west_top $::wfe_side_pitch
 
 # east: chain inputs and outputs in chain order
 set east [bus_pins {scan_en test_mode}]
@@ -122,7 +125,7 @@ for { set chain 0 } { $chain < 9 } { incr chain } {
   lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set east_top [expr {$die_y1 / 2.0 + ([llength $east] - 1) * $::wfe_side_pitch / 2.0}]
-add_column $east M4 $die_x1 $east_top $::wfe_side_pitch
+add_column $east M4 [expr {$die_x1 - $::pin_length / 2.0}] $east_top $::wfe_side_pitch
 
 # every port once
 foreach bterm [$block getBTerms] {

@@ -261,15 +261,18 @@ verdict "database pins at the pin file's layer, position and size" $problems
 set problems {}
 set edges [dict create north {} south {} west {} east {}]
 dict for {name entry} $entries {
+  # A pin lies inside the die with its outer end on the edge.
   set x2 [dict get $entry x2]
   set y2 [dict get $entry y2]
-  if { $y2 == 2 * [$die yMax] } {
+  set width [dict get $entry width]
+  set height [dict get $entry height]
+  if { $y2 + $height == 2 * [$die yMax] } {
     set actual north
-  } elseif { $y2 == 2 * [$die yMin] } {
+  } elseif { $y2 - $height == 2 * [$die yMin] } {
     set actual south
-  } elseif { $x2 == 2 * [$die xMin] } {
+  } elseif { $x2 - $width == 2 * [$die xMin] } {
     set actual west
-  } elseif { $x2 == 2 * [$die xMax] } {
+  } elseif { $x2 + $width == 2 * [$die xMax] } {
     set actual east
   } else {
     set actual inside
@@ -277,6 +280,8 @@ dict for {name entry} $entries {
   set edge [expected_edge $name]
   if { $edge eq "none" } {
     lappend problems "$name belongs to no edge"
+  } elseif { $actual eq "inside" } {
+    lappend problems "$name does not lie inside the die with one end on its edge"
   } elseif { $actual ne $edge } {
     lappend problems "$name is on the $actual edge, not the $edge edge"
   }
