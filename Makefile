@@ -158,6 +158,27 @@ check-ci-bad: $(PLACED)
 	grep -q "WARNING STA-0366.*in0_keys" $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	@echo "the CI gate failed on the bad constraints as expected"
 
+# Scan shift through every chain of the placed netlist, in Verilator
+SCAN_ODB ?= $(PLACED)
+SCAN_WORK ?= $(WORK)/scan_shift
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(SCAN_ODB)
+	SCAN_WORK=$(SCAN_WORK) scripts/scan_shift_sim.sh $(SCAN_ODB)
+
+# Two chains crossed over and one opened must fail the simulation with
+# exactly these misses.
+scan-sim-bad: $(SCAN_ODB)
+	mkdir -p $(SCAN_WORK)_bad
+	WFE_ODB=$(SCAN_ODB) WFE_BAD_ODB=$(SCAN_WORK)_bad/scan_bad.odb \
+	  openroad -exit -no_init -threads 3 tests/cases/scan_bad.tcl \
+	  > $(SCAN_WORK)_bad/scan_bad.log 2>&1
+	! SCAN_WORK=$(SCAN_WORK)_bad/sim scripts/scan_shift_sim.sh \
+	  $(SCAN_WORK)_bad/scan_bad.odb > $(SCAN_WORK)_bad/scan_shift_sim.log 2>&1
+	grep '^FAIL' $(SCAN_WORK)_bad/scan_shift_sim.log | LC_ALL=C sort -u \
+	  | diff - tests/cases/scan_bad.expected
+	@echo "the scan shift simulation failed on the bad design as expected"
+
 # SLVT share, pins against the pin file, and the two outlines of the late
 # change, on the placed design unless CHECK_ODB names another database.
 # check-outlines also needs CUT_ODB, the reduced-height database.

@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+# Scan shift simulation of a placed database: scripts/scan_shift_sim.sh [DATABASE]
+set -uo pipefail
+root="$(cd "$(dirname "$0")/.." && pwd)"
+odb="${1:-${WFE_ODB:-$root/build/flow/results/asap7/wfe/base/3_4_place_resized.odb}}"
+work="${SCAN_WORK:-$root/build/scan_shift}"
+threads="${SCAN_THREADS:-3}"
+flow_home="${FLOW_HOME:-/opt/orfs/flow}"
+liberty="$flow_home/platforms/asap7/lib/NLDM"
+
+fail() {
+  echo "FAIL $*"
+  echo "SCAN SIM FAIL"
+  exit 1
+}
+
+# A step runs under a time limit, and its time and peak memory go to the log.
+step() {
+  local name="$1" limit="$2"
+  shift 2
+  local started=$SECONDS
+  /usr/bin/time -o "$work/$name.time" -f "%e %M" timeout "$limit" "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  read -r seconds memory < <(tail -1 "$work/$name.time") || true
+  printf 'step %s: %s s, peak %.1f GB, exit %s\n' "$name" "$((SECONDS - started))" \
+    "$(echo "${memory:-0} / 1048576" | bc -l)" "$status"
+  if [ "$status" -eq 124 ]; then
+    fail "$name timed out after $limit s"
+  elif [ "$status" -ne 0 ]; then
+    tail -20 "$work/$name.log"
+    fail "$name exited with $status"
+  fi
+}
+
+[ -r "$odb" ] || fail "database $odb cannot be read"
+for tool in openroad yosys verilator bc; do
+  command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+rm -rf "$work"
+mkdir -p "$work"
+echo "database $odb"
+
+# netlist, flop counts and chain traces
+WFE_ODB="$odb" WFE_NETLIST="$work/wfe.v" WFE_CHAINS="$work/chains.txt" \
+  step netlist "${SCAN_NETLIST_TIMEOUT:-900}" \
+  openroad -exit -no_init -threads "$threads" "$root/scripts/write_netlist.tcl"
+[ -s "$work/wfe.v" ] && [ -s "$work/chains.txt" ] || fail "no netlist or chain counts written"
+grep -q '^module wfe ' "$work/wfe.v" || fail "netlist has no module wfe"
+
+# Cell models from the Liberty files: every cell of the netlist is a gate,
+# flop or tie cell there. The clock gates have no function in Liberty, so
+# their model comes from sim/ with the macros.
+libraries=()
+for group in AO INVBUF OA SEQ SIMPLE; do
+  for vt in LVT RVT SLVT; do
+    file=$(ls "$liberty"/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib* 2> /dev/null | head -1)
+    [ -n "$file" ] || fail "no Liberty file for $group $vt in $liberty"
+    libraries+=("read_liberty -ignore_miss_func $file;")
+  done
+done
+step cells "${SCAN_CELLS_TIMEOUT:-600}" \
+  yosys -q -p "${libraries[*]} opt_clean; write_verilog -noattr $work/cells.v"
+
+# expected lengths and inversions per chain
+plusargs=("+window=0")
+longest=0
+for chain in 0 1 2 3 4 5 6 7 8; do
+  expected=$(awk -v c="$chain" '$1 == "expected" && $2 == c { print $3 }' "$work/chains.txt")
+  trace=$(awk -v c="$chain" '$1 == "trace" && $2 == c' "$work/chains.txt")
+  [ -n "$expected" ] && [ -n "$trace" ] || fail "chain $chain missing from $work/chains.txt"
+  inversions=$(echo "$trace" | awk '{ print $6 }')
+  source=$(echo "$trace" | sed 's/.* from {\(.*\)}$/\1/')
+  if [ "$source" != "scan_in[$chain]" ]; then
+    echo "FAIL chain $chain: the netlist trace from scan_out[$chain] ends at $source after $(echo "$trace" | awk '{ print $4 }') flops"
+    inversions=-1
+    traced_badly=1
+  fi
+  plusargs+=("+expected_$chain=$expected" "+inversions_$chain=$inversions")
+  [ "$expected" -gt "$longest" ] && longest=$expected
+done
+unclocked=$(awk '$1 == "flops" && $2 == "unclocked" { print $3 }' "$work/chains.txt")
+[ "${unclocked:-1}" -eq 0 ] || echo "FAIL $unclocked scan flops have no clock from clk or pclk"
+grep '^flops' "$work/chains.txt"
+
+# A window of twice the longest expected chain lets a chain that runs into
+# another one still be measured.
+plusargs[0]="+window=$((2 * longest + 64))"
+
+step build "${SCAN_BUILD_TIMEOUT:-5400}" \
+  verilator --binary --timing --top-module wfe_scan_tb -Mdir "$work/obj" --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+    --x-assign unique --x-initial unique -j "$threads" \
+    "$work/cells.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv"
+[ -x "$work/obj/Vwfe_scan_tb" ] || fail "no simulation binary built"
+
+# Two runs, from all zeros and from all ones. A verilator model has no
+# unknown value, so a scan_out that differs between them stands for one.
+for start in 0 1; do
+  step "run_$start" "${SCAN_RUN_TIMEOUT:-3600}" \
+    "$work/obj/Vwfe_scan_tb" "${plusargs[@]}" "+verilator+rand+reset+$start"
+  grep -v '^- \|^signature' "$work/run_$start.log"
+  grep -q '^SCAN SHIFT PASS' "$work/run_$start.log" || run_failed=1
+done
+for chain in 0 1 2 3 4 5 6 7 8; do
+  first=$(awk -v c="$chain" '$1 == "signature" && $2 == c { print $3 }' "$work/run_0.log")
+  second=$(awk -v c="$chain" '$1 == "signature" && $2 == c { print $3 }' "$work/run_1.log")
+  if [ -z "$first" ] || [ -z "$second" ]; then
+    echo "FAIL chain $chain: no signature in a run"
+    run_failed=1
+  elif [ "$first" != "$second" ]; then
+    echo "FAIL chain $chain: scan_out after the flush depends on the initial state (unknown)"
+    run_failed=1
+  fi
+done
+
+if [ -n "${run_failed:-}" ] || [ -n "${traced_badly:-}" ] || [ "${unclocked:-1}" -ne 0 ]; then
+  echo "SCAN SIM FAIL"
+  exit 1
+fi
+echo "SCAN SIM PASS"
