@@ -26,7 +26,9 @@ east      20     ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
 That makes 930 pins. A lane's north pins are its 90 bits of row plus valid and
 ready, and its south pins its 112 bits of result plus valid and ready. Pins
 keep lane order west to east and bit order within a bus, at a fixed pitch per
-edge, and the pin file lists their coordinates.
+edge, and the pin file lists their coordinates. Each pin is 0.24 um long and
+lies inside the die with its outer end on the edge, so the pin file gives
+centres 0.12 um inside the die line (north pins at y = 181.32 um).
 
 Every port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and loaded with
 5 fF. Budgets count from the mean clock arrival at the block's port registers.
