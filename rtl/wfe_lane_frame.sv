@@ -816,7 +816,10 @@ module wfe_lane_frame
   end
   assign front_end = b;
   assign front_pending = (front_read_valid ? 3'd2 : 3'd0) + (front_load_valid ? 3'd2 : 3'd0);
-  assign front_issue = !waiting_rebuild && !front_flush && !front_restart
+  // A read may issue in the cycle of a flush and is then dropped, because the
+  // flush clears its valid. The issue therefore waits for no pointer decision
+  // of this cycle, and the rebuild's write port, which yields to it, neither.
+  assign front_issue = !waiting_rebuild && !front_restart
                     && $signed(front_fetch - front_end) < 0
                     && (front_count + 5'(front_pending) + 5'd2) <= 5'(FRONT);
   assign front_ce = front_issue;
