@@ -5,3 +5,4 @@ place-1,e22a2f4,2b31c67,global placement,-672,,not run,,not run,409291,49106,49.
 place-2,e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
 place-3,88dd36d,89b9ce0,detailed placement with setup repair,-609,-3173,not run,,not run,407831,48765,48.8,place_3.rst
 place-fast,88dd36d,89b9ce0,detailed placement without timing-driven global placement (6 threads),-2425 before setup repair,-6835,not run,,not run,,,,place_fast.rst
+place-4,1d50ae3,9a410d8,global placement (run stopped after it),-678,,not run,,not run,,,,place_4.rst
