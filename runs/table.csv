@@ -6,3 +6,4 @@ place-2,e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
 place-3,88dd36d,89b9ce0,detailed placement with setup repair,-609,-3173,not run,,not run,407831,48765,48.8,place_3.rst
 place-fast,88dd36d,89b9ce0,detailed placement without timing-driven global placement (6 threads),-2425 before setup repair,-6835,not run,,not run,,,,place_fast.rst
 place-4,1d50ae3,9a410d8,global placement (run stopped after it),-678,,not run,,not run,,,,place_4.rst
+grt-trial,88dd36d,89b9ce0,global route without clock tree (placement of place-fast),,,not run,0,not run,358081,,,grt_trial.rst
