@@ -85,33 +85,43 @@ grep '^flops' "$work/chains.txt"
 # A window of twice the longest expected chain lets a chain that runs into
 # another one still be measured.
 plusargs[0]="+window=$((2 * longest + 64))"
+sources=("$work/cells.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv")
 
-step build "${SCAN_BUILD_TIMEOUT:-5400}" \
-  verilator --binary --timing --top-module wfe_scan_tb -Mdir "$work/obj" --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
-    --x-assign unique --x-initial unique -j "$threads" \
-    "$work/cells.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv"
-[ -x "$work/obj/Vwfe_scan_tb" ] || fail "no simulation binary built"
+# Icarus keeps unknowns, so one run from an unknown start judges them.
+# It takes about 0.1 s a shift cycle here, against 0.4 ms in Verilator.
+if [ "${SCAN_SIMULATOR:-verilator}" = icarus ]; then
+  step build "${SCAN_BUILD_TIMEOUT:-1800}" \
+    iverilog -g2012 -o "$work/scan.vvp" -s wfe_scan_tb "${sources[@]}"
+  step run_x "${SCAN_RUN_TIMEOUT:-14400}" vvp -n "$work/scan.vvp" "${plusargs[@]}"
+  grep -v '^signature' "$work/run_x.log"
+  grep -q '^SCAN SHIFT PASS' "$work/run_x.log" || run_failed=1
+else
+  step build "${SCAN_BUILD_TIMEOUT:-5400}" \
+    verilator --binary --timing --top-module wfe_scan_tb -Mdir "$work/obj" --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
+      --x-assign unique --x-initial unique -j "$threads" "${sources[@]}"
+  [ -x "$work/obj/Vwfe_scan_tb" ] || fail "no simulation binary built"
 
-# Two runs, from all zeros and from all ones. A verilator model has no
-# unknown value, so a scan_out that differs between them stands for one.
-for start in 0 1; do
-  step "run_$start" "${SCAN_RUN_TIMEOUT:-3600}" \
-    "$work/obj/Vwfe_scan_tb" "${plusargs[@]}" "+verilator+rand+reset+$start"
-  grep -v '^- \|^signature' "$work/run_$start.log"
-  grep -q '^SCAN SHIFT PASS' "$work/run_$start.log" || run_failed=1
-done
-for chain in 0 1 2 3 4 5 6 7 8; do
-  first=$(awk -v c="$chain" '$1 == "signature" && $2 == c { print $3 }' "$work/run_0.log")
-  second=$(awk -v c="$chain" '$1 == "signature" && $2 == c { print $3 }' "$work/run_1.log")
-  if [ -z "$first" ] || [ -z "$second" ]; then
-    echo "FAIL chain $chain: no signature in a run"
-    run_failed=1
-  elif [ "$first" != "$second" ]; then
-    echo "FAIL chain $chain: scan_out after the flush depends on the initial state (unknown)"
-    run_failed=1
-  fi
-done
+  # Two runs, from all zeros and from all ones. A Verilator model has no
+  # unknown value, so a scan_out that differs between them stands for one.
+  for start in 0 1; do
+    step "run_$start" "${SCAN_RUN_TIMEOUT:-3600}" \
+      "$work/obj/Vwfe_scan_tb" "${plusargs[@]}" "+verilator+rand+reset+$start"
+    grep -v '^- \|^signature' "$work/run_$start.log"
+    grep -q '^SCAN SHIFT PASS' "$work/run_$start.log" || run_failed=1
+  done
+  for chain in 0 1 2 3 4 5 6 7 8; do
+    first=$(awk -v c="$chain" '$1 == "signature" && $2 == c { print $3 }' "$work/run_0.log")
+    second=$(awk -v c="$chain" '$1 == "signature" && $2 == c { print $3 }' "$work/run_1.log")
+    if [ -z "$first" ] || [ -z "$second" ]; then
+      echo "FAIL chain $chain: no signature in a run"
+      run_failed=1
+    elif [ "$first" != "$second" ]; then
+      echo "FAIL chain $chain: scan_out after the flush depends on the initial state (unknown)"
+      run_failed=1
+    fi
+  done
+fi
 
 if [ -n "${run_failed:-}" ] || [ -n "${traced_badly:-}" ] || [ "${unclocked:-1}" -ne 0 ]; then
   echo "SCAN SIM FAIL"

@@ -111,8 +111,11 @@ module wfe_scan_tb;
       for (int delay = 1; delay <= cycles - 4 * window - 64; delay++) begin
         for (int inverted = 0; inverted < 2; inverted++) begin
           if (follows(chain, source, delay, inverted[0])) begin
-            $display("  scan_out[%0d] carries scan_in[%0d] after %0d cycles%s", chain, source, delay,
-                     inverted[0] ? ", inverted" : "");
+            if (inverted[0]) begin
+              $display("  scan_out[%0d] carries scan_in[%0d] after %0d cycles, inverted", chain, source, delay);
+            end else begin
+              $display("  scan_out[%0d] carries scan_in[%0d] after %0d cycles", chain, source, delay);
+            end
             found = 1'b1;
           end
         end
