@@ -51,7 +51,8 @@ $(STAMPS)/%.cfg: FORCE
 
 NEXT_SECTION_synth := floorplan
 NEXT_SECTION_floorplan := placement
-NEXT_SECTION_place := routing
+NEXT_SECTION_place := clock tree
+NEXT_SECTION_cts := routing
 
 # Synthesis in two parts that run side by side: one lane, and the top with
 # the lane as a black box. The four lanes then share one netlist module and
@@ -110,8 +111,38 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 	rm -f $(RESULTS)/3_5_* $(RESULTS)/3_place.*
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
-cts: place
+# The clock tree stage re-reads the constraints after the tree, so the SDC
+# counts among its inputs.
+CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
+  flow/cts_post.tcl
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC) \
+  $(STAMPS)/cts.cfg
+	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
+
+# Clock arrival at the port registers and the SRAM clock pins after the tree,
+# one corner a session.
+.PHONY: clock-report clock-report-bad
+CLOCK_ODB := $(RESULTS)/4_cts.odb
+CLOCK_REPORT = WFE_ODB=$(1) WFE_CLOCK_SDC=$(CURDIR)/$(SDC) WFE_CORNER=$(2) \
+  $(call RUN,scripts/clock_report.tcl,$(3))
+
+clock-report: $(CLOCK_ODB)
+	$(call CLOCK_REPORT,$(CLOCK_ODB),slow,clock_report_slow)
+	$(call CLOCK_REPORT,$(CLOCK_ODB),fast,clock_report_fast)
+
+# Lane 2's key registers clocked about 100 ps late must fail the slow corner
+# on lane 2 alone.
+clock-report-bad: $(CLOCK_ODB)
+	WFE_ODB=$(CLOCK_ODB) WFE_BAD_ODB=$(WORK)/bad/clock_report_bad.odb \
+	  $(call RUN,tests/cases/clock_report_bad.tcl,clock_report_bad)
+	! $(call CLOCK_REPORT,$(WORK)/bad/clock_report_bad.odb,slow,clock_report_bad_slow) \
+	  > $(WORK)/bad/clock_report.log 2>&1
+	grep '^FAIL' $(WORK)/bad/clock_report.log | sed 's/ (.*//' \
+	  | diff - tests/cases/clock_report_bad.expected
+	@echo "clock_report failed on the late lane 2 registers as expected"
 
 route: cts
 	$(ORFS) do-route

@@ -60,6 +60,17 @@ export POST_RESIZE_TCL = $(WFE_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(WFE_ROOT)/flow/place_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# clock tree
+# The trunk, the H and the lane taps are built in the pre-tree hook, which
+# also hands the tree builder its nets. Timing repair waits for the
+# post-tree hook, which reads the constraints again with the tree in place,
+# so that the port budgets count from the built tree's mean arrival.
+export PRE_CTS_TCL = $(WFE_ROOT)/flow/cts_tree.tcl
+export POST_CTS_TCL = $(WFE_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export WFE_CTS_SDC = $(WFE_ROOT)/flow/constraints/func.sdc
+export WFE_CTS_SETUP_REPAIR ?= 1
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,152 @@
+# Macro clock pins back onto the lane trees, free branches brought to the lanes
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_buffer BUFx4_ASAP7_75t_L
+
+proc wfe_is_buffer { inst } {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# {net {register clock pins}} for every leaf net below a clock net
+proc wfe_leaves { net } {
+  set leaves {}
+  set queue [list $net]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } continue
+      set inst [$iterm getInst]
+      if { [wfe_is_buffer $inst] } {
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif { ![[$inst getMaster] isBlock] } {
+        dict lappend leaves $net [wfe_pin $iterm]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc wfe_mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc wfe_center { box } {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# macro clock pins, each on the lane leaf whose driver is nearest
+foreach entry $::wfe_sram_clock_pins {
+  lassign $entry pin_name net_name
+  set iterm [$block findITerm $pin_name]
+  lassign [wfe_center [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {leaf pins} [wfe_leaves [$block findNet $net_name]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "no register leaf below $net_name for $pin_name"
+  }
+  $iterm connect $best
+  utl::info FLW 210 "$pin_name on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+}
+
+# Free branches
+# The tree builder balances each net on its own, so the lane configuration
+# registers and the west end arrive a clock gate and a gated tree ahead of
+# the lane registers. The reset synchroniser drives the lanes' handshake
+# outputs, and the configuration hop feeds the lanes, so each free branch is
+# delayed by buffers at its root until it matches the lane that it serves.
+estimate_parasitics -placement
+set lane_means {}
+set lane 0
+foreach tap $::wfe_tap_nets {
+  set gated_net ""
+  foreach iterm [[$block findNet $tap] getITerms] {
+    if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
+      set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+  set pins [concat {*}[dict values [wfe_leaves $gated_net]]]
+  dict set lane_means $lane [wfe_mean_arrival $pins]
+  utl::info FLW 211 "lane $lane gated registers [llength $pins], mean arrival [format %.1f [dict get $lane_means $lane]] ps"
+  incr lane
+}
+
+# One trial buffer on every branch gives the step, then each branch gets
+# the rest at once. Each round needs a parasitics estimate of a minute.
+set branches {}
+dict for {name lane} $::wfe_free_buffers {
+  set head [$block findInst $name]
+  set pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet]]]]
+  set before [wfe_mean_arrival $pins]
+  dict set branches $name [dict create head $head lane $lane pins $pins \
+    before $before arrival $before added 0 step 0.0]
+}
+
+proc wfe_delay { name branch count } {
+  set head [dict get $branch head]
+  lassign [$head getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for { set i 0 } { $i < $count } { incr i } {
+    set buffer ${name}_delay_[expr {[dict get $branch added] + $i}]
+    insert_buffer -buffer_cell $::wfe_delay_buffer \
+      -net [wfe_net [[$head findITerm Y] getNet]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name $buffer
+  }
+  dict incr branch added $count
+  return $branch
+}
+
+set ::wfe_delay_buffer $delay_buffer
+for { set round 0 } { $round < 3 } { incr round } {
+  set changed 0
+  dict for {name branch} $branches {
+    set short [expr {[dict get $lane_means [dict get $branch lane]] - [dict get $branch arrival]}]
+    set step [dict get $branch step]
+    if { $round == 0 } {
+      set count [expr {$short > 0 ? 1 : 0}]
+    } elseif { $step > 0 } {
+      set count [expr {int(round($short / $step))}]
+    } else {
+      set count 0
+    }
+    if { $count > 0 } {
+      dict set branches $name [wfe_delay $name $branch $count]
+      set changed 1
+    }
+  }
+  if { !$changed } break
+  estimate_parasitics -placement
+  dict for {name branch} $branches {
+    set now [wfe_mean_arrival [dict get $branch pins]]
+    if { $round == 0 && [dict get $branch added] } {
+      dict set branch step [expr {$now - [dict get $branch arrival]}]
+    }
+    dict set branch arrival $now
+    dict set branches $name $branch
+  }
+}
+
+dict for {name branch} $branches {
+  set lane [dict get $branch lane]
+  utl::info FLW 212 [format "%s: %d registers, %.1f ps before, %d delay buffers, %.1f ps after, lane %d at %.1f ps" \
+    $name [llength [dict get $branch pins]] [dict get $branch before] [dict get $branch added] \
+    [dict get $branch arrival] $lane [dict get $lane_means $lane]]
+}

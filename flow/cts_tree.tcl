@@ -1,0 +1,207 @@
+# Clock trunk, H and lane taps, built ahead of the tree builder
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set geometry [wfe_geometry]
+set lanes [dict get $geometry lanes]
+
+# The tree builder skips every net that a cell of its own list drives, so
+# the trunk, the H and the taps take the f variant and the tree the plain one.
+set ::wfe_clock_buffer BUFx12f_ASAP7_75t_L
+set ::wfe_tree_buffer BUFx12_ASAP7_75t_L
+
+# Clock wires are estimated on M5. The platform's clock estimate carries
+# nearly three times M5's resistance per micron.
+set_wire_rc -clock -layer M5
+
+proc wfe_clock_buffer { name net x y { loads {} } } {
+  set where [list -location [list $x $y] -buffer_name $name -net_name $name]
+  if { [llength $loads] } {
+    set buffer [insert_buffer -buffer_cell $::wfe_clock_buffer {*}$where -load_pins $loads]
+  } else {
+    set buffer [insert_buffer -buffer_cell $::wfe_clock_buffer {*}$where -net [wfe_net $net]]
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  if { $inst == "NULL" } {
+    error "clock buffer $name was not inserted"
+  }
+  $inst setPlacementStatus PLACED
+  return [[$inst findITerm Y] getNet]
+}
+
+# The database keeps the brackets of register names escaped, as get_pins
+# wants them.
+proc wfe_pin { iterm } {
+  return [get_pins [$iterm getName]]
+}
+
+proc wfe_net { net } {
+  return [get_nets [$net getName]]
+}
+
+proc wfe_is_clock_gate { inst } {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# clock entry
+set clock_port [$block findBTerm clk]
+set root_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+
+# Clock nets as placed: the port's net and the nets behind its clock gates.
+# The macros' clock pins on them are found here and left off the tree.
+set clock_nets [list $root_net]
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if { [wfe_is_clock_gate $inst] } {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put them on a macro tree of their own, clocked well
+# ahead of the lane registers. They go back onto the lane's register tree
+# once it is built.
+set ::wfe_sram_clock_pins {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      lappend ::wfe_sram_clock_pins [list [$iterm getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 200 "[llength $::wfe_sram_clock_pins] macro clock pins taken off the tree"
+
+# spine in the middle of the north band
+set spine_y [expr {([dict get $geometry macro_top] + [dict get $geometry y1]) / 2.0}]
+set slice [dict get $geometry slice]
+set middle_x [dict get [lindex $lanes 2] x0]
+set segment 110.0
+
+# Each lane's clock gate stands at its tap, so the four gated trees start
+# from the same point of their slices.
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set center [expr {([dict get [lindex $lanes $lane] x0] + [dict get [lindex $lanes $lane] x1]) / 2.0}]
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if { [wfe_is_clock_gate $inst] && [string match u_lane$lane/* [$inst getName]] } {
+      $inst setLocation [expr {round(($center + 1.0) * $dbu)}] [expr {round($spine_y * $dbu)}]
+    }
+  }
+}
+
+# trunk, unloaded, from the pin to the middle of the strip
+set trunk_net [wfe_clock_buffer clk_trunk_0 $root_net [expr {$pin_x + 1.0}] $pin_y]
+set run [expr {$middle_x - $pin_x + abs($pin_y - $spine_y)}]
+set stops [expr {int(ceil($run / $segment))}]
+for { set stop 1 } { $stop <= $stops } { incr stop } {
+  set x [expr {$pin_x + ($middle_x - $pin_x) * $stop / $stops}]
+  set trunk_net [wfe_clock_buffer clk_trunk_$stop $trunk_net $x $spine_y]
+}
+
+# H, first level: the middle to the quarter points
+set sides {west 0 1 east 2 3}
+set quarter_nets {}
+foreach {side first second} $sides {
+  set sign [expr {$side eq "west" ? -1 : 1}]
+  set loads {}
+  foreach iterm [$trunk_net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set name [$iterm getName]
+    set in_lane [expr {[string match u_lane$first/* $name] || [string match u_lane$second/* $name]}]
+    set in_west [expr {![string match u_lane* $name]}]
+    if { $in_lane || ($side eq "west" && $in_west) } {
+      lappend loads [wfe_pin $iterm]
+    }
+  }
+  set net [wfe_clock_buffer clk_h_${side}_1 $trunk_net \
+    [expr {$middle_x + $sign * $slice / 2.0}] $spine_y $loads]
+  dict set quarter_nets $side [wfe_clock_buffer clk_h_${side}_2 $net \
+    [expr {$middle_x + $sign * $slice}] $spine_y]
+}
+
+# H, second level: one tap at the centre of each lane
+set ::wfe_tap_nets {}
+set ::wfe_free_buffers {}
+foreach {side first second} $sides {
+  set quarter_net [dict get $quarter_nets $side]
+  foreach lane [list $first $second] {
+    set center [expr {([dict get [lindex $lanes $lane] x0] + [dict get [lindex $lanes $lane] x1]) / 2.0}]
+    set loads {}
+    foreach iterm [$quarter_net getITerms] {
+      if { [$iterm isInputSignal] && [string match u_lane$lane/* [$iterm getName]] } {
+        lappend loads [wfe_pin $iterm]
+      }
+    }
+    set tap_net [wfe_clock_buffer clk_tap_lane$lane $quarter_net $center $spine_y $loads]
+    lappend ::wfe_tap_nets [$tap_net getName]
+
+    # The lane's free registers (the configuration hop) get a branch of their
+    # own at the tap, so that they can be brought to the gated registers' arrival.
+    set free {}
+    foreach iterm [$tap_net getITerms] {
+      if { [$iterm isInputSignal] && ![wfe_is_clock_gate [$iterm getInst]] } {
+        lappend free [wfe_pin $iterm]
+      }
+    }
+    set free_net [wfe_clock_buffer clk_free_lane$lane $tap_net [expr {$center - 1.0}] $spine_y $free]
+    dict set ::wfe_free_buffers [[[$free_net getFirstOutput] getInst] getName] $lane
+  }
+}
+
+# West-end logic (configuration root and crossing, reset synchroniser, status
+# crossings) on a third branch of the west quarter point, tapped at the
+# middle of its own registers.
+set quarter_net [dict get $quarter_nets west]
+set loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$quarter_net getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if { [$iterm isInputSignal] && ![string match u_lane* [$iterm getName]] \
+    && $master ne $::wfe_clock_buffer } {
+    lappend loads [wfe_pin $iterm]
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + double($x) / $dbu}]
+    set sum_y [expr {$sum_y + double($y) / $dbu}]
+  }
+}
+if { ![llength $loads] } {
+  error "no west-end registers on the clock"
+}
+set count [llength $loads]
+set west_net [wfe_clock_buffer clk_tap_west $quarter_net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $loads]
+dict set ::wfe_free_buffers [[[$west_net getFirstOutput] getInst] getName] 0
+
+# what the tree builder gets: the free branches, the west end and the gated
+# nets behind the lane clock gates
+set tree_nets {}
+dict for {name lane} $::wfe_free_buffers {
+  lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
+}
+foreach tap $::wfe_tap_nets {
+  foreach iterm [[$block findNet $tap] getITerms] {
+    if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
+      lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+}
+
+# The APB clock has no designed structure and gets a stock tree from its pin.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if { $port != "NULL" && [$port getName] ne "clk" } {
+      lappend tree_nets [$port getNet]
+    }
+  }
+}
+set names [lmap net $tree_nets { $net getName }]
+utl::info FLW 201 "tree builder nets: $names"
+set ::env(CTS_ARGS) [list -clk_nets $names -buf_list $::wfe_tree_buffer \
+  -root_buf $::wfe_tree_buffer -sink_clustering_enable]
