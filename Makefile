@@ -197,8 +197,8 @@ SCAN_WORK ?= $(WORK)/scan_shift
 scan-sim: $(SCAN_ODB)
 	SCAN_WORK=$(SCAN_WORK) scripts/scan_shift_sim.sh $(SCAN_ODB)
 
-# Two chains crossed over and one opened must fail the simulation with
-# exactly these misses.
+# A placed design with two chains crossed over and one opened must fail the
+# simulation with exactly the misses in tests/cases/scan_bad.expected.
 scan-sim-bad: $(SCAN_ODB)
 	mkdir -p $(SCAN_WORK)_bad
 	WFE_ODB=$(SCAN_ODB) WFE_BAD_ODB=$(SCAN_WORK)_bad/scan_bad.odb \
