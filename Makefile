@@ -133,8 +133,8 @@ clock-report: $(CLOCK_ODB)
 	$(call CLOCK_REPORT,$(CLOCK_ODB),slow,clock_report_slow)
 	$(call CLOCK_REPORT,$(CLOCK_ODB),fast,clock_report_fast)
 
-# Lane 2's key registers clocked about 100 ps late must fail the slow corner
-# on lane 2 alone.
+# Lane 2's key registers clocked more than 200 ps late must fail the slow
+# corner on lane 2 alone.
 clock-report-bad: $(CLOCK_ODB)
 	WFE_ODB=$(CLOCK_ODB) WFE_BAD_ODB=$(WORK)/bad/clock_report_bad.odb \
 	  $(call RUN,tests/cases/clock_report_bad.tcl,clock_report_bad)

@@ -1,6 +1,7 @@
 # Clocked design with lane 2's key registers clocked late. Their clock pins
-# move behind a chain of six buffers, about 100 ps at the slow corner, so
-# scripts/clock_report.tcl must fail lane 2 at that corner.
+# move behind a chain of six small buffers, which puts them more than 200 ps
+# after the mean at the slow corner, so scripts/clock_report.tcl must fail
+# lane 2 there.
 
 read_db $::env(WFE_ODB)
 set block [ord::get_db_block]
