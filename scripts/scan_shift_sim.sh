@@ -33,7 +33,10 @@ step() {
 }
 
 [ -r "$odb" ] || fail "database $odb cannot be read"
-for tool in openroad yosys verilator bc; do
+simulator="${SCAN_SIMULATOR:-verilator}"
+tools=(openroad yosys bc verilator)
+[ "$simulator" = icarus ] && tools=(openroad yosys bc iverilog vvp)
+for tool in "${tools[@]}"; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 rm -rf "$work"
@@ -93,7 +96,7 @@ sources=("$work/cells.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_sca
 
 # Icarus keeps unknowns, so one run from an unknown start judges them.
 # It takes about 0.1 s a shift cycle here, against 0.4 ms in Verilator.
-if [ "${SCAN_SIMULATOR:-verilator}" = icarus ]; then
+if [ "$simulator" = icarus ]; then
   step build "${SCAN_BUILD_TIMEOUT:-1800}" \
     iverilog -g2012 -o "$work/scan.vvp" -s wfe_scan_tb "${sources[@]}"
   step run_x "${SCAN_RUN_TIMEOUT:-14400}" vvp -n "$work/scan.vvp" "${plusargs[@]}"
