@@ -7,12 +7,13 @@ read_db $::env(WFE_ODB)
 set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
-# registers that take in2_key, through at most four cells of logic
+# registers that take in2_key, through the input and hold buffers and the
+# skid multiplexer, at most twelve cells
 set registers {}
 foreach bterm [$block getBTerms] {
   if { ![string match {in2_key*} [$bterm getName]] } continue
   set nets [list [$bterm getNet]]
-  for { set level 0 } { $level < 5 && [llength $nets] } { incr level } {
+  for { set level 0 } { $level < 13 && [llength $nets] } { incr level } {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
