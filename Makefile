@@ -268,8 +268,27 @@ check-outlines-bad: $(CHECK_ODB)
 	  | diff - tests/cases/outlines_bad.expected
 	@echo "check_outlines failed on the moved south pin as expected"
 
-signoff:
+# Sign-off: every stage to GDS, the command, then our own checks on the
+# final database. Each check has its planted fault, which must fail.
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+signoff: final
 	signoff run signoff/wfe.toml
+	scripts/reset_x_check.sh
+	! WORK=build/reset_x_bad scripts/reset_x_check.sh \
+	  $(CURDIR)/tests/cases/reset_x_no_count_reset.patch
+	$(MAKE) -o $(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) \
+	  SCAN_ODB=$(FINAL_ODB) check-vt check-vt-bad check-pins check-pins-bad \
+	  clock-report clock-report-bad scan-sim scan-sim-bad
+
+# layout picture for the README
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: picture
+picture:
+	test -f $(PICTURE_ODB)
+	WFE_ODB=$(PICTURE_ODB) WFE_PICTURE=$(CURDIR)/runs/wfe_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 clean-flow:
 	rm -rf $(WORK)
