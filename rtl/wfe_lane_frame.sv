@@ -95,7 +95,7 @@ module wfe_lane_frame
   localparam int RECENT = RECENT_ROWS;
   localparam int AHEAD = K + 4;
   localparam int WINDOW = RECENT + AHEAD;
-  localparam int FRONT = K + 4;
+  localparam int FRONT = K + 6;
   localparam int K_BITS = $clog2(K);
   localparam int FRONT_BITS = $clog2(FRONT);
   localparam int WINDOW_BITS = $clog2(WINDOW);
@@ -791,6 +791,8 @@ module wfe_lane_frame
   // front window: refill from the front-stack macros, or loaded by a rebuild
   logic [ROW_BITS-1:0] front_end;
   logic                front_issue;
+  logic                front_request;
+  logic [ROW_BITS-1:0] front_request_row;
   logic                front_read_valid;
   logic                front_load_valid;
   logic [ROW_BITS-1:0] front_read_row;
@@ -815,29 +817,37 @@ module wfe_lane_frame
     end
   end
   assign front_end = b;
-  assign front_pending = (front_read_valid ? 3'd2 : 3'd0) + (front_load_valid ? 3'd2 : 3'd0);
-  // A read may issue in the cycle of a flush and is then dropped, because the
-  // flush clears its valid. The issue therefore waits for no pointer decision
-  // of this cycle, and the rebuild's write port, which yields to it, neither.
+  assign front_pending = (front_request ? 3'd2 : 3'd0)
+                      + (front_read_valid ? 3'd2 : 3'd0)
+                      + (front_load_valid ? 3'd2 : 3'd0);
+
+  // A read is decided a cycle before it goes to the macros, so the enable
+  // that the rebuild's write port yields to comes from a register. A request
+  // or read in flight at a flush is dropped.
   assign front_issue = !waiting_rebuild && !front_restart
                     && $signed(front_fetch - front_end) < 0
                     && (front_count + 5'(front_pending) + 5'd2) <= 5'(FRONT);
-  assign front_ce = front_issue;
-  assign front_addr = front_fetch[8:1];
+  assign front_ce = front_request;
+  assign front_addr = front_request_row[8:1];
 
   always_ff @(posedge clk) begin
     if (rst || front_flush) begin
+      front_request <= 1'b0;
       front_read_valid <= 1'b0;
       front_load_valid <= 1'b0;
     end else begin
-      front_read_valid <= front_issue;
+      front_request <= front_issue;
+      front_read_valid <= front_request;
       front_load_valid <= front_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (front_issue) begin
-      front_read_row <= front_fetch;
+      front_request_row <= front_fetch;
+    end
+    if (front_request) begin
+      front_read_row <= front_request_row;
     end
     if (front_read_valid) begin
       front_load_row <= front_read_row;
