@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P7 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P10 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -62,8 +62,8 @@ fixed.
      - Lazy rebuilds, and a start window of front-stack entries loaded
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
-     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.019 and 3.027,
-       512 rows at 0.800 and 0.799, open (S4)
+     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 2.987 and 2.992,
+       512 rows at 0.799 and 0.799, open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
@@ -118,14 +118,14 @@ fixed.
        on cannot be written.
      - high
      - Handled differently. The floor keeps the next row's word free, so the
-       lane never deadlocks, but 512-row frames are wide and run at 0.800 and
-       0.799 rows per cycle. Open.
+       lane never deadlocks, but 512-row frames are wide and run at 0.799
+       rows per cycle from even and odd starts. Open.
      - ``wide``; ``rate_frames``, listed as a miss
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
        but the windows refill two rows a cycle.
      - high
-     - Open. The pattern runs at 2.012 (PRECEDING) and 2.311 (FOLLOWING)
+     - Open. The pattern runs at 2.039 (PRECEDING) and 2.316 (FOLLOWING)
        rows per cycle.
      - ``rate_partitions``, listed as a miss
    * - S6
@@ -196,3 +196,38 @@ fixed.
      - low
      - Interface corrected. The path is a few gates inside 575 ps.
      - Port budget checks in sign-off timing. Not run yet.
+   * - P8
+     - Trial global route of the placed strip: every one of the 930 pins
+       is reported outside the die (GRT-0036). The pin file placed each
+       pin's centre on the die line, so half of every pin lay outside, and
+       the LEF abstract would have carried it.
+     - high
+     - The pin script places each centre half a pin length inside, so the
+       pin ends on the edge. The pin check holds the pin file to that.
+     - ``check_pins``, which fails on the old floorplan
+       (``runs/grt_trial.rst``).
+   * - P9
+     - Global placement of ``1d50ae3``: the end pointer's decision reached
+       the start window through the rebuild's write port. The frame's
+       front-stack read waited for this cycle's flush, the rebuild writes
+       only when that read is idle, and a written word is appended to the
+       start window in the same cycle (-678 ps).
+     - high
+     - The read issues in a flush cycle too and is then dropped
+       (``b990b5a``). Global placement of the same floorplan then read
+       -351 ps (``place-5``).
+     - ``place-5``. The bench shows the same figures before and after.
+   * - P10
+     - ``place-5``: the worst path begins at the 12-bit compare of the
+       front-stack fetch row with the back region's first row, which is
+       mapped as a ripple of 10 majority gates (450 ps), and then follows
+       the same write-port path into the start window. Each unit is
+       synthesised as its own module, so ABC sees a path that leaves the
+       frame as ending at the module's port, with the whole period to spare.
+     - high
+     - The start window's macro read is decided a cycle ahead, so the
+       rebuild's write port waits for a register (``609ee6e``). The window
+       holds 10 entries for the longer refill, and the workload runs at
+       2.954 rows per cycle instead of 3.009. Synthesis still maps each unit
+       on its own, which is open.
+     - ``place-6``. The bench shows every functional run passing.

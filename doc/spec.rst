@@ -433,20 +433,21 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit f0e66e4
-and later. Inputs are always valid and outputs always ready, and a segment's
+check of the sign-off command (``--only lock,design,bench``) at commit 609ee6e,
+in which the start window's macro read is decided a cycle ahead (3.009 for the
+workload before it). Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.009         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     2.954         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 3.019, 3.027  met
-frames of 512 rows, even and odd start          0.800, 0.799  missed
+frames of 64 rows, even and odd                 2.987, 2.992  met
+frames of 512 rows, even and odd start          0.799, 0.799  missed
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.012         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.311         missed
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.039         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.316         missed
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
@@ -461,7 +462,7 @@ cases miss the requirement:
 - Frames of 512 rows. With the ring full, the row after the frame can be
   written only after the start has moved, so every row waits for the start
   move, the ring write and the end-copy read in turn. That is about
-  4 / 0.800 = 5.0 cycles per row per lane.
+  4 / 0.799 = 5.0 cycles per row per lane.
 - The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
   pointer moves 8 rows for one row while its window refills two rows per read.
   With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
@@ -491,7 +492,7 @@ that the plan counted too lightly:
   48-bit operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
-The queues and windows alone hold about 6,060 flip-flops per lane:
+The queues and windows alone hold about 6,220 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
@@ -500,7 +501,7 @@ rebuild write queue         4 x 175                700
 end window                  16 x 64                1,024
 result queue                8 x 116                928
 boundary queue              16 x 51                816
-start window                8 x 80                 640
+start window                10 x 80                800
 current-row queue           8 x 76                 608
 index-error bits            512 x 1                512
 output buffer               4 x 112                448
@@ -523,7 +524,7 @@ end pointer                  four 34-bit compares with ``Te`` and four 12-bit
                              window and the pointer add
 start pointer                four 34-bit compares with ``Ts`` and four 12-bit
                              compares with the floor, the pick, the 5-way
-                             shift of the 8-entry window
+                             shift of the 10-entry window
 back accumulator             one 56-bit add or compare and select
 suffix loop                  one 48-bit add or compare and select
 ============================ ==================================================
