@@ -35,3 +35,20 @@ sum of ones, the recent-row tree starts from the frame's output registers and
 the rebuild's write queue holds four words instead of eight. By our count of
 the registers removed that is about 1,300 flip-flops per lane; the lane was not
 synthesised again on its own to measure it.
+
+Two synthesis trials at RTL ``1d50ae3`` looked for a cheaper mapping before any
+further RTL rework. Both were measured and neither was kept:
+
+- The lane with ABC's area script (``ABC_AREA = 1``, the flow's lane synthesis
+  otherwise unchanged) gave 105,944 cells against 94,511 with the delay script,
+  12% more, so the delay script stays.
+- An aggregate operator that forms the sum and the compare in one adder,
+  synthesised alone at 48 bits with Yosys and ABC on the RVT slow library,
+  gave 699 cells (59.9 um2) against 685 cells (55.3 um2) for the separate add
+  and compare, so the operator was left as it was.
+
+The size therefore comes from the state and the multiplexers of the lane's
+structures, not from the mapping. A flip-flop count of the lane, read from
+Yosys before mapping, found 5,319 bits of registers and 4,730 bits of arrays
+held in flip-flops, about 10,000 a lane, against the plan's estimate of a few
+thousand for the whole block.
