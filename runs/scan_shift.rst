@@ -103,13 +103,28 @@ the simulation failed with exactly the eight misses of
 
 The open ``SI`` pin ended at level 0 from the zero start and at 1 from the
 ones start, which is how the unknown of a four-state simulator shows here.
+The target passed again with the script of ``c7354d0`` and a build on two
+threads (2,090 s). A missing database, a file that is not a database and a
+netlist step cut off by its time limit each ended in ``SCAN SIM FAIL``.
+
+Four-state run
+--------------
+
+The same testbench in Icarus (``SCAN_SIMULATOR=icarus``), which keeps
+unknowns, built the base netlist in 72 s at 4.5 GB and then ran at about
+0.16 s a shift cycle (1.8 GB). It was stopped after 48,596 of its 59,532
+cycles (2 h 8 min), before a verdict, and the script reported
+``SCAN SIM FAIL`` for the missing result. On a netlist of nine short chains
+with one open ``SI`` pin, written by hand for the purpose, it reported the
+unknown directly. For the placed netlist the judgement of unknowns therefore
+rests on the two Verilator starts.
 
 Not checked
 -----------
 
 - The simulation has no delays, and the database has no clock tree yet, so
   shift timing and hold along the chains are left to the ``shift`` mode of
-  the timing check. The run must be repeated on the routed netlist.
+  the timing check. The run should be repeated on the routed netlist.
 - Capture is not simulated, and neither is the order of flops within a chain.
 - A clock flop outside the lanes counts for the lane of the slice it stands
   in, the rule of the stitch itself. A flop placed across a slice edge from
@@ -119,3 +134,5 @@ Not checked
   same change in ``scripts/write_netlist.tcl``.
 - The Verilator build takes about half an hour, so the check does not fit the
   CI time and runs with the full flow.
+- No four-state run of the placed netlist has finished. At about 2.6 hours a
+  run, it suits a final netlist rather than every placement.

@@ -95,7 +95,7 @@ plusargs[0]="+window=$((2 * longest + 64))"
 sources=("$work/cells.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv")
 
 # Icarus keeps unknowns, so one run from an unknown start judges them.
-# It takes about 0.1 s a shift cycle here, against 0.4 ms in Verilator.
+# It takes about 0.16 s a shift cycle here, against 0.4 ms in Verilator.
 if [ "$simulator" = icarus ]; then
   step build "${SCAN_BUILD_TIMEOUT:-1800}" \
     iverilog -g2012 -o "$work/scan.vvp" -s wfe_scan_tb "${sources[@]}"
