@@ -136,3 +136,16 @@ Not checked
   CI time and runs with the full flow.
 - No four-state run of the placed netlist has finished. At about 2.6 hours a
   run, it suits a final netlist rather than every placement.
+
+Detailed placement of ``place-5``
+---------------------------------
+
+Run ``scan-place5`` read ``3_place.odb`` of ``place-5`` (RTL ``b990b5a``,
+after detailed placement and setup repair). Its first attempt stopped at once
+with ``FAIL no model for assign``: setup repair had left ``scan_out[7]``
+driven straight by a net of the frame, the netlist carried it as an
+``assign``, and the model check read that keyword as a cell. The check now
+skips it. The second attempt built in 1,527 s (6.1 GB) and passed from both
+starts, every chain at its counted length (4,935, 4,936, then 4,870 and
+4,871 alternating, and 343), so detailed placement moved no flop across a
+slice edge.

@@ -64,7 +64,7 @@ done
 step cells "${SCAN_CELLS_TIMEOUT:-600}" \
   yosys -q -p "${libraries[*]} opt_clean; write_verilog -noattr $work/cells.v"
 missing=$(comm -23 \
-  <(grep -oE '^ [A-Za-z_][A-Za-z0-9_]* ' "$work/wfe.v" | tr -d ' ' | grep -vxE 'input|output|wire' | sort -u) \
+  <(grep -oE '^ [A-Za-z_][A-Za-z0-9_]* ' "$work/wfe.v" | tr -d ' ' | grep -vxE 'input|output|wire|assign' | sort -u) \
   <(grep -ohE '^module [A-Za-z_][A-Za-z0-9_]*' "$work/cells.v" "$root"/sim/*.v | cut -d' ' -f2 | sort -u))
 [ -z "$missing" ] || fail "no model for" $missing
 
