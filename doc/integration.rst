@@ -40,11 +40,13 @@ ports                                clock      outside, inputs and outputs alik
 ``in*``                              ``clk``    400 ps
 ``out*``                             ``clk``    450 ps
 APB and ``irq``                      ``pclk``   5.0 ns
-``scan_in[7:0]``, ``scan_out[7:0]``  ``clk``    555 ps
-``scan_in[8]``, ``scan_out[8]``      ``pclk``   5.0 ns
+``scan_in[7:0]``, ``scan_out[7:0]``  ``clk``    100 ps
+``scan_in[8]``, ``scan_out[8]``      ``pclk``   100 ps
 ==================================== ========== ==================================
 
-In ``shift`` every port has 5.0 ns of the 10 ns period.
+The scan ports carry nothing in ``func``, but the chain ends are ordinary
+registers, so they keep a nominal 100 ps outside. In ``shift`` every port has
+5.0 ns of the 10 ns period.
 
 ``inK_ready`` and ``outK_valid`` come from registers, so the neighbours can
 register them in turn. ``inK_valid`` must not wait for ``inK_ready``.
@@ -62,7 +64,12 @@ clock            ``func``  ``shift`` sinks
 ================ ========= ========= ==========================================
 
 The two clocks are asynchronous to each other in ``func``, and the block
-crosses between them itself. Both must run while either reset is asserted,
+crosses between them itself. The ``clk`` tree inside the block takes about
+830 ps from the pin to the registers at SS and about 580 ps at FF (run
+``cts-1``, placement parasitics, an estimate until the block is routed). The
+port budgets count from the mean arrival at the port registers, so the
+neighbours' clocks must arrive that much after the block's ``clk`` pin for the
+budgets above to hold. Both must run while either reset is asserted,
 because each reset is synchronised on its own clock.
 
 Each reset must be low across at least 4 rising edges of its own clock, alone
