@@ -45,10 +45,11 @@ predecessors as named.
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -167 ps, **missed** | `place-5`; -609 ps in `place-3`; -351 ps at global placement (`place-5`) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
 | utilization (cells and macros over the core) | 50% | 49.8% after the clock tree | `cts-1` (earlier placement) |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 20.9 ps (SS), 16.2 ps (FF) worst | `clock_report` on `cts-1` (placement without timing, RTL 88dd36d) |
-| hold at SS and FF | 0 ps | +9.6 ps after repair, placement parasitics | `cts-1` |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 20.9 ps (SS), 16.2 ps (FF) worst | `clock_report` on `cts-1` (placement without timing, RTL 88dd36d); lane means within 9.4 ps on `place-5` (`cts-2`) |
+| setup at SS after the clock tree | 0 ps | -288 ps before repair, **missed** | `cts-2` (placement of `place-5`) |
+| hold at SS and FF | 0 ps | +9.6 ps after repair, placement parasitics | `cts-1`; on `place-5` the repair was stopped at -74 ps (`cts-2`) |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
-| scan chains | nine, flushed through | all nine pass | `scan_shift_sim.sh` on an earlier placed database (`runs/scan_shift.rst`) |
+| scan chains | nine, flushed through | all nine pass at their counted lengths | `scan_shift_sim.sh` on the detailed placement of `place-5` (`runs/scan_shift.rst`) |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
 | global route | no overflow | 0 overflow, M2 35.7% used | `grt-trial` (placement without timing) |
 | detailed routing, DRC, LVS, IR drop, power, GDS | see the specification | not run | |
