@@ -1,4 +1,4 @@
-# Scan helpers: clock domains and synchroniser first stages
+# Scan procedures: clock domains and synchroniser first stages
 
 # Clock source of a pin: through buffers, inverters and clock gates to a port.
 # Results are kept by net, because every flop of a gated branch shares one.
