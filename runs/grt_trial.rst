@@ -39,3 +39,19 @@ pin lay outside. ``cd35c10`` moves each pin half its length inside, and
 
 Not run: detailed routing. No clock tree was in this database, so clock nets
 and their rules are not in these figures.
+
+With the clock tree
+-------------------
+
+The same command on ``4_cts.odb`` of ``cts-1`` (the same placement with the
+designed tree and hold repair) routed 373,446 nets with no overflow in
+1 min 56 s, since no overflow iteration was needed this time. No SDC was read,
+so the router took the clock nets as signal nets::
+
+  M2             3512803       1282897           36.52%             0 /  0 /  0
+  M3             4659092       1412676           30.32%             0 /  0 /  0
+  Total         20883120       3743584           17.93%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 2840568 um
+
+That database predates the pin fix, so all 930 pins were again reported
+outside the die.
