@@ -20,9 +20,9 @@ edge and lane 0 at the west (run `place-5`: RTL and flow `b990b5a`; drawn by
 
 The design is **not signed off**, and no sign-off run of the whole command
 has been made. The RTL passes every functional run of its testbench. The flow
-has reached detailed placement with setup repair on the current RTL, and the
-clock tree stage, a trial global route and the scan shift simulation have run
-on an earlier placement. Routing, GDS and the hand-off views have not been
+has reached detailed placement with setup repair (`place-5`, and `place-6` for
+the last RTL change), and the clock tree stage, a trial global route and the
+scan shift simulation have run on placed databases. Routing, GDS and the hand-off views have not been
 built, so `make signoff` and the sign-off checks that need a routed database
 have not run. The block is one flat level, so there is no hierarchy to time
 flat. Mutants and coverage cannot run while two bench runs miss their
