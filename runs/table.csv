@@ -10,3 +10,4 @@ grt-trial,88dd36d,89b9ce0,global route without clock tree (placement of place-fa
 cts-1,88dd36d,3b905b8,clock tree with hold repair (setup repair skipped; placement of place-fast),-2486,-15665,9.6,,not run,391461,50418,49.8,cts_1.rst
 place-5,b990b5a,b990b5a,detailed placement with setup repair,-167,-654,not run,,not run,405226,48066,,place_5.rst
 cts-2,b990b5a,7237e2c,clock tree (stopped during hold repair; placement of place-5),-288 before repair,,-74 when stopped,,not run,,,,cts_2.rst
+place-6,609ee6e,609ee6e,detailed placement with setup repair,-143,-615,not run,,not run,,,,place_6.rst

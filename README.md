@@ -42,7 +42,7 @@ predecessors as named.
 | 448/56 key pattern | 2.6 | 2.039 and 2.316, **missed** | bench `rate_partitions` |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
 | cells (ceiling) | 100,000 | 405,226 placed, **missed** | `place-5` (RTL b990b5a) |
-| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -167 ps, **missed** | `place-5`; -609 ps in `place-3`; -351 ps at global placement (`place-5`) |
+| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -143 ps, **missed** | `place-6` (RTL 609ee6e); -167 ps in `place-5`, -609 ps in `place-3` |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
 | utilization (cells and macros over the core) | 50% | 49.8% after the clock tree | `cts-1` (earlier placement) |
 | port registers' clock arrival, each lane | within 56 ps of the mean | 20.9 ps (SS), 16.2 ps (FF) worst | `clock_report` on `cts-1` (placement without timing, RTL 88dd36d); lane means within 9.4 ps on `place-5` (`cts-2`) |
