@@ -292,3 +292,6 @@ picture:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# hand-off views
+include flow/views.mk

@@ -74,3 +74,10 @@ export WFE_CTS_SETUP_REPAIR ?= 1
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Setup and hold are repaired with the tree. At this size a second repair on
+# global-route parasitics runs for hours, so what is left waits for the ECO
+# stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+# The detailed router's last passes only move the residue: after 20 it
+# stops and writes its database, and the residue goes into the DRC report.
+export DETAILED_ROUTE_END_ITERATION ?= 20
