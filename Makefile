@@ -26,6 +26,16 @@ FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
   flow/pdn.tcl flow/layer_rc.tcl
 PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
   flow/post_resize.tcl flow/place_repair.tcl
+CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
+  flow/cts_post.tcl
+
+# The clock tree stage re-reads the constraints after the tree, so the SDC
+# counts among its inputs.
+INPUTS_synth := $(sort $(RTL)) $(SDC) flow/scan_swap.tcl
+INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
+INPUTS_place := $(PLACE_SCRIPTS)
+INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
+INPUTS_route := $(SDC)
 
 .PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
@@ -40,19 +50,22 @@ ifeq ($(PLACE_MODE),fast)
   PLACE_ARGS := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 endif
 
-# Each stage sees config.mk up to the end of its own section, so an edit
-# reruns that stage and the ones after it. The placement mode counts too.
+# Each stage sees config.mk up to the end of its own section and the
+# checksums of its scripts, so a change of content reruns that stage and the
+# ones after it, and a new date alone does not. The placement mode counts too.
 $(STAMPS)/%.cfg: FORCE
 	@mkdir -p $(STAMPS)
 	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' flow/config.mk; \
 	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
-	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) } > $@.new
+	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) \
+	  sha1sum $(INPUTS_$*); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 NEXT_SECTION_synth := floorplan
 NEXT_SECTION_floorplan := placement
 NEXT_SECTION_place := clock tree
 NEXT_SECTION_cts := routing
+NEXT_SECTION_route := end of file
 
 # Synthesis in two parts that run side by side: one lane, and the top with
 # the lane as a black box. The four lanes then share one netlist module and
@@ -63,12 +76,12 @@ LANE_NETLIST := $(WORK)/results/asap7/wfe/lane/1_2_yosys.v
 TOP_NETLIST := $(WORK)/results/asap7/wfe/top/1_2_yosys.v
 NETLIST := $(WORK)/synth/wfe.v
 
-$(LANE_NETLIST): $(RTL) $(SDC) $(STAMPS)/synth.cfg
+$(LANE_NETLIST): $(STAMPS)/synth.cfg
 	rm -f $(dir $@)1_*
 	$(ORFS) FLOW_VARIANT=lane DESIGN_NAME=wfe_lane \
 	  do-yosys-canonicalize do-yosys
 
-$(TOP_NETLIST): $(RTL) $(SDC) $(STAMPS)/synth.cfg
+$(TOP_NETLIST): $(STAMPS)/synth.cfg
 	rm -f $(dir $@)1_*
 	$(ORFS) FLOW_VARIANT=top SYNTH_BLACKBOXES=wfe_lane \
 	  do-yosys-canonicalize do-yosys
@@ -81,7 +94,7 @@ $(NETLIST): $(LANE_NETLIST) $(TOP_NETLIST)
 	mv $@.new $@
 
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(STAMPS)/synth.cfg flow/scan_swap.tcl
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg
 	$(MAKE) -j2 $(NETLIST)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
@@ -91,13 +104,11 @@ $(RESULTS)/1_synth.odb: $(RTL) $(SDC) $(STAMPS)/synth.cfg flow/scan_swap.tcl
 # Later stages start from the saved database of the one before, so they
 # run ORFS's do- targets and leave the dependencies to this file.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
-  $(STAMPS)/floorplan.cfg
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.cfg
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) \
-  $(STAMPS)/place.cfg
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.cfg
 	rm -f $(RESULTS)/3_*
 	$(ORFS) $(PLACE_ARGS) \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -111,14 +122,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 	rm -f $(RESULTS)/3_5_* $(RESULTS)/3_place.*
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
-# The clock tree stage re-reads the constraints after the tree, so the SDC
-# counts among its inputs.
-CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
-  flow/cts_post.tcl
-
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC) \
-  $(STAMPS)/cts.cfg
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.cfg
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
 
@@ -144,10 +149,15 @@ clock-report-bad: $(CLOCK_ODB)
 	  | diff - tests/cases/clock_report_bad.expected
 	@echo "clock_report failed on the late lane 2 registers as expected"
 
-route: cts
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.cfg
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-route
 
-final: route
+# fill, extraction, the final database and netlist, then the GDS
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 
 # Checks on the globally placed design after repair_design, run with the
