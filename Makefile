@@ -37,6 +37,10 @@ INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
 INPUTS_route := $(SDC)
 
+# settings that can come from the command line
+VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
+VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
+
 .PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
 all: place
@@ -58,6 +62,7 @@ $(STAMPS)/%.cfg: FORCE
 	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' flow/config.mk; \
 	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
 	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) \
+	  $(foreach v,$(VARS_$*),echo '$(v) = $($(v))';) \
 	  sha1sum $(INPUTS_$*); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 

@@ -70,6 +70,7 @@ export POST_CTS_TCL = $(WFE_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export WFE_CTS_SDC = $(WFE_ROOT)/flow/constraints/func.sdc
 export WFE_CTS_SETUP_REPAIR ?= 1
+export WFE_CTS_HOLD_REPAIR ?= 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -20,13 +20,15 @@ report_worst_slack -min
 report_tns
 
 # Setup on the worst fifth of the failing endpoints, as in placement, then
-# hold at both corners. A database that skipped placement's setup repair
-# can leave setup to later (WFE_CTS_SETUP_REPAIR=0), because at 20,000
-# failing endpoints the repair runs for hours.
+# hold at both corners. Either repair can be left to the routed ECO
+# (WFE_CTS_SETUP_REPAIR=0, WFE_CTS_HOLD_REPAIR=0), because at this size each
+# runs for more than an hour.
 if { $::env(WFE_CTS_SETUP_REPAIR) } {
   repair_timing_helper -setup -repair_tns 20
 }
-repair_timing_helper -hold
+if { $::env(WFE_CTS_HOLD_REPAIR) } {
+  repair_timing_helper -hold
+}
 detailed_placement
 utl::info FLW 220 "Placement violations after the tree [check_placement -verbose]."
 global_connect
