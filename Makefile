@@ -35,7 +35,7 @@ INPUTS_synth := $(sort $(RTL)) $(SDC) flow/scan_swap.tcl
 INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
-INPUTS_route := $(SDC)
+INPUTS_route := $(SDC) flow/grt_pre.tcl
 
 # settings that can come from the command line
 VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
@@ -297,12 +297,14 @@ signoff: final
 	  clock-report clock-report-bad scan-sim scan-sim-bad
 
 # layout picture for the README
-PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE_KIND ?= routed
 
 .PHONY: picture
 picture:
 	test -f $(PICTURE_ODB)
-	WFE_ODB=$(PICTURE_ODB) WFE_PICTURE=$(CURDIR)/runs/wfe_placed.png \
+	WFE_ODB=$(PICTURE_ODB) WFE_PICTURE=$(CURDIR)/runs/wfe_$(PICTURE_KIND).png \
+	  WFE_PICTURE_KIND=$(PICTURE_KIND) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 clean-flow:

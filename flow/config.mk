@@ -79,6 +79,7 @@ export MAX_ROUTING_LAYER = M7
 # global-route parasitics runs for hours, so what is left waits for the ECO
 # stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR ?= 1
+export PRE_GLOBAL_ROUTE_TCL = $(WFE_ROOT)/flow/grt_pre.tcl
 # The detailed router's last passes only move the residue: after 20 it
 # stops and writes its database, and the residue goes into the DRC report.
 export DETAILED_ROUTE_END_ITERATION ?= 20
