@@ -1,1 +1,85 @@
 # Hand-off views of the base outline
+
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_GDS ?= $(basename $(FINAL_ODB)).gds
+FINAL_PINS ?= $(dir $(FINAL_ODB))wfe.pins
+VIEWS := $(CURDIR)/build/views
+VIEW_THREADS := 4
+VIEW_CORNERS := slow fast
+
+VIEW_FILES := $(addprefix $(VIEWS)/,wfe.gds wfe.lef wfe.v wfe_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),wfe_$(corner).spef wfe_$(corner).lib) \
+  wfe.sdc wfe_model.sdc wfe.pins)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS)/wfe.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/wfe.pins: $(FINAL_PINS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/wfe.sdc: $(SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The timing models read the constraints without set_driving_cell, because
+# write_timing_model would count the clock port's driver into every arc.
+$(VIEWS)/wfe_model.sdc: $(SDC)
+	@mkdir -p $(VIEWS)
+	grep -q '^set_driving_cell' $<
+	! grep -n '^set_driving_cell.*\\$$' $<
+	grep -v '^set_driving_cell' $< > $@.new
+	! grep -n 'set_driving_cell' $@.new
+	mv $@.new $@
+
+$(VIEWS)/wfe.lef $(VIEWS)/wfe.v $(VIEWS)/wfe_pg.v &: $(FINAL_ODB) \
+  scripts/write_abstract.tcl
+	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/wfe.lef $(VIEWS)/wfe.v $(VIEWS)/wfe_pg.v
+	WFE_ODB=$(FINAL_ODB) WFE_VIEWS=$(VIEWS) \
+	  $(call RUN,scripts/write_abstract.tcl,views_abstract) NUM_CORES=$(VIEW_THREADS)
+	test -s $(VIEWS)/wfe.lef && test -s $(VIEWS)/wfe.v && test -s $(VIEWS)/wfe_pg.v
+
+# One session a corner, slow first. The functional mode holds the scan
+# controls at 0, as sign-off reads it.
+$(VIEWS)/wfe_%.lib $(VIEWS)/wfe_%.spef: $(FINAL_ODB) $(VIEWS)/wfe_model.sdc \
+  scripts/write_timing_view.tcl
+	rm -f $(VIEWS)/wfe_$*.lib $(VIEWS)/wfe_$*.spef
+	WFE_ODB=$(FINAL_ODB) WFE_CORNER=$* WFE_MODEL_SDC=$(VIEWS)/wfe_model.sdc \
+	  WFE_VIEWS=$(VIEWS) $(call RUN,scripts/write_timing_view.tcl,views_$*) \
+	  NUM_CORES=$(VIEW_THREADS) WFE_SCAN_FREE=0
+	test -s $(VIEWS)/wfe_$*.lib && test -s $(VIEWS)/wfe_$*.spef
+
+$(VIEWS)/wfe_fast.lib: | $(VIEWS)/wfe_slow.lib
+
+# Cells and macros over the core against the specification's limit, on the
+# placed design unless CHECK_ODB names another database
+.PHONY: check-utilization check-utilization-bad
+check-utilization: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) $(call RUN,scripts/check_utilization.tcl,check_utilization) NUM_CORES=$(VIEW_THREADS)
+
+# The core's north edge lowered by a fifth of its height, a database that is
+# missing and a file that is no database must each fail the check. The
+# figure of the first follows the design and is not compared.
+check-utilization-bad: $(CHECK_ODB)
+	WFE_ODB=$(CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/utilization_bad.odb \
+	  $(call RUN,tests/cases/utilization_bad.tcl,utilization_bad) NUM_CORES=$(VIEW_THREADS)
+	rm -f $(WORK)/bad/utilization_missing.odb
+	! WFE_ODB=$(WORK)/bad/utilization_bad.odb \
+	  $(call RUN,scripts/check_utilization.tcl,check_utilization_bad) NUM_CORES=$(VIEW_THREADS) \
+	  > $(WORK)/bad/check_utilization.log 2>&1
+	! WFE_ODB=$(WORK)/bad/utilization_missing.odb \
+	  $(call RUN,scripts/check_utilization.tcl,check_utilization_missing) NUM_CORES=$(VIEW_THREADS) \
+	  >> $(WORK)/bad/check_utilization.log 2>&1
+	! WFE_ODB=$(CURDIR)/tests/cases/utilization_bad.tcl \
+	  $(call RUN,scripts/check_utilization.tcl,check_utilization_unread) NUM_CORES=$(VIEW_THREADS) \
+	  >> $(WORK)/bad/check_utilization.log 2>&1
+	grep '^FAIL' $(WORK)/bad/check_utilization.log \
+	  | sed -E 's/^FAIL utilization [0-9.]+%/FAIL utilization N%/' \
+	  | diff - tests/cases/utilization_bad.expected
+	@echo "check_utilization failed on the bad cases as expected"
