@@ -308,9 +308,15 @@ The start pointer works on a window of 8 front-stack entries, each a key and a
 48-bit suffix aggregate, refilled from the front-stack macros one word of each
 (an even and an odd entry) per read, or loaded straight from a rebuild. Each
 cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
-behind the floor. The oldest row still needed, ``lo``, is the start or the
-current row, whichever is older (the current row for an UNBOUNDED start), and
-it returns to the input unit.
+behind the floor. The oldest row still needed, ``lo``, is the start raised to
+the floor, or the current row if that is older (the current row for an
+UNBOUNDED start), as in the capacity rule. It returns to the input unit. The
+floor counts from the cycle after the row enters, before the start has moved,
+so with the ring full the next word is written a cycle earlier than the start
+alone would allow. A rebuild reads the start copy down to the first row of its
+region, and the key of the row just below the covered start decides the wide
+flag, so ``lo`` stays at or below that first row until the start has passed
+it.
 
 Three mechanisms keep the start pointer supplied once the front stack runs
 out:
@@ -413,9 +419,13 @@ rows per cycle per lane. The frame stage finishes at most one row per cycle,
 so a lane cannot pass 1.0 and the block cannot pass 4.0.
 
 Every memory is single-ported except the delay buffer. The input's writes win
-over reads on the row-buffer copies, and the rebuild's writes to the front
-stack wait for the start window's reads. A pair write stores two rows, and
-each row passes through at most one rebuild, so the port use per row is:
+over reads on the row-buffer copies, with one exception. The rebuild's reads
+of the start copy go first while the start waits for the rebuild, or while the
+ring already holds more than 16 rows past the frame end, and the input's write
+to all three copies waits. Either way the held write delays no result, and the
+rebuild runs at two rows a cycle instead of one. The rebuild's writes to the
+front stack wait for the start window's reads. A pair write stores two rows,
+and each row passes through at most one rebuild, so the port use per row is:
 
 ========================== ============== ==================== ==============
 memory                     writes per row reads per row        use at 0.65

@@ -19,6 +19,7 @@ module wfe_front_stack
 
   // start copy, shared with the input's writes
   input  logic                ring_busy,
+  output logic                ring_request,
   output logic                ring_ce,
   output logic [7:0]          ring_addr,
   input  logic [127:0]        ring_rdata,
@@ -53,7 +54,8 @@ module wfe_front_stack
   logic [2:0] queue_count;
   logic [2:0] in_flight;
 
-  assign issue = reading && !ring_busy && (queue_count + in_flight) < 3'd4;
+  assign ring_request = reading && (queue_count + in_flight) < 3'd4;
+  assign issue = ring_request && !ring_busy;
   assign ring_ce = issue;
   assign ring_addr = word_row[8:1];
 

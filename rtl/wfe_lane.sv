@@ -74,6 +74,8 @@ module wfe_lane
 
   // input
   logic [ROW_BITS-1:0] lo;
+  logic                rebuild_priority;
+  logic                rebuild_request;
   logic                ring_we;
   logic [7:0]          ring_addr;
   logic [127:0]        ring_wdata;
@@ -102,6 +104,7 @@ module wfe_lane
     .in_index         (in_index),
     .in_flags         (in_flags),
     .lo               (lo),
+    .ring_hold        (rebuild_priority && rebuild_request),
     .ring_we          (ring_we),
     .ring_addr        (ring_addr),
     .ring_wdata       (ring_wdata),
@@ -252,6 +255,7 @@ module wfe_lane
     .rebuild_aggregate   (rebuild_aggregate),
     .rebuild_busy        (rebuild_busy),
     .rebuild_done        (rebuild_done),
+    .rebuild_priority    (rebuild_priority),
     .entry_valid         (entry_valid),
     .entry_row           (entry_row),
     .entry_even_ok       (entry_even_ok),
@@ -307,6 +311,7 @@ module wfe_lane
     .busy              (rebuild_busy),
     .done              (rebuild_done),
     .ring_busy         (ring_we),
+    .ring_request      (rebuild_request),
     .ring_ce           (start_ce),
     .ring_addr         (start_addr),
     .ring_rdata        (start_rdata),

@@ -52,6 +52,7 @@ module wfe_lane_frame
   output logic [1:0]          rebuild_aggregate,
   input  logic                rebuild_busy,
   input  logic                rebuild_done,
+  output logic                rebuild_priority,
   input  logic                entry_valid,
   input  logic [ROW_BITS-1:0] entry_row,
   input  logic                entry_even_ok,
@@ -162,12 +163,20 @@ module wfe_lane_frame
       value <= row_value;
       start_threshold <= row_start_threshold;
       end_threshold <= row_end_threshold;
-      floor_row <= row_floor;
       first <= row_first;
       position <= row_position;
       index_error <= row_error;
       part <= row_part;
       new_partition <= row_new_partition;
+    end
+  end
+
+  // the floor also bounds lo, so it starts defined
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      floor_row <= '0;
+    end else if (entering) begin
+      floor_row <= row_floor;
     end
   end
 
@@ -442,13 +451,44 @@ module wfe_lane_frame
   logic                start_done;
   logic                waiting_rebuild;
 
-  // lo is the oldest row still needed: the frame start or the current row
+  // lo is the oldest row still needed: the frame start, held at least at the
+  // floor, or the current row
 
-  // Taken from the registered start, one cycle behind it. Since lo only
-  // rises, the lag can delay a row's entry or a wide end by a cycle, never
-  // release a word that is still needed.
+  // The floor counts as soon as the row enters, before the start has moved,
+  // so the next row's word can be written a cycle earlier. A rebuild reads
+  // the ring down to the first row of its region (the guard), so lo stays at
+  // or below that row until the start has passed it, which it does only after
+  // the rebuild's last read. The guard follows b a cycle late, which only
+  // holds lo back.
+  logic [ROW_BITS-1:0] guard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard <= '0;
+    end else if (rebuild_start || !rebuild_busy) begin
+      guard <= b;
+    end
+  end
+
+  // lo is min(max(s, floor), c, max(guard, s)), picked from compares that all
+  // start at registers, since the input's capacity test follows it. The floor
+  // lies 509 or 510 rows behind the current row, so it needs no compare with c.
+  logic s_below_floor;
+  logic s_below_c;
+  logic guard_below_s;
+  logic guard_below_floor;
+  logic [ROW_BITS-1:0] lo_free;
+  logic [ROW_BITS-1:0] lo_bound;
+
+  assign s_below_floor = $signed(s - floor_row) < 0;
+  assign s_below_c = $signed(s - c) < 0;
+  assign guard_below_s = $signed(guard - s) < 0;
+  assign guard_below_floor = $signed(guard - floor_row) < 0;
+
+  assign lo_free = s_below_floor ? floor_row : (s_below_c ? s : c);
+  assign lo_bound = guard_below_s ? s : guard;
   assign lo_now = start_unbounded ? c
-                : ($signed(s - c) < 0 ? s : c);
+                : ((guard_below_s ? s_below_floor : guard_below_floor) ? lo_bound : lo_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -644,11 +684,34 @@ module wfe_lane_frame
     end
   end
 
+  // The rebuild's reads of the start copy go ahead of the input's writes
+  // while the start waits for the rebuild, or while the ring already holds
+  // more than 16 rows past the frame end. Either way the held write delays
+  // no result, and the rebuild runs at two rows a cycle instead of one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rebuild_priority <= 1'b0;
+    end else begin
+      rebuild_priority <= need_rebuild || (waiting_rebuild && !rebuild_done)
+                       || (back_phase && mid_valid && !mid_ready && !middle_holds_start)
+                       || $signed(written_end - e) > $signed(ROW_BITS'(16));
+    end
+  end
+
   // the frame cannot grow past the lane's reach once the start is known
   // While the start waits among the recent rows it lies within RECENT rows of the
   // frame end, so a blocked end pointer is held by the current row alone.
   assign waiting_end_only = back_phase && back_short && !back_holds_start;
-  assign lo_final = lo == lo_now
+
+  // lo has reached the rule's value, tested with parallel compares so that the
+  // end decision gains no logic level; a guard that held lo back fails it
+  logic lo_reached;
+
+  assign lo_reached = start_unbounded ? lo == c
+                    : (lo == c && !s_below_c)
+                   || (lo == s && !s_below_floor && s_below_c)
+                   || (lo == floor_row && s_below_floor);
+  assign lo_final = lo_reached
                  && (start_unbounded || start_done || waiting_end_only || $signed(c - s) <= 0);
 
   // finishing the row

@@ -21,6 +21,7 @@ module wfe_lane_input
   input  logic [1:0]          in_flags,
 
   input  logic [ROW_BITS-1:0] lo,
+  input  logic                ring_hold,
 
   // ring write, all three copies
   output logic                ring_we,
@@ -132,7 +133,7 @@ module wfe_lane_input
   assign accept = (skid_count != 2'd0)
                && word_permitted
                && !(new_partition && part_full)
-               && (is_odd ? pair_valid : (!pair_valid || pair_written));
+               && (is_odd ? pair_valid && !ring_hold : (!pair_valid || pair_written));
   assign skid_pop = accept;
 
   always_ff @(posedge clk) begin
@@ -230,7 +231,7 @@ module wfe_lane_input
   logic pair_write;
 
   assign pair_write = accept && is_odd;
-  assign lone_write = pair_valid && !pair_written && !pair_write;
+  assign lone_write = pair_valid && !pair_written && !pair_write && !ring_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
