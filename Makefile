@@ -294,6 +294,7 @@ signoff: final
 	  $(CURDIR)/tests/cases/reset_x_no_count_reset.patch
 	$(MAKE) -o $(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) \
 	  SCAN_ODB=$(FINAL_ODB) check-vt check-vt-bad check-pins check-pins-bad \
+	  check-utilization check-utilization-bad \
 	  clock-report clock-report-bad scan-sim scan-sim-bad
 
 # layout picture for the README

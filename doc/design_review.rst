@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P10 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P13 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -231,3 +231,29 @@ fixed.
        2.954 rows per cycle instead of 3.009. Synthesis still maps each unit
        on its own, which is open.
      - ``place-6``. The bench shows every functional run passing.
+   * - P11
+     - ``route-1``: the stock global-route stage runs the router's pin
+       access before routing (1,539 of 1,963 s on 8 threads on the ``cts-1``
+       database), and the detailed router runs the same pass again.
+     - low
+     - The global-route hook leaves pin access to the detailed router, and
+       the stage takes 412 s with no overflow.
+     - ``route-1``.
+   * - P12
+     - ``route-1``: after the tree, the ``in*`` skid registers of the input
+       unit miss hold by up to 67 ps at SS and 56 ps at FF. Their input
+       budget starts at 0 ps, and the registers are clocked about 740 ps
+       after the pin.
+     - high
+     - Open. Hold repair after the tree or in the routed ECO buffers these
+       inputs. The budget itself stands as the specification gives it.
+     - None yet. Sign-off timing will cover it once the block is routed.
+   * - P13
+     - ``route-1``: the detailed router needs 47.7 GB on 12 threads and
+       88 min for its first pass, which leaves 129,105 violations, most of
+       them on M2 in the lane channels.
+     - high
+     - Open. The cell count is the cause (specification, "Size and
+       KEYS_PER_CYCLE"). Until the lane rework, the router runs alone on 8
+       threads and stops after its first passes.
+     - ``route-1`` (stopped in the second pass).

@@ -65,8 +65,9 @@ clock            ``func``  ``shift`` sinks
 
 The two clocks are asynchronous to each other in ``func``, and the block
 crosses between them itself. The ``clk`` tree inside the block takes about
-830 ps from the pin to the registers at SS and about 580 ps at FF (run
-``cts-1``, placement parasitics, an estimate until the block is routed). The
+740 ps from the pin to the registers at SS and about 490 ps at FF (run
+``route-1`` after the tree, placement parasitics, an estimate until the block
+is routed). The
 port budgets count from the mean arrival at the port registers, so the
 neighbours' clocks must arrive that much after the block's ``clk`` pin for the
 budgets above to hold. Both must run while either reset is asserted,
@@ -143,28 +144,46 @@ one shift cycle; the shift constraints assume it.
 Hand-off views
 --------------
 
-Each outline is handed over with the views below, the base outline first and
-the reduced-height outline after the base signs off. Both come from one
-synthesised netlist.
+``make views`` writes the hand-off set of the base outline into
+``build/views/`` from the routed database (``FINAL_ODB``, by default the
+flow's ``6_final.odb``). For the reduced outline the same target runs with
+``FINAL_ODB`` naming its database and ``VIEWS`` naming another folder.
 
-============================= ================================= ==============
-view                          contents                          available
-============================= ================================= ==============
-netlist                       synthesised, then final with      synthesised
-                              scan, buffers and clock tree      now, final
-                                                                after routing
-SDC                           ``func`` and ``shift`` modes      now
-pin file                      every pin's layer and position    from the
-                                                                floorplan
-GDS                           layout                            after routing
-LEF                           abstract with pins and blockages  after routing
-Liberty                       timing model, SS and FF corners   after routing
-SPEF                          extracted parasitics              after routing
-============================= ================================= ==============
+==================================== =========================================
+file                                 contents
+==================================== =========================================
+``wfe.gds``                          the flow's GDS
+``wfe.lef``                          abstract, with the occupied routing layers
+                                     blocked
+``wfe.v``                            netlist without power pins, taps, fill and
+                                     decap, for timing and simulation
+``wfe_pg.v``                         netlist with power pins and every cell, for
+                                     LVS
+``wfe_slow.spef``,                   parasitics extracted with the platform's
+``wfe_fast.spef``                    rules
+``wfe_slow.lib``, ``wfe_fast.lib``   timing models of the functional mode
+``wfe.sdc``                          the functional constraints
+``wfe_model.sdc``                    the same without ``set_driving_cell``, read
+                                     by the timing models
+``wfe.pins``                         the pin file of the floorplan
+==================================== =========================================
 
-The flow has not yet routed the block, so the GDS, LEF, Liberty, SPEF and final
-netlist do not exist yet. The SRAM views are typical only, so every timing
-figure through a macro, in the Liberty models too, is an estimate.
+Each timing model is written in a session of its own that holds only its
+corner's libraries, because with both corners loaded the fast model was given
+the slow corner's clock-to-output. The models read the constraints without the
+driving cell, since ``write_timing_model`` would otherwise add the clock
+port's driver to every arc. The scan controls are held at 0, as in ``func``,
+so the models carry no arcs on ``scan_en`` and ``test_mode``, and no model of
+scan shift is written. The models contain the 5% on-chip variation of the
+constraints and the macros' 10%, and their figures rest on the typical-only
+SRAM views, so they are estimates. The handed-off SDC still sources the
+sign-off tool's port-budget procedures, so it is not yet self-contained.
+
+The block has not been routed to the end yet (run ``route-1`` stopped in
+detailed routing), so no view set has been written from a routed database.
+The abstract and both netlists were written from the placed database of
+``place-6``, and the timing sessions ran on a clock-tree database with
+placement parasitics in place of extraction.
 
 Late north-edge cut
 -------------------

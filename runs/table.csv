@@ -10,4 +10,5 @@ grt-trial,88dd36d,89b9ce0,global route without clock tree (placement of place-fa
 cts-1,88dd36d,3b905b8,clock tree with hold repair (setup repair skipped; placement of place-fast),-2486,-15665,9.6,,not run,391461,50418,49.8,cts_1.rst
 place-5,b990b5a,b990b5a,detailed placement with setup repair,-167,-654,not run,,not run,405226,48066,,place_5.rst
 cts-2,b990b5a,7237e2c,clock tree (stopped during hold repair; placement of place-5),-288 before repair,,-74 when stopped,,not run,,,,cts_2.rst
-place-6,609ee6e,609ee6e,detailed placement with setup repair,-143,-615,not run,,not run,,,,place_6.rst
+place-6,609ee6e,609ee6e,detailed placement with setup repair,-143,-615,not run,,not run,413648 (taps included),49584,49.3 (check_utilization),place_6.rst
+route-1,609ee6e,5125d1c,detailed route first pass (stopped in the second; clock tree without repair; placement of place-6),-192 after the tree before repair,-864,-107 before repair,0,129105 after the router's first pass,,,,route_1.rst
