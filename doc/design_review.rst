@@ -62,8 +62,8 @@ fixed.
      - Lazy rebuilds, and a start window of front-stack entries loaded
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
-     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 2.987 and 2.992,
-       512 rows at 0.799 and 0.799, open (S4)
+     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.126 and 3.131,
+       512 rows at 0.884 and 0.883 (``83f120b``), open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
@@ -118,15 +118,15 @@ fixed.
        on cannot be written.
      - high
      - Handled differently. The floor keeps the next row's word free, so the
-       lane never deadlocks, but 512-row frames are wide and run at 0.799
-       rows per cycle from even and odd starts. Open.
+       lane never deadlocks, but 512-row frames are wide and run at 0.884
+       and 0.883 rows per cycle from even and odd starts (``83f120b``). Open.
      - ``wide``; ``rate_frames``, listed as a miss
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
        but the windows refill two rows a cycle.
      - high
-     - Open. The pattern runs at 2.039 (PRECEDING) and 2.316 (FOLLOWING)
-       rows per cycle.
+     - Open. The pattern runs at 2.111 (PRECEDING) and 2.319 (FOLLOWING)
+       rows per cycle (``83f120b``).
      - ``rate_partitions``, listed as a miss
    * - S6
      - A one-cycle lane event is lost while it crosses to ``pclk``, or

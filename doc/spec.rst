@@ -443,21 +443,21 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit 609ee6e,
-in which the start window's macro read is decided a cycle ahead (3.009 for the
-workload before it). Inputs are always valid and outputs always ready, and a segment's
+check of the sign-off command (``--only lock,design,bench``) at commit 83f120b,
+in which ``lo`` takes the floor as the row enters (2.954 for the workload
+before it). Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     2.954         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.096         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 2.987, 2.992  met
-frames of 512 rows, even and odd start          0.799, 0.799  missed
+frames of 64 rows, even and odd                 3.126, 3.131  met
+frames of 512 rows, even and odd start          0.884, 0.883  missed
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.039         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.316         missed
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.111         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.319         missed
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
@@ -469,10 +469,13 @@ cases miss the requirement:
   the rebuild's latency (reads, pair stage, suffix loop, write queue and the
   window's refill), so the start pointer waits on most rebuilds. The bench has
   no run of these lengths yet.
-- Frames of 512 rows. With the ring full, the row after the frame can be
-  written only after the start has moved, so every row waits for the start
-  move, the ring write and the end-copy read in turn. That is about
-  4 / 0.799 = 5.0 cycles per row per lane.
+- Frames of 512 rows. With the ring full, the word after an odd current row
+  can be written only once that row is in the frame stage and ``lo`` has
+  moved, so each pair of rows waits for the pair write and the read-back by
+  the end pointer and the current reader in turn. That is about
+  4 / 0.884 = 4.5 cycles per row per lane, 9 cycles per pair. Reaching 2.6
+  needs rows taken into the lane before their word may be written, with the
+  current reader and the end window served from those registers.
 - The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
   pointer moves 8 rows for one row while its window refills two rows per read.
   With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
