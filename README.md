@@ -65,7 +65,7 @@ Sign-off timing, the clocks check and every check on a routed database have
 not run. Figures from the SRAM macros rest on their typical-only views and
 are estimates.
 
-CI (`.ci/run`) takes about 35 minutes, against an aim of about 20. Its flow
+CI (`.ci/run`) takes about 45 minutes, against an aim of about 20: clean clones at 83f120b and 2a2c212 passed all four parts in 45 and 46 minutes. Its flow
 part places without timing, since it gates structure only.
 
 ## Using it
