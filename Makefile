@@ -38,6 +38,7 @@ INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
 INPUTS_route := $(SDC) flow/grt_pre.tcl
 
 # settings that can come from the command line
+VARS_place := WFE_PLACE_REPAIR
 VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
 VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
 

@@ -58,6 +58,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(WFE_ROOT)/flow/post_global_place.tcl
 export POST_RESIZE_TCL = $(WFE_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(WFE_ROOT)/flow/place_repair.tcl
+# The setup repair after detailed placement takes about 85 minutes at this
+# size. A first pass to GDS can leave it out (WFE_PLACE_REPAIR = 0).
+export WFE_PLACE_REPAIR ?= 1
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree

@@ -3,10 +3,14 @@
 # The worst fifth of the failing endpoints only: at 400,000 cells a full TNS
 # repair runs for hours, and the long paths are the RTL's to shorten.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 20 -verbose
-detailed_placement
-utl::info FLW 900 "Placement violations after repair [check_placement -verbose]."
-estimate_parasitics -placement
+if { $::env(WFE_PLACE_REPAIR) } {
+  repair_timing -setup -repair_tns 20 -verbose
+  detailed_placement
+  utl::info FLW 900 "Placement violations after repair [check_placement -verbose]."
+  estimate_parasitics -placement
+} else {
+  utl::warn FLW 902 "Setup repair after placement skipped (WFE_PLACE_REPAIR = 0)."
+}
 
 # reports
 # A report that fails must not cost the repaired placement, so its error goes
