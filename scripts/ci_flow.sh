@@ -65,7 +65,7 @@ fi
 
 if [ -f signoff/wfe.toml ]; then
   stage "signoff --early"
-  if ! signoff run signoff/wfe.toml --early "$placed"; then
+  if ! signoff run signoff/wfe.toml --early "$placed" -j 4; then
     fail "signoff run --early"
   fi
 fi
