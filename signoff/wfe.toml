@@ -1,6 +1,9 @@
 include = "signoff/wfe.limits.toml"
 design = "design.json"
 
+# About 400,000 cells: every tool gets four times its usual time.
+patience = 4
+
 # ORFS results of the base outline
 [files]
 synth = "build/flow/results/asap7/wfe/base/1_2_yosys.v"
