@@ -117,34 +117,36 @@ module wfe_front_stack
     end
   end
 
-  // pair aggregate, one stage ahead of the suffix loop
-  logic [47:0] identity;
-  logic [47:0] even_value;
-  logic [47:0] odd_value;
-  logic [47:0] pair_value;
-  logic [47:0] pair_aggregate;
+  // Pair aggregate, one stage ahead of the suffix loop. The extreme 32-bit
+  // values are identities for 32-bit rows, and a region of at most the ring's
+  // rows keeps every suffix within SUFFIX_BITS.
+  logic [31:0]            identity;
+  logic [31:0]            even_value;
+  logic [31:0]            odd_value;
+  logic [32:0]            pair_value;
+  logic [SUFFIX_BITS-1:0] pair_aggregate;
 
   always_comb begin
     case (op)
-      AGG_MIN: identity = 48'h7fff_ffff_ffff;
-      AGG_MAX: identity = 48'h8000_0000_0000;
+      AGG_MIN: identity = 32'h7fff_ffff;
+      AGG_MAX: identity = 32'h8000_0000;
       default: identity = '0;
     endcase
   end
 
   // COUNT is the sum of ones
-  logic [47:0] even_row;
-  logic [47:0] odd_row;
+  logic [31:0] even_row;
+  logic [31:0] odd_row;
 
-  assign even_row = op == AGG_COUNT ? 48'd1 : {{16{pair_word_even[31]}}, pair_word_even[31:0]};
-  assign odd_row = op == AGG_COUNT ? 48'd1 : {{16{pair_word_odd[31]}}, pair_word_odd[31:0]};
+  assign even_row = op == AGG_COUNT ? 32'd1 : pair_word_even[31:0];
+  assign odd_row = op == AGG_COUNT ? 32'd1 : pair_word_odd[31:0];
   assign even_value = pair_even_ok ? even_row : identity;
   assign odd_value = pair_odd_ok ? odd_row : identity;
 
-  wfe_combine #(.WIDTH(48)) u_pair (
+  wfe_combine #(.WIDTH(33)) u_pair (
     .aggregate (op),
-    .a         (even_value),
-    .b         (odd_value),
+    .a         (33'($signed(even_value))),
+    .b         (33'($signed(odd_value))),
     .y         (pair_value)
   );
 
@@ -155,7 +157,7 @@ module wfe_front_stack
   logic                sum_odd_ok;
   logic [31:0]         sum_even_key;
   logic [31:0]         sum_odd_key;
-  logic [47:0]         sum_odd_value;
+  logic [31:0]         sum_odd_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,27 +176,30 @@ module wfe_front_stack
       sum_even_key <= pair_word_even[63:32];
       sum_odd_key <= pair_word_odd[63:32];
       sum_odd_value <= odd_value;
-      pair_aggregate <= pair_value;
+      pair_aggregate <= SUFFIX_BITS'($signed(pair_value));
     end
   end
 
   // suffix loop
-  logic [47:0] suffix;
-  logic [47:0] next_suffix;
-  logic [47:0] odd_suffix;
-  logic        first_word;
+  logic [SUFFIX_BITS-1:0] suffix;
+  logic [SUFFIX_BITS-1:0] suffix_in;
+  logic [SUFFIX_BITS-1:0] next_suffix;
+  logic [SUFFIX_BITS-1:0] odd_suffix;
+  logic                   first_word;
 
-  wfe_combine #(.WIDTH(48)) u_suffix (
+  assign suffix_in = first_word ? SUFFIX_BITS'($signed(identity)) : suffix;
+
+  wfe_combine #(.WIDTH(SUFFIX_BITS)) u_suffix (
     .aggregate (op),
     .a         (pair_aggregate),
-    .b         (first_word ? identity : suffix),
+    .b         (suffix_in),
     .y         (next_suffix)
   );
 
-  wfe_combine #(.WIDTH(48)) u_odd (
+  wfe_combine #(.WIDTH(SUFFIX_BITS)) u_odd (
     .aggregate (op),
-    .a         (sum_odd_value),
-    .b         (first_word ? identity : suffix),
+    .a         (SUFFIX_BITS'($signed(sum_odd_value))),
+    .b         (suffix_in),
     .y         (odd_suffix)
   );
 
@@ -220,9 +225,9 @@ module wfe_front_stack
     logic                even_ok;
     logic                odd_ok;
     logic [31:0]         even_key;
-    logic [47:0]         even_suffix;
+    logic [SUFFIX_BITS-1:0] even_suffix;
     logic [31:0]         odd_key;
-    logic [47:0]         odd_suffix;
+    logic [SUFFIX_BITS-1:0] odd_suffix;
     logic                last;
   } word_t;
 
@@ -272,17 +277,17 @@ module wfe_front_stack
   assign entry_even_ok = head.even_ok;
   assign entry_odd_ok = head.odd_ok;
   assign entry_even_key = head.even_key;
-  assign entry_even_suffix = head.even_suffix;
+  assign entry_even_suffix = 48'($signed(head.even_suffix));
   assign entry_odd_key = head.odd_key;
-  assign entry_odd_suffix = head.odd_suffix;
+  assign entry_odd_suffix = 48'($signed(head.odd_suffix));
   assign done = write && head.last;
 
   // a word at the region's edge holds a row of the working front stack too
   assign front_even_we = write && head.even_ok;
   assign front_odd_we = write && head.odd_ok;
   assign front_addr = head.row[8:1];
-  assign front_even_wdata = {48'd0, head.even_key, head.even_suffix};
-  assign front_odd_wdata = {48'd0, head.odd_key, head.odd_suffix};
+  assign front_even_wdata = {48'd0, head.even_key, entry_even_suffix};
+  assign front_odd_wdata = {48'd0, head.odd_key, entry_odd_suffix};
 
   assign busy = reading || back_valid || pair_valid || sum_valid || queue_count != 3'd0;
 

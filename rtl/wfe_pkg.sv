@@ -20,6 +20,10 @@ package wfe_pkg;
   localparam int RING_ROWS = 512;
   localparam int RING_WORDS = 256;
 
+  // A front-stack suffix covers at most the ring's rows, so its sum of
+  // signed 32-bit values stays within 41 bits. Ports that carry it keep 48.
+  localparam int SUFFIX_BITS = 32 + $clog2(RING_ROWS);
+
   // boundary queue: partitions in flight per lane
   localparam int PARTITIONS = 16;
   localparam int PART_BITS = 4;
