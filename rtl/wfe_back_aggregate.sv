@@ -24,51 +24,55 @@ module wfe_back_aggregate
   localparam int PAIRS = (K + 1) / 2;
   localparam int QUADS = (PAIRS + 1) / 2;
 
-  logic [39:0] identity;
+  // a group of K rows sums within GROUP_BITS, and each level adds one bit
+  localparam int GROUP_BITS = 32 + $clog2(K);
+
+  logic [31:0] identity;
   logic [55:0] wide_identity;
 
+  // the extreme 32-bit values are identities for 32-bit rows
   always_comb begin
     case (group_aggregate)
-      AGG_MIN: identity = 40'h7f_ffff_ffff;
-      AGG_MAX: identity = 40'h80_0000_0000;
+      AGG_MIN: identity = 32'h7fff_ffff;
+      AGG_MAX: identity = 32'h8000_0000;
       default: identity = '0;
     endcase
   end
 
   // first reduction stage
-  logic [39:0] leaf [2*PAIRS];
-  logic [39:0] pair [PAIRS];
-  logic [39:0] quad [QUADS];
+  logic [31:0] leaf [2*PAIRS];
+  logic [32:0] pair [PAIRS];
+  logic [33:0] quad [QUADS];
 
   always_comb begin
     for (int i = 0; i < 2 * PAIRS; i++) begin
-      leaf[i] = (i < K && group_mask[i]) ? {{8{group_value[i][31]}}, group_value[i]} : identity;
+      leaf[i] = (i < K && group_mask[i]) ? group_value[i] : identity;
     end
   end
 
   for (genvar i = 0; i < PAIRS; i++) begin : g_pair
-    wfe_combine #(.WIDTH(40)) u_pair (
+    wfe_combine #(.WIDTH(33)) u_pair (
       .aggregate (group_aggregate),
-      .a         (leaf[2*i]),
-      .b         (leaf[2*i+1]),
+      .a         (33'($signed(leaf[2*i]))),
+      .b         (33'($signed(leaf[2*i+1]))),
       .y         (pair[i])
     );
   end
 
   for (genvar i = 0; i < QUADS; i++) begin : g_quad
     if (2 * i + 1 < PAIRS) begin : g_two
-      wfe_combine #(.WIDTH(40)) u_quad (
+      wfe_combine #(.WIDTH(34)) u_quad (
         .aggregate (group_aggregate),
-        .a         (pair[2*i]),
-        .b         (pair[2*i+1]),
+        .a         (34'($signed(pair[2*i]))),
+        .b         (34'($signed(pair[2*i+1]))),
         .y         (quad[i])
       );
     end else begin : g_one
-      assign quad[i] = pair[2*i];
+      assign quad[i] = 34'($signed(pair[2*i]));
     end
   end
 
-  logic [39:0] stage_quad [QUADS];
+  logic [33:0] stage_quad [QUADS];
   logic [1:0]  stage_aggregate;
   logic        stage_valid;
   logic        stage_reset;
@@ -94,20 +98,20 @@ module wfe_back_aggregate
   end
 
   // second reduction stage
-  logic [39:0] tree [QUADS];
+  logic [GROUP_BITS-1:0] tree [QUADS];
 
-  assign tree[0] = stage_quad[0];
+  assign tree[0] = GROUP_BITS'($signed(stage_quad[0]));
 
   for (genvar i = 1; i < QUADS; i++) begin : g_tree
-    wfe_combine #(.WIDTH(40)) u_tree (
+    wfe_combine #(.WIDTH(GROUP_BITS)) u_tree (
       .aggregate (stage_aggregate),
       .a         (tree[i-1]),
-      .b         (stage_quad[i]),
+      .b         (GROUP_BITS'($signed(stage_quad[i]))),
       .y         (tree[i])
     );
   end
 
-  logic [39:0] total;
+  logic [GROUP_BITS-1:0] total;
   logic [1:0]  total_aggregate;
   logic        total_valid;
   logic        total_reset;
@@ -147,7 +151,7 @@ module wfe_back_aggregate
   wfe_combine #(.WIDTH(56)) u_accumulate (
     .aggregate (total_aggregate),
     .a         (accumulate_in),
-    .b         ({{16{total[39]}}, total}),
+    .b         (56'($signed(total))),
     .y         (accumulated)
   );
 
