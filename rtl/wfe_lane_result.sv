@@ -57,7 +57,11 @@ module wfe_lane_result
   output logic                idle
 );
 
-  localparam int LEAVES = 1 << $clog2(FAST_ROWS);
+  // fast-path tree: groups of four rows, then the groups
+  localparam int GROUP_ROWS = 4;
+  localparam int GROUPS = (FAST_ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
+  localparam int GROUP_BITS = 32 + $clog2(GROUP_ROWS);
+  localparam int FAST_BITS = GROUP_BITS + $clog2(GROUPS);
 
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
   localparam logic [1:0] SOURCE_BACK = 2'd1;
@@ -73,14 +77,14 @@ module wfe_lane_result
     logic [6:0]          offset;
     logic [1:0]          source;
     logic                middle;
-    logic [47:0]         suffix;
+    logic [SUFFIX_BITS-1:0] suffix;
     logic                empty;
     logic [POSITION_BITS-1:0] position;
     logic                error;
     logic                wide;
   } row_t;
 
-  // stage 1: recent rows, first half of the tree from the frame's registers
+  // stage 1: recent rows, group totals from the frame's registers
   row_t        stage1;
   row_t        stage2;
   row_t        stage3;
@@ -90,21 +94,22 @@ module wfe_lane_result
   logic        valid3;
   logic        valid4;
 
-  function automatic logic [39:0] identity_of(input logic [1:0] aggregate);
+  // the extreme 32-bit values are identities for 32-bit rows
+  function automatic logic [31:0] identity_of(input logic [1:0] aggregate);
     case (aggregate)
-      AGG_MIN: return 40'h7f_ffff_ffff;
-      AGG_MAX: return 40'h80_0000_0000;
+      AGG_MIN: return 32'h7fff_ffff;
+      AGG_MAX: return 32'h8000_0000;
       default: return '0;
     endcase
   endfunction
 
-  logic [39:0]       leaf [LEAVES];
-  logic [39:0]       level2 [4];
-  logic [39:0]       partial1 [4];
+  logic [31:0]           leaf [FAST_ROWS];
+  logic [GROUP_BITS-1:0] group_total [GROUPS];
+  logic [GROUP_BITS-1:0] partial1 [GROUPS];
 
   always_comb begin
-    for (int i = 0; i < LEAVES; i++) begin
-      leaf[i] = (i < FAST_ROWS && done_fast_mask[i]) ? {{8{done_fast_value[i][31]}}, done_fast_value[i]} : identity_of(done_config.aggregate);
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_config.aggregate);
     end
   end
 
@@ -132,58 +137,60 @@ module wfe_lane_result
       stage1.offset <= done_config.offset;
       stage1.source <= done_source;
       stage1.middle <= done_middle;
-      stage1.suffix <= done_suffix;
+      stage1.suffix <= done_suffix[SUFFIX_BITS-1:0];
       stage1.empty <= done_empty;
       stage1.position <= done_position;
       stage1.error <= done_error;
       stage1.wide <= done_wide;
-      for (int q = 0; q < 4; q++) begin
-        partial1[q] <= level2[q];
+      for (int g = 0; g < GROUPS; g++) begin
+        partial1[g] <= group_total[g];
       end
     end
   end
 
-  // four partial results per row after the first stage
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [39:0] quarter [LEAVES/4];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = g * GROUP_ROWS;
+    localparam int COUNT = FAST_ROWS - FIRST < GROUP_ROWS ? FAST_ROWS - FIRST : GROUP_ROWS;
 
-    for (genvar i = 0; i < LEAVES / 4; i++) begin : g_leaf
-      assign quarter[i] = leaf[q * LEAVES / 4 + i];
+    logic [31:0]                  values [COUNT];
+    logic [32+$clog2(COUNT)-1:0] total;
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_leaf
+      assign values[i] = leaf[FIRST + i];
     end
 
-    wfe_reduce #(.COUNT(LEAVES/4), .WIDTH(40)) u_reduce (
+    wfe_reduce #(.COUNT(COUNT), .WIDTH(32)) u_reduce (
       .aggregate (done_config.aggregate),
-      .values    (quarter),
-      .total     (level2[q])
+      .values    (values),
+      .total     (total)
     );
+
+    assign group_total[g] = GROUP_BITS'($signed(total));
   end
 
-  // stage 2: second half of the tree
-  logic [39:0] partial2 [4];
-  logic [39:0] fast_total;
+  // stage 2: the group totals combined. A row takes either the fast path or
+  // the front suffix, so the fast total travels on in the suffix field.
+  logic [FAST_BITS-1:0] fast_total;
+
+  wfe_reduce #(.COUNT(GROUPS), .WIDTH(GROUP_BITS)) u_second (
+    .aggregate (stage1.aggregate),
+    .values    (partial1),
+    .total     (fast_total)
+  );
 
   always_ff @(posedge clk) begin
     if (valid1) begin
       stage2 <= stage1;
-      for (int q = 0; q < 4; q++) begin
-        partial2[q] <= partial1[q];
+      if (stage1.source == SOURCE_FAST) begin
+        stage2.suffix <= SUFFIX_BITS'($signed(fast_total));
       end
     end
   end
 
-  wfe_reduce #(.COUNT(4), .WIDTH(40)) u_second (
-    .aggregate (stage2.aggregate),
-    .values    (partial2),
-    .total     (fast_total)
-  );
-
   // stage 3: waits for the back aggregate of this row's last step
-  logic [39:0] fast3;
-
   always_ff @(posedge clk) begin
     if (valid2) begin
       stage3 <= stage2;
-      fast3 <= fast_total;
     end
   end
 
@@ -192,7 +199,6 @@ module wfe_lane_result
   logic [55:0] middle_and_back;
   logic [55:0] rest;
   logic [55:0] rest4;
-  logic [39:0] fast4;
 
   wfe_combine #(.WIDTH(56)) u_middle_back (
     .aggregate (stage3.aggregate),
@@ -207,7 +213,6 @@ module wfe_lane_result
     if (valid3) begin
       stage4 <= stage3;
       rest4 <= rest;
-      fast4 <= fast3;
     end
   end
 
@@ -216,7 +221,7 @@ module wfe_lane_result
   logic [55:0] front_and_rest;
   logic [55:0] total;
 
-  assign suffix_wide = {{8{stage4.suffix[47]}}, stage4.suffix};
+  assign suffix_wide = 56'($signed(stage4.suffix));
 
   wfe_combine #(.WIDTH(56)) u_front_rest (
     .aggregate (stage4.aggregate),
@@ -229,7 +234,7 @@ module wfe_lane_result
     case (stage4.source)
       SOURCE_FRONT: total = front_and_rest;
       SOURCE_BACK: total = rest4;
-      SOURCE_FAST: total = {{16{fast4[39]}}, fast4};
+      SOURCE_FAST: total = suffix_wide;
       default: total = '0;
     endcase
   end
