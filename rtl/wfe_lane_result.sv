@@ -443,8 +443,12 @@ module wfe_lane_result
   assign result_flags = emit_from_buffer ? delay_rdata[55:50] : emit_flags;
   assign result_value = emit_read_value ? delay_rdata[31:0] : emit_value;
 
-  // output buffer with a registered valid
-  logic [111:0] out_data [4];
+  // Output buffer with a registered valid. A row is taken only while the
+  // buffer and the emit stage hold at most two results, so at most three
+  // entries are ever in use.
+  localparam int OUT_ENTRIES = 3;
+
+  logic [111:0] out_data [OUT_ENTRIES];
   logic [1:0]   out_read;
   logic [1:0]   out_write;
   logic [111:0] emit_data;
@@ -479,8 +483,12 @@ module wfe_lane_result
       out_count <= 3'd0;
       out_valid <= 1'b0;
     end else begin
-      out_write <= out_write + emit_valid;
-      out_read <= out_read + out_pop;
+      if (emit_valid) begin
+        out_write <= out_write == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_write + 1'b1;
+      end
+      if (out_pop) begin
+        out_read <= out_read == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_read + 1'b1;
+      end
       out_count <= out_count + emit_valid - out_pop;
       out_valid <= (out_count + emit_valid - out_pop) != 3'd0;
     end
