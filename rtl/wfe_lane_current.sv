@@ -44,10 +44,10 @@ module wfe_lane_current
   logic                read_issue;
   logic                read_back;
   logic                read_back_pair;
-  logic [ROW_BITS-1:0] read_back_row;
+  logic                read_back_odd;
   logic                capture;
   logic                capture_pair;
-  logic [ROW_BITS-1:0] capture_row;
+  logic                capture_odd;
   logic [127:0]        capture_word;
   logic [3:0]          queue_count;
   logic [3:0]          in_flight;
@@ -76,20 +76,19 @@ module wfe_lane_current
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_back_pair <= read_pair;
-      read_back_row <= read_row;
+      read_back_odd <= read_row[0];
     end
     if (read_back) begin
       capture_pair <= read_back_pair;
-      capture_row <= read_back_row;
+      capture_odd <= read_back_odd;
       capture_word <= mem_rdata;
     end
   end
 
   assign in_flight = {3'd0, read_back} + {3'd0, capture} + {3'd0, read_back && read_back_pair} + {3'd0, capture && capture_pair};
 
-  // row queue
+  // row queue; rows arrive in row order, so only the head's number is kept
   logic [63:0]         queue_row [8];
-  logic [ROW_BITS-1:0] queue_number [8];
   logic [2:0]          queue_read;
   logic [2:0]          queue_write;
   logic                queue_pop;
@@ -99,11 +98,9 @@ module wfe_lane_current
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      queue_row[queue_write] <= capture_row[0] ? capture_word[127:64] : capture_word[63:0];
-      queue_number[queue_write] <= capture_row;
+      queue_row[queue_write] <= capture_odd ? capture_word[127:64] : capture_word[63:0];
       if (capture_pair) begin
         queue_row[queue_write + 1'b1] <= capture_word[127:64];
-        queue_number[queue_write + 1'b1] <= capture_row + 1'b1;
       end
     end
   end
@@ -131,7 +128,13 @@ module wfe_lane_current
   config_t             head_config;
   logic                started;
 
-  assign head_number = queue_number[queue_read];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_number <= '0;
+    end else if (queue_pop) begin
+      head_number <= head_number + 1'b1;
+    end
+  end
 
   // the index-error bit is read while the row's ring place is still its own
   assign check_row = head_number;
