@@ -68,27 +68,21 @@ module wfe_lane_result
   localparam logic [1:0] SOURCE_FRONT = 2'd2;
   localparam logic [1:0] SOURCE_FAST = 2'd3;
 
+  // Fields that only wait for the aggregate go straight into the row's queue
+  // entry, which done_ready has already reserved, so the stages carry only
+  // what the aggregate needs.
   typedef struct packed {
-    logic [ROW_BITS-1:0] row;
-    logic [31:0]         value;
-    logic [PART_BITS-1:0] part;
-    logic [1:0]          aggregate;
-    logic                lead;
-    logic [6:0]          offset;
-    logic [1:0]          source;
-    logic                middle;
+    logic [1:0]             aggregate;
+    logic [1:0]             source;
+    logic                   middle;
     logic [SUFFIX_BITS-1:0] suffix;
-    logic                empty;
-    logic [POSITION_BITS-1:0] position;
-    logic                error;
-    logic                wide;
-  } row_t;
+  } stage_t;
 
   // stage 1: recent rows, group totals from the frame's registers
-  row_t        stage1;
-  row_t        stage2;
-  row_t        stage3;
-  row_t        stage4;
+  stage_t      stage1;
+  stage_t      stage2;
+  stage_t      stage3;
+  stage_t      stage4;
   logic        valid1;
   logic        valid2;
   logic        valid3;
@@ -129,19 +123,10 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      stage1.row <= done_row;
-      stage1.value <= done_value;
-      stage1.part <= done_part;
       stage1.aggregate <= done_config.aggregate;
-      stage1.lead <= done_config.lead;
-      stage1.offset <= done_config.offset;
       stage1.source <= done_source;
       stage1.middle <= done_middle;
       stage1.suffix <= done_suffix[SUFFIX_BITS-1:0];
-      stage1.empty <= done_empty;
-      stage1.position <= done_position;
-      stage1.error <= done_error;
-      stage1.wide <= done_wide;
       for (int g = 0; g < GROUPS; g++) begin
         partial1[g] <= group_total[g];
       end
@@ -247,6 +232,18 @@ module wfe_lane_result
     logic [PART_BITS-1:0] part;
     logic                lead;
     logic [6:0]          offset;
+    logic                empty;
+    logic                error;
+    logic                wide;
+  } waiting_t;
+
+  typedef struct packed {
+    logic [ROW_BITS-1:0] row;
+    logic [31:0]         value;
+    logic [POSITION_BITS-1:0] position;
+    logic [PART_BITS-1:0] part;
+    logic                lead;
+    logic [6:0]          offset;
     logic [47:0]         agg;
     logic                overflow;
     logic                empty;
@@ -254,9 +251,11 @@ module wfe_lane_result
     logic                wide;
   } result_t;
 
-  result_t     queue [8];
+  waiting_t    queue_row [8];
+  logic [48:0] queue_agg [8];
   logic [2:0]  queue_read;
   logic [2:0]  queue_write;
+  logic [2:0]  queue_finish;
   logic [3:0]  queue_count;
   logic        queue_pop;
   result_t     head;
@@ -265,41 +264,55 @@ module wfe_lane_result
   assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
   assign done_ready = (queue_count + in_stages) < 4'd8;
 
-  result_t finished;
-
-  always_comb begin
-    finished.row = stage4.row;
-    finished.value = stage4.value;
-    finished.part = stage4.part;
-    finished.lead = stage4.lead;
-    finished.offset = stage4.offset;
-    finished.agg = total[47:0];
-    finished.overflow = stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
-    finished.empty = stage4.empty;
-    finished.position = stage4.position;
-    finished.error = stage4.error;
-    finished.wide = stage4.wide;
-  end
-
   always_ff @(posedge clk) begin
-    if (valid4) begin
-      queue[queue_write] <= finished;
+    if (done_valid) begin
+      queue_row[queue_write].row <= done_row;
+      queue_row[queue_write].value <= done_value;
+      queue_row[queue_write].position <= done_position;
+      queue_row[queue_write].part <= done_part;
+      queue_row[queue_write].lead <= done_config.lead;
+      queue_row[queue_write].offset <= done_config.offset;
+      queue_row[queue_write].empty <= done_empty;
+      queue_row[queue_write].error <= done_error;
+      queue_row[queue_write].wide <= done_wide;
     end
   end
 
+  // aggregate and SUM overflow, in the order the rows entered
+  always_ff @(posedge clk) begin
+    if (valid4) begin
+      queue_agg[queue_finish] <= {stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+    end
+  end
+
+  // an entry counts once its aggregate is in
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_read <= 3'd0;
       queue_write <= 3'd0;
+      queue_finish <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + valid4;
+      queue_write <= queue_write + done_valid;
+      queue_finish <= queue_finish + valid4;
       queue_read <= queue_read + queue_pop;
       queue_count <= queue_count + valid4 - queue_pop;
     end
   end
 
-  assign head = queue[queue_read];
+  always_comb begin
+    head.row = queue_row[queue_read].row;
+    head.value = queue_row[queue_read].value;
+    head.position = queue_row[queue_read].position;
+    head.part = queue_row[queue_read].part;
+    head.lead = queue_row[queue_read].lead;
+    head.offset = queue_row[queue_read].offset;
+    head.agg = queue_agg[queue_read][47:0];
+    head.overflow = queue_agg[queue_read][48];
+    head.empty = queue_row[queue_read].empty;
+    head.error = queue_row[queue_read].error;
+    head.wide = queue_row[queue_read].wide;
+  end
 
   // ---------------------------------------------------------------------------
   // LEAD and LAG
