@@ -45,10 +45,6 @@ module wfe_lane_current
   logic                read_back;
   logic                read_back_pair;
   logic                read_back_odd;
-  logic                capture;
-  logic                capture_pair;
-  logic                capture_odd;
-  logic [127:0]        capture_word;
   logic [3:0]          queue_count;
   logic [3:0]          in_flight;
 
@@ -63,13 +59,11 @@ module wfe_lane_current
     if (rst) begin
       read_row <= '0;
       read_back <= 1'b0;
-      capture <= 1'b0;
     end else begin
       if (read_issue) begin
         read_row <= read_row + (read_pair ? ROW_BITS'(2) : ROW_BITS'(1));
       end
       read_back <= read_issue;
-      capture <= read_back;
     end
   end
 
@@ -78,29 +72,26 @@ module wfe_lane_current
       read_back_pair <= read_pair;
       read_back_odd <= read_row[0];
     end
-    if (read_back) begin
-      capture_pair <= read_back_pair;
-      capture_odd <= read_back_odd;
-      capture_word <= mem_rdata;
-    end
   end
 
-  assign in_flight = {3'd0, read_back} + {3'd0, capture} + {3'd0, read_back && read_back_pair} + {3'd0, capture && capture_pair};
+  assign in_flight = {3'd0, read_back} + {3'd0, read_back && read_back_pair};
 
-  // row queue; rows arrive in row order, so only the head's number is kept
+  // Row queue, written straight from the macro's read data, which no compare
+  // or add sees before this register. Rows arrive in row order, so only the
+  // head's number is kept.
   logic [63:0]         queue_row [8];
   logic [2:0]          queue_read;
   logic [2:0]          queue_write;
   logic                queue_pop;
   logic [1:0]          queue_push_count;
 
-  assign queue_push_count = capture ? (capture_pair ? 2'd2 : 2'd1) : 2'd0;
+  assign queue_push_count = read_back ? (read_back_pair ? 2'd2 : 2'd1) : 2'd0;
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      queue_row[queue_write] <= capture_odd ? capture_word[127:64] : capture_word[63:0];
-      if (capture_pair) begin
-        queue_row[queue_write + 1'b1] <= capture_word[127:64];
+    if (read_back) begin
+      queue_row[queue_write] <= read_back_odd ? mem_rdata[127:64] : mem_rdata[63:0];
+      if (read_back_pair) begin
+        queue_row[queue_write + 1'b1] <= mem_rdata[127:64];
       end
     end
   end
@@ -217,6 +208,6 @@ module wfe_lane_current
     end
   end
 
-  assign idle = !row_valid && queue_count == 4'd0 && !read_back && !capture && read_row == written_end;
+  assign idle = !row_valid && queue_count == 4'd0 && !read_back && read_row == written_end;
 
 endmodule
