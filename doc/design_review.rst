@@ -63,7 +63,7 @@ fixed.
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
      - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.126 and 3.131,
-       512 rows at 0.884 and 0.883 (``83f120b``), open (S4)
+       512 rows at 0.987 and 0.986 (``0dda4f8``), open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
@@ -118,8 +118,8 @@ fixed.
        on cannot be written.
      - high
      - Handled differently. The floor keeps the next row's word free, so the
-       lane never deadlocks, but 512-row frames are wide and run at 0.884
-       and 0.883 rows per cycle from even and odd starts (``83f120b``). Open.
+       lane never deadlocks, but 512-row frames are wide and run at 0.987
+       and 0.986 rows per cycle from even and odd starts (``0dda4f8``). Open.
      - ``wide``; ``rate_frames``, listed as a miss
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,

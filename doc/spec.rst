@@ -289,7 +289,10 @@ Current row
 ~~~~~~~~~~~
 
 The current-row reader reads the current copy in row order, a word (two rows)
-per read, into an 8-row queue. For the row at its head it computes both
+per read, into an 8-row queue. The queue takes the macro's read data directly,
+so it is the register behind the macro. Rows enter it in row order, so it keeps
+no row numbers and the head's number is a counter. For the row at its head it
+computes both
 thresholds in 34 bits, the floor ``f``, the partition's first row and the
 row's position in its partition. The position saturates at 255 in 8 bits,
 which is enough because LEAD and LAG only ask whether it is at least ``n``.
@@ -338,7 +341,10 @@ Front stack
 
 A rebuild reads its rows from the start copy, last word first, forms each
 pair's aggregate one stage ahead, and runs the suffix loop with one operator
-per cycle, two rows a cycle. Finished words wait in an 8-word queue and are
+per cycle, two rows a cycle. Its operators work at the widths that the data
+needs (33 bits for a pair, 41 for a suffix, see Memories and sizes), and a
+suffix is sign-extended to 48 bits on its way to the macros and the start
+window. Finished words wait in a 4-word queue and are
 written into the even and odd macros whenever the start window is not reading
 them. Each macro has its own write enable, because the word at a region's edge
 can hold one row of the working front stack. COUNT is a sum of ones here and
@@ -347,8 +353,8 @@ in every other sum, so no unit counts rows by subtraction.
 Back aggregate
 ~~~~~~~~~~~~~~
 
-Each step group is reduced in two registered stages (pairs, then the two
-pairs) ahead of a 56-bit accumulator. At a background rebuild the accumulator
+Each step group is reduced in two registered stages (pairs at 33 bits, then
+the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild the accumulator
 value moves to the middle value and the accumulator restarts. A result reads
 both exactly four cycles after its row's last step, which its pipeline
 matches.
@@ -360,7 +366,13 @@ The result pipeline has five stages: the finished-row register, two stages of
 the fast-path tree, one that reads the middle and back values and one that
 adds the front suffix. Results then wait in an 8-entry queue. The queue's
 credit counts the rows in the stages, so a full queue holds the pointers and
-no result is dropped.
+no result is dropped. Because the credit already reserves a row's entry, the
+fields that only wait for the aggregate (row, value, position, partition,
+LEAD or LAG setting and flags) are written into the entry as the row leaves
+the finished-row register. The stages carry only the aggregate select, the
+source, the middle flag and the suffix, and the aggregate joins the entry
+from the last stage. A row takes either the fast path or the front suffix,
+so the fast-path total travels on in the suffix field.
 
 The LEAD and LAG stage uses the 128 x 64 delay buffer, one write and at most
 one read per row. Every row's value is written for LAG, and ``LAG n`` reads
@@ -370,8 +382,10 @@ the value written ``n`` rows earlier. ``LEAD n`` writes each finished result
 waiting are flushed with the outside flag, and the only row of a one-row
 partition leaves at once. An offset of 0 takes the row's own value, because
 its entry is being written in the same cycle. Indices are counted in emission
-order from the partition's first index. A 4-entry output buffer with a
-registered valid drives the result port.
+order from the partition's first index. A 3-entry output buffer with a
+registered valid drives the result port. A row leaves the queue only while
+the buffer and the emit stage hold at most two results, so three entries are
+never exceeded and the result port still takes one result per cycle.
 
 Clocking and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,9 +418,13 @@ The widths follow from the data:
   It lies between -2^31 - (2^32 - 1) and 2^31 - 1 + 2^32 - 1, about
   3 x 2^31 either way, which needs 34 signed bits.
 - A sum over 2^24 rows of 32-bit values stays below 2^55 in magnitude, so 56
-  bits hold it exactly. The front stack never covers more than 512 rows,
-  below 2^40, so its 48-bit suffix is exact. A step group or fast-path sum of
-  at most 12 rows fits the 40-bit reduction trees.
+  bits hold it exactly. The front stack never covers more than 512 rows, so a
+  suffix lies between -2^40 and 2^40 - 1 and the rebuild computes it in 41
+  bits. The macros and the start window keep it sign-extended to 48.
+- A sum of ``n`` 32-bit values needs ``32 + log2(n)`` bits, so each level of
+  a reduction tree is one bit wider than the level below. A step group of 4
+  rows ends at 34 bits, and the fast path's 12 rows (three groups of four)
+  at 36.
 - LAG 127 needs the 127 previous values plus the entry being written, 128
   entries of 32 bits. A waiting LEAD result is 48 bits of aggregate and 6 flag
   bits, 54 of the 64.
@@ -443,10 +461,12 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit 83f120b,
-in which ``lo`` takes the floor as the row enters (2.954 for the workload
-before it). Inputs are always valid and outputs always ready, and a segment's
-rate is measured between 15% and 85% of its results.
+check of the sign-off command (``--only lock,design,bench``) at commit 0dda4f8,
+in which the current-row queue takes the macro's read data directly. Since
+83f120b, in which ``lo`` takes the floor as the row enters (2.954 for the
+workload before it), only the frames of 512 rows have changed, from 0.884 and
+0.883. Inputs are always valid and outputs always ready, and a segment's rate
+is measured between 15% and 85% of its results.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
@@ -454,7 +474,7 @@ run                                             rows / cycle  against 2.6
 workload, 64 PRECEDING AND CURRENT ROW, MIN     3.096         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
 frames of 64 rows, even and odd                 3.126, 3.131  met
-frames of 512 rows, even and odd start          0.884, 0.883  missed
+frames of 512 rows, even and odd start          0.987, 0.986  missed
 one-row and two-row partitions                  4.000         met
 448 PRECEDING, keys 448 by 1 then 56 by 8       2.111         missed
 448 FOLLOWING, keys 448 by 1 then 56 by 8       2.319         missed
@@ -473,7 +493,7 @@ cases miss the requirement:
   can be written only once that row is in the frame stage and ``lo`` has
   moved, so each pair of rows waits for the pair write and the read-back by
   the end pointer and the current reader in turn. That is about
-  4 / 0.884 = 4.5 cycles per row per lane, 9 cycles per pair. Reaching 2.6
+  4 / 0.987 = 4.05 cycles per row per lane, 8 cycles per pair. Reaching 2.6
   needs rows taken into the lane before their word may be written, with the
   current reader and the end window served from those registers.
 - The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
@@ -501,23 +521,23 @@ that the plan counted too lightly:
 
 - Windows built as shift registers, whose every entry has a 5-way shift and
   append mux.
-- Reduction trees: the step groups, the 16-leaf fast-path tree, and the three
-  48-bit operators of the rebuild.
+- Reduction trees: the step groups, the 12-row fast-path tree, and the three
+  operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
-The queues and windows alone hold about 6,220 flip-flops per lane:
+The queues and windows alone hold about 5,960 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
 =========================== ====================== =========
-rebuild write queue         4 x 175                700
+rebuild write queue         4 x 161                644
 end window                  16 x 64                1,024
 result queue                8 x 116                928
 boundary queue              16 x 51                816
 start window                10 x 80                800
-current-row queue           8 x 76                 608
+current-row queue           8 x 64                 512
 index-error bits            512 x 1                512
-output buffer               4 x 112                448
+output buffer               3 x 112                336
 fast-path values            12 x 32                384
 =========================== ====================== =========
 
@@ -539,7 +559,7 @@ start pointer                four 34-bit compares with ``Ts`` and four 12-bit
                              compares with the floor, the pick, the 5-way
                              shift of the 10-entry window
 back accumulator             one 56-bit add or compare and select
-suffix loop                  one 48-bit add or compare and select
+suffix loop                  one 41-bit add or compare and select
 ============================ ==================================================
 
 The thresholds are computed in the current-row reader and the pair aggregates

@@ -12,3 +12,4 @@ place-5,b990b5a,b990b5a,detailed placement with setup repair,-167,-654,not run,,
 cts-2,b990b5a,7237e2c,clock tree (stopped during hold repair; placement of place-5),-288 before repair,,-74 when stopped,,not run,,,,cts_2.rst
 place-6,609ee6e,609ee6e,detailed placement with setup repair,-143,-615,not run,,not run,413648 (taps included),49584,49.3 (check_utilization),place_6.rst
 route-1,609ee6e,5125d1c,detailed route first pass (stopped in the second; clock tree without repair; placement of place-6),-192 after the tree before repair,-864,-107 before repair,0,129105 after the router's first pass,,,,route_1.rst
+lane-size-1,0839900,0839900,synthesis (flow lane synthesis; one lane),,,,,,86036 per lane,10051 per lane,,lane_size_1.rst

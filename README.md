@@ -34,17 +34,17 @@ level, so there is no hierarchy to time flat. Mutants and coverage cannot
 run while two bench runs miss their figure.
 
 Figures below come from the runs named; the run records in `runs/` give the
-tool's own lines. Bench figures are from commit `83f120b`; flow figures name
+tool's own lines. Bench figures are from commit `0dda4f8`; flow figures name
 their run, whose RTL and flow commits are in `runs/table.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.096 | bench `workload`, `signoff run --only lock,design,bench` at 83f120b (2.954 at 609ee6e) |
-| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at 83f120b |
-| frames of 64 rows | 2.6 | 3.126 and 3.131 | bench `rate_frames` at 83f120b |
-| frames of 512 rows | 2.6 | 0.884 and 0.883, **missed** | bench `rate_frames` at 83f120b |
-| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at 83f120b |
-| 448/56 key pattern | 2.6 | 2.111 and 2.319, **missed** | bench `rate_partitions` at 83f120b |
+| throughput, sustained workload | 2.6 rows per cycle | 3.096 | bench `workload`, `signoff run --only lock,design,bench` at 0dda4f8 (2.954 at 609ee6e) |
+| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at 0dda4f8 |
+| frames of 64 rows | 2.6 | 3.126 and 3.131 | bench `rate_frames` at 0dda4f8 |
+| frames of 512 rows | 2.6 | 0.987 and 0.986, **missed** | bench `rate_frames` at 0dda4f8 |
+| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at 0dda4f8 |
+| 448/56 key pattern | 2.6 | 2.111 and 2.319, **missed** | bench `rate_partitions` at 0dda4f8 |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
 | cells (ceiling) | 100,000 | 413,648 placed with taps, **missed** | `check_utilization` on `place-6`; sign-off's size check on the synthesised netlist of 609ee6e: 347,650 cells, buffers and ties aside, against at most 150,000 |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -143 ps, **missed** | `place-6` (RTL 609ee6e); -167 ps in `place-5`, -609 ps in `place-3` |
