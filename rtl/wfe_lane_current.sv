@@ -44,11 +44,7 @@ module wfe_lane_current
   logic                read_issue;
   logic                read_back;
   logic                read_back_pair;
-  logic [ROW_BITS-1:0] read_back_row;
-  logic                capture;
-  logic                capture_pair;
-  logic [ROW_BITS-1:0] capture_row;
-  logic [127:0]        capture_word;
+  logic                read_back_odd;
   logic [3:0]          queue_count;
   logic [3:0]          in_flight;
 
@@ -63,47 +59,39 @@ module wfe_lane_current
     if (rst) begin
       read_row <= '0;
       read_back <= 1'b0;
-      capture <= 1'b0;
     end else begin
       if (read_issue) begin
         read_row <= read_row + (read_pair ? ROW_BITS'(2) : ROW_BITS'(1));
       end
       read_back <= read_issue;
-      capture <= read_back;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_back_pair <= read_pair;
-      read_back_row <= read_row;
-    end
-    if (read_back) begin
-      capture_pair <= read_back_pair;
-      capture_row <= read_back_row;
-      capture_word <= mem_rdata;
+      read_back_odd <= read_row[0];
     end
   end
 
-  assign in_flight = {3'd0, read_back} + {3'd0, capture} + {3'd0, read_back && read_back_pair} + {3'd0, capture && capture_pair};
+  assign in_flight = {3'd0, read_back} + {3'd0, read_back && read_back_pair};
 
-  // row queue
+  // Row queue, written straight from the macro's read data, which no compare
+  // or add sees before this register. Rows arrive in row order, so only the
+  // head's number is kept.
   logic [63:0]         queue_row [8];
-  logic [ROW_BITS-1:0] queue_number [8];
   logic [2:0]          queue_read;
   logic [2:0]          queue_write;
   logic                queue_pop;
   logic [1:0]          queue_push_count;
 
-  assign queue_push_count = capture ? (capture_pair ? 2'd2 : 2'd1) : 2'd0;
+  assign queue_push_count = read_back ? (read_back_pair ? 2'd2 : 2'd1) : 2'd0;
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      queue_row[queue_write] <= capture_row[0] ? capture_word[127:64] : capture_word[63:0];
-      queue_number[queue_write] <= capture_row;
-      if (capture_pair) begin
-        queue_row[queue_write + 1'b1] <= capture_word[127:64];
-        queue_number[queue_write + 1'b1] <= capture_row + 1'b1;
+    if (read_back) begin
+      queue_row[queue_write] <= read_back_odd ? mem_rdata[127:64] : mem_rdata[63:0];
+      if (read_back_pair) begin
+        queue_row[queue_write + 1'b1] <= mem_rdata[127:64];
       end
     end
   end
@@ -131,7 +119,13 @@ module wfe_lane_current
   config_t             head_config;
   logic                started;
 
-  assign head_number = queue_number[queue_read];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_number <= '0;
+    end else if (queue_pop) begin
+      head_number <= head_number + 1'b1;
+    end
+  end
 
   // the index-error bit is read while the row's ring place is still its own
   assign check_row = head_number;
@@ -214,6 +208,6 @@ module wfe_lane_current
     end
   end
 
-  assign idle = !row_valid && queue_count == 4'd0 && !read_back && !capture && read_row == written_end;
+  assign idle = !row_valid && queue_count == 4'd0 && !read_back && read_row == written_end;
 
 endmodule

@@ -57,54 +57,53 @@ module wfe_lane_result
   output logic                idle
 );
 
-  localparam int LEAVES = 1 << $clog2(FAST_ROWS);
+  // fast-path tree: groups of four rows, then the groups
+  localparam int GROUP_ROWS = 4;
+  localparam int GROUPS = (FAST_ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
+  localparam int GROUP_BITS = 32 + $clog2(GROUP_ROWS);
+  localparam int FAST_BITS = GROUP_BITS + $clog2(GROUPS);
 
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
   localparam logic [1:0] SOURCE_BACK = 2'd1;
   localparam logic [1:0] SOURCE_FRONT = 2'd2;
   localparam logic [1:0] SOURCE_FAST = 2'd3;
 
+  // Fields that only wait for the aggregate go straight into the row's queue
+  // entry, which done_ready has already reserved, so the stages carry only
+  // what the aggregate needs.
   typedef struct packed {
-    logic [ROW_BITS-1:0] row;
-    logic [31:0]         value;
-    logic [PART_BITS-1:0] part;
-    logic [1:0]          aggregate;
-    logic                lead;
-    logic [6:0]          offset;
-    logic [1:0]          source;
-    logic                middle;
-    logic [47:0]         suffix;
-    logic                empty;
-    logic [POSITION_BITS-1:0] position;
-    logic                error;
-    logic                wide;
-  } row_t;
+    logic [1:0]             aggregate;
+    logic [1:0]             source;
+    logic                   middle;
+    logic [SUFFIX_BITS-1:0] suffix;
+  } stage_t;
 
-  // stage 1: recent rows, first half of the tree from the frame's registers
-  row_t        stage1;
-  row_t        stage2;
-  row_t        stage3;
-  row_t        stage4;
+  // stage 1: recent rows, group totals from the frame's registers
+  stage_t      stage1;
+  stage_t      stage2;
+  stage_t      stage3;
+  stage_t      stage4;
   logic        valid1;
   logic        valid2;
   logic        valid3;
   logic        valid4;
 
-  function automatic logic [39:0] identity_of(input logic [1:0] aggregate);
+  // the extreme 32-bit values are identities for 32-bit rows
+  function automatic logic [31:0] identity_of(input logic [1:0] aggregate);
     case (aggregate)
-      AGG_MIN: return 40'h7f_ffff_ffff;
-      AGG_MAX: return 40'h80_0000_0000;
+      AGG_MIN: return 32'h7fff_ffff;
+      AGG_MAX: return 32'h8000_0000;
       default: return '0;
     endcase
   endfunction
 
-  logic [39:0]       leaf [LEAVES];
-  logic [39:0]       level2 [4];
-  logic [39:0]       partial1 [4];
+  logic [31:0]           leaf [FAST_ROWS];
+  logic [GROUP_BITS-1:0] group_total [GROUPS];
+  logic [GROUP_BITS-1:0] partial1 [GROUPS];
 
   always_comb begin
-    for (int i = 0; i < LEAVES; i++) begin
-      leaf[i] = (i < FAST_ROWS && done_fast_mask[i]) ? {{8{done_fast_value[i][31]}}, done_fast_value[i]} : identity_of(done_config.aggregate);
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_config.aggregate);
     end
   end
 
@@ -124,66 +123,59 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      stage1.row <= done_row;
-      stage1.value <= done_value;
-      stage1.part <= done_part;
       stage1.aggregate <= done_config.aggregate;
-      stage1.lead <= done_config.lead;
-      stage1.offset <= done_config.offset;
       stage1.source <= done_source;
       stage1.middle <= done_middle;
-      stage1.suffix <= done_suffix;
-      stage1.empty <= done_empty;
-      stage1.position <= done_position;
-      stage1.error <= done_error;
-      stage1.wide <= done_wide;
-      for (int q = 0; q < 4; q++) begin
-        partial1[q] <= level2[q];
+      stage1.suffix <= done_suffix[SUFFIX_BITS-1:0];
+      for (int g = 0; g < GROUPS; g++) begin
+        partial1[g] <= group_total[g];
       end
     end
   end
 
-  // four partial results per row after the first stage
-  for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [39:0] quarter [LEAVES/4];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = g * GROUP_ROWS;
+    localparam int COUNT = FAST_ROWS - FIRST < GROUP_ROWS ? FAST_ROWS - FIRST : GROUP_ROWS;
 
-    for (genvar i = 0; i < LEAVES / 4; i++) begin : g_leaf
-      assign quarter[i] = leaf[q * LEAVES / 4 + i];
+    logic [31:0]                  values [COUNT];
+    logic [32+$clog2(COUNT)-1:0] total;
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_leaf
+      assign values[i] = leaf[FIRST + i];
     end
 
-    wfe_reduce #(.COUNT(LEAVES/4), .WIDTH(40)) u_reduce (
+    wfe_reduce #(.COUNT(COUNT), .WIDTH(32)) u_reduce (
       .aggregate (done_config.aggregate),
-      .values    (quarter),
-      .total     (level2[q])
+      .values    (values),
+      .total     (total)
     );
+
+    assign group_total[g] = GROUP_BITS'($signed(total));
   end
 
-  // stage 2: second half of the tree
-  logic [39:0] partial2 [4];
-  logic [39:0] fast_total;
+  // stage 2: the group totals combined. A row takes either the fast path or
+  // the front suffix, so the fast total travels on in the suffix field.
+  logic [FAST_BITS-1:0] fast_total;
+
+  wfe_reduce #(.COUNT(GROUPS), .WIDTH(GROUP_BITS)) u_second (
+    .aggregate (stage1.aggregate),
+    .values    (partial1),
+    .total     (fast_total)
+  );
 
   always_ff @(posedge clk) begin
     if (valid1) begin
       stage2 <= stage1;
-      for (int q = 0; q < 4; q++) begin
-        partial2[q] <= partial1[q];
+      if (stage1.source == SOURCE_FAST) begin
+        stage2.suffix <= SUFFIX_BITS'($signed(fast_total));
       end
     end
   end
 
-  wfe_reduce #(.COUNT(4), .WIDTH(40)) u_second (
-    .aggregate (stage2.aggregate),
-    .values    (partial2),
-    .total     (fast_total)
-  );
-
   // stage 3: waits for the back aggregate of this row's last step
-  logic [39:0] fast3;
-
   always_ff @(posedge clk) begin
     if (valid2) begin
       stage3 <= stage2;
-      fast3 <= fast_total;
     end
   end
 
@@ -192,7 +184,6 @@ module wfe_lane_result
   logic [55:0] middle_and_back;
   logic [55:0] rest;
   logic [55:0] rest4;
-  logic [39:0] fast4;
 
   wfe_combine #(.WIDTH(56)) u_middle_back (
     .aggregate (stage3.aggregate),
@@ -207,7 +198,6 @@ module wfe_lane_result
     if (valid3) begin
       stage4 <= stage3;
       rest4 <= rest;
-      fast4 <= fast3;
     end
   end
 
@@ -216,7 +206,7 @@ module wfe_lane_result
   logic [55:0] front_and_rest;
   logic [55:0] total;
 
-  assign suffix_wide = {{8{stage4.suffix[47]}}, stage4.suffix};
+  assign suffix_wide = 56'($signed(stage4.suffix));
 
   wfe_combine #(.WIDTH(56)) u_front_rest (
     .aggregate (stage4.aggregate),
@@ -229,12 +219,24 @@ module wfe_lane_result
     case (stage4.source)
       SOURCE_FRONT: total = front_and_rest;
       SOURCE_BACK: total = rest4;
-      SOURCE_FAST: total = {{16{fast4[39]}}, fast4};
+      SOURCE_FAST: total = suffix_wide;
       default: total = '0;
     endcase
   end
 
   // result queue; done_ready keeps room for every row in the stages above
+  typedef struct packed {
+    logic [ROW_BITS-1:0] row;
+    logic [31:0]         value;
+    logic [POSITION_BITS-1:0] position;
+    logic [PART_BITS-1:0] part;
+    logic                lead;
+    logic [6:0]          offset;
+    logic                empty;
+    logic                error;
+    logic                wide;
+  } waiting_t;
+
   typedef struct packed {
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
@@ -249,9 +251,11 @@ module wfe_lane_result
     logic                wide;
   } result_t;
 
-  result_t     queue [8];
+  waiting_t    queue_row [8];
+  logic [48:0] queue_agg [8];
   logic [2:0]  queue_read;
   logic [2:0]  queue_write;
+  logic [2:0]  queue_finish;
   logic [3:0]  queue_count;
   logic        queue_pop;
   result_t     head;
@@ -260,41 +264,55 @@ module wfe_lane_result
   assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
   assign done_ready = (queue_count + in_stages) < 4'd8;
 
-  result_t finished;
-
-  always_comb begin
-    finished.row = stage4.row;
-    finished.value = stage4.value;
-    finished.part = stage4.part;
-    finished.lead = stage4.lead;
-    finished.offset = stage4.offset;
-    finished.agg = total[47:0];
-    finished.overflow = stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}});
-    finished.empty = stage4.empty;
-    finished.position = stage4.position;
-    finished.error = stage4.error;
-    finished.wide = stage4.wide;
-  end
-
   always_ff @(posedge clk) begin
-    if (valid4) begin
-      queue[queue_write] <= finished;
+    if (done_valid) begin
+      queue_row[queue_write].row <= done_row;
+      queue_row[queue_write].value <= done_value;
+      queue_row[queue_write].position <= done_position;
+      queue_row[queue_write].part <= done_part;
+      queue_row[queue_write].lead <= done_config.lead;
+      queue_row[queue_write].offset <= done_config.offset;
+      queue_row[queue_write].empty <= done_empty;
+      queue_row[queue_write].error <= done_error;
+      queue_row[queue_write].wide <= done_wide;
     end
   end
 
+  // aggregate and SUM overflow, in the order the rows entered
+  always_ff @(posedge clk) begin
+    if (valid4) begin
+      queue_agg[queue_finish] <= {stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+    end
+  end
+
+  // an entry counts once its aggregate is in
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_read <= 3'd0;
       queue_write <= 3'd0;
+      queue_finish <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + valid4;
+      queue_write <= queue_write + done_valid;
+      queue_finish <= queue_finish + valid4;
       queue_read <= queue_read + queue_pop;
       queue_count <= queue_count + valid4 - queue_pop;
     end
   end
 
-  assign head = queue[queue_read];
+  always_comb begin
+    head.row = queue_row[queue_read].row;
+    head.value = queue_row[queue_read].value;
+    head.position = queue_row[queue_read].position;
+    head.part = queue_row[queue_read].part;
+    head.lead = queue_row[queue_read].lead;
+    head.offset = queue_row[queue_read].offset;
+    head.agg = queue_agg[queue_read][47:0];
+    head.overflow = queue_agg[queue_read][48];
+    head.empty = queue_row[queue_read].empty;
+    head.error = queue_row[queue_read].error;
+    head.wide = queue_row[queue_read].wide;
+  end
 
   // ---------------------------------------------------------------------------
   // LEAD and LAG
@@ -438,8 +456,12 @@ module wfe_lane_result
   assign result_flags = emit_from_buffer ? delay_rdata[55:50] : emit_flags;
   assign result_value = emit_read_value ? delay_rdata[31:0] : emit_value;
 
-  // output buffer with a registered valid
-  logic [111:0] out_data [4];
+  // Output buffer with a registered valid. A row is taken only while the
+  // buffer and the emit stage hold at most two results, so at most three
+  // entries are ever in use.
+  localparam int OUT_ENTRIES = 3;
+
+  logic [111:0] out_data [OUT_ENTRIES];
   logic [1:0]   out_read;
   logic [1:0]   out_write;
   logic [111:0] emit_data;
@@ -474,8 +496,12 @@ module wfe_lane_result
       out_count <= 3'd0;
       out_valid <= 1'b0;
     end else begin
-      out_write <= out_write + emit_valid;
-      out_read <= out_read + out_pop;
+      if (emit_valid) begin
+        out_write <= out_write == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_write + 1'b1;
+      end
+      if (out_pop) begin
+        out_read <= out_read == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_read + 1'b1;
+      end
       out_count <= out_count + emit_valid - out_pop;
       out_valid <= (out_count + emit_valid - out_pop) != 3'd0;
     end
