@@ -224,10 +224,13 @@ module wfe_lane_frame
   logic [K-1:0]        skip;
   logic [ROW_BITS-1:0] skip_left;
   logic [ROW_BITS-1:0] probe_row [K];
+  logic [K-1:0]        probe_blocked;
 
+  // probe_blocked[i]: the ring cannot take the word of probe row i yet
   always_comb begin
     for (int i = 0; i < K; i++) begin
       probe_row[i] = e + ROW_BITS'(i + 1);
+      probe_blocked[i] = $signed((probe_row[i] | ROW_BITS'(1)) - lo) > $signed(ROW_BITS'(RING_ROWS - 1));
       skip[i] = ROW_BITS'(i) < skip_left;
       stop[i] = !skip[i]
              && ((last_known && $signed(probe_row[i] - last_row) > 0)
@@ -238,22 +241,28 @@ module wfe_lane_frame
   end
 
   // leading steps this cycle
+  // The ring test is taken from the first entry that does not step, like the
+  // stop, so that it needs no adder after the count. It is clear when all step.
   logic [4:0] step_count;
   logic       stop_found;
+  logic       blocked;
   logic [4:0] skip_count;
 
   always_comb begin
     step_count = '0;
     stop_found = 1'b0;
+    blocked = 1'b0;
     for (int i = K - 1; i >= 0; i--) begin
       if (!step[i]) begin
         step_count = 5'(i);
         stop_found = stop[i];
+        blocked = probe_blocked[i];
       end
     end
     if (&step) begin
       step_count = 5'(K);
       stop_found = 1'b0;
+      blocked = 1'b0;
     end
   end
 
@@ -267,8 +276,6 @@ module wfe_lane_frame
   end
 
   // capacity: the next row cannot come while its word still holds needed rows
-  logic [ROW_BITS-1:0] next_probe;
-  logic                blocked;
   logic                lo_final;
   logic                end_active;
   logic                end_settle;
@@ -276,10 +283,33 @@ module wfe_lane_frame
   logic [4:0]          advance;
 
   assign end_active = busy && !end_done;
-  assign next_probe = e + ROW_BITS'(step_count) + 1'b1;
-  assign blocked = $signed((next_probe | ROW_BITS'(1)) - lo) > $signed(ROW_BITS'(RING_ROWS - 1));
-  assign end_settle = end_active && (stop_found || (step_count < 5'(K) && blocked && lo_final && !skip[0]));
+  assign end_settle = end_active && (stop_found || (blocked && lo_final && !skip[0]));
   assign advance = end_active ? step_count : 5'd0;
+
+  // A row of this partition steps this cycle. Skipped rows always lead, so
+  // this is advance > skip_count taken from the entries, and those rows then
+  // start at the first entry that is not skipped.
+  logic       stepping;
+  logic       leading;
+  logic [4:0] kept_first;
+
+  always_comb begin
+    stepping = 1'b0;
+    leading = end_active;
+    for (int i = 0; i < K; i++) begin
+      leading = leading && step[i];
+      stepping = stepping || (leading && !skip[i]);
+    end
+  end
+
+  always_comb begin
+    kept_first = 5'(K);
+    for (int i = K - 1; i >= 0; i--) begin
+      if (!skip[i]) begin
+        kept_first = 5'(i);
+      end
+    end
+  end
 
   // rows of the previous partition that the end pointer still has to pass
   always_ff @(posedge clk) begin
@@ -501,6 +531,7 @@ module wfe_lane_frame
   logic [K-1:0]        pop;
   logic [K-1:0]        in_front;
   logic [K-1:0]        have;
+  logic [K-1:0]        front_at_least;
   logic [ROW_BITS-1:0] front_left;
   logic [ROW_BITS-1:0] floor_gap;
 
@@ -510,9 +541,9 @@ module wfe_lane_frame
     for (int i = 0; i < K; i++) begin
       in_front[i] = $signed(front_left) > $signed(ROW_BITS'(i));
       have[i] = 5'(i) < front_count;
+      front_at_least[i] = $signed({{2{front_key[i][31]}}, front_key[i]}) >= $signed(start_threshold);
       pop[i] = have[i] && in_front[i]
-            && ($signed({{2{front_key[i][31]}}, front_key[i]}) < $signed(start_threshold)
-             || $signed(floor_gap) > $signed(ROW_BITS'(i)));
+            && (!front_at_least[i] || $signed(floor_gap) > $signed(ROW_BITS'(i)));
     end
   end
 
@@ -579,6 +610,7 @@ module wfe_lane_frame
     end
   end
   logic [FAST_ROWS-1:0] at_least;
+  logic [FAST_ROWS-1:0] window_at_least;
   logic [ROW_BITS-1:0]  fast_row [FAST_ROWS];
   logic [4:0]          fast_start;
   logic [4:0]          fast_end;
@@ -588,9 +620,8 @@ module wfe_lane_frame
     for (int i = 0; i < FAST_ROWS; i++) begin
       fast_row[i] = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(i);
       reach[i] = $signed(fast_row[i] - b) >= 0 && passed[i];
-      at_least[i] = reach[i]
-                 && $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold)
-                 && $signed(fast_row[i] - floor_row) >= 0;
+      window_at_least[i] = $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold);
+      at_least[i] = reach[i] && window_at_least[i] && $signed(fast_row[i] - floor_row) >= 0;
     end
   end
 
@@ -605,6 +636,17 @@ module wfe_lane_frame
 
   assign fast_end = 5'(RECENT) - 5'd1 + advance;
   assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
+
+  // Without a hit the search ends one row past the frame end (fast_s is
+  // e_final + 1). The start's own place in the window is found from
+  // registers, so a move of the start is one small compare after the search.
+  logic                fast_hit;
+  logic [ROW_BITS-1:0] start_offset;
+  logic                fast_moves;
+
+  assign fast_hit = |at_least;
+  assign start_offset = s - e + ROW_BITS'(RECENT - 1);
+  assign fast_moves = fast && start_offset != ROW_BITS'(fast_start);
 
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
@@ -723,17 +765,32 @@ module wfe_lane_frame
   assign finishing = busy && end_ready && start_ready && done_ready;
 
   // start state
+  // The last row the start passes is picked by the pops or the fast search,
+  // and its compare with the start threshold is picked along with it from the
+  // compares the search has already made.
+  logic                start_moves;
+  logic                popping;
   logic [31:0]         popped_key;
+  logic                popped_at_least;
+  logic                prev_at_least;
+
+  assign prev_at_least = $signed({{2{prev_key[31]}}, prev_key}) >= $signed(start_threshold);
+  assign start_moves = (front_active && pop[0]) || fast_moves;
 
   always_comb begin
     popped_key = prev_key;
+    popped_at_least = prev_at_least;
+    popping = front_active;
     for (int i = 0; i < K; i++) begin
-      if (5'(i) < front_take) begin
+      popping = popping && pop[i];
+      if (popping) begin
         popped_key = front_key[i];
+        popped_at_least = front_at_least[i];
       end
     end
-    if (fast && fast_s != s) begin
+    if (fast_moves) begin
       popped_key = window_key[fast_start - 5'd1];
+      popped_at_least = window_at_least[fast_start - 5'd1];
     end
   end
 
@@ -777,7 +834,7 @@ module wfe_lane_frame
 
   assign back_reset = need_rebuild || partition_started;
   assign back_clear = start_settle && back_phase && !start_unbounded && end_known_now
-                   && (empty_back || (fast && $signed(fast_s - e_final) > 0));
+                   && (empty_back || (fast && !fast_hit));
 
   logic [ROW_BITS-1:0] s_update;
   logic [ROW_BITS-1:0] b_update;
@@ -793,7 +850,7 @@ module wfe_lane_frame
     end else if (swap) begin
       b_update = mid_end + 1'b1;
     end else if (fast) begin
-      if ($signed(fast_s - e_final) > 0) begin
+      if (!fast_hit) begin
         b_update = e_final + 1'b1;
         back_ok_update = 1'b1;
       end else if (fast_s != b) begin
@@ -811,6 +868,38 @@ module wfe_lane_frame
     end
   end
 
+  // front_left and floor_gap are formed for every outcome and then selected,
+  // so that no subtraction waits for the late selects (fast, need_rebuild,
+  // swap, entering). A fast settle leaves b at the new start.
+  logic [ROW_BITS-1:0] left_update;
+  logic [ROW_BITS-1:0] gap_kept;
+  logic [ROW_BITS-1:0] gap_entered;
+
+  always_comb begin
+    left_update = b - s - ROW_BITS'(front_take);
+    if (need_rebuild) begin
+      left_update = e - s + 1'b1;
+    end else if (swap) begin
+      left_update = mid_end - s + 1'b1;
+    end else if (fast) begin
+      left_update = '0;
+    end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
+      left_update = e - s + ROW_BITS'(advance) + 1'b1;
+    end
+    if (partition_reset) begin
+      left_update = '0;
+    end
+  end
+
+  always_comb begin
+    gap_kept = floor_row - s - ROW_BITS'(front_take);
+    gap_entered = row_floor - s - ROW_BITS'(front_take);
+    if (fast) begin
+      gap_kept = floor_row - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
+      gap_entered = row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s <= '0;
@@ -823,18 +912,24 @@ module wfe_lane_frame
       s <= s_update;
       b <= b_update;
       back_ok <= back_ok_update;
-      front_left <= b_update - s_update;
-      floor_gap <= (entering ? row_floor : floor_row) - s_update;
+      front_left <= left_update;
+      if (partition_reset) begin
+        floor_gap <= row_floor - row_first;
+      end else if (entering) begin
+        floor_gap <= gap_entered;
+      end else begin
+        floor_gap <= gap_kept;
+      end
       if (partition_reset) begin
         prev_ok <= 1'b0;
-      end else if (front_take != 5'd0 || (fast && fast_s != s)) begin
+      end else if (start_moves) begin
         prev_ok <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (front_take != 5'd0 || (fast && fast_s != s)) begin
+    if (start_moves) begin
       prev_key <= popped_key;
     end
   end
@@ -844,10 +939,10 @@ module wfe_lane_frame
   assign back_empty_now = $signed(e - (mid_valid ? mid_end + 1'b1 : b)) < 0 || need_rebuild || background_start;
 
   always_ff @(posedge clk) begin
-    if (fast && $signed(fast_s - e_final) <= 0) begin
+    if (fast && fast_hit) begin
       back_key <= window_key[fast_start];
-    end else if (back_empty_now && advance > skip_count) begin
-      back_key <= window_key[5'(RECENT) + skip_count];
+    end else if (back_empty_now && stepping) begin
+      back_key <= window_key[5'(RECENT) + kept_first];
     end
   end
 
@@ -1012,27 +1107,28 @@ module wfe_lane_frame
   logic                stepped;
   logic                frame_empty;
   logic                start_wide;
-  logic [ROW_BITS-1:0] final_s;
+  logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
   logic [47:0]         suffix_out;
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin
       stepped <= 1'b0;
-    end else if (advance > skip_count) begin
+    end else if (stepping) begin
       stepped <= 1'b1;
     end
   end
 
-  assign frame_empty = start_unbounded ? !(stepped || advance > skip_count) : final_s == e_final + 1'b1;
+  // The frame is empty once the start lies just past the end. A settled
+  // start takes no pops, and a fast search without a hit ends there.
+  assign start_ahead = s - e - 1'b1;
+  assign frame_empty = start_unbounded ? !(stepped || stepping)
+                     : fast ? !fast_hit
+                     : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
 
   always_comb begin
-    final_s = s_next;
     source = SOURCE_BACK;
     suffix_out = front_suffix[FRONT_BITS'(pop_count)];
-    if (start_done) begin
-      final_s = s;
-    end
     if (fast) begin
       source = SOURCE_FAST;
     end else if (front_found || start_front_hold) begin
@@ -1063,13 +1159,7 @@ module wfe_lane_frame
   end
 
   // a dropped row of the frame's key range at the start makes the result wide
-  logic        prev_ok_now;
-  logic [31:0] prev_key_now;
-
-  assign prev_ok_now = (front_take != 5'd0 || (fast && fast_s != s)) ? 1'b1 : prev_ok;
-  assign prev_key_now = (front_take != 5'd0 || (fast && fast_s != s)) ? popped_key : prev_key;
-  assign start_wide = !start_unbounded && prev_ok_now
-                   && $signed({{2{prev_key_now[31]}}, prev_key_now}) >= $signed(start_threshold);
+  assign start_wide = !start_unbounded && (start_moves || prev_ok) && popped_at_least;
 
   always_ff @(posedge clk) begin
     if (rst) begin
