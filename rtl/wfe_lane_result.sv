@@ -264,17 +264,26 @@ module wfe_lane_result
   assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
   assign done_ready = (queue_count + in_stages) < 4'd8;
 
+  // Whole entries are written and read, since Icarus cannot select a field
+  // of an array element by a variable index.
+  waiting_t    done_entry;
+  waiting_t    head_entry;
+
+  always_comb begin
+    done_entry.row = done_row;
+    done_entry.value = done_value;
+    done_entry.position = done_position;
+    done_entry.part = done_part;
+    done_entry.lead = done_config.lead;
+    done_entry.offset = done_config.offset;
+    done_entry.empty = done_empty;
+    done_entry.error = done_error;
+    done_entry.wide = done_wide;
+  end
+
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      queue_row[queue_write].row <= done_row;
-      queue_row[queue_write].value <= done_value;
-      queue_row[queue_write].position <= done_position;
-      queue_row[queue_write].part <= done_part;
-      queue_row[queue_write].lead <= done_config.lead;
-      queue_row[queue_write].offset <= done_config.offset;
-      queue_row[queue_write].empty <= done_empty;
-      queue_row[queue_write].error <= done_error;
-      queue_row[queue_write].wide <= done_wide;
+      queue_row[queue_write] <= done_entry;
     end
   end
 
@@ -300,18 +309,20 @@ module wfe_lane_result
     end
   end
 
+  assign head_entry = queue_row[queue_read];
+
   always_comb begin
-    head.row = queue_row[queue_read].row;
-    head.value = queue_row[queue_read].value;
-    head.position = queue_row[queue_read].position;
-    head.part = queue_row[queue_read].part;
-    head.lead = queue_row[queue_read].lead;
-    head.offset = queue_row[queue_read].offset;
+    head.row = head_entry.row;
+    head.value = head_entry.value;
+    head.position = head_entry.position;
+    head.part = head_entry.part;
+    head.lead = head_entry.lead;
+    head.offset = head_entry.offset;
     head.agg = queue_agg[queue_read][47:0];
     head.overflow = queue_agg[queue_read][48];
-    head.empty = queue_row[queue_read].empty;
-    head.error = queue_row[queue_read].error;
-    head.wide = queue_row[queue_read].wide;
+    head.empty = head_entry.empty;
+    head.error = head_entry.error;
+    head.wide = head_entry.wide;
   end
 
   // ---------------------------------------------------------------------------
