@@ -632,18 +632,22 @@ The outline follows from the placed cell area at 50% utilization, so the core
 area is twice the cells plus the macros. The plan's estimate of 7,500 um2 of
 cells gave (7,500 + 29,213) / 0.5 = 73,426 um2, about 606 by 121 um at 5:1,
 with a north band of 121 - 84 = 37 um. The cells came out far larger, so the
-outline grew with them. The flow's floorplan settings now set a die of 907.2
-by 181.44 um (5.0:1) and a core of 902.88 by 177.12 um, 159,918 um2, which
-holds 0.5 x 159,918 - 29,213 = 50,746 um2 of cells at 50%. With a 20 um west
-end and an 8 um east end a slice is (902.88 - 28) / 4 = 218.72 um wide. After
-the macros and three 1.08 um back-to-back gaps each channel is
-(218.72 - 91.96 - 3.24) / 3 = 41.17 um, and the north band is
-177.12 - 84.0 = 93.12 um.
+outline grew with them. The first outlines held the cells of the first RTL,
+a die of 907.2 by 181.44 um, on which the runs up to ``route-2`` were made.
+Once the lane's queues and operators were narrowed, the cells after
+``repair_design`` in CI came to 44,147 um2, and the outline followed them to
+a die of 869.4 by 173.88 um (5.0:1) and a core of 865.08 by 169.56 um,
+146,683 um2, which holds 0.5 x 146,683 - 29,213 = 44,128 um2 of cells at 50%.
+With a 20 um west end and an 8 um east end a slice is (865.08 - 28) / 4 =
+209.27 um wide. After the macros and three 1.08 um back-to-back gaps each
+channel is (209.27 - 91.96 - 3.24) / 3 = 38.02 um, and the north band is
+169.56 - 84.0 = 85.56 um. The outline is derived once more from the cell area
+when the RTL is frozen.
 
 The late change takes 3% of the block's height off the north edge,
-0.03 x 181.44 = 5.44 um. The macros, flush with the south edge, stay put, the
-north band shrinks to 87.68 um, and the same cells then fill
-50 / (1 - 5.44 / 177.12) = 51.6% of the core, which leaves 4.4 points below
+0.03 x 173.88 = 5.22 um. The macros, flush with the south edge, stay put, the
+north band shrinks to 80.34 um, and the same cells then fill
+50 / (1 - 5.22 / 169.56) = 51.6% of the core, which leaves 4.4 points below
 the 56% limit for the buffers and resizing that the smaller outline needs.
 
 Power grid and IR drop

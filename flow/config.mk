@@ -41,8 +41,10 @@ export SYNTH_ARGS = -noabc
 # The stock stage reports take minutes each at this size. The flow writes its
 # own placement timing report instead.
 export SKIP_REPORT_METRICS = 1
-export DIE_AREA = 0 0 907.2 181.44
-export CORE_AREA = 2.16 2.16 905.04 179.28
+# The outline holds the placed cells and the macros at 50% (specification,
+# "Floorplan"), 5.0:1.
+export DIE_AREA = 0 0 869.4 173.88
+export CORE_AREA = 2.16 2.16 867.24 171.72
 # Setup repair waits for placement. Before it the netlist has no wires, and at
 # this size the repair would run for most of an hour.
 export REMOVE_ABC_BUFFERS = 1
