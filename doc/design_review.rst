@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P13 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P15 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -257,3 +257,18 @@ fixed.
        KEYS_PER_CYCLE"). Until the lane rework, the router runs alone on 8
        threads and stops after its first passes.
      - ``route-1`` (stopped in the second pass).
+   * - P14
+     - ``route-2``: the ``front_odd`` macros of lanes 1 to 3 are clocked 56.8
+       to 61.6 ps after their lane's registers at SS, over the 55.6 ps that
+       the clock report allows. Their leaf drivers lie 9 to 14 um away.
+     - medium
+     - Open. The tree's balancing step should give these pins a leaf at the
+       lane's mean depth.
+     - ``make clock-report`` on ``route-2``.
+   * - P15
+     - ``route-2``: in ``shift`` at SS, sign-off's hold check misses by up to
+       536.6 ps at 969 endpoints, the worst on the data inputs of the
+       configuration crossing's registers.
+     - high
+     - Open, not yet diagnosed.
+     - Sign-off timing in ``shift`` on ``route-2``.

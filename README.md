@@ -9,64 +9,77 @@ clock. The block is one flat level, `wfe`, in ASAP7 at 900 MHz with 24 SRAM
 macros (20 `fakeram_256x128`, 4 `fakeregfile_128x64`), implemented with
 OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Placement of the base outline](runs/wfe_placed.png)
+![Routed layout of the base outline](runs/wfe_routed.png)
 
-Placement density of the base outline, 907.2 x 181.44 um, after detailed
-placement and setup repair, with the six macros of each lane along the south
-edge and lane 0 at the west (run `place-5`: RTL and flow `b990b5a`; drawn by
-`make picture PICTURE_KIND=placed`).
+Signal routing on M2 to M7 of the first outline, 907.2 x 181.44 um, with the
+six macros of each lane along the south edge and lane 0 at the west (run
+`route-2`: RTL `83f120b`, flow `55d9718`; drawn by `make picture` from its
+final database).
 
 ## Status
 
-The design is **not signed off**, and no sign-off run of the whole command
-has been made. The RTL passes every functional run of its testbench, and two
-throughput runs miss their figure (`tb/pending`). The flow has reached
-detailed routing once (`route-1`): the clock tree of the planned structure
-was built on the placement of `place-6` without setup or hold repair, global
-routing had no overflow, and the detailed router was stopped in its second
-pass. It needed 47.7 GB and 88 minutes for its first pass, which left
-129,105 violations. So there is no routed database, GDS or set of hand-off
-views yet, and the sign-off checks that need them have not run. The cause is
-the block's size, 405,000 cells against a ceiling of 100,000, which sits in
-the lanes' state held in flip-flops; only a lane rework closes it. The RTL is
-not frozen, because that rework is still to come. The block is one flat
-level, so there is no hierarchy to time flat. Mutants and coverage cannot
-run while two bench runs miss their figure.
+The design is **not signed off**. The flow has reached a GDS once
+(`route-2`, `runs/route_2.rst`): every stage ran from a clean build folder on
+the RTL of `83f120b`, with every timing repair after synthesis left out and
+the detailed router stopped after its second pass, with 16,400 violations.
+Sign-off judged that database in groups (`--only`), since a whole run of the
+command does not fit a working session at this size; the results and what
+was not run are in `runs/route_2.rst`. The RTL passes every functional run of
+its testbench, and two throughput runs miss their figure (`tb/pending`).
+
+The main open item is the block's size. The lane's queues and operators
+were narrowed after `route-2` (`runs/lane_size_1.rst`), which took
+sign-off's count of the synthesised netlist from 349,980 to 314,090 cells,
+buffers and ties aside, against at most 150,000 and a ceiling of 100,000.
+The rest sits in the frame windows, queues and stage registers held in
+flip-flops, and only a lane rework closes it. The outline follows the cell
+area at 50% utilization, so it shrank with the cells to 869.4 x 173.88 um.
+The RTL is not frozen, because that rework is still to come. The block is
+one flat level, so there is no hierarchy to time flat. Mutants and coverage
+cannot run while two bench runs miss their figure.
 
 Figures below come from the runs named; the run records in `runs/` give the
-tool's own lines. Bench figures are from commit `0dda4f8`; flow figures name
+tool's own lines. Bench figures are from commit `37e7c6f`; flow figures name
 their run, whose RTL and flow commits are in `runs/table.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.096 | bench `workload`, `signoff run --only lock,design,bench` at 0dda4f8 (2.954 at 609ee6e) |
-| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at 0dda4f8 |
-| frames of 64 rows | 2.6 | 3.126 and 3.131 | bench `rate_frames` at 0dda4f8 |
-| frames of 512 rows | 2.6 | 0.987 and 0.986, **missed** | bench `rate_frames` at 0dda4f8 |
-| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at 0dda4f8 |
-| 448/56 key pattern | 2.6 | 2.111 and 2.319, **missed** | bench `rate_partitions` at 0dda4f8 |
+| throughput, sustained workload | 2.6 rows per cycle | 3.096 | bench `workload`, `signoff run --only lock,design,bench` at 37e7c6f (2.954 at 609ee6e) |
+| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at 37e7c6f |
+| frames of 64 rows | 2.6 | 3.126 and 3.131 | bench `rate_frames` at 37e7c6f |
+| frames of 512 rows | 2.6 | 0.987 and 0.986, **missed** | bench `rate_frames` at 37e7c6f |
+| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at 37e7c6f |
+| 448/56 key pattern | 2.6 | 2.111 and 2.319, **missed** | bench `rate_partitions` at 37e7c6f |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
-| cells (ceiling) | 100,000 | 413,648 placed with taps, **missed** | `check_utilization` on `place-6`; sign-off's size check on the synthesised netlist of 609ee6e: 347,650 cells, buffers and ties aside, against at most 150,000 |
+| cells (ceiling) | 100,000 | 314,090 in the synthesised netlist, buffers and ties aside, **missed** | sign-off's size check on the synthesis of 2d0c67b (at most 150,000; 349,980 at 83f120b); one lane 87,083 cells in the flow's lane synthesis of 2d0c67b, 97,742 at 83f120b (`runs/lane_size_1.rst`) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -143 ps, **missed** | `place-6` (RTL 609ee6e); -167 ps in `place-5`, -609 ps in `place-3` |
-| setup at SS after the clock tree | 0 ps | -192 ps before repair, **missed** | `route-1` |
-| hold at SS and FF | 0 ps | -107 ps before repair, **missed**; +9.6 ps after repair on an earlier placement | `route-1`; `cts-1` |
+| setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS); -377 ps after the tree in the flow |
+| hold at SS and FF | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; +9.6 ps after repair on an earlier placement (`cts-1`) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
-| utilization (cells and macros over the core) | 50% | 49.3% | `check_utilization` on `place-6` |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 33.5 ps (SS), 33.1 ps (FF) worst | `clock_report` on the tree of `route-1`, placement parasitics |
-| clock insertion at the registers | | 737 ps (SS), 491 ps (FF) mean | `clock_report`, `route-1` |
+| utilization (cells and macros over the core) | 50% | 49.5% | `check_floorplan` in CI at d5fd90e, outline 869.4 x 173.88 um; 49.3% on `place-6` in the first outline |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 20.7 ps (SS), 15.8 ps (FF) worst; 3 SRAM clock pins 57 to 62 ps late at SS, **missed** | `clock_report` on the tree of `route-2`, placement parasitics |
+| clock insertion at the registers | | 737 ps (SS), 491 ps (FF) mean | `clock_report`, `route-2` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths | `scan_shift_sim.sh` on the detailed placement of `place-5` (`runs/scan_shift.rst`) |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
-| global route | no overflow | 0 overflow, M2 37.4% used | `route-1` |
-| detailed routing | no violation | 129,105 after the first pass, **stopped** | `route-1` |
-| DRC, LVS, IR drop, power, GDS | see the specification | not run | |
+| global route | no overflow | 0 overflow, M2 37.8% used | `route-2` |
+| detailed routing | no violation | 16,400 after the router's second pass, **missed** | `route-2` |
+| GDS | from a committed script | 635 MB, with the router's residue | `make final`, `route-2` |
+| placement, power grid, macros (sign-off) | pass | pass | sign-off `placement`, `grid`, `macros` on `route-2` |
+| LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off `lvs` on `route-2` |
+| DRC, routing rules (sign-off) | no violation | not finished: the runs were stopped with 93 of 346 DRC windows done; the router's own count is 16,400 | sign-off `drc`, `routing` on `route-2` |
+| IR drop, power | 3% | not run | |
 
-Sign-off timing, the clocks check and every check on a routed database have
-not run. Figures from the SRAM macros rest on their typical-only views and
-are estimates.
+The sign-off figures of `route-2` come from runs of groups of checks, not
+from one whole run, and the function and logic checks, power and IR drop did
+not run on it. Figures from the SRAM macros rest on their typical-only views
+and are estimates.
 
-CI (`.ci/run`) takes about 45 minutes, against an aim of about 20: clean clones at 83f120b and 2a2c212 passed all four parts in 45 and 46 minutes. Its flow
-part places without timing, since it gates structure only.
+CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
+four cores; a clean clone at d5fd90e passed all four parts in 20 min 28 s
+with a placement and a sign-off run on the same machine (45 and 46 minutes
+at 83f120b and 2a2c212 before). Its flow part places without timing, since
+it gates structure only.
 
 ## Using it
 
@@ -82,7 +95,7 @@ Icarus Verilog, GNU make, bash, bc.
 | `make check-vt`, `make check-pins`, `make check-utilization`, `make clock-report`, `make scan-sim` | our own checks on a database (`CHECK_ODB`, `CLOCK_ODB`, `SCAN_ODB`); each has a `-bad` target that must fail on a planted fault |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
 | `make picture` | a layout picture from `PICTURE_ODB` (`PICTURE_KIND=placed` for the one above, `routed` by default) |
-| `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end |
+| `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-2` ran the stages to the GDS and sign-off in groups) |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
 
