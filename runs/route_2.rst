@@ -79,13 +79,27 @@ The tool's lines::
   FAIL  lvs          6 of 7 items passed, 701 s
           fail shorts: 674 shorts: VSS to net125947 to u_lane0/u_frame/net117507 to u_lane0/u_frame/net118019, ...
           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  parasitics   3 of 3 items passed, 4539 s
+  PASS  corners      11 of 11 items passed, 4546 s
+  FAIL  electrical   6 of 13 items passed, 4527 s
+          fail slew/func/SS: 115 pins over; worst u_lane0/u_frame/_55971_/A 0.365 ns (at most 0.32), ...
+          fail slew/func/FF: 162 pins over; worst u_lane0/u_frame/_55971_/A 0.3905 ns (at most 0.32), ...
+          fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[6], scan_in[7], scan_out[7]
+  FAIL  slack        27 of 36 items passed, 4545 s
+          fail setup/func/SS: -0.40453 ns (at least 0), u_lane3/u_frame/start_threshold[4]$_DFFE_PP_/QN to u_lane3/u_frame/front_left[11]$_SDFF_PP0_/D; 11707 of 83022 endpoints miss, by 1976 ns in all
+          fail output_setup/func/SS: -0.11646 ns (at least 0), u_core_reset/second_stage$_DFF_P_/QN to out2_valid; 5 of 496 endpoints miss, by 0.3198 ns in all
+          fail hold/func/SS: -0.12894 ns (at least 0), scan_in[7] to u_lane3/u_frame/front_suffix[6][30]$_DFFE_PN_/SI; 886 of 83010 endpoints miss, by 30.84 ns in all
+          fail hold/func/FF: -0.092201 ns (at least 0), scan_in[7] to u_lane3/u_frame/front_suffix[6][30]$_DFFE_PN_/SI; 2065 of 83010 endpoints miss, by 43.21 ns in all
+          fail hold/shift/SS: -0.53665 ns (at least 0), u_cfg_cdc/held[40]$_DFFE_PP_/QN to u_cfg_cdc/cfg_data[40]$_DFFE_PP_/D; 969 of 83015 endpoints miss, by 71.9 ns in all
+          fail hold/shift/FF: -0.38066 ns (at least 0), u_cfg_cdc/held[72]$_DFFE_PP_/QN to u_cfg_cdc/cfg_data[72]$_DFFE_PP_/D; 2148 of 83015 endpoints miss, by 72.84 ns in all
 
 The other checks of these groups had not given a verdict when the runs were
 stopped at the session's end: ``drc`` had finished 93 of its 346 windows in
-about 40 minutes on two cores, ``routing`` 18 of its tiles, and the timing
-group its ``func`` corners and ``shift`` at SS and TT but not ``shift`` at
-FF, so ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``,
-``sdc``, ``constrained`` and ``exceptions`` have no verdict from this run.
+about 40 minutes on two cores, ``routing`` 18 of its tiles, and ``clocks``,
+``sdc``, ``constrained`` and ``exceptions`` were still running. Three scan
+ports reach logic without a buffer, and 115 pins at SS have slews over
+320 ps, the worst in the frame unit, since the run had no repair after
+placement.
 
 Timing in ``func`` at the three corners that sign-off extracted, read from
 its own result tables (``timing/func/*/sta.tsv``):

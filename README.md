@@ -66,6 +66,7 @@ their run, whose RTL and flow commits are in `runs/table.csv`.
 | detailed routing | no violation | 16,400 after the router's second pass, **missed** | `route-2` |
 | GDS | from a committed script | 635 MB, with the router's residue | `make final`, `route-2` |
 | placement, power grid, macros (sign-off) | pass | pass | sign-off `placement`, `grid`, `macros` on `route-2` |
+| slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer, **missed** | sign-off `electrical` on `route-2` |
 | LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off `lvs` on `route-2` |
 | DRC, routing rules (sign-off) | no violation | not finished: the runs were stopped with 93 of 346 DRC windows done; the router's own count is 16,400 | sign-off `drc`, `routing` on `route-2` |
 | IR drop, power | 3% | not run | |
