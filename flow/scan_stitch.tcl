@@ -141,7 +141,47 @@ proc port_net { name } {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+
+  # The flow buffers only the ports that had loads before stitching, and a
+  # scan input had none, so it gets its buffer here.
+  return [port_buffer $net $name input]
+}
+
+# A buffer of the port buffers' own size, placed at the port. An input port
+# drives it and it drives a new net, which is returned. For an output port it
+# drives the port from the given net.
+proc port_buffer { port_net name direction { inner "NULL" } } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  regsub {\[(\d+)\]} $name {_\1} tag
+  set inst [odb::dbInst_create $block $master "${tag}_buffer"]
+  if { $direction eq "input" } {
+    set inner [odb::dbNet_create $block "${tag}_buffered"]
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $port_net
+  }
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inner
+}
+
+# the master of the flow's own port buffers, read from a lane input port
+set scan_port_buffer ""
+foreach iterm [[[$block findBTerm "in0_valid"] getNet] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if { [string match BUF* [$master getName]] } {
+    set scan_port_buffer [$master getName]
+  }
+}
+if { $scan_port_buffer eq "" } {
+  error "in0_valid has no port buffer to copy"
 }
 
 proc output_net { inst } {
@@ -192,12 +232,15 @@ dict for {chain order} $chains {
     set previous [output_net $inst]
   }
 
-  # scan_out is tied low in the RTL, and the port buffer behind it goes too
+  # scan_out is tied low in the RTL, and the port buffer behind it goes too.
+  # The chain's last flop then drives a new port buffer.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
   remove_dead_driver $old_net
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  $bterm connect $out_net
+  port_buffer $out_net "scan_out\[$chain\]" output $previous
 
   puts $chain_file "chain $chain length [llength $order] in scan_in\[$chain\] out scan_out\[$chain\]"
   foreach name $order {

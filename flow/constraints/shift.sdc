@@ -52,3 +52,15 @@ set_input_delay {*}$apb_outside -max 5000 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 5000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# crossings
+# No chain crosses between the clocks, since chain 8 alone runs on pclk. With
+# scan_en held at 1 every scan flop takes its chain input, so the functional
+# paths between the domains carry nothing in shift. Their hold would otherwise
+# be judged against the core tree's full insertion delay.
+set core_sync [get_cells {u_cfg_cdc/u_toggle_sync/first_stage* u_status*/u_ack_sync/first_stage*}]
+set core_held [get_cells u_cfg_cdc/cfg_data*]
+set apb_sync [get_cells {u_cfg_cdc/u_ack_sync/first_stage* u_cfg_cdc/u_request_sync/first_stage* u_status*/u_toggle_sync/first_stage* u_status*/u_busy_sync/first_stage* u_status*/u_loaded_sync/first_stage*}]
+set apb_held [get_cells {u_status*/set_wide* u_status*/set_index_error* u_status*/set_overflow*}]
+set_false_path -hold -from [get_clocks pclk] -to [concat $core_sync $core_held]
+set_false_path -hold -from [get_clocks clk] -to [concat $apb_sync $apb_held]
