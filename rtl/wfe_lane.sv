@@ -73,7 +73,7 @@ module wfe_lane
   assign out_valid = result_valid && !rst;
 
   // input
-  logic [ROW_BITS-1:0] lo;
+  logic [ROW_BITS-1:0] ring_oldest;
   logic                rebuild_priority;
   logic                rebuild_request;
   logic                ring_we;
@@ -103,7 +103,7 @@ module wfe_lane
     .in_value         (in_value),
     .in_index         (in_index),
     .in_flags         (in_flags),
-    .lo               (lo),
+    .ring_oldest      (ring_oldest),
     .ring_hold        (rebuild_priority && rebuild_request),
     .ring_we          (ring_we),
     .ring_addr        (ring_addr),
@@ -240,7 +240,7 @@ module wfe_lane
     .part_end_known      (part_end_known),
     .part_last_row       (part_last_row),
     .written_end         (written_end),
-    .lo                  (lo),
+    .ring_oldest         (ring_oldest),
     .ring_busy           (ring_we),
     .end_ce              (end_ce),
     .end_addr            (end_addr),

@@ -31,7 +31,7 @@ module wfe_lane_frame
   input  logic [PARTITIONS-1:0] part_end_known,
   input  logic [ROW_BITS-1:0] part_last_row [PARTITIONS],
   input  logic [ROW_BITS-1:0] written_end,
-  output logic [ROW_BITS-1:0] lo,
+  output logic [ROW_BITS-1:0] ring_oldest,
 
   // end copy
   input  logic                ring_busy,
@@ -108,6 +108,7 @@ module wfe_lane_frame
   localparam logic [1:0] SOURCE_FAST = 2'd3;
 
   // shared between the pointers
+  logic [ROW_BITS-1:0] lo;
   logic [ROW_BITS-1:0] lo_now;
   logic                mid_valid;
   logic                mid_ready;
@@ -225,18 +226,25 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] skip_left;
   logic [ROW_BITS-1:0] probe_row [K];
   logic [K-1:0]        probe_blocked;
+  logic [K-1:0]        present;
+  logic [ROW_BITS-1:0] reach_gap;
 
-  // probe_blocked[i]: the ring cannot take the word of probe row i yet
+  // Probe row i lies past the reach, the last row r with (r | 1) <= lo + 511,
+  // when e - (lo & ~1) > 510 - i. The input may have written such a row
+  // already, so it counts as absent from the window.
+  assign reach_gap = e - {lo[ROW_BITS-1:1], 1'b0};
+
   always_comb begin
     for (int i = 0; i < K; i++) begin
       probe_row[i] = e + ROW_BITS'(i + 1);
-      probe_blocked[i] = $signed((probe_row[i] | ROW_BITS'(1)) - lo) > $signed(ROW_BITS'(RING_ROWS - 1));
+      probe_blocked[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i));
+      present[i] = (i < ahead) && !probe_blocked[i];
       skip[i] = ROW_BITS'(i) < skip_left;
       stop[i] = !skip[i]
              && ((last_known && $signed(probe_row[i] - last_row) > 0)
-              || (i < ahead && !end_unbounded
+              || (present[i] && !end_unbounded
                   && $signed({{2{window_key[RECENT+i][31]}}, window_key[RECENT+i]}) > $signed(end_threshold)));
-      step[i] = (i < ahead) && !stop[i];
+      step[i] = present[i] && !stop[i];
     end
   end
 
@@ -520,11 +528,51 @@ module wfe_lane_frame
   assign lo_now = start_unbounded ? c
                 : ((guard_below_s ? s_below_floor : guard_below_floor) ? lo_bound : lo_free);
 
+  // A row that enters loads lo from its own floor and number, so that the
+  // reach does not lag the row by a cycle. The start has not moved yet, so
+  // this lo is at most the row's own.
+  logic s_below_row_floor;
+  logic s_below_row;
+  logic guard_below_row_floor;
+  logic [ROW_BITS-1:0] lo_entered;
+
+  assign s_below_row_floor = $signed(s - row_floor) < 0;
+  assign s_below_row = $signed(s - row_number) < 0;
+  assign guard_below_row_floor = $signed(guard - row_floor) < 0;
+  assign lo_entered = row_config.start_mode == START_UNBOUNDED ? row_number
+                    : ((guard_below_s ? s_below_row_floor : guard_below_row_floor) ? lo_bound
+                       : (s_below_row_floor ? row_floor : (s_below_row ? s : row_number)));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lo <= '0;
+    end else if (entering) begin
+      lo <= lo_entered;
     end else begin
       lo <= lo_now;
+    end
+  end
+
+  // The ring need not keep the rows that the front stack holds. While the
+  // guard lies behind the current row, the input's writes are therefore
+  // limited by min(c, max(guard, s)) instead of lo, which lets rows run ahead
+  // of a frame of 512 rows. The end pointer still stops at the reach that lo
+  // gives, so no result depends on how far ahead the input got. Where the
+  // guard has reached c, lo is kept, because the earlier writes there delayed
+  // the end window's refill in the 448/56 pattern and brought no such frame
+  // to the required rate.
+  logic guard_below_c;
+  logic [ROW_BITS-1:0] ring_oldest_now;
+
+  assign guard_below_c = $signed(guard - c) < 0;
+  assign ring_oldest_now = start_unbounded || !guard_below_c ? lo_now
+                         : (guard_below_s ? (s_below_c ? s : c) : guard);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_oldest <= '0;
+    end else begin
+      ring_oldest <= ring_oldest_now;
     end
   end
 

@@ -3,7 +3,7 @@
 // row-buffer copies. An even row is written alone as soon as its partner is not
 // accepted in the next cycle, and the word is written again when the partner
 // comes. A word may be overwritten only once both of its older rows are below
-// the oldest row that the lane still needs (lo).
+// the oldest row that the ring must keep (ring_oldest).
 module wfe_lane_input
   import wfe_pkg::*;
 (
@@ -20,7 +20,7 @@ module wfe_lane_input
   input  logic [23:0]         in_index,
   input  logic [1:0]          in_flags,
 
-  input  logic [ROW_BITS-1:0] lo,
+  input  logic [ROW_BITS-1:0] ring_oldest,
   input  logic                ring_hold,
 
   // ring write, all three copies
@@ -115,7 +115,7 @@ module wfe_lane_input
   logic                accept;
 
   assign is_odd = next_row[0];
-  assign word_permitted = $signed((next_row | ROW_BITS'(1)) - lo) <= $signed(ROW_BITS'(RING_ROWS - 1));
+  assign word_permitted = $signed((next_row | ROW_BITS'(1)) - ring_oldest) <= $signed(ROW_BITS'(RING_ROWS - 1));
 
   // index check
   logic [23:0]         expected_index;
