@@ -528,26 +528,21 @@ module wfe_lane_frame
   assign lo_now = start_unbounded ? c
                 : ((guard_below_s ? s_below_floor : guard_below_floor) ? lo_bound : lo_free);
 
-  // A row that enters loads lo from its own floor and number, so that the
-  // reach does not lag the row by a cycle. The start has not moved yet, so
-  // this lo is at most the row's own.
-  logic s_below_row_floor;
-  logic s_below_row;
-  logic guard_below_row_floor;
-  logic [ROW_BITS-1:0] lo_entered;
+  // A row whose floor lies above the start but not above the guard takes lo
+  // from that floor as it enters, so that the reach of a long frame does not
+  // lag the row by a cycle. Any other row keeps lo_now for a cycle, which
+  // only holds the reach back.
+  logic floor_entered;
 
-  assign s_below_row_floor = $signed(s - row_floor) < 0;
-  assign s_below_row = $signed(s - row_number) < 0;
-  assign guard_below_row_floor = $signed(guard - row_floor) < 0;
-  assign lo_entered = row_config.start_mode == START_UNBOUNDED ? row_number
-                    : ((guard_below_s ? s_below_row_floor : guard_below_row_floor) ? lo_bound
-                       : (s_below_row_floor ? row_floor : (s_below_row ? s : row_number)));
+  assign floor_entered = row_config.start_mode != START_UNBOUNDED
+                      && $signed(s - row_floor) < 0
+                      && $signed(guard - row_floor) >= 0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lo <= '0;
-    end else if (entering) begin
-      lo <= lo_entered;
+    end else if (entering && floor_entered) begin
+      lo <= row_floor;
     end else begin
       lo <= lo_now;
     end
