@@ -63,7 +63,8 @@ fixed.
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
      - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.126 and 3.131,
-       512 rows at 0.987 and 0.986 (``0dda4f8``), open (S4)
+       512 rows at 3.153 from even and odd starts (``4e8d0e6``). Frames of
+       about 512 rows that reach ahead of the current row stay open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
@@ -118,9 +119,14 @@ fixed.
        on cannot be written.
      - high
      - Handled differently. The floor keeps the next row's word free, so the
-       lane never deadlocks, but 512-row frames are wide and run at 0.987
-       and 0.986 rows per cycle from even and odd starts (``0dda4f8``). Open.
-     - ``wide``; ``rate_frames``, listed as a miss
+       lane never deadlocks, and 512-row frames are wide. The ring keeps only
+       the rows that the front stack does not hold, so frames of 512 rows
+       behind the current row run at 3.153 rows per cycle from even and odd
+       starts (``4e8d0e6``, 0.987 and 0.986 before). Frames of about 512
+       rows that reach ahead of the current row run at 0.83 to 1.18 in a run
+       outside the bench. Open for those.
+     - ``wide``; ``rate_frames``. The frames that reach ahead have no bench
+       run yet
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
        but the windows refill two rows a cycle.

@@ -65,11 +65,13 @@ rows ``s`` to ``e`` and is empty when ``e < s``.
 Ring capacity and wide frames
 -----------------------------
 
-A lane stores its rows in a ring of 512 rows kept as 256 pairs. A pair is
-overwritten only when both of its older rows have been released, so a row
-``r`` can be present only while ``(r | 1) <= lo + 511``, where ``lo`` is the
-oldest row still needed. Frames that need more are cut, and their results carry
-the wide-frame flag. The rule is exact:
+A lane stores its rows in a ring of 512 rows kept as 256 pairs. The rows that
+a result may cover follow a rule that takes the ring as holding the pairs from
+``lo``, the oldest row still needed, so a row ``r`` counts as present only
+while ``(r | 1) <= lo + 511``. Frames that need more are cut, and their results
+carry the wide-frame flag. The lane's ring can in fact run further ahead (see
+Frame pointers), but the end pointer reads no row past this reach, so a result
+does not depend on timing. The rule is exact:
 
 1. Floor. Unless the start is UNBOUNDED, the start is held at or after
    ``f = ((c + 1) | 1) - 511``, so that the next row always fits.
@@ -78,7 +80,7 @@ the wide-frame flag. The rule is exact:
    ``lo + 511`` when that is odd and ``lo + 510`` otherwise.
 4. Covered end ``ec = min(e, R)``. If ``e >= R`` and ``R`` is not the last row
    of the partition, the result is wide, even when ``e`` equals ``R``, because
-   the lane cannot read the row after ``R`` to close the frame.
+   the row after ``R``, which would close the frame, lies outside the reach.
 5. Covered start ``sc = p0`` for an UNBOUNDED start, otherwise
    ``sc = min(max(s, f), ec + 1)``. If ``sc > p0`` and the row ``sc - 1`` has
    a key of at least ``Ts``, a row of the frame was dropped at the start and
@@ -265,17 +267,18 @@ Input
 The input unit has a two-entry skid buffer with a registered ready, so
 ``inK_ready`` comes from a register. The slot of the lane's newest set is
 stored with every row as it is taken at the port. Rows are numbered in 12 bits
-in arrival order. Every two rows that the lane compares lie within the ring's
-512 rows plus the 127 rows that LEAD holds back and the few rows in the lane's
-queues, under 700 in all, far inside the 2,048 rows that a signed 12-bit
-difference resolves.
+in arrival order. Every two rows that the lane compares lie within a frame's
+512 rows behind the current row, the 511 rows that the input may write ahead
+of it (see Frame pointers) and the few rows in the lane's queues, about 1,040
+in all. That is far inside the 2,048 rows that a signed 12-bit difference
+resolves. The 127 rows that LEAD holds back lie within the first of these.
 
 An even row waits in the pair register. The odd row after it completes the
 word, and one write stores both rows in all three copies of the row buffer. An
 even row whose partner is not accepted in the next cycle is written alone, and
 the word is written again when the partner comes. A word may be overwritten
-only while ``(next_row | 1) - lo <= 511``, where ``lo`` comes back from the
-frame stage.
+only while ``(next_row | 1) - k <= 511``, where ``k``, the oldest row that the
+ring must keep, comes back from the frame stage (see Frame pointers).
 
 Partition boundaries go into a 16-entry queue, one entry per partition in
 flight: first row number, first index, configuration slot, last row and
@@ -313,13 +316,27 @@ The start pointer works on a window of 8 front-stack entries, each a key and a
 cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
 behind the floor. The oldest row still needed, ``lo``, is the start raised to
 the floor, or the current row if that is older (the current row for an
-UNBOUNDED start), as in the capacity rule. It returns to the input unit. The
-floor counts from the cycle after the row enters, before the start has moved,
-so with the ring full the next word is written a cycle earlier than the start
-alone would allow. A rebuild reads the start copy down to the first row of its
-region, and the key of the row just below the covered start decides the wide
-flag, so ``lo`` stays at or below that first row until the start has passed
-it.
+UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
+to the first row of its region (the guard), and the key of the row just below
+the covered start decides the wide flag, so ``lo`` stays at or below that
+first row until the start has passed it. The floor counts from the cycle after
+the row enters, before the start has moved. A row whose floor lies above the
+start but not above the guard loads ``lo`` from that floor as it enters, so
+the reach of a long frame moves with the row. The end pointer counts a
+look-ahead row past the reach as absent, even when its window already holds
+the row.
+
+The ring itself need not keep the rows that the front stack holds. The
+input's write limit ``k`` is therefore ``min(c, max(guard, s))`` while the
+guard lies behind the current row, and ``lo`` otherwise. Take ``511 PRECEDING
+AND CURRENT ROW`` on consecutive keys at row 600, with the front stack holding
+rows 90 to 340 and the back region starting at row 341, the guard. The floor
+makes ``lo`` 90, so the reach ends at row 601, but ``k`` is 341 and the input
+may write up to row 851. The current-row reader and the end window then find the next rows
+already written, and no row waits for the one before it to enter the frame
+stage. Where the guard has reached the current row, ``k`` stays at ``lo``,
+because earlier writes there delayed the end window's refill in the 448/56
+pattern and brought no such frame to the required rate.
 
 Three mechanisms keep the start pointer supplied once the front stack runs
 out:
@@ -461,12 +478,14 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit 0dda4f8,
-in which the current-row queue takes the macro's read data directly. Since
-83f120b, in which ``lo`` takes the floor as the row enters (2.954 for the
-workload before it), only the frames of 512 rows have changed, from 0.884 and
-0.883. Inputs are always valid and outputs always ready, and a segment's rate
-is measured between 15% and 85% of its results.
+check of the sign-off command (``--only lock,design,bench``) at commit
+4e8d0e6. Since 83f120b, in which ``lo`` takes the floor as the row enters
+(2.954 for the workload before it), only the frames of 512 rows have changed.
+They ran at 0.884 and 0.883 there, at 0.987 and 0.986 once the current-row
+queue took the macro's read data directly (0dda4f8), and at 3.153 from both
+starts with the write limit ``k`` of Frame pointers. Inputs are always valid
+and outputs always ready, and a segment's rate is measured between 15% and 85%
+of its results.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
@@ -474,28 +493,41 @@ run                                             rows / cycle  against 2.6
 workload, 64 PRECEDING AND CURRENT ROW, MIN     3.096         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
 frames of 64 rows, even and odd                 3.126, 3.131  met
-frames of 512 rows, even and odd start          0.987, 0.986  missed
+frames of 512 rows, even and odd start          3.153, 3.153  met
 one-row and two-row partitions                  4.000         met
 448 PRECEDING, keys 448 by 1 then 56 by 8       2.111         missed
 448 FOLLOWING, keys 448 by 1 then 56 by 8       2.319         missed
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
-rows at about 0.4 rows per cycle per lane, about 1.6 for the block. These
-cases miss the requirement:
+rows at about 0.4 rows per cycle per lane, about 1.6 for the block. A copy of
+the testbench with more frames of about 512 rows, run outside the bench at
+4e8d0e6, checked every result and gave these rates for the block:
+
+================================================ ==============
+frame, consecutive keys, even and odd start      rows / cycle
+================================================ ==============
+510 PRECEDING AND CURRENT ROW                    3.173
+600 PRECEDING AND CURRENT ROW                    3.173
+611 PRECEDING AND 100 PRECEDING                  2.696
+CURRENT ROW AND 511 FOLLOWING                    0.825
+100 PRECEDING AND 411 FOLLOWING                  0.917
+300 PRECEDING AND 211 FOLLOWING                  1.183
+================================================ ==============
+
+These cases miss the requirement:
 
 - Frames of 9 to about 30 rows. They are too long for the fast path, and the
   middle segment, which is as long as the back region, is too short to hide
   the rebuild's latency (reads, pair stage, suffix loop, write queue and the
   window's refill), so the start pointer waits on most rebuilds. The bench has
   no run of these lengths yet.
-- Frames of 512 rows. With the ring full, the word after an odd current row
-  can be written only once that row is in the frame stage and ``lo`` has
-  moved, so each pair of rows waits for the pair write and the read-back by
-  the end pointer and the current reader in turn. That is about
-  4 / 0.987 = 4.05 cycles per row per lane, 8 cycles per pair. Reaching 2.6
-  needs rows taken into the lane before their word may be written, with the
-  current reader and the end window served from those registers.
+- Frames of about 512 rows that reach ahead of the current row. For most of
+  their rows the guard lies past ``c``, so ``k`` stays at ``lo``, and ``lo``
+  is the start, which moves a cycle after the row enters. Each row then waits
+  for the start, for ``lo``, and for the write and the read of the row at the
+  reach, as the frames of 512 rows behind the current row did before the write
+  limit. The bench has no run of these frames yet.
 - The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
   pointer moves 8 rows for one row while its window refills two rows per read.
   With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
