@@ -33,8 +33,8 @@ and rows 726 and 727 follow::
     16145  c  726  enter 1  lo  216  next_row  728  written_end  728  write 0  cur_read 0  cur_queue 0  end_ahead 2
     16146  c  727  enter 0  lo  216  next_row  728  written_end  728  write 0  cur_read 0  cur_queue 0  end_ahead 1
 
-In the same cycles the front stack held rows 216 to 232 and the back region
-began at row 233. The ring kept those 17 rows, and in other stretches over a
+In the same cycles the front stack held rows 216 to 232, and the middle
+segment, already rebuilt, began at row 233. The ring kept those 17 rows, and in other stretches over a
 hundred, only because ``lo`` counted them, although the start pointer reads
 them from the front-stack macros and no unit reads them from the ring again.
 
@@ -144,15 +144,46 @@ after the row enters. Each row then waits for the start, for ``lo`` and for
 the write and read of the row at the reach. The specification lists them as
 a miss, and they need a bench run.
 
+Timing, unwired
+---------------
+
+OpenSTA read the two lane netlists above (``90e676d`` and ``4e8d0e6``) with
+the SS NLDM libraries of the three Vt flavours and the SRAM and register-file
+views, an ideal clock of 1,111 ps, 30 ps of setup uncertainty, a late derate
+of 5% (10% on the macros) and no wires. The script was a scratch one and is
+not in the repository. Worst slack into each register group of the frame
+stage:
+
+=========================== ========== ==========
+register                    90e676d    4e8d0e6
+=========================== ========== ==========
+``e`` (``rebuild_last``)    +409.9 ps  +374.6 ps
+``ahead``                   +187.6 ps  +108.9 ps
+``end_done``                +154.8 ps  +184.2 ps
+``lo``                      +142.3 ps  +143.1 ps
+``k`` (``ring_oldest``)                +174.1 ps
+``s``                       +72.4 ps   +83.4 ps
+``front_left``              +56.5 ps   +77.2 ps
+``front_suffix``            +13.4 ps   -2.8 ps
+worst of the lane           -336.6 ps  -336.6 ps
+lane TNS                    -32.8 ns   -32.7 ns
+=========================== ========== ==========
+
+``k`` is formed by one level of compares and four of selects into a
+register, and the input's capacity test starts from that register as before.
+The end pointer's step now also depends on the reach test, one subtraction
+from the ``e`` and ``lo`` registers. The path from ``e`` through the step
+count to ``ahead`` lost 79 ps and keeps 109 ps. The worst frame endpoint,
+``front_suffix``, lies on the path from the rebuild's entries into the start
+window, which the change does not touch, so its 16 ps come from the new
+mapping. The lane's worst paths stay in the result
+unit.
+
 Not run
 -------
 
-- Top-level synthesis, placement and every timing run. The new paths have not
-  been timed. ``k`` is formed by one level of compares and four of selects
-  into a register, and the input's capacity test starts from that register
-  as before. The step decision now also depends on the reach test, a 12-bit
-  subtraction from the ``e`` and ``lo`` registers, which is no deeper than the
-  partition-end test beside it. ``lo`` gained a select on ``entering``.
+- Top-level synthesis, placement and timing with wires. The unwired figures
+  above show logic depth only.
 - Equivalence, gate simulation and the sign-off size check.
 - Mutants and coverage, which cannot run while ``rate_partitions`` misses
   2.6.
