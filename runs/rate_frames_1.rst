@@ -100,7 +100,10 @@ bench runs passed                            13 of 15      14 of 15      14 of 1
 
 Lock passed and design gave 14 of 14 in each run. The ``rate_frames`` row left
 ``tb/pending``. The four-state reset check (``scripts/reset_x_check.sh``)
-passes at ``4e8d0e6``, and its planted fault still fails.
+passes at ``4e8d0e6``, and its planted fault still fails. A Verilator build
+of the same testbench outside the sign-off command also passed ``frames``
+with seeds 3 to 40, ``wide``, ``commit`` and ``overflow`` with seeds 3 to 8,
+and ``reset_sweep`` with seeds 9 to 20.
 
 Lane synthesis (``make .../lane/1_2_yosys.v``), cells and flip-flops, and the
 cell area without the six macros (``Chip area for top module`` less
