@@ -36,6 +36,12 @@ name = "fakeram_256x128"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["out0_flags[7]", "out1_flags[7]", "out2_flags[7]", "out3_flags[7]"]
+reason = "result flag bit 7 is reserved and reads 0 (specification, Results)"
+
 # crossings
 # Shift only moves the chains, which are built from scan flops, so it is not
 # searched and the test_mode path around the reset synchronisers needs no entry.
