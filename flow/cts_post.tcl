@@ -26,8 +26,11 @@ report_tns
 if { $::env(WFE_CTS_SETUP_REPAIR) } {
   repair_timing_helper -setup -repair_tns 20
 }
+# Hold repair is bounded in iterations. In place-7 it took the total from
+# -43.1 ns to -0.44 ns in 2,400 iterations, then added a buffer an iteration
+# for 1,800 more with the total unchanged, on endpoints it cannot mend.
 if { $::env(WFE_CTS_HOLD_REPAIR) } {
-  repair_timing_helper -hold
+  repair_timing_helper -hold -max_iterations 2500
 }
 detailed_placement
 utl::info FLW 220 "Placement violations after the tree [check_placement -verbose]."
