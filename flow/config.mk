@@ -29,13 +29,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 # Every module keeps its own boundary, so each lane keeps its own registers
-# and cells keep their module path. The clock gates stand in the RTL.
+# and cells keep their module path. The lane clock gates stand in the RTL,
+# and the synthesis script puts registers that share an enable behind
+# gates of its own.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = $(WFE_ROOT)/flow/synth.tcl
 
 # floorplan
 # The stock stage reports take minutes each at this size. The flow writes its
