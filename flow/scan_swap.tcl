@@ -51,6 +51,45 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flops now SDFH"
+
+# Clock gates of synthesis
+# Synthesis ties the test enable of every gate that it infers low, so shift
+# would leave the flops behind it unclocked. SE moves to scan_en, and a tie
+# cell left without loads goes with its net.
+set gates 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net != "NULL" && [$net getName] eq [$scan_enable_net getName] } {
+    continue
+  }
+  if { $net != "NULL" } {
+    dict set tie_nets [$net getName] $net
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable_net
+  incr gates
+}
+
+set ties 0
+dict for {name net} $tie_nets {
+  set terms [$net getITerms]
+  if { [llength $terms] != 1 || [llength [$net getBTerms]] } {
+    continue
+  }
+  set driver [[lindex $terms 0] getInst]
+  if { ![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]] } {
+    error "test enable net $name is driven by [$driver getName], not a tie cell"
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr ties
+}
+puts "Scan swap: $gates clock gates now enabled by scan_en, $ties tie cells removed"
 dict for {master_name count} $kept {
   if { ![string match ICG* $master_name] } {
     puts "Scan swap: $count $master_name left without scan"
