@@ -8,8 +8,9 @@ proc wfe_is_buffer { inst } {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-# {net {register clock pins}} for every leaf net below a clock net
-proc wfe_leaves { net } {
+# {net {register clock pins}} for every leaf net below a clock net, through
+# buffers and, with through_gates, through clock gates
+proc wfe_leaves { net { through_gates 0 } } {
   set leaves {}
   set queue [list $net]
   while { [llength $queue] } {
@@ -22,6 +23,10 @@ proc wfe_leaves { net } {
           if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
             lappend queue [$out getNet]
           }
+        }
+      } elseif { [wfe_is_clock_gate $inst] } {
+        if { $through_gates && [[$iterm getMTerm] getName] eq "CLK" } {
+          lappend queue [[$inst findITerm GCLK] getNet]
         }
       } elseif { ![[$inst getMaster] isBlock] } {
         dict lappend leaves $net [wfe_pin $iterm]
@@ -44,6 +49,8 @@ proc wfe_center { box } {
 }
 
 # macro clock pins, each on the lane leaf whose driver is nearest
+# A leaf behind a clock gate of synthesis is never taken, since its enable
+# belongs to other registers and would stop the macro's clock.
 foreach entry $::wfe_sram_clock_pins {
   lassign $entry pin_name net_name
   set iterm [$block findITerm $pin_name]
@@ -76,13 +83,13 @@ estimate_parasitics -placement
 set lane_means {}
 set lane 0
 foreach tap $::wfe_tap_nets {
-  set gated_net ""
+  set pins {}
   foreach iterm [[$block findNet $tap] getITerms] {
     if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
       set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+      lappend pins {*}[concat {*}[dict values [wfe_leaves $gated_net 1]]]
     }
   }
-  set pins [concat {*}[dict values [wfe_leaves $gated_net]]]
   dict set lane_means $lane [wfe_mean_arrival $pins]
   utl::info FLW 211 "lane $lane gated registers [llength $pins], mean arrival [format %.1f [dict get $lane_means $lane]] ps"
   incr lane
@@ -93,7 +100,7 @@ foreach tap $::wfe_tap_nets {
 set branches {}
 dict for {name lane} $::wfe_free_buffers {
   set head [$block findInst $name]
-  set pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet]]]]
+  set pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet] 1]]]
   set before [wfe_mean_arrival $pins]
   dict set branches $name [dict create head $head lane $lane pins $pins \
     before $before arrival $before added 0 step 0.0]

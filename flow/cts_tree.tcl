@@ -45,6 +45,27 @@ proc wfe_is_clock_gate { inst } {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# Gated nets below a clock net, at every depth. Synthesis puts its own gates
+# behind the lane clock gates as well as on the free clock.
+proc wfe_gated_nets { net } {
+  set gated {}
+  set queue [list $net]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [wfe_is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
+        set output [[$inst findITerm GCLK] getNet]
+        if { $output != "NULL" } {
+          lappend gated $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $gated
+}
+
 # clock entry
 set clock_port [$block findBTerm clk]
 set root_net [$clock_port getNet]
@@ -54,13 +75,7 @@ set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 
 # Clock nets as placed: the port's net and the nets behind its clock gates.
 # The macros' clock pins on them are found here and left off the tree.
-set clock_nets [list $root_net]
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  if { [wfe_is_clock_gate $inst] } {
-    lappend clock_nets [[$inst findITerm GCLK] getNet]
-  }
-}
+set clock_nets [concat [list $root_net] [wfe_gated_nets $root_net]]
 
 # SRAM clock pins off the tree
 # The tree builder would put them on a macro tree of their own, clocked well
@@ -83,8 +98,9 @@ set slice [dict get $geometry slice]
 set middle_x [dict get [lindex $lanes 2] x0]
 set segment 110.0
 
-# Each lane's clock gate stands at its tap, so the four gated trees start
-# from the same point of their slices.
+# Each lane's clock gates stand at its tap, so the four gated trees start
+# from the same point of their slices. Besides the lane gate these are the
+# gates that synthesis put on the free clock.
 for { set lane 0 } { $lane < 4 } { incr lane } {
   set center [expr {([dict get [lindex $lanes $lane] x0] + [dict get [lindex $lanes $lane] x1]) / 2.0}]
   foreach iterm [$root_net getITerms] {
@@ -178,18 +194,11 @@ set count [llength $loads]
 set west_net [wfe_clock_buffer clk_tap_west $quarter_net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $loads]
 dict set ::wfe_free_buffers [[[$west_net getFirstOutput] getInst] getName] 0
 
-# what the tree builder gets: the free branches, the west end and the gated
-# nets behind the lane clock gates
+# what the tree builder gets: the free branches, the west end, the APB
+# clock and every gated net below them and below the lane taps
 set tree_nets {}
 dict for {name lane} $::wfe_free_buffers {
   lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
-}
-foreach tap $::wfe_tap_nets {
-  foreach iterm [[$block findNet $tap] getITerms] {
-    if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
-      lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
-    }
-  }
 }
 
 # The APB clock has no designed structure and gets a stock tree from its pin.
@@ -200,6 +209,11 @@ foreach clock [all_clocks] {
       lappend tree_nets [$port getNet]
     }
   }
+}
+
+set roots [concat $tree_nets [lmap tap $::wfe_tap_nets { $block findNet $tap }]]
+foreach net $roots {
+  lappend tree_nets {*}[wfe_gated_nets $net]
 }
 set names [lmap net $tree_nets { $net getName }]
 utl::info FLW 201 "tree builder nets: $names"
