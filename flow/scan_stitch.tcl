@@ -173,14 +173,16 @@ proc port_buffer { port_net name direction { inner "NULL" } } {
 }
 
 # the master of the flow's own port buffers, read from a lane input port
-set scan_port_buffer ""
+# The flow sources this file inside a procedure, so the name is kept global
+# for port_buffer.
+set ::scan_port_buffer ""
 foreach iterm [[[$block findBTerm "in0_valid"] getNet] getITerms] {
   set master [[$iterm getInst] getMaster]
   if { [string match BUF* [$master getName]] } {
-    set scan_port_buffer [$master getName]
+    set ::scan_port_buffer [$master getName]
   }
 }
-if { $scan_port_buffer eq "" } {
+if { $::scan_port_buffer eq "" } {
   error "in0_valid has no port buffer to copy"
 }
 
