@@ -390,9 +390,26 @@ never exceeded and the result port still takes one result per cycle.
 Clocking and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has one clock gate, enabled by the reset level, ``inK_valid`` or
-the lane's busy state. The configuration hop and the two slots stay on the
-free clock, so a lane loads a set while it idles.
+Each lane has one clock gate in the RTL, enabled by the reset level,
+``inK_valid`` or the lane's busy state. The configuration hop and the two
+slots stay on the free clock, so a lane loads a set while it idles.
+
+Synthesis adds gates of its own. Flip-flops that share a clock and an enable
+go behind one ``ICGx1_ASAP7_75t_R``, where the group holds 8 or more, instead
+of each taking a mux in front of its D input. In a lane 109 of these gates
+sit behind the lane gate and three on the free clock, one for the hop's data
+register and one for each slot. A register whose synchronous reset overrides
+its enable keeps its mux (364 flip-flops a lane), because a closed gate would
+hold off the reset. The test enable of every gate is connected to
+``scan_en`` when the flip-flops are swapped for scan flip-flops, so every
+gate is open in ``shift``.
+
+The minimum group comes from the lane's enables, which form groups of 1 to 3
+flip-flops or of 11 and more. The 512 groups of one are the index-error bits,
+each written for its own row. An ``ICGx1_ASAP7_75t_R`` (0.262 um2) takes the
+area of two ``AO22x1`` muxes, and every gated net needs a clock tree of its
+own, so a gate over one to three flip-flops saves nothing. Any minimum from 4
+to 11 gives the same 112 gates a lane, and we set 8.
 
 Memories and sizes
 ------------------
@@ -525,6 +542,10 @@ that the plan counted too lightly:
   operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
+Until synthesis inferred clock gates, every enabled flip-flop also took a
+mux, and the lane's count fell by about 11,000 cells once most of them went
+behind gates (run clock-gates-1).
+
 The queues and windows alone hold about 5,960 flip-flops per lane:
 
 =========================== ====================== =========
@@ -587,7 +608,10 @@ APB and irq    5.0 ns        10,000 - 5,000 - 30 = 4,970 ps
 the ``outK_ready`` path passes the output buffer's pointer logic. ``inK_valid``
 also feeds the lane's clock gate. That gate sits above the lane's register
 tree, so its clock arrives earlier than the port registers' by the tree below
-it, and that much comes off its 625 ps.
+it, and that much comes off its 625 ps. A gate that synthesis adds behind the
+lane gate takes its clock from a leaf of the lane's tree, so its enable path
+likewise loses the gate's own tree below it, and the flip-flops behind it are
+clocked later than those on the lane's tree by the gate and that tree.
 
 The planned clock structure runs ``clk`` unloaded from the west pin along the
 north band to the middle of the strip. A balanced two-level H then reaches one
@@ -597,6 +621,11 @@ lane's registers, and the clock pins of its six macros, hang below its tap. A
 trunk that tapped each lane in turn would, by the design review's estimate of
 30 to 40 ps per 100 um, put lane 3 some 130 to 175 ps behind lane 0, so the
 port registers of both end lanes would lie 65 to 87 ps from the mean.
+
+The lane gate and the lane's gates on the free clock stand at the tap, and
+every gated net below it, at any depth, gets a tree of its own from its gate.
+A macro's clock pin goes onto a leaf of the lane gate's tree, never behind a
+gate of synthesis, whose enable belongs to other registers.
 
 Floorplan
 ---------

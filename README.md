@@ -106,7 +106,7 @@ Make `build/` a link to a folder with room (the flow writes several GB).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `wfe_pkg.sv` holds the sizes |
 | `model/`, `tb/` | reference model and the self-checking top-level testbench; `tb/pending` lists the bench's misses |
-| `sim/` | our own simulation models of the two macros and the clock-gate cell |
+| `sim/` | our own simulation models of the two macros and the two clock-gate cells |
 | `flow/` | ORFS configuration and hooks: synthesis, scan, floorplan, pins, power grid, placement, clock tree; `flow/constraints/` the SDC by mode |
 | `scripts/` | CI flow, own checks (floorplan, SLVT share, pins, clock arrival, scan shift, four-state reset), layout picture |
 | `signoff/` | sign-off configuration; `wfe.limits.toml` is the specification's locked limits |
