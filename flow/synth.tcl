@@ -1,15 +1,30 @@
 # Synthesis: the platform's script, with clock gates inferred before flop mapping
 
+set flow_dir [file dirname [file normalize [info script]]]
+
 # Flops that share a clock and an enable go behind one ICG instead of taking
-# a mux each, once a group holds 8 or more. The stock script imports the Yosys
-# commands again, and that import leaves a command of the same name in place,
-# so this wrapper stays in force. Flops whose synchronous reset overrides the
-# enable keep their mux, because gating them would hold off the reset.
+# a mux each, once a group holds 8 or more. A lane's groups hold 1 to 3 flops
+# or 11 and more, and a gate costs about two muxes, so any minimum from 4 to 11
+# gives the same gates. Flops whose synchronous reset overrides the enable
+# keep their mux, because gating them would hold off the reset.
+# The stock script imports the Yosys commands again, and that import leaves a
+# command of the same name in place, so these wrappers stay in force.
 yosys -import
 rename dfflibmap wfe_platform_dfflibmap
 proc dfflibmap { args } {
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
   wfe_platform_dfflibmap {*}$args
+}
+
+# ABC can reduce a gate's enable to a constant 1. OpenSTA then times only the
+# falling edge through the gate, so the flops behind it read as unclocked.
+# Such a gate goes before the tie cells are mapped, and its flops take the
+# clock in front of it.
+rename hilomap wfe_platform_hilomap
+proc hilomap { args } {
+  techmap -map [file join $::flow_dir clock_gate_open.v] t:ICGx1_ASAP7_75t_R
+  opt_clean -purge
+  wfe_platform_hilomap {*}$args
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl
