@@ -73,38 +73,15 @@ foreach entry $::wfe_sram_clock_pins {
   utl::info FLW 210 "$pin_name on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
-# Free branches
-# The tree builder balances each net on its own, so the lane configuration
+# Branch delays
+# The tree builder balances each net on its own. Registers behind a gate of
+# synthesis therefore arrive a gate and a gated tree after the lane's
+# registers on the lane gate's own tree, and the lane configuration
 # registers and the west end arrive a clock gate and a gated tree ahead of
-# the lane registers. The reset synchroniser drives the lanes' handshake
-# outputs, and the configuration hop feeds the lanes, so each free branch is
-# delayed by buffers at its root until it matches the lane that it serves.
-estimate_parasitics -placement
-set lane_means {}
-set lane 0
-foreach tap $::wfe_tap_nets {
-  set pins {}
-  foreach iterm [[$block findNet $tap] getITerms] {
-    if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
-      set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
-      lappend pins {*}[concat {*}[dict values [wfe_leaves $gated_net 1]]]
-    }
-  }
-  dict set lane_means $lane [wfe_mean_arrival $pins]
-  utl::info FLW 211 "lane $lane gated registers [llength $pins], mean arrival [format %.1f [dict get $lane_means $lane]] ps"
-  incr lane
-}
-
-# One trial buffer on every branch gives the step, then each branch gets
-# the rest at once. Each round needs a parasitics estimate of a minute.
-set branches {}
-dict for {name lane} $::wfe_free_buffers {
-  set head [$block findInst $name]
-  set pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet] 1]]]
-  set before [wfe_mean_arrival $pins]
-  dict set branches $name [dict create head $head lane $lane pins $pins \
-    before $before arrival $before added 0 step 0.0]
-}
+# both. The reset synchroniser drives the lanes' handshake outputs, and the
+# configuration hop feeds the lanes, so every such branch is delayed by
+# buffers at its root: first each lane's own branches to its gated
+# registers, then the free branches to the lane's mean.
 
 proc wfe_delay { name branch count } {
   set head [dict get $branch head]
@@ -121,39 +98,103 @@ proc wfe_delay { name branch count } {
   return $branch
 }
 
-set ::wfe_delay_buffer $delay_buffer
-for { set round 0 } { $round < 3 } { incr round } {
-  set changed 0
-  dict for {name branch} $branches {
-    set short [expr {[dict get $lane_means [dict get $branch lane]] - [dict get $branch arrival]}]
-    set step [dict get $branch step]
-    if { $round == 0 } {
-      set count [expr {$short > 0 ? 1 : 0}]
-    } elseif { $step > 0 } {
-      set count [expr {int(round($short / $step))}]
-    } else {
-      set count 0
+proc wfe_branch { head target } {
+  set pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet] 1]]]
+  set before [wfe_mean_arrival $pins]
+  return [dict create head $head target $target pins $pins before $before \
+    arrival $before added 0 step 0.0]
+}
+
+# One trial buffer on every branch gives the step, then each branch gets
+# the rest at once. Each round needs a parasitics estimate of a minute.
+proc wfe_balance { branches } {
+  for { set round 0 } { $round < 3 } { incr round } {
+    set changed 0
+    dict for {name branch} $branches {
+      set short [expr {[dict get $branch target] - [dict get $branch arrival]}]
+      set step [dict get $branch step]
+      if { $round == 0 } {
+        set count [expr {$short > 0 ? 1 : 0}]
+      } elseif { $step > 0 } {
+        set count [expr {int(round($short / $step))}]
+      } else {
+        set count 0
+      }
+      if { $count > 0 } {
+        dict set branches $name [wfe_delay $name $branch $count]
+        set changed 1
+      }
     }
-    if { $count > 0 } {
-      dict set branches $name [wfe_delay $name $branch $count]
-      set changed 1
+    if { !$changed } break
+    estimate_parasitics -placement
+    dict for {name branch} $branches {
+      set now [wfe_mean_arrival [dict get $branch pins]]
+      if { $round == 0 && [dict get $branch added] } {
+        dict set branch step [expr {$now - [dict get $branch arrival]}]
+      }
+      dict set branch arrival $now
+      dict set branches $name $branch
     }
   }
-  if { !$changed } break
-  estimate_parasitics -placement
   dict for {name branch} $branches {
-    set now [wfe_mean_arrival [dict get $branch pins]]
-    if { $round == 0 && [dict get $branch added] } {
-      dict set branch step [expr {$now - [dict get $branch arrival]}]
-    }
-    dict set branch arrival $now
-    dict set branches $name $branch
+    utl::info FLW 212 [format "%s: %d registers, %.1f ps before, %d delay buffers, %.1f ps after, target %.1f ps" \
+      $name [llength [dict get $branch pins]] [dict get $branch before] [dict get $branch added] \
+      [dict get $branch arrival] [dict get $branch target]]
   }
 }
 
-dict for {name branch} $branches {
-  set lane [dict get $branch lane]
-  utl::info FLW 212 [format "%s: %d registers, %.1f ps before, %d delay buffers, %.1f ps after, lane %d at %.1f ps" \
-    $name [llength [dict get $branch pins]] [dict get $branch before] [dict get $branch added] \
-    [dict get $branch arrival] $lane [dict get $lane_means $lane]]
+set ::wfe_delay_buffer $delay_buffer
+estimate_parasitics -placement
+
+# A lane's own branches are the buffers below a gate on its tap whose
+# registers hang on that gate's tree, with no further gate among them.
+set branches {}
+foreach tap $::wfe_tap_nets {
+  foreach iterm [[$block findNet $tap] getITerms] {
+    if { ![$iterm isInputSignal] || ![wfe_is_clock_gate [$iterm getInst]] } continue
+    set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+    set own {}
+    foreach pin [concat {*}[dict values [wfe_leaves $gated_net]]] {
+      dict set own [get_full_name $pin] 1
+    }
+    set behind {}
+    foreach pin [concat {*}[dict values [wfe_leaves $gated_net 1]]] {
+      if { ![dict exists $own [get_full_name $pin]] } {
+        lappend behind $pin
+      }
+    }
+    if { ![llength $behind] } continue
+    set target [wfe_mean_arrival $behind]
+    foreach load [$gated_net getITerms] {
+      set inst [$load getInst]
+      if { ![$load isInputSignal] || ![wfe_is_buffer $inst] } continue
+      set net [[$inst findITerm Y] getNet]
+      set direct [llength [concat {*}[dict values [wfe_leaves $net]]]]
+      if { $direct && $direct == [llength [concat {*}[dict values [wfe_leaves $net 1]]]] } {
+        dict set branches clk_own_[dict size $branches] [wfe_branch $inst $target]
+      }
+    }
+  }
 }
+wfe_balance $branches
+
+set lane_means {}
+set lane 0
+foreach tap $::wfe_tap_nets {
+  set pins {}
+  foreach iterm [[$block findNet $tap] getITerms] {
+    if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
+      set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+      lappend pins {*}[concat {*}[dict values [wfe_leaves $gated_net 1]]]
+    }
+  }
+  dict set lane_means $lane [wfe_mean_arrival $pins]
+  utl::info FLW 211 "lane $lane gated registers [llength $pins], mean arrival [format %.1f [dict get $lane_means $lane]] ps"
+  incr lane
+}
+
+set branches {}
+dict for {name lane} $::wfe_free_buffers {
+  dict set branches $name [wfe_branch [$block findInst $name] [dict get $lane_means $lane]]
+}
+wfe_balance $branches
