@@ -396,9 +396,12 @@ slots stay on the free clock, so a lane loads a set while it idles.
 
 Synthesis adds gates of its own. Flip-flops that share a clock and an enable
 go behind one ``ICGx1_ASAP7_75t_R``, where the group holds 8 or more, instead
-of each taking a mux in front of its D input. In a lane 109 of these gates
+of each taking a mux in front of its D input. In a lane 101 of these gates
 sit behind the lane gate and three on the free clock, one for the hop's data
-register and one for each slot. A register whose synchronous reset overrides
+register and one for each slot. Eight more groups, entries of the start and
+end windows (592 flip-flops), have an enable that logic optimization reduces
+to a constant 1, so their gates are removed again and they take the clock in
+front of them. A register whose synchronous reset overrides
 its enable keeps its mux (364 flip-flops a lane), because a closed gate would
 hold off the reset. The test enable of every gate is connected to
 ``scan_en`` when the flip-flops are swapped for scan flip-flops, so every
@@ -409,7 +412,7 @@ flip-flops or of 11 and more. The 512 groups of one are the index-error bits,
 each written for its own row. An ``ICGx1_ASAP7_75t_R`` (0.262 um2) takes the
 area of two ``AO22x1`` muxes, and every gated net needs a clock tree of its
 own, so a gate over one to three flip-flops saves nothing. Any minimum from 4
-to 11 gives the same 112 gates a lane, and we set 8.
+to 11 gives the same gates, and we set 8.
 
 Memories and sizes
 ------------------
@@ -610,8 +613,10 @@ also feeds the lane's clock gate. That gate sits above the lane's register
 tree, so its clock arrives earlier than the port registers' by the tree below
 it, and that much comes off its 625 ps. A gate that synthesis adds behind the
 lane gate takes its clock from a leaf of the lane's tree, so its enable path
-likewise loses the gate's own tree below it, and the flip-flops behind it are
-clocked later than those on the lane's tree by the gate and that tree.
+likewise loses the gate's own tree below it. The flip-flops behind it would
+be clocked later than those on the lane's tree by the gate and that tree
+(about 55 ps at the slow corner), so the lane's own branch is delayed by
+buffers at its root to the gated flip-flops' mean arrival.
 
 The planned clock structure runs ``clk`` unloaded from the west pin along the
 north band to the middle of the strip. A balanced two-level H then reaches one
