@@ -15,3 +15,4 @@ route-1,609ee6e,5125d1c,detailed route first pass (stopped in the second; clock 
 lane-size-1,0839900,0839900,synthesis (flow lane synthesis; one lane),,,,,,86036 per lane,10051 per lane,,lane_size_1.rst
 rtl-timing-7,ffe35b9,none,synthesis (frame alone; unwired STA at SS in the lane netlist of 83f120b),-678.5 in the lane (frame +34.5),-45.3 in the lane,not run,,not run,37939 (frame),4256 (frame),,rtl_timing_7.rst
 route-2,83f120b,55d9718,GDS (detailed route stopped after its second pass; no timing repair after synthesis),-404.5 (sign-off func SS),-1976,-128.9 (SS) and -92.2 (FF) (sign-off func),0,16400 (router); 674 LVS shorts; sign-off DRC not finished,407535 after the clock tree (fillers aside),,,route_2.rst
+clock-gates-1,90e676d,99b5beb,clock tree without repair (fast global placement; detailed placement without repair),-1646 after the tree before repair,-5419,-235 before repair,,not run,74350 per lane (268967 in sign-off size),8859 per lane,46.4 (check_floorplan; fails the 50% target),clock_gates_1.rst
