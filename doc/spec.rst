@@ -396,16 +396,16 @@ slots stay on the free clock, so a lane loads a set while it idles.
 
 Synthesis adds gates of its own. Flip-flops that share a clock and an enable
 go behind one ``ICGx1_ASAP7_75t_R``, where the group holds 8 or more, instead
-of each taking a mux in front of its D input. In a lane 101 of these gates
-sit behind the lane gate and three on the free clock, one for the hop's data
+of each taking a mux in front of its D input. In a lane 101 of these gates sit
+behind the lane gate and three on the free clock, one for the hop's data
 register and one for each slot. Eight more groups, entries of the start and
 end windows (592 flip-flops), have an enable that logic optimization reduces
 to a constant 1, so their gates are removed again and they take the clock in
-front of them. A register whose synchronous reset overrides
-its enable keeps its mux (364 flip-flops a lane), because a closed gate would
-hold off the reset. The test enable of every gate is connected to
-``scan_en`` when the flip-flops are swapped for scan flip-flops, so every
-gate is open in ``shift``.
+front of them. A register whose synchronous reset overrides its enable keeps
+its mux (364 flip-flops a lane), because a closed gate would hold off the
+reset. The test enable of every gate is connected to ``scan_en`` when the
+flip-flops are swapped for scan flip-flops, so every gate is open in
+``shift``.
 
 The minimum group comes from the lane's enables, which form groups of 1 to 3
 flip-flops or of 11 and more. The 512 groups of one are the index-error bits,
