@@ -183,6 +183,9 @@ step                                         result at ``cb3a236``
 ``make ci-check`` with ``func.sdc``          0 failed
 ``make ci-check`` with ``shift.sdc``         0 failed
 ``make check-floorplan``                     6 passed, utilization failed
+``signoff run --early`` on the placement     lock, placement, constrained,
+                                             exceptions and sdc pass (5 min,
+                                             4 cores)
 ``make scan-sim``                            pass, both starts, every chain at
                                              its counted length
 ``make cts`` without any repair              completed in 14 min
