@@ -407,9 +407,29 @@ never exceeded and the result port still takes one result per cycle.
 Clocking and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has one clock gate, enabled by the reset level, ``inK_valid`` or
-the lane's busy state. The configuration hop and the two slots stay on the
-free clock, so a lane loads a set while it idles.
+Each lane has one clock gate in the RTL, enabled by the reset level,
+``inK_valid`` or the lane's busy state. The configuration hop and the two
+slots stay on the free clock, so a lane loads a set while it idles.
+
+Synthesis adds gates of its own. Flip-flops that share a clock and an enable
+go behind one ``ICGx1_ASAP7_75t_R``, where the group holds 8 or more, instead
+of each taking a mux in front of its D input. In a lane 101 of these gates sit
+behind the lane gate and three on the free clock, one for the hop's data
+register and one for each slot. Eight more groups, entries of the start and
+end windows (592 flip-flops), have an enable that logic optimization reduces
+to a constant 1, so their gates are removed again and they take the clock in
+front of them. A register whose synchronous reset overrides its enable keeps
+its mux (364 flip-flops a lane), because a closed gate would hold off the
+reset. The test enable of every gate is connected to ``scan_en`` when the
+flip-flops are swapped for scan flip-flops, so every gate is open in
+``shift``.
+
+The minimum group comes from the lane's enables, which form groups of 1 to 3
+flip-flops or of 11 and more. The 512 groups of one are the index-error bits,
+each written for its own row. An ``ICGx1_ASAP7_75t_R`` (0.262 um2) takes the
+area of two ``AO22x1`` muxes, and every gated net needs a clock tree of its
+own, so a gate over one to three flip-flops saves nothing. Any minimum from 4
+to 11 gives the same gates, and we set 8.
 
 Memories and sizes
 ------------------
@@ -557,6 +577,10 @@ that the plan counted too lightly:
   operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
+Until synthesis inferred clock gates, every enabled flip-flop also took a
+mux, and the lane's count fell by about 11,000 cells once most of them went
+behind gates (run clock-gates-1).
+
 The queues and windows alone hold about 5,960 flip-flops per lane:
 
 =========================== ====================== =========
@@ -619,7 +643,12 @@ APB and irq    5.0 ns        10,000 - 5,000 - 30 = 4,970 ps
 the ``outK_ready`` path passes the output buffer's pointer logic. ``inK_valid``
 also feeds the lane's clock gate. That gate sits above the lane's register
 tree, so its clock arrives earlier than the port registers' by the tree below
-it, and that much comes off its 625 ps.
+it, and that much comes off its 625 ps. A gate that synthesis adds behind the
+lane gate takes its clock from a leaf of the lane's tree, so its enable path
+likewise loses the gate's own tree below it. The flip-flops behind it would
+be clocked later than those on the lane's tree by the gate and that tree
+(about 55 ps at the slow corner), so the lane's own branch is delayed by
+buffers at its root to the gated flip-flops' mean arrival.
 
 The planned clock structure runs ``clk`` unloaded from the west pin along the
 north band to the middle of the strip. A balanced two-level H then reaches one
@@ -629,6 +658,11 @@ lane's registers, and the clock pins of its six macros, hang below its tap. A
 trunk that tapped each lane in turn would, by the design review's estimate of
 30 to 40 ps per 100 um, put lane 3 some 130 to 175 ps behind lane 0, so the
 port registers of both end lanes would lie 65 to 87 ps from the mean.
+
+The lane gate and the lane's gates on the free clock stand at the tap, and
+every gated net below it, at any depth, gets a tree of its own from its gate.
+A macro's clock pin goes onto a leaf of the lane gate's tree, never behind a
+gate of synthesis, whose enable belongs to other registers.
 
 Floorplan
 ---------

@@ -173,6 +173,8 @@ proc port_buffer { port_net name direction { inner "NULL" } } {
 }
 
 # the master of the flow's own port buffers, read from a lane input port
+# The flow sources this file inside a procedure, so the name is kept global
+# for port_buffer.
 set ::scan_port_buffer ""
 foreach iterm [[[$block findBTerm "in0_valid"] getNet] getITerms] {
   set master [[$iterm getInst] getMaster]
