@@ -702,18 +702,23 @@ outline grew with them. The first outlines held the cells of the first RTL,
 a die of 907.2 by 181.44 um, on which the runs up to ``route-2`` were made.
 Once the lane's queues and operators were narrowed, the cells after
 ``repair_design`` in CI came to 44,147 um2, and the outline followed them to
-a die of 869.4 by 173.88 um (5.0:1) and a core of 865.08 by 169.56 um,
-146,683 um2, which holds 0.5 x 146,683 - 29,213 = 44,128 um2 of cells at 50%.
-With a 20 um west end and an 8 um east end a slice is (865.08 - 28) / 4 =
-209.27 um wide. After the macros and three 1.08 um back-to-back gaps each
-channel is (209.27 - 91.96 - 3.24) / 3 = 38.02 um, and the north band is
-169.56 - 84.0 = 85.56 um. The outline is derived once more from the cell area
-when the RTL is frozen.
+a die of 869.4 by 173.88 um, on which ``place-7`` was made.
+
+At the RTL freeze (``4e8d0e6``, with the clock gates of synthesis) the cells
+after ``repair_design`` came to 38,828 um2 on the fast placement of run
+``clock-gates-1``, and the frame change of run ``rate-frames-1`` adds about
+4 x 38 = 152 um2, so we take 38,980 um2. The core must then hold
+2 x (38,980 + 29,213) = 136,386 um2. A die of 839.7 by 167.94 um (5.0:1, 622
+rows of 0.27 um) with a 2.16 um margin gives a core of 835.38 by 163.62 um,
+136,685 um2, at 49.9%. With a 20 um west end and an 8 um east end a slice is
+(835.38 - 28) / 4 = 201.85 um wide. After the macros and three 1.08 um
+back-to-back gaps each channel is (201.85 - 91.96 - 3.24) / 3 = 35.55 um, and
+the north band is 163.62 - 84.0 = 79.62 um.
 
 The late change takes 3% of the block's height off the north edge,
-0.03 x 173.88 = 5.22 um. The macros, flush with the south edge, stay put, the
-north band shrinks to 80.34 um, and the same cells then fill
-50 / (1 - 5.22 / 169.56) = 51.6% of the core, which leaves 4.4 points below
+0.03 x 167.94 = 5.04 um. The macros, flush with the south edge, stay put, the
+north band shrinks to 74.58 um, and the same cells then fill
+50 / (1 - 5.04 / 163.62) = 51.6% of the core, which leaves 4.4 points below
 the 56% limit for the buffers and resizing that the smaller outline needs.
 
 Power grid and IR drop
