@@ -49,12 +49,14 @@ module wfe_front_stack
   logic                issue;
   logic [1:0]          op;
 
-  // word reads, last word first, while the write queue has room for every
-  // word in flight
+  // Word reads, last word first, while the write queue has room for every
+  // word in flight. The word that leaves the queue this cycle frees its place
+  // at once, so a rebuild that meets no other access reads every cycle.
   logic [2:0] queue_count;
   logic [2:0] in_flight;
+  logic       write;
 
-  assign ring_request = reading && (queue_count + in_flight) < 3'd4;
+  assign ring_request = reading && (queue_count + in_flight - 3'(write)) < 3'd4;
   assign issue = ring_request && !ring_busy;
   assign ring_ce = issue;
   assign ring_addr = word_row[8:1];
@@ -235,7 +237,6 @@ module wfe_front_stack
   logic [1:0] queue_read;
   logic [1:0] queue_write;
   word_t      head;
-  logic       write;
 
   assign in_flight = {2'd0, back_valid} + {2'd0, pair_valid} + {2'd0, sum_valid};
   assign head = queue[queue_read];
