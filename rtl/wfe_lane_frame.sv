@@ -734,14 +734,34 @@ module wfe_lane_frame
 
   // The next back region is rebuilt behind the front stack once the rows left
   // in the front are about as many as the rebuild takes cycles, so the swap
-  // finds it ready and the segments stay balanced.
+  // finds it ready and the segments stay balanced. A front stack whose last
+  // pop came four or more cycles after the one before counts four times its
+  // rows, so that the middle segment takes in more of a back region that grows
+  // faster than the front drains. The pace is measured again for every new
+  // front stack.
+  logic [1:0]          quiet;
+  logic                slow;
+  logic [ROW_BITS+1:0] front_time;
   logic [ROW_BITS-1:0] back_rows;
 
+  always_ff @(posedge clk) begin
+    if (rst || partition_reset || need_rebuild || fast || swap) begin
+      quiet <= '0;
+      slow <= 1'b0;
+    end else if (front_take != 5'd0) begin
+      quiet <= '0;
+      slow <= &quiet;
+    end else if (!(&quiet)) begin
+      quiet <= quiet + 1'b1;
+    end
+  end
+
+  assign front_time = slow ? {front_left, 2'b00} : {2'b00, front_left};
   assign back_rows = e - b + 1'b1;
   assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !start_unbounded
                          && !partition_reset && $signed(s - b) < 0
                          && $signed(back_rows - ROW_BITS'(RECENT)) > 0
-                         && $signed(front_left - back_rows - ROW_BITS'(8)) <= 0;
+                         && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8);
 
   assign rebuild_start = need_rebuild || background_start;
   assign rebuild_first = b;
