@@ -94,7 +94,9 @@ module wfe_lane_frame
 
   localparam int K = KEYS_PER_CYCLE;
   localparam int RECENT = RECENT_ROWS;
-  localparam int AHEAD = K + 4;
+  // The end window has room for K rows and three reads in flight, so a
+  // pointer that steps more than K rows for one row is refilled every cycle.
+  localparam int AHEAD = K + 6;
   localparam int WINDOW = RECENT + AHEAD;
   localparam int FRONT = K + 6;
   localparam int K_BITS = $clog2(K);
