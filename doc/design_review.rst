@@ -62,8 +62,8 @@ fixed.
      - Lazy rebuilds, and a start window of front-stack entries loaded
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
-     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.126 and 3.131,
-       512 rows at 3.153 from even and odd starts (``4e8d0e6``). Frames of
+     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.228 and 3.225,
+       512 rows at 3.273 from even and odd starts (``e3486df``). Frames of
        about 512 rows that reach ahead of the current row stay open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
@@ -121,19 +121,25 @@ fixed.
      - Handled differently. The floor keeps the next row's word free, so the
        lane never deadlocks, and 512-row frames are wide. The ring keeps only
        the rows that the front stack does not hold, so frames of 512 rows
-       behind the current row run at 3.153 rows per cycle from even and odd
-       starts (``4e8d0e6``, 0.987 and 0.986 before). Frames of about 512
-       rows that reach ahead of the current row run at 0.83 to 1.18 in a run
-       outside the bench. Open for those.
+       behind the current row run at 3.273 rows per cycle from even and odd
+       starts (``e3486df``, 0.987 and 0.986 before the write limit). Frames
+       of about 512 rows that reach ahead of the current row run at 0.83 to
+       1.18 in a run outside the bench. Open for those.
      - ``wide``; ``rate_frames``. The frames that reach ahead have no bench
        run yet
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
-       but the windows refill two rows a cycle.
+       but the windows refill two rows a cycle. A front stack that drains
+       slowly while the back region grows fast leaves most of the back to a
+       rebuild that the start waits for.
      - high
-     - Open. The pattern runs at 2.111 (PRECEDING) and 2.319 (FOLLOWING)
-       rows per cycle (``83f120b``).
-     - ``rate_partitions``, listed as a miss
+     - Fixed in part. The background rebuild weighs a slowly draining front
+       stack four times, the end window has room for three reads in flight,
+       and a rebuild reads every free cycle. FOLLOWING runs at 2.710 and
+       PRECEDING at 2.301 (``e3486df``, 2.319 and 2.111 before). PRECEDING
+       stays open, because one middle segment can hold only about half of the
+       rows that arrive while the start copy is half booked by the input.
+     - ``rate_partitions``, PRECEDING listed as a miss
    * - S6
      - A one-cycle lane event is lost while it crosses to ``pclk``, or
        cleared by a write in the same cycle.

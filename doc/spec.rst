@@ -303,14 +303,16 @@ which is enough because LEAD and LAG only ask whether it is at least ``n``.
 Frame pointers
 ~~~~~~~~~~~~~~
 
-The end pointer works on a window of 16 key and value registers: the 8 most
-recent rows behind the frame end and 8 look-ahead rows, refilled from the end
-copy two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4``
+The end pointer works on a window of 18 key and value registers: the 8 most
+recent rows behind the frame end and 10 look-ahead rows, refilled from the end
+copy two rows per read. The 10 places hold the 4 rows of a step and three
+reads in flight, so a pointer that passes more than 4 rows for one row gets a
+read every cycle. Each cycle it compares ``KEYS_PER_CYCLE = 4``
 look-ahead keys with ``Te`` and the partition's last row, steps over the rows
 of the frame and shifts the window by the step count. Every row that it passes
 goes to the back aggregate as part of a step group of four masked values.
 
-The start pointer works on a window of 8 front-stack entries, each a key and a
+The start pointer works on a window of 10 front-stack entries, each a key and a
 48-bit suffix aggregate, refilled from the front-stack macros one word of each
 (an even and an odd entry) per read, or loaded straight from a rebuild. Each
 cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
@@ -343,9 +345,14 @@ out:
 
 - Background rebuild. While the front stack still serves, the back region is
   handed to the rebuild as the middle segment once the rows left in the front
-  are at most the back rows plus 8 and the back holds more than 8 rows. When
-  the front runs out, the start swaps to the middle segment and needs only the
-  window's refill from the macros, not a rebuild.
+  are at most the back rows plus 8 and the back holds more than 8 rows. A
+  front stack whose last pop came four or more cycles after the one before
+  counts four times its rows, and this pace is measured again for every new
+  front stack. In ``CURRENT ROW AND 448 FOLLOWING`` on keys that step by 8,
+  for example, a row takes about five cycles while the back grows by eight
+  rows, so a front stack of 34 rows waits for 128 back rows rather than 26.
+  When the front runs out, the start swaps to the middle segment and needs
+  only the window's refill from the macros, not a rebuild.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
   pipeline. Frames of up to 8 rows therefore never rebuild.
@@ -358,7 +365,10 @@ Front stack
 
 A rebuild reads its rows from the start copy, last word first, forms each
 pair's aggregate one stage ahead, and runs the suffix loop with one operator
-per cycle, two rows a cycle. Its operators work at the widths that the data
+per cycle, two rows a cycle. A word is read while the write queue has room
+for it and the words in flight, and the word that leaves the queue in the same
+cycle counts as gone, so a rebuild that meets no other access reads every
+cycle. Its operators work at the widths that the data
 needs (33 bits for a pair, 41 for a suffix, see Memories and sizes), and a
 suffix is sign-extended to 48 bits on its way to the macros and the start
 window. Finished words wait in a 4-word queue and are
@@ -479,37 +489,37 @@ nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
-4e8d0e6. Since 83f120b, in which ``lo`` takes the floor as the row enters
-(2.954 for the workload before it), only the frames of 512 rows have changed.
-They ran at 0.884 and 0.883 there, at 0.987 and 0.986 once the current-row
-queue took the macro's read data directly (0dda4f8), and at 3.153 from both
-starts with the write limit ``k`` of Frame pointers. Inputs are always valid
-and outputs always ready, and a segment's rate is measured between 15% and 85%
-of its results.
+e3486df. Inputs are always valid and outputs always ready, and a segment's
+rate is measured between 15% and 85% of its results. The frames of 512 rows
+ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
+(3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
+run with rebuilds (the workload from 3.096 to 3.185), and the pace of the
+background rebuild and the end window's 10 look-ahead places brought the
+448/56 pattern from 2.111 and 2.319 to the figures below.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.096         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.185         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 3.126, 3.131  met
-frames of 512 rows, even and odd start          3.153, 3.153  met
+frames of 64 rows, even and odd                 3.228, 3.225  met
+frames of 512 rows, even and odd start          3.273, 3.273  met
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.111         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.319         missed
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.301         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.710         met
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
 rows at about 0.4 rows per cycle per lane, about 1.6 for the block. A copy of
 the testbench with more frames of about 512 rows, run outside the bench at
-4e8d0e6, checked every result and gave these rates for the block:
+e3486df, checked every result and gave these rates for the block:
 
 ================================================ ==============
 frame, consecutive keys, even and odd start      rows / cycle
 ================================================ ==============
-510 PRECEDING AND CURRENT ROW                    3.173
-600 PRECEDING AND CURRENT ROW                    3.173
-611 PRECEDING AND 100 PRECEDING                  2.696
+510 PRECEDING AND CURRENT ROW                    3.292
+600 PRECEDING AND CURRENT ROW                    3.292
+611 PRECEDING AND 100 PRECEDING                  2.808
 CURRENT ROW AND 511 FOLLOWING                    0.825
 100 PRECEDING AND 411 FOLLOWING                  0.917
 300 PRECEDING AND 211 FOLLOWING                  1.183
@@ -528,11 +538,18 @@ These cases miss the requirement:
   for the start, for ``lo``, and for the write and the read of the row at the
   reach, as the frames of 512 rows behind the current row did before the write
   limit. The bench has no run of these frames yet.
-- The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
-  pointer moves 8 rows for one row while its window refills two rows per read.
-  With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
-  move at most 4 rows for one row, but the window refill would limit the rate
-  at 8 keys as well, so the run is kept and listed as a miss.
+- The 448/56 pattern with 448 PRECEDING. For 56 of every 504 rows the keys
+  step by 8, so the start pointer passes 448 rows in 56 while its window
+  refills two entries per read, at least 224 cycles. In the 448 rows before,
+  the front stack drains by one row every eight while the back region grows
+  by one row a cycle. The input writes the start copy in half of those
+  cycles, so a rebuild only keeps pace with the arriving rows, and a single
+  middle segment holds about half of them when the keys start to step by 8.
+  The rest is rebuilt while the start waits, and its writes share the
+  front-stack ports with the window's reads. Each partition also begins with
+  a rebuild of its first 449 rows while the start waits. With
+  ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
+  move at most 4 rows for one row, so the run is kept and listed as a miss.
 
 Size and KEYS_PER_CYCLE
 -----------------------
@@ -557,13 +574,13 @@ that the plan counted too lightly:
   operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
-The queues and windows alone hold about 5,960 flip-flops per lane:
+The queues and windows alone hold about 6,080 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
 =========================== ====================== =========
 rebuild write queue         4 x 161                644
-end window                  16 x 64                1,024
+end window                  18 x 64                1,152
 result queue                8 x 116                928
 boundary queue              16 x 51                816
 start window                10 x 80                800
@@ -585,7 +602,7 @@ loop                         logic in the cycle
 ============================ ==================================================
 end pointer                  four 34-bit compares with ``Te`` and four 12-bit
                              compares with the partition end, the pick of the
-                             leading steps, the 5-way shift of the 16-entry
+                             leading steps, the 5-way shift of the 18-entry
                              window and the pointer add
 start pointer                four 34-bit compares with ``Ts`` and four 12-bit
                              compares with the floor, the pick, the 5-way
