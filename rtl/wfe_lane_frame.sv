@@ -94,9 +94,7 @@ module wfe_lane_frame
 
   localparam int K = KEYS_PER_CYCLE;
   localparam int RECENT = RECENT_ROWS;
-  // The end window has room for K rows and three reads in flight, so a
-  // pointer that steps more than K rows for one row is refilled every cycle.
-  localparam int AHEAD = K + 6;
+  localparam int AHEAD = K + 4;
   localparam int WINDOW = RECENT + AHEAD;
   localparam int FRONT = K + 6;
   localparam int K_BITS = $clog2(K);
