@@ -12,6 +12,8 @@ module wfe_back_aggregate
   input  logic                      group_reset,
   input  logic                      group_clear,
   input  logic                      group_move,
+  input  logic                      group_merge,
+  input  logic                      group_shift,
   input  logic [1:0]                group_aggregate,
   input  logic [KEYS_PER_CYCLE-1:0] group_mask,
   input  logic [31:0]               group_value [KEYS_PER_CYCLE],
@@ -78,6 +80,8 @@ module wfe_back_aggregate
   logic        stage_reset;
   logic        stage_clear;
   logic        stage_move;
+  logic        stage_merge;
+  logic        stage_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,6 +99,8 @@ module wfe_back_aggregate
     stage_reset <= group_reset;
     stage_clear <= group_clear;
     stage_move <= group_move;
+    stage_merge <= group_merge;
+    stage_shift <= group_shift;
   end
 
   // second reduction stage
@@ -117,6 +123,8 @@ module wfe_back_aggregate
   logic        total_reset;
   logic        total_clear;
   logic        total_move;
+  logic        total_merge;
+  logic        total_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,6 +140,8 @@ module wfe_back_aggregate
     total_reset <= stage_reset;
     total_clear <= stage_clear;
     total_move <= stage_move;
+    total_merge <= stage_merge;
+    total_shift <= stage_shift;
   end
 
   // accumulator
@@ -165,11 +175,31 @@ module wfe_back_aggregate
     end
   end
 
+  // With a second middle segment the middle value covers both segments and
+  // the second value the second alone. A swap makes it the middle value.
+  logic [55:0] second_value;
+  logic [55:0] both_value;
+
+  wfe_combine #(.WIDTH(56)) u_both (
+    .aggregate (total_aggregate),
+    .a         (middle_value),
+    .b         (back_value),
+    .y         (both_value)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       middle_value <= '0;
     end else if (total_valid && total_move) begin
-      middle_value <= back_value;
+      middle_value <= total_merge ? both_value : back_value;
+    end else if (total_valid && total_shift) begin
+      middle_value <= second_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_valid && total_move) begin
+      second_value <= back_value;
     end
   end
 

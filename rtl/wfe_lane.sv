@@ -200,6 +200,8 @@ module wfe_lane
   logic                group_reset;
   logic                group_clear;
   logic                group_move;
+  logic                group_merge;
+  logic                group_shift;
   logic [1:0]          group_aggregate;
   logic [K-1:0]        group_mask;
   logic [31:0]         group_value [K];
@@ -268,6 +270,8 @@ module wfe_lane
     .group_reset         (group_reset),
     .group_clear         (group_clear),
     .group_move          (group_move),
+    .group_merge         (group_merge),
+    .group_shift         (group_shift),
     .group_aggregate     (group_aggregate),
     .group_mask          (group_mask),
     .group_value         (group_value),
@@ -341,6 +345,8 @@ module wfe_lane
     .group_reset     (group_reset),
     .group_clear     (group_clear),
     .group_move      (group_move),
+    .group_merge     (group_merge),
+    .group_shift     (group_shift),
     .group_aggregate (group_aggregate),
     .group_mask      (group_mask),
     .group_value     (group_value),

@@ -67,6 +67,8 @@ module wfe_lane_frame
   output logic                group_reset,
   output logic                group_clear,
   output logic                group_move,
+  output logic                group_merge,
+  output logic                group_shift,
   output logic [1:0]          group_aggregate,
   output logic [KEYS_PER_CYCLE-1:0] group_mask,
   output logic [31:0]         group_value [KEYS_PER_CYCLE],
@@ -115,6 +117,11 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] mid_end;
   logic [31:0]         mid_key;
   logic                background_start;
+  logic                second_valid;
+  logic                second_ready;
+  logic [ROW_BITS-1:0] second_end;
+  logic [31:0]         second_key;
+  logic                second_start;
   logic                swap;
   logic [4:0]          front_take;
 
@@ -461,7 +468,9 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     group_reset <= back_reset;
     group_clear <= back_clear;
-    group_move <= background_start;
+    group_move <= background_start || second_start;
+    group_merge <= second_start;
+    group_shift <= swap && second_valid;
     group_aggregate <= cfg.aggregate;
     for (int i = 0; i < K; i++) begin
       group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
@@ -497,13 +506,17 @@ module wfe_lane_frame
   // the ring down to the first row of its region (the guard), so lo stays at
   // or below that row until the start has passed it, which it does only after
   // the rebuild's last read. The guard follows b a cycle late, which only
-  // holds lo back.
+  // holds lo back. The rebuild of a second middle segment starts past the
+  // first, whose rows the front-stack macros already hold, so its guard is
+  // its own first row.
   logic [ROW_BITS-1:0] guard;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       guard <= '0;
-    end else if (rebuild_start || !rebuild_busy) begin
+    end else if (rebuild_start) begin
+      guard <= rebuild_first;
+    end else if (!rebuild_busy) begin
       guard <= b;
     end
   end
@@ -763,8 +776,21 @@ module wfe_lane_frame
                          && $signed(back_rows - ROW_BITS'(RECENT)) > 0
                          && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8);
 
-  assign rebuild_start = need_rebuild || background_start;
-  assign rebuild_first = b;
+  // Behind a ready middle segment and a front stack that drains slowly, the
+  // back region is rebuilt as a second middle segment once it holds as many
+  // rows as the first. The rows that arrive while the front lasts then need
+  // no rebuild after the swap, which makes the second segment the middle
+  // one.
+  logic [ROW_BITS-1:0] middle_rows;
+
+  assign middle_rows = mid_end - b + 1'b1;
+  assign second_start = busy && slow && mid_valid && mid_ready && !second_valid && !rebuild_busy && !waiting_rebuild
+                     && !swap && !start_unbounded && !partition_reset
+                     && $signed(e - mid_end - ROW_BITS'(RECENT)) > 0
+                     && $signed(e - mid_end - middle_rows) >= 0;
+
+  assign rebuild_start = need_rebuild || background_start || second_start;
+  assign rebuild_first = second_start ? mid_end + 1'b1 : b;
   assign rebuild_last = e;
   assign rebuild_aggregate = cfg.aggregate;
 
@@ -772,13 +798,24 @@ module wfe_lane_frame
     if (rst || partition_reset) begin
       mid_valid <= 1'b0;
       mid_ready <= 1'b0;
+      second_valid <= 1'b0;
+      second_ready <= 1'b0;
     end else if (background_start) begin
       mid_valid <= 1'b1;
       mid_ready <= 1'b0;
+    end else if (second_start) begin
+      second_valid <= 1'b1;
+      second_ready <= 1'b0;
     end else if (swap) begin
-      mid_valid <= 1'b0;
+      mid_valid <= second_valid;
+      mid_ready <= second_ready || (rebuild_done && !waiting_rebuild);
+      second_valid <= 1'b0;
     end else if (rebuild_done && !waiting_rebuild) begin
-      mid_ready <= mid_valid;
+      if (second_valid) begin
+        second_ready <= 1'b1;
+      end else begin
+        mid_ready <= mid_valid;
+      end
     end
   end
 
@@ -786,6 +823,13 @@ module wfe_lane_frame
     if (background_start) begin
       mid_end <= e;
       mid_key <= back_key;
+    end else if (swap) begin
+      mid_end <= second_end;
+      mid_key <= second_key;
+    end
+    if (second_start) begin
+      second_end <= e;
+      second_key <= back_key;
     end
   end
 
@@ -999,7 +1043,8 @@ module wfe_lane_frame
 
   // the key of the back region's first row
   logic back_empty_now;
-  assign back_empty_now = $signed(e - (mid_valid ? mid_end + 1'b1 : b)) < 0 || need_rebuild || background_start;
+  assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
+                       || need_rebuild || background_start || second_start;
 
   always_ff @(posedge clk) begin
     if (fast && fast_hit) begin
