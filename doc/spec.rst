@@ -259,7 +259,8 @@ with their aggregate held as one value. Rows 991 to 1000 form the back region,
 summed by a running accumulator as the end pointer steps over them. The result
 is the combination of the three. When the start pointer has used up the front
 stack, the middle segment becomes the new front stack and the back region the
-next middle segment.
+next middle segment. Behind a front stack that drains slowly, a second middle
+segment can follow the first (see Frame pointers).
 
 Input
 ~~~~~
@@ -303,11 +304,9 @@ which is enough because LEAD and LAG only ask whether it is at least ``n``.
 Frame pointers
 ~~~~~~~~~~~~~~
 
-The end pointer works on a window of 18 key and value registers: the 8 most
-recent rows behind the frame end and 10 look-ahead rows, refilled from the end
-copy two rows per read. The 10 places hold the 4 rows of a step and three
-reads in flight, so a pointer that passes more than 4 rows for one row gets a
-read every cycle. Each cycle it compares ``KEYS_PER_CYCLE = 4``
+The end pointer works on a window of 16 key and value registers: the 8 most
+recent rows behind the frame end and 8 look-ahead rows, refilled from the end
+copy two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4``
 look-ahead keys with ``Te`` and the partition's last row, steps over the rows
 of the frame and shifts the window by the step count. Every row that it passes
 goes to the back aggregate as part of a step group of four masked values.
@@ -340,7 +339,7 @@ stage. Where the guard has reached the current row, ``k`` stays at ``lo``,
 because earlier writes there delayed the end window's refill in the 448/56
 pattern and brought no such frame to the required rate.
 
-Three mechanisms keep the start pointer supplied once the front stack runs
+Four mechanisms keep the start pointer supplied once the front stack runs
 out:
 
 - Background rebuild. While the front stack still serves, the back region is
@@ -353,6 +352,12 @@ out:
   rows, so a front stack of 34 rows waits for 128 back rows rather than 26.
   When the front runs out, the start swaps to the middle segment and needs
   only the window's refill from the macros, not a rebuild.
+- Second middle segment. Behind a ready middle segment and a front stack that
+  drains at that slow pace, the back region is rebuilt as a second middle
+  segment once it holds more than 8 rows and at least as many as the first.
+  A swap then makes the second segment the middle one, so rows that arrive
+  while a slow front stack lasts are rebuilt while it lasts. Its rebuild
+  reads the ring down to its own first row, which is then the guard.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
   pipeline. Frames of up to 8 rows therefore never rebuild.
@@ -382,9 +387,11 @@ Back aggregate
 
 Each step group is reduced in two registered stages (pairs at 33 bits, then
 the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild the accumulator
-value moves to the middle value and the accumulator restarts. A result reads
-both exactly four cycles after its row's last step, which its pipeline
-matches.
+value moves to the middle value and the accumulator restarts. At the start of
+a second middle segment the accumulator value is combined into the middle
+value and also kept alone as the second value, which becomes the middle value
+when the start swaps. A result reads these values exactly four cycles after
+its row's last step, which its pipeline matches.
 
 Result and LEAD/LAG
 ~~~~~~~~~~~~~~~~~~~
@@ -489,13 +496,13 @@ nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
-e3486df. Inputs are always valid and outputs always ready, and a segment's
+df16ed4. Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results. The frames of 512 rows
 ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
 (3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
 run with rebuilds (the workload from 3.096 to 3.185), and the pace of the
-background rebuild and the end window's 10 look-ahead places brought the
-448/56 pattern from 2.111 and 2.319 to the figures below.
+background rebuild and the second middle segment brought the 448/56 pattern
+from 2.111 and 2.319 to the figures below.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
@@ -505,14 +512,14 @@ frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
 frames of 64 rows, even and odd                 3.228, 3.225  met
 frames of 512 rows, even and odd start          3.273, 3.273  met
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.301         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.710         met
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.389         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.688         met
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
 rows at about 0.4 rows per cycle per lane, about 1.6 for the block. A copy of
 the testbench with more frames of about 512 rows, run outside the bench at
-e3486df, checked every result and gave these rates for the block:
+df16ed4, checked every result and gave these rates for the block:
 
 ================================================ ==============
 frame, consecutive keys, even and odd start      rows / cycle
@@ -543,8 +550,8 @@ These cases miss the requirement:
   refills two entries per read, at least 224 cycles. In the 448 rows before,
   the front stack drains by one row every eight while the back region grows
   by one row a cycle. The input writes the start copy in half of those
-  cycles, so a rebuild only keeps pace with the arriving rows, and a single
-  middle segment holds about half of them when the keys start to step by 8.
+  cycles, so a rebuild only keeps pace with the arriving rows, and the two
+  middle segments hold only part of them when the keys start to step by 8.
   The rest is rebuilt while the start waits, and its writes share the
   front-stack ports with the window's reads. Each partition also begins with
   a rebuild of its first 449 rows while the start waits. With
@@ -574,13 +581,13 @@ that the plan counted too lightly:
   operators of the rebuild.
 - Queues held in flip-flops rather than memories.
 
-The queues and windows alone hold about 6,080 flip-flops per lane:
+The queues and windows alone hold about 5,960 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
 =========================== ====================== =========
 rebuild write queue         4 x 161                644
-end window                  18 x 64                1,152
+end window                  16 x 64                1,024
 result queue                8 x 116                928
 boundary queue              16 x 51                816
 start window                10 x 80                800
@@ -602,7 +609,7 @@ loop                         logic in the cycle
 ============================ ==================================================
 end pointer                  four 34-bit compares with ``Te`` and four 12-bit
                              compares with the partition end, the pick of the
-                             leading steps, the 5-way shift of the 18-entry
+                             leading steps, the 5-way shift of the 16-entry
                              window and the pointer add
 start pointer                four 34-bit compares with ``Ts`` and four 12-bit
                              compares with the floor, the pick, the 5-way
