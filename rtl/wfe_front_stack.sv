@@ -51,12 +51,17 @@ module wfe_front_stack
 
   // Word reads, last word first, while the write queue has room for every
   // word in flight. The word that leaves the queue this cycle frees its place
-  // at once, so a rebuild that meets no other access reads every cycle.
+  // at once, so a rebuild that meets no other access reads every cycle. Four
+  // words held always include a queued one, which is written unless the start
+  // window takes the port. The port test enters only the last gate, because
+  // the input's write and the end window's fetch follow this request.
   logic [2:0] queue_count;
   logic [2:0] in_flight;
+  logic [2:0] held;
   logic       write;
 
-  assign ring_request = reading && (queue_count + in_flight - 3'(write)) < 3'd4;
+  assign held = queue_count + in_flight;
+  assign ring_request = reading && (held < 3'd4 || (held == 3'd4 && !port_taken));
   assign issue = ring_request && !ring_busy;
   assign ring_ce = issue;
   assign ring_addr = word_row[8:1];
