@@ -70,7 +70,7 @@ not follow the rates exactly.
 Change
 ------
 
-Four changes, one of them taken back:
+Five changes, one of them taken back:
 
 - ``d215e99``, front-stack rebuild. A word may be read from the start copy in
   the cycle in which a word leaves the write queue, so a rebuild that meets no
@@ -115,6 +115,13 @@ Four changes, one of them taken back:
   the frames of 512 rows to 3.283 in that scratch build, but the frames of
   64 rows from even rows fell from 3.228 to 3.206, so the second segment is
   limited to slowly draining front stacks.
+- ``87596fd``, front-stack rebuild. The read test of ``d215e99`` subtracted
+  the queue's write, which depends on the start window's port register, from
+  the count of held words. The input's write decision and the end window's
+  fetch follow the read request, and the unwired timing below showed the end
+  window's fetch at -28.0 ps. The same test is now written so that the port
+  register enters only the last gate: with four words held one is queued, and
+  it is written unless the window reads.
 
 Two other changes were tried in the scratch build and dropped:
 
@@ -146,8 +153,9 @@ one-row and two-row partitions      4.000        4.000        4.000        4.000
 bench runs passed                   14 of 15     14 of 15     14 of 15     14 of 15     14 of 15     14 of 15
 =================================== ============ ============ ============ ============ ============ ============
 
-Lock passed and design gave 14 of 14 in each run. The FOLLOWING segment now
-meets the rate, and every other figure rose or stayed. At ``df16ed4`` the
+Lock passed and design gave 14 of 14 in each run. ``87596fd`` gave the
+figures of ``df16ed4``. The FOLLOWING segment now meets the rate, and every
+other figure rose or stayed. At ``df16ed4`` the
 four-state reset check (``scripts/reset_x_check.sh``) passes. A Verilator
 build of the same testbench outside the sign-off command also passed
 ``frames`` with seeds 3 to 24, ``wide``, ``commit`` and ``overflow`` with
@@ -185,24 +193,66 @@ the cell area without the six macros (``Chip area for top module`` less
 7,155 um2). The ``4e8d0e6`` column is the one in ``runs/rate_frames_1.rst``,
 and ``0aba92b`` has the RTL of ``f5f6bce``.
 
-==================== =============== =============== =============== ===============
-unit                 4e8d0e6         f5f6bce         e3486df         df16ed4
-==================== =============== =============== =============== ===============
-frame stage          37,949 / 3,424  37,822 / 3,427  39,109 / 3,555  37,324 / 3,475
-back aggregate       3,656 / 192     3,656 / 192     3,656 / 192     5,021 / 252
-front-stack rebuild  7,451 / 1,027   7,468 / 1,027   7,468 / 1,027   7,468 / 1,027
-result               19,981 / 1,780  19,918 / 1,780  19,903 / 1,780  19,834 / 1,780
-other units          17,305 / 2,718  17,305 / 2,718  17,321 / 2,718  17,305 / 2,718
-lane                 86,342 / 9,141  86,169 / 9,144  87,457 / 9,272  86,952 / 9,252
-cell area, um2       9,951.2         9,975.1         10,111.5        10,080.4
-==================== =============== =============== =============== ===============
+==================== =============== =============== =============== =============== ===============
+unit                 4e8d0e6         f5f6bce         e3486df         df16ed4         87596fd
+==================== =============== =============== =============== =============== ===============
+frame stage          37,949 / 3,424  37,822 / 3,427  39,109 / 3,555  37,324 / 3,475  38,425 / 3,475
+back aggregate       3,656 / 192     3,656 / 192     3,656 / 192     5,021 / 252     5,021 / 252
+front-stack rebuild  7,451 / 1,027   7,468 / 1,027   7,468 / 1,027   7,468 / 1,027   7,500 / 1,027
+result               19,981 / 1,780  19,918 / 1,780  19,903 / 1,780  19,834 / 1,780  19,834 / 1,780
+other units          17,305 / 2,718  17,305 / 2,718  17,321 / 2,718  17,305 / 2,718  17,305 / 2,718
+lane                 86,342 / 9,141  86,169 / 9,144  87,457 / 9,272  86,952 / 9,252  88,085 / 9,252
+cell area, um2       9,951.2         9,975.1         10,111.5        10,080.4        10,179.2
+==================== =============== =============== =============== =============== ===============
 
 The second middle segment adds 108 flip-flops (its end, first key and flags
 in the frame stage, its 56-bit value in the back aggregate) and one 56-bit
-operator, 149 um2 in the back aggregate. The frame stage's count fell by 498
-cells at the same time, which is the mapping spread that
-``runs/lane_size_1.rst`` describes, so the lane's area, 105 um2 (1.1%) above
-``f5f6bce`` and 129 um2 (1.3%) above ``4e8d0e6``, is the better measure.
+operator, 149 um2 in the back aggregate. The frame stage's figures move by
+about 1,100 cells and 100 um2 between runs without a change of its own RTL
+(``df16ed4`` to ``87596fd``), the mapping spread that
+``runs/lane_size_1.rst`` describes, so only the back aggregate's growth and
+the 111 flip-flops are firm. At ``87596fd`` the lane has 1,743 cells (2.0%),
+111 flip-flops and 228 um2 (2.3%) more than at ``4e8d0e6``.
+
+Timing, unwired
+---------------
+
+OpenSTA read the lane netlists of ``4e8d0e6``, ``df16ed4`` and ``87596fd``
+with the same scratch script as ``runs/rate_frames_1.rst`` (SS NLDM
+libraries of the three Vt flavours, SRAM and register-file views, an ideal
+clock of 1,111 ps, 30 ps of setup uncertainty, a late derate of 5% and 10% on
+the macros, no wires). Worst slack into register groups that the changes
+touch, in ps:
+
+=================================== ========== ========== ==========
+endpoint                            4e8d0e6    df16ed4    87596fd
+=================================== ========== ========== ==========
+end window ``fetch_row``            +121.8     -28.0      +98.5
+start copy enable (``ce_in``)       +291.9     +214.1     +271.8
+rebuild ``low_row``                 +49.1      +82.0      +115.0
+``guard``                           +667.6     +133.1     +168.8
+``mid_ready``                       +172.9     +144.5     +173.8
+``quiet`` and ``slow``                         +177.0     +203.8
+second segment registers                       +140.2     +159.0
+``middle_value`` (back aggregate)   +860.4     +385.5     +385.5
+``front_count``                     +157.7     +82.6      +132.6
+worst frame endpoint                -2.8       -28.0      +67.5
+worst of the lane                   -336.6     -336.8     -336.6
+lane TNS, ns                        -32.7      -32.5      -32.5
+=================================== ========== ========== ==========
+
+At ``df16ed4`` the worst frame path ran from the start window's port
+register through the rebuild's read request, the input's write decision and
+the end window's fetch::
+
+    u_frame/front_ce$_SDFF_PP0_/QN (DFFHQNx1_ASAP7_75t_L)       66.18 v
+    u_front_stack/_6224_/Y (XOR2x2_ASAP7_75t_SL)                 319.48 v
+    u_input/_09052_/Y (NAND2x1_ASAP7_75t_SL)                     677.79 v
+    u_frame/fetch_row[11]$_SDFFE_PP0P_/D                        1093.27 ^
+    slack (VIOLATED)                                              -28.03
+
+The second middle segment's combine into ``middle_value`` is one operator
+from registers. The lane's worst paths stay in the result unit.
 
 What is left
 ------------
@@ -227,9 +277,6 @@ Not run
 -------
 
 - Coverage and mutants, which need every bench run to pass.
-- Top-level synthesis, placement and timing. No timing run, not even the
-  unwired one of ``runs/rate_frames_1.rst``, checked the new paths: the
-  rebuild's read test behind the start copy's enable, the pace registers
-  behind the pops, the second segment's start into the rebuild's first row
-  and the guard, and the back aggregate's new operator into the middle value.
+- Top-level synthesis, placement and timing with wires. The unwired figures
+  above show logic depth only.
 - Equivalence, gate simulation and the sign-off size check.

@@ -54,7 +54,7 @@ their run, whose RTL and flow commits are in `runs/table.csv`.
 | 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.688 | bench `rate_partitions` at df16ed4 (2.319 at 4e8d0e6) |
 | 448/56 key pattern, 448 PRECEDING | 2.6 | 2.389, **missed** | bench `rate_partitions` at df16ed4 (2.111 at 4e8d0e6, `runs/rate_partitions_1.rst`) |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
-| cells (ceiling) | 100,000 | 314,090 in the synthesised netlist, buffers and ties aside, **missed** | sign-off's size check on the synthesis of 2d0c67b (at most 150,000; 349,980 at 83f120b); one lane 87,083 cells in the flow's lane synthesis of 2d0c67b, 97,742 at 83f120b (`runs/lane_size_1.rst`), 86,342 at 4e8d0e6 (`runs/rate_frames_1.rst`), 86,952 at df16ed4 (`runs/rate_partitions_1.rst`) |
+| cells (ceiling) | 100,000 | 314,090 in the synthesised netlist, buffers and ties aside, **missed** | sign-off's size check on the synthesis of 2d0c67b (at most 150,000; 349,980 at 83f120b); one lane 87,083 cells in the flow's lane synthesis of 2d0c67b, 97,742 at 83f120b (`runs/lane_size_1.rst`), 86,342 at 4e8d0e6 (`runs/rate_frames_1.rst`), 88,085 at 87596fd (`runs/rate_partitions_1.rst`) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -143 ps, **missed** | `place-6` (RTL 609ee6e); -167 ps in `place-5`, -609 ps in `place-3` |
 | setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS); -377 ps after the tree in the flow |
 | hold at SS and FF | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; +9.6 ps after repair on an earlier placement (`cts-1`) |
