@@ -771,21 +771,36 @@ module wfe_lane_frame
 
   assign front_time = slow ? {front_left, 2'b00} : {2'b00, front_left};
   assign back_rows = e - b + 1'b1;
-  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !start_unbounded
-                         && !partition_reset && $signed(s - b) < 0
-                         && $signed(back_rows - ROW_BITS'(RECENT)) > 0
-                         && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8);
 
-  // Behind a ready middle segment and a front stack that drains slowly, the
-  // back region is rebuilt as a second middle segment once it holds as many
-  // rows as the first. The rows that arrive while the front lasts then need
-  // no rebuild after the swap, which makes the second segment the middle
-  // one.
+  // Until a partition's start first moves there is no front stack, and the
+  // start waits on the partition's first row until the start threshold passes
+  // that row's key. Once the threshold has at most half the PRECEDING offset
+  // left to go, the back region is rebuilt in the background, so the first
+  // move finds about half of the frame in the front stack.
+  logic        untouched;
+  logic [35:0] start_gap;
+  logic        start_near;
+
+  assign untouched = s == b && b == first;
+  assign start_gap = 36'($signed({{2{back_key[31]}}, back_key}) - $signed(start_threshold));
+  assign start_near = $signed(start_gap) > 0 && $signed({start_gap[34:0], 1'b0} - {4'd0, cfg.start_offset}) <= 0;
+
+  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !need_rebuild
+                         && !start_unbounded && !partition_reset
+                         && $signed(back_rows - ROW_BITS'(RECENT)) > 0
+                         && (($signed(s - b) < 0 && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8))
+                          || (untouched && back_ok && start_near));
+
+  // Behind a ready middle segment and a front stack that drains slowly, or a
+  // start that has not moved yet, the back region is rebuilt as a second
+  // middle segment once it holds as many rows as the first. The rows that
+  // arrive while the front lasts then need no rebuild after the swap, which
+  // makes the second segment the middle one.
   logic [ROW_BITS-1:0] middle_rows;
 
   assign middle_rows = mid_end - b + 1'b1;
-  assign second_start = busy && slow && mid_valid && mid_ready && !second_valid && !rebuild_busy && !waiting_rebuild
-                     && !swap && !start_unbounded && !partition_reset
+  assign second_start = busy && (slow || untouched) && mid_valid && mid_ready && !second_valid && !rebuild_busy
+                     && !waiting_rebuild && !swap && !start_unbounded && !partition_reset
                      && $signed(e - mid_end - ROW_BITS'(RECENT)) > 0
                      && $signed(e - mid_end - middle_rows) >= 0;
 
