@@ -62,9 +62,10 @@ fixed.
      - Lazy rebuilds, and a start window of front-stack entries loaded
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
-     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.228 and 3.225,
-       512 rows at 3.273 from even and odd starts (``df16ed4``). Frames of
-       about 512 rows that reach ahead of the current row stay open (S4)
+     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.250 and 3.243,
+       512 rows at 3.846 and 3.844 from even and odd starts (``4924e89``).
+       Frames of about 512 rows that reach ahead of the current row stay
+       open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
@@ -121,10 +122,10 @@ fixed.
      - Handled differently. The floor keeps the next row's word free, so the
        lane never deadlocks, and 512-row frames are wide. The ring keeps only
        the rows that the front stack does not hold, so frames of 512 rows
-       behind the current row run at 3.273 rows per cycle from even and odd
-       starts (``df16ed4``, 0.987 and 0.986 before the write limit). Frames
-       of about 512 rows that reach ahead of the current row run at 0.83 to
-       1.18 in a run outside the bench. Open for those.
+       behind the current row run at 3.846 and 3.844 rows per cycle from even
+       and odd starts (``4924e89``, 0.987 and 0.986 before the write limit).
+       Frames of about 512 rows that reach ahead of the current row run at
+       0.83 to 1.28 in a run outside the bench. Open for those.
      - ``wide``; ``rate_frames``. The frames that reach ahead have no bench
        run yet
    * - S5
@@ -135,11 +136,12 @@ fixed.
      - high
      - Fixed in part. The background rebuild weighs a slowly draining front
        stack four times, a second middle segment follows the first behind
-       such a front stack, and a rebuild reads every free cycle. FOLLOWING
-       runs at 2.688 and PRECEDING at 2.389 (``df16ed4``, 2.319 and 2.111
-       before). PRECEDING stays open, because the rows that arrive while the
-       start copy is half booked by the input can only be rebuilt as fast as
-       they arrive, and the start window refills two entries a read.
+       such a front stack, a partition's first rebuild runs in the
+       background, and a rebuild reads every free cycle. FOLLOWING runs at
+       2.688 and PRECEDING at 2.569 (``4924e89``, 2.319 and 2.111 before).
+       PRECEDING stays open, because the rows that arrive while the start
+       copy is half booked by the input can only be rebuilt as fast as they
+       arrive, and the start window refills two entries a read.
      - ``rate_partitions``, PRECEDING listed as a miss
    * - S6
      - A one-cycle lane event is lost while it crosses to ``pclk``, or

@@ -339,7 +339,7 @@ stage. Where the guard has reached the current row, ``k`` stays at ``lo``,
 because earlier writes there delayed the end window's refill in the 448/56
 pattern and brought no such frame to the required rate.
 
-Four mechanisms keep the start pointer supplied once the front stack runs
+Five mechanisms keep the start pointer supplied once the front stack runs
 out:
 
 - Background rebuild. While the front stack still serves, the back region is
@@ -358,6 +358,13 @@ out:
   A swap then makes the second segment the middle one, so rows that arrive
   while a slow front stack lasts are rebuilt while it lasts. Its rebuild
   reads the ring down to its own first row, which is then the guard.
+- First rebuild of a partition. Until the start first moves, a partition has
+  no front stack. With a PRECEDING start, the back region is rebuilt in the
+  background once the start threshold lies at most half the offset below the
+  key of the partition's first row. With ``448 PRECEDING`` on consecutive
+  keys, for example, that is at the partition's row 224, so rows 0 to 224
+  form the middle segment when the start first moves at row 449. A second
+  middle segment may follow while the start has not moved.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
   pipeline. Frames of up to 8 rows therefore never rebuild.
@@ -496,40 +503,42 @@ nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
-df16ed4. Inputs are always valid and outputs always ready, and a segment's
+4924e89. Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results. The frames of 512 rows
 ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
 (3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
-run with rebuilds (the workload from 3.096 to 3.185), and the pace of the
-background rebuild and the second middle segment brought the 448/56 pattern
-from 2.111 and 2.319 to the figures below.
+run with rebuilds (the workload from 3.096 to 3.185). The pace of the
+background rebuild, the second middle segment and the first rebuild of a
+partition brought the 448/56 pattern from 2.111 and 2.319 to the figures
+below, and the last also raised the workload and the frames of 64 and 512
+rows.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.185         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.298         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 3.228, 3.225  met
-frames of 512 rows, even and odd start          3.273, 3.273  met
+frames of 64 rows, even and odd                 3.250, 3.243  met
+frames of 512 rows, even and odd start          3.846, 3.844  met
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.389         missed
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.569         missed
 448 FOLLOWING, keys 448 by 1 then 56 by 8       2.688         met
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
 rows at about 0.4 rows per cycle per lane, about 1.6 for the block. A copy of
 the testbench with more frames of about 512 rows, run outside the bench at
-df16ed4, checked every result and gave these rates for the block:
+4924e89, checked every result and gave these rates for the block:
 
 ================================================ ==============
 frame, consecutive keys, even and odd start      rows / cycle
 ================================================ ==============
-510 PRECEDING AND CURRENT ROW                    3.292
-600 PRECEDING AND CURRENT ROW                    3.292
-611 PRECEDING AND 100 PRECEDING                  2.808
+510 PRECEDING AND CURRENT ROW                    3.873, 3.870
+600 PRECEDING AND CURRENT ROW                    3.751, 3.748
+611 PRECEDING AND 100 PRECEDING                  2.851
 CURRENT ROW AND 511 FOLLOWING                    0.825
-100 PRECEDING AND 411 FOLLOWING                  0.917
-300 PRECEDING AND 211 FOLLOWING                  1.183
+100 PRECEDING AND 411 FOLLOWING                  0.935
+300 PRECEDING AND 211 FOLLOWING                  1.283
 ================================================ ==============
 
 These cases miss the requirement:
@@ -553,8 +562,7 @@ These cases miss the requirement:
   cycles, so a rebuild only keeps pace with the arriving rows, and the two
   middle segments hold only part of them when the keys start to step by 8.
   The rest is rebuilt while the start waits, and its writes share the
-  front-stack ports with the window's reads. Each partition also begins with
-  a rebuild of its first 449 rows while the start waits. With
+  front-stack ports with the window's reads. With
   ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
   move at most 4 rows for one row, so the run is kept and listed as a miss.
 

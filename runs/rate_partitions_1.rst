@@ -52,15 +52,15 @@ Lane 0, cycles by what the row in the frame stage waited for:
 ============================================ ========= ========= ========= =========
                                              PRECEDING           FOLLOWING
 -------------------------------------------- ------------------- -------------------
-wait                                         4e8d0e6   df16ed4   4e8d0e6   df16ed4
+wait                                         4e8d0e6   4924e89   4e8d0e6   4924e89
 ============================================ ========= ========= ========= =========
 none, the row finishes                       1,512     1,512     1,513     1,513
-start window's refill from the front stack   627       636       56        67
+start window's refill from the front stack   627       646       56        67
 end window's refill                                              889       912
-middle segment not ready                     384       104       286
-foreground rebuild                           286       230       286       230
-other                                        36        37        28        30
-total                                        2,845     2,519     3,058     2,752
+middle segment not ready                     384       209       286
+foreground rebuild                           286                 286       230
+other                                        36        36        28        30
+total                                        2,845     2,403     3,058     2,752
 ============================================ ========= ========= ========= =========
 
 The totals cover the whole partition with its first and last rows, and the
@@ -70,7 +70,7 @@ not follow the rates exactly.
 Change
 ------
 
-Five changes, one of them taken back:
+Six changes, one of them taken back:
 
 - ``d215e99``, front-stack rebuild. A word may be read from the start copy in
   the cycle in which a word leaves the write queue, so a rebuild that meets no
@@ -122,6 +122,16 @@ Five changes, one of them taken back:
   window's fetch at -28.0 ps. The same test is now written so that the port
   register enters only the last gate: with four words held one is queued, and
   it is written unless the window reads.
+- ``4924e89``, frame. Until a partition's start first moves there is no front
+  stack, and each partition began with a foreground rebuild of its first 449
+  rows. With a PRECEDING start the back region is now rebuilt in the
+  background once the start threshold lies at most half the offset below the
+  first row's key, row 224 here, and a second middle segment may follow while
+  the start has not moved. A first try that measured the remaining distance
+  against the keys up to the frame end, instead of against the offset, gave
+  2.564 here and a workload of 3.258. A rule at a third of the way gave
+  smaller segments for the rest of the partition and lowered the workload to
+  3.113, and one at two thirds left too little time and gave 2.362.
 
 Two other changes were tried in the scratch build and dropped:
 
@@ -141,23 +151,24 @@ Results
 Bench, ``signoff run signoff/wfe.toml --only lock,design,bench``:
 
 =================================== ============ ============ ============ ============ ============ ============
-run                                 4e8d0e6      d215e99      f5f6bce      e3486df      0aba92b      df16ed4
+run                                 4e8d0e6      d215e99      f5f6bce      e3486df      df16ed4      4924e89
 =================================== ============ ============ ============ ============ ============ ============
-workload (``rows_per_cycle``)       3.096        3.185        3.185        3.185        3.185        3.185
+workload (``rows_per_cycle``)       3.096        3.185        3.185        3.185        3.185        3.298
 frames of 1, 3, 7 and 8 rows        4.000        4.000        4.000        4.000        4.000        4.000
-frames of 64 rows, even and odd     3.126, 3.131 3.203, 3.209 3.228, 3.225 3.228, 3.225 3.228, 3.225 3.228, 3.225
-frames of 512 rows, even and odd    3.153, 3.153 3.273, 3.273 3.273, 3.273 3.273, 3.273 3.273, 3.273 3.273, 3.273
+frames of 64 rows, even and odd     3.126, 3.131 3.203, 3.209 3.228, 3.225 3.228, 3.225 3.228, 3.225 3.250, 3.243
+frames of 512 rows, even and odd    3.153, 3.153 3.273, 3.273 3.273, 3.273 3.273, 3.273 3.273, 3.273 3.846, 3.844
 one-row and two-row partitions      4.000        4.000        4.000        4.000        4.000        4.000
-448 PRECEDING, 448/56 pattern       2.111        2.238        2.301        2.301        2.301        2.389
-448 FOLLOWING, 448/56 pattern       2.319        2.385        2.634        2.710        2.634        2.688
+448 PRECEDING, 448/56 pattern       2.111        2.238        2.301        2.301        2.389        2.569
+448 FOLLOWING, 448/56 pattern       2.319        2.385        2.634        2.710        2.688        2.688
 bench runs passed                   14 of 15     14 of 15     14 of 15     14 of 15     14 of 15     14 of 15
 =================================== ============ ============ ============ ============ ============ ============
 
-Lock passed and design gave 14 of 14 in each run. ``87596fd`` gave the
-figures of ``df16ed4``. The FOLLOWING segment now meets the rate, and every
-other figure rose or stayed. At ``df16ed4`` the
-four-state reset check (``scripts/reset_x_check.sh``) passes. A Verilator
-build of the same testbench outside the sign-off command also passed
+Lock passed and design gave 14 of 14 in each run. ``0aba92b`` gave the
+figures of ``f5f6bce`` except 448 FOLLOWING, and ``87596fd`` those of
+``df16ed4``. The FOLLOWING segment now meets the rate, and every other bench
+figure rose or stayed. At ``4924e89`` the four-state reset check
+(``scripts/reset_x_check.sh``) passes, and its planted fault still fails. A
+Verilator build of the same testbench outside the sign-off command also passed
 ``frames`` with seeds 3 to 24, ``wide``, ``commit`` and ``overflow`` with
 seeds 3 to 8, and ``reset_sweep`` with seeds 9 to 16, and ``rate_partitions``
 gave the same two figures with seeds 2 to 4.
@@ -166,25 +177,30 @@ The bench's rate runs use MIN and MAX only, so a copy of the testbench kept
 outside the repository ran the 448/56 pattern under SUM, COUNT, MIN and MAX,
 with LEAD and LAG, ``300 PRECEDING AND 100 PRECEDING`` and ``200 PRECEDING
 AND 300 FOLLOWING``, each with and without back-pressure, seeds 1 and 2. It
-checked all 84,676 results of each seed against the model, and lane 0 formed
-74 to 76 second middle segments.
+checked all 84,676 results of each seed against the model at ``df16ed4`` and
+``4924e89``, and lane 0 formed 65 to 76 second middle segments. Without
+back-pressure, ``300 PRECEDING AND 100 PRECEDING`` ran at 2.460 and 2.555 and
+``200 PRECEDING AND 300 FOLLOWING`` at 2.520 and 2.426 there. That frame
+and ``200 PRECEDING AND 200 FOLLOWING`` from even rows in the table below
+(3.875 to 3.862) are the rates that fell at ``4924e89``. No bench run has
+either frame.
 
 The copy of the testbench with frames of about 512 rows that
 ``runs/rate_frames_1.rst`` describes, kept outside the repository, checked
-all 128,004 results at ``df16ed4``:
+all 128,004 results at ``df16ed4`` and ``4924e89``:
 
-================================================ ============= =============
-frame, consecutive keys, even and odd start      4e8d0e6       df16ed4
-================================================ ============= =============
-510 PRECEDING AND CURRENT ROW                    3.173         3.292
-600 PRECEDING AND CURRENT ROW                    3.173         3.292
-611 PRECEDING AND 100 PRECEDING                  2.696         2.808
-400 PRECEDING AND CURRENT ROW                    3.292, 3.288  3.400, 3.396
-200 PRECEDING AND 200 FOLLOWING                  3.859, 3.851  3.875, 3.862
-CURRENT ROW AND 511 FOLLOWING                    0.825         0.825
-100 PRECEDING AND 411 FOLLOWING                  0.917         0.917
-300 PRECEDING AND 211 FOLLOWING                  1.183         1.183
-================================================ ============= =============
+================================================ ============= ============= =============
+frame, consecutive keys, even and odd start      4e8d0e6       df16ed4       4924e89
+================================================ ============= ============= =============
+510 PRECEDING AND CURRENT ROW                    3.173         3.292         3.873, 3.870
+600 PRECEDING AND CURRENT ROW                    3.173         3.292         3.751, 3.748
+611 PRECEDING AND 100 PRECEDING                  2.696         2.808         2.851
+400 PRECEDING AND CURRENT ROW                    3.292, 3.288  3.400, 3.396  3.867, 3.849
+200 PRECEDING AND 200 FOLLOWING                  3.859, 3.851  3.875, 3.862  3.862, 3.875
+CURRENT ROW AND 511 FOLLOWING                    0.825         0.825         0.825
+100 PRECEDING AND 411 FOLLOWING                  0.917         0.917         0.935
+300 PRECEDING AND 211 FOLLOWING                  1.183         1.183         1.283
+================================================ ============= ============= =============
 
 The last three still miss for the reason that record gives.
 
@@ -193,53 +209,56 @@ the cell area without the six macros (``Chip area for top module`` less
 7,155 um2). The ``4e8d0e6`` column is the one in ``runs/rate_frames_1.rst``,
 and ``0aba92b`` has the RTL of ``f5f6bce``.
 
-==================== =============== =============== =============== =============== ===============
-unit                 4e8d0e6         f5f6bce         e3486df         df16ed4         87596fd
-==================== =============== =============== =============== =============== ===============
-frame stage          37,949 / 3,424  37,822 / 3,427  39,109 / 3,555  37,324 / 3,475  38,425 / 3,475
-back aggregate       3,656 / 192     3,656 / 192     3,656 / 192     5,021 / 252     5,021 / 252
-front-stack rebuild  7,451 / 1,027   7,468 / 1,027   7,468 / 1,027   7,468 / 1,027   7,500 / 1,027
-result               19,981 / 1,780  19,918 / 1,780  19,903 / 1,780  19,834 / 1,780  19,834 / 1,780
-other units          17,305 / 2,718  17,305 / 2,718  17,321 / 2,718  17,305 / 2,718  17,305 / 2,718
-lane                 86,342 / 9,141  86,169 / 9,144  87,457 / 9,272  86,952 / 9,252  88,085 / 9,252
-cell area, um2       9,951.2         9,975.1         10,111.5        10,080.4        10,179.2
-==================== =============== =============== =============== =============== ===============
+==================== =============== =============== =============== =============== =============== ===============
+unit                 4e8d0e6         f5f6bce         e3486df         df16ed4         87596fd         4924e89
+==================== =============== =============== =============== =============== =============== ===============
+frame stage          37,949 / 3,424  37,822 / 3,427  39,109 / 3,555  37,324 / 3,475  38,425 / 3,475  39,241 / 3,487
+back aggregate       3,656 / 192     3,656 / 192     3,656 / 192     5,021 / 252     5,021 / 252     5,021 / 252
+front-stack rebuild  7,451 / 1,027   7,468 / 1,027   7,468 / 1,027   7,468 / 1,027   7,500 / 1,027   7,500 / 1,027
+result               19,981 / 1,780  19,918 / 1,780  19,903 / 1,780  19,834 / 1,780  19,834 / 1,780  19,825 / 1,780
+other units          17,305 / 2,718  17,305 / 2,718  17,321 / 2,718  17,305 / 2,718  17,305 / 2,718  17,305 / 2,718
+lane                 86,342 / 9,141  86,169 / 9,144  87,457 / 9,272  86,952 / 9,252  88,085 / 9,252  88,892 / 9,264
+cell area, um2       9,951.2         9,975.1         10,111.5        10,080.4        10,179.2        10,254.3
+==================== =============== =============== =============== =============== =============== ===============
 
 The second middle segment adds 108 flip-flops (its end, first key and flags
 in the frame stage, its 56-bit value in the back aggregate) and one 56-bit
-operator, 149 um2 in the back aggregate. The frame stage's figures move by
-about 1,100 cells and 100 um2 between runs without a change of its own RTL
-(``df16ed4`` to ``87596fd``), the mapping spread that
-``runs/lane_size_1.rst`` describes, so only the back aggregate's growth and
-the 111 flip-flops are firm. At ``87596fd`` the lane has 1,743 cells (2.0%),
-111 flip-flops and 228 um2 (2.3%) more than at ``4e8d0e6``.
+operator, 149 um2 in the back aggregate. The first rebuild's rule keeps the
+partition's first row, 12 flip-flops that synthesis had removed before, and
+adds two 36-bit subtractions. The frame stage's figures move by about 1,100
+cells and 100 um2 between runs without a change of its own RTL (``df16ed4``
+to ``87596fd``), the mapping spread that ``runs/lane_size_1.rst`` describes,
+so only the back aggregate's growth and the 123 flip-flops are firm. At
+``4924e89`` the lane has 2,550 cells (3.0%), 123 flip-flops and 303 um2
+(3.0%) more than at ``4e8d0e6``.
 
 Timing, unwired
 ---------------
 
-OpenSTA read the lane netlists of ``4e8d0e6``, ``df16ed4`` and ``87596fd``
-with the same scratch script as ``runs/rate_frames_1.rst`` (SS NLDM
-libraries of the three Vt flavours, SRAM and register-file views, an ideal
-clock of 1,111 ps, 30 ps of setup uncertainty, a late derate of 5% and 10% on
-the macros, no wires). Worst slack into register groups that the changes
-touch, in ps:
+OpenSTA read the lane netlists of ``4e8d0e6``, ``df16ed4``, ``87596fd`` and
+``4924e89`` with the same scratch script as ``runs/rate_frames_1.rst`` (SS
+NLDM libraries of the three Vt flavours, SRAM and register-file views, an
+ideal clock of 1,111 ps, 30 ps of setup uncertainty, a late derate of 5% and
+10% on the macros, no wires). Worst slack into register groups that the
+changes touch, in ps:
 
-=================================== ========== ========== ==========
-endpoint                            4e8d0e6    df16ed4    87596fd
-=================================== ========== ========== ==========
-end window ``fetch_row``            +121.8     -28.0      +98.5
-start copy enable (``ce_in``)       +291.9     +214.1     +271.8
-rebuild ``low_row``                 +49.1      +82.0      +115.0
-``guard``                           +667.6     +133.1     +168.8
-``mid_ready``                       +172.9     +144.5     +173.8
-``quiet`` and ``slow``                         +177.0     +203.8
-second segment registers                       +140.2     +159.0
-``middle_value`` (back aggregate)   +860.4     +385.5     +385.5
-``front_count``                     +157.7     +82.6      +132.6
-worst frame endpoint                -2.8       -28.0      +67.5
-worst of the lane                   -336.6     -336.8     -336.6
-lane TNS, ns                        -32.7      -32.5      -32.5
-=================================== ========== ========== ==========
+=================================== ========== ========== ========== ==========
+endpoint                            4e8d0e6    df16ed4    87596fd    4924e89
+=================================== ========== ========== ========== ==========
+end window ``fetch_row``            +121.8     -28.0      +98.5      +114.7
+start copy enable (``ce_in``)       +291.9     +214.1     +271.8     +264.7
+rebuild ``low_row``                 +49.1      +82.0      +115.0     +113.0
+``guard``                           +667.6     +133.1     +168.8     +192.6
+``mid_valid``                       +177.0     +217.4     +237.8     +207.4
+``mid_ready``                       +172.9     +144.5     +173.8     +186.4
+``quiet`` and ``slow``                         +177.0     +203.8     +211.0
+second segment registers                       +140.2     +159.0     +197.2
+``middle_value`` (back aggregate)   +860.4     +385.5     +385.5     +385.5
+``front_count``                     +157.7     +82.6      +132.6     +201.8
+worst frame endpoint                -2.8       -28.0      +67.5      +114.7
+worst of the lane                   -336.6     -336.8     -336.6     -336.8
+lane TNS, ns                        -32.7      -32.5      -32.5      -32.5
+=================================== ========== ========== ========== ==========
 
 At ``df16ed4`` the worst frame path ran from the start window's port
 register through the rebuild's read request, the input's write decision and
@@ -257,21 +276,21 @@ from registers. The lane's worst paths stay in the result unit.
 What is left
 ------------
 
-448 PRECEDING still misses, at 2.389. Per 504 rows the start pointer passes
+448 PRECEDING still misses, at 2.569. Per 504 rows the start pointer passes
 448 rows during the 56 rows whose keys step by 8, and its window refills two
 entries per read of the front-stack macros, so those 56 rows take at least 224
-cycles. The rows that the start will pass there arrive one a cycle during the
-448 rows before, while the front stack drains by one row every eight. The
-input writes the start copy for half of those cycles, so a rebuild can only
-keep pace with the arriving rows, and the two middle segments hold only part
-of them when the keys start to step by 8. The rest is rebuilt there, and its
-writes share the front-stack ports with the window's reads. Each partition
-also begins with a rebuild of its first 449 rows in the foreground (230
-cycles of lane 0's 2,519). A start window that reads keys ahead of the
-suffixes would pass four rows per read, and more middle segments would let
-the rebuild follow the arriving rows further. Neither was tried. With
-``KEYS_PER_CYCLE = 4`` the requirement's rate covers pointers that move at
-most 4 rows for one row, so the run stays in the bench as a listed miss.
+cycles (646 cycles of lane 0's 2,403 wait for the refill). The rows that the
+start will pass there arrive one a cycle during the 448 rows before, while the
+front stack drains by one row every eight. The input writes the start copy
+for half of those cycles, so a rebuild can only keep pace with the arriving
+rows, and the two middle segments hold only part of them when the keys start
+to step by 8. The rest is rebuilt there while the start waits (209 cycles),
+and its writes share the front-stack ports with the window's reads. A start
+window that reads keys ahead of the suffixes would pass four rows per read,
+and more middle segments would let the rebuild follow the arriving rows
+further. Neither was tried. With ``KEYS_PER_CYCLE = 4`` the requirement's
+rate covers pointers that move at most 4 rows for one row, so the run stays
+in the bench as a listed miss.
 
 Not run
 -------

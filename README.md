@@ -40,21 +40,21 @@ one flat level, so there is no hierarchy to time flat. Mutants and coverage
 cannot run while a bench run misses its figure.
 
 Figures below come from the runs named; the run records in `runs/` give the
-tool's own lines. Bench figures are from commit `df16ed4`; flow figures name
+tool's own lines. Bench figures are from commit `4924e89`; flow figures name
 their run, whose RTL and flow commits are in `runs/table.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.185 | bench `workload`, `signoff run --only lock,design,bench` at df16ed4 (3.096 at 4e8d0e6) |
-| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at df16ed4 |
-| frames of 64 rows | 2.6 | 3.228 and 3.225 | bench `rate_frames` at df16ed4 |
-| frames of 512 rows | 2.6 | 3.273 and 3.273 | bench `rate_frames` at df16ed4 (0.987 and 0.986 at 37e7c6f) |
-| frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.183, **missed** | a copy of the testbench outside the bench at df16ed4 (`runs/rate_partitions_1.rst`); no bench run yet |
-| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at df16ed4 |
-| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.688 | bench `rate_partitions` at df16ed4 (2.319 at 4e8d0e6) |
-| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.389, **missed** | bench `rate_partitions` at df16ed4 (2.111 at 4e8d0e6, `runs/rate_partitions_1.rst`) |
+| throughput, sustained workload | 2.6 rows per cycle | 3.298 | bench `workload`, `signoff run --only lock,design,bench` at 4924e89 (3.096 at 4e8d0e6) |
+| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at 4924e89 |
+| frames of 64 rows | 2.6 | 3.250 and 3.243 | bench `rate_frames` at 4924e89 |
+| frames of 512 rows | 2.6 | 3.846 and 3.844 | bench `rate_frames` at 4924e89 (0.987 and 0.986 at 37e7c6f) |
+| frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench at 4924e89 (`runs/rate_partitions_1.rst`); no bench run yet |
+| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at 4924e89 |
+| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.688 | bench `rate_partitions` at 4924e89 (2.319 at 4e8d0e6) |
+| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.569, **missed** | bench `rate_partitions` at 4924e89 (2.111 at 4e8d0e6, `runs/rate_partitions_1.rst`) |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
-| cells (ceiling) | 100,000 | 314,090 in the synthesised netlist, buffers and ties aside, **missed** | sign-off's size check on the synthesis of 2d0c67b (at most 150,000; 349,980 at 83f120b); one lane 87,083 cells in the flow's lane synthesis of 2d0c67b, 97,742 at 83f120b (`runs/lane_size_1.rst`), 86,342 at 4e8d0e6 (`runs/rate_frames_1.rst`), 88,085 at 87596fd (`runs/rate_partitions_1.rst`) |
+| cells (ceiling) | 100,000 | 314,090 in the synthesised netlist, buffers and ties aside, **missed** | sign-off's size check on the synthesis of 2d0c67b (at most 150,000; 349,980 at 83f120b); one lane 87,083 cells in the flow's lane synthesis of 2d0c67b, 97,742 at 83f120b (`runs/lane_size_1.rst`), 86,342 at 4e8d0e6 (`runs/rate_frames_1.rst`), 88,892 at 4924e89 (`runs/rate_partitions_1.rst`) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -143 ps, **missed** | `place-6` (RTL 609ee6e); -167 ps in `place-5`, -609 ps in `place-3` |
 | setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS); -377 ps after the tree in the flow |
 | hold at SS and FF | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; +9.6 ps after repair on an earlier placement (`cts-1`) |
