@@ -129,9 +129,10 @@ Six changes, one of them taken back:
   first row's key, row 224 here, and a second middle segment may follow while
   the start has not moved. A first try that measured the remaining distance
   against the keys up to the frame end, instead of against the offset, gave
-  2.564 here and a workload of 3.258. A rule at a third of the way gave
-  smaller segments for the rest of the partition and lowered the workload to
-  3.113, and one at two thirds left too little time and gave 2.362.
+  2.564 here and a workload of 3.258. With that measure a rule at a third of
+  the way gave smaller segments for the rest of the partition and lowered the
+  workload to 3.113, and one at two thirds left too little time and gave
+  2.362.
 
 Two other changes were tried in the scratch build and dropped:
 
@@ -143,7 +144,10 @@ Two other changes were tried in the scratch build and dropped:
 - A start window room test that leaves out this cycle's pops, or a start
   window of ``K + 8`` entries instead of ``K + 6``. Either raised 448
   PRECEDING from 2.301 to 2.350 but lowered the workload from 3.185 to 3.183
-  and, for the larger window, the frames of 512 rows from 3.273 to 3.269.
+  and, for the larger window, the frames of 512 rows from 3.273 to 3.269. On
+  ``4924e89`` they gave 2.595 and 2.597, still short of 2.6, and lowered the
+  workload from 3.298 to 3.295 and 448 FOLLOWING from 2.688 to 2.652 and
+  2.684.
 
 Results
 -------
