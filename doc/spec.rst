@@ -259,7 +259,8 @@ with their aggregate held as one value. Rows 991 to 1000 form the back region,
 summed by a running accumulator as the end pointer steps over them. The result
 is the combination of the three. When the start pointer has used up the front
 stack, the middle segment becomes the new front stack and the back region the
-next middle segment.
+next middle segment. Behind a front stack that drains slowly, a second middle
+segment can follow the first (see Frame pointers).
 
 Input
 ~~~~~
@@ -310,7 +311,7 @@ look-ahead keys with ``Te`` and the partition's last row, steps over the rows
 of the frame and shifts the window by the step count. Every row that it passes
 goes to the back aggregate as part of a step group of four masked values.
 
-The start pointer works on a window of 8 front-stack entries, each a key and a
+The start pointer works on a window of 10 front-stack entries, each a key and a
 48-bit suffix aggregate, refilled from the front-stack macros one word of each
 (an even and an odd entry) per read, or loaded straight from a rebuild. Each
 cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
@@ -338,14 +339,32 @@ stage. Where the guard has reached the current row, ``k`` stays at ``lo``,
 because earlier writes there delayed the end window's refill in the 448/56
 pattern and brought no such frame to the required rate.
 
-Three mechanisms keep the start pointer supplied once the front stack runs
+Five mechanisms keep the start pointer supplied once the front stack runs
 out:
 
 - Background rebuild. While the front stack still serves, the back region is
   handed to the rebuild as the middle segment once the rows left in the front
-  are at most the back rows plus 8 and the back holds more than 8 rows. When
-  the front runs out, the start swaps to the middle segment and needs only the
-  window's refill from the macros, not a rebuild.
+  are at most the back rows plus 8 and the back holds more than 8 rows. A
+  front stack whose last pop came four or more cycles after the one before
+  counts four times its rows, and this pace is measured again for every new
+  front stack. In ``CURRENT ROW AND 448 FOLLOWING`` on keys that step by 8,
+  for example, a row takes about five cycles while the back grows by eight
+  rows, so a front stack of 34 rows waits for 128 back rows rather than 26.
+  When the front runs out, the start swaps to the middle segment and needs
+  only the window's refill from the macros, not a rebuild.
+- Second middle segment. Behind a ready middle segment and a front stack that
+  drains at that slow pace, the back region is rebuilt as a second middle
+  segment once it holds more than 8 rows and at least as many as the first.
+  A swap then makes the second segment the middle one, so rows that arrive
+  while a slow front stack lasts are rebuilt while it lasts. Its rebuild
+  reads the ring down to its own first row, which is then the guard.
+- First rebuild of a partition. Until the start first moves, a partition has
+  no front stack. With a PRECEDING start, the back region is rebuilt in the
+  background once the start threshold lies at most half the offset below the
+  key of the partition's first row. With ``448 PRECEDING`` on consecutive
+  keys, for example, that is at the partition's row 224, so rows 0 to 224
+  form the middle segment when the start first moves at row 449. A second
+  middle segment may follow while the start has not moved.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
   pipeline. Frames of up to 8 rows therefore never rebuild.
@@ -358,7 +377,10 @@ Front stack
 
 A rebuild reads its rows from the start copy, last word first, forms each
 pair's aggregate one stage ahead, and runs the suffix loop with one operator
-per cycle, two rows a cycle. Its operators work at the widths that the data
+per cycle, two rows a cycle. A word is read while the write queue has room
+for it and the words in flight, and the word that leaves the queue in the same
+cycle counts as gone, so a rebuild that meets no other access reads every
+cycle. Its operators work at the widths that the data
 needs (33 bits for a pair, 41 for a suffix, see Memories and sizes), and a
 suffix is sign-extended to 48 bits on its way to the macros and the start
 window. Finished words wait in a 4-word queue and are
@@ -372,9 +394,11 @@ Back aggregate
 
 Each step group is reduced in two registered stages (pairs at 33 bits, then
 the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild the accumulator
-value moves to the middle value and the accumulator restarts. A result reads
-both exactly four cycles after its row's last step, which its pipeline
-matches.
+value moves to the middle value and the accumulator restarts. At the start of
+a second middle segment the accumulator value is combined into the middle
+value and also kept alone as the second value, which becomes the middle value
+when the start swaps. A result reads these values exactly four cycles after
+its row's last step, which its pipeline matches.
 
 Result and LEAD/LAG
 ~~~~~~~~~~~~~~~~~~~
@@ -499,40 +523,42 @@ nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
-4e8d0e6. Since 83f120b, in which ``lo`` takes the floor as the row enters
-(2.954 for the workload before it), only the frames of 512 rows have changed.
-They ran at 0.884 and 0.883 there, at 0.987 and 0.986 once the current-row
-queue took the macro's read data directly (0dda4f8), and at 3.153 from both
-starts with the write limit ``k`` of Frame pointers. Inputs are always valid
-and outputs always ready, and a segment's rate is measured between 15% and 85%
-of its results.
+4924e89. Inputs are always valid and outputs always ready, and a segment's
+rate is measured between 15% and 85% of its results. The frames of 512 rows
+ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
+(3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
+run with rebuilds (the workload from 3.096 to 3.185). The pace of the
+background rebuild, the second middle segment and the first rebuild of a
+partition brought the 448/56 pattern from 2.111 and 2.319 to the figures
+below, and the last also raised the workload and the frames of 64 and 512
+rows.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.096         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.298         met
 frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 3.126, 3.131  met
-frames of 512 rows, even and odd start          3.153, 3.153  met
+frames of 64 rows, even and odd                 3.250, 3.243  met
+frames of 512 rows, even and odd start          3.846, 3.844  met
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.111         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.319         missed
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.569         missed
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.688         met
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
 rows at about 0.4 rows per cycle per lane, about 1.6 for the block. A copy of
 the testbench with more frames of about 512 rows, run outside the bench at
-4e8d0e6, checked every result and gave these rates for the block:
+4924e89, checked every result and gave these rates for the block:
 
 ================================================ ==============
 frame, consecutive keys, even and odd start      rows / cycle
 ================================================ ==============
-510 PRECEDING AND CURRENT ROW                    3.173
-600 PRECEDING AND CURRENT ROW                    3.173
-611 PRECEDING AND 100 PRECEDING                  2.696
+510 PRECEDING AND CURRENT ROW                    3.873, 3.870
+600 PRECEDING AND CURRENT ROW                    3.751, 3.748
+611 PRECEDING AND 100 PRECEDING                  2.851
 CURRENT ROW AND 511 FOLLOWING                    0.825
-100 PRECEDING AND 411 FOLLOWING                  0.917
-300 PRECEDING AND 211 FOLLOWING                  1.183
+100 PRECEDING AND 411 FOLLOWING                  0.935
+300 PRECEDING AND 211 FOLLOWING                  1.283
 ================================================ ==============
 
 These cases miss the requirement:
@@ -548,11 +574,17 @@ These cases miss the requirement:
   for the start, for ``lo``, and for the write and the read of the row at the
   reach, as the frames of 512 rows behind the current row did before the write
   limit. The bench has no run of these frames yet.
-- The 448/56 pattern. For 56 of every 504 rows the keys step by 8, so a
-  pointer moves 8 rows for one row while its window refills two rows per read.
-  With ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
-  move at most 4 rows for one row, but the window refill would limit the rate
-  at 8 keys as well, so the run is kept and listed as a miss.
+- The 448/56 pattern with 448 PRECEDING. For 56 of every 504 rows the keys
+  step by 8, so the start pointer passes 448 rows in 56 while its window
+  refills two entries per read, at least 224 cycles. In the 448 rows before,
+  the front stack drains by one row every eight while the back region grows
+  by one row a cycle. The input writes the start copy in half of those
+  cycles, so a rebuild only keeps pace with the arriving rows, and the two
+  middle segments hold only part of them when the keys start to step by 8.
+  The rest is rebuilt while the start waits, and its writes share the
+  front-stack ports with the window's reads. With
+  ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
+  move at most 4 rows for one row, so the run is kept and listed as a miss.
 
 Size and KEYS_PER_CYCLE
 -----------------------
