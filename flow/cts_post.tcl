@@ -26,11 +26,12 @@ report_tns
 if { $::env(WFE_CTS_SETUP_REPAIR) } {
   repair_timing_helper -setup -repair_tns 20
 }
-# Hold repair is bounded in iterations. In place-7 it took the total from
-# -43.1 ns to -0.44 ns in 2,400 iterations, then added a buffer an iteration
-# for 1,800 more with the total unchanged, on endpoints it cannot mend.
+# In place-7 hold repair took the total from -43.1 ns to -0.44 ns in about
+# 2,400 of its iterations and then added a buffer an iteration, with the total
+# unchanged, on endpoints it could not mend. -max_iterations did not stop it,
+# so a run that needs the tree soon leaves hold to the routed ECO.
 if { $::env(WFE_CTS_HOLD_REPAIR) } {
-  repair_timing_helper -hold -max_iterations 2500
+  repair_timing_helper -hold
 }
 detailed_placement
 utl::info FLW 220 "Placement violations after the tree [check_placement -verbose]."
