@@ -63,3 +63,43 @@ quad, each with its own carry chain::
 A register between the pair and the quad stage would take about 400 ps off
 this path, at one cycle more of latency in the back aggregate. That change is
 not made.
+
+Clock tree
+----------
+
+The tree stage ran twice on this placement, each time with hold repair after
+the tree and without setup repair. The lane taps and the free branches
+balanced as designed (``FLW-0211``/``FLW-0212``)::
+
+  [INFO FLW-0211] lane 0 gated registers 8563, mean arrival 771.7 ps
+  [INFO FLW-0211] lane 2 gated registers 8563, mean arrival 762.3 ps
+  [INFO FLW-0212] clk_free_lane1103731: 238 registers, 669.9 ps before, 4 delay buffers, 775.7 ps after, lane 1 at 772.0 ps
+
+With the tree and placement parasitics, before any repair, the worst setup
+slack was -308.2 ps (TNS -284.7 ns) and the worst hold slack -100.3 ps, so
+the tree cost about 245 ps of setup against the ideal clock of placement.
+
+Hold repair did not converge:
+
+================ ============ ============ ============
+iteration        buffers      worst hold   hold TNS
+================ ============ ============ ============
+0                0            -100.3 ps    -43.1 ns
+570              1,871        -48.3 ps     -15.8 ns
+2,370            4,189        -48.3 ps     -0.44 ns
+4,240            6,001        -48.3 ps     -0.35 ns
+================ ============ ============ ============
+
+From about iteration 2,400 it added a buffer an iteration while the total
+stayed put, and the worst endpoint, the scan input of a lane 3 start-window
+flop (``u_lane3/u_frame/front_suffix[5][30]$_DFFE_PN_/SI``), never moved.
+The first attempt was stopped after 4,240 iterations (58 minutes). The second
+had ``-max_iterations 2500`` added to the repair, which did not stop it
+either, and it was stopped after 2,900 iterations. Neither wrote a database,
+so there is no clock report, global route or routed figure from this
+placement. The stalled endpoint is not diagnosed.
+
+What the run shows for the next pass: placement with repair comes within 8
+ps of its goal on this RTL, the tree itself takes about 245 ps of setup that
+a setup repair after the tree must recover, and hold repair after the tree
+needs a bound or a fix for the endpoints it cannot mend.
