@@ -18,3 +18,4 @@ route-2,83f120b,55d9718,GDS (detailed route stopped after its second pass; no ti
 rate-frames-1,4e8d0e6,none,synthesis (flow lane synthesis; one lane),,,,,,86342 per lane,9951 per lane,,rate_frames_1.rst
 clock-gates-1,90e676d,99b5beb,clock tree without repair (fast global placement; detailed placement without repair),-1646 after the tree before repair,-5419,-235 before repair,,not run,74350 per lane (268967 in sign-off size),8859 per lane,46.4 (check_floorplan; fails the 50% target),clock_gates_1.rst
 rate-partitions-1,4924e89,none,synthesis (flow lane synthesis; one lane; unwired STA at SS of the lane netlist),-336.8 in the lane (frame +114.7),-32.5 in the lane,not run,,not run,88892 per lane,10254 per lane,,rate_partitions_1.rst
+place-7,37e7c6f,ac4923a,detailed placement with setup repair; clock tree twice with hold repair (stopped; no database),-63.1 after repair (-308.2 after the tree before repair),-116.9,-48.3 when hold repair stalled,,not run,344297 in synthesis (307997 without buffers and ties),,46.8 (flow report after placement),place_7.rst
