@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P15 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P17 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -285,5 +285,29 @@ fixed.
        536.6 ps at 969 endpoints, the worst on the data inputs of the
        configuration crossing's registers.
      - high
-     - Open, not yet diagnosed.
-     - Sign-off timing in ``shift`` on ``route-2``.
+     - Fixed in the shift constraints. The shift mode had no exceptions for
+       the paths between ``clk`` and ``pclk``, so their hold was judged
+       against the core tree's full insertion delay. No chain crosses the
+       domains, and with ``scan_en`` at 1 every scan flop takes its chain
+       input, so hold on those paths is not checked in ``shift``.
+     - The whole sign-off run on ``route-2`` with the new constraints: the
+       shift hold misses are the ports and skid registers of ``func``
+       (-128.9 ps at SS), none at the crossing.
+   * - P16
+     - ``place-7``: hold repair after the tree took the total from -43.1 ns
+       to -0.35 ns and then added a buffer an iteration with no gain, with
+       the scan input of a lane 3 start-window flop stuck at -48.3 ps. Its
+       ``-max_iterations`` did not stop it.
+     - high
+     - Open. A run that needs the tree leaves hold to the routed ECO until
+       the stuck endpoint is understood.
+     - ``place-7`` (two attempts, both stopped).
+   * - P17
+     - ``route-2``: sign-off's RTL comparison fails on 384 registers of the
+       frame unit's window array, whose flip-flops synthesis names as two
+       256-bit words instead of 16 entries of 32 bits.
+     - high
+     - Open. Our reading is that the comparison pairs the wrong bits, which
+       is not yet proved. The fix is to keep the RTL's names through
+       synthesis.
+     - Sign-off ``rtl`` on ``route-2``.
