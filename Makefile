@@ -31,7 +31,7 @@ CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
 
 # The clock tree stage re-reads the constraints after the tree, so the SDC
 # counts among its inputs.
-INPUTS_synth := $(sort $(RTL)) $(SDC) flow/scan_swap.tcl
+INPUTS_synth := $(sort $(RTL)) $(SDC) flow/scan_swap.tcl flow/synth_arrays.tcl
 INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)

@@ -36,6 +36,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(WFE_ROOT)/flow/synth_arrays.tcl
 
 # floorplan
 # The stock stage reports take minutes each at this size. The flow writes its
