@@ -16,3 +16,4 @@ lane-size-1,0839900,0839900,synthesis (flow lane synthesis; one lane),,,,,,86036
 rtl-timing-7,ffe35b9,none,synthesis (frame alone; unwired STA at SS in the lane netlist of 83f120b),-678.5 in the lane (frame +34.5),-45.3 in the lane,not run,,not run,37939 (frame),4256 (frame),,rtl_timing_7.rst
 route-2,83f120b,55d9718,GDS (detailed route stopped after its second pass; no timing repair after synthesis),-404.5 (sign-off func SS),-1976,-128.9 (SS) and -92.2 (FF) (sign-off func),0,16400 (router); 674 LVS shorts; sign-off DRC not finished,407535 after the clock tree (fillers aside),,,route_2.rst
 rate-frames-1,4e8d0e6,none,synthesis (flow lane synthesis; one lane),,,,,,86342 per lane,9951 per lane,,rate_frames_1.rst
+rtl-check-1,4e8d0e6,20a8b17,synthesis (flow; lane and whole design; sign-off rtl on the lane netlist),,,,,,85821 per lane,9909 per lane,,rtl_check_1.rst
