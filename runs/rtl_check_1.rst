@@ -13,7 +13,7 @@ synthesis. The tool's lines::
 
 Every register that differed or had no partner belonged to the frame
 window, 32 bits of ``window_value`` and 32 bits of ``done_fast_value`` in
-each lane. The undecided registers (621) were spread over the frame stage.
+each lane. The 621 undecided registers were mostly in the frame stage.
 
 Cause
 -----
@@ -29,11 +29,13 @@ the entry and bit of the RTL. ``window_key`` is also read at a variable
 index by the start pointer, so its ports stay one entry wide and its
 flip-flops keep their names.
 
-The comparison pairs registers by name first, so the netlist's
-``window_value[1][0..31]`` were compared with the RTL's entry 1, which they
-do not hold, and 32 netlist flip-flops of each lane found no partner. The
+The comparison pairs registers by their names where it can. The netlist's
+``window_value[1][0..31]`` were therefore compared with the RTL's entry 1,
+and differed, and 32 netlist flip-flops of each lane found no partner. The
 fast-path results (``done_fast_value``) are loaded from the window, and 32 of
-their bits were left unmatched with it.
+their bits were left unmatched with it. The names were our reading of the
+failure until the change below, which renames the flip-flops and nothing
+else, cleared every miss.
 
 We checked this on one lane before the whole design. ``signoff run --only
 rtl`` was pointed at a scratch configuration whose top is ``wfe_lane``, with
@@ -56,10 +58,11 @@ memories go through the stock pass as before. The flip-flops are now
 ``window_value[0][0]`` to ``window_value[15][31]``, entry and bit, like those
 of ``window_key``. The RTL is unchanged.
 
-Mapping every array early in the same way gave the same names but cost
-1,926 cells per lane (88,268), and with the stock memory pass and
-``-nowiden`` still 946 cells (87,288), because the early pass runs before
-the logic is optimised. Mapping ``window_value`` alone saves cells instead.
+Mapping every array early also gives the right names, but it cost 1,926
+cells per lane with ``memory_collect`` and ``memory_map`` (88,268 cells) and
+946 with the memory pass and ``-nowiden`` (87,288), because the early pass
+runs before the logic is optimised. With ``window_value`` alone the lane came
+out 521 cells smaller than before.
 
 Results
 -------
@@ -99,9 +102,10 @@ a LEAD row holds back, ``{8'd0, wide, empty, overflow, error, last, first,
 2'b00, agg}``. The flag is ``part_end_known[part] && part_last_row[part] ==
 row`` for the row at the head of the result queue, and the bit is written
 only while a LEAD row is held; otherwise the upper half of the word is 0. The
-RTL has no fault there. On the lane alone all 841 macro inputs were proved
-before and after the change, so the top's undecided bit 51 is a point that
-the solver gave up on at the top level, not a difference.
+RTL has no fault there. On the lane alone, with its inputs free, all 841
+macro inputs were proved before and after the change, so the top's undecided
+bit 51 is a point that the solver left open at the top level, not a
+difference. Whether it stays open there was not checked.
 
 The whole design
 ----------------
