@@ -122,8 +122,8 @@ Not run
 
 The ``rtl`` check of the whole design on the synthesised database
 (``1_synth.odb``) was not run, on either flow. It took about 21 GB and an
-hour in the full sign-off run, and the machine had between 9 and 12 GB
-available while other runs held the rest. The top level outside the lanes
+hour in the full sign-off run, and needs 25 GB free to start, but other
+runs held the machine and never left more than 22 GB available. The top level outside the lanes
 was not compared for that reason. Its RTL is that of ``route-2`` apart
 from a package constant that only the lanes use, and the check of that run
 listed no point outside the lanes.
