@@ -215,7 +215,8 @@ scan-sim: $(SCAN_ODB)
 	SCAN_WORK=$(SCAN_WORK) scripts/scan_shift_sim.sh $(SCAN_ODB)
 
 # A placed design with two chains crossed over and one opened must fail the
-# simulation with exactly the misses in tests/cases/scan_bad.expected.
+# simulation with exactly the misses that the planting script writes from the
+# chains' lengths.
 scan-sim-bad: $(SCAN_ODB)
 	mkdir -p $(SCAN_WORK)_bad
 	WFE_ODB=$(SCAN_ODB) WFE_BAD_ODB=$(SCAN_WORK)_bad/scan_bad.odb \
@@ -224,7 +225,7 @@ scan-sim-bad: $(SCAN_ODB)
 	! SCAN_WORK=$(SCAN_WORK)_bad/sim scripts/scan_shift_sim.sh \
 	  $(SCAN_WORK)_bad/scan_bad.odb > $(SCAN_WORK)_bad/scan_shift_sim.log 2>&1
 	grep '^FAIL' $(SCAN_WORK)_bad/scan_shift_sim.log | LC_ALL=C sort -u \
-	  | diff - tests/cases/scan_bad.expected
+	  | diff - $(SCAN_WORK)_bad/scan_bad.expected
 	@echo "the scan shift simulation failed on the bad design as expected"
 
 # SLVT share, pins against the pin file, and the two outlines of the late
