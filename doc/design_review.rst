@@ -307,7 +307,10 @@ fixed.
        frame unit's window array, whose flip-flops synthesis names as two
        256-bit words instead of 16 entries of 32 bits.
      - high
-     - Open. Our reading is that the comparison pairs the wrong bits, which
-       is not yet proved. The fix is to keep the RTL's names through
-       synthesis.
-     - Sign-off ``rtl`` on ``route-2``.
+     - Fixed in synthesis. The array's ports were merged into two wide words
+       because every access has a constant address, so its flip-flops lost
+       their entry numbers. The canonicalize step keeps it unmerged
+       (``memory -nowiden``), and the comparison then pairs every bit.
+     - Sign-off ``rtl`` on the synthesised database of ``14fbab2``: 7 of 7
+       items pass for the whole design (``runs/rtl_check_1.rst``). A final
+       netlist with the change has not been judged yet.
