@@ -1,0 +1,58 @@
+Placement at the frozen RTL with the clock gates of synthesis
+=============================================================
+
+The run is ``place-8``: synthesis, floorplan and placement with setup repair
+from an empty build folder, at ``92ed777`` on 8 threads::
+
+  make place WFE_PLACE_REPAIR=1
+
+Against ``place-7`` it has the RTL changes for the throughput runs
+(``runs/rate_frames_1.rst``, ``runs/rate_partitions_1.rst``), the clock gates
+of synthesis (``runs/clock_gates_1.rst``), the scan-port buffers and the
+outline derived at the freeze, 839.7 x 167.94 um. The window array's names
+(``runs/rtl_check_1.rst``) came after it and are not in this netlist.
+
+========================================== =============
+step                                       time
+========================================== =============
+synthesis (lane and top side by side)      about 3 min
+global placement (timing and routability)  1,476 s
+repair_design                              124 s
+detailed placement and setup repair        1,557 s
+========================================== =============
+
+The flow reports 65,921 um2 of cells and macros after placement, 48.2% of the
+core.
+
+Setup at SS after detailed placement, with ideal clocks, 30 ps of
+uncertainty and 5% derate, from the flow's own report
+(``3_place_timing.rpt``):
+
+============================== ================= ================= ================
+figure                         ``place-7``       ``place-8`` before ``place-8`` after
+                               after repair      repair            repair
+============================== ================= ================= ================
+worst slack                    -63.1 ps          -211.6 ps         -50.5 ps
+total negative slack           -116.9 ns         -136.3 ns         -78.2 ns
+failing endpoints              8,693             8,779             not counted
+============================== ================= ================= ================
+
+The placement goal of -55 ps is met by 4.5 ps. The repair worked on the
+worst fifth of the failing endpoints, resized 5,092 cells (4,295 of them Vt
+swaps), inserted 125 buffers, cloned 37 cells and swapped pins on 209, and
+ended with ``RSZ-0062``.
+
+Of the worst 40 endpoints, which lie within 2 ps of each other, 24 are the
+end pointer's ``back_key``, 14 the result's ``partial1``, one the start
+pointer's ``floor_gap`` and one the start window. The worst runs from the frame's rebuild bookkeeping through
+the end pointer's step count to the back key::
+
+  Startpoint: u_lane2/u_frame/rebuild_last[2]$_SDFF_PP1_
+     437.8 v u_lane2/u_frame/_36075_/Y (AO221x2_ASAP7_75t_SL)
+     796.7 v u_lane2/u_frame/_47059_/Y (OA211x2_ASAP7_75t_SL)
+     984.0 v u_lane2/u_frame/place57362/Y (BUFx3_ASAP7_75t_L)    fanout 18
+    1099.8 ^ u_lane2/u_frame/back_key[31]$_DFFE_PP_/D
+     -50.5   slack (VIOLATED)
+
+The back aggregate's pair and quad stage, the worst in ``place-7``, is no
+longer among the worst forty.
