@@ -39,6 +39,8 @@ start::
   PASS  parasitics   3 of 3 items passed, 6900 s
   OPEN  slack        27 of 36 items passed, 6910 s
   PASS  corners      11 of 11 items passed, 6910 s
+  PASS  power        4 of 4 items passed, 12957 s
+  PASS  macros       11 of 11 items passed, 13090 s
 
 OPEN means that every failing item is on the pending list, FAIL that one is
 not.
@@ -118,15 +120,20 @@ row P15).
 ``scan_out[7]`` without a port buffer. Every scan port has a buffer from
 ``90e676d`` on.
 
-``placement``, ``grid``, ``parasitics``, ``corners``, ``crossings`` and
-``equiv`` passed.
+``placement``, ``grid``, ``parasitics``, ``corners``, ``crossings``,
+``equiv``, ``macros`` and ``power`` passed. The power check notes that its
+activity comes from a run without cell delays, so glitch power is left out,
+and that the macros' power is only what their views state, so power and IR
+drop are estimates.
 
 Not finished
 ------------
 
-When this record was written, after about three hours, the run was in the
-audit of the shift constraints (``timing/shift/SS/audit.tcl``, 182 of 920
-ports after its first hour), and ``routing``, ``power``, ``ir``, ``clocks``,
-``macros``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``
+When this record was written, after about four and a half hours, the run had
+finished the audit of the shift constraints (``timing/shift/SS/audit.tcl``,
+about two hours) and was in that of ``func``, and ``routing``, ``ir``,
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``
 and ``faults`` had no verdict. A second run with ``--only
-power,ir,clocks,macros,routing -j 2`` was started beside it.
+power,ir,clocks,macros,routing -j 2`` was started beside it after three
+hours and had given no verdict either. The run's totals (power, IR drop) are
+written only when it ends, so none is quoted here.

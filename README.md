@@ -18,71 +18,81 @@ final database).
 
 ## Status
 
-The design is **not signed off**. The flow has reached a GDS once
-(`route-2`, `runs/route_2.rst`): every stage ran from a clean build folder on
-the RTL of `83f120b`, with every timing repair after synthesis left out and
-the detailed router stopped after its second pass, with 16,400 violations.
-Sign-off judged that database in groups (`--only`), since a whole run of the
-command does not fit a working session at this size; the results and what
-was not run are in `runs/route_2.rst`. The RTL passes every functional run of
-its testbench, and one throughput segment, the 448/56 key pattern under 448
-PRECEDING, misses its figure (`tb/pending`).
+The design is **not signed off**. The RTL is **frozen at `4e8d0e6`**: later
+RTL changes name their reason (a report, a review finding or a failing test)
+in their commit. Since the freeze, the rebuild was changed for the failing
+bench run `rate_partitions` (`runs/rate_partitions_1.rst`). The outline was
+derived from the cell area at the freeze (specification, "Floorplan"): die
+839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
+the rebuild change.
 
-The main open item is the block's size. The lane's queues and operators
-were narrowed after `route-2` (`runs/lane_size_1.rst`), which took
-sign-off's count of the synthesised netlist from 349,980 to 314,090 cells,
-buffers and ties aside, against at most 150,000 and a ceiling of 100,000.
-The rest sits in the frame windows, queues and stage registers held in
-flip-flops, and only a lane rework closes it. The outline follows the cell
-area at 50% utilization, so it shrank with the cells to 869.4 x 173.88 um.
-The RTL is not frozen, because that rework is still to come. The block is
-one flat level, so there is no hierarchy to time flat. Mutants and coverage
-cannot run while a bench run misses its figure.
+The flow has reached a GDS once (`route-2`, `runs/route_2.rst`), on the RTL
+of `83f120b` and the first outline, with every timing repair after synthesis
+left out and the detailed router stopped after its second pass with 16,400
+violations. One whole `signoff run` judged it (`runs/signoff_route_2.rst`);
+the run had not ended when the session's results were taken, and the checks
+without a verdict are listed there. The figures below that name `route-2`
+are therefore of an older RTL and outline. Placement with setup repair at the
+frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
+`runs/place_8.rst`). On the placement before it (`place-7`,
+`runs/place_7.rst`) the clock tree cost about 245 ps of setup, and hold
+repair after the tree stalled (review row P16).
+
+The RTL passes every functional run of its testbench, and one throughput
+segment, the 448/56 key pattern under 448 PRECEDING, misses its figure by
+1% (`tb/pending`). While it misses, sign-off cannot run mutants or coverage.
+
+The main open item is the block's size. Narrowing the lane
+(`runs/lane_size_1.rst`) and clock gates inferred in synthesis
+(`runs/clock_gates_1.rst`) took sign-off's count from 349,980 to 268,967
+cells, buffers and ties aside, against at most 150,000 and a ceiling of
+100,000. The rest sits in the frame windows, queues and stage registers
+held in flip-flops, and only a lane rework that moves them into memories
+closes it. The block is one flat level, so there is no hierarchy to time
+flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
-tool's own lines. Bench figures are from commit `4924e89`; flow figures name
-their run, whose RTL and flow commits are in `runs/table.csv`.
+tool's own lines, and `runs/table.csv` gives each run's RTL and flow
+commits. Bench figures are from commit `fd30835`. Figures that rest on the
+SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.298 | bench `workload`, `signoff run --only lock,design,bench` at 4924e89 (3.096 at 4e8d0e6) |
-| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at 4924e89 |
-| frames of 64 rows | 2.6 | 3.250 and 3.243 | bench `rate_frames` at 4924e89 |
-| frames of 512 rows | 2.6 | 3.846 and 3.844 | bench `rate_frames` at 4924e89 (0.987 and 0.986 at 37e7c6f) |
-| frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench at 4924e89 (`runs/rate_partitions_1.rst`); no bench run yet |
-| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at 4924e89 |
-| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.688 | bench `rate_partitions` at 4924e89 (2.319 at 4e8d0e6) |
-| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.569, **missed** | bench `rate_partitions` at 4924e89 (2.111 at 4e8d0e6, `runs/rate_partitions_1.rst`) |
+| throughput, sustained workload | 2.6 rows per cycle | 3.298 | bench `workload`, `signoff run --only lock,design,bench` at fd30835 (3.096 at 4e8d0e6) |
+| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at fd30835 |
+| frames of 64 rows | 2.6 | 3.250 and 3.243 | bench `rate_frames` at fd30835 |
+| frames of 512 rows | 2.6 | 3.846 and 3.844 | bench `rate_frames` at fd30835 (0.987 and 0.986 at 37e7c6f) |
+| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at fd30835 |
+| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.688 | bench `rate_partitions` at fd30835 (2.319 at 4e8d0e6) |
+| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.569, **missed** | bench `rate_partitions` at fd30835 (2.111 at 4e8d0e6) |
+| frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench (`runs/rate_frames_1.rst`, `runs/rate_partitions_1.rst`); no bench run yet |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
-| cells (ceiling) | 100,000 | 314,090 in the synthesised netlist, buffers and ties aside, **missed** | sign-off's size check on the synthesis of 2d0c67b (at most 150,000; 349,980 at 83f120b); one lane 87,083 cells in the flow's lane synthesis of 2d0c67b, 97,742 at 83f120b (`runs/lane_size_1.rst`), 86,342 at 4e8d0e6 (`runs/rate_frames_1.rst`), 88,892 at 4924e89 (`runs/rate_partitions_1.rst`) |
-| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -143 ps, **missed** | `place-6` (RTL 609ee6e); -167 ps in `place-5`, -609 ps in `place-3` |
-| setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS); -377 ps after the tree in the flow |
-| hold at SS and FF | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; +9.6 ps after repair on an earlier placement (`cts-1`) |
+| cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed** | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 307,997 without the clock gates, 349,980 at 83f120b) |
+| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -50.5 ps, TNS -78.2 ns (met at placement) | `place-8` (RTL fd30835, new outline, clock gates of synthesis); -63.1 ps in `place-7`, -143 ps in `place-6` |
+| setup at SS, after the tree | 0 at sign-off | -308.2 ps before repair, **missed** | `place-7`, placement parasitics |
+| hold at SS and FF, after the tree | 0 | -48.3 ps when repair stalled, **missed** | `place-7` (review row P16) |
+| setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS) |
+| hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
-| utilization (cells and macros over the core) | 50% | 49.5% | `check_floorplan` in CI at d5fd90e, outline 869.4 x 173.88 um; 49.3% on `place-6` in the first outline |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 20.7 ps (SS), 15.8 ps (FF) worst; 3 SRAM clock pins 57 to 62 ps late at SS, **missed** | `clock_report` on the tree of `route-2`, placement parasitics |
-| clock insertion at the registers | | 737 ps (SS), 491 ps (FF) mean | `clock_report`, `route-2` |
+| utilization (cells and macros over the core) | 50% | 50.7% | `check_floorplan` in CI at 14fbab2, outline 839.7 x 167.94 um (49.9% at 146565e, before the rebuild change after the freeze) |
+| port registers' clock arrival, each lane | within 56 ps of the mean | CLOCK_FIG | CLOCK_RUN |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
-| scan chains | nine, flushed through | all nine pass at their counted lengths | `scan_shift_sim.sh` on the detailed placement of `place-5` (`runs/scan_shift.rst`) |
+| scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
+| RTL against the netlist (sign-off `rtl`) | proved | lane alone: pass with every register matched; whole design on `route-2`: 384 registers differ, **missed** | `runs/rtl_check_1.rst`; `runs/signoff_route_2.rst` |
+| gate-level runs (sign-off `gatesim`) | every run passes | every functional run passes on both netlists; the two throughput runs of that RTL fail as on the RTL | sign-off on `route-2` |
 | global route | no overflow | 0 overflow, M2 37.8% used | `route-2` |
 | detailed routing | no violation | 16,400 after the router's second pass, **missed** | `route-2` |
 | GDS | from a committed script | 635 MB, with the router's residue | `make final`, `route-2` |
-| placement, power grid, macros (sign-off) | pass | pass | sign-off `placement`, `grid`, `macros` on `route-2` |
-| slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer, **missed** | sign-off `electrical` on `route-2` |
-| LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off `lvs` on `route-2` |
-| DRC, routing rules (sign-off) | no violation | not finished: the runs were stopped with 93 of 346 DRC windows done; the router's own count is 16,400 | sign-off `drc`, `routing` on `route-2` |
-| IR drop, power | 3% | not run | |
-
-The sign-off figures of `route-2` come from runs of groups of checks, not
-from one whole run, and the function and logic checks, power and IR drop did
-not run on it. Figures from the SRAM macros rest on their typical-only views
-and are estimates.
+| placement, power grid, extraction, corners, crossings, netlist equivalence (sign-off) | pass | pass | sign-off on `route-2` |
+| slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer (buffered in the flow since 90e676d), **missed** | sign-off on `route-2` |
+| LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off on `route-2` |
+| DRC (sign-off, 346 of 1,729 windows) | no violation | 177 markers in 8 rules, **missed** | sign-off on `route-2` |
+| IR drop, power, routing rules, clocks, constraints audit (sign-off) | 3% IR drop | IR_FIG | IR_RUN |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores; a clean clone at d5fd90e passed all four parts in 20 min 28 s
-with a placement and a sign-off run on the same machine (45 and 46 minutes
-at 83f120b and 2a2c212 before). Its flow part places without timing, since
+four cores. Clean clones at 146565e and 14fbab2 passed all four parts in
+20 min 4 s and 22 min 27 s, with other runs on the machine. Its flow part places without timing, since
 it gates structure only.
 
 ## Using it
@@ -99,7 +109,7 @@ Icarus Verilog, GNU make, bash, bc.
 | `make check-vt`, `make check-pins`, `make check-utilization`, `make clock-report`, `make scan-sim` | our own checks on a database (`CHECK_ODB`, `CLOCK_ODB`, `SCAN_ODB`); each has a `-bad` target that must fail on a planted fault |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
 | `make picture` | a layout picture from `PICTURE_ODB` (`PICTURE_KIND=placed` for the one above, `routed` by default) |
-| `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-2` ran the stages to the GDS and sign-off in groups) |
+| `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-2` ran the stages to the GDS, and sign-off ran on it separately) |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
 
