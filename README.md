@@ -75,7 +75,8 @@ SRAM macros' typical-only views are estimates.
 | hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
 | utilization (cells and macros over the core) | 50% | 50.7% | `check_floorplan` in CI at 14fbab2, outline 839.7 x 167.94 um (49.9% at 146565e, before the rebuild change after the freeze) |
-| port registers' clock arrival, each lane | within 56 ps of the mean | CLOCK_FIG | CLOCK_RUN |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 45.8 ps (SS), 35.0 ps (FF) worst, every check of the report passes | `make clock-report` on the tree of `clock-gates-1` (fast placement, no repair; `runs/clock_gates_1.rst`); on `route-2` 20.7 and 15.8 ps with 3 SRAM clock pins 57 to 62 ps late (review row P14) |
+| clock insertion at the registers | | 898 ps (SS) mean | `clock-gates-1`; 737 ps on `route-2` without the gates of synthesis |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
@@ -88,7 +89,7 @@ SRAM macros' typical-only views are estimates.
 | slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer (buffered in the flow since 90e676d), **missed** | sign-off on `route-2` |
 | LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off on `route-2` |
 | DRC (sign-off, 346 of 1,729 windows) | no violation | 177 markers in 8 rules, **missed** | sign-off on `route-2` |
-| IR drop, power, routing rules, clocks, constraints audit (sign-off) | 3% IR drop | IR_FIG | IR_RUN |
+| IR drop, routing rules, clocks, constraint audit (sign-off) | 3% IR drop | no verdict yet | the whole run on `route-2` had not reached them when these figures were taken (`runs/signoff_route_2.rst`); `power` passed |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
 four cores. Clean clones at 146565e and 14fbab2 passed all four parts in
