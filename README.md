@@ -30,8 +30,8 @@ The flow has reached a GDS once (`route-2`, `runs/route_2.rst`), on the RTL
 of `83f120b` and the first outline, with every timing repair after synthesis
 left out and the detailed router stopped after its second pass with 16,400
 violations. One whole `signoff run` judged it (`runs/signoff_route_2.rst`);
-the run had not ended when the session's results were taken, and the checks
-without a verdict are listed there. The figures below that name `route-2`
+the run had not ended when these figures were taken, and the checks without
+a verdict are listed there. The figures below that name `route-2`
 are therefore of an older RTL and outline. Placement with setup repair at the
 frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
 `runs/place_8.rst`). On the placement before it (`place-7`,
@@ -39,8 +39,8 @@ frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
 repair after the tree stalled (review row P16).
 
 The RTL passes every functional run of its testbench, and one throughput
-segment, the 448/56 key pattern under 448 PRECEDING, misses its figure by
-1% (`tb/pending`). While it misses, sign-off cannot run mutants or coverage.
+segment, the 448/56 key pattern under 448 PRECEDING, misses its figure with
+2.569 rows per cycle against 2.6 (`tb/pending`). While it misses, sign-off cannot run mutants or coverage.
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
