@@ -56,3 +56,49 @@ the end pointer's step count to the back key::
 
 The back aggregate's pair and quad stage, the worst in ``place-7``, is no
 longer among the worst forty.
+
+Clock tree
+----------
+
+``make cts`` with no repair after the tree (``WFE_CTS_SETUP_REPAIR=0
+WFE_CTS_HOLD_REPAIR=0``) took 17 minutes, and ``make clock-report`` then
+read the tree with placement parasitics at the slow corner. The lane gates'
+registers came out unbalanced between the lanes::
+
+  [INFO FLW-0211] lane 0 gated registers 8995, mean arrival 817.9 ps
+  [INFO FLW-0211] lane 1 gated registers 8995, mean arrival 883.0 ps
+  [INFO FLW-0211] lane 2 gated registers 8995, mean arrival 828.4 ps
+  [INFO FLW-0211] lane 3 gated registers 8995, mean arrival 839.0 ps
+
+and the port registers miss the 5% limit in every lane, lane 1 the most::
+
+  FAIL slow lane 0 port registers within 55.6 ps of the mean (mean 795.7 ps, worst 58.2 ps)
+  FAIL slow lane 1 port registers within 55.6 ps of the mean (mean 795.7 ps, worst 69.4 ps)
+  registers on clk 36126, min 559.8 ps, mean 787.8 ps, max 937.0 ps, skew 377.2 ps
+
+Every SRAM clock pin now lies within the report's limit of its lane's
+registers (the worst, lane 0's delay buffer, +46.6 ps), so review row P14 did
+not recur on this tree. The fast corner was not reported, because the make
+target stops at the first failing corner.
+
+With the tree, before any repair, setup at SS is -358.3 ps (TNS -629.8 ns)
+and hold -304.5 ps. Both worst groups are new with the clock gates of
+synthesis:
+
+- Setup: the enables of the inferred gates (``ICGx1_ASAP7_75t_R/ENA``). A
+  gate stands near the root of its lane's tree and so sees the clock early,
+  while its enable is launched by registers at the leaves, and the clock
+  gating check loses that difference::
+
+    u_lane1/u_frame/_67246_/ENA (ICGx1_ASAP7_75t_R) 1719.85 2078.13 -358.28 (VIOLATED)
+
+- Hold: scan inputs between registers on branches of different depth, the
+  configuration slot of lane 1 into its current-row registers and the APB
+  register file's chain, for example
+  ``u_lane1/u_config/slot_config[129]`` to ``u_lane1/u_current/row_config[51]/SI``.
+
+What the tree needs next: inferred gates placed or cloned next to their
+registers, so that the gating check sees the clock where the registers do;
+the lanes' gated trees balanced to one another; scan chains ordered by clock
+branch as well as by place, or hold buffers on the chain. None of these is
+made, and no repair, global route or routing ran on this placement.

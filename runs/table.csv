@@ -20,4 +20,4 @@ clock-gates-1,90e676d,99b5beb,clock tree without repair (fast global placement; 
 rate-partitions-1,4924e89,none,synthesis (flow lane synthesis; one lane; unwired STA at SS of the lane netlist),-336.8 in the lane (frame +114.7),-32.5 in the lane,not run,,not run,88892 per lane,10254 per lane,,rate_partitions_1.rst
 place-7,37e7c6f,ac4923a,detailed placement with setup repair; clock tree twice with hold repair (stopped; no database),-63.1 after repair (-308.2 after the tree before repair),-116.9,-48.3 when hold repair stalled,,not run,344297 in synthesis (307997 without buffers and ties),,46.8 (flow report after placement),place_7.rst
 rtl-check-1,4e8d0e6,20a8b17,synthesis (flow; lane and whole design; sign-off rtl on the lane netlist),,,,,,85821 per lane,9909 per lane,,rtl_check_1.rst
-place-8,fd30835,92ed777,detailed placement with setup repair,-50.5 after repair (-211.6 before),-78.2,not run,,not run,,,48.2 (flow report after placement),place_8.rst
+place-8,fd30835,92ed777,clock tree without repair (placement with setup repair),-50.5 after placement repair (-211.6 before; -358.3 after the tree),-78.2 after placement repair,-304.5 after the tree before repair,,not run,,,48.2 (flow report after placement),place_8.rst
