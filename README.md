@@ -34,9 +34,11 @@ the run had not ended when these figures were taken, and the checks without
 a verdict are listed there. The figures below that name `route-2`
 are therefore of an older RTL and outline. Placement with setup repair at the
 frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
-`runs/place_8.rst`). On the placement before it (`place-7`,
-`runs/place_7.rst`) the clock tree cost about 245 ps of setup, and hold
-repair after the tree stalled (review row P16).
+`runs/place_8.rst`). Its clock tree, built without repair, misses the port
+registers' 5% limit in every lane, and the clock gates of synthesis, which
+stand near the root of each lane's tree, miss their enable check by up to
+358 ps. On the placement before (`place-7`, `runs/place_7.rst`) hold repair
+after the tree stalled (review row P16).
 
 The RTL passes every functional run of its testbench, and one throughput
 segment, the 448/56 key pattern under 448 PRECEDING, misses its figure with
@@ -69,14 +71,14 @@ SRAM macros' typical-only views are estimates.
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
 | cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed** | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 307,997 without the clock gates, 349,980 at 83f120b) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -50.5 ps, TNS -78.2 ns (met at placement) | `place-8` (RTL fd30835, new outline, clock gates of synthesis); -63.1 ps in `place-7`, -143 ps in `place-6` |
-| setup at SS, after the tree | 0 at sign-off | -308.2 ps before repair, **missed** | `place-7`, placement parasitics |
-| hold at SS and FF, after the tree | 0 | -48.3 ps when repair stalled, **missed** | `place-7` (review row P16) |
+| setup at SS, after the tree | 0 at sign-off | -358.3 ps before repair, at the enables of the clock gates of synthesis, **missed** | `place-8`, placement parasitics; -308.2 ps in `place-7` |
+| hold at SS and FF, after the tree | 0 | -304.5 ps (SS) before repair, on scan inputs between clock branches, **missed** | `place-8`; in `place-7` repair reached -48.3 ps and stalled (review row P16) |
 | setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS) |
 | hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
 | utilization (cells and macros over the core) | 50% | 50.7% | `check_floorplan` in CI at 14fbab2, outline 839.7 x 167.94 um (49.9% at 146565e, before the rebuild change after the freeze) |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 45.8 ps (SS), 35.0 ps (FF) worst, every check of the report passes | `make clock-report` on the tree of `clock-gates-1` (fast placement, no repair; `runs/clock_gates_1.rst`); on `route-2` 20.7 and 15.8 ps with 3 SRAM clock pins 57 to 62 ps late (review row P14) |
-| clock insertion at the registers | | 898 ps (SS) mean | `clock-gates-1`; 737 ps on `route-2` without the gates of synthesis |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 58.2 to 69.4 ps (SS) worst by lane, **missed**; every SRAM clock pin within its limit | `make clock-report` on the tree of `place-8` (no repair, placement parasitics; fast corner not reported); 45.8 ps (SS) on the fast placement of `clock-gates-1` |
+| clock insertion at the registers | | 787.8 ps (SS) mean, 559.8 to 937.0 ps | `place-8` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
