@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P17 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P18 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -86,8 +86,10 @@ fixed.
      - high
      - Unloaded trunk to the middle of the strip, then a balanced two-level
        H to one tap per lane.
-     - Skew at the port registers after clock tree synthesis, in the sign-off
-       timing checks. Not run yet: the block has not been through CTS.
+     - ``make clock-report`` after the tree. Passed on the trees of
+       ``route-1``, ``route-2`` and ``clock-gates-1`` (worst 45.8 ps at SS).
+       Failed on the tree of ``place-8`` (58.2 to 69.4 ps at SS), where the
+       lanes' gated trees came out up to 65 ps apart. Open.
    * - S1
      - Rows of a partition whose indices are not consecutive: every result
        after the break carries the expected index, not the row's own.
@@ -314,3 +316,12 @@ fixed.
      - Sign-off ``rtl`` on the synthesised database of ``14fbab2``: 7 of 7
        items pass for the whole design (``runs/rtl_check_1.rst``). A final
        netlist with the change has not been judged yet.
+   * - P18
+     - ``place-8``: after the tree the enable checks of the clock gates of
+       synthesis miss setup by up to 358 ps at SS. Each gate stands near the
+       root of its lane's tree, so its clock arrives early, while the
+       registers that launch its enable sit at the leaves.
+     - high
+     - Open. The gates must be placed or cloned next to their registers, so
+       that the check sees the clock where the registers do.
+     - The tree of ``place-8`` (``runs/place_8.rst``).
