@@ -78,8 +78,10 @@ and the port registers miss the 5% limit in every lane, lane 1 the most::
 
 Every SRAM clock pin now lies within the report's limit of its lane's
 registers (the worst, lane 0's delay buffer, +46.6 ps), so review row P14 did
-not recur on this tree. The fast corner was not reported, because the make
-target stops at the first failing corner.
+not recur on this tree. The make target stops at the first failing corner, so the
+fast corner was reported by the same script in a session of its own. It
+passes, 49.9 to 53.6 ps off a mean of 530.9 ps, with every register between
+380.5 and 630.2 ps.
 
 With the tree, before any repair, setup at SS is -358.3 ps (TNS -629.8 ns)
 and hold -304.5 ps. Both worst groups are new with the clock gates of

@@ -77,8 +77,8 @@ SRAM macros' typical-only views are estimates.
 | hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
 | utilization (cells and macros over the core) | 50% | 50.7% | `check_floorplan` in CI at 14fbab2, outline 839.7 x 167.94 um (49.9% at 146565e, before the rebuild change after the freeze) |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 58.2 to 69.4 ps (SS) worst by lane, **missed**; every SRAM clock pin within its limit | `make clock-report` on the tree of `place-8` (no repair, placement parasitics; fast corner not reported); 45.8 ps (SS) on the fast placement of `clock-gates-1` |
-| clock insertion at the registers | | 787.8 ps (SS) mean, 559.8 to 937.0 ps | `place-8` |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 58.2 to 69.4 ps (SS) worst by lane, **missed**; 49.9 to 53.6 ps (FF); every SRAM clock pin within its limit | `clock_report.tcl` on the tree of `place-8` (no repair, placement parasitics), one corner a session; 45.8 ps (SS) on the fast placement of `clock-gates-1` |
+| clock insertion at the registers | | 787.8 ps (SS) and 520.8 ps (FF) mean | `place-8` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
