@@ -111,7 +111,7 @@ Icarus Verilog, GNU make, bash, bc.
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC, pin file) |
 | `make check-vt`, `make check-pins`, `make check-utilization`, `make clock-report`, `make scan-sim` | our own checks on a database (`CHECK_ODB`, `CLOCK_ODB`, `SCAN_ODB`); each has a `-bad` target that must fail on a planted fault |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
-| `make picture` | a layout picture from `PICTURE_ODB` (`PICTURE_KIND=placed` for the one above, `routed` by default) |
+| `make picture` | a layout picture from `PICTURE_ODB` (`routed` by default, as above; `PICTURE_KIND=placed` for the cell density, as in `runs/wfe_placed.png`) |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-2` ran the stages to the GDS, and sign-off ran on it separately) |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
