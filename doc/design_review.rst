@@ -318,10 +318,13 @@ fixed.
        netlist with the change has not been judged yet.
    * - P18
      - ``place-8``: after the tree the enable checks of the clock gates of
-       synthesis miss setup by up to 358 ps at SS. Each gate stands near the
-       root of its lane's tree, so its clock arrives early, while the
-       registers that launch its enable sit at the leaves.
+       synthesis miss setup by up to 358 ps at SS. A gate's clock leads its
+       registers by the delay of its own branch (the worst by 321.7 ps
+       against the register that launches its enable), and the worst enable
+       path is 1,105 ps long. Synthesis infers gates without regard to the
+       enable's depth.
      - high
-     - Open. The gates must be placed or cloned next to their registers, so
-       that the check sees the clock where the registers do.
+     - Open. Gates on enables too deep for the check must not be inferred,
+       or those enables must be registered a cycle ahead where the RTL
+       allows.
      - The tree of ``place-8`` (``runs/place_8.rst``).

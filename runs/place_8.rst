@@ -87,20 +87,30 @@ With the tree, before any repair, setup at SS is -358.3 ps (TNS -629.8 ns)
 and hold -304.5 ps. Both worst groups are new with the clock gates of
 synthesis:
 
-- Setup: the enables of the inferred gates (``ICGx1_ASAP7_75t_R/ENA``). A
-  gate stands near the root of its lane's tree and so sees the clock early,
-  while its enable is launched by registers at the leaves, and the clock
-  gating check loses that difference::
+- Setup: the enables of the inferred gates (``ICGx1_ASAP7_75t_R/ENA``). The
+  worst gate's clock pin sees the clock at 650.9 ps, 321.7 ps before the
+  register that launches its enable (972.6 ps), and the enable path itself
+  is 1,105 ps long::
 
-    u_lane1/u_frame/_67246_/ENA (ICGx1_ASAP7_75t_R) 1719.85 2078.13 -358.28 (VIOLATED)
+    Startpoint: u_lane1/u_frame/start_threshold[1]$_DFFE_PP_
+    Endpoint: u_lane1/u_frame/_67246_ (rising clock gating-check end-point clocked by clk)
+       972.6   clock network delay (propagated)
+      2078.1 ^ u_lane1/u_frame/_67246_/ENA (ICGx1_ASAP7_75t_R)
+       650.9   clock network delay (propagated)
+       -87.5   library setup time
+      -358.3   slack (VIOLATED)
+
+  A gate's clock must lead its registers by the delay of its own branch, so
+  its enable has a cycle less that branch and the gate's setup. Synthesis
+  infers gates without looking at the enable's depth.
 
 - Hold: scan inputs between registers on branches of different depth, the
   configuration slot of lane 1 into its current-row registers and the APB
   register file's chain, for example
   ``u_lane1/u_config/slot_config[129]`` to ``u_lane1/u_current/row_config[51]/SI``.
 
-What the tree needs next: inferred gates placed or cloned next to their
-registers, so that the gating check sees the clock where the registers do;
+What the tree needs next: no inferred gate on an enable too deep for the
+gating check (or the enable registered a cycle ahead where the RTL allows);
 the lanes' gated trees balanced to one another; scan chains ordered by clock
 branch as well as by place, or hold buffers on the chain. None of these is
 made, and no repair, global route or routing ran on this placement.

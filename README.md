@@ -35,9 +35,9 @@ a verdict are listed there. The figures below that name `route-2`
 are therefore of an older RTL and outline. Placement with setup repair at the
 frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
 `runs/place_8.rst`). Its clock tree, built without repair, misses the port
-registers' 5% limit in every lane, and the clock gates of synthesis, which
-stand near the root of each lane's tree, miss their enable check by up to
-358 ps. On the placement before (`place-7`, `runs/place_7.rst`) hold repair
+registers' 5% limit in every lane, and the enable checks of the clock gates of
+synthesis miss by up to 358 ps, since a gate's clock leads its registers
+and some enables are deep. On the placement before (`place-7`, `runs/place_7.rst`) hold repair
 after the tree stalled (review row P16).
 
 The RTL passes every functional run of its testbench, and one throughput
