@@ -31,18 +31,20 @@ of `83f120b` and the first outline, with every timing repair after synthesis
 left out and the detailed router stopped after its second pass with 16,400
 violations. One whole `signoff run` judged it (`runs/signoff_route_2.rst`);
 the run had not ended when these figures were taken, and the checks without
-a verdict are listed there. The figures below that name `route-2`
-are therefore of an older RTL and outline. Placement with setup repair at the
+a verdict are listed there. The figures below that name `route-2` are
+therefore of an older RTL and outline. Placement with setup repair at the
 frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
 `runs/place_8.rst`). Its clock tree, built without repair, misses the port
-registers' 5% limit in every lane, and the enable checks of the clock gates of
-synthesis miss by up to 358 ps, since a gate's clock leads its registers
-and some enables are deep. On the placement before (`place-7`, `runs/place_7.rst`) hold repair
-after the tree stalled (review row P16).
+registers' 5% limit at SS in every lane, and the enable checks of the clock
+gates of synthesis miss by up to 358 ps, since a gate's clock leads its
+registers and some enables are deep (review row P18). On the placement
+before (`place-7`, `runs/place_7.rst`) hold repair after the tree stalled
+(review row P16).
 
 The RTL passes every functional run of its testbench, and one throughput
 segment, the 448/56 key pattern under 448 PRECEDING, misses its figure with
-2.569 rows per cycle against 2.6 (`tb/pending`). While it misses, sign-off cannot run mutants or coverage.
+2.569 rows per cycle against 2.6 (`tb/pending`). While it misses, sign-off
+cannot run mutants or coverage.
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
@@ -82,12 +84,12 @@ SRAM macros' typical-only views are estimates.
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
-| RTL against the netlist (sign-off `rtl`) | proved | lane alone: pass with every register matched; whole design on `route-2`: 384 registers differ, **missed** | `runs/rtl_check_1.rst`; `runs/signoff_route_2.rst` |
+| RTL against the netlist (sign-off `rtl`) | proved | pass on the whole design's synthesised database (7 of 7 items; 8 of 113,434 points on random cycles); on the final netlist of `route-2` 384 registers differ by name, **missed** | synthesis of 14fbab2 (`runs/rtl_check_1.rst`); `runs/signoff_route_2.rst`, before the names were kept |
 | gate-level runs (sign-off `gatesim`) | every run passes | every functional run passes on both netlists; the two throughput runs of that RTL fail as on the RTL | sign-off on `route-2` |
 | global route | no overflow | 0 overflow, M2 37.8% used | `route-2` |
 | detailed routing | no violation | 16,400 after the router's second pass, **missed** | `route-2` |
 | GDS | from a committed script | 635 MB, with the router's residue | `make final`, `route-2` |
-| placement, power grid, extraction, corners, crossings, netlist equivalence (sign-off) | pass | pass | sign-off on `route-2` |
+| placement, power grid, macros, extraction, corners, crossings, netlist equivalence, power (sign-off) | pass | pass | sign-off on `route-2` |
 | slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer (buffered in the flow since 90e676d), **missed** | sign-off on `route-2` |
 | LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off on `route-2` |
 | DRC (sign-off, 346 of 1,729 windows) | no violation | 177 markers in 8 rules, **missed** | sign-off on `route-2` |
@@ -95,8 +97,8 @@ SRAM macros' typical-only views are estimates.
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
 four cores. Clean clones at 146565e and 14fbab2 passed all four parts in
-20 min 4 s and 22 min 27 s, with other runs on the machine. Its flow part places without timing, since
-it gates structure only.
+20 min 4 s and 22 min 27 s, with other runs on the machine. Its flow part
+places without timing, since it gates structure only.
 
 ## Using it
 
