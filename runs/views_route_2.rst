@@ -8,9 +8,10 @@ of an older RTL and outline than main's and of a database with the router's
 residue, so they show that the targets work and what they cost, not a
 design to hand off.
 
-The Makefile's pin-file rule depends on the placement, whose databases of
-that run had been cleared, so make began to place the design again. That
-was stopped, and ``make -k`` went on with the other views.
+The GDS copy's rule reaches back through the stage databases, and make
+judged that run's placement out of date against its stage stamp. It cleared
+the placement databases and began to place the design again. That was
+stopped, and ``make -k`` went on with the other views.
 
 ======================= ============ ============================================
 view                    size         time
@@ -28,7 +29,6 @@ The slow model is one cell ``wfe`` of 79,015.7 um2 with 932 pins and 1,350
 timing groups, written in a session of its own from the constraints without
 ``set_driving_cell`` (``wfe_model.sdc``), as is the fast one.
 
-Not run: the GDS copy, the pin file and the SDC copy (``make -k`` stopped
-at the pin file's placement rule), and any check of the views against the
-database (a top-level timing run with the Liberty views, or a LEF
-comparison).
+The pin file (90 kB) and the SDC were copied. Not made: the GDS copy.
+Not run: any check of the views against the database (a top-level timing run
+with the Liberty views, or a LEF comparison).

@@ -93,7 +93,7 @@ SRAM macros' typical-only views are estimates.
 | slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer (buffered in the flow since 90e676d), **missed** | sign-off on `route-2` |
 | LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off on `route-2` |
 | DRC (sign-off, 346 of 1,729 windows) | no violation | 177 markers in 8 rules, **missed** | sign-off on `route-2` |
-| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin file | LEF abstract, netlists, SPEF and Liberty for the slow and fast corners, one corner a session; GDS, pin file and SDC copies not made | `make views` on `route-2` (`runs/views_route_2.rst`) |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin file | LEF abstract, netlists, SPEF and Liberty for the slow and fast corners (one corner a session), pin file and SDC; the GDS copy not made | `make views` on `route-2` (`runs/views_route_2.rst`) |
 | IR drop, routing rules, clocks, constraint audit (sign-off) | 3% IR drop | no verdict yet | the whole run on `route-2` had not reached them when these figures were taken (`runs/signoff_route_2.rst`); `power` passed |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
