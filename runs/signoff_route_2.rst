@@ -129,11 +129,14 @@ drop are estimates.
 Not finished
 ------------
 
-When this record was written, after about four and a half hours, the run had
-finished the audit of the shift constraints (``timing/shift/SS/audit.tcl``,
-about two hours) and was in that of ``func``, and ``routing``, ``ir``,
+When this record was written, five hours and seven minutes into the run,
+it had finished the audit of the shift constraints
+(``timing/shift/SS/audit.tcl``, about two hours) and was in the second
+phase of that of ``func`` (120 of 920 ports), and ``routing``, ``ir``,
 ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``
 and ``faults`` had no verdict. A second run with ``--only
-power,ir,clocks,macros,routing -j 2`` was started beside it after three
-hours and had given no verdict either. The run's totals (power, IR drop) are
-written only when it ends, so none is quoted here.
+power,ir,clocks,macros,routing -j 2``, started after three hours, was
+stopped after an hour and a half without a verdict, since it had to time
+every corner again first. The run's totals (power, IR drop) are written
+only when it ends, so none is quoted here. At this size a whole run takes
+longer than a working session, mostly in the constraint audits.
