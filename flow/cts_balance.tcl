@@ -83,6 +83,15 @@ foreach entry $::wfe_sram_clock_pins {
 # buffers at its root: first each lane's own branches to its gated
 # registers, then the free branches to the lane's mean.
 
+# a branch's head is a buffer or a clock gate
+proc wfe_head_net { head } {
+  set output [$head findITerm Y]
+  if { $output == "NULL" } {
+    set output [$head findITerm GCLK]
+  }
+  return [$output getNet]
+}
+
 proc wfe_delay { name branch count } {
   set head [dict get $branch head]
   lassign [$head getLocation] x y
@@ -90,7 +99,7 @@ proc wfe_delay { name branch count } {
   for { set i 0 } { $i < $count } { incr i } {
     set buffer ${name}_delay_[expr {[dict get $branch added] + $i}]
     insert_buffer -buffer_cell $::wfe_delay_buffer \
-      -net [wfe_net [[$head findITerm Y] getNet]] \
+      -net [wfe_net [wfe_head_net $head]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $buffer -net_name $buffer
   }
@@ -99,7 +108,7 @@ proc wfe_delay { name branch count } {
 }
 
 proc wfe_branch { head target } {
-  set pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet] 1]]]
+  set pins [concat {*}[dict values [wfe_leaves [wfe_head_net $head] 1]]]
   set before [wfe_mean_arrival $pins]
   return [dict create head $head target $target pins $pins before $before \
     arrival $before added 0 step 0.0]
@@ -178,12 +187,16 @@ foreach tap $::wfe_tap_nets {
 }
 wfe_balance $branches
 
+proc wfe_is_lane_gate { inst } {
+  return [string match */u_lane_gate/* [$inst getName]]
+}
+
 set lane_means {}
 set lane 0
 foreach tap $::wfe_tap_nets {
   set pins {}
   foreach iterm [[$block findNet $tap] getITerms] {
-    if { [$iterm isInputSignal] && [wfe_is_clock_gate [$iterm getInst]] } {
+    if { [$iterm isInputSignal] && [wfe_is_lane_gate [$iterm getInst]] } {
       set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
       lappend pins {*}[concat {*}[dict values [wfe_leaves $gated_net 1]]]
     }
@@ -196,5 +209,22 @@ foreach tap $::wfe_tap_nets {
 set branches {}
 dict for {name lane} $::wfe_free_buffers {
   dict set branches $name [wfe_branch [$block findInst $name] [dict get $lane_means $lane]]
+}
+
+# Gates of synthesis on the free clock (the lane configuration's) stand at the
+# tap with a shallow tree of their own. In place-8 their registers arrived
+# about 260 ps ahead of the lane's, and the configuration's paths into the
+# lane then missed hold by up to 304 ps, so they are delayed behind the gate.
+set lane 0
+foreach tap $::wfe_tap_nets {
+  set count 0
+  foreach iterm [[$block findNet $tap] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [wfe_is_clock_gate $inst] && ![wfe_is_lane_gate $inst] } {
+      dict set branches clk_gate_lane${lane}_$count [wfe_branch $inst [dict get $lane_means $lane]]
+      incr count
+    }
+  }
+  incr lane
 }
 wfe_balance $branches
