@@ -37,13 +37,15 @@ INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
 INPUTS_route := $(SDC) flow/grt_pre.tcl
+INPUTS_eco := $(SDC) flow/eco.tcl
 
 # settings that can come from the command line
 VARS_place := WFE_PLACE_REPAIR
 VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
 VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
+VARS_eco := WFE_ECO_SETUP WFE_ECO_HOLD
 
-.PHONY: all synth floorplan place cts route final ci-flow ci-place ci-check \
+.PHONY: all synth floorplan place cts route final eco ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
 all: place
 
@@ -73,6 +75,7 @@ NEXT_SECTION_floorplan := placement
 NEXT_SECTION_place := clock tree
 NEXT_SECTION_cts := routing
 NEXT_SECTION_route := end of file
+NEXT_SECTION_eco := end of file
 
 # Synthesis in two parts that run side by side: one lane, and the top with
 # the lane as a black box. The four lanes then share one netlist module and
@@ -166,6 +169,24 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
+
+# Timing ECO on the routed database: repair on extracted parasitics, an
+# incremental route of the changed nets, then the final report and GDS of the
+# result in a flow variant of its own.
+WFE_ECO_SETUP ?= 1
+WFE_ECO_HOLD ?= 1
+ECO_RESULTS := $(WORK)/results/asap7/wfe/eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.cfg
+	rm -rf $(ECO_RESULTS)
+	WFE_ECO_RESULTS=$(ECO_RESULTS) WFE_ECO_SETUP=$(WFE_ECO_SETUP) \
+	  WFE_ECO_HOLD=$(WFE_ECO_HOLD) $(call RUN,flow/eco.tcl,7_eco)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Checks on the globally placed design after repair_design, run with the
 # flow's settings. Without the buffers that repair adds, the utilization

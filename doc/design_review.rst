@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P18 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P19 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -324,7 +324,24 @@ fixed.
        path is 1,105 ps long. Synthesis infers gates without regard to the
        enable's depth.
      - high
-     - Open. Gates on enables too deep for the check must not be inferred,
-       or those enables must be registered a cycle ahead where the RTL
-       allows.
-     - The tree of ``place-8`` (``runs/place_8.rst``).
+     - Fix in synthesis, not yet measured after a tree. Of 431 gates, 112
+       missed the check, 40 by more than 100 ps, all on enables that come
+       from the pointers' compare chains, the rebuild bookkeeping or the
+       partition table. Twenty register groups whose gates missed by more
+       than 60 ps in some lane keep their enable muxes (``dffunmap
+       -ce-only`` ahead of ``clockgate``). The gates that missed by less are
+       left to repair after the tree.
+     - The tree of ``place-8`` (``runs/place_8.rst``); ``place-9`` for the
+       fix.
+   * - P19
+     - ``place-8``: after the tree the lane configuration's registers, behind
+       gates of synthesis on the free clock, are clocked about 260 ps ahead
+       of the lane's registers (558 against 954 ps at SS for the worst
+       pair), and hold from them into the lane misses by up to 304.5 ps. The
+       branch balancing treated only the lane gate's own registers and the
+       free branches.
+     - high
+     - Fix in the tree script, not yet measured. The gates of synthesis at a
+       lane's tap are delayed behind their output to the lane's mean
+       arrival, which now counts the lane gate's registers only.
+     - The tree of ``place-8``; ``place-9`` for the fix.

@@ -4,11 +4,14 @@ design = "design.json"
 # About 400,000 cells: every tool gets four times its usual time.
 patience = 4
 
-# ORFS results of the base outline
+# ORFS results: the routed design (base) or its timing ECO (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/wfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/wfe/base/6_final.odb"
-gds = "build/flow/results/asap7/wfe/base/6_final.gds"
+odb = "build/flow/results/asap7/wfe/$variant/6_final.odb"
+gds = "build/flow/results/asap7/wfe/$variant/6_final.gds"
 
 # modes
 [[mode]]

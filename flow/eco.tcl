@@ -1,0 +1,125 @@
+# Timing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set eco_dir $::env(WFE_ECO_RESULTS)
+file mkdir $eco_dir
+
+# constraints with the tree's port budgets
+set ::clock_tree_built 1
+read_sdc $::env(WFE_CTS_SDC)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics, one file for both corners
+# The kit's extraction rules have a single model, so both corners read the
+# same SPEF.
+set spef [file join $eco_dir before.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc wfe_report { label } {
+  puts "Timing $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      report_checks -corner $corner -path_delay $delay -group_path_count 3 \
+        -endpoint_path_count 1 -format end
+    }
+  }
+}
+wfe_report "before the ECO"
+
+# net signatures
+# A net whose pins change must lose its wires, or the router keeps them.
+proc wfe_net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend pins [$iterm getName] [[[$iterm getInst] getMaster] getName] $x $y
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [wfe_net_signatures]
+set before_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] $x $y]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+if { $::env(WFE_ECO_SETUP) } {
+  repair_timing -setup -repair_tns 20 -setup_margin 0
+}
+if { $::env(WFE_ECO_HOLD) } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+}
+
+# Only the new and resized cells move in legalisation.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if { [dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] $x $y] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 240 "ECO placement: [check_placement -verbose]"
+
+# wires of changed nets
+set after [wfe_net_signatures]
+set changed 0
+dict for {name pins} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+utl::info FLW 241 "$changed nets changed in the ECO"
+global_route -end_incremental
+
+# detailed route of the changed nets
+set route_args [list -output_drc [file join $eco_dir route_drc.rpt] -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# timing after the ECO, extracted again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $eco_dir after.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+wfe_report "after the ECO"
+
+write_db [file join $eco_dir 6_1_fill.odb]
