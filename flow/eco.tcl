@@ -102,6 +102,59 @@ dict for {name pins} $after {
   }
 }
 utl::info FLW 241 "$changed nets changed in the ECO"
+
+# New and moved cells can sit under the wires of nets that did not change,
+# and the router then fails on those nets' pins. Nets whose guides reach
+# within a micron of such a cell lose their wires too.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {10 * $dbu}]
+set margin $dbu
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if { [dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] $x $y] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for { set bx [expr {[lindex $area 0] / $bin}] } { $bx <= [lindex $area 2] / $bin } { incr bx } {
+    for { set by [expr {[lindex $area 1] / $bin}] } { $by <= [lindex $area 3] / $bin } { incr by } {
+      dict lappend boxes $bx,$by $area
+    }
+  }
+}
+set covered 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } continue
+  set hit 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    for { set bx [expr {$x0 / $bin}] } { !$hit && $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr {$y0 / $bin}] } { !$hit && $by <= $y1 / $bin } { incr by } {
+        if { ![dict exists $boxes $bx,$by] } continue
+        foreach area [dict get $boxes $bx,$by] {
+          lassign $area ax0 ay0 ax1 ay1
+          if { $x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0 } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if { $hit } break
+  }
+  if { $hit } {
+    odb::dbWire_destroy [$net getWire]
+    incr covered
+  }
+}
+utl::info FLW 242 "$covered unchanged nets near new or moved cells rerouted"
 global_route -end_incremental
 
 # detailed route of the changed nets
