@@ -111,21 +111,25 @@ proc wfe_branch { head target } {
   set pins [concat {*}[dict values [wfe_leaves [wfe_head_net $head] 1]]]
   set before [wfe_mean_arrival $pins]
   return [dict create head $head target $target pins $pins before $before \
-    arrival $before added 0 step 0.0]
+    arrival $before added 0]
 }
 
-# One trial buffer on every branch gives the step, then each branch gets
-# the rest at once. Each round needs a parasitics estimate of a minute.
+# One trial buffer on every branch gives the step, then each round adds part
+# of what is still short, never past the target. The first buffer adds less
+# than the later ones, so a step taken from it alone overshot the target by
+# up to 91 ps in place-9. Each round needs a parasitics estimate of a minute.
 proc wfe_balance { branches } {
-  for { set round 0 } { $round < 3 } { incr round } {
+  for { set round 0 } { $round < 5 } { incr round } {
     set changed 0
     dict for {name branch} $branches {
       set short [expr {[dict get $branch target] - [dict get $branch arrival]}]
-      set step [dict get $branch step]
+      set added [dict get $branch added]
       if { $round == 0 } {
         set count [expr {$short > 0 ? 1 : 0}]
-      } elseif { $step > 0 } {
-        set count [expr {int(round($short / $step))}]
+      } elseif { $added > 0 } {
+        set step [expr {([dict get $branch arrival] - [dict get $branch before]) / $added}]
+        set share [expr {$round < 4 ? 0.6 : 1.0}]
+        set count [expr {$step > 0 ? int(floor($share * $short / $step)) : 0}]
       } else {
         set count 0
       }
@@ -137,11 +141,7 @@ proc wfe_balance { branches } {
     if { !$changed } break
     estimate_parasitics -placement
     dict for {name branch} $branches {
-      set now [wfe_mean_arrival [dict get $branch pins]]
-      if { $round == 0 && [dict get $branch added] } {
-        dict set branch step [expr {$now - [dict get $branch arrival]}]
-      }
-      dict set branch arrival $now
+      dict set branch arrival [wfe_mean_arrival [dict get $branch pins]]
       dict set branches $name $branch
     }
   }
@@ -211,20 +211,34 @@ dict for {name lane} $::wfe_free_buffers {
   dict set branches $name [wfe_branch [$block findInst $name] [dict get $lane_means $lane]]
 }
 
-# Gates of synthesis on the free clock (the lane configuration's) stand at the
-# tap with a shallow tree of their own. In place-8 their registers arrived
-# about 260 ps ahead of the lane's, and the configuration's paths into the
-# lane then missed hold by up to 304 ps, so they are delayed behind the gate.
-set lane 0
-foreach tap $::wfe_tap_nets {
-  set count 0
-  foreach iterm [[$block findNet $tap] getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [wfe_is_clock_gate $inst] && ![wfe_is_lane_gate $inst] } {
-      dict set branches clk_gate_lane${lane}_$count [wfe_branch $inst [dict get $lane_means $lane]]
-      incr count
-    }
+# Gates of synthesis
+# The tree builder gives each gate's registers a tree of their own, so a gate
+# with few registers clocks them early. In place-9 they started from 592 ps
+# against lane means of 826 to 860 ps, and hold between such branches missed
+# by up to 135 ps. A gate whose registers come more than 20 ps early gets the
+# delay in front of its clock pin, which also gives its enable that much more
+# time. Gates with further gates behind them are left alone.
+set gate_count 0
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set target [dict get $lane_means $lane]
+  foreach inst [$block getInsts] {
+    if { ![wfe_is_clock_gate $inst] || [wfe_is_lane_gate $inst] \
+      || ![string match u_lane$lane/* [$inst getName]] } continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if { $gated_net == "NULL" } continue
+    set pins [concat {*}[dict values [wfe_leaves $gated_net 1]]]
+    set own [concat {*}[dict values [wfe_leaves $gated_net]]]
+    if { ![llength $pins] || [llength $pins] != [llength $own] } continue
+    if { [wfe_mean_arrival $pins] > $target - 20.0 } continue
+    set name clk_gate_$gate_count
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $::wfe_delay_buffer \
+      -load_pins [wfe_pin [$inst findITerm CLK]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_head -net_name ${name}_head]
+    dict set branches $name [wfe_branch [$block findInst [get_full_name $buffer]] $target]
+    incr gate_count
   }
-  incr lane
 }
+utl::info FLW 213 "$gate_count gates of synthesis delayed in front of their clock pins"
 wfe_balance $branches
