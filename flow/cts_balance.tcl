@@ -114,8 +114,8 @@ proc wfe_branch { head target } {
     arrival $before added 0]
 }
 
-# One trial buffer on every branch gives the step, then each round adds part
-# of what is still short, never past the target. The first buffer adds less
+# One trial buffer on every branch more than 15 ps short gives the step, then
+# each round adds part of what is still short, never past the target. The first buffer adds less
 # than the later ones, so a step taken from it alone overshot the target by
 # up to 91 ps in place-9. Each round needs a parasitics estimate of a minute.
 proc wfe_balance { branches } {
@@ -125,7 +125,7 @@ proc wfe_balance { branches } {
       set short [expr {[dict get $branch target] - [dict get $branch arrival]}]
       set added [dict get $branch added]
       if { $round == 0 } {
-        set count [expr {$short > 0 ? 1 : 0}]
+        set count [expr {$short > 15.0 ? 1 : 0}]
       } elseif { $added > 0 } {
         set step [expr {([dict get $branch arrival] - [dict get $branch before]) / $added}]
         set share [expr {$round < 4 ? 0.6 : 1.0}]
