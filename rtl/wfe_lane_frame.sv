@@ -750,27 +750,54 @@ module wfe_lane_frame
   // finds it ready and the segments stay balanced. A front stack whose last
   // pop came four or more cycles after the one before counts four times its
   // rows, so that the middle segment takes in more of a back region that grows
-  // faster than the front drains. The pace is measured again for every new
-  // front stack.
-  logic [1:0]          quiet;
+  // faster than the front drains. One whose last pop took two or more entries
+  // counts half its rows, because the back then grows slower than the rebuild
+  // can follow. The pace is measured again for every new front stack.
+  logic [3:0]          pop_gap;
   logic                slow;
+  logic                wide_pops;
+  logic                paced;
+  logic [3:0]          pace;
   logic [ROW_BITS+1:0] front_time;
   logic [ROW_BITS-1:0] back_rows;
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset || need_rebuild || fast || swap) begin
-      quiet <= '0;
+      pop_gap <= '0;
       slow <= 1'b0;
+      wide_pops <= 1'b0;
+      paced <= 1'b0;
+      pace <= '0;
     end else if (front_take != 5'd0) begin
-      quiet <= '0;
-      slow <= &quiet;
-    end else if (!(&quiet)) begin
-      quiet <= quiet + 1'b1;
+      pop_gap <= '0;
+      slow <= pop_gap >= 4'd3;
+      wide_pops <= front_take >= 5'd2;
+      paced <= 1'b1;
+      if (paced) begin
+        pace <= (&pop_gap) ? pop_gap : pop_gap + 1'b1;
+      end
+    end else if (!(&pop_gap)) begin
+      pop_gap <= pop_gap + 1'b1;
     end
   end
 
-  assign front_time = slow ? {front_left, 2'b00} : {2'b00, front_left};
+  assign front_time = slow ? {front_left, 2'b00}
+                    : wide_pops ? {3'b000, front_left[ROW_BITS-1:1]}
+                    : {2'b00, front_left};
   assign back_rows = e - b + 1'b1;
+
+  // cycles until the front stack runs out at its pace
+  // A front stack's first pop follows the window's refill, so its pace is
+  // known only from the second pop on, and until then this is zero.
+  logic [ROW_BITS+3:0] drain_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_time <= '0;
+    end else begin
+      drain_time <= front_left * pace;
+    end
+  end
 
   // Until a partition's start first moves there is no front stack, and the
   // start waits on the partition's first row until the start threshold passes
@@ -793,16 +820,22 @@ module wfe_lane_frame
 
   // Behind a ready middle segment and a front stack that drains slowly, or a
   // start that has not moved yet, the back region is rebuilt as a second
-  // middle segment once it holds as many rows as the first. The rows that
-  // arrive while the front lasts then need no rebuild after the swap, which
-  // makes the second segment the middle one.
+  // middle segment. The rows that arrive while the front lasts then need no
+  // rebuild after the swap, which makes the second segment the middle one.
+  // Behind a slow front stack the rebuild starts as late as it can and still
+  // finish before the front runs out, taking two rows a cycle, its rate while
+  // the input's writes wait for it. Rows that arrive after it are rebuilt as
+  // soon as the swap frees the second place. Before the start's first move
+  // the second segment waits until the back region holds as many rows as the
+  // first.
   logic [ROW_BITS-1:0] middle_rows;
 
   assign middle_rows = mid_end - b + 1'b1;
   assign second_start = busy && (slow || untouched) && mid_valid && mid_ready && !second_valid && !rebuild_busy
                      && !waiting_rebuild && !swap && !start_unbounded && !partition_reset
                      && $signed(e - mid_end - ROW_BITS'(RECENT)) > 0
-                     && $signed(e - mid_end - middle_rows) >= 0;
+                     && (untouched ? $signed(e - mid_end - middle_rows) >= 0
+                         : (ROW_BITS+5)'(e - mid_end) + (ROW_BITS+5)'(16) >= {drain_time, 1'b0});
 
   assign rebuild_start = need_rebuild || background_start || second_start;
   assign rebuild_first = second_start ? mid_end + 1'b1 : b;
