@@ -136,15 +136,15 @@ fixed.
        slowly while the back region grows fast leaves most of the back to a
        rebuild that the start waits for.
      - high
-     - Fixed in part. The background rebuild weighs a slowly draining front
-       stack four times, a second middle segment follows the first behind
-       such a front stack, a partition's first rebuild runs in the
-       background, and a rebuild reads every free cycle. FOLLOWING runs at
-       2.688 and PRECEDING at 2.569 (``4924e89``, 2.319 and 2.111 before).
-       PRECEDING stays open, because the rows that arrive while the start
-       copy is half booked by the input can only be rebuilt as fast as they
-       arrive, and the start window refills two entries a read.
-     - ``rate_partitions``, PRECEDING listed as a miss
+     - Fixed. The background rebuild weighs a slowly draining front stack
+       four times and one that pops two or more entries at a time half, a
+       second middle segment follows the first behind a slow front stack and
+       is timed to finish as the front runs out, a partition's first rebuild
+       runs in the background, and a rebuild reads every free cycle.
+       FOLLOWING runs at 2.681 and PRECEDING at 2.616 (``31cd92e``, 2.319
+       and 2.111 at ``4e8d0e6``). The start window still refills two entries
+       a read, so the margin is small.
+     - ``rate_partitions``
    * - S6
      - A one-cycle lane event is lost while it crosses to ``pclk``, or
        cleared by a write in the same cycle.

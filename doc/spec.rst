@@ -346,25 +346,38 @@ out:
   handed to the rebuild as the middle segment once the rows left in the front
   are at most the back rows plus 8 and the back holds more than 8 rows. A
   front stack whose last pop came four or more cycles after the one before
-  counts four times its rows, and this pace is measured again for every new
-  front stack. In ``CURRENT ROW AND 448 FOLLOWING`` on keys that step by 8,
-  for example, a row takes about five cycles while the back grows by eight
-  rows, so a front stack of 34 rows waits for 128 back rows rather than 26.
-  When the front runs out, the start swaps to the middle segment and needs
-  only the window's refill from the macros, not a rebuild.
+  counts four times its rows, one whose last pop took two or more entries
+  counts half its rows, and this pace is measured again for every new front
+  stack. In ``CURRENT ROW AND 448 FOLLOWING`` on keys that step by 8, for
+  example, a row takes about five cycles while the back grows by eight rows,
+  so a front stack of 34 rows waits for 128 back rows rather than 26. When
+  the front runs out, the start swaps to the middle segment and needs only
+  the window's refill from the macros, not a rebuild.
 - Second middle segment. Behind a ready middle segment and a front stack that
   drains at that slow pace, the back region is rebuilt as a second middle
-  segment once it holds more than 8 rows and at least as many as the first.
-  A swap then makes the second segment the middle one, so rows that arrive
-  while a slow front stack lasts are rebuilt while it lasts. Its rebuild
-  reads the ring down to its own first row, which is then the guard.
+  segment once it holds more than 8 rows and a rebuild at two rows a cycle
+  would just finish before the front runs out. The front's time is its rows
+  times its pace, the cycles between its last two pops, so the rule is that
+  twice that time is at most the back rows plus 16. Two rows a cycle is the
+  rebuild's rate while the input's writes wait for it (see Throughput), as
+  they do while the ring holds more than 16 rows past the frame end. With
+  ``448 PRECEDING`` on the 448/56 key pattern, a front stack of rows whose
+  keys step by 8 pops a row every 8 cycles, so with 15 of its rows left the
+  second segment starts once the back holds 224 rows. The pace is known from a
+  front stack's second pop on. Its first pop follows the window's refill after
+  the swap and counts as slow, and with no pace yet the second segment starts
+  at once, so rows that arrived since the last rebuild are rebuilt while the
+  start passes the new middle segment. A swap makes the second segment the
+  middle one. Its rebuild reads the ring down to its own first row, which is
+  then the guard.
 - First rebuild of a partition. Until the start first moves, a partition has
   no front stack. With a PRECEDING start, the back region is rebuilt in the
   background once the start threshold lies at most half the offset below the
   key of the partition's first row. With ``448 PRECEDING`` on consecutive
   keys, for example, that is at the partition's row 224, so rows 0 to 224
   form the middle segment when the start first moves at row 449. A second
-  middle segment may follow while the start has not moved.
+  middle segment may follow while the start has not moved, once the back
+  holds more than 8 rows and at least as many as the first segment.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
   pipeline. Frames of up to 8 rows therefore never rebuild.
@@ -523,15 +536,17 @@ nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
-4924e89. Inputs are always valid and outputs always ready, and a segment's
+31cd92e. Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results. The frames of 512 rows
 ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
 (3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
 run with rebuilds (the workload from 3.096 to 3.185). The pace of the
 background rebuild, the second middle segment and the first rebuild of a
-partition brought the 448/56 pattern from 2.111 and 2.319 to the figures
-below, and the last also raised the workload and the frames of 64 and 512
-rows.
+partition brought the 448/56 pattern from 2.111 and 2.319 to 2.569 and
+2.688, and the last also raised the workload and the frames of 64 and 512
+rows. Timing the second middle segment to the front's pace, and weighing a
+front stack that pops two or more entries at a time at half its rows, then
+raised 448 PRECEDING to 2.616, and 448 FOLLOWING moved from 2.688 to 2.681.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
@@ -541,8 +556,8 @@ frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
 frames of 64 rows, even and odd                 3.250, 3.243  met
 frames of 512 rows, even and odd start          3.846, 3.844  met
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.569         missed
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.688         met
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.616         met
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.681         met
 =============================================== ============= ===============
 
 A lane-level probe outside the bench also ran sliding frames of 9 to about 30
@@ -574,17 +589,6 @@ These cases miss the requirement:
   for the start, for ``lo``, and for the write and the read of the row at the
   reach, as the frames of 512 rows behind the current row did before the write
   limit. The bench has no run of these frames yet.
-- The 448/56 pattern with 448 PRECEDING. For 56 of every 504 rows the keys
-  step by 8, so the start pointer passes 448 rows in 56 while its window
-  refills two entries per read, at least 224 cycles. In the 448 rows before,
-  the front stack drains by one row every eight while the back region grows
-  by one row a cycle. The input writes the start copy in half of those
-  cycles, so a rebuild only keeps pace with the arriving rows, and the two
-  middle segments hold only part of them when the keys start to step by 8.
-  The rest is rebuilt while the start waits, and its writes share the
-  front-stack ports with the window's reads. With
-  ``KEYS_PER_CYCLE = 4`` the requirement's rate only covers pointers that
-  move at most 4 rows for one row, so the run is kept and listed as a miss.
 
 Size and KEYS_PER_CYCLE
 -----------------------

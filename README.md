@@ -21,7 +21,8 @@ final database).
 The design is **not signed off**. The RTL is **frozen at `4e8d0e6`**: later
 RTL changes name their reason (a report, a review finding or a failing test)
 in their commit. Since the freeze, the rebuild was changed for the failing
-bench run `rate_partitions` (`runs/rate_partitions_1.rst`). The outline was
+bench run `rate_partitions` (`runs/rate_partitions_1.rst`,
+`runs/rate_partitions_2.rst`). The outline was
 derived from the cell area at the freeze (specification, "Floorplan"): die
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
@@ -41,10 +42,9 @@ registers and some enables are deep (review row P18). On the placement
 before (`place-7`, `runs/place_7.rst`) hold repair after the tree stalled
 (review row P16).
 
-The RTL passes every functional run of its testbench, and one throughput
-segment, the 448/56 key pattern under 448 PRECEDING, misses its figure with
-2.569 rows per cycle against 2.6 (`tb/pending`). While it misses, sign-off
-cannot run mutants or coverage.
+The RTL passes every run of its testbench, the throughput segments
+included, from `31cd92e` on. Sign-off's coverage then passes with 100% of
+lines and 99.8% of branches. Mutants have not been run yet.
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
@@ -57,8 +57,9 @@ flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
 tool's own lines, and `runs/table.csv` gives each run's RTL and flow
-commits. Bench figures are from commit `fd30835`. Figures that rest on the
-SRAM macros' typical-only views are estimates.
+commits. Bench figures are from commit `fd30835`, and those of the 448/56
+key pattern from `31cd92e`, where the others are unchanged. Figures that rest
+on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -67,8 +68,8 @@ SRAM macros' typical-only views are estimates.
 | frames of 64 rows | 2.6 | 3.250 and 3.243 | bench `rate_frames` at fd30835 |
 | frames of 512 rows | 2.6 | 3.846 and 3.844 | bench `rate_frames` at fd30835 (0.987 and 0.986 at 37e7c6f) |
 | one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at fd30835 |
-| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.688 | bench `rate_partitions` at fd30835 (2.319 at 4e8d0e6) |
-| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.569, **missed** | bench `rate_partitions` at fd30835 (2.111 at 4e8d0e6) |
+| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.681 | bench `rate_partitions` at 31cd92e (2.688 at fd30835, 2.319 at 4e8d0e6) |
+| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.616 | bench `rate_partitions` at 31cd92e (2.569 at fd30835, 2.111 at 4e8d0e6) |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench (`runs/rate_frames_1.rst`, `runs/rate_partitions_1.rst`); no bench run yet |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
 | cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed** | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 307,997 without the clock gates, 349,980 at 83f120b) |
