@@ -751,8 +751,8 @@ module wfe_lane_frame
   // pop came four or more cycles after the one before counts four times its
   // rows, so that the middle segment takes in more of a back region that grows
   // faster than the front drains. One whose last pop took two or more entries
-  // counts half its rows, because the back then grows slower than the rebuild
-  // can follow. The pace is measured again for every new front stack.
+  // counts half its rows, since the start then passes about two of them a
+  // cycle. The pace is measured again for every new front stack.
   logic [3:0]          pop_gap;
   logic                slow;
   logic                wide_pops;
