@@ -188,10 +188,35 @@ has these frames.
 Lane synthesis
 --------------
 
-The lane synthesis before and after the change has not run yet. The
-change adds 24 flip-flops to the frame stage (a 4-bit pop gap in place of a
-2-bit counter, a 4-bit pace, two flags and a 16-bit drain time) and a 12 by
-4 bit multiplier.
+Lane synthesis (``make .../lane/1_2_yosys.v``, one run each), cells and
+flip-flops by unit, and the cell area without the six macros (``Chip area for
+top module`` less 7,155 um2). ``330dd12`` has the RTL of ``4924e89``.
+
+==================== =============== ===============
+unit                 330dd12         31cd92e
+==================== =============== ===============
+frame stage          35,955 / 3,487  35,861 / 3,511
+back aggregate       4,914 / 252     4,914 / 252
+front-stack rebuild  5,341 / 1,027   5,341 / 1,027
+result               16,154 / 1,780  16,296 / 1,780
+other units          14,161 / 2,718  14,161 / 2,718
+lane                 76,525 / 9,264  76,573 / 9,288
+cell area, um2       9,123.4         9,133.3
+==================== =============== ===============
+
+The change adds 24 flip-flops to the frame stage (a 4-bit pop gap in place of
+a 2-bit counter, a 4-bit pace, two flags and a 16-bit drain time) and a 12 by
+4 bit multiplier. The lane grows by 48 cells and 9.9 um2 (0.1%). The frame
+stage itself lost 94 cells and the result, whose RTL did not change, gained
+142, the mapping spread that the lane size record describes, so only the 24
+flip-flops are firm. These counts come from this flow's synthesis and are
+lower than those of the first pass on this pattern, which were taken before
+the clock gates of synthesis.
+
+The new logic enters no one-cycle loop. The product is registered, and the
+second segment's start compares registers through one subtraction and one
+compare, as the rule before it did. No macro output is used before its
+register.
 
 What is left
 ------------
@@ -206,7 +231,9 @@ Not run
 -------
 
 - Mutants. The pending list keeps them as not yet run.
-- Top-level synthesis, placement and timing, with or without wires.
+- Top-level synthesis, placement and timing, with or without wires. No
+  timing was run on the lane netlists either, so the depth of the new
+  compare is argued from the RTL, not measured.
 - Equivalence, gate simulation and the sign-off size check.
 - The copy of the testbench with frames of about 512 rows from the first
   pass. Its frames run on consecutive keys, where no pop takes two entries.

@@ -21,3 +21,4 @@ rate-partitions-1,4924e89,none,synthesis (flow lane synthesis; one lane; unwired
 place-7,37e7c6f,ac4923a,detailed placement with setup repair; clock tree twice with hold repair (stopped; no database),-63.1 after repair (-308.2 after the tree before repair),-116.9,-48.3 when hold repair stalled,,not run,344297 in synthesis (307997 without buffers and ties),,46.8 (flow report after placement),place_7.rst
 rtl-check-1,4e8d0e6,20a8b17,synthesis (flow; lane and whole design; sign-off rtl on the lane netlist),,,,,,85821 per lane,9909 per lane,,rtl_check_1.rst
 place-8,fd30835,92ed777,clock tree without repair (placement with setup repair),-50.5 after placement repair (-211.6 before; -358.3 after the tree),-78.2 after placement repair,-304.5 after the tree before repair,,not run,,,48.2 (flow report after placement),place_8.rst
+rate-partitions-2,31cd92e,none,synthesis (flow lane synthesis; one lane; no timing),not run,not run,not run,,not run,76573 per lane (76525 at 330dd12),9133 per lane (9123 at 330dd12),,rate_partitions_2.rst
