@@ -1106,7 +1106,9 @@ module wfe_tb;
   // -------------------------------------------------------------------------
   // Throughput: results of all four lanes per core cycle, between 15% and
   // 85% of the rows of a segment, with inputs always valid and outputs
-  // always ready.
+  // always ready. Each lane is also timed over 15% to 85% of its own rows and
+  // held to a quarter of the block's figure, because a slow lane hides behind
+  // the other three in the block's count.
 
   task automatic measure_rate(int rows, output real rate);
     int start_total;
@@ -1114,14 +1116,62 @@ module wfe_tb;
     int last_mark;
     longint unsigned first_cycle;
     longint unsigned last_cycle;
+    int lane_first [LANES];
+    int lane_last [LANES];
+    longint unsigned lane_first_cycle [LANES];
+    longint unsigned lane_last_cycle [LANES];
+    bit lane_started [LANES];
+    bit lane_finished [LANES];
+    int finished;
+    real lane_rate;
+
     start_total = total_results;
     first_mark = start_total + rows * 15 / 100;
     last_mark = start_total + rows * 85 / 100;
-    wait (total_results >= first_mark);
-    first_cycle = cycle;
-    wait (total_results >= last_mark);
-    last_cycle = cycle;
-    rate = real'(total_results - first_mark) / real'(last_cycle - first_cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_first[lane] = out_count[lane] + rows / LANES * 15 / 100;
+      lane_last[lane] = out_count[lane] + rows / LANES * 85 / 100;
+      lane_started[lane] = 0;
+      lane_finished[lane] = 0;
+    end
+
+    fork
+      begin
+        wait (total_results >= first_mark);
+        first_cycle = cycle;
+        wait (total_results >= last_mark);
+        last_cycle = cycle;
+        rate = real'(total_results - first_mark) / real'(last_cycle - first_cycle);
+      end
+      begin
+        finished = 0;
+        while (finished < LANES) begin
+          @(posedge clk);
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (!lane_started[lane] && out_count[lane] >= lane_first[lane]) begin
+              lane_started[lane] = 1;
+              lane_first_cycle[lane] = cycle;
+              lane_first[lane] = out_count[lane];
+            end
+            if (!lane_finished[lane] && out_count[lane] >= lane_last[lane]) begin
+              lane_finished[lane] = 1;
+              lane_last_cycle[lane] = cycle;
+              lane_last[lane] = out_count[lane];
+              finished++;
+            end
+          end
+        end
+      end
+    join
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rate = real'(lane_last[lane] - lane_first[lane]) / real'(lane_last_cycle[lane] - lane_first_cycle[lane]);
+      $display("LANE %0d rate %0.3f rows per cycle", lane, lane_rate);
+      if (lane_rate < GOAL_ROWS_PER_CYCLE / LANES) begin
+        rate_misses++;
+        rate_report = {rate_report, $sformatf(" lane %0d %0.3f;", lane, lane_rate)};
+      end
+    end
   endtask
 
   // rows of the segment are pushed by the caller after this
@@ -1526,11 +1576,57 @@ module wfe_tb;
       drain(40000);
     end
 
+    // frames that end behind the floor, so the start follows the floor
+    // among the recent rows
+    for (int variant = 0; variant < 2; variant++) begin
+      commit_and_settle(make_set(START_PRECEDING, 600, END_PRECEDING, variant ? 509 : 505, 2'(variant), variant,
+                                 7'(variant * 40)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        pad_to_parity(lane, (lane + variant) % 2);
+        push_pattern(lane, 1500, KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
+      end
+      drain(40000);
+    end
+
+    // long frames on slow input, where the start pops at most one entry every
+    // few cycles and the back region is rebuilt as a second middle segment
+    for (int variant = 0; variant < 2; variant++) begin
+      commit_and_settle(make_set(START_PRECEDING, variant ? 400 : 200, END_CURRENT, 0, variant ? AGG_SUM : AGG_MIN,
+                                 variant, 3));
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_generator(lane, 1200, 1200, 1, 10, VALUES_RANDOM);
+        set_pressure(lane, 90, 7, 100);
+        push_partition(lane, 1200);
+      end
+      drain(40000);
+      for (int lane = 0; lane < LANES; lane++)
+        set_pressure(lane, 0, 1, 100);
+    end
+
     // a LEAD partition of odd length, then idle input
     commit_and_settle(make_set(START_PRECEDING, 450, END_CURRENT, 0, AGG_MAX, 1, 127));
     for (int lane = 0; lane < LANES; lane++)
       push_pattern(lane, 601 + 2 * lane, KEYS_CONSECUTIVE, VALUES_RANDOM, 0);
     drain(40000);
+    check_quiet();
+  endtask
+
+  // A frame that ends behind the floor on keys with repeats stops every lane
+  // at its partition's 512th row (520 PRECEDING AND 505 PRECEDING, MIN), with
+  // the input held and no result given. The run is kept out of the sign-off
+  // list until the frame stage is fixed.
+  task automatic test_floor_repeats();
+    power_up(0);
+    for (int variant = 0; variant < 2; variant++) begin
+      commit_and_settle(make_set(START_PRECEDING, 520, END_PRECEDING, variant ? 509 : 505, 2'(variant + 2), variant,
+                                 7'(variant * 40 + 80)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        pad_to_parity(lane, (lane + variant) % 2);
+        set_generator(lane, 1500, 1500, 1, 15, VALUES_RANDOM);
+        push_partition(lane, 1500);
+      end
+      drain(40000);
+    end
     check_quiet();
   endtask
 
@@ -1686,6 +1782,7 @@ module wfe_tb;
       "reset_sweep": test_reset_sweep();
       "wide": test_wide();
       "overflow": test_overflow();
+      "floor_repeats": test_floor_repeats();
       "rate_frames": test_rate_frames();
       "rate_partitions": test_rate_partitions();
       "workload": test_workload();
