@@ -537,7 +537,10 @@ nothing at full input rate.
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
 31cd92e. Inputs are always valid and outputs always ready, and a segment's
-rate is measured between 15% and 85% of its results. The frames of 512 rows
+rate is measured between 15% and 85% of its results. Each lane is also timed
+over 15% to 85% of its own results and must reach 0.65 rows per cycle, since
+a slow lane barely moves the block's figure. In every segment the four lanes
+run at the same rate to the third decimal. The frames of 512 rows
 ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
 (3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
 run with rebuilds (the workload from 3.096 to 3.185). The pace of the

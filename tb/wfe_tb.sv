@@ -1792,7 +1792,8 @@ module wfe_tb;
     $display("%s: %0d rows in, %0d results checked, %0d commits, %0d cycles", test_name, total_accepted, total_results,
              commit_set.size(), cycle);
     if (rate_misses > 0)
-      fail($sformatf("%0d segments below %0.1f rows per cycle:%s", rate_misses, GOAL_ROWS_PER_CYCLE, rate_report));
+      fail($sformatf("%0d segments or lanes below %0.1f rows per cycle (%0.3f a lane):%s", rate_misses,
+                     GOAL_ROWS_PER_CYCLE, GOAL_ROWS_PER_CYCLE / LANES, rate_report));
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
