@@ -37,8 +37,8 @@ Change
 The testbench now also times each lane over 15% to 85% of its own results in
 every throughput segment and holds it to 0.65 rows per cycle, the
 specification's per-lane share of 2.6. On the unmutated RTL the four lanes of
-every segment run at the same rate to the third decimal, and the tightest is 448 PRECEDING on the
-448/56 pattern at 0.654 a lane.
+every segment run at the same rate to the third decimal, and the tightest
+segment is 448 PRECEDING on the 448/56 pattern at 0.654 a lane.
 
 The ``wide`` run gains two groups of segments, with no new run in the list:
 

@@ -44,10 +44,11 @@ before (`place-7`, `runs/place_7.rst`) hold repair after the tree stalled
 
 The RTL passes every run of the sign-off list of its testbench, the
 throughput segments included, from `31cd92e` on. Sign-off's coverage then
-passes with 100% of lines and 99.8% of branches. The bench's `floor_repeats`
-run, kept out of that list, stops every lane: on keys with repeats,
-`520 PRECEDING AND 505 PRECEDING` (MIN) gives no result for the
-partition's 512th row and holds the input (`runs/mutants_1.rst`).
+passes with 100% of lines and 99.8% of branches, and its mutant check
+catches 28 of 30 mutants (93.3%, 18 of 20 in the control group). The
+bench's `floor_repeats` run, kept out of that list, stops every lane: on
+keys with repeats, `520 PRECEDING AND 505 PRECEDING` (MIN) gives no result
+for the partition's 512th row and holds the input (`runs/mutants_1.rst`).
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
