@@ -90,7 +90,10 @@ number run               how
 
 Mutants 22 and 29 leave the block above 2.6, so only the per-lane figure
 catches them, and by less than 0.01. The ``wfe:mutants`` row of the pending
-list has been removed.
+list has been removed. A third run of the same command on the final bench
+(``c07b4dc``, which changes only the bench's failure message) gave
+``PASS  mutants      2 of 2 items passed, 697 s`` with the same four
+survivors, and its bench check took 35 s.
 
 Survivors left
 --------------
