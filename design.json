@@ -68,7 +68,8 @@
       "+test=overflow",
       "+test=rate_frames",
       "+test=rate_partitions",
-      "+test=workload"
+      "+test=workload",
+      "+test=floor_repeats"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P19 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P20 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -330,7 +330,9 @@ fixed.
        partition table. Twenty register groups whose gates missed by more
        than 60 ps in some lane keep their enable muxes (``dffunmap
        -ce-only`` ahead of ``clockgate``). The gates that missed by less are
-       left to repair after the tree.
+       left to repair after the tree. The muxes raise the placed design to
+       52.0% of the core, past the floorplan's 51.5%, so the fix stays off
+       (``WFE_UNGATE_DEEP_ENABLES``) until the outline is derived again.
      - The tree of ``place-8`` (``runs/place_8.rst``); ``place-9`` for the
        fix.
    * - P19
@@ -345,3 +347,12 @@ fixed.
        lane's tap are delayed behind their output to the lane's mean
        arrival, which now counts the lane gate's registers only.
      - The tree of ``place-8``; ``place-9`` for the fix.
+   * - P20
+     - Bench run ``floor_repeats``: with ``520 PRECEDING AND 505 PRECEDING``
+       (MIN) on keys with about 15% repeats, every lane stops at its
+       partition's 512th row. Lane 0 holds 514 rows of the partition, has
+       given 511 results, and neither takes input nor gives a result. The
+       same frame on consecutive keys passes.
+     - high
+     - Open. The cause is not traced yet.
+     - ``floor_repeats`` (``runs/mutants_1.rst``), listed in ``tb/pending``.

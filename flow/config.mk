@@ -40,6 +40,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(WFE_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(WFE_ROOT)/flow/synth_arrays.tcl
+# The registers whose enables are too deep for a gate's check keep their
+# muxes only with this set (place-9). Their muxes take the placed design to
+# 52.0% of the core, past the outline's 51.5%, so it stays off until the
+# outline is derived again from that area.
+export WFE_UNGATE_DEEP_ENABLES ?= 0
 
 # floorplan
 # The stock stage reports take minutes each at this size. The flow writes its

@@ -14,8 +14,8 @@ set flow_dir [file dirname [file normalize [info script]]]
 # its enable must arrive that much earlier than their data would. In place-8
 # the enables of these registers come from the pointers' compare chains and
 # the rebuild bookkeeping, and missed the gates' check by 60 to 358 ps after
-# the tree. They keep their enable muxes, which dffunmap puts back ahead of
-# the gating.
+# the tree. With WFE_UNGATE_DEEP_ENABLES set they keep their enable muxes,
+# which dffunmap puts back ahead of the gating.
 set ::wfe_ungated {
   back_key prev_key mid_end second_end first start_threshold end_threshold
   window_key done_suffix done_fast_mask done_fast_value
@@ -27,11 +27,13 @@ set ::wfe_ungated {
 yosys -import
 rename dfflibmap wfe_platform_dfflibmap
 proc dfflibmap { args } {
-  set ungated {}
-  foreach name $::wfe_ungated {
-    lappend ungated c:$name %u [format {c:%s[[]*} $name] %u
+  if { $::env(WFE_UNGATE_DEEP_ENABLES) } {
+    set ungated {}
+    foreach name $::wfe_ungated {
+      lappend ungated c:$name %u [format {c:%s[[]*} $name] %u
+    }
+    dffunmap -ce-only {*}[lreplace $ungated 1 1]
   }
-  dffunmap -ce-only {*}[lreplace $ungated 1 1]
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
   wfe_platform_dfflibmap {*}$args
 }

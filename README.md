@@ -33,27 +33,45 @@ left out and the detailed router stopped after its second pass with 16,400
 violations. One whole `signoff run` judged it (`runs/signoff_route_2.rst`);
 the run had not ended when these figures were taken, and the checks without
 a verdict are listed there. The figures below that name `route-2` are
-therefore of an older RTL and outline. Placement with setup repair at the
-frozen RTL meets its goal, -50.5 ps at SS against -55 ps (`place-8`,
-`runs/place_8.rst`). Its clock tree, built without repair, misses the port
-registers' 5% limit at SS in every lane, and the enable checks of the clock
-gates of synthesis miss by up to 358 ps, since a gate's clock leads its
-registers and some enables are deep (review row P18). On the placement
-before (`place-7`, `runs/place_7.rst`) hold repair after the tree stalled
-(review row P16).
+therefore of an older RTL and outline. A route of the frozen RTL on the new
+outline (`route-3`, `runs/route_3.rst`) was stopped in the router's second
+pass, short of memory beside a placement run, and wrote nothing. So there is
+**no GDS of the frozen RTL yet**.
 
-The RTL passes every run of the sign-off list of its testbench, the
-throughput segments included, from `31cd92e` on. Sign-off's coverage then
-passes with 100% of lines and 99.8% of branches, and its mutant check
-catches 28 of 30 mutants (93.3%, 18 of 20 in the control group). The
-bench's `floor_repeats` run, kept out of that list, stops every lane: on
-keys with repeats, `520 PRECEDING AND 505 PRECEDING` (MIN) gives no result
-for the partition's 512th row and holds the input (`runs/mutants_1.rst`).
+The clock gates of synthesis were the largest timing miss after the tree.
+A gate's clock pin sees the clock before its registers do, and deep enables
+missed the gate's check by up to 358 ps (`place-8`, review row P18). From
+`8b6cab3` on, the registers behind the worst twenty enables can keep their
+muxes (`WFE_UNGATE_DEEP_ENABLES=1`), and from `dc95df2` on, every gate whose registers would arrive early is
+delayed in front of its clock pin (review row P19). On the same RTL this took
+the tree's setup from -358.3 to -188.4 ps and hold from -304.5 to -145.6 ps
+before repair, while placement closed 25.7 ps worse than before, at -76.2 ps
+against the placement goal of -55 ps (`place-9`, `runs/place_9.rst`). The
+gates' own branches still differ by up to 255 ps in a lane, which is where
+the worst setup and hold now lie. Repair after this tree is reported in
+`runs/place_9.rst`. The muxes take the placed design to 52.0% of the core,
+past the floorplan check's 51.5%, so the committed configuration leaves them
+out until the outline is derived again from that area.
+
+The timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
+is written and has been run end to end only on the flow's small example
+design (`runs/eco_trial.rst`), not on the block.
+
+The RTL passes every run of its testbench's earlier list, the throughput
+segments included, from `31cd92e` on. Sign-off's coverage then passed with
+100% of lines and 99.8% of branches, and its mutant check caught 28 of 30
+mutants (93.3%, 18 of 20 in the control group). A run written for the
+mutants, `floor_repeats`, stops every lane: on keys with repeats,
+`520 PRECEDING AND 505 PRECEDING` (MIN) gives no result for the partition's
+512th row and holds the input (`runs/mutants_1.rst`, review row P20). It
+stays in the bench's list as a miss (`tb/pending`), so the bench fails one
+run, and coverage and mutants cannot run until it passes.
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
 (`runs/clock_gates_1.rst`) took sign-off's count from 349,980 to 268,967
-cells, buffers and ties aside, against at most 150,000 and a ceiling of
+cells, buffers and ties aside (288,250 when the deep enables keep their
+muxes), against at most 150,000 and a ceiling of
 100,000. The rest sits in the frame windows, queues and stage registers
 held in flip-flops, and only a lane rework that moves them into memories
 closes it. The block is one flat level, so there is no hierarchy to time
@@ -76,10 +94,10 @@ on the SRAM macros' typical-only views are estimates.
 | 448/56 key pattern, 448 PRECEDING | 2.6 | 2.616 | bench `rate_partitions` at 31cd92e (2.569 at fd30835, 2.111 at 4e8d0e6) |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench (`runs/rate_frames_1.rst`, `runs/rate_partitions_1.rst`); no bench run yet |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
-| cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed** | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 307,997 without the clock gates, 349,980 at 83f120b) |
-| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -50.5 ps, TNS -78.2 ns (met at placement) | `place-8` (RTL fd30835, new outline, clock gates of synthesis); -63.1 ps in `place-7`, -143 ps in `place-6` |
-| setup at SS, after the tree | 0 at sign-off | -358.3 ps before repair, at the enables of the clock gates of synthesis, **missed** | `place-8`, placement parasitics; -308.2 ps in `place-7` |
-| hold at SS and FF, after the tree | 0 | -304.5 ps (SS) before repair, on scan inputs between clock branches, **missed** | `place-8`; in `place-7` repair reached -48.3 ps and stalled (review row P16) |
+| cells (ceiling) | 100,000 | 288,250 in the synthesised netlist, buffers and ties aside, **missed** | sign-off `size` on the synthesis of `place-9` (at most 150,000; 268,967 in `clock-gates-1` with every enable group gated, 307,997 without the clock gates, 349,980 at 83f120b) |
+| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -76.2 ps, TNS -91.5 ns, **missed** with the deep enables' muxes back in the data paths | `place-9` (RTL fd30835, flow 8b6cab3); -50.5 ps in `place-8` with those registers gated, -63.1 ps in `place-7` |
+| setup at SS, after the tree | 0 at sign-off | -188.4 ps before repair, between gated branches of the front stack and frame, **missed** | `place-9` second tree (flow dc95df2), placement parasitics; -244.3 ps on its first tree, -358.3 ps in `place-8` (clock gates' enables) |
+| hold at SS and FF, after the tree | 0 | -145.6 ps (SS) and -103.6 ps (FF) before repair, on scan inputs between gated branches, **missed** | `place-9` second tree; -304.5 ps in `place-8`; in `place-7` repair reached -48.3 ps and stalled (review row P16) |
 | setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS) |
 | hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
 | SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
@@ -114,8 +132,9 @@ Icarus Verilog, GNU make, bash, bc.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: sign-off's lock, design and bench checks, the four-state reset check and its planted fault, and `scripts/ci_flow.sh` (the flow through global placement without timing, with its gates, `signoff run --early` and the floorplan and scan check) |
+| `.ci/run` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check and its planted fault, and `scripts/ci_flow.sh` (the flow through global placement without timing, with its gates, `signoff run --early` and the floorplan and scan check) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages to the GDS; each restarts from the database of the one before, and reruns when the content of its scripts, constraints, RTL or configuration section changes |
+| `make eco` | the timing ECO on the routed database: repair on extracted parasitics, the changed nets and their neighbours routed again, then the final report and GDS in the `eco` variant (sign-off reads it with `-D variant=eco`); `scripts/eco_trial.sh` runs it on the flow's small example design |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC, pin file) |
 | `make check-vt`, `make check-pins`, `make check-utilization`, `make clock-report`, `make scan-sim` | our own checks on a database (`CHECK_ODB`, `CLOCK_ODB`, `SCAN_ODB`); each has a `-bad` target that must fail on a planted fault |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
