@@ -92,6 +92,100 @@ foreach net $clock_nets {
 }
 utl::info FLW 200 "[llength $::wfe_sram_clock_pins] macro clock pins taken off the tree"
 
+# Gates of synthesis split by location
+# The tree builder gives a gate's registers a tree of their own below the
+# gate, and the gate's clock pin is a leaf of the lane's tree. In place-9 a
+# gate of a few hundred registers therefore clocked them about 175 ps after
+# the lane's other registers, and its enable had to be ready that much
+# before them. A gate behind the lane gate is copied for every group of at
+# most 24 of its registers that lie together, and each copy stands in the
+# middle of its group, so its registers hang one gate below the lane's leaves.
+set ::wfe_gate_group 24
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+
+proc wfe_split { sinks } {
+  if { [llength $sinks] <= $::wfe_gate_group } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [wfe_split [lrange $sorted 0 [expr {$half - 1}]]] \
+    [wfe_split [lrange $sorted $half end]]]
+}
+
+set split_gates 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if { ![wfe_is_clock_gate $inst] || ![string match u_lane* [$inst getName]] \
+    || [string match */u_lane_gate/* [$inst getName]] } continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if { $clock_net == "NULL" || $gated_net == "NULL" } continue
+  set driver [$clock_net getFirstOutput]
+  if { $driver == "NULL" || ![string match */u_lane_gate/* [[$driver getInst] getName]] } continue
+
+  set sinks {}
+  set plain 1
+  foreach iterm [$gated_net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    if { [wfe_is_clock_gate [$iterm getInst]] } {
+      set plain 0
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if { !$plain || [llength $sinks] <= $::wfe_gate_group } continue
+
+  $inst swapMaster $gate_master
+  set groups [wfe_split $sinks]
+  set part 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if { $part == 0 } {
+      set copy $inst
+    } else {
+      set name [$inst getName]_part$part
+      set copy [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if { $net != "NULL" } {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr part
+  }
+  incr split_gates
+}
+utl::info FLW 214 "$split_gates gates of synthesis split into $gate_copies more copies of at most $::wfe_gate_group registers"
+
+# The copies share their gate's enable, which now spans the gate's registers.
+global_connect
+estimate_parasitics -placement
+repair_design
+
 # spine in the middle of the north band
 set spine_y [expr {([dict get $geometry macro_top] + [dict get $geometry y1]) / 2.0}]
 set slice [dict get $geometry slice]
