@@ -48,6 +48,18 @@ proc wfe_center { box } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Every clock pin must still be on a net after the tree builder.
+set orphans {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin != "NULL" && [$clock_pin getNet] == "NULL" } {
+    lappend orphans [$clock_pin getName]
+  }
+}
+if { [llength $orphans] } {
+  error "[llength $orphans] clock pins without a net after the tree: [lrange $orphans 0 9]"
+}
+
 # macro clock pins, each on the lane leaf whose driver is nearest
 # A leaf behind a clock gate of synthesis is never taken, since its enable
 # belongs to other registers and would stop the macro's clock.

@@ -119,6 +119,7 @@ proc wfe_split { sinks } {
 
 set split_gates 0
 set gate_copies 0
+set gate_points {}
 foreach inst [$block getInsts] {
   if { ![wfe_is_clock_gate $inst] || ![string match u_lane* [$inst getName]] \
     || [string match */u_lane_gate/* [$inst getName]] } continue
@@ -152,6 +153,24 @@ foreach inst [$block getInsts] {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
+
+    # The copy takes the place of the register nearest the middle, which
+    # keeps it out of the macros. The tree builder drops one of two sinks
+    # at the same point, so a taken point moves on by a site.
+    set nearest ""
+    foreach sink $group {
+      set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+        lassign $sink - x_near y_near
+      }
+    }
+    set x $x_near
+    set y $y_near
+    while { [dict exists $gate_points $x,$y] } {
+      incr x 54
+    }
+    dict set gate_points $x,$y 1
     if { $part == 0 } {
       set copy $inst
     } else {
