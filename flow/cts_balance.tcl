@@ -203,20 +203,44 @@ proc wfe_is_lane_gate { inst } {
   return [string match */u_lane_gate/* [$inst getName]]
 }
 
-set lane_means {}
+proc wfe_lane_means {} {
+  set block [ord::get_db_block]
+  set means {}
+  set lane 0
+  foreach tap $::wfe_tap_nets {
+    set pins {}
+    foreach iterm [[$block findNet $tap] getITerms] {
+      if { [$iterm isInputSignal] && [wfe_is_lane_gate [$iterm getInst]] } {
+        set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+        lappend pins {*}[concat {*}[dict values [wfe_leaves $gated_net 1]]]
+      }
+    }
+    dict set means $lane [wfe_mean_arrival $pins]
+    utl::info FLW 211 "lane $lane gated registers [llength $pins], mean arrival [format %.1f [dict get $means $lane]] ps"
+    incr lane
+  }
+  return $means
+}
+set lane_means [wfe_lane_means]
+
+# Lanes to one arrival
+# The port budgets count from one mean arrival for the whole block, but the
+# tree builder's lane trees differ in depth (lane 1 came 80 ps after lane 0
+# in the first tree with split gates). Each lane is delayed behind its lane
+# gate to the latest lane's mean.
+set latest [tcl::mathfunc::max {*}[dict values $lane_means]]
+set branches {}
 set lane 0
 foreach tap $::wfe_tap_nets {
-  set pins {}
   foreach iterm [[$block findNet $tap] getITerms] {
     if { [$iterm isInputSignal] && [wfe_is_lane_gate [$iterm getInst]] } {
-      set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
-      lappend pins {*}[concat {*}[dict values [wfe_leaves $gated_net 1]]]
+      dict set branches clk_lane_$lane [wfe_branch [$iterm getInst] $latest]
     }
   }
-  dict set lane_means $lane [wfe_mean_arrival $pins]
-  utl::info FLW 211 "lane $lane gated registers [llength $pins], mean arrival [format %.1f [dict get $lane_means $lane]] ps"
   incr lane
 }
+wfe_balance $branches
+set lane_means [wfe_lane_means]
 
 set branches {}
 dict for {name lane} $::wfe_free_buffers {

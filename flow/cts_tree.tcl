@@ -97,20 +97,22 @@ utl::info FLW 200 "[llength $::wfe_sram_clock_pins] macro clock pins taken off t
 # gate, and the gate's clock pin is a leaf of the lane's tree. In place-9 a
 # gate of a few hundred registers therefore clocked them about 175 ps after
 # the lane's other registers, and its enable had to be ready that much
-# before them. A gate behind the lane gate is copied for every group of at
-# most 24 of its registers that lie together, and each copy stands in the
-# middle of its group, so its registers hang one gate below the lane's leaves.
+# before them. Every gate behind a lane gate is copied for each group of at
+# most 24 of its registers within 40 um, and each copy drives its group
+# directly from beside it, with no tree of its own, so its registers come
+# one gate after the lane's leaves.
 set ::wfe_gate_group 24
+set ::wfe_gate_span [expr {40 * $dbu}]
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
 
 proc wfe_split { sinks } {
-  if { [llength $sinks] <= $::wfe_gate_group } {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $sinks] <= $::wfe_gate_group && $width + $height <= $::wfe_gate_span } {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [wfe_split [lrange $sorted 0 [expr {$half - 1}]]] \
@@ -120,6 +122,7 @@ proc wfe_split { sinks } {
 set split_gates 0
 set gate_copies 0
 set gate_points {}
+set ::wfe_local_nets {}
 foreach inst [$block getInsts] {
   if { ![wfe_is_clock_gate $inst] || ![string match u_lane* [$inst getName]] \
     || [string match */u_lane_gate/* [$inst getName]] } continue
@@ -139,7 +142,7 @@ foreach inst [$block getInsts] {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if { !$plain || [llength $sinks] <= $::wfe_gate_group } continue
+  if { !$plain || ![llength $sinks] } continue
 
   $inst swapMaster $gate_master
   set groups [wfe_split $sinks]
@@ -194,6 +197,7 @@ foreach inst [$block getInsts] {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    dict set ::wfe_local_nets [[[$copy findITerm GCLK] getNet] getName] 1
     incr part
   }
   incr split_gates
@@ -326,7 +330,11 @@ foreach clock [all_clocks] {
 
 set roots [concat $tree_nets [lmap tap $::wfe_tap_nets { $block findNet $tap }]]
 foreach net $roots {
-  lappend tree_nets {*}[wfe_gated_nets $net]
+  foreach gated [wfe_gated_nets $net] {
+    if { ![dict exists $::wfe_local_nets [$gated getName]] } {
+      lappend tree_nets $gated
+    }
+  }
 }
 set names [lmap net $tree_nets { $net getName }]
 utl::info FLW 201 "tree builder nets: $names"
