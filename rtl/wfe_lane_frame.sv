@@ -235,6 +235,8 @@ module wfe_lane_frame
   logic [K-1:0]        probe_blocked;
   logic [K-1:0]        present;
   logic [ROW_BITS-1:0] reach_gap;
+  logic [ROW_BITS-1:0] floor_ahead;
+  logic [K-1:0]        below;
 
   // Probe row i lies past the reach, the last row r with (r | 1) <= lo + 511,
   // when e - (lo & ~1) > 510 - i. The input may have written such a row
@@ -247,7 +249,8 @@ module wfe_lane_frame
       probe_blocked[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i));
       present[i] = (i < ahead) && !probe_blocked[i];
       skip[i] = ROW_BITS'(i) < skip_left;
-      stop[i] = !skip[i]
+      below[i] = !start_unbounded && $signed(floor_ahead) > $signed(ROW_BITS'(i));
+      stop[i] = !skip[i] && !below[i]
              && ((last_known && $signed(probe_row[i] - last_row) > 0)
               || (present[i] && !end_unbounded
                   && $signed({{2{window_key[RECENT+i][31]}}, window_key[RECENT+i]}) > $signed(end_threshold)));
@@ -334,6 +337,20 @@ module wfe_lane_frame
       skip_left <= row_first - (e + ROW_BITS'(advance)) - 1'b1;
     end else begin
       skip_left <= skip_left - ROW_BITS'(skip_count);
+    end
+  end
+
+  // A frame that ends more than a ring behind the current row would hold the
+  // ring at its end, and the next row could never enter. Rows below the floor
+  // are therefore passed without a key compare, since no result covers them.
+  // floor_ahead is the floor minus e minus 1, kept like skip_left.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      floor_ahead <= '0;
+    end else if (entering) begin
+      floor_ahead <= row_floor - (e + ROW_BITS'(advance)) - 1'b1;
+    end else begin
+      floor_ahead <= floor_ahead - ROW_BITS'(advance);
     end
   end
 

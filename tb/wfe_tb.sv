@@ -1611,10 +1611,8 @@ module wfe_tb;
     check_quiet();
   endtask
 
-  // A frame that ends behind the floor on keys with repeats stops every lane
-  // at its partition's 512th row (520 PRECEDING AND 505 PRECEDING, MIN), with
-  // the input held and no result given. The run is kept out of the sign-off
-  // list until the frame stage is fixed.
+  // frames that end behind the floor on keys with repeats, about 600 rows
+  // behind the current row, so the end pointer must pass rows below the floor
   task automatic test_floor_repeats();
     power_up(0);
     for (int variant = 0; variant < 2; variant++) begin
