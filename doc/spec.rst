@@ -82,9 +82,9 @@ does not depend on timing. The rule is exact:
    of the partition, the result is wide, even when ``e`` equals ``R``, because
    the row after ``R``, which would close the frame, lies outside the reach.
 5. Covered start ``sc = p0`` for an UNBOUNDED start, otherwise
-   ``sc = min(max(s, f), ec + 1)``. If ``sc > p0`` and the row ``sc - 1`` has
-   a key of at least ``Ts``, a row of the frame was dropped at the start and
-   the result is wide.
+   ``sc = max(s, f)``. If ``sc > p0`` and the row ``sc - 1`` has a key of at
+   least ``Ts``, rows from the frame's start were dropped and the result is
+   wide.
 6. The result covers rows ``sc`` to ``ec`` and is empty when ``ec < sc``.
 
 In practice a frame of up to 510 rows is always exact. A frame of 511 rows is
@@ -100,6 +100,18 @@ are exact over partitions of any length. Examples:
 - ``CURRENT ROW AND UNBOUNDED FOLLOWING`` on a 2,000-row partition that starts
   at row 0: row 0 has ``lo = 0`` and ``R = 511``. The result covers rows 0 to
   511 and is wide.
+- ``520 PRECEDING AND 505 PRECEDING`` on a partition that starts at row 0
+  with every key twice, so row ``r`` has key ``1000 + r / 2`` rounded down.
+  Row 511 has key 1255, so ``Ts = 735`` and ``Te = 750``. No row has a key of
+  at most 750, so ``e = -1``, while ``s = 0`` and ``f = 2``. The result covers
+  no rows and is wide. So is every later result, including those up to row
+  1009, whose frames hold no row at all.
+
+A frame that ends below the floor is always empty, and it is wide whenever
+its start lies below the floor, even when no row has a key between ``Ts`` and
+``Te``. The lane cannot tell these cases apart, because the row that would
+decide it, the last one with a key of at most ``Te``, can lie any number of
+rows behind the ring.
 
 Aggregates
 ----------
@@ -136,7 +148,7 @@ flag bit meaning
 ======== ======================================================================
 0        first row of its partition
 1        last row of its partition
-2        wide frame: the result covers fewer rows than the frame (see above)
+2        wide frame: the ring may have cut rows from the frame (see above)
 3        LEAD or LAG row outside the partition
 4        SUM overflow
 5        index error: the row's index was not the expected one
@@ -326,6 +338,16 @@ start but not above the guard loads ``lo`` from that floor as it enters, so
 the reach of a long frame moves with the row. The end pointer counts a
 look-ahead row past the reach as absent, even when its window already holds
 the row.
+
+The end pointer also passes every row below the floor without comparing its
+key, since no result covers such a row. Otherwise a frame that ends more than
+a ring behind the current row (``520 PRECEDING AND 505 PRECEDING`` on keys
+that repeat) would keep the row after its end, and with it the ring, below the
+floor, and the next row could never be written. The start then moves up to the
+floor as for any frame that the floor cuts, and the key of the row just below
+the floor decides the wide flag. A register holds the floor minus ``e``, so
+each look-ahead row needs only a compare with a constant, as for the rows of
+the previous partition.
 
 The ring itself need not keep the rows that the front stack holds. The
 input's write limit ``k`` is therefore ``min(c, max(guard, s))`` while the
