@@ -1611,8 +1611,8 @@ module wfe_tb;
     check_quiet();
   endtask
 
-  // frames that end behind the floor on keys with repeats, about 600 rows
-  // behind the current row, so the end pointer must pass rows below the floor
+  // frames that end more than a ring behind the current row, so the end
+  // pointer must pass rows below the floor
   task automatic test_floor_repeats();
     power_up(0);
     for (int variant = 0; variant < 2; variant++) begin
@@ -1625,6 +1625,24 @@ module wfe_tb;
       end
       drain(40000);
     end
+
+    // half the keys repeat, so many frames below the floor hold no row
+    commit_and_settle(make_set(START_PRECEDING, 520, END_PRECEDING, 505, AGG_COUNT, 1, 5));
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, lane % 2);
+      set_generator(lane, 300, 900, 1, 50, VALUES_RANDOM);
+      push_partition(lane, 1200);
+      push_partition(lane, random_range(300, 900));
+    end
+    drain(40000);
+
+    // a start above the end, which lies 600 rows behind
+    commit_and_settle(make_set(START_CURRENT, 0, END_PRECEDING, 600, AGG_MIN, 0, 5));
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, (lane + 1) % 2);
+      push_pattern(lane, 1100, KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
+    end
+    drain(40000);
     check_quiet();
   endtask
 
