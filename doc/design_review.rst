@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P20 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P21 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -354,5 +354,27 @@ fixed.
        given 511 results, and neither takes input nor gives a result. The
        same frame on consecutive keys passes.
      - high
-     - Open. The cause is not traced yet.
-     - ``floor_repeats`` (``runs/mutants_1.rst``), listed in ``tb/pending``.
+     - Fixed in the frame stage. On these keys the frame ends about 600 rows
+       behind the current row, so from row 511 on the floor lies above the
+       frame end. The end pointer kept the row after the end for its next
+       compare, and that row, the first of the back region, also held the
+       ring's oldest row, so the next pair could never be written. The
+       512th result waited for the next row to learn whether its row was
+       the partition's last. The end pointer now passes rows below the
+       floor without a key compare. The capacity rule's covered start is
+       now ``max(s, f)``, as in the reference model, because the old rule
+       could need the key of a row any distance behind the ring.
+     - ``floor_repeats`` (``runs/floor_repeats_1.rst``).
+   * - P21
+     - ``UNBOUNDED PRECEDING AND 600 PRECEDING`` (SUM) on consecutive keys
+       gives wrong sums from row 608 on, without stopping, and ``UNBOUNDED
+       PRECEDING AND 505 PRECEDING`` (COUNT) on keys that repeat about one
+       time in seven is wrong from row 599. An UNBOUNDED start keeps only the
+       current row in the ring, so the rows after an end that lies more than
+       a ring behind are overwritten before the end pointer reads them.
+     - high
+     - Open. The capacity rule promises these results exactly, which a
+       512-row ring cannot give, so the rule needs a cut for this case
+       first.
+     - No bench run yet. Found by probes outside the bench
+       (``runs/floor_repeats_1.rst``).

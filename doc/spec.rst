@@ -614,6 +614,13 @@ These cases miss the requirement:
   for the start, for ``lo``, and for the write and the read of the row at the
   reach, as the frames of 512 rows behind the current row did before the write
   limit. The bench has no run of these frames yet.
+- Frames that end below the floor, such as ``520 PRECEDING AND 505
+  PRECEDING`` on keys that repeat about one time in seven, run at 1.056 rows
+  per cycle for the block (a copy of the testbench outside the bench, at
+  d671f78). The ring is full, so each row waits for the one before it to
+  leave the frame stage, for the start to reach the new floor, and for the
+  write and the read of the next pair. The bench has no rate run of these
+  frames yet.
 
 Size and KEYS_PER_CYCLE
 -----------------------

@@ -22,7 +22,8 @@ The design is **not signed off**. The RTL is **frozen at `4e8d0e6`**: later
 RTL changes name their reason (a report, a review finding or a failing test)
 in their commit. Since the freeze, the rebuild was changed for the failing
 bench run `rate_partitions` (`runs/rate_partitions_1.rst`,
-`runs/rate_partitions_2.rst`). The outline was
+`runs/rate_partitions_2.rst`), and the end pointer for the failing bench run
+`floor_repeats` (`runs/floor_repeats_1.rst`). The outline was
 derived from the cell area at the freeze (specification, "Floorplan"): die
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
@@ -57,15 +58,16 @@ The timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
 is written and has been run end to end only on the flow's small example
 design (`runs/eco_trial.rst`), not on the block.
 
-The RTL passes every run of its testbench's earlier list, the throughput
-segments included, from `31cd92e` on. Sign-off's coverage then passed with
-100% of lines and 99.8% of branches, and its mutant check caught 28 of 30
-mutants (93.3%, 18 of 20 in the control group). A run written for the
-mutants, `floor_repeats`, stops every lane: on keys with repeats,
-`520 PRECEDING AND 505 PRECEDING` (MIN) gives no result for the partition's
-512th row and holds the input (`runs/mutants_1.rst`, review row P20). It
-stays in the bench's list as a miss (`tb/pending`), so the bench fails one
-run, and coverage and mutants cannot run until it passes.
+The RTL passes every run of its testbench from `d671f78` on, the throughput
+segments and `floor_repeats` included. That run, written for the mutants,
+stopped every lane on a frame that ends more than a ring behind the current
+row (`520 PRECEDING AND 505 PRECEDING` on keys with repeats), and the end
+pointer now passes rows below the floor without a key compare
+(`runs/floor_repeats_1.rst`, review row P20). On that RTL sign-off's coverage
+passed with 100% of lines and 99.8% of branches, and its mutant check caught
+28 of 30 mutants (93.3%, 18 of 20 in the control group). An UNBOUNDED start
+with a PRECEDING end more than a ring behind still gives wrong results
+(review row P21, open), and no bench run covers it yet.
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
