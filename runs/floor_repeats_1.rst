@@ -161,7 +161,14 @@ Not checked
 -----------
 
 Neither case above is in the bench. The bench holds its 12 runs, and a
-failing case would hide the rest of the run that it joined. No synthesis,
-timing or gate-level run was made on the change, so neither the end
-pointer's loop with the four new compares nor the added 12-bit register and
-compares per lane are measured.
+failing case would hide the rest of the run that it joined.
+
+The flow's synthesis, timing and the gate-level runs were not made on the
+change, so the end pointer's loop with its four new compares is not timed. A
+generic Yosys and ABC synthesis of the frame unit alone (``synth -flatten``,
+``abc -g`` with simple gates, no ASAP7 cells) gave 28,158 cells against
+27,456 before, 12 more flip-flops, and a longest path of 74 gates against 73.
+In both the path runs from ``e`` through ``advance`` to the start pointer's
+``floor_gap``. These are rough signs only, and ABC's own variation is of the
+same size. The four-state reset check passes, and still fails on its planted
+fault.
