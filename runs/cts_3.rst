@@ -3,8 +3,8 @@ Clock tree with split gates of synthesis
 
 The run is ``cts-3``: two trees without repair on the placement of
 ``place-8`` (RTL ``fd30835``, default clock gates), each from that
-placement's database, with the tree scripts of the branch that became
-``flow/cts_tree.tcl`` and ``flow/cts_balance.tcl``::
+placement's database. The first tree ran the tree scripts of ``ff121ad``,
+the second those of ``cd98770``::
 
   make -C $FLOW_HOME ... WFE_CTS_SETUP_REPAIR=0 WFE_CTS_HOLD_REPAIR=0 do-cts
 

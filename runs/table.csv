@@ -22,3 +22,6 @@ place-7,37e7c6f,ac4923a,detailed placement with setup repair; clock tree twice w
 rtl-check-1,4e8d0e6,20a8b17,synthesis (flow; lane and whole design; sign-off rtl on the lane netlist),,,,,,85821 per lane,9909 per lane,,rtl_check_1.rst
 place-8,fd30835,92ed777,clock tree without repair (placement with setup repair),-50.5 after placement repair (-211.6 before; -358.3 after the tree),-78.2 after placement repair,-304.5 after the tree before repair,,not run,,,48.2 (flow report after placement),place_8.rst
 rate-partitions-2,31cd92e,none,synthesis (flow lane synthesis; one lane; no timing),not run,not run,not run,,not run,76573 per lane (76525 at 330dd12),9133 per lane (9123 at 330dd12),,rate_partitions_2.rst
+place-9,fd30835,8b6cab3,clock tree twice without repair (placement with setup repair; deep enables keep their muxes),-76.2 after placement repair; -244.3 and -188.4 after the two trees before repair,-91.5 after placement repair; -388.8 and -350.8 after the trees,-135.1 and -145.6 (SS) after the trees before repair,,not run,288250 in sign-off size,,52.0 (check_floorplan; fails the 51.5% limit),place_9.rst
+route-3,fd30835,92ed777,detailed route stopped in its second pass (tree of place-8 without repair),-358.3 after the tree before repair,,-304.5 after the tree before repair,0 (M2 37.3%),106412 after the first pass; 34190 at 80% of the second,,,,route_3.rst
+cts-3,fd30835,cd98770,clock tree twice without repair on the placement of place-8 (gates of synthesis split),-296.8 and -272.2 after the two trees before repair,-447.2 and -288.7,-153.4 and -129.6 (SS); -94.8 (FF) on the second,,not run,,,,cts_3.rst
