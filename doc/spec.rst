@@ -68,19 +68,24 @@ Ring capacity and wide frames
 A lane stores its rows in a ring of 512 rows kept as 256 pairs. The rows that
 a result may cover follow a rule that takes the ring as holding the pairs from
 ``lo``, the oldest row still needed, so a row ``r`` counts as present only
-while ``(r | 1) <= lo + 511``. Frames that need more are cut, and their results
-carry the wide-frame flag. The lane's ring can in fact run further ahead (see
-Frame pointers), but the end pointer reads no row past this reach, so a result
-does not depend on timing. The rule is exact:
+while ``(r | 1) <= lo + 511``. Frames that need more are cut, or for an
+UNBOUNDED start stretched, and their results carry the wide-frame flag. The
+lane's ring can in fact run further ahead (see Frame pointers), but the end
+pointer reads no row past this reach, so a result does not depend on timing.
+The rule is exact:
 
-1. Floor. Unless the start is UNBOUNDED, the start is held at or after
-   ``f = ((c + 1) | 1) - 511``, so that the next row always fits.
+1. Floor. The floor ``f = ((c + 1) | 1) - 511`` is the oldest row that the ring
+   can keep, so that the next row always fits. Unless the start is UNBOUNDED,
+   the start is held at or after ``f``. For an UNBOUNDED start the end is held
+   at or after ``f - 1`` instead.
 2. ``lo = c`` for an UNBOUNDED start, otherwise ``lo = min(max(s, f), c)``.
 3. Reach. ``R`` is the largest row with ``(R | 1) <= lo + 511``, which is
    ``lo + 511`` when that is odd and ``lo + 510`` otherwise.
 4. Covered end ``ec = min(e, R)``. If ``e >= R`` and ``R`` is not the last row
    of the partition, the result is wide, even when ``e`` equals ``R``, because
    the row after ``R``, which would close the frame, lies outside the reach.
+   For an UNBOUNDED start with ``e < f - 1``, ``ec = f - 1`` instead, and the
+   result is wide because it covers rows past the frame's end.
 5. Covered start ``sc = p0`` for an UNBOUNDED start, otherwise
    ``sc = max(s, f)``. If ``sc > p0`` and the row ``sc - 1`` has a key of at
    least ``Ts``, rows from the frame's start were dropped and the result is
@@ -90,8 +95,9 @@ does not depend on timing. The rule is exact:
 In practice a frame of up to 510 rows is always exact. A frame of 511 rows is
 exact only when ``lo`` is even, and one of 512 rows only when it also ends on
 the partition's last row, so the lane falls two rows short of the plan's 512.
-An UNBOUNDED start keeps no rows behind the current row, so running aggregates
-are exact over partitions of any length. Examples:
+An UNBOUNDED start needs no row behind the current row except those after a
+PRECEDING end, so a running aggregate is exact over a partition of any length
+while its end lies at most 510 rows behind the current row. Examples:
 
 - ``100 PRECEDING AND CURRENT ROW`` on keys 0, 1, 2 and so on is exact.
 - ``511 PRECEDING AND CURRENT ROW`` on consecutive keys: for row 600 the true
@@ -106,12 +112,27 @@ are exact over partitions of any length. Examples:
   at most 750, so ``e = -1``, while ``s = 0`` and ``f = 2``. The result covers
   no rows and is wide. So is every later result, including those up to row
   1009, whose frames hold no row at all.
+- ``UNBOUNDED PRECEDING AND 600 PRECEDING`` on keys 0, 1, 2 and so on, from
+  row 0. Row 700 has ``Te = 100``, so ``e = 100``, and the floor is
+  701 - 511 = 190. The end lies below ``f - 1 = 189``, so the result covers
+  rows 0 to 189 and is wide. Rows 0 to 510 are exact, and every later result
+  is wide, including those of rows 511 to 599, whose frames hold no row but
+  whose results cover rows 0 to ``f - 1``.
 
-A frame that ends below the floor is always empty, and it is wide whenever
-its start lies below the floor, even when no row has a key between ``Ts`` and
-``Te``. The lane cannot tell these cases apart, because the row that would
-decide it, the last one with a key of at most ``Te``, can lie any number of
-rows behind the ring.
+With a bounded start, a frame that ends below the floor is always empty, and
+it is wide whenever its start lies below the floor, even when no row has a key
+between ``Ts`` and ``Te``. The lane cannot tell these cases apart, because the
+row that would decide it, the last one with a key of at most ``Te``, can lie
+any number of rows behind the ring.
+
+An UNBOUNDED start cannot be kept exact once its end lies below ``f - 1``. Its
+result is the aggregate of the rows up to ``e``, and the rows between ``e`` and
+the current row are more than the ring holds, so the lane would have to keep a
+running aggregate for each of them. It takes every row into the running
+aggregate instead before the ring drops it, which needs no storage, and flags
+the result. The lane finds these results by the key of row ``f - 1``, which
+then lies above ``Te``. Once the end catches up with the floor, the results are
+exact again.
 
 Aggregates
 ----------
@@ -148,7 +169,8 @@ flag bit meaning
 ======== ======================================================================
 0        first row of its partition
 1        last row of its partition
-2        wide frame: the ring may have cut rows from the frame (see above)
+2        wide frame: the ring may have cut rows from the frame or, for an
+         UNBOUNDED start, added rows past its end (see above)
 3        LEAD or LAG row outside the partition
 4        SUM overflow
 5        index error: the row's index was not the expected one
@@ -340,14 +362,18 @@ look-ahead row past the reach as absent, even when its window already holds
 the row.
 
 The end pointer also passes every row below the floor without comparing its
-key, since no result covers such a row. Otherwise a frame that ends more than
-a ring behind the current row (``520 PRECEDING AND 505 PRECEDING`` on keys
-that repeat) would keep the row after its end, and with it the ring, below the
-floor, and the next row could never be written. The start then moves up to the
-floor as for any frame that the floor cuts, and the key of the row just below
-the floor decides the wide flag. A register holds the floor minus ``e``, so
-each look-ahead row needs only a compare with a constant, as for the rows of
-the previous partition.
+key. Otherwise a frame that ends more than a ring behind the current row
+(``520 PRECEDING AND 505 PRECEDING`` on keys that repeat) would keep the row
+after its end, and with it the ring, below the floor, and the next row could
+never be written. With a bounded start no result covers such a row. The start
+moves up to the floor as for any frame that the floor cuts, and the key of the
+row just below the floor decides the wide flag. With an UNBOUNDED start the
+rows go into the running aggregate like any other passed row, and the result is
+wide when the last row passed lies in the partition and has a key above
+``Te``. That key is compared alongside the look-ahead keys and picked with the
+stop, so the end pointer's loop gains no logic. A register holds the floor
+minus ``e``, so each look-ahead row needs only a compare with a constant, as
+for the rows of the previous partition.
 
 The ring itself need not keep the rows that the front stack holds. The
 input's write limit ``k`` is therefore ``min(c, max(guard, s))`` while the
@@ -360,6 +386,15 @@ already written, and no row waits for the one before it to enter the frame
 stage. Where the guard has reached the current row, ``k`` stays at ``lo``,
 because earlier writes there delayed the end window's refill in the 448/56
 pattern and brought no such frame to the required rate.
+
+An UNBOUNDED start has no front stack, and its ``k`` is the older of ``c`` and
+the next row that the end window will read. The rows after a PRECEDING end
+still go into the running aggregate, so the input must not overwrite them
+before the window holds them. Rows already in the window may go, which lets
+the input run up to the window's 8 look-ahead rows further ahead than the row
+after the end would. In a copy of the testbench outside the bench,
+``UNBOUNDED PRECEDING AND n PRECEDING`` on consecutive keys ran at 4.000 rows
+per cycle for ``n`` from 100 to 2,000.
 
 Five mechanisms keep the start pointer supplied once the front stack runs
 out:

@@ -320,11 +320,11 @@ package wfe_model;
 
       // floor and covered start
       wide = 0;
+      floor_row = ((c + 1) | 1) - (RING_ROWS - 1);
       if (set.start_mode == START_UNBOUNDED) begin
         covered_start = p0;
         oldest = c;
       end else begin
-        floor_row = ((c + 1) | 1) - (RING_ROWS - 1);
         if (start_unknown) begin
           covered_start = limit + 1;
         end else begin
@@ -346,6 +346,12 @@ package wfe_model;
         wide = 1;
       end else begin
         return 0;
+      end
+
+      // an UNBOUNDED start covers every row below the floor
+      if (set.start_mode == START_UNBOUNDED && covered_end < floor_row - 1) begin
+        covered_end = floor_row - 1;
+        wide = 1;
       end
 
       // aggregate over the covered rows
