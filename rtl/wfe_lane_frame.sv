@@ -237,11 +237,19 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] reach_gap;
   logic [ROW_BITS-1:0] floor_ahead;
   logic [K-1:0]        below;
+  logic [K:0]          end_above;
 
   // Probe row i lies past the reach, the last row r with (r | 1) <= lo + 511,
   // when e - (lo & ~1) > 510 - i. The input may have written such a row
   // already, so it counts as absent from the window.
   assign reach_gap = e - {lo[ROW_BITS-1:1], 1'b0};
+
+  // keys above Te, row e first, then the probe rows
+  always_comb begin
+    for (int i = 0; i <= K; i++) begin
+      end_above[i] = $signed({{2{window_key[RECENT-1+i][31]}}, window_key[RECENT-1+i]}) > $signed(end_threshold);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < K; i++) begin
@@ -249,11 +257,10 @@ module wfe_lane_frame
       probe_blocked[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i));
       present[i] = (i < ahead) && !probe_blocked[i];
       skip[i] = ROW_BITS'(i) < skip_left;
-      below[i] = !start_unbounded && $signed(floor_ahead) > $signed(ROW_BITS'(i));
+      below[i] = $signed(floor_ahead) > $signed(ROW_BITS'(i));
       stop[i] = !skip[i] && !below[i]
              && ((last_known && $signed(probe_row[i] - last_row) > 0)
-              || (present[i] && !end_unbounded
-                  && $signed({{2{window_key[RECENT+i][31]}}, window_key[RECENT+i]}) > $signed(end_threshold)));
+              || (present[i] && !end_unbounded && end_above[i+1]));
       step[i] = present[i] && !stop[i];
     end
   end
@@ -261,26 +268,31 @@ module wfe_lane_frame
   // leading steps this cycle
   // The ring test is taken from the first entry that does not step, like the
   // stop, so that it needs no adder after the count. It is clear when all step.
+  // The key compare of the last row passed is picked along with the stop.
   logic [4:0] step_count;
   logic       stop_found;
   logic       blocked;
+  logic       last_above;
   logic [4:0] skip_count;
 
   always_comb begin
     step_count = '0;
     stop_found = 1'b0;
     blocked = 1'b0;
+    last_above = 1'b0;
     for (int i = K - 1; i >= 0; i--) begin
       if (!step[i]) begin
         step_count = 5'(i);
         stop_found = stop[i];
         blocked = probe_blocked[i];
+        last_above = end_above[i];
       end
     end
     if (&step) begin
       step_count = 5'(K);
       stop_found = 1'b0;
       blocked = 1'b0;
+      last_above = end_above[K];
     end
   end
 
@@ -298,6 +310,7 @@ module wfe_lane_frame
   logic                end_active;
   logic                end_settle;
   logic                end_wide;
+  logic                end_cut;
   logic [4:0]          advance;
 
   assign end_active = busy && !end_done;
@@ -342,8 +355,10 @@ module wfe_lane_frame
 
   // A frame that ends more than a ring behind the current row would hold the
   // ring at its end, and the next row could never enter. Rows below the floor
-  // are therefore passed without a key compare, since no result covers them.
-  // floor_ahead is the floor minus e minus 1, kept like skip_left.
+  // are therefore passed without a key compare. No result of a bounded start
+  // covers them, and an UNBOUNDED start takes them into its running aggregate
+  // and flags the result wide (end_cut). floor_ahead is the floor minus e
+  // minus 1, kept like skip_left.
   always_ff @(posedge clk) begin
     if (rst) begin
       floor_ahead <= '0;
@@ -374,7 +389,7 @@ module wfe_lane_frame
         end_wide <= 1'b0;
       end else if (end_settle) begin
         end_done <= 1'b1;
-        end_wide <= !stop_found;
+        end_wide <= !stop_found || end_cut;
       end
     end
   end
@@ -585,12 +600,17 @@ module wfe_lane_frame
   // gives, so no result depends on how far ahead the input got. Where the
   // guard has reached c, lo is kept, because the earlier writes there delayed
   // the end window's refill in the 448/56 pattern and brought no such frame
-  // to the required rate.
+  // to the required rate. An UNBOUNDED start instead keeps every row that the
+  // end window has not read yet, from fetch_row on, since the rows after a
+  // PRECEDING end still go into the running aggregate.
   logic guard_below_c;
+  logic fetch_below_c;
   logic [ROW_BITS-1:0] ring_oldest_now;
 
   assign guard_below_c = $signed(guard - c) < 0;
-  assign ring_oldest_now = start_unbounded || !guard_below_c ? lo_now
+  assign fetch_below_c = $signed(fetch_row - c) < 0;
+  assign ring_oldest_now = start_unbounded ? (fetch_below_c ? fetch_row : c)
+                         : !guard_below_c ? lo_now
                          : (guard_below_s ? (s_below_c ? s : c) : guard);
 
   always_ff @(posedge clk) begin
@@ -1331,6 +1351,10 @@ module wfe_lane_frame
     end
   end
 
+  // A row of the partition at the end with a key above Te was passed below
+  // the floor, so the frame's true end lies behind it.
+  assign end_cut = start_unbounded && !end_unbounded && (stepped || stepping) && last_above;
+
   // a dropped row of the frame's key range at the start makes the result wide
   assign start_wide = !start_unbounded && (start_moves || prev_ok) && popped_at_least;
 
@@ -1355,7 +1379,7 @@ module wfe_lane_frame
       done_empty <= frame_empty;
       done_position <= position;
       done_error <= index_error;
-      done_wide <= (end_done ? end_wide : (end_settle && !stop_found)) || start_wide;
+      done_wide <= (end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide;
       for (int i = 0; i < FAST_ROWS; i++) begin
         done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];
         done_fast_mask[i] <= 5'(i) >= fast_start && passed[i];
