@@ -1643,6 +1643,41 @@ module wfe_tb;
       push_pattern(lane, 1100, KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
     end
     drain(40000);
+
+    // running aggregates whose end lies more than a ring behind
+    commit_and_settle(make_set(START_UNBOUNDED, 0, END_PRECEDING, 600, AGG_SUM, 0, 5));
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, lane % 2);
+      push_pattern(lane, 1100, KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
+    end
+    drain(40000);
+
+    commit_and_settle(make_set(START_UNBOUNDED, 0, END_PRECEDING, 505, AGG_COUNT, 1, 5));
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, (lane + 1) % 2);
+      set_generator(lane, 1500, 1500, 1, 15, VALUES_RANDOM);
+      push_partition(lane, 1500);
+    end
+    drain(40000);
+
+    commit_and_settle(make_set(START_UNBOUNDED, 0, END_PRECEDING, 700, AGG_MIN, 0, 100));
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, lane % 2);
+      set_generator(lane, 2000, 2000, 3, 30, VALUES_RANDOM);
+      push_partition(lane, 2000);
+    end
+    drain(40000);
+
+    // a running MAX whose end lies within the ring, on slow output, so that
+    // the input runs far ahead of the current row
+    commit_and_settle(make_set(START_UNBOUNDED, 0, END_PRECEDING, 400, AGG_MAX, 1, 3));
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, lane % 2);
+      set_generator(lane, 1500, 1500, 2, 30, VALUES_RANDOM);
+      set_pressure(lane, 0, 1, 20);
+      push_partition(lane, 1500);
+    end
+    drain(40000);
     check_quiet();
   endtask
 
