@@ -373,8 +373,14 @@ fixed.
        current row in the ring, so the rows after an end that lies more than
        a ring behind are overwritten before the end pointer reads them.
      - high
-     - Open. The capacity rule promises these results exactly, which a
-       512-row ring cannot give, so the rule needs a cut for this case
-       first.
-     - No bench run yet. Found by probes outside the bench
-       (``runs/floor_repeats_1.rst``).
+     - Fixed in the capacity rule and the frame stage. The input's write
+       limit for an UNBOUNDED start was the current row, so the input could
+       overwrite the rows after any PRECEDING end once it ran ahead, also
+       within the ring (``400 PRECEDING`` on slow output was wrong as well).
+       It is now the end window's next read. No ring of 512 rows keeps an
+       end more than a ring behind exact, so the floor now also holds an
+       UNBOUNDED start's end at or after ``f - 1``. The end pointer passes
+       the rows below the floor into the running aggregate, and the result
+       is wide when the last row passed has a key above ``Te``. The
+       wide-frame flag now also stands for rows added past the frame end.
+     - ``floor_repeats`` (``runs/unbounded_floor_1.rst``).

@@ -22,8 +22,10 @@ The design is **not signed off**. The RTL is **frozen at `4e8d0e6`**: later
 RTL changes name their reason (a report, a review finding or a failing test)
 in their commit. Since the freeze, the rebuild was changed for the failing
 bench run `rate_partitions` (`runs/rate_partitions_1.rst`,
-`runs/rate_partitions_2.rst`), and the end pointer for the failing bench run
-`floor_repeats` (`runs/floor_repeats_1.rst`). The outline was
+`runs/rate_partitions_2.rst`), the end pointer for the failing bench run
+`floor_repeats` (`runs/floor_repeats_1.rst`), and the end pointer and write
+limit of an UNBOUNDED start for review row P21
+(`runs/unbounded_floor_1.rst`). The outline was
 derived from the cell area at the freeze (specification, "Floorplan"): die
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
@@ -58,16 +60,20 @@ The timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
 is written and has been run end to end only on the flow's small example
 design (`runs/eco_trial.rst`), not on the block.
 
-The RTL passes every run of its testbench from `d671f78` on, the throughput
+The RTL passes every run of its testbench from `0fafd85` on, the throughput
 segments and `floor_repeats` included. That run, written for the mutants,
 stopped every lane on a frame that ends more than a ring behind the current
 row (`520 PRECEDING AND 505 PRECEDING` on keys with repeats), and the end
 pointer now passes rows below the floor without a key compare
-(`runs/floor_repeats_1.rst`, review row P20). On that RTL sign-off's coverage
-passed with 100% of lines and 99.8% of branches, and its mutant check caught
-28 of 30 mutants (93.3%, 18 of 20 in the control group). An UNBOUNDED start
-with a PRECEDING end more than a ring behind still gives wrong results
-(review row P21, open), and no bench run covers it yet.
+(`runs/floor_repeats_1.rst`, review row P20). An UNBOUNDED start with a
+PRECEDING end gave wrong results without a flag once the input ran ahead, and
+whenever the end lay more than a ring behind (review row P21). From
+`0fafd85` on the input keeps the rows that the end window has not read, and
+an end more than a ring behind is raised to the row below the floor, with the
+result flagged wide (`runs/unbounded_floor_1.rst`). `floor_repeats` covers
+both. On `d232049` sign-off's coverage passed with 100% of lines and 99.8% of
+branches, and its mutant check caught 28 of 30 mutants (93.3%, 18 of 20 in
+the control group).
 
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
