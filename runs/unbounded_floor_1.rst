@@ -152,6 +152,18 @@ end                             ``ca4de31``        ``0fafd85``
 CURRENT ROW                     not run            4.000
 =============================== ================== ==================
 
+The same copy ran ``floor_repeats``, ``frames``, ``commit`` and ``wide``
+with seeds 3 to 12 on ``d232049``, and all 40 runs passed. A random run was
+added to it as well: 24 configurations, 70% of them an UNBOUNDED start with a
+PRECEDING end of up to 2,500 or another end, the rest bounded PRECEDING frames,
+each on 500 to 3,000 rows per lane in partitions of 1 to 2,500 rows, with key
+steps of 1 to 4, up to 60% repeats, input gaps and outputs ready 5% to 60% of
+the cycles. Seeds 1 to 4 passed on ``d232049`` (1,036,159 results checked).
+On ``ca4de31`` with the new model seed 1 failed at lane 0 row 559 (``UNBOUNDED
+PRECEDING AND 1701 PRECEDING``, MIN) and seed 2 at lane 2 row 7118
+(``UNBOUNDED PRECEDING AND 693 PRECEDING``, COUNT, a wrong count without a
+flag). The random run is not in the bench.
+
 Not checked
 -----------
 
@@ -163,7 +175,7 @@ simple``, no ASAP7 cells) gave 29,375 cells against 29,714 on ``ca4de31``,
 are rough signs only, and ABC's own variation is of the same size.
 The four-state reset check passes, and still fails on its planted fault.
 
-Only one seed of ``floor_repeats`` was run. The rate of bounded frames that
+The rate of bounded frames that
 end below the floor (1.056 for the block, specification, Throughput) was not
 measured again. Their write limit is still the floor, and the end window's
 next read might serve them as it now serves an UNBOUNDED start, but that was
