@@ -78,20 +78,21 @@ stage in three places:
   pointer's loop.
 - The write limit of an UNBOUNDED start is ``fetch_row``, the end window's
   next read, or ``c`` if that is older. Rows in the window may be
-  overwritten, so the input still runs 8 rows ahead of a frame end that lies
-  at the floor. A first version held the ring at ``e + 1``. It passed as
+  overwritten, so the input can still run up to 8 rows further ahead than
+  the row after the end. A first version held the ring at ``e + 1``. It passed as
   well, but ``UNBOUNDED PRECEDING AND 509 PRECEDING`` took 5,069 cycles for
   6,002 rows against 2,099 on ``ca4de31``, because the input could only run
-  three rows ahead of the current row.
+  a few rows ahead of the current row.
 
 ``d232049`` adds four segments to ``floor_repeats``: the two cases of the
 review row, ``UNBOUNDED PRECEDING AND 700 PRECEDING`` (MIN, LAG 100) on keys
 that step by 1 to 3 and repeat 30% of the time, and ``UNBOUNDED PRECEDING AND
 400 PRECEDING`` (MAX, LEAD 3) with the outputs ready 20% of the cycles. Run
 alone on the RTL of ``ca4de31``, each of them gives a wrong result without a
-flag (lane 0 row 608, lane 0 row 600, lane 2 row 544 and lane 3 row 413), with
-the old model and with the new one. On the fix the whole run checks 48,006
-results.
+flag: with the old model at lane 0 row 608, lane 0 row 600, lane 2 row 544
+and lane 3 row 413, and with the new one the first three already at row 511,
+where the flag is missing, and the fourth at lane 3 row 413. On the fix the
+whole run checks 48,006 results.
 
 Four faults placed by hand in the new lines were each caught by
 ``floor_repeats``:
