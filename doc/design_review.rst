@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P21 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P22 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -384,3 +384,21 @@ fixed.
        is wide when the last row passed has a key above ``Te``. The
        wide-frame flag now also stands for rows added past the frame end.
      - ``floor_repeats`` (``runs/unbounded_floor_1.rst``).
+   * - P22
+     - ``place-9``, second tree: every gate of synthesis was a leaf of its
+       lane's tree with a tree of its own below it, so a large gate clocked
+       its registers up to 255 ps after the lane gate's own registers
+       (``queue[2][153]`` at 974.9 ps into ``front_key[1][13]`` at 716.4 ps,
+       setup -188.4 ps and hold -145.6 ps before repair), and its clock pin
+       led its registers by as much, which its enable lost. The lane trees
+       also ended up to 80 ps apart, against one port budget for the block.
+     - high
+     - Fixed in the tree script. Every gate behind a lane gate is copied for
+       each group of at most 24 of its registers within 40 um and placed in
+       the group, and the copies drive their registers with no tree of their
+       own. Each lane is delayed behind its lane gate to the latest lane's
+       mean. On the placement of ``place-8`` this took the tree's setup from
+       -358.3 to -272.2 ps and hold from -304.5 to -129.6 ps before repair,
+       with the lane means within 20 ps. The worst setup is now the enables
+       of row P18.
+     - ``cts-3`` (``runs/cts_3.rst``); ``place-10``.
