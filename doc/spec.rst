@@ -747,11 +747,12 @@ the ``outK_ready`` path passes the output buffer's pointer logic. ``inK_valid``
 also feeds the lane's clock gate. That gate sits above the lane's register
 tree, so its clock arrives earlier than the port registers' by the tree below
 it, and that much comes off its 625 ps. A gate that synthesis adds behind the
-lane gate takes its clock from a leaf of the lane's tree, so its enable path
-likewise loses the gate's own tree below it. The flip-flops behind it would
-be clocked later than those on the lane's tree by the gate and that tree
-(about 55 ps at the slow corner), so the lane's own branch is delayed by
-buffers at its root to the gated flip-flops' mean arrival.
+lane gate takes its clock from a leaf of the lane's tree. It is copied for
+every group of at most 24 of its flip-flops within 40 um, and each copy
+stands in its group and drives it directly, so its enable loses only the
+copy's own delay and its flip-flops come one gate after the lane's leaves.
+The lane's own branch is delayed by buffers at its root to the gated
+flip-flops' mean arrival.
 
 The planned clock structure runs ``clk`` unloaded from the west pin along the
 north band to the middle of the strip. A balanced two-level H then reaches one
@@ -762,8 +763,10 @@ trunk that tapped each lane in turn would, by the design review's estimate of
 30 to 40 ps per 100 um, put lane 3 some 130 to 175 ps behind lane 0, so the
 port registers of both end lanes would lie 65 to 87 ps from the mean.
 
-The lane gate and the lane's gates on the free clock stand at the tap, and
-every gated net below it, at any depth, gets a tree of its own from its gate.
+The lane gate and the lane's gates on the free clock stand at the tap. Each
+lane is delayed behind its lane gate to the latest lane's mean arrival,
+because the port budgets count from one mean for the whole block. The gates
+on the free clock get trees of their own, delayed to the lane's mean.
 A macro's clock pin goes onto a leaf of the lane gate's tree, never behind a
 gate of synthesis, whose enable belongs to other registers.
 
