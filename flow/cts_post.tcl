@@ -19,6 +19,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Each repair below runs for hours at this size, so the tree is kept as it is
+# built, for repair trials (scripts/repair_trial.tcl) and for a restart.
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # Setup on the worst fifth of the failing endpoints, as in placement, then
 # hold at both corners. Either repair can be left to the routed ECO
 # (WFE_CTS_SETUP_REPAIR=0, WFE_CTS_HOLD_REPAIR=0), because at this size each

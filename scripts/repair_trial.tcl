@@ -1,7 +1,7 @@
 # Setup or hold repair on a built tree, apart from the tree stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+load_design $::env(WFE_TRIAL_ODB) 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # As in the tree stage, clock wires are estimated on M5 and the port budgets
