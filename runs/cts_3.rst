@@ -1,5 +1,5 @@
 Clock tree with split gates of synthesis
-=======================================
+========================================
 
 The run is ``cts-3``: two trees without repair on the placement of
 ``place-8`` (RTL ``fd30835``, default clock gates), each from that
