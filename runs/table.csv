@@ -25,6 +25,6 @@ rate-partitions-2,31cd92e,none,synthesis (flow lane synthesis; one lane; no timi
 place-9,fd30835,8b6cab3,clock tree twice without repair (placement with setup repair; deep enables keep their muxes),-76.2 after placement repair; -244.3 and -188.4 after the two trees before repair,-91.5 after placement repair; -388.8 and -350.8 after the trees,-135.1 and -145.6 (SS) after the trees before repair,,not run,288250 in sign-off size,,52.0 (check_floorplan; fails the 51.5% limit),place_9.rst
 route-3,fd30835,92ed777,detailed route stopped in its second pass (tree of place-8 without repair),-358.3 after the tree before repair,,-304.5 after the tree before repair,0 (M2 37.3%),106412 after the first pass; 34190 at 80% of the second,,,,route_3.rst
 cts-3,fd30835,cd98770,clock tree twice without repair on the placement of place-8 (gates of synthesis split),-296.8 and -272.2 after the two trees before repair,-447.2 and -288.7,-153.4 and -129.6 (SS); -94.8 (FF) on the second,,not run,,,,cts_3.rst
-place-10,680b1dc,ff121ad,clock tree (split gates) with setup repair stopped (placement with setup repair),-52.8 after placement repair; -247.8 after the tree before repair,-27.9 after placement repair; -241.0 after the tree,-126.4 (SS) after the tree before repair,,not run,312356 logic cells placed (check_vt),,50.9 (check_floorplan),place_10.rst
+place-10,680b1dc,ff121ad (tree scripts of cd98770),clock tree (split gates) with setup repair stopped (placement with setup repair),-52.8 after placement repair; -247.8 after the tree before repair,-27.9 after placement repair; -241.0 after the tree,-126.4 (SS) after the tree before repair,,not run,312356 logic cells placed (check_vt),,50.9 (check_floorplan),place_10.rst
 place-11,ca4de31,bd98217,detailed placement with setup repair (deep enables keep their muxes),-30.0 after placement repair,-19.0,not run,,not run,323090 logic cells placed (check_vt),,51.7 (check_floorplan; fails the 51.5% limit),place_10.rst
 place-12,bfba367,bfba367,detailed placement with setup repair,-37.4 after placement repair,-36.3,not run,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
