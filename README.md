@@ -41,20 +41,27 @@ outline (`route-3`, `runs/route_3.rst`) was stopped in the router's second
 pass, short of memory beside a placement run, and wrote nothing. So there is
 **no GDS of the frozen RTL yet**.
 
-The clock gates of synthesis were the largest timing miss after the tree.
-A gate's clock pin sees the clock before its registers do, and deep enables
-missed the gate's check by up to 358 ps (`place-8`, review row P18). From
-`8b6cab3` on, the registers behind the worst twenty enables can keep their
-muxes (`WFE_UNGATE_DEEP_ENABLES=1`), and from `dc95df2` on, every gate whose registers would arrive early is
-delayed in front of its clock pin (review row P19). On the same RTL this took
-the tree's setup from -358.3 to -188.4 ps and hold from -304.5 to -145.6 ps
-before repair, while placement closed 25.7 ps worse than before, at -76.2 ps
-against the placement goal of -55 ps (`place-9`, `runs/place_9.rst`). The
-gates' own branches still differ by up to 255 ps in a lane, which is where
-the worst setup and hold now lie. Repair after this tree is reported in
-`runs/place_9.rst`. The muxes take the placed design to 52.0% of the core,
-past the floorplan check's 51.5%, so the committed configuration leaves them
-out until the outline is derived again from that area.
+Placement meets its goal at the current RTL: setup at SS after placement
+repair is -37.4 ps at `bfba367` (`place-12`) and -52.8 ps at `680b1dc`
+(`place-10`), against -55 ps (`runs/place_10.rst`).
+
+The clock gates of synthesis were the largest timing miss after the tree
+(review rows P18, P19 and P22). From `cd98770` on, the tree stage splits
+every gate behind a lane gate into copies of at most 24 registers within
+40 um that drive their registers directly, and delays each lane to the
+latest lane's mean. On the placement of `place-8` this took the tree's setup
+from -358.3 to -272.2 ps and hold from -304.5 to -129.6 ps before repair, and
+the port registers to within 34.2 ps (SS) and 24.7 ps (FF) of the mean,
+against 55.6 ps (`cts-3`, `runs/cts_3.rst`). On `place-10` the tree gave
+-247.8 ps setup and -126.4 ps hold before repair. The worst setup endpoints
+are now the enables of deep enable groups, whose paths are longer than the
+period. Repair after the tree is slow at this size: setup repair on
+`place-10` reached -94.3 ps after 480 iterations in about an hour, and hold
+repair on the tree of `cts-3` stalled at -59.1 ps on one scan input (review
+row P16). Neither ran to its end, so there is no repaired tree. Keeping the
+twenty deepest enable groups' muxes (`WFE_UNGATE_DEEP_ENABLES=1`) gave
+-30.0 ps at placement (`place-11`) but 51.7% of the core, past the floorplan
+check's 51.5%, so it stays off until the outline is derived again.
 
 The timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
 is written and has been run end to end only on the flow's small example
@@ -88,7 +95,8 @@ flat.
 Figures below come from the runs named; the run records in `runs/` give the
 tool's own lines, and `runs/table.csv` gives each run's RTL and flow
 commits. Bench figures are from commit `fd30835`, and those of the 448/56
-key pattern from `31cd92e`, where the others are unchanged. Figures that rest
+key pattern from `31cd92e`, where the others are unchanged. Every rate was
+the same again at `d232049`, with the floor fixes in. Figures that rest
 on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | run |
@@ -102,16 +110,16 @@ on the SRAM macros' typical-only views are estimates.
 | 448/56 key pattern, 448 PRECEDING | 2.6 | 2.616 | bench `rate_partitions` at 31cd92e (2.569 at fd30835, 2.111 at 4e8d0e6) |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench (`runs/rate_frames_1.rst`, `runs/rate_partitions_1.rst`); no bench run yet |
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
-| cells (ceiling) | 100,000 | 288,250 in the synthesised netlist, buffers and ties aside, **missed** | sign-off `size` on the synthesis of `place-9` (at most 150,000; 268,967 in `clock-gates-1` with every enable group gated, 307,997 without the clock gates, 349,980 at 83f120b) |
-| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -76.2 ps, TNS -91.5 ns, **missed** with the deep enables' muxes back in the data paths | `place-9` (RTL fd30835, flow 8b6cab3); -50.5 ps in `place-8` with those registers gated, -63.1 ps in `place-7` |
-| setup at SS, after the tree | 0 at sign-off | -188.4 ps before repair, between gated branches of the front stack and frame, **missed** | `place-9` second tree (flow dc95df2), placement parasitics; -244.3 ps on its first tree, -358.3 ps in `place-8` (clock gates' enables) |
-| hold at SS and FF, after the tree | 0 | -145.6 ps (SS) and -103.6 ps (FF) before repair, on scan inputs between gated branches, **missed** | `place-9` second tree; -304.5 ps in `place-8`; in `place-7` repair reached -48.3 ps and stalled (review row P16) |
+| cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed**; 316,838 logic cells placed at `bfba367` | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 288,250 when the deep enables keep their muxes, 307,997 without the clock gates, 349,980 at 83f120b); `check_vt` on `place-12` |
+| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
+| setup at SS, after the tree | 0 at sign-off | -247.8 ps before repair (the deep enables of the frame unit's gates), -94.3 ps when setup repair was stopped, **missed** | `place-10` with the split gates (flow cd98770), placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
+| hold at SS and FF, after the tree | 0 | -126.4 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `place-10` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS) |
 | hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
-| SLVT share of cells | 32% at most | 18.49% | `check_vt` on `place-5` |
-| utilization (cells and macros over the core) | 50% | 50.7% | `check_floorplan` in CI at 14fbab2, outline 839.7 x 167.94 um (49.9% at 146565e, before the rebuild change after the freeze) |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 58.2 to 69.4 ps (SS) worst by lane, **missed**; 49.9 to 53.6 ps (FF); every SRAM clock pin within its limit | `clock_report.tcl` on the tree of `place-8` (no repair, placement parasitics), one corner a session; 45.8 ps (SS) on the fast placement of `clock-gates-1` |
-| clock insertion at the registers | | 787.8 ps (SS) and 520.8 ps (FF) mean | `place-8` |
+| SLVT share of cells | 32% at most | 16.83% | `check_vt` on `place-12` |
+| utilization (cells and macros over the core) | 50% | 51.2% | `check_floorplan` on `place-12`, outline 839.7 x 167.94 um (50.9% on `place-10`) |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 34.2 ps (SS) and 24.7 ps (FF) worst; every SRAM clock pin within its limit | `clock_report.tcl` on the second tree of `cts-3` (no repair, placement parasitics), one corner a session; 58.2 to 69.4 ps (SS) on the tree of `place-8` |
+| clock insertion at the registers | | 798.5 ps (SS) and 521.6 ps (FF) mean, spread 91.9 and 71.8 ps | `cts-3` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
