@@ -46,6 +46,9 @@ where the same option closed 25.7 ps worse than ``place-8``. Its core is
 51.7% full, past the floorplan check's 51.5%, so the option stays off until
 the outline is derived again. Its tree was not built.
 
+``runs/wfe_placed.png`` is drawn from the placed database of ``place-12``
+by ``make picture PICTURE_KIND=placed``.
+
 Tree of place-10
 ----------------
 

@@ -115,6 +115,6 @@ the lanes' gated trees balanced to one another; scan chains ordered by clock
 branch as well as by place, or hold buffers on the chain. None of these is
 made, and no repair, global route or routing ran on this placement.
 
-``runs/wfe_placed.png`` is drawn from this run's tree database by ``make
-picture PICTURE_KIND=placed``: cell density over the new outline, with the
+``runs/wfe_placed.png`` was drawn from this run's tree database by ``make
+picture PICTURE_KIND=placed`` (it now shows ``place-12``): cell density over the new outline, with the
 six macros of each lane along the south edge.

@@ -16,6 +16,12 @@ six macros of each lane along the south edge and lane 0 at the west (run
 `route-2`: RTL `83f120b`, flow `55d9718`; drawn by `make picture` from its
 final database).
 
+![Placed layout at the current RTL](runs/wfe_placed.png)
+
+Cell density of the placed design on the current outline, 839.7 x 167.94 um
+(run `place-12`: RTL `bfba367`; drawn by `make picture PICTURE_KIND=placed`
+from its placed database).
+
 ## Status
 
 The design is **not signed off**. The RTL is **frozen at `4e8d0e6`**: later
