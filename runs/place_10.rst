@@ -70,6 +70,10 @@ iterations a minute, each iteration one endpoint::
       80* |       1 |      48 |       24 |      0 |     9 |    +0.0% | -141.041 |  -126095.3 |  -228499.2 |   6814
      280* |       3 |     177 |       67 |      0 |    38 |    +0.0% | -109.477 |   -94725.5 |  -218863.0 |   6814
      480* |       6 |     309 |      122 |      0 |    56 |    +0.0% |  -94.326 |   -79199.2 |  -201755.9 |   6814
+     770* |       7 |     517 |      178 |      1 |    86 |    +0.0% |  -76.403 |   -61864.1 |  -172903.8 |   6814
+
+It was stopped at iteration 770, about two hours into the repair, with
+setup at -76.4 ps, so hold repair never started and nothing was written.
 
 Hold repair on the tree of cts-3
 --------------------------------

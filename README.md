@@ -62,7 +62,7 @@ against 55.6 ps (`cts-3`, `runs/cts_3.rst`). On `place-10` the tree gave
 -247.8 ps setup and -126.4 ps hold before repair. The worst setup endpoints
 are now the enables of deep enable groups, whose paths are longer than the
 period. Repair after the tree is slow at this size: setup repair on
-`place-10` reached -94.3 ps after 480 iterations in about an hour, and hold
+`place-10` reached -76.4 ps after 770 iterations in about two hours, and hold
 repair on the tree of `cts-3` stalled at -59.1 ps on one scan input (review
 row P16). Neither ran to its end, so there is no repaired tree. Keeping the
 twenty deepest enable groups' muxes (`WFE_UNGATE_DEEP_ENABLES=1`) gave
@@ -118,7 +118,7 @@ on the SRAM macros' typical-only views are estimates.
 | sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
 | cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed**; 316,838 logic cells placed at `bfba367` | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 288,250 when the deep enables keep their muxes, 307,997 without the clock gates, 349,980 at 83f120b); `check_vt` on `place-12` |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
-| setup at SS, after the tree | 0 at sign-off | -247.8 ps before repair (the deep enables of the frame unit's gates), -94.3 ps when setup repair was stopped, **missed** | `place-10` with the split gates (flow cd98770), placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
+| setup at SS, after the tree | 0 at sign-off | -247.8 ps before repair (the deep enables of the frame unit's gates), -76.4 ps when setup repair was stopped, **missed** | `place-10` with the split gates (flow cd98770), placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
 | hold at SS and FF, after the tree | 0 | -126.4 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `place-10` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS) |
 | hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
