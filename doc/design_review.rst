@@ -333,8 +333,12 @@ fixed.
        left to repair after the tree. The muxes raise the placed design to
        52.0% of the core, past the floorplan's 51.5%, so the fix stays off
        (``WFE_UNGATE_DEEP_ENABLES``) until the outline is derived again.
+       On the split tree of ``place-12`` the worst miss is a group outside
+       the twenty, the frame's ``done_*`` registers behind ``finishing``
+       (-544.7 ps before repair), so the list needs another pass before the
+       option is used.
      - The tree of ``place-8`` (``runs/place_8.rst``); ``place-9`` for the
-       fix.
+       fix; ``place-12`` (``runs/place_10.rst``).
    * - P19
      - ``place-8``: after the tree the lane configuration's registers, behind
        gates of synthesis on the free clock, are clocked about 260 ps ahead

@@ -75,6 +75,28 @@ iterations a minute, each iteration one endpoint::
 It was stopped at iteration 770, about two hours into the repair, with
 setup at -76.4 ps, so hold repair never started and nothing was written.
 
+Tree of place-12
+----------------
+
+The same tree on ``place-12`` (lane means 809.5 to 823.2 ps) was kept before
+repair in ``4_1_tree.odb`` and read again with ``scripts/repair_trial.tcl``
+and no repair. Setup was -544.7 ps (TNS -265.1 ns) and hold -122.8 ps. The
+worst endpoints are the copies of one gate of the frame unit in every lane::
+
+  u_lane2/u_frame/_68246_/ENA (ICGx3_ASAP7_75t_R) 1741.25 2285.98 -544.73 (VIOLATED)
+  u_lane0/u_frame/_68246_/ENA (ICGx3_ASAP7_75t_R) 1748.24 2133.61 -385.37 (VIOLATED)
+
+That gate takes the frame's ``finishing`` as its enable and clocks the
+``done_*`` registers such as ``done_config``. ``finishing`` waits for the end
+pointer's decision of the same cycle, so it ends the end pointer's loop, and
+as a gate's enable it must arrive a gate's delay before the registers' clock.
+On the second tree of ``cts-3`` (RTL ``fd30835``) the same group missed by
+109.5 ps, so the floor changes since then have most likely lengthened that
+loop; the paths of the two RTLs were not compared. ``done_config`` is
+not among the twenty groups of review row P18 that can keep their muxes.
+Setup repair in the tree stage took it to -178.8 ps in its first 110
+iterations, and the run was still going when this record was written.
+
 Hold repair on the tree of cts-3
 --------------------------------
 

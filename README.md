@@ -59,9 +59,11 @@ latest lane's mean. On the placement of `place-8` this took the tree's setup
 from -358.3 to -272.2 ps and hold from -304.5 to -129.6 ps before repair, and
 the port registers to within 34.2 ps (SS) and 24.7 ps (FF) of the mean,
 against 55.6 ps (`cts-3`, `runs/cts_3.rst`). On `place-10` the tree gave
--247.8 ps setup and -126.4 ps hold before repair. The worst setup endpoints
-are now the enables of deep enable groups, whose paths are longer than the
-period. Repair after the tree is slow at this size: setup repair on
+-247.8 ps setup and -126.4 ps hold before repair, and on `place-12` -544.7 ps
+and -122.8 ps. The worst setup endpoints are now the enables of deep enable
+groups, whose paths are longer than the period; on `place-12` the worst is
+the frame unit's `finishing`, the enable of its `done_*` registers, which is
+not among the groups that can keep their muxes. Repair after the tree is slow at this size: setup repair on
 `place-10` reached -76.4 ps after 770 iterations in about two hours, and hold
 repair on the tree of `cts-3` stalled at -59.1 ps on one scan input (review
 row P16). Neither ran to its end, so there is no repaired tree. Keeping the
