@@ -27,4 +27,4 @@ route-3,fd30835,92ed777,detailed route stopped in its second pass (tree of place
 cts-3,fd30835,cd98770,clock tree twice without repair on the placement of place-8 (gates of synthesis split),-296.8 and -272.2 after the two trees before repair,-447.2 and -288.7,-153.4 and -129.6 (SS); -94.8 (FF) on the second,,not run,,,,cts_3.rst
 place-10,680b1dc,ff121ad (tree scripts of cd98770),clock tree (split gates) with setup repair stopped (placement with setup repair),-52.8 after placement repair; -247.8 after the tree before repair,-27.9 after placement repair; -241.0 after the tree,-126.4 (SS) after the tree before repair,,not run,312356 logic cells placed (check_vt),,50.9 (check_floorplan),place_10.rst
 place-11,ca4de31,bd98217,detailed placement with setup repair (deep enables keep their muxes),-30.0 after placement repair,-19.0,not run,,not run,323090 logic cells placed (check_vt),,51.7 (check_floorplan; fails the 51.5% limit),place_10.rst
-place-12,bfba367,bfba367,detailed placement with setup repair,-37.4 after placement repair,-36.3,not run,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
+place-12,bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept before repair; setup repair not finished,-37.4 after placement repair; -544.7 after the tree before repair,-36.3 after placement repair; -265.1 after the tree,-122.8 (SS) after the tree before repair,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
