@@ -144,9 +144,10 @@ on the SRAM macros' typical-only views are estimates.
 | IR drop, routing rules, clocks, constraint audit (sign-off) | 3% IR drop | no verdict yet | the whole run on `route-2` had not reached them when these figures were taken (`runs/signoff_route_2.rst`); `power` passed |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores. Clean clones at 146565e and 14fbab2 passed all four parts in
-20 min 4 s and 22 min 27 s, with other runs on the machine. Its flow part
-places without timing, since it gates structure only.
+four cores. A clean clone at 2324aa4 passed all four parts in about 31 min
+with placement and tree runs on the machine (bench 16 of 16, coverage and
+mutants passed; 21 to 22 min on a quieter machine at 146565e and 14fbab2).
+Its flow part places without timing, since it gates structure only.
 
 ## Using it
 
