@@ -37,4 +37,12 @@ foreach corner {slow fast} {
     -endpoint_path_count 1 -format end
 }
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-orfs_write_db $::env(RESULTS_DIR)/4_repair_trial.odb
+
+# With both repairs off and WFE_TRIAL_OUT=4_cts, this writes the tree stage's
+# result without repair, as the tree stage itself would, from the kept tree.
+set out 4_repair_trial
+if { [info exists ::env(WFE_TRIAL_OUT)] } {
+  set out $::env(WFE_TRIAL_OUT)
+}
+orfs_write_db $::env(RESULTS_DIR)/$out.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$out.sdc
