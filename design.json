@@ -66,8 +66,8 @@
       "+test=reset_sweep +verilator+rand+reset+2",
       "+test=wide",
       "+test=overflow",
-      "+test=rate_frames",
-      "+test=rate_partitions",
+      "+test=rates",
+      "+test=rate_misses",
       "+test=workload",
       "+test=floor_repeats"
     ]

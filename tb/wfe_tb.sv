@@ -32,6 +32,7 @@ module wfe_tb;
   // key patterns of generated partitions
   localparam int KEYS_CONSECUTIVE = 0;
   localparam int KEYS_448_56 = 1;
+  localparam int KEYS_REPEATS = 2;
 
   typedef struct packed {
     logic [31:0] key;
@@ -561,6 +562,8 @@ module wfe_tb;
       step = 1;
       if (pattern == KEYS_448_56 && (j % 504) >= 448)
         step = 8;
+      if (pattern == KEYS_REPEATS && chance(15))
+        step = 0;
       key = key + step;
       if (key > 64'sh7FFF_FFFF)
         key = 64'sh7FFF_FFFF;
@@ -1697,8 +1700,9 @@ module wfe_tb;
     clear_events();
   endtask
 
-  // frames of 1 to 512 rows from even and odd rows
-  task automatic test_rate_frames();
+  // Frames of 1 to 512 rows from even and odd rows, one-row and two-row
+  // partitions, and pointers that move 8 rows for one row
+  task automatic test_rates();
     bit [31:0] widths [6] = '{32'd0, 32'd2, 32'd6, 32'd7, 32'd63, 32'd511};
     power_up(0);
     for (int i = 0; i < 6; i++)
@@ -1706,12 +1710,7 @@ module wfe_tb;
         frame_rate($sformatf("frames of %0d rows from %0s rows", widths[i] + 1, parity ? "odd" : "even"),
                    make_set(START_PRECEDING, widths[i], END_CURRENT, 0, 2'(i % 4), i % 2, 7'(i * 25)), parity,
                    widths[i] < 100 ? 1200 : 2000, 1, KEYS_CONSECUTIVE);
-    check_quiet();
-  endtask
 
-  // one-row and two-row partitions, and pointers that move 8 rows for one row
-  task automatic test_rate_partitions();
-    power_up(0);
     short_partition_rate("one-row partitions", make_set(START_UNBOUNDED, 0, END_CURRENT, 0, AGG_SUM, 1, 1), 1, 1500);
     short_partition_rate("two-row partitions", make_set(START_PRECEDING, 1, END_FOLLOWING, 1, AGG_MAX, 0, 1), 2, 1500);
     short_partition_rate("one-row partitions, 3 PRECEDING",
@@ -1720,6 +1719,30 @@ module wfe_tb;
                1), 0, 1512, 1, KEYS_448_56);
     frame_rate("448 FOLLOWING, keys 448 by 1 then 56 by 8", make_set(START_CURRENT, 0, END_FOLLOWING, 448, AGG_MAX, 1,
                1), 1, 1512, 1, KEYS_448_56);
+    check_quiet();
+  endtask
+
+  // Frames known to miss the rate: sliding frames a little longer than the
+  // fast path, frames of about 512 rows that reach ahead of the current row,
+  // and frames that end below the floor. Every result is checked as usual.
+  task automatic test_rate_misses();
+    bit [31:0] widths [6] = '{32'd8, 32'd9, 32'd11, 32'd13, 32'd15, 32'd23};
+    power_up(0);
+    for (int i = 0; i < 6; i++)
+      for (int parity = 0; parity < 2; parity++)
+        frame_rate($sformatf("frames of %0d rows from %0s rows", widths[i] + 1, parity ? "odd" : "even"),
+                   make_set(START_PRECEDING, widths[i], END_CURRENT, 0, 2'(i + parity), parity, 7'(i * 20 + 3)),
+                   parity, 1200, 1, KEYS_CONSECUTIVE);
+
+    frame_rate("CURRENT ROW AND 511 FOLLOWING", make_set(START_CURRENT, 0, END_FOLLOWING, 511, AGG_SUM, 1, 1), 0,
+               2000, 1, KEYS_CONSECUTIVE);
+    frame_rate("100 PRECEDING AND 411 FOLLOWING", make_set(START_PRECEDING, 100, END_FOLLOWING, 411, AGG_MAX, 0, 2), 1,
+               2000, 1, KEYS_CONSECUTIVE);
+    frame_rate("300 PRECEDING AND 211 FOLLOWING", make_set(START_PRECEDING, 300, END_FOLLOWING, 211, AGG_MIN, 1, 0), 0,
+               2000, 1, KEYS_CONSECUTIVE);
+
+    frame_rate("520 PRECEDING AND 505 PRECEDING, keys repeating", make_set(START_PRECEDING, 520, END_PRECEDING, 505,
+               AGG_COUNT, 0, 80), 1, 1500, 1, KEYS_REPEATS);
     check_quiet();
   endtask
 
@@ -1834,8 +1857,8 @@ module wfe_tb;
       "wide": test_wide();
       "overflow": test_overflow();
       "floor_repeats": test_floor_repeats();
-      "rate_frames": test_rate_frames();
-      "rate_partitions": test_rate_partitions();
+      "rates": test_rates();
+      "rate_misses": test_rate_misses();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
