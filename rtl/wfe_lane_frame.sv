@@ -525,7 +525,7 @@ module wfe_lane_frame
   logic [31:0]         prev_key;
   logic [31:0]         front_key [FRONT];
   logic [47:0]         front_suffix [FRONT];
-  logic [4:0]          front_count;
+  logic [FRONT-1:0]    front_valid;
   logic [ROW_BITS-1:0] front_fetch;
   logic                start_done;
   logic                waiting_rebuild;
@@ -633,7 +633,7 @@ module wfe_lane_frame
   always_comb begin
     for (int i = 0; i < K; i++) begin
       in_front[i] = $signed(front_left) > $signed(ROW_BITS'(i));
-      have[i] = 5'(i) < front_count;
+      have[i] = front_valid[i];
       front_at_least[i] = $signed({{2{front_key[i][31]}}, front_key[i]}) >= $signed(start_threshold);
       pop[i] = have[i] && in_front[i]
             && (!front_at_least[i] || $signed(floor_gap) > $signed(ROW_BITS'(i)));
@@ -669,6 +669,9 @@ module wfe_lane_frame
   logic                end_known_now;
   logic [ROW_BITS-1:0] back_span;
   logic                back_short;
+  logic                back_at_least;
+  logic                back_first_out;
+  logic                fast_ok;
   logic                back_holds_start;
   logic                fast;
   logic                empty_back;
@@ -681,9 +684,14 @@ module wfe_lane_frame
   assign e_final = e + ROW_BITS'(advance);
   assign back_span = e - b + 1'b1;
   assign back_short = $signed(back_span - ROW_BITS'(RECENT)) <= 0;
-  assign back_holds_start = back_ok
-                         && $signed({{2{back_key[31]}}, back_key}) >= $signed(start_threshold)
-                         && $signed(b - floor_row) >= 0;
+
+  // A back region one row longer than the recent rows is summed from them as
+  // well when its first row cannot hold the start, which frames of RECENT + 1
+  // rows meet on every row.
+  assign back_at_least = $signed({{2{back_key[31]}}, back_key}) >= $signed(start_threshold);
+  assign back_first_out = !back_at_least || $signed(b - floor_row) < 0;
+  assign fast_ok = back_short || (back_span == ROW_BITS'(RECENT + 1) && back_first_out);
+  assign back_holds_start = back_ok && !back_first_out;
   assign empty_back = $signed(e_final - b) < 0;
 
   // fast path over the recent rows and the rows stepped this cycle
@@ -744,9 +752,14 @@ module wfe_lane_frame
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
   logic middle_holds_start;
+  logic middle_done;
 
   assign middle_holds_start = $signed({{2{mid_key[31]}}, mid_key}) >= $signed(start_threshold)
                            && $signed(b - floor_row) >= 0;
+
+  // The middle segment can be swapped in as its rebuild writes the last word,
+  // because that word goes into the start window in the same cycle.
+  assign middle_done = mid_ready || (rebuild_done && !second_valid && !waiting_rebuild);
 
   always_comb begin
     fast = 1'b0;
@@ -759,7 +772,7 @@ module wfe_lane_frame
       end else if (mid_valid) begin
         if (middle_holds_start) begin
           start_settle = 1'b1;
-        end else if (mid_ready) begin
+        end else if (middle_done) begin
           swap = 1'b1;
         end
       end else if (rebuild_busy) begin
@@ -767,17 +780,22 @@ module wfe_lane_frame
       end else if ($signed(e - b) >= 0 && back_holds_start) begin
         start_settle = 1'b1;
       end else if (end_known_now) begin
-        if (!back_short) begin
+        if (!fast_ok) begin
           need_rebuild = 1'b1;
         end else if (done_ready) begin
           start_settle = 1'b1;
           fast = !empty_back;
         end
-      end else if (!back_short) begin
+      end else if (!fast_ok) begin
         need_rebuild = 1'b1;
       end
     end
     if (front_found) begin
+      start_settle = 1'b1;
+    end
+
+    // a start that pops the whole front stack may stop at the middle's first row
+    if (front_exhausted && mid_valid && middle_holds_start) begin
       start_settle = 1'b1;
     end
   end
@@ -893,7 +911,7 @@ module wfe_lane_frame
       second_ready <= 1'b0;
     end else if (swap) begin
       mid_valid <= second_valid;
-      mid_ready <= second_ready || (rebuild_done && !waiting_rebuild);
+      mid_ready <= second_valid && (second_ready || (rebuild_done && !waiting_rebuild));
       second_valid <= 1'b0;
     end else if (rebuild_done && !waiting_rebuild) begin
       if (second_valid) begin
@@ -980,7 +998,10 @@ module wfe_lane_frame
         popped_at_least = front_at_least[i];
       end
     end
-    if (fast_moves) begin
+    if (fast_moves && fast_start == 5'd0) begin
+      popped_key = back_key;
+      popped_at_least = back_at_least;
+    end else if (fast_moves) begin
       popped_key = window_key[fast_start - 5'd1];
       popped_at_least = window_at_least[fast_start - 5'd1];
     end
@@ -1140,6 +1161,10 @@ module wfe_lane_frame
   end
 
   // front window: refill from the front-stack macros, or loaded by a rebuild
+  // Each entry sits at its row's distance from s and has its own valid bit, so
+  // a rebuild's entries, which come last row first, go straight into the
+  // window wherever they fall in it. A middle segment rebuilt behind the front
+  // stack is then mostly in the window at the swap, which keeps the window.
   logic [ROW_BITS-1:0] front_end;
   logic                front_issue;
   logic                front_request;
@@ -1150,12 +1175,11 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] front_load_row;
   logic [127:0]        front_load_even;
   logic [127:0]        front_load_odd;
-  logic [2:0]          front_pending;
   logic                front_flush;
 
-  // the window holds front-stack rows only, so it restarts whenever the
-  // start leaves the front stack other than by popping
-  assign front_flush = partition_reset || need_rebuild || fast || swap;
+  // the window restarts whenever the start leaves the front stack other than
+  // by popping or by a swap
+  assign front_flush = partition_reset || need_rebuild || fast;
 
   // the fetch address restarts from the registered start a cycle later
   logic front_restart;
@@ -1164,20 +1188,34 @@ module wfe_lane_frame
     if (rst) begin
       front_restart <= 1'b0;
     end else begin
-      front_restart <= need_rebuild || fast || swap;
+      front_restart <= need_rebuild || fast;
     end
   end
   assign front_end = b;
-  assign front_pending = (front_request ? 3'd2 : 3'd0)
-                      + (front_read_valid ? 3'd2 : 3'd0)
-                      + (front_load_valid ? 3'd2 : 3'd0);
+
+  // A word whose rows the window already holds, or which the start has
+  // passed, is skipped without a read.
+  logic [ROW_BITS-1:0] fetch_slot;
+  logic                fetch_behind;
+  logic                fetch_room;
+  logic                fetch_both;
+  logic                fetch_skip;
+
+  assign fetch_slot = front_fetch - s;
+  assign fetch_behind = $signed(fetch_slot) < 0;
+  assign fetch_room = $signed(fetch_slot) <= $signed(ROW_BITS'(FRONT - 2));
+  assign fetch_both = !front_fetch[0] && $signed(front_fetch + 1'b1 - front_end) < 0;
+  assign fetch_skip = fetch_room && front_valid[FRONT_BITS'(fetch_slot)]
+                   && (!fetch_both || front_valid[FRONT_BITS'(fetch_slot + 1'b1)]);
 
   // A read is decided a cycle before it goes to the macros, so the enable
   // that the rebuild's write port yields to comes from a register. A request
   // or read in flight at a flush is dropped.
-  assign front_issue = !waiting_rebuild && !front_restart
-                    && $signed(front_fetch - front_end) < 0
-                    && (front_count + 5'(front_pending) + 5'd2) <= 5'(FRONT);
+  logic fetch_active;
+
+  assign fetch_active = !waiting_rebuild && !front_restart && !fetch_behind
+                     && $signed(front_fetch - front_end) < 0;
+  assign front_issue = fetch_active && fetch_room && !fetch_skip;
   assign front_ce = front_request;
   assign front_addr = front_request_row[8:1];
 
@@ -1207,18 +1245,19 @@ module wfe_lane_frame
     end
   end
 
-  // rows that arrive for the window this cycle
+  // Rows that arrive for the window this cycle. A rebuild's entries give way
+  // to a read from the macros, and the refill reads them later instead.
   logic                add_valid [2];
+  logic [ROW_BITS-1:0] add_row [2];
   logic [31:0]         add_key [2];
   logic [47:0]         add_suffix [2];
-  logic [1:0]          add_count;
-  logic [ROW_BITS-1:0] window_end;
-
-  assign window_end = s + ROW_BITS'(front_count);
+  logic [ROW_BITS-1:0] add_slot [2];
 
   always_comb begin
     add_valid[0] = 1'b0;
     add_valid[1] = 1'b0;
+    add_row[0] = front_load_row;
+    add_row[1] = front_load_row + 1'b1;
     add_key[0] = front_load_even[79:48];
     add_suffix[0] = front_load_even[47:0];
     add_key[1] = front_load_odd[79:48];
@@ -1232,53 +1271,57 @@ module wfe_lane_frame
         add_valid[0] = 1'b1;
         add_valid[1] = $signed(front_load_row + 1'b1 - front_end) < 0;
       end
-    end
-    if (entry_valid && waiting_rebuild) begin
-      add_valid[0] = entry_even_ok && entry_row == window_end;
-      add_valid[1] = entry_odd_ok && (add_valid[0] || (entry_row + 1'b1) == window_end);
+    end else if (entry_valid) begin
+      add_valid[0] = entry_even_ok;
+      add_valid[1] = entry_odd_ok;
+      add_row[0] = entry_row;
+      add_row[1] = entry_row + 1'b1;
       add_key[0] = entry_even_key;
       add_suffix[0] = entry_even_suffix;
       add_key[1] = entry_odd_key;
       add_suffix[1] = entry_odd_suffix;
     end
+    for (int k = 0; k < 2; k++) begin
+      add_slot[k] = add_row[k] - s;
+    end
   end
-
-  assign add_count = {1'b0, add_valid[0]} + {1'b0, add_valid[1]};
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin
-      front_count <= '0;
       front_fetch <= row_first;
-    end else if (need_rebuild || fast || swap) begin
-      front_count <= '0;
-    end else begin
-      if (front_restart) begin
-        front_fetch <= s;
-      end
-      front_count <= front_count - front_take + 5'(add_count);
-      if (rebuild_done && waiting_rebuild) begin
-        front_fetch <= window_end + ROW_BITS'(add_count);
-      end else if (front_issue) begin
-        front_fetch <= front_fetch + (front_fetch[0] ? ROW_BITS'(1) : ROW_BITS'(2));
+    end else if (front_restart || fetch_behind) begin
+      front_fetch <= s;
+    end else if (front_issue || (fetch_active && fetch_skip)) begin
+      front_fetch <= front_fetch + (fetch_both ? ROW_BITS'(2) : ROW_BITS'(1));
+    end
+  end
+
+  // new entries go in at their rows, then the window shifts by the pops
+  logic [FRONT-1:0] front_valid_in;
+  logic [31:0]      front_key_in [FRONT];
+  logic [47:0]      front_suffix_in [FRONT];
+
+  always_comb begin
+    for (int j = 0; j < FRONT; j++) begin
+      front_valid_in[j] = front_valid[j];
+      front_key_in[j] = front_key[j];
+      front_suffix_in[j] = front_suffix[j];
+      for (int k = 0; k < 2; k++) begin
+        if (add_valid[k] && add_slot[k] == ROW_BITS'(j)) begin
+          front_valid_in[j] = 1'b1;
+          front_key_in[j] = add_key[k];
+          front_suffix_in[j] = add_suffix[k];
+        end
       end
     end
   end
 
-  // new entries go in behind the valid ones, then the window shifts by the pops
-  logic [31:0] front_key_in [FRONT];
-  logic [47:0] front_suffix_in [FRONT];
-
-  always_comb begin
-    for (int j = 0; j < FRONT; j++) begin
-      front_key_in[j] = front_key[j];
-      front_suffix_in[j] = front_suffix[j];
-      if (add_valid[0] && 5'(j) == front_count) begin
-        front_key_in[j] = add_key[0];
-        front_suffix_in[j] = add_suffix[0];
-      end
-      if (add_valid[1] && 5'(j) == front_count + {4'd0, add_valid[0]}) begin
-        front_key_in[j] = add_key[1];
-        front_suffix_in[j] = add_suffix[1];
+  always_ff @(posedge clk) begin
+    if (rst || front_flush) begin
+      front_valid <= '0;
+    end else begin
+      for (int j = 0; j < FRONT; j++) begin
+        front_valid[j] <= 5'(j) + front_take < 5'(FRONT) && front_valid_in[FRONT_BITS'(5'(j) + front_take)];
       end
     end
   end
