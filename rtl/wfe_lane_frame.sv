@@ -867,7 +867,9 @@ module wfe_lane_frame
   assign start_gap = 36'($signed({{2{back_key[31]}}, back_key}) - $signed(start_threshold));
   assign start_near = $signed(start_gap) > 0 && $signed({start_gap[34:0], 1'b0} - {4'd0, cfg.start_offset}) <= 0;
 
-  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !need_rebuild
+  // A fast move of a back region one row past the recent rows changes b in
+  // the same cycle, so the rebuild then waits a cycle for the new b.
+  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !need_rebuild && !fast
                          && !start_unbounded && !partition_reset
                          && $signed(back_rows - ROW_BITS'(RECENT)) > 0
                          && (($signed(s - b) < 0 && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8))
