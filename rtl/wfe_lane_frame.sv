@@ -868,10 +868,14 @@ module wfe_lane_frame
   assign start_near = $signed(start_gap) > 0 && $signed({start_gap[34:0], 1'b0} - {4'd0, cfg.start_offset}) <= 0;
 
   // A fast move of a back region one row past the recent rows changes b in
-  // the same cycle, so the rebuild then waits a cycle for the new b.
+  // the same cycle, so the rebuild then waits a cycle for the new b. In a
+  // frame of 10 to 14 rows the back holds 9 rows only once the front has run
+  // out, so there the middle segment starts from 5 back rows instead.
   assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !need_rebuild && !fast
                          && !start_unbounded && !partition_reset
-                         && $signed(back_rows - ROW_BITS'(RECENT)) > 0
+                         && ($signed(back_rows - ROW_BITS'(RECENT)) > 0
+                          || ($signed(back_rows - ROW_BITS'(4)) > 0 && $signed(e - s - ROW_BITS'(RECENT)) > 0
+                              && $signed(e - s - ROW_BITS'(2 * RECENT - 2)) < 0))
                          && (($signed(s - b) < 0 && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8))
                           || (untouched && back_ok && start_near));
 
