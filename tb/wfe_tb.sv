@@ -1704,8 +1704,7 @@ module wfe_tb;
   // partitions, and pointers that move 8 rows for one row
   task automatic test_rates();
     bit [31:0] widths [6] = '{32'd0, 32'd2, 32'd6, 32'd7, 32'd63, 32'd511};
-    bit [31:0] sliding [3] = '{32'd8, 32'd15, 32'd23};
-    int sliding_set [3] = '{0, 4, 5};
+    bit [31:0] sliding [6] = '{32'd8, 32'd9, 32'd11, 32'd13, 32'd15, 32'd23};
     power_up(0);
     for (int i = 0; i < 6; i++)
       for (int parity = 0; parity < 2; parity++)
@@ -1714,11 +1713,10 @@ module wfe_tb;
                    widths[i] < 100 ? 1200 : 2000, 1, KEYS_CONSECUTIVE);
 
     // sliding frames just past the fast path
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 6; i++)
       for (int parity = 0; parity < 2; parity++)
         frame_rate($sformatf("frames of %0d rows from %0s rows", sliding[i] + 1, parity ? "odd" : "even"),
-                   make_set(START_PRECEDING, sliding[i], END_CURRENT, 0, 2'(sliding_set[i] + parity), parity,
-                            7'(sliding_set[i] * 20 + 3)),
+                   make_set(START_PRECEDING, sliding[i], END_CURRENT, 0, 2'(i + parity), parity, 7'(i * 20 + 3)),
                    parity, 1200, 1, KEYS_CONSECUTIVE);
 
     short_partition_rate("one-row partitions", make_set(START_UNBOUNDED, 0, END_CURRENT, 0, AGG_SUM, 1, 1), 1, 1500);
@@ -1732,18 +1730,11 @@ module wfe_tb;
     check_quiet();
   endtask
 
-  // Frames known to miss the rate: sliding frames of 10 to 14 rows, frames of
-  // about 512 rows that reach ahead of the current row, and frames that end
-  // below the floor. Every result is checked as usual.
+  // Frames known to miss the rate: frames of about 512 rows that reach ahead
+  // of the current row, and frames that end below the floor. Every result is
+  // checked as usual.
   task automatic test_rate_misses();
-    bit [31:0] widths [3] = '{32'd9, 32'd11, 32'd13};
     power_up(0);
-    for (int i = 0; i < 3; i++)
-      for (int parity = 0; parity < 2; parity++)
-        frame_rate($sformatf("frames of %0d rows from %0s rows", widths[i] + 1, parity ? "odd" : "even"),
-                   make_set(START_PRECEDING, widths[i], END_CURRENT, 0, 2'(i + 1 + parity), parity,
-                            7'((i + 1) * 20 + 3)), parity, 1200, 1, KEYS_CONSECUTIVE);
-
     frame_rate("CURRENT ROW AND 511 FOLLOWING", make_set(START_CURRENT, 0, END_FOLLOWING, 511, AGG_SUM, 1, 1), 0,
                2000, 1, KEYS_CONSECUTIVE);
     frame_rate("100 PRECEDING AND 411 FOLLOWING", make_set(START_PRECEDING, 100, END_FOLLOWING, 411, AGG_MAX, 0, 2), 1,
