@@ -62,8 +62,8 @@ fixed.
      - Lazy rebuilds, and a start window of front-stack entries loaded
        straight from the rebuild, so the start copy serves only writes and
        rebuild reads. The fast path and the middle segment came later (S2).
-     - ``rate_frames``: 1 to 8 rows at 4.000, 64 rows at 3.250 and 3.243,
-       512 rows at 3.846 and 3.844 from even and odd starts (``4924e89``).
+     - ``rates``: 1 to 9 rows at 4.000, 64 rows at 3.586 and 3.582,
+       512 rows at 3.862 and 3.857 from even and odd starts (``d601db4``).
        Frames of about 512 rows that reach ahead of the current row stay
        open (S4)
    * - R6
@@ -71,7 +71,7 @@ fixed.
        1.3 to 1.6 rows per cycle.
      - high
      - Boundary queue per lane, 16 entries as built (P3).
-     - ``rate_partitions``: one- and two-row partitions at 4.000
+     - ``rates``: one- and two-row partitions at 4.000
    * - R7
      - A three-row partition, then idle input: the last row waits in the pair
        register for a partner, and LEAD results past the end wait too.
@@ -104,12 +104,19 @@ fixed.
      - Sliding frames a little longer than the fast path wait for a rebuild
        on almost every row.
      - high
-     - Fixed in part. Frames starting among the 8 recent rows take the fast
-       path, and a background rebuild prepares a middle segment. Frames of 9
-       to about 30 rows still run at about 0.4 rows per cycle per lane
-       (about 1.6 for the block). Open.
-     - ``rate_frames`` covers 1, 3, 7, 8, 64 and 512 rows. The 9 to 30 row
-       case was seen in a lane-level probe only and has no bench run yet.
+     - Fixed. Frames starting among the 8 recent rows take the fast path, and
+       a background rebuild prepares a middle segment. Frames of 9 to 26 rows
+       still ran at 1.463 to 2.575, because each rebuild cost about 9 idle
+       cycles: a middle segment needs 9 back rows, its rebuild outlasted the
+       front, and the swap emptied the start window, which then refilled from
+       the macros. The start window now takes the rebuild's entries straight
+       in and keeps them across the swap, the swap comes with the middle's
+       last write, a back region of 9 rows takes the fast path when its first
+       row cannot hold the start, and a frame of 10 to 14 rows starts its
+       middle segment from 5 back rows (run ``rate-sliding-1``).
+     - ``rates``: frames of 9, 10, 12, 14, 16 and 24 rows at 4.000, 2.671,
+       2.736 to 2.743, 2.791, 2.879 to 2.884 and 3.228 (``d601db4``), 1.526
+       to 2.504 before in ``rate_misses``
    * - S3
      - An asynchronous reset assertion drops ``inK_ready`` between edges,
        so a neighbour sees a partial transfer.
@@ -127,9 +134,9 @@ fixed.
        behind the current row run at 3.846 and 3.844 rows per cycle from even
        and odd starts (``4924e89``, 0.987 and 0.986 before the write limit).
        Frames of about 512 rows that reach ahead of the current row run at
-       0.83 to 1.28 in a run outside the bench. Open for those.
-     - ``wide``; ``rate_frames``. The frames that reach ahead have no bench
-       run yet
+       0.826 to 1.249. Open for those.
+     - ``wide``; ``rates``. The frames that reach ahead fail in
+       ``rate_misses``, listed as a miss
    * - S5
      - Keys 448 by 1 then 56 by 8: the pointers need eight rows for one row,
        but the windows refill two rows a cycle. A front stack that drains
@@ -144,7 +151,7 @@ fixed.
        FOLLOWING runs at 2.681 and PRECEDING at 2.616 (``31cd92e``, 2.319
        and 2.111 at ``4e8d0e6``). The start window still refills two entries
        a read, so the margin is small.
-     - ``rate_partitions``
+     - ``rates``: FOLLOWING at 2.700 and PRECEDING at 2.656 (``d601db4``)
    * - S6
      - A one-cycle lane event is lost while it crosses to ``pclk``, or
        cleared by a write in the same cycle.
@@ -178,7 +185,7 @@ fixed.
        lane-level check.
      - high
      - 16 entries, and a partition restart without an idle cycle.
-     - ``rate_partitions``: one-row partitions at 4.000
+     - ``rates``: one-row partitions at 4.000
    * - P4
      - Power-up with ``rst_n`` released just after the third ``pclk`` edge
        of ``presetn``: the APB reset's return of the send toggle reaches the

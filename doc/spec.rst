@@ -347,8 +347,11 @@ goes to the back aggregate as part of a step group of four masked values.
 
 The start pointer works on a window of 10 front-stack entries, each a key and a
 48-bit suffix aggregate, refilled from the front-stack macros one word of each
-(an even and an odd entry) per read, or loaded straight from a rebuild. Each
-cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
+(an even and an odd entry) per read, or loaded straight from a rebuild. Entry
+``i`` holds row ``s + i`` and has a valid bit of its own. A rebuild's
+entries, which come last row first, therefore go into the window wherever
+their rows fall in it, and the refill skips a word whose rows the window
+already holds. Each cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
 behind the floor. The oldest row still needed, ``lo``, is the start raised to
 the floor, or the current row if that is older (the current row for an
 UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
@@ -401,15 +404,22 @@ out:
 
 - Background rebuild. While the front stack still serves, the back region is
   handed to the rebuild as the middle segment once the rows left in the front
-  are at most the back rows plus 8 and the back holds more than 8 rows. A
+  are at most the back rows plus 8 and the back holds more than 8 rows. In a
+  frame of 10 to 14 rows the back holds 9 rows only once the front has run
+  out, so there the middle segment starts once the back holds more than 4
+  rows. A
   front stack whose last pop came four or more cycles after the one before
   counts four times its rows, one whose last pop took two or more entries
   counts half its rows, and this pace is measured again for every new front
   stack. In ``CURRENT ROW AND 448 FOLLOWING`` on keys that step by 8, for
   example, a row takes about five cycles while the back grows by eight rows,
   so a front stack of 34 rows waits for 128 back rows rather than 26. When
-  the front runs out, the start swaps to the middle segment and needs only
-  the window's refill from the macros, not a rebuild.
+  the front runs out, the start swaps to the middle segment, at the earliest
+  in the cycle of the middle's last write. The swap keeps the start window,
+  which by then holds most of the middle's first rows, put there by the
+  rebuild, and the rest comes from the macros. A start that pops the rest of
+  the front and stops at the middle's first row needs no swap and finishes in
+  the same cycle.
 - Second middle segment. Behind a ready middle segment and a front stack that
   drains at that slow pace, the back region is rebuilt as a second middle
   segment once it holds more than 8 rows and a rebuild at two rows a cycle
@@ -437,7 +447,12 @@ out:
   holds more than 8 rows and at least as many as the first segment.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
-  pipeline. Frames of up to 8 rows therefore never rebuild.
+  pipeline. A back region of 9 rows, one more than the recent rows, is
+  served the same way when its first row cannot hold the start (its key lies
+  below ``Ts`` or the row lies below the floor), because the start then lies
+  among the recent rows. Frames of up to 9 rows therefore never rebuild. A
+  background rebuild does not start in the cycle of such a fast move, which
+  changes ``b``.
 - Foreground rebuild. A start that must enter a back region of more than 8
   rows with no middle segment ready waits while the back region is rebuilt.
   The rebuild's entries go straight into the start window.
@@ -455,7 +470,9 @@ needs (33 bits for a pair, 41 for a suffix, see Memories and sizes), and a
 suffix is sign-extended to 48 bits on its way to the macros and the start
 window. Finished words wait in a 4-word queue and are
 written into the even and odd macros whenever the start window is not reading
-them. Each macro has its own write enable, because the word at a region's edge
+them. As a word is written, its entries also go into the start window where
+their rows fall in it, unless a word read from the macros enters the window in
+that cycle. Each macro has its own write enable, because the word at a region's edge
 can hold one row of the working front stack. COUNT is a sum of ones here and
 in every other sum, so no unit counts rows by subtraction.
 
@@ -593,11 +610,12 @@ nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
 check of the sign-off command (``--only lock,design,bench``) at commit
-31cd92e. Inputs are always valid and outputs always ready, and a segment's
+d601db4, run ``rates`` and ``workload`` for the requirement met and run
+``rate_misses`` for the misses. Inputs are always valid and outputs always ready, and a segment's
 rate is measured between 15% and 85% of its results. Each lane is also timed
 over 15% to 85% of its own results and must reach 0.65 rows per cycle, since
 a slow lane barely moves the block's figure. In every segment the four lanes
-run at the same rate to the third decimal. The frames of 512 rows
+run at the same rate. The frames of 512 rows
 ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
 (3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
 run with rebuilds (the workload from 3.096 to 3.185). The pace of the
@@ -607,23 +625,37 @@ partition brought the 448/56 pattern from 2.111 and 2.319 to 2.569 and
 rows. Timing the second middle segment to the front's pace, and weighing a
 front stack that pops two or more entries at a time at half its rows, then
 raised 448 PRECEDING to 2.616, and 448 FOLLOWING moved from 2.688 to 2.681.
+Sliding frames of 9 to 26 rows ran at 1.463 to 2.575 until the start window
+took the rebuild's entries straight in and kept them across a swap (run
+``rate-sliding-1``), which also raised every other run with rebuilds.
 
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.298         met
-frames of 1, 3, 7 and 8 rows, even and odd      4.000         met
-frames of 64 rows, even and odd                 3.250, 3.243  met
-frames of 512 rows, even and odd start          3.846, 3.844  met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.633         met
+frames of 1, 3, 7, 8 and 9 rows, even and odd   4.000         met
+frames of 10 rows, even and odd                 2.671, 2.671  met
+frames of 12 rows, even and odd                 2.736, 2.743  met
+frames of 14 rows, even and odd                 2.791, 2.791  met
+frames of 16 rows, even and odd                 2.884, 2.879  met
+frames of 24 rows, even and odd                 3.228, 3.228  met
+frames of 64 rows, even and odd                 3.586, 3.582  met
+frames of 512 rows, even and odd start          3.862, 3.857  met
 one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.616         met
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.681         met
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.656         met
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.700         met
+CURRENT ROW AND 511 FOLLOWING                   0.826         missed
+100 PRECEDING AND 411 FOLLOWING                 0.936         missed
+300 PRECEDING AND 211 FOLLOWING                 1.249         missed
+520 PRECEDING AND 505 PRECEDING, keys repeating 1.128         missed
 =============================================== ============= ===============
 
-A lane-level probe outside the bench also ran sliding frames of 9 to about 30
-rows at about 0.4 rows per cycle per lane, about 1.6 for the block. A copy of
-the testbench with more frames of about 512 rows, run outside the bench at
-4924e89, checked every result and gave these rates for the block:
+The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
+keys. A copy of the testbench outside the bench ran every length from 9 to 64
+rows at d601db4, at 2.671 (10 and 15 rows) to 3.648. In the last segment
+about one key in seven repeats its predecessor. A copy of the testbench with
+more frames of about 512 rows, run outside the bench at 4924e89, checked
+every result and gave these rates for the block:
 
 ================================================ ==============
 frame, consecutive keys, even and odd start      rows / cycle
@@ -638,24 +670,17 @@ CURRENT ROW AND 511 FOLLOWING                    0.825
 
 These cases miss the requirement:
 
-- Frames of 9 to about 30 rows. They are too long for the fast path, and the
-  middle segment, which is as long as the back region, is too short to hide
-  the rebuild's latency (reads, pair stage, suffix loop, write queue and the
-  window's refill), so the start pointer waits on most rebuilds. The bench has
-  no run of these lengths yet.
 - Frames of about 512 rows that reach ahead of the current row. For most of
   their rows the guard lies past ``c``, so ``k`` stays at ``lo``, and ``lo``
   is the start, which moves a cycle after the row enters. Each row then waits
   for the start, for ``lo``, and for the write and the read of the row at the
   reach, as the frames of 512 rows behind the current row did before the write
-  limit. The bench has no run of these frames yet.
+  limit. The table's three frames run at 0.826 to 1.249.
 - Frames that end below the floor, such as ``520 PRECEDING AND 505
-  PRECEDING`` on keys that repeat about one time in seven, run at 1.056 rows
-  per cycle for the block (a copy of the testbench outside the bench, at
-  d671f78). The ring is full, so each row waits for the one before it to
-  leave the frame stage, for the start to reach the new floor, and for the
-  write and the read of the next pair. The bench has no rate run of these
-  frames yet.
+  PRECEDING`` on keys that repeat about one time in seven, at 1.128. The ring
+  is full, so each row waits for the one before it to leave the frame stage,
+  for the start to reach the new floor, and for the write and the read of the
+  next pair.
 
 Size and KEYS_PER_CYCLE
 -----------------------
@@ -693,7 +718,7 @@ rebuild write queue         4 x 161                644
 end window                  16 x 64                1,024
 result queue                8 x 116                928
 boundary queue              16 x 51                816
-start window                10 x 80                800
+start window                10 x 81                810
 current-row queue           8 x 64                 512
 index-error bits            512 x 1                512
 output buffer               3 x 112                336

@@ -27,11 +27,12 @@ from its placed database).
 The design is **not signed off**. The RTL is **frozen at `4e8d0e6`**: later
 RTL changes name their reason (a report, a review finding or a failing test)
 in their commit. Since the freeze, the rebuild was changed for the failing
-bench run `rate_partitions` (`runs/rate_partitions_1.rst`,
+bench run `rate_partitions`, now part of `rates` (`runs/rate_partitions_1.rst`,
 `runs/rate_partitions_2.rst`), the end pointer for the failing bench run
-`floor_repeats` (`runs/floor_repeats_1.rst`), and the end pointer and write
+`floor_repeats` (`runs/floor_repeats_1.rst`), the end pointer and write
 limit of an UNBOUNDED start for review row P21
-(`runs/unbounded_floor_1.rst`). The outline was
+(`runs/unbounded_floor_1.rst`), and the start window and background rebuild
+for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`). The outline was
 derived from the cell area at the freeze (specification, "Floorplan"): die
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
@@ -90,6 +91,15 @@ both. On `d232049` sign-off's coverage passed with 100% of lines and 99.8% of
 branches, and its mutant check caught 28 of 30 mutants (93.3%, 18 of 20 in
 the control group).
 
+From `bf792c6` on, the bench run `rate_misses` holds the rate segments that
+still miss 2.6 rows per cycle (frames of about 512 rows that reach ahead of
+the current row, and frames that end below the floor). It checks every result
+and fails on the rates, and `tb/pending` lists it. While it fails, sign-off's
+coverage and mutant checks do not run at all, because both need every run to
+pass, so the sign-off part of CI ends with exit 1
+(`runs/rate_sliding_1.rst`). On a copy of `d601db4` without that run,
+coverage and mutants give the figures in that record.
+
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
 (`runs/clock_gates_1.rst`) took sign-off's count from 349,980 to 268,967
@@ -102,22 +112,21 @@ flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
 tool's own lines, and `runs/table.csv` gives each run's RTL and flow
-commits. Bench figures are from commit `fd30835`, and those of the 448/56
-key pattern from `31cd92e`, where the others are unchanged. Every rate was
-the same again at `d232049`, with the floor fixes in. Figures that rest
+commits. Bench figures are from commit `d601db4`. Figures that rest
 on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.298 | bench `workload`, `signoff run --only lock,design,bench` at fd30835 (3.096 at 4e8d0e6) |
-| frames of 1 to 8 rows | 2.6 | 4.000 | bench `rate_frames` at fd30835 |
-| frames of 64 rows | 2.6 | 3.250 and 3.243 | bench `rate_frames` at fd30835 |
-| frames of 512 rows | 2.6 | 3.846 and 3.844 | bench `rate_frames` at fd30835 (0.987 and 0.986 at 37e7c6f) |
-| one- and two-row partitions | 2.6 | 4.000 | bench `rate_partitions` at fd30835 |
-| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.681 | bench `rate_partitions` at 31cd92e (2.688 at fd30835, 2.319 at 4e8d0e6) |
-| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.616 | bench `rate_partitions` at 31cd92e (2.569 at fd30835, 2.111 at 4e8d0e6) |
-| frames of about 512 rows reaching ahead of the current row | 2.6 | 0.825 to 1.283, **missed** | a copy of the testbench outside the bench (`runs/rate_frames_1.rst`, `runs/rate_partitions_1.rst`); no bench run yet |
-| sliding frames of 9 to about 30 rows | 2.6 | about 1.6, **missed** | a lane-level probe outside the bench; no bench run yet |
+| throughput, sustained workload | 2.6 rows per cycle | 3.633 | bench `workload`, `signoff run --only lock,design,bench` at d601db4 (3.298 at fd30835, 3.096 at 4e8d0e6) |
+| frames of 1 to 9 rows | 2.6 | 4.000 | bench `rates` at d601db4 |
+| sliding frames of 10 to 24 rows | 2.6 | 2.671 to 3.228 | bench `rates` at d601db4 (1.463 to 2.504 at bf792c6) |
+| frames of 64 rows | 2.6 | 3.586 and 3.582 | bench `rates` at d601db4 |
+| frames of 512 rows | 2.6 | 3.862 and 3.857 | bench `rates` at d601db4 (0.987 and 0.986 at 37e7c6f) |
+| one- and two-row partitions | 2.6 | 4.000 | bench `rates` at d601db4 |
+| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.700 | bench `rates` at d601db4 (2.681 at 31cd92e, 2.319 at 4e8d0e6) |
+| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6) |
+| frames of about 512 rows reaching ahead of the current row | 2.6 | 0.826 to 1.249, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
+| frames ending below the floor, keys repeating | 2.6 | 1.128, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
 | cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed**; 316,838 logic cells placed at `bfba367` | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 288,250 when the deep enables keep their muxes, 307,997 without the clock gates, 349,980 at 83f120b); `check_vt` on `place-12` |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
 | setup at SS, after the tree | 0 at sign-off | -247.8 ps before repair (the deep enables of the frame unit's gates), -76.4 ps when setup repair was stopped, **missed** | `place-10` with the split gates (flow cd98770), placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
