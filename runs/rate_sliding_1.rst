@@ -89,9 +89,9 @@ A back of 9 rows can now be both fast and long enough for a middle segment,
 and the rebuild would take the old ``b``. A monitor counted no such cycle in
 111 runs on ``6365ddd`` (the bench runs, seeds 1 to 12 of ``frames``,
 ``wide``, ``floor_repeats`` and ``commit``, and 60 runs of random frames that
-end 490 to 700 rows behind the current row), so no run shows the fault, and the guard only restores the rule that
-the fast path and a background start never meet, which held before the fast
-path took 9 rows.
+end 490 to 700 rows behind the current row), so no run shows the fault. The
+guard only restores the rule that the fast path and a background start never
+meet, which held before the fast path took 9 rows.
 
 ``aabaed9`` starts the middle segment of a frame of 10 to 14 rows once the
 back holds 5 rows rather than 9. In those frames the back reaches 9 rows only
@@ -192,8 +192,9 @@ pass, and the row does not change that::
 So the command of CI (``--only lock,design,bench,coverage,mutants``) ends
 with exit 1 while ``rate_misses`` fails, on the RTL of ``7f4d5a4`` with a
 first form of the run and on ``d601db4`` alike. Without the row the bench
-check fails as well, and a second failing run that no row lists (a copy of ``d601db4`` with one run renamed to an
-unknown test) fails the bench check next to the listed one, also with exit 1.
+check fails as well, and a second failing run that no row lists (a copy of
+``d601db4`` with one run renamed to an unknown test) fails the bench check
+next to the listed one, also with exit 1.
 Rows for ``wfe:coverage:run`` and ``wfe:mutants:run`` give exit 0 (SIGNOFF
 PARTIAL), but coverage and mutants then measure nothing, which was tried in a
 copy of the project and not kept. The coverage and mutant figures below
