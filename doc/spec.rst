@@ -348,21 +348,20 @@ goes to the back aggregate as part of a step group of four masked values.
 The start pointer works on a window of 10 front-stack entries, each a key and a
 48-bit suffix aggregate, refilled from the front-stack macros one word of each
 (an even and an odd entry) per read, or loaded straight from a rebuild. Entry
-``i`` holds row ``s + i`` and has a valid bit of its own. A rebuild's
-entries, which come last row first, therefore go into the window wherever
-their rows fall in it, and the refill skips a word whose rows the window
-already holds. Each cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
-behind the floor. The oldest row still needed, ``lo``, is the start raised to
-the floor, or the current row if that is older (the current row for an
+``i`` holds row ``s + i`` and has a valid bit of its own. A rebuild's entries,
+which come last row first, therefore go into the window wherever their rows
+fall in it, and the refill skips a word whose rows the window already holds.
+Each cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows
+lie behind the floor. The oldest row still needed, ``lo``, is the start raised
+to the floor, or the current row if that is older (the current row for an
 UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
 to the first row of its region (the guard), and the key of the row just below
-the covered start decides the wide flag, so ``lo`` stays at or below that
-first row until the start has passed it. The floor counts from the cycle after
-the row enters, before the start has moved. A row whose floor lies above the
-start but not above the guard loads ``lo`` from that floor as it enters, so
-the reach of a long frame moves with the row. The end pointer counts a
-look-ahead row past the reach as absent, even when its window already holds
-the row.
+the covered start decides the wide flag, so ``lo`` stays at or below that first
+row until the start has passed it. The floor counts from the cycle after the
+row enters, before the start has moved. A row whose floor lies above the start
+but not above the guard loads ``lo`` from that floor as it enters, so the reach
+of a long frame moves with the row. The end pointer counts a look-ahead row
+past the reach as absent, even when its window already holds the row.
 
 The end pointer also passes every row below the floor without comparing its
 key. Otherwise a frame that ends more than a ring behind the current row
@@ -405,21 +404,19 @@ out:
 - Background rebuild. While the front stack still serves, the back region is
   handed to the rebuild as the middle segment once the rows left in the front
   are at most the back rows plus 8 and the back holds more than 8 rows. In a
-  frame of 10 to 14 rows the back holds 9 rows only once the front has run
-  out, so there the middle segment starts once the back holds more than 4
-  rows. A
+  frame of 10 to 14 rows the back holds 9 rows only once the front has run out,
+  so there the middle segment starts once the back holds more than 4 rows. A
   front stack whose last pop came four or more cycles after the one before
   counts four times its rows, one whose last pop took two or more entries
   counts half its rows, and this pace is measured again for every new front
   stack. In ``CURRENT ROW AND 448 FOLLOWING`` on keys that step by 8, for
-  example, a row takes about five cycles while the back grows by eight rows,
-  so a front stack of 34 rows waits for 128 back rows rather than 26. When
-  the front runs out, the start swaps to the middle segment, at the earliest
-  in the cycle of the middle's last write. The swap keeps the start window,
-  which by then holds most of the middle's first rows, put there by the
-  rebuild, and the rest comes from the macros. A start that pops the rest of
-  the front and stops at the middle's first row needs no swap and finishes in
-  the same cycle.
+  example, a row takes about five cycles while the back grows by eight rows, so
+  a front stack of 34 rows waits for 128 back rows rather than 26. When the
+  front runs out, the start swaps to the middle segment, at the earliest in the
+  cycle of the middle's last write. The swap keeps the start window, which by
+  then holds most of the middle's first rows, put there by the rebuild, and the
+  rest comes from the macros. A start that pops the rest of the front and stops
+  at the middle's first row needs no swap and finishes in the same cycle.
 - Second middle segment. Behind a ready middle segment and a front stack that
   drains at that slow pace, the back region is rebuilt as a second middle
   segment once it holds more than 8 rows and a rebuild at two rows a cycle
@@ -447,12 +444,11 @@ out:
   holds more than 8 rows and at least as many as the first segment.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
-  pipeline. A back region of 9 rows, one more than the recent rows, is
-  served the same way when its first row cannot hold the start (its key lies
-  below ``Ts`` or the row lies below the floor), because the start then lies
-  among the recent rows. Frames of up to 9 rows therefore never rebuild. A
-  background rebuild does not start in the cycle of such a fast move, which
-  changes ``b``.
+  pipeline. A back region of 9 rows, one more than the recent rows, is served
+  the same way when its first row cannot hold the start (its key lies below
+  ``Ts`` or the row lies below the floor), because the start then lies among
+  the recent rows. Frames of up to 9 rows therefore never rebuild. A background
+  rebuild does not start in the cycle of such a fast move, which changes ``b``.
 - Foreground rebuild. A start that must enter a back region of more than 8
   rows with no middle segment ready waits while the back region is rebuilt.
   The rebuild's entries go straight into the start window.
@@ -462,19 +458,19 @@ Front stack
 
 A rebuild reads its rows from the start copy, last word first, forms each
 pair's aggregate one stage ahead, and runs the suffix loop with one operator
-per cycle, two rows a cycle. A word is read while the write queue has room
-for it and the words in flight, and the word that leaves the queue in the same
+per cycle, two rows a cycle. A word is read while the write queue has room for
+it and the words in flight, and the word that leaves the queue in the same
 cycle counts as gone, so a rebuild that meets no other access reads every
-cycle. Its operators work at the widths that the data
-needs (33 bits for a pair, 41 for a suffix, see Memories and sizes), and a
-suffix is sign-extended to 48 bits on its way to the macros and the start
-window. Finished words wait in a 4-word queue and are
-written into the even and odd macros whenever the start window is not reading
-them. As a word is written, its entries also go into the start window where
-their rows fall in it, unless a word read from the macros enters the window in
-that cycle. Each macro has its own write enable, because the word at a region's edge
-can hold one row of the working front stack. COUNT is a sum of ones here and
-in every other sum, so no unit counts rows by subtraction.
+cycle. Its operators work at the widths that the data needs (33 bits for a
+pair, 41 for a suffix, see Memories and sizes), and a suffix is sign-extended
+to 48 bits on its way to the macros and the start window. Finished words wait
+in a 4-word queue and are written into the even and odd macros whenever the
+start window is not reading them. As a word is written, its entries also go
+into the start window where their rows fall in it, unless a word read from the
+macros enters the window in that cycle. Each macro has its own write enable,
+because the word at a region's edge can hold one row of the working front
+stack. COUNT is a sum of ones here and in every other sum, so no unit counts
+rows by subtraction.
 
 Back aggregate
 ~~~~~~~~~~~~~~
@@ -609,24 +605,23 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit
-d601db4, run ``rates`` and ``workload`` for the requirement met and run
-``rate_misses`` for the misses. Inputs are always valid and outputs always ready, and a segment's
-rate is measured between 15% and 85% of its results. Each lane is also timed
-over 15% to 85% of its own results and must reach 0.65 rows per cycle, since
-a slow lane barely moves the block's figure. In every segment the four lanes
-run at the same rate. The frames of 512 rows
-ran at 0.987 and 0.986 until the write limit ``k`` of Frame pointers
-(3.153 at 4e8d0e6). The rebuild's read test of Front stack then raised every
-run with rebuilds (the workload from 3.096 to 3.185). The pace of the
-background rebuild, the second middle segment and the first rebuild of a
-partition brought the 448/56 pattern from 2.111 and 2.319 to 2.569 and
-2.688, and the last also raised the workload and the frames of 64 and 512
-rows. Timing the second middle segment to the front's pace, and weighing a
-front stack that pops two or more entries at a time at half its rows, then
-raised 448 PRECEDING to 2.616, and 448 FOLLOWING moved from 2.688 to 2.681.
-Sliding frames of 9 to 26 rows ran at 1.463 to 2.575 until the start window
-took the rebuild's entries straight in and kept them across a swap (run
+check of the sign-off command (``--only lock,design,bench``) at commit d601db4,
+run ``rates`` and ``workload`` for the requirement met and run ``rate_misses``
+for the misses. Inputs are always valid and outputs always ready, and a
+segment's rate is measured between 15% and 85% of its results. Each lane is
+also timed over 15% to 85% of its own results and must reach 0.65 rows per
+cycle, since a slow lane barely moves the block's figure. In every segment the
+four lanes run at the same rate. The frames of 512 rows ran at 0.987 and 0.986
+until the write limit ``k`` of Frame pointers (3.153 at 4e8d0e6). The rebuild's
+read test of Front stack then raised every run with rebuilds (the workload from
+3.096 to 3.185). The pace of the background rebuild, the second middle segment
+and the first rebuild of a partition brought the 448/56 pattern from 2.111 and
+2.319 to 2.569 and 2.688, and the last also raised the workload and the frames
+of 64 and 512 rows. Timing the second middle segment to the front's pace, and
+weighing a front stack that pops two or more entries at a time at half its
+rows, then raised 448 PRECEDING to 2.616, and 448 FOLLOWING moved from 2.688 to
+2.681. Sliding frames of 9 to 26 rows ran at 1.463 to 2.575 until the start
+window took the rebuild's entries straight in and kept them across a swap (run
 ``rate-sliding-1``), which also raised every other run with rebuilds.
 
 =============================================== ============= ===============

@@ -32,8 +32,8 @@ bench run `rate_partitions`, now part of `rates` (`runs/rate_partitions_1.rst`,
 `floor_repeats` (`runs/floor_repeats_1.rst`), the end pointer and write
 limit of an UNBOUNDED start for review row P21
 (`runs/unbounded_floor_1.rst`), and the start window and background rebuild
-for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`). The outline was
-derived from the cell area at the freeze (specification, "Floorplan"): die
+for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`). The
+outline was derived from the cell area at the freeze (specification, "Floorplan"): die
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
 
