@@ -169,9 +169,10 @@ from the rebuild.
 
 Functional checks on ``d601db4``, each result against the reference model:
 the twelve bench runs in the sign-off bench check, and a Verilator build of
-the same testbench outside it with seeds 1 to 40 of ``frames``, 1 to 8 of
-``wide``, ``floor_repeats``, ``commit`` and ``resets``, 1 to 3 of
-``reset_sweep``, ``overflow``, ``workload`` and ``rates``. All passed. The
+the same testbench outside it with seeds 1 to 200 of ``frames``, 1 to 30 of
+``wide``, ``floor_repeats``, ``commit`` and ``resets``, 1 to 12 of
+``reset_sweep`` and 1 to 3 of ``overflow``, ``workload`` and ``rates``
+(341 runs). All passed. The
 four-state reset check (``scripts/reset_x_check.sh``) passes on
 ``d601db4``.
 
