@@ -185,7 +185,8 @@ foreach inst [$block getInsts] {
           [$copy findITerm $pin] connect $net
         }
       }
-      set net [odb::dbNet_create $block $name]
+      # A net may not share its name with an instance in the netlist.
+      set net [odb::dbNet_create $block ${name}_clock]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
       foreach sink $group {
