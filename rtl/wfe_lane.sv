@@ -214,7 +214,7 @@ module wfe_lane
   config_t             done_config;
   logic [1:0]          done_source;
   logic                done_middle;
-  logic [47:0]         done_suffix;
+  logic [SUFFIX_BITS-1:0] done_suffix;
   logic                done_empty;
   logic [POSITION_BITS-1:0] done_position;
   logic                done_error;

@@ -83,7 +83,7 @@ module wfe_lane_frame
   output config_t             done_config,
   output logic [1:0]          done_source,
   output logic                done_middle,
-  output logic [47:0]         done_suffix,
+  output logic [SUFFIX_BITS-1:0] done_suffix,
   output logic                done_empty,
   output logic [POSITION_BITS-1:0] done_position,
   output logic                done_error,
@@ -518,13 +518,13 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] b;
   logic                waiting_end_only;
   logic                start_front_hold;
-  logic [47:0]         held_suffix;
+  logic [SUFFIX_BITS-1:0] held_suffix;
   logic                back_ok;
   logic [31:0]         back_key;
   logic                prev_ok;
   logic [31:0]         prev_key;
   logic [31:0]         front_key [FRONT];
-  logic [47:0]         front_suffix [FRONT];
+  logic [SUFFIX_BITS-1:0] front_suffix [FRONT];
   logic [FRONT-1:0]    front_valid;
   logic [ROW_BITS-1:0] front_fetch;
   logic                start_done;
@@ -1253,10 +1253,12 @@ module wfe_lane_frame
 
   // Rows that arrive for the window this cycle. A rebuild's entries give way
   // to a read from the macros, and the refill reads them later instead.
+  // The macros keep each suffix sign-extended to 48 bits, and the window keeps
+  // the SUFFIX_BITS that the result reads.
   logic                add_valid [2];
   logic [ROW_BITS-1:0] add_row [2];
   logic [31:0]         add_key [2];
-  logic [47:0]         add_suffix [2];
+  logic [SUFFIX_BITS-1:0] add_suffix [2];
   logic [ROW_BITS-1:0] add_slot [2];
 
   always_comb begin
@@ -1265,14 +1267,14 @@ module wfe_lane_frame
     add_row[0] = front_load_row;
     add_row[1] = front_load_row + 1'b1;
     add_key[0] = front_load_even[79:48];
-    add_suffix[0] = front_load_even[47:0];
+    add_suffix[0] = front_load_even[SUFFIX_BITS-1:0];
     add_key[1] = front_load_odd[79:48];
-    add_suffix[1] = front_load_odd[47:0];
+    add_suffix[1] = front_load_odd[SUFFIX_BITS-1:0];
     if (front_load_valid) begin
       if (front_load_row[0]) begin
         add_valid[0] = 1'b1;
         add_key[0] = front_load_odd[79:48];
-        add_suffix[0] = front_load_odd[47:0];
+        add_suffix[0] = front_load_odd[SUFFIX_BITS-1:0];
       end else begin
         add_valid[0] = 1'b1;
         add_valid[1] = $signed(front_load_row + 1'b1 - front_end) < 0;
@@ -1283,9 +1285,9 @@ module wfe_lane_frame
       add_row[0] = entry_row;
       add_row[1] = entry_row + 1'b1;
       add_key[0] = entry_even_key;
-      add_suffix[0] = entry_even_suffix;
+      add_suffix[0] = entry_even_suffix[SUFFIX_BITS-1:0];
       add_key[1] = entry_odd_key;
-      add_suffix[1] = entry_odd_suffix;
+      add_suffix[1] = entry_odd_suffix[SUFFIX_BITS-1:0];
     end
     for (int k = 0; k < 2; k++) begin
       add_slot[k] = add_row[k] - s;
@@ -1305,7 +1307,7 @@ module wfe_lane_frame
   // new entries go in at their rows, then the window shifts by the pops
   logic [FRONT-1:0] front_valid_in;
   logic [31:0]      front_key_in [FRONT];
-  logic [47:0]      front_suffix_in [FRONT];
+  logic [SUFFIX_BITS-1:0] front_suffix_in [FRONT];
 
   always_comb begin
     for (int j = 0; j < FRONT; j++) begin
@@ -1351,7 +1353,7 @@ module wfe_lane_frame
   logic                start_wide;
   logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
-  logic [47:0]         suffix_out;
+  logic [SUFFIX_BITS-1:0] suffix_out;
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin

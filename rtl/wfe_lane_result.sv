@@ -18,7 +18,7 @@ module wfe_lane_result
   input  config_t             done_config,
   input  logic [1:0]          done_source,
   input  logic                done_middle,
-  input  logic [47:0]         done_suffix,
+  input  logic [SUFFIX_BITS-1:0] done_suffix,
   input  logic                done_empty,
   input  logic [POSITION_BITS-1:0] done_position,
   input  logic                done_wide,
@@ -126,7 +126,7 @@ module wfe_lane_result
       stage1.aggregate <= done_config.aggregate;
       stage1.source <= done_source;
       stage1.middle <= done_middle;
-      stage1.suffix <= done_suffix[SUFFIX_BITS-1:0];
+      stage1.suffix <= done_suffix;
       for (int g = 0; g < GROUPS; g++) begin
         partial1[g] <= group_total[g];
       end
