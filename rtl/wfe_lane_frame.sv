@@ -457,30 +457,52 @@ module wfe_lane_frame
     end
   end
 
-  // rows read from the end copy go in behind the valid ones before the shift
-  logic [31:0] window_key_in [WINDOW];
-  logic [31:0] window_value_in [WINDOW];
+  // Rows read from the end copy go in behind the valid ones, then the window
+  // shifts by the steps. Entry j takes one of entries j to j + K or one of the
+  // two rows read, so its selects are formed one-hot from advance and the
+  // insert places. An indexed read here would be mapped as a 16-way mux
+  // behind the insert muxes for every entry.
+  logic [WINDOW-1:0] insert_first;
+  logic [WINDOW-1:0] insert_second;
+  logic [K:0]        advance_by;
+  logic [K:0]        take_entry [WINDOW];
+  logic [WINDOW-1:0] take_first;
+  logic [WINDOW-1:0] take_second;
+  logic [63:0]       window_next [WINDOW];
+
+  always_comb begin
+    for (int q = 0; q < WINDOW; q++) begin
+      insert_first[q] = load_valid && 5'(q) == 5'(RECENT) + ahead;
+      insert_second[q] = load_valid && load_rows == 2'd2 && 5'(q) == 5'(RECENT) + ahead + 5'd1;
+    end
+    for (int a = 0; a <= K; a++) begin
+      advance_by[a] = advance == 5'(a);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
-      window_key_in[j] = window_key[j];
-      window_value_in[j] = window_value[j];
-      if (load_valid && 5'(j) == 5'(RECENT) + ahead) begin
-        window_key_in[j] = incoming[0][63:32];
-        window_value_in[j] = incoming[0][31:0];
+      take_entry[j] = '0;
+      take_first[j] = 1'b0;
+      take_second[j] = 1'b0;
+      window_next[j] = '0;
+      for (int a = 0; a <= K; a++) begin
+        if (j + a < WINDOW) begin
+          take_entry[j][a] = advance_by[a] && !insert_first[j + a] && !insert_second[j + a];
+          take_first[j] = take_first[j] || (advance_by[a] && insert_first[j + a]);
+          take_second[j] = take_second[j] || (advance_by[a] && insert_second[j + a]);
+          window_next[j] = window_next[j] | ({64{take_entry[j][a]}} & {window_key[j + a], window_value[j + a]});
+        end
       end
-      if (load_valid && load_rows == 2'd2 && 5'(j) == 5'(RECENT) + ahead + 5'd1) begin
-        window_key_in[j] = incoming[1][63:32];
-        window_value_in[j] = incoming[1][31:0];
-      end
+      window_next[j] = window_next[j] | ({64{take_first[j]}} & incoming[0]) | ({64{take_second[j]}} & incoming[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < WINDOW; j++) begin
       if (5'(j) + advance < 5'(WINDOW)) begin
-        window_key[j] <= window_key_in[WINDOW_BITS'(5'(j) + advance)];
-        window_value[j] <= window_value_in[WINDOW_BITS'(5'(j) + advance)];
+        window_key[j] <= window_next[j][63:32];
+        window_value[j] <= window_next[j][31:0];
       end
     end
   end
