@@ -1326,23 +1326,52 @@ module wfe_lane_frame
     end
   end
 
-  // new entries go in at their rows, then the window shifts by the pops
-  logic [FRONT-1:0] front_valid_in;
-  logic [31:0]      front_key_in [FRONT];
-  logic [SUFFIX_BITS-1:0] front_suffix_in [FRONT];
+  // New entries go in at their rows, then the window shifts by the pops. As
+  // in the end window, entry j takes one of entries j to j + K or one of the
+  // two new entries through one-hot selects, since an indexed read would be
+  // mapped as a 16-way mux behind the insert muxes of every entry.
+  localparam int FRONT_ENTRY_BITS = 32 + SUFFIX_BITS;
+
+  logic [FRONT-1:0]            add_first;
+  logic [FRONT-1:0]            add_second;
+  logic [K:0]                  take_by;
+  logic [K:0]                  front_take_entry [FRONT];
+  logic [FRONT-1:0]            front_take_first;
+  logic [FRONT-1:0]            front_take_second;
+  logic [FRONT-1:0]            front_valid_next;
+  logic [FRONT_ENTRY_BITS-1:0] front_next [FRONT];
+
+  always_comb begin
+    for (int q = 0; q < FRONT; q++) begin
+      add_first[q] = add_valid[0] && add_slot[0] == ROW_BITS'(q);
+      add_second[q] = add_valid[1] && add_slot[1] == ROW_BITS'(q);
+    end
+    for (int a = 0; a <= K; a++) begin
+      take_by[a] = front_take == 5'(a);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < FRONT; j++) begin
-      front_valid_in[j] = front_valid[j];
-      front_key_in[j] = front_key[j];
-      front_suffix_in[j] = front_suffix[j];
-      for (int k = 0; k < 2; k++) begin
-        if (add_valid[k] && add_slot[k] == ROW_BITS'(j)) begin
-          front_valid_in[j] = 1'b1;
-          front_key_in[j] = add_key[k];
-          front_suffix_in[j] = add_suffix[k];
+      front_take_entry[j] = '0;
+      front_take_first[j] = 1'b0;
+      front_take_second[j] = 1'b0;
+      front_valid_next[j] = 1'b0;
+      front_next[j] = '0;
+      for (int a = 0; a <= K; a++) begin
+        if (j + a < FRONT) begin
+          front_take_entry[j][a] = take_by[a] && !add_first[j + a] && !add_second[j + a];
+          front_take_first[j] = front_take_first[j] || (take_by[a] && add_first[j + a] && !add_second[j + a]);
+          front_take_second[j] = front_take_second[j] || (take_by[a] && add_second[j + a]);
+          front_valid_next[j] = front_valid_next[j]
+                             || (take_by[a] && (front_valid[j + a] || add_first[j + a] || add_second[j + a]));
+          front_next[j] = front_next[j]
+                        | ({FRONT_ENTRY_BITS{front_take_entry[j][a]}} & {front_key[j + a], front_suffix[j + a]});
         end
       end
+      front_next[j] = front_next[j]
+                    | ({FRONT_ENTRY_BITS{front_take_first[j]}} & {add_key[0], add_suffix[0]})
+                    | ({FRONT_ENTRY_BITS{front_take_second[j]}} & {add_key[1], add_suffix[1]});
     end
   end
 
@@ -1350,17 +1379,15 @@ module wfe_lane_frame
     if (rst || front_flush) begin
       front_valid <= '0;
     end else begin
-      for (int j = 0; j < FRONT; j++) begin
-        front_valid[j] <= 5'(j) + front_take < 5'(FRONT) && front_valid_in[FRONT_BITS'(5'(j) + front_take)];
-      end
+      front_valid <= front_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < FRONT; j++) begin
       if (5'(j) + front_take < 5'(FRONT)) begin
-        front_key[j] <= front_key_in[FRONT_BITS'(5'(j) + front_take)];
-        front_suffix[j] <= front_suffix_in[FRONT_BITS'(5'(j) + front_take)];
+        front_key[j] <= front_next[j][FRONT_ENTRY_BITS-1:SUFFIX_BITS];
+        front_suffix[j] <= front_next[j][SUFFIX_BITS-1:0];
       end
     end
   end
