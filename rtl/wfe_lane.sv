@@ -210,8 +210,9 @@ module wfe_lane
   logic [ROW_BITS-1:0] done_row;
   logic [31:0]         done_value;
   logic [PART_BITS-1:0] done_part;
-  logic                done_new_partition;
-  config_t             done_config;
+  logic [1:0]          done_aggregate;
+  logic                done_lead;
+  logic [OFFSET_BITS-1:0] done_offset;
   logic [1:0]          done_source;
   logic                done_middle;
   logic [SUFFIX_BITS-1:0] done_suffix;
@@ -280,8 +281,9 @@ module wfe_lane
     .done_row            (done_row),
     .done_value          (done_value),
     .done_part           (done_part),
-    .done_new_partition  (done_new_partition),
-    .done_config         (done_config),
+    .done_aggregate      (done_aggregate),
+    .done_lead           (done_lead),
+    .done_offset         (done_offset),
     .done_source         (done_source),
     .done_middle         (done_middle),
     .done_suffix         (done_suffix),
@@ -371,7 +373,9 @@ module wfe_lane
     .done_row         (done_row),
     .done_value       (done_value),
     .done_part        (done_part),
-    .done_config      (done_config),
+    .done_aggregate   (done_aggregate),
+    .done_lead        (done_lead),
+    .done_offset      (done_offset),
     .done_source      (done_source),
     .done_middle      (done_middle),
     .done_suffix      (done_suffix),

@@ -79,8 +79,9 @@ module wfe_lane_frame
   output logic [ROW_BITS-1:0] done_row,
   output logic [31:0]         done_value,
   output logic [PART_BITS-1:0] done_part,
-  output logic                done_new_partition,
-  output config_t             done_config,
+  output logic [1:0]          done_aggregate,
+  output logic                done_lead,
+  output logic [OFFSET_BITS-1:0] done_offset,
   output logic [1:0]          done_source,
   output logic                done_middle,
   output logic [SUFFIX_BITS-1:0] done_suffix,
@@ -136,7 +137,6 @@ module wfe_lane_frame
   logic [POSITION_BITS-1:0] position;
   logic                index_error;
   logic [PART_BITS-1:0] part;
-  logic                new_partition;
   config_t             cfg;
   logic                entering;
   logic                finishing;
@@ -175,7 +175,6 @@ module wfe_lane_frame
       position <= row_position;
       index_error <= row_error;
       part <= row_part;
-      new_partition <= row_new_partition;
     end
   end
 
@@ -1471,8 +1470,9 @@ module wfe_lane_frame
       done_row <= c;
       done_value <= value;
       done_part <= part;
-      done_new_partition <= new_partition;
-      done_config <= cfg;
+      done_aggregate <= cfg.aggregate;
+      done_lead <= cfg.lead;
+      done_offset <= cfg.offset;
       done_source <= source;
       done_middle <= mid_valid || background_start;
       done_suffix <= suffix_out;

@@ -15,7 +15,9 @@ module wfe_lane_result
   input  logic [ROW_BITS-1:0] done_row,
   input  logic [31:0]         done_value,
   input  logic [PART_BITS-1:0] done_part,
-  input  config_t             done_config,
+  input  logic [1:0]          done_aggregate,
+  input  logic                done_lead,
+  input  logic [OFFSET_BITS-1:0] done_offset,
   input  logic [1:0]          done_source,
   input  logic                done_middle,
   input  logic [SUFFIX_BITS-1:0] done_suffix,
@@ -103,7 +105,7 @@ module wfe_lane_result
 
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
-      leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_config.aggregate);
+      leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_aggregate);
     end
   end
 
@@ -123,7 +125,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      stage1.aggregate <= done_config.aggregate;
+      stage1.aggregate <= done_aggregate;
       stage1.source <= done_source;
       stage1.middle <= done_middle;
       stage1.suffix <= done_suffix;
@@ -145,7 +147,7 @@ module wfe_lane_result
     end
 
     wfe_reduce #(.COUNT(COUNT), .WIDTH(32)) u_reduce (
-      .aggregate (done_config.aggregate),
+      .aggregate (done_aggregate),
       .values    (values),
       .total     (total)
     );
@@ -274,8 +276,8 @@ module wfe_lane_result
     done_entry.value = done_value;
     done_entry.position = done_position;
     done_entry.part = done_part;
-    done_entry.lead = done_config.lead;
-    done_entry.offset = done_config.offset;
+    done_entry.lead = done_lead;
+    done_entry.offset = done_offset;
     done_entry.empty = done_empty;
     done_entry.error = done_error;
     done_entry.wide = done_wide;
