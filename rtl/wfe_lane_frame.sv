@@ -1402,6 +1402,8 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
   logic [SUFFIX_BITS-1:0] suffix_out;
+  logic [K:0]          pop_stop;
+  logic [SUFFIX_BITS-1:0] pop_suffix;
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin
@@ -1418,9 +1420,20 @@ module wfe_lane_frame
                      : fast ? !fast_hit
                      : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
 
+  // suffix of the first entry not popped
+  // pop_count is at most K, so the read takes one of K + 1 entries through
+  // one-hot selects instead of a mux over the whole window.
+  always_comb begin
+    pop_suffix = '0;
+    for (int i = 0; i <= K; i++) begin
+      pop_stop[i] = pop_count == 5'(i);
+      pop_suffix = pop_suffix | ({SUFFIX_BITS{pop_stop[i]}} & front_suffix[i]);
+    end
+  end
+
   always_comb begin
     source = SOURCE_BACK;
-    suffix_out = front_suffix[FRONT_BITS'(pop_count)];
+    suffix_out = pop_suffix;
     if (fast) begin
       source = SOURCE_FAST;
     end else if (front_found || start_front_hold) begin
@@ -1446,7 +1459,7 @@ module wfe_lane_frame
 
   always_ff @(posedge clk) begin
     if (front_found) begin
-      held_suffix <= front_suffix[FRONT_BITS'(pop_count)];
+      held_suffix <= pop_suffix;
     end
   end
 
