@@ -756,6 +756,28 @@ module wfe_lane_frame
     end
   end
 
+  // The start registers take the key at fast_start and the one before it.
+  // fast_start is at most FAST_ROWS, so these reads use one-hot selects
+  // over FAST_ROWS + 1 entries rather than a mux over the whole window.
+  logic [FAST_ROWS:0]  fast_first;
+  logic [31:0]         fast_first_key;
+  logic [31:0]         fast_before_key;
+  logic                fast_before_at_least;
+
+  always_comb begin
+    fast_first_key = '0;
+    fast_before_key = '0;
+    fast_before_at_least = 1'b0;
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      fast_first[i] = fast_start == 5'(i);
+      fast_first_key = fast_first_key | ({32{fast_first[i]}} & window_key[i]);
+    end
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      fast_before_key = fast_before_key | ({32{fast_first[i + 1]}} & window_key[i]);
+      fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
+    end
+  end
+
   assign fast_end = 5'(RECENT) - 5'd1 + advance;
   assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
 
@@ -1029,8 +1051,8 @@ module wfe_lane_frame
       popped_key = back_key;
       popped_at_least = back_at_least;
     end else if (fast_moves) begin
-      popped_key = window_key[fast_start - 5'd1];
-      popped_at_least = window_at_least[fast_start - 5'd1];
+      popped_key = fast_before_key;
+      popped_at_least = fast_before_at_least;
     end
   end
 
@@ -1179,11 +1201,20 @@ module wfe_lane_frame
   assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
                        || need_rebuild || background_start || second_start;
 
+  logic [31:0] kept_key;
+
+  always_comb begin
+    kept_key = '0;
+    for (int i = 0; i <= K; i++) begin
+      kept_key = kept_key | ({32{kept_first == 5'(i)}} & window_key[RECENT + i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fast && fast_hit) begin
-      back_key <= window_key[fast_start];
+      back_key <= fast_first_key;
     end else if (back_empty_now && stepping) begin
-      back_key <= window_key[5'(RECENT) + kept_first];
+      back_key <= kept_key;
     end
   end
 
