@@ -230,7 +230,7 @@ module wfe_lane_frame
   logic [K-1:0]        stop;
   logic [K-1:0]        skip;
   logic [ROW_BITS-1:0] skip_left;
-  logic [ROW_BITS-1:0] probe_row [K];
+  logic [ROW_BITS-1:0] end_past_last;
   logic [K-1:0]        probe_blocked;
   logic [K-1:0]        present;
   logic [ROW_BITS-1:0] reach_gap;
@@ -250,15 +250,18 @@ module wfe_lane_frame
     end
   end
 
+  // Probe row i is e + i + 1, so its distance past the partition's last row
+  // is one subtraction plus a constant.
+  assign end_past_last = e - last_row;
+
   always_comb begin
     for (int i = 0; i < K; i++) begin
-      probe_row[i] = e + ROW_BITS'(i + 1);
       probe_blocked[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i));
       present[i] = (i < ahead) && !probe_blocked[i];
       skip[i] = ROW_BITS'(i) < skip_left;
       below[i] = $signed(floor_ahead) > $signed(ROW_BITS'(i));
       stop[i] = !skip[i] && !below[i]
-             && ((last_known && $signed(probe_row[i] - last_row) > 0)
+             && ((last_known && $signed(end_past_last + ROW_BITS'(i + 1)) > 0)
               || (present[i] && !end_unbounded && end_above[i+1]));
       step[i] = present[i] && !stop[i];
     end
@@ -733,17 +736,22 @@ module wfe_lane_frame
   end
   logic [FAST_ROWS-1:0] at_least;
   logic [FAST_ROWS-1:0] window_at_least;
-  logic [ROW_BITS-1:0]  fast_row [FAST_ROWS];
+  logic [ROW_BITS-1:0] window_past_b;
+  logic [ROW_BITS-1:0] window_past_floor;
   logic [4:0]          fast_start;
   logic [4:0]          fast_end;
   logic [ROW_BITS-1:0] fast_s;
 
+  // Window row i is e - RECENT + 1 + i. Its distances to b and to the floor
+  // are taken from row 0's, one subtraction each, plus a constant.
+  assign window_past_b = e - ROW_BITS'(RECENT - 1) - b;
+  assign window_past_floor = e - ROW_BITS'(RECENT - 1) - floor_row;
+
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
-      fast_row[i] = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(i);
-      reach[i] = $signed(fast_row[i] - b) >= 0 && passed[i];
+      reach[i] = $signed(window_past_b + ROW_BITS'(i)) >= 0 && passed[i];
       window_at_least[i] = $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold);
-      at_least[i] = reach[i] && window_at_least[i] && $signed(fast_row[i] - floor_row) >= 0;
+      at_least[i] = reach[i] && window_at_least[i] && $signed(window_past_floor + ROW_BITS'(i)) >= 0;
     end
   end
 
