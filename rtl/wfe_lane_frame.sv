@@ -208,21 +208,39 @@ module wfe_lane_frame
   // lags the queue by one cycle, which is safe because a row of the next
   // partition reaches the window at least three cycles after its acceptance
   // marks this partition's end.
+  // Both queue selects use one-hot decodes of the partition number, which
+  // map to fewer cells than a binary-indexed select of 16 entries.
+  logic [PARTITIONS-1:0] row_part_select;
+  logic [PARTITIONS-1:0] part_select;
+  logic [ROW_BITS-1:0]   row_part_last;
+  logic [ROW_BITS-1:0]   part_last;
+
+  always_comb begin
+    row_part_last = '0;
+    part_last = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      row_part_select[p] = row_part == PART_BITS'(p);
+      part_select[p] = part == PART_BITS'(p);
+      row_part_last = row_part_last | ({ROW_BITS{row_part_select[p]}} & part_last_row[p]);
+      part_last = part_last | ({ROW_BITS{part_select[p]}} & part_last_row[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_known <= 1'b0;
     end else if (entering) begin
-      last_known <= part_end_known[row_part];
+      last_known <= |(part_end_known & row_part_select);
     end else begin
-      last_known <= part_end_known[part];
+      last_known <= |(part_end_known & part_select);
     end
   end
 
   always_ff @(posedge clk) begin
     if (entering) begin
-      last_row <= part_last_row[row_part];
+      last_row <= row_part_last;
     end else begin
-      last_row <= part_last_row[part];
+      last_row <= part_last;
     end
   end
 
