@@ -346,7 +346,7 @@ of the frame and shifts the window by the step count. Every row that it passes
 goes to the back aggregate as part of a step group of four masked values.
 
 The start pointer works on a window of 10 front-stack entries, each a key and a
-48-bit suffix aggregate, refilled from the front-stack macros one word of each
+41-bit suffix aggregate, refilled from the front-stack macros one word of each
 (an even and an odd entry) per read, or loaded straight from a rebuild. Entry
 ``i`` holds row ``s + i`` and has a valid bit of its own. A rebuild's entries,
 which come last row first, therefore go into the window wherever their rows
@@ -462,15 +462,15 @@ per cycle, two rows a cycle. A word is read while the write queue has room for
 it and the words in flight, and the word that leaves the queue in the same
 cycle counts as gone, so a rebuild that meets no other access reads every
 cycle. Its operators work at the widths that the data needs (33 bits for a
-pair, 41 for a suffix, see Memories and sizes), and a suffix is sign-extended
-to 48 bits on its way to the macros and the start window. Finished words wait
-in a 4-word queue and are written into the even and odd macros whenever the
-start window is not reading them. As a word is written, its entries also go
-into the start window where their rows fall in it, unless a word read from the
-macros enters the window in that cycle. Each macro has its own write enable,
-because the word at a region's edge can hold one row of the working front
-stack. COUNT is a sum of ones here and in every other sum, so no unit counts
-rows by subtraction.
+pair, 41 for a suffix, see Memories and sizes). A suffix is sign-extended to 48
+bits on its way to the macros, and the start window takes its low 41 bits.
+Finished words wait in a 4-word queue and are written into the even and odd
+macros whenever the start window is not reading them. As a word is written, its
+entries also go into the start window where their rows fall in it, unless a
+word read from the macros enters the window in that cycle. Each macro has its
+own write enable, because the word at a region's edge can hold one row of the
+working front stack. COUNT is a sum of ones here and in every other sum, so no
+unit counts rows by subtraction.
 
 Back aggregate
 ~~~~~~~~~~~~~~
@@ -564,7 +564,8 @@ The widths follow from the data:
 - A sum over 2^24 rows of 32-bit values stays below 2^55 in magnitude, so 56
   bits hold it exactly. The front stack never covers more than 512 rows, so a
   suffix lies between -2^40 and 2^40 - 1 and the rebuild computes it in 41
-  bits. The macros and the start window keep it sign-extended to 48.
+  bits. The macros keep it sign-extended to 48, and the start window keeps
+  the 41 bits.
 - A sum of ``n`` 32-bit values needs ``32 + log2(n)`` bits, so each level of
   a reduction tree is one bit wider than the level below. A step group of 4
   rows ends at 34 bits, and the fast path's 12 rows (three groups of four)
@@ -704,7 +705,7 @@ Until synthesis inferred clock gates, every enabled flip-flop also took a
 mux, and the lane's count fell by about 11,000 cells once most of them went
 behind gates (run clock-gates-1).
 
-The queues and windows alone hold about 5,960 flip-flops per lane:
+The queues and windows alone hold about 5,900 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
@@ -713,7 +714,7 @@ rebuild write queue         4 x 161                644
 end window                  16 x 64                1,024
 result queue                8 x 116                928
 boundary queue              16 x 51                816
-start window                10 x 81                810
+start window                10 x 74                740
 current-row queue           8 x 64                 512
 index-error bits            512 x 1                512
 output buffer               3 x 112                336
