@@ -28,3 +28,4 @@ cts-3,fd30835,cd98770,clock tree twice without repair on the placement of place-
 place-10,680b1dc,ff121ad (tree scripts of cd98770),clock tree (split gates) with setup repair stopped (placement with setup repair),-52.8 after placement repair; -247.8 after the tree before repair,-27.9 after placement repair; -241.0 after the tree,-126.4 (SS) after the tree before repair,,not run,312356 logic cells placed (check_vt),,50.9 (check_floorplan),place_10.rst
 place-11,ca4de31,bd98217,detailed placement with setup repair (deep enables keep their muxes),-30.0 after placement repair,-19.0,not run,,not run,323090 logic cells placed (check_vt),,51.7 (check_floorplan; fails the 51.5% limit),place_10.rst
 place-12,bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept before repair; setup repair not finished,-37.4 after placement repair; -544.7 after the tree before repair,-36.3 after placement repair; -265.1 after the tree,-122.8 (SS) after the tree before repair,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
+frame-size-1,676a5d8,2535194,synthesis (flow settings; frame unit alone; unwired STA at SS),+6.9 in the frame (+127.9 at 2535194),0,not run,,not run,26478 (frame; 36493 at 2535194),3341 (frame; 4174 at 2535194),,frame_size_1.rst
