@@ -79,11 +79,12 @@ module wfe_lane_frame
   output logic [ROW_BITS-1:0] done_row,
   output logic [31:0]         done_value,
   output logic [PART_BITS-1:0] done_part,
-  output logic                done_new_partition,
-  output config_t             done_config,
+  output logic [1:0]          done_aggregate,
+  output logic                done_lead,
+  output logic [OFFSET_BITS-1:0] done_offset,
   output logic [1:0]          done_source,
   output logic                done_middle,
-  output logic [47:0]         done_suffix,
+  output logic [SUFFIX_BITS-1:0] done_suffix,
   output logic                done_empty,
   output logic [POSITION_BITS-1:0] done_position,
   output logic                done_error,
@@ -136,7 +137,6 @@ module wfe_lane_frame
   logic [POSITION_BITS-1:0] position;
   logic                index_error;
   logic [PART_BITS-1:0] part;
-  logic                new_partition;
   config_t             cfg;
   logic                entering;
   logic                finishing;
@@ -175,7 +175,6 @@ module wfe_lane_frame
       position <= row_position;
       index_error <= row_error;
       part <= row_part;
-      new_partition <= row_new_partition;
     end
   end
 
@@ -209,21 +208,39 @@ module wfe_lane_frame
   // lags the queue by one cycle, which is safe because a row of the next
   // partition reaches the window at least three cycles after its acceptance
   // marks this partition's end.
+  // Both queue selects use one-hot decodes of the partition number, which
+  // map to fewer cells than a binary-indexed select of 16 entries.
+  logic [PARTITIONS-1:0] row_part_select;
+  logic [PARTITIONS-1:0] part_select;
+  logic [ROW_BITS-1:0]   row_part_last;
+  logic [ROW_BITS-1:0]   part_last;
+
+  always_comb begin
+    row_part_last = '0;
+    part_last = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      row_part_select[p] = row_part == PART_BITS'(p);
+      part_select[p] = part == PART_BITS'(p);
+      row_part_last = row_part_last | ({ROW_BITS{row_part_select[p]}} & part_last_row[p]);
+      part_last = part_last | ({ROW_BITS{part_select[p]}} & part_last_row[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_known <= 1'b0;
     end else if (entering) begin
-      last_known <= part_end_known[row_part];
+      last_known <= |(part_end_known & row_part_select);
     end else begin
-      last_known <= part_end_known[part];
+      last_known <= |(part_end_known & part_select);
     end
   end
 
   always_ff @(posedge clk) begin
     if (entering) begin
-      last_row <= part_last_row[row_part];
+      last_row <= row_part_last;
     end else begin
-      last_row <= part_last_row[part];
+      last_row <= part_last;
     end
   end
 
@@ -231,7 +248,7 @@ module wfe_lane_frame
   logic [K-1:0]        stop;
   logic [K-1:0]        skip;
   logic [ROW_BITS-1:0] skip_left;
-  logic [ROW_BITS-1:0] probe_row [K];
+  logic [ROW_BITS-1:0] end_past_last;
   logic [K-1:0]        probe_blocked;
   logic [K-1:0]        present;
   logic [ROW_BITS-1:0] reach_gap;
@@ -251,15 +268,18 @@ module wfe_lane_frame
     end
   end
 
+  // Probe row i is e + i + 1, so its distance past the partition's last row
+  // is one subtraction plus a constant.
+  assign end_past_last = e - last_row;
+
   always_comb begin
     for (int i = 0; i < K; i++) begin
-      probe_row[i] = e + ROW_BITS'(i + 1);
       probe_blocked[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i));
       present[i] = (i < ahead) && !probe_blocked[i];
       skip[i] = ROW_BITS'(i) < skip_left;
       below[i] = $signed(floor_ahead) > $signed(ROW_BITS'(i));
       stop[i] = !skip[i] && !below[i]
-             && ((last_known && $signed(probe_row[i] - last_row) > 0)
+             && ((last_known && $signed(end_past_last + ROW_BITS'(i + 1)) > 0)
               || (present[i] && !end_unbounded && end_above[i+1]));
       step[i] = present[i] && !stop[i];
     end
@@ -457,30 +477,52 @@ module wfe_lane_frame
     end
   end
 
-  // rows read from the end copy go in behind the valid ones before the shift
-  logic [31:0] window_key_in [WINDOW];
-  logic [31:0] window_value_in [WINDOW];
+  // Rows read from the end copy go in behind the valid ones, then the window
+  // shifts by the steps. Entry j takes one of entries j to j + K or one of the
+  // two rows read, so its selects are formed one-hot from advance and the
+  // insert places. An indexed read here would be mapped as a 16-way mux
+  // behind the insert muxes for every entry.
+  logic [WINDOW-1:0] insert_first;
+  logic [WINDOW-1:0] insert_second;
+  logic [K:0]        advance_by;
+  logic [K:0]        take_entry [WINDOW];
+  logic [WINDOW-1:0] take_first;
+  logic [WINDOW-1:0] take_second;
+  logic [63:0]       window_next [WINDOW];
+
+  always_comb begin
+    for (int q = 0; q < WINDOW; q++) begin
+      insert_first[q] = load_valid && 5'(q) == 5'(RECENT) + ahead;
+      insert_second[q] = load_valid && load_rows == 2'd2 && 5'(q) == 5'(RECENT) + ahead + 5'd1;
+    end
+    for (int a = 0; a <= K; a++) begin
+      advance_by[a] = advance == 5'(a);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
-      window_key_in[j] = window_key[j];
-      window_value_in[j] = window_value[j];
-      if (load_valid && 5'(j) == 5'(RECENT) + ahead) begin
-        window_key_in[j] = incoming[0][63:32];
-        window_value_in[j] = incoming[0][31:0];
+      take_entry[j] = '0;
+      take_first[j] = 1'b0;
+      take_second[j] = 1'b0;
+      window_next[j] = '0;
+      for (int a = 0; a <= K; a++) begin
+        if (j + a < WINDOW) begin
+          take_entry[j][a] = advance_by[a] && !insert_first[j + a] && !insert_second[j + a];
+          take_first[j] = take_first[j] || (advance_by[a] && insert_first[j + a]);
+          take_second[j] = take_second[j] || (advance_by[a] && insert_second[j + a]);
+          window_next[j] = window_next[j] | ({64{take_entry[j][a]}} & {window_key[j + a], window_value[j + a]});
+        end
       end
-      if (load_valid && load_rows == 2'd2 && 5'(j) == 5'(RECENT) + ahead + 5'd1) begin
-        window_key_in[j] = incoming[1][63:32];
-        window_value_in[j] = incoming[1][31:0];
-      end
+      window_next[j] = window_next[j] | ({64{take_first[j]}} & incoming[0]) | ({64{take_second[j]}} & incoming[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < WINDOW; j++) begin
       if (5'(j) + advance < 5'(WINDOW)) begin
-        window_key[j] <= window_key_in[WINDOW_BITS'(5'(j) + advance)];
-        window_value[j] <= window_value_in[WINDOW_BITS'(5'(j) + advance)];
+        window_key[j] <= window_next[j][63:32];
+        window_value[j] <= window_next[j][31:0];
       end
     end
   end
@@ -518,13 +560,13 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] b;
   logic                waiting_end_only;
   logic                start_front_hold;
-  logic [47:0]         held_suffix;
+  logic [SUFFIX_BITS-1:0] held_suffix;
   logic                back_ok;
   logic [31:0]         back_key;
   logic                prev_ok;
   logic [31:0]         prev_key;
   logic [31:0]         front_key [FRONT];
-  logic [47:0]         front_suffix [FRONT];
+  logic [SUFFIX_BITS-1:0] front_suffix [FRONT];
   logic [FRONT-1:0]    front_valid;
   logic [ROW_BITS-1:0] front_fetch;
   logic                start_done;
@@ -712,17 +754,22 @@ module wfe_lane_frame
   end
   logic [FAST_ROWS-1:0] at_least;
   logic [FAST_ROWS-1:0] window_at_least;
-  logic [ROW_BITS-1:0]  fast_row [FAST_ROWS];
+  logic [ROW_BITS-1:0] window_past_b;
+  logic [ROW_BITS-1:0] window_past_floor;
   logic [4:0]          fast_start;
   logic [4:0]          fast_end;
   logic [ROW_BITS-1:0] fast_s;
 
+  // Window row i is e - RECENT + 1 + i. Its distances to b and to the floor
+  // are taken from row 0's, one subtraction each, plus a constant.
+  assign window_past_b = e - ROW_BITS'(RECENT - 1) - b;
+  assign window_past_floor = e - ROW_BITS'(RECENT - 1) - floor_row;
+
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
-      fast_row[i] = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(i);
-      reach[i] = $signed(fast_row[i] - b) >= 0 && passed[i];
+      reach[i] = $signed(window_past_b + ROW_BITS'(i)) >= 0 && passed[i];
       window_at_least[i] = $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold);
-      at_least[i] = reach[i] && window_at_least[i] && $signed(fast_row[i] - floor_row) >= 0;
+      at_least[i] = reach[i] && window_at_least[i] && $signed(window_past_floor + ROW_BITS'(i)) >= 0;
     end
   end
 
@@ -732,6 +779,28 @@ module wfe_lane_frame
       if (at_least[i]) begin
         fast_start = 5'(i);
       end
+    end
+  end
+
+  // The start registers take the key at fast_start and the one before it.
+  // fast_start is at most FAST_ROWS, so these reads use one-hot selects
+  // over FAST_ROWS + 1 entries rather than a mux over the whole window.
+  logic [FAST_ROWS:0]  fast_first;
+  logic [31:0]         fast_first_key;
+  logic [31:0]         fast_before_key;
+  logic                fast_before_at_least;
+
+  always_comb begin
+    fast_first_key = '0;
+    fast_before_key = '0;
+    fast_before_at_least = 1'b0;
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      fast_first[i] = fast_start == 5'(i);
+      fast_first_key = fast_first_key | ({32{fast_first[i]}} & window_key[i]);
+    end
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      fast_before_key = fast_before_key | ({32{fast_first[i + 1]}} & window_key[i]);
+      fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
     end
   end
 
@@ -1008,8 +1077,8 @@ module wfe_lane_frame
       popped_key = back_key;
       popped_at_least = back_at_least;
     end else if (fast_moves) begin
-      popped_key = window_key[fast_start - 5'd1];
-      popped_at_least = window_at_least[fast_start - 5'd1];
+      popped_key = fast_before_key;
+      popped_at_least = fast_before_at_least;
     end
   end
 
@@ -1158,11 +1227,20 @@ module wfe_lane_frame
   assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
                        || need_rebuild || background_start || second_start;
 
+  logic [31:0] kept_key;
+
+  always_comb begin
+    kept_key = '0;
+    for (int i = 0; i <= K; i++) begin
+      kept_key = kept_key | ({32{kept_first == 5'(i)}} & window_key[RECENT + i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fast && fast_hit) begin
-      back_key <= window_key[fast_start];
+      back_key <= fast_first_key;
     end else if (back_empty_now && stepping) begin
-      back_key <= window_key[5'(RECENT) + kept_first];
+      back_key <= kept_key;
     end
   end
 
@@ -1253,10 +1331,12 @@ module wfe_lane_frame
 
   // Rows that arrive for the window this cycle. A rebuild's entries give way
   // to a read from the macros, and the refill reads them later instead.
+  // The macros keep each suffix sign-extended to 48 bits, and the window keeps
+  // the SUFFIX_BITS that the result reads.
   logic                add_valid [2];
   logic [ROW_BITS-1:0] add_row [2];
   logic [31:0]         add_key [2];
-  logic [47:0]         add_suffix [2];
+  logic [SUFFIX_BITS-1:0] add_suffix [2];
   logic [ROW_BITS-1:0] add_slot [2];
 
   always_comb begin
@@ -1265,14 +1345,14 @@ module wfe_lane_frame
     add_row[0] = front_load_row;
     add_row[1] = front_load_row + 1'b1;
     add_key[0] = front_load_even[79:48];
-    add_suffix[0] = front_load_even[47:0];
+    add_suffix[0] = front_load_even[SUFFIX_BITS-1:0];
     add_key[1] = front_load_odd[79:48];
-    add_suffix[1] = front_load_odd[47:0];
+    add_suffix[1] = front_load_odd[SUFFIX_BITS-1:0];
     if (front_load_valid) begin
       if (front_load_row[0]) begin
         add_valid[0] = 1'b1;
         add_key[0] = front_load_odd[79:48];
-        add_suffix[0] = front_load_odd[47:0];
+        add_suffix[0] = front_load_odd[SUFFIX_BITS-1:0];
       end else begin
         add_valid[0] = 1'b1;
         add_valid[1] = $signed(front_load_row + 1'b1 - front_end) < 0;
@@ -1283,9 +1363,9 @@ module wfe_lane_frame
       add_row[0] = entry_row;
       add_row[1] = entry_row + 1'b1;
       add_key[0] = entry_even_key;
-      add_suffix[0] = entry_even_suffix;
+      add_suffix[0] = entry_even_suffix[SUFFIX_BITS-1:0];
       add_key[1] = entry_odd_key;
-      add_suffix[1] = entry_odd_suffix;
+      add_suffix[1] = entry_odd_suffix[SUFFIX_BITS-1:0];
     end
     for (int k = 0; k < 2; k++) begin
       add_slot[k] = add_row[k] - s;
@@ -1302,23 +1382,52 @@ module wfe_lane_frame
     end
   end
 
-  // new entries go in at their rows, then the window shifts by the pops
-  logic [FRONT-1:0] front_valid_in;
-  logic [31:0]      front_key_in [FRONT];
-  logic [47:0]      front_suffix_in [FRONT];
+  // New entries go in at their rows, then the window shifts by the pops. As
+  // in the end window, entry j takes one of entries j to j + K or one of the
+  // two new entries through one-hot selects, since an indexed read would be
+  // mapped as a 16-way mux behind the insert muxes of every entry.
+  localparam int FRONT_ENTRY_BITS = 32 + SUFFIX_BITS;
+
+  logic [FRONT-1:0]            add_first;
+  logic [FRONT-1:0]            add_second;
+  logic [K:0]                  take_by;
+  logic [K:0]                  front_take_entry [FRONT];
+  logic [FRONT-1:0]            front_take_first;
+  logic [FRONT-1:0]            front_take_second;
+  logic [FRONT-1:0]            front_valid_next;
+  logic [FRONT_ENTRY_BITS-1:0] front_next [FRONT];
+
+  always_comb begin
+    for (int q = 0; q < FRONT; q++) begin
+      add_first[q] = add_valid[0] && add_slot[0] == ROW_BITS'(q);
+      add_second[q] = add_valid[1] && add_slot[1] == ROW_BITS'(q);
+    end
+    for (int a = 0; a <= K; a++) begin
+      take_by[a] = front_take == 5'(a);
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < FRONT; j++) begin
-      front_valid_in[j] = front_valid[j];
-      front_key_in[j] = front_key[j];
-      front_suffix_in[j] = front_suffix[j];
-      for (int k = 0; k < 2; k++) begin
-        if (add_valid[k] && add_slot[k] == ROW_BITS'(j)) begin
-          front_valid_in[j] = 1'b1;
-          front_key_in[j] = add_key[k];
-          front_suffix_in[j] = add_suffix[k];
+      front_take_entry[j] = '0;
+      front_take_first[j] = 1'b0;
+      front_take_second[j] = 1'b0;
+      front_valid_next[j] = 1'b0;
+      front_next[j] = '0;
+      for (int a = 0; a <= K; a++) begin
+        if (j + a < FRONT) begin
+          front_take_entry[j][a] = take_by[a] && !add_first[j + a] && !add_second[j + a];
+          front_take_first[j] = front_take_first[j] || (take_by[a] && add_first[j + a] && !add_second[j + a]);
+          front_take_second[j] = front_take_second[j] || (take_by[a] && add_second[j + a]);
+          front_valid_next[j] = front_valid_next[j]
+                             || (take_by[a] && (front_valid[j + a] || add_first[j + a] || add_second[j + a]));
+          front_next[j] = front_next[j]
+                        | ({FRONT_ENTRY_BITS{front_take_entry[j][a]}} & {front_key[j + a], front_suffix[j + a]});
         end
       end
+      front_next[j] = front_next[j]
+                    | ({FRONT_ENTRY_BITS{front_take_first[j]}} & {add_key[0], add_suffix[0]})
+                    | ({FRONT_ENTRY_BITS{front_take_second[j]}} & {add_key[1], add_suffix[1]});
     end
   end
 
@@ -1326,17 +1435,15 @@ module wfe_lane_frame
     if (rst || front_flush) begin
       front_valid <= '0;
     end else begin
-      for (int j = 0; j < FRONT; j++) begin
-        front_valid[j] <= 5'(j) + front_take < 5'(FRONT) && front_valid_in[FRONT_BITS'(5'(j) + front_take)];
-      end
+      front_valid <= front_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < FRONT; j++) begin
       if (5'(j) + front_take < 5'(FRONT)) begin
-        front_key[j] <= front_key_in[FRONT_BITS'(5'(j) + front_take)];
-        front_suffix[j] <= front_suffix_in[FRONT_BITS'(5'(j) + front_take)];
+        front_key[j] <= front_next[j][FRONT_ENTRY_BITS-1:SUFFIX_BITS];
+        front_suffix[j] <= front_next[j][SUFFIX_BITS-1:0];
       end
     end
   end
@@ -1351,7 +1458,9 @@ module wfe_lane_frame
   logic                start_wide;
   logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
-  logic [47:0]         suffix_out;
+  logic [SUFFIX_BITS-1:0] suffix_out;
+  logic [K:0]          pop_stop;
+  logic [SUFFIX_BITS-1:0] pop_suffix;
 
   always_ff @(posedge clk) begin
     if (rst || partition_reset) begin
@@ -1368,9 +1477,20 @@ module wfe_lane_frame
                      : fast ? !fast_hit
                      : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
 
+  // suffix of the first entry not popped
+  // pop_count is at most K, so the read takes one of K + 1 entries through
+  // one-hot selects instead of a mux over the whole window.
+  always_comb begin
+    pop_suffix = '0;
+    for (int i = 0; i <= K; i++) begin
+      pop_stop[i] = pop_count == 5'(i);
+      pop_suffix = pop_suffix | ({SUFFIX_BITS{pop_stop[i]}} & front_suffix[i]);
+    end
+  end
+
   always_comb begin
     source = SOURCE_BACK;
-    suffix_out = front_suffix[FRONT_BITS'(pop_count)];
+    suffix_out = pop_suffix;
     if (fast) begin
       source = SOURCE_FAST;
     end else if (front_found || start_front_hold) begin
@@ -1396,7 +1516,7 @@ module wfe_lane_frame
 
   always_ff @(posedge clk) begin
     if (front_found) begin
-      held_suffix <= front_suffix[FRONT_BITS'(pop_count)];
+      held_suffix <= pop_suffix;
     end
   end
 
@@ -1420,8 +1540,9 @@ module wfe_lane_frame
       done_row <= c;
       done_value <= value;
       done_part <= part;
-      done_new_partition <= new_partition;
-      done_config <= cfg;
+      done_aggregate <= cfg.aggregate;
+      done_lead <= cfg.lead;
+      done_offset <= cfg.offset;
       done_source <= source;
       done_middle <= mid_valid || background_start;
       done_suffix <= suffix_out;
