@@ -11,12 +11,12 @@ OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Routed layout of the base outline](runs/wfe_routed.png)
 
-Signal routing on M2 to M7 of the first outline, 907.2 x 181.44 um, with the
-six macros of each lane along the south edge and lane 0 at the west (run
-`route-2`: RTL `83f120b`, flow `55d9718`; drawn by `make picture` from its
+Signal routing on M2 to M7 of the current outline, 839.7 x 167.94 um, with
+the six macros of each lane along the south edge and lane 0 at the west (run
+`route-4`: RTL `bfba367`, flow `7f4d5a4`; drawn by `make picture` from its
 final database).
 
-![Placed layout at the current RTL](runs/wfe_placed.png)
+![Placed layout of place-12](runs/wfe_placed.png)
 
 Cell density of the placed design on the current outline, 839.7 x 167.94 um
 (run `place-12`: RTL `bfba367`; drawn by `make picture PICTURE_KIND=placed`
@@ -37,16 +37,16 @@ outline was derived from the cell area at the freeze (specification, "Floorplan"
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
 
-The flow has reached a GDS once (`route-2`, `runs/route_2.rst`), on the RTL
-of `83f120b` and the first outline, with every timing repair after synthesis
-left out and the detailed router stopped after its second pass with 16,400
-violations. One whole `signoff run` judged it (`runs/signoff_route_2.rst`);
-the run had not ended when these figures were taken, and the checks without
-a verdict are listed there. The figures below that name `route-2` are
-therefore of an older RTL and outline. A route of the frozen RTL on the new
-outline (`route-3`, `runs/route_3.rst`) was stopped in the router's second
-pass, short of memory beside a placement run, and wrote nothing. So there is
-**no GDS of the frozen RTL yet**.
+The flow has reached a GDS of the current outline (`route-4`,
+`runs/route_4.rst`): the tree of `place-12` (RTL `bfba367`) routed with no
+timing repair after the tree, and the detailed router stopped after its
+second pass with 14,013 violations. Sign-off judged its final database and
+GDS in groups, in both modes and at both corners; its lines are in the run
+record, and the figures below that name `route-4` come from it. The RTL has
+changed since `bfba367` (the start window and background rebuild for
+`rate_misses`, and the frame unit's size cuts), so this GDS is of an older
+RTL than main's. The first GDS, of the RTL of `83f120b` on the first outline,
+is `route-2` (`runs/route_2.rst`, `runs/signoff_route_2.rst`).
 
 Placement meets its goal at the current RTL: setup at SS after placement
 repair is -37.4 ps at `bfba367` (`place-12`) and -52.8 ps at `680b1dc`
@@ -76,8 +76,8 @@ The timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
 is written and has been run end to end only on the flow's small example
 design (`runs/eco_trial.rst`), not on the block.
 
-The RTL passes every run of its testbench from `0fafd85` on, the throughput
-segments and `floor_repeats` included. That run, written for the mutants,
+The RTL passes every run of its testbench but the listed `rate_misses`, the
+throughput segments of `rates` and `floor_repeats` included. That run, written for the mutants,
 stopped every lane on a frame that ends more than a ring behind the current
 row (`520 PRECEDING AND 505 PRECEDING` on keys with repeats), and the end
 pointer now passes rows below the floor without a key compare
@@ -105,12 +105,15 @@ bench. On that copy at `bfaeb91` coverage passed and the mutant check caught
 The main open item is the block's size. Narrowing the lane
 (`runs/lane_size_1.rst`) and clock gates inferred in synthesis
 (`runs/clock_gates_1.rst`) took sign-off's count from 349,980 to 268,967
-cells, buffers and ties aside (288,250 when the deep enables keep their
-muxes), against at most 150,000 and a ceiling of
-100,000. The rest sits in the frame windows, queues and stage registers
-held in flip-flops, and only a lane rework that moves them into memories
-closes it. The block is one flat level, so there is no hierarchy to time
-flat.
+cells, buffers and ties aside, and the throughput work since brought it to
+278,420 at `bfba367`. One-hot selects in place of computed indices in the
+frame unit's windows, and suffixes kept at the 41 bits that the result reads,
+took the frame unit from 36,493 to 26,478 cells and the whole design to about
+239,200 at `193c08a` (sign-off prints 2.3918e+05; `runs/frame_size_1.rst`).
+That is still far over the limit of 150,000 and the ceiling of 100,000. The
+rest sits in the windows, queues and stage registers held in flip-flops, and
+only a lane rework that moves them into memories closes it. The block is one
+flat level, so there is no hierarchy to time flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
 tool's own lines, and `runs/table.csv` gives each run's RTL and flow
@@ -129,35 +132,35 @@ on the SRAM macros' typical-only views are estimates.
 | 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6) |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.826 to 1.249, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
 | frames ending below the floor, keys repeating | 2.6 | 1.128, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
-| cells (ceiling) | 100,000 | 268,967 in the synthesised netlist, buffers and ties aside, **missed**; 316,838 logic cells placed at `bfba367` | sign-off `size` on the synthesis of `clock-gates-1` (at most 150,000; 288,250 when the deep enables keep their muxes, 307,997 without the clock gates, 349,980 at 83f120b); `check_vt` on `place-12` |
+| cells (ceiling) | 100,000 | about 239,200 in the synthesised netlist at `193c08a`, buffers and ties aside, **missed**; 324,174 logic cells in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 2.3918e+05; at most 150,000; 278,420 at `bfba367`, 268,967 at 90e676d, 349,980 at 83f120b); `check_vt` on `route-4` |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
-| setup at SS, after the tree | 0 at sign-off | -247.8 ps before repair (the deep enables of the frame unit's gates), -76.4 ps when setup repair was stopped, **missed** | `place-10` with the split gates (flow cd98770), placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
+| setup at SS, after the tree | 0 at sign-off | -544.7 ps before repair on `place-12` and -247.8 ps on `place-10` (the deep enables of the frame unit's gates), -76.4 ps when setup repair on `place-10` was stopped, **missed** | `place-12` and `place-10` with the split gates, placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
 | hold at SS and FF, after the tree | 0 | -126.4 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `place-10` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
-| setup at SS, routed | 0 ps | -404.5 ps, TNS -1,976 ns, no repair, **missed** | sign-off `slack` on `route-2` (func, SS) |
-| hold at SS and FF, routed | 0 ps | -128.9 ps (SS), -92.2 ps (FF), no repair, **missed** | sign-off `slack` on `route-2`; shift the same since the shift constraints of 90e676d (-536.6 ps before) |
-| SLVT share of cells | 32% at most | 16.83% | `check_vt` on `place-12` |
-| utilization (cells and macros over the core) | 50% | 51.2% | `check_floorplan` on `place-12`, outline 839.7 x 167.94 um (50.9% on `place-10`) |
-| port registers' clock arrival, each lane | within 56 ps of the mean | 34.2 ps (SS) and 24.7 ps (FF) worst; every SRAM clock pin within its limit | `clock_report.tcl` on the second tree of `cts-3` (no repair, placement parasitics), one corner a session; 58.2 to 69.4 ps (SS) on the tree of `place-8` |
-| clock insertion at the registers | | 798.5 ps (SS) and 521.6 ps (FF) mean, spread 91.9 and 71.8 ps | `cts-3` |
+| setup at SS, routed | 0 ps | -562.7 ps, TNS -559.3 ns (8,168 endpoints), no repair after the tree, **missed**; -55.5 ps at TT; FF and shift pass | sign-off `slack` on `route-4` (func, SS); -404.5 ps on `route-2` |
+| hold at SS and FF, routed | 0 ps | -125.4 ps (SS), -86.7 ps (FF) at the `in*` skid registers, no repair, **missed** | sign-off `slack` on `route-4`, func and shift alike |
+| SLVT share of cells | 32% at most | 16.60% | `check_vt` on `route-4`'s final database (16.83% on `place-12`) |
+| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 52.3% after the tree and routing; 51.2% placed | `check_utilization` on `route-4`; `check_floorplan` on `place-12`, outline 839.7 x 167.94 um |
+| port registers' clock arrival, each lane | within 56 ps of the mean | 26.0 ps (SS) and 16.8 ps (FF) worst, routed parasitics; every SRAM clock pin within its limit | `clock_report.tcl` on `route-4`, one corner a session (34.2 and 24.7 ps on `cts-3`) |
+| clock insertion at the registers | | 765.4 ps (SS) and 497.6 ps (FF) mean, spread 67.0 and 55.7 ps | `route-4` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
 | scan chains | nine, flushed through | all nine pass at their counted lengths (4,471 and 4,406 flops a chain, 343 on `pclk`) | `make scan-sim` on the fast placement of 146565e |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
-| RTL against the netlist (sign-off `rtl`) | proved | pass on the whole design's synthesised database (7 of 7 items; 8 of 113,434 points on random cycles); on the final netlist of `route-2` 384 registers differ by name, **missed** | synthesis of 14fbab2 (`runs/rtl_check_1.rst`); `runs/signoff_route_2.rst`, before the names were kept |
-| gate-level runs (sign-off `gatesim`) | every run passes | every functional run passes on both netlists; the two throughput runs of that RTL fail as on the RTL | sign-off on `route-2` |
-| global route | no overflow | 0 overflow, M2 37.8% used | `route-2` |
-| detailed routing | no violation | 16,400 after the router's second pass, **missed** | `route-2` |
-| GDS | from a committed script | 635 MB, with the router's residue | `make final`, `route-2` |
-| placement, power grid, macros, extraction, corners, crossings, netlist equivalence, power (sign-off) | pass | pass | sign-off on `route-2` |
-| slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 115 pins over 320 ps at SS; 3 scan ports without a buffer (buffered in the flow since 90e676d), **missed** | sign-off on `route-2` |
-| LVS (sign-off, connectivity only in this kit) | no short or open | 674 shorts, **missed** | sign-off on `route-2` |
-| DRC (sign-off, 346 of 1,729 windows) | no violation | 177 markers in 8 rules, **missed** | sign-off on `route-2` |
+| RTL against the netlist (sign-off `rtl`) | proved | pass on the final netlist (8 of 113,854 points on 20,000 random cycles) | sign-off on `route-4` (384 registers differed by name on `route-2`) |
+| gate-level runs (sign-off `gatesim`) | every run passes | every run passes on the synthesised and the final netlist from every start | sign-off on `route-4` |
+| global route | no overflow | 0 overflow, M2 37.3% used | `route-4` |
+| detailed routing | no violation | 14,013 after the router's second pass, **missed** | `route-4` (16,400 on `route-2`) |
+| GDS | from a committed script | 510 MB, with the router's residue | `route-4` (`runs/route_4.rst`) |
+| placement, power grid, macros, extraction, corners, crossings, netlist equivalence, structure, power, IR drop (sign-off) | pass | pass (IR drop rests on the SRAMs' stated power, an estimate) | sign-off on `route-4` |
+| slew and port buffers (sign-off `electrical`) | within Liberty and the SDC | 333 pins over 320 ps at SS (split gates' scan enables, configuration gates' delay heads), no repair after the tree, **missed** | sign-off on `route-4` |
+| LVS (sign-off, connectivity only in this kit) | no short or open | 537 shorts, **missed** | sign-off on `route-4` (674 on `route-2`) |
+| DRC (sign-off, 286 of 1,428 windows) | no violation | 190 markers in 9 rules, **missed** | sign-off on `route-4` |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin file | LEF abstract, netlists, SPEF and Liberty for the slow and fast corners (one corner a session), pin file and SDC; the GDS copy not made | `make views` on `route-2` (`runs/views_route_2.rst`) |
-| IR drop, routing rules, clocks, constraint audit (sign-off) | 3% IR drop | no verdict yet | the whole run on `route-2` had not reached them when these figures were taken (`runs/signoff_route_2.rst`); `power` passed |
+| routing rules, clocks, constraint audit (sign-off `routing`, `clocks`, `sdc`, `constrained`, `exceptions`) | pass | no verdict yet | still running on `route-4` when these figures were taken |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores. A clean clone at 2324aa4 passed all four parts in about 31 min
-with placement and tree runs on the machine (bench 16 of 16, coverage and
-mutants passed; 21 to 22 min on a quieter machine at 146565e and 14fbab2).
+four cores. A clean clone at `193c08a` passed all five parts in about 27 min
+beside sign-off runs (bench 15 of 16 with `rate_misses` listed; coverage and
+mutants passed on the copy without it).
 Its flow part places without timing, since it gates structure only.
 
 ## Using it
@@ -175,7 +178,7 @@ Icarus Verilog, GNU make, bash, bc.
 | `make check-vt`, `make check-pins`, `make check-utilization`, `make clock-report`, `make scan-sim` | our own checks on a database (`CHECK_ODB`, `CLOCK_ODB`, `SCAN_ODB`); each has a `-bad` target that must fail on a planted fault |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
 | `make picture` | a layout picture from `PICTURE_ODB` (`routed` by default, as above; `PICTURE_KIND=placed` for the cell density, as in `runs/wfe_placed.png`) |
-| `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-2` ran the stages to the GDS, and sign-off ran on it separately) |
+| `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-4` ran the stages to the GDS from `place-12`'s kept tree, and sign-off ran on it in groups) |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
 
