@@ -413,3 +413,14 @@ fixed.
        with the lane means within 20 ps. The worst setup is now the enables
        of row P18.
      - ``cts-3`` (``runs/cts_3.rst``); ``place-10``.
+   * - P23
+     - ``route-4``: sign-off's Yosys could not read the final netlist, because
+       each split gate copy of row P22 drove a clock net of its own name, and
+       a Verilog module has one namespace for nets and instances (2,167
+       pairs). The flow's own SPEF reader lost those nets' pins too.
+     - high
+     - Fixed in the tree script from ``d99c348``: the copy's net is named
+       after the copy with ``_clock`` added. ``scripts/gate_net_names.tcl``
+       renames the nets of a database built before the fix.
+     - Sign-off's logic checks on ``route-4``'s renamed database
+       (``runs/route_4.rst``); no tree has been built with the fix yet.
