@@ -165,8 +165,10 @@ the frame unit's window array, and the array is gone since.
 ``drc`` found 190 markers in 9 rules on 286 windows, most of them on M4 and
 V4 between x = 294 and 318 um and y = 115 and 128 um, where the router left
 a cluster of its residue. One marker (``V6.S.1-2-3`` at (102.77, 72.59)) the
-tool's note puts down to the power grid's via arrays. It is not diagnosed
-yet. ``lvs`` found 537 shorts (674 in ``route-2``), the
+tool's note puts down to the power grid's via arrays, but the database has no
+via of the grid within 0.2 um of it. It lies in the channel east of lane 0's
+``u_rowbuf_end``, 0.14 um below a VSS strap on M6, so we take it for a signal
+via of the router's residue. The signal vias there were not read. ``lvs`` found 537 shorts (674 in ``route-2``), the
 router's residue. ``ir`` passed with the SRAMs' stated power, so its figure is
 an estimate.
 
