@@ -8,7 +8,8 @@ read_db $::env(WFE_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-write_verilog -remove_cells {TAPCELL*} $::env(WFE_NETLIST)
+# Taps, decaps and fillers have no signal pin and no model.
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $::env(WFE_NETLIST)
 
 # Clock port of a pin, through buffers, inverters and clock gates
 set ::clock_ports {}
