@@ -109,7 +109,20 @@ port registers, worst lane off mean  26.0 ps        16.8 ps
 
 Every SRAM clock pin passed its limit at both corners. The utilization
 (52.3%) includes the tree's buffers and gate copies, against 51.2% after
-placement. The scan shift simulation was not run on this netlist.
+placement.
+
+The scan shift simulation (``make scan-sim``) first stopped on the routed
+netlist, because its netlist kept the decap and filler cells, and the split
+gate copies use ``ICGx3_ASAP7_75t_R``, which had no model in ``sim/``. With
+both mended (``a838b27``) every chain flushed at its counted length::
+
+  chain 0: length 4582, expected 4582 from the netlist; non-inverting by flush, 4582 inversions in the netlist
+  chain 8: length 343, expected 343 from the netlist; inverting by flush, 343 inversions in the netlist
+  SCAN SHIFT PASS: 9 chains, 55380 cycles
+  SCAN SIM PASS
+
+Its planted-fault run (``make scan-sim-bad``) was not repeated on this
+database.
 
 Sign-off
 --------
