@@ -224,3 +224,16 @@ hold, func      -128.9 ps (SS)   -125.4 ps        -86.7 ps
 DRT violations  16,400           14,013
 LVS shorts      674              537
 =============== ================ ================ ================
+
+Not finished and not run
+------------------------
+
+``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``routing`` had
+given no verdict when this record was written, after more than two hours
+(``routing`` checks the die in tiles, and its seventeenth tile was being
+split further). The project's checks of a whole run (``frozen``,
+``rebuilt``, ``levels``, ``goals``, ``faults`` and ``record``) were not run,
+nor was ``make signoff`` as one command. There was no repair after the tree
+and no ECO on the routed database, so every timing and slew miss above is
+that of the tree as built. The next route should start from a tree with
+setup and hold repaired, built with the net names of ``d99c348``.
