@@ -32,7 +32,8 @@ bench run `rate_partitions`, now part of `rates` (`runs/rate_partitions_1.rst`,
 `floor_repeats` (`runs/floor_repeats_1.rst`), the end pointer and write
 limit of an UNBOUNDED start for review row P21
 (`runs/unbounded_floor_1.rst`), and the start window and background rebuild
-for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`). The
+for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`), and
+the frame unit's windows for the size report (`runs/frame_size_1.rst`). The
 outline was derived from the cell area at the freeze (specification, "Floorplan"): die
 839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
 the rebuild change.
@@ -42,13 +43,15 @@ The flow has reached a GDS of the current outline (`route-4`,
 timing repair after the tree, and the detailed router stopped after its
 second pass with 14,013 violations. Sign-off judged its final database and
 GDS in groups, in both modes and at both corners; its lines are in the run
-record, and the figures below that name `route-4` come from it. The RTL has
+record, and the figures below that name `route-4` come from it. Five checks
+(`clocks`, `sdc`, `constrained`, `exceptions`, `routing`) had no verdict yet
+when these figures were taken. The RTL has
 changed since `bfba367` (the start window and background rebuild for
 `rate_misses`, and the frame unit's size cuts), so this GDS is of an older
 RTL than main's. The first GDS, of the RTL of `83f120b` on the first outline,
 is `route-2` (`runs/route_2.rst`, `runs/signoff_route_2.rst`).
 
-Placement meets its goal at the current RTL: setup at SS after placement
+Placement met its goal at `bfba367`: setup at SS after placement
 repair is -37.4 ps at `bfba367` (`place-12`) and -52.8 ps at `680b1dc`
 (`place-10`), against -55 ps (`runs/place_10.rst`).
 
