@@ -1227,6 +1227,8 @@ module wfe_tb;
     frame_set_t set;
     int start_mode;
     int end_mode;
+    bit [31:0] preceding_offsets [4] = '{32'd40, 32'd64, 32'd100, 32'd160};
+    int preceding_lengths [4] = '{100, 164, 244, 356};
     power_up(0);
     check_register_map();
     for (int phase = 0; phase < 16; phase++) begin
@@ -1297,6 +1299,24 @@ module wfe_tb;
       push_partition(lane, 7);
     end
     drain(4000);
+
+    // PRECEDING frames from a partition's first row, where the start stays on
+    // that row until the frame spans the offset. The rows behind it are then
+    // rebuilt as two segments before the start first moves, and the start
+    // crosses from one segment to the next a few rows later.
+    // Each partition is 4 rows past a multiple of 16 long, so the segment
+    // boundaries fall on four different row numbers modulo 16.
+    foreach (preceding_offsets[variant]) begin
+      commit_and_settle(make_set(START_PRECEDING, preceding_offsets[variant], END_CURRENT, 0,
+                                 variant % 2 ? AGG_COUNT : AGG_SUM, variant % 2, 7'(variant * 3)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_pressure(lane, 0, 1, 100);
+        pad_to_parity(lane, lane % 2);
+        for (int p = 0; p < 4; p++)
+          push_pattern(lane, preceding_lengths[variant], KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
+      end
+      drain(40000);
+    end
     check_quiet();
   endtask
 
