@@ -1764,6 +1764,11 @@ module wfe_tb;
 
     frame_rate("520 PRECEDING AND 505 PRECEDING, keys repeating", make_set(START_PRECEDING, 520, END_PRECEDING, 505,
                AGG_COUNT, 0, 80), 1, 1500, 1, KEYS_REPEATS);
+
+    // the 448/56 pattern of the rates run over four periods instead of three
+    for (int parity = 0; parity < 2; parity++)
+      frame_rate($sformatf("448 PRECEDING, keys 448/56, 2016 rows from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_PRECEDING, 448, END_CURRENT, 0, AGG_MIN, 0, 1), parity, 2016, 1, KEYS_448_56);
     check_quiet();
   endtask
 
