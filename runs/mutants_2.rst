@@ -71,10 +71,12 @@ for odd ``s``. A start on the first row of the back region, on an odd row,
 then counts as inside the front stack. At a partition's first row, when that
 row is odd, the first rebuild therefore starts as soon as the back holds 9
 rows, instead of when the start threshold comes within half the offset of
-the first key. The start's first two front stacks then hold 9 rows each, and
-after them the start waits for a rebuild of the rest of the frame. Results do
-not change, since every rebuild still covers exactly the rows between its
-ends. Only the rate does, and only for partitions that start on odd rows.
+the first key. The start's first front stack then holds 9 rows instead of half
+the frame, and the start later waits for a rebuild of most of the frame. In
+the three segments where we counted them, the early start came once in each
+such partition and nowhere else. Results do not change, since every rebuild
+still covers exactly the rows between its ends. Only the rate does, and only
+for partitions that start on odd rows.
 
 We measured the rate in a copy of the testbench outside the bench, with the
 mutant in every lane:
@@ -140,8 +142,11 @@ the ``frames`` segment to ``dc5062d``. Its check reports::
     all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
     control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
-The bench check on the full list (``--only lock,design,bench``) passes every
-run except the listed ``rate_misses``.
+A second run of ``passing_copy`` on ``f60c007``, which adds the
+``rate_misses`` segments below and this record, gave the same figures (mutant
+check 688 s, mutant 21 caught in ``frames`` at seed 2). The bench check on the
+full list (``--only lock,design,bench``) passes every run except the listed
+``rate_misses``.
 
 Seen on the way
 ---------------
