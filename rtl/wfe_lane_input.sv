@@ -184,18 +184,22 @@ module wfe_lane_input
   end
 
   always_ff @(posedge clk) begin
+    if (accept && new_partition) begin
+      part_first_row[part_tail] <= next_row;
+      part_first_index[part_tail] <= head_index;
+      part_slot[part_tail] <= head_slot;
+    end
+  end
+
+  // Every accepted row rewrites its partition's last row. Readers take the
+  // entry only with its end known, and by then the last write has been made.
+  logic [PART_BITS-1:0] row_part;
+
+  assign row_part = new_partition ? part_tail : part_current;
+
+  always_ff @(posedge clk) begin
     if (accept) begin
-      if (new_partition) begin
-        part_first_row[part_tail] <= next_row;
-        part_first_index[part_tail] <= head_index;
-        part_slot[part_tail] <= head_slot;
-        part_last_row[part_tail] <= next_row;
-        if (!start_pending) begin
-          part_last_row[part_current] <= next_row - 1'b1;
-        end
-      end else if (head_last) begin
-        part_last_row[part_current] <= next_row;
-      end
+      part_last_row[row_part] <= next_row;
     end
   end
 
