@@ -320,8 +320,9 @@ flight: first row number, first index, configuration slot, last row and
 whether that is known yet. An entry lives from the partition's first row to
 its last result, which is about as many cycles as the lane's pipeline is long,
 so one-row partitions at one a cycle need that many entries. The index check
-keeps one error bit for each of the 512 ring places, which the current-row
-reader reads while the place still holds its row.
+shifts one error bit per accepted row into a 512-bit register, the newest row
+at bit 0. The current-row reader takes a row's bit at its distance from the
+newest row, which stays below 512 while the row's ring place still holds it.
 
 Current row
 ~~~~~~~~~~~

@@ -127,7 +127,7 @@ module wfe_lane_current
     end
   end
 
-  // the index-error bit is read while the row's ring place is still its own
+  // the index-error bit is read while the row is among the last 512 accepted
   assign check_row = head_number;
   assign head_key = queue_row[queue_read][63:32];
   assign head_value = queue_row[queue_read][31:0];

@@ -219,16 +219,20 @@ module wfe_lane_input
     end
   end
 
-  // one index-error bit for each ring place, read back with the result
+  // Index-error bits of the last 512 rows, the newest at bit 0. They shift
+  // with every accepted row, so no bit needs a write select of its own, and
+  // row r is read at its distance from the newest row, next_row - 1 - r.
   logic [RING_ROWS-1:0] error_bits;
+  logic [8:0]           error_distance;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      error_bits[next_row[8:0]] <= index_bad;
+      error_bits <= {error_bits[RING_ROWS-2:0], index_bad};
     end
   end
 
-  assign check_error = error_bits[check_row[8:0]];
+  assign error_distance = next_row[8:0] + ~check_row[8:0];
+  assign check_error = error_bits[error_distance];
 
   // ring writes
   logic lone_write;
