@@ -109,7 +109,6 @@ module wfe_lane_input
   logic                pair_valid;
   logic                pair_written;
   logic [63:0]         pair_row;
-  logic [ROW_BITS-1:0] pair_number;
   logic                word_permitted;
   logic                is_odd;
   logic                accept;
@@ -258,24 +257,16 @@ module wfe_lane_input
   always_ff @(posedge clk) begin
     if (accept && !is_odd) begin
       pair_row <= {head_key, head_value};
-      pair_number <= next_row;
     end
   end
 
+  // The pair register is full exactly while next_row is odd, so the waiting
+  // row's word is next_row's, and the written rows end below next_row until
+  // the lone write.
   assign ring_we = pair_write || lone_write;
-  assign ring_addr = pair_number[8:1];
+  assign ring_addr = next_row[8:1];
   assign ring_wdata = pair_write ? {head_key, head_value, pair_row} : {64'd0, pair_row};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written_end <= '0;
-    end else if (pair_write) begin
-      written_end <= next_row + 1'b1;
-    end else if (lone_write) begin
-      written_end <= pair_number + 1'b1;
-    end
-  end
-
+  assign written_end = {next_row[ROW_BITS-1:1], next_row[0] && pair_written};
   assign accepted_end = next_row;
   // a lone even row that is already written waits for its partner as data only
   assign idle = (skid_count == 2'd0) && !(pair_valid && !pair_written);
