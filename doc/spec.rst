@@ -330,7 +330,9 @@ Current row
 The current-row reader reads the current copy in row order, a word (two rows)
 per read, into an 8-row queue. The queue takes the macro's read data directly,
 so it is the register behind the macro. Rows enter it in row order, so it keeps
-no row numbers and the head's number is a counter. For the row at its head it
+no row numbers and the head's number is a counter. Row ``r`` goes to entry
+``r`` mod 8, so each entry takes one fixed half of the read word and needs no
+select. For the row at its head it
 computes both
 thresholds in 34 bits, the floor ``f``, the partition's first row and the
 row's position in its partition. The position saturates at 255 in 8 bits,

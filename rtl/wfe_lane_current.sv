@@ -44,7 +44,7 @@ module wfe_lane_current
   logic                read_issue;
   logic                read_back;
   logic                read_back_pair;
-  logic                read_back_odd;
+  logic [2:0]          read_back_row;
   logic [3:0]          queue_count;
   logic [3:0]          in_flight;
 
@@ -70,7 +70,7 @@ module wfe_lane_current
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_back_pair <= read_pair;
-      read_back_odd <= read_row[0];
+      read_back_row <= read_row[2:0];
     end
   end
 
@@ -78,10 +78,9 @@ module wfe_lane_current
 
   // Row queue, written straight from the macro's read data, which no compare
   // or add sees before this register. Rows arrive in row order, so only the
-  // head's number is kept.
+  // head's number is kept. Row r sits in entry r mod 8, so an even entry always
+  // takes the word's low half and an odd entry its high half.
   logic [63:0]         queue_row [8];
-  logic [2:0]          queue_read;
-  logic [2:0]          queue_write;
   logic                queue_pop;
   logic [1:0]          queue_push_count;
 
@@ -89,21 +88,19 @@ module wfe_lane_current
 
   always_ff @(posedge clk) begin
     if (read_back) begin
-      queue_row[queue_write] <= read_back_odd ? mem_rdata[127:64] : mem_rdata[63:0];
-      if (read_back_pair) begin
-        queue_row[queue_write + 1'b1] <= mem_rdata[127:64];
+      if (!read_back_row[0]) begin
+        queue_row[{read_back_row[2:1], 1'b0}] <= mem_rdata[63:0];
+      end
+      if (read_back_row[0] || read_back_pair) begin
+        queue_row[{read_back_row[2:1], 1'b1}] <= mem_rdata[127:64];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
-      queue_write <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + 3'(queue_push_count);
-      queue_read <= queue_read + 3'(queue_pop);
       queue_count <= queue_count + 4'(queue_push_count) - 4'(queue_pop);
     end
   end
@@ -129,8 +126,8 @@ module wfe_lane_current
 
   // the index-error bit is read while the row is among the last 512 accepted
   assign check_row = head_number;
-  assign head_key = queue_row[queue_read][63:32];
-  assign head_value = queue_row[queue_read][31:0];
+  assign head_key = queue_row[head_number[2:0]][63:32];
+  assign head_value = queue_row[head_number[2:0]][31:0];
   assign part_next = part_index + 1'b1;
   assign head_in_next = started && part_valid[part_next] && (head_number == part_first_row[part_next]);
   assign head_first = !started || head_in_next;
