@@ -221,17 +221,20 @@ module wfe_lane_input
   // Index-error bits of the last 512 rows, the newest at bit 0. They shift
   // with every accepted row, so no bit needs a write select of its own, and
   // row r is read at its distance from the newest row, next_row - 1 - r.
+  // Each step inverts the bit, because the library's flip-flops have only an
+  // inverted output and a plain shift would take an inverter per bit. A bit
+  // at an odd distance is therefore read inverted.
   logic [RING_ROWS-1:0] error_bits;
   logic [8:0]           error_distance;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      error_bits <= {error_bits[RING_ROWS-2:0], index_bad};
+      error_bits <= {~error_bits[RING_ROWS-2:0], index_bad};
     end
   end
 
   assign error_distance = next_row[8:0] + ~check_row[8:0];
-  assign check_error = error_bits[error_distance];
+  assign check_error = error_bits[error_distance] ^ error_distance[0];
 
   // ring writes
   logic lone_write;
