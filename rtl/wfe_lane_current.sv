@@ -198,10 +198,16 @@ module wfe_lane_current
       row_start_threshold <= key_wide + start_offset;
       row_end_threshold <= key_wide + end_offset;
       row_floor <= (head_number + 1'b1 | ROW_BITS'(1)) - ROW_BITS'(RING_ROWS - 1);
-      row_first <= head_first ? head_number : part_first_row[part_index];
       row_part <= head_in_next ? part_next : part_index;
       row_new_partition <= head_first;
       row_config <= head_config;
+    end
+  end
+
+  // the partition's first row is the head's number when that row leaves
+  always_ff @(posedge clk) begin
+    if (queue_pop && head_first) begin
+      row_first <= head_number;
     end
   end
 
