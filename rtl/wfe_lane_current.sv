@@ -201,6 +201,8 @@ module wfe_lane_current
       row_part <= head_in_next ? part_next : part_index;
       row_new_partition <= head_first;
       row_config <= head_config;
+      // the end offset is used up in the end threshold
+      row_config.end_offset <= '0;
     end
   end
 
