@@ -99,11 +99,10 @@ module wfe_lane_input
   logic [PART_BITS-1:0] part_tail;
   logic [PART_BITS-1:0] part_head;
   logic [PART_BITS-1:0] part_current;
-  logic [PART_BITS:0]  part_count;
   logic                part_full;
 
   assign new_partition = start_pending || head_first;
-  assign part_full = part_count == (PART_BITS+1)'(PARTITIONS);
+  assign part_full = &part_valid;
 
   // pair register
   logic                pair_valid;
@@ -151,7 +150,6 @@ module wfe_lane_input
       part_tail <= '0;
       part_head <= '0;
       part_current <= '0;
-      part_count <= '0;
       part_valid <= '0;
     end else begin
       if (accept && new_partition) begin
@@ -163,7 +161,6 @@ module wfe_lane_input
         part_head <= part_head + 1'b1;
         part_valid[part_head] <= 1'b0;
       end
-      part_count <= part_count + (accept && new_partition) - part_release;
     end
   end
 
