@@ -179,10 +179,18 @@ module wfe_lane_input
     end
   end
 
+  // The row numbers and indices of the queue are stored inverted and inverted
+  // back at the ports. The library's flip-flops have only an inverted output,
+  // so a field stored true would take an inverter per bit at the port, where
+  // synthesis cannot merge it into the readers' selects.
+  logic [ROW_BITS-1:0] first_row_inverted [PARTITIONS];
+  logic [23:0]         first_index_inverted [PARTITIONS];
+  logic [ROW_BITS-1:0] last_row_inverted [PARTITIONS];
+
   always_ff @(posedge clk) begin
     if (accept && new_partition) begin
-      part_first_row[part_tail] <= next_row;
-      part_first_index[part_tail] <= head_index;
+      first_row_inverted[part_tail] <= ~next_row;
+      first_index_inverted[part_tail] <= ~head_index;
       part_slot[part_tail] <= head_slot;
     end
   end
@@ -195,7 +203,15 @@ module wfe_lane_input
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      part_last_row[row_part] <= next_row;
+      last_row_inverted[row_part] <= ~next_row;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < PARTITIONS; entry++) begin
+      part_first_row[entry] = ~first_row_inverted[entry];
+      part_first_index[entry] = ~first_index_inverted[entry];
+      part_last_row[entry] = ~last_row_inverted[entry];
     end
   end
 
