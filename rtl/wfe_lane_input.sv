@@ -247,7 +247,23 @@ module wfe_lane_input
   end
 
   assign error_distance = next_row[8:0] + ~check_row[8:0];
-  assign check_error = error_bits[error_distance] ^ error_distance[0];
+
+  // read in two levels of one-hot selects, 16 bits in each of 32 groups
+  logic [15:0] error_low_select;
+  logic [31:0] error_high_select;
+  logic [31:0] error_group;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      error_low_select[bit_index] = error_distance[3:0] == 4'(bit_index);
+    end
+    for (int group = 0; group < 32; group++) begin
+      error_high_select[group] = error_distance[8:4] == 5'(group);
+      error_group[group] = |(error_bits[16*group +: 16] & error_low_select);
+    end
+  end
+
+  assign check_error = |(error_group & error_high_select) ^ error_distance[0];
 
   // ring writes
   logic lone_write;
