@@ -126,8 +126,20 @@ module wfe_lane_current
 
   // the index-error bit is read while the row is among the last 512 accepted
   assign check_row = head_number;
-  assign head_key = queue_row[head_number[2:0]][63:32];
-  assign head_value = queue_row[head_number[2:0]][31:0];
+
+  // head entry through a one-hot select
+  logic [63:0] head_row;
+
+  always_comb begin
+    head_row = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head_row = head_row | ({64{head_number[2:0] == 3'(entry)}} & queue_row[entry]);
+    end
+  end
+
+  assign head_key = head_row[63:32];
+  assign head_value = head_row[31:0];
+
   assign part_next = part_index + 1'b1;
   assign head_in_next = started && part_valid[part_next] && (head_number == part_first_row[part_next]);
   assign head_first = !started || head_in_next;
