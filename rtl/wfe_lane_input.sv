@@ -164,18 +164,11 @@ module wfe_lane_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      part_end_known <= '0;
-    end else if (accept) begin
-      if (new_partition) begin
-        part_end_known[part_tail] <= head_last;
-        if (!start_pending) begin
-          part_end_known[part_current] <= 1'b1;
-        end
-      end else if (head_last) begin
-        part_end_known[part_current] <= 1'b1;
-      end
+  // Only the partition that is still taking rows can have its end unknown,
+  // and start_pending tells whether its last row has come.
+  always_comb begin
+    for (int entry = 0; entry < PARTITIONS; entry++) begin
+      part_end_known[entry] = part_valid[entry] && (start_pending || part_current != PART_BITS'(entry));
     end
   end
 
