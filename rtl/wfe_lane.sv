@@ -130,7 +130,6 @@ module wfe_lane
   logic                row_valid;
   logic                row_ready;
   logic [ROW_BITS-1:0] row_number;
-  logic [31:0]         row_key;
   logic [31:0]         row_value;
   logic [33:0]         row_start_threshold;
   logic [33:0]         row_end_threshold;
@@ -158,7 +157,6 @@ module wfe_lane
     .row_valid           (row_valid),
     .row_ready           (row_ready),
     .row_number          (row_number),
-    .row_key             (row_key),
     .row_value           (row_value),
     .row_start_threshold (row_start_threshold),
     .row_end_threshold   (row_end_threshold),

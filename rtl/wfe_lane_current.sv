@@ -22,7 +22,6 @@ module wfe_lane_current
   output logic                row_valid,
   input  logic                row_ready,
   output logic [ROW_BITS-1:0] row_number,
-  output logic [31:0]         row_key,
   output logic [31:0]         row_value,
   output logic [33:0]         row_start_threshold,
   output logic [33:0]         row_end_threshold,
@@ -205,7 +204,6 @@ module wfe_lane_current
       row_position <= head_first ? '0 : next_position;
       row_error <= check_error;
       row_number <= head_number;
-      row_key <= head_key;
       row_value <= head_value;
       row_start_threshold <= key_wide + start_offset;
       row_end_threshold <= key_wide + end_offset;
