@@ -316,13 +316,22 @@ only while ``(next_row | 1) - k <= 511``, where ``k``, the oldest row that the
 ring must keep, comes back from the frame stage (see Frame pointers).
 
 Partition boundaries go into a 16-entry queue, one entry per partition in
-flight: first row number, first index, configuration slot, last row and
-whether that is known yet. An entry lives from the partition's first row to
-its last result, which is about as many cycles as the lane's pipeline is long,
-so one-row partitions at one a cycle need that many entries. The index check
-shifts one error bit per accepted row into a 512-bit register, the newest row
-at bit 0. The current-row reader takes a row's bit at its distance from the
-newest row, which stays below 512 while the row's ring place still holds it.
+flight: first row number, first index, configuration slot and last row. Every
+accepted row writes its number into its partition's last row, and readers use
+that field only once the partition's end is known. The end is known for every
+entry but the partition that the input is still filling, and for that one as
+soon as its last row has come, so it needs no bit of its own. An entry lives
+from the partition's first row to its last result, which is about as many
+cycles as the lane's pipeline is long, so one-row partitions at one a cycle
+need that many entries. With 8 entries the one-row partitions of the bench ran
+at 2.288 rows per cycle, with 12 at 3.426 and with 14 at the full 4.000 (run
+input-size-1), so 16 entries leave a margin of two and keep the pointers'
+wrap free.
+
+The index check shifts one error bit per accepted row into a 512-bit
+register, the newest row at bit 0. The current-row reader takes a row's bit at
+its distance from the newest row, which stays below 512 while the row's ring
+place still holds it.
 
 Current row
 ~~~~~~~~~~~
@@ -332,11 +341,10 @@ per read, into an 8-row queue. The queue takes the macro's read data directly,
 so it is the register behind the macro. Rows enter it in row order, so it keeps
 no row numbers and the head's number is a counter. Row ``r`` goes to entry
 ``r`` mod 8, so each entry takes one fixed half of the read word and needs no
-select. For the row at its head it
-computes both
-thresholds in 34 bits, the floor ``f``, the partition's first row and the
-row's position in its partition. The position saturates at 255 in 8 bits,
-which is enough because LEAD and LAG only ask whether it is at least ``n``.
+select. For the row at its head it computes both thresholds in 34 bits, the
+floor ``f``, the partition's first row and the row's position in its
+partition. The position saturates at 255 in 8 bits, which is enough because
+LEAD and LAG only ask whether it is at least ``n``.
 
 Frame pointers
 ~~~~~~~~~~~~~~
@@ -716,7 +724,7 @@ structure                   entries x bits         bits
 rebuild write queue         4 x 161                644
 end window                  16 x 64                1,024
 result queue                8 x 116                928
-boundary queue              16 x 51                816
+boundary queue              16 x 50                800
 start window                10 x 74                740
 current-row queue           8 x 64                 512
 index-error bits            512 x 1                512
