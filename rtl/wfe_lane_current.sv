@@ -22,7 +22,6 @@ module wfe_lane_current
   output logic                row_valid,
   input  logic                row_ready,
   output logic [ROW_BITS-1:0] row_number,
-  output logic [31:0]         row_key,
   output logic [31:0]         row_value,
   output logic [33:0]         row_start_threshold,
   output logic [33:0]         row_end_threshold,
@@ -44,7 +43,7 @@ module wfe_lane_current
   logic                read_issue;
   logic                read_back;
   logic                read_back_pair;
-  logic                read_back_odd;
+  logic [2:0]          read_back_row;
   logic [3:0]          queue_count;
   logic [3:0]          in_flight;
 
@@ -70,7 +69,7 @@ module wfe_lane_current
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_back_pair <= read_pair;
-      read_back_odd <= read_row[0];
+      read_back_row <= read_row[2:0];
     end
   end
 
@@ -78,10 +77,9 @@ module wfe_lane_current
 
   // Row queue, written straight from the macro's read data, which no compare
   // or add sees before this register. Rows arrive in row order, so only the
-  // head's number is kept.
+  // head's number is kept. Row r sits in entry r mod 8, so an even entry always
+  // takes the word's low half and an odd entry its high half.
   logic [63:0]         queue_row [8];
-  logic [2:0]          queue_read;
-  logic [2:0]          queue_write;
   logic                queue_pop;
   logic [1:0]          queue_push_count;
 
@@ -89,21 +87,19 @@ module wfe_lane_current
 
   always_ff @(posedge clk) begin
     if (read_back) begin
-      queue_row[queue_write] <= read_back_odd ? mem_rdata[127:64] : mem_rdata[63:0];
-      if (read_back_pair) begin
-        queue_row[queue_write + 1'b1] <= mem_rdata[127:64];
+      if (!read_back_row[0]) begin
+        queue_row[{read_back_row[2:1], 1'b0}] <= mem_rdata[63:0];
+      end
+      if (read_back_row[0] || read_back_pair) begin
+        queue_row[{read_back_row[2:1], 1'b1}] <= mem_rdata[127:64];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
-      queue_write <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + 3'(queue_push_count);
-      queue_read <= queue_read + 3'(queue_pop);
       queue_count <= queue_count + 4'(queue_push_count) - 4'(queue_pop);
     end
   end
@@ -127,10 +123,22 @@ module wfe_lane_current
     end
   end
 
-  // the index-error bit is read while the row's ring place is still its own
+  // the index-error bit is read while the row is among the last 512 accepted
   assign check_row = head_number;
-  assign head_key = queue_row[queue_read][63:32];
-  assign head_value = queue_row[queue_read][31:0];
+
+  // head entry through a one-hot select
+  logic [63:0] head_row;
+
+  always_comb begin
+    head_row = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head_row = head_row | ({64{head_number[2:0] == 3'(entry)}} & queue_row[entry]);
+    end
+  end
+
+  assign head_key = head_row[63:32];
+  assign head_value = head_row[31:0];
+
   assign part_next = part_index + 1'b1;
   assign head_in_next = started && part_valid[part_next] && (head_number == part_first_row[part_next]);
   assign head_first = !started || head_in_next;
@@ -196,15 +204,22 @@ module wfe_lane_current
       row_position <= head_first ? '0 : next_position;
       row_error <= check_error;
       row_number <= head_number;
-      row_key <= head_key;
       row_value <= head_value;
       row_start_threshold <= key_wide + start_offset;
       row_end_threshold <= key_wide + end_offset;
       row_floor <= (head_number + 1'b1 | ROW_BITS'(1)) - ROW_BITS'(RING_ROWS - 1);
-      row_first <= head_first ? head_number : part_first_row[part_index];
       row_part <= head_in_next ? part_next : part_index;
       row_new_partition <= head_first;
       row_config <= head_config;
+      // the end offset is used up in the end threshold
+      row_config.end_offset <= '0;
+    end
+  end
+
+  // the partition's first row is the head's number when that row leaves
+  always_ff @(posedge clk) begin
+    if (queue_pop && head_first) begin
+      row_first <= head_number;
     end
   end
 

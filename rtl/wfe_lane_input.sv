@@ -99,17 +99,15 @@ module wfe_lane_input
   logic [PART_BITS-1:0] part_tail;
   logic [PART_BITS-1:0] part_head;
   logic [PART_BITS-1:0] part_current;
-  logic [PART_BITS:0]  part_count;
   logic                part_full;
 
   assign new_partition = start_pending || head_first;
-  assign part_full = part_count == (PART_BITS+1)'(PARTITIONS);
+  assign part_full = &part_valid;
 
   // pair register
   logic                pair_valid;
   logic                pair_written;
   logic [63:0]         pair_row;
-  logic [ROW_BITS-1:0] pair_number;
   logic                word_permitted;
   logic                is_odd;
   logic                accept;
@@ -152,7 +150,6 @@ module wfe_lane_input
       part_tail <= '0;
       part_head <= '0;
       part_current <= '0;
-      part_count <= '0;
       part_valid <= '0;
     end else begin
       if (accept && new_partition) begin
@@ -164,38 +161,50 @@ module wfe_lane_input
         part_head <= part_head + 1'b1;
         part_valid[part_head] <= 1'b0;
       end
-      part_count <= part_count + (accept && new_partition) - part_release;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      part_end_known <= '0;
-    end else if (accept) begin
-      if (new_partition) begin
-        part_end_known[part_tail] <= head_last;
-        if (!start_pending) begin
-          part_end_known[part_current] <= 1'b1;
-        end
-      end else if (head_last) begin
-        part_end_known[part_current] <= 1'b1;
-      end
+  // Only the partition that is still taking rows can have its end unknown,
+  // and start_pending tells whether its last row has come.
+  always_comb begin
+    for (int entry = 0; entry < PARTITIONS; entry++) begin
+      part_end_known[entry] = part_valid[entry] && (start_pending || part_current != PART_BITS'(entry));
     end
   end
+
+  // The row numbers and indices of the queue are stored inverted and inverted
+  // back at the ports. The library's flip-flops have only an inverted output,
+  // so a field stored true would take an inverter per bit at the port, where
+  // synthesis cannot merge it into the readers' selects.
+  logic [ROW_BITS-1:0] first_row_inverted [PARTITIONS];
+  logic [23:0]         first_index_inverted [PARTITIONS];
+  logic [ROW_BITS-1:0] last_row_inverted [PARTITIONS];
+
+  always_ff @(posedge clk) begin
+    if (accept && new_partition) begin
+      first_row_inverted[part_tail] <= ~next_row;
+      first_index_inverted[part_tail] <= ~head_index;
+      part_slot[part_tail] <= head_slot;
+    end
+  end
+
+  // Every accepted row rewrites its partition's last row. Readers take the
+  // entry only with its end known, and by then the last write has been made.
+  logic [PART_BITS-1:0] row_part;
+
+  assign row_part = new_partition ? part_tail : part_current;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      if (new_partition) begin
-        part_first_row[part_tail] <= next_row;
-        part_first_index[part_tail] <= head_index;
-        part_slot[part_tail] <= head_slot;
-        part_last_row[part_tail] <= next_row;
-        if (!start_pending) begin
-          part_last_row[part_current] <= next_row - 1'b1;
-        end
-      end else if (head_last) begin
-        part_last_row[part_current] <= next_row;
-      end
+      last_row_inverted[row_part] <= ~next_row;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < PARTITIONS; entry++) begin
+      part_first_row[entry] = ~first_row_inverted[entry];
+      part_first_index[entry] = ~first_index_inverted[entry];
+      part_last_row[entry] = ~last_row_inverted[entry];
     end
   end
 
@@ -215,16 +224,39 @@ module wfe_lane_input
     end
   end
 
-  // one index-error bit for each ring place, read back with the result
+  // Index-error bits of the last 512 rows, the newest at bit 0. They shift
+  // with every accepted row, so no bit needs a write select of its own, and
+  // row r is read at its distance from the newest row, next_row - 1 - r.
+  // Each step inverts the bit, because the library's flip-flops have only an
+  // inverted output and a plain shift would take an inverter per bit. A bit
+  // at an odd distance is therefore read inverted.
   logic [RING_ROWS-1:0] error_bits;
+  logic [8:0]           error_distance;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      error_bits[next_row[8:0]] <= index_bad;
+      error_bits <= {~error_bits[RING_ROWS-2:0], index_bad};
     end
   end
 
-  assign check_error = error_bits[check_row[8:0]];
+  assign error_distance = next_row[8:0] + ~check_row[8:0];
+
+  // read in two levels of one-hot selects, 16 bits in each of 32 groups
+  logic [15:0] error_low_select;
+  logic [31:0] error_high_select;
+  logic [31:0] error_group;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      error_low_select[bit_index] = error_distance[3:0] == 4'(bit_index);
+    end
+    for (int group = 0; group < 32; group++) begin
+      error_high_select[group] = error_distance[8:4] == 5'(group);
+      error_group[group] = |(error_bits[16*group +: 16] & error_low_select);
+    end
+  end
+
+  assign check_error = |(error_group & error_high_select) ^ error_distance[0];
 
   // ring writes
   logic lone_write;
@@ -250,24 +282,16 @@ module wfe_lane_input
   always_ff @(posedge clk) begin
     if (accept && !is_odd) begin
       pair_row <= {head_key, head_value};
-      pair_number <= next_row;
     end
   end
 
+  // The pair register is full exactly while next_row is odd, so the waiting
+  // row's word is next_row's, and the written rows end below next_row until
+  // the lone write.
   assign ring_we = pair_write || lone_write;
-  assign ring_addr = pair_number[8:1];
+  assign ring_addr = next_row[8:1];
   assign ring_wdata = pair_write ? {head_key, head_value, pair_row} : {64'd0, pair_row};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written_end <= '0;
-    end else if (pair_write) begin
-      written_end <= next_row + 1'b1;
-    end else if (lone_write) begin
-      written_end <= pair_number + 1'b1;
-    end
-  end
-
+  assign written_end = {next_row[ROW_BITS-1:1], next_row[0] && pair_written};
   assign accepted_end = next_row;
   // a lone even row that is already written waits for its partner as data only
   assign idle = (skid_count == 2'd0) && !(pair_valid && !pair_written);
