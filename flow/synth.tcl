@@ -21,7 +21,7 @@ set ::wfe_ungated {
   window_key done_suffix done_fast_mask done_fast_value
   word_row high_row back_row back_last
   row_first row_floor row_config
-  part_first_index
+  first_index_inverted
 }
 
 yosys -import
