@@ -31,3 +31,4 @@ place-12,bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept b
 frame-size-1,676a5d8,2535194,synthesis (flow settings; frame unit alone; unwired STA at SS),+6.9 in the frame (+127.9 at 2535194),0,not run,,not run,26478 (frame; 36493 at 2535194),3341 (frame; 4174 at 2535194),,frame_size_1.rst
 route-4,bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route stopped after its second pass; no timing repair after the tree),-562.7 (sign-off func SS),-559.3,-125.4 (SS) and -86.7 (FF) (sign-off func and shift),0 (M2 37.3%),14013 (router); 537 LVS shorts; 190 sign-off DRC markers on 286 of 1428 windows,324174 logic cells (check_vt),,52.3 (check_utilization),route_4.rst
 input-size-1,d36cba0,d36cba0,synthesis (flow lane synthesis and both units alone; unwired STA at SS),+448.3 in the input and +61.8 in the current row (+594.7 and +85.9 at dc5062d),0,not run,,not run,60209 per lane (input 3228 and current row 3268; 7618 and 5695 at 193c08a),7782 per lane without macros (input 641 and current row 479),,input_size_1.rst
+cts-4,bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-544.7 before repair (placement parasitics),-264.6,-125.5 (SS) before repair,,not run,324174 logic cells,,,cts_4.rst
