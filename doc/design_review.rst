@@ -423,4 +423,6 @@ fixed.
        after the copy with ``_clock`` added. ``scripts/gate_net_names.tcl``
        renames the nets of a database built before the fix.
      - Sign-off's logic checks on ``route-4``'s renamed database
-       (``runs/route_4.rst``); no tree has been built with the fix yet.
+       (``runs/route_4.rst``). The tree of ``cts-4`` (``runs/cts_4.rst``),
+       built with the fix, has no net with an instance's name. That tree was
+       not routed.
