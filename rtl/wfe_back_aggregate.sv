@@ -144,9 +144,14 @@ module wfe_back_aggregate
     total_shift <= stage_shift;
   end
 
-  // accumulator
-  logic [55:0] accumulate_in;
-  logic [55:0] accumulated;
+  // Accumulator. A reset or a move starts the back region again from the
+  // group alone, so the operator is free in that cycle and merges the back
+  // region into the middle value instead.
+  logic [55:0] group_wide;
+  logic [55:0] operand;
+  logic [55:0] combined;
+  logic [55:0] fixed_value;
+  logic        fixed;
 
   always_comb begin
     case (total_aggregate)
@@ -156,42 +161,38 @@ module wfe_back_aggregate
     endcase
   end
 
-  assign accumulate_in = (total_reset || total_move) ? wide_identity : back_value;
+  assign group_wide = 56'($signed(total));
+  assign operand = total_move ? middle_value : group_wide;
 
   wfe_combine #(.WIDTH(56)) u_accumulate (
     .aggregate (total_aggregate),
-    .a         (accumulate_in),
-    .b         (56'($signed(total))),
-    .y         (accumulated)
+    .a         (operand),
+    .b         (back_value),
+    .y         (combined)
   );
 
   // a clear after the group empties the back region behind an empty frame;
   // a move hands the back region to the rebuild as the middle segment
+  assign fixed = total_clear || total_reset || total_move;
+  assign fixed_value = total_clear ? wide_identity : group_wide;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       back_value <= '0;
     end else if (total_valid) begin
-      back_value <= total_clear ? wide_identity : accumulated;
+      back_value <= fixed ? fixed_value : combined;
     end
   end
 
   // With a second middle segment the middle value covers both segments and
   // the second value the second alone. A swap makes it the middle value.
   logic [55:0] second_value;
-  logic [55:0] both_value;
-
-  wfe_combine #(.WIDTH(56)) u_both (
-    .aggregate (total_aggregate),
-    .a         (middle_value),
-    .b         (back_value),
-    .y         (both_value)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       middle_value <= '0;
     end else if (total_valid && total_move) begin
-      middle_value <= total_merge ? both_value : back_value;
+      middle_value <= total_merge ? combined : back_value;
     end else if (total_valid && total_shift) begin
       middle_value <= second_value;
     end
