@@ -486,17 +486,22 @@ its row's last step, which its pipeline matches.
 Result and LEAD/LAG
 ~~~~~~~~~~~~~~~~~~~
 
-The result pipeline has five stages: the finished-row register, two stages of
-the fast-path tree, one that reads the middle and back values and one that
-adds the front suffix. Results then wait in an 8-entry queue. The queue's
-credit counts the rows in the stages, so a full queue holds the pointers and
-no result is dropped. Because the credit already reserves a row's entry, the
-fields that only wait for the aggregate (row, value, position, partition,
-LEAD or LAG setting and flags) are written into the entry as the row leaves
-the finished-row register. The stages carry only the aggregate select, the
-source, the middle flag and the suffix, and the aggregate joins the entry
-from the last stage. A row takes either the fast path or the front suffix,
-so the fast-path total travels on in the suffix field.
+The result pipeline has five stages: the finished-row register, the stage
+that reduces the fast path's rows to three group totals, a stage that waits,
+one that reads the middle and back values and one that adds the front suffix.
+Results then wait in an 8-entry queue. The queue's credit counts the rows in
+the stages, so a full queue holds the pointers and no result is dropped.
+Because the credit already reserves a row's entry, the fields that only wait
+for the aggregate (row, value, position, partition, LEAD or LAG setting and
+flags) are written into the entry as the row leaves the finished-row
+register. The stages carry only the aggregate select, the source, the middle
+flag and the suffix, and the aggregate joins the entry from the last stage.
+A fast row
+needs neither the middle and back values nor the front suffix, so the last
+two stages' operators finish its tree. Its third group total travels in the
+suffix field and the first two beside it, the fourth stage combines the first
+two in place of the middle and back values, and the fifth adds the third as
+it would a front suffix.
 
 The LEAD and LAG stage uses the 128 x 64 delay buffer, one write and at most
 one read per row. Every row's value is written for LAG, and ``LAG n`` reads
@@ -568,8 +573,9 @@ The widths follow from the data:
   the 41 bits.
 - A sum of ``n`` 32-bit values needs ``32 + log2(n)`` bits, so each level of
   a reduction tree is one bit wider than the level below. A step group of 4
-  rows ends at 34 bits, and the fast path's 12 rows (three groups of four)
-  at 36.
+  rows ends at 34 bits, and so does each of the fast path's three groups of
+  four rows. The result's middle and front operators then combine the three
+  totals at 56 bits.
 - LAG 127 needs the 127 previous values plus the entry being written, 128
   entries of 32 bits. A waiting LEAD result is 48 bits of aggregate and 6 flag
   bits, 54 of the 64.

@@ -59,11 +59,13 @@ module wfe_lane_result
   output logic                idle
 );
 
-  // fast-path tree: groups of four rows, then the groups
-  localparam int GROUP_ROWS = 4;
-  localparam int GROUPS = (FAST_ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
+  // Fast-path tree: groups of four rows reduced as the row enters. A fast row
+  // uses neither the middle and back values nor the front suffix, so the
+  // operators of stages 4 and 5 combine its three group totals. The third
+  // travels in the suffix field, and the first two beside it.
+  localparam int GROUPS = 3;
+  localparam int GROUP_ROWS = (FAST_ROWS + GROUPS - 1) / GROUPS;
   localparam int GROUP_BITS = 32 + $clog2(GROUP_ROWS);
-  localparam int FAST_BITS = GROUP_BITS + $clog2(GROUPS);
 
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
   localparam logic [1:0] SOURCE_BACK = 2'd1;
@@ -80,7 +82,6 @@ module wfe_lane_result
     logic [SUFFIX_BITS-1:0] suffix;
   } stage_t;
 
-  // stage 1: recent rows, group totals from the frame's registers
   stage_t      stage1;
   stage_t      stage2;
   stage_t      stage3;
@@ -101,37 +102,13 @@ module wfe_lane_result
 
   logic [31:0]           leaf [FAST_ROWS];
   logic [GROUP_BITS-1:0] group_total [GROUPS];
-  logic [GROUP_BITS-1:0] partial1 [GROUPS];
+  logic [GROUP_BITS-1:0] groups1 [2];
+  logic [GROUP_BITS-1:0] groups2 [2];
+  logic [GROUP_BITS-1:0] groups3 [2];
 
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
       leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_aggregate);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
-    end else begin
-      valid1 <= done_valid;
-      valid2 <= valid1;
-      valid3 <= valid2;
-      valid4 <= valid3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      stage1.aggregate <= done_aggregate;
-      stage1.source <= done_source;
-      stage1.middle <= done_middle;
-      stage1.suffix <= done_suffix;
-      for (int g = 0; g < GROUPS; g++) begin
-        partial1[g] <= group_total[g];
-      end
     end
   end
 
@@ -155,46 +132,68 @@ module wfe_lane_result
     assign group_total[g] = GROUP_BITS'($signed(total));
   end
 
-  // stage 2: the group totals combined. A row takes either the fast path or
-  // the front suffix, so the fast total travels on in the suffix field.
-  logic [FAST_BITS-1:0] fast_total;
-
-  wfe_reduce #(.COUNT(GROUPS), .WIDTH(GROUP_BITS)) u_second (
-    .aggregate (stage1.aggregate),
-    .values    (partial1),
-    .total     (fast_total)
-  );
-
   always_ff @(posedge clk) begin
-    if (valid1) begin
-      stage2 <= stage1;
-      if (stage1.source == SOURCE_FAST) begin
-        stage2.suffix <= SUFFIX_BITS'($signed(fast_total));
-      end
+    if (rst) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+      valid4 <= 1'b0;
+    end else begin
+      valid1 <= done_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+      valid4 <= valid3;
     end
   end
 
-  // stage 3: waits for the back aggregate of this row's last step
+  // stage 1: group totals of the recent rows
+  always_ff @(posedge clk) begin
+    if (done_valid) begin
+      stage1.aggregate <= done_aggregate;
+      stage1.source <= done_source;
+      stage1.middle <= done_middle;
+      stage1.suffix <= done_source == SOURCE_FAST ? SUFFIX_BITS'($signed(group_total[2])) : done_suffix;
+      groups1[0] <= group_total[0];
+      groups1[1] <= group_total[1];
+    end
+  end
+
+  // stages 2 and 3: wait for the back aggregate of this row's last step
+  always_ff @(posedge clk) begin
+    if (valid1) begin
+      stage2 <= stage1;
+      groups2 <= groups1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (valid2) begin
       stage3 <= stage2;
+      groups3 <= groups2;
     end
   end
 
   // stage 4: the middle segment and the back region, read four cycles after
-  // the row's last step
+  // the row's last step, or the first two group totals
+  logic        fast3;
+  logic [55:0] first_operand;
+  logic [55:0] second_operand;
   logic [55:0] middle_and_back;
   logic [55:0] rest;
   logic [55:0] rest4;
 
+  assign fast3 = stage3.source == SOURCE_FAST;
+  assign first_operand = fast3 ? 56'($signed(groups3[0])) : middle_value;
+  assign second_operand = fast3 ? 56'($signed(groups3[1])) : back_value;
+
   wfe_combine #(.WIDTH(56)) u_middle_back (
     .aggregate (stage3.aggregate),
-    .a         (middle_value),
-    .b         (back_value),
+    .a         (first_operand),
+    .b         (second_operand),
     .y         (middle_and_back)
   );
 
-  assign rest = stage3.middle ? middle_and_back : back_value;
+  assign rest = stage3.middle || fast3 ? middle_and_back : back_value;
 
   always_ff @(posedge clk) begin
     if (valid3) begin
@@ -203,7 +202,7 @@ module wfe_lane_result
     end
   end
 
-  // stage 5: the front suffix
+  // stage 5: the front suffix, or the third group total
   logic [55:0] suffix_wide;
   logic [55:0] front_and_rest;
   logic [55:0] total;
@@ -220,8 +219,8 @@ module wfe_lane_result
   always_comb begin
     case (stage4.source)
       SOURCE_FRONT: total = front_and_rest;
+      SOURCE_FAST: total = front_and_rest;
       SOURCE_BACK: total = rest4;
-      SOURCE_FAST: total = suffix_wide;
       default: total = '0;
     endcase
   end
