@@ -492,9 +492,10 @@ one that reads the middle and back values and one that adds the front suffix.
 Results then wait in an 8-entry queue. The queue's credit counts the rows in
 the stages, so a full queue holds the pointers and no result is dropped.
 Because the credit already reserves a row's entry, the fields that only wait
-for the aggregate (row, value, position, partition, LEAD or LAG setting and
-flags) are written into the entry as the row leaves the finished-row
-register. The stages carry only the aggregate select, the source, the middle
+for the aggregate (value, LEAD or LAG setting and flags) are written into the
+entry as the row leaves the finished-row register. Rows leave the queue in
+row order, so the row number, the place in the partition and the partition
+are counted at its head, and an entry only marks a partition's first row. The stages carry only the aggregate select, the source, the middle
 flag and the suffix, and the aggregate joins the entry from the last stage.
 A fast row
 needs neither the middle and back values nor the front suffix, so the last
@@ -718,7 +719,7 @@ structure                   entries x bits         bits
 =========================== ====================== =========
 rebuild write queue         4 x 161                644
 end window                  16 x 64                1,024
-result queue                8 x 116                928
+result queue                8 x 93                 744
 boundary queue              16 x 51                816
 start window                10 x 74                740
 current-row queue           8 x 64                 512

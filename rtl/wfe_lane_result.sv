@@ -225,12 +225,13 @@ module wfe_lane_result
     endcase
   end
 
-  // result queue; done_ready keeps room for every row in the stages above
+  // Result queue; done_ready keeps room for every row in the stages above.
+  // Rows leave in row order, so the row number, the place in the partition
+  // and the partition are counted at the head, and an entry keeps only
+  // whether its row is a partition's first.
   typedef struct packed {
-    logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
-    logic [POSITION_BITS-1:0] position;
-    logic [PART_BITS-1:0] part;
+    logic                first;
     logic                lead;
     logic [6:0]          offset;
     logic                empty;
@@ -271,10 +272,8 @@ module wfe_lane_result
   waiting_t    head_entry;
 
   always_comb begin
-    done_entry.row = done_row;
     done_entry.value = done_value;
-    done_entry.position = done_position;
-    done_entry.part = done_part;
+    done_entry.first = done_position == '0;
     done_entry.lead = done_lead;
     done_entry.offset = done_offset;
     done_entry.empty = done_empty;
@@ -312,11 +311,31 @@ module wfe_lane_result
 
   assign head_entry = queue_row[queue_read];
 
+  // the first row after a reset is a partition's first, in partition 0
+  logic [ROW_BITS-1:0]      head_row;
+  logic [POSITION_BITS-1:0] next_position;
+  logic [PART_BITS-1:0]     last_part;
+  logic [PART_BITS-1:0]     part_after;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_row <= '0;
+      next_position <= '0;
+      last_part <= '1;
+      part_after <= '0;
+    end else if (queue_pop) begin
+      head_row <= head_row + 1'b1;
+      next_position <= head.position == '1 ? '1 : head.position + 1'b1;
+      last_part <= head.part;
+      part_after <= head.part + 1'b1;
+    end
+  end
+
   always_comb begin
-    head.row = head_entry.row;
+    head.row = head_row;
     head.value = head_entry.value;
-    head.position = head_entry.position;
-    head.part = head_entry.part;
+    head.position = head_entry.first ? '0 : next_position;
+    head.part = head_entry.first ? part_after : last_part;
     head.lead = head_entry.lead;
     head.offset = head_entry.offset;
     head.agg = queue_agg[queue_read][47:0];
@@ -335,8 +354,7 @@ module wfe_lane_result
   logic                head_error;
   logic                flushing;
   logic [ROW_BITS-1:0] flush_row;
-  logic [ROW_BITS-1:0] flush_end;
-  logic [PART_BITS-1:0] flush_part;
+  logic                flush_last;
   logic                room;
   logic                emit_valid;
   logic [2:0]          out_count;
@@ -396,12 +414,16 @@ module wfe_lane_result
     end
   end
 
+  // A flush follows the partition's last row, which has already left the
+  // queue, so it ends one row below the head's number and in its partition.
+  assign flush_last = flush_row + 1'b1 == head.row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flushing <= 1'b0;
     end else if (take && lead_hold && head_last && !lone) begin
       flushing <= 1'b1;
-    end else if (flush_step && flush_row == flush_end) begin
+    end else if (flush_step && flush_last) begin
       flushing <= 1'b0;
     end
   end
@@ -409,8 +431,6 @@ module wfe_lane_result
   always_ff @(posedge clk) begin
     if (take && lead_hold && head_last) begin
       flush_row <= lead_inside ? lead_row + 1'b1 : head.row - ROW_BITS'(head.position);
-      flush_end <= head.row;
-      flush_part <= head.part;
     end else if (flush_step) begin
       flush_row <= flush_row + 1'b1;
     end
@@ -420,7 +440,6 @@ module wfe_lane_result
   logic                emit_from_buffer;
   logic                emit_read_value;
   logic                emit_outside;
-  logic [ROW_BITS-1:0] emit_row;
   logic [PART_BITS-1:0] emit_part;
   logic [31:0]         emit_value;
   logic [47:0]         emit_agg;
@@ -439,15 +458,13 @@ module wfe_lane_result
     if (flush_step) begin
       emit_from_buffer <= 1'b1;
       emit_read_value <= 1'b0;
-      emit_row <= flush_row;
-      emit_part <= flush_part;
+      emit_part <= last_part;
       emit_outside <= 1'b1;
       emit_value <= 32'd0;
-      emit_release <= flush_row == flush_end;
+      emit_release <= flush_last;
     end else begin
       emit_from_buffer <= lead_hold && !lone;
       emit_read_value <= !lead_hold && head.offset != 7'd0 && lag_inside;
-      emit_row <= (lead_hold && !lone) ? lead_row : head.row;
       emit_part <= head.part;
       emit_outside <= head.offset != 7'd0 && (lead_hold ? lone : !lag_inside);
       emit_value <= (lead_hold && !lone) || head.offset == 7'd0 ? head.value : 32'd0;
