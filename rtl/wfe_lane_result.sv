@@ -253,9 +253,12 @@ module wfe_lane_result
     logic                wide;
   } result_t;
 
-  waiting_t    queue_row [8];
+  // Entries are held inverted and read through a one-hot pointer. ASAP7
+  // flip-flops have only an inverted output, so the read needs no inverter
+  // per entry.
+  logic [$bits(waiting_t)-1:0] queue_row [8];
   logic [48:0] queue_agg [8];
-  logic [2:0]  queue_read;
+  logic [7:0]  read_select;
   logic [2:0]  queue_write;
   logic [2:0]  queue_finish;
   logic [3:0]  queue_count;
@@ -283,33 +286,44 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      queue_row[queue_write] <= done_entry;
+      queue_row[queue_write] <= ~done_entry;
     end
   end
 
   // aggregate and SUM overflow, in the order the rows entered
   always_ff @(posedge clk) begin
     if (valid4) begin
-      queue_agg[queue_finish] <= {stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+      queue_agg[queue_finish] <= ~{stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
     end
   end
 
   // an entry counts once its aggregate is in
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
+      read_select <= 8'd1;
       queue_write <= 3'd0;
       queue_finish <= 3'd0;
       queue_count <= 4'd0;
     end else begin
       queue_write <= queue_write + done_valid;
       queue_finish <= queue_finish + valid4;
-      queue_read <= queue_read + queue_pop;
+      if (queue_pop) begin
+        read_select <= {read_select[6:0], read_select[7]};
+      end
       queue_count <= queue_count + valid4 - queue_pop;
     end
   end
 
-  assign head_entry = queue_row[queue_read];
+  logic [48:0] head_agg;
+
+  always_comb begin
+    head_entry = '0;
+    head_agg = '0;
+    for (int e = 0; e < 8; e++) begin
+      head_entry = head_entry | ({$bits(waiting_t){read_select[e]}} & ~queue_row[e]);
+      head_agg = head_agg | ({49{read_select[e]}} & ~queue_agg[e]);
+    end
+  end
 
   // the first row after a reset is a partition's first, in partition 0
   logic [ROW_BITS-1:0]      head_row;
@@ -338,8 +352,8 @@ module wfe_lane_result
     head.part = head_entry.first ? part_after : last_part;
     head.lead = head_entry.lead;
     head.offset = head_entry.offset;
-    head.agg = queue_agg[queue_read][47:0];
-    head.overflow = queue_agg[queue_read][48];
+    head.agg = head_agg[47:0];
+    head.overflow = head_agg[48];
     head.empty = head_entry.empty;
     head.error = head_entry.error;
     head.wide = head_entry.wide;
