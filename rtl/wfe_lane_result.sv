@@ -504,8 +504,11 @@ module wfe_lane_result
   // entries are ever in use.
   localparam int OUT_ENTRIES = 3;
 
+  // Entries are held inverted and read through a one-hot pointer, so each
+  // port bit is one AND-OR of the flip-flops' outputs.
   logic [111:0] out_data [OUT_ENTRIES];
-  logic [1:0]   out_read;
+  logic [OUT_ENTRIES-1:0] out_select;
+  logic [111:0] out_head;
   logic [1:0]   out_write;
   logic [111:0] emit_data;
   logic [23:0]  emit_index;
@@ -525,7 +528,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (emit_valid) begin
-      out_data[out_write] <= emit_data;
+      out_data[out_write] <= ~emit_data;
     end
   end
 
@@ -534,7 +537,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_read <= 2'd0;
+      out_select <= OUT_ENTRIES'(1);
       out_write <= 2'd0;
       out_count <= 3'd0;
       out_valid <= 1'b0;
@@ -543,17 +546,24 @@ module wfe_lane_result
         out_write <= out_write == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_write + 1'b1;
       end
       if (out_pop) begin
-        out_read <= out_read == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_read + 1'b1;
+        out_select <= {out_select[OUT_ENTRIES-2:0], out_select[OUT_ENTRIES-1]};
       end
       out_count <= out_count + emit_valid - out_pop;
       out_valid <= (out_count + emit_valid - out_pop) != 3'd0;
     end
   end
 
-  assign out_index = out_data[out_read][23:0];
-  assign out_agg = out_data[out_read][71:24];
-  assign out_offset_value = out_data[out_read][103:72];
-  assign out_flags = out_data[out_read][111:104];
+  always_comb begin
+    out_head = '0;
+    for (int e = 0; e < OUT_ENTRIES; e++) begin
+      out_head = out_head | ({112{out_select[e]}} & ~out_data[e]);
+    end
+  end
+
+  assign out_index = out_head[23:0];
+  assign out_agg = out_head[71:24];
+  assign out_offset_value = out_head[103:72];
+  assign out_flags = out_head[111:104];
 
   always_ff @(posedge clk) begin
     if (rst) begin
