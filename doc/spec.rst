@@ -465,7 +465,10 @@ cycle. Its operators work at the widths that the data needs (33 bits for a
 pair, 41 for a suffix, see Memories and sizes). A suffix is sign-extended to 48
 bits on its way to the macros, and the start window takes its low 41 bits.
 Finished words wait in a 4-word queue and are written into the even and odd
-macros whenever the start window is not reading them. As a word is written, its
+macros whenever the start window is not reading them. A rebuild starts only
+once the previous one has written its last word, so the queue keeps no row
+numbers and the head's row is counted down from the region's last word. As a
+word is written, its
 entries also go into the start window where their rows fall in it, unless a
 word read from the macros enters the window in that cycle. Each macro has its
 own write enable, because the word at a region's edge can hold one row of the
@@ -717,7 +720,7 @@ The queues and windows alone hold about 5,900 flip-flops per lane:
 =========================== ====================== =========
 structure                   entries x bits         bits
 =========================== ====================== =========
-rebuild write queue         4 x 161                644
+rebuild write queue         4 x 149                596
 end window                  16 x 64                1,024
 result queue                8 x 93                 744
 boundary queue              16 x 51                816

@@ -92,7 +92,6 @@ module wfe_front_stack
   logic [ROW_BITS-1:0] back_row;
   logic                back_last;
   logic                pair_valid;
-  logic [ROW_BITS-1:0] pair_row;
   logic [63:0]         pair_word_even;
   logic [63:0]         pair_word_odd;
   logic                pair_last;
@@ -115,7 +114,6 @@ module wfe_front_stack
       back_last <= word_row[ROW_BITS-1:1] == low_row[ROW_BITS-1:1];
     end
     if (back_valid) begin
-      pair_row <= back_row;
       pair_word_even <= ring_rdata[63:0];
       pair_word_odd <= ring_rdata[127:64];
       pair_last <= back_last;
@@ -158,7 +156,6 @@ module wfe_front_stack
   );
 
   logic                sum_valid;
-  logic [ROW_BITS-1:0] sum_row;
   logic                sum_last;
   logic                sum_even_ok;
   logic                sum_odd_ok;
@@ -176,7 +173,6 @@ module wfe_front_stack
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      sum_row <= pair_row;
       sum_last <= pair_last;
       sum_even_ok <= pair_even_ok;
       sum_odd_ok <= pair_odd_ok;
@@ -226,9 +222,10 @@ module wfe_front_stack
 
   // Finished words wait in a queue and are written whenever the start window
   // leaves the macro ports free, so a rebuild behind a working front stack
-  // never stalls the start pointer.
+  // never stalls the start pointer. A rebuild starts only once the last one
+  // is written, and its words come two rows apart, so the head's row is
+  // counted.
   typedef struct packed {
-    logic [ROW_BITS-1:0] row;
     logic                even_ok;
     logic                odd_ok;
     logic [31:0]         even_key;
@@ -238,19 +235,27 @@ module wfe_front_stack
     logic                last;
   } word_t;
 
-  word_t      queue [4];
-  logic [1:0] queue_read;
-  logic [1:0] queue_write;
-  word_t      head;
+  // Entries are held inverted and read through a one-hot pointer. ASAP7
+  // flip-flops have only an inverted output, so the read needs no inverter
+  // per entry.
+  logic [$bits(word_t)-1:0] queue [4];
+  logic [3:0]          read_select;
+  logic [1:0]          queue_write;
+  word_t               head;
+  logic [ROW_BITS-1:0] head_row;
 
   assign in_flight = {2'd0, back_valid} + {2'd0, pair_valid} + {2'd0, sum_valid};
-  assign head = queue[queue_read];
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < 4; e++) begin
+      head = head | ({$bits(word_t){read_select[e]}} & ~queue[e]);
+    end
+  end
   assign write = queue_count != 3'd0 && !port_taken;
 
   word_t finished;
 
   always_comb begin
-    finished.row = sum_row;
     finished.even_ok = sum_even_ok;
     finished.odd_ok = sum_odd_ok;
     finished.even_key = sum_even_key;
@@ -262,24 +267,34 @@ module wfe_front_stack
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      queue[queue_write] <= finished;
+      queue[queue_write] <= ~finished;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 2'd0;
+      read_select <= 4'd1;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
     end else begin
       queue_write <= queue_write + 2'(sum_valid);
-      queue_read <= queue_read + 2'(write);
+      if (write) begin
+        read_select <= {read_select[2:0], read_select[3]};
+      end
       queue_count <= queue_count + 3'(sum_valid) - 3'(write);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start) begin
+      head_row <= {last_row[ROW_BITS-1:1], 1'b0};
+    end else if (write) begin
+      head_row <= head_row - ROW_BITS'(2);
+    end
+  end
+
   assign entry_valid = write;
-  assign entry_row = head.row;
+  assign entry_row = head_row;
   assign entry_even_ok = head.even_ok;
   assign entry_odd_ok = head.odd_ok;
   assign entry_even_key = head.even_key;
@@ -291,7 +306,7 @@ module wfe_front_stack
   // a word at the region's edge holds a row of the working front stack too
   assign front_even_we = write && head.even_ok;
   assign front_odd_we = write && head.odd_ok;
-  assign front_addr = head.row[8:1];
+  assign front_addr = head_row[8:1];
   assign front_even_wdata = {48'd0, head.even_key, entry_even_suffix};
   assign front_odd_wdata = {48'd0, head.odd_key, entry_odd_suffix};
 
