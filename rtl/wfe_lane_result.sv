@@ -243,7 +243,7 @@ module wfe_lane_result
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
     logic [POSITION_BITS-1:0] position;
-    logic [PART_BITS-1:0] part;
+    logic [PARTITIONS-1:0] part;
     logic                lead;
     logic [6:0]          offset;
     logic [47:0]         agg;
@@ -328,22 +328,22 @@ module wfe_lane_result
   // the first row after a reset is a partition's first, in partition 0
   logic [ROW_BITS-1:0]      head_row;
   logic [POSITION_BITS-1:0] next_position;
-  logic [PART_BITS-1:0]     last_part;
-  logic [PART_BITS-1:0]     part_after;
+  logic [PARTITIONS-1:0]    last_part;
+  logic [PARTITIONS-1:0]    part_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_row <= '0;
       next_position <= '0;
-      last_part <= '1;
-      part_after <= '0;
+      last_part <= PARTITIONS'(1) << (PARTITIONS - 1);
     end else if (queue_pop) begin
       head_row <= head_row + 1'b1;
       next_position <= head.position == '1 ? '1 : head.position + 1'b1;
       last_part <= head.part;
-      part_after <= head.part + 1'b1;
     end
   end
+
+  assign part_after = {last_part[PARTITIONS-2:0], last_part[PARTITIONS-1]};
 
   always_comb begin
     head.row = head_row;
@@ -374,8 +374,20 @@ module wfe_lane_result
   logic [2:0]          out_count;
 
   assign head_valid = queue_count != 4'd0;
-  assign head_last_known = part_end_known[head.part] || $signed(accepted_end - head.row) > 1;
-  assign head_last = part_end_known[head.part] && part_last_row[head.part] == head.row;
+  // partitions are selected one-hot
+  logic                head_end_known;
+  logic [ROW_BITS-1:0] head_last_row;
+
+  always_comb begin
+    head_last_row = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      head_last_row = head_last_row | ({ROW_BITS{head.part[p]}} & part_last_row[p]);
+    end
+  end
+
+  assign head_end_known = |(part_end_known & head.part);
+  assign head_last_known = head_end_known || $signed(accepted_end - head.row) > 1;
+  assign head_last = head_end_known && head_last_row == head.row;
   assign head_error = head.error;
   assign room = (out_count + {2'd0, emit_valid}) < 3'd3;
 
@@ -454,7 +466,7 @@ module wfe_lane_result
   logic                emit_from_buffer;
   logic                emit_read_value;
   logic                emit_outside;
-  logic [PART_BITS-1:0] emit_part;
+  logic [PARTITIONS-1:0] emit_part;
   logic [31:0]         emit_value;
   logic [47:0]         emit_agg;
   logic [5:0]          emit_flags;
@@ -516,7 +528,16 @@ module wfe_lane_result
   logic [23:0]  next_index;
 
   // indices count up from the partition's first, in emission order
-  assign emit_index = result_flags[0] ? part_first_index[emit_part] : next_index;
+  logic [23:0]  first_index;
+
+  always_comb begin
+    first_index = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first_index = first_index | ({24{emit_part[p]}} & part_first_index[p]);
+    end
+  end
+
+  assign emit_index = result_flags[0] ? first_index : next_index;
 
   always_ff @(posedge clk) begin
     if (emit_valid) begin
