@@ -83,8 +83,9 @@ module wfe_lane_result
   } stage_t;
 
   stage_t      stage1;
-  stage_t      stage2;
+  stage_t      stage2_inverted;
   stage_t      stage3;
+  stage_t      stage4_inverted;
   stage_t      stage4;
   logic        valid1;
   logic        valid2;
@@ -103,7 +104,7 @@ module wfe_lane_result
   logic [31:0]           leaf [FAST_ROWS];
   logic [GROUP_BITS-1:0] group_total [GROUPS];
   logic [GROUP_BITS-1:0] groups1 [2];
-  logic [GROUP_BITS-1:0] groups2 [2];
+  logic [GROUP_BITS-1:0] groups2_inverted [2];
   logic [GROUP_BITS-1:0] groups3 [2];
 
   always_comb begin
@@ -158,18 +159,22 @@ module wfe_lane_result
     end
   end
 
-  // stages 2 and 3: wait for the back aggregate of this row's last step
+  // Stages 2 and 3 wait for the back aggregate of this row's last step.
+  // Stages 2 and 4 hold their copies inverted. ASAP7 flip-flops have only an
+  // inverted output, so a copy of the opposite sense needs no inverter.
   always_ff @(posedge clk) begin
     if (valid1) begin
-      stage2 <= stage1;
-      groups2 <= groups1;
+      stage2_inverted <= ~stage1;
+      groups2_inverted[0] <= ~groups1[0];
+      groups2_inverted[1] <= ~groups1[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (valid2) begin
-      stage3 <= stage2;
-      groups3 <= groups2;
+      stage3 <= ~stage2_inverted;
+      groups3[0] <= ~groups2_inverted[0];
+      groups3[1] <= ~groups2_inverted[1];
     end
   end
 
@@ -197,7 +202,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (valid3) begin
-      stage4 <= stage3;
+      stage4_inverted <= ~stage3;
       rest4 <= rest;
     end
   end
@@ -207,6 +212,7 @@ module wfe_lane_result
   logic [55:0] front_and_rest;
   logic [55:0] total;
 
+  assign stage4 = ~stage4_inverted;
   assign suffix_wide = 56'($signed(stage4.suffix));
 
   wfe_combine #(.WIDTH(56)) u_front_rest (
