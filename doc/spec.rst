@@ -492,8 +492,10 @@ Result and LEAD/LAG
 The result pipeline has five stages: the finished-row register, the stage
 that reduces the fast path's rows to three group totals, a stage that waits,
 one that reads the middle and back values and one that adds the front suffix.
-Results then wait in an 8-entry queue. The queue's credit counts the rows in
-the stages, so a full queue holds the pointers and no result is dropped.
+Results then wait in a 7-entry queue. The queue's credit counts the rows in
+the stages, so a full queue holds the pointers and no result is dropped. At
+one row a cycle five rows are in the stages and one at the queue's head, so
+seven entries keep that rate.
 Because the credit already reserves a row's entry, the fields that only wait
 for the aggregate (value, LEAD or LAG setting and flags) are written into the
 entry as the row leaves the finished-row register. Rows leave the queue in
@@ -722,7 +724,7 @@ structure                   entries x bits         bits
 =========================== ====================== =========
 rebuild write queue         4 x 149                596
 end window                  16 x 64                1,024
-result queue                8 x 93                 744
+result queue                7 x 93                 651
 boundary queue              16 x 51                816
 start window                10 x 74                740
 current-row queue           8 x 64                 512

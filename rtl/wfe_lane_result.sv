@@ -259,21 +259,24 @@ module wfe_lane_result
     logic                wide;
   } result_t;
 
-  // Entries are held inverted and read through a one-hot pointer. ASAP7
-  // flip-flops have only an inverted output, so the read needs no inverter
-  // per entry.
-  logic [$bits(waiting_t)-1:0] queue_row [8];
-  logic [48:0] queue_agg [8];
-  logic [7:0]  read_select;
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_finish;
+  // Seven entries keep one row a cycle: five rows in the stages and one at
+  // the head. Entries are held inverted and read through a one-hot pointer.
+  // ASAP7 flip-flops have only an inverted output, so the read needs no
+  // inverter per entry.
+  localparam int QUEUE_ENTRIES = 7;
+
+  logic [$bits(waiting_t)-1:0] queue_row [QUEUE_ENTRIES];
+  logic [48:0] queue_agg [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] read_select;
+  logic [QUEUE_ENTRIES-1:0] write_select;
+  logic [QUEUE_ENTRIES-1:0] finish_select;
   logic [3:0]  queue_count;
   logic        queue_pop;
   result_t     head;
   logic [3:0]  in_stages;
 
   assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
-  assign done_ready = (queue_count + in_stages) < 4'd8;
+  assign done_ready = (queue_count + in_stages) < 4'(QUEUE_ENTRIES);
 
   // Whole entries are written and read, since Icarus cannot select a field
   // of an array element by a variable index.
@@ -291,30 +294,38 @@ module wfe_lane_result
   end
 
   always_ff @(posedge clk) begin
-    if (done_valid) begin
-      queue_row[queue_write] <= ~done_entry;
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      if (done_valid && write_select[e]) begin
+        queue_row[e] <= ~done_entry;
+      end
     end
   end
 
   // aggregate and SUM overflow, in the order the rows entered
   always_ff @(posedge clk) begin
-    if (valid4) begin
-      queue_agg[queue_finish] <= ~{stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      if (valid4 && finish_select[e]) begin
+        queue_agg[e] <= ~{stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+      end
     end
   end
 
   // an entry counts once its aggregate is in
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_select <= 8'd1;
-      queue_write <= 3'd0;
-      queue_finish <= 3'd0;
+      read_select <= QUEUE_ENTRIES'(1);
+      write_select <= QUEUE_ENTRIES'(1);
+      finish_select <= QUEUE_ENTRIES'(1);
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + done_valid;
-      queue_finish <= queue_finish + valid4;
+      if (done_valid) begin
+        write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
+      end
+      if (valid4) begin
+        finish_select <= {finish_select[QUEUE_ENTRIES-2:0], finish_select[QUEUE_ENTRIES-1]};
+      end
       if (queue_pop) begin
-        read_select <= {read_select[6:0], read_select[7]};
+        read_select <= {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
       end
       queue_count <= queue_count + valid4 - queue_pop;
     end
@@ -325,7 +336,7 @@ module wfe_lane_result
   always_comb begin
     head_entry = '0;
     head_agg = '0;
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
       head_entry = head_entry | ({$bits(waiting_t){read_select[e]}} & ~queue_row[e]);
       head_agg = head_agg | ({49{read_select[e]}} & ~queue_agg[e]);
     end
