@@ -176,10 +176,11 @@ module wfe_back_aggregate
   assign fixed = total_clear || total_reset || total_move;
   assign fixed_value = total_clear ? wide_identity : group_wide;
 
+  // The values take no reset, so they can sit behind a clock gate. Every
+  // partition's first group restarts the back region, and the middle value
+  // is read only after a move has written it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      back_value <= '0;
-    end else if (total_valid) begin
+    if (total_valid) begin
       back_value <= fixed ? fixed_value : combined;
     end
   end
@@ -189,9 +190,7 @@ module wfe_back_aggregate
   logic [55:0] second_value;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      middle_value <= '0;
-    end else if (total_valid && total_move) begin
+    if (total_valid && total_move) begin
       middle_value <= total_merge ? combined : back_value;
     end else if (total_valid && total_shift) begin
       middle_value <= second_value;
