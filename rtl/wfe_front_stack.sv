@@ -76,20 +76,24 @@ module wfe_front_stack
     end
   end
 
+  logic first_issue;
+
   always_ff @(posedge clk) begin
     if (start) begin
       low_row <= first_row;
       high_row <= last_row;
       word_row <= {last_row[ROW_BITS-1:1], 1'b0};
       op <= aggregate;
+      first_issue <= 1'b1;
     end else if (issue) begin
       word_row <= word_row - ROW_BITS'(2);
+      first_issue <= 1'b0;
     end
   end
 
   // read data
   logic                back_valid;
-  logic [ROW_BITS-1:0] back_row;
+  logic                back_first;
   logic                back_last;
   logic                pair_valid;
   logic [63:0]         pair_word_even;
@@ -108,17 +112,20 @@ module wfe_front_stack
     end
   end
 
+  // Only the region's edge words hold a row outside it: the first word an
+  // odd row past an even last row, the last word an even row before an odd
+  // first row.
   always_ff @(posedge clk) begin
     if (issue) begin
-      back_row <= word_row;
+      back_first <= first_issue;
       back_last <= word_row[ROW_BITS-1:1] == low_row[ROW_BITS-1:1];
     end
     if (back_valid) begin
       pair_word_even <= ring_rdata[63:0];
       pair_word_odd <= ring_rdata[127:64];
       pair_last <= back_last;
-      pair_even_ok <= $signed(back_row - low_row) >= 0;
-      pair_odd_ok <= $signed(high_row - back_row) >= 1;
+      pair_even_ok <= !(back_last && low_row[0]);
+      pair_odd_ok <= !(back_first && !high_row[0]);
     end
   end
 
