@@ -478,24 +478,26 @@ unit counts rows by subtraction.
 Back aggregate
 ~~~~~~~~~~~~~~
 
-Each step group is reduced in two registered stages (pairs at 33 bits, then
-the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild the accumulator
-value moves to the middle value and the accumulator restarts. At the start of
-a second middle segment the accumulator value is combined into the middle
-value and also kept alone as the second value, which becomes the middle value
-when the start swaps. A result reads these values exactly four cycles after
-its row's last step, which its pipeline matches.
+Each step group is reduced in one registered stage (pairs at 33 bits, then
+the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild
+the accumulator value moves to the middle value and the accumulator restarts
+from the group alone. At the start of a second middle segment the accumulator
+value is combined into the middle value and also kept alone as the second
+value, which becomes the middle value when the start swaps. A restart leaves
+the accumulator's operator free, so that operator forms the combination. A
+result reads these values exactly three cycles after its row's last step,
+which its pipeline matches.
 
 Result and LEAD/LAG
 ~~~~~~~~~~~~~~~~~~~
 
-The result pipeline has five stages: the finished-row register, the stage
-that reduces the fast path's rows to three group totals, a stage that waits,
-one that reads the middle and back values and one that adds the front suffix.
-Results then wait in a 7-entry queue. The queue's credit counts the rows in
+The result pipeline has four stages: the finished-row register, the stage
+that reduces the fast path's rows to three group totals, one that reads the
+middle and back values and one that adds the front suffix. Results then wait
+in a 6-entry queue. The queue's credit counts the rows in
 the stages, so a full queue holds the pointers and no result is dropped. At
-one row a cycle five rows are in the stages and one at the queue's head, so
-seven entries keep that rate.
+one row a cycle four rows are in the stages and one at the queue's head, so
+six entries keep that rate.
 Because the credit already reserves a row's entry, the fields that only wait
 for the aggregate (value, LEAD or LAG setting and flags) are written into the
 entry as the row leaves the finished-row register. Rows leave the queue in
@@ -505,8 +507,8 @@ flag and the suffix, and the aggregate joins the entry from the last stage.
 A fast row
 needs neither the middle and back values nor the front suffix, so the last
 two stages' operators finish its tree. Its third group total travels in the
-suffix field and the first two beside it, the fourth stage combines the first
-two in place of the middle and back values, and the fifth adds the third as
+suffix field and the first two beside it, the third stage combines the first
+two in place of the middle and back values, and the fourth adds the third as
 it would a front suffix.
 
 The LEAD and LAG stage uses the 128 x 64 delay buffer, one write and at most
@@ -724,7 +726,7 @@ structure                   entries x bits         bits
 =========================== ====================== =========
 rebuild write queue         4 x 149                596
 end window                  16 x 64                1,024
-result queue                7 x 93                 651
+result queue                6 x 93                 558
 boundary queue              16 x 51                816
 start window                10 x 74                740
 current-row queue           8 x 64                 512

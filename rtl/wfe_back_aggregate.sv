@@ -1,7 +1,7 @@
 // Back aggregate: running value of the selected aggregate over the rows that
 // the end pointer has passed since the back region began. Each cycle's step
-// group is reduced in two stages ahead of the accumulator, so a result reads
-// the value exactly four cycles after its last step.
+// group is reduced in one stage ahead of the accumulator, so a result reads
+// the value exactly three cycles after its last step.
 module wfe_back_aggregate
   import wfe_pkg::*;
 (
@@ -41,7 +41,8 @@ module wfe_back_aggregate
     endcase
   end
 
-  // first reduction stage
+  // Group reduction, in the group's own stage. With more than four keys the
+  // chain over the quads below joins it in the same cycle.
   logic [31:0] leaf [2*PAIRS];
   logic [32:0] pair [PAIRS];
   logic [33:0] quad [QUADS];
@@ -74,45 +75,15 @@ module wfe_back_aggregate
     end
   end
 
-  logic [33:0] stage_quad [QUADS];
-  logic [1:0]  stage_aggregate;
-  logic        stage_valid;
-  logic        stage_reset;
-  logic        stage_clear;
-  logic        stage_move;
-  logic        stage_merge;
-  logic        stage_shift;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= group_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUADS; i++) begin
-      stage_quad[i] <= quad[i];
-    end
-    stage_aggregate <= group_aggregate;
-    stage_reset <= group_reset;
-    stage_clear <= group_clear;
-    stage_move <= group_move;
-    stage_merge <= group_merge;
-    stage_shift <= group_shift;
-  end
-
-  // second reduction stage
   logic [GROUP_BITS-1:0] tree [QUADS];
 
-  assign tree[0] = GROUP_BITS'($signed(stage_quad[0]));
+  assign tree[0] = GROUP_BITS'($signed(quad[0]));
 
   for (genvar i = 1; i < QUADS; i++) begin : g_tree
     wfe_combine #(.WIDTH(GROUP_BITS)) u_tree (
-      .aggregate (stage_aggregate),
+      .aggregate (group_aggregate),
       .a         (tree[i-1]),
-      .b         (GROUP_BITS'($signed(stage_quad[i]))),
+      .b         (GROUP_BITS'($signed(quad[i]))),
       .y         (tree[i])
     );
   end
@@ -130,18 +101,18 @@ module wfe_back_aggregate
     if (rst) begin
       total_valid <= 1'b0;
     end else begin
-      total_valid <= stage_valid;
+      total_valid <= group_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     total <= tree[QUADS-1];
-    total_aggregate <= stage_aggregate;
-    total_reset <= stage_reset;
-    total_clear <= stage_clear;
-    total_move <= stage_move;
-    total_merge <= stage_merge;
-    total_shift <= stage_shift;
+    total_aggregate <= group_aggregate;
+    total_reset <= group_reset;
+    total_clear <= group_clear;
+    total_move <= group_move;
+    total_merge <= group_merge;
+    total_shift <= group_shift;
   end
 
   // Accumulator. A reset or a move starts the back region again from the

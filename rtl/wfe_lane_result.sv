@@ -61,7 +61,7 @@ module wfe_lane_result
 
   // Fast-path tree: groups of four rows reduced as the row enters. A fast row
   // uses neither the middle and back values nor the front suffix, so the
-  // operators of stages 4 and 5 combine its three group totals. The third
+  // operators of stages 3 and 4 combine its three group totals. The third
   // travels in the suffix field, and the first two beside it.
   localparam int GROUPS = 3;
   localparam int GROUP_ROWS = (FAST_ROWS + GROUPS - 1) / GROUPS;
@@ -82,15 +82,13 @@ module wfe_lane_result
     logic [SUFFIX_BITS-1:0] suffix;
   } stage_t;
 
-  stage_t      stage1;
-  stage_t      stage2_inverted;
+  stage_t      stage1_inverted;
+  stage_t      stage2;
+  stage_t      stage3_inverted;
   stage_t      stage3;
-  stage_t      stage4_inverted;
-  stage_t      stage4;
   logic        valid1;
   logic        valid2;
   logic        valid3;
-  logic        valid4;
 
   // the extreme 32-bit values are identities for 32-bit rows
   function automatic logic [31:0] identity_of(input logic [1:0] aggregate);
@@ -105,7 +103,6 @@ module wfe_lane_result
   logic [GROUP_BITS-1:0] group_total [GROUPS];
   logic [GROUP_BITS-1:0] groups1 [2];
   logic [GROUP_BITS-1:0] groups2_inverted [2];
-  logic [GROUP_BITS-1:0] groups3 [2];
 
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
@@ -138,95 +135,92 @@ module wfe_lane_result
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
-      valid4 <= 1'b0;
     end else begin
       valid1 <= done_valid;
       valid2 <= valid1;
       valid3 <= valid2;
-      valid4 <= valid3;
     end
   end
 
-  // stage 1: group totals of the recent rows
+  // Stage 1: group totals of the recent rows. Stages 1 and 3 hold their
+  // fields inverted, and so does stage 2 its group totals. ASAP7 flip-flops
+  // have only an inverted output, so a copy of the opposite sense needs no
+  // inverter.
+  stage_t stage_in;
+
+  always_comb begin
+    stage_in.aggregate = done_aggregate;
+    stage_in.source = done_source;
+    stage_in.middle = done_middle;
+    stage_in.suffix = done_source == SOURCE_FAST ? SUFFIX_BITS'($signed(group_total[2])) : done_suffix;
+  end
+
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      stage1.aggregate <= done_aggregate;
-      stage1.source <= done_source;
-      stage1.middle <= done_middle;
-      stage1.suffix <= done_source == SOURCE_FAST ? SUFFIX_BITS'($signed(group_total[2])) : done_suffix;
+      stage1_inverted <= ~stage_in;
       groups1[0] <= group_total[0];
       groups1[1] <= group_total[1];
     end
   end
 
-  // Stages 2 and 3 wait for the back aggregate of this row's last step.
-  // Stages 2 and 4 hold their copies inverted. ASAP7 flip-flops have only an
-  // inverted output, so a copy of the opposite sense needs no inverter.
+  // stage 2: waits for the back aggregate of this row's last step
   always_ff @(posedge clk) begin
     if (valid1) begin
-      stage2_inverted <= ~stage1;
+      stage2 <= ~stage1_inverted;
       groups2_inverted[0] <= ~groups1[0];
       groups2_inverted[1] <= ~groups1[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid2) begin
-      stage3 <= ~stage2_inverted;
-      groups3[0] <= ~groups2_inverted[0];
-      groups3[1] <= ~groups2_inverted[1];
-    end
-  end
-
-  // stage 4: the middle segment and the back region, read four cycles after
+  // stage 3: the middle segment and the back region, read three cycles after
   // the row's last step, or the first two group totals
-  logic        fast3;
+  logic        fast2;
   logic [55:0] first_operand;
   logic [55:0] second_operand;
   logic [55:0] middle_and_back;
   logic [55:0] rest;
-  logic [55:0] rest4;
+  logic [55:0] rest3;
 
-  assign fast3 = stage3.source == SOURCE_FAST;
-  assign first_operand = fast3 ? 56'($signed(groups3[0])) : middle_value;
-  assign second_operand = fast3 ? 56'($signed(groups3[1])) : back_value;
+  assign fast2 = stage2.source == SOURCE_FAST;
+  assign first_operand = fast2 ? 56'($signed(~groups2_inverted[0])) : middle_value;
+  assign second_operand = fast2 ? 56'($signed(~groups2_inverted[1])) : back_value;
 
   wfe_combine #(.WIDTH(56)) u_middle_back (
-    .aggregate (stage3.aggregate),
+    .aggregate (stage2.aggregate),
     .a         (first_operand),
     .b         (second_operand),
     .y         (middle_and_back)
   );
 
-  assign rest = stage3.middle || fast3 ? middle_and_back : back_value;
+  assign rest = stage2.middle || fast2 ? middle_and_back : back_value;
 
   always_ff @(posedge clk) begin
-    if (valid3) begin
-      stage4_inverted <= ~stage3;
-      rest4 <= rest;
+    if (valid2) begin
+      stage3_inverted <= ~stage2;
+      rest3 <= rest;
     end
   end
 
-  // stage 5: the front suffix, or the third group total
+  // stage 4: the front suffix, or the third group total
   logic [55:0] suffix_wide;
   logic [55:0] front_and_rest;
   logic [55:0] total;
 
-  assign stage4 = ~stage4_inverted;
-  assign suffix_wide = 56'($signed(stage4.suffix));
+  assign stage3 = ~stage3_inverted;
+  assign suffix_wide = 56'($signed(stage3.suffix));
 
   wfe_combine #(.WIDTH(56)) u_front_rest (
-    .aggregate (stage4.aggregate),
+    .aggregate (stage3.aggregate),
     .a         (suffix_wide),
-    .b         (rest4),
+    .b         (rest3),
     .y         (front_and_rest)
   );
 
   always_comb begin
-    case (stage4.source)
+    case (stage3.source)
       SOURCE_FRONT: total = front_and_rest;
       SOURCE_FAST: total = front_and_rest;
-      SOURCE_BACK: total = rest4;
+      SOURCE_BACK: total = rest3;
       default: total = '0;
     endcase
   end
@@ -259,11 +253,11 @@ module wfe_lane_result
     logic                wide;
   } result_t;
 
-  // Seven entries keep one row a cycle: five rows in the stages and one at
+  // Six entries keep one row a cycle: four rows in the stages and one at
   // the head. Entries are held inverted and read through a one-hot pointer.
   // ASAP7 flip-flops have only an inverted output, so the read needs no
   // inverter per entry.
-  localparam int QUEUE_ENTRIES = 7;
+  localparam int QUEUE_ENTRIES = 6;
 
   logic [$bits(waiting_t)-1:0] queue_row [QUEUE_ENTRIES];
   logic [48:0] queue_agg [QUEUE_ENTRIES];
@@ -275,7 +269,7 @@ module wfe_lane_result
   result_t     head;
   logic [3:0]  in_stages;
 
-  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
+  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3};
   assign done_ready = (queue_count + in_stages) < 4'(QUEUE_ENTRIES);
 
   // Whole entries are written and read, since Icarus cannot select a field
@@ -304,8 +298,8 @@ module wfe_lane_result
   // aggregate and SUM overflow, in the order the rows entered
   always_ff @(posedge clk) begin
     for (int e = 0; e < QUEUE_ENTRIES; e++) begin
-      if (valid4 && finish_select[e]) begin
-        queue_agg[e] <= ~{stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+      if (valid3 && finish_select[e]) begin
+        queue_agg[e] <= ~{stage3.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
       end
     end
   end
@@ -321,13 +315,13 @@ module wfe_lane_result
       if (done_valid) begin
         write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
       end
-      if (valid4) begin
+      if (valid3) begin
         finish_select <= {finish_select[QUEUE_ENTRIES-2:0], finish_select[QUEUE_ENTRIES-1]};
       end
       if (queue_pop) begin
         read_select <= {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
       end
-      queue_count <= queue_count + valid4 - queue_pop;
+      queue_count <= queue_count + valid3 - queue_pop;
     end
   end
 
@@ -616,6 +610,6 @@ module wfe_lane_result
   end
 
   assign part_release = emit_valid && emit_release;
-  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !valid4 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
+  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
 
 endmodule
