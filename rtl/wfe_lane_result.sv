@@ -82,7 +82,7 @@ module wfe_lane_result
     logic [SUFFIX_BITS-1:0] suffix;
   } stage_t;
 
-  stage_t      stage1_inverted;
+  stage_t      stage1;
   stage_t      stage2;
   stage_t      stage3_inverted;
   stage_t      stage3;
@@ -101,7 +101,7 @@ module wfe_lane_result
 
   logic [31:0]           leaf [FAST_ROWS];
   logic [GROUP_BITS-1:0] group_total [GROUPS];
-  logic [GROUP_BITS-1:0] groups1 [2];
+  logic [GROUP_BITS-1:0] groups1 [GROUPS];
   logic [GROUP_BITS-1:0] groups2_inverted [2];
 
   always_comb begin
@@ -142,31 +142,28 @@ module wfe_lane_result
     end
   end
 
-  // Stage 1: group totals of the recent rows. Stages 1 and 3 hold their
-  // fields inverted, and so does stage 2 its group totals. ASAP7 flip-flops
-  // have only an inverted output, so a copy of the opposite sense needs no
-  // inverter.
-  stage_t stage_in;
-
-  always_comb begin
-    stage_in.aggregate = done_aggregate;
-    stage_in.source = done_source;
-    stage_in.middle = done_middle;
-    stage_in.suffix = done_source == SOURCE_FAST ? SUFFIX_BITS'($signed(group_total[2])) : done_suffix;
-  end
-
+  // stage 1: group totals of the recent rows
   always_ff @(posedge clk) begin
     if (done_valid) begin
-      stage1_inverted <= ~stage_in;
-      groups1[0] <= group_total[0];
-      groups1[1] <= group_total[1];
+      stage1.aggregate <= done_aggregate;
+      stage1.source <= done_source;
+      stage1.middle <= done_middle;
+      stage1.suffix <= done_suffix;
+      for (int g = 0; g < GROUPS; g++) begin
+        groups1[g] <= group_total[g];
+      end
     end
   end
 
-  // stage 2: waits for the back aggregate of this row's last step
+  // Stage 2 waits for the back aggregate of this row's last step. Its group
+  // totals and stage 3 are held inverted. ASAP7 flip-flops have only an
+  // inverted output, so a copy of the opposite sense needs no inverter.
   always_ff @(posedge clk) begin
     if (valid1) begin
-      stage2 <= ~stage1_inverted;
+      stage2 <= stage1;
+      if (stage1.source == SOURCE_FAST) begin
+        stage2.suffix <= SUFFIX_BITS'($signed(groups1[2]));
+      end
       groups2_inverted[0] <= ~groups1[0];
       groups2_inverted[1] <= ~groups1[1];
     end
