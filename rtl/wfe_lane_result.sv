@@ -338,6 +338,7 @@ module wfe_lane_result
   logic [POSITION_BITS-1:0] next_position;
   logic [PARTITIONS-1:0]    last_part;
   logic [PARTITIONS-1:0]    part_after;
+  logic [PARTITIONS-1:0]    head_part;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -352,12 +353,13 @@ module wfe_lane_result
   end
 
   assign part_after = {last_part[PARTITIONS-2:0], last_part[PARTITIONS-1]};
+  assign head_part = head_entry.first ? part_after : last_part;
 
   always_comb begin
     head.row = head_row;
     head.value = head_entry.value;
     head.position = head_entry.first ? '0 : next_position;
-    head.part = head_entry.first ? part_after : last_part;
+    head.part = head_part;
     head.lead = head_entry.lead;
     head.offset = head_entry.offset;
     head.agg = head_agg[47:0];
@@ -382,18 +384,21 @@ module wfe_lane_result
   logic [2:0]          out_count;
 
   assign head_valid = queue_count != 4'd0;
-  // partitions are selected one-hot
+
+  // Partitions are selected one-hot. The loop reads head_part rather than
+  // the field of head, since Icarus cannot select a struct field's bit by a
+  // loop index.
   logic                head_end_known;
   logic [ROW_BITS-1:0] head_last_row;
 
   always_comb begin
     head_last_row = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      head_last_row = head_last_row | ({ROW_BITS{head.part[p]}} & part_last_row[p]);
+      head_last_row = head_last_row | ({ROW_BITS{head_part[p]}} & part_last_row[p]);
     end
   end
 
-  assign head_end_known = |(part_end_known & head.part);
+  assign head_end_known = |(part_end_known & head_part);
   assign head_last_known = head_end_known || $signed(accepted_end - head.row) > 1;
   assign head_last = head_end_known && head_last_row == head.row;
   assign head_error = head.error;
