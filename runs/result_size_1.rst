@@ -44,7 +44,7 @@ clock, 30 ps of setup uncertainty and a 5% late derate.
 Where the cells go
 ------------------
 
-In ``dc5062d`` the three units held 22 operators of 17 to 19 cells a bit,
+In ``dc5062d`` the three units held 21 operators of 16 to 21 cells a bit,
 14,213 cells a lane. The ABC speed script builds each one as a fast adder
 beside a separate compare, and a module boundary stops any sharing between
 them.
@@ -55,8 +55,7 @@ operators at ``dc5062d``                    cells   work
 result, fast-path tree (11 operators)       6,352   12 rows: 3 groups of 4, then 2
 result, middle and back, front and rest     2,104   56 bits each
 back aggregate, step group (3 operators)    1,658   33 and 34 bits
-back aggregate, accumulator and middle      2,104   56 bits each
-merge
+back aggregate, accumulator and merge       2,104   56 bits each
 front stack, pair, suffix, odd suffix       1,995   33 and 41 bits
 =========================================== ======= ===============================
 
@@ -142,6 +141,7 @@ c328466 back and middle values without reset           back aggregate -160   0  
 9cfdfe0 one pipeline stage less, 6 queue entries       result         -104   -211  -155
 \                                                      back aggregate -84    -42   -84
 6714f00 third group total selected after stage 1       result         -136   +34   -131
+e3408e8 head partition as a vector (Icarus)            result         +16    0     +25
 ======= ============================================== ============== ====== ===== ==========
 
 Against the previous commit's run, ``8449ce8`` is -845 cells. Against the
@@ -151,19 +151,19 @@ so its attribution shows it: the stage registers' own logic fell from 233 to
 97 cells and the group totals' from 139 to 3.
 
 ================= ================ ================ =============== ===============
-unit              ``dc5062d``      ``6714f00``      change          without buffers
+unit              ``dc5062d``      ``e3408e8``      change          without buffers
 ================= ================ ================ =============== ===============
-result            16,132 / 1,780   12,094 / 1,471   -4,038 / -309   14,700 to 10,854
+result            16,132 / 1,780   12,110 / 1,471   -4,022 / -309   14,700 to 10,879
 back aggregate    4,914 / 252      3,695 / 210      -1,219 / -42    4,423 to 3,336
 front stack       5,357 / 1,027    4,370 / 954      -987 / -73      4,574 to 3,631
-the three         26,403 / 3,059   20,159 / 2,635   -6,244 / -424   23,697 to 17,821
-lane              66,053 / 9,105   60,079 / 8,681   -5,974 / -424   59,411 to 53,687
+the three         26,403 / 3,059   20,175 / 2,635   -6,228 / -424   23,697 to 17,846
+lane              66,053 / 9,105   60,016 / 8,681   -6,037 / -424   59,411 to 53,583
 ================= ================ ================ =============== ===============
 
 Cells are followed by flip-flops. The lane's figure includes the other units'
-moves by mapping alone (frame 25,755 to 25,758, input 7,618 to 7,691, current
+moves by mapping alone (frame 25,755 to 25,750, input 7,618 to 7,620, current
 5,695 to 5,889). Without buffers and ties, which the sign-off size check
-leaves aside, the three units lost 5,876 cells a lane, about 23,500 for the
+leaves aside, the three units lost 5,851 cells a lane, about 23,400 for the
 block. This is an estimate from the lane synthesis, since the block was not
 synthesised again.
 
@@ -232,7 +232,8 @@ Bench, coverage and mutants
 ---------------------------
 
 The bench ran on every commit. Up to ``8f3a947``, and for ``c328466``,
-``2cc324a`` and ``6714f00`` against the commit before, every run gave the
+``2cc324a``, ``6714f00`` and ``e3408e8`` against the commit before, every
+run gave the
 same rows, results and cycles, line for line. The two queue changes leave
 every rate unchanged, with the workload at 3.633 rows per cycle and
 ``rate_misses`` at 0.826, 0.936, 1.249 and 1.128. ``9cfdfe0`` gives results a
@@ -241,7 +242,7 @@ cycle earlier, so the ``rates`` run took 51,658 cycles instead of 51,703 and
 traffic against the lane's ready signals moved, and checked every result:
 
 ================= ================= ================= =================
-run               ``6714f00`` rows  ``dc5062d`` rows  cycles, before to
+run               ``e3408e8`` rows  ``dc5062d`` rows  cycles, before to
                   (cycles)          (cycles)          after
 ================= ================= ================= =================
 commit            36,453 (16,735)   34,121 (18,265)   -1,530
@@ -252,14 +253,15 @@ resets            27,728 (9,786)    28,310 (9,957)    -171
 reset_sweep       104,197 (33,134)  105,247 (33,197)  -63
 ================= ================= ================= =================
 
-At ``6714f00``::
+At ``e3408e8``::
 
-    PASS  design       14 of 14 items passed, 4 s
-    OPEN  bench        15 of 16 items passed, 41 s
+    PASS  design       14 of 14 items passed, 5 s
+    OPEN  bench        15 of 16 items passed, 47 s
     figures: bench_rows_per_cycle=3.633
 
 Coverage and mutants need every run to pass, so they ran as CI judges them,
-on a copy of ``6714f00`` whose bench leaves out ``rate_misses``. The coverage
+on a copy whose bench leaves out ``rate_misses``, at ``6714f00`` and again
+on the final RTL. The coverage
 check gave 100% of lines (1,274 of 1,274) and 99.83% of branches (589 of 590,
 the missed one in the reset synchroniser). The mutant check caught 28 of 30
 mutants (2 others proved equivalent) and 18 of 20 in the control group, the
@@ -270,6 +272,15 @@ second segment's end, ``group_valid`` and the boundary queue's last row)::
     PASS  coverage     3 of 3 items passed, 116 s
     PASS  bench        15 of 15 items passed, 107 s
     PASS  mutants      2 of 2 items passed, 869 s
+
+The four-state reset check (``scripts/reset_x_check.sh``, Icarus) was run
+only at the end, and it no longer compiled: Icarus cannot select a bit of a
+struct field by a loop index, which the one-hot partition read of
+``8449ce8`` did. ``e3408e8`` reads a vector of its own instead. The check
+then passed (``RESET X PASS``), and with its deliberate patch, which still
+applies with fuzz, it failed as it should (``RESET X FAIL: 200 cycles with
+an unknown control output``). The STA above was run on the netlist of
+``6714f00``, whose logic ``e3408e8`` keeps.
 
 Tried and dropped
 -----------------
@@ -295,7 +306,7 @@ Tried and dropped
 What is left
 ------------
 
-At ``6714f00`` the operators are 11,783 of the three units' 20,159 cells. The
+At ``e3408e8`` the operators are 11,783 of the three units' 20,175 cells. The
 fast-path tree's nine first-level operators alone are 4,974 cells. They are
 idle for front and back rows, but at 33 and 34 bits they cannot take those
 rows' 56-bit work, so we see no further sharing within the present
@@ -313,10 +324,10 @@ pipeline. Estimates for what would still help:
   About 490 of its 739 buffers sit on these ports. They are not counted by
   the sign-off size check, but a single set of ports would need a change in
   the lane and the frame unit.
-- The ABC speed script maps every 56-bit operator at about 19 cells a bit.
-  Its area script, or an adder map, would shrink all 22 operators of a lane,
-  but it is a flow setting for the whole design and needs the timing of a
-  placed design to judge.
+- The ABC speed script maps every 56-bit operator at about 19 cells a bit,
+  18 operators a lane at ``e3408e8``. ABC's area script or an adder map might
+  map them smaller. We did not try either, since both are flow settings for
+  the whole design and need the timing of a placed design to judge.
 
 Not run or not checked
 ----------------------
@@ -327,7 +338,5 @@ Not run or not checked
   depth.
 - The whole-design synthesis and the sign-off ``size`` check. The block's
   count comes down by about four times the lane's change, an estimate.
-- The four-state reset simulation and the scan shift simulation. The back
-  and middle values lost their reset, and a result reads them only after a
-  partition's first group or a move has written them.
+- The scan shift simulation.
 - Equivalence of the old and new RTL. The bench was the judge.
