@@ -261,17 +261,18 @@ At ``e3408e8``::
 
 Coverage and mutants need every run to pass, so they ran as CI judges them,
 on a copy whose bench leaves out ``rate_misses``, at ``6714f00`` and again
-on the final RTL. The coverage
-check gave 100% of lines (1,274 of 1,274) and 99.83% of branches (589 of 590,
+at ``402d38b`` with the final RTL. The coverage check gave 100% of lines
+(1,274 of 1,274, then 1,275 of 1,275) and 99.83% of branches (589 of 590,
 the missed one in the reset synchroniser). The mutant check caught 28 of 30
-mutants (2 others proved equivalent) and 18 of 20 in the control group, the
-figures of ``d601db4``. The four survivors lie in the frame and input units,
-which this run did not change (the background rebuild's start test, the
-second segment's end, ``group_valid`` and the boundary queue's last row)::
+mutants (2 others proved equivalent) and 18 of 20 in the control group both
+times, the figures of ``d601db4``. The four survivors lie in the frame and
+input units, which this run did not change (the background rebuild's start
+test, the second segment's end, ``group_valid`` and the boundary queue's
+last row). At ``402d38b``::
 
-    PASS  coverage     3 of 3 items passed, 116 s
-    PASS  bench        15 of 15 items passed, 107 s
-    PASS  mutants      2 of 2 items passed, 869 s
+    PASS  coverage     3 of 3 items passed, 90 s
+    PASS  bench        15 of 15 items passed, 85 s
+    PASS  mutants      2 of 2 items passed, 892 s
 
 The four-state reset check (``scripts/reset_x_check.sh``, Icarus) was run
 only at the end, and it no longer compiled: Icarus cannot select a bit of a
