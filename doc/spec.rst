@@ -476,7 +476,10 @@ cycle. Its operators work at the widths that the data needs (33 bits for a
 pair, 41 for a suffix, see Memories and sizes). A suffix is sign-extended to 48
 bits on its way to the macros, and the start window takes its low 41 bits.
 Finished words wait in a 4-word queue and are written into the even and odd
-macros whenever the start window is not reading them. As a word is written, its
+macros whenever the start window is not reading them. A rebuild starts only
+once the previous one has written its last word, so the queue keeps no row
+numbers and the head's row is counted down from the region's last word. As a
+word is written, its
 entries also go into the start window where their rows fall in it, unless a
 word read from the macros enters the window in that cycle. Each macro has its
 own write enable, because the word at a region's edge can hold one row of the
@@ -486,28 +489,38 @@ unit counts rows by subtraction.
 Back aggregate
 ~~~~~~~~~~~~~~
 
-Each step group is reduced in two registered stages (pairs at 33 bits, then
-the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild the accumulator
-value moves to the middle value and the accumulator restarts. At the start of
-a second middle segment the accumulator value is combined into the middle
-value and also kept alone as the second value, which becomes the middle value
-when the start swaps. A result reads these values exactly four cycles after
-its row's last step, which its pipeline matches.
+Each step group is reduced in one registered stage (pairs at 33 bits, then
+the two pairs at 34) ahead of a 56-bit accumulator. At a background rebuild
+the accumulator value moves to the middle value and the accumulator restarts
+from the group alone. At the start of a second middle segment the accumulator
+value is combined into the middle value and also kept alone as the second
+value, which becomes the middle value when the start swaps. A restart leaves
+the accumulator's operator free, so that operator forms the combination. A
+result reads these values exactly three cycles after its row's last step,
+which its pipeline matches.
 
 Result and LEAD/LAG
 ~~~~~~~~~~~~~~~~~~~
 
-The result pipeline has five stages: the finished-row register, two stages of
-the fast-path tree, one that reads the middle and back values and one that
-adds the front suffix. Results then wait in an 8-entry queue. The queue's
-credit counts the rows in the stages, so a full queue holds the pointers and
-no result is dropped. Because the credit already reserves a row's entry, the
-fields that only wait for the aggregate (row, value, position, partition,
-LEAD or LAG setting and flags) are written into the entry as the row leaves
-the finished-row register. The stages carry only the aggregate select, the
-source, the middle flag and the suffix, and the aggregate joins the entry
-from the last stage. A row takes either the fast path or the front suffix,
-so the fast-path total travels on in the suffix field.
+The result pipeline has four stages: the finished-row register, the stage
+that reduces the fast path's rows to three group totals, one that reads the
+middle and back values and one that adds the front suffix. Results then wait
+in a 6-entry queue. The queue's credit counts the rows in
+the stages, so a full queue holds the pointers and no result is dropped. At
+one row a cycle four rows are in the stages and one at the queue's head, so
+six entries keep that rate.
+Because the credit already reserves a row's entry, the fields that only wait
+for the aggregate (value, LEAD or LAG setting and flags) are written into the
+entry as the row leaves the finished-row register. Rows leave the queue in
+row order, so the row number, the place in the partition and the partition
+are counted at its head, and an entry only marks a partition's first row. The stages carry only the aggregate select, the source, the middle
+flag and the suffix, and the aggregate joins the entry from the last stage.
+A fast row
+needs neither the middle and back values nor the front suffix, so the last
+two stages' operators finish its tree. Its third group total travels in the
+suffix field and the first two beside it, the third stage combines the first
+two in place of the middle and back values, and the fourth adds the third as
+it would a front suffix.
 
 The LEAD and LAG stage uses the 128 x 64 delay buffer, one write and at most
 one read per row. Every row's value is written for LAG, and ``LAG n`` reads
@@ -579,8 +592,9 @@ The widths follow from the data:
   the 41 bits.
 - A sum of ``n`` 32-bit values needs ``32 + log2(n)`` bits, so each level of
   a reduction tree is one bit wider than the level below. A step group of 4
-  rows ends at 34 bits, and the fast path's 12 rows (three groups of four)
-  at 36.
+  rows ends at 34 bits, and so does each of the fast path's three groups of
+  four rows. The result's middle and front operators then combine the three
+  totals at 56 bits.
 - LAG 127 needs the 127 previous values plus the entry being written, 128
   entries of 32 bits. A waiting LEAD result is 48 bits of aggregate and 6 flag
   bits, 54 of the 64.
@@ -721,9 +735,9 @@ The queues and windows alone hold about 5,900 flip-flops per lane:
 =========================== ====================== =========
 structure                   entries x bits         bits
 =========================== ====================== =========
-rebuild write queue         4 x 161                644
+rebuild write queue         4 x 149                596
 end window                  16 x 64                1,024
-result queue                8 x 116                928
+result queue                6 x 93                 558
 boundary queue              16 x 50                800
 start window                10 x 74                740
 current-row queue           8 x 64                 512

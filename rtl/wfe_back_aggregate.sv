@@ -1,7 +1,7 @@
 // Back aggregate: running value of the selected aggregate over the rows that
 // the end pointer has passed since the back region began. Each cycle's step
-// group is reduced in two stages ahead of the accumulator, so a result reads
-// the value exactly four cycles after its last step.
+// group is reduced in one stage ahead of the accumulator, so a result reads
+// the value exactly three cycles after its last step.
 module wfe_back_aggregate
   import wfe_pkg::*;
 (
@@ -41,7 +41,8 @@ module wfe_back_aggregate
     endcase
   end
 
-  // first reduction stage
+  // Group reduction, in the group's own stage. With more than four keys the
+  // chain over the quads below joins it in the same cycle.
   logic [31:0] leaf [2*PAIRS];
   logic [32:0] pair [PAIRS];
   logic [33:0] quad [QUADS];
@@ -74,45 +75,15 @@ module wfe_back_aggregate
     end
   end
 
-  logic [33:0] stage_quad [QUADS];
-  logic [1:0]  stage_aggregate;
-  logic        stage_valid;
-  logic        stage_reset;
-  logic        stage_clear;
-  logic        stage_move;
-  logic        stage_merge;
-  logic        stage_shift;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else begin
-      stage_valid <= group_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUADS; i++) begin
-      stage_quad[i] <= quad[i];
-    end
-    stage_aggregate <= group_aggregate;
-    stage_reset <= group_reset;
-    stage_clear <= group_clear;
-    stage_move <= group_move;
-    stage_merge <= group_merge;
-    stage_shift <= group_shift;
-  end
-
-  // second reduction stage
   logic [GROUP_BITS-1:0] tree [QUADS];
 
-  assign tree[0] = GROUP_BITS'($signed(stage_quad[0]));
+  assign tree[0] = GROUP_BITS'($signed(quad[0]));
 
   for (genvar i = 1; i < QUADS; i++) begin : g_tree
     wfe_combine #(.WIDTH(GROUP_BITS)) u_tree (
-      .aggregate (stage_aggregate),
+      .aggregate (group_aggregate),
       .a         (tree[i-1]),
-      .b         (GROUP_BITS'($signed(stage_quad[i]))),
+      .b         (GROUP_BITS'($signed(quad[i]))),
       .y         (tree[i])
     );
   end
@@ -130,23 +101,28 @@ module wfe_back_aggregate
     if (rst) begin
       total_valid <= 1'b0;
     end else begin
-      total_valid <= stage_valid;
+      total_valid <= group_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     total <= tree[QUADS-1];
-    total_aggregate <= stage_aggregate;
-    total_reset <= stage_reset;
-    total_clear <= stage_clear;
-    total_move <= stage_move;
-    total_merge <= stage_merge;
-    total_shift <= stage_shift;
+    total_aggregate <= group_aggregate;
+    total_reset <= group_reset;
+    total_clear <= group_clear;
+    total_move <= group_move;
+    total_merge <= group_merge;
+    total_shift <= group_shift;
   end
 
-  // accumulator
-  logic [55:0] accumulate_in;
-  logic [55:0] accumulated;
+  // Accumulator. A reset or a move starts the back region again from the
+  // group alone, so the operator is free in that cycle and merges the back
+  // region into the middle value instead.
+  logic [55:0] group_wide;
+  logic [55:0] operand;
+  logic [55:0] combined;
+  logic [55:0] fixed_value;
+  logic        fixed;
 
   always_comb begin
     case (total_aggregate)
@@ -156,42 +132,37 @@ module wfe_back_aggregate
     endcase
   end
 
-  assign accumulate_in = (total_reset || total_move) ? wide_identity : back_value;
+  assign group_wide = 56'($signed(total));
+  assign operand = total_move ? middle_value : group_wide;
 
   wfe_combine #(.WIDTH(56)) u_accumulate (
     .aggregate (total_aggregate),
-    .a         (accumulate_in),
-    .b         (56'($signed(total))),
-    .y         (accumulated)
+    .a         (operand),
+    .b         (back_value),
+    .y         (combined)
   );
 
   // a clear after the group empties the back region behind an empty frame;
   // a move hands the back region to the rebuild as the middle segment
+  assign fixed = total_clear || total_reset || total_move;
+  assign fixed_value = total_clear ? wide_identity : group_wide;
+
+  // The values take no reset, so they can sit behind a clock gate. Every
+  // partition's first group restarts the back region, and the middle value
+  // is read only after a move has written it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      back_value <= '0;
-    end else if (total_valid) begin
-      back_value <= total_clear ? wide_identity : accumulated;
+    if (total_valid) begin
+      back_value <= fixed ? fixed_value : combined;
     end
   end
 
   // With a second middle segment the middle value covers both segments and
   // the second value the second alone. A swap makes it the middle value.
   logic [55:0] second_value;
-  logic [55:0] both_value;
-
-  wfe_combine #(.WIDTH(56)) u_both (
-    .aggregate (total_aggregate),
-    .a         (middle_value),
-    .b         (back_value),
-    .y         (both_value)
-  );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      middle_value <= '0;
-    end else if (total_valid && total_move) begin
-      middle_value <= total_merge ? both_value : back_value;
+    if (total_valid && total_move) begin
+      middle_value <= total_merge ? combined : back_value;
     end else if (total_valid && total_shift) begin
       middle_value <= second_value;
     end

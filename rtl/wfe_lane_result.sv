@@ -59,11 +59,13 @@ module wfe_lane_result
   output logic                idle
 );
 
-  // fast-path tree: groups of four rows, then the groups
-  localparam int GROUP_ROWS = 4;
-  localparam int GROUPS = (FAST_ROWS + GROUP_ROWS - 1) / GROUP_ROWS;
+  // Fast-path tree: groups of four rows reduced as the row enters. A fast row
+  // uses neither the middle and back values nor the front suffix, so the
+  // operators of stages 3 and 4 combine its three group totals. The third
+  // travels in the suffix field, and the first two beside it.
+  localparam int GROUPS = 3;
+  localparam int GROUP_ROWS = (FAST_ROWS + GROUPS - 1) / GROUPS;
   localparam int GROUP_BITS = 32 + $clog2(GROUP_ROWS);
-  localparam int FAST_BITS = GROUP_BITS + $clog2(GROUPS);
 
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
   localparam logic [1:0] SOURCE_BACK = 2'd1;
@@ -80,15 +82,13 @@ module wfe_lane_result
     logic [SUFFIX_BITS-1:0] suffix;
   } stage_t;
 
-  // stage 1: recent rows, group totals from the frame's registers
   stage_t      stage1;
   stage_t      stage2;
+  stage_t      stage3_inverted;
   stage_t      stage3;
-  stage_t      stage4;
   logic        valid1;
   logic        valid2;
   logic        valid3;
-  logic        valid4;
 
   // the extreme 32-bit values are identities for 32-bit rows
   function automatic logic [31:0] identity_of(input logic [1:0] aggregate);
@@ -101,37 +101,12 @@ module wfe_lane_result
 
   logic [31:0]           leaf [FAST_ROWS];
   logic [GROUP_BITS-1:0] group_total [GROUPS];
-  logic [GROUP_BITS-1:0] partial1 [GROUPS];
+  logic [GROUP_BITS-1:0] groups1 [GROUPS];
+  logic [GROUP_BITS-1:0] groups2_inverted [2];
 
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
       leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_aggregate);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid1 <= 1'b0;
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
-    end else begin
-      valid1 <= done_valid;
-      valid2 <= valid1;
-      valid3 <= valid2;
-      valid4 <= valid3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (done_valid) begin
-      stage1.aggregate <= done_aggregate;
-      stage1.source <= done_source;
-      stage1.middle <= done_middle;
-      stage1.suffix <= done_suffix;
-      for (int g = 0; g < GROUPS; g++) begin
-        partial1[g] <= group_total[g];
-      end
     end
   end
 
@@ -155,83 +130,105 @@ module wfe_lane_result
     assign group_total[g] = GROUP_BITS'($signed(total));
   end
 
-  // stage 2: the group totals combined. A row takes either the fast path or
-  // the front suffix, so the fast total travels on in the suffix field.
-  logic [FAST_BITS-1:0] fast_total;
-
-  wfe_reduce #(.COUNT(GROUPS), .WIDTH(GROUP_BITS)) u_second (
-    .aggregate (stage1.aggregate),
-    .values    (partial1),
-    .total     (fast_total)
-  );
-
   always_ff @(posedge clk) begin
-    if (valid1) begin
-      stage2 <= stage1;
-      if (stage1.source == SOURCE_FAST) begin
-        stage2.suffix <= SUFFIX_BITS'($signed(fast_total));
+    if (rst) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      valid1 <= done_valid;
+      valid2 <= valid1;
+      valid3 <= valid2;
+    end
+  end
+
+  // stage 1: group totals of the recent rows
+  always_ff @(posedge clk) begin
+    if (done_valid) begin
+      stage1.aggregate <= done_aggregate;
+      stage1.source <= done_source;
+      stage1.middle <= done_middle;
+      stage1.suffix <= done_suffix;
+      for (int g = 0; g < GROUPS; g++) begin
+        groups1[g] <= group_total[g];
       end
     end
   end
 
-  // stage 3: waits for the back aggregate of this row's last step
+  // Stage 2 waits for the back aggregate of this row's last step. Its group
+  // totals and stage 3 are held inverted. ASAP7 flip-flops have only an
+  // inverted output, so a copy of the opposite sense needs no inverter.
   always_ff @(posedge clk) begin
-    if (valid2) begin
-      stage3 <= stage2;
+    if (valid1) begin
+      stage2 <= stage1;
+      if (stage1.source == SOURCE_FAST) begin
+        stage2.suffix <= SUFFIX_BITS'($signed(groups1[2]));
+      end
+      groups2_inverted[0] <= ~groups1[0];
+      groups2_inverted[1] <= ~groups1[1];
     end
   end
 
-  // stage 4: the middle segment and the back region, read four cycles after
-  // the row's last step
+  // stage 3: the middle segment and the back region, read three cycles after
+  // the row's last step, or the first two group totals
+  logic        fast2;
+  logic [55:0] first_operand;
+  logic [55:0] second_operand;
   logic [55:0] middle_and_back;
   logic [55:0] rest;
-  logic [55:0] rest4;
+  logic [55:0] rest3;
+
+  assign fast2 = stage2.source == SOURCE_FAST;
+  assign first_operand = fast2 ? 56'($signed(~groups2_inverted[0])) : middle_value;
+  assign second_operand = fast2 ? 56'($signed(~groups2_inverted[1])) : back_value;
 
   wfe_combine #(.WIDTH(56)) u_middle_back (
-    .aggregate (stage3.aggregate),
-    .a         (middle_value),
-    .b         (back_value),
+    .aggregate (stage2.aggregate),
+    .a         (first_operand),
+    .b         (second_operand),
     .y         (middle_and_back)
   );
 
-  assign rest = stage3.middle ? middle_and_back : back_value;
+  assign rest = stage2.middle || fast2 ? middle_and_back : back_value;
 
   always_ff @(posedge clk) begin
-    if (valid3) begin
-      stage4 <= stage3;
-      rest4 <= rest;
+    if (valid2) begin
+      stage3_inverted <= ~stage2;
+      rest3 <= rest;
     end
   end
 
-  // stage 5: the front suffix
+  // stage 4: the front suffix, or the third group total
   logic [55:0] suffix_wide;
   logic [55:0] front_and_rest;
   logic [55:0] total;
 
-  assign suffix_wide = 56'($signed(stage4.suffix));
+  assign stage3 = ~stage3_inverted;
+  assign suffix_wide = 56'($signed(stage3.suffix));
 
   wfe_combine #(.WIDTH(56)) u_front_rest (
-    .aggregate (stage4.aggregate),
+    .aggregate (stage3.aggregate),
     .a         (suffix_wide),
-    .b         (rest4),
+    .b         (rest3),
     .y         (front_and_rest)
   );
 
   always_comb begin
-    case (stage4.source)
+    case (stage3.source)
       SOURCE_FRONT: total = front_and_rest;
-      SOURCE_BACK: total = rest4;
-      SOURCE_FAST: total = suffix_wide;
+      SOURCE_FAST: total = front_and_rest;
+      SOURCE_BACK: total = rest3;
       default: total = '0;
     endcase
   end
 
-  // result queue; done_ready keeps room for every row in the stages above
+  // Result queue; done_ready keeps room for every row in the stages above.
+  // Rows leave in row order, so the row number, the place in the partition
+  // and the partition are counted at the head, and an entry keeps only
+  // whether its row is a partition's first.
   typedef struct packed {
-    logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
-    logic [POSITION_BITS-1:0] position;
-    logic [PART_BITS-1:0] part;
+    logic                first;
     logic                lead;
     logic [6:0]          offset;
     logic                empty;
@@ -243,7 +240,7 @@ module wfe_lane_result
     logic [ROW_BITS-1:0] row;
     logic [31:0]         value;
     logic [POSITION_BITS-1:0] position;
-    logic [PART_BITS-1:0] part;
+    logic [PARTITIONS-1:0] part;
     logic                lead;
     logic [6:0]          offset;
     logic [47:0]         agg;
@@ -253,18 +250,24 @@ module wfe_lane_result
     logic                wide;
   } result_t;
 
-  waiting_t    queue_row [8];
-  logic [48:0] queue_agg [8];
-  logic [2:0]  queue_read;
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_finish;
+  // Six entries keep one row a cycle: four rows in the stages and one at
+  // the head. Entries are held inverted and read through a one-hot pointer.
+  // ASAP7 flip-flops have only an inverted output, so the read needs no
+  // inverter per entry.
+  localparam int QUEUE_ENTRIES = 6;
+
+  logic [$bits(waiting_t)-1:0] queue_row [QUEUE_ENTRIES];
+  logic [48:0] queue_agg [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] read_select;
+  logic [QUEUE_ENTRIES-1:0] write_select;
+  logic [QUEUE_ENTRIES-1:0] finish_select;
   logic [3:0]  queue_count;
   logic        queue_pop;
   result_t     head;
   logic [3:0]  in_stages;
 
-  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3} + {3'd0, valid4};
-  assign done_ready = (queue_count + in_stages) < 4'd8;
+  assign in_stages = {3'd0, done_valid} + {3'd0, valid1} + {3'd0, valid2} + {3'd0, valid3};
+  assign done_ready = (queue_count + in_stages) < 4'(QUEUE_ENTRIES);
 
   // Whole entries are written and read, since Icarus cannot select a field
   // of an array element by a variable index.
@@ -272,10 +275,8 @@ module wfe_lane_result
   waiting_t    head_entry;
 
   always_comb begin
-    done_entry.row = done_row;
     done_entry.value = done_value;
-    done_entry.position = done_position;
-    done_entry.part = done_part;
+    done_entry.first = done_position == '0;
     done_entry.lead = done_lead;
     done_entry.offset = done_offset;
     done_entry.empty = done_empty;
@@ -284,44 +285,85 @@ module wfe_lane_result
   end
 
   always_ff @(posedge clk) begin
-    if (done_valid) begin
-      queue_row[queue_write] <= done_entry;
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      if (done_valid && write_select[e]) begin
+        queue_row[e] <= ~done_entry;
+      end
     end
   end
 
   // aggregate and SUM overflow, in the order the rows entered
   always_ff @(posedge clk) begin
-    if (valid4) begin
-      queue_agg[queue_finish] <= {stage4.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      if (valid3 && finish_select[e]) begin
+        queue_agg[e] <= ~{stage3.aggregate == AGG_SUM && (total[55:47] != {9{total[47]}}), total[47:0]};
+      end
     end
   end
 
   // an entry counts once its aggregate is in
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
-      queue_write <= 3'd0;
-      queue_finish <= 3'd0;
+      read_select <= QUEUE_ENTRIES'(1);
+      write_select <= QUEUE_ENTRIES'(1);
+      finish_select <= QUEUE_ENTRIES'(1);
       queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + done_valid;
-      queue_finish <= queue_finish + valid4;
-      queue_read <= queue_read + queue_pop;
-      queue_count <= queue_count + valid4 - queue_pop;
+      if (done_valid) begin
+        write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
+      end
+      if (valid3) begin
+        finish_select <= {finish_select[QUEUE_ENTRIES-2:0], finish_select[QUEUE_ENTRIES-1]};
+      end
+      if (queue_pop) begin
+        read_select <= {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
+      end
+      queue_count <= queue_count + valid3 - queue_pop;
     end
   end
 
-  assign head_entry = queue_row[queue_read];
+  logic [48:0] head_agg;
 
   always_comb begin
-    head.row = head_entry.row;
+    head_entry = '0;
+    head_agg = '0;
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      head_entry = head_entry | ({$bits(waiting_t){read_select[e]}} & ~queue_row[e]);
+      head_agg = head_agg | ({49{read_select[e]}} & ~queue_agg[e]);
+    end
+  end
+
+  // the first row after a reset is a partition's first, in partition 0
+  logic [ROW_BITS-1:0]      head_row;
+  logic [POSITION_BITS-1:0] next_position;
+  logic [PARTITIONS-1:0]    last_part;
+  logic [PARTITIONS-1:0]    part_after;
+  logic [PARTITIONS-1:0]    head_part;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_row <= '0;
+      next_position <= '0;
+      last_part <= PARTITIONS'(1) << (PARTITIONS - 1);
+    end else if (queue_pop) begin
+      head_row <= head_row + 1'b1;
+      next_position <= head.position == '1 ? '1 : head.position + 1'b1;
+      last_part <= head.part;
+    end
+  end
+
+  assign part_after = {last_part[PARTITIONS-2:0], last_part[PARTITIONS-1]};
+  assign head_part = head_entry.first ? part_after : last_part;
+
+  always_comb begin
+    head.row = head_row;
     head.value = head_entry.value;
-    head.position = head_entry.position;
-    head.part = head_entry.part;
+    head.position = head_entry.first ? '0 : next_position;
+    head.part = head_part;
     head.lead = head_entry.lead;
     head.offset = head_entry.offset;
-    head.agg = queue_agg[queue_read][47:0];
-    head.overflow = queue_agg[queue_read][48];
+    head.agg = head_agg[47:0];
+    head.overflow = head_agg[48];
     head.empty = head_entry.empty;
     head.error = head_entry.error;
     head.wide = head_entry.wide;
@@ -336,15 +378,29 @@ module wfe_lane_result
   logic                head_error;
   logic                flushing;
   logic [ROW_BITS-1:0] flush_row;
-  logic [ROW_BITS-1:0] flush_end;
-  logic [PART_BITS-1:0] flush_part;
+  logic                flush_last;
   logic                room;
   logic                emit_valid;
   logic [2:0]          out_count;
 
   assign head_valid = queue_count != 4'd0;
-  assign head_last_known = part_end_known[head.part] || $signed(accepted_end - head.row) > 1;
-  assign head_last = part_end_known[head.part] && part_last_row[head.part] == head.row;
+
+  // Partitions are selected one-hot. The loop reads head_part rather than
+  // the field of head, since Icarus cannot select a struct field's bit by a
+  // loop index.
+  logic                head_end_known;
+  logic [ROW_BITS-1:0] head_last_row;
+
+  always_comb begin
+    head_last_row = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      head_last_row = head_last_row | ({ROW_BITS{head_part[p]}} & part_last_row[p]);
+    end
+  end
+
+  assign head_end_known = |(part_end_known & head_part);
+  assign head_last_known = head_end_known || $signed(accepted_end - head.row) > 1;
+  assign head_last = head_end_known && head_last_row == head.row;
   assign head_error = head.error;
   assign room = (out_count + {2'd0, emit_valid}) < 3'd3;
 
@@ -397,12 +453,16 @@ module wfe_lane_result
     end
   end
 
+  // A flush follows the partition's last row, which has already left the
+  // queue, so it ends one row below the head's number and in its partition.
+  assign flush_last = flush_row + 1'b1 == head.row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flushing <= 1'b0;
     end else if (take && lead_hold && head_last && !lone) begin
       flushing <= 1'b1;
-    end else if (flush_step && flush_row == flush_end) begin
+    end else if (flush_step && flush_last) begin
       flushing <= 1'b0;
     end
   end
@@ -410,8 +470,6 @@ module wfe_lane_result
   always_ff @(posedge clk) begin
     if (take && lead_hold && head_last) begin
       flush_row <= lead_inside ? lead_row + 1'b1 : head.row - ROW_BITS'(head.position);
-      flush_end <= head.row;
-      flush_part <= head.part;
     end else if (flush_step) begin
       flush_row <= flush_row + 1'b1;
     end
@@ -421,8 +479,7 @@ module wfe_lane_result
   logic                emit_from_buffer;
   logic                emit_read_value;
   logic                emit_outside;
-  logic [ROW_BITS-1:0] emit_row;
-  logic [PART_BITS-1:0] emit_part;
+  logic [PARTITIONS-1:0] emit_part;
   logic [31:0]         emit_value;
   logic [47:0]         emit_agg;
   logic [5:0]          emit_flags;
@@ -440,15 +497,13 @@ module wfe_lane_result
     if (flush_step) begin
       emit_from_buffer <= 1'b1;
       emit_read_value <= 1'b0;
-      emit_row <= flush_row;
-      emit_part <= flush_part;
+      emit_part <= last_part;
       emit_outside <= 1'b1;
       emit_value <= 32'd0;
-      emit_release <= flush_row == flush_end;
+      emit_release <= flush_last;
     end else begin
       emit_from_buffer <= lead_hold && !lone;
       emit_read_value <= !lead_hold && head.offset != 7'd0 && lag_inside;
-      emit_row <= (lead_hold && !lone) ? lead_row : head.row;
       emit_part <= head.part;
       emit_outside <= head.offset != 7'd0 && (lead_hold ? lone : !lag_inside);
       emit_value <= (lead_hold && !lone) || head.offset == 7'd0 ? head.value : 32'd0;
@@ -474,8 +529,11 @@ module wfe_lane_result
   // entries are ever in use.
   localparam int OUT_ENTRIES = 3;
 
+  // Entries are held inverted and read through a one-hot pointer, so each
+  // port bit is one AND-OR of the flip-flops' outputs.
   logic [111:0] out_data [OUT_ENTRIES];
-  logic [1:0]   out_read;
+  logic [OUT_ENTRIES-1:0] out_select;
+  logic [111:0] out_head;
   logic [1:0]   out_write;
   logic [111:0] emit_data;
   logic [23:0]  emit_index;
@@ -483,7 +541,16 @@ module wfe_lane_result
   logic [23:0]  next_index;
 
   // indices count up from the partition's first, in emission order
-  assign emit_index = result_flags[0] ? part_first_index[emit_part] : next_index;
+  logic [23:0]  first_index;
+
+  always_comb begin
+    first_index = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first_index = first_index | ({24{emit_part[p]}} & part_first_index[p]);
+    end
+  end
+
+  assign emit_index = result_flags[0] ? first_index : next_index;
 
   always_ff @(posedge clk) begin
     if (emit_valid) begin
@@ -495,7 +562,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (emit_valid) begin
-      out_data[out_write] <= emit_data;
+      out_data[out_write] <= ~emit_data;
     end
   end
 
@@ -504,7 +571,7 @@ module wfe_lane_result
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_read <= 2'd0;
+      out_select <= OUT_ENTRIES'(1);
       out_write <= 2'd0;
       out_count <= 3'd0;
       out_valid <= 1'b0;
@@ -513,17 +580,24 @@ module wfe_lane_result
         out_write <= out_write == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_write + 1'b1;
       end
       if (out_pop) begin
-        out_read <= out_read == 2'(OUT_ENTRIES - 1) ? 2'd0 : out_read + 1'b1;
+        out_select <= {out_select[OUT_ENTRIES-2:0], out_select[OUT_ENTRIES-1]};
       end
       out_count <= out_count + emit_valid - out_pop;
       out_valid <= (out_count + emit_valid - out_pop) != 3'd0;
     end
   end
 
-  assign out_index = out_data[out_read][23:0];
-  assign out_agg = out_data[out_read][71:24];
-  assign out_offset_value = out_data[out_read][103:72];
-  assign out_flags = out_data[out_read][111:104];
+  always_comb begin
+    out_head = '0;
+    for (int e = 0; e < OUT_ENTRIES; e++) begin
+      out_head = out_head | ({112{out_select[e]}} & ~out_data[e]);
+    end
+  end
+
+  assign out_index = out_head[23:0];
+  assign out_agg = out_head[71:24];
+  assign out_offset_value = out_head[103:72];
+  assign out_flags = out_head[111:104];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -538,6 +612,6 @@ module wfe_lane_result
   end
 
   assign part_release = emit_valid && emit_release;
-  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !valid4 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
+  assign idle = !done_valid && !valid1 && !valid2 && !valid3 && !head_valid && !flushing && !emit_valid && out_count == 3'd0;
 
 endmodule
