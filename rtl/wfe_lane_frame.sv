@@ -528,11 +528,25 @@ module wfe_lane_frame
   end
 
   // step groups
+  // Registers that drive ports are held inverted (the _n names). ASAP7 has
+  // only flip-flops with an inverted output, so each port bit then comes
+  // straight from QN. An upright register would need an inverter at the
+  // port, and synthesis cannot fold that into the unit that reads it.
+  logic                group_valid_n;
+  logic                group_reset_n;
+  logic                group_clear_n;
+  logic                group_move_n;
+  logic                group_merge_n;
+  logic                group_shift_n;
+  logic [1:0]          group_aggregate_n;
+  logic [K-1:0]        group_mask_n;
+  logic [31:0]         group_value_n [K];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_valid <= 1'b0;
+      group_valid_n <= 1'b1;
     end else begin
-      group_valid <= 1'b1;
+      group_valid_n <= 1'b0;
     end
   end
 
@@ -540,15 +554,30 @@ module wfe_lane_frame
   logic back_clear;
 
   always_ff @(posedge clk) begin
-    group_reset <= back_reset;
-    group_clear <= back_clear;
-    group_move <= background_start || second_start;
-    group_merge <= second_start;
-    group_shift <= swap && second_valid;
-    group_aggregate <= cfg.aggregate;
+    group_reset_n <= !back_reset;
+    group_clear_n <= !back_clear;
+    group_move_n <= !(background_start || second_start);
+    group_merge_n <= !second_start;
+    group_shift_n <= !(swap && second_valid);
+    group_aggregate_n <= ~cfg.aggregate;
     for (int i = 0; i < K; i++) begin
-      group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
-      group_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i];
+      group_mask_n[i] <= !((5'(i) < advance) && (5'(i) >= skip_count));
+      group_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i]);
+    end
+  end
+
+  assign group_valid = !group_valid_n;
+  assign group_reset = !group_reset_n;
+  assign group_clear = !group_clear_n;
+  assign group_move = !group_move_n;
+  assign group_merge = !group_merge_n;
+  assign group_shift = !group_shift_n;
+  assign group_aggregate = ~group_aggregate_n;
+  assign group_mask = ~group_mask_n;
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      group_value[i] = ~group_value_n[i];
     end
   end
 
@@ -648,6 +677,7 @@ module wfe_lane_frame
   logic guard_below_c;
   logic fetch_below_c;
   logic [ROW_BITS-1:0] ring_oldest_now;
+  logic [ROW_BITS-1:0] ring_oldest_n;
 
   assign guard_below_c = $signed(guard - c) < 0;
   assign fetch_below_c = $signed(fetch_row - c) < 0;
@@ -657,11 +687,13 @@ module wfe_lane_frame
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_oldest <= '0;
+      ring_oldest_n <= '1;
     end else begin
-      ring_oldest <= ring_oldest_now;
+      ring_oldest_n <= ~ring_oldest_now;
     end
   end
+
+  assign ring_oldest = ~ring_oldest_n;
 
   logic [K-1:0]        pop;
   logic [K-1:0]        in_front;
@@ -1015,15 +1047,19 @@ module wfe_lane_frame
   // while the start waits for the rebuild, or while the ring already holds
   // more than 16 rows past the frame end. Either way the held write delays
   // no result, and the rebuild runs at two rows a cycle instead of one.
+  logic rebuild_priority_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rebuild_priority <= 1'b0;
+      rebuild_priority_n <= 1'b1;
     end else begin
-      rebuild_priority <= need_rebuild || (waiting_rebuild && !rebuild_done)
-                       || (back_phase && mid_valid && !mid_ready && !middle_holds_start)
-                       || $signed(written_end - e) > $signed(ROW_BITS'(16));
+      rebuild_priority_n <= !(need_rebuild || (waiting_rebuild && !rebuild_done)
+                           || (back_phase && mid_valid && !mid_ready && !middle_holds_start)
+                           || $signed(written_end - e) > $signed(ROW_BITS'(16)));
     end
   end
+
+  assign rebuild_priority = !rebuild_priority_n;
 
   // the frame cannot grow past the lane's reach once the start is known
   // While the start waits among the recent rows it lies within RECENT rows of the
@@ -1527,33 +1563,73 @@ module wfe_lane_frame
   // a dropped row of the frame's key range at the start makes the result wide
   assign start_wide = !start_unbounded && (start_moves || prev_ok) && popped_at_least;
 
+  // finished-row port registers, inverted
+  logic                   done_valid_n;
+  logic [ROW_BITS-1:0]    done_row_n;
+  logic [31:0]            done_value_n;
+  logic [PART_BITS-1:0]   done_part_n;
+  logic [1:0]             done_aggregate_n;
+  logic                   done_lead_n;
+  logic [OFFSET_BITS-1:0] done_offset_n;
+  logic [1:0]             done_source_n;
+  logic                   done_middle_n;
+  logic [SUFFIX_BITS-1:0] done_suffix_n;
+  logic                   done_empty_n;
+  logic [POSITION_BITS-1:0] done_position_n;
+  logic                   done_error_n;
+  logic                   done_wide_n;
+  logic [FAST_ROWS-1:0]   done_fast_mask_n;
+  logic [31:0]            done_fast_value_n [FAST_ROWS];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_valid <= 1'b0;
+      done_valid_n <= 1'b1;
     end else begin
-      done_valid <= finishing;
+      done_valid_n <= !finishing;
     end
   end
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      done_row <= c;
-      done_value <= value;
-      done_part <= part;
-      done_aggregate <= cfg.aggregate;
-      done_lead <= cfg.lead;
-      done_offset <= cfg.offset;
-      done_source <= source;
-      done_middle <= mid_valid || background_start;
-      done_suffix <= suffix_out;
-      done_empty <= frame_empty;
-      done_position <= position;
-      done_error <= index_error;
-      done_wide <= (end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide;
+      done_row_n <= ~c;
+      done_value_n <= ~value;
+      done_part_n <= ~part;
+      done_aggregate_n <= ~cfg.aggregate;
+      done_lead_n <= !cfg.lead;
+      done_offset_n <= ~cfg.offset;
+      done_source_n <= ~source;
+      done_middle_n <= !(mid_valid || background_start);
+      done_suffix_n <= ~suffix_out;
+      done_empty_n <= !frame_empty;
+      done_position_n <= ~position;
+      done_error_n <= !index_error;
+      done_wide_n <= !((end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide);
       for (int i = 0; i < FAST_ROWS; i++) begin
-        done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];
-        done_fast_mask[i] <= 5'(i) >= fast_start && passed[i];
+        done_fast_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
+        done_fast_mask_n[i] <= !(5'(i) >= fast_start && passed[i]);
       end
+    end
+  end
+
+  assign done_valid = !done_valid_n;
+  assign done_row = ~done_row_n;
+  assign done_value = ~done_value_n;
+  assign done_part = ~done_part_n;
+  assign done_aggregate = ~done_aggregate_n;
+  assign done_lead = !done_lead_n;
+  assign done_offset = ~done_offset_n;
+  assign done_source = ~done_source_n;
+  assign done_middle = !done_middle_n;
+  assign done_suffix = ~done_suffix_n;
+  assign done_empty = !done_empty_n;
+  assign done_position = ~done_position_n;
+  assign done_error = !done_error_n;
+  assign done_wide = !done_wide_n;
+  assign done_fast_mask = ~done_fast_mask_n;
+
+  always_comb begin
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      done_fast_value[i] = ~done_fast_value_n[i];
     end
   end
 
