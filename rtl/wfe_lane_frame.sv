@@ -589,7 +589,6 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] b;
   logic                waiting_end_only;
   logic                start_front_hold;
-  logic [SUFFIX_BITS-1:0] held_suffix;
   logic                back_ok;
   logic [31:0]         back_key;
   logic                prev_ok;
@@ -1494,7 +1493,6 @@ module wfe_lane_frame
   logic                start_wide;
   logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
-  logic [SUFFIX_BITS-1:0] suffix_out;
   logic [K:0]          pop_stop;
   logic [SUFFIX_BITS-1:0] pop_suffix;
 
@@ -1526,14 +1524,10 @@ module wfe_lane_frame
 
   always_comb begin
     source = SOURCE_BACK;
-    suffix_out = pop_suffix;
     if (fast) begin
       source = SOURCE_FAST;
     end else if (front_found || start_front_hold) begin
       source = SOURCE_FRONT;
-      if (start_done) begin
-        suffix_out = held_suffix;
-      end
     end
     if (frame_empty) begin
       source = SOURCE_EMPTY;
@@ -1547,12 +1541,6 @@ module wfe_lane_frame
       start_front_hold <= 1'b0;
     end else if (front_found && !finishing) begin
       start_front_hold <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (front_found) begin
-      held_suffix <= pop_suffix;
     end
   end
 
@@ -1589,6 +1577,16 @@ module wfe_lane_frame
     end
   end
 
+  // The suffix is taken when the start settles in the front stack, which can
+  // be cycles before the row finishes. The result reads it only for such rows
+  // and only in the cycle after the previous row finished, so the early write
+  // never meets a read.
+  always_ff @(posedge clk) begin
+    if (front_found) begin
+      done_suffix_n <= ~pop_suffix;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (finishing) begin
       done_row_n <= ~c;
@@ -1599,7 +1597,6 @@ module wfe_lane_frame
       done_offset_n <= ~cfg.offset;
       done_source_n <= ~source;
       done_middle_n <= !(mid_valid || background_start);
-      done_suffix_n <= ~suffix_out;
       done_empty_n <= !frame_empty;
       done_position_n <= ~position;
       done_error_n <= !index_error;
