@@ -1193,13 +1193,15 @@ module wfe_lane_frame
 
   // front_left and floor_gap are formed for every outcome and then selected,
   // so that no subtraction waits for the late selects (fast, need_rebuild,
-  // swap, entering). A fast settle leaves b at the new start.
+  // swap, entering). A fast settle leaves b at the new start. While b and the
+  // floor stay, the pops come off the registers themselves, which hold b - s
+  // and the floor - s.
   logic [ROW_BITS-1:0] left_update;
   logic [ROW_BITS-1:0] gap_kept;
   logic [ROW_BITS-1:0] gap_entered;
 
   always_comb begin
-    left_update = b - s - ROW_BITS'(front_take);
+    left_update = front_left - ROW_BITS'(front_take);
     if (need_rebuild) begin
       left_update = e - s + 1'b1;
     end else if (swap) begin
@@ -1215,10 +1217,10 @@ module wfe_lane_frame
   end
 
   always_comb begin
-    gap_kept = floor_row - s - ROW_BITS'(front_take);
+    gap_kept = floor_gap - ROW_BITS'(front_take);
     gap_entered = row_floor - s - ROW_BITS'(front_take);
     if (fast) begin
-      gap_kept = floor_row - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
+      gap_kept = -(window_past_floor + ROW_BITS'(fast_start));
       gap_entered = row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
     end
   end
