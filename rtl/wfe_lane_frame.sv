@@ -158,9 +158,15 @@ module wfe_lane_frame
     end
   end
 
+  // The modes and the aggregate reach the pointers' idle logic and the
+  // rebuild, so they are reset. The offsets are read only while a row is in
+  // the stage and keep no reset, which lets them share a clock gate instead
+  // of taking a mux each.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg <= '0;
+      cfg.start_mode <= START_UNBOUNDED;
+      cfg.end_mode <= END_PRECEDING;
+      cfg.aggregate <= AGG_SUM;
     end else if (entering) begin
       cfg <= row_config;
     end
