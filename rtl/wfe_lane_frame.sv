@@ -819,20 +819,35 @@ module wfe_lane_frame
     end
   end
 
-  // The start registers take the key at fast_start and the one before it.
-  // fast_start is at most FAST_ROWS, so these reads use one-hot selects
-  // over FAST_ROWS + 1 entries rather than a mux over the whole window.
+  // The start registers take the key at fast_start and the one before it,
+  // through one-hot selects over FAST_ROWS + 1 entries rather than a mux over
+  // the whole window. The one-hot is taken straight from the hits: the first
+  // row that hits, or without a hit the row after this cycle's last step.
+  // hit_below[i] is set when a row below row i hits, which also gives the
+  // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
+  logic [FAST_ROWS:0]  hit_below;
   logic [31:0]         fast_first_key;
   logic [31:0]         fast_before_key;
   logic                fast_before_at_least;
+
+  always_comb begin
+    hit_below[0] = 1'b0;
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      hit_below[i + 1] = hit_below[i] || at_least[i];
+      fast_first[i] = at_least[i] && !hit_below[i];
+    end
+    fast_first[FAST_ROWS] = 1'b0;
+    for (int a = 0; a <= K; a++) begin
+      fast_first[RECENT + a] = fast_first[RECENT + a] || (!hit_below[FAST_ROWS] && advance_by[a]);
+    end
+  end
 
   always_comb begin
     fast_first_key = '0;
     fast_before_key = '0;
     fast_before_at_least = 1'b0;
     for (int i = 0; i <= FAST_ROWS; i++) begin
-      fast_first[i] = fast_start == 5'(i);
       fast_first_key = fast_first_key | ({32{fast_first[i]}} & window_key[i]);
     end
     for (int i = 0; i < FAST_ROWS; i++) begin
@@ -1611,7 +1626,7 @@ module wfe_lane_frame
       done_wide_n <= !((end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide);
       for (int i = 0; i < FAST_ROWS; i++) begin
         done_fast_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
-        done_fast_mask_n[i] <= !(5'(i) >= fast_start && passed[i]);
+        done_fast_mask_n[i] <= !(hit_below[i + 1] && passed[i]);
       end
     end
   end
