@@ -100,9 +100,7 @@ module wfe_lane_frame
   localparam int AHEAD = K + 4;
   localparam int WINDOW = RECENT + AHEAD;
   localparam int FRONT = K + 6;
-  localparam int K_BITS = $clog2(K);
   localparam int FRONT_BITS = $clog2(FRONT);
-  localparam int WINDOW_BITS = $clog2(WINDOW);
 
   // result sources
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -720,13 +718,23 @@ module wfe_lane_frame
   end
 
   logic [4:0] pop_count;
-  logic       pop_all;
+  logic [K:0] pop_stop;
 
   always_comb begin
     pop_count = 5'(K);
     for (int i = K - 1; i >= 0; i--) begin
       if (!pop[i]) begin
         pop_count = 5'(i);
+      end
+    end
+  end
+
+  // pop_stop[i]: exactly the first i entries pop, taken from the pops
+  always_comb begin
+    for (int i = 0; i <= K; i++) begin
+      pop_stop[i] = i == K || !pop[i];
+      for (int m = 0; m < i; m++) begin
+        pop_stop[i] = pop_stop[i] && pop[m];
       end
     end
   end
@@ -738,8 +746,8 @@ module wfe_lane_frame
 
   assign front_active = busy && !start_done && !waiting_rebuild && !start_unbounded
                      && front_left != '0;
-  assign front_found = front_active && pop_count < 5'(K) && have[pop_count[K_BITS-1:0]] && in_front[pop_count[K_BITS-1:0]];
-  assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[K_BITS-1:0]];
+  assign front_found = front_active && |(pop_stop[K-1:0] & have & in_front);
+  assign front_exhausted = front_active && |(pop_stop[K-1:0] & ~in_front);
   assign front_take = front_active ? pop_count : 5'd0;
 
   // back region and the fast path
@@ -794,7 +802,6 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] window_past_b;
   logic [ROW_BITS-1:0] window_past_floor;
   logic [4:0]          fast_start;
-  logic [4:0]          fast_end;
   logic [ROW_BITS-1:0] fast_s;
 
   // Window row i is e - RECENT + 1 + i. Its distances to b and to the floor
@@ -856,7 +863,6 @@ module wfe_lane_frame
     end
   end
 
-  assign fast_end = 5'(RECENT) - 5'd1 + advance;
   assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
 
   // Without a hit the search ends one row past the frame end (fast_s is
@@ -1110,7 +1116,6 @@ module wfe_lane_frame
   // and its compare with the start threshold is picked along with it from the
   // compares the search has already made.
   logic                start_moves;
-  logic                popping;
   logic [31:0]         popped_key;
   logic                popped_at_least;
   logic                prev_at_least;
@@ -1121,15 +1126,15 @@ module wfe_lane_frame
   always_comb begin
     popped_key = prev_key;
     popped_at_least = prev_at_least;
-    popping = front_active;
-    for (int i = 0; i < K; i++) begin
-      popping = popping && pop[i];
-      if (popping) begin
-        popped_key = front_key[i];
-        popped_at_least = front_at_least[i];
+    if (front_active && pop[0]) begin
+      popped_key = '0;
+      popped_at_least = 1'b0;
+      for (int i = 0; i < K; i++) begin
+        popped_key = popped_key | ({32{pop_stop[i + 1]}} & front_key[i]);
+        popped_at_least = popped_at_least || (pop_stop[i + 1] && front_at_least[i]);
       end
     end
-    if (fast_moves && fast_start == 5'd0) begin
+    if (fast_moves && fast_first[0]) begin
       popped_key = back_key;
       popped_at_least = back_at_least;
     end else if (fast_moves) begin
@@ -1461,7 +1466,7 @@ module wfe_lane_frame
       add_second[q] = add_valid[1] && add_slot[1] == ROW_BITS'(q);
     end
     for (int a = 0; a <= K; a++) begin
-      take_by[a] = front_take == 5'(a);
+      take_by[a] = front_active ? pop_stop[a] : a == 0;
     end
   end
 
@@ -1516,7 +1521,6 @@ module wfe_lane_frame
   logic                start_wide;
   logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
-  logic [K:0]          pop_stop;
   logic [SUFFIX_BITS-1:0] pop_suffix;
 
   always_ff @(posedge clk) begin
@@ -1540,7 +1544,6 @@ module wfe_lane_frame
   always_comb begin
     pop_suffix = '0;
     for (int i = 0; i <= K; i++) begin
-      pop_stop[i] = pop_count == 5'(i);
       pop_suffix = pop_suffix | ({SUFFIX_BITS{pop_stop[i]}} & front_suffix[i]);
     end
   end
