@@ -453,6 +453,17 @@ out:
   rows with no middle segment ready waits while the back region is rebuilt.
   The rebuild's entries go straight into the start window.
 
+The frame unit hands each finished row to the result pipeline in its
+finished-row register. The suffix field of that register is written when the
+start settles in the front stack, which can be cycles before the row
+finishes, because the result reads the suffix only for such rows and only in
+the cycle after the previous row finished. Every register that drives a port
+of the frame unit holds the inverted value and drives the port through an
+inverter in the RTL. ASAP7 flip-flops have only an inverted output, so the
+port then comes straight from the flip-flop. An upright register would need
+an inverter at the port, which synthesis cannot fold into the unit that reads
+it, because every module keeps its boundary.
+
 Front stack
 ~~~~~~~~~~~
 
