@@ -222,6 +222,7 @@ module wfe_lane
   logic                done_wide;
   logic [FAST_ROWS-1:0] done_fast_mask;
   logic [31:0]         done_fast_value [FAST_ROWS];
+  logic [31:0]         frame_fast_value [RECENT_ROWS];
   logic                frame_idle;
 
   wfe_lane_frame u_frame (
@@ -292,9 +293,20 @@ module wfe_lane
     .done_error          (done_error),
     .done_wide           (done_wide),
     .done_fast_mask      (done_fast_mask),
-    .done_fast_value     (done_fast_value),
+    .done_fast_value     (frame_fast_value),
     .idle                (frame_idle)
   );
+
+  // The fast path's last K rows are the ones stepped as the row finished,
+  // which the step group registers still hold when the result reads them.
+  always_comb begin
+    for (int i = 0; i < RECENT_ROWS; i++) begin
+      done_fast_value[i] = frame_fast_value[i];
+    end
+    for (int i = 0; i < K; i++) begin
+      done_fast_value[RECENT_ROWS + i] = group_value[i];
+    end
+  end
 
   // front-stack rebuild
   logic         start_ce;

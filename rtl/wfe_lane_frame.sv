@@ -90,7 +90,7 @@ module wfe_lane_frame
   output logic                done_error,
   output logic                done_wide,
   output logic [FAST_ROWS-1:0] done_fast_mask,
-  output logic [31:0]         done_fast_value [FAST_ROWS],
+  output logic [31:0]         done_fast_value [RECENT_ROWS],
 
   output logic                idle
 );
@@ -839,9 +839,13 @@ module wfe_lane_frame
   logic                fast_before_at_least;
 
   always_comb begin
-    hit_below[0] = 1'b0;
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      hit_below[i] = 1'b0;
+      for (int m = 0; m < i; m++) begin
+        hit_below[i] = hit_below[i] || at_least[m];
+      end
+    end
     for (int i = 0; i < FAST_ROWS; i++) begin
-      hit_below[i + 1] = hit_below[i] || at_least[i];
       fast_first[i] = at_least[i] && !hit_below[i];
     end
     fast_first[FAST_ROWS] = 1'b0;
@@ -1582,7 +1586,6 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0]    done_row_n;
   logic [31:0]            done_value_n;
   logic [PART_BITS-1:0]   done_part_n;
-  logic [1:0]             done_aggregate_n;
   logic                   done_lead_n;
   logic [OFFSET_BITS-1:0] done_offset_n;
   logic [1:0]             done_source_n;
@@ -1593,7 +1596,7 @@ module wfe_lane_frame
   logic                   done_error_n;
   logic                   done_wide_n;
   logic [FAST_ROWS-1:0]   done_fast_mask_n;
-  logic [31:0]            done_fast_value_n [FAST_ROWS];
+  logic [31:0]            done_fast_value_n [RECENT];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1618,7 +1621,6 @@ module wfe_lane_frame
       done_row_n <= ~c;
       done_value_n <= ~value;
       done_part_n <= ~part;
-      done_aggregate_n <= ~cfg.aggregate;
       done_lead_n <= !cfg.lead;
       done_offset_n <= ~cfg.offset;
       done_source_n <= ~source;
@@ -1627,8 +1629,10 @@ module wfe_lane_frame
       done_position_n <= ~position;
       done_error_n <= !index_error;
       done_wide_n <= !((end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide);
-      for (int i = 0; i < FAST_ROWS; i++) begin
+      for (int i = 0; i < RECENT; i++) begin
         done_fast_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
+      end
+      for (int i = 0; i < FAST_ROWS; i++) begin
         done_fast_mask_n[i] <= !(hit_below[i + 1] && passed[i]);
       end
     end
@@ -1638,7 +1642,6 @@ module wfe_lane_frame
   assign done_row = ~done_row_n;
   assign done_value = ~done_value_n;
   assign done_part = ~done_part_n;
-  assign done_aggregate = ~done_aggregate_n;
   assign done_lead = !done_lead_n;
   assign done_offset = ~done_offset_n;
   assign done_source = ~done_source_n;
@@ -1650,8 +1653,14 @@ module wfe_lane_frame
   assign done_wide = !done_wide_n;
   assign done_fast_mask = ~done_fast_mask_n;
 
+  // The step group registers of the finishing cycle hold through the cycle in
+  // which the result reads the finished row, so the aggregate select comes
+  // from there. The group's rows are the ones stepped in that cycle, the last
+  // K of the fast path, and the lane passes them to the result from there too.
+  assign done_aggregate = group_aggregate;
+
   always_comb begin
-    for (int i = 0; i < FAST_ROWS; i++) begin
+    for (int i = 0; i < RECENT; i++) begin
       done_fast_value[i] = ~done_fast_value_n[i];
     end
   end
