@@ -457,12 +457,18 @@ The frame unit hands each finished row to the result pipeline in its
 finished-row register. The suffix field of that register is written when the
 start settles in the front stack, which can be cycles before the row
 finishes, because the result reads the suffix only for such rows and only in
-the cycle after the previous row finished. Every register that drives a port
-of the frame unit holds the inverted value and drives the port through an
-inverter in the RTL. ASAP7 flip-flops have only an inverted output, so the
-port then comes straight from the flip-flop. An upright register would need
-an inverter at the port, which synthesis cannot fold into the unit that reads
-it, because every module keeps its boundary.
+the cycle after the previous row finished. The register keeps the fast-path
+values of the 8 recent rows only. The other 4 fast-path rows are the ones
+stepped in the finishing cycle, so their values and the aggregate select come
+from the step group registers, which still hold them in the cycle in which
+the result reads the row.
+
+Every register that drives a port of the frame unit holds the inverted value
+and drives the port through an inverter in the RTL. ASAP7 flip-flops have
+only an inverted output, so the port then comes straight from the flip-flop.
+An upright register would need an inverter at the port, which synthesis
+cannot fold into the unit that reads it, because every module keeps its
+boundary.
 
 Front stack
 ~~~~~~~~~~~
@@ -716,7 +722,7 @@ Until synthesis inferred clock gates, every enabled flip-flop also took a
 mux, and the lane's count fell by about 11,000 cells once most of them went
 behind gates (run clock-gates-1).
 
-The queues and windows alone hold about 5,900 flip-flops per lane:
+The queues and windows alone hold about 5,800 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
@@ -729,7 +735,7 @@ start window                10 x 74                740
 current-row queue           8 x 64                 512
 index-error bits            512 x 1                512
 output buffer               3 x 112                336
-fast-path values            12 x 32                384
+fast-path values            8 x 32                 256
 =========================== ====================== =========
 
 Timing

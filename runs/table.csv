@@ -30,3 +30,4 @@ place-11,ca4de31,bd98217,detailed placement with setup repair (deep enables keep
 place-12,bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept before repair; setup repair not finished,-37.4 after placement repair; -544.7 after the tree before repair,-36.3 after placement repair; -265.1 after the tree,-122.8 (SS) after the tree before repair,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
 frame-size-1,676a5d8,2535194,synthesis (flow settings; frame unit alone; unwired STA at SS),+6.9 in the frame (+127.9 at 2535194),0,not run,,not run,26478 (frame; 36493 at 2535194),3341 (frame; 4174 at 2535194),,frame_size_1.rst
 route-4,bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route stopped after its second pass; no timing repair after the tree),-562.7 (sign-off func SS),-559.3,-125.4 (SS) and -86.7 (FF) (sign-off func and shift),0 (M2 37.3%),14013 (router); 537 LVS shorts; 190 sign-off DRC markers on 286 of 1428 windows,324174 logic cells (check_vt),,52.3 (check_utilization),route_4.rst
+frame-size-2,1edf95d,1edf95d,synthesis (flow lane synthesis and frame unit alone; unwired STA at SS of the frame),+114.3 in the frame (+6.9 at dc5062d),0,not run,,not run,24743 (frame in the lane; 25755 at dc5062d),3209 (frame in the lane; 3304 at dc5062d),,frame_size_2.rst
