@@ -157,9 +157,9 @@ module wfe_lane_frame
   end
 
   // The modes and the aggregate reach the pointers' idle logic and the
-  // rebuild, so they are reset. The offsets are read only while a row is in
-  // the stage and keep no reset, which lets them share a clock gate instead
-  // of taking a mux each.
+  // rebuild, so they are reset. The offsets and the LEAD flag are read only
+  // while a row is in the stage and keep no reset, which lets them share a
+  // clock gate instead of taking a mux each.
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg.start_mode <= START_UNBOUNDED;
@@ -729,7 +729,7 @@ module wfe_lane_frame
     end
   end
 
-  // pop_stop[i]: exactly the first i entries pop, taken from the pops
+  // leading pops, one-hot
   always_comb begin
     for (int i = 0; i <= K; i++) begin
       pop_stop[i] = i == K || !pop[i];
