@@ -235,7 +235,8 @@ rows per cycle, with the workload at 3.633::
     figures: bench_rows_per_cycle=3.633
 
 Coverage and mutants need every run to pass, so they ran on the copy that CI
-makes, whose bench leaves out ``rate_misses``, at ``1edf95d``. The coverage
+makes, whose bench leaves out ``rate_misses``, at ``1edf95d`` and again at
+``f5874ff``, which corrects two comments, with the same figures. The coverage
 check gave 100% of lines (1,278 of 1,278) and 99.825% of branches (569 of
 570, the missed one in the reset synchroniser). The mutant check caught 28
 of 30 mutants (2 others proved equivalent) and 19 of 20 in the control group
