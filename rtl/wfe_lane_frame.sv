@@ -90,7 +90,7 @@ module wfe_lane_frame
   output logic                done_error,
   output logic                done_wide,
   output logic [FAST_ROWS-1:0] done_fast_mask,
-  output logic [31:0]         done_fast_value [FAST_ROWS],
+  output logic [31:0]         done_fast_value [RECENT_ROWS],
 
   output logic                idle
 );
@@ -100,9 +100,7 @@ module wfe_lane_frame
   localparam int AHEAD = K + 4;
   localparam int WINDOW = RECENT + AHEAD;
   localparam int FRONT = K + 6;
-  localparam int K_BITS = $clog2(K);
   localparam int FRONT_BITS = $clog2(FRONT);
-  localparam int WINDOW_BITS = $clog2(WINDOW);
 
   // result sources
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -158,9 +156,15 @@ module wfe_lane_frame
     end
   end
 
+  // The modes and the aggregate reach the pointers' idle logic and the
+  // rebuild, so they are reset. The offsets and the LEAD flag are read only
+  // while a row is in the stage and keep no reset, which lets them share a
+  // clock gate instead of taking a mux each.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg <= '0;
+      cfg.start_mode <= START_UNBOUNDED;
+      cfg.end_mode <= END_PRECEDING;
+      cfg.aggregate <= AGG_SUM;
     end else if (entering) begin
       cfg <= row_config;
     end
@@ -528,11 +532,25 @@ module wfe_lane_frame
   end
 
   // step groups
+  // Registers that drive ports are held inverted (the _n names). ASAP7 has
+  // only flip-flops with an inverted output, so each port bit then comes
+  // straight from QN. An upright register would need an inverter at the
+  // port, and synthesis cannot fold that into the unit that reads it.
+  logic                group_valid_n;
+  logic                group_reset_n;
+  logic                group_clear_n;
+  logic                group_move_n;
+  logic                group_merge_n;
+  logic                group_shift_n;
+  logic [1:0]          group_aggregate_n;
+  logic [K-1:0]        group_mask_n;
+  logic [31:0]         group_value_n [K];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_valid <= 1'b0;
+      group_valid_n <= 1'b1;
     end else begin
-      group_valid <= 1'b1;
+      group_valid_n <= 1'b0;
     end
   end
 
@@ -540,15 +558,30 @@ module wfe_lane_frame
   logic back_clear;
 
   always_ff @(posedge clk) begin
-    group_reset <= back_reset;
-    group_clear <= back_clear;
-    group_move <= background_start || second_start;
-    group_merge <= second_start;
-    group_shift <= swap && second_valid;
-    group_aggregate <= cfg.aggregate;
+    group_reset_n <= !back_reset;
+    group_clear_n <= !back_clear;
+    group_move_n <= !(background_start || second_start);
+    group_merge_n <= !second_start;
+    group_shift_n <= !(swap && second_valid);
+    group_aggregate_n <= ~cfg.aggregate;
     for (int i = 0; i < K; i++) begin
-      group_mask[i] <= (5'(i) < advance) && (5'(i) >= skip_count);
-      group_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i];
+      group_mask_n[i] <= !((5'(i) < advance) && (5'(i) >= skip_count));
+      group_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i]);
+    end
+  end
+
+  assign group_valid = !group_valid_n;
+  assign group_reset = !group_reset_n;
+  assign group_clear = !group_clear_n;
+  assign group_move = !group_move_n;
+  assign group_merge = !group_merge_n;
+  assign group_shift = !group_shift_n;
+  assign group_aggregate = ~group_aggregate_n;
+  assign group_mask = ~group_mask_n;
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      group_value[i] = ~group_value_n[i];
     end
   end
 
@@ -560,7 +593,6 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] b;
   logic                waiting_end_only;
   logic                start_front_hold;
-  logic [SUFFIX_BITS-1:0] held_suffix;
   logic                back_ok;
   logic [31:0]         back_key;
   logic                prev_ok;
@@ -648,6 +680,7 @@ module wfe_lane_frame
   logic guard_below_c;
   logic fetch_below_c;
   logic [ROW_BITS-1:0] ring_oldest_now;
+  logic [ROW_BITS-1:0] ring_oldest_n;
 
   assign guard_below_c = $signed(guard - c) < 0;
   assign fetch_below_c = $signed(fetch_row - c) < 0;
@@ -657,11 +690,13 @@ module wfe_lane_frame
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_oldest <= '0;
+      ring_oldest_n <= '1;
     end else begin
-      ring_oldest <= ring_oldest_now;
+      ring_oldest_n <= ~ring_oldest_now;
     end
   end
+
+  assign ring_oldest = ~ring_oldest_n;
 
   logic [K-1:0]        pop;
   logic [K-1:0]        in_front;
@@ -683,13 +718,23 @@ module wfe_lane_frame
   end
 
   logic [4:0] pop_count;
-  logic       pop_all;
+  logic [K:0] pop_stop;
 
   always_comb begin
     pop_count = 5'(K);
     for (int i = K - 1; i >= 0; i--) begin
       if (!pop[i]) begin
         pop_count = 5'(i);
+      end
+    end
+  end
+
+  // leading pops, one-hot
+  always_comb begin
+    for (int i = 0; i <= K; i++) begin
+      pop_stop[i] = i == K || !pop[i];
+      for (int m = 0; m < i; m++) begin
+        pop_stop[i] = pop_stop[i] && pop[m];
       end
     end
   end
@@ -701,8 +746,8 @@ module wfe_lane_frame
 
   assign front_active = busy && !start_done && !waiting_rebuild && !start_unbounded
                      && front_left != '0;
-  assign front_found = front_active && pop_count < 5'(K) && have[pop_count[K_BITS-1:0]] && in_front[pop_count[K_BITS-1:0]];
-  assign front_exhausted = front_active && pop_count < 5'(K) && !in_front[pop_count[K_BITS-1:0]];
+  assign front_found = front_active && |(pop_stop[K-1:0] & have & in_front);
+  assign front_exhausted = front_active && |(pop_stop[K-1:0] & ~in_front);
   assign front_take = front_active ? pop_count : 5'd0;
 
   // back region and the fast path
@@ -757,7 +802,6 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] window_past_b;
   logic [ROW_BITS-1:0] window_past_floor;
   logic [4:0]          fast_start;
-  logic [4:0]          fast_end;
   logic [ROW_BITS-1:0] fast_s;
 
   // Window row i is e - RECENT + 1 + i. Its distances to b and to the floor
@@ -782,20 +826,39 @@ module wfe_lane_frame
     end
   end
 
-  // The start registers take the key at fast_start and the one before it.
-  // fast_start is at most FAST_ROWS, so these reads use one-hot selects
-  // over FAST_ROWS + 1 entries rather than a mux over the whole window.
+  // The start registers take the key at fast_start and the one before it,
+  // through one-hot selects over FAST_ROWS + 1 entries rather than a mux over
+  // the whole window. The one-hot is taken straight from the hits: the first
+  // row that hits, or without a hit the row after this cycle's last step.
+  // hit_below[i] is set when a row below row i hits, which also gives the
+  // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
+  logic [FAST_ROWS:0]  hit_below;
   logic [31:0]         fast_first_key;
   logic [31:0]         fast_before_key;
   logic                fast_before_at_least;
+
+  always_comb begin
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      hit_below[i] = 1'b0;
+      for (int m = 0; m < i; m++) begin
+        hit_below[i] = hit_below[i] || at_least[m];
+      end
+    end
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      fast_first[i] = at_least[i] && !hit_below[i];
+    end
+    fast_first[FAST_ROWS] = 1'b0;
+    for (int a = 0; a <= K; a++) begin
+      fast_first[RECENT + a] = fast_first[RECENT + a] || (!hit_below[FAST_ROWS] && advance_by[a]);
+    end
+  end
 
   always_comb begin
     fast_first_key = '0;
     fast_before_key = '0;
     fast_before_at_least = 1'b0;
     for (int i = 0; i <= FAST_ROWS; i++) begin
-      fast_first[i] = fast_start == 5'(i);
       fast_first_key = fast_first_key | ({32{fast_first[i]}} & window_key[i]);
     end
     for (int i = 0; i < FAST_ROWS; i++) begin
@@ -804,7 +867,6 @@ module wfe_lane_frame
     end
   end
 
-  assign fast_end = 5'(RECENT) - 5'd1 + advance;
   assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
 
   // Without a hit the search ends one row past the frame end (fast_s is
@@ -1015,15 +1077,19 @@ module wfe_lane_frame
   // while the start waits for the rebuild, or while the ring already holds
   // more than 16 rows past the frame end. Either way the held write delays
   // no result, and the rebuild runs at two rows a cycle instead of one.
+  logic rebuild_priority_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rebuild_priority <= 1'b0;
+      rebuild_priority_n <= 1'b1;
     end else begin
-      rebuild_priority <= need_rebuild || (waiting_rebuild && !rebuild_done)
-                       || (back_phase && mid_valid && !mid_ready && !middle_holds_start)
-                       || $signed(written_end - e) > $signed(ROW_BITS'(16));
+      rebuild_priority_n <= !(need_rebuild || (waiting_rebuild && !rebuild_done)
+                           || (back_phase && mid_valid && !mid_ready && !middle_holds_start)
+                           || $signed(written_end - e) > $signed(ROW_BITS'(16)));
     end
   end
+
+  assign rebuild_priority = !rebuild_priority_n;
 
   // the frame cannot grow past the lane's reach once the start is known
   // While the start waits among the recent rows it lies within RECENT rows of the
@@ -1054,7 +1120,6 @@ module wfe_lane_frame
   // and its compare with the start threshold is picked along with it from the
   // compares the search has already made.
   logic                start_moves;
-  logic                popping;
   logic [31:0]         popped_key;
   logic                popped_at_least;
   logic                prev_at_least;
@@ -1065,15 +1130,15 @@ module wfe_lane_frame
   always_comb begin
     popped_key = prev_key;
     popped_at_least = prev_at_least;
-    popping = front_active;
-    for (int i = 0; i < K; i++) begin
-      popping = popping && pop[i];
-      if (popping) begin
-        popped_key = front_key[i];
-        popped_at_least = front_at_least[i];
+    if (front_active && pop[0]) begin
+      popped_key = '0;
+      popped_at_least = 1'b0;
+      for (int i = 0; i < K; i++) begin
+        popped_key = popped_key | ({32{pop_stop[i + 1]}} & front_key[i]);
+        popped_at_least = popped_at_least || (pop_stop[i + 1] && front_at_least[i]);
       end
     end
-    if (fast_moves && fast_start == 5'd0) begin
+    if (fast_moves && fast_first[0]) begin
       popped_key = back_key;
       popped_at_least = back_at_least;
     end else if (fast_moves) begin
@@ -1158,13 +1223,15 @@ module wfe_lane_frame
 
   // front_left and floor_gap are formed for every outcome and then selected,
   // so that no subtraction waits for the late selects (fast, need_rebuild,
-  // swap, entering). A fast settle leaves b at the new start.
+  // swap, entering). A fast settle leaves b at the new start. While b and the
+  // floor stay, the pops come off the registers themselves, which hold b - s
+  // and the floor - s.
   logic [ROW_BITS-1:0] left_update;
   logic [ROW_BITS-1:0] gap_kept;
   logic [ROW_BITS-1:0] gap_entered;
 
   always_comb begin
-    left_update = b - s - ROW_BITS'(front_take);
+    left_update = front_left - ROW_BITS'(front_take);
     if (need_rebuild) begin
       left_update = e - s + 1'b1;
     end else if (swap) begin
@@ -1180,10 +1247,10 @@ module wfe_lane_frame
   end
 
   always_comb begin
-    gap_kept = floor_row - s - ROW_BITS'(front_take);
+    gap_kept = floor_gap - ROW_BITS'(front_take);
     gap_entered = row_floor - s - ROW_BITS'(front_take);
     if (fast) begin
-      gap_kept = floor_row - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
+      gap_kept = -(window_past_floor + ROW_BITS'(fast_start));
       gap_entered = row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
     end
   end
@@ -1403,7 +1470,7 @@ module wfe_lane_frame
       add_second[q] = add_valid[1] && add_slot[1] == ROW_BITS'(q);
     end
     for (int a = 0; a <= K; a++) begin
-      take_by[a] = front_take == 5'(a);
+      take_by[a] = front_active ? pop_stop[a] : a == 0;
     end
   end
 
@@ -1458,8 +1525,6 @@ module wfe_lane_frame
   logic                start_wide;
   logic [ROW_BITS-1:0] start_ahead;
   logic [1:0]          source;
-  logic [SUFFIX_BITS-1:0] suffix_out;
-  logic [K:0]          pop_stop;
   logic [SUFFIX_BITS-1:0] pop_suffix;
 
   always_ff @(posedge clk) begin
@@ -1483,21 +1548,16 @@ module wfe_lane_frame
   always_comb begin
     pop_suffix = '0;
     for (int i = 0; i <= K; i++) begin
-      pop_stop[i] = pop_count == 5'(i);
       pop_suffix = pop_suffix | ({SUFFIX_BITS{pop_stop[i]}} & front_suffix[i]);
     end
   end
 
   always_comb begin
     source = SOURCE_BACK;
-    suffix_out = pop_suffix;
     if (fast) begin
       source = SOURCE_FAST;
     end else if (front_found || start_front_hold) begin
       source = SOURCE_FRONT;
-      if (start_done) begin
-        suffix_out = held_suffix;
-      end
     end
     if (frame_empty) begin
       source = SOURCE_EMPTY;
@@ -1514,12 +1574,6 @@ module wfe_lane_frame
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (front_found) begin
-      held_suffix <= pop_suffix;
-    end
-  end
-
   // A row of the partition at the end with a key above Te was passed below
   // the floor, so the frame's true end lies behind it.
   assign end_cut = start_unbounded && !end_unbounded && (stepped || stepping) && last_above;
@@ -1527,33 +1581,87 @@ module wfe_lane_frame
   // a dropped row of the frame's key range at the start makes the result wide
   assign start_wide = !start_unbounded && (start_moves || prev_ok) && popped_at_least;
 
+  // finished-row port registers, inverted
+  logic                   done_valid_n;
+  logic [ROW_BITS-1:0]    done_row_n;
+  logic [31:0]            done_value_n;
+  logic [PART_BITS-1:0]   done_part_n;
+  logic                   done_lead_n;
+  logic [OFFSET_BITS-1:0] done_offset_n;
+  logic [1:0]             done_source_n;
+  logic                   done_middle_n;
+  logic [SUFFIX_BITS-1:0] done_suffix_n;
+  logic                   done_empty_n;
+  logic [POSITION_BITS-1:0] done_position_n;
+  logic                   done_error_n;
+  logic                   done_wide_n;
+  logic [FAST_ROWS-1:0]   done_fast_mask_n;
+  logic [31:0]            done_fast_value_n [RECENT];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_valid <= 1'b0;
+      done_valid_n <= 1'b1;
     end else begin
-      done_valid <= finishing;
+      done_valid_n <= !finishing;
+    end
+  end
+
+  // The suffix is taken when the start settles in the front stack, which can
+  // be cycles before the row finishes. The result reads it only for such rows
+  // and only in the cycle after the previous row finished, so the early write
+  // never meets a read.
+  always_ff @(posedge clk) begin
+    if (front_found) begin
+      done_suffix_n <= ~pop_suffix;
     end
   end
 
   always_ff @(posedge clk) begin
     if (finishing) begin
-      done_row <= c;
-      done_value <= value;
-      done_part <= part;
-      done_aggregate <= cfg.aggregate;
-      done_lead <= cfg.lead;
-      done_offset <= cfg.offset;
-      done_source <= source;
-      done_middle <= mid_valid || background_start;
-      done_suffix <= suffix_out;
-      done_empty <= frame_empty;
-      done_position <= position;
-      done_error <= index_error;
-      done_wide <= (end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide;
-      for (int i = 0; i < FAST_ROWS; i++) begin
-        done_fast_value[i] <= cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i];
-        done_fast_mask[i] <= 5'(i) >= fast_start && passed[i];
+      done_row_n <= ~c;
+      done_value_n <= ~value;
+      done_part_n <= ~part;
+      done_lead_n <= !cfg.lead;
+      done_offset_n <= ~cfg.offset;
+      done_source_n <= ~source;
+      done_middle_n <= !(mid_valid || background_start);
+      done_empty_n <= !frame_empty;
+      done_position_n <= ~position;
+      done_error_n <= !index_error;
+      done_wide_n <= !((end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide);
+      for (int i = 0; i < RECENT; i++) begin
+        done_fast_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
       end
+      for (int i = 0; i < FAST_ROWS; i++) begin
+        done_fast_mask_n[i] <= !(hit_below[i + 1] && passed[i]);
+      end
+    end
+  end
+
+  assign done_valid = !done_valid_n;
+  assign done_row = ~done_row_n;
+  assign done_value = ~done_value_n;
+  assign done_part = ~done_part_n;
+  assign done_lead = !done_lead_n;
+  assign done_offset = ~done_offset_n;
+  assign done_source = ~done_source_n;
+  assign done_middle = !done_middle_n;
+  assign done_suffix = ~done_suffix_n;
+  assign done_empty = !done_empty_n;
+  assign done_position = ~done_position_n;
+  assign done_error = !done_error_n;
+  assign done_wide = !done_wide_n;
+  assign done_fast_mask = ~done_fast_mask_n;
+
+  // The step group registers of the finishing cycle hold through the cycle in
+  // which the result reads the finished row, so the aggregate select comes
+  // from there. The group's rows are the ones stepped in that cycle, the last
+  // K of the fast path, and the lane passes them to the result from there too.
+  assign done_aggregate = group_aggregate;
+
+  always_comb begin
+    for (int i = 0; i < RECENT; i++) begin
+      done_fast_value[i] = ~done_fast_value_n[i];
     end
   end
 

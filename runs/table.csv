@@ -33,3 +33,4 @@ route-4,bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route st
 input-size-1,d36cba0,d36cba0,synthesis (flow lane synthesis and both units alone; unwired STA at SS),+448.3 in the input and +61.8 in the current row (+594.7 and +85.9 at dc5062d),0,not run,,not run,60209 per lane (input 3228 and current row 3268; 7618 and 5695 at 193c08a),7782 per lane without macros (input 641 and current row 479),,input_size_1.rst
 cts-4,bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-544.7 before repair (placement parasitics),-264.6,-125.5 (SS) before repair,,not run,324174 logic cells,,,cts_4.rst
 result-size-1,e3408e8,e3408e8,synthesis (flow lane synthesis; one lane; unwired STA of the lane at SS on 6714f00),-271.6 in the lane (-271.6 at dc5062d),-26.7 (-48.9 at dc5062d),not run,,not run,60016 per lane (66053 at dc5062d); result 12110; back aggregate 3695; front stack 4370,7716 per lane without macros at 6714f00 (8289 at dc5062d),,result_size_1.rst
+frame-size-2,1edf95d,1edf95d,synthesis (flow lane synthesis and frame unit alone; unwired STA at SS of the frame),+114.3 in the frame (+6.9 at dc5062d),0,not run,,not run,24743 (frame in the lane; 25755 at dc5062d),3209 (frame in the lane; 3304 at dc5062d),,frame_size_2.rst
