@@ -16,7 +16,7 @@ gives the figure that the three make together.
 Result
 ------
 
-Sign-off's lines, at ``193c08a`` (run ``so16``, the start of the round), at
+Sign-off's lines, at ``193c08a`` (the start of the round), at
 ``85061b6`` (input and current-row cuts merged) and at ``1b527ad`` (all
 three)::
 
