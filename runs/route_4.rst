@@ -225,15 +225,90 @@ DRT violations  16,400           14,013
 LVS shorts      674              537
 =============== ================ ================ ================
 
-Not finished and not run
-------------------------
+Where setup misses
+------------------
 
-``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``routing`` had
-given no verdict when this record was written, after more than two hours
-(``routing`` checks the die in tiles, and its seventeenth tile was being
-split further). The project's checks of a whole run (``frozen``,
-``rebuilt``, ``levels``, ``goals``, ``faults`` and ``record``) were not run,
-nor was ``make signoff`` as one command. There was no repair after the tree
-and no ECO on the routed database, so every timing and slew miss above is
-that of the tree as built. The next route should start from a tree with
-setup and hold repaired, built with the net names of ``d99c348``.
+Sign-off's own endpoint table of ``func`` at SS gives every failing
+endpoint with its start point. Of the 8,168, 7,134 lie in the four frame
+units, 7,748 are data pins and 419 are gate enables. By register group in
+the frame unit (all four lanes, worst start point of the group):
+
+=================== ========= ========== ========= =========================
+endpoint group      endpoints TNS        worst     worst start point
+=================== ========= ========== ========= =========================
+``window_value``    1,975     -189.1 ns  -195.4 ps ``end_threshold``
+``window_key``      1,346     -74.1 ns   -147.6 ps ``end_threshold``
+``front_suffix``    1,353     -59.6 ns   -125.0 ps front stack ``queue_read``
+``front_key``       929       -32.8 ns   -84.6 ps  front stack ``queue_read``
+``back_key``        128       -12.9 ns   -129.8 ps ``window_key``
+``prev_key``        128       -12.8 ns   -165.7 ps ``window_key``
+gate ``_68246_``    4 a copy  -2.1 ns    -562.7 ps ``rebuild_last``
+=================== ========= ========== ========= =========================
+
+So apart from the enables of the ``done_*`` gate and its copies (review row
+P18), the deepest misses are the end pointer's loop, from the threshold
+through the compares and pick to the 16-entry window's shift (doc/spec.rst,
+"Timing"), at up to 195 ps before any repair. The rest of the lane misses by
+less: 534 endpoints in the result units, 215 in the current-row units and
+under 140 in each other unit group.
+
+Second sign-off round
+---------------------
+
+The checks without a verdict ran again from the same checkout, beside other
+work, each group in its own folder::
+
+  signoff run signoff/wfe.toml -D variant=named --only clocks,sdc,constrained,exceptions -j 4
+  signoff run signoff/wfe.toml -D variant=named --only routing -j 4
+  signoff run signoff/wfe.toml -D variant=named --only frozen,levels,goals,faults,record,rebuilt -j 1
+
+``routing`` ran its 31 tiles one after another on 4 threads, at up to
+14 GB each, and failed::
+
+  FAIL  routing      4 of 32 items passed, 3989 s
+          fail rules/Lef58EolKeepOut/M2: 6120 in .../routing/violations.txt: clknet_0_u_lane0/lane_clk and u_lane0/u_frame/_26443_ at 106.291 83.268 um, ...
+          fail rules/Metal_Spacing/M3: 2073 in .../routing/violations.txt: VDD and cfg_data[225] at 278.073 122.826 um, ...
+          fail shorts 884 shorts: net92306 to u_lane0/u_result/u_middle_back/net83950 on M2 at 20.385 11.727 um, ...
+          pass opens 0 of 326275 signal nets open
+
+It counts 12,268 rule markers in 27 rules beside the 884 shorts, against the
+router's own 14,013. No signal net is open and none lies above M7. All of it
+is the residue of the stopped router, as in ``lvs`` and ``drc``, and
+``tb/pending`` lists it.
+
+The project checks need a whole run::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  ERROR goals        0 of 1 items passed, 0 s
+          error bench_rows_per_cycle: this run measured no figure bench_rows_per_cycle; it has none
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+          error run: the checks that ran gave no figure
+
+``goals`` reads the bench's rate figure and ``record`` compares a whole
+run's figures with ``runs/signoff.csv``, which does not exist yet, so
+neither can be judged from groups.
+
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` again gave no
+verdict before this record was written. Their group first ran the timing of
+all five mode and corner pairs one after another (about 12 minutes each),
+then the constraint audit of ``func`` at SS, whose first pass over the 922
+ports took 43 minutes and whose second pass reached 334 ports in the next
+hour. The audit of ``shift`` waits for it. At this rate the group needs about
+five hours at this size, so it has to start with the rest of a whole run.
+
+The planted-fault run of the scan shift simulation (``make scan-sim-bad``)
+on the ``named`` database failed as it must, with exactly the misses that
+its planting script expects::
+
+  the scan shift simulation failed on the bad design as expected
+
+Not run
+-------
+
+``make signoff`` has not run as one command. There was no repair after the
+tree and no ECO on the routed database, so every timing and slew miss above
+is that of the tree as built. The tree scripts with the fixed net names
+were run since, without repair (``cts-4``, ``runs/cts_4.rst``).
