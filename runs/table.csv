@@ -29,7 +29,7 @@ place-10,680b1dc,ff121ad (tree scripts of cd98770),clock tree (split gates) with
 place-11,ca4de31,bd98217,detailed placement with setup repair (deep enables keep their muxes),-30.0 after placement repair,-19.0,not run,,not run,323090 logic cells placed (check_vt),,51.7 (check_floorplan; fails the 51.5% limit),place_10.rst
 place-12,bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept before repair; setup repair not finished,-37.4 after placement repair; -544.7 after the tree before repair,-36.3 after placement repair; -265.1 after the tree,-122.8 (SS) after the tree before repair,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
 frame-size-1,676a5d8,2535194,synthesis (flow settings; frame unit alone; unwired STA at SS),+6.9 in the frame (+127.9 at 2535194),0,not run,,not run,26478 (frame; 36493 at 2535194),3341 (frame; 4174 at 2535194),,frame_size_1.rst
-route-4,bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route stopped after its second pass; no timing repair after the tree),-562.7 (sign-off func SS),-559.3,-125.4 (SS) and -86.7 (FF) (sign-off func and shift),0 (M2 37.3%),14013 (router); 537 LVS shorts; 190 sign-off DRC markers on 286 of 1428 windows,324174 logic cells (check_vt),,52.3 (check_utilization),route_4.rst
+route-4,bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route stopped after its second pass; no timing repair after the tree),-562.7 (sign-off func SS),-559.3,-125.4 (SS) and -86.7 (FF) (sign-off func and shift),0 (M2 37.3%),14013 (router); 12268 rule markers and 884 shorts (sign-off routing); 537 LVS shorts; 190 sign-off DRC markers on 286 of 1428 windows,324174 logic cells (check_vt),,52.3 (check_utilization),route_4.rst
 input-size-1,d36cba0,d36cba0,synthesis (flow lane synthesis and both units alone; unwired STA at SS),+448.3 in the input and +61.8 in the current row (+594.7 and +85.9 at dc5062d),0,not run,,not run,60209 per lane (input 3228 and current row 3268; 7618 and 5695 at 193c08a),7782 per lane without macros (input 641 and current row 479),,input_size_1.rst
 cts-4,bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-544.7 before repair (placement parasitics),-264.6,-125.5 (SS) before repair,,not run,324174 logic cells,,,cts_4.rst
 result-size-1,e3408e8,e3408e8,synthesis (flow lane synthesis; one lane; unwired STA of the lane at SS on 6714f00),-271.6 in the lane (-271.6 at dc5062d),-26.7 (-48.9 at dc5062d),not run,,not run,60016 per lane (66053 at dc5062d); result 12110; back aggregate 3695; front stack 4370,7716 per lane without macros at 6714f00 (8289 at dc5062d),,result_size_1.rst
