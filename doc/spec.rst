@@ -874,20 +874,23 @@ Once the lane's queues and operators were narrowed, the cells after
 a die of 869.4 by 173.88 um, on which ``place-7`` was made.
 
 At the RTL freeze (``4e8d0e6``, with the clock gates of synthesis) the cells
-after ``repair_design`` came to 38,828 um2 on the fast placement of run
-``clock-gates-1``, and the frame change of run ``rate-frames-1`` adds about
-4 x 38 = 152 um2, so we take 38,980 um2. The core must then hold
-2 x (38,980 + 29,213) = 136,386 um2. A die of 839.7 by 167.94 um (5.0:1, 622
-rows of 0.27 um) with a 2.16 um margin gives a core of 835.38 by 163.62 um,
-136,685 um2, at 49.9%. With a 20 um west end and an 8 um east end a slice is
-(835.38 - 28) / 4 = 201.85 um wide. After the macros and three 1.08 um
-back-to-back gaps each channel is (201.85 - 91.96 - 3.24) / 3 = 35.55 um, and
-the north band is 163.62 - 84.0 = 79.62 um.
+after ``repair_design`` came to 38,980 um2, and the die of 839.7 by 167.94 um
+held them at 49.9%. The runs up to ``route-4`` were made on that outline.
+
+The size rounds after the freeze (``runs/size_2.rst``) took the cells after
+``repair_design`` on CI's fast placement to 32,162 um2 (RTL of ``bb17089``),
+which left that die at 44.9%, so the outline followed them once more. The
+core must hold 2 x (32,162 + 29,213) = 122,750 um2. A die of 796.5 by 159.3 um
+(5.0:1, 590 rows of 0.27 um) with a 2.16 um margin gives a core of 792.18 by
+154.98 um, 122,772 um2, at 50.0%. With a 20 um west end and an 8 um east end a
+slice is (792.18 - 28) / 4 = 191.05 um wide. After the macros and three
+1.08 um back-to-back gaps each channel is (191.05 - 91.96 - 3.24) / 3 =
+31.95 um, and the north band is 154.98 - 84.0 = 70.98 um.
 
 The late change takes 3% of the block's height off the north edge,
-0.03 x 167.94 = 5.04 um. The macros, flush with the south edge, stay put, the
-north band shrinks to 74.58 um, and the same cells then fill
-50 / (1 - 5.04 / 163.62) = 51.6% of the core, which leaves 4.4 points below
+0.03 x 159.3 = 4.78 um. The macros, flush with the south edge, stay put, the
+north band shrinks to 66.20 um, and the same cells then fill
+50 / (1 - 4.78 / 154.98) = 51.6% of the core, which leaves 4.4 points below
 the 56% limit for the buffers and resizing that the smaller outline needs.
 
 Power grid and IR drop
