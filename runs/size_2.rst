@@ -73,6 +73,11 @@ one-row partitions from 4.000 to 2.288. The limit therefore needs a change
 of structure in the frame unit, whose windows, start keys and fast path hold
 most of its cells.
 
-Not run: placement of this RTL was started as ``place-13``, and no check
-beyond ``size`` ran on this synthesis here. The bench, coverage and mutant
-figures of the merged RTL come from CI (README).
+This RTL was also placed on the freeze outline (839.7 by 167.94 um) with
+timing-driven placement and no repair (``make place WFE_PLACE_REPAIR=0``, run
+``place-13``). Setup at SS after detailed placement was -260.3 ps, TNS
+-307.4 ns, the worst endpoints in lane 2's start window refill
+(``front_fetch``), before any repair. That outline is no longer the block's
+(specification, "Floorplan"), and no check beyond ``size`` ran on this
+synthesis here. The bench, coverage and mutant figures of the merged RTL come
+from CI (README).
