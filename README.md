@@ -11,16 +11,16 @@ OpenROAD-flow-scripts and our own Tcl hooks.
 
 ![Routed layout of the base outline](runs/wfe_routed.png)
 
-Signal routing on M2 to M7 of the current outline, 839.7 x 167.94 um, with
+Signal routing on M2 to M7 of the freeze outline, 839.7 x 167.94 um, with
 the six macros of each lane along the south edge and lane 0 at the west (run
 `route-4`: RTL `bfba367`, flow `7f4d5a4`; drawn by `make picture` from its
 final database).
 
 ![Placed layout of place-12](runs/wfe_placed.png)
 
-Cell density of the placed design on the current outline, 839.7 x 167.94 um
-(run `place-12`: RTL `bfba367`; drawn by `make picture PICTURE_KIND=placed`
-from its placed database).
+Cell density of the placed design on the freeze outline (run `place-12`: RTL
+`bfba367`; drawn by `make picture PICTURE_KIND=placed` from its placed
+database).
 
 ## Status
 
@@ -31,96 +31,76 @@ bench run `rate_partitions`, now part of `rates` (`runs/rate_partitions_1.rst`,
 `runs/rate_partitions_2.rst`), the end pointer for the failing bench run
 `floor_repeats` (`runs/floor_repeats_1.rst`), the end pointer and write
 limit of an UNBOUNDED start for review row P21
-(`runs/unbounded_floor_1.rst`), and the start window and background rebuild
+(`runs/unbounded_floor_1.rst`), the start window and background rebuild
 for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`), and
-the frame unit's windows for the size report (`runs/frame_size_1.rst`). The
-outline was derived from the cell area at the freeze (specification, "Floorplan"): die
-839.7 x 167.94 um, 49.9% utilization in CI at the freeze and 50.7% after
-the rebuild change.
+every lane unit for the size report (`runs/frame_size_1.rst`,
+`runs/input_size_1.rst`, `runs/result_size_1.rst`, `runs/frame_size_2.rst`,
+`runs/size_2.rst`). Each size change kept every bench figure, rates and
+cycle counts, except that results now leave the result unit one cycle
+earlier.
 
-The flow has reached a GDS of the current outline (`route-4`,
-`runs/route_4.rst`): the tree of `place-12` (RTL `bfba367`) routed with no
-timing repair after the tree, and the detailed router stopped after its
-second pass with 14,013 violations. Sign-off judged its final database and
-GDS in groups, in both modes and at both corners; its lines are in the run
-record, and the figures below that name `route-4` come from it. Five checks
-(`clocks`, `sdc`, `constrained`, `exceptions`, `routing`) had no verdict yet
-when these figures were taken. The RTL has
-changed since `bfba367` (the start window and background rebuild for
-`rate_misses`, and the frame unit's size cuts), so this GDS is of an older
-RTL than main's. The first GDS, of the RTL of `83f120b` on the first outline,
-is `route-2` (`runs/route_2.rst`, `runs/signoff_route_2.rst`).
+The size rounds took sign-off's count from 239,183 cells at `193c08a` to
+188,603 at `1b527ad` (buffers and ties aside; one lane from 66,059 to 52,506
+cells in the flow's lane synthesis). That is still over the limit of 150,000
+and the ceiling of 100,000, and it is the main open item: the frame unit now
+holds almost half of every lane, and shallower windows or fewer queue entries
+were measured and lose rate (`runs/size_2.rst`). The cell area fell with it,
+so the outline was derived again from CI's placed cell area (specification,
+"Floorplan"): die 796.5 x 159.3 um, 5.0:1, at 50.0%. The freeze outline was
+839.7 x 167.94 um, and every layout run so far, `route-4` included, was made
+on it. No layout of the new outline exists yet.
 
-Placement met its goal at `bfba367`: setup at SS after placement
-repair is -37.4 ps at `bfba367` (`place-12`) and -52.8 ps at `680b1dc`
-(`place-10`), against -55 ps (`runs/place_10.rst`).
+The flow has reached a GDS (`route-4`, `runs/route_4.rst`): the tree of
+`place-12` (RTL `bfba367`) routed with no timing repair after the tree, and
+the detailed router stopped after its second pass with 14,013 violations.
+Sign-off judged its final database and GDS in groups, in both modes and at
+both corners, and the figures below that name `route-4` come from it.
+`routing` fails on the router's residue (884 shorts and 12,268 rule
+markers, no open net). `clocks`, `sdc`, `constrained` and `exceptions` have
+no verdict on `route-4`: their constraint audit walks the 922 ports twice at
+about seven ports a minute on this database, some five hours for both modes,
+and was still running when these figures were taken. `sdc`, `constrained`
+and `exceptions` pass in CI on the placed design before the tree (`signoff
+run --early`, about five minutes). `goals` and `record` need a whole run. The GDS is of an older RTL than main's.
 
-The clock gates of synthesis were the largest timing miss after the tree
-(review rows P18, P19 and P22). From `cd98770` on, the tree stage splits
-every gate behind a lane gate into copies of at most 24 registers within
-40 um that drive their registers directly, and delays each lane to the
-latest lane's mean. On the placement of `place-8` this took the tree's setup
-from -358.3 to -272.2 ps and hold from -304.5 to -129.6 ps before repair, and
-the port registers to within 34.2 ps (SS) and 24.7 ps (FF) of the mean,
-against 55.6 ps (`cts-3`, `runs/cts_3.rst`). On `place-10` the tree gave
--247.8 ps setup and -126.4 ps hold before repair, and on `place-12` -544.7 ps
-and -122.8 ps. The worst setup endpoints are now the enables of deep enable
-groups, whose paths are longer than the period; on `place-12` the worst is
-the frame unit's `finishing`, the enable of its `done_*` registers, which is
-not among the groups that can keep their muxes. Repair after the tree is slow at this size: setup repair on
-`place-10` reached -76.4 ps after 770 iterations in about two hours, and hold
-repair on the tree of `cts-3` stalled at -59.1 ps on one scan input (review
-row P16). Neither ran to its end, so there is no repaired tree. Keeping the
-twenty deepest enable groups' muxes (`WFE_UNGATE_DEEP_ENABLES=1`) gave
--30.0 ps at placement (`place-11`) but 51.7% of the core, past the floorplan
-check's 51.5%, so it stays off until the outline is derived again.
+Setup after the tree is the largest timing miss. On `route-4`, 7,134 of the
+8,168 failing endpoints at SS lie in the frame units, the worst by 562.7 ps
+at the enables of the gate of the finished-row registers (review row P18),
+and next the end pointer's window shift at up to 195 ps, before any repair.
+Repair after the tree is slow at this size: setup repair on `place-10`
+reached -76.4 ps after 770 iterations in about two hours, and hold repair on
+the tree of `cts-3` stalled at -59.1 ps on one scan input (review row P16).
+Neither ran to its end, so there is no repaired tree. Keeping the twenty
+deepest enable groups' muxes (`WFE_UNGATE_DEEP_ENABLES=1`) gave -30.0 ps at
+placement (`place-11`) on more area. The tree stage with the fixed names of
+the split gates' clock nets (review row P23) was run on `place-12`'s
+placement without repair (`cts-4`, `runs/cts_4.rst`), and no net there
+shares an instance's name.
 
 The timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
 is written and has been run end to end only on the flow's small example
 design (`runs/eco_trial.rst`), not on the block.
 
-The RTL passes every run of its testbench but the listed `rate_misses`, the
-throughput segments of `rates` and `floor_repeats` included. That run, written for the mutants,
-stopped every lane on a frame that ends more than a ring behind the current
-row (`520 PRECEDING AND 505 PRECEDING` on keys with repeats), and the end
-pointer now passes rows below the floor without a key compare
-(`runs/floor_repeats_1.rst`, review row P20). An UNBOUNDED start with a
-PRECEDING end gave wrong results without a flag once the input ran ahead, and
-whenever the end lay more than a ring behind (review row P21). From
-`0fafd85` on the input keeps the rows that the end window has not read, and
-an end more than a ring behind is raised to the row below the floor, with the
-result flagged wide (`runs/unbounded_floor_1.rst`). `floor_repeats` covers
-both. On `d232049` sign-off's coverage passed with 100% of lines and 99.8% of
-branches, and its mutant check caught 28 of 30 mutants (93.3%, 18 of 20 in
-the control group).
-
-From `bf792c6` on, the bench run `rate_misses` holds the rate segments that
-still miss 2.6 rows per cycle (frames of about 512 rows that reach ahead of
-the current row, and frames that end below the floor). It checks every result
+The RTL passes every run of its testbench but the listed `rate_misses`. That
+run holds the rate segments that miss 2.6 rows per cycle: frames of about
+512 rows that reach ahead of the current row, frames that end below the
+floor, and 448 PRECEDING on the 448/56 key pattern over 2,016 rows, where the
+start passes 8 rows for one row, more than the 4 keys compared per cycle
+(`runs/rate_sliding_1.rst`, `runs/mutants_2.rst`). It checks every result
 and fails on the rates, and `tb/pending` lists it. While it fails, sign-off's
-coverage and mutant checks do not run at all, because both need every run to
-pass (`runs/rate_sliding_1.rst`). So CI judges coverage and mutants on a copy
-of the checkout whose bench leaves that run out and whose pending list drops
-the rows that excuse it, and `tb/pending` lists both checks for the full
-bench. On that copy at `bfaeb91` coverage passed and the mutant check caught
-28 of 30 and 18 of 20.
-
-The main open item is the block's size. Narrowing the lane
-(`runs/lane_size_1.rst`) and clock gates inferred in synthesis
-(`runs/clock_gates_1.rst`) took sign-off's count from 349,980 to 268,967
-cells, buffers and ties aside, and the throughput work since brought it to
-278,420 at `bfba367`. One-hot selects in place of computed indices in the
-frame unit's windows, and suffixes kept at the 41 bits that the result reads,
-took the frame unit from 36,493 to 26,478 cells and the whole design to about
-239,200 at `193c08a` (sign-off prints 2.3918e+05; `runs/frame_size_1.rst`).
-That is still far over the limit of 150,000 and the ceiling of 100,000. The
-rest sits in the windows, queues and stage registers held in flip-flops, and
-only a lane rework that moves them into memories closes it. The block is one
-flat level, so there is no hierarchy to time flat.
+coverage and mutant checks do not run, because both need every run to pass.
+So CI judges them on a copy of the checkout whose bench leaves that run out
+and whose pending list drops the rows that excuse it, and `tb/pending` lists
+both checks for the full bench. A new segment of the `frames` run catches a
+second rebuilt segment's wrong end (`runs/mutants_2.rst`), and three
+survivors of earlier draws are argued there: one costs only rate, two are
+judged equivalent from the RTL. The block is one flat level, so there is no
+hierarchy to time flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
 tool's own lines, and `runs/table.csv` gives each run's RTL and flow
-commits. Bench figures are from commit `d601db4`. Figures that rest
+commits. Bench figures were measured at `d601db4` and are the same at
+`bb17089`, after the size rounds (CI on a clean clone). Figures that rest
 on the SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | run |
@@ -132,17 +112,18 @@ on the SRAM macros' typical-only views are estimates.
 | frames of 512 rows | 2.6 | 3.862 and 3.857 | bench `rates` at d601db4 (0.987 and 0.986 at 37e7c6f) |
 | one- and two-row partitions | 2.6 | 4.000 | bench `rates` at d601db4 |
 | 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.700 | bench `rates` at d601db4 (2.681 at 31cd92e, 2.319 at 4e8d0e6) |
-| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6) |
+| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 over 1,512 rows; 2.484 and 2.458 over 2,016 rows, where the start passes 8 rows for one row, **missed** | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6); the longer segments in `rate_misses` at 1020a86, listed in `tb/pending` |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.826 to 1.249, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
 | frames ending below the floor, keys repeating | 2.6 | 1.128, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
-| cells (ceiling) | 100,000 | about 239,200 in the synthesised netlist at `193c08a`, buffers and ties aside, **missed**; 324,174 logic cells in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 2.3918e+05; at most 150,000; 278,420 at `bfba367`, 268,967 at 90e676d, 349,980 at 83f120b); `check_vt` on `route-4` |
+| cells (ceiling) | 100,000 | 188,603 in the synthesised netlist at `1b527ad`, buffers and ties aside, **missed**; 324,174 logic cells in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.886e+05; at most 150,000; 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/size_2.rst`; `check_vt` on `route-4` |
+| setup at SS, placed, before repair | | -260.3 ps, TNS -307.4 ns (the frame unit's start window refill) | `place-13` (RTL `1b527ad`, freeze outline, `runs/size_2.rst`) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
 | setup at SS, after the tree | 0 at sign-off | -544.7 ps before repair on `place-12` and -247.8 ps on `place-10` (the deep enables of the frame unit's gates), -76.4 ps when setup repair on `place-10` was stopped, **missed** | `place-12` and `place-10` with the split gates, placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
 | hold at SS and FF, after the tree | 0 | -126.4 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `place-10` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -562.7 ps, TNS -559.3 ns (8,168 endpoints), no repair after the tree, **missed**; -55.5 ps at TT; FF and shift pass | sign-off `slack` on `route-4` (func, SS); -404.5 ps on `route-2` |
 | hold at SS and FF, routed | 0 ps | -125.4 ps (SS), -86.7 ps (FF) at the `in*` skid registers, no repair, **missed** | sign-off `slack` on `route-4`, func and shift alike |
 | SLVT share of cells | 32% at most | 16.60% | `check_vt` on `route-4`'s final database (16.83% on `place-12`) |
-| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 52.3% after the tree and routing; 51.2% placed | `check_utilization` on `route-4`; `check_floorplan` on `place-12`, outline 839.7 x 167.94 um |
+| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 50.0% derived for the outline 796.5 x 159.3 um from CI's placed cell area at `bb17089`; 52.3% after the tree and routing of `route-4` on the freeze outline | specification, "Floorplan"; `check_utilization` on `route-4` |
 | port registers' clock arrival, each lane | within 56 ps of the mean | 26.0 ps (SS) and 16.8 ps (FF) worst, routed parasitics; every SRAM clock pin within its limit | `clock_report.tcl` on `route-4`, one corner a session (34.2 and 24.7 ps on `cts-3`) |
 | clock insertion at the registers | | 765.4 ps (SS) and 497.6 ps (FF) mean, spread 67.0 and 55.7 ps | `route-4` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
@@ -158,7 +139,9 @@ on the SRAM macros' typical-only views are estimates.
 | LVS (sign-off, connectivity only in this kit) | no short or open | 537 shorts, **missed** | sign-off on `route-4` (674 on `route-2`) |
 | DRC (sign-off, 286 of 1,428 windows) | no violation | 190 markers in 9 rules, **missed** | sign-off on `route-4` |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin file | LEF abstract, netlists, SPEF and Liberty for the slow and fast corners (one corner a session), pin file and SDC; the GDS copy not made | `make views` on `route-2` (`runs/views_route_2.rst`) |
-| routing rules, clocks, constraint audit (sign-off `routing`, `clocks`, `sdc`, `constrained`, `exceptions`) | pass | no verdict yet | still running on `route-4` when these figures were taken |
+| routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
+| clocks, constraint audit (sign-off `clocks`, `sdc`, `constrained`, `exceptions`) | pass | no verdict on `route-4` (the audit needs about five hours on it); `sdc`, `constrained` and `exceptions` pass before the tree | sign-off on `route-4`, still running; `signoff run --early` in CI |
+| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `bb17089` |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
 four cores. A clean clone at `193c08a` passed all five parts in about 27 min
