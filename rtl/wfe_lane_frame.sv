@@ -1616,8 +1616,13 @@ module wfe_lane_frame
     end
   end
 
+  // These fields are written in every cycle that holds a row, not only as it
+  // finishes. finishing settles at the end of both pointer loops, too late
+  // for a clock gate's enable. The result reads the fields only while
+  // done_valid is set, in the cycle after the row finished, and the writes
+  // of that cycle land after its read, so no read sees an extra write.
   always_ff @(posedge clk) begin
-    if (finishing) begin
+    if (busy) begin
       done_row_n <= ~c;
       done_value_n <= ~value;
       done_part_n <= ~part;
