@@ -342,10 +342,16 @@ fixed.
        (``WFE_UNGATE_DEEP_ENABLES``) until the outline is derived again.
        On the split tree of ``place-12`` the worst miss is a group outside
        the twenty, the frame's ``done_*`` registers behind ``finishing``
-       (-544.7 ps before repair), so the list needs another pass before the
-       option is used.
+       (-544.7 ps before repair, -562.7 ps in ``route-4``), so the list needs
+       another pass before the option is used. Fixed in the RTL for that
+       group: the result reads it only in the cycle after a row finishes, so
+       it is now written in every cycle that holds a row, and its gate's
+       enable is the ``busy`` register. In the frame unit synthesised alone
+       and timed unwired at SS, that enable arrives at 108.3 ps instead of
+       673.3 ps. Not yet placed or routed.
      - The tree of ``place-8`` (``runs/place_8.rst``); ``place-9`` for the
-       fix; ``place-12`` (``runs/place_10.rst``).
+       fix; ``place-12`` (``runs/place_10.rst``); ``done-enable-1``
+       (``runs/done_enable_1.rst``) for the ``done_*`` group.
    * - P19
      - ``place-8``: after the tree the lane configuration's registers, behind
        gates of synthesis on the free clock, are clocked about 260 ps ahead

@@ -465,14 +465,26 @@ out:
   The rebuild's entries go straight into the start window.
 
 The frame unit hands each finished row to the result pipeline in its
-finished-row register. The suffix field of that register is written when the
-start settles in the front stack, which can be cycles before the row
-finishes, because the result reads the suffix only for such rows and only in
-the cycle after the previous row finished. The register keeps the fast-path
-values of the 8 recent rows only. The other 4 fast-path rows are the ones
-stepped in the finishing cycle, so their values and the aggregate select come
-from the step group registers, which still hold them in the cycle in which
-the result reads the row.
+finished-row register. ``done_valid`` is set for exactly the cycle after a row
+finishes, and the result reads the register only in that cycle. Its fields
+other than the suffix are therefore written in every cycle in which a row is
+in the stage, not only as the row finishes, and their clock gate is enabled
+by the stage's ``busy`` register. The finishing condition settles only at the end of both pointer
+loops, too late for a gate's enable, which is timed against the gate's own
+earlier clock. A write in the cycle of a read takes effect at the edge at
+which the result captures the old value, so no read sees it. For example,
+when rows finish in cycles 10 and 12 and the second enters in cycle 10, the
+register is written at the ends of cycles 10, 11 and 12, and the result reads
+it in cycles 11 and 13, each time with the values written as the row
+finished.
+
+The suffix field is written when the start settles in the front stack, which
+can be cycles before the row finishes, because the result reads the suffix
+only for such rows and only in the cycle after the previous row finished. The
+register keeps the fast-path values of the 8 recent rows only. The other 4
+fast-path rows are the ones stepped in the finishing cycle, so their values
+and the aggregate select come from the step group registers, which still hold
+them in the cycle in which the result reads the row.
 
 Every register that drives a port of the frame unit holds the inverted value
 and drives the port through an inverter in the RTL. ASAP7 flip-flops have

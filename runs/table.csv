@@ -35,3 +35,4 @@ cts-4,bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-5
 result-size-1,e3408e8,e3408e8,synthesis (flow lane synthesis; one lane; unwired STA of the lane at SS on 6714f00),-271.6 in the lane (-271.6 at dc5062d),-26.7 (-48.9 at dc5062d),not run,,not run,60016 per lane (66053 at dc5062d); result 12110; back aggregate 3695; front stack 4370,7716 per lane without macros at 6714f00 (8289 at dc5062d),,result_size_1.rst
 frame-size-2,1edf95d,1edf95d,synthesis (flow lane synthesis and frame unit alone; unwired STA at SS of the frame),+114.3 in the frame (+6.9 at dc5062d),0,not run,,not run,24743 (frame in the lane; 25755 at dc5062d),3209 (frame in the lane; 3304 at dc5062d),,frame_size_2.rst
 size-2,1b527ad,1b527ad,synthesis (whole design; sign-off size),,,,,,188603 logic cells (sign-off size; 239183 at 193c08a),,,size_2.rst
+done-enable-1,913d8ec,913d8ec,synthesis (frame unit alone; unwired STA at SS of the frame),+54.4 in the frame (+114.3 at e9d742e); finished-row gate enable +905.5 (+350.4 at e9d742e),0,not run,,not run,24937 (frame alone; 25018 at e9d742e),3215.5 (frame alone; 3224.7 at e9d742e),,done_enable_1.rst
