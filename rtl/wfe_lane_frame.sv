@@ -1616,11 +1616,10 @@ module wfe_lane_frame
     end
   end
 
-  // These fields are written in every cycle that holds a row, not only as it
-  // finishes. finishing settles at the end of both pointer loops, too late
-  // for a clock gate's enable. The result reads the fields only while
-  // done_valid is set, in the cycle after the row finished, and the writes
-  // of that cycle land after its read, so no read sees an extra write.
+  // Written in every busy cycle, because finishing settles at the end of
+  // both pointer loops, too late for a clock gate's enable. The result reads
+  // these only while done_valid is set, and a write in that cycle lands at
+  // the edge where the result takes the old value.
   always_ff @(posedge clk) begin
     if (busy) begin
       done_row_n <= ~c;
