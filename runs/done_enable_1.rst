@@ -112,6 +112,9 @@ print. Eleven runs passed, and ``rate_misses`` failed as it is listed::
     OPEN  bench        15 of 16 items passed, 71 s
     figures: bench_rows_per_cycle=3.633
 
+The comment above these registers was shortened afterwards (``b90f361``),
+with no change of logic, and the bench gave the same logs again there.
+
 To see that the bench observes these registers, a copy with the enable
 ``busy && done_valid_n`` (no write in a cycle that is read) was run once and
 not committed. A row that finishes in the cycle after another then leaves
@@ -122,7 +125,20 @@ with the fields of the one before, and every run failed at its second row::
 
 Coverage and mutants need every run to pass, so they ran on the copy that CI
 makes, whose bench leaves out ``rate_misses``, on the RTL of ``913d8ec``.
-COVERAGE_AND_MUTANTS
+The coverage check gave 100% of lines (1,291 of 1,291) and 99.825% of
+branches (572 of 573, the missed one in the reset synchroniser). The mutant
+check caught 28 of 30 mutants (1 other proved equivalent) and all 20 of the
+control group (1 other proved equivalent). One control mutant inverted the
+new enable (``busy`` inverted in ``if (busy)``), and the workload run caught
+it. The two survivors lie in logic that this run did not change (``s - b``
+in the background rebuild's start test, and the reset of the second
+segment's ready flag)::
+
+    PASS  coverage     3 of 3 items passed, 211 s
+    PASS  bench        15 of 15 items passed, 208 s
+    PASS  mutants      2 of 2 items passed, 1042 s
+    note: survivor 21 (all): rtl/wfe_lane_frame.sv:1010: u_lane2.u_frame.s[0] inverted in 's - b', ...
+    note: survivor 30 (all): rtl/wfe_lane_frame.sv:1038: bit 0 of a constant inverted in 'if (rst || partition_reset) begin', ...
 
 Not run or not checked
 ----------------------
