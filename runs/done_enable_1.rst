@@ -3,7 +3,7 @@ Finished-row registers behind a shallow gate enable
 
 In ``route-4`` the worst setup path at SS ends at the enable of the frame
 unit's clock gate ``_68246_`` and its split copies, -562.7 ps before any
-repair, from ``rebuild_last`` (runs/route_4.rst, "Where setup misses"). The
+repair, from ``rebuild_last`` (run record route-4, "Where setup misses"). The
 gate clocks the finished-row registers ``done_*_n``, which were written
 ``if (finishing)``. ``finishing`` is ``busy && end_ready && start_ready &&
 done_ready``, and ``end_ready`` and ``start_ready`` come from the settle
