@@ -1616,8 +1616,12 @@ module wfe_lane_frame
     end
   end
 
+  // Written in every busy cycle, because finishing settles at the end of
+  // both pointer loops, too late for a clock gate's enable. The result reads
+  // these only while done_valid is set, and a write in that cycle lands at
+  // the edge where the result takes the old value.
   always_ff @(posedge clk) begin
-    if (finishing) begin
+    if (busy) begin
       done_row_n <= ~c;
       done_value_n <= ~value;
       done_part_n <= ~part;
