@@ -18,7 +18,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 # which dffunmap puts back ahead of the gating.
 set ::wfe_ungated {
   back_key prev_key mid_end second_end first start_threshold end_threshold
-  window_key done_suffix_n done_fast_mask_n done_fast_value_n
+  window_key done_suffix_n
   word_row high_row back_last
   row_first row_floor row_config
   first_index_inverted
