@@ -55,13 +55,21 @@ module wfe_lane_config
     end
   end
 
+  // The slots hold the inverted set and drive their ports through an
+  // inverter, which cancels the flip-flop's own inverted output. The hop
+  // register's output then feeds them without an inverter.
+  config_t slot_inverted [2];
+
   always_ff @(posedge clk) begin
     if (take && (loaded ? newest : 1'b1)) begin
-      slot_config[0] <= cfg_out_data;
+      slot_inverted[0] <= ~cfg_out_data;
     end
     if (take && loaded && !newest) begin
-      slot_config[1] <= cfg_out_data;
+      slot_inverted[1] <= ~cfg_out_data;
     end
   end
+
+  assign slot_config[0] = ~slot_inverted[0];
+  assign slot_config[1] = ~slot_inverted[1];
 
 endmodule
