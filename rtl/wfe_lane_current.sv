@@ -199,29 +199,56 @@ module wfe_lane_current
     end
   end
 
+  // The row record is held inverted and inverted back at the ports. The
+  // library's flip-flops have only an inverted output, so a record stored
+  // true would take an inverter per port bit, which synthesis cannot merge
+  // into the frame unit's logic across the boundary. The floor stays true,
+  // because its subtraction grew by more than the inverters it saved.
+  logic [POSITION_BITS-1:0] row_position_inverted;
+  logic                row_error_inverted;
+  logic [ROW_BITS-1:0] row_number_inverted;
+  logic [31:0]         row_value_inverted;
+  logic [33:0]         row_start_threshold_inverted;
+  logic [33:0]         row_end_threshold_inverted;
+  logic [ROW_BITS-1:0] row_first_inverted;
+  logic [PART_BITS-1:0] row_part_inverted;
+  logic                row_new_partition_inverted;
+  config_t             row_config_inverted;
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      row_position <= head_first ? '0 : next_position;
-      row_error <= check_error;
-      row_number <= head_number;
-      row_value <= head_value;
-      row_start_threshold <= key_wide + start_offset;
-      row_end_threshold <= key_wide + end_offset;
+      row_position_inverted <= ~(head_first ? '0 : next_position);
+      row_error_inverted <= !check_error;
+      row_number_inverted <= ~head_number;
+      row_value_inverted <= ~head_value;
+      row_start_threshold_inverted <= ~(key_wide + start_offset);
+      row_end_threshold_inverted <= ~(key_wide + end_offset);
       row_floor <= (head_number + 1'b1 | ROW_BITS'(1)) - ROW_BITS'(RING_ROWS - 1);
-      row_part <= head_in_next ? part_next : part_index;
-      row_new_partition <= head_first;
-      row_config <= head_config;
+      row_part_inverted <= ~(head_in_next ? part_next : part_index);
+      row_new_partition_inverted <= !head_first;
+      row_config_inverted <= ~head_config;
       // the end offset is used up in the end threshold
-      row_config.end_offset <= '0;
+      row_config_inverted.end_offset <= '1;
     end
   end
 
   // the partition's first row is the head's number when that row leaves
   always_ff @(posedge clk) begin
     if (queue_pop && head_first) begin
-      row_first <= head_number;
+      row_first_inverted <= ~head_number;
     end
   end
+
+  assign row_position = ~row_position_inverted;
+  assign row_error = !row_error_inverted;
+  assign row_number = ~row_number_inverted;
+  assign row_value = ~row_value_inverted;
+  assign row_start_threshold = ~row_start_threshold_inverted;
+  assign row_end_threshold = ~row_end_threshold_inverted;
+  assign row_first = ~row_first_inverted;
+  assign row_part = ~row_part_inverted;
+  assign row_new_partition = !row_new_partition_inverted;
+  assign row_config = ~row_config_inverted;
 
   assign idle = !row_valid && queue_count == 4'd0 && !read_back && read_row == written_end;
 
