@@ -158,15 +158,21 @@ module wfe_back_aggregate
 
   // With a second middle segment the middle value covers both segments and
   // the second value the second alone. A swap makes it the middle value.
+  // The middle value is held inverted, so its port bits come straight from
+  // the flip-flops' inverted outputs. The back value feeds the accumulator's
+  // boundary as well as its port and stays true.
   logic [55:0] second_value;
+  logic [55:0] middle_inverted;
 
   always_ff @(posedge clk) begin
     if (total_valid && total_move) begin
-      middle_value <= total_merge ? combined : back_value;
+      middle_inverted <= ~(total_merge ? combined : back_value);
     end else if (total_valid && total_shift) begin
-      middle_value <= second_value;
+      middle_inverted <= ~second_value;
     end
   end
+
+  assign middle_value = ~middle_inverted;
 
   always_ff @(posedge clk) begin
     if (total_valid && total_move) begin
