@@ -150,17 +150,21 @@ module wfe_back_aggregate
   // The values take no reset, so they can sit behind a clock gate. Every
   // partition's first group restarts the back region, and the middle value
   // is read only after a move has written it.
+  // The back value is held inverted, so the flip-flops' outputs give the
+  // true value to the port and to the accumulator without an inverter.
+  logic [55:0] back_inverted;
+
   always_ff @(posedge clk) begin
     if (total_valid) begin
-      back_value <= fixed ? fixed_value : combined;
+      back_inverted <= ~(fixed ? fixed_value : combined);
     end
   end
 
+  assign back_value = ~back_inverted;
+
   // With a second middle segment the middle value covers both segments and
   // the second value the second alone. A swap makes it the middle value.
-  // The middle value is held inverted, so its port bits come straight from
-  // the flip-flops' inverted outputs. The back value feeds the accumulator's
-  // boundary as well as its port and stays true.
+  // The middle value is held inverted for the same reason.
   logic [55:0] second_value;
   logic [55:0] middle_inverted;
 
