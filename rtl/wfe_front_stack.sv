@@ -292,13 +292,19 @@ module wfe_front_stack
     end
   end
 
+  // The head row is held inverted, so the entry row and the address leave
+  // from the flip-flops' inverted outputs without an inverter.
+  logic [ROW_BITS-1:0] head_row_inverted;
+
   always_ff @(posedge clk) begin
     if (start) begin
-      head_row <= {last_row[ROW_BITS-1:1], 1'b0};
+      head_row_inverted <= ~{last_row[ROW_BITS-1:1], 1'b0};
     end else if (write) begin
-      head_row <= head_row - ROW_BITS'(2);
+      head_row_inverted <= head_row_inverted + ROW_BITS'(2);
     end
   end
+
+  assign head_row = ~head_row_inverted;
 
   assign entry_valid = write;
   assign entry_row = head_row;
