@@ -145,24 +145,30 @@ module wfe_lane_input
   end
 
   // boundary queue
+  // Free entries are marked by a set bit, so the valid bits leave from the
+  // flip-flops' inverted outputs without an inverter.
+  logic [PARTITIONS-1:0] part_free;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       part_tail <= '0;
       part_head <= '0;
       part_current <= '0;
-      part_valid <= '0;
+      part_free <= '1;
     end else begin
       if (accept && new_partition) begin
         part_tail <= part_tail + 1'b1;
         part_current <= part_tail;
-        part_valid[part_tail] <= 1'b1;
+        part_free[part_tail] <= 1'b0;
       end
       if (part_release) begin
         part_head <= part_head + 1'b1;
-        part_valid[part_head] <= 1'b0;
+        part_free[part_head] <= 1'b1;
       end
     end
   end
+
+  assign part_valid = ~part_free;
 
   // Only the partition that is still taking rows can have its end unknown,
   // and start_pending tells whether its last row has come.
