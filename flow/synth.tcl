@@ -19,7 +19,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set ::wfe_ungated {
   back_key prev_key mid_end second_end first start_threshold end_threshold
   window_key done_suffix_n done_fast_mask_n done_fast_value_n
-  word_row high_row back_last
+  word_row_inverted high_row back_last
   row_first_inverted row_floor row_config_inverted
   first_index_inverted
 }

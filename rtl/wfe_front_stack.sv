@@ -78,18 +78,24 @@ module wfe_front_stack
 
   logic first_issue;
 
+  // The word row is held inverted, so the read address leaves from the
+  // flip-flops' inverted outputs without an inverter.
+  logic [ROW_BITS-1:0] word_row_inverted;
+
   always_ff @(posedge clk) begin
     if (start) begin
       low_row <= first_row;
       high_row <= last_row;
-      word_row <= {last_row[ROW_BITS-1:1], 1'b0};
+      word_row_inverted <= ~{last_row[ROW_BITS-1:1], 1'b0};
       op <= aggregate;
       first_issue <= 1'b1;
     end else if (issue) begin
-      word_row <= word_row - ROW_BITS'(2);
+      word_row_inverted <= word_row_inverted + ROW_BITS'(2);
       first_issue <= 1'b0;
     end
   end
+
+  assign word_row = ~word_row_inverted;
 
   // read data
   logic                back_valid;
