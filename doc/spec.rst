@@ -296,6 +296,18 @@ stack, the middle segment becomes the new front stack and the back region the
 next middle segment. Behind a front stack that drains slowly, a second middle
 segment can follow the first (see Frame pointers).
 
+The units keep their boundaries in synthesis, and ASAP7 flip-flops have only
+an inverted output. A register that drives a unit's port therefore holds the
+inverted value wherever that saves the inverter at the port, and the RTL
+inverts it back at the port. Outside the frame stage these are the boundary
+queue's row numbers and indices and its free bits (the inverse of
+``part_valid``), the current-row record except the floor, both configuration
+slots, the back and middle values, and the front stack's word and head
+counters. A register stays upright where the inversion would only move to its
+input, as in the configuration hop, whose data comes straight from a port, or
+where the logic in front of it grew by more than the inverters saved, as for
+the floor and the input's pair register (run port-inverters-1).
+
 Input
 ~~~~~
 
