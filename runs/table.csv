@@ -35,3 +35,4 @@ cts-4,bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-5
 result-size-1,e3408e8,e3408e8,synthesis (flow lane synthesis; one lane; unwired STA of the lane at SS on 6714f00),-271.6 in the lane (-271.6 at dc5062d),-26.7 (-48.9 at dc5062d),not run,,not run,60016 per lane (66053 at dc5062d); result 12110; back aggregate 3695; front stack 4370,7716 per lane without macros at 6714f00 (8289 at dc5062d),,result_size_1.rst
 frame-size-2,1edf95d,1edf95d,synthesis (flow lane synthesis and frame unit alone; unwired STA at SS of the frame),+114.3 in the frame (+6.9 at dc5062d),0,not run,,not run,24743 (frame in the lane; 25755 at dc5062d),3209 (frame in the lane; 3304 at dc5062d),,frame_size_2.rst
 size-2,1b527ad,1b527ad,synthesis (whole design; sign-off size),,,,,,188603 logic cells (sign-off size; 239183 at 193c08a),,,size_2.rst
+port-inverters-1,82afa29,82afa29,synthesis (whole design and sign-off size; lane synthesis and units alone; unwired STA at SS of each unit in the lane),+82.1 in the current row (+78.9 at e9d742e),0,not run,,not run,184523 logic cells (sign-off size; 188603 at 1b527ad); 51485 per lane (52506 at e9d742e),14153.4 per lane with macros (14213.8 at e9d742e),,port_inverters_1.rst
