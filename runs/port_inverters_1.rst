@@ -172,6 +172,9 @@ Each of these was measured on its unit alone.
   with its operators.
 - The front stack's odd-row value, which feeds its operator instance,
   inverted: from 4,361 to 4,360 cells. The inverters only moved to its input.
+- The front stack's keys held inverted in the pair stage and upright in the
+  write queue, read through an inverting select: from 4,353 to 4,412 cells.
+  The select took the inverters back.
 - The configuration hop was not tried. Its data comes straight from the lane
   before it, so an inverted hop register would take the same 78 inverters at
   its input.
@@ -219,9 +222,8 @@ odd-row value 32) or on to the next register (the keys of the two read words,
 so holding it inverted only moves the inverter, and only a synthesis that
 merges the operators into the front stack would remove it, about 100 cells a
 lane. The keys pass from the read word through the pair stage into the write
-queue, which holds them inverted. Keeping them upright in the queue and
-reading them through an inverting select might save most of the 64, but we
-did not try it.
+queue, which holds them inverted, and an inverter sits wherever two registers
+in a row hold the same polarity (see Tried and dropped).
 
 Not run or not checked
 ----------------------
