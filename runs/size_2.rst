@@ -81,3 +81,21 @@ timing-driven placement and no repair (``make place WFE_PLACE_REPAIR=0``, run
 (specification, "Floorplan"), and no check beyond ``size`` ran on this
 synthesis here. The bench, coverage and mutant figures of the merged RTL come
 from CI (README).
+
+Two later merges
+----------------
+
+The port inverter cuts (``runs/port_inverters_1.rst``) and the finished-row
+registers' new enable (``runs/done_enable_1.rst``) followed. The same
+synthesis and check at ``51ea2ff``, with both merged::
+
+  fail cells: 1.8842e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+
+That is 188,415 cells, with buffers and ties 211,067, and one lane of
+52,320. The units of the port inverter round lost 588 cells a lane, as their
+record gives, but the frame unit came out 620 cells larger than at
+``1b527ad`` (25,347 against 24,727), although its only change saved 81 cells
+on the unit alone. On the port inverter branch without that change the same
+check gave 184,523. So between syntheses the whole-design figure moves by a
+few thousand cells with the frame unit's mapping, and only a larger change of
+structure will show clearly in it.

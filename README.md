@@ -35,13 +35,14 @@ limit of an UNBOUNDED start for review row P21
 for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`), and
 every lane unit for the size report (`runs/frame_size_1.rst`,
 `runs/input_size_1.rst`, `runs/result_size_1.rst`, `runs/frame_size_2.rst`,
-`runs/size_2.rst`). Each size change kept every bench figure, rates and
+`runs/port_inverters_1.rst`, `runs/size_2.rst`). Each size change kept every bench figure, rates and
 cycle counts, except that results now leave the result unit one cycle
 earlier.
 
 The size rounds took sign-off's count from 239,183 cells at `193c08a` to
-188,603 at `1b527ad` (buffers and ties aside; one lane from 66,059 to 52,506
-cells in the flow's lane synthesis). That is still over the limit of 150,000
+188,415 at `51ea2ff` (buffers and ties aside; one lane from 66,059 to 52,320
+cells in the flow's lane synthesis; the figure moves by a few thousand cells
+between syntheses with the frame unit's mapping). That is still over the limit of 150,000
 and the ceiling of 100,000, and it is the main open item: the frame unit now
 holds almost half of every lane, and shallower windows or fewer queue entries
 were measured and lose rate (`runs/size_2.rst`). The cell area fell with it,
@@ -119,7 +120,7 @@ on the SRAM macros' typical-only views are estimates.
 | 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 over 1,512 rows; 2.484 and 2.458 over 2,016 rows, where the start passes 8 rows for one row, **missed** | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6); the longer segments in `rate_misses` at 1020a86, listed in `tb/pending` |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.826 to 1.249, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
 | frames ending below the floor, keys repeating | 2.6 | 1.128, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
-| cells (ceiling) | 100,000 | 188,603 in the synthesised netlist at `1b527ad`, buffers and ties aside, **missed**; 324,174 logic cells in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.886e+05; at most 150,000; 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/size_2.rst`; `check_vt` on `route-4` |
+| cells (ceiling) | 100,000 | 188,415 in the synthesised netlist at `51ea2ff`, buffers and ties aside, **missed**; 324,174 logic cells in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.8842e+05; at most 150,000; 188,603 at `1b527ad`, 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/size_2.rst`; `check_vt` on `route-4` |
 | setup at SS, placed, before repair | | -260.3 ps, TNS -307.4 ns (the frame unit's start window refill) | `place-13` (RTL `1b527ad`, freeze outline, `runs/size_2.rst`) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
 | setup at SS, after the tree | 0 at sign-off | -544.7 ps before repair on `place-12` and -247.8 ps on `place-10` (the deep enables of the frame unit's gates), -76.4 ps when setup repair on `place-10` was stopped, **missed** | `place-12` and `place-10` with the split gates, placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
