@@ -32,12 +32,14 @@ bench run `rate_partitions`, now part of `rates` (`runs/rate_partitions_1.rst`,
 `floor_repeats` (`runs/floor_repeats_1.rst`), the end pointer and write
 limit of an UNBOUNDED start for review row P21
 (`runs/unbounded_floor_1.rst`), the start window and background rebuild
-for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`), and
-every lane unit for the size report (`runs/frame_size_1.rst`,
-`runs/input_size_1.rst`, `runs/result_size_1.rst`, `runs/frame_size_2.rst`,
-`runs/port_inverters_1.rst`, `runs/size_2.rst`). Each size change kept every bench figure, rates and
-cycle counts, except that results now leave the result unit one cycle
-earlier.
+for the failing bench run `rate_misses` (`runs/rate_sliding_1.rst`), the
+finished-row registers' enable for review row P18
+(`runs/done_enable_1.rst`), and every lane unit for the size report
+(`runs/frame_size_1.rst`, `runs/input_size_1.rst`,
+`runs/result_size_1.rst`, `runs/frame_size_2.rst`,
+`runs/port_inverters_1.rst`, `runs/size_2.rst`). Each size change kept every
+bench figure, rates and cycle counts, except that results now leave the
+result unit one cycle earlier.
 
 The size rounds took sign-off's count from 239,183 cells at `193c08a` to
 188,415 at `51ea2ff` (buffers and ties aside; one lane from 66,059 to 52,320
