@@ -78,8 +78,14 @@ timing-driven placement and no repair (``make place WFE_PLACE_REPAIR=0``, run
 ``place-13``). Setup at SS after detailed placement was -260.3 ps, TNS
 -307.4 ns, the worst endpoints in lane 2's start window refill
 (``front_fetch``), before any repair. That outline is no longer the block's
-(specification, "Floorplan"), and no check beyond ``size`` ran on this
-synthesis here. The bench, coverage and mutant figures of the merged RTL come
+(specification, "Floorplan"). The same RTL placed the same way on the new
+outline of 796.5 by 159.3 um (run ``place-14``, flow of ``bb7cb27``) gave
+-188.7 ps, TNS -275.0 ns, with ``prev_key`` of lane 3's frame unit and the
+result unit's first group stage the worst endpoints. Its database was lost
+when a floorplan check was started without ``WFE_PLACE_REPAIR=0``, whose
+value the placement stage's inputs include, so the stage began again and
+was stopped, and only the stage's own timing report remains. No check
+beyond ``size`` ran on this synthesis here. The bench, coverage and mutant figures of the merged RTL come
 from CI (README).
 
 Two later merges

@@ -39,3 +39,4 @@ place-13,1b527ad,1b527ad,detailed placement without repair (freeze outline 839.7
 done-enable-1,913d8ec,913d8ec,synthesis (frame unit alone; unwired STA at SS of the frame),+54.4 in the frame (+114.3 at e9d742e); finished-row gate enable +905.5 (+350.4 at e9d742e),0,not run,,not run,24937 (frame alone; 25018 at e9d742e),3215.5 (frame alone; 3224.7 at e9d742e),,done_enable_1.rst
 port-inverters-1,82afa29,82afa29,synthesis (whole design and sign-off size; lane synthesis and units alone; unwired STA at SS of each unit in the lane),+82.1 in the current row (+78.9 at e9d742e),0,not run,,not run,184523 logic cells (sign-off size; 188603 at 1b527ad); 51485 per lane (52506 at e9d742e),14153.4 per lane with macros (14213.8 at e9d742e),,port_inverters_1.rst
 size-3,51ea2ff,51ea2ff,synthesis (whole design; sign-off size),,,,,,188415 logic cells (sign-off size; 184523 at 82afa29 without the done enable),,,size_2.rst
+place-14,bb7cb27,bb7cb27,detailed placement without repair (outline 796.5 x 159.3; database lost),-188.7 (SS; placement parasitics),-275.0,not run,,not run,,,,size_2.rst
