@@ -148,13 +148,14 @@ on the SRAM macros' typical-only views are estimates.
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin file | LEF abstract, netlists, SPEF and Liberty for the slow and fast corners (one corner a session), pin file and SDC; the GDS copy not made | `make views` on `route-2` (`runs/views_route_2.rst`) |
 | routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
 | clocks, constraint audit (sign-off `clocks`, `sdc`, `constrained`, `exceptions`) | pass | no verdict on `route-4` (the audit needs about five hours on it); `sdc`, `constrained` and `exceptions` pass before the tree | sign-off on `route-4`, still running; `signoff run --early` in CI |
-| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `bb17089` |
+| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `51ea2ff` (the same at `bb17089`) |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores. A clean clone at `193c08a` passed all five parts in about 27 min
-beside sign-off runs (bench 15 of 16 with `rate_misses` listed; coverage and
-mutants passed on the copy without it).
-Its flow part places without timing, since it gates structure only.
+four cores. A clean clone at `51ea2ff` passed all five parts in 18 min
+beside other runs: bench 15 of 16 with `rate_misses` listed, coverage and
+mutants on the copy without it, the four-state reset check and its planted
+fault, and the flow part with the floorplan check at 50.0% on the new
+outline. Its flow part places without timing, since it gates structure only.
 
 ## Using it
 
