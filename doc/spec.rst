@@ -756,10 +756,12 @@ allowed, and added the 8 recent rows so that frames of up to 8 rows keep one
 row per cycle. The flow's synthesis gives the block's figure of record, in the
 run table, and the README gives the placed count.
 
-The block is far above its planned size: four lanes at about 67,000 cells
-are some 268,000 cells, more than five times the plan and above the
-specification's ceiling of 100,000. Most of it sits in three kinds of logic
-that the plan counted too lightly:
+The block is far above its planned size. In the flow's synthesis of
+``51ea2ff`` a lane has 52,320 cells and the block 188,415, buffers and ties
+aside, almost four times the plan and above both the limit of 150,000 and the
+specification's ceiling of 100,000 (run records ``size_2.rst`` and those it
+names). Most of it sits in three kinds of logic that the plan counted too
+lightly:
 
 - Windows built as shift registers, whose every entry has a 5-way shift and
   append mux.
@@ -771,7 +773,7 @@ Until synthesis inferred clock gates, every enabled flip-flop also took a
 mux, and the lane's count fell by about 11,000 cells once most of them went
 behind gates (run clock-gates-1).
 
-The queues and windows alone hold about 5,800 flip-flops per lane:
+The queues and windows alone hold about 5,300 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
