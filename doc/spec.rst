@@ -759,8 +759,7 @@ run table, and the README gives the placed count.
 The block is far above its planned size. In the flow's synthesis of
 ``51ea2ff`` a lane has 52,320 cells and the block 188,415, buffers and ties
 aside, almost four times the plan and above both the limit of 150,000 and the
-specification's ceiling of 100,000 (run records ``size_2.rst`` and those it
-names). Most of it sits in three kinds of logic that the plan counted too
+specification's ceiling of 100,000 (runs size-2 and size-3). Most of it sits in three kinds of logic that the plan counted too
 lightly:
 
 - Windows built as shift registers, whose every entry has a 5-way shift and
@@ -903,7 +902,7 @@ At the RTL freeze (``4e8d0e6``, with the clock gates of synthesis) the cells
 after ``repair_design`` came to 38,980 um2, and the die of 839.7 by 167.94 um
 held them at 49.9%. The runs up to ``route-4`` were made on that outline.
 
-The size rounds after the freeze (``runs/size_2.rst``) took the cells after
+The size rounds after the freeze (runs size-2 and size-3) took the cells after
 ``repair_design`` on CI's fast placement to 32,162 um2 (RTL of ``bb17089``),
 which left that die at 44.9%, so the outline followed them once more. The
 core must hold 2 x (32,162 + 29,213) = 122,750 um2. A die of 796.5 by 159.3 um
