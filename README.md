@@ -51,7 +51,8 @@ were measured and lose rate (`runs/size_2.rst`). The cell area fell with it,
 so the outline was derived again from CI's placed cell area (specification,
 "Floorplan"): die 796.5 x 159.3 um, 5.0:1, at 50.0%. The freeze outline was
 839.7 x 167.94 um, and every layout run so far, `route-4` included, was made
-on it. No layout of the new outline exists yet.
+on it. On the new outline only a placement without repair has run
+(`place-14`, setup -188.7 ps at SS before repair, `runs/size_2.rst`).
 
 The flow has reached a GDS (`route-4`, `runs/route_4.rst`): the tree of
 `place-12` (RTL `bfba367`) routed with no timing repair after the tree, and
