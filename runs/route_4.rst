@@ -291,13 +291,41 @@ The project checks need a whole run::
 run's figures with ``runs/signoff.csv``, which does not exist yet, so
 neither can be judged from groups.
 
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` again gave no
-verdict before this record was written. Their group first ran the timing of
-all five mode and corner pairs one after another (about 12 minutes each),
-then the constraint audit of ``func`` at SS, whose first pass over the 922
-ports took 43 minutes and whose second pass reached 334 ports in the next
-hour. The audit of ``shift`` waits for it. At this rate the group needs about
-five hours at this size, so it has to start with the rest of a whole run.
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` took 4 h 24 min.
+Their group first ran the timing of all five mode and corner pairs one after
+another (about 12 minutes each), then the constraint audit of each mode at
+SS, one after the other, 110 and 85 minutes::
+
+  PASS  exceptions   3 of 3 items passed, 15839 s
+  PASS  constrained  19 of 19 items passed, 15840 s
+  FAIL  clocks       14 of 16 items passed, 15840 s
+          fail slew/func/TT: 98.497 ps (at most 60), u_status2/collected[1]$_SDFF_PP0_/CLK; 4556 of 36613 pins over
+          fail slew/shift/TT: 98.497 ps (at most 60), u_status2/collected[1]$_SDFF_PP0_/CLK; 4556 of 36613 pins over
+  PASS  sdc          21 of 21 items passed, 15841 s
+  figures: timed_endpoints=1.5794e+05 exceptions=20 excepted_endpoints=331 max_delays_ns=11.111
+
+The tree and the port skew items of ``clocks`` passed at every corner (port
+registers within 35.7 ps of the mean at SS, against 55.6 ps). The clock
+slew, which the check reads at TT, is over 60 ps at 4,556 register clock
+pins. From the group's own table at TT, by unit (all four lanes):
+
+==================== ======== ================
+unit                 pins     worst
+==================== ======== ================
+input                2,362    95.1 ps
+result               907      78.8 ps
+frame                920      80.6 ps
+current row          205      73.9 ps
+front stack          142      64.1 ps
+status crossings     19       98.5 ps
+back aggregate, SRAM 2        63.0 ps
+==================== ======== ================
+
+These are the registers of split gate copies (review row P22), each of
+which drives up to 24 registers within 40 um straight from an ``ICGx3``
+with no buffer, so a copy with a full group and long wires gives a slow
+edge. We did not trace the status crossings' 19 pins further. The tree stage needs smaller groups or a stronger copy, which no
+tree since has tried, and ``tb/pending`` lists the miss.
 
 The planted-fault run of the scan shift simulation (``make scan-sim-bad``)
 on the ``named`` database failed as it must, with exactly the misses that
