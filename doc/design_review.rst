@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P22 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P24 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -432,3 +432,12 @@ fixed.
        (``runs/route_4.rst``). The tree of ``cts-4`` (``runs/cts_4.rst``),
        built with the fix, has no net with an instance's name. That tree was
        not routed.
+   * - P24
+     - ``route-4``: sign-off's ``clocks`` check reads clock slew over 60 ps at
+       TT on 4,556 of 36,613 register clock pins, up to 98.5 ps. Nearly all
+       sit behind split gate copies of row P22, which drive up to 24
+       registers within 40 um straight from an ``ICGx3`` with no buffer.
+     - high
+     - Open. The tree stage needs smaller groups or stronger copies. Not
+       tried on any tree yet.
+     - Sign-off on ``route-4`` (``runs/route_4.rst``).
