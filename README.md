@@ -60,12 +60,11 @@ the detailed router stopped after its second pass with 14,013 violations.
 Sign-off judged its final database and GDS in groups, in both modes and at
 both corners, and the figures below that name `route-4` come from it.
 `routing` fails on the router's residue (884 shorts and 12,268 rule
-markers, no open net). `clocks`, `sdc`, `constrained` and `exceptions` have
-no verdict on `route-4`: their constraint audit walks the 922 ports twice at
-about seven ports a minute on this database, some five hours for both modes,
-and was still running when these figures were taken. `sdc`, `constrained`
-and `exceptions` pass in CI on the placed design before the tree (`signoff
-run --early`, about five minutes). `goals` and `record` need a whole run. The GDS is of an older RTL than main's.
+markers, no open net). `sdc`, `constrained` and `exceptions` pass, after
+a constraint audit of 4 h 24 min on this database. `clocks` fails on clock
+slew at TT: 4,556 of 36,613 register clock pins over 60 ps, up to 98.5 ps,
+nearly all behind the split gate copies (review row P24); the tree and the
+port skew pass. `goals` and `record` need a whole run. The GDS is of an older RTL than main's.
 
 Setup after the tree is the largest timing miss. On `route-4`, 7,134 of the
 8,168 failing endpoints at SS lie in the frame units, the worst by 562.7 ps
@@ -148,7 +147,8 @@ on the SRAM macros' typical-only views are estimates.
 | DRC (sign-off, 286 of 1,428 windows) | no violation | 190 markers in 9 rules, **missed** | sign-off on `route-4` |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin file | LEF abstract, netlists, SPEF and Liberty for the slow and fast corners (one corner a session), pin file and SDC; the GDS copy not made | `make views` on `route-2` (`runs/views_route_2.rst`) |
 | routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
-| clocks, constraint audit (sign-off `clocks`, `sdc`, `constrained`, `exceptions`) | pass | no verdict on `route-4` (the audit needs about five hours on it); `sdc`, `constrained` and `exceptions` pass before the tree | sign-off on `route-4`, still running; `signoff run --early` in CI |
+| clocks (sign-off `clocks`) | sharp edges, port registers near the mean | clock slew at TT over 60 ps at 4,556 of 36,613 register clock pins (up to 98.5 ps), **missed**; tree and port skew pass (35.7 ps at SS) | sign-off on `route-4` |
+| constraint audit (sign-off `sdc`, `constrained`, `exceptions`) | pass | pass | sign-off on `route-4`; `signoff run --early` in CI |
 | coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `51ea2ff` (the same at `bb17089`) |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
