@@ -88,7 +88,7 @@ NETLIST := $(WORK)/synth/wfe.v
 
 $(LANE_NETLIST): $(STAMPS)/synth.cfg
 	rm -f $(dir $@)1_*
-	$(ORFS) FLOW_VARIANT=lane DESIGN_NAME=wfe_lane \
+	$(ORFS) FLOW_VARIANT=lane DESIGN_NAME=wfe_lane $(WFE_LANE_SYNTH) \
 	  do-yosys-canonicalize do-yosys
 
 $(TOP_NETLIST): $(STAMPS)/synth.cfg

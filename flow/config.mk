@@ -28,10 +28,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# Every module keeps its own boundary, so each lane keeps its own registers
-# and cells keep their module path. The lane clock gates stand in the RTL,
-# and the synthesis script puts registers that share an enable behind
-# gates of its own.
+# Every module of the top keeps its own boundary, so each lane keeps its own
+# registers and cells keep their module path. The lane clock gates stand in
+# the RTL, and the synthesis script puts registers that share an enable
+# behind gates of its own.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -40,6 +40,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(WFE_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(WFE_ROOT)/flow/synth_arrays.tcl
+# The lane is flattened. With every unit kept, each register that drove a
+# port took an inverter and ABC could not merge logic across units. Flat, the
+# lane maps to 2,217 fewer logic cells and its unwired worst slack went from
+# -219.6 to -108.4 ps (run flat-lane-1).
+WFE_LANE_SYNTH = SYNTH_HIERARCHICAL=0
 # The registers whose enables are too deep for a gate's check keep their
 # muxes only with this set (place-9). Their muxes take the placed design to
 # 52.0% of the core, past the outline's 51.5%, so it stays off until the

@@ -200,7 +200,7 @@ foreach tap $::wfe_tap_nets {
 wfe_balance $branches
 
 proc wfe_is_lane_gate { inst } {
-  return [string match */u_lane_gate/* [$inst getName]]
+  return [string match */u_lane_gate.* [$inst getName]]
 }
 
 proc wfe_lane_means {} {

@@ -125,12 +125,12 @@ set gate_points {}
 set ::wfe_local_nets {}
 foreach inst [$block getInsts] {
   if { ![wfe_is_clock_gate $inst] || ![string match u_lane* [$inst getName]] \
-    || [string match */u_lane_gate/* [$inst getName]] } continue
+    || [string match */u_lane_gate.* [$inst getName]] } continue
   set clock_net [[$inst findITerm CLK] getNet]
   set gated_net [[$inst findITerm GCLK] getNet]
   if { $clock_net == "NULL" || $gated_net == "NULL" } continue
   set driver [$clock_net getFirstOutput]
-  if { $driver == "NULL" || ![string match */u_lane_gate/* [[$driver getInst] getName]] } continue
+  if { $driver == "NULL" || ![string match */u_lane_gate.* [[$driver getInst] getName]] } continue
 
   set sinks {}
   set plain 1

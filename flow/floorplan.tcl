@@ -6,13 +6,15 @@ set block [ord::get_db_block]
 set geometry [wfe_geometry]
 
 # macros by lane and wrapper instance
+# The lane is flattened in synthesis, so a wrapper's path joins its macro's
+# name with a dot.
 set found {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } {
     continue
   }
   set name [$inst getName]
-  if { ![regexp {^u_lane([0-3])/(u_[a-z_]+)/u_ram$} $name -> lane wrapper] } {
+  if { ![regexp {^u_lane([0-3])/(u_[a-z_]+)\.u_ram$} $name -> lane wrapper] } {
     error "macro $name is not a lane memory"
   }
   dict set found $lane $wrapper $inst
@@ -24,7 +26,7 @@ foreach slice [dict get $geometry lanes] {
   dict for {wrapper spot} [dict get $slice macros] {
     lassign $spot x y orient
     if { ![dict exists $found $lane $wrapper] } {
-      error "u_lane$lane/$wrapper/u_ram not found"
+      error "u_lane$lane/$wrapper.u_ram not found"
     }
     set inst [dict get $found $lane $wrapper]
     set master [lindex [lsearch -index 0 -inline $::wfe_columns $wrapper] 1]

@@ -31,6 +31,7 @@ proc dfflibmap { args } {
     set ungated {}
     foreach name $::wfe_ungated {
       lappend ungated c:$name %u [format {c:%s[[]*} $name] %u
+      lappend ungated c:*.$name %u [format {c:*.%s[[]*} $name] %u
     }
     dffunmap -ce-only {*}[lreplace $ungated 1 1]
   }

@@ -119,7 +119,7 @@ foreach slice [dict get $geometry lanes] {
   set previous_x1 [dict get $slice x0]
   foreach column $::wfe_columns {
     lassign $column wrapper master_name orient
-    set name "u_lane$lane/$wrapper/u_ram"
+    set name "u_lane$lane/$wrapper.u_ram"
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       lappend problems "$name is missing"

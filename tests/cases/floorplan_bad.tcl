@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # a mirrored macro turned back to R0, its pins away from the channel
-set macro [$block findInst u_lane1/u_rowbuf_end/u_ram]
+set macro [$block findInst u_lane1/u_rowbuf_end.u_ram]
 set x [[$macro getBBox] xMin]
 set y [[$macro getBBox] yMin]
 $macro setPlacementStatus PLACED
