@@ -5,3 +5,8 @@
 # and bit. The array is mapped here without widening, so the flip-flops keep
 # the RTL's names and the comparison with the RTL pairs the right registers.
 memory -nowiden */m:window_value
+
+# operators
+# The lane is flattened, but its aggregate operators keep their boundary, so
+# that each is mapped for delay on its own.
+setattr -mod -set keep_hierarchy 1 wfe_combine* wfe_reduce*
