@@ -218,7 +218,7 @@ module wfe_lane
   logic [POSITION_BITS-1:0] done_position;
   logic                done_error;
   logic                done_wide;
-  logic [FAST_ROWS-1:0] done_fast_mask;
+  logic [KEYS_PER_CYCLE-1:0] done_fast_mask;
   logic [31:0]         done_fast_value [FAST_ROWS];
   logic [31:0]         frame_fast_value [RECENT_ROWS];
   logic                frame_idle;

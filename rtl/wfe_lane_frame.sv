@@ -89,7 +89,7 @@ module wfe_lane_frame
   output logic [POSITION_BITS-1:0] done_position,
   output logic                done_error,
   output logic                done_wide,
-  output logic [FAST_ROWS-1:0] done_fast_mask,
+  output logic [KEYS_PER_CYCLE-1:0] done_fast_mask,
   output logic [31:0]         done_fast_value [RECENT_ROWS],
 
   output logic                idle
@@ -1581,6 +1581,20 @@ module wfe_lane_frame
   // a dropped row of the frame's key range at the start makes the result wide
   assign start_wide = !start_unbounded && (start_moves || prev_ok) && popped_at_least;
 
+  // A recent row outside the fast frame goes to the result as the
+  // aggregate's identity, so the result's tree takes these values without a
+  // select by the aggregate. The extreme 32-bit values are identities for
+  // 32-bit rows.
+  logic [31:0] identity;
+
+  always_comb begin
+    case (cfg.aggregate)
+      AGG_MIN: identity = 32'h7fff_ffff;
+      AGG_MAX: identity = 32'h8000_0000;
+      default: identity = '0;
+    endcase
+  end
+
   // finished-row port registers, inverted
   logic                   done_valid_n;
   logic [ROW_BITS-1:0]    done_row_n;
@@ -1595,7 +1609,7 @@ module wfe_lane_frame
   logic [POSITION_BITS-1:0] done_position_n;
   logic                   done_error_n;
   logic                   done_wide_n;
-  logic [FAST_ROWS-1:0]   done_fast_mask_n;
+  logic [K-1:0]           done_fast_mask_n;
   logic [31:0]            done_fast_value_n [RECENT];
 
   always_ff @(posedge clk) begin
@@ -1634,10 +1648,11 @@ module wfe_lane_frame
       done_error_n <= !index_error;
       done_wide_n <= !((end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide);
       for (int i = 0; i < RECENT; i++) begin
-        done_fast_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
+        done_fast_value_n[i] <= ~(!hit_below[i + 1] ? identity
+                               : cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
       end
-      for (int i = 0; i < FAST_ROWS; i++) begin
-        done_fast_mask_n[i] <= !(hit_below[i + 1] && passed[i]);
+      for (int i = 0; i < K; i++) begin
+        done_fast_mask_n[i] <= !(hit_below[RECENT + i + 1] && passed[RECENT + i]);
       end
     end
   end

@@ -24,7 +24,7 @@ module wfe_lane_result
   input  logic                done_empty,
   input  logic [POSITION_BITS-1:0] done_position,
   input  logic                done_wide,
-  input  logic [FAST_ROWS-1:0] done_fast_mask,
+  input  logic [KEYS_PER_CYCLE-1:0] done_fast_mask,
   input  logic [31:0]         done_fast_value [FAST_ROWS],
 
   input  logic [55:0]         back_value,
@@ -104,9 +104,15 @@ module wfe_lane_result
   logic [GROUP_BITS-1:0] groups1 [GROUPS];
   logic [GROUP_BITS-1:0] groups2_inverted [2];
 
+  // The recent rows come from the frame unit with the identity already in
+  // place of every row outside the frame. The rows stepped in the finishing
+  // cycle come from the step group and are masked here.
   always_comb begin
-    for (int i = 0; i < FAST_ROWS; i++) begin
-      leaf[i] = done_fast_mask[i] ? done_fast_value[i] : identity_of(done_aggregate);
+    for (int i = 0; i < RECENT_ROWS; i++) begin
+      leaf[i] = done_fast_value[i];
+    end
+    for (int i = 0; i < KEYS_PER_CYCLE; i++) begin
+      leaf[RECENT_ROWS + i] = done_fast_mask[i] ? done_fast_value[RECENT_ROWS + i] : identity_of(done_aggregate);
     end
   end
 
