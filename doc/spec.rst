@@ -493,10 +493,13 @@ finished.
 The suffix field is written when the start settles in the front stack, which
 can be cycles before the row finishes, because the result reads the suffix
 only for such rows and only in the cycle after the previous row finished. The
-register keeps the fast-path values of the 8 recent rows only. The other 4
-fast-path rows are the ones stepped in the finishing cycle, so their values
-and the aggregate select come from the step group registers, which still hold
-them in the cycle in which the result reads the row.
+register keeps the fast-path values of the 8 recent rows only, with the
+aggregate's identity (0, the largest or the smallest 32-bit value) in place of
+every recent row outside the fast frame, so the result adds them without a
+select. The other 4 fast-path rows are the ones stepped in the finishing
+cycle, so their values and the aggregate select come from the step group
+registers, which still hold them in the cycle in which the result reads the
+row, and a 4-bit mask marks which of them lie in the frame.
 
 Every register that drives a port of the frame unit holds the inverted value
 and drives the port through an inverter in the RTL. ASAP7 flip-flops have
