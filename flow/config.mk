@@ -40,10 +40,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(WFE_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(WFE_ROOT)/flow/synth_arrays.tcl
-# The lane is flattened. With every unit kept, each register that drove a
-# port took an inverter and ABC could not merge logic across units. Flat, the
-# lane maps to 2,217 fewer logic cells and its unwired worst slack went from
-# -219.6 to -108.4 ps (run flat-lane-1).
+# The lane is flattened but for its aggregate operators (synth_arrays.tcl).
+# With every unit kept, each register that drove a port took an inverter and
+# ABC could not merge logic across units: flat, a lane maps to about 2,200
+# fewer logic cells. Fully flat, the operators lost their delay mapping and
+# placement could not repair them (run flat-lane-1).
 WFE_LANE_SYNTH = SYNTH_HIERARCHICAL=0
 # The registers whose enables are too deep for a gate's check keep their
 # muxes only with this set (place-9). Their muxes take the placed design to

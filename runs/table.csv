@@ -40,3 +40,8 @@ done-enable-1,913d8ec,913d8ec,synthesis (frame unit alone; unwired STA at SS of 
 port-inverters-1,82afa29,82afa29,synthesis (whole design and sign-off size; lane synthesis and units alone; unwired STA at SS of each unit in the lane),+82.1 in the current row (+78.9 at e9d742e),0,not run,,not run,184523 logic cells (sign-off size; 188603 at 1b527ad); 51485 per lane (52506 at e9d742e),14153.4 per lane with macros (14213.8 at e9d742e),,port_inverters_1.rst
 size-3,51ea2ff,51ea2ff,synthesis (whole design; sign-off size),,,,,,188415 logic cells (sign-off size; 184523 at 82afa29 without the done enable),,,size_2.rst
 place-14,bb7cb27,bb7cb27,detailed placement without repair (outline 796.5 x 159.3; database lost),-188.7 (SS; placement parasitics),-275.0,not run,,not run,,,,size_2.rst
+flat-lane-1,609f6b5,510f13e,synthesis (lane part alone with units kept and three ways of flattening; whole design and sign-off size; unwired STA at SS of the lane),-314.1 in the lane with operators kept (-219.6 with units kept; -108.4 fully flat),-40.0,not run,,not run,179580 logic cells (sign-off size; 188415 with units kept; 179550 fully flat),,,flat_lane_1.rst
+place-15,609f6b5,5d7ca66 (lane fully flat),detailed placement with setup repair,-174.2 after repair (SS; placement parasitics); -319.1 before,-945.6 after repair; -1183.8 before,not run,,not run,,,,flat_lane_1.rst
+place-16,609f6b5,510f13e (lane flat but for its operators),detailed placement without repair,-240.5 (SS; placement parasitics),-545.2,not run,,not run,179580 (sign-off size),,,flat_lane_1.rst
+place-17,609f6b5,609f6b5 (units kept),detailed placement with setup repair,-26.7 after repair (SS; placement parasitics); -243.1 before,-12.2 after repair; -234.9 before,not run,,not run,219940 logic cells placed (check_vt),32363 (check_floorplan),50.2 (check_floorplan),flat_lane_1.rst
+place-18,81fea24,510f13e (lane flat but for its operators),detailed placement with setup repair,-30.1 after repair (SS; placement parasitics); -186.2 before,-3.2 after repair; -355.2 before,not run,,not run,210735 logic cells placed (check_vt); 181670 synthesised (sign-off size),31495 (check_floorplan),49.4 (check_floorplan),flat_lane_1.rst

@@ -16,10 +16,11 @@ the six macros of each lane along the south edge and lane 0 at the west (run
 `route-4`: RTL `bfba367`, flow `7f4d5a4`; drawn by `make picture` from its
 final database).
 
-![Placed layout of place-12](runs/wfe_placed.png)
+![Placed layout of place-18](runs/wfe_placed.png)
 
-Cell density of the placed design on the freeze outline (run `place-12`: RTL
-`bfba367`; drawn by `make picture PICTURE_KIND=placed` from its placed
+Cell density of the placed and repaired design on the outline of 796.5 x
+159.3 um (run `place-18`: RTL `81fea24`, the lane synthesised flat but for
+its operators; drawn by `make picture PICTURE_KIND=placed` from its placed
 database).
 
 ## Status
@@ -37,22 +38,27 @@ finished-row registers' enable for review row P18
 (`runs/done_enable_1.rst`), and every lane unit for the size report
 (`runs/frame_size_1.rst`, `runs/input_size_1.rst`,
 `runs/result_size_1.rst`, `runs/frame_size_2.rst`,
-`runs/port_inverters_1.rst`, `runs/size_2.rst`). Each size change kept every
-bench figure, rates and cycle counts, except that results now leave the
-result unit one cycle earlier.
+`runs/port_inverters_1.rst`, `runs/size_2.rst`), and the fast-path values
+for the result unit's worst placed path (`runs/flat_lane_1.rst`). Each size
+change kept every bench figure, rates and cycle counts, except that results
+now leave the result unit one cycle earlier.
 
 The size rounds took sign-off's count from 239,183 cells at `193c08a` to
 188,415 at `51ea2ff` (buffers and ties aside; one lane from 66,059 to 52,320
-cells in the flow's lane synthesis; the figure moves by a few thousand cells
-between syntheses with the frame unit's mapping). That is still over the limit of 150,000
+cells in the flow's lane synthesis). The lane is now synthesised flat but for
+its aggregate operators, which gives 181,670 at `81fea24` (one lane 50,138
+cells; `runs/flat_lane_1.rst`). The figure moves by a few thousand cells
+between syntheses with ABC's mapping. That is still over the limit of 150,000
 and the ceiling of 100,000, and it is the main open item: the frame unit now
 holds almost half of every lane, and shallower windows or fewer queue entries
 were measured and lose rate (`runs/size_2.rst`). The cell area fell with it,
 so the outline was derived again from CI's placed cell area (specification,
 "Floorplan"): die 796.5 x 159.3 um, 5.0:1, at 50.0%. The freeze outline was
-839.7 x 167.94 um, and every layout run so far, `route-4` included, was made
-on it. On the new outline only a placement without repair has run
-(`place-14`, setup -188.7 ps at SS before repair, `runs/size_2.rst`).
+839.7 x 167.94 um, and every routed run so far, `route-4` included, was made
+on it. On the new outline the placement with setup repair closes to -30.1 ps
+at SS (`place-18`, RTL `81fea24`, TNS -3.2 ns), within the placement goal of
+-55 ps. The RTL of `609f6b5`, synthesised with every unit kept, closes to
+-26.7 ps there (`place-17`, TNS -12.2 ns). Neither has a tree yet.
 
 The flow has reached a GDS (`route-4`, `runs/route_4.rst`): the tree of
 `place-12` (RTL `bfba367`) routed with no timing repair after the tree, and
@@ -122,15 +128,15 @@ on the SRAM macros' typical-only views are estimates.
 | 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 over 1,512 rows; 2.484 and 2.458 over 2,016 rows, where the start passes 8 rows for one row, **missed** | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6); the longer segments in `rate_misses` at 1020a86, listed in `tb/pending` |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.826 to 1.249, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
 | frames ending below the floor, keys repeating | 2.6 | 1.128, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
-| cells (ceiling) | 100,000 | 188,415 in the synthesised netlist at `51ea2ff`, buffers and ties aside, **missed**; 324,174 logic cells in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.8842e+05; at most 150,000; 188,603 at `1b527ad`, 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/size_2.rst`; `check_vt` on `route-4` |
-| setup at SS, placed, before repair | | -260.3 ps, TNS -307.4 ns (the frame unit's start window refill) | `place-13` (RTL `1b527ad`, freeze outline, `runs/size_2.rst`) |
-| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -37.4 ps, TNS -36.3 ns | `place-12` (RTL bfba367); -52.8 ps in `place-10` (680b1dc), -30.0 ps in `place-11` with the deep enables' muxes (51.7% of the core) |
+| cells (ceiling) | 100,000 | 181,670 in the synthesised netlist at `81fea24`, buffers and ties aside, **missed**; 210,735 logic cells in `place-18`'s placed database; 324,174 in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.8167e+05; at most 150,000; 188,415 at `51ea2ff` with every unit kept, 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/flat_lane_1.rst`, `runs/size_2.rst`; `check_vt` on `place-18` and `route-4` |
+| setup at SS, placed, before repair | | -186.2 ps, TNS -355.2 ns | `place-18` (RTL `81fea24`, `runs/flat_lane_1.rst`); -243.1 ps in `place-17` (`609f6b5`) |
+| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -30.1 ps, TNS -3.2 ns (the current-row unit's threshold registers) | `place-18` (RTL `81fea24`, outline 796.5 x 159.3 um); -26.7 ps in `place-17` (`609f6b5`, every unit kept), -37.4 ps in `place-12` (`bfba367`, freeze outline) |
 | setup at SS, after the tree | 0 at sign-off | -544.7 ps before repair on `place-12` and -247.8 ps on `place-10` (the deep enables of the frame unit's gates), -76.4 ps when setup repair on `place-10` was stopped, **missed** | `place-12` and `place-10` with the split gates, placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
 | hold at SS and FF, after the tree | 0 | -126.4 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `place-10` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -562.7 ps, TNS -559.3 ns (8,168 endpoints), no repair after the tree, **missed**; -55.5 ps at TT; FF and shift pass | sign-off `slack` on `route-4` (func, SS); -404.5 ps on `route-2` |
 | hold at SS and FF, routed | 0 ps | -125.4 ps (SS), -86.7 ps (FF) at the `in*` skid registers, no repair, **missed** | sign-off `slack` on `route-4`, func and shift alike |
-| SLVT share of cells | 32% at most | 16.60% | `check_vt` on `route-4`'s final database (16.83% on `place-12`) |
-| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 50.0% derived for the outline 796.5 x 159.3 um from CI's placed cell area at `bb17089`; 52.3% after the tree and routing of `route-4` on the freeze outline | specification, "Floorplan"; `check_utilization` on `route-4` |
+| SLVT share of cells | 32% at most | 17.06% placed; 16.60% routed | `check_vt` on `place-18`; on `route-4`'s final database |
+| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 50.0% derived for the outline 796.5 x 159.3 um from CI's placed cell area at `bb17089`; 49.4% after placement and repair in `place-18`; 52.3% after the tree and routing of `route-4` on the freeze outline | specification, "Floorplan"; `check_floorplan` on `place-18`; `check_utilization` on `route-4` |
 | port registers' clock arrival, each lane | within 56 ps of the mean | 26.0 ps (SS) and 16.8 ps (FF) worst, routed parasitics; every SRAM clock pin within its limit | `clock_report.tcl` on `route-4`, one corner a session (34.2 and 24.7 ps on `cts-3`) |
 | clock insertion at the registers | | 765.4 ps (SS) and 497.6 ps (FF) mean, spread 67.0 and 55.7 ps | `route-4` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
