@@ -296,10 +296,13 @@ stack, the middle segment becomes the new front stack and the back region the
 next middle segment. Behind a front stack that drains slowly, a second middle
 segment can follow the first (see Frame pointers).
 
-The units keep their boundaries in synthesis, and ASAP7 flip-flops have only
-an inverted output. A register that drives a unit's port therefore holds the
-inverted value wherever that saves the inverter at the port, and the RTL
-inverts it back at the port. Outside the frame stage these are the boundary
+ASAP7 flip-flops have only an inverted output. While the units kept their
+boundaries in synthesis, a register that drove a unit's port took an
+inverter there, so such registers hold the inverted value wherever that
+saved the inverter, and the RTL inverts it back at the port. The lane is now
+synthesised flat but for its aggregate operators (run flat-lane-1), where
+synthesis folds the inversion either way, and the inverted registers stay as
+they are. Outside the frame stage these are the boundary
 queue's row numbers and indices and its free bits (the inverse of
 ``part_valid``), the current-row record except the floor, both configuration
 slots, the back and middle values, and the front stack's word and head
@@ -504,9 +507,8 @@ row, and a 4-bit mask marks which of them lie in the frame.
 Every register that drives a port of the frame unit holds the inverted value
 and drives the port through an inverter in the RTL. ASAP7 flip-flops have
 only an inverted output, so the port then comes straight from the flip-flop.
-An upright register would need an inverter at the port, which synthesis
-cannot fold into the unit that reads it, because every module keeps its
-boundary.
+An upright register needed an inverter at the port while every module kept
+its boundary in synthesis.
 
 Front stack
 ~~~~~~~~~~~
@@ -759,11 +761,14 @@ allowed, and added the 8 recent rows so that frames of up to 8 rows keep one
 row per cycle. The flow's synthesis gives the block's figure of record, in the
 run table, and the README gives the placed count.
 
-The block is far above its planned size. In the flow's synthesis of
-``51ea2ff`` a lane has 52,320 cells and the block 188,415, buffers and ties
-aside, almost four times the plan and above both the limit of 150,000 and the
-specification's ceiling of 100,000 (runs size-2 and size-3). Most of it sits in three kinds of logic that the plan counted too
-lightly:
+The block is far above its planned size. With the lane synthesised flat
+but for its aggregate operators (run flat-lane-1), the synthesis of
+``81fea24`` gives a lane 50,138 cells and the block 181,670, buffers and ties
+aside, over three and a half times the plan and above both the limit of
+150,000 and the specification's ceiling of 100,000. Before that, with every
+unit kept apart, the synthesis of ``51ea2ff`` gave 52,320 and 188,415 (runs
+size-2 and size-3). Most of it sits in three kinds of logic that the plan
+counted too lightly:
 
 - Windows built as shift registers, whose every entry has a 5-way shift and
   append mux.
