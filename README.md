@@ -58,7 +58,10 @@ so the outline was derived again from CI's placed cell area (specification,
 on it. On the new outline the placement with setup repair closes to -30.1 ps
 at SS (`place-18`, RTL `81fea24`, TNS -3.2 ns), within the placement goal of
 -55 ps. The RTL of `609f6b5`, synthesised with every unit kept, closes to
--26.7 ps there (`place-17`, TNS -12.2 ns). Neither has a tree yet.
+-26.7 ps there (`place-17`, TNS -12.2 ns). The tree on `place-18`
+(`cts-5`, `runs/cts_5.rst`) no longer shows the finished-row gate of P18;
+before any repair it reads -233.4 ps at the enables of gates of synthesis
+and of the lane gates, and -123.7 ps of hold at the `in*` skid registers.
 
 The flow has reached a GDS (`route-4`, `runs/route_4.rst`): the tree of
 `place-12` (RTL `bfba367`) routed with no timing repair after the tree, and
@@ -131,8 +134,8 @@ on the SRAM macros' typical-only views are estimates.
 | cells (ceiling) | 100,000 | 181,670 in the synthesised netlist at `81fea24`, buffers and ties aside, **missed**; 210,735 logic cells in `place-18`'s placed database; 324,174 in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.8167e+05; at most 150,000; 188,415 at `51ea2ff` with every unit kept, 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/flat_lane_1.rst`, `runs/size_2.rst`; `check_vt` on `place-18` and `route-4` |
 | setup at SS, placed, before repair | | -186.2 ps, TNS -355.2 ns | `place-18` (RTL `81fea24`, `runs/flat_lane_1.rst`); -243.1 ps in `place-17` (`609f6b5`) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -30.1 ps, TNS -3.2 ns (the current-row unit's threshold registers) | `place-18` (RTL `81fea24`, outline 796.5 x 159.3 um); -26.7 ps in `place-17` (`609f6b5`, every unit kept), -37.4 ps in `place-12` (`bfba367`, freeze outline) |
-| setup at SS, after the tree | 0 at sign-off | -544.7 ps before repair on `place-12` and -247.8 ps on `place-10` (the deep enables of the frame unit's gates), -76.4 ps when setup repair on `place-10` was stopped, **missed** | `place-12` and `place-10` with the split gates, placement parasitics; -272.2 ps on `cts-3`, -358.3 ps in `place-8` |
-| hold at SS and FF, after the tree | 0 | -126.4 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `place-10` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
+| setup at SS, after the tree | 0 at sign-off | -233.4 ps before repair, TNS -219.3 ns (enables of gates of synthesis and of the lane gates), **missed**; -544.7 ps on `place-12`, -76.4 ps when setup repair on `place-10` was stopped | `cts-5` on `place-18`, placement parasitics (`runs/cts_5.rst`); `place-12` and `place-10` with the split gates |
+| hold at SS and FF, after the tree | 0 | -123.7 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `cts-5` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -562.7 ps, TNS -559.3 ns (8,168 endpoints), no repair after the tree, **missed**; -55.5 ps at TT; FF and shift pass | sign-off `slack` on `route-4` (func, SS); -404.5 ps on `route-2` |
 | hold at SS and FF, routed | 0 ps | -125.4 ps (SS), -86.7 ps (FF) at the `in*` skid registers, no repair, **missed** | sign-off `slack` on `route-4`, func and shift alike |
 | SLVT share of cells | 32% at most | 17.06% placed; 16.60% routed | `check_vt` on `place-18`; on `route-4`'s final database |
