@@ -348,10 +348,17 @@ fixed.
        it is now written in every cycle that holds a row, and its gate's
        enable is the ``busy`` register. In the frame unit synthesised alone
        and timed unwired at SS, that enable arrives at 108.3 ps instead of
-       673.3 ps. Not yet placed or routed.
+       673.3 ps. On the tree of ``place-18`` (``cts-5``) the group no longer
+       appears among the failing endpoints. The worst there, before repair,
+       are gates of synthesis whose enables come from the rebuild's start
+       decision and the row handshake (``mid_key``, ``value``, ``back_key``,
+       ``row_value_inverted``, up to -233.4 ps), which the list does not
+       hold yet, and the lane gates, whose enable ORs in the reset level
+       from ``rst_n`` (-240.9 ps). Open.
      - The tree of ``place-8`` (``runs/place_8.rst``); ``place-9`` for the
        fix; ``place-12`` (``runs/place_10.rst``); ``done-enable-1``
-       (``runs/done_enable_1.rst``) for the ``done_*`` group.
+       (``runs/done_enable_1.rst``) for the ``done_*`` group; ``cts-5``
+       (``runs/cts_5.rst``).
    * - P19
      - ``place-8``: after the tree the lane configuration's registers, behind
        gates of synthesis on the free clock, are clocked about 260 ps ahead
