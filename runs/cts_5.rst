@@ -45,8 +45,10 @@ longer appears. Three kinds of endpoint now lead:
   assertion and about 880 ps of buffers along the strip into the OR in front
   of each lane gate.
 - Hold at the ``in*`` skid registers, -123.7 ps: the register's clock arrives
-  at 772.4 ps, while the port's budget counts from a reference pin at
-  647.8 ps. This is the miss of review row P16.
+  at 772.4 ps (late, with the 5% derate), while the port's budget counts from
+  a reference pin at 647.8 ps (early), and the report credits no clock
+  reconvergence between the two (``clock reconvergence pessimism 0.0``).
+  This is the miss of review row P16.
 
 Not run: setup and hold repair after the tree, routing and sign-off. The
 database stays outside the repository.
