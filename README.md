@@ -81,8 +81,9 @@ at the enables of the gate of the finished-row registers (review row P18),
 and next the end pointer's window shift at up to 195 ps, before any repair.
 From `88b2073` on, that gate's enable is the unit's `busy` register instead
 of the end of the pointer loops, which took its arrival from 673.3 to
-108.3 ps in the frame unit alone, unwired (`runs/done_enable_1.rst`); no
-layout has this change yet.
+108.3 ps in the frame unit alone, unwired (`runs/done_enable_1.rst`), and
+on the tree of `place-18` (`cts-5`) that gate no longer appears among the
+failing endpoints.
 Repair after the tree is slow at this size: setup repair on `place-10`
 reached -76.4 ps after 770 iterations in about two hours, and hold repair on
 the tree of `cts-3` stalled at -59.1 ps on one scan input (review row P16).
