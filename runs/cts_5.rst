@@ -50,5 +50,20 @@ longer appears. Three kinds of endpoint now lead:
   reconvergence between the two (``clock reconvergence pessimism 0.0``).
   This is the miss of review row P16.
 
+Scan shift on the placed netlist of ``place-18``
+----------------------------------------------------
+
+``scripts/scan_shift_sim.sh`` first failed on ``place-18``'s placed database
+with ``FAIL no model for ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL``: placement
+repair had swapped some clock gates to SLVT, and ``sim/`` holds models only
+for the gates that synthesis and the tree pick. The script now gives every
+``ICGx*`` cell of the netlist the model of ``ICGx1_ASAP7_75t_R``, since they
+share one function and one set of pins. With that it passes, and the planted
+fault of ``scan-sim-bad`` fails as expected::
+
+  chain 0: length 4250, expected 4250 from the netlist; non-inverting by flush, 4250 inversions in the netlist
+  chain 8: length 343, expected 343 from the netlist; inverting by flush, 343 inversions in the netlist
+  SCAN SHIFT PASS: 9 chains, 51396 cycles
+
 Not run: setup and hold repair after the tree, routing and sign-off. The
 database stays outside the repository.

@@ -63,9 +63,19 @@ for group in AO INVBUF OA SEQ SIMPLE; do
 done
 step cells "${SCAN_CELLS_TIMEOUT:-600}" \
   yosys -q -p "${libraries[*]} opt_clean; write_verilog -noattr $work/cells.v"
-missing=$(comm -23 \
-  <(grep -oE '^ [A-Za-z_][A-Za-z0-9_]* ' "$work/wfe.v" | tr -d ' ' | grep -vxE 'input|output|wire|assign' | sort -u) \
-  <(grep -ohE '^module [A-Za-z_][A-Za-z0-9_]*' "$work/cells.v" "$root"/sim/*.v | cut -d' ' -f2 | sort -u))
+used_cells() {
+  comm -23 \
+    <(grep -oE '^ [A-Za-z_][A-Za-z0-9_]* ' "$work/wfe.v" | tr -d ' ' | grep -vxE 'input|output|wire|assign' | sort -u) \
+    <(grep -ohE '^module [A-Za-z_][A-Za-z0-9_]*' "$work/cells.v" "$work/gates.v" "$root"/sim/*.v | cut -d' ' -f2 | sort -u)
+}
+
+# Repair swaps clock gates to other sizes and thresholds. They all share one
+# function and one set of pins, so each takes the model of ICGx1_ASAP7_75t_R.
+: > "$work/gates.v"
+for gate in $(used_cells | grep -xE 'ICGx[0-9]+_ASAP7_75t_(L|R|SL)'); do
+  sed "s/\bICGx1_ASAP7_75t_R\b/$gate/" "$root/sim/ICGx1_ASAP7_75t_R.v" >> "$work/gates.v"
+done
+missing=$(used_cells)
 [ -z "$missing" ] || fail "no model for" $missing
 
 # expected lengths and inversions per chain
@@ -92,7 +102,7 @@ grep '^flops' "$work/chains.txt"
 # A window of twice the longest expected chain lets a chain that runs into
 # another one still be measured.
 plusargs[0]="+window=$((2 * longest + 64))"
-sources=("$work/cells.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv")
+sources=("$work/cells.v" "$work/gates.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv")
 
 # Icarus keeps unknowns, so one run from an unknown start judges them.
 # It takes about 0.16 s a shift cycle here, against 0.4 ms in Verilator.
