@@ -50,6 +50,24 @@ longer appears. Three kinds of endpoint now lead:
   reconvergence between the two (``clock reconvergence pessimism 0.0``).
   This is the miss of review row P16.
 
+Setup repair trial
+------------------
+
+``scripts/repair_trial.tcl`` with setup repair only, on the kept tree
+(``4_1_tree.odb``), 4 threads. It reads the constraints again with the tree,
+so its first line differs a little from the stage's report (the lane 3 gate
+leads at -240.9 ps). It repairs the worst fifth of the 6,584 failing
+endpoints. We stopped it after 672 iterations and about 50 minutes, because
+the worst slack had not moved for 500 of them::
+
+       0* |  ... | -240.930 |  -197045.5 |  -219284.0 |   6584 | u_lane3/u_lane_gate.u_icg/ENA
+     170* |  ... | -124.362 |   -81186.5 |  -206225.4 |   6584 | u_lane3/_63054__part1/ENA
+     672* |  ... | -124.019 |   -69467.8 |  -181382.8 |   6584 | u_lane3/_63054__part1/ENA
+
+Sizing and buffers do not move a gate enable that is deep in logic, ahead
+of a gate whose clock arrives early. Those groups need their enable muxes
+back or a shallower enable in the RTL.
+
 Scan shift on the placed netlist of ``place-18``
 ----------------------------------------------------
 
@@ -65,5 +83,6 @@ fault of ``scan-sim-bad`` fails as expected::
   chain 8: length 343, expected 343 from the netlist; inverting by flush, 343 inversions in the netlist
   SCAN SHIFT PASS: 9 chains, 51396 cycles
 
-Not run: setup and hold repair after the tree, routing and sign-off. The
+Not run: hold repair after the tree, a complete setup repair, routing and
+sign-off. The
 database stays outside the repository.
