@@ -46,3 +46,4 @@ place-16,609f6b5,510f13e (lane flat but for its operators),detailed placement wi
 place-17,609f6b5,609f6b5 (units kept),detailed placement with setup repair,-26.7 after repair (SS; placement parasitics); -243.1 before,-12.2 after repair; -234.9 before,not run,,not run,219940 logic cells placed (check_vt),32363 (check_floorplan),50.2 (check_floorplan),flat_lane_1.rst
 place-18,81fea24,510f13e (lane flat but for its operators),detailed placement with setup repair,-30.1 after repair (SS; placement parasitics); -186.2 before,-3.2 after repair; -355.2 before,not run,,not run,210735 logic cells placed (check_vt); 181670 synthesised (sign-off size),31495 (check_floorplan),49.4 (check_floorplan),flat_lane_1.rst
 cts-5,81fea24,f5ad3ce,clock tree without repair (placement of place-18),-233.4 before repair (placement parasitics),-219.3,-123.7 (SS) before repair,,not run,,,,cts_5.rst
+repair-trial-5,81fea24,5fb8fae (scripts/repair_trial.tcl),setup repair on the kept tree of cts-5 (stopped after 672 iterations),-124.0 when stopped (placement parasitics); -240.9 at its start,-181.4 when stopped,not run,,not run,,,,cts_5.rst
