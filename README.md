@@ -159,11 +159,11 @@ on the SRAM macros' typical-only views are estimates.
 | routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
 | clocks (sign-off `clocks`) | sharp edges, port registers near the mean | clock slew at TT over 60 ps at 4,556 of 36,613 register clock pins (up to 98.5 ps), **missed**; tree and port skew pass (35.7 ps at SS) | sign-off on `route-4` |
 | constraint audit (sign-off `sdc`, `constrained`, `exceptions`) | pass | pass | sign-off on `route-4`; `signoff run --early` in CI |
-| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `f5ad3ce` (the same at `51ea2ff`, `619349c` and `bb17089`) |
+| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `f5ad3ce` and `dbb17bf` (the same at `51ea2ff`, `619349c` and `bb17089`) |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores. A clean clone at `f5ad3ce` passed all five parts in about
-19 min beside other runs: bench 15 of 16 with `rate_misses` listed, coverage and
+four cores. Clean clones at `f5ad3ce` and `dbb17bf` passed all five parts in
+about 19 min beside other runs: bench 15 of 16 with `rate_misses` listed, coverage and
 mutants on the copy without it, the four-state reset check and its planted
 fault, and the flow part with the floorplan check at 49.4% on the lane
 synthesised flat but for its operators. Its flow part places without timing, since it gates structure only.
