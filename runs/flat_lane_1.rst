@@ -118,9 +118,40 @@ check passes on the placed database of ``place-18`` (49.4%), and so does the
 SLVT check (17.06% of 210,735 logic cells). CI passed on the fully flat
 version at ``5d7ca66``, with the floorplan check at 49.5%.
 
+Tried and dropped
+-----------------
+
+- A Brent-Kung carry tree (a ``$lcu`` map of our own through
+  ``SYNTH_OPERATIONS_ARGS``) in place of the flow's Kogge-Stone map. The
+  lane came out 465 logic cells smaller (44,567 against 45,032 at
+  ``81fea24``), within what ABC's mapping moves between syntheses, so it was
+  not placed.
+- ABC scripts for area on one 40-bit operator alone (``wfe_combine``, timed
+  from flip-flop outputs at SS). The flow's script gives 684 logic cells and
+  401.7 ps. The platform's area script, with a delay target of 350 or
+  500 ps, gives 1,087 cells and 323.8 ps. One ``&nf`` pass gives 671 cells
+  and 915.9 ps.
+- Fewer recent rows, on the bench's ``rates`` run at ``609f6b5``. Each
+  depth only moves the frames that just miss the fast path, and these fall
+  below 2.6 rows per cycle:
+
+  ===================== ============ ============== ==============
+  frame rows            8 recent     6 recent       4 recent
+  ===================== ============ ============== ==============
+  7                     4.000        4.000          1.818
+  8                     4.000        2.000          2.000
+  9                     4.000        2.500          2.500
+  10                    2.671        2.378          2.665
+  12                    2.736        2.545          2.884
+  ===================== ============ ============== ==============
+
+  Every result was still right and the workload stayed at 3.633.
+
 What is left
 ------------
 
 The block is still 31,670 cells over the limit of 150,000 at ``81fea24``.
 Flattening takes about 2,000 cells off each lane; the frame unit's windows,
-start keys and fast path remain the bulk (``runs/size_2.rst``).
+start keys and fast path remain the bulk (``runs/size_2.rst``). Fewer recent
+rows would shrink the fast path and the end window, but only with a rebuild
+path that keeps frames of 5 to 9 rows at the rate, which we do not have.
