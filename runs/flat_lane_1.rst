@@ -136,7 +136,7 @@ Tried and dropped
   below 2.6 rows per cycle:
 
   ===================== ============ ============== ==============
-  frame rows            8 recent     6 recent       4 recent
+  rows, from even rows  8 recent     6 recent       4 recent
   ===================== ============ ============== ==============
   7                     4.000        4.000          1.818
   8                     4.000        2.000          2.000
