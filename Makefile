@@ -32,7 +32,7 @@ CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
 # The clock tree stage re-reads the constraints after the tree, so the SDC
 # counts among its inputs.
 INPUTS_synth := $(sort $(RTL)) $(SDC) flow/synth.tcl flow/clock_gate_open.v \
-  flow/synth_arrays.tcl flow/scan_swap.tcl
+  flow/synth_arrays.tcl flow/scan_swap.tcl flow/abc_logic.script
 INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)

@@ -50,4 +50,18 @@ proc hilomap { args } {
   wfe_platform_hilomap {*}$args
 }
 
+# The platform's ABC script balances the logic five times before it maps.
+# The lane's control and window logic is mapped in one pass of delay-driven
+# mapping with area recovery instead (abc_logic.script), which maps about
+# 1,000 fewer cells a lane for the same unwired timing (run lane-mapping-1).
+# The aggregate operators keep the platform's script, which maps their
+# adders for delay.
+rename abc wfe_platform_abc
+proc abc { args } {
+  set script [lsearch $args -script]
+  set logic_args [lreplace $args $script+1 $script+1 [file join $::flow_dir abc_logic.script]]
+  wfe_platform_abc {*}$args wfe_combine* wfe_reduce*
+  wfe_platform_abc {*}$logic_args * wfe_combine* %d wfe_reduce* %d
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl

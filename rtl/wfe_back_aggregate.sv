@@ -18,6 +18,7 @@ module wfe_back_aggregate
   input  logic [KEYS_PER_CYCLE-1:0] group_mask,
   input  logic [31:0]               group_value [KEYS_PER_CYCLE],
 
+  output logic [STEP_BITS-1:0]      group_total,
   output logic [55:0]               back_value,
   output logic [55:0]               middle_value
 );
@@ -26,8 +27,8 @@ module wfe_back_aggregate
   localparam int PAIRS = (K + 1) / 2;
   localparam int QUADS = (PAIRS + 1) / 2;
 
-  // a group of K rows sums within GROUP_BITS, and each level adds one bit
-  localparam int GROUP_BITS = 32 + $clog2(K);
+  // a group of K rows sums within STEP_BITS, and each level adds one bit
+  localparam int GROUP_BITS = STEP_BITS;
 
   logic [31:0] identity;
   logic [55:0] wide_identity;
@@ -114,6 +115,10 @@ module wfe_back_aggregate
     total_merge <= group_merge;
     total_shift <= group_shift;
   end
+
+  // A fast row's stepped rows reach the result only through this total. In
+  // that row's finishing cycle the frame unit masks the group to the frame.
+  assign group_total = total;
 
   // Accumulator. A reset or a move starts the back region again from the
   // group alone, so the operator is free in that cycle and merges the back

@@ -218,9 +218,7 @@ module wfe_lane
   logic [POSITION_BITS-1:0] done_position;
   logic                done_error;
   logic                done_wide;
-  logic [KEYS_PER_CYCLE-1:0] done_fast_mask;
-  logic [31:0]         done_fast_value [FAST_ROWS];
-  logic [31:0]         frame_fast_value [RECENT_ROWS];
+  logic [31:0]         done_fast_value [RECENT_ROWS];
   logic                frame_idle;
 
   wfe_lane_frame u_frame (
@@ -290,21 +288,9 @@ module wfe_lane
     .done_position       (done_position),
     .done_error          (done_error),
     .done_wide           (done_wide),
-    .done_fast_mask      (done_fast_mask),
-    .done_fast_value     (frame_fast_value),
+    .done_fast_value     (done_fast_value),
     .idle                (frame_idle)
   );
-
-  // The fast path's last K rows are the ones stepped as the row finished,
-  // which the step group registers still hold when the result reads them.
-  always_comb begin
-    for (int i = 0; i < RECENT_ROWS; i++) begin
-      done_fast_value[i] = frame_fast_value[i];
-    end
-    for (int i = 0; i < K; i++) begin
-      done_fast_value[RECENT_ROWS + i] = group_value[i];
-    end
-  end
 
   // front-stack rebuild
   logic         start_ce;
@@ -349,6 +335,7 @@ module wfe_lane
   // back aggregate
   logic [55:0] back_value;
   logic [55:0] middle_value;
+  logic [STEP_BITS-1:0] group_total;
 
   wfe_back_aggregate u_back (
     .clk             (lane_clk),
@@ -362,6 +349,7 @@ module wfe_lane
     .group_aggregate (group_aggregate),
     .group_mask      (group_mask),
     .group_value     (group_value),
+    .group_total     (group_total),
     .back_value      (back_value),
     .middle_value    (middle_value)
   );
@@ -392,8 +380,8 @@ module wfe_lane
     .done_empty       (done_empty),
     .done_position    (done_position),
     .done_wide        (done_wide),
-    .done_fast_mask   (done_fast_mask),
     .done_fast_value  (done_fast_value),
+    .group_total      (group_total),
     .back_value       (back_value),
     .middle_value     (middle_value),
     .part_end_known   (part_end_known),

@@ -89,7 +89,6 @@ module wfe_lane_frame
   output logic [POSITION_BITS-1:0] done_position,
   output logic                done_error,
   output logic                done_wide,
-  output logic [KEYS_PER_CYCLE-1:0] done_fast_mask,
   output logic [31:0]         done_fast_value [RECENT_ROWS],
 
   output logic                idle
@@ -101,6 +100,7 @@ module wfe_lane_frame
   localparam int WINDOW = RECENT + AHEAD;
   localparam int FRONT = K + 6;
   localparam int FRONT_BITS = $clog2(FRONT);
+  localparam int FAST_ROWS = RECENT + K;
 
   // result sources
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -123,6 +123,8 @@ module wfe_lane_frame
   logic                second_start;
   logic                swap;
   logic [4:0]          front_take;
+  logic                fast;
+  logic [FAST_ROWS:0]  hit_below;
 
   // row in the stage
   logic                busy;
@@ -532,6 +534,11 @@ module wfe_lane_frame
   end
 
   // step groups
+  // A fast row's finishing group holds only the stepped rows in its frame.
+  // The result takes them from the back aggregate's group total, and after a
+  // fast move the back value is not read again until the next rebuild or
+  // partition restarts it, unless the start stayed at b, where every stepped
+  // row lies in the frame anyway.
   // Registers that drive ports are held inverted (the _n names). ASAP7 has
   // only flip-flops with an inverted output, so each port bit then comes
   // straight from QN. An upright register would need an inverter at the
@@ -565,7 +572,7 @@ module wfe_lane_frame
     group_shift_n <= !(swap && second_valid);
     group_aggregate_n <= ~cfg.aggregate;
     for (int i = 0; i < K; i++) begin
-      group_mask_n[i] <= !((5'(i) < advance) && (5'(i) >= skip_count));
+      group_mask_n[i] <= !((5'(i) < advance) && (5'(i) >= skip_count) && (!fast || hit_below[RECENT + i + 1]));
       group_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i]);
     end
   end
@@ -760,7 +767,6 @@ module wfe_lane_frame
   logic                back_first_out;
   logic                fast_ok;
   logic                back_holds_start;
-  logic                fast;
   logic                empty_back;
   logic                need_rebuild;
   logic                start_settle;
@@ -833,7 +839,6 @@ module wfe_lane_frame
   // hit_below[i] is set when a row below row i hits, which also gives the
   // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
-  logic [FAST_ROWS:0]  hit_below;
   logic [31:0]         fast_first_key;
   logic [31:0]         fast_before_key;
   logic                fast_before_at_least;
@@ -1609,7 +1614,6 @@ module wfe_lane_frame
   logic [POSITION_BITS-1:0] done_position_n;
   logic                   done_error_n;
   logic                   done_wide_n;
-  logic [K-1:0]           done_fast_mask_n;
   logic [31:0]            done_fast_value_n [RECENT];
 
   always_ff @(posedge clk) begin
@@ -1651,9 +1655,6 @@ module wfe_lane_frame
         done_fast_value_n[i] <= ~(!hit_below[i + 1] ? identity
                                : cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
       end
-      for (int i = 0; i < K; i++) begin
-        done_fast_mask_n[i] <= !(hit_below[RECENT + i + 1] && passed[RECENT + i]);
-      end
     end
   end
 
@@ -1670,12 +1671,11 @@ module wfe_lane_frame
   assign done_position = ~done_position_n;
   assign done_error = !done_error_n;
   assign done_wide = !done_wide_n;
-  assign done_fast_mask = ~done_fast_mask_n;
 
   // The step group registers of the finishing cycle hold through the cycle in
   // which the result reads the finished row, so the aggregate select comes
   // from there. The group's rows are the ones stepped in that cycle, the last
-  // K of the fast path, and the lane passes them to the result from there too.
+  // K of the fast path.
   assign done_aggregate = group_aggregate;
 
   always_comb begin

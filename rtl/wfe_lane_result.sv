@@ -24,9 +24,9 @@ module wfe_lane_result
   input  logic                done_empty,
   input  logic [POSITION_BITS-1:0] done_position,
   input  logic                done_wide,
-  input  logic [KEYS_PER_CYCLE-1:0] done_fast_mask,
-  input  logic [31:0]         done_fast_value [FAST_ROWS],
+  input  logic [31:0]         done_fast_value [RECENT_ROWS],
 
+  input  logic [STEP_BITS-1:0] group_total,
   input  logic [55:0]         back_value,
   input  logic [55:0]         middle_value,
 
@@ -59,12 +59,14 @@ module wfe_lane_result
   output logic                idle
 );
 
-  // Fast-path tree: groups of four rows reduced as the row enters. A fast row
-  // uses neither the middle and back values nor the front suffix, so the
-  // operators of stages 3 and 4 combine its three group totals. The third
-  // travels in the suffix field, and the first two beside it.
-  localparam int GROUPS = 3;
-  localparam int GROUP_ROWS = (FAST_ROWS + GROUPS - 1) / GROUPS;
+  // Fast-path tree: the recent rows in two groups of four, reduced as the row
+  // enters. The rows stepped as the row finished come from the back
+  // aggregate's group total, which the frame unit masks to the frame. A fast
+  // row uses neither the middle and back values nor the front suffix, so the
+  // operators of stages 3 and 4 combine the three totals. The stepped rows'
+  // total travels in the suffix field, and the two group totals beside it.
+  localparam int GROUPS = 2;
+  localparam int GROUP_ROWS = RECENT_ROWS / GROUPS;
   localparam int GROUP_BITS = 32 + $clog2(GROUP_ROWS);
 
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -90,50 +92,24 @@ module wfe_lane_result
   logic        valid2;
   logic        valid3;
 
-  // the extreme 32-bit values are identities for 32-bit rows
-  function automatic logic [31:0] identity_of(input logic [1:0] aggregate);
-    case (aggregate)
-      AGG_MIN: return 32'h7fff_ffff;
-      AGG_MAX: return 32'h8000_0000;
-      default: return '0;
-    endcase
-  endfunction
-
-  logic [31:0]           leaf [FAST_ROWS];
-  logic [GROUP_BITS-1:0] group_total [GROUPS];
+  logic [GROUP_BITS-1:0] recent_total [GROUPS];
   logic [GROUP_BITS-1:0] groups1 [GROUPS];
-  logic [GROUP_BITS-1:0] groups2_inverted [2];
+  logic [GROUP_BITS-1:0] groups2_inverted [GROUPS];
 
   // The recent rows come from the frame unit with the identity already in
-  // place of every row outside the frame. The rows stepped in the finishing
-  // cycle come from the step group and are masked here.
-  always_comb begin
-    for (int i = 0; i < RECENT_ROWS; i++) begin
-      leaf[i] = done_fast_value[i];
-    end
-    for (int i = 0; i < KEYS_PER_CYCLE; i++) begin
-      leaf[RECENT_ROWS + i] = done_fast_mask[i] ? done_fast_value[RECENT_ROWS + i] : identity_of(done_aggregate);
-    end
-  end
-
+  // place of every row outside the frame.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    localparam int FIRST = g * GROUP_ROWS;
-    localparam int COUNT = FAST_ROWS - FIRST < GROUP_ROWS ? FAST_ROWS - FIRST : GROUP_ROWS;
+    logic [31:0] values [GROUP_ROWS];
 
-    logic [31:0]                  values [COUNT];
-    logic [32+$clog2(COUNT)-1:0] total;
-
-    for (genvar i = 0; i < COUNT; i++) begin : g_leaf
-      assign values[i] = leaf[FIRST + i];
+    for (genvar i = 0; i < GROUP_ROWS; i++) begin : g_leaf
+      assign values[i] = done_fast_value[g * GROUP_ROWS + i];
     end
 
-    wfe_reduce #(.COUNT(COUNT), .WIDTH(32)) u_reduce (
+    wfe_reduce #(.COUNT(GROUP_ROWS), .WIDTH(32)) u_reduce (
       .aggregate (done_aggregate),
       .values    (values),
-      .total     (total)
+      .total     (recent_total[g])
     );
-
-    assign group_total[g] = GROUP_BITS'($signed(total));
   end
 
   always_ff @(posedge clk) begin
@@ -156,19 +132,20 @@ module wfe_lane_result
       stage1.middle <= done_middle;
       stage1.suffix <= done_suffix;
       for (int g = 0; g < GROUPS; g++) begin
-        groups1[g] <= group_total[g];
+        groups1[g] <= recent_total[g];
       end
     end
   end
 
-  // Stage 2 waits for the back aggregate of this row's last step. Its group
-  // totals and stage 3 are held inverted. ASAP7 flip-flops have only an
-  // inverted output, so a copy of the opposite sense needs no inverter.
+  // Stage 2 waits for the back aggregate of this row's last step, and takes
+  // the stepped rows' total from it in the same cycle. Its group totals and
+  // stage 3 are held inverted. ASAP7 flip-flops have only an inverted output,
+  // so a copy of the opposite sense needs no inverter.
   always_ff @(posedge clk) begin
     if (valid1) begin
       stage2 <= stage1;
       if (stage1.source == SOURCE_FAST) begin
-        stage2.suffix <= SUFFIX_BITS'($signed(groups1[2]));
+        stage2.suffix <= SUFFIX_BITS'($signed(group_total));
       end
       groups2_inverted[0] <= ~groups1[0];
       groups2_inverted[1] <= ~groups1[1];

@@ -7,7 +7,9 @@ package wfe_pkg;
   // recent rows kept behind the frame end; a frame that starts among them
   // is summed directly
   localparam int RECENT_ROWS = 8;
-  localparam int FAST_ROWS = RECENT_ROWS + KEYS_PER_CYCLE;
+
+  // a step group of KEYS_PER_CYCLE rows sums within this width
+  localparam int STEP_BITS = 32 + $clog2(KEYS_PER_CYCLE);
 
   // Row numbers wrap at 4096. Every two rows that the lane compares lie within
   // the ring's reach of each other, far inside half that range.
