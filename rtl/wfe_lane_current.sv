@@ -139,7 +139,7 @@ module wfe_lane_current
   assign head_key = head_row[63:32];
   assign head_value = head_row[31:0];
 
-  assign part_next = part_index + 1'b1;
+  assign part_next = part_index == LAST_PART ? '0 : part_index + 1'b1;
   assign head_in_next = started && part_valid[part_next] && (head_number == part_first_row[part_next]);
   assign head_first = !started || head_in_next;
   assign head_config = slot_config[part_slot[head_in_next ? part_next : part_index]];

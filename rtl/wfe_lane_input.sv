@@ -157,12 +157,12 @@ module wfe_lane_input
       part_free <= '1;
     end else begin
       if (accept && new_partition) begin
-        part_tail <= part_tail + 1'b1;
+        part_tail <= part_tail == LAST_PART ? '0 : part_tail + 1'b1;
         part_current <= part_tail;
         part_free[part_tail] <= 1'b0;
       end
       if (part_release) begin
-        part_head <= part_head + 1'b1;
+        part_head <= part_head == LAST_PART ? '0 : part_head + 1'b1;
         part_free[part_head] <= 1'b1;
       end
     end

@@ -27,8 +27,9 @@ package wfe_pkg;
   localparam int SUFFIX_BITS = 32 + $clog2(RING_ROWS);
 
   // boundary queue: partitions in flight per lane
-  localparam int PARTITIONS = 16;
-  localparam int PART_BITS = 4;
+  localparam int PARTITIONS = 10;
+  localparam int PART_BITS = $clog2(PARTITIONS);
+  localparam logic [PART_BITS-1:0] LAST_PART = PART_BITS'(PARTITIONS - 1);
 
   // LEAD and LAG distance
   localparam int OFFSET_BITS = 7;
