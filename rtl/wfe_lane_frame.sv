@@ -98,9 +98,15 @@ module wfe_lane_frame
   localparam int RECENT = RECENT_ROWS;
   localparam int AHEAD = K + 4;
   localparam int WINDOW = RECENT + AHEAD;
+  localparam int SLOT_BITS = $clog2(WINDOW);
   localparam int FRONT = K + 6;
   localparam int FRONT_BITS = $clog2(FRONT);
   localparam int FAST_ROWS = RECENT + K;
+
+  // the value slots are indexed by row number bits
+  if (WINDOW != 2 * RECENT || (RECENT & (RECENT - 1)) != 0 || WINDOW % K != 0 || (K & (K - 1)) != 0) begin : g_slot_check
+    $error("value slots need WINDOW = 2 * RECENT, with RECENT and K powers of two");
+  end
 
   // result sources
   localparam logic [1:0] SOURCE_EMPTY = 2'd0;
@@ -432,6 +438,8 @@ module wfe_lane_frame
   logic [1:0]          load_rows;
   logic                load_odd;
   logic [127:0]        load_word;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [SLOT_BITS-1:0] load_slot;
   logic [2:0]          pending_rows;
 
   assign fetch_pair = !fetch_row[0] && (written_end - fetch_row) > ROW_BITS'(1);
@@ -461,19 +469,21 @@ module wfe_lane_frame
     if (fetch_issue) begin
       read_rows <= fetch_rows;
       read_odd <= fetch_row[0];
+      read_slot <= fetch_row[SLOT_BITS-1:0];
     end
     if (read_valid) begin
       load_rows <= read_rows;
       load_odd <= read_odd;
+      load_slot <= read_slot;
       load_word <= end_rdata;
     end
   end
 
-  // window shift and append
-  logic [63:0] incoming [2];
+  // window shift and append, keys
+  logic [31:0] incoming [2];
 
-  assign incoming[0] = load_odd ? load_word[127:64] : load_word[63:0];
-  assign incoming[1] = load_word[127:64];
+  assign incoming[0] = load_odd ? load_word[127:96] : load_word[63:32];
+  assign incoming[1] = load_word[127:96];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -494,7 +504,7 @@ module wfe_lane_frame
   logic [K:0]        take_entry [WINDOW];
   logic [WINDOW-1:0] take_first;
   logic [WINDOW-1:0] take_second;
-  logic [63:0]       window_next [WINDOW];
+  logic [31:0]       window_next [WINDOW];
 
   always_comb begin
     for (int q = 0; q < WINDOW; q++) begin
@@ -517,18 +527,32 @@ module wfe_lane_frame
           take_entry[j][a] = advance_by[a] && !insert_first[j + a] && !insert_second[j + a];
           take_first[j] = take_first[j] || (advance_by[a] && insert_first[j + a]);
           take_second[j] = take_second[j] || (advance_by[a] && insert_second[j + a]);
-          window_next[j] = window_next[j] | ({64{take_entry[j][a]}} & {window_key[j + a], window_value[j + a]});
+          window_next[j] = window_next[j] | ({32{take_entry[j][a]}} & window_key[j + a]);
         end
       end
-      window_next[j] = window_next[j] | ({64{take_first[j]}} & incoming[0]) | ({64{take_second[j]}} & incoming[1]);
+      window_next[j] = window_next[j] | ({32{take_first[j]}} & incoming[0]) | ({32{take_second[j]}} & incoming[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < WINDOW; j++) begin
       if (5'(j) + advance < 5'(WINDOW)) begin
-        window_key[j] <= window_next[j][63:32];
-        window_value[j] <= window_next[j][31:0];
+        window_key[j] <= window_next[j];
+      end
+    end
+  end
+
+  // Values stay where they were loaded, row r in slot r mod WINDOW, so they
+  // need no shift. An even row's value is always the word's low half and an
+  // odd row's its high half. A slot is written at most AHEAD rows past e, so
+  // it never holds a recent row.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < WINDOW; q += 2) begin
+      if (load_valid && load_slot == SLOT_BITS'(q)) begin
+        window_value[q] <= load_word[31:0];
+      end
+      if (load_valid && (load_slot | SLOT_BITS'(1)) == SLOT_BITS'(q + 1) && (load_odd || load_rows == 2'd2)) begin
+        window_value[q + 1] <= load_word[95:64];
       end
     end
   end
@@ -564,6 +588,34 @@ module wfe_lane_frame
   logic back_reset;
   logic back_clear;
 
+  // The back aggregate does not depend on the order of a group's rows, so
+  // group entry g takes the row among e + 1 to e + K whose number is g mod
+  // K. That row is step_place[g] steps past e, and its value can only lie in
+  // one of WINDOW / K slots.
+  logic [K-1:0]           group_stepped;
+  logic [$clog2(K)-1:0]   step_place [K];
+  logic [SLOT_BITS-1:0]   step_slot [K];
+  logic [31:0]            step_value [K];
+  logic [K-1:0]           step_in;
+
+  always_comb begin
+    for (int i = 0; i < K; i++) begin
+      group_stepped[i] = (5'(i) < advance) && (5'(i) >= skip_count) && (!fast || hit_below[RECENT + i + 1]);
+    end
+    for (int g = 0; g < K; g++) begin
+      step_place[g] = $clog2(K)'(g) - $clog2(K)'(e + 1'b1);
+      step_slot[g] = SLOT_BITS'(e + 1'b1) + SLOT_BITS'(step_place[g]);
+      step_value[g] = '0;
+      for (int q = g; q < WINDOW; q += K) begin
+        step_value[g] = step_value[g] | ({32{step_slot[g] == SLOT_BITS'(q)}} & window_value[q]);
+      end
+      step_in[g] = 1'b0;
+      for (int i = 0; i < K; i++) begin
+        step_in[g] = step_in[g] || (step_place[g] == $clog2(K)'(i) && group_stepped[i]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     group_reset_n <= !back_reset;
     group_clear_n <= !back_clear;
@@ -571,9 +623,9 @@ module wfe_lane_frame
     group_merge_n <= !second_start;
     group_shift_n <= !(swap && second_valid);
     group_aggregate_n <= ~cfg.aggregate;
-    for (int i = 0; i < K; i++) begin
-      group_mask_n[i] <= !((5'(i) < advance) && (5'(i) >= skip_count) && (!fast || hit_below[RECENT + i + 1]));
-      group_value_n[i] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[RECENT + i]);
+    for (int g = 0; g < K; g++) begin
+      group_mask_n[g] <= !step_in[g];
+      group_value_n[g] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : step_value[g]);
     end
   end
 
@@ -1600,6 +1652,27 @@ module wfe_lane_frame
     endcase
   end
 
+  // The result's tree does not depend on the order of the recent rows
+  // either, so entry q takes the recent row whose number is q mod RECENT,
+  // recent_place[q] places into the recent rows. It lies in slot q or
+  // q + RECENT.
+  logic [$clog2(RECENT)-1:0] recent_place [RECENT];
+  logic [SLOT_BITS-1:0]      recent_slot [RECENT];
+  logic [31:0]               recent_value [RECENT];
+  logic [RECENT-1:0]         recent_in;
+
+  always_comb begin
+    for (int q = 0; q < RECENT; q++) begin
+      recent_place[q] = $clog2(RECENT)'(q) - $clog2(RECENT)'(e + 1'b1);
+      recent_slot[q] = SLOT_BITS'(e - ROW_BITS'(RECENT - 1)) + SLOT_BITS'(recent_place[q]);
+      recent_value[q] = recent_slot[q] == SLOT_BITS'(q) ? window_value[q] : window_value[q + RECENT];
+      recent_in[q] = 1'b0;
+      for (int m = 0; m < RECENT; m++) begin
+        recent_in[q] = recent_in[q] || (m <= recent_place[q] && at_least[m]);
+      end
+    end
+  end
+
   // finished-row port registers, inverted
   logic                   done_valid_n;
   logic [ROW_BITS-1:0]    done_row_n;
@@ -1651,9 +1724,9 @@ module wfe_lane_frame
       done_position_n <= ~position;
       done_error_n <= !index_error;
       done_wide_n <= !((end_done ? end_wide : (end_settle && (!stop_found || end_cut))) || start_wide);
-      for (int i = 0; i < RECENT; i++) begin
-        done_fast_value_n[i] <= ~(!hit_below[i + 1] ? identity
-                               : cfg.aggregate == AGG_COUNT ? 32'd1 : window_value[i]);
+      for (int q = 0; q < RECENT; q++) begin
+        done_fast_value_n[q] <= ~(!recent_in[q] ? identity
+                               : cfg.aggregate == AGG_COUNT ? 32'd1 : recent_value[q]);
       end
     end
   end
