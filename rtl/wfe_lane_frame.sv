@@ -99,13 +99,15 @@ module wfe_lane_frame
   localparam int AHEAD = K + 4;
   localparam int WINDOW = RECENT + AHEAD;
   localparam int SLOT_BITS = $clog2(WINDOW);
-  localparam int FRONT = K + 6;
+  localparam int FRONT = 16;
   localparam int FRONT_BITS = $clog2(FRONT);
+  localparam int FRONT_REACH = K + 6;
   localparam int FAST_ROWS = RECENT + K;
 
-  // the value slots are indexed by row number bits
-  if (WINDOW != 2 * RECENT || (RECENT & (RECENT - 1)) != 0 || WINDOW % K != 0 || (K & (K - 1)) != 0) begin : g_slot_check
-    $error("value slots need WINDOW = 2 * RECENT, with RECENT and K powers of two");
+  // the value and start window slots are indexed by row number bits
+  if (WINDOW != 2 * RECENT || (RECENT & (RECENT - 1)) != 0 || WINDOW % K != 0 || (K & (K - 1)) != 0
+      || FRONT != 2 ** FRONT_BITS || FRONT % K != 0) begin : g_slot_check
+    $error("slots need WINDOW = 2 * RECENT and FRONT a power of two, with RECENT and K powers of two");
   end
 
   // result sources
@@ -764,13 +766,41 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] front_left;
   logic [ROW_BITS-1:0] floor_gap;
 
+  // Start window entries sit in slot r mod FRONT (see the refill below). The
+  // next K rows fall into different classes r mod K, so class c reads one of
+  // FRONT / K slots and makes its compare before the classes are put back in
+  // row order.
+  logic [K-1:0]         class_valid;
+  logic [31:0]          class_key [K];
+  logic [K-1:0]         class_at_least;
+  logic [FRONT_BITS-1:0] class_slot [K];
+  logic [$clog2(K)-1:0] class_place [K];
+  logic [$clog2(K)-1:0] place_class [K];
+
+  always_comb begin
+    for (int c = 0; c < K; c++) begin
+      class_place[c] = $clog2(K)'(c) - $clog2(K)'(s);
+      class_slot[c] = FRONT_BITS'(s) + FRONT_BITS'(class_place[c]);
+      class_key[c] = '0;
+      class_valid[c] = 1'b0;
+      for (int q = c; q < FRONT; q += K) begin
+        class_key[c] = class_key[c] | ({32{class_slot[c] == FRONT_BITS'(q)}} & front_key[q]);
+        class_valid[c] = class_valid[c] || (class_slot[c] == FRONT_BITS'(q) && front_valid[q]);
+      end
+      class_at_least[c] = $signed({{2{class_key[c][31]}}, class_key[c]}) >= $signed(start_threshold);
+    end
+    for (int i = 0; i < K; i++) begin
+      place_class[i] = $clog2(K)'(s) + $clog2(K)'(i);
+    end
+  end
+
   // front_left is b - s and floor_gap the floor - s, both kept in registers
   // so that the pop decision holds one compare
   always_comb begin
     for (int i = 0; i < K; i++) begin
       in_front[i] = $signed(front_left) > $signed(ROW_BITS'(i));
-      have[i] = front_valid[i];
-      front_at_least[i] = $signed({{2{front_key[i][31]}}, front_key[i]}) >= $signed(start_threshold);
+      have[i] = class_valid[place_class[i]];
+      front_at_least[i] = class_at_least[place_class[i]];
       pop[i] = have[i] && in_front[i]
             && (!front_at_least[i] || $signed(floor_gap) > $signed(ROW_BITS'(i)));
     end
@@ -1191,7 +1221,7 @@ module wfe_lane_frame
       popped_key = '0;
       popped_at_least = 1'b0;
       for (int i = 0; i < K; i++) begin
-        popped_key = popped_key | ({32{pop_stop[i + 1]}} & front_key[i]);
+        popped_key = popped_key | ({32{pop_stop[i + 1]}} & class_key[place_class[i]]);
         popped_at_least = popped_at_least || (pop_stop[i + 1] && front_at_least[i]);
       end
     end
@@ -1369,10 +1399,10 @@ module wfe_lane_frame
   end
 
   // front window: refill from the front-stack macros, or loaded by a rebuild
-  // Each entry sits at its row's distance from s and has its own valid bit, so
-  // a rebuild's entries, which come last row first, go straight into the
-  // window wherever they fall in it. A middle segment rebuilt behind the front
-  // stack is then mostly in the window at the swap, which keeps the window.
+  // Each entry sits in its row's slot and has its own valid bit, so a
+  // rebuild's entries, which come last row first, go straight into the window
+  // wherever they fall in it. A middle segment rebuilt behind the front stack
+  // is then mostly in the window at the swap, which keeps the window.
   logic [ROW_BITS-1:0] front_end;
   logic                front_issue;
   logic                front_request;
@@ -1411,10 +1441,10 @@ module wfe_lane_frame
 
   assign fetch_slot = front_fetch - s;
   assign fetch_behind = $signed(fetch_slot) < 0;
-  assign fetch_room = $signed(fetch_slot) <= $signed(ROW_BITS'(FRONT - 2));
+  assign fetch_room = $signed(fetch_slot) <= $signed(ROW_BITS'(FRONT_REACH - 2));
   assign fetch_both = !front_fetch[0] && $signed(front_fetch + 1'b1 - front_end) < 0;
-  assign fetch_skip = fetch_room && front_valid[FRONT_BITS'(fetch_slot)]
-                   && (!fetch_both || front_valid[FRONT_BITS'(fetch_slot + 1'b1)]);
+  assign fetch_skip = fetch_room && front_valid[FRONT_BITS'(front_fetch)]
+                   && (!fetch_both || front_valid[FRONT_BITS'(front_fetch + 1'b1)]);
 
   // A read is decided a cycle before it goes to the macros, so the enable
   // that the rebuild's write port yields to comes from a register. A request
@@ -1453,46 +1483,38 @@ module wfe_lane_frame
     end
   end
 
-  // Rows that arrive for the window this cycle. A rebuild's entries give way
-  // to a read from the macros, and the refill reads them later instead.
-  // The macros keep each suffix sign-extended to 48 bits, and the window keeps
-  // the SUFFIX_BITS that the result reads.
-  logic                add_valid [2];
-  logic [ROW_BITS-1:0] add_row [2];
-  logic [31:0]         add_key [2];
-  logic [SUFFIX_BITS-1:0] add_suffix [2];
-  logic [ROW_BITS-1:0] add_slot [2];
+  // Rows that arrive for the window this cycle, an even and an odd row of one
+  // word. A rebuild's entries give way to a read from the macros, and the
+  // refill reads them later instead. The macros keep each suffix
+  // sign-extended to 48 bits, and the window keeps the SUFFIX_BITS that the
+  // result reads.
+  logic                   add_even;
+  logic                   add_odd;
+  logic [ROW_BITS-1:0]    add_row;
+  logic [31:0]            add_even_key;
+  logic [SUFFIX_BITS-1:0] add_even_suffix;
+  logic [31:0]            add_odd_key;
+  logic [SUFFIX_BITS-1:0] add_odd_suffix;
 
   always_comb begin
-    add_valid[0] = 1'b0;
-    add_valid[1] = 1'b0;
-    add_row[0] = front_load_row;
-    add_row[1] = front_load_row + 1'b1;
-    add_key[0] = front_load_even[79:48];
-    add_suffix[0] = front_load_even[SUFFIX_BITS-1:0];
-    add_key[1] = front_load_odd[79:48];
-    add_suffix[1] = front_load_odd[SUFFIX_BITS-1:0];
+    add_even = 1'b0;
+    add_odd = 1'b0;
+    add_row = {front_load_row[ROW_BITS-1:1], 1'b0};
+    add_even_key = front_load_even[79:48];
+    add_even_suffix = front_load_even[SUFFIX_BITS-1:0];
+    add_odd_key = front_load_odd[79:48];
+    add_odd_suffix = front_load_odd[SUFFIX_BITS-1:0];
     if (front_load_valid) begin
-      if (front_load_row[0]) begin
-        add_valid[0] = 1'b1;
-        add_key[0] = front_load_odd[79:48];
-        add_suffix[0] = front_load_odd[SUFFIX_BITS-1:0];
-      end else begin
-        add_valid[0] = 1'b1;
-        add_valid[1] = $signed(front_load_row + 1'b1 - front_end) < 0;
-      end
+      add_even = !front_load_row[0];
+      add_odd = front_load_row[0] || $signed(front_load_row + 1'b1 - front_end) < 0;
     end else if (entry_valid) begin
-      add_valid[0] = entry_even_ok;
-      add_valid[1] = entry_odd_ok;
-      add_row[0] = entry_row;
-      add_row[1] = entry_row + 1'b1;
-      add_key[0] = entry_even_key;
-      add_suffix[0] = entry_even_suffix[SUFFIX_BITS-1:0];
-      add_key[1] = entry_odd_key;
-      add_suffix[1] = entry_odd_suffix[SUFFIX_BITS-1:0];
-    end
-    for (int k = 0; k < 2; k++) begin
-      add_slot[k] = add_row[k] - s;
+      add_even = entry_even_ok;
+      add_odd = entry_odd_ok;
+      add_row = entry_row;
+      add_even_key = entry_even_key;
+      add_even_suffix = entry_even_suffix[SUFFIX_BITS-1:0];
+      add_odd_key = entry_odd_key;
+      add_odd_suffix = entry_odd_suffix[SUFFIX_BITS-1:0];
     end
   end
 
@@ -1506,52 +1528,28 @@ module wfe_lane_frame
     end
   end
 
-  // New entries go in at their rows, then the window shifts by the pops. As
-  // in the end window, entry j takes one of entries j to j + K or one of the
-  // two new entries through one-hot selects, since an indexed read would be
-  // mapped as a 16-way mux behind the insert muxes of every entry.
-  localparam int FRONT_ENTRY_BITS = 32 + SUFFIX_BITS;
+  // Row r goes into slot r mod FRONT while it lies less than FRONT rows past
+  // s, and its slot is freed when the start pops it. Entries never move, so an
+  // even row's entry always comes from the even macro or the rebuild's even
+  // half.
+  logic                  even_inside;
+  logic                  odd_inside;
+  logic [FRONT-1:0]      front_write;
+  logic [FRONT-1:0]      front_popped;
+  logic [FRONT_BITS-1:0] popped_place [FRONT];
 
-  logic [FRONT-1:0]            add_first;
-  logic [FRONT-1:0]            add_second;
-  logic [K:0]                  take_by;
-  logic [K:0]                  front_take_entry [FRONT];
-  logic [FRONT-1:0]            front_take_first;
-  logic [FRONT-1:0]            front_take_second;
-  logic [FRONT-1:0]            front_valid_next;
-  logic [FRONT_ENTRY_BITS-1:0] front_next [FRONT];
+  assign even_inside = add_row - s < ROW_BITS'(FRONT);
+  assign odd_inside = add_row + 1'b1 - s < ROW_BITS'(FRONT);
 
   always_comb begin
     for (int q = 0; q < FRONT; q++) begin
-      add_first[q] = add_valid[0] && add_slot[0] == ROW_BITS'(q);
-      add_second[q] = add_valid[1] && add_slot[1] == ROW_BITS'(q);
-    end
-    for (int a = 0; a <= K; a++) begin
-      take_by[a] = front_active ? pop_stop[a] : a == 0;
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < FRONT; j++) begin
-      front_take_entry[j] = '0;
-      front_take_first[j] = 1'b0;
-      front_take_second[j] = 1'b0;
-      front_valid_next[j] = 1'b0;
-      front_next[j] = '0;
-      for (int a = 0; a <= K; a++) begin
-        if (j + a < FRONT) begin
-          front_take_entry[j][a] = take_by[a] && !add_first[j + a] && !add_second[j + a];
-          front_take_first[j] = front_take_first[j] || (take_by[a] && add_first[j + a] && !add_second[j + a]);
-          front_take_second[j] = front_take_second[j] || (take_by[a] && add_second[j + a]);
-          front_valid_next[j] = front_valid_next[j]
-                             || (take_by[a] && (front_valid[j + a] || add_first[j + a] || add_second[j + a]));
-          front_next[j] = front_next[j]
-                        | ({FRONT_ENTRY_BITS{front_take_entry[j][a]}} & {front_key[j + a], front_suffix[j + a]});
-        end
+      if (q % 2 == 0) begin
+        front_write[q] = add_even && even_inside && FRONT_BITS'(add_row) == FRONT_BITS'(q);
+      end else begin
+        front_write[q] = add_odd && odd_inside && FRONT_BITS'(add_row) == FRONT_BITS'(q - 1);
       end
-      front_next[j] = front_next[j]
-                    | ({FRONT_ENTRY_BITS{front_take_first[j]}} & {add_key[0], add_suffix[0]})
-                    | ({FRONT_ENTRY_BITS{front_take_second[j]}} & {add_key[1], add_suffix[1]});
+      popped_place[q] = FRONT_BITS'(q) - FRONT_BITS'(s);
+      front_popped[q] = 5'(popped_place[q]) < front_take;
     end
   end
 
@@ -1559,15 +1557,19 @@ module wfe_lane_frame
     if (rst || front_flush) begin
       front_valid <= '0;
     end else begin
-      front_valid <= front_valid_next;
+      front_valid <= (front_valid | front_write) & ~front_popped;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < FRONT; j++) begin
-      if (5'(j) + front_take < 5'(FRONT)) begin
-        front_key[j] <= front_next[j][FRONT_ENTRY_BITS-1:SUFFIX_BITS];
-        front_suffix[j] <= front_next[j][SUFFIX_BITS-1:0];
+    for (int q = 0; q < FRONT; q += 2) begin
+      if (front_write[q]) begin
+        front_key[q] <= add_even_key;
+        front_suffix[q] <= add_even_suffix;
+      end
+      if (front_write[q + 1]) begin
+        front_key[q + 1] <= add_odd_key;
+        front_suffix[q + 1] <= add_odd_suffix;
       end
     end
   end
@@ -1600,12 +1602,20 @@ module wfe_lane_frame
                      : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
 
   // suffix of the first entry not popped
-  // pop_count is at most K, so the read takes one of K + 1 entries through
-  // one-hot selects instead of a mux over the whole window.
+  // pop_count is at most K, so the one-hot stop is turned into a one-hot
+  // slot from the K + 1 slots after s.
+  logic [FRONT-1:0] suffix_slot;
+
   always_comb begin
+    for (int q = 0; q < FRONT; q++) begin
+      suffix_slot[q] = 1'b0;
+      for (int i = 0; i <= K; i++) begin
+        suffix_slot[q] = suffix_slot[q] || (pop_stop[i] && popped_place[q] == FRONT_BITS'(i));
+      end
+    end
     pop_suffix = '0;
-    for (int i = 0; i <= K; i++) begin
-      pop_suffix = pop_suffix | ({SUFFIX_BITS{pop_stop[i]}} & front_suffix[i]);
+    for (int q = 0; q < FRONT; q++) begin
+      pop_suffix = pop_suffix | ({SUFFIX_BITS{suffix_slot[q]}} & front_suffix[q]);
     end
   end
 
