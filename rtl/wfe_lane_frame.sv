@@ -275,10 +275,25 @@ module wfe_lane_frame
   // already, so it counts as absent from the window.
   assign reach_gap = e - {lo[ROW_BITS-1:1], 1'b0};
 
+  // The window's rows sit in slot r mod WINDOW (see the refill below), and
+  // every slot compares its key with both thresholds. Row e + i then takes
+  // its compare from slot e + i.
+  logic [WINDOW-1:0]    slot_above;
+  logic [WINDOW-1:0]    slot_at_least;
+  logic [SLOT_BITS-1:0] end_slot [K+1];
+
+  always_comb begin
+    for (int q = 0; q < WINDOW; q++) begin
+      slot_above[q] = $signed({{2{window_key[q][31]}}, window_key[q]}) > $signed(end_threshold);
+      slot_at_least[q] = $signed({{2{window_key[q][31]}}, window_key[q]}) >= $signed(start_threshold);
+    end
+  end
+
   // keys above Te, row e first, then the probe rows
   always_comb begin
     for (int i = 0; i <= K; i++) begin
-      end_above[i] = $signed({{2{window_key[RECENT-1+i][31]}}, window_key[RECENT-1+i]}) > $signed(end_threshold);
+      end_slot[i] = SLOT_BITS'(e) + SLOT_BITS'(i);
+      end_above[i] = slot_above[end_slot[i]];
     end
   end
 
@@ -481,12 +496,6 @@ module wfe_lane_frame
     end
   end
 
-  // window shift and append, keys
-  logic [31:0] incoming [2];
-
-  assign incoming[0] = load_odd ? load_word[127:96] : load_word[63:32];
-  assign incoming[1] = load_word[127:96];
-
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead <= '0;
@@ -495,65 +504,26 @@ module wfe_lane_frame
     end
   end
 
-  // Rows read from the end copy go in behind the valid ones, then the window
-  // shifts by the steps. Entry j takes one of entries j to j + K or one of the
-  // two rows read, so its selects are formed one-hot from advance and the
-  // insert places. An indexed read here would be mapped as a 16-way mux
-  // behind the insert muxes for every entry.
-  logic [WINDOW-1:0] insert_first;
-  logic [WINDOW-1:0] insert_second;
-  logic [K:0]        advance_by;
-  logic [K:0]        take_entry [WINDOW];
-  logic [WINDOW-1:0] take_first;
-  logic [WINDOW-1:0] take_second;
-  logic [31:0]       window_next [WINDOW];
+  logic [K:0] advance_by;
 
   always_comb begin
-    for (int q = 0; q < WINDOW; q++) begin
-      insert_first[q] = load_valid && 5'(q) == 5'(RECENT) + ahead;
-      insert_second[q] = load_valid && load_rows == 2'd2 && 5'(q) == 5'(RECENT) + ahead + 5'd1;
-    end
     for (int a = 0; a <= K; a++) begin
       advance_by[a] = advance == 5'(a);
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < WINDOW; j++) begin
-      take_entry[j] = '0;
-      take_first[j] = 1'b0;
-      take_second[j] = 1'b0;
-      window_next[j] = '0;
-      for (int a = 0; a <= K; a++) begin
-        if (j + a < WINDOW) begin
-          take_entry[j][a] = advance_by[a] && !insert_first[j + a] && !insert_second[j + a];
-          take_first[j] = take_first[j] || (advance_by[a] && insert_first[j + a]);
-          take_second[j] = take_second[j] || (advance_by[a] && insert_second[j + a]);
-          window_next[j] = window_next[j] | ({32{take_entry[j][a]}} & window_key[j + a]);
-        end
-      end
-      window_next[j] = window_next[j] | ({32{take_first[j]}} & incoming[0]) | ({32{take_second[j]}} & incoming[1]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < WINDOW; j++) begin
-      if (5'(j) + advance < 5'(WINDOW)) begin
-        window_key[j] <= window_next[j];
-      end
-    end
-  end
-
-  // Values stay where they were loaded, row r in slot r mod WINDOW, so they
-  // need no shift. An even row's value is always the word's low half and an
-  // odd row's its high half. A slot is written at most AHEAD rows past e, so
-  // it never holds a recent row.
+  // Rows stay where they were loaded, row r in slot r mod WINDOW, so the
+  // window needs no shift. An even row is always the word's low half and an
+  // odd row its high half. A slot is written at most AHEAD rows past e, so it
+  // never holds a recent row.
   always_ff @(posedge clk) begin
     for (int q = 0; q < WINDOW; q += 2) begin
       if (load_valid && load_slot == SLOT_BITS'(q)) begin
+        window_key[q] <= load_word[63:32];
         window_value[q] <= load_word[31:0];
       end
       if (load_valid && (load_slot | SLOT_BITS'(1)) == SLOT_BITS'(q + 1) && (load_odd || load_rows == 2'd2)) begin
+        window_key[q + 1] <= load_word[127:96];
         window_value[q + 1] <= load_word[95:64];
       end
     end
@@ -897,10 +867,19 @@ module wfe_lane_frame
   assign window_past_b = e - ROW_BITS'(RECENT - 1) - b;
   assign window_past_floor = e - ROW_BITS'(RECENT - 1) - floor_row;
 
+  // window row i sits in slot window_slot[i]
+  logic [SLOT_BITS-1:0] window_slot [FAST_ROWS+1];
+
+  always_comb begin
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      window_slot[i] = SLOT_BITS'(e - ROW_BITS'(RECENT - 1)) + SLOT_BITS'(i);
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
       reach[i] = $signed(window_past_b + ROW_BITS'(i)) >= 0 && passed[i];
-      window_at_least[i] = $signed({{2{window_key[i][31]}}, window_key[i]}) >= $signed(start_threshold);
+      window_at_least[i] = slot_at_least[window_slot[i]];
       at_least[i] = reach[i] && window_at_least[i] && $signed(window_past_floor + ROW_BITS'(i)) >= 0;
     end
   end
@@ -915,9 +894,9 @@ module wfe_lane_frame
   end
 
   // The start registers take the key at fast_start and the one before it,
-  // through one-hot selects over FAST_ROWS + 1 entries rather than a mux over
-  // the whole window. The one-hot is taken straight from the hits: the first
-  // row that hits, or without a hit the row after this cycle's last step.
+  // through one-hot selects of the slots rather than a mux over the whole
+  // window. The one-hot is taken straight from the hits: the first row that
+  // hits, or without a hit the row after this cycle's last step.
   // hit_below[i] is set when a row below row i hits, which also gives the
   // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
@@ -941,16 +920,29 @@ module wfe_lane_frame
     end
   end
 
+  logic [WINDOW-1:0] first_slot;
+  logic [WINDOW-1:0] before_slot;
+
   always_comb begin
+    fast_before_at_least = 1'b0;
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
+    end
+    for (int q = 0; q < WINDOW; q++) begin
+      first_slot[q] = 1'b0;
+      before_slot[q] = 1'b0;
+      for (int i = 0; i <= FAST_ROWS; i++) begin
+        first_slot[q] = first_slot[q] || (fast_first[i] && window_slot[i] == SLOT_BITS'(q));
+      end
+      for (int i = 0; i < FAST_ROWS; i++) begin
+        before_slot[q] = before_slot[q] || (fast_first[i + 1] && window_slot[i] == SLOT_BITS'(q));
+      end
+    end
     fast_first_key = '0;
     fast_before_key = '0;
-    fast_before_at_least = 1'b0;
-    for (int i = 0; i <= FAST_ROWS; i++) begin
-      fast_first_key = fast_first_key | ({32{fast_first[i]}} & window_key[i]);
-    end
-    for (int i = 0; i < FAST_ROWS; i++) begin
-      fast_before_key = fast_before_key | ({32{fast_first[i + 1]}} & window_key[i]);
-      fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
+    for (int q = 0; q < WINDOW; q++) begin
+      fast_first_key = fast_first_key | ({32{first_slot[q]}} & window_key[q]);
+      fast_before_key = fast_before_key | ({32{before_slot[q]}} & window_key[q]);
     end
   end
 
@@ -1381,12 +1373,17 @@ module wfe_lane_frame
   assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
                        || need_rebuild || background_start || second_start;
 
-  logic [31:0] kept_key;
+  logic [31:0]       kept_key;
+  logic [WINDOW-1:0] kept_slot;
 
   always_comb begin
     kept_key = '0;
-    for (int i = 0; i <= K; i++) begin
-      kept_key = kept_key | ({32{kept_first == 5'(i)}} & window_key[RECENT + i]);
+    for (int q = 0; q < WINDOW; q++) begin
+      kept_slot[q] = 1'b0;
+      for (int i = 0; i <= K; i++) begin
+        kept_slot[q] = kept_slot[q] || (kept_first == 5'(i) && window_slot[RECENT + i] == SLOT_BITS'(q));
+      end
+      kept_key = kept_key | ({32{kept_slot[q]}} & window_key[q]);
     end
   end
 
