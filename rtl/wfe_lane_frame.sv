@@ -210,8 +210,10 @@ module wfe_lane_frame
   // end pointer
 
   logic [ROW_BITS-1:0] e;
-  logic [31:0]         window_key [WINDOW];
-  logic [31:0]         window_value [WINDOW];
+  // Packed, so that synthesis keeps the slots as registers with their own
+  // write enables rather than mapping a memory with a write mux on every bit.
+  logic [WINDOW-1:0][31:0] window_key;
+  logic [WINDOW-1:0][31:0] window_value;
   logic [4:0]          ahead;
   logic                end_done;
   logic [ROW_BITS-1:0] last_row;
