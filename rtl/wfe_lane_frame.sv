@@ -212,8 +212,15 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] e;
   // Packed, so that synthesis keeps the slots as registers with their own
   // write enables rather than mapping a memory with a write mux on every bit.
+  // The slots are stored inverted from the load register's inverted output,
+  // so neither side of them takes an inverter.
   logic [WINDOW-1:0][31:0] window_key;
   logic [WINDOW-1:0][31:0] window_value;
+  logic [WINDOW-1:0][31:0] window_key_n;
+  logic [WINDOW-1:0][31:0] window_value_n;
+
+  assign window_key = ~window_key_n;
+  assign window_value = ~window_value_n;
   logic [4:0]          ahead;
   logic                end_done;
   logic [ROW_BITS-1:0] last_row;
@@ -521,12 +528,12 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     for (int q = 0; q < WINDOW; q += 2) begin
       if (load_valid && load_slot == SLOT_BITS'(q)) begin
-        window_key[q] <= load_word[63:32];
-        window_value[q] <= load_word[31:0];
+        window_key_n[q] <= ~load_word[63:32];
+        window_value_n[q] <= ~load_word[31:0];
       end
       if (load_valid && (load_slot | SLOT_BITS'(1)) == SLOT_BITS'(q + 1) && (load_odd || load_rows == 2'd2)) begin
-        window_key[q + 1] <= load_word[127:96];
-        window_value[q + 1] <= load_word[95:64];
+        window_key_n[q + 1] <= ~load_word[127:96];
+        window_value_n[q + 1] <= ~load_word[95:64];
       end
     end
   end
@@ -631,6 +638,7 @@ module wfe_lane_frame
   logic                prev_ok;
   logic [31:0]         prev_key;
   logic [31:0]         front_key [FRONT];
+  logic [31:0]         front_key_n [FRONT];
   logic [SUFFIX_BITS-1:0] front_suffix [FRONT];
   logic [FRONT-1:0]    front_valid;
   logic [ROW_BITS-1:0] front_fetch;
@@ -1563,13 +1571,19 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     for (int q = 0; q < FRONT; q += 2) begin
       if (front_write[q]) begin
-        front_key[q] <= add_even_key;
+        front_key_n[q] <= ~add_even_key;
         front_suffix[q] <= add_even_suffix;
       end
       if (front_write[q + 1]) begin
-        front_key[q + 1] <= add_odd_key;
+        front_key_n[q + 1] <= ~add_odd_key;
         front_suffix[q + 1] <= add_odd_suffix;
       end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < FRONT; q++) begin
+      front_key[q] = ~front_key_n[q];
     end
   end
 

@@ -107,7 +107,7 @@ module wfe_lane_input
   // pair register
   logic                pair_valid;
   logic                pair_written;
-  logic [63:0]         pair_row;
+  logic [63:0]         pair_row_n;
   logic                word_permitted;
   logic                is_odd;
   logic                accept;
@@ -178,18 +178,19 @@ module wfe_lane_input
     end
   end
 
-  // The row numbers and indices of the queue are stored inverted and inverted
-  // back at the ports. The library's flip-flops have only an inverted output,
-  // so a field stored true would take an inverter per bit at the port, where
-  // synthesis cannot merge it into the readers' selects.
+  // The row numbers of the queue are stored inverted and inverted back at the
+  // ports. The library's flip-flops have only an inverted output, so a field
+  // stored true would take an inverter per bit where its readers select it.
+  // The first index is stored true, because the result stores the index it
+  // selects inverted.
   logic [ROW_BITS-1:0] first_row_inverted [PARTITIONS];
-  logic [23:0]         first_index_inverted [PARTITIONS];
+  logic [23:0]         first_index [PARTITIONS];
   logic [ROW_BITS-1:0] last_row_inverted [PARTITIONS];
 
   always_ff @(posedge clk) begin
     if (accept && new_partition) begin
       first_row_inverted[part_tail] <= ~next_row;
-      first_index_inverted[part_tail] <= ~head_index;
+      first_index[part_tail] <= head_index;
       part_slot[part_tail] <= head_slot;
     end
   end
@@ -209,7 +210,7 @@ module wfe_lane_input
   always_comb begin
     for (int entry = 0; entry < PARTITIONS; entry++) begin
       part_first_row[entry] = ~first_row_inverted[entry];
-      part_first_index[entry] = ~first_index_inverted[entry];
+      part_first_index[entry] = first_index[entry];
       part_last_row[entry] = ~last_row_inverted[entry];
     end
   end
@@ -285,9 +286,11 @@ module wfe_lane_input
     end
   end
 
+  // The waiting row is held inverted, so the macro's write data comes from
+  // the flip-flops' inverted outputs.
   always_ff @(posedge clk) begin
     if (accept && !is_odd) begin
-      pair_row <= {head_key, head_value};
+      pair_row_n <= ~{head_key, head_value};
     end
   end
 
@@ -296,7 +299,7 @@ module wfe_lane_input
   // the lone write.
   assign ring_we = pair_write || lone_write;
   assign ring_addr = next_row[8:1];
-  assign ring_wdata = pair_write ? {head_key, head_value, pair_row} : {64'd0, pair_row};
+  assign ring_wdata = pair_write ? {head_key, head_value, ~pair_row_n} : {64'd0, ~pair_row_n};
   assign written_end = {next_row[ROW_BITS-1:1], next_row[0] && pair_written};
   assign accepted_end = next_row;
   // a lone even row that is already written waits for its partner as data only

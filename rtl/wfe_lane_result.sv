@@ -160,6 +160,7 @@ module wfe_lane_result
   logic [55:0] middle_and_back;
   logic [55:0] rest;
   logic [55:0] rest3;
+  logic [55:0] rest3_n;
 
   assign fast2 = stage2.source == SOURCE_FAST;
   assign first_operand = fast2 ? 56'($signed(~groups2_inverted[0])) : middle_value;
@@ -177,7 +178,7 @@ module wfe_lane_result
   always_ff @(posedge clk) begin
     if (valid2) begin
       stage3_inverted <= ~stage2;
-      rest3 <= rest;
+      rest3_n <= ~rest;
     end
   end
 
@@ -187,6 +188,7 @@ module wfe_lane_result
   logic [55:0] total;
 
   assign stage3 = ~stage3_inverted;
+  assign rest3 = ~rest3_n;
   assign suffix_wide = 56'($signed(stage3.suffix));
 
   wfe_combine #(.WIDTH(56)) u_front_rest (
