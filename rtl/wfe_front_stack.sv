@@ -172,9 +172,9 @@ module wfe_front_stack
   logic                sum_last;
   logic                sum_even_ok;
   logic                sum_odd_ok;
-  logic [31:0]         sum_even_key;
-  logic [31:0]         sum_odd_key;
-  logic [31:0]         sum_odd_value;
+  logic [31:0]         sum_even_key_n;
+  logic [31:0]         sum_odd_key_n;
+  logic [31:0]         sum_odd_value_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -189,9 +189,9 @@ module wfe_front_stack
       sum_last <= pair_last;
       sum_even_ok <= pair_even_ok;
       sum_odd_ok <= pair_odd_ok;
-      sum_even_key <= pair_word_even[63:32];
-      sum_odd_key <= pair_word_odd[63:32];
-      sum_odd_value <= odd_value;
+      sum_even_key_n <= ~pair_word_even[63:32];
+      sum_odd_key_n <= ~pair_word_odd[63:32];
+      sum_odd_value_n <= ~odd_value;
       pair_aggregate <= SUFFIX_BITS'($signed(pair_value));
     end
   end
@@ -214,7 +214,7 @@ module wfe_front_stack
 
   wfe_combine #(.WIDTH(SUFFIX_BITS)) u_odd (
     .aggregate (op),
-    .a         (SUFFIX_BITS'($signed(sum_odd_value))),
+    .a         (SUFFIX_BITS'($signed(~sum_odd_value_n))),
     .b         (suffix_in),
     .y         (odd_suffix)
   );
@@ -248,9 +248,10 @@ module wfe_front_stack
     logic                last;
   } word_t;
 
-  // Entries are held inverted and read through a one-hot pointer. ASAP7
-  // flip-flops have only an inverted output, so the read needs no inverter
-  // per entry.
+  // Entries are held true, because the suffixes come straight from the
+  // operators and an inverted entry took an inverter per suffix bit. The keys
+  // wait inverted in the stage before, so they need none either. The
+  // one-hot read maps to gates that take the flip-flops' inverted outputs.
   logic [$bits(word_t)-1:0] queue [4];
   logic [3:0]          read_select;
   logic [1:0]          queue_write;
@@ -261,7 +262,7 @@ module wfe_front_stack
   always_comb begin
     head = '0;
     for (int e = 0; e < 4; e++) begin
-      head = head | ({$bits(word_t){read_select[e]}} & ~queue[e]);
+      head = head | ({$bits(word_t){read_select[e]}} & queue[e]);
     end
   end
   assign write = queue_count != 3'd0 && !port_taken;
@@ -271,16 +272,16 @@ module wfe_front_stack
   always_comb begin
     finished.even_ok = sum_even_ok;
     finished.odd_ok = sum_odd_ok;
-    finished.even_key = sum_even_key;
+    finished.even_key = ~sum_even_key_n;
     finished.even_suffix = next_suffix;
-    finished.odd_key = sum_odd_key;
+    finished.odd_key = ~sum_odd_key_n;
     finished.odd_suffix = odd_suffix;
     finished.last = sum_last;
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      queue[queue_write] <= ~finished;
+      queue[queue_write] <= finished;
     end
   end
 

@@ -151,17 +151,23 @@ module wfe_lane_current
 
   assign key_wide = {{2{head_key[31]}}, head_key};
 
+  // A PRECEDING offset is subtracted as its complement plus a carry in, so
+  // each threshold takes one adder.
+  logic start_subtract;
+  logic end_subtract;
+
+  assign start_subtract = head_config.start_mode == START_PRECEDING;
+  assign end_subtract = head_config.end_mode == END_PRECEDING;
+
   always_comb begin
-    case (head_config.start_mode)
-      START_PRECEDING: start_offset = -{2'b00, head_config.start_offset};
-      START_FOLLOWING: start_offset = {2'b00, head_config.start_offset};
-      default: start_offset = '0;
-    endcase
-    case (head_config.end_mode)
-      END_PRECEDING: end_offset = -{2'b00, head_config.end_offset};
-      END_FOLLOWING: end_offset = {2'b00, head_config.end_offset};
-      default: end_offset = '0;
-    endcase
+    start_offset = '0;
+    end_offset = '0;
+    if (head_config.start_mode == START_PRECEDING || head_config.start_mode == START_FOLLOWING) begin
+      start_offset = {2'b00, head_config.start_offset};
+    end
+    if (head_config.end_mode == END_PRECEDING || head_config.end_mode == END_FOLLOWING) begin
+      end_offset = {2'b00, head_config.end_offset};
+    end
   end
 
   assign queue_pop = (queue_count != 4'd0) && (!row_valid || row_ready);
@@ -203,11 +209,13 @@ module wfe_lane_current
   // library's flip-flops have only an inverted output, so a record stored
   // true would take an inverter per port bit, which synthesis cannot merge
   // into the frame unit's logic across the boundary. The floor stays true,
-  // because its subtraction grew by more than the inverters it saved.
+  // because its subtraction grew by more than the inverters it saved. The
+  // value stays true too, since it passes two more registers before the
+  // result stores it inverted, and those then need no inverter.
   logic [POSITION_BITS-1:0] row_position_inverted;
   logic                row_error_inverted;
   logic [ROW_BITS-1:0] row_number_inverted;
-  logic [31:0]         row_value_inverted;
+  logic [31:0]         row_value_true;
   logic [33:0]         row_start_threshold_inverted;
   logic [33:0]         row_end_threshold_inverted;
   logic [ROW_BITS-1:0] row_first_inverted;
@@ -220,9 +228,9 @@ module wfe_lane_current
       row_position_inverted <= ~(head_first ? '0 : next_position);
       row_error_inverted <= !check_error;
       row_number_inverted <= ~head_number;
-      row_value_inverted <= ~head_value;
-      row_start_threshold_inverted <= ~(key_wide + start_offset);
-      row_end_threshold_inverted <= ~(key_wide + end_offset);
+      row_value_true <= head_value;
+      row_start_threshold_inverted <= ~(key_wide + (start_offset ^ {34{start_subtract}}) + 34'(start_subtract));
+      row_end_threshold_inverted <= ~(key_wide + (end_offset ^ {34{end_subtract}}) + 34'(end_subtract));
       row_floor <= (head_number + 1'b1 | ROW_BITS'(1)) - ROW_BITS'(RING_ROWS - 1);
       row_part_inverted <= ~(head_in_next ? part_next : part_index);
       row_new_partition_inverted <= !head_first;
@@ -242,7 +250,7 @@ module wfe_lane_current
   assign row_position = ~row_position_inverted;
   assign row_error = !row_error_inverted;
   assign row_number = ~row_number_inverted;
-  assign row_value = ~row_value_inverted;
+  assign row_value = row_value_true;
   assign row_start_threshold = ~row_start_threshold_inverted;
   assign row_end_threshold = ~row_end_threshold_inverted;
   assign row_first = ~row_first_inverted;

@@ -137,7 +137,9 @@ module wfe_lane_frame
   // row in the stage
   logic                busy;
   logic [ROW_BITS-1:0] c;
-  logic [31:0]         value;
+  // held inverted, so that the finished-row register takes it without an
+  // inverter and the result's inverted queue does too
+  logic [31:0]         value_n;
   logic [33:0]         start_threshold;
   logic [33:0]         end_threshold;
   logic [ROW_BITS-1:0] floor_row;
@@ -182,7 +184,7 @@ module wfe_lane_frame
 
   always_ff @(posedge clk) begin
     if (entering) begin
-      value <= row_value;
+      value_n <= ~row_value;
       start_threshold <= row_start_threshold;
       end_threshold <= row_end_threshold;
       first <= row_first;
@@ -930,8 +932,16 @@ module wfe_lane_frame
     end
   end
 
-  logic [WINDOW-1:0] first_slot;
-  logic [WINDOW-1:0] before_slot;
+  // The key selects decode the slot of the row at fast_start, which names
+  // the same row as the one-hot. The row before it is read only when the
+  // start moves past at least one window row.
+  logic [SLOT_BITS-1:0] first_row_slot;
+  logic [SLOT_BITS-1:0] before_row_slot;
+  logic [WINDOW-1:0]    first_slot;
+  logic [WINDOW-1:0]    before_slot;
+
+  assign first_row_slot = SLOT_BITS'(e - ROW_BITS'(RECENT - 1)) + SLOT_BITS'(fast_start);
+  assign before_row_slot = first_row_slot - 1'b1;
 
   always_comb begin
     fast_before_at_least = 1'b0;
@@ -939,14 +949,8 @@ module wfe_lane_frame
       fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
     end
     for (int q = 0; q < WINDOW; q++) begin
-      first_slot[q] = 1'b0;
-      before_slot[q] = 1'b0;
-      for (int i = 0; i <= FAST_ROWS; i++) begin
-        first_slot[q] = first_slot[q] || (fast_first[i] && window_slot[i] == SLOT_BITS'(q));
-      end
-      for (int i = 0; i < FAST_ROWS; i++) begin
-        before_slot[q] = before_slot[q] || (fast_first[i + 1] && window_slot[i] == SLOT_BITS'(q));
-      end
+      first_slot[q] = first_row_slot == SLOT_BITS'(q);
+      before_slot[q] = before_row_slot == SLOT_BITS'(q);
     end
     fast_first_key = '0;
     fast_before_key = '0;
@@ -1383,16 +1387,16 @@ module wfe_lane_frame
   assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
                        || need_rebuild || background_start || second_start;
 
-  logic [31:0]       kept_key;
-  logic [WINDOW-1:0] kept_slot;
+  logic [31:0]          kept_key;
+  logic [SLOT_BITS-1:0] kept_row_slot;
+  logic [WINDOW-1:0]    kept_slot;
+
+  assign kept_row_slot = SLOT_BITS'(e + 1'b1) + SLOT_BITS'(kept_first);
 
   always_comb begin
     kept_key = '0;
     for (int q = 0; q < WINDOW; q++) begin
-      kept_slot[q] = 1'b0;
-      for (int i = 0; i <= K; i++) begin
-        kept_slot[q] = kept_slot[q] || (kept_first == 5'(i) && window_slot[RECENT + i] == SLOT_BITS'(q));
-      end
+      kept_slot[q] = kept_row_slot == SLOT_BITS'(q);
       kept_key = kept_key | ({32{kept_slot[q]}} & window_key[q]);
     end
   end
@@ -1614,17 +1618,15 @@ module wfe_lane_frame
                      : fast ? !fast_hit
                      : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
 
-  // suffix of the first entry not popped
-  // pop_count is at most K, so the one-hot stop is turned into a one-hot
-  // slot from the K + 1 slots after s.
-  logic [FRONT-1:0] suffix_slot;
+  // suffix of the first entry not popped, in the slot pop_count after s
+  logic [FRONT_BITS-1:0] suffix_row_slot;
+  logic [FRONT-1:0]      suffix_slot;
+
+  assign suffix_row_slot = FRONT_BITS'(s) + FRONT_BITS'(pop_count);
 
   always_comb begin
     for (int q = 0; q < FRONT; q++) begin
-      suffix_slot[q] = 1'b0;
-      for (int i = 0; i <= K; i++) begin
-        suffix_slot[q] = suffix_slot[q] || (pop_stop[i] && popped_place[q] == FRONT_BITS'(i));
-      end
+      suffix_slot[q] = suffix_row_slot == FRONT_BITS'(q);
     end
     pop_suffix = '0;
     for (int q = 0; q < FRONT; q++) begin
@@ -1699,7 +1701,7 @@ module wfe_lane_frame
   // finished-row port registers, inverted
   logic                   done_valid_n;
   logic [ROW_BITS-1:0]    done_row_n;
-  logic [31:0]            done_value_n;
+  logic [31:0]            done_value_true;
   logic [PART_BITS-1:0]   done_part_n;
   logic                   done_lead_n;
   logic [OFFSET_BITS-1:0] done_offset_n;
@@ -1737,7 +1739,7 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     if (busy) begin
       done_row_n <= ~c;
-      done_value_n <= ~value;
+      done_value_true <= ~value_n;
       done_part_n <= ~part;
       done_lead_n <= !cfg.lead;
       done_offset_n <= ~cfg.offset;
@@ -1756,7 +1758,7 @@ module wfe_lane_frame
 
   assign done_valid = !done_valid_n;
   assign done_row = ~done_row_n;
-  assign done_value = ~done_value_n;
+  assign done_value = done_value_true;
   assign done_part = ~done_part_n;
   assign done_lead = !done_lead_n;
   assign done_offset = ~done_offset_n;
