@@ -912,7 +912,6 @@ module wfe_lane_frame
   // hit_below[i] is set when a row below row i hits, which also gives the
   // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
-  logic [31:0]         fast_first_key;
   logic [31:0]         fast_before_key;
   logic                fast_before_at_least;
 
@@ -952,10 +951,8 @@ module wfe_lane_frame
       first_slot[q] = first_row_slot == SLOT_BITS'(q);
       before_slot[q] = before_row_slot == SLOT_BITS'(q);
     end
-    fast_first_key = '0;
     fast_before_key = '0;
     for (int q = 0; q < WINDOW; q++) begin
-      fast_first_key = fast_first_key | ({32{first_slot[q]}} & window_key[q]);
       fast_before_key = fast_before_key | ({32{before_slot[q]}} & window_key[q]);
     end
   end
@@ -1220,14 +1217,28 @@ module wfe_lane_frame
   assign prev_at_least = $signed({{2{prev_key[31]}}, prev_key}) >= $signed(start_threshold);
   assign start_moves = (front_active && pop[0]) || fast_moves;
 
+  // the last popped entry's class, one-hot
+  logic [K-1:0] popped_class;
+  logic [31:0]  popped_front_key;
+
+  always_comb begin
+    popped_front_key = '0;
+    for (int c = 0; c < K; c++) begin
+      popped_class[c] = 1'b0;
+      for (int i = 0; i < K; i++) begin
+        popped_class[c] = popped_class[c] || (pop_stop[i + 1] && place_class[i] == $clog2(K)'(c));
+      end
+      popped_front_key = popped_front_key | ({32{popped_class[c]}} & class_key[c]);
+    end
+  end
+
   always_comb begin
     popped_key = prev_key;
     popped_at_least = prev_at_least;
     if (front_active && pop[0]) begin
-      popped_key = '0;
+      popped_key = popped_front_key;
       popped_at_least = 1'b0;
       for (int i = 0; i < K; i++) begin
-        popped_key = popped_key | ({32{pop_stop[i + 1]}} & class_key[place_class[i]]);
         popped_at_least = popped_at_least || (pop_stop[i + 1] && front_at_least[i]);
       end
     end
@@ -1387,25 +1398,28 @@ module wfe_lane_frame
   assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
                        || need_rebuild || background_start || second_start;
 
-  logic [31:0]          kept_key;
+  // The new first row of the back region is the fast search's first row or
+  // the first row kept in this cycle's steps. Its slot is picked before the
+  // key select, so the two cases share one select.
+  logic                 back_from_fast;
   logic [SLOT_BITS-1:0] kept_row_slot;
-  logic [WINDOW-1:0]    kept_slot;
+  logic [WINDOW-1:0]    back_slot;
+  logic [31:0]          back_key_next;
 
+  assign back_from_fast = fast && fast_hit;
   assign kept_row_slot = SLOT_BITS'(e + 1'b1) + SLOT_BITS'(kept_first);
 
   always_comb begin
-    kept_key = '0;
+    back_key_next = '0;
     for (int q = 0; q < WINDOW; q++) begin
-      kept_slot[q] = kept_row_slot == SLOT_BITS'(q);
-      kept_key = kept_key | ({32{kept_slot[q]}} & window_key[q]);
+      back_slot[q] = back_from_fast ? first_slot[q] : kept_row_slot == SLOT_BITS'(q);
+      back_key_next = back_key_next | ({32{back_slot[q]}} & window_key[q]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fast && fast_hit) begin
-      back_key <= fast_first_key;
-    end else if (back_empty_now && stepping) begin
-      back_key <= kept_key;
+    if (back_from_fast || (back_empty_now && stepping)) begin
+      back_key <= back_key_next;
     end
   end
 
