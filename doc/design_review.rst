@@ -70,8 +70,8 @@ fixed.
      - One-row partitions on all lanes, with only two partitions tracked:
        1.3 to 1.6 rows per cycle.
      - high
-     - Boundary queue per lane, 16 entries as built (P3).
-     - ``rates``: one- and two-row partitions at 4.000
+     - Boundary queue per lane, 10 entries as built (P3).
+     - ``rates``: one-row partitions at 3.077, two-row at 4.000
    * - R7
      - A three-row partition, then idle input: the last row waits in the pair
        register for a partner, and LEAD results past the end wait too.
@@ -173,19 +173,25 @@ fixed.
      - One lane at ``KEYS_PER_CYCLE = 8`` gave about 85,000 cells in a trial
        synthesis, against 50,000 planned for the whole block.
      - high
-     - ``KEYS_PER_CYCLE = 4``, with 8 recent rows for short frames. A lane
-       is still about 67,000 cells, so the block stays far above the plan and
-       the specification's ceiling of 100,000 cells. Open.
-     - Trial synthesis of one lane. The flow's synthesis gives the block's
-       figure.
+     - ``KEYS_PER_CYCLE = 4``, with 8 recent rows for short frames. The
+       size rounds, the flat lane, windows held in slots by row number, the
+       step group shared between the back aggregate and the fast path, a
+       10-entry boundary queue, register polarity for the flat lane and one
+       mapping pass for the lane's logic brought a lane to 36,083 cells and
+       the block to 145,865, within the limit of 150,000 but above the
+       specification's ceiling of 100,000 and the plan.
+     - Sign-off ``size`` on the flow's synthesis of ``5d6f5b7``: 1.4586e+05
+       cells, passed (run size-4).
    * - P3
      - One-row partitions with an eight-entry boundary queue: a partition
        stays in the queue until its last result leaves, so eight entries and
        an idle cycle at each restart held a lane to 0.49 rows per cycle in a
        lane-level check.
      - high
-     - 16 entries, and a partition restart without an idle cycle.
-     - ``rates``: one-row partitions at 4.000
+     - 16 entries, and a partition restart without an idle cycle. From
+       ``891bf9b`` 10 entries, which keep one-row partitions at 3.077 rows
+       per cycle (8 entries give 2.463).
+     - ``rates``: one-row partitions at 3.077
    * - P4
      - Power-up with ``rst_n`` released just after the third ``pclk`` edge
        of ``presetn``: the APB reset's return of the send toggle reaches the

@@ -330,7 +330,7 @@ the word is written again when the partner comes. A word may be overwritten
 only while ``(next_row | 1) - k <= 511``, where ``k``, the oldest row that the
 ring must keep, comes back from the frame stage (see Frame pointers).
 
-Partition boundaries go into a 16-entry queue, one entry per partition in
+Partition boundaries go into a 10-entry queue, one entry per partition in
 flight: first row number, first index, configuration slot and last row. Every
 accepted row writes its number into its partition's last row, and readers use
 that field only once the partition's end is known. The end is known for every
@@ -338,10 +338,10 @@ entry but the partition that the input is still filling, and for that one as
 soon as its last row has come, so it needs no bit of its own. An entry lives
 from the partition's first row to its last result, which is about as many
 cycles as the lane's pipeline is long, so one-row partitions at one a cycle
-need that many entries. With 8 entries the one-row partitions of the bench ran
-at 2.288 rows per cycle, with 12 at 3.426 and with 14 at the full 4.000 (run
-input-size-1), so 16 entries leave a margin of two and keep the pointers'
-wrap free.
+need that many entries. With 10 entries the one-row partitions of the bench
+run at 3.077 rows per cycle, 18% above the goal. With 8 they ran at 2.463,
+with 9 at 2.767, with 12 at 3.691 and with 16 at the full 4.000 (run size-4).
+The queue's pointers wrap at 10.
 
 The index check shifts one error bit per accepted row into a 512-bit
 register, the newest row at bit 0. The current-row reader takes a row's bit at
@@ -366,19 +366,31 @@ Frame pointers
 
 The end pointer works on a window of 16 key and value registers: the 8 most
 recent rows behind the frame end and 8 look-ahead rows, refilled from the end
-copy two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4``
-look-ahead keys with ``Te`` and the partition's last row, steps over the rows
-of the frame and shifts the window by the step count. Every row that it passes
-goes to the back aggregate as part of a step group of four masked values.
+copy two rows per read. Row ``r`` sits in slot ``r mod 16`` from its load until
+row ``r + 16`` replaces it, so the window never shifts, and an even row always
+comes from the low half of the word read. Every slot compares its key with
+``Te`` and with ``Ts``. Each cycle the end pointer takes the compares of rows
+``e`` to ``e + 4`` from their slots, checks ``KEYS_PER_CYCLE = 4`` look-ahead
+rows against ``Te`` and the partition's last row, and steps over the rows of
+the frame. Every row that it passes goes to the back aggregate as part of a
+step group of four masked values. The back aggregate does not depend on the
+order of a group's rows, so group entry ``g`` takes the stepped row whose
+number is ``g mod 4``, which lies in one of four slots.
 
-The start pointer works on a window of 10 front-stack entries, each a key and a
+The start pointer works on a window of 16 front-stack entries, each a key and a
 41-bit suffix aggregate, refilled from the front-stack macros one word of each
-(an even and an odd entry) per read, or loaded straight from a rebuild. Entry
-``i`` holds row ``s + i`` and has a valid bit of its own. A rebuild's entries,
-which come last row first, therefore go into the window wherever their rows
-fall in it, and the refill skips a word whose rows the window already holds.
-Each cycle it pops up to 4 entries whose keys lie below ``Ts`` or whose rows
-lie behind the floor. The oldest row still needed, ``lo``, is the start raised
+(an even and an odd entry) per read, or loaded straight from a rebuild. Row
+``r`` sits in slot ``r mod 16`` while it lies less than 16 rows past ``s``,
+with a valid bit of its own, and its slot is freed when the start pops it. A
+rebuild's entries, which come last row first, therefore go into the window
+wherever their rows fall in it, and the refill skips a word whose rows the
+window already holds. The refill reads at most 8 rows past ``s``, because
+reading further took the front-stack port from the rebuild and the workload
+fell from 3.635 to 3.419 rows per cycle. The next four rows fall into the four
+classes ``r mod 4``, so each class reads one of four slots and compares its
+key with ``Ts``, and the compares are then put back in row order. Each cycle
+the start pointer pops up to 4 entries whose keys lie below ``Ts`` or whose
+rows lie behind the floor. The oldest row still needed, ``lo``, is the start raised
 to the floor, or the current row if that is older (the current row for an
 UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
 to the first row of its region (the guard), and the key of the row just below
@@ -500,15 +512,17 @@ register keeps the fast-path values of the 8 recent rows only, with the
 aggregate's identity (0, the largest or the smallest 32-bit value) in place of
 every recent row outside the fast frame, so the result adds them without a
 select. The other 4 fast-path rows are the ones stepped in the finishing
-cycle, so their values and the aggregate select come from the step group
-registers, which still hold them in the cycle in which the result reads the
-row, and a 4-bit mask marks which of them lie in the frame.
+cycle. The step group of that cycle is masked to the frame, and the back
+aggregate's group total of it reaches the result in the cycle in which the
+result needs it. The aggregate select comes from the step group registers,
+which still hold it in the cycle in which the result reads the row.
 
-Every register that drives a port of the frame unit holds the inverted value
-and drives the port through an inverter in the RTL. ASAP7 flip-flops have
+Most registers that drive a port of the frame unit hold the inverted value
+and drive the port through an inverter in the RTL. ASAP7 flip-flops have
 only an inverted output, so the port then comes straight from the flip-flop.
-An upright register needed an inverter at the port while every module kept
-its boundary in synthesis.
+The lane is now synthesised flat, so what counts is the sense that a
+register's readers want, and a few registers (the finished row's value among
+them) are held true for that reason.
 
 Front stack
 ~~~~~~~~~~~
@@ -549,8 +563,8 @@ Result and LEAD/LAG
 ~~~~~~~~~~~~~~~~~~~
 
 The result pipeline has four stages: the finished-row register, the stage
-that reduces the fast path's rows to three group totals, one that reads the
-middle and back values and one that adds the front suffix. Results then wait
+that reduces the fast path's recent rows to two group totals, one that reads
+the middle and back values and one that adds the front suffix. Results then wait
 in a 6-entry queue. The queue's credit counts the rows in
 the stages, so a full queue holds the pointers and no result is dropped. At
 one row a cycle four rows are in the stages and one at the queue's head, so
@@ -563,10 +577,18 @@ are counted at its head, and an entry only marks a partition's first row. The st
 flag and the suffix, and the aggregate joins the entry from the last stage.
 A fast row
 needs neither the middle and back values nor the front suffix, so the last
-two stages' operators finish its tree. Its third group total travels in the
-suffix field and the first two beside it, the third stage combines the first
-two in place of the middle and back values, and the fourth adds the third as
-it would a front suffix.
+two stages' operators finish its tree. The rows stepped in its finishing cycle
+reach the result through the back aggregate's group total, because the frame
+unit masks that cycle's step group to the frame. After a fast move the back
+value is not read until the next rebuild or partition restarts it, unless the
+start stayed at ``b``, where every stepped row lies in the frame anyway. The
+stepped rows' total travels in the suffix field and the two group totals
+beside it, the third stage combines the two group totals in place of the
+middle and back values, and the fourth adds the stepped rows' total as it
+would a front suffix. The recent rows' tree does not depend on their order
+either, so value ``q`` of the finished-row register takes the recent row whose
+number is ``q mod 8``, from slot ``q`` or ``q + 8``, with the aggregate's
+identity in place of a row outside the frame.
 
 The LEAD and LAG stage uses the 128 x 64 delay buffer, one write and at most
 one read per row. Every row's value is written for LAG, and ``LAG n`` reads
@@ -638,9 +660,9 @@ The widths follow from the data:
   the 41 bits.
 - A sum of ``n`` 32-bit values needs ``32 + log2(n)`` bits, so each level of
   a reduction tree is one bit wider than the level below. A step group of 4
-  rows ends at 34 bits, and so does each of the fast path's three groups of
-  four rows. The result's middle and front operators then combine the three
-  totals at 56 bits.
+  rows ends at 34 bits, and so does each of the fast path's two groups of
+  four recent rows. The result's middle and front operators then combine the
+  two groups and the step group's totals at 56 bits.
 - LAG 127 needs the 127 previous values plus the entry being written, 128
   entries of 32 bits. A waiting LEAD result is 48 bits of aggregate and 6 flag
   bits, 54 of the 64.
@@ -676,8 +698,12 @@ port is fully booked only at one row per cycle, where the lane stops anyway.
 A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
-The figures below come from the top-level testbench on the RTL, in the bench
-check of the sign-off command (``--only lock,design,bench``) at commit d601db4,
+The figures below come from the top-level testbench on the RTL at commit
+``5d6f5b7``, built with Verilator outside the sign-off command (run size-4).
+The boundary queue of 10 entries and the start window in slots moved the
+one-row partitions and the frames of 16 to 64 rows, and nothing else. Earlier
+figures came from the bench check of the sign-off command (``--only
+lock,design,bench``) at commit d601db4,
 run ``rates`` and ``workload`` for the requirement met and run ``rate_misses``
 for the misses. Inputs are always valid and outputs always ready, and a
 segment's rate is measured between 15% and 85% of its results. Each lane is
@@ -699,17 +725,18 @@ window took the rebuild's entries straight in and kept them across a swap (run
 =============================================== ============= ===============
 run                                             rows / cycle  against 2.6
 =============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.633         met
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.635         met
 frames of 1, 3, 7, 8 and 9 rows, even and odd   4.000         met
 frames of 10 rows, even and odd                 2.671, 2.671  met
 frames of 12 rows, even and odd                 2.736, 2.743  met
 frames of 14 rows, even and odd                 2.791, 2.791  met
-frames of 16 rows, even and odd                 2.884, 2.879  met
-frames of 24 rows, even and odd                 3.228, 3.228  met
-frames of 64 rows, even and odd                 3.586, 3.582  met
+frames of 16 rows, even and odd                 2.884, 2.884  met
+frames of 24 rows, even and odd                 3.197, 3.206  met
+frames of 64 rows, even and odd                 3.559, 3.559  met
 frames of 512 rows, even and odd start          3.862, 3.857  met
-one-row and two-row partitions                  4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.656         met
+one-row partitions                              3.077         met
+two-row partitions                              4.000         met
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.662         met
 448 FOLLOWING, keys 448 by 1 then 56 by 8       2.700         met
 CURRENT ROW AND 511 FOLLOWING                   0.826         missed
 100 PRECEDING AND 411 FOLLOWING                 0.936         missed
@@ -761,26 +788,29 @@ allowed, and added the 8 recent rows so that frames of up to 8 rows keep one
 row per cycle. The flow's synthesis gives the block's figure of record, in the
 run table, and the README gives the placed count.
 
-The block is far above its planned size. With the lane synthesised flat
-but for its aggregate operators (run flat-lane-1), the synthesis of
-``81fea24`` gives a lane 50,138 cells and the block 181,670, buffers and ties
-aside, over three and a half times the plan and above both the limit of
-150,000 and the specification's ceiling of 100,000. Before that, with every
-unit kept apart, the synthesis of ``51ea2ff`` gave 52,320 and 188,415 (runs
-size-2 and size-3). Most of it sits in three kinds of logic that the plan
-counted too lightly:
+The block is still almost three times its planned size. The synthesis of
+``5d6f5b7`` gives a lane 36,083 cells and the block 145,865, buffers and ties
+aside (run size-4). That is within the limit of 150,000 but above the
+specification's ceiling of 100,000. The lane is synthesised flat but for its
+aggregate operators (run flat-lane-1), and its logic outside the operators is
+mapped with one pass of delay-driven mapping with area recovery instead of
+the platform's five balancing rounds. Most of the lane sits in three kinds of
+logic that the plan counted too lightly:
 
-- Windows built as shift registers, whose every entry has a 5-way shift and
-  append mux.
-- Reduction trees: the step groups, the 12-row fast-path tree, and the three
-  operators of the rebuild.
+- Windows and their compares. The windows hold their rows in slots by row
+  number, so they need no shift network, but every end window slot compares
+  its key with both thresholds.
+- Reduction trees: the step group, the 8-row fast-path tree, the three
+  operators of the rebuild and the result's two 56-bit operators.
 - Queues held in flip-flops rather than memories.
 
 Until synthesis inferred clock gates, every enabled flip-flop also took a
 mux, and the lane's count fell by about 11,000 cells once most of them went
-behind gates (run clock-gates-1).
+behind gates (run clock-gates-1). ASAP7 has only flip-flops with an inverted
+output, so a register whose readers want the other sense takes an inverter
+per bit, and many registers are held inverted for that reason.
 
-The queues and windows alone hold about 5,300 flip-flops per lane:
+The queues and windows alone hold about 5,100 flip-flops per lane:
 
 =========================== ====================== =========
 structure                   entries x bits         bits
@@ -788,8 +818,8 @@ structure                   entries x bits         bits
 rebuild write queue         4 x 149                596
 end window                  16 x 64                1,024
 result queue                6 x 93                 558
-boundary queue              16 x 50                800
-start window                10 x 74                740
+boundary queue              10 x 50                500
+start window                16 x 73                1,168
 current-row queue           8 x 64                 512
 index-error bits            512 x 1                512
 output buffer               3 x 112                336
@@ -806,13 +836,14 @@ delay in them. Four loops must close in one cycle:
 ============================ ==================================================
 loop                         logic in the cycle
 ============================ ==================================================
-end pointer                  four 34-bit compares with ``Te`` and four 12-bit
-                             compares with the partition end, the pick of the
-                             leading steps, the 5-way shift of the 16-entry
-                             window and the pointer add
-start pointer                four 34-bit compares with ``Ts`` and four 12-bit
-                             compares with the floor, the pick, the 5-way
-                             shift of the 10-entry window
+end pointer                  the 34-bit compares of the window's slots with
+                             ``Te``, the pick of five of them by ``e``, four
+                             12-bit compares with the partition end, the pick
+                             of the leading steps and the pointer add
+start pointer                four 4-way slot selects, four 34-bit compares
+                             with ``Ts`` put back in row order, four 12-bit
+                             compares with the floor, the pick and the
+                             pointer add
 back accumulator             one 56-bit add or compare and select
 suffix loop                  one 41-bit add or compare and select
 ============================ ==================================================

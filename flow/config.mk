@@ -58,8 +58,8 @@ export WFE_UNGATE_DEEP_ENABLES ?= 0
 export SKIP_REPORT_METRICS = 1
 # The outline holds the placed cells and the macros at 50% (specification,
 # "Floorplan"), 5.0:1.
-export DIE_AREA = 0 0 796.5 159.3
-export CORE_AREA = 2.16 2.16 794.34 157.14
+export DIE_AREA = 0 0 764.1 152.82
+export CORE_AREA = 2.16 2.16 761.94 150.66
 # Setup repair waits for placement. Before it the netlist has no wires, and at
 # this size the repair would run for most of an hour.
 export REMOVE_ABC_BUFFERS = 1

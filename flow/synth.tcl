@@ -18,10 +18,10 @@ set flow_dir [file dirname [file normalize [info script]]]
 # which dffunmap puts back ahead of the gating.
 set ::wfe_ungated {
   back_key prev_key mid_end second_end first start_threshold end_threshold
-  window_key done_suffix_n
+  window_key_n done_suffix_n
   word_row_inverted high_row back_last
   row_first_inverted row_floor row_config_inverted
-  first_index_inverted
+  first_index
 }
 
 yosys -import
