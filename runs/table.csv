@@ -47,3 +47,7 @@ place-17,609f6b5,609f6b5 (units kept),detailed placement with setup repair,-26.7
 place-18,81fea24,510f13e (lane flat but for its operators),detailed placement with setup repair,-30.1 after repair (SS; placement parasitics); -186.2 before,-3.2 after repair; -355.2 before,not run,,not run,210735 logic cells placed (check_vt); 181670 synthesised (sign-off size),31495 (check_floorplan),49.4 (check_floorplan),flat_lane_1.rst
 cts-5,81fea24,f5ad3ce,clock tree without repair (placement of place-18),-233.4 before repair (placement parasitics),-219.3,-123.7 (SS) before repair,,not run,,,,cts_5.rst
 repair-trial-5,81fea24,5fb8fae (scripts/repair_trial.tcl),setup repair on the kept tree of cts-5 (stopped after 672 iterations),-124.0 when stopped (placement parasitics); -240.9 at its start,-181.4 when stopped,not run,,not run,,,,cts_5.rst
+lane-mapping-1,0866a6e,0866a6e with other ABC scripts for the lane's logic outside the operators,synthesis (lane alone; unwired STA at SS),-294.6 with every script (unwired; an operator path),-19.2 (platform's script); -19.1 (&dch &nf); -37.5 (&dc2 &dch -f &nf -p),not run,,not run,45032 logic cells a lane (platform's script); 43995 (&dch &nf); 42896 (&dc2 &dch -f &nf -p),,,size_4.rst
+place-19-dc2,954251c,954251c with &dc2 &dch -f &nf -p for the lane's logic,setup repair after detailed placement (outline 796.5 x 159.3; stopped after 700 iterations),-139.1 when stopped (SS; placement parasitics),-133.6 when stopped,not run,,not run,,,,size_4.rst
+place-19,954251c,954251c,detailed placement with setup repair (outline 796.5 x 159.3),-20.1 after repair (SS; placement parasitics); -22.07 in the stage report; -145.6 before,-0.68 after repair (stage report),not run,,not run,193028 logic cells placed (check_vt),29910 (check_floorplan),48.2 (check_floorplan; below the 50.0 +/- 1.5 target),size_4.rst
+size-4,5d6f5b7,5d6f5b7,synthesis (whole design; sign-off size),,,,,,145865 logic cells (sign-off size; 149509 at b04bcec; 158427 with buffers and ties),24969 (core cells before placement),,size_4.rst
