@@ -189,7 +189,7 @@ Late north-edge cut
 -------------------
 
 The sort engine's growth takes a strip of 3% of the block's height off the
-north edge, 4.78 um of the present 159.3 um. The north pins move down with
+north edge, 4.58 um of the present 152.82 um. The north pins move down with
 the edge and keep their order and x offsets. The south, west and east pins
 keep their exact coordinates, so the west and east pin columns lie below the
 cut line in both outlines. The macros are flush with the south edge and do not

@@ -943,18 +943,24 @@ held them at 49.9%. The runs up to ``route-4`` were made on that outline.
 
 The size rounds after the freeze (runs size-2 and size-3) took the cells after
 ``repair_design`` on CI's fast placement to 32,162 um2 (RTL of ``bb17089``),
-which left that die at 44.9%, so the outline followed them once more. The
-core must hold 2 x (32,162 + 29,213) = 122,750 um2. A die of 796.5 by 159.3 um
-(5.0:1, 590 rows of 0.27 um) with a 2.16 um margin gives a core of 792.18 by
-154.98 um, 122,772 um2, at 50.0%. With a 20 um west end and an 8 um east end a
-slice is (792.18 - 28) / 4 = 191.05 um wide. After the macros and three
-1.08 um back-to-back gaps each channel is (191.05 - 91.96 - 3.24) / 3 =
-31.95 um, and the north band is 154.98 - 84.0 = 70.98 um.
+and the outline followed them to a die of 796.5 by 159.3 um. The last size
+round (run size-4) took the cells below that outline's band: ``place-19``
+read 48.2% there, and the later changes took another 9% off the cells before
+placement. The cells of ``5d6f5b7`` before placement are 24,969 um2, and
+``place-19`` grew its cells by 9.1% from that stage to the placed and
+repaired design, which gives about 27,240 um2 placed. The core must then hold
+2 x (27,240 + 29,213) = 112,906 um2. A die of 764.1 by 152.82 um (5.0:1, 566
+rows of 0.27 um) with a 2.16 um margin gives a core of 759.78 by 148.5 um,
+112,827 um2. CI's fast placement of that RTL then read 27,019 um2 of cells and
+49.8% (run size-4). With a 20 um west end and an 8 um east end a slice is
+(759.78 - 28) / 4 = 182.95 um wide. After the macros and three 1.08 um
+back-to-back gaps each channel is (182.95 - 91.96 - 3.24) / 3 = 29.25 um,
+and the north band is 148.5 - 84.0 = 64.5 um.
 
 The late change takes 3% of the block's height off the north edge,
-0.03 x 159.3 = 4.78 um. The macros, flush with the south edge, stay put, the
-north band shrinks to 66.20 um, and the same cells then fill
-50 / (1 - 4.78 / 154.98) = 51.6% of the core, which leaves 4.4 points below
+0.03 x 152.82 = 4.58 um. The macros, flush with the south edge, stay put, the
+north band shrinks to 59.92 um, and the same cells then fill
+50 / (1 - 4.58 / 148.5) = 51.6% of the core, which leaves 4.4 points below
 the 56% limit for the buffers and resizing that the smaller outline needs.
 
 Power grid and IR drop

@@ -292,11 +292,13 @@ module wfe_lane_frame
   logic [WINDOW-1:0]    slot_above;
   logic [WINDOW-1:0]    slot_at_least;
   logic [SLOT_BITS-1:0] end_slot [K+1];
+  logic [33:0]          slot_key [WINDOW];
 
   always_comb begin
     for (int q = 0; q < WINDOW; q++) begin
-      slot_above[q] = $signed({{2{window_key[q][31]}}, window_key[q]}) > $signed(end_threshold);
-      slot_at_least[q] = $signed({{2{window_key[q][31]}}, window_key[q]}) >= $signed(start_threshold);
+      slot_key[q] = 34'($signed(window_key[q]));
+      slot_above[q] = $signed(slot_key[q]) > $signed(end_threshold);
+      slot_at_least[q] = $signed(slot_key[q]) >= $signed(start_threshold);
     end
   end
 

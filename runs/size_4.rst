@@ -125,7 +125,8 @@ The core cells of the design before placement fell from 27,416 um2 at
 ``954251c`` to 24,969 um2 at ``5d6f5b7``, and ``place-19`` placed 29,910 um2
 from its 27,416. The same growth gives 27,240 um2 for ``5d6f5b7``, and a die of
 764.1 x 152.82 um (566 rows of 0.27 um, 5.0:1) holds them and the macros at
-an estimated 50.0%. CI's placement checks the figure.
+an estimated 50.0%. CI's fast placement of ``5d6f5b7`` on it (``make ci-place``
+and the floorplan check) read 27,019 um2 of cells and 49.8%.
 
 Tried and dropped
 -----------------
