@@ -139,7 +139,17 @@ module wfe_lane_current
   assign head_key = head_row[63:32];
   assign head_value = head_row[31:0];
 
-  assign part_next = part_index == LAST_PART ? '0 : part_index + 1'b1;
+  // The next partition's entry is kept in a register of its own, because the
+  // wrap at PARTITIONS would otherwise sit at the start of the threshold
+  // path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_next <= PART_BITS'(1);
+    end else if (queue_pop && head_in_next) begin
+      part_next <= part_next == LAST_PART ? '0 : part_next + 1'b1;
+    end
+  end
+
   assign head_in_next = started && part_valid[part_next] && (head_number == part_first_row[part_next]);
   assign head_first = !started || head_in_next;
   assign head_config = slot_config[part_slot[head_in_next ? part_next : part_index]];

@@ -212,10 +212,12 @@ module wfe_lane_frame
   // end pointer
 
   logic [ROW_BITS-1:0] e;
-  // Packed, so that synthesis keeps the slots as registers with their own
-  // write enables rather than mapping a memory with a write mux on every bit.
-  // The slots are stored inverted from the load register's inverted output,
-  // so neither side of them takes an inverter.
+  // The keys shift, so that every compare of the pointer loop and the fast
+  // path reads its key straight from a register. The values sit in slots by
+  // row number (see the refill below). Both are packed, so that synthesis
+  // keeps them as registers with their own enables rather than mapping a
+  // memory with a write mux on every bit, and both are held inverted, so the
+  // load register's inverted output feeds them without an inverter.
   logic [WINDOW-1:0][31:0] window_key;
   logic [WINDOW-1:0][31:0] window_value;
   logic [WINDOW-1:0][31:0] window_key_n;
@@ -286,27 +288,21 @@ module wfe_lane_frame
   // already, so it counts as absent from the window.
   assign reach_gap = e - {lo[ROW_BITS-1:1], 1'b0};
 
-  // The window's rows sit in slot r mod WINDOW (see the refill below), and
-  // every slot compares its key with both thresholds. Row e + i then takes
-  // its compare from slot e + i.
-  logic [WINDOW-1:0]    slot_above;
-  logic [WINDOW-1:0]    slot_at_least;
-  logic [SLOT_BITS-1:0] end_slot [K+1];
-  logic [33:0]          slot_key [WINDOW];
+  // Window entry j holds the key of row e - RECENT + 1 + j. Each key is
+  // widened into its own signal first, since Icarus cannot replicate a bit of
+  // a packed entry picked by a loop index.
+  logic [33:0] entry_key [WINDOW];
 
   always_comb begin
-    for (int q = 0; q < WINDOW; q++) begin
-      slot_key[q] = 34'($signed(window_key[q]));
-      slot_above[q] = $signed(slot_key[q]) > $signed(end_threshold);
-      slot_at_least[q] = $signed(slot_key[q]) >= $signed(start_threshold);
+    for (int j = 0; j < WINDOW; j++) begin
+      entry_key[j] = 34'($signed(window_key[j]));
     end
   end
 
   // keys above Te, row e first, then the probe rows
   always_comb begin
     for (int i = 0; i <= K; i++) begin
-      end_slot[i] = SLOT_BITS'(e) + SLOT_BITS'(i);
-      end_above[i] = slot_above[end_slot[i]];
+      end_above[i] = $signed(entry_key[RECENT-1+i]) > $signed(end_threshold);
     end
   end
 
@@ -517,26 +513,69 @@ module wfe_lane_frame
     end
   end
 
-  logic [K:0] advance_by;
+  // Key shift and append. Rows read from the end copy go in behind the valid
+  // ones, then the window shifts by the steps. Entry j takes one of entries j
+  // to j + K or one of the two rows read, so its selects are formed one-hot
+  // from advance and the insert places. An indexed read here would be mapped
+  // as a 16-way mux behind the insert muxes for every entry.
+  logic [31:0]       incoming_n [2];
+  logic [WINDOW-1:0] insert_first;
+  logic [WINDOW-1:0] insert_second;
+  logic [K:0]        advance_by;
+  logic [K:0]        take_entry [WINDOW];
+  logic [WINDOW-1:0] take_first;
+  logic [WINDOW-1:0] take_second;
+  logic [31:0]       window_next_n [WINDOW];
+
+  assign incoming_n[0] = ~(load_odd ? load_word[127:96] : load_word[63:32]);
+  assign incoming_n[1] = ~load_word[127:96];
 
   always_comb begin
+    for (int q = 0; q < WINDOW; q++) begin
+      insert_first[q] = load_valid && 5'(q) == 5'(RECENT) + ahead;
+      insert_second[q] = load_valid && load_rows == 2'd2 && 5'(q) == 5'(RECENT) + ahead + 5'd1;
+    end
     for (int a = 0; a <= K; a++) begin
       advance_by[a] = advance == 5'(a);
     end
   end
 
-  // Rows stay where they were loaded, row r in slot r mod WINDOW, so the
-  // window needs no shift. An even row is always the word's low half and an
-  // odd row its high half. A slot is written at most AHEAD rows past e, so it
-  // never holds a recent row.
+  always_comb begin
+    for (int j = 0; j < WINDOW; j++) begin
+      take_entry[j] = '0;
+      take_first[j] = 1'b0;
+      take_second[j] = 1'b0;
+      window_next_n[j] = '0;
+      for (int a = 0; a <= K; a++) begin
+        if (j + a < WINDOW) begin
+          take_entry[j][a] = advance_by[a] && !insert_first[j + a] && !insert_second[j + a];
+          take_first[j] = take_first[j] || (advance_by[a] && insert_first[j + a]);
+          take_second[j] = take_second[j] || (advance_by[a] && insert_second[j + a]);
+          window_next_n[j] = window_next_n[j] | ({32{take_entry[j][a]}} & window_key_n[j + a]);
+        end
+      end
+      window_next_n[j] = window_next_n[j] | ({32{take_first[j]}} & incoming_n[0]) | ({32{take_second[j]}} & incoming_n[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < WINDOW; j++) begin
+      if (5'(j) + advance < 5'(WINDOW)) begin
+        window_key_n[j] <= window_next_n[j];
+      end
+    end
+  end
+
+  // Values stay where they were loaded, row r in slot r mod WINDOW, so they
+  // need no shift. An even row's value is always the word's low half and an
+  // odd row's its high half. A slot is written at most AHEAD rows past e, so
+  // it never holds a recent row.
   always_ff @(posedge clk) begin
     for (int q = 0; q < WINDOW; q += 2) begin
       if (load_valid && load_slot == SLOT_BITS'(q)) begin
-        window_key_n[q] <= ~load_word[63:32];
         window_value_n[q] <= ~load_word[31:0];
       end
       if (load_valid && (load_slot | SLOT_BITS'(1)) == SLOT_BITS'(q + 1) && (load_odd || load_rows == 2'd2)) begin
-        window_key_n[q + 1] <= ~load_word[127:96];
         window_value_n[q + 1] <= ~load_word[95:64];
       end
     end
@@ -881,19 +920,10 @@ module wfe_lane_frame
   assign window_past_b = e - ROW_BITS'(RECENT - 1) - b;
   assign window_past_floor = e - ROW_BITS'(RECENT - 1) - floor_row;
 
-  // window row i sits in slot window_slot[i]
-  logic [SLOT_BITS-1:0] window_slot [FAST_ROWS+1];
-
-  always_comb begin
-    for (int i = 0; i <= FAST_ROWS; i++) begin
-      window_slot[i] = SLOT_BITS'(e - ROW_BITS'(RECENT - 1)) + SLOT_BITS'(i);
-    end
-  end
-
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
       reach[i] = $signed(window_past_b + ROW_BITS'(i)) >= 0 && passed[i];
-      window_at_least[i] = slot_at_least[window_slot[i]];
+      window_at_least[i] = $signed(entry_key[i]) >= $signed(start_threshold);
       at_least[i] = reach[i] && window_at_least[i] && $signed(window_past_floor + ROW_BITS'(i)) >= 0;
     end
   end
@@ -908,12 +938,13 @@ module wfe_lane_frame
   end
 
   // The start registers take the key at fast_start and the one before it,
-  // through one-hot selects of the slots rather than a mux over the whole
-  // window. The one-hot is taken straight from the hits: the first row that
-  // hits, or without a hit the row after this cycle's last step.
+  // through one-hot selects over FAST_ROWS + 1 entries rather than a mux over
+  // the whole window. The one-hot is taken straight from the hits: the first
+  // row that hits, or without a hit the row after this cycle's last step.
   // hit_below[i] is set when a row below row i hits, which also gives the
   // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
+  logic [31:0]         fast_first_key;
   logic [31:0]         fast_before_key;
   logic                fast_before_at_least;
 
@@ -933,29 +964,16 @@ module wfe_lane_frame
     end
   end
 
-  // The key selects decode the slot of the row at fast_start, which names
-  // the same row as the one-hot. The row before it is read only when the
-  // start moves past at least one window row.
-  logic [SLOT_BITS-1:0] first_row_slot;
-  logic [SLOT_BITS-1:0] before_row_slot;
-  logic [WINDOW-1:0]    first_slot;
-  logic [WINDOW-1:0]    before_slot;
-
-  assign first_row_slot = SLOT_BITS'(e - ROW_BITS'(RECENT - 1)) + SLOT_BITS'(fast_start);
-  assign before_row_slot = first_row_slot - 1'b1;
-
   always_comb begin
-    fast_before_at_least = 1'b0;
-    for (int i = 0; i < FAST_ROWS; i++) begin
-      fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
-    end
-    for (int q = 0; q < WINDOW; q++) begin
-      first_slot[q] = first_row_slot == SLOT_BITS'(q);
-      before_slot[q] = before_row_slot == SLOT_BITS'(q);
-    end
+    fast_first_key = '0;
     fast_before_key = '0;
-    for (int q = 0; q < WINDOW; q++) begin
-      fast_before_key = fast_before_key | ({32{before_slot[q]}} & window_key[q]);
+    fast_before_at_least = 1'b0;
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      fast_first_key = fast_first_key | ({32{fast_first[i]}} & window_key[i]);
+    end
+    for (int i = 0; i < FAST_ROWS; i++) begin
+      fast_before_key = fast_before_key | ({32{fast_first[i + 1]}} & window_key[i]);
+      fast_before_at_least = fast_before_at_least || (fast_first[i + 1] && window_at_least[i]);
     end
   end
 
@@ -1401,27 +1419,25 @@ module wfe_lane_frame
                        || need_rebuild || background_start || second_start;
 
   // The new first row of the back region is the fast search's first row or
-  // the first row kept in this cycle's steps. Its slot is picked before the
-  // key select, so the two cases share one select.
-  logic                 back_from_fast;
-  logic [SLOT_BITS-1:0] kept_row_slot;
-  logic [WINDOW-1:0]    back_slot;
-  logic [31:0]          back_key_next;
+  // the first row kept in this cycle's steps. Both keys are selected early,
+  // and the late fast decision picks between them at the register.
+  logic        back_from_fast;
+  logic [31:0] kept_key;
 
   assign back_from_fast = fast && fast_hit;
-  assign kept_row_slot = SLOT_BITS'(e + 1'b1) + SLOT_BITS'(kept_first);
 
   always_comb begin
-    back_key_next = '0;
-    for (int q = 0; q < WINDOW; q++) begin
-      back_slot[q] = back_from_fast ? first_slot[q] : kept_row_slot == SLOT_BITS'(q);
-      back_key_next = back_key_next | ({32{back_slot[q]}} & window_key[q]);
+    kept_key = '0;
+    for (int i = 0; i <= K; i++) begin
+      kept_key = kept_key | ({32{kept_first == 5'(i)}} & window_key[RECENT + i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (back_from_fast || (back_empty_now && stepping)) begin
-      back_key <= back_key_next;
+    if (back_from_fast) begin
+      back_key <= fast_first_key;
+    end else if (back_empty_now && stepping) begin
+      back_key <= kept_key;
     end
   end
 
@@ -1634,15 +1650,17 @@ module wfe_lane_frame
                      : fast ? !fast_hit
                      : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
 
-  // suffix of the first entry not popped, in the slot pop_count after s
-  logic [FRONT_BITS-1:0] suffix_row_slot;
-  logic [FRONT-1:0]      suffix_slot;
-
-  assign suffix_row_slot = FRONT_BITS'(s) + FRONT_BITS'(pop_count);
+  // suffix of the first entry not popped
+  // The one-hot stop is turned into a one-hot slot through the places of the
+  // slots, which come from s alone, so the late stop passes one AND-OR.
+  logic [FRONT-1:0] suffix_slot;
 
   always_comb begin
     for (int q = 0; q < FRONT; q++) begin
-      suffix_slot[q] = suffix_row_slot == FRONT_BITS'(q);
+      suffix_slot[q] = 1'b0;
+      for (int i = 0; i <= K; i++) begin
+        suffix_slot[q] = suffix_slot[q] || (pop_stop[i] && popped_place[q] == FRONT_BITS'(i));
+      end
     end
     pop_suffix = '0;
     for (int q = 0; q < FRONT; q++) begin
