@@ -177,10 +177,10 @@ fixed.
        size rounds, the flat lane, windows held in slots by row number, the
        step group shared between the back aggregate and the fast path, a
        10-entry boundary queue, register polarity for the flat lane and one
-       mapping pass for the lane's logic brought a lane to 36,083 cells and
-       the block to 145,865, within the limit of 150,000 but above the
+       mapping pass for the lane's logic brought a lane to 37,017 cells and
+       the block to 149,601, within the limit of 150,000 but above the
        specification's ceiling of 100,000 and the plan.
-     - Sign-off ``size`` on the flow's synthesis of ``5d6f5b7``: 1.4586e+05
+     - Sign-off ``size`` on the flow's synthesis of ``53cc1c2``: 1.496e+05
        cells, passed (run size-4).
    * - P3
      - One-row partitions with an eight-entry boundary queue: a partition

@@ -364,18 +364,21 @@ LEAD and LAG only ask whether it is at least ``n``.
 Frame pointers
 ~~~~~~~~~~~~~~
 
-The end pointer works on a window of 16 key and value registers: the 8 most
-recent rows behind the frame end and 8 look-ahead rows, refilled from the end
-copy two rows per read. Row ``r`` sits in slot ``r mod 16`` from its load until
-row ``r + 16`` replaces it, so the window never shifts, and an even row always
-comes from the low half of the word read. Every slot compares its key with
-``Te`` and with ``Ts``. Each cycle the end pointer takes the compares of rows
-``e`` to ``e + 4`` from their slots, checks ``KEYS_PER_CYCLE = 4`` look-ahead
-rows against ``Te`` and the partition's last row, and steps over the rows of
-the frame. Every row that it passes goes to the back aggregate as part of a
-step group of four masked values. The back aggregate does not depend on the
-order of a group's rows, so group entry ``g`` takes the stepped row whose
-number is ``g mod 4``, which lies in one of four slots.
+The end pointer works on a window of 16 keys and 16 values: the 8 most recent
+rows behind the frame end and 8 look-ahead rows, refilled from the end copy
+two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4`` look-ahead
+keys with ``Te`` and the partition's last row, steps over the rows of the
+frame and shifts the keys by the step count, so that every compare reads its
+key straight from a register. The values do not shift. Row ``r``'s value sits
+in slot ``r mod 16`` from its load until row ``r + 16`` replaces it, and an
+even row's value always comes from the low half of the word read. Every row
+that the end pointer passes goes to the back aggregate as part of a step
+group of four masked values. The back aggregate does not depend on the order
+of a group's rows, so group entry ``g`` takes the stepped row whose number is
+``g mod 4``, which lies in one of four slots. The keys were held in slots as
+well for a time, with every slot compared with both thresholds, but the turn
+of those compares into row order lengthened the fast path's decision, and
+placement repaired only to -73.9 ps (run size-4).
 
 The start pointer works on a window of 16 front-stack entries, each a key and a
 41-bit suffix aggregate, refilled from the front-stack macros one word of each
@@ -699,7 +702,7 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the top-level testbench on the RTL at commit
-``5d6f5b7``, built with Verilator outside the sign-off command (run size-4).
+``53cc1c2``, built with Verilator outside the sign-off command (run size-4).
 The boundary queue of 10 entries and the start window in slots moved the
 one-row partitions and the frames of 16 to 64 rows, and nothing else. Earlier
 figures came from the bench check of the sign-off command (``--only
@@ -789,17 +792,19 @@ row per cycle. The flow's synthesis gives the block's figure of record, in the
 run table, and the README gives the placed count.
 
 The block is still almost three times its planned size. The synthesis of
-``5d6f5b7`` gives a lane 36,083 cells and the block 145,865, buffers and ties
-aside (run size-4). That is within the limit of 150,000 but above the
-specification's ceiling of 100,000. The lane is synthesised flat but for its
+``53cc1c2`` gives a lane 37,017 cells and the block 149,601, buffers and ties
+aside (run size-4). That is within the limit of 150,000, by 399 cells, but
+above the specification's ceiling of 100,000. With the end window's keys in
+slots as well the block was 145,865 (``5d6f5b7``), and shifting them again
+for the fast path's timing cost 3,736 cells. The lane is synthesised flat but for its
 aggregate operators (run flat-lane-1), and its logic outside the operators is
 mapped with one pass of delay-driven mapping with area recovery instead of
 the platform's five balancing rounds. Most of the lane sits in three kinds of
 logic that the plan counted too lightly:
 
-- Windows and their compares. The windows hold their rows in slots by row
-  number, so they need no shift network, but every end window slot compares
-  its key with both thresholds.
+- Windows. The start window's entries and the end window's values sit in
+  slots by row number and need no shift network, but the end window's keys
+  still shift, so that the pointer loop and the fast path compare registers.
 - Reduction trees: the step group, the 8-row fast-path tree, the three
   operators of the rebuild and the result's two 56-bit operators.
 - Queues held in flip-flops rather than memories.
@@ -836,10 +841,10 @@ delay in them. Four loops must close in one cycle:
 ============================ ==================================================
 loop                         logic in the cycle
 ============================ ==================================================
-end pointer                  the 34-bit compares of the window's slots with
-                             ``Te``, the pick of five of them by ``e``, four
-                             12-bit compares with the partition end, the pick
-                             of the leading steps and the pointer add
+end pointer                  four 34-bit compares with ``Te`` and four 12-bit
+                             compares with the partition end, the pick of the
+                             leading steps, the 5-way shift of the 16 keys
+                             and the pointer add
 start pointer                four 4-way slot selects, four 34-bit compares
                              with ``Ts`` put back in row order, four 12-bit
                              compares with the floor, the pick and the

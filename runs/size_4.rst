@@ -4,13 +4,15 @@ Size within the limit: slot windows, a shared step group and the flat lane's pol
 At ``0866a6e`` sign-off counted 181,670 cells against at most 150,000. The
 run is ``size-4``: a series of lane syntheses, one change at a time, with the
 bench after each change and sign-off's ``size`` check on the flow's whole
-synthesis at the end. At ``5d6f5b7`` the check passes::
+synthesis. At ``5d6f5b7`` the check passed with 145,865 cells, but that RTL
+placed badly on the new outline (``place-20`` below), and shifting the end
+window's keys again cost 3,736 cells. At ``53cc1c2`` the check passes::
 
-  pass cells: 1.4586e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+  pass cells: 1.496e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
 
-That is 145,865 logic cells (158,427 with buffers and ties, 34,357
-flip-flops). It is still almost three times the plan and above the
-specification's ceiling of 100,000.
+That is 149,601 logic cells (164,183 with buffers and ties, 34,373
+flip-flops), 399 under the limit. It is still almost three times the plan
+and above the specification's ceiling of 100,000.
 
 Where the cells were
 --------------------
@@ -53,6 +55,9 @@ commit       change                                                           la
              true, value chain polarity, one adder per threshold
 ``5d6f5b7``  back region's first key through one select, popped key by       36,083
              class
+``53cc1c2``  end window keys shifting again, with the back region's two      37,017
+             keys selected before the fast decision; next partition entry
+             registered; start suffix slot from the one-hot stop
 ============ ================================================================ =========
 
 Sign-off's count for the whole design was 149,509 at ``b04bcec`` and 145,865
@@ -116,6 +121,29 @@ utilization                     48.2%
 ``place-19`` repairs 10 ps further than ``place-18`` with a fifth of its TNS.
 The floorplan check failed on its utilization (48.2% against 50.0 +/- 1.5),
 since the cells had shrunk, and every later change took them further down.
+
+Placement on the new outline
+----------------------------
+
+``place-20`` placed ``5d6f5b7`` on the new outline with setup repair. It began
+at -196.4 ps (``place-19``: -145.6 ps) and the repair stopped at -67.7 ps,
+with -73.9 ps and TNS -82.6 ns in the stage's report. Two kinds of path led::
+
+  u_lane2/u_current.row_end_threshold_inverted[32]$_DFFE_PP_/D  -73.94 (VIOLATED)
+  u_lane2/u_frame.back_key[12]$_DFFE_PP_/D                      -70.68 (VIOLATED)
+
+The first ran from ``part_index`` through the wrap of the partition number at
+10 (a compare and a mux the 16-entry queue did not need) to the selected
+slot's offsets and the threshold adder. The second ran from a key slot
+through its compare with ``Ts``, the turn of the 16 slot compares into row
+order, the fast decision at 990 ps and the merged slot select of the back
+region's key. With the keys in slots every fast-path compare passed a 16-way
+select before the priority pick, which a shifting window does not need.
+
+``53cc1c2`` shifts the keys again (values stay in slots), selects the fast
+search's and the kept steps' keys before the fast decision picks one, keeps
+the next partition number in a register, and takes the start suffix's slot
+from the one-hot stop instead of the binary count.
 
 The outline
 -----------
