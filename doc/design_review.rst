@@ -454,3 +454,15 @@ fixed.
      - Open. The tree stage needs smaller groups or stronger copies. Not
        tried on any tree yet.
      - Sign-off on ``route-4`` (``runs/route_4.rst``).
+   * - P25
+     - ``place-20``: with the end window's keys held in slots, every compare
+       of the fast path passed a 16-way select into row order before the
+       priority pick, and the back region's key select waited for the fast
+       decision. Setup repair stopped at -73.9 ps, TNS -82.6 ns. The wrap of
+       the partition number at 10 entries also sat at the start of the
+       threshold path (-73.9 ps there).
+     - medium
+     - The keys shift again and the values stay in slots, the two candidate
+       keys of the back region are selected before the fast decision, and
+       the next partition number has a register of its own (``53cc1c2``).
+     - ``place-21`` (``runs/size_4.rst``)

@@ -143,7 +143,30 @@ select before the priority pick, which a shifting window does not need.
 ``53cc1c2`` shifts the keys again (values stay in slots), selects the fast
 search's and the kept steps' keys before the fast decision picks one, keeps
 the next partition number in a register, and takes the start suffix's slot
-from the one-hot stop instead of the binary count.
+from the one-hot stop instead of the binary count. Its placement with setup
+repair on the new outline is ``place-21``:
+
+=============================== ================== ==================
+figure                          ``place-20``       ``place-21``
+=============================== ================== ==================
+RTL                             ``5d6f5b7``        ``53cc1c2``
+slack before repair             -196.4 ps          -85.5 ps
+TNS before repair               -252.0 ns          -4.5 ns
+slack at the repair's end       -67.7 ps           +0.1 ps
+stage report after repair       -73.9 ps           -4.7 ps
+TNS in the stage report         -82.6 ns           -0.11 ns
+failing endpoints (report)                         45
+logic cells placed              172,811            170,609
+SLVT share                      18.25%             17.23%
+utilization                     50.5%              50.4%
+=============================== ================== ==================
+
+The repair of ``place-21`` closed its own view, and the legalization after it
+left 45 endpoints at up to -4.7 ps, the worst the finished-row suffix
+register of lane 0::
+
+  u_lane0/u_frame.done_suffix_n[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1058.37 1063.07   -4.70 (VIOLATED)
+  u_lane0/u_frame.mid_key[29]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1043.94 1047.38   -3.44 (VIOLATED)
 
 The outline
 -----------
@@ -167,8 +190,25 @@ Tried and dropped
 - One adder shared between the sum and the compare in ``wfe_combine``: ABC
   mapped a 40-bit operator to 1,051 cells instead of 684.
 
+Mutants
+-------
+
+CI at ``62c8793`` (RTL of ``53cc1c2`` but for the next partition register
+and the suffix slot) caught 28 of 30 mutants over all modules and 20 of 20 in
+control logic. Survivor 22 is the background-rebuild fault of
+``runs/mutants_2.rst`` (``s[0]`` inverted in ``s - b``), which costs only
+rate. Survivor 1 is new with the shifting keys::
+
+  survivor 1 (all): rtl/wfe_lane_frame.sv:563: bit 0 of a constant inverted in '5'(j) + advance', in the logic of u_lane2.u_frame.window_key_n
+
+It changes which of the top key entries take their shift, and only entries 14
+and 15 are affected, which hold rows only while 7 or 8 look-ahead rows are
+loaded. We did not analyse whether the bench ever reaches that with a single
+step, and added no test, so it is listed as a weakness of the bench.
+
 What was not checked
 --------------------
 
 The equivalence and RTL checks of sign-off did not run on these netlists,
-and no clock tree was built.
+no clock tree was built on them, and the scan shift simulation did not run
+on the placements of this record.

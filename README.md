@@ -16,12 +16,11 @@ the six macros of each lane along the south edge and lane 0 at the west (run
 `route-4`: RTL `bfba367`, flow `7f4d5a4`; drawn by `make picture` from its
 final database).
 
-![Placed layout of place-18](runs/wfe_placed.png)
+![Placed layout of place-21](runs/wfe_placed.png)
 
-Cell density of the placed and repaired design on the outline of 796.5 x
-159.3 um (run `place-18`: RTL `81fea24`, the lane synthesised flat but for
-its operators; drawn by `make picture PICTURE_KIND=placed` from its placed
-database).
+Cell density of the placed and repaired design on the outline of 764.1 x
+152.82 um (run `place-21`: RTL `53cc1c2`; drawn by `make picture
+PICTURE_KIND=placed` from its placed database).
 
 ## Status
 
@@ -38,30 +37,35 @@ finished-row registers' enable for review row P18
 (`runs/done_enable_1.rst`), and every lane unit for the size report
 (`runs/frame_size_1.rst`, `runs/input_size_1.rst`,
 `runs/result_size_1.rst`, `runs/frame_size_2.rst`,
-`runs/port_inverters_1.rst`, `runs/size_2.rst`), and the fast-path values
-for the result unit's worst placed path (`runs/flat_lane_1.rst`). Each size
-change kept every bench figure, rates and cycle counts, except that results
-now leave the result unit one cycle earlier.
+`runs/port_inverters_1.rst`, `runs/size_2.rst`, `runs/size_4.rst`), and the
+fast-path values for the result unit's worst placed path
+(`runs/flat_lane_1.rst`). Each size change kept every result of the bench.
+Results leave the result unit one cycle earlier since the first round, and
+the last round's 10-entry boundary queue and start window in slots moved the
+one-row partitions to 3.077 rows per cycle and the frames of 16 to 64 rows by
+at most 0.031, all above the goal.
 
 The size rounds took sign-off's count from 239,183 cells at `193c08a` to
-188,415 at `51ea2ff` (buffers and ties aside; one lane from 66,059 to 52,320
-cells in the flow's lane synthesis). The lane is now synthesised flat but for
-its aggregate operators, which gives 181,670 at `81fea24` (one lane 50,138
-cells; `runs/flat_lane_1.rst`). The figure moves by a few thousand cells
-between syntheses with ABC's mapping. That is still over the limit of 150,000
-and the ceiling of 100,000, and it is the main open item: the frame unit now
-holds almost half of every lane, and shallower windows or fewer queue entries
-were measured and lose rate (`runs/size_2.rst`). The cell area fell with it,
-so the outline was derived again from CI's placed cell area (specification,
-"Floorplan"): die 796.5 x 159.3 um, 5.0:1, at 50.0%. The freeze outline was
-839.7 x 167.94 um, and every routed run so far, `route-4` included, was made
-on it. On the new outline the placement with setup repair closes to -30.1 ps
-at SS (`place-18`, RTL `81fea24`, TNS -3.2 ns), within the placement goal of
--55 ps. The RTL of `609f6b5`, synthesised with every unit kept, closes to
--26.7 ps there (`place-17`, TNS -12.2 ns). The tree on `place-18`
-(`cts-5`, `runs/cts_5.rst`) no longer shows the finished-row gate of P18;
-before any repair it reads -233.4 ps at the enables of gates of synthesis
-and of the lane gates, and -123.7 ps of hold at the `in*` skid registers.
+181,670 at `81fea24`, with the lane synthesised flat but for its aggregate
+operators (`runs/size_2.rst`, `runs/flat_lane_1.rst`). The last round
+(`runs/size_4.rst`) brings the block **within the size limit**: 149,601 cells
+at `53cc1c2`, buffers and ties aside, against at most 150,000 (one lane
+37,017 cells). It came from the windows' slots by row number, the step group
+shared between the back aggregate and the fast path, a 10-entry boundary
+queue, register polarity for the flat lane and one mapping pass for the
+lane's logic. The block is still above the specification's ceiling of
+100,000 and almost three times the plan, and the margin to the limit is 399
+cells. The cell area fell with it, so the outline was derived again
+(specification, "Floorplan"): die 764.1 x 152.82 um, 5.0:1, where CI's fast
+placement reads 50.3%. On it the placement with setup repair closes
+to -4.7 ps at SS (`place-21`, TNS -0.11 ns), within the placement goal of -55 ps. The RTL
+of `5d6f5b7`, with the end window's keys in slots as well, placed only to
+-73.9 ps there (`place-20`), and the keys shift again. The routed runs, `route-4`
+included, were made on the freeze outline of 839.7 x 167.94 um with older
+RTL. The tree on `place-18` (`cts-5`, `runs/cts_5.rst`) no longer shows the
+finished-row gate of P18; before any repair it reads -233.4 ps at the enables
+of gates of synthesis and of the lane gates, and -123.7 ps of hold at the
+`in*` skid registers. No tree has been built on the present RTL.
 
 The flow has reached a GDS (`route-4`, `runs/route_4.rst`): the tree of
 `place-12` (RTL `bfba367`) routed with no timing repair after the tree, and
@@ -111,36 +115,37 @@ and whose pending list drops the rows that excuse it, and `tb/pending` lists
 both checks for the full bench. A new segment of the `frames` run catches a
 second rebuilt segment's wrong end (`runs/mutants_2.rst`), and three
 survivors of earlier draws are argued there: one costs only rate, two are
-judged equivalent from the RTL. The block is one flat level, so there is no
-hierarchy to time flat.
+judged equivalent from the RTL. In the draw on `5d6f5b7` the one survivor is
+that same background-rebuild fault, there numbered 20. The block is one flat
+level, so there is no hierarchy to time flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
 tool's own lines, and `runs/table.csv` gives each run's RTL and flow
-commits. Bench figures were measured at `d601db4` and are the same at
-`bb17089`, after the size rounds (CI on a clean clone). Figures that rest
-on the SRAM macros' typical-only views are estimates.
+commits. Bench figures at `53cc1c2` come from the testbench built with
+Verilator outside sign-off; CI's bench check at `62c8793` printed the same workload figure, 3.635. Figures that rest on the
+SRAM macros' typical-only views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.633 | bench `workload`, `signoff run --only lock,design,bench` at d601db4 (3.298 at fd30835, 3.096 at 4e8d0e6) |
-| frames of 1 to 9 rows | 2.6 | 4.000 | bench `rates` at d601db4 |
-| sliding frames of 10 to 24 rows | 2.6 | 2.671 to 3.228 | bench `rates` at d601db4 (1.463 to 2.504 at bf792c6) |
-| frames of 64 rows | 2.6 | 3.586 and 3.582 | bench `rates` at d601db4 |
-| frames of 512 rows | 2.6 | 3.862 and 3.857 | bench `rates` at d601db4 (0.987 and 0.986 at 37e7c6f) |
-| one- and two-row partitions | 2.6 | 4.000 | bench `rates` at d601db4 |
-| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.700 | bench `rates` at d601db4 (2.681 at 31cd92e, 2.319 at 4e8d0e6) |
-| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.656 over 1,512 rows; 2.484 and 2.458 over 2,016 rows, where the start passes 8 rows for one row, **missed** | bench `rates` at d601db4 (2.616 at 31cd92e, 2.111 at 4e8d0e6); the longer segments in `rate_misses` at 1020a86, listed in `tb/pending` |
+| throughput, sustained workload | 2.6 rows per cycle | 3.635 | bench `workload` at `53cc1c2` (3.633 at d601db4, 3.298 at fd30835, 3.096 at 4e8d0e6) |
+| frames of 1 to 9 rows | 2.6 | 4.000 | bench `rates` at `53cc1c2` |
+| sliding frames of 10 to 24 rows | 2.6 | 2.671 to 3.206 | bench `rates` at `53cc1c2` (2.671 to 3.228 at d601db4, 1.463 to 2.504 at bf792c6) |
+| frames of 64 rows | 2.6 | 3.559 and 3.559 | bench `rates` at `53cc1c2` (3.586 and 3.582 at d601db4) |
+| frames of 512 rows | 2.6 | 3.862 and 3.857 | bench `rates` at `53cc1c2` (0.987 and 0.986 at 37e7c6f) |
+| one- and two-row partitions | 2.6 | 3.077 and 4.000 | bench `rates` at `53cc1c2`, 10-entry boundary queue (4.000 with 16 entries) |
+| 448/56 key pattern, 448 FOLLOWING | 2.6 | 2.700 | bench `rates` at `53cc1c2` (2.681 at 31cd92e, 2.319 at 4e8d0e6) |
+| 448/56 key pattern, 448 PRECEDING | 2.6 | 2.662 over 1,512 rows; 2.492 and 2.464 over 2,016 rows, where the start passes 8 rows for one row, **missed** | bench `rates` and `rate_misses` at `53cc1c2` (2.656, 2.484 and 2.458 at d601db4); the longer segments listed in `tb/pending` |
 | frames of about 512 rows reaching ahead of the current row | 2.6 | 0.826 to 1.249, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
 | frames ending below the floor, keys repeating | 2.6 | 1.128, **missed** | bench `rate_misses` at d601db4, listed in `tb/pending` |
-| cells (ceiling) | 100,000 | 181,670 in the synthesised netlist at `81fea24`, buffers and ties aside, **missed**; 210,735 logic cells in `place-18`'s placed database; 324,174 in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.8167e+05; at most 150,000; 188,415 at `51ea2ff` with every unit kept, 239,183 at `193c08a`, 278,420 at `bfba367`, 349,980 at 83f120b), `runs/flat_lane_1.rst`, `runs/size_2.rst`; `check_vt` on `place-18` and `route-4` |
-| setup at SS, placed, before repair | | -186.2 ps, TNS -355.2 ns | `place-18` (RTL `81fea24`, `runs/flat_lane_1.rst`); -243.1 ps in `place-17` (`609f6b5`) |
-| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -30.1 ps, TNS -3.2 ns (the current-row unit's threshold registers) | `place-18` (RTL `81fea24`, outline 796.5 x 159.3 um); -26.7 ps in `place-17` (`609f6b5`, every unit kept), -37.4 ps in `place-12` (`bfba367`, freeze outline) |
+| cells (limit 150,000; ceiling 100,000) | 100,000 | 149,601 in the synthesised netlist at `53cc1c2`, buffers and ties aside: within the limit, above the ceiling; 170,609 logic cells in `place-21`'s placed database; 324,174 in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.496e+05, passed; 145,865 at `5d6f5b7`, 181,670 at `81fea24`, 188,415 at `51ea2ff`, 239,183 at `193c08a`), `runs/size_4.rst`; `check_vt` on `place-21` and `route-4` |
+| setup at SS, placed, before repair | | -85.5 ps, TNS -4.5 ns | `place-21` (RTL `53cc1c2`, `runs/size_4.rst`); -196.4 ps in `place-20` (`5d6f5b7`), -145.6 ps in `place-19` (`954251c`, previous outline) |
+| setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -4.7 ps, TNS -0.11 ns (45 endpoints, the worst the frame unit's finished-row suffix and `mid_key`) | `place-21` (RTL `53cc1c2`, outline 764.1 x 152.82 um); -73.9 ps in `place-20` (`5d6f5b7`), -20.1 ps in `place-19` (`954251c`) and -30.1 ps in `place-18` (`81fea24`) on the previous outline |
 | setup at SS, after the tree | 0 at sign-off | -233.4 ps before repair, TNS -219.3 ns (enables of gates of synthesis and of the lane gates), **missed**; -544.7 ps on `place-12`, -76.4 ps when setup repair on `place-10` was stopped | `cts-5` on `place-18`, placement parasitics (`runs/cts_5.rst`); `place-12` and `place-10` with the split gates |
 | hold at SS and FF, after the tree | 0 | -123.7 ps before repair (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `cts-5` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -562.7 ps, TNS -559.3 ns (8,168 endpoints), no repair after the tree, **missed**; -55.5 ps at TT; FF and shift pass | sign-off `slack` on `route-4` (func, SS); -404.5 ps on `route-2` |
 | hold at SS and FF, routed | 0 ps | -125.4 ps (SS), -86.7 ps (FF) at the `in*` skid registers, no repair, **missed** | sign-off `slack` on `route-4`, func and shift alike |
-| SLVT share of cells | 32% at most | 17.06% placed; 16.60% routed | `check_vt` on `place-18`; on `route-4`'s final database |
-| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 50.0% derived for the outline 796.5 x 159.3 um from CI's placed cell area at `bb17089`; 49.4% after placement and repair in `place-18`; 52.3% after the tree and routing of `route-4` on the freeze outline | specification, "Floorplan"; `check_floorplan` on `place-18`; `check_utilization` on `route-4` |
+| SLVT share of cells | 32% at most | 17.23% placed; 16.60% routed | `check_vt` on `place-21`; on `route-4`'s final database |
+| utilization (cells and macros over the core) | 50% at freeze, 56% at most | 50.0% estimated for the outline 764.1 x 152.82 um; 50.3% in CI's fast placement; 50.4% after placement and repair in `place-21`; 52.3% after the tree and routing of `route-4` on the freeze outline | specification, "Floorplan"; `check_floorplan` on CI's placement and on `place-21`; `check_utilization` on `route-4` |
 | port registers' clock arrival, each lane | within 56 ps of the mean | 26.0 ps (SS) and 16.8 ps (FF) worst, routed parasitics; every SRAM clock pin within its limit | `clock_report.tcl` on `route-4`, one corner a session (34.2 and 24.7 ps on `cts-3`) |
 | clock insertion at the registers | | 765.4 ps (SS) and 497.6 ps (FF) mean, spread 67.0 and 55.7 ps | `route-4` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
@@ -159,14 +164,15 @@ on the SRAM macros' typical-only views are estimates.
 | routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
 | clocks (sign-off `clocks`) | sharp edges, port registers near the mean | clock slew at TT over 60 ps at 4,556 of 36,613 register clock pins (up to 98.5 ps), **missed**; tree and port skew pass (35.7 ps at SS) | sign-off on `route-4` |
 | constraint audit (sign-off `sdc`, `constrained`, `exceptions`) | pass | pass | sign-off on `route-4`; `signoff run --early` in CI |
-| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI at `f5ad3ce` and `dbb17bf` (the same at `51ea2ff`, `619349c` and `bb17089`) |
+| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 28 of 30 and 20 of 20 mutants caught | CI at `62c8793` (29 of 30 at `f5ad3ce` and `dbb17bf`); the survivors are the background-rebuild fault of `runs/mutants_2.rst` and a write enable of the two top key entries (`runs/size_4.rst`) |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores. Clean clones at `f5ad3ce` and `dbb17bf` passed all five parts in
-about 19 min beside other runs: bench 15 of 16 with `rate_misses` listed, coverage and
+four cores. A clean clone at `62c8793` passed all five parts in about 13 min
+beside other runs: bench 15 of 16 with `rate_misses` listed, coverage and
 mutants on the copy without it, the four-state reset check and its planted
-fault, and the flow part with the floorplan check at 49.4% on the lane
-synthesised flat but for its operators. Its flow part places without timing, since it gates structure only.
+fault, and the flow part with the floorplan check at 50.3% on the outline of
+764.1 x 152.82 um. Its flow part places without timing, since it gates
+structure only.
 
 ## Using it
 
