@@ -193,9 +193,8 @@ Tried and dropped
 Mutants
 -------
 
-CI at ``62c8793`` (RTL of ``53cc1c2`` but for the next partition register
-and the suffix slot) caught 28 of 30 mutants over all modules and 20 of 20 in
-control logic. Survivor 22 is the background-rebuild fault of
+CI at ``62c8793`` (RTL of ``53cc1c2``) caught 28 of 30 mutants over all
+modules and 20 of 20 in control logic. Survivor 22 is the background-rebuild fault of
 ``runs/mutants_2.rst`` (``s[0]`` inverted in ``s - b``), which costs only
 rate. Survivor 1 is new with the shifting keys::
 
