@@ -200,10 +200,18 @@ rate. Survivor 1 is new with the shifting keys::
 
   survivor 1 (all): rtl/wfe_lane_frame.sv:563: bit 0 of a constant inverted in '5'(j) + advance', in the logic of u_lane2.u_frame.window_key_n
 
-It changes which of the top key entries take their shift, and only entries 14
-and 15 are affected, which hold rows only while 7 or 8 look-ahead rows are
-loaded. We did not analyse whether the bench ever reaches that with a single
-step, and added no test, so it is listed as a weakness of the bench.
+In the mutated netlist the constant is 15, so the mutant lets key entry 15
+take its shift when the end pointer steps one row, where the RTL holds it
+(``14 + advance < 16`` instead of ``15 + advance < 16``). After a step of one
+row, entry 15 stands for row ``e + 8`` of the new ``e``, which no shift and no
+load can bring in that cycle: a load goes in at most at entry 15 before the
+shift, and a shift of one moves it to entry 14. Entry 15 therefore holds no
+row of the window in that cycle with or without the mutant, and the entries
+that it later shifts into stay beyond ``ahead`` until a load writes them. We
+judge the mutant equivalent from the RTL. Sign-off's proof does not decide
+it, because it rests on ``ahead`` staying at most 8. A segment tried outside
+the bench, CURRENT ROW ends on consecutive keys behind a result port ready 25%
+of the time, did not catch it either, as expected, and was not added.
 
 What was not checked
 --------------------

@@ -115,8 +115,10 @@ and whose pending list drops the rows that excuse it, and `tb/pending` lists
 both checks for the full bench. A new segment of the `frames` run catches a
 second rebuilt segment's wrong end (`runs/mutants_2.rst`), and three
 survivors of earlier draws are argued there: one costs only rate, two are
-judged equivalent from the RTL. In the draw on `5d6f5b7` the one survivor is
-that same background-rebuild fault, there numbered 20. The block is one flat
+judged equivalent from the RTL. In the draws on `5d6f5b7` and `53cc1c2` that
+same background-rebuild fault survives (numbered 20 and 22), and at `53cc1c2`
+a write enable of the top key entry survives too, which we judge equivalent
+from the RTL (`runs/size_4.rst`). The block is one flat
 level, so there is no hierarchy to time flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
@@ -164,10 +166,10 @@ SRAM macros' typical-only views are estimates.
 | routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
 | clocks (sign-off `clocks`) | sharp edges, port registers near the mean | clock slew at TT over 60 ps at 4,556 of 36,613 register clock pins (up to 98.5 ps), **missed**; tree and port skew pass (35.7 ps at SS) | sign-off on `route-4` |
 | constraint audit (sign-off `sdc`, `constrained`, `exceptions`) | pass | pass | sign-off on `route-4`; `signoff run --early` in CI |
-| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 28 of 30 and 20 of 20 mutants caught | CI at `62c8793` (29 of 30 at `f5ad3ce` and `dbb17bf`); the survivors are the background-rebuild fault of `runs/mutants_2.rst` and a write enable of the two top key entries (`runs/size_4.rst`) |
+| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 28 of 30 and 20 of 20 mutants caught | CI at `62c8793` and `167e9ec` (29 of 30 at `f5ad3ce` and `dbb17bf`); the survivors are the background-rebuild fault of `runs/mutants_2.rst` and a write enable of the top key entry, judged equivalent from the RTL (`runs/size_4.rst`) |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
-four cores. A clean clone at `62c8793` passed all five parts in about 13 min
+four cores. Clean clones at `62c8793` and `167e9ec` passed all five parts in about 14 min
 beside other runs: bench 15 of 16 with `rate_misses` listed, coverage and
 mutants on the copy without it, the four-state reset check and its planted
 fault, and the flow part with the floorplan check at 50.3% on the outline of
