@@ -213,9 +213,13 @@ it, because it rests on ``ahead`` staying at most 8. A segment tried outside
 the bench, CURRENT ROW ends on consecutive keys behind a result port ready 25%
 of the time, did not catch it either, as expected, and was not added.
 
+The scan shift simulation (``scripts/scan_shift_sim.sh``) passed on the
+placed database of ``place-21``: eight chains of 4,237 to 4,303 flip-flops and
+one of 343 on ``pclk``, flushed in 52,020 cycles.
+
 What was not checked
 --------------------
 
 The equivalence and RTL checks of sign-off did not run on these netlists,
-no clock tree was built on them, and the scan shift simulation did not run
-on the placements of this record.
+and no clock tree was built on them. The planted fault of the scan shift
+simulation was not run again.

@@ -151,7 +151,7 @@ SRAM macros' typical-only views are estimates.
 | port registers' clock arrival, each lane | within 56 ps of the mean | 26.0 ps (SS) and 16.8 ps (FF) worst, routed parasitics; every SRAM clock pin within its limit | `clock_report.tcl` on `route-4`, one corner a session (34.2 and 24.7 ps on `cts-3`) |
 | clock insertion at the registers | | 765.4 ps (SS) and 497.6 ps (FF) mean, spread 67.0 and 55.7 ps | `route-4` |
 | pins against the pin file | no miss | 930 of 930 | `check_pins` on `place-5` |
-| scan chains | nine, flushed through | all nine pass at their counted lengths (4,185 to 4,251 flops a chain, 343 on `pclk`); the planted fault fails as expected | `scripts/scan_shift_sim.sh` and the `scan-sim-bad` steps on `place-18`'s placed netlist (4,517 to 4,583 on `route-4`'s final netlist) |
+| scan chains | nine, flushed through | all nine pass at their counted lengths (4,237 to 4,303 flops a chain, 343 on `pclk`; 52,020 cycles) | `scripts/scan_shift_sim.sh` on `place-21`'s placed netlist; the planted fault failed as expected on `place-18` (4,517 to 4,583 flops a chain on `route-4`'s final netlist) |
 | four-state reset | no unknown control output | pass | `reset_x_check.sh` in CI |
 | RTL against the netlist (sign-off `rtl`) | proved | pass on the final netlist (8 of 113,854 points on 20,000 random cycles) | sign-off on `route-4` (384 registers differed by name on `route-2`) |
 | gate-level runs (sign-off `gatesim`) | every run passes | every run passes on the synthesised and the final netlist from every start | sign-off on `route-4` |
