@@ -145,7 +145,7 @@ SRAM macros' typical-only views are estimates.
 | cells (limit 150,000; ceiling 100,000) | 100,000 | 149,601 in the synthesised netlist at `53cc1c2`, buffers and ties aside: within the limit, above the ceiling; 170,609 logic cells in `place-21`'s placed database; 324,174 in `route-4`'s final database (RTL `bfba367`) | sign-off `size` (prints 1.496e+05, passed; 145,865 at `5d6f5b7`, 181,670 at `81fea24`, 188,415 at `51ea2ff`, 239,183 at `193c08a`), `runs/size_4.rst`; `check_vt` on `place-21` and `route-4` |
 | setup at SS, placed, before repair | | -85.5 ps, TNS -4.5 ns | `place-21` (RTL `53cc1c2`, `runs/size_4.rst`); -196.4 ps in `place-20` (`5d6f5b7`), -145.6 ps in `place-19` (`954251c`, previous outline) |
 | setup at SS, placed and repaired | -55 ps at placement, 0 at sign-off | -4.7 ps, TNS -0.11 ns (45 endpoints, the worst the frame unit's finished-row suffix and `mid_key`) | `place-21` (RTL `53cc1c2`, outline 764.1 x 152.82 um); -73.9 ps in `place-20` (`5d6f5b7`), -20.1 ps in `place-19` (`954251c`) and -30.1 ps in `place-18` (`81fea24`) on the previous outline |
-| setup at SS, after the tree | 0 at sign-off | -214.8 ps before repair, TNS -128.1 ns on `cts-6` (`place-21`); -233.4 ps before repair, TNS -219.3 ns on `cts-5` (enables of gates of synthesis and of the lane gates), **missed**; -544.7 ps on `place-12`, -76.4 ps when setup repair on `place-10` was stopped | `cts-5` on `place-18`, placement parasitics (`runs/cts_5.rst`); `place-12` and `place-10` with the split gates |
+| setup at SS, after the tree | 0 at sign-off | -214.8 ps before repair, TNS -128.1 ns on `cts-6` (`place-21`); -233.4 ps before repair, TNS -219.3 ns on `cts-5` (enables of gates of synthesis and of the lane gates), **missed**; -544.7 ps on `place-12`, -76.4 ps when setup repair on `place-10` was stopped | `cts-6` on `place-21` and `cts-5` on `place-18`, placement parasitics (`runs/cts_6.rst`, `runs/cts_5.rst`); `place-12` and `place-10` with the split gates |
 | hold at SS and FF, after the tree | 0 | -134.9 ps before repair on `cts-6`, -123.7 ps on `cts-5` (the `in*` skid registers), **missed**; hold repair on `cts-3` stalled at -59.1 ps on a scan input | `cts-6` and `cts-5` before repair; `cts-3` with `scripts/repair_trial.tcl` (review row P16) |
 | setup at SS, routed | 0 ps | -562.7 ps, TNS -559.3 ns (8,168 endpoints), no repair after the tree, **missed**; -55.5 ps at TT; FF and shift pass | sign-off `slack` on `route-4` (func, SS); -404.5 ps on `route-2` |
 | hold at SS and FF, routed | 0 ps | -125.4 ps (SS), -86.7 ps (FF) at the `in*` skid registers, no repair, **missed** | sign-off `slack` on `route-4`, func and shift alike |
