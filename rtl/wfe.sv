@@ -231,6 +231,8 @@ module wfe
     .clk              (clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
+    .scan_in          (scan_in[1:0]),
+    .scan_out         (scan_out[1:0]),
     .cfg_in_valid     (cfg_valid[0]),
     .cfg_in_data      (cfg_data[0]),
     .cfg_out_valid    (cfg_valid[1]),
@@ -258,6 +260,8 @@ module wfe
     .clk              (clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
+    .scan_in          (scan_in[3:2]),
+    .scan_out         (scan_out[3:2]),
     .cfg_in_valid     (cfg_valid[1]),
     .cfg_in_data      (cfg_data[1]),
     .cfg_out_valid    (cfg_valid[2]),
@@ -285,6 +289,8 @@ module wfe
     .clk              (clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
+    .scan_in          (scan_in[5:4]),
+    .scan_out         (scan_out[5:4]),
     .cfg_in_valid     (cfg_valid[2]),
     .cfg_in_data      (cfg_data[2]),
     .cfg_out_valid    (cfg_valid[3]),
@@ -312,6 +318,8 @@ module wfe
     .clk              (clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
+    .scan_in          (scan_in[7:6]),
+    .scan_out         (scan_out[7:6]),
     .cfg_in_valid     (cfg_valid[3]),
     .cfg_in_data      (cfg_data[3]),
     .cfg_out_valid    (cfg_valid[4]),
@@ -403,7 +411,9 @@ module wfe
     .set_overflow    (set_overflow[3])
   );
 
-  // chains are stitched in the layout; the last lane's configuration output ends here
-  assign scan_out = '0;
+  // Chains 0 to 7 pass through the lanes, two a lane. The top's own clk
+  // registers join chain 0 ahead of lane 0, and chain 8 holds the pclk
+  // registers. Both are stitched in the layout.
+  assign scan_out[8] = 1'b0;
 
 endmodule

@@ -7,6 +7,8 @@ module wfe_lane
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic [1:0]  scan_in,
+  output logic [1:0]  scan_out,
 
   input  logic        cfg_in_valid,
   input  config_t     cfg_in_data,
@@ -36,6 +38,19 @@ module wfe_lane
 
   localparam int K = KEYS_PER_CYCLE;
 
+  // Reset stage at the pin. The reset level comes from the west end, so this
+  // register keeps its long wire a plain register-to-register path. Every
+  // register and the port gating below take this level, one cycle after the
+  // west end.
+  logic lane_rst;
+
+  always_ff @(posedge clk) begin
+    lane_rst <= rst;
+  end
+
+  // chains are stitched in the layout
+  assign scan_out = '0;
+
   // lane clock; it also runs until the input is ready, so inK_ready rises
   // without waiting for inK_valid
   logic lane_clk;
@@ -44,7 +59,7 @@ module wfe_lane
 
   wfe_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (rst || in_valid || busy || !input_ready),
+    .enable      (lane_rst || in_valid || busy || !input_ready),
     .test_enable (scan_en),
     .gclk        (lane_clk)
   );
@@ -56,7 +71,7 @@ module wfe_lane
 
   wfe_lane_config u_config (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (lane_rst),
     .cfg_in_valid  (cfg_in_valid),
     .cfg_in_data   (cfg_in_data),
     .cfg_out_valid (cfg_out_valid),
@@ -67,10 +82,10 @@ module wfe_lane
     .loaded        (loaded)
   );
 
-  // Both handshakes drop with the synchronised reset level, two edges after
-  // the reset port falls, so no transfer completes once the lane is in reset.
-  assign in_ready = input_ready && !rst;
-  assign out_valid = result_valid && !rst;
+  // Both handshakes drop with the lane's reset level, three edges after the
+  // reset port falls, so no transfer completes once the lane is in reset.
+  assign in_ready = input_ready && !lane_rst;
+  assign out_valid = result_valid && !lane_rst;
 
   // input
   logic [ROW_BITS-1:0] ring_oldest;
@@ -94,7 +109,7 @@ module wfe_lane
 
   wfe_lane_input u_input (
     .clk              (lane_clk),
-    .rst              (rst),
+    .rst              (lane_rst),
     .loaded           (loaded),
     .newest           (newest),
     .in_valid         (in_valid),
@@ -144,7 +159,7 @@ module wfe_lane
 
   wfe_lane_current u_current (
     .clk                 (lane_clk),
-    .rst                 (rst),
+    .rst                 (lane_rst),
     .written_end         (written_end),
     .ring_busy           (ring_we),
     .mem_ce              (cur_ce),
@@ -223,7 +238,7 @@ module wfe_lane
 
   wfe_lane_frame u_frame (
     .clk                 (lane_clk),
-    .rst                 (rst),
+    .rst                 (lane_rst),
     .row_valid           (row_valid),
     .row_ready           (row_ready),
     .row_number          (row_number),
@@ -304,7 +319,7 @@ module wfe_lane
 
   wfe_front_stack u_front_stack (
     .clk               (lane_clk),
-    .rst               (rst),
+    .rst               (lane_rst),
     .start             (rebuild_start),
     .first_row         (rebuild_first),
     .last_row          (rebuild_last),
@@ -339,7 +354,7 @@ module wfe_lane
 
   wfe_back_aggregate u_back (
     .clk             (lane_clk),
-    .rst             (rst),
+    .rst             (lane_rst),
     .group_valid     (group_valid),
     .group_reset     (group_reset),
     .group_clear     (group_clear),
@@ -365,7 +380,7 @@ module wfe_lane
 
   wfe_lane_result u_result (
     .clk              (lane_clk),
-    .rst              (rst),
+    .rst              (lane_rst),
     .done_ready       (done_ready),
     .done_valid       (done_valid),
     .done_row         (done_row),
