@@ -188,6 +188,81 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.cfg
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Lane partition
+# The lane is hardened once as wfe_lane and placed four times by the top. Its
+# stages mirror the top's, with their own configuration, results and stamps.
+LANE_CONFIG := flow/lane/config.mk
+LANE_RESULTS := $(WORK)/results/asap7/wfe_lane/base
+LANE_REPORTS := $(WORK)/reports/asap7/wfe_lane/base
+LANE_LOGS := $(WORK)/logs/asap7/wfe_lane/base
+LANE_SDC := flow/constraints/lane_func.sdc
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+LANE_RUN = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+LANE_INPUTS_synth := $(sort $(RTL)) $(LANE_SDC) flow/synth.tcl \
+  flow/clock_gate_open.v flow/synth_arrays.tcl flow/scan_swap.tcl \
+  flow/abc_logic.script
+LANE_INPUTS_floorplan := flow/partition.tcl flow/lane/pins.tcl \
+  flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/layer_rc.tcl
+LANE_INPUTS_place := flow/scan.tcl flow/lane/post_global_place.tcl \
+  flow/post_resize.tcl flow/place_repair.tcl
+LANE_INPUTS_cts := flow/lane/cts_tree.tcl flow/lane/cts_post.tcl $(LANE_SDC)
+LANE_INPUTS_route := $(LANE_SDC) flow/lane/grt_pre.tcl
+
+$(STAMPS)/lane_%.cfg: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' $(LANE_CONFIG); \
+	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
+	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) \
+	  $(foreach v,$(VARS_$*),echo '$(v) = $($(v))';) \
+	  sha1sum $(LANE_INPUTS_$*); } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
+lane: lane-final
+
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+$(LANE_RESULTS)/1_synth.odb: $(STAMPS)/lane_synth.cfg
+	rm -f $(LANE_RESULTS)/1_* $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call LANE_RUN,flow/scan_swap.tcl,1_3_scan_swap)
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(STAMPS)/lane_floorplan.cfg
+	rm -f $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
+	$(LANE_ORFS) do-floorplan
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(STAMPS)/lane_place.cfg
+	rm -f $(LANE_RESULTS)/3_*
+	$(LANE_ORFS) $(PLACE_ARGS) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(LANE_RESULTS)/3_4_place_resized.odb: $(LANE_RESULTS)/3_3_place_gp.odb
+	rm -f $(LANE_RESULTS)/3_4_* $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.*
+	$(LANE_ORFS) do-3_4_place_resized
+
+lane-place: $(LANE_RESULTS)/3_place.odb
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_4_place_resized.odb
+	rm -f $(LANE_RESULTS)/3_5_* $(LANE_RESULTS)/3_place.*
+	$(LANE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane_cts.cfg
+	rm -f $(LANE_RESULTS)/4_*
+	$(LANE_ORFS) do-cts
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(STAMPS)/lane_route.cfg
+	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) do-route
+
+lane-final: $(LANE_RESULTS)/6_final.gds
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	rm -f $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) do-finish do-gds
+
 # Checks on the globally placed design after repair_design, run with the
 # flow's settings. Without the buffers that repair adds, the utilization
 # would be judged short of the design that goes on.

@@ -1,0 +1,1 @@
+# Before global routing of the lane
