@@ -83,3 +83,52 @@ check-utilization-bad: $(CHECK_ODB)
 	  | sed -E 's/^FAIL utilization [0-9.]+%/FAIL utilization N%/' \
 	  | diff - tests/cases/utilization_bad.expected
 	@echo "check_utilization failed on the bad cases as expected"
+
+# Lane views for the top: abstract, netlists, GDS and a timing model for each
+# corner, written from the lane's final database
+LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_VIEWS := $(CURDIR)/build/views/wfe_lane
+LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,wfe_lane.gds wfe_lane.lef \
+  wfe_lane.v wfe_lane_pg.v \
+  $(foreach corner,$(VIEW_CORNERS),wfe_lane_$(corner).spef wfe_lane_$(corner).lib) \
+  wfe_lane_model.sdc wfe_lane.pins)
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEW_FILES)
+	@ls -l $(LANE_VIEW_FILES)
+
+$(LANE_VIEWS)/wfe_lane.gds: $(basename $(LANE_FINAL_ODB)).gds
+	@mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+$(LANE_VIEWS)/wfe_lane.pins: $(LANE_RESULTS)/wfe_lane.pins
+	@mkdir -p $(LANE_VIEWS)
+	cp $< $@
+
+$(LANE_VIEWS)/wfe_lane_model.sdc: $(LANE_SDC)
+	@mkdir -p $(LANE_VIEWS)
+	grep -q '^set_driving_cell' $<
+	! grep -n '^set_driving_cell.*\\$$' $<
+	grep -v '^set_driving_cell' $< > $@.new
+	! grep -n 'set_driving_cell' $@.new
+	mv $@.new $@
+
+$(LANE_VIEWS)/wfe_lane.lef $(LANE_VIEWS)/wfe_lane.v $(LANE_VIEWS)/wfe_lane_pg.v &: \
+  $(LANE_FINAL_ODB) scripts/write_abstract.tcl
+	@mkdir -p $(LANE_VIEWS)
+	rm -f $(LANE_VIEWS)/wfe_lane.lef $(LANE_VIEWS)/wfe_lane.v $(LANE_VIEWS)/wfe_lane_pg.v
+	WFE_ODB=$(LANE_FINAL_ODB) WFE_VIEWS=$(LANE_VIEWS) \
+	  $(call LANE_RUN,scripts/write_abstract.tcl,views_abstract) NUM_CORES=$(VIEW_THREADS)
+	test -s $(LANE_VIEWS)/wfe_lane.lef && test -s $(LANE_VIEWS)/wfe_lane.v
+
+# One session a corner, slow first, with the scan enable held at 0 as
+# sign-off reads the functional mode.
+$(LANE_VIEWS)/wfe_lane_%.lib $(LANE_VIEWS)/wfe_lane_%.spef: $(LANE_FINAL_ODB) \
+  $(LANE_VIEWS)/wfe_lane_model.sdc scripts/write_timing_view.tcl
+	rm -f $(LANE_VIEWS)/wfe_lane_$*.lib $(LANE_VIEWS)/wfe_lane_$*.spef
+	WFE_ODB=$(LANE_FINAL_ODB) WFE_CORNER=$* WFE_MODEL_SDC=$(LANE_VIEWS)/wfe_lane_model.sdc \
+	  WFE_VIEWS=$(LANE_VIEWS) $(call LANE_RUN,scripts/write_timing_view.tcl,views_$*) \
+	  NUM_CORES=$(VIEW_THREADS) WFE_SCAN_FREE=0
+	test -s $(LANE_VIEWS)/wfe_lane_$*.lib && test -s $(LANE_VIEWS)/wfe_lane_$*.spef
+
+$(LANE_VIEWS)/wfe_lane_fast.lib: | $(LANE_VIEWS)/wfe_lane_slow.lib

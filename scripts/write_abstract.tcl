@@ -6,9 +6,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 if { ![file isfile $::env(WFE_ODB)] } {
   error "WFE_ODB: no file $::env(WFE_ODB)"
 }
-set lef [file join $::env(WFE_VIEWS) wfe.lef]
-set netlist [file join $::env(WFE_VIEWS) wfe.v]
-set powered_netlist [file join $::env(WFE_VIEWS) wfe_pg.v]
+set name $::env(DESIGN_NAME)
+set lef [file join $::env(WFE_VIEWS) $name.lef]
+set netlist [file join $::env(WFE_VIEWS) $name.v]
+set powered_netlist [file join $::env(WFE_VIEWS) ${name}_pg.v]
 
 set_thread_count $::env(NUM_CORES)
 read_db $::env(WFE_ODB)

@@ -12,8 +12,9 @@ switch $corner {
   fast { set libraries $::env(FAST_LIB_FILES) }
   default { error "corner $corner is neither slow nor fast" }
 }
-set spef [file join $::env(WFE_VIEWS) wfe_$corner.spef]
-set liberty [file join $::env(WFE_VIEWS) wfe_$corner.lib]
+set name $::env(DESIGN_NAME)
+set spef [file join $::env(WFE_VIEWS) ${name}_$corner.spef]
+set liberty [file join $::env(WFE_VIEWS) ${name}_$corner.lib]
 
 # design and this corner's libraries
 # Each corner has a session of its own. With both corners loaded, the fast
@@ -65,7 +66,7 @@ set ::clock_tree_built 1
 read_sdc $::env(WFE_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -scene $corner -library_name wfe_$corner -cell_name wfe $liberty
+write_timing_model -scene $corner -library_name ${name}_$corner -cell_name $name $liberty
 
 foreach file [list $spef $liberty] {
   if { ![file isfile $file] || [file size $file] == 0 } {

@@ -1,0 +1,84 @@
+include = "signoff/wfe_lane.limits.toml"
+design = "designs/wfe_lane.json"
+
+# ORFS results of the lane partition: the routed lane (base) or its timing
+# ECO (-D variant=eco)
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/results/asap7/wfe_lane/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/wfe_lane/$variant/6_final.odb"
+gds = "build/flow/results/asap7/wfe_lane/$variant/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lane_func.sdc"]
+vars = { WFE_SCAN_FREE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lane_shift.sdc"]
+
+# Partition budgets (specification, "Partition budgets"): the block's port
+# budgets plus the top's wire, the offset between the top's registers and the
+# lane's, and OCV on the top tree's part of the clock.
+[[timing.port]]
+name = ["in_valid", "in_key*", "in_value*", "in_index*", "in_flags*", "in_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["cfg_in_*", "cfg_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst", "busy", "loaded", "ev_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+# Scan ports carry nothing in func, but the stitched chains reach them, so
+# they keep a nominal 100 ps outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["out_flags[7]"]
+reason = "result flag bit 7 is reserved and reads 0 (specification, Results)"
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and clock-gate test enables are added after synthesis"
