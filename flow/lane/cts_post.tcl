@@ -54,7 +54,7 @@ utl::info FLW 211 "gated registers [llength $gated_pins], mean arrival [format %
 # The free branch, and every gate whose registers come more than 20 ps early
 # gets the delay in front of its clock pin, which also gives its enable that
 # much more time. Gates with further gates behind them are left alone.
-set branches [dict create clk_free [wfe_branch [$block findInst clk_free] $lane_mean]]
+set branches [dict create clk_free [wfe_branch [$block findInst $::wfe_free_buffer] $lane_mean]]
 set gate_count 0
 foreach inst [$block getInsts] {
   if { ![wfe_is_clock_gate $inst] || $inst == $lane_gate } continue

@@ -56,14 +56,16 @@ if { ![llength $free] } {
   error "no free registers on the lane clock"
 }
 set count [llength $free]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $free \
+set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $free \
   -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-  -buffer_name clk_free -net_name clk_free
-[$block findInst clk_free] setPlacementStatus PLACED
+  -buffer_name clk_free -net_name clk_free]
+set free_buffer [$block findInst [get_full_name $buffer]]
+$free_buffer setPlacementStatus PLACED
+set ::wfe_free_buffer [$free_buffer getName]
 
 # what the tree builder gets: the port's net, the free branch and every
 # gated net but the copies' own
-set tree_nets [list $root_net [$block findNet clk_free]]
+set tree_nets [list $root_net [[$free_buffer findITerm Y] getNet]]
 foreach net [wfe_gated_nets $root_net] {
   if { ![dict exists $::wfe_local_nets [$net getName]] } {
     lappend tree_nets $net
