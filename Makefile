@@ -253,10 +253,18 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(STAMPS)/lane_cts.cfg
 	rm -f $(LANE_RESULTS)/4_*
 	$(LANE_ORFS) do-cts
 
-lane-route: $(LANE_RESULTS)/5_route.odb
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(STAMPS)/lane_route.cfg
+# Global route first, so that the congestion map and the timing on its
+# parasitics can be read before the detailed router starts.
+.PHONY: lane-grt
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(STAMPS)/lane_route.cfg
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
-	$(LANE_ORFS) do-route
+	$(LANE_ORFS) do-5_1_grt
+
+lane-route: $(LANE_RESULTS)/5_route.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 lane-final: $(LANE_RESULTS)/6_final.gds
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
