@@ -1,56 +1,56 @@
-run,rtl commit,flow commit,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record
-trial-k8,before 13fabfe,none,synthesis (generic Yosys and ABC; one lane),,,,,,84802 per lane,8865 per lane,,trial_synthesis.rst
-trial-k4,d6fe7a4,none,synthesis (generic Yosys and ABC; one lane),,,,,,67208 per lane,7245 per lane,,trial_synthesis.rst
-place-1,e22a2f4,2b31c67,global placement,-672,,not run,,not run,409291,49106,49.0,place_1.rst
-place-2,e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
-place-3,88dd36d,89b9ce0,detailed placement with setup repair,-609,-3173,not run,,not run,407831,48765,48.8,place_3.rst
-place-fast,88dd36d,89b9ce0,detailed placement without timing-driven global placement (6 threads),-2425 before setup repair,-6835,not run,,not run,,,,place_fast.rst
-place-4,1d50ae3,9a410d8,global placement (run stopped after it),-678,,not run,,not run,,,,place_4.rst
-grt-trial,88dd36d,89b9ce0,global route without clock tree (placement of place-fast),,,not run,0,not run,358081,,,grt_trial.rst
-cts-1,88dd36d,3b905b8,clock tree with hold repair (setup repair skipped; placement of place-fast),-2486,-15665,9.6,,not run,391461,50418,49.8,cts_1.rst
-place-5,b990b5a,b990b5a,detailed placement with setup repair,-167,-654,not run,,not run,405226,48066,,place_5.rst
-cts-2,b990b5a,7237e2c,clock tree (stopped during hold repair; placement of place-5),-288 before repair,,-74 when stopped,,not run,,,,cts_2.rst
-place-6,609ee6e,609ee6e,detailed placement with setup repair,-143,-615,not run,,not run,413648 (taps included),49584,49.3 (check_utilization),place_6.rst
-route-1,609ee6e,5125d1c,detailed route first pass (stopped in the second; clock tree without repair; placement of place-6),-192 after the tree before repair,-864,-107 before repair,0,129105 after the router's first pass,,,,route_1.rst
-lane-size-1,0839900,0839900,synthesis (flow lane synthesis; one lane),,,,,,86036 per lane,10051 per lane,,lane_size_1.rst
-rtl-timing-7,ffe35b9,none,synthesis (frame alone; unwired STA at SS in the lane netlist of 83f120b),-678.5 in the lane (frame +34.5),-45.3 in the lane,not run,,not run,37939 (frame),4256 (frame),,rtl_timing_7.rst
-route-2,83f120b,55d9718,GDS (detailed route stopped after its second pass; no timing repair after synthesis),-404.5 (sign-off func SS),-1976,-128.9 (SS) and -92.2 (FF) (sign-off func),0,16400 (router); 674 LVS shorts; sign-off DRC not finished,407535 after the clock tree (fillers aside),,,route_2.rst
-rate-frames-1,4e8d0e6,none,synthesis (flow lane synthesis; one lane),,,,,,86342 per lane,9951 per lane,,rate_frames_1.rst
-clock-gates-1,90e676d,99b5beb,clock tree without repair (fast global placement; detailed placement without repair),-1646 after the tree before repair,-5419,-235 before repair,,not run,74350 per lane (268967 in sign-off size),8859 per lane,46.4 (check_floorplan; fails the 50% target),clock_gates_1.rst
-rate-partitions-1,4924e89,none,synthesis (flow lane synthesis; one lane; unwired STA at SS of the lane netlist),-336.8 in the lane (frame +114.7),-32.5 in the lane,not run,,not run,88892 per lane,10254 per lane,,rate_partitions_1.rst
-place-7,37e7c6f,ac4923a,detailed placement with setup repair; clock tree twice with hold repair (stopped; no database),-63.1 after repair (-308.2 after the tree before repair),-116.9,-48.3 when hold repair stalled,,not run,344297 in synthesis (307997 without buffers and ties),,46.8 (flow report after placement),place_7.rst
-rtl-check-1,4e8d0e6,20a8b17,synthesis (flow; lane and whole design; sign-off rtl on the lane netlist),,,,,,85821 per lane,9909 per lane,,rtl_check_1.rst
-place-8,fd30835,92ed777,clock tree without repair (placement with setup repair),-50.5 after placement repair (-211.6 before; -358.3 after the tree),-78.2 after placement repair,-304.5 after the tree before repair,,not run,,,48.2 (flow report after placement),place_8.rst
-rate-partitions-2,31cd92e,none,synthesis (flow lane synthesis; one lane; no timing),not run,not run,not run,,not run,76573 per lane (76525 at 330dd12),9133 per lane (9123 at 330dd12),,rate_partitions_2.rst
-place-9,fd30835,8b6cab3,clock tree twice without repair (placement with setup repair; deep enables keep their muxes),-76.2 after placement repair; -244.3 and -188.4 after the two trees before repair,-91.5 after placement repair; -388.8 and -350.8 after the trees,-135.1 and -145.6 (SS) after the trees before repair,,not run,288250 in sign-off size,,52.0 (check_floorplan; fails the 51.5% limit),place_9.rst
-route-3,fd30835,92ed777,detailed route stopped in its second pass (tree of place-8 without repair),-358.3 after the tree before repair,,-304.5 after the tree before repair,0 (M2 37.3%),106412 after the first pass; 34190 at 80% of the second,,,,route_3.rst
-cts-3,fd30835,cd98770,clock tree twice without repair on the placement of place-8 (gates of synthesis split),-296.8 and -272.2 after the two trees before repair,-447.2 and -288.7,-153.4 and -129.6 (SS); -94.8 (FF) on the second,,not run,,,,cts_3.rst
-place-10,680b1dc,ff121ad (tree scripts of cd98770),clock tree (split gates) with setup repair stopped (placement with setup repair),-52.8 after placement repair; -247.8 after the tree before repair,-27.9 after placement repair; -241.0 after the tree,-126.4 (SS) after the tree before repair,,not run,312356 logic cells placed (check_vt),,50.9 (check_floorplan),place_10.rst
-place-11,ca4de31,bd98217,detailed placement with setup repair (deep enables keep their muxes),-30.0 after placement repair,-19.0,not run,,not run,323090 logic cells placed (check_vt),,51.7 (check_floorplan; fails the 51.5% limit),place_10.rst
-place-12,bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept before repair; setup repair not finished,-37.4 after placement repair; -544.7 after the tree before repair,-36.3 after placement repair; -265.1 after the tree,-122.8 (SS) after the tree before repair,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
-frame-size-1,676a5d8,2535194,synthesis (flow settings; frame unit alone; unwired STA at SS),+6.9 in the frame (+127.9 at 2535194),0,not run,,not run,26478 (frame; 36493 at 2535194),3341 (frame; 4174 at 2535194),,frame_size_1.rst
-route-4,bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route stopped after its second pass; no timing repair after the tree),-562.7 (sign-off func SS),-559.3,-125.4 (SS) and -86.7 (FF) (sign-off func and shift),0 (M2 37.3%),14013 (router); 12268 rule markers and 884 shorts (sign-off routing); 537 LVS shorts; 190 sign-off DRC markers on 286 of 1428 windows,324174 logic cells (check_vt),,52.3 (check_utilization),route_4.rst
-input-size-1,d36cba0,d36cba0,synthesis (flow lane synthesis and both units alone; unwired STA at SS),+448.3 in the input and +61.8 in the current row (+594.7 and +85.9 at dc5062d),0,not run,,not run,60209 per lane (input 3228 and current row 3268; 7618 and 5695 at 193c08a),7782 per lane without macros (input 641 and current row 479),,input_size_1.rst
-cts-4,bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-544.7 before repair (placement parasitics),-264.6,-125.5 (SS) before repair,,not run,324174 logic cells,,,cts_4.rst
-result-size-1,e3408e8,e3408e8,synthesis (flow lane synthesis; one lane; unwired STA of the lane at SS on 6714f00),-271.6 in the lane (-271.6 at dc5062d),-26.7 (-48.9 at dc5062d),not run,,not run,60016 per lane (66053 at dc5062d); result 12110; back aggregate 3695; front stack 4370,7716 per lane without macros at 6714f00 (8289 at dc5062d),,result_size_1.rst
-frame-size-2,1edf95d,1edf95d,synthesis (flow lane synthesis and frame unit alone; unwired STA at SS of the frame),+114.3 in the frame (+6.9 at dc5062d),0,not run,,not run,24743 (frame in the lane; 25755 at dc5062d),3209 (frame in the lane; 3304 at dc5062d),,frame_size_2.rst
-size-2,1b527ad,1b527ad,synthesis (whole design; sign-off size),,,,,,188603 logic cells (sign-off size; 239183 at 193c08a),,,size_2.rst
-place-13,1b527ad,1b527ad,detailed placement without repair (freeze outline 839.7 x 167.94),-260.3 (SS; placement parasitics),-307.4,not run,,not run,,,,size_2.rst
-done-enable-1,913d8ec,913d8ec,synthesis (frame unit alone; unwired STA at SS of the frame),+54.4 in the frame (+114.3 at e9d742e); finished-row gate enable +905.5 (+350.4 at e9d742e),0,not run,,not run,24937 (frame alone; 25018 at e9d742e),3215.5 (frame alone; 3224.7 at e9d742e),,done_enable_1.rst
-port-inverters-1,82afa29,82afa29,synthesis (whole design and sign-off size; lane synthesis and units alone; unwired STA at SS of each unit in the lane),+82.1 in the current row (+78.9 at e9d742e),0,not run,,not run,184523 logic cells (sign-off size; 188603 at 1b527ad); 51485 per lane (52506 at e9d742e),14153.4 per lane with macros (14213.8 at e9d742e),,port_inverters_1.rst
-size-3,51ea2ff,51ea2ff,synthesis (whole design; sign-off size),,,,,,188415 logic cells (sign-off size; 184523 at 82afa29 without the done enable),,,size_2.rst
-place-14,bb7cb27,bb7cb27,detailed placement without repair (outline 796.5 x 159.3; database lost),-188.7 (SS; placement parasitics),-275.0,not run,,not run,,,,size_2.rst
-flat-lane-1,609f6b5,510f13e,synthesis (lane part alone with units kept and three ways of flattening; whole design and sign-off size; unwired STA at SS of the lane),-314.1 in the lane with operators kept (-219.6 with units kept; -108.4 fully flat),-40.0,not run,,not run,179580 logic cells (sign-off size; 188415 with units kept; 179550 fully flat),,,flat_lane_1.rst
-place-15,609f6b5,5d7ca66 (lane fully flat),detailed placement with setup repair,-174.2 after repair (SS; placement parasitics); -319.1 before,-945.6 after repair; -1183.8 before,not run,,not run,,,,flat_lane_1.rst
-place-16,609f6b5,510f13e (lane flat but for its operators),detailed placement without repair,-240.5 (SS; placement parasitics),-545.2,not run,,not run,179580 (sign-off size),,,flat_lane_1.rst
-place-17,609f6b5,609f6b5 (units kept),detailed placement with setup repair,-26.7 after repair (SS; placement parasitics); -243.1 before,-12.2 after repair; -234.9 before,not run,,not run,219940 logic cells placed (check_vt),32363 (check_floorplan),50.2 (check_floorplan),flat_lane_1.rst
-place-18,81fea24,510f13e (lane flat but for its operators),detailed placement with setup repair,-30.1 after repair (SS; placement parasitics); -186.2 before,-3.2 after repair; -355.2 before,not run,,not run,210735 logic cells placed (check_vt); 181670 synthesised (sign-off size),31495 (check_floorplan),49.4 (check_floorplan),flat_lane_1.rst
-cts-5,81fea24,f5ad3ce,clock tree without repair (placement of place-18),-233.4 before repair (placement parasitics),-219.3,-123.7 (SS) before repair,,not run,,,,cts_5.rst
-repair-trial-5,81fea24,5fb8fae (scripts/repair_trial.tcl),setup repair on the kept tree of cts-5 (stopped after 672 iterations),-124.0 when stopped (placement parasitics); -240.9 at its start,-181.4 when stopped,not run,,not run,,,,cts_5.rst
-lane-mapping-1,0866a6e,0866a6e with other ABC scripts for the lane's logic outside the operators,synthesis (lane alone; unwired STA at SS),-294.6 with every script (unwired; an operator path),-19.2 (platform's script); -19.1 (&dch &nf); -37.5 (&dc2 &dch -f &nf -p),not run,,not run,45032 logic cells a lane (platform's script); 43995 (&dch &nf); 42896 (&dc2 &dch -f &nf -p),,,size_4.rst
-place-19-dc2,954251c,954251c with &dc2 &dch -f &nf -p for the lane's logic,setup repair after detailed placement (outline 796.5 x 159.3; stopped after 700 iterations),-139.1 when stopped (SS; placement parasitics),-133.6 when stopped,not run,,not run,,,,size_4.rst
-place-19,954251c,954251c,detailed placement with setup repair (outline 796.5 x 159.3),-20.1 after repair (SS; placement parasitics); -22.07 in the stage report; -145.6 before,-0.68 after repair (stage report),not run,,not run,193028 logic cells placed (check_vt),29910 (check_floorplan),48.2 (check_floorplan; below the 50.0 +/- 1.5 target),size_4.rst
-size-4,5d6f5b7,5d6f5b7,synthesis (whole design; sign-off size),,,,,,145865 logic cells (sign-off size; 149509 at b04bcec; 158427 with buffers and ties),24969 (core cells before placement),,size_4.rst
-place-20,5d6f5b7,57b5bb6 (outline 764.1 x 152.82),detailed placement with setup repair,-73.9 in the stage report (SS; placement parasitics); -67.7 at the repair's end; -196.4 before,-82.6 after repair (stage report); -252.0 before,not run,,not run,172811 logic cells placed (check_vt),27733 (check_floorplan),50.5 (check_floorplan),size_4.rst
-place-21,53cc1c2,53cc1c2 (outline 764.1 x 152.82),detailed placement with setup repair,-4.7 in the stage report (SS; placement parasitics; 45 endpoints); +0.1 at the repair's end; -85.5 before,-0.11 after repair (stage report); -4.5 before,not run,,not run,170609 logic cells placed (check_vt); 149601 synthesised (sign-off size),27632 (check_floorplan),50.4 (check_floorplan),size_4.rst
-cts-6,53cc1c2,a50c83d (flow of 53cc1c2),clock tree without repair (placement of place-21),-214.8 before repair (placement parasitics),-128.1,-134.9 (SS) before repair,,not run,,,,cts_6.rst
+run,level,rtl commit,flow commit,stage reached,wns_ps,tns_ns,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record
+trial-k8,wfe (flat),before 13fabfe,none,synthesis (generic Yosys and ABC; one lane),,,,,,84802 per lane,8865 per lane,,trial_synthesis.rst
+trial-k4,wfe (flat),d6fe7a4,none,synthesis (generic Yosys and ABC; one lane),,,,,,67208 per lane,7245 per lane,,trial_synthesis.rst
+place-1,wfe (flat),e22a2f4,2b31c67,global placement,-672,,not run,,not run,409291,49106,49.0,place_1.rst
+place-2,wfe (flat),e87e467,e87e467,global placement,-817,,not run,,not run,,,,place_2.rst
+place-3,wfe (flat),88dd36d,89b9ce0,detailed placement with setup repair,-609,-3173,not run,,not run,407831,48765,48.8,place_3.rst
+place-fast,wfe (flat),88dd36d,89b9ce0,detailed placement without timing-driven global placement (6 threads),-2425 before setup repair,-6835,not run,,not run,,,,place_fast.rst
+place-4,wfe (flat),1d50ae3,9a410d8,global placement (run stopped after it),-678,,not run,,not run,,,,place_4.rst
+grt-trial,wfe (flat),88dd36d,89b9ce0,global route without clock tree (placement of place-fast),,,not run,0,not run,358081,,,grt_trial.rst
+cts-1,wfe (flat),88dd36d,3b905b8,clock tree with hold repair (setup repair skipped; placement of place-fast),-2486,-15665,9.6,,not run,391461,50418,49.8,cts_1.rst
+place-5,wfe (flat),b990b5a,b990b5a,detailed placement with setup repair,-167,-654,not run,,not run,405226,48066,,place_5.rst
+cts-2,wfe (flat),b990b5a,7237e2c,clock tree (stopped during hold repair; placement of place-5),-288 before repair,,-74 when stopped,,not run,,,,cts_2.rst
+place-6,wfe (flat),609ee6e,609ee6e,detailed placement with setup repair,-143,-615,not run,,not run,413648 (taps included),49584,49.3 (check_utilization),place_6.rst
+route-1,wfe (flat),609ee6e,5125d1c,detailed route first pass (stopped in the second; clock tree without repair; placement of place-6),-192 after the tree before repair,-864,-107 before repair,0,129105 after the router's first pass,,,,route_1.rst
+lane-size-1,wfe (flat),0839900,0839900,synthesis (flow lane synthesis; one lane),,,,,,86036 per lane,10051 per lane,,lane_size_1.rst
+rtl-timing-7,wfe (flat),ffe35b9,none,synthesis (frame alone; unwired STA at SS in the lane netlist of 83f120b),-678.5 in the lane (frame +34.5),-45.3 in the lane,not run,,not run,37939 (frame),4256 (frame),,rtl_timing_7.rst
+route-2,wfe (flat),83f120b,55d9718,GDS (detailed route stopped after its second pass; no timing repair after synthesis),-404.5 (sign-off func SS),-1976,-128.9 (SS) and -92.2 (FF) (sign-off func),0,16400 (router); 674 LVS shorts; sign-off DRC not finished,407535 after the clock tree (fillers aside),,,route_2.rst
+rate-frames-1,wfe (flat),4e8d0e6,none,synthesis (flow lane synthesis; one lane),,,,,,86342 per lane,9951 per lane,,rate_frames_1.rst
+clock-gates-1,wfe (flat),90e676d,99b5beb,clock tree without repair (fast global placement; detailed placement without repair),-1646 after the tree before repair,-5419,-235 before repair,,not run,74350 per lane (268967 in sign-off size),8859 per lane,46.4 (check_floorplan; fails the 50% target),clock_gates_1.rst
+rate-partitions-1,wfe (flat),4924e89,none,synthesis (flow lane synthesis; one lane; unwired STA at SS of the lane netlist),-336.8 in the lane (frame +114.7),-32.5 in the lane,not run,,not run,88892 per lane,10254 per lane,,rate_partitions_1.rst
+place-7,wfe (flat),37e7c6f,ac4923a,detailed placement with setup repair; clock tree twice with hold repair (stopped; no database),-63.1 after repair (-308.2 after the tree before repair),-116.9,-48.3 when hold repair stalled,,not run,344297 in synthesis (307997 without buffers and ties),,46.8 (flow report after placement),place_7.rst
+rtl-check-1,wfe (flat),4e8d0e6,20a8b17,synthesis (flow; lane and whole design; sign-off rtl on the lane netlist),,,,,,85821 per lane,9909 per lane,,rtl_check_1.rst
+place-8,wfe (flat),fd30835,92ed777,clock tree without repair (placement with setup repair),-50.5 after placement repair (-211.6 before; -358.3 after the tree),-78.2 after placement repair,-304.5 after the tree before repair,,not run,,,48.2 (flow report after placement),place_8.rst
+rate-partitions-2,wfe (flat),31cd92e,none,synthesis (flow lane synthesis; one lane; no timing),not run,not run,not run,,not run,76573 per lane (76525 at 330dd12),9133 per lane (9123 at 330dd12),,rate_partitions_2.rst
+place-9,wfe (flat),fd30835,8b6cab3,clock tree twice without repair (placement with setup repair; deep enables keep their muxes),-76.2 after placement repair; -244.3 and -188.4 after the two trees before repair,-91.5 after placement repair; -388.8 and -350.8 after the trees,-135.1 and -145.6 (SS) after the trees before repair,,not run,288250 in sign-off size,,52.0 (check_floorplan; fails the 51.5% limit),place_9.rst
+route-3,wfe (flat),fd30835,92ed777,detailed route stopped in its second pass (tree of place-8 without repair),-358.3 after the tree before repair,,-304.5 after the tree before repair,0 (M2 37.3%),106412 after the first pass; 34190 at 80% of the second,,,,route_3.rst
+cts-3,wfe (flat),fd30835,cd98770,clock tree twice without repair on the placement of place-8 (gates of synthesis split),-296.8 and -272.2 after the two trees before repair,-447.2 and -288.7,-153.4 and -129.6 (SS); -94.8 (FF) on the second,,not run,,,,cts_3.rst
+place-10,wfe (flat),680b1dc,ff121ad (tree scripts of cd98770),clock tree (split gates) with setup repair stopped (placement with setup repair),-52.8 after placement repair; -247.8 after the tree before repair,-27.9 after placement repair; -241.0 after the tree,-126.4 (SS) after the tree before repair,,not run,312356 logic cells placed (check_vt),,50.9 (check_floorplan),place_10.rst
+place-11,wfe (flat),ca4de31,bd98217,detailed placement with setup repair (deep enables keep their muxes),-30.0 after placement repair,-19.0,not run,,not run,323090 logic cells placed (check_vt),,51.7 (check_floorplan; fails the 51.5% limit),place_10.rst
+place-12,wfe (flat),bfba367,bfba367 (tree stage of 6fe1464),clock tree (split gates) kept before repair; setup repair not finished,-37.4 after placement repair; -544.7 after the tree before repair,-36.3 after placement repair; -265.1 after the tree,-122.8 (SS) after the tree before repair,,not run,316838 logic cells placed (check_vt),,51.2 (check_floorplan),place_10.rst
+frame-size-1,wfe (flat),676a5d8,2535194,synthesis (flow settings; frame unit alone; unwired STA at SS),+6.9 in the frame (+127.9 at 2535194),0,not run,,not run,26478 (frame; 36493 at 2535194),3341 (frame; 4174 at 2535194),,frame_size_1.rst
+route-4,wfe (flat),bfba367,7f4d5a4 (tree of place-12 without repair),GDS (detailed route stopped after its second pass; no timing repair after the tree),-562.7 (sign-off func SS),-559.3,-125.4 (SS) and -86.7 (FF) (sign-off func and shift),0 (M2 37.3%),14013 (router); 12268 rule markers and 884 shorts (sign-off routing); 537 LVS shorts; 190 sign-off DRC markers on 286 of 1428 windows,324174 logic cells (check_vt),,52.3 (check_utilization),route_4.rst
+input-size-1,wfe (flat),d36cba0,d36cba0,synthesis (flow lane synthesis and both units alone; unwired STA at SS),+448.3 in the input and +61.8 in the current row (+594.7 and +85.9 at dc5062d),0,not run,,not run,60209 per lane (input 3228 and current row 3268; 7618 and 5695 at 193c08a),7782 per lane without macros (input 641 and current row 479),,input_size_1.rst
+cts-4,wfe (flat),bfba367,85061b6 (tree of d99c348 on place-12),clock tree without repair,-544.7 before repair (placement parasitics),-264.6,-125.5 (SS) before repair,,not run,324174 logic cells,,,cts_4.rst
+result-size-1,wfe (flat),e3408e8,e3408e8,synthesis (flow lane synthesis; one lane; unwired STA of the lane at SS on 6714f00),-271.6 in the lane (-271.6 at dc5062d),-26.7 (-48.9 at dc5062d),not run,,not run,60016 per lane (66053 at dc5062d); result 12110; back aggregate 3695; front stack 4370,7716 per lane without macros at 6714f00 (8289 at dc5062d),,result_size_1.rst
+frame-size-2,wfe (flat),1edf95d,1edf95d,synthesis (flow lane synthesis and frame unit alone; unwired STA at SS of the frame),+114.3 in the frame (+6.9 at dc5062d),0,not run,,not run,24743 (frame in the lane; 25755 at dc5062d),3209 (frame in the lane; 3304 at dc5062d),,frame_size_2.rst
+size-2,wfe (flat),1b527ad,1b527ad,synthesis (whole design; sign-off size),,,,,,188603 logic cells (sign-off size; 239183 at 193c08a),,,size_2.rst
+place-13,wfe (flat),1b527ad,1b527ad,detailed placement without repair (freeze outline 839.7 x 167.94),-260.3 (SS; placement parasitics),-307.4,not run,,not run,,,,size_2.rst
+done-enable-1,wfe (flat),913d8ec,913d8ec,synthesis (frame unit alone; unwired STA at SS of the frame),+54.4 in the frame (+114.3 at e9d742e); finished-row gate enable +905.5 (+350.4 at e9d742e),0,not run,,not run,24937 (frame alone; 25018 at e9d742e),3215.5 (frame alone; 3224.7 at e9d742e),,done_enable_1.rst
+port-inverters-1,wfe (flat),82afa29,82afa29,synthesis (whole design and sign-off size; lane synthesis and units alone; unwired STA at SS of each unit in the lane),+82.1 in the current row (+78.9 at e9d742e),0,not run,,not run,184523 logic cells (sign-off size; 188603 at 1b527ad); 51485 per lane (52506 at e9d742e),14153.4 per lane with macros (14213.8 at e9d742e),,port_inverters_1.rst
+size-3,wfe (flat),51ea2ff,51ea2ff,synthesis (whole design; sign-off size),,,,,,188415 logic cells (sign-off size; 184523 at 82afa29 without the done enable),,,size_2.rst
+place-14,wfe (flat),bb7cb27,bb7cb27,detailed placement without repair (outline 796.5 x 159.3; database lost),-188.7 (SS; placement parasitics),-275.0,not run,,not run,,,,size_2.rst
+flat-lane-1,wfe (flat),609f6b5,510f13e,synthesis (lane part alone with units kept and three ways of flattening; whole design and sign-off size; unwired STA at SS of the lane),-314.1 in the lane with operators kept (-219.6 with units kept; -108.4 fully flat),-40.0,not run,,not run,179580 logic cells (sign-off size; 188415 with units kept; 179550 fully flat),,,flat_lane_1.rst
+place-15,wfe (flat),609f6b5,5d7ca66 (lane fully flat),detailed placement with setup repair,-174.2 after repair (SS; placement parasitics); -319.1 before,-945.6 after repair; -1183.8 before,not run,,not run,,,,flat_lane_1.rst
+place-16,wfe (flat),609f6b5,510f13e (lane flat but for its operators),detailed placement without repair,-240.5 (SS; placement parasitics),-545.2,not run,,not run,179580 (sign-off size),,,flat_lane_1.rst
+place-17,wfe (flat),609f6b5,609f6b5 (units kept),detailed placement with setup repair,-26.7 after repair (SS; placement parasitics); -243.1 before,-12.2 after repair; -234.9 before,not run,,not run,219940 logic cells placed (check_vt),32363 (check_floorplan),50.2 (check_floorplan),flat_lane_1.rst
+place-18,wfe (flat),81fea24,510f13e (lane flat but for its operators),detailed placement with setup repair,-30.1 after repair (SS; placement parasitics); -186.2 before,-3.2 after repair; -355.2 before,not run,,not run,210735 logic cells placed (check_vt); 181670 synthesised (sign-off size),31495 (check_floorplan),49.4 (check_floorplan),flat_lane_1.rst
+cts-5,wfe (flat),81fea24,f5ad3ce,clock tree without repair (placement of place-18),-233.4 before repair (placement parasitics),-219.3,-123.7 (SS) before repair,,not run,,,,cts_5.rst
+repair-trial-5,wfe (flat),81fea24,5fb8fae (scripts/repair_trial.tcl),setup repair on the kept tree of cts-5 (stopped after 672 iterations),-124.0 when stopped (placement parasitics); -240.9 at its start,-181.4 when stopped,not run,,not run,,,,cts_5.rst
+lane-mapping-1,wfe (flat),0866a6e,0866a6e with other ABC scripts for the lane's logic outside the operators,synthesis (lane alone; unwired STA at SS),-294.6 with every script (unwired; an operator path),-19.2 (platform's script); -19.1 (&dch &nf); -37.5 (&dc2 &dch -f &nf -p),not run,,not run,45032 logic cells a lane (platform's script); 43995 (&dch &nf); 42896 (&dc2 &dch -f &nf -p),,,size_4.rst
+place-19-dc2,wfe (flat),954251c,954251c with &dc2 &dch -f &nf -p for the lane's logic,setup repair after detailed placement (outline 796.5 x 159.3; stopped after 700 iterations),-139.1 when stopped (SS; placement parasitics),-133.6 when stopped,not run,,not run,,,,size_4.rst
+place-19,wfe (flat),954251c,954251c,detailed placement with setup repair (outline 796.5 x 159.3),-20.1 after repair (SS; placement parasitics); -22.07 in the stage report; -145.6 before,-0.68 after repair (stage report),not run,,not run,193028 logic cells placed (check_vt),29910 (check_floorplan),48.2 (check_floorplan; below the 50.0 +/- 1.5 target),size_4.rst
+size-4,wfe (flat),5d6f5b7,5d6f5b7,synthesis (whole design; sign-off size),,,,,,145865 logic cells (sign-off size; 149509 at b04bcec; 158427 with buffers and ties),24969 (core cells before placement),,size_4.rst
+place-20,wfe (flat),5d6f5b7,57b5bb6 (outline 764.1 x 152.82),detailed placement with setup repair,-73.9 in the stage report (SS; placement parasitics); -67.7 at the repair's end; -196.4 before,-82.6 after repair (stage report); -252.0 before,not run,,not run,172811 logic cells placed (check_vt),27733 (check_floorplan),50.5 (check_floorplan),size_4.rst
+place-21,wfe (flat),53cc1c2,53cc1c2 (outline 764.1 x 152.82),detailed placement with setup repair,-4.7 in the stage report (SS; placement parasitics; 45 endpoints); +0.1 at the repair's end; -85.5 before,-0.11 after repair (stage report); -4.5 before,not run,,not run,170609 logic cells placed (check_vt); 149601 synthesised (sign-off size),27632 (check_floorplan),50.4 (check_floorplan),size_4.rst
+cts-6,wfe (flat),53cc1c2,a50c83d (flow of 53cc1c2),clock tree without repair (placement of place-21),-214.8 before repair (placement parasitics),-128.1,-134.9 (SS) before repair,,not run,,,,cts_6.rst
