@@ -1,6 +1,7 @@
 // One window-function lane: input, current row, frame pointers, front-stack
 // rebuild, back aggregate and result, with its six memories. The lane runs on
-// its own gated clock; only the configuration hop stays on the free clock.
+// its own gated clock. The configuration hop and the input's skid buffer stay
+// on the free clock.
 module wfe_lane
   import wfe_pkg::*;
 (
@@ -51,15 +52,15 @@ module wfe_lane
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // lane clock; it also runs until the input is ready, so inK_ready rises
-  // without waiting for inK_valid
+  // Lane clock. The input's skid buffer takes rows on the free clock, so the
+  // enable starts at registers only, and a row in the buffer counts as busy.
   logic lane_clk;
   logic input_ready;
   logic result_valid;
 
   wfe_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_rst || in_valid || busy || !input_ready),
+    .enable      (lane_rst || busy || !input_ready),
     .test_enable (scan_en),
     .gclk        (lane_clk)
   );
@@ -109,6 +110,7 @@ module wfe_lane
 
   wfe_lane_input u_input (
     .clk              (lane_clk),
+    .free_clk         (clk),
     .rst              (lane_rst),
     .loaded           (loaded),
     .newest           (newest),

@@ -8,6 +8,7 @@ module wfe_lane_input
   import wfe_pkg::*;
 (
   input  logic                clk,
+  input  logic                free_clk,
   input  logic                rst,
 
   input  logic                loaded,
@@ -48,24 +49,32 @@ module wfe_lane_input
 );
 
   // skid buffer
-  // the configuration slot is bound when the row is taken at the port
+  // The skid buffer runs on the free clock, so a row is taken while the lane
+  // clock is stopped and in_valid never reaches a clock gate. The lane clock
+  // runs while the buffer holds a row, which covers every cycle with a pop.
+  // The free entry copies the port in every cycle that in_ready is high,
+  // whether or not a row is offered, because its gate's enable must not wait
+  // for in_valid after the port's budget. Only a pushed row is counted.
+  // The configuration slot is bound when the row is taken at the port.
   logic [90:0] skid_data [2];
   logic [1:0]  skid_count;
   logic        skid_read;
   logic        skid_pop;
   logic        skid_push;
+  logic        skid_write;
   logic [90:0] head;
 
   assign skid_push = in_valid && in_ready;
+  assign skid_write = skid_read ^ (skid_count != 2'd0);
   assign head = skid_data[skid_read];
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_read ^ (skid_count != 2'd0)] <= {newest, in_flags, in_index, in_value, in_key};
+  always_ff @(posedge free_clk) begin
+    if (in_ready) begin
+      skid_data[skid_write] <= {newest, in_flags, in_index, in_value, in_key};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       skid_count <= 2'd0;
       skid_read <= 1'b0;
