@@ -82,8 +82,12 @@ module wfe_front_stack
   // flip-flops' inverted outputs without an inverter.
   logic [ROW_BITS-1:0] word_row_inverted;
 
+  // The region registers follow their inputs in every idle cycle instead of
+  // loading at start, which the frame raises only while the rebuild idles.
+  // Their gate's enable is then the busy state, and the start decision, which
+  // comes late from the start pointer's compares, reaches only their D.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!busy) begin
       low_row <= first_row;
       high_row <= last_row;
       word_row_inverted <= ~{last_row[ROW_BITS-1:1], 1'b0};
@@ -303,8 +307,9 @@ module wfe_front_stack
   // from the flip-flops' inverted outputs without an inverter.
   logic [ROW_BITS-1:0] head_row_inverted;
 
+  // follows the region while idle, as above
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!busy) begin
       head_row_inverted <= ~{last_row[ROW_BITS-1:1], 1'b0};
     end else if (write) begin
       head_row_inverted <= head_row_inverted + ROW_BITS'(2);

@@ -1169,15 +1169,20 @@ module wfe_lane_frame
     end
   end
 
+  // An empty segment place copies the back region's end and key in every
+  // cycle, so the start that fills it needs no enable of its own. Its gate
+  // then waits only for the valid bit and the swap, never for the rebuild
+  // decision. Nothing reads a place while it is empty, and a second segment
+  // exists only behind a middle one.
   always_ff @(posedge clk) begin
-    if (background_start) begin
+    if (!mid_valid) begin
       mid_end <= e;
       mid_key <= back_key;
     end else if (swap) begin
       mid_end <= second_end;
       mid_key <= second_key;
     end
-    if (second_start) begin
+    if (!second_valid) begin
       second_end <= e;
       second_key <= back_key;
     end
