@@ -1609,13 +1609,18 @@ module wfe_lane_frame
     end
   end
 
+  // An empty slot copies the entry offered for its parity in every cycle, so
+  // its gate waits only for the slot's valid bit and not for the rebuild
+  // queue and the slot decode. A held slot is offered only the entry that it
+  // already holds, since a slot has one row within FRONT rows of s and a
+  // row's entry changes only after a flush or a pop has freed its slot.
   always_ff @(posedge clk) begin
     for (int q = 0; q < FRONT; q += 2) begin
-      if (front_write[q]) begin
+      if (!front_valid[q]) begin
         front_key_n[q] <= ~add_even_key;
         front_suffix[q] <= add_even_suffix;
       end
-      if (front_write[q + 1]) begin
+      if (!front_valid[q + 1]) begin
         front_key_n[q + 1] <= ~add_odd_key;
         front_suffix[q + 1] <= add_odd_suffix;
       end
