@@ -52,15 +52,25 @@ module wfe_lane
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // Lane clock. The input's skid buffer takes rows on the free clock, so the
-  // enable starts at registers only, and a row in the buffer counts as busy.
+  // Lane clock. The gate leads the lane's registers by the whole lane tree,
+  // so its enable is an OR of flip-flops. The busy state is registered, which
+  // keeps the clock running for one more cycle after the lane goes idle. An
+  // idle lane wakes only for a row in the skid buffer, which takes rows on
+  // the free clock, so that row enables the gate without the register's
+  // delay.
   logic lane_clk;
+  logic lane_busy;
   logic input_ready;
+  logic input_waiting;
   logic result_valid;
+
+  always_ff @(posedge clk) begin
+    lane_busy <= lane_rst || busy;
+  end
 
   wfe_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_rst || busy || !input_ready),
+    .enable      (lane_rst || lane_busy || input_waiting || !input_ready),
     .test_enable (scan_en),
     .gclk        (lane_clk)
   );
@@ -137,6 +147,7 @@ module wfe_lane
     .slot_in_use      (slot_in_use),
     .check_row        (check_row),
     .check_error      (check_error),
+    .waiting          (input_waiting),
     .idle             (input_idle)
   );
 

@@ -45,6 +45,7 @@ module wfe_lane_input
   input  logic [ROW_BITS-1:0] check_row,
   output logic                check_error,
 
+  output logic                waiting,
   output logic                idle
 );
 
@@ -311,6 +312,8 @@ module wfe_lane_input
   assign ring_wdata = pair_write ? {head_key, head_value, ~pair_row_n} : {64'd0, ~pair_row_n};
   assign written_end = {next_row[ROW_BITS-1:1], next_row[0] && pair_written};
   assign accepted_end = next_row;
+  assign waiting = skid_count != 2'd0;
+
   // a lone even row that is already written waits for its partner as data only
   assign idle = (skid_count == 2'd0) && !(pair_valid && !pair_written);
 
