@@ -3,7 +3,7 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P24 are faults found while the block
+to R8 and the second S1 to S6. Rows P1 to P26 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -360,7 +360,8 @@ fixed.
        decision and the row handshake (``mid_key``, ``value``, ``back_key``,
        ``row_value_inverted``, up to -233.4 ps), which the list does not
        hold yet, and the lane gates, whose enable ORs in the reset level
-       from ``rst_n`` (-240.9 ps). Open.
+       from ``rst_n`` (-240.9 ps). The enables on the tree of ``cts-6`` are
+       row P26.
      - The tree of ``place-8`` (``runs/place_8.rst``); ``place-9`` for the
        fix; ``place-12`` (``runs/place_10.rst``); ``done-enable-1``
        (``runs/done_enable_1.rst``) for the ``done_*`` group; ``cts-5``
@@ -466,3 +467,35 @@ fixed.
        keys of the back region are selected before the fast decision, and
        the next partition number has a register of its own (``53cc1c2``).
      - ``place-21`` (``runs/size_4.rst``)
+   * - P26
+     - ``cts-6``: after the tree, before repair, 489 clock-gate enable
+       checks miss setup at SS, up to -253.8 ps. The lane gates of lanes 2
+       and 3 take the reset level from the west end. ``in_valid`` reaches
+       the lane gate and the skid entries' gates, whose enables then share
+       the port's 400 ps budget with the gate's clock lead (lane 0's gate
+       met by 104.2 ps, with a lead of about 365 ps). On
+       30 gates of synthesis the enable is a decision of the pointers in the
+       same cycle, 16 to 23 logic cells deep: the row hand-off between the
+       current-row reader and the frame stage (-177.8 ps), the rebuild's
+       region registers (-167.4 ps), the segment places (-150.2 ps), the back
+       and previous keys, the fetch row and the start window's 16 slots
+       (284 of the checks, -138.1 ps).
+     - high
+     - Partly fixed in the RTL, not yet measured after a tree. The lane's
+       reset register at its pin takes the reset path. The skid buffer runs
+       on the free clock and its free entry copies the port while
+       ``in_ready`` is high, so no enable reaches ``in_valid``. The lane gate
+       is enabled by flip-flops only, with the busy state registered. The
+       rebuild's region registers, the segment places and the start window
+       slots follow their inputs while empty, so their gates take a valid or
+       busy bit. In the synthesised lane these cones fell from 22 to 32
+       cells to 0 to 6, and the write row and middle segment to 19 and 16.
+       The lane has 36,563 cells against 36,976 before. Open: the row
+       hand-off, ``back_key``, ``prev_key`` and ``front_fetch``, whose
+       registers must change exactly when a row finishes or the start moves.
+       Enable muxes for the hand-off alone cost 775 cells a lane.
+     - ``gate-enables-1`` (run record "Clock-gate enables on the tree of
+       place-21"): the measurement, the synthesised cones and the quick
+       bench (``frames``, ``commit``, ``rates``, ``workload``,
+       ``overflow``, ``wide``, ``floor_repeats``) with the same results and
+       cycle counts. The next tree on this RTL is still to show the slacks.

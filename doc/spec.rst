@@ -609,15 +609,26 @@ never exceeded and the result port still takes one result per cycle.
 Clocking and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has one clock gate in the RTL, enabled by the reset level,
-``inK_valid`` or the lane's busy state. The configuration hop and the two
-slots stay on the free clock, so a lane loads a set while it idles.
+Each lane has one clock gate in the RTL. The configuration hop, the two slots
+and the input's skid buffer stay on the free clock, so a lane loads a set and
+takes rows while its own clock is stopped. The gate is enabled by the lane's
+reset level, a registered copy of the busy state, a row waiting in the skid
+buffer or a low ``inK_ready``, and each of these comes from flip-flops. The
+registered busy state keeps the clock on for one cycle after the lane goes
+idle, which changes nothing because an idle lane has no work to do. A waiting
+row enables the gate directly, so a row that arrives at an idle lane is taken
+from the skid buffer in the next cycle, as before.
+
+The skid buffer's free entry copies the row port in every cycle in which
+``inK_ready`` is high, and only a row offered with ``inK_valid`` is counted.
+``inK_valid`` therefore ends at flip-flops and reaches no gate's enable.
 
 Synthesis adds gates of its own. Flip-flops that share a clock and an enable
 go behind one ``ICGx1_ASAP7_75t_R``, where the group holds 8 or more, instead
-of each taking a mux in front of its D input. In a lane 101 of these gates sit
-behind the lane gate and three on the free clock, one for the hop's data
-register and one for each slot. Eight more groups, entries of the start and
+of each taking a mux in front of its D input. In the lane's synthesis of run
+gate-enables-1, 115 of these gates sit behind the lane gate and five on the
+free clock, one for the hop's data register, one for each slot and one for
+each skid buffer entry. Eight more groups, entries of the start and
 end windows (592 flip-flops), have an enable that logic optimization reduces
 to a constant 1, so their gates are removed again and they take the clock in
 front of them. A register whose synchronous reset overrides its enable keeps
@@ -632,6 +643,52 @@ each written for its own row. An ``ICGx1_ASAP7_75t_R`` (0.262 um2) takes the
 area of two ``AO22x1`` muxes, and every gated net needs a clock tree of its
 own, so a gate over one to three flip-flops saves nothing. Any minimum from 4
 to 11 gives the same gates, and we set 8.
+
+A gate's clock arrives ahead of its flip-flops' clock, by the gate's own
+delay and the tree below it, so its enable has that much less of the cycle
+than a D input would. For the lane gate the lead is the whole lane tree
+(365 ps at SS on lane 0 in ``cts-6``), and for a split copy of a gate of
+synthesis it is the copy's own delay. Synthesis builds each group's enable
+from whatever decides the load, and where that is a pointer's decision of the
+same cycle the enable misses its check after the tree (design review, row
+P26). We therefore keep late decisions out of enables where a group allows
+it. A group that nobody reads while it is empty copies its input in every
+empty cycle, and its gate is enabled by the valid or busy bit alone. The
+decision that fills it then reaches only the D inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gate enabled by
+     - read only while
+   * - start window slots (``front_key_n``, ``front_suffix``)
+     - the slot's valid bit
+     - the slot is valid
+   * - middle segment place (``mid_key``, ``mid_end``)
+     - its valid bit, or the swap
+     - it is valid
+   * - second segment place (``second_key``, ``second_end``)
+     - its valid bit
+     - it is valid
+   * - rebuild region (``low_row``, ``high_row``, ``op``)
+     - the rebuild's busy state
+     - the rebuild is busy
+   * - rebuild read and write rows (``word_row_inverted``,
+       ``head_row_inverted``)
+     - the busy state, or a read or a write
+     - the rebuild is busy
+
+These registers take a clock edge in every empty cycle, so they toggle with
+their inputs where they used to hold. A start window slot that is already
+valid is offered, if at all, only the entry that it holds, because a slot has
+one row within 16 rows of the start and that row's entry changes only after
+a flush or a pop has freed the slot. Its write can therefore be left out.
+
+The row hand-off between the current-row reader and the frame stage, and
+the start pointer's back key, previous key and fetch row, must change exactly
+when a row finishes or the start moves. Their enables are that decision, and
+they stay as they are.
 
 Memories and sizes
 ------------------
@@ -876,9 +933,8 @@ APB and irq    5.0 ns        10,000 - 5,000 - 30 = 4,970 ps
 
 ``inK_ready`` and ``outK_valid`` leave a register through the reset gate, and
 the ``outK_ready`` path passes the output buffer's pointer logic. ``inK_valid``
-also feeds the lane's clock gate. That gate sits above the lane's register
-tree, so its clock arrives earlier than the port registers' by the tree below
-it, and that much comes off its 625 ps. A gate that synthesis adds behind the
+ends at the skid buffer's count and ``inK_ready`` flip-flops on the free
+clock, so it keeps the whole 625 ps. A gate that synthesis adds behind the
 lane gate takes its clock from a leaf of the lane's tree. It is copied for
 every group of at most 24 of its flip-flops within 40 um, and each copy
 stands in its group and drives it directly, so its enable loses only the
