@@ -472,8 +472,8 @@ fixed.
        checks miss setup at SS, up to -253.8 ps. The lane gates of lanes 2
        and 3 take the reset level from the west end. ``in_valid`` reaches
        the lane gate and the skid entries' gates, whose enables then share
-       the port's 400 ps budget with the gate's clock lead (lane 0's gate
-       met by 104.2 ps, with a lead of about 365 ps). On
+       the port's 400 ps budget with the gate's clock lead (the lane gates
+       met by 53.7 to 104.2 ps, with a lead of about 365 ps). On
        30 gates of synthesis the enable is a decision of the pointers in the
        same cycle, 16 to 23 logic cells deep: the row hand-off between the
        current-row reader and the frame stage (-177.8 ps), the rebuild's
@@ -493,7 +493,9 @@ fixed.
        The lane has 36,563 cells against 36,976 before. Open: the row
        hand-off, ``back_key``, ``prev_key`` and ``front_fetch``, whose
        registers must change exactly when a row finishes or the start moves.
-       Enable muxes for the hand-off alone cost 775 cells a lane.
+       The hand-off's decision misses at D inputs as well (``part_next``,
+       -143.2 ps), so enable muxes, 775 cells a lane, would not close it.
+       The pointers' finish decision needs a shorter path.
      - ``gate-enables-1`` (run record "Clock-gate enables on the tree of
        place-21"): the measurement, the synthesised cones and the quick
        bench (``frames``, ``commit``, ``rates``, ``workload``,

@@ -122,8 +122,24 @@ reset register at its pin (``fef2751``) already takes off the path. The
                  104.24   slack (MET)
 
 The gate's clock arrives at 529.4 ps against the 894.3 ps mean from which the
-port budget counts, a lead of about 365 ps. The script's reports for the
-other three lanes' ``in_valid`` printed nothing, so only lane 0 was read.
+port budget counts, a lead of about 365 ps. Lanes 1 to 3 met by 88.1, 65.3
+and 53.7 ps.
+
+The row hand-off's decision also misses at plain D inputs. The current-row
+reader's ``part_next`` takes it through a mux and reads -143.2 ps, along the
+same nets as the worst enable (``place33266`` in both paths)::
+
+  Startpoint: u_lane0/u_frame.end_threshold[5]$_DFFE_PP_
+    929.14  929.14   clock network delay (propagated)
+     87.06 1911.45 v u_lane0/place33266/Y (BUFx2_ASAP7_75t_L)
+      0.02 2053.79 v u_lane0/u_current.part_next[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+    764.96 1875.96   clock network delay (propagated)
+           -143.18   slack (VIOLATED)
+
+Its register is clocked 164.2 ps before the launching one, but with equal
+clocks the path would still miss by about 64 ps. An enable mux in place of
+the gate would therefore not close the hand-off either. The finish decision
+of the two pointers is itself too late for the cycle.
 
 Changes
 -------
@@ -196,7 +212,8 @@ the lane gate and five on the free clock (117 and three before).
 For comparison, the row hand-off groups were synthesised once with enable
 muxes instead of gates (``WFE_UNGATE_DEEP_ENABLES`` with those names in a
 copy of the synthesis script, not committed). The lane then had 37,526
-cells, 775 more, which the block's margin under its cell limit cannot take.
+cells, 775 more, which the block's margin under its cell limit cannot take,
+and as shown above the muxes would not meet timing either.
 
 Bench
 -----
@@ -242,5 +259,9 @@ Not run or not checked
   ``mid_end``, ``second_end``, ``word_row_inverted`` and ``high_row``, whose
   enables are now shallow, and lacks the row hand-off. It needs another pass
   before that option is used.
-- The ``resets`` and ``reset_sweep`` runs, the gate-level and four-state
-  simulations, equivalence and scan were not run.
+- ``resets`` and ``reset_sweep`` fail with the same first message before and
+  after (``lane 0 shows in_ready 1 out_valid 1 while the core is in
+  reset``), because the testbench's reset model predates the lane's reset
+  register.
+- The gate-level and four-state simulations, equivalence and scan were not
+  run.
