@@ -1169,15 +1169,20 @@ module wfe_lane_frame
     end
   end
 
+  // An empty segment place copies the back region's end and key in every
+  // cycle, so the start that fills it needs no enable of its own. Its gate
+  // then waits only for the valid bit and the swap, never for the rebuild
+  // decision. Nothing reads a place while it is empty, and a second segment
+  // exists only behind a middle one.
   always_ff @(posedge clk) begin
-    if (background_start) begin
+    if (!mid_valid) begin
       mid_end <= e;
       mid_key <= back_key;
     end else if (swap) begin
       mid_end <= second_end;
       mid_key <= second_key;
     end
-    if (second_start) begin
+    if (!second_valid) begin
       second_end <= e;
       second_key <= back_key;
     end
@@ -1604,13 +1609,18 @@ module wfe_lane_frame
     end
   end
 
+  // An empty slot copies the entry offered for its parity in every cycle, so
+  // its gate waits only for the slot's valid bit and not for the rebuild
+  // queue and the slot decode. A held slot is offered only the entry that it
+  // already holds, since a slot has one row within FRONT rows of s and a
+  // row's entry changes only after a flush or a pop has freed its slot.
   always_ff @(posedge clk) begin
     for (int q = 0; q < FRONT; q += 2) begin
-      if (front_write[q]) begin
+      if (!front_valid[q]) begin
         front_key_n[q] <= ~add_even_key;
         front_suffix[q] <= add_even_suffix;
       end
-      if (front_write[q + 1]) begin
+      if (!front_valid[q + 1]) begin
         front_key_n[q + 1] <= ~add_odd_key;
         front_suffix[q + 1] <= add_odd_suffix;
       end
