@@ -15,13 +15,19 @@ set flow_dir [file dirname [file normalize [info script]]]
 # the enables of these registers come from the pointers' compare chains and
 # the rebuild bookkeeping, and missed the gates' check by 60 to 358 ps after
 # the tree. With WFE_UNGATE_DEEP_ENABLES set they keep their enable muxes,
-# which dffunmap puts back ahead of the gating.
+# which dffunmap puts back ahead of the gating. After the RTL moved the
+# shallow causes (run gate-enables-1), what is left is the row hand-off from
+# the current-row reader to the frame, whose enable is the pointers' finish
+# decision, and the pointer loop's own results (back_key, prev_key,
+# front_fetch) and the rebuild's word row.
 set ::wfe_ungated {
-  back_key prev_key mid_end second_end first start_threshold end_threshold
-  window_key_n done_suffix_n
-  word_row_inverted high_row back_last
-  row_first_inverted row_floor row_config_inverted
-  first_index
+  row_position_inverted row_error_inverted row_number_inverted row_value_true
+  row_start_threshold_inverted row_end_threshold_inverted row_part_inverted
+  row_new_partition_inverted row_first_inverted row_floor row_config_inverted
+  value_n first position part index_error cfg floor_row last_row
+  start_threshold end_threshold
+  back_key prev_key front_fetch word_row_inverted
+  window_key_n done_suffix_n first_index
 }
 
 yosys -import

@@ -41,7 +41,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(WFE_ROOT)/flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(WFE_ROOT)/flow/synth_arrays.tcl
-export WFE_UNGATE_DEEP_ENABLES ?= 0
+# The registers whose enables stay too deep for a gate's early clock keep
+# their enable muxes (flow/synth.tcl), at about 775 cells a lane (run
+# gate-enables-1) and a clock edge every cycle on about 600 flip-flops.
+export WFE_UNGATE_DEEP_ENABLES ?= 1
 
 # floorplan
 export SKIP_REPORT_METRICS = 1
