@@ -78,10 +78,12 @@ or together with the other in any order. At power-up both resets must be
 asserted, and ``rst_n`` must stay low until ``presetn`` has been low across 3
 ``pclk`` edges and 2 more ``clk`` edges have passed. Holding ``rst_n`` until
 ``presetn`` has been low across 4 ``pclk`` edges meets this at the functional
-clocks. After a reset the ports change only on clock edges: ``inK_ready``,
-``outK_valid`` and ``pready`` drop on the second edge after the reset port
-falls, and come back after the port rises, ``inK_ready`` only once the lane
-holds a configuration.
+clocks. After a reset the ports change only on clock edges. ``pready`` drops
+after the second ``pclk`` edge after ``presetn`` falls. ``inK_ready`` and
+``outK_valid`` drop after the third ``clk`` edge after ``rst_n`` falls, one
+edge later than the west end's level, because each lane registers the reset
+at its own pin. Both come back after the port rises, ``inK_ready`` only once
+the lane holds a configuration.
 
 Configuration
 -------------

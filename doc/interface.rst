@@ -20,7 +20,7 @@ port                  dir   width meaning
 ``presetn``           in    1     APB reset, active low
 ``inK_valid``         in    1     row offered
 ``inK_ready``         out   1     row accepted on a ``clk`` edge with both
-                                  high; a register gated by the core reset
+                                  high; a register gated by the lane's reset
                                   level
 ``inK_key``           in    32    order key, signed
 ``inK_value``         in    32    value, signed
@@ -28,7 +28,7 @@ port                  dir   width meaning
 ``inK_flags``         in    2     bit 0 first row of a partition, bit 1 last
                                   row
 ``outK_valid``        out   1     result offered; a register gated by the
-                                  core reset level
+                                  lane's reset level
 ``outK_ready``        in    1     result taken on a ``clk`` edge with both
                                   high; feeds the output buffer's pointers
 ``outK_index``        out   24    row index of the result
@@ -151,17 +151,22 @@ COMMIT during the core reset                     completes normally; the core
                                                  after ``presetn`` rises
 row offered when ``rst_n`` falls                 the row is accepted or not as
                                                  ``inK_ready`` shows on each
-                                                 edge; ``inK_ready`` drops on
-                                                 the second edge, and an
-                                                 accepted row is discarded on
-                                                 the third, with no result
+                                                 edge; ``inK_ready`` drops
+                                                 after the third edge, and a
+                                                 row accepted on the first,
+                                                 second or third is discarded
+                                                 on the fourth, with no result
 result offered when ``rst_n`` falls              taken if ``outK_ready`` is
-                                                 high on the first or second
-                                                 edge, otherwise lost
-access in the first cycle after a reset ends     ``inK_ready`` is low until the
-                                                 lane holds a set, so the row
-                                                 waits; an APB access after
-                                                 ``presetn`` completes normally
+                                                 high on the first, second or
+                                                 third edge, otherwise lost
+access in the first cycle after a reset ends     the lanes run from the fourth
+                                                 ``clk`` edge after ``rst_n``
+                                                 rises, and ``inK_ready`` is
+                                                 low until the lane holds the
+                                                 resent set, so the row waits;
+                                                 ``outK_valid`` is low. An APB
+                                                 access after ``presetn``
+                                                 completes normally
 read of EVENT in the cycle a bit is set          the read returns the old
                                                  value; the bit is set from the
                                                  next cycle

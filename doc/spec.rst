@@ -234,45 +234,89 @@ two-flop synchroniser on the domain's clock, so the ports change only on clock
 edges and a neighbour never sees a partial transfer. Clocks must run while a
 reset is asserted.
 
-================ =============================================================
-event            behaviour
-================ =============================================================
-``rst_n`` low    The synchronised reset level rises on the second ``clk``
-                 edge after ``rst_n`` falls. ``inK_ready`` and ``outK_valid``
-                 are gated by that level, so they drop then, and the core
-                 registers are cleared on the third edge. Rows and results in
-                 flight are discarded. A transfer that completes on the first
-                 or second edge belongs to the old run: a row taken then is
-                 discarded, a result taken then is valid.
-``rst_n`` high   The level falls two ``clk`` edges after ``rst_n`` rises. The
-                 core then requests the configuration and raises
-                 ``inK_ready`` once the lane holds it. The APB registers,
-                 including EVENT, keep their contents.
-``presetn`` low  The same on ``pclk``: the level rises on the second edge,
-                 ``pready`` drops with it, and the register file is cleared on
-                 the third edge. The lanes keep running with the sets they
-                 hold.
-``presetn`` high The level falls two ``pclk`` edges after ``presetn`` rises.
-                 The registers hold their reset values and the register file
-                 sends them to the core (see Configuration).
-================ =============================================================
+The synchronised ``clk`` level is made at the west end, where it resets the
+top's own ``clk`` registers (the core side of the configuration and status
+crossings). Each lane registers that level once more at its ``rst`` pin, so
+that the long wire from the west end is one plain register-to-register path
+before the level fans out in the lane. Every lane register, the enable of the
+lane clock gate and the gating of the lane's ports take this lane level, so a
+lane enters and leaves reset exactly one ``clk`` cycle after the west end, and
+its ports are gated exactly while its registers are held.
+
+Edges are counted from the port change, so edge 1 is the first ``clk`` edge
+after ``rst_n`` falls or rises. When ``rst_n`` falls:
+
+====== =======================================================================
+edge   behaviour
+====== =======================================================================
+1, 2   The west level rises on edge 2. Both lane handshakes run as usual.
+3      The core sides of the crossings are cleared, and the lane level rises.
+       A transfer on this edge still completes, and ``inK_ready`` and
+       ``outK_valid`` drop after it.
+4      The lane registers are cleared, and rows and results in flight are
+       discarded. No row or result is transferred from here until the lane
+       runs again.
+====== =======================================================================
+
+A transfer that completes on edge 1, 2 or 3 belongs to the old run. A row taken
+then is discarded without a result, and a result taken then is valid. Events
+still on the core side of the status crossing are dropped on edge 3, so a
+result taken on edge 2 or 3 may leave its EVENT bit unset. The APB registers,
+including EVENT, keep their contents.
+
+When ``rst_n`` rises:
+
+====== =======================================================================
+edge   behaviour
+====== =======================================================================
+2      The west level falls.
+3      The lane level falls, and the core asks for the committed set (see
+       Configuration). The lane registers still take their reset values on
+       this edge.
+4      The lanes run. ``inK_ready`` is low, because no lane holds a set yet,
+       and ``outK_valid`` is low. A row offered now waits.
+====== =======================================================================
+
+Each lane raises ``inK_ready`` once the resent set has reached it. The set
+cannot reach a lane that is still in reset. The core side of the configuration
+crossing leaves reset one cycle before the lanes, but the first set that it
+passes on is captured on edge 3 and enters lane 0's hop register on edge 4,
+after the lane level has fallen, and lane K on edge 4 + K. On assertion, a set
+that leaves the core side on edge 2 enters lane 0 on edge 3 and is cleared with
+the lane on edge 4, and the lanes east of it see it only in reset. No lane
+keeps a set from before the reset, and the request brings the committed set to
+all of them.
+
+``presetn`` behaves like ``rst_n`` without the lane stage. The APB level rises
+on the second ``pclk`` edge after ``presetn`` falls, ``pready`` drops with it,
+and the register file is cleared on the third edge. The level falls two
+``pclk`` edges after ``presetn`` rises. The registers then hold their reset
+values, and the register file sends them to the core (see Configuration). The
+lanes keep running with the sets they hold.
 
 Each reset must be low across at least 4 rising edges of its domain's clock:
 two to pass the synchroniser and two more for the registers that the reset
-clears and for the crossings that it must restart. Either reset may be
-asserted alone, and both may be asserted together in any order.
+clears and for the crossings that it must restart. The lane stage delays the
+rise and the fall of the lane level by the same edge, so a lane is held for as
+many edges as ``rst_n`` is low and the minimum stays at 4. What grows is the
+time until the lanes run again, from the third edge after ``rst_n`` rises to
+the fourth. Either reset may be asserted alone, and both may be asserted
+together in any order.
 
-At power-up both resets must be asserted. The send toggle of the
-configuration crossing has no defined value until the APB reset clears it on
-its third ``pclk`` edge, and the held set has none until the first send. The
-toggle's change at that edge takes up to 4 ``clk`` edges to reach the core
-copy, which must still be in reset to drop it. ``rst_n``
-must therefore stay low until ``presetn`` has been low across 3 ``pclk`` edges
-and 2 more ``clk`` edges have passed. At the functional clocks this holds when
-``rst_n`` stays low until ``presetn`` has been low across 4 ``pclk`` edges.
+At power-up both resets must be asserted. The send toggle of the configuration
+crossing has no defined value until the APB reset clears it on its third
+``pclk`` edge, and the held set has none until the first send. The toggle's
+change at that edge takes up to 4 ``clk`` edges to reach the core copy, which
+must still be in reset to drop it. ``rst_n`` must therefore stay low until
+``presetn`` has been low across 3 ``pclk`` edges and 2 more ``clk`` edges have
+passed. The core copy takes the west level, and a set that it passes on after
+its reset reaches the lanes only after theirs, so the lane stage leaves this
+rule as it was. At the functional clocks it holds when ``rst_n`` stays low
+until ``presetn`` has been low across 4 ``pclk`` edges.
 
-In ``test_mode`` the synchronisers are bypassed, so the reset ports act on the
-registers directly during scan test.
+In ``test_mode`` the synchronisers are bypassed, so the reset ports drive the
+west levels directly during scan test. Each lane level still follows one
+``clk`` edge later.
 
 Lane as built
 -------------
@@ -609,7 +653,7 @@ never exceeded and the result port still takes one result per cycle.
 Clocking and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has one clock gate in the RTL, enabled by the reset level,
+Each lane has one clock gate in the RTL, enabled by the lane's reset level,
 ``inK_valid`` or the lane's busy state. The configuration hop and the two
 slots stay on the free clock, so a lane loads a set while it idles.
 
