@@ -265,6 +265,14 @@ module wfe_tb;
   int total_accepted;
   int discarded_rows;
 
+  // transfers on edges 1 to 3 after rst_n falls, by lane
+  bit edge_pattern_on;
+  bit [3:0] edge_ready_pattern [LANES];
+  int edge_rows [LANES][4];
+  int edge_results [LANES][4];
+  int edge_refused [LANES][4];
+  int first_edge_checks;
+
   int out_count [LANES];
   real accept_time [LANES][$];
   real partition_start [LANES][$];
@@ -649,6 +657,14 @@ module wfe_tb;
       got.offset_value = out_offset_value[lane];
       got.flags = out_flags[lane];
       if (core_state == CORE_RUN) begin
+        if (core_high_edges == 4 && (in_ready[lane] || out_valid[lane]))
+          fail($sformatf("lane %0d shows in_ready %0b out_valid %0b on the first edge after its reset, before it can hold the resent set",
+                         lane, in_ready[lane], out_valid[lane]));
+        if (!rst_n && core_low_edges >= 1 && core_low_edges <= 3) begin
+          edge_rows[lane][core_low_edges] += int'(in_taken);
+          edge_results[lane][core_low_edges] += int'(out_taken);
+          edge_refused[lane][core_low_edges] += int'(out_valid[lane] && !out_ready[lane]);
+        end
         if (out_pending[lane] && (!out_valid[lane] || got != out_pending_value[lane]))
           fail($sformatf("lane %0d withdrew or changed an offered result before it was taken (was %s, now valid %0b %s)",
                          lane, show_result(out_pending_value[lane]), out_valid[lane], show_result(got)));
@@ -666,14 +682,25 @@ module wfe_tb;
       end
     end
 
-    // the core reset clears the lanes on the second edge
-    if (!rst_n && core_low_edges == 2) begin
+    // The west level rises on the second edge and each lane's own level on
+    // the third, so transfers on the first three edges belong to the old run.
+    // Release is one edge later than the west end as well.
+    if (!rst_n && core_low_edges == 3) begin
       if (core_state == CORE_RUN)
         clear_lanes();
       core_state = CORE_RESET;
     end
-    if (core_state == CORE_RESET && rst_n && core_high_edges >= 2)
+    if (core_state == CORE_RESET && rst_n && core_high_edges >= 3)
       core_state = CORE_RUN;
+
+    // stimulus of the first edge after release
+    if (edge_pattern_on && core_high_edges == 4) begin
+      first_edge_checks++;
+      for (int lane = 0; lane < LANES && !failed; lane++)
+        if (!in_valid[lane] || !out_ready[lane])
+          fail($sformatf("lane %0d has in_valid %0b out_ready %0b on the first edge after release; both must be 1",
+                         lane, in_valid[lane], out_ready[lane]));
+    end
 
     // row drivers
     for (int lane = 0; lane < LANES; lane++) begin
@@ -694,6 +721,10 @@ module wfe_tb;
       end
       in_valid[lane] <= offered;
       out_ready[lane] <= !out_hold[lane] && core_state != CORE_BOOT && random_range(0, 99) < ready_percent[lane];
+      if (edge_pattern_on && !rst_n && core_low_edges >= 1 && core_low_edges <= 3)
+        out_ready[lane] <= edge_ready_pattern[lane][core_low_edges];
+      if (edge_pattern_on && rst_n && core_high_edges >= 1 && core_high_edges <= 3)
+        out_ready[lane] <= 1;
     end
 
     // watchdog
@@ -1528,6 +1559,62 @@ module wfe_tb;
     $display("rows discarded by core resets: %0d", discarded_rows);
   endtask
 
+  // rst_n in each phase of both handshakes on every lane
+  task automatic test_reset_phases();
+    frame_set_t set;
+    int pulses;
+    string report;
+    power_up(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_generator(lane, 1, 30, 3, 25, VALUES_RANDOM);
+      gen_error_permille[lane] = 5;
+      set_pressure(lane, 0, 1, lane >= 2 ? 80 : 100);
+    end
+    start_traffic();
+    run_cycles(200);
+
+    // Each lane sees every pattern of outK_ready on edges 1 to 3, with rows
+    // offered throughout. Every fifth pulse follows a settled commit, so the
+    // rows after release must use exactly the resent set.
+    edge_pattern_on = 1;
+    pulses = 48;
+    for (int n = 0; n < pulses; n++) begin
+      if (n % 5 == 0) begin
+        set = random_set(6);
+        commit_and_settle(set);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        edge_ready_pattern[lane] = {1'b1, 3'((n + 3 * lane) % 8)};
+      @(posedge clk);
+      #((n % 10 + 0.5) / 10.0 * clk_period_ns);
+      assert_core_reset();
+      for (int lane = 0; lane < LANES; lane++)
+        out_ready[lane] <= edge_ready_pattern[lane][0];
+      repeat (4 + n % 3) @(posedge clk);
+      #(0.05 * random_range(1, 19) * clk_period_ns);
+      release_core_reset();
+      run_cycles(random_range(60, 240));
+    end
+    edge_pattern_on = 0;
+    stop_traffic();
+    check_quiet();
+
+    // every phase must have occurred on every lane
+    if (first_edge_checks != pulses)
+      fail($sformatf("%0d of %0d releases reached their first edge", first_edge_checks, pulses));
+    for (int lane = 0; lane < LANES && !failed; lane++) begin
+      report = $sformatf("lane %0d rows/results/refused on edges 1 to 3:", lane);
+      for (int e = 1; e <= 3; e++)
+        report = {report, $sformatf(" %0d/%0d/%0d", edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e])};
+      $display("%s", report);
+      for (int e = 1; e <= 3; e++)
+        if (edge_rows[lane][e] == 0 || edge_results[lane][e] == 0 || edge_refused[lane][e] == 0)
+          fail($sformatf("lane %0d: in %0d pulses no row taken, result taken or result refused on edge %0d after rst_n fell (%0d/%0d/%0d)",
+                         lane, pulses, e, edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e]));
+    end
+    $display("rows discarded by core resets: %0d", discarded_rows);
+  endtask
+
   // frame spans of 380 to 513 rows, wide frames, LEAD and LAG at the ring's edge
   task automatic test_wide();
     frame_set_t set;
@@ -1834,6 +1921,8 @@ module wfe_tb;
     total_results = 0;
     total_accepted = 0;
     discarded_rows = 0;
+    edge_pattern_on = 0;
+    first_edge_checks = 0;
     stall_allowed = 0;
     apb_queue.delete();
     apb_state = 0;
@@ -1872,6 +1961,12 @@ module wfe_tb;
       feed_on[lane] = 0;
       next_index[lane] = 0;
       lane_closed[lane] = 1;
+      edge_ready_pattern[lane] = 0;
+      for (int e = 0; e < 4; e++) begin
+        edge_rows[lane][e] = 0;
+        edge_results[lane][e] = 0;
+        edge_refused[lane][e] = 0;
+      end
       set_generator(lane, 1, 20, 2, 20, VALUES_RANDOM);
     end
 
@@ -1880,6 +1975,7 @@ module wfe_tb;
       "commit": test_commit();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
+      "reset_phases": test_reset_phases();
       "wide": test_wide();
       "overflow": test_overflow();
       "floor_repeats": test_floor_repeats();
