@@ -16,6 +16,7 @@ module wfe_reset_x_tb;
   logic [31:0] prdata;
   logic [8:0]  scan_out;
   int          unknown = 0;
+  int          ungated = 0;
 
   always #0.5555 clk = ~clk;
   always #5.0 pclk = ~pclk;
@@ -53,6 +54,21 @@ module wfe_reset_x_tb;
     rst_n = 1'b1;
   end
 
+  // The lane level rises on the third clk edge, one after the west level, and
+  // gates inK_ready and outK_valid from then on, whatever the lane holds.
+  initial begin
+    repeat (3) @(posedge clk);
+    for (int edge_number = 3; edge_number < 60; edge_number++) begin
+      @(negedge clk);
+      if (in_ready !== 4'b0000 || out_valid !== 4'b0000) begin
+        $display("lane ports not low after clk edge %0d of the reset: in_ready %b out_valid %b", edge_number, in_ready,
+                 out_valid);
+        ungated++;
+      end
+      @(posedge clk);
+    end
+  end
+
   initial begin
     repeat (5) @(negedge pclk);
     check("in reset");
@@ -61,10 +77,11 @@ module wfe_reset_x_tb;
       @(negedge clk);
       check($sformatf("%0d clk cycles after the resets", cycle));
     end
-    if (unknown == 0) begin
+    if (unknown == 0 && ungated == 0) begin
       $display("RESET X PASS");
     end else begin
-      $display("RESET X FAIL: %0d cycles with an unknown control output", unknown);
+      $display("RESET X FAIL: %0d cycles with an unknown control output, %0d in reset with a lane port not low",
+               unknown, ungated);
     end
     $finish;
   end
