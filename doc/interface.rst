@@ -159,6 +159,12 @@ row offered when ``rst_n`` falls                 the row is accepted or not as
 result offered when ``rst_n`` falls              taken if ``outK_ready`` is
                                                  high on the first, second or
                                                  third edge, otherwise lost
+result with an event taken shortly before        the result is valid, but its
+``rst_n`` falls                                  EVENT bit may stay unset if it
+                                                 was taken less than 12
+                                                 ``pclk`` cycles before
+                                                 ``rst_n`` falls or on the
+                                                 first three edges after
 access in the first cycle after a reset ends     the lanes run from the fourth
                                                  ``clk`` edge after ``rst_n``
                                                  rises, and ``inK_ready`` is

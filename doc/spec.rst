@@ -259,10 +259,12 @@ edge   behaviour
 ====== =======================================================================
 
 A transfer that completes on edge 1, 2 or 3 belongs to the old run. A row taken
-then is discarded without a result, and a result taken then is valid. Events
-still on the core side of the status crossing are dropped on edge 3, so a
-result taken on edge 2 or 3 may leave its EVENT bit unset. The APB registers,
-including EVENT, keep their contents.
+then is discarded without a result, and a result taken then is valid. The APB
+registers, including EVENT, keep their contents, but events that have not yet
+reached the ``pclk`` side are dropped with the core side of the status crossing
+on edge 3. Events take up to 12 ``pclk`` cycles to cross, so the EVENT bit of
+a result taken less than 12 ``pclk`` cycles before ``rst_n`` falls, or on edges
+1 to 3, may stay unset.
 
 When ``rst_n`` rises:
 

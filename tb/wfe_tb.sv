@@ -15,6 +15,7 @@ module wfe_tb;
   localparam int CORE_BOOT = 0;
   localparam int CORE_RUN = 1;
   localparam int CORE_RESET = 2;
+  localparam int CORE_ENTRY = 3;
 
   // APB read checks
   localparam logic [2:0] CHECK_NONE = 3'd0;
@@ -310,6 +311,14 @@ module wfe_tb;
   // EVENT bits: newest possible event, newest certain event, and the last clear
   real event_first [12];
   real event_out [12];
+
+  // Events of results taken in the last 12 pclk cycles before rst_n falls may
+  // be lost with the core side of the status crossing, so they stay here
+  // until they are older than that.
+  real event_recent_taken [12][$];
+  real event_recent_first [12][$];
+  real event_settled [12];
+  real core_fall_ns;
   real event_clear_start [12];
   real event_clear_end [12];
 
@@ -385,6 +394,15 @@ module wfe_tb;
   endfunction
 
   function automatic void note_event(int bit_number, real first_ns);
+    while (event_recent_taken[bit_number].size() > 0 &&
+           event_recent_taken[bit_number][0] < $realtime - status_delay_ns) begin
+      if (event_recent_first[bit_number][0] > event_settled[bit_number])
+        event_settled[bit_number] = event_recent_first[bit_number][0];
+      void'(event_recent_taken[bit_number].pop_front());
+      void'(event_recent_first[bit_number].pop_front());
+    end
+    event_recent_taken[bit_number].push_back($realtime);
+    event_recent_first[bit_number].push_back(first_ns);
     if (first_ns > event_first[bit_number])
       event_first[bit_number] = first_ns;
     event_out[bit_number] = $realtime;
@@ -463,6 +481,17 @@ module wfe_tb;
 
   // the core reset discards every row and result in flight
   function automatic void clear_lanes();
+    for (int b = 0; b < 12; b++) begin
+      foreach (event_recent_taken[b][i])
+        if (event_recent_taken[b][i] < core_fall_ns - status_delay_ns && event_recent_first[b][i] > event_settled[b])
+          event_settled[b] = event_recent_first[b][i];
+      if (verbose && event_first[b] > event_settled[b])
+        $display("%0.3f ns: EVENT bit %0d of results taken since %0.3f ns may be lost, the newest at %0.3f ns", $realtime,
+                 b, core_fall_ns - status_delay_ns, event_recent_taken[b][event_recent_taken[b].size() - 1]);
+      event_first[b] = event_settled[b];
+      event_recent_taken[b].delete();
+      event_recent_first[b].delete();
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (out_count[lane] < lanes[lane].rows()) begin
         discarded_rows += lanes[lane].rows() - out_count[lane];
@@ -684,7 +713,10 @@ module wfe_tb;
 
     // The west level rises on the second edge and each lane's own level on
     // the third, so transfers on the first three edges belong to the old run.
-    // Release is one edge later than the west end as well.
+    // Release is one edge later than the west end as well. Stimulus starts on
+    // the second edge of the first reset and the lane checks on the third.
+    if (!rst_n && core_low_edges == 2 && core_state == CORE_BOOT)
+      core_state = CORE_ENTRY;
     if (!rst_n && core_low_edges == 3) begin
       if (core_state == CORE_RUN)
         clear_lanes();
@@ -926,6 +958,7 @@ module wfe_tb;
     if (verbose)
       $display("%0.3f ns: rst_n low", $realtime);
     rst_n = 0;
+    core_fall_ns = $realtime;
   endtask
 
   task automatic release_core_reset();
@@ -1924,6 +1957,7 @@ module wfe_tb;
     edge_pattern_on = 0;
     first_edge_checks = 0;
     stall_allowed = 0;
+    core_fall_ns = 0.0;
     apb_queue.delete();
     apb_state = 0;
     apb_wait = 0;
@@ -1935,6 +1969,9 @@ module wfe_tb;
     for (int b = 0; b < 12; b++) begin
       event_first[b] = -NEVER_NS;
       event_out[b] = -NEVER_NS;
+      event_settled[b] = -NEVER_NS;
+      event_recent_taken[b].delete();
+      event_recent_first[b].delete();
       event_clear_start[b] = 0.0;
       event_clear_end[b] = 0.0;
     end
