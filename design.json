@@ -64,7 +64,6 @@
       "+test=commit +seed=2",
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=reset_phases",
       "+test=wide",
       "+test=overflow",
       "+test=rates",

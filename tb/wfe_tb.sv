@@ -1529,8 +1529,11 @@ module wfe_tb;
       core_reset_pulse(4 + step % 3, (step + 0.5) / 10.0);
       run_cycles(random_range(60, 300));
     end
+
+    reset_edge_pulses(48);
     stop_traffic();
     check_quiet();
+    check_edge_coverage(48);
     $display("rows discarded by core resets: %0d", discarded_rows);
   endtask
 
@@ -1592,25 +1595,16 @@ module wfe_tb;
     $display("rows discarded by core resets: %0d", discarded_rows);
   endtask
 
-  // rst_n in each phase of both handshakes on every lane
-  task automatic test_reset_phases();
+  // rst_n in each phase of both handshakes on every lane. Each lane sees every
+  // pattern of outK_ready on edges 1 to 3, with rows offered throughout.
+  // Every fifth pulse follows a settled commit, so the rows after release
+  // must use exactly the resent set.
+  task automatic reset_edge_pulses(int pulses);
     frame_set_t set;
-    int pulses;
-    string report;
-    power_up(0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      set_generator(lane, 1, 30, 3, 25, VALUES_RANDOM);
-      gen_error_permille[lane] = 5;
+    for (int lane = 0; lane < LANES; lane++)
       set_pressure(lane, 0, 1, lane >= 2 ? 80 : 100);
-    end
-    start_traffic();
     run_cycles(200);
-
-    // Each lane sees every pattern of outK_ready on edges 1 to 3, with rows
-    // offered throughout. Every fifth pulse follows a settled commit, so the
-    // rows after release must use exactly the resent set.
     edge_pattern_on = 1;
-    pulses = 48;
     for (int n = 0; n < pulses; n++) begin
       if (n % 5 == 0) begin
         set = random_set(6);
@@ -1629,12 +1623,13 @@ module wfe_tb;
       run_cycles(random_range(60, 240));
     end
     edge_pattern_on = 0;
-    stop_traffic();
-    check_quiet();
-
-    // every phase must have occurred on every lane
     if (first_edge_checks != pulses)
       fail($sformatf("%0d of %0d releases reached their first edge", first_edge_checks, pulses));
+  endtask
+
+  // every phase must have occurred on every lane
+  task automatic check_edge_coverage(int pulses);
+    string report;
     for (int lane = 0; lane < LANES && !failed; lane++) begin
       report = $sformatf("lane %0d rows/results/refused on edges 1 to 3:", lane);
       for (int e = 1; e <= 3; e++)
@@ -1645,7 +1640,6 @@ module wfe_tb;
           fail($sformatf("lane %0d: in %0d pulses no row taken, result taken or result refused on edge %0d after rst_n fell (%0d/%0d/%0d)",
                          lane, pulses, e, edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e]));
     end
-    $display("rows discarded by core resets: %0d", discarded_rows);
   endtask
 
   // frame spans of 380 to 513 rows, wide frames, LEAD and LAG at the ring's edge
@@ -2012,7 +2006,6 @@ module wfe_tb;
       "commit": test_commit();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
-      "reset_phases": test_reset_phases();
       "wide": test_wide();
       "overflow": test_overflow();
       "floor_repeats": test_floor_repeats();
