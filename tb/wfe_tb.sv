@@ -1533,7 +1533,7 @@ module wfe_tb;
     reset_edge_pulses(48);
     stop_traffic();
     check_quiet();
-    check_edge_coverage(48);
+    check_edge_coverage();
     $display("rows discarded by core resets: %0d", discarded_rows);
   endtask
 
@@ -1628,7 +1628,7 @@ module wfe_tb;
   endtask
 
   // every phase must have occurred on every lane
-  task automatic check_edge_coverage(int pulses);
+  task automatic check_edge_coverage();
     string report;
     for (int lane = 0; lane < LANES && !failed; lane++) begin
       report = $sformatf("lane %0d rows/results/refused on edges 1 to 3:", lane);
@@ -1637,8 +1637,8 @@ module wfe_tb;
       $display("%s", report);
       for (int e = 1; e <= 3; e++)
         if (edge_rows[lane][e] == 0 || edge_results[lane][e] == 0 || edge_refused[lane][e] == 0)
-          fail($sformatf("lane %0d: in %0d pulses no row taken, result taken or result refused on edge %0d after rst_n fell (%0d/%0d/%0d)",
-                         lane, pulses, e, edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e]));
+          fail($sformatf("lane %0d: no row taken, result taken or result refused on edge %0d after rst_n fell in any core reset of the run (%0d/%0d/%0d)",
+                         lane, e, edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e]));
     end
   endtask
 
