@@ -15,6 +15,7 @@ module wfe_tb;
   localparam int CORE_BOOT = 0;
   localparam int CORE_RUN = 1;
   localparam int CORE_RESET = 2;
+  localparam int CORE_ENTRY = 3;
 
   // APB read checks
   localparam logic [2:0] CHECK_NONE = 3'd0;
@@ -265,6 +266,14 @@ module wfe_tb;
   int total_accepted;
   int discarded_rows;
 
+  // transfers on edges 1 to 3 after rst_n falls, by lane
+  bit edge_pattern_on;
+  bit [3:0] edge_ready_pattern [LANES];
+  int edge_rows [LANES][4];
+  int edge_results [LANES][4];
+  int edge_refused [LANES][4];
+  int first_edge_checks;
+
   int out_count [LANES];
   real accept_time [LANES][$];
   real partition_start [LANES][$];
@@ -302,6 +311,14 @@ module wfe_tb;
   // EVENT bits: newest possible event, newest certain event, and the last clear
   real event_first [12];
   real event_out [12];
+
+  // Events of results taken in the last 12 pclk cycles before rst_n falls may
+  // be lost with the core side of the status crossing, so they stay here
+  // until they are older than that.
+  real event_recent_taken [12][$];
+  real event_recent_first [12][$];
+  real event_settled [12];
+  real core_fall_ns;
   real event_clear_start [12];
   real event_clear_end [12];
 
@@ -377,6 +394,15 @@ module wfe_tb;
   endfunction
 
   function automatic void note_event(int bit_number, real first_ns);
+    while (event_recent_taken[bit_number].size() > 0 &&
+           event_recent_taken[bit_number][0] < $realtime - status_delay_ns) begin
+      if (event_recent_first[bit_number][0] > event_settled[bit_number])
+        event_settled[bit_number] = event_recent_first[bit_number][0];
+      void'(event_recent_taken[bit_number].pop_front());
+      void'(event_recent_first[bit_number].pop_front());
+    end
+    event_recent_taken[bit_number].push_back($realtime);
+    event_recent_first[bit_number].push_back(first_ns);
     if (first_ns > event_first[bit_number])
       event_first[bit_number] = first_ns;
     event_out[bit_number] = $realtime;
@@ -455,6 +481,17 @@ module wfe_tb;
 
   // the core reset discards every row and result in flight
   function automatic void clear_lanes();
+    for (int b = 0; b < 12; b++) begin
+      foreach (event_recent_taken[b][i])
+        if (event_recent_taken[b][i] < core_fall_ns - status_delay_ns && event_recent_first[b][i] > event_settled[b])
+          event_settled[b] = event_recent_first[b][i];
+      if (verbose && event_first[b] > event_settled[b])
+        $display("%0.3f ns: EVENT bit %0d of results taken since %0.3f ns may be lost, the newest at %0.3f ns", $realtime,
+                 b, core_fall_ns - status_delay_ns, event_recent_taken[b][event_recent_taken[b].size() - 1]);
+      event_first[b] = event_settled[b];
+      event_recent_taken[b].delete();
+      event_recent_first[b].delete();
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (out_count[lane] < lanes[lane].rows()) begin
         discarded_rows += lanes[lane].rows() - out_count[lane];
@@ -649,6 +686,14 @@ module wfe_tb;
       got.offset_value = out_offset_value[lane];
       got.flags = out_flags[lane];
       if (core_state == CORE_RUN) begin
+        if (core_high_edges == 4 && (in_ready[lane] || out_valid[lane]))
+          fail($sformatf("lane %0d shows in_ready %0b out_valid %0b on the first edge after its reset, before it can hold the resent set",
+                         lane, in_ready[lane], out_valid[lane]));
+        if (!rst_n && core_low_edges >= 1 && core_low_edges <= 3) begin
+          edge_rows[lane][core_low_edges] += int'(in_taken);
+          edge_results[lane][core_low_edges] += int'(out_taken);
+          edge_refused[lane][core_low_edges] += int'(out_valid[lane] && !out_ready[lane]);
+        end
         if (out_pending[lane] && (!out_valid[lane] || got != out_pending_value[lane]))
           fail($sformatf("lane %0d withdrew or changed an offered result before it was taken (was %s, now valid %0b %s)",
                          lane, show_result(out_pending_value[lane]), out_valid[lane], show_result(got)));
@@ -666,14 +711,28 @@ module wfe_tb;
       end
     end
 
-    // the core reset clears the lanes on the second edge
-    if (!rst_n && core_low_edges == 2) begin
+    // The west level rises on the second edge and each lane's own level on
+    // the third, so transfers on the first three edges belong to the old run.
+    // Release is one edge later than the west end as well. Stimulus starts on
+    // the second edge of the first reset and the lane checks on the third.
+    if (!rst_n && core_low_edges == 2 && core_state == CORE_BOOT)
+      core_state = CORE_ENTRY;
+    if (!rst_n && core_low_edges == 3) begin
       if (core_state == CORE_RUN)
         clear_lanes();
       core_state = CORE_RESET;
     end
-    if (core_state == CORE_RESET && rst_n && core_high_edges >= 2)
+    if (core_state == CORE_RESET && rst_n && core_high_edges >= 3)
       core_state = CORE_RUN;
+
+    // stimulus of the first edge after release
+    if (edge_pattern_on && core_high_edges == 4) begin
+      first_edge_checks++;
+      for (int lane = 0; lane < LANES && !failed; lane++)
+        if (!in_valid[lane] || !out_ready[lane])
+          fail($sformatf("lane %0d has in_valid %0b out_ready %0b on the first edge after release; both must be 1",
+                         lane, in_valid[lane], out_ready[lane]));
+    end
 
     // row drivers
     for (int lane = 0; lane < LANES; lane++) begin
@@ -694,6 +753,10 @@ module wfe_tb;
       end
       in_valid[lane] <= offered;
       out_ready[lane] <= !out_hold[lane] && core_state != CORE_BOOT && random_range(0, 99) < ready_percent[lane];
+      if (edge_pattern_on && !rst_n && core_low_edges >= 1 && core_low_edges <= 3)
+        out_ready[lane] <= edge_ready_pattern[lane][core_low_edges];
+      if (edge_pattern_on && rst_n && core_high_edges >= 1 && core_high_edges <= 3)
+        out_ready[lane] <= 1;
     end
 
     // watchdog
@@ -895,6 +958,7 @@ module wfe_tb;
     if (verbose)
       $display("%0.3f ns: rst_n low", $realtime);
     rst_n = 0;
+    core_fall_ns = $realtime;
   endtask
 
   task automatic release_core_reset();
@@ -1465,8 +1529,11 @@ module wfe_tb;
       core_reset_pulse(4 + step % 3, (step + 0.5) / 10.0);
       run_cycles(random_range(60, 300));
     end
+
+    reset_edge_pulses(48);
     stop_traffic();
     check_quiet();
+    check_edge_coverage();
     $display("rows discarded by core resets: %0d", discarded_rows);
   endtask
 
@@ -1526,6 +1593,53 @@ module wfe_tb;
     stop_traffic();
     check_quiet();
     $display("rows discarded by core resets: %0d", discarded_rows);
+  endtask
+
+  // rst_n in each phase of both handshakes on every lane. Each lane sees every
+  // pattern of outK_ready on edges 1 to 3, with rows offered throughout.
+  // Every fifth pulse follows a settled commit, so the rows after release
+  // must use exactly the resent set.
+  task automatic reset_edge_pulses(int pulses);
+    frame_set_t set;
+    for (int lane = 0; lane < LANES; lane++)
+      set_pressure(lane, 0, 1, lane >= 2 ? 80 : 100);
+    run_cycles(200);
+    edge_pattern_on = 1;
+    for (int n = 0; n < pulses; n++) begin
+      if (n % 5 == 0) begin
+        set = random_set(6);
+        commit_and_settle(set);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        edge_ready_pattern[lane] = {1'b1, 3'((n + 3 * lane) % 8)};
+      @(posedge clk);
+      #((n % 10 + 0.5) / 10.0 * clk_period_ns);
+      assert_core_reset();
+      for (int lane = 0; lane < LANES; lane++)
+        out_ready[lane] <= edge_ready_pattern[lane][0];
+      repeat (4 + n % 3) @(posedge clk);
+      #(0.05 * random_range(1, 19) * clk_period_ns);
+      release_core_reset();
+      run_cycles(random_range(60, 240));
+    end
+    edge_pattern_on = 0;
+    if (first_edge_checks != pulses)
+      fail($sformatf("%0d of %0d releases reached their first edge", first_edge_checks, pulses));
+  endtask
+
+  // every phase must have occurred on every lane
+  task automatic check_edge_coverage();
+    string report;
+    for (int lane = 0; lane < LANES && !failed; lane++) begin
+      report = $sformatf("lane %0d rows/results/refused on edges 1 to 3:", lane);
+      for (int e = 1; e <= 3; e++)
+        report = {report, $sformatf(" %0d/%0d/%0d", edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e])};
+      $display("%s", report);
+      for (int e = 1; e <= 3; e++)
+        if (edge_rows[lane][e] == 0 || edge_results[lane][e] == 0 || edge_refused[lane][e] == 0)
+          fail($sformatf("lane %0d: no row taken, result taken or result refused on edge %0d after rst_n fell in any core reset of the run (%0d/%0d/%0d)",
+                         lane, e, edge_rows[lane][e], edge_results[lane][e], edge_refused[lane][e]));
+    end
   endtask
 
   // frame spans of 380 to 513 rows, wide frames, LEAD and LAG at the ring's edge
@@ -1834,7 +1948,10 @@ module wfe_tb;
     total_results = 0;
     total_accepted = 0;
     discarded_rows = 0;
+    edge_pattern_on = 0;
+    first_edge_checks = 0;
     stall_allowed = 0;
+    core_fall_ns = 0.0;
     apb_queue.delete();
     apb_state = 0;
     apb_wait = 0;
@@ -1846,6 +1963,9 @@ module wfe_tb;
     for (int b = 0; b < 12; b++) begin
       event_first[b] = -NEVER_NS;
       event_out[b] = -NEVER_NS;
+      event_settled[b] = -NEVER_NS;
+      event_recent_taken[b].delete();
+      event_recent_first[b].delete();
       event_clear_start[b] = 0.0;
       event_clear_end[b] = 0.0;
     end
@@ -1872,6 +1992,12 @@ module wfe_tb;
       feed_on[lane] = 0;
       next_index[lane] = 0;
       lane_closed[lane] = 1;
+      edge_ready_pattern[lane] = 0;
+      for (int e = 0; e < 4; e++) begin
+        edge_rows[lane][e] = 0;
+        edge_results[lane][e] = 0;
+        edge_refused[lane][e] = 0;
+      end
       set_generator(lane, 1, 20, 2, 20, VALUES_RANDOM);
     end
 
