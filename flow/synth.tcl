@@ -34,12 +34,13 @@ yosys -import
 rename dfflibmap wfe_platform_dfflibmap
 proc dfflibmap { args } {
   if { $::env(WFE_UNGATE_DEEP_ENABLES) } {
-    set ungated {}
+    # Flattening leaves the flip-flops with generated names, so they are
+    # found through the registers' output wires.
+    set wires {}
     foreach name $::wfe_ungated {
-      lappend ungated c:$name %u [format {c:%s[[]*} $name] %u
-      lappend ungated c:*.$name %u [format {c:*.%s[[]*} $name] %u
+      lappend wires w:$name %u w:*.$name %u
     }
-    dffunmap -ce-only {*}[lreplace $ungated 1 1]
+    dffunmap -ce-only {*}[lreplace $wires 1 1] {%ci1:+[Q]}
   }
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
   wfe_platform_dfflibmap {*}$args
