@@ -64,8 +64,16 @@ module wfe_lane
   logic input_waiting;
   logic result_valid;
 
+  logic work_pending;
+
   always_ff @(posedge clk) begin
-    lane_busy <= lane_rst || busy;
+    lane_busy <= lane_rst || work_pending;
+  end
+
+  // Status leaves the lane from registers, because its wire to the west end
+  // takes most of the cycle.
+  always_ff @(posedge clk) begin
+    busy <= work_pending;
   end
 
   wfe_clock_gate u_lane_gate (
@@ -436,7 +444,7 @@ module wfe_lane
     .idle             (result_idle)
   );
 
-  assign busy = !(input_idle && current_idle && frame_idle && result_idle);
+  assign work_pending = !(input_idle && current_idle && frame_idle && result_idle);
 
   // row buffer, three copies written together
   wfe_sram_256x128 u_rowbuf_cur (
