@@ -3,7 +3,8 @@ Compass-WFE design review
 
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
-to R8 and the second S1 to S6. Rows P1 to P26 are faults found while the block
+to R8 and the second S1 to S6. When the block was split into the lane and the
+top, the partition was reviewed the same way and gave T1 to T5. Rows P1 to P26 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -53,8 +54,8 @@ fixed.
      - ``inK_ready``, ``outK_valid`` and ``pready`` are gated by the
        synchronised reset level. The level is in every clock gate enable.
      - ``resets``: ``rst_n`` in each tenth of the cycle with rows offered.
-       ``reset_sweep``: random start. The four-state reset simulation is not
-       written yet.
+       ``reset_sweep``: random start. The four-state reset simulation
+       (``scripts/reset_x_check.sh``).
    * - R5
      - 3 PRECEDING AND CURRENT ROW: the start copy carries writes, refills and
        rebuild reads, 7 cycles per 4 rows, 2.29 rows per cycle for the block.
@@ -160,6 +161,72 @@ fixed.
        acknowledges them through a toggle handshake. EVENT bits are sticky,
        and a new event wins over a clear.
      - ``commit`` and ``frames``: EVENT read and checked after each phase
+   * - T1
+     - A branch of plain buffers for the top's own ``clk`` registers, matched
+       to the lanes' 765 ps at SS, comes to about 382 ps at FF while the
+       lanes come to about 440 ps, because about 115 ps of the lane path is
+       wire. Hold from the top's configuration register into lane 0 then
+       needs about 118 ps against a path of 40 to 70 ps, and the reset into
+       the lanes and chain 0's hop into lane 0 fail alike.
+     - high
+     - The top registers' clock leaves the top tree at lane 0's branch point
+       after the same channel length, with a tail of the lane tree's cell
+       types and levels, aiming at 20 ps from the lane registers' mean at SS
+       and FF. Hold padding on top-to-lane paths sits in the west strip, and
+       a lockup latch at chain 0's hop into lane 0.
+     - Open: the flat timing run's hold on every path between the top's
+       registers and lane pins, both corners and modes, and the clock
+       report's offset per corner and outline. Neither has run yet.
+   * - T2
+     - A lane input budget of 400 ps plus the channel wire counts from the
+       lane's own registers, while the block's counts from the top registers'
+       mean. With the top 55 ps late and 15 ps of OCV on the top tree's part,
+       a path with 50 ps of slack in the lane run reads -20 ps at the top.
+     - high
+     - Every lane budget adds the aimed offset (20 ps) and 5% OCV on the top
+       tree's part of the clock (10 ps) to the block's budget and the top's
+       wire (specification, "Partition budgets"). The one lane layout is held
+       to the worse of the two tops.
+     - Lane sign-off's port budgets (``signoff/wfe_lane.toml``). Open: the
+       flat timing run's port paths in both outlines.
+   * - T3
+     - The lane's drop run fed at its whole supply pins counts the strap
+       metal between the top's vias at neither level.
+     - medium
+     - The top's M8 straps have a pitch and offset fixed from the south core
+       edge, equal in both outlines, and the lane's drop run is fed at the
+       vias where they cross the lane's M7 supply pins.
+     - Open: sign-off ``ir`` at each level with those feed points, and the
+       top's power read against four lanes' own.
+   * - T4
+     - ``rst_n`` falls between two edges while ``in3_valid`` and
+       ``in3_ready`` are high. A lane that gates its ports with the west
+       level while its registers take the lane's registered level a cycle
+       later (or the reverse) takes a row at one edge and drops it at the
+       next.
+     - high
+     - Every lane register, the lane's clock gate and its port gating take
+       the lane's reset register at its ``rst`` pin, one ``clk`` cycle after
+       the west end, and the specification counts that cycle in every reset
+       length.
+     - ``resets``: 48 core resets, each in a different tenth of the cycle,
+       with ``outK_ready`` through all eight patterns on edges 1 to 3 and a
+       row and a result in the first cycle after release on every lane;
+       ``reset_sweep``; the four-state reset simulation. Planted faults:
+       ``tests/cases/lane_ports_west_reset.patch``,
+       ``lane_in_ready_west_reset.patch``, ``lane_ready_reset_high.patch``
+       and ``reset_x_ungated_out_valid.patch`` fail them
+       (``runs/reset_lane_stage.rst``).
+   * - T5
+     - A lane holds 7,303 um2 of macros and about 7,200 um2 of cells, so a
+       lane check held to the block's 50% fails by construction, and the top
+       alone reads about 90% with the lanes as macros.
+     - medium
+     - The 50% and 56% targets are block figures, cells and macros of both
+       levels over the block's core. The lane's own figure, 56.0% of its
+       core, follows from them (specification, "Lane partition").
+     - The lane's floorplan came to 54.5% (run lane-1). Open: the
+       utilization script on both outlines.
    * - P1
      - 510 PRECEDING AND CURRENT ROW on consecutive keys, a 511-row frame:
        at row 601 the floor, (602 | 1) - 511 = 92, cuts the true start 91,
