@@ -1,5 +1,8 @@
 # Compass-WFE lane partition, ORFS design configuration
 
+# The project's Makefile reads the top's configuration, whose exports reach
+# this file through the environment, so a setting that differs from the top's
+# is a plain assignment here.
 WFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
@@ -44,7 +47,7 @@ export SYNTH_CANONICALIZE_TCL = $(WFE_ROOT)/flow/synth_arrays.tcl
 # The registers whose enables stay too deep for a gate's early clock keep
 # their enable muxes (flow/synth.tcl), at about 775 cells a lane (run
 # gate-enables-1) and a clock edge every cycle on about 600 flip-flops.
-export WFE_UNGATE_DEEP_ENABLES ?= 1
+export WFE_UNGATE_DEEP_ENABLES = 1
 
 # floorplan
 export SKIP_REPORT_METRICS = 1
@@ -79,6 +82,6 @@ export WFE_CTS_HOLD_REPAIR ?= 1
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_INCREMENTAL_REPAIR ?= 0
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(WFE_ROOT)/flow/lane/grt_pre.tcl
-export DETAILED_ROUTE_END_ITERATION ?= 64
+export DETAILED_ROUTE_END_ITERATION = 64
