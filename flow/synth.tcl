@@ -34,13 +34,16 @@ yosys -import
 rename dfflibmap wfe_platform_dfflibmap
 proc dfflibmap { args } {
   if { $::env(WFE_UNGATE_DEEP_ENABLES) } {
-    # Flattening leaves the flip-flops with generated names, so they are
-    # found through the registers' output wires.
+    # Flip-flops by their names after the platform's renames, and by their
+    # output wires, which keep the register's name where a flip-flop does not.
     set wires {}
+    set cells {}
     foreach name $::wfe_ungated {
       lappend wires w:$name %u w:*.$name %u
+      lappend cells c:$name %u [format {c:%s[[]*} $name] %u
+      lappend cells c:*.$name %u [format {c:*.%s[[]*} $name] %u
     }
-    dffunmap -ce-only {*}[lreplace $wires 1 1] {%ci1:+[Q]}
+    dffunmap -ce-only {*}[lreplace $wires 1 1] {%ci1:+[Q]} {*}$cells
   }
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
   wfe_platform_dfflibmap {*}$args
