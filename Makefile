@@ -263,6 +263,62 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	rm -f $(LANE_RESULTS)/6_*
 	$(LANE_ORFS) do-finish do-gds
 
+# Lane checks on the globally placed lane after repair_design, as CI places
+# it. LANE_CHECK_ODB names another lane database for the floorplan check.
+LANE_PLACED := $(LANE_RESULTS)/3_4_place_resized.odb
+LANE_CHECK_ODB ?= $(LANE_PLACED)
+LANE_MACROS := 6
+
+.PHONY: lane-ci-place lane-ci-check lane-ci-check-bad lane-check-exceptions \
+  lane-check-exceptions-bad lane-check-floorplan lane-check-floorplan-bad
+lane-ci-place: $(LANE_PLACED)
+
+lane-ci-check: $(LANE_PLACED)
+	WFE_ODB=$(LANE_PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) \
+	  WFE_MACRO_COUNT=$(LANE_MACROS) $(if $(findstring shift,$(CHECK_SDC)),WFE_SHIFT_MODE=1) \
+	  $(call LANE_RUN,flow/ci_checks.tcl,ci_checks_$(basename $(notdir $(CHECK_SDC))))
+
+# The lane's own ports under the top's names, a missing clock on the shift
+# side and one unclocked register group must fail the gate on both counts.
+lane-ci-check-bad: $(LANE_PLACED)
+	! WFE_ODB=$(LANE_PLACED) WFE_CHECK_SDC=$(CURDIR)/tests/cases/lane_constraints_bad.sdc \
+	  WFE_TIMING_ONLY=1 WFE_MACRO_COUNT=$(LANE_MACROS) \
+	  $(call LANE_RUN,flow/ci_checks.tcl,ci_checks_bad)
+	grep -q 'unconstrained endpoints' $(LANE_LOGS)/ci_checks_bad.log
+	grep -q "WARNING STA-0366.*in0_key" $(LANE_LOGS)/ci_checks_bad.log
+	@echo "the CI gate failed on the bad lane constraints as expected"
+
+lane-check-exceptions: $(LANE_PLACED)
+	scripts/check_exceptions.sh $(LANE_RESULTS)/1_synth.sdc $(LANE_RESULTS)/2_floorplan.sdc
+
+# The placed SDC with the scan enable's bound cut loose from its port must
+# fail on that exception alone.
+lane-check-exceptions-bad: $(LANE_PLACED)
+	mkdir -p $(WORK)/bad
+	sed -f tests/cases/exceptions_bad.sed $(LANE_RESULTS)/2_floorplan.sdc \
+	  > $(WORK)/bad/exceptions_bad.sdc
+	! scripts/check_exceptions.sh $(LANE_RESULTS)/1_synth.sdc $(WORK)/bad/exceptions_bad.sdc \
+	  > $(WORK)/bad/check_exceptions.log 2>&1
+	grep '^FAIL' $(WORK)/bad/check_exceptions.log | diff - tests/cases/exceptions_bad.expected
+	@echo "check_exceptions failed on the loosened exception as expected"
+
+lane-check-floorplan: $(LANE_CHECK_ODB)
+	WFE_ODB=$(LANE_CHECK_ODB) $(call LANE_RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+# A lane with a flipped macro, a lifted macro, a result pin on the north
+# edge, an open chain and M8 for signals must fail the check with exactly
+# these misses.
+lane-check-floorplan-bad: $(LANE_CHECK_ODB)
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/lane_floorplan_bad.odb \
+	  WFE_CHAINS=$(dir $(LANE_CHECK_ODB))scan_chains.txt \
+	  $(call LANE_RUN,tests/cases/lane_floorplan_bad.tcl,floorplan_bad)
+	! WFE_ODB=$(WORK)/bad/lane_floorplan_bad.odb \
+	  $(call LANE_RUN,scripts/check_floorplan.tcl,check_floorplan_bad) \
+	  MAX_ROUTING_LAYER=M8 > $(WORK)/bad/lane_check_floorplan.log 2>&1
+	grep '^FAIL' $(WORK)/bad/lane_check_floorplan.log \
+	  | diff - tests/cases/lane_floorplan_bad.expected
+	@echo "check_floorplan failed on the bad lane as expected"
+
 # Checks on the globally placed design after repair_design, run with the
 # flow's settings. Without the buffers that repair adds, the utilization
 # would be judged short of the design that goes on.
@@ -274,7 +330,7 @@ ci-flow:
 ci-place: $(PLACED)
 
 ci-check: $(PLACED)
-	WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) \
+	WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) WFE_MACRO_COUNT=24 \
 	  $(if $(findstring shift,$(CHECK_SDC)),WFE_SHIFT_MODE=1) \
 	  $(call RUN,flow/ci_checks.tcl,ci_checks_$(basename $(notdir $(CHECK_SDC))))
 
@@ -297,7 +353,7 @@ check-floorplan-bad: $(PLACED)
 # must fail the CI gate on both counts.
 check-ci-bad: $(PLACED)
 	! WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/tests/cases/constraints_bad.sdc \
-	  WFE_TIMING_ONLY=1 $(call RUN,flow/ci_checks.tcl,ci_checks_bad)
+	  WFE_TIMING_ONLY=1 WFE_MACRO_COUNT=24 $(call RUN,flow/ci_checks.tcl,ci_checks_bad)
 	grep -q 'unconstrained endpoints' $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	grep -q "WARNING STA-0366.*in0_keys" $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	@echo "the CI gate failed on the bad constraints as expected"

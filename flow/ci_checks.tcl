@@ -1,5 +1,6 @@
 # CI gate on the placed design: constraints, macros and supplies.
-# WFE_ODB names the database, WFE_CHECK_SDC the constraints to read.
+# WFE_ODB names the database, WFE_CHECK_SDC the constraints to read and
+# WFE_MACRO_COUNT the macros that the level holds.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -72,8 +73,8 @@ foreach inst [$block getInsts] {
   }
   lappend macros [list $name $box]
 }
-if { [llength $macros] != 24 } {
-  fail "[llength $macros] macros, expected 24"
+if { [llength $macros] != $::env(WFE_MACRO_COUNT) } {
+  fail "[llength $macros] macros, expected $::env(WFE_MACRO_COUNT)"
 }
 
 # supplies: every instance on VDD and VSS, grid and macro pins connected
