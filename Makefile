@@ -382,14 +382,18 @@ scan-sim-bad: $(SCAN_ODB)
 
 # SLVT share, pins against the pin file, and the two outlines of the late
 # change, on the placed design unless CHECK_ODB names another database.
-# check-outlines also needs CUT_ODB, the reduced-height database.
+# check-outlines also needs CUT_ODB, the reduced-height database. The SLVT
+# share counts both levels, the top's database (TOP_CHECK_ODB) with the lane's
+# (LANE_CHECK_ODB) in each slot, and a missing one fails the check.
 CHECK_ODB ?= $(PLACED)
+TOP_CHECK_ODB ?= $(CHECK_ODB)
 PIN_FILE ?= $(RESULTS)/wfe.pins
 .PHONY: check-vt check-vt-bad check-pins check-pins-bad check-outlines \
   check-outlines-bad
 
-check-vt: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) $(call RUN,scripts/check_vt.tcl,check_vt)
+check-vt:
+	WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(TOP_CHECK_ODB) \
+	  $(call RUN,scripts/check_vt.tcl,check_vt)
 
 check-pins: $(CHECK_ODB)
 	WFE_ODB=$(CHECK_ODB) WFE_PIN_FILE=$(PIN_FILE) \
@@ -400,14 +404,17 @@ check-outlines: $(CHECK_ODB)
 	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(CUT_ODB) \
 	  $(call RUN,scripts/check_pins.tcl,check_outlines)
 
-# Logic cells swapped to SLVT until 35% of them are SLVT must fail the check.
-check-vt-bad: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/vt_bad.odb \
-	  $(call RUN,tests/cases/vt_bad.tcl,vt_bad)
-	! WFE_ODB=$(WORK)/bad/vt_bad.odb \
+# The lane's logic cells swapped to SLVT until 35% of them are SLVT must fail
+# the check of both levels. The share follows the top's own cells and is not
+# compared.
+check-vt-bad:
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/vt_bad.odb \
+	  $(call LANE_RUN,tests/cases/vt_bad.tcl,vt_bad)
+	! WFE_LANE_ODB=$(WORK)/bad/vt_bad.odb WFE_TOP_ODB=$(TOP_CHECK_ODB) \
 	  $(call RUN,scripts/check_vt.tcl,check_vt_bad) > $(WORK)/bad/check_vt.log 2>&1
-	grep -E '^(FAIL |  )' $(WORK)/bad/check_vt.log | diff - tests/cases/vt_bad.expected
-	@echo "check_vt failed on the bad design as expected"
+	grep -E '^(FAIL |  )' $(WORK)/bad/check_vt.log \
+	  | sed -E 's/share [0-9.]+%/share N%/' | diff - tests/cases/vt_bad.expected
+	@echo "check_vt failed on the bad lane as expected"
 
 # A result pin moved by a track and two input bits swapped, in the database
 # against the good pin file and then in both. The misses are compared without

@@ -57,32 +57,52 @@ $(VIEWS)/wfe_%.lib $(VIEWS)/wfe_%.spef: $(FINAL_ODB) $(VIEWS)/wfe_model.sdc \
 
 $(VIEWS)/wfe_fast.lib: | $(VIEWS)/wfe_slow.lib
 
-# Cells and macros over the core against the specification's limit, on the
-# placed design unless CHECK_ODB names another database
-.PHONY: check-utilization check-utilization-bad
-check-utilization: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) $(call RUN,scripts/check_utilization.tcl,check_utilization) NUM_CORES=$(VIEW_THREADS)
+# Cells and macros of both levels over the block's core against the
+# specification's limit, the top's database (TOP_CHECK_ODB) with the lane's
+# (LANE_CHECK_ODB) in each slot. UTILIZATION_STAGE=freeze also holds placed
+# databases of the base outline to 50%.
+UTILIZATION_STAGE ?=
+.PHONY: check-utilization check-utilization-bad top-standin
+check-utilization:
+	WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(TOP_CHECK_ODB) \
+	  WFE_UTILIZATION_STAGE=$(UTILIZATION_STAGE) \
+	  $(call RUN,scripts/check_utilization.tcl,check_utilization) NUM_CORES=$(VIEW_THREADS)
 
-# The core's north edge lowered by a fifth of its height, a database that is
-# missing and a file that is no database must each fail the check. The
-# figure of the first follows the design and is not compared.
-check-utilization-bad: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/utilization_bad.odb \
+# The top's core north edge lowered by a fifth of its height, a top database
+# that is missing and a lane file that is no database must each fail the
+# check. The figure of the first follows the design and is not compared.
+check-utilization-bad:
+	WFE_ODB=$(TOP_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/utilization_bad.odb \
 	  $(call RUN,tests/cases/utilization_bad.tcl,utilization_bad) NUM_CORES=$(VIEW_THREADS)
 	rm -f $(WORK)/bad/utilization_missing.odb
-	! WFE_ODB=$(WORK)/bad/utilization_bad.odb \
+	! WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(WORK)/bad/utilization_bad.odb \
 	  $(call RUN,scripts/check_utilization.tcl,check_utilization_bad) NUM_CORES=$(VIEW_THREADS) \
 	  > $(WORK)/bad/check_utilization.log 2>&1
-	! WFE_ODB=$(WORK)/bad/utilization_missing.odb \
+	! WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(WORK)/bad/utilization_missing.odb \
 	  $(call RUN,scripts/check_utilization.tcl,check_utilization_missing) NUM_CORES=$(VIEW_THREADS) \
 	  >> $(WORK)/bad/check_utilization.log 2>&1
-	! WFE_ODB=$(CURDIR)/tests/cases/utilization_bad.tcl \
+	! WFE_LANE_ODB=$(CURDIR)/tests/cases/utilization_bad.tcl WFE_TOP_ODB=$(TOP_CHECK_ODB) \
 	  $(call RUN,scripts/check_utilization.tcl,check_utilization_unread) NUM_CORES=$(VIEW_THREADS) \
 	  >> $(WORK)/bad/check_utilization.log 2>&1
 	grep '^FAIL' $(WORK)/bad/check_utilization.log \
 	  | sed -E 's/^FAIL utilization [0-9.]+%/FAIL utilization N%/' \
 	  | diff - tests/cases/utilization_bad.expected
 	@echo "check_utilization failed on the bad cases as expected"
+
+# Until the top's flow writes a layout, the checks of both levels can take a
+# stand-in: the top's netlist with an abstract of LANE_CHECK_ODB in each lane
+# slot (TOP_CHECK_ODB=$(TOP_STANDIN)).
+STANDIN := $(WORK)/standin
+TOP_STANDIN := $(STANDIN)/wfe.odb
+top-standin: $(TOP_NETLIST)
+	mkdir -p $(STANDIN)
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_VIEWS=$(STANDIN) \
+	  $(call LANE_RUN,scripts/write_abstract.tcl,standin_abstract) NUM_CORES=$(VIEW_THREADS)
+	perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' $(TOP_NETLIST) \
+	  > $(STANDIN)/wfe_top.v
+	WFE_TOP_NETLIST=$(STANDIN)/wfe_top.v WFE_LANE_LEF=$(STANDIN)/wfe_lane.lef \
+	  WFE_STANDIN_ODB=$(TOP_STANDIN) $(call RUN,tests/cases/top_standin.tcl,top_standin) \
+	  NUM_CORES=$(VIEW_THREADS)
 
 # Lane views for the top: abstract, netlists, GDS and a timing model for each
 # corner, written from the lane's final database

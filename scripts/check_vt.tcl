@@ -1,22 +1,35 @@
-# SLVT share of the standard cells against the specification's limit of 32%.
-# Run through the flow (make check-vt) with WFE_ODB naming the database.
+# SLVT share of the standard cells of both levels against the specification's
+# limit of 32%. Run through the flow (make check-vt) with WFE_LANE_ODB naming
+# the lane's layout and WFE_TOP_ODB the top's, whose four lanes count as four
+# copies of the lane's cells.
 
 set slvt_limit 32.0
+set lanes_expected 4
 
-if { ![info exists ::env(WFE_ODB)] } {
-  puts "FAIL SLVT share: WFE_ODB names no database"
+proc fail { message } {
+  puts "FAIL SLVT share: $message"
   exit 1
 }
-if { [catch { read_db $::env(WFE_ODB) } message] } {
-  puts "FAIL SLVT share: $::env(WFE_ODB) not read ($message)"
-  exit 1
+
+# Each level goes into a database of its own, so both stay open.
+proc open_level { variable } {
+  if { ![info exists ::env($variable)] || $::env($variable) eq "" } {
+    fail "$variable names no database"
+  }
+  set odb $::env($variable)
+  if { ![file isfile $odb] } {
+    fail "no database [file tail $odb]"
+  }
+  set db [odb::dbDatabase_create]
+  if { [catch { odb::read_db $db $odb } message] } {
+    fail "[file tail $odb] not read ($message)"
+  }
+  set chip [$db getChip]
+  if { $chip == "NULL" || [$chip getBlock] == "NULL" } {
+    fail "[file tail $odb] holds no block"
+  }
+  return [$chip getBlock]
 }
-set block [ord::get_db_block]
-if { $block == "NULL" } {
-  puts "FAIL SLVT share: $::env(WFE_ODB) holds no block"
-  exit 1
-}
-set dbu [$block getDbUnitsPerMicron]
 
 # Taps, fill and decap hold no logic, so they are counted apart and left out
 # of the judged share. Mostly at LVT or RVT, they would dilute it.
@@ -25,7 +38,7 @@ set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL
   ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
 set logic_types {CORE CORE_TIEHIGH CORE_TIELOW}
 
-# count and area by class and Vt
+# count and area by class and Vt, the lane's four times
 set problems {}
 set counts [dict create]
 set areas [dict create]
@@ -35,27 +48,47 @@ foreach class {logic physical} {
     dict set areas $class $vt 0.0
   }
 }
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set type [$master getType]
-  if { $type eq "BLOCK" || [string match "BLOCK_*" $type] } {
-    continue
+set lane_block [open_level WFE_LANE_ODB]
+set top_block [open_level WFE_TOP_ODB]
+if { [$lane_block getName] ne "wfe_lane" } {
+  fail "[file tail $::env(WFE_LANE_ODB)] holds [$lane_block getName], not wfe_lane"
+}
+if { [$top_block getName] ne "wfe" } {
+  fail "[file tail $::env(WFE_TOP_ODB)] holds [$top_block getName], not wfe"
+}
+set lanes 0
+foreach inst [$top_block getInsts] {
+  if { [[$inst getMaster] getName] eq "wfe_lane" } {
+    incr lanes
   }
-  if { $type in $logic_types } {
-    set class logic
-  } elseif { $type in $physical_types } {
-    set class physical
-  } else {
-    lappend problems "[$inst getName]: master [$master getName] of class $type"
-    continue
+}
+if { $lanes != $lanes_expected } {
+  fail "$lanes lanes in the top, expected $lanes_expected"
+}
+foreach block [list $lane_block $top_block] copies [list $lanes 1] {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if { $type eq "BLOCK" || [string match "BLOCK_*" $type] } {
+      continue
+    }
+    if { $type in $logic_types } {
+      set class logic
+    } elseif { $type in $physical_types } {
+      set class physical
+    } else {
+      lappend problems "[$inst getName]: master [$master getName] of class $type"
+      continue
+    }
+    if { ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
+      lappend problems "[$inst getName]: master [$master getName] has no Vt suffix"
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict set counts $class $vt [expr {[dict get $counts $class $vt] + $copies}]
+    dict set areas $class $vt [expr {[dict get $areas $class $vt] + $copies * $area}]
   }
-  if { ![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] } {
-    lappend problems "[$inst getName]: master [$master getName] has no Vt suffix"
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  dict set counts $class $vt [expr {[dict get $counts $class $vt] + 1}]
-  dict set areas $class $vt [expr {[dict get $areas $class $vt] + $area}]
 }
 
 proc total { table class } {
@@ -70,6 +103,7 @@ proc percent { part whole } {
 set logic_count [total $counts logic]
 set physical_count [total $counts physical]
 set logic_area [total $areas logic]
+puts "standard cells of [file tail $::env(WFE_TOP_ODB)] and $lanes times [file tail $::env(WFE_LANE_ODB)]"
 puts [format "%-28s %9s %9s %9s %9s" "standard cells" LVT RVT SLVT all]
 foreach class {logic physical} label {"logic cells, by count" "taps, fill, decap, by count"} {
   puts [format "%-28s %9d %9d %9d %9d" $label [dict get $counts $class L] \
@@ -88,7 +122,7 @@ puts [format "SLVT share %.2f%% of the logic cell area" $slvt_share_area]
 
 # verdict
 if { $logic_count == 0 } {
-  lappend problems "no logic cells in $::env(WFE_ODB)"
+  lappend problems "no logic cells in either level"
 }
 if { $slvt_share > $slvt_limit } {
   lappend problems [format "SLVT share %.2f%% by count is above the limit of %.0f%%" \

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# CI flow: synthesis to global placement, then the gates on the placed design
+# CI flow: the lane through global placement with its gates, and the top's netlist
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # structure gates only, so the quick global placement serves
 export PLACE_MODE=fast
 
-logs=build/flow/logs/asap7/wfe/base
-placed=build/flow/results/asap7/wfe/base/3_4_place_resized.odb
+lane_logs=build/flow/logs/asap7/wfe_lane/base
+lane_results=build/flow/results/asap7/wfe_lane/base
+lane_placed=$lane_results/3_4_place_resized.odb
+top_netlist=build/flow/results/asap7/wfe/top/1_2_yosys.v
 failures=()
 
 stage() {
@@ -20,20 +22,33 @@ fail() {
   failures+=("$1")
 }
 
-stage "synthesis to global placement and repair_design"
-if ! make ci-place; then
-  echo "ci_flow: FAIL the flow stopped before global placement"
+# The top's netlist takes seconds, so it is made first and its early run
+# goes on beside the lane's placement.
+stage "top netlist"
+if make "$PWD/$top_netlist"; then
+  stage "signoff --early of wfe on its netlist (in the background)"
+  ( signoff run signoff/wfe.toml --early "$top_netlist" -j 2 > build/ci/top_early.log 2>&1
+    echo $? > build/ci/top_early.rc ) &
+  top_early=$!
+else
+  fail "top netlist not built"
+  top_early=""
+fi
+
+stage "lane synthesis to global placement and repair_design"
+if ! make lane-ci-place; then
+  echo "ci_flow: FAIL the lane's flow stopped before global placement"
   exit 1
 fi
 
 # Constraints as the flow reads them: check_setup clean and every get_* matching.
-for sdc in flow/constraints/func.sdc flow/constraints/shift.sdc; do
+for sdc in flow/constraints/lane_func.sdc flow/constraints/lane_shift.sdc; do
   stage "constraints $sdc"
   name=$(basename "$sdc" .sdc)
-  if ! make ci-check CHECK_SDC="$sdc"; then
-    fail "placed design with $sdc (see $logs/ci_checks_$name.log)"
+  if ! make lane-ci-check CHECK_SDC="$sdc"; then
+    fail "placed lane with $sdc (see $lane_logs/ci_checks_$name.log)"
   fi
-  log="$logs/ci_checks_$name.log"
+  log="$lane_logs/ci_checks_$name.log"
   if [ ! -f "$log" ] || ! grep -q '^== read_sdc done' "$log"; then
     fail "$sdc was not read"
     continue
@@ -46,33 +61,36 @@ for sdc in flow/constraints/func.sdc flow/constraints/shift.sdc; do
   fi
 done
 
-# The timing exceptions must reach placement as synthesis wrote them. An
-# exception that loses an end to a rebuilt instance covers every path from the
-# other end, and the tools say nothing.
-stage "exceptions carried through"
-exceptions() {
-  awk '/^set_(max_delay|min_delay|false_path|multicycle_path)/ {keep = 1}
-       keep {print} keep && !/\\$/ {keep = 0}' "$1"
-}
-results=build/flow/results/asap7/wfe/base
-if [ ! -f "$results/1_synth.sdc" ] || [ ! -f "$results/2_floorplan.sdc" ]; then
-  fail "flow SDC files missing"
-elif ! diff <(exceptions "$results/1_synth.sdc") \
-    <(exceptions "$results/2_floorplan.sdc") > /dev/null; then
-  diff <(exceptions "$results/1_synth.sdc") <(exceptions "$results/2_floorplan.sdc") | head -20
+stage "exceptions carried from synthesis to placement"
+if ! make lane-check-exceptions; then
   fail "timing exceptions changed between synthesis and placement"
 fi
 
-if [ -f signoff/wfe.toml ]; then
-  stage "signoff --early"
-  if ! signoff run signoff/wfe.toml --early "$placed" -j 4; then
-    fail "signoff run --early"
-  fi
+stage "signoff --early of wfe_lane on its placed database"
+if ! signoff run signoff/wfe_lane.toml --early "$lane_placed" -j 2; then
+  fail "signoff run --early, wfe_lane"
 fi
 
-stage "floorplan and scan targets"
-if ! make check-floorplan; then
-  fail "check_floorplan (see $logs/check_floorplan.log)"
+stage "floorplan and scan targets of the lane"
+if ! make lane-check-floorplan; then
+  fail "check_floorplan of the lane (see $lane_logs/check_floorplan.log)"
+fi
+
+# Each gate must also fail on its planted fault.
+for target in lane-ci-check-bad lane-check-exceptions-bad lane-check-floorplan-bad; do
+  stage "$target"
+  if ! make "$target"; then
+    fail "$target: the gate did not fail as expected"
+  fi
+done
+
+if [ -n "$top_early" ]; then
+  stage "waiting for the early run of wfe"
+  wait "$top_early" || true
+  cat build/ci/top_early.log
+  if [ "$(cat build/ci/top_early.rc 2>/dev/null || echo 1)" != 0 ]; then
+    fail "signoff run --early, wfe"
+  fi
 fi
 
 stage "done"

@@ -1,5 +1,5 @@
-# Placed design with LVT and RVT logic cells swapped to their SLVT twins until
-# 35% of the logic cells are SLVT, for scripts/check_vt.tcl to fail on
+# Placed lane with LVT and RVT logic cells swapped to their SLVT twins until
+# 35% of its logic cells are SLVT, for scripts/check_vt.tcl to fail on
 
 set target_share 0.35
 
