@@ -6,6 +6,11 @@ cd "$(dirname "$0")/.."
 # structure gates only, so the quick global placement serves
 export PLACE_MODE=fast
 
+# Four threads a tool, because the bench and the mutants run beside the flow.
+flow() {
+  make NUM_CORES=4 "$@"
+}
+
 lane_logs=build/flow/logs/asap7/wfe_lane/base
 lane_results=build/flow/results/asap7/wfe_lane/base
 lane_placed=$lane_results/3_4_place_resized.odb
@@ -25,7 +30,7 @@ fail() {
 # The top's netlist takes seconds, so it is made first and its early run
 # goes on beside the lane's placement.
 stage "top netlist"
-if make "$PWD/$top_netlist"; then
+if flow "$PWD/$top_netlist"; then
   stage "signoff --early of wfe on its netlist (in the background)"
   ( signoff run signoff/wfe.toml --early "$top_netlist" -j 2 > build/ci/top_early.log 2>&1
     echo $? > build/ci/top_early.rc ) &
@@ -36,7 +41,7 @@ else
 fi
 
 stage "lane synthesis to global placement and repair_design"
-if ! make lane-ci-place; then
+if ! flow lane-ci-place; then
   echo "ci_flow: FAIL the lane's flow stopped before global placement"
   exit 1
 fi
@@ -45,7 +50,7 @@ fi
 for sdc in flow/constraints/lane_func.sdc flow/constraints/lane_shift.sdc; do
   stage "constraints $sdc"
   name=$(basename "$sdc" .sdc)
-  if ! make lane-ci-check CHECK_SDC="$sdc"; then
+  if ! flow lane-ci-check CHECK_SDC="$sdc"; then
     fail "placed lane with $sdc (see $lane_logs/ci_checks_$name.log)"
   fi
   log="$lane_logs/ci_checks_$name.log"
@@ -62,7 +67,7 @@ for sdc in flow/constraints/lane_func.sdc flow/constraints/lane_shift.sdc; do
 done
 
 stage "exceptions carried from synthesis to placement"
-if ! make lane-check-exceptions; then
+if ! flow lane-check-exceptions; then
   fail "timing exceptions changed between synthesis and placement"
 fi
 
@@ -72,14 +77,14 @@ if ! signoff run signoff/wfe_lane.toml --early "$lane_placed" -j 2; then
 fi
 
 stage "floorplan and scan targets of the lane"
-if ! make lane-check-floorplan; then
+if ! flow lane-check-floorplan; then
   fail "check_floorplan of the lane (see $lane_logs/check_floorplan.log)"
 fi
 
 # Each gate must also fail on its planted fault.
 for target in lane-ci-check-bad lane-check-exceptions-bad lane-check-floorplan-bad; do
   stage "$target"
-  if ! make "$target"; then
+  if ! flow "$target"; then
     fail "$target: the gate did not fail as expected"
   fi
 done
