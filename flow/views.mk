@@ -152,3 +152,44 @@ $(LANE_VIEWS)/wfe_lane_%.lib $(LANE_VIEWS)/wfe_lane_%.spef: $(LANE_FINAL_ODB) \
 	test -s $(LANE_VIEWS)/wfe_lane_$*.lib && test -s $(LANE_VIEWS)/wfe_lane_$*.spef
 
 $(LANE_VIEWS)/wfe_lane_fast.lib: | $(LANE_VIEWS)/wfe_lane_slow.lib
+
+# Flat timing across both levels from each level's sign-off output: both
+# netlists, the top's parasitics and the lane's read at each lane instance,
+# both modes at the slow and the fast corner. The FLAT_* variables can name
+# other files, such as those of flat-timing-inputs.
+TOP_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/wfe
+LANE_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/wfe_lane
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+FLAT_LANE_NETLIST ?= $(LANE_SIGNOFF_OUT)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(TOP_SIGNOFF_OUT)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_SIGNOFF_OUT)/parasitics/FF.spef
+FLAT_LANE_SPEF_slow ?= $(LANE_SIGNOFF_OUT)/parasitics/SS.spef
+FLAT_LANE_SPEF_fast ?= $(LANE_SIGNOFF_OUT)/parasitics/FF.spef
+FLAT_SDC_func := $(CURDIR)/flow/constraints/func.sdc
+FLAT_SDC_shift := $(CURDIR)/flow/constraints/shift.sdc
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing flat-timing-inputs $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# The functional mode holds the scan controls at 0, as sign-off reads it.
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	WFE_MODE=$(word 1,$(subst -, ,$*)) WFE_CORNER=$(word 2,$(subst -, ,$*)) \
+	  WFE_SDC=$(FLAT_SDC_$(word 1,$(subst -, ,$*))) \
+	  WFE_TOP_NETLIST=$(FLAT_TOP_NETLIST) WFE_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  WFE_TOP_SPEF=$(FLAT_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
+	  WFE_LANE_SPEF=$(FLAT_LANE_SPEF_$(word 2,$(subst -, ,$*))) \
+	  $(call RUN,scripts/flat_timing.tcl,flat_timing_$*) NUM_CORES=$(VIEW_THREADS) \
+	  WFE_SCAN_FREE=$(if $(filter func-%,$*),0,1)
+
+# Netlists and placement-estimated parasitics of the CI-placed lane and the
+# top's stand-in, to try the flat run before the levels are routed
+flat-timing-inputs: top-standin
+	for corner in $(VIEW_CORNERS); do \
+	  WFE_ODB=$(LANE_CHECK_ODB) WFE_CORNER=$$corner WFE_OUT=$(STANDIN) \
+	    $(call LANE_RUN,tests/cases/flat_timing_inputs.tcl,flat_timing_inputs_$$corner) \
+	    NUM_CORES=$(VIEW_THREADS) || exit 1; \
+	  WFE_ODB=$(TOP_STANDIN) WFE_CORNER=$$corner WFE_OUT=$(STANDIN) \
+	    $(call RUN,tests/cases/flat_timing_inputs.tcl,flat_timing_inputs_$$corner) \
+	    NUM_CORES=$(VIEW_THREADS) || exit 1; \
+	done
