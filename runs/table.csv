@@ -54,3 +54,4 @@ size-4,5d6f5b7,5d6f5b7,synthesis (whole design; sign-off size),,,,,,145865 logic
 place-20,5d6f5b7,57b5bb6 (outline 764.1 x 152.82),detailed placement with setup repair,-73.9 in the stage report (SS; placement parasitics); -67.7 at the repair's end; -196.4 before,-82.6 after repair (stage report); -252.0 before,not run,,not run,172811 logic cells placed (check_vt),27733 (check_floorplan),50.5 (check_floorplan),size_4.rst
 place-21,53cc1c2,53cc1c2 (outline 764.1 x 152.82),detailed placement with setup repair,-4.7 in the stage report (SS; placement parasitics; 45 endpoints); +0.1 at the repair's end; -85.5 before,-0.11 after repair (stage report); -4.5 before,not run,,not run,170609 logic cells placed (check_vt); 149601 synthesised (sign-off size),27632 (check_floorplan),50.4 (check_floorplan),size_4.rst
 cts-6,53cc1c2,a50c83d (flow of 53cc1c2),clock tree without repair (placement of place-21),-214.8 before repair (placement parasitics),-128.1,-134.9 (SS) before repair,,not run,,,,cts_6.rst
+ci-lane-1,94486de,8af0ac7 (lane slot 181.224 x 140.4),lane global placement without timing and repair_design,not run,not run,not run,,not run,43264 standard cells with taps (check_utilization),6787 (check_floorplan),56.1 of the lane core (check_floorplan),ci_lane_1.rst
