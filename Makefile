@@ -271,6 +271,62 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	rm -f $(LANE_RESULTS)/6_*
 	$(LANE_ORFS) do-finish do-gds
 
+# Lane checks on the globally placed lane after repair_design, as CI places
+# it. LANE_CHECK_ODB names another lane database for the floorplan check.
+LANE_PLACED := $(LANE_RESULTS)/3_4_place_resized.odb
+LANE_CHECK_ODB ?= $(LANE_PLACED)
+LANE_MACROS := 6
+
+.PHONY: lane-ci-place lane-ci-check lane-ci-check-bad lane-check-exceptions \
+  lane-check-exceptions-bad lane-check-floorplan lane-check-floorplan-bad
+lane-ci-place: $(LANE_PLACED)
+
+lane-ci-check: $(LANE_PLACED)
+	WFE_ODB=$(LANE_PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) \
+	  WFE_MACRO_COUNT=$(LANE_MACROS) $(if $(findstring shift,$(CHECK_SDC)),WFE_SHIFT_MODE=1) \
+	  $(call LANE_RUN,flow/ci_checks.tcl,ci_checks_$(basename $(notdir $(CHECK_SDC))))
+
+# The lane's own ports under the top's names, a missing clock on the shift
+# side and one unclocked register group must fail the gate on both counts.
+lane-ci-check-bad: $(LANE_PLACED)
+	! WFE_ODB=$(LANE_PLACED) WFE_CHECK_SDC=$(CURDIR)/tests/cases/lane_constraints_bad.sdc \
+	  WFE_TIMING_ONLY=1 WFE_MACRO_COUNT=$(LANE_MACROS) \
+	  $(call LANE_RUN,flow/ci_checks.tcl,ci_checks_bad)
+	grep -q 'unconstrained endpoints' $(LANE_LOGS)/ci_checks_bad.log
+	grep -q "WARNING STA-0366.*in0_key" $(LANE_LOGS)/ci_checks_bad.log
+	@echo "the CI gate failed on the bad lane constraints as expected"
+
+lane-check-exceptions: $(LANE_PLACED)
+	scripts/check_exceptions.sh $(LANE_RESULTS)/1_synth.sdc $(LANE_RESULTS)/2_floorplan.sdc
+
+# The placed SDC with the scan enable's bound cut loose from its port must
+# fail on that exception alone.
+lane-check-exceptions-bad: $(LANE_PLACED)
+	mkdir -p $(WORK)/bad
+	sed -f tests/cases/exceptions_bad.sed $(LANE_RESULTS)/2_floorplan.sdc \
+	  > $(WORK)/bad/exceptions_bad.sdc
+	! scripts/check_exceptions.sh $(LANE_RESULTS)/1_synth.sdc $(WORK)/bad/exceptions_bad.sdc \
+	  > $(WORK)/bad/check_exceptions.log 2>&1
+	grep '^FAIL' $(WORK)/bad/check_exceptions.log | diff - tests/cases/exceptions_bad.expected
+	@echo "check_exceptions failed on the loosened exception as expected"
+
+lane-check-floorplan: $(LANE_CHECK_ODB)
+	WFE_ODB=$(LANE_CHECK_ODB) $(call LANE_RUN,scripts/check_floorplan.tcl,check_floorplan)
+
+# A lane with a flipped macro, a lifted macro, a result pin on the north
+# edge, an open chain and M8 for signals must fail the check with exactly
+# these misses.
+lane-check-floorplan-bad: $(LANE_CHECK_ODB)
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/lane_floorplan_bad.odb \
+	  WFE_CHAINS=$(dir $(LANE_CHECK_ODB))scan_chains.txt \
+	  $(call LANE_RUN,tests/cases/lane_floorplan_bad.tcl,floorplan_bad)
+	! WFE_ODB=$(WORK)/bad/lane_floorplan_bad.odb \
+	  $(call LANE_RUN,scripts/check_floorplan.tcl,check_floorplan_bad) \
+	  MAX_ROUTING_LAYER=M8 > $(WORK)/bad/lane_check_floorplan.log 2>&1
+	grep '^FAIL' $(WORK)/bad/lane_check_floorplan.log \
+	  | diff - tests/cases/lane_floorplan_bad.expected
+	@echo "check_floorplan failed on the bad lane as expected"
+
 # Checks on the globally placed design after repair_design, run with the
 # flow's settings. Without the buffers that repair adds, the utilization
 # would be judged short of the design that goes on.
@@ -282,7 +338,7 @@ ci-flow:
 ci-place: $(PLACED)
 
 ci-check: $(PLACED)
-	WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) \
+	WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/$(CHECK_SDC) WFE_MACRO_COUNT=24 \
 	  $(if $(findstring shift,$(CHECK_SDC)),WFE_SHIFT_MODE=1) \
 	  $(call RUN,flow/ci_checks.tcl,ci_checks_$(basename $(notdir $(CHECK_SDC))))
 
@@ -305,7 +361,7 @@ check-floorplan-bad: $(PLACED)
 # must fail the CI gate on both counts.
 check-ci-bad: $(PLACED)
 	! WFE_ODB=$(PLACED) WFE_CHECK_SDC=$(CURDIR)/tests/cases/constraints_bad.sdc \
-	  WFE_TIMING_ONLY=1 $(call RUN,flow/ci_checks.tcl,ci_checks_bad)
+	  WFE_TIMING_ONLY=1 WFE_MACRO_COUNT=24 $(call RUN,flow/ci_checks.tcl,ci_checks_bad)
 	grep -q 'unconstrained endpoints' $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	grep -q "WARNING STA-0366.*in0_keys" $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	@echo "the CI gate failed on the bad constraints as expected"
@@ -334,14 +390,18 @@ scan-sim-bad: $(SCAN_ODB)
 
 # SLVT share, pins against the pin file, and the two outlines of the late
 # change, on the placed design unless CHECK_ODB names another database.
-# check-outlines also needs CUT_ODB, the reduced-height database.
+# check-outlines also needs CUT_ODB, the reduced-height database. The SLVT
+# share counts both levels, the top's database (TOP_CHECK_ODB) with the lane's
+# (LANE_CHECK_ODB) in each slot, and a missing one fails the check.
 CHECK_ODB ?= $(PLACED)
+TOP_CHECK_ODB ?= $(CHECK_ODB)
 PIN_FILE ?= $(RESULTS)/wfe.pins
 .PHONY: check-vt check-vt-bad check-pins check-pins-bad check-outlines \
   check-outlines-bad
 
-check-vt: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) $(call RUN,scripts/check_vt.tcl,check_vt)
+check-vt:
+	WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(TOP_CHECK_ODB) \
+	  $(call RUN,scripts/check_vt.tcl,check_vt)
 
 check-pins: $(CHECK_ODB)
 	WFE_ODB=$(CHECK_ODB) WFE_PIN_FILE=$(PIN_FILE) \
@@ -352,14 +412,17 @@ check-outlines: $(CHECK_ODB)
 	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(CUT_ODB) \
 	  $(call RUN,scripts/check_pins.tcl,check_outlines)
 
-# Logic cells swapped to SLVT until 35% of them are SLVT must fail the check.
-check-vt-bad: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/vt_bad.odb \
-	  $(call RUN,tests/cases/vt_bad.tcl,vt_bad)
-	! WFE_ODB=$(WORK)/bad/vt_bad.odb \
+# The lane's logic cells swapped to SLVT until 35% of them are SLVT must fail
+# the check of both levels. The share follows the top's own cells and is not
+# compared.
+check-vt-bad:
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/vt_bad.odb \
+	  $(call LANE_RUN,tests/cases/vt_bad.tcl,vt_bad)
+	! WFE_LANE_ODB=$(WORK)/bad/vt_bad.odb WFE_TOP_ODB=$(TOP_CHECK_ODB) \
 	  $(call RUN,scripts/check_vt.tcl,check_vt_bad) > $(WORK)/bad/check_vt.log 2>&1
-	grep -E '^(FAIL |  )' $(WORK)/bad/check_vt.log | diff - tests/cases/vt_bad.expected
-	@echo "check_vt failed on the bad design as expected"
+	grep -E '^(FAIL |  )' $(WORK)/bad/check_vt.log \
+	  | sed -E 's/share [0-9.]+%/share N%/' | diff - tests/cases/vt_bad.expected
+	@echo "check_vt failed on the bad lane as expected"
 
 # A result pin moved by a track and two input bits swapped, in the database
 # against the good pin file and then in both. The misses are compared without

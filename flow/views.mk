@@ -57,32 +57,52 @@ $(VIEWS)/wfe_%.lib $(VIEWS)/wfe_%.spef: $(FINAL_ODB) $(VIEWS)/wfe_model.sdc \
 
 $(VIEWS)/wfe_fast.lib: | $(VIEWS)/wfe_slow.lib
 
-# Cells and macros over the core against the specification's limit, on the
-# placed design unless CHECK_ODB names another database
-.PHONY: check-utilization check-utilization-bad
-check-utilization: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) $(call RUN,scripts/check_utilization.tcl,check_utilization) NUM_CORES=$(VIEW_THREADS)
+# Cells and macros of both levels over the block's core against the
+# specification's limit, the top's database (TOP_CHECK_ODB) with the lane's
+# (LANE_CHECK_ODB) in each slot. UTILIZATION_STAGE=freeze also holds placed
+# databases of the base outline to 50%.
+UTILIZATION_STAGE ?=
+.PHONY: check-utilization check-utilization-bad top-standin
+check-utilization:
+	WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(TOP_CHECK_ODB) \
+	  WFE_UTILIZATION_STAGE=$(UTILIZATION_STAGE) \
+	  $(call RUN,scripts/check_utilization.tcl,check_utilization) NUM_CORES=$(VIEW_THREADS)
 
-# The core's north edge lowered by a fifth of its height, a database that is
-# missing and a file that is no database must each fail the check. The
-# figure of the first follows the design and is not compared.
-check-utilization-bad: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/utilization_bad.odb \
+# The top's core north edge lowered by a fifth of its height, a top database
+# that is missing and a lane file that is no database must each fail the
+# check. The figure of the first follows the design and is not compared.
+check-utilization-bad:
+	WFE_ODB=$(TOP_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/utilization_bad.odb \
 	  $(call RUN,tests/cases/utilization_bad.tcl,utilization_bad) NUM_CORES=$(VIEW_THREADS)
 	rm -f $(WORK)/bad/utilization_missing.odb
-	! WFE_ODB=$(WORK)/bad/utilization_bad.odb \
+	! WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(WORK)/bad/utilization_bad.odb \
 	  $(call RUN,scripts/check_utilization.tcl,check_utilization_bad) NUM_CORES=$(VIEW_THREADS) \
 	  > $(WORK)/bad/check_utilization.log 2>&1
-	! WFE_ODB=$(WORK)/bad/utilization_missing.odb \
+	! WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(WORK)/bad/utilization_missing.odb \
 	  $(call RUN,scripts/check_utilization.tcl,check_utilization_missing) NUM_CORES=$(VIEW_THREADS) \
 	  >> $(WORK)/bad/check_utilization.log 2>&1
-	! WFE_ODB=$(CURDIR)/tests/cases/utilization_bad.tcl \
+	! WFE_LANE_ODB=$(CURDIR)/tests/cases/utilization_bad.tcl WFE_TOP_ODB=$(TOP_CHECK_ODB) \
 	  $(call RUN,scripts/check_utilization.tcl,check_utilization_unread) NUM_CORES=$(VIEW_THREADS) \
 	  >> $(WORK)/bad/check_utilization.log 2>&1
 	grep '^FAIL' $(WORK)/bad/check_utilization.log \
 	  | sed -E 's/^FAIL utilization [0-9.]+%/FAIL utilization N%/' \
 	  | diff - tests/cases/utilization_bad.expected
 	@echo "check_utilization failed on the bad cases as expected"
+
+# Until the top's flow writes a layout, the checks of both levels can take a
+# stand-in: the top's netlist with an abstract of LANE_CHECK_ODB in each lane
+# slot (TOP_CHECK_ODB=$(TOP_STANDIN)).
+STANDIN := $(WORK)/standin
+TOP_STANDIN := $(STANDIN)/wfe.odb
+top-standin: $(TOP_NETLIST)
+	mkdir -p $(STANDIN)
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_VIEWS=$(STANDIN) \
+	  $(call LANE_RUN,scripts/write_abstract.tcl,standin_abstract) NUM_CORES=$(VIEW_THREADS)
+	perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' $(TOP_NETLIST) \
+	  > $(STANDIN)/wfe_top.v
+	WFE_TOP_NETLIST=$(STANDIN)/wfe_top.v WFE_LANE_LEF=$(STANDIN)/wfe_lane.lef \
+	  WFE_STANDIN_ODB=$(TOP_STANDIN) $(call RUN,tests/cases/top_standin.tcl,top_standin) \
+	  NUM_CORES=$(VIEW_THREADS)
 
 # Lane views for the top: abstract, netlists, GDS and a timing model for each
 # corner, written from the lane's final database
@@ -132,3 +152,44 @@ $(LANE_VIEWS)/wfe_lane_%.lib $(LANE_VIEWS)/wfe_lane_%.spef: $(LANE_FINAL_ODB) \
 	test -s $(LANE_VIEWS)/wfe_lane_$*.lib && test -s $(LANE_VIEWS)/wfe_lane_$*.spef
 
 $(LANE_VIEWS)/wfe_lane_fast.lib: | $(LANE_VIEWS)/wfe_lane_slow.lib
+
+# Flat timing across both levels from each level's sign-off output: both
+# netlists, the top's parasitics and the lane's read at each lane instance,
+# both modes at the slow and the fast corner. The FLAT_* variables can name
+# other files, such as those of flat-timing-inputs.
+TOP_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/wfe
+LANE_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/wfe_lane
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_OUT)/layout/final.v
+FLAT_LANE_NETLIST ?= $(LANE_SIGNOFF_OUT)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(TOP_SIGNOFF_OUT)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_SIGNOFF_OUT)/parasitics/FF.spef
+FLAT_LANE_SPEF_slow ?= $(LANE_SIGNOFF_OUT)/parasitics/SS.spef
+FLAT_LANE_SPEF_fast ?= $(LANE_SIGNOFF_OUT)/parasitics/FF.spef
+FLAT_SDC_func := $(CURDIR)/flow/constraints/func.sdc
+FLAT_SDC_shift := $(CURDIR)/flow/constraints/shift.sdc
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing flat-timing-inputs $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+# The functional mode holds the scan controls at 0, as sign-off reads it.
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	WFE_MODE=$(word 1,$(subst -, ,$*)) WFE_CORNER=$(word 2,$(subst -, ,$*)) \
+	  WFE_SDC=$(FLAT_SDC_$(word 1,$(subst -, ,$*))) \
+	  WFE_TOP_NETLIST=$(FLAT_TOP_NETLIST) WFE_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  WFE_TOP_SPEF=$(FLAT_TOP_SPEF_$(word 2,$(subst -, ,$*))) \
+	  WFE_LANE_SPEF=$(FLAT_LANE_SPEF_$(word 2,$(subst -, ,$*))) \
+	  $(call RUN,scripts/flat_timing.tcl,flat_timing_$*) NUM_CORES=$(VIEW_THREADS) \
+	  WFE_SCAN_FREE=$(if $(filter func-%,$*),0,1)
+
+# Netlists and placement-estimated parasitics of the CI-placed lane and the
+# top's stand-in, to try the flat run before the levels are routed
+flat-timing-inputs: top-standin
+	for corner in $(VIEW_CORNERS); do \
+	  WFE_ODB=$(LANE_CHECK_ODB) WFE_CORNER=$$corner WFE_OUT=$(STANDIN) \
+	    $(call LANE_RUN,tests/cases/flat_timing_inputs.tcl,flat_timing_inputs_$$corner) \
+	    NUM_CORES=$(VIEW_THREADS) || exit 1; \
+	  WFE_ODB=$(TOP_STANDIN) WFE_CORNER=$$corner WFE_OUT=$(STANDIN) \
+	    $(call RUN,tests/cases/flat_timing_inputs.tcl,flat_timing_inputs_$$corner) \
+	    NUM_CORES=$(VIEW_THREADS) || exit 1; \
+	done
