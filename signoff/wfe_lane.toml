@@ -21,6 +21,13 @@ vars = { WFE_SCAN_FREE = "0" }
 name = "shift"
 sdc = ["flow/constraints/lane_shift.sdc"]
 
+# Every lane port is driven and loaded in the SDC as the block's ports are.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # Partition budgets (specification, "Partition budgets"): the block's port
 # budgets plus the top's wire, the offset between the top's registers and the
 # lane's, and OCV on the top tree's part of the clock.
