@@ -169,6 +169,11 @@ module wfe_tb;
   bit verbose;
   int rate_misses;
   string rate_report;
+  real lane_rates [LANES];
+  real lane_floor [string];
+  bit floor_used [string];
+  int floor_misses;
+  string floor_report;
 
   // models
   lane_model lanes [LANES];
@@ -1170,6 +1175,7 @@ module wfe_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_rate = real'(lane_last[lane] - lane_first[lane]) / real'(lane_last_cycle[lane] - lane_first_cycle[lane]);
       $display("LANE %0d rate %0.3f rows per cycle", lane, lane_rate);
+      lane_rates[lane] = lane_rate;
       if (lane_rate < GOAL_ROWS_PER_CYCLE / LANES) begin
         rate_misses++;
         rate_report = {rate_report, $sformatf(" lane %0d %0.3f;", lane, lane_rate)};
@@ -1194,7 +1200,54 @@ module wfe_tb;
       rate_misses++;
       rate_report = {rate_report, $sformatf(" %s %0.3f;", name, rate)};
     end
+    if (lane_floor.num() > 0)
+      judge_floor(name);
   endtask
+
+  // A fault that only slows one lane, such as a late background rebuild, can
+  // leave the lane above 0.65 and the block above 2.6. So the rates run also
+  // holds every lane to its own floor in each segment.
+  function automatic void judge_floor(string name);
+    if (!lane_floor.exists(name)) begin
+      fail($sformatf("segment %s has no lane floor", name));
+      return;
+    end
+    floor_used[name] = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_rates[lane] < lane_floor[name]) begin
+        floor_misses++;
+        floor_report = {floor_report, $sformatf(" %s, lane %0d at %0.3f (floor %0.3f);", name, lane,
+                                                lane_rates[lane], lane_floor[name])};
+      end
+    end
+  endfunction
+
+  // lane floors of the rates run, rows per cycle
+  function automatic void set_lane_floors();
+    string parities [2] = '{"even", "odd"};
+    int short_widths [5] = '{1, 3, 7, 8, 9};
+    foreach (parities[p]) begin
+      foreach (short_widths[i])
+        lane_floor[$sformatf("frames of %0d rows from %0s rows", short_widths[i], parities[p])] = 0.980;
+      lane_floor[$sformatf("frames of 10 rows from %0s rows", parities[p])] = 0.654;
+      lane_floor[$sformatf("frames of 14 rows from %0s rows", parities[p])] = 0.684;
+      lane_floor[$sformatf("frames of 16 rows from %0s rows", parities[p])] = 0.706;
+      lane_floor[$sformatf("frames of 64 rows from %0s rows", parities[p])] = 0.872;
+    end
+    lane_floor["frames of 12 rows from even rows"] = 0.670;
+    lane_floor["frames of 12 rows from odd rows"] = 0.672;
+    lane_floor["frames of 24 rows from even rows"] = 0.783;
+    lane_floor["frames of 24 rows from odd rows"] = 0.785;
+    lane_floor["frames of 512 rows from even rows"] = 0.946;
+    lane_floor["frames of 512 rows from odd rows"] = 0.944;
+    lane_floor["one-row partitions"] = 0.753;
+    lane_floor["two-row partitions"] = 0.980;
+    lane_floor["one-row partitions, 3 PRECEDING"] = 0.753;
+    lane_floor["448 PRECEDING, keys 448 by 1 then 56 by 8"] = 0.652;
+    lane_floor["448 FOLLOWING, keys 448 by 1 then 56 by 8"] = 0.661;
+    floor_misses = 0;
+    floor_report = "";
+  endfunction
 
   task automatic frame_rate(string name, frame_set_t set, int parity, int partition_rows, int partitions, int pattern);
     real rate;
@@ -1725,6 +1778,7 @@ module wfe_tb;
   task automatic test_rates();
     bit [31:0] widths [6] = '{32'd0, 32'd2, 32'd6, 32'd7, 32'd63, 32'd511};
     bit [31:0] sliding [6] = '{32'd8, 32'd9, 32'd11, 32'd13, 32'd15, 32'd23};
+    set_lane_floors();
     power_up(0);
     for (int i = 0; i < 6; i++)
       for (int parity = 0; parity < 2; parity++)
@@ -1748,6 +1802,12 @@ module wfe_tb;
     frame_rate("448 FOLLOWING, keys 448 by 1 then 56 by 8", make_set(START_CURRENT, 0, END_FOLLOWING, 448, AGG_MAX, 1,
                1), 1, 1512, 1, KEYS_448_56);
     check_quiet();
+
+    foreach (lane_floor[name])
+      if (!floor_used.exists(name))
+        fail($sformatf("no segment named %s was run", name));
+    if (floor_misses > 0)
+      fail($sformatf("%0d lane rates below their floor:%s", floor_misses, floor_report));
   endtask
 
   // Frames known to miss the rate: frames of about 512 rows that reach ahead
