@@ -321,6 +321,18 @@ signoff: final
 	  check-utilization check-utilization-bad \
 	  clock-report clock-report-bad scan-sim scan-sim-bad
 
+# The frame unit against its copy whose top key entry is also written on a
+# one-row step, a mutant that sign-off's own proof leaves undecided, and the
+# planted change that the check must fail on. The proof takes about 10 minutes
+# on one core. A planted patch that stops the compile ends sby in ERROR, which
+# must not count as caught.
+.PHONY: formal
+formal:
+	scripts/formal_key_entry.sh
+	! WORK=build/formal_key_entry_bad scripts/formal_key_entry.sh \
+	  $(CURDIR)/tests/cases/top_key_entry_never_written.patch
+	grep -qE 'DONE \((FAIL|UNKNOWN)' build/formal_key_entry_bad/sby.log
+
 # layout picture for the README
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
 PICTURE_KIND ?= routed
