@@ -380,6 +380,18 @@ well for a time, with every slot compared with both thresholds, but the turn
 of those compares into row order lengthened the fast path's decision, and
 placement repaired only to -73.9 ps (run size-4).
 
+The end window holds ``ahead`` look-ahead rows in key entries 8 to
+``7 + ahead``. A read of the end copy is issued only while ``ahead`` plus the
+rows already on their way is 6 or less, so ``ahead`` never passes 8. The
+entries from ``8 + ahead`` up hold no row, and no step, result or port depends
+on them until a load writes them. Entry ``j`` takes its shift only when
+``j + advance < 16``. An entry above that lies beyond the rows ahead after the
+step, so whether it is written changes nothing. ``make formal`` proves this
+for entry 15 and a step of one row, which sign-off's mutant check leaves
+undecided. The frame unit is compared with a copy whose entry 15 is also
+written on such a step, from a start of zeros with every input free, by
+induction over two cycles (run mutants-3).
+
 The start pointer works on a window of 16 front-stack entries, each a key and a
 41-bit suffix aggregate, refilled from the front-stack macros one word of each
 (an even and an odd entry) per read, or loaded straight from a rebuild. Row
@@ -725,27 +737,38 @@ rows, then raised 448 PRECEDING to 2.616, and 448 FOLLOWING moved from 2.688 to
 window took the rebuild's entries straight in and kept them across a swap (run
 ``rate-sliding-1``), which also raised every other run with rebuilds.
 
-=============================================== ============= ===============
-run                                             rows / cycle  against 2.6
-=============================================== ============= ===============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.635         met
-frames of 1, 3, 7, 8 and 9 rows, even and odd   4.000         met
-frames of 10 rows, even and odd                 2.671, 2.671  met
-frames of 12 rows, even and odd                 2.736, 2.743  met
-frames of 14 rows, even and odd                 2.791, 2.791  met
-frames of 16 rows, even and odd                 2.884, 2.884  met
-frames of 24 rows, even and odd                 3.197, 3.206  met
-frames of 64 rows, even and odd                 3.559, 3.559  met
-frames of 512 rows, even and odd start          3.862, 3.857  met
-one-row partitions                              3.077         met
-two-row partitions                              4.000         met
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.662         met
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.700         met
-CURRENT ROW AND 511 FOLLOWING                   0.826         missed
-100 PRECEDING AND 411 FOLLOWING                 0.936         missed
-300 PRECEDING AND 211 FOLLOWING                 1.249         missed
-520 PRECEDING AND 505 PRECEDING, keys repeating 1.128         missed
-=============================================== ============= ===============
+=============================================== ============= =============== ============
+run                                             rows / cycle  against 2.6       lane floor
+=============================================== ============= =============== ============
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3.635         met               none
+frames of 1, 3, 7, 8 and 9 rows, even and odd   4.000         met               0.980
+frames of 10 rows, even and odd                 2.671, 2.671  met               0.654, 0.654
+frames of 12 rows, even and odd                 2.736, 2.743  met               0.670, 0.672
+frames of 14 rows, even and odd                 2.791, 2.791  met               0.684, 0.684
+frames of 16 rows, even and odd                 2.884, 2.884  met               0.706, 0.706
+frames of 24 rows, even and odd                 3.197, 3.206  met               0.783, 0.785
+frames of 64 rows, even and odd                 3.559, 3.559  met               0.872, 0.872
+frames of 512 rows, even and odd start          3.862, 3.857  met               0.946, 0.944
+one-row partitions                              3.077         met               0.753
+two-row partitions                              4.000         met               0.980
+448 PRECEDING, keys 448 by 1 then 56 by 8       2.662         met               0.652
+448 FOLLOWING, keys 448 by 1 then 56 by 8       2.700         met               0.661
+CURRENT ROW AND 511 FOLLOWING                   0.826         missed            none
+100 PRECEDING AND 411 FOLLOWING                 0.936         missed            none
+300 PRECEDING AND 211 FOLLOWING                 1.249         missed            none
+520 PRECEDING AND 505 PRECEDING, keys repeating 1.128         missed            none
+=============================================== ============= =============== ============
+
+The rates run also holds every lane to the floor in the last column, in each
+of its segments. The floor is the lane rate that run mutants-3 measured at
+``fef2751`` with seeds 1 to 5, less 2% and rounded down to three decimals.
+The five seeds and the four lanes gave the same lane rate to three decimals in
+every segment, so the margin is left for small changes of the RTL that keep
+the requirement. A lane that falls below its floor fails the run even while
+the block meets 2.6, and a new floor needs a run record that gives the cause.
+For example, a background rebuild that starts too early on an odd start row
+keeps every result right but takes the lanes of the 512-row frames from
+0.964 to 0.753 rows per cycle (run mutants-3).
 
 The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
 keys. A copy of the testbench outside the bench ran every length from 9 to 64

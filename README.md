@@ -118,10 +118,11 @@ and whose pending list drops the rows that excuse it, and `tb/pending` lists
 both checks for the full bench. A new segment of the `frames` run catches a
 second rebuilt segment's wrong end (`runs/mutants_2.rst`), and three
 survivors of earlier draws are argued there: one costs only rate, two are
-judged equivalent from the RTL. In the draws on `5d6f5b7` and `53cc1c2` that
-same background-rebuild fault survives (numbered 20 and 22), and at `53cc1c2`
-a write enable of the top key entry survives too, which we judge equivalent
-from the RTL (`runs/size_4.rst`). The block is one flat
+judged equivalent from the RTL. The background-rebuild fault, which costs
+only rate, is now caught by a floor on every lane's rate in each segment of
+the `rates` run. A write enable of the top key entry, which survives the draw
+on `53cc1c2`, is proved equivalent by `make formal` and still counts as a
+survivor in sign-off's figure (`runs/mutants_3.rst`). The block is one flat
 level, so there is no hierarchy to time flat.
 
 Figures below come from the runs named; the run records in `runs/` give the
@@ -169,7 +170,7 @@ SRAM macros' typical-only views are estimates.
 | routing rules (sign-off `routing`) | no violation, no open | 884 shorts and 12,268 rule markers, no open net, **missed** | sign-off on `route-4` |
 | clocks (sign-off `clocks`) | sharp edges, port registers near the mean | clock slew at TT over 60 ps at 4,556 of 36,613 register clock pins (up to 98.5 ps), **missed**; tree and port skew pass (35.7 ps at SS) | sign-off on `route-4` |
 | constraint audit (sign-off `sdc`, `constrained`, `exceptions`) | pass | pass | sign-off on `route-4`; `signoff run --early` in CI |
-| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 28 of 30 and 20 of 20 mutants caught | CI at `62c8793` and `167e9ec` (29 of 30 at `f5ad3ce` and `dbb17bf`); the survivors are the background-rebuild fault of `runs/mutants_2.rst` and a write enable of the top key entry, judged equivalent from the RTL (`runs/size_4.rst`) |
+| coverage and mutants (sign-off, on the bench without `rate_misses`) | 90% of lines and branches; mutants 85% and 70% | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20 mutants caught | CI's copy run by hand on the RTL of `53cc1c2` with the lane floors of the `rates` run (`runs/mutants_3.rst`), not yet on `fef2751`, whose bench fails `resets` and `reset_sweep`; the survivor, a write enable of the top key entry, is proved equivalent by `make formal` |
 
 CI (`.ci/run`) runs the bench beside the flow and signoff's early checks on
 four cores. Clean clones at `62c8793` and `167e9ec` passed all five parts in about 14 min
@@ -183,16 +184,17 @@ structure only.
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, GNU make, bash, bc.
+Icarus Verilog, SymbiYosys with Yices, GNU make, bash, bc.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: sign-off's lock, design and bench checks, its coverage and mutant checks on a copy whose bench leaves out the listed `rate_misses` run, the four-state reset check and its planted fault, and `scripts/ci_flow.sh` (the flow through global placement without timing, with its gates, `signoff run --early` and the floorplan and scan check) |
+| `.ci/run` | the test command: sign-off's lock, design and bench checks, its coverage and mutant checks on a copy whose bench leaves out the listed `rate_misses` run, the four-state reset check and its planted fault, the top key entry's equivalence proof and its planted change, and `scripts/ci_flow.sh` (the flow through global placement without timing, with its gates, `signoff run --early` and the floorplan and scan check) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages to the GDS; each restarts from the database of the one before, and reruns when the content of its scripts, constraints, RTL or configuration section changes |
 | `make eco` | the timing ECO on the routed database: repair on extracted parasitics, the changed nets and their neighbours routed again, then the final report and GDS in the `eco` variant (sign-off reads it with `-D variant=eco`); `scripts/eco_trial.sh` runs it on the flow's small example design |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC, pin file) |
 | `make check-vt`, `make check-pins`, `make check-utilization`, `make clock-report`, `make scan-sim` | our own checks on a database (`CHECK_ODB`, `CLOCK_ODB`, `SCAN_ODB`); each has a `-bad` target that must fail on a planted fault |
 | `scripts/reset_x_check.sh [PATCH]` | the four-state reset simulation in Icarus; with a patch from `tests/cases/` it must fail |
+| `make formal` | the proof that the frame unit with its top key entry also written on a one-row step is equivalent to the RTL (`scripts/formal_key_entry.sh`, about 10 min on one core), and the planted change in `tests/cases/` that must fail it |
 | `make picture` | a layout picture from `PICTURE_ODB` (`routed` by default, as above; `PICTURE_KIND=placed` for the cell density, as in `runs/wfe_placed.png`) |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/wfe.toml` and our own checks on the final database; not yet run to the end (`route-4` ran the stages to the GDS from `place-12`'s kept tree, and sign-off ran on it in groups) |
 
