@@ -1021,21 +1021,25 @@ copy's own delay and its flip-flops come one gate after the lane's leaves.
 The lane's own branch is delayed by buffers at its root to the gated
 flip-flops' mean arrival.
 
-The planned clock structure runs ``clk`` unloaded from the west pin along the
-north band to the middle of the strip. A balanced two-level H then reaches one
-tap at the centre of each lane, the first level spanning one lane pitch either
-side and the second half a pitch, with equal wire and buffer counts. Each
-lane's registers, and the clock pins of its six macros, hang below its tap. A
-trunk that tapped each lane in turn would, by the design review's estimate of
-30 to 40 ps per 100 um, put lane 3 some 130 to 175 ps behind lane 0, so the
-port registers of both end lanes would lie 65 to 87 ps from the mean.
+Each lane has its own tree, built in the lane's flow from its ``clk`` pin.
+The macros' clock pins are taken off before the tree builder runs and hung
+afterwards on the nearest leaf of the lane gate's register tree, because the
+builder would give them a tree of their own, clocked well ahead of the
+registers. Each gate of synthesis behind the lane gate is copied for every 16
+of its flip-flops within 30 um, on ``ICGx5``, and each copy drives its group
+with no buffer. With 24 flip-flops on ``ICGx3`` the clock slew at TT reached
+98.5 ps against 60 ps (review row P24). The lane gate's own branches, the
+free registers (the reset stage and the configuration hop) and every gate
+whose flip-flops come more than 20 ps early are then delayed by buffers at
+their root to the mean arrival of the gated flip-flops. Clock wires are
+estimated on M5. The lane's registers arrive at a mean of 392.5 ps at SS
+(run lane-3), against 765 ps in the flat tree.
 
-The lane gate and the lane's gates on the free clock stand at the tap. Each
-lane is delayed behind its lane gate to the latest lane's mean arrival,
-because the port budgets count from one mean for the whole block. The gates
-on the free clock get trees of their own, delayed to the lane's mean.
-A macro's clock pin goes onto a leaf of the lane gate's tree, never behind a
-gate of synthesis, whose enable belongs to other registers.
+The top's tree runs ``clk`` from the west pin along the north channel to the
+four lane clock pins with equal wire and buffers. The top's own ``clk``
+registers leave that tree at lane 0's branch point, after the same channel
+length, with a tail of the lane tree's cell types and levels, so that they
+land with the lane registers at both corners (review row T1).
 
 Floorplan
 ---------

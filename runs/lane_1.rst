@@ -1,0 +1,96 @@
+First runs of the lane partition
+================================
+
+The lane is hardened on its own as ``wfe_lane`` in its slot of the top,
+181.224 by 140.4 um (specification, "Lane partition"). These runs brought its
+flow up from synthesis to routing, each on 6 or 7 threads of this machine.
+
+lane-1: synthesis to placement
+------------------------------
+
+RTL ``fef2751``, flow ``738dfd8``. Synthesis took about 8 minutes, the
+floorplan under a minute, and placement with setup repair about 8 minutes::
+
+  Scan swap: 8476 flops now SDFH
+  Placed 376 lane pins from .../wfe_lane.pins
+  Lane channels of 28.31 um, macros up to y 84.54 um
+  Design area 13680 um^2 55% utilization.
+  Scan stitch: chain 0, 4238 flops
+  Scan stitch: chain 1, 4238 flops
+  tns max -3.81
+  wns max -2.85
+
+The flat block's placement of the same logic took 45 to 50 minutes.
+
+lane-cts-1: the lane's own tree
+-------------------------------
+
+The tree stage of ``31b2167`` on lane-1's placement. The lane's registers
+arrive at a mean of 377 ps at SS, against 765 ps in the flat tree::
+
+  [INFO FLW-0214] 117 gates split into 710 more copies of at most 16 registers
+  [INFO FLW-0211] gated registers 8237, mean arrival 377.3 ps
+  Timing with the tree, before repair
+  worst slack max -160.30
+  worst slack min -88.72
+  tns max -27470.28
+
+548 endpoints failed setup, nearly all clock-gate enables of synthesis (the
+worst ``u_front_stack.queue_count`` through 17 cells to a gate of the
+rebuild, -163.2 ps), and hold failed at the ``in*`` skid registers, which sat
+on branches 120 ps after the lane's mean. The setup repair crept from -160 to
+-71 ps in 450 iterations and about 30 minutes, on the enables alone, and we
+stopped it. The enables went back to the RTL (run gate-enables-1) and the
+registers with no earlier cause keep their enable muxes (``flow/synth.tcl``).
+
+lane-grt-1: global route of the unrepaired tree
+-----------------------------------------------
+
+lane-cts-1's tree before repair, routed globally with the platform's 0.25 on
+every layer: no overflow, but M2 and M3 carried most of the wire while M5 to
+M7 stayed nearly empty::
+
+  M2              444624        165413           37.20%
+  M3              620491        194917           31.41%
+  M4              478188        108248           22.64%
+  M5              530018         42231            7.97%
+  M6              412162         61543           14.93%
+  M7              415765          1969            0.47%
+
+The repair on global-route parasitics then led with the ``busy`` port at
+-233.6 ps: ``busy`` was an AND of four idle terms from all over the lane, and
+its 650 ps budget leaves 431 ps inside. It now leaves from a register
+(``5faa2fa``). With 0.45 on M2, 0.35 on M3 and 0.2 above
+(``flow/lane/grt_pre.tcl``) the same design routed with M2's demand down by
+20% and M4 and M5 taking it::
+
+  M2              318579        132304           41.53%
+  M3              517548        175613           33.93%
+  M4              483289        131666           27.24%
+  M5              536331         60143           11.21%
+
+lane-3: the lane with its enables moved
+---------------------------------------
+
+RTL and flow of ``2153f39``: the gate enable changes, the registers with no
+earlier cause on enable muxes, ``busy`` from a register. Sign-off's ``size``
+reads 41,874 cells on its synthesis (limit 75,000). Synthesis inferred 108
+gates instead of 120, and placement with repair ended at -5.6 ps, TNS
+-34.5 ps. The tree::
+
+  [INFO FLW-0214] 103 gates split into 605 more copies of at most 16 registers
+  [INFO FLW-0212] clk_own_0: 1859 registers, 359.6 ps before, 1 delay buffers, 386.6 ps after, target 394.3 ps
+  [INFO FLW-0211] gated registers 8051, mean arrival 392.5 ps
+  [INFO FLW-0212] clk_free: 11 registers, 159.9 ps before, 9 delay buffers, 388.7 ps after, target 392.5 ps
+  Timing with the tree, before repair
+  worst slack max -48.46
+  worst slack min -60.44
+  tns max -6153.19
+
+================================ ============== ==============
+after the tree, before repair    lane-cts-1     lane-3
+================================ ============== ==============
+setup (SS, placement RC)         -160.3 ps      -48.5 ps
+TNS                              -27.5 ns       -6.2 ns
+hold (SS)                        -88.7 ps       -60.4 ps
+================================ ============== ==============
