@@ -1014,12 +1014,9 @@ APB and irq    5.0 ns        10,000 - 5,000 - 30 = 4,970 ps
 the ``outK_ready`` path passes the output buffer's pointer logic. ``inK_valid``
 ends at the skid buffer's count and ``inK_ready`` flip-flops on the free
 clock, so it keeps the whole 625 ps. A gate that synthesis adds behind the
-lane gate takes its clock from a leaf of the lane's tree. It is copied for
-every group of at most 24 of its flip-flops within 40 um, and each copy
-stands in its group and drives it directly, so its enable loses only the
-copy's own delay and its flip-flops come one gate after the lane's leaves.
-The lane's own branch is delayed by buffers at its root to the gated
-flip-flops' mean arrival.
+lane gate takes its clock from a leaf of the lane's tree, and each copy of
+it stands in its group and drives it directly, so its enable loses only the
+copy's own delay.
 
 Each lane has its own tree, built in the lane's flow from its ``clk`` pin.
 The macros' clock pins are taken off before the tree builder runs and hung
