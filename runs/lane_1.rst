@@ -94,3 +94,17 @@ setup (SS, placement RC)         -160.3 ps      -48.5 ps
 TNS                              -27.5 ns       -6.2 ns
 hold (SS)                        -88.7 ps       -60.4 ps
 ================================ ============== ==============
+
+After the tree the stage repaired setup on all 339 failing endpoints (857 s)
+and then hold with a margin of 10 ps. Hold repair found 4,022 endpoints and
+sat at -41.3 ps on an input of ``u_front_odd`` for most of its run while the
+total fell, and then closed::
+
+  final |       8 |     364 |       80 |     11 |    96 |    +0.1% |   -1.318 |       -1.3 |       -1.3 |      1 | u_frame.b\[10\]$_SDFFE_PP0P_/D
+  final |       1 |    3421 |            0 |    +3.1% |  10.000 |   0.000 | u_frame.front_key_n[1][6]$_DFFE_PN_/SI
+  tns max -5.20
+  wns max -2.45
+  worst slack min 9.90
+
+The stage took 21 minutes on 7 threads. Its report lists no slew,
+capacitance or fanout violation.
