@@ -22,24 +22,27 @@ RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 RTL := $(wildcard rtl/*.sv)
 SDC := flow/constraints/func.sdc
-FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
+FLOORPLAN_SCRIPTS := flow/partition.tcl flow/pins.tcl flow/floorplan.tcl \
+  flow/supply_sites.tcl \
   flow/pdn.tcl flow/layer_rc.tcl
-PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
+PLACE_SCRIPTS := flow/partition.tcl flow/scan.tcl flow/post_global_place.tcl \
   flow/post_resize.tcl flow/place_repair.tcl
-CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
+CTS_SCRIPTS := flow/partition.tcl flow/clock.tcl flow/cts_tree.tcl \
   flow/cts_post.tcl
 
 # The clock tree stage re-reads the constraints after the tree, so the SDC
 # counts among its inputs.
 INPUTS_synth := $(sort $(RTL)) $(SDC) flow/synth.tcl flow/clock_gate_open.v \
-  flow/synth_arrays.tcl flow/scan_swap.tcl flow/abc_logic.script
-INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
+  flow/synth_arrays.tcl flow/scan_swap.tcl flow/abc_logic.script $(WFE_LANE_LEF)
+INPUTS_floorplan := $(FLOORPLAN_SCRIPTS) $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
-INPUTS_route := $(SDC) flow/grt_pre.tcl
+INPUTS_route := $(SDC)
+INPUTS_final := $(WFE_LANE_GDS)
 INPUTS_eco := $(SDC) flow/eco.tcl
 
 # settings that can come from the command line
+VARS_synth := WFE_LANE_VIEWS
 VARS_place := WFE_PLACE_REPAIR
 VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
 VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
@@ -75,37 +78,37 @@ NEXT_SECTION_floorplan := placement
 NEXT_SECTION_place := clock tree
 NEXT_SECTION_cts := routing
 NEXT_SECTION_route := end of file
+NEXT_SECTION_final := end of file
 NEXT_SECTION_eco := end of file
 
-# Synthesis in two parts that run side by side: one lane, and the top with
-# the lane as a black box. The four lanes then share one netlist module and
-# still keep their own registers, and Yosys maps the lane once, not four times.
-# The black box instances carry the lane's local parameter, which the lane
-# module no longer has, so it is dropped when the parts are joined.
-LANE_NETLIST := $(WORK)/results/asap7/wfe/lane/1_2_yosys.v
+# The top is synthesised with wfe_lane as a black box, which the later
+# stages place as the lane's hardened layout. The black box instances carry
+# the lane's local parameter, which the lane's views do not have, so it is
+# dropped from the netlist that the top's stages read.
 TOP_NETLIST := $(WORK)/results/asap7/wfe/top/1_2_yosys.v
 NETLIST := $(WORK)/synth/wfe.v
-
-$(LANE_NETLIST): $(STAMPS)/synth.cfg
-	rm -f $(dir $@)1_*
-	$(ORFS) FLOW_VARIANT=lane DESIGN_NAME=wfe_lane $(WFE_LANE_SYNTH) \
-	  do-yosys-canonicalize do-yosys
 
 $(TOP_NETLIST): $(STAMPS)/synth.cfg
 	rm -f $(dir $@)1_*
 	$(ORFS) FLOW_VARIANT=top SYNTH_BLACKBOXES=wfe_lane \
 	  do-yosys-canonicalize do-yosys
 
-$(NETLIST): $(LANE_NETLIST) $(TOP_NETLIST)
+$(NETLIST): $(TOP_NETLIST)
 	mkdir -p $(dir $@)
-	cat $^ | perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' > $@.new
-	@! grep -h '^module ' $@.new | sort | uniq -d | grep . \
-	  || { echo "modules defined twice in $@"; exit 1; }
+	perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' $< > $@.new
+	@! grep -q '^module wfe_lane\b' $@.new \
+	  || { echo "$@ defines wfe_lane, which must stay a black box"; exit 1; }
 	mv $@.new $@
 
+# The lane's views are built by lane-views unless WFE_LANE_VIEWS names
+# stand-ins. Their content counts in the stamps: the abstract from
+# synthesis on, the timing models from the floorplan and the GDS at the end.
+LANE_VIEW_LEF := $(WFE_LANE_LEF)
+LANE_VIEW_LIBS := $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
+
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg
-	$(MAKE) -j2 $(NETLIST)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg | $(LANE_VIEW_LEF)
+	$(MAKE) $(NETLIST)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
 	  do-yosys-canonicalize do-yosys do-1_synth
@@ -114,7 +117,8 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg
 # Later stages start from the saved database of the one before, so they
 # run ORFS's do- targets and leave the dependencies to this file.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.cfg
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.cfg \
+  | $(LANE_VIEW_LIBS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-floorplan
 
@@ -164,9 +168,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.cfg
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-route
 
-# fill, extraction, the final database and netlist, then the GDS
+# fill, extraction, the final database and netlist, then the GDS with the
+# lane's GDS merged
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.cfg | $(WFE_LANE_GDS)
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 

@@ -1,52 +1,38 @@
-# Macro placement: six macros a lane, upright in one row on the south core edge
+# Lane placement: four copies of the lane's layout in one row on the south
+# core edge, lane 0 at the west
 
-source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] partition.tcl]
 
 set block [ord::get_db_block]
-set geometry [wfe_geometry]
+set dbu [$block getDbUnitsPerMicron]
 
-# macros by lane and wrapper instance
-# The lane is flattened in synthesis, so a wrapper's path joins its macro's
-# name with a dot.
 set found {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
+  if { ![[$inst getMaster] isBlock] } {
     continue
   }
   set name [$inst getName]
-  if { ![regexp {^u_lane([0-3])/(u_[a-z_]+)\.u_ram$} $name -> lane wrapper] } {
-    error "macro $name is not a lane memory"
+  if { [[$inst getMaster] getName] ne "wfe_lane" || ![regexp {^u_lane([0-3])$} $name -> lane] } {
+    error "macro $name ([[$inst getMaster] getName]) is not one of the four lanes"
   }
-  dict set found $lane $wrapper $inst
+  dict set found $lane $inst
 }
 
-# place
-set lane 0
-foreach slice [dict get $geometry lanes] {
-  dict for {wrapper spot} [dict get $slice macros] {
-    lassign $spot x y orient
-    if { ![dict exists $found $lane $wrapper] } {
-      error "u_lane$lane/$wrapper.u_ram not found"
-    }
-    set inst [dict get $found $lane $wrapper]
-    set master [lindex [lsearch -index 0 -inline $::wfe_columns $wrapper] 1]
-    if { [[$inst getMaster] getName] ne $master } {
-      error "[$inst getName] is [[$inst getMaster] getName], expected $master"
-    }
-    place_macro -macro_name [$inst getName] -location [list $x $y] \
-      -orientation $orient
-    $inst setPlacementStatus FIRM
-    dict unset found $lane $wrapper
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  if { ![dict exists $found $lane] } {
+    error "u_lane$lane not found"
   }
-  incr lane
+  set inst [dict get $found $lane]
+  set master [$inst getMaster]
+  set size [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+  if { abs([lindex $size 0] - $::wfe_lane_width) > 1e-3 || abs([lindex $size 1] - $::wfe_lane_height) > 1e-3 } {
+    error "the lane's abstract is $size um, the slot [list $::wfe_lane_width $::wfe_lane_height] um"
+  }
+  place_macro -macro_name [$inst getName] -location [wfe_lane_origin $lane] -orientation R0
+  $inst setPlacementStatus FIRM
 }
 
-dict for {lane wrappers} $found {
-  if { [dict size $wrappers] > 0 } {
-    error "lane $lane has unplaced memories: [dict keys $wrappers]"
-  }
-}
-
-puts [format "Slices of %.2f um, channels of %.2f um, macros up to y %.2f um" \
-  [dict get $geometry slice] [dict get $geometry channel] \
-  [dict get $geometry macro_top]]
+set channel [expr {[lindex $::wfe_core 3] - [lindex [wfe_lane_origin 0] 1] - $::wfe_lane_height}]
+set east [expr {[lindex $::wfe_core 2] - [lindex [wfe_lane_origin 3] 0] - $::wfe_lane_width}]
+puts [format "Lanes placed: west strip %.3f um, gaps %.3f um, east strip %.3f um, north channel %.2f um" \
+  $::wfe_west_strip $::wfe_lane_gap $east $channel]

@@ -10,13 +10,25 @@ set ::wfe_row 0.27
 # east. The lanes stand in one row on the south core edge, and the north
 # channel above them is 8.1 um deep: the late change's 4.58 um and 13 rows
 # left after the cut.
-set ::wfe_west_strip 19.98
-set ::wfe_lane_gap 2.16
+# Every lane origin is a multiple of 0.432 um, the least common multiple of
+# the 0.054 um site and the 0.048 um pitch of the M4 and M5 tracks. With a
+# west strip of 19.98 um and gaps of 2.16 um, the lanes' pins fell a quarter
+# pitch off the top's M5 tracks.
+set ::wfe_west_strip 19.872
+set ::wfe_lane_gap 2.376
 set ::wfe_lane_width 181.224
 set ::wfe_lane_height 140.4
 
 # the lane's core inside its outline
 set ::wfe_lane_margin 0.54
+
+# The top's M8 straps, VDD then VSS in each pitch, from the south core edge,
+# which both outlines share. The offset is to the first strap's centre line. The lanes stand on that edge, so the vias to
+# their M7 supply pins fall on the same lane coordinates in both outlines.
+set ::wfe_supply_width 1.6
+set ::wfe_supply_spacing 1.6
+set ::wfe_supply_pitch 10.8
+set ::wfe_supply_offset 2.0
 
 # between macros that stand back to back
 set ::wfe_back_gap 1.08
@@ -55,7 +67,14 @@ proc wfe_on_track { value } {
 proc wfe_lane_origin { lane } {
   set x [expr {[lindex $::wfe_core 0] + $::wfe_west_strip \
     + $lane * ($::wfe_lane_width + $::wfe_lane_gap)}]
-  return [list $x [lindex $::wfe_core 1]]
+  set y [lindex $::wfe_core 1]
+  foreach value [list $x $y] {
+    set steps [expr {$value / 0.432}]
+    if { abs($steps - round($steps)) > 1e-6 } {
+      error "lane $lane origin $x $y is off the common site and track grid"
+    }
+  }
+  return [list $x $y]
 }
 
 proc wfe_lane_core { } {
@@ -173,4 +192,19 @@ proc wfe_bits { buses names } {
     }
   }
   return $bits
+}
+
+# The top's M8 straps across a lane, in lane coordinates: {net y0 y1}
+proc wfe_lane_supply_straps { } {
+  set straps {}
+  set step [expr {$::wfe_supply_width + $::wfe_supply_spacing}]
+  set first [expr {$::wfe_supply_offset - $::wfe_supply_width / 2.0}]
+  for { set y $first } { $y + $::wfe_supply_width <= $::wfe_lane_height } \
+      { set y [expr {$y + $::wfe_supply_pitch}] } {
+    lappend straps [list VDD $y [expr {$y + $::wfe_supply_width}]]
+    if { $y + $step + $::wfe_supply_width <= $::wfe_lane_height } {
+      lappend straps [list VSS [expr {$y + $step}] [expr {$y + $step + $::wfe_supply_width}]]
+    }
+  }
+  return $straps
 }
