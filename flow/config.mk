@@ -91,6 +91,13 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(WFE_ROOT)/flow/cts_tree.tcl
 export POST_CTS_TCL = $(WFE_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tail of the top's own registers copies the head of the lane's tree,
+# read from the lane's database. It is balanced to the lane registers' mean
+# arrival behind the lane's clock pin, slow then fast corner in ps. The
+# default is the lane's tree before its timing repair, an estimate until the
+# routed lane's clock report replaces it.
+export WFE_LANE_TREE_ODB ?= $(WFE_ROOT)/build/flow/results/asap7/wfe_lane/base/6_final.odb
+export WFE_LANE_INSERTION ?= 363 220
 export WFE_CTS_SDC = $(WFE_ROOT)/flow/constraints/func.sdc
 export WFE_CTS_SETUP_REPAIR ?= 1
 export WFE_CTS_HOLD_REPAIR ?= 1

@@ -1,6 +1,42 @@
-# After the tree: macro clock pins, free branches, timing repair, reports
+# After the top's tree: the top registers brought to the lane registers,
+# timing repair, reports
 
-source [file join [file dirname [info script]] cts_balance.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::wfe_delay_buffer BUFx4_ASAP7_75t_L
+
+wfe_check_clock_pins
+estimate_parasitics -placement
+
+# lane clock pins, equal by the H
+set lane_pins {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lappend lane_pins [get_pins u_lane$lane/clk]
+}
+foreach pin $lane_pins {
+  utl::info FLW 241 [format "%s arrival %.1f ps" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise]]
+}
+
+# The pre-tree hook keeps the names of the tail's cells, since
+# insert_buffer may number them.
+set tail [$block findInst [lindex $::wfe_tail_cells end]]
+
+# Whole tail to the lane registers
+# The lanes' registers arrive their own tree's insertion after the lane's
+# clock pin. WFE_LANE_INSERTION gives it at the slow corner, where the
+# tail is balanced. The fast corner follows from the copied cells and is
+# reported by the clock report.
+set lane_insertion [lindex $::env(WFE_LANE_INSERTION) 0]
+set target [expr {[get_property [lindex $lane_pins 0] arrival_max_rise] + $lane_insertion}]
+wfe_balance [dict create clk_tail [wfe_branch $tail $target]]
+
+set head [$block findInst [lindex $::wfe_tail_cells 0]]
+set top_pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet] 1]]]
+utl::info FLW 242 [format "top clk registers %d, mean arrival %.1f ps, lane registers about %.1f ps (slow)" \
+  [llength $top_pins] [wfe_mean_arrival $top_pins] $target]
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -18,22 +54,12 @@ puts "Timing with the tree, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Each repair below runs for hours at this size, so the tree is kept as it is
-# built, for repair trials (scripts/repair_trial.tcl) and for a restart.
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# Setup on the worst fifth of the failing endpoints, as in placement, then
-# hold at both corners. Either repair can be left to the routed ECO
-# (WFE_CTS_SETUP_REPAIR=0, WFE_CTS_HOLD_REPAIR=0), because at this size each
-# runs for more than an hour.
+# setup first, then hold at both corners with the flow's margin
 if { $::env(WFE_CTS_SETUP_REPAIR) } {
-  repair_timing_helper -setup -repair_tns 20
+  repair_timing_helper -setup
 }
-# In place-7 hold repair took the total from -43.1 ns to -0.44 ns in about
-# 2,400 of its iterations and then added a buffer an iteration, with the total
-# unchanged, on endpoints it could not mend. -max_iterations did not stop it,
-# so a run that needs the tree soon leaves hold to the routed ECO.
 if { $::env(WFE_CTS_HOLD_REPAIR) } {
   repair_timing_helper -hold
 }
@@ -54,10 +80,9 @@ if { [catch {
       -endpoint_path_count 1 -format end >> $report
     report_checks -path_delay min -corner $corner -group_path_count 20 \
       -endpoint_path_count 1 -format end >> $report
-    report_checks -path_delay min -corner $corner -fields {slew capacitance} \
-      -digits 1 >> $report
   }
   report_checks -path_delay max -fields {slew capacitance} -digits 1 >> $report
+  report_checks -path_delay min -fields {slew capacitance} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 } message] } {
   utl::warn FLW 221 "clock tree timing report failed: $message"

@@ -1,27 +1,30 @@
-# Clock trunk, H and lane taps, built ahead of the tree builder
+# Top clock tree: an H along the channel to the four lane clock pins, and
+# the tail of the top's own clk registers from lane 0's tap
 
-source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] partition.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set geometry [wfe_geometry]
-set lanes [dict get $geometry lanes]
-
-# The tree builder skips every net that a cell of its own list drives, so
-# the trunk, the H and the taps take the f variant and the tree the plain one.
-set ::wfe_clock_buffer BUFx12f_ASAP7_75t_L
-set ::wfe_tree_buffer BUFx12_ASAP7_75t_L
 
 # Clock wires are estimated on M5. The platform's clock estimate carries
 # nearly three times M5's resistance per micron.
 set_wire_rc -clock -layer M5
 
-proc wfe_clock_buffer { name net x y { loads {} } } {
+# The tree builder skips every net that a cell of its own list drives, so
+# the H takes the f variant and the tree the plain one.
+set ::wfe_clock_buffer BUFx12f_ASAP7_75t_L
+set ::wfe_tree_buffer BUFx12_ASAP7_75t_L
+
+proc wfe_clock_buffer { name net x y { loads {} } { master "" } } {
+  if { $master eq "" } {
+    set master $::wfe_clock_buffer
+  }
   set where [list -location [list $x $y] -buffer_name $name -net_name $name]
   if { [llength $loads] } {
-    set buffer [insert_buffer -buffer_cell $::wfe_clock_buffer {*}$where -load_pins $loads]
+    set buffer [insert_buffer -buffer_cell $master {*}$where -load_pins $loads]
   } else {
-    set buffer [insert_buffer -buffer_cell $::wfe_clock_buffer {*}$where -net [wfe_net $net]]
+    set buffer [insert_buffer -buffer_cell $master {*}$where -net [wfe_net $net]]
   }
   set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
   if { $inst == "NULL" } {
@@ -31,41 +34,6 @@ proc wfe_clock_buffer { name net x y { loads {} } } {
   return [[$inst findITerm Y] getNet]
 }
 
-# The database keeps the brackets of register names escaped, as get_pins
-# wants them.
-proc wfe_pin { iterm } {
-  return [get_pins [$iterm getName]]
-}
-
-proc wfe_net { net } {
-  return [get_nets [$net getName]]
-}
-
-proc wfe_is_clock_gate { inst } {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
-
-# Gated nets below a clock net, at every depth. Synthesis puts its own gates
-# behind the lane clock gates as well as on the free clock.
-proc wfe_gated_nets { net } {
-  set gated {}
-  set queue [list $net]
-  while { [llength $queue] } {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [wfe_is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
-        set output [[$inst findITerm GCLK] getNet]
-        if { $output != "NULL" } {
-          lappend gated $output
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $gated
-}
-
 # clock entry
 set clock_port [$block findBTerm clk]
 set root_net [$clock_port getNet]
@@ -73,172 +41,59 @@ set pin_box [$clock_port getBBox]
 set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
 set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 
-# Clock nets as placed: the port's net and the nets behind its clock gates.
-# The macros' clock pins on them are found here and left off the tree.
-set clock_nets [concat [list $root_net] [wfe_gated_nets $root_net]]
-
-# SRAM clock pins off the tree
-# The tree builder would put them on a macro tree of their own, clocked well
-# ahead of the lane registers. They go back onto the lane's register tree
-# once it is built.
-set ::wfe_sram_clock_pins {}
-foreach net $clock_nets {
+# Gates of synthesis split as in the lane: each copy drives at most 16
+# registers from beside them on ICGx5, so the top registers' last level is
+# the lane's.
+set gates {}
+foreach net [concat [list $root_net] [wfe_gated_nets $root_net]] {
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
-      lappend ::wfe_sram_clock_pins [list [$iterm getName] [$net getName]]
-      $iterm disconnect
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [wfe_is_clock_gate $inst] } {
+      lappend gates $inst
     }
   }
 }
-utl::info FLW 200 "[llength $::wfe_sram_clock_pins] macro clock pins taken off the tree"
-
-# Gates of synthesis split by location
-# The tree builder gives a gate's registers a tree of their own below the
-# gate, and the gate's clock pin is a leaf of the lane's tree. In place-9 a
-# gate of a few hundred registers therefore clocked them about 175 ps after
-# the lane's other registers, and its enable had to be ready that much
-# before them. Every gate behind a lane gate is copied for each group of at
-# most 24 of its registers within 40 um, and each copy drives its group
-# directly from beside it, with no tree of its own, so its registers come
-# one gate after the lane's leaves.
-set ::wfe_gate_group 24
-set ::wfe_gate_span [expr {40 * $dbu}]
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
-
-proc wfe_split { sinks } {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if { [llength $sinks] <= $::wfe_gate_group && $width + $height <= $::wfe_gate_span } {
-    return [list $sinks]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [wfe_split [lrange $sorted 0 [expr {$half - 1}]]] \
-    [wfe_split [lrange $sorted $half end]]]
-}
-
-set split_gates 0
-set gate_copies 0
-set gate_points {}
 set ::wfe_local_nets {}
-foreach inst [$block getInsts] {
-  if { ![wfe_is_clock_gate $inst] || ![string match u_lane* [$inst getName]] \
-    || [string match */u_lane_gate.* [$inst getName]] } continue
-  set clock_net [[$inst findITerm CLK] getNet]
-  set gated_net [[$inst findITerm GCLK] getNet]
-  if { $clock_net == "NULL" || $gated_net == "NULL" } continue
-  set driver [$clock_net getFirstOutput]
-  if { $driver == "NULL" || ![string match */u_lane_gate.* [[$driver getInst] getName]] } continue
-
-  set sinks {}
-  set plain 1
-  foreach iterm [$gated_net getITerms] {
-    if { ![$iterm isInputSignal] } continue
-    if { [wfe_is_clock_gate [$iterm getInst]] } {
-      set plain 0
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    lappend sinks [list $iterm $x $y]
-  }
-  if { !$plain || ![llength $sinks] } continue
-
-  $inst swapMaster $gate_master
-  set groups [wfe_split $sinks]
-  set part 0
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      incr sum_x [lindex $sink 1]
-      incr sum_y [lindex $sink 2]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-
-    # The copy takes the place of the register nearest the middle, which
-    # keeps it out of the macros. The tree builder drops one of two sinks
-    # at the same point, so a taken point moves on by a site.
-    set nearest ""
-    foreach sink $group {
-      set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
-      if { $nearest eq "" || $distance < $nearest } {
-        set nearest $distance
-        lassign $sink - x_near y_near
-      }
-    }
-    set x $x_near
-    set y $y_near
-    while { [dict exists $gate_points $x,$y] } {
-      incr x 54
-    }
-    dict set gate_points $x,$y 1
-    if { $part == 0 } {
-      set copy $inst
-    } else {
-      set name [$inst getName]_part$part
-      set copy [odb::dbInst_create $block $gate_master $name]
-      foreach pin {CLK ENA SE} {
-        set net [[$inst findITerm $pin] getNet]
-        if { $net != "NULL" } {
-          [$copy findITerm $pin] connect $net
-        }
-      }
-      # A net may not share its name with an instance in the netlist.
-      set net [odb::dbNet_create $block ${name}_clock]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr gate_copies
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    dict set ::wfe_local_nets [[[$copy findITerm GCLK] getNet] getName] 1
-    incr part
-  }
-  incr split_gates
-}
-utl::info FLW 214 "$split_gates gates of synthesis split into $gate_copies more copies of at most $::wfe_gate_group registers"
-
-# The copies share their gate's enable, which now spans the gate's registers.
+wfe_split_gates $gates ICGx5_ASAP7_75t_R 16 30.0
 global_connect
 estimate_parasitics -placement
 repair_design
 
-# spine in the middle of the north band
-set spine_y [expr {([dict get $geometry macro_top] + [dict get $geometry y1]) / 2.0}]
-set slice [dict get $geometry slice]
-set middle_x [dict get [lindex $lanes 2] x0]
-set segment 110.0
+# The spine runs along the middle of the channel that is left after the
+# cut, so the same tree serves both outlines.
+lassign [wfe_lane_origin 0] - lane_y
+set lane_top [expr {$lane_y + $::wfe_lane_height}]
+set spine_y [expr {$lane_top + ($::wfe_channel - $::wfe_cut) / 2.0}]
 
-# Each lane's clock gates stand at its tap, so the four gated trees start
-# from the same point of their slices. Besides the lane gate these are the
-# gates that synthesis put on the free clock.
-for { set lane 0 } { $lane < 4 } { incr lane } {
-  set center [expr {([dict get [lindex $lanes $lane] x0] + [dict get [lindex $lanes $lane] x1]) / 2.0}]
-  foreach iterm [$root_net getITerms] {
-    set inst [$iterm getInst]
-    if { [wfe_is_clock_gate $inst] && [string match u_lane$lane/* [$inst getName]] } {
-      $inst setLocation [expr {round(($center + 1.0) * $dbu)}] [expr {round($spine_y * $dbu)}]
-    }
+# lane clock pins from the abstract
+set clock_pin_x ""
+foreach mpin [[[[ord::get_db] findMaster wfe_lane] findMTerm clk] getMPins] {
+  foreach box [$mpin getGeometry] {
+    set clock_pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   }
 }
+if { $clock_pin_x eq "" } {
+  error "the lane's abstract has no clk pin"
+}
+set tap_x {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lappend tap_x [expr {[lindex [wfe_lane_origin $lane] 0] + $clock_pin_x}]
+}
+set lane_pitch [expr {[lindex $tap_x 1] - [lindex $tap_x 0]}]
+set middle_x [expr {([lindex $tap_x 0] + [lindex $tap_x 3]) / 2.0}]
 
-# trunk, unloaded, from the pin to the middle of the strip
+# trunk, unloaded, from the pin to the middle of the lanes
+set segment 110.0
 set trunk_net [wfe_clock_buffer clk_trunk_0 $root_net [expr {$pin_x + 1.0}] $pin_y]
-set run [expr {$middle_x - $pin_x + abs($pin_y - $spine_y)}]
-set stops [expr {int(ceil($run / $segment))}]
+set stops [expr {int(ceil(($middle_x - $pin_x) / $segment))}]
 for { set stop 1 } { $stop <= $stops } { incr stop } {
   set x [expr {$pin_x + ($middle_x - $pin_x) * $stop / $stops}]
   set trunk_net [wfe_clock_buffer clk_trunk_$stop $trunk_net $x $spine_y]
 }
 
-# H, first level: the middle to the quarter points
+# H, first level: the middle to the points between lanes 0 and 1 and
+# between lanes 2 and 3, with a repeater halfway. The top's own registers
+# go west with lane 0.
 set sides {west 0 1 east 2 3}
 set quarter_nets {}
 foreach {side first second} $sides {
@@ -246,97 +101,197 @@ foreach {side first second} $sides {
   set loads {}
   foreach iterm [$trunk_net getITerms] {
     if { ![$iterm isInputSignal] } continue
-    set name [$iterm getName]
-    set in_lane [expr {[string match u_lane$first/* $name] || [string match u_lane$second/* $name]}]
-    set in_west [expr {![string match u_lane* $name]}]
-    if { $in_lane || ($side eq "west" && $in_west) } {
+    set inst_name [[$iterm getInst] getName]
+    set lane_load [expr {$inst_name eq "u_lane$first" || $inst_name eq "u_lane$second"}]
+    set top_load [expr {![string match u_lane* $inst_name]}]
+    if { $lane_load || ($side eq "west" && $top_load) } {
       lappend loads [wfe_pin $iterm]
     }
   }
   set net [wfe_clock_buffer clk_h_${side}_1 $trunk_net \
-    [expr {$middle_x + $sign * $slice / 2.0}] $spine_y $loads]
+    [expr {$middle_x + $sign * $lane_pitch / 2.0}] $spine_y $loads]
   dict set quarter_nets $side [wfe_clock_buffer clk_h_${side}_2 $net \
-    [expr {$middle_x + $sign * $slice}] $spine_y]
+    [expr {$middle_x + $sign * $lane_pitch}] $spine_y]
 }
 
-# H, second level: one tap at the centre of each lane
-set ::wfe_tap_nets {}
-set ::wfe_free_buffers {}
+# H, second level: one tap over each lane's clock pin
+set tap_nets {}
 foreach {side first second} $sides {
   set quarter_net [dict get $quarter_nets $side]
   foreach lane [list $first $second] {
-    set center [expr {([dict get [lindex $lanes $lane] x0] + [dict get [lindex $lanes $lane] x1]) / 2.0}]
     set loads {}
     foreach iterm [$quarter_net getITerms] {
-      if { [$iterm isInputSignal] && [string match u_lane$lane/* [$iterm getName]] } {
+      if { ![$iterm isInputSignal] } continue
+      set inst_name [[$iterm getInst] getName]
+      if { $inst_name eq "u_lane$lane" || ($lane == 0 && ![string match u_lane* $inst_name]) } {
         lappend loads [wfe_pin $iterm]
       }
     }
-    set tap_net [wfe_clock_buffer clk_tap_lane$lane $quarter_net $center $spine_y $loads]
-    lappend ::wfe_tap_nets [$tap_net getName]
-
-    # The lane's free registers (the configuration hop) get a branch of their
-    # own at the tap, so that they can be brought to the gated registers' arrival.
-    set free {}
-    foreach iterm [$tap_net getITerms] {
-      if { [$iterm isInputSignal] && ![wfe_is_clock_gate [$iterm getInst]] } {
-        lappend free [wfe_pin $iterm]
-      }
-    }
-    set free_net [wfe_clock_buffer clk_free_lane$lane $tap_net [expr {$center - 1.0}] $spine_y $free]
-    dict set ::wfe_free_buffers [[[$free_net getFirstOutput] getInst] getName] $lane
+    dict set tap_nets $lane [wfe_clock_buffer clk_tap_lane$lane $quarter_net \
+      [lindex $tap_x $lane] $spine_y $loads]
   }
 }
 
-# West-end logic (configuration root and crossing, reset synchroniser, status
-# crossings) on a third branch of the west quarter point, tapped at the
-# middle of its own registers.
-set quarter_net [dict get $quarter_nets west]
+# Tail of the top's registers
+# It leaves lane 0's tap and copies the lane's own tree from its clock pin
+# down to the level above the tree builder's last two: the same cells, each
+# driving about the wire that it drives in the lane, so that the top
+# registers track the lane registers from corner to corner. A plain buffer
+# chain matched at the slow corner would be mostly cell delay and run early
+# at the fast corner, where the lane's wire does not speed up (design
+# review T1). An ICG becomes a buffer of the same drive, because an ICG with
+# its enable tied high passes no edge in OpenSTA and would leave the top
+# registers untimed in the flow.
+set lane_db [odb::dbDatabase_create]
+odb::read_db $lane_db $::env(WFE_LANE_TREE_ODB)
+set lane_block [[$lane_db getChip] getBlock]
+set lane_dbu [$lane_block getDbUnitsPerMicron]
+
+# the clock path of the lane register nearest the lane's middle among
+# those behind a split gate
+set lane_box [$lane_block getDieArea]
+set middle [list [expr {([$lane_box xMin] + [$lane_box xMax]) / 2}] \
+  [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]]
+set nearest ""
+foreach inst [$lane_block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if { $driver == "NULL" || ![wfe_is_clock_gate [$driver getInst]] } continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+  if { $nearest eq "" || $distance < $nearest } {
+    set nearest $distance
+    set register $inst
+  }
+}
+if { $nearest eq "" } {
+  error "$::env(WFE_LANE_TREE_ODB) has no register behind a clock gate"
+}
+set path {}
+set iterm [$register findITerm CLK]
+while { 1 } {
+  set net [$iterm getNet]
+  set box [$net getTermBBox]
+  set wire [expr {double([$box dx] + [$box dy]) / $lane_dbu}]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    set path [linsert $path 0 [list port $wire]]
+    break
+  }
+  set inst [$driver getInst]
+  set path [linsert $path 0 [list [[$inst getMaster] getName] $wire]]
+  set iterm [$inst findITerm A]
+  if { $iterm == "NULL" } {
+    set iterm [$inst findITerm CLK]
+  }
+}
+odb::dbDatabase_destroy $lane_db
+utl::info FLW 240 "lane clock path: [join $path { > }]"
+
+# Cells to copy: all but the last two buffer levels and the split gate,
+# which the tree builder and the gate split make for the top as they do
+# for the lane. Each copy stands the wire of the net before it further
+# along the tail.
+set copies {}
+set run 0.0
+foreach stage [lrange $path 0 end-3] next [lrange $path 1 end-3] {
+  if { $next eq "" } break
+  set run [expr {$run + [lindex $stage 1]}]
+  lappend copies [list [lindex $next 0] $run]
+}
+
+# The tail runs west along the spine from lane 0's tap, then up and down
+# the west strip between two columns, as long as the lane's path needs.
+set column_west [expr {[lindex $::wfe_core 0] + $::wfe_west_strip / 4.0}]
+set column_east [expr {[lindex $::wfe_core 0] + 3.0 * $::wfe_west_strip / 4.0}]
+set bottom [expr {[lindex $::wfe_core 1] + 2.0}]
+proc wfe_tail_point { distance start_x spine_y column_west column_east bottom } {
+  set along [expr {$start_x - $column_west}]
+  if { $distance <= $along } {
+    return [list [expr {$start_x - $distance}] $spine_y]
+  }
+  set distance [expr {$distance - $along}]
+  set leg [expr {$spine_y - $bottom}]
+  set hop [expr {$column_east - $column_west}]
+  set x $column_west
+  set down 1
+  while { $distance > $leg } {
+    set distance [expr {$distance - $leg - $hop}]
+    set x [expr {$x == $column_west ? $column_east : $column_west}]
+    set down [expr {!$down}]
+  }
+  set distance [expr {max(0.0, $distance)}]
+  if { $down } {
+    return [list $x [expr {$spine_y - $distance}]]
+  }
+  return [list $x [expr {$bottom + $distance}]]
+}
+
+set tail_net [dict get $tap_nets 0]
 set loads {}
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm [$quarter_net getITerms] {
-  set master [[[$iterm getInst] getMaster] getName]
-  if { [$iterm isInputSignal] && ![string match u_lane* [$iterm getName]] \
-    && $master ne $::wfe_clock_buffer } {
+foreach iterm [$tail_net getITerms] {
+  if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_lane0" } {
     lappend loads [wfe_pin $iterm]
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + double($x) / $dbu}]
-    set sum_y [expr {$sum_y + double($y) / $dbu}]
   }
 }
 if { ![llength $loads] } {
-  error "no west-end registers on the clock"
+  error "no top registers on the clock"
 }
-set count [llength $loads]
-set west_net [wfe_clock_buffer clk_tap_west $quarter_net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $loads]
-dict set ::wfe_free_buffers [[[$west_net getFirstOutput] getInst] getName] 0
-
-# what the tree builder gets: the free branches, the west end, the APB
-# clock and every gated net below them and below the lane taps
-set tree_nets {}
-dict for {name lane} $::wfe_free_buffers {
-  lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
+set ::wfe_tail_cells {}
+set level 0
+foreach copy $copies {
+  lassign $copy master distance
+  if { [regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} $master -> drive vt] } {
+    set master BUFx${drive}_ASAP7_75t_$vt
+  }
+  lassign [wfe_tail_point $distance [lindex $tap_x 0] $spine_y $column_west $column_east $bottom] x y
+  if { $level == 0 } {
+    set tail_net [wfe_clock_buffer clk_tail_$level $tail_net $x $y $loads $master]
+  } else {
+    set tail_net [wfe_clock_buffer clk_tail_$level $tail_net $x $y {} $master]
+  }
+  lappend ::wfe_tail_cells [[[$tail_net getFirstOutput] getInst] getName]
+  incr level
 }
+utl::info FLW 243 "tail of $level cells over [format %.1f $distance] um"
 
-# The APB clock has no designed structure and gets a stock tree from its pin.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set port [$block findBTerm [get_full_name $source]]
-    if { $port != "NULL" && [$port getName] ne "clk" } {
-      lappend tree_nets [$port getNet]
-    }
+# The free registers and the lockup latch are split like the gates, each
+# group behind a buffer of the split gates' drive, so that they come at the
+# same depth as the gated registers.
+set free {}
+foreach iterm [$tail_net getITerms] {
+  set inst [$iterm getInst]
+  if { ![$iterm isInputSignal] || [wfe_is_clock_gate $inst] } continue
+  lassign [$inst getLocation] x y
+  lappend free [list $iterm $x $y]
+}
+set part 0
+foreach group [wfe_split $free 16 [expr {30 * $dbu}]] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $group {
+    set sum_x [expr {$sum_x + double([lindex $sink 1]) / $dbu}]
+    set sum_y [expr {$sum_y + double([lindex $sink 2]) / $dbu}]
+  }
+  set count [llength $group]
+  set net [wfe_clock_buffer clk_free_$part $tail_net [expr {$sum_x / $count}] \
+    [expr {$sum_y / $count}] [lmap sink $group { wfe_pin [lindex $sink 0] }] BUFx5_ASAP7_75t_L]
+  dict set ::wfe_local_nets [$net getName] 1
+  incr part
+}
+utl::info FLW 244 "[llength $free] free registers in $part groups"
+
+# what the tree builder gets: the tail's end, the top's gated nets but the
+# copies' own, and the APB clock, which gets a stock tree from its pin
+set tree_nets [list $tail_net]
+foreach net [wfe_gated_nets $tail_net] {
+  if { ![dict exists $::wfe_local_nets [$net getName]] } {
+    lappend tree_nets $net
   }
 }
+set apb_net [[$block findBTerm pclk] getNet]
+lappend tree_nets $apb_net {*}[wfe_gated_nets $apb_net]
 
-set roots [concat $tree_nets [lmap tap $::wfe_tap_nets { $block findNet $tap }]]
-foreach net $roots {
-  foreach gated [wfe_gated_nets $net] {
-    if { ![dict exists $::wfe_local_nets [$gated getName]] } {
-      lappend tree_nets $gated
-    }
-  }
-}
 set names [lmap net $tree_nets { $net getName }]
 utl::info FLW 201 "tree builder nets: $names"
 set ::env(CTS_ARGS) [list -clk_nets $names -buf_list $::wfe_tree_buffer \

@@ -18,6 +18,8 @@ set ::wfe_west_strip 19.872
 set ::wfe_lane_gap 2.376
 set ::wfe_lane_width 181.224
 set ::wfe_lane_height 140.4
+set ::wfe_channel 8.1
+set ::wfe_cut 4.58
 
 # the lane's core inside its outline
 set ::wfe_lane_margin 0.54
