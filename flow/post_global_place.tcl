@@ -10,6 +10,35 @@ source [file join [file dirname [info script]] scan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Lane ports without buffers
+# Every north and south port joins its lane pin by a straight drop, and
+# the lane drives or loads that pin from its own cells. The flow's port
+# buffer could only stand away from the pin, since the lanes cover both
+# edges, and its wires would cross a lane.
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(in|out)[0-3]_} [$bterm getName]] } continue
+  set port_side [$bterm getNet]
+  foreach iterm [$port_side getITerms] {
+    set buffer [$iterm getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } continue
+    set pin [expr {[[$iterm getMTerm] getName] eq "A" ? "Y" : "A"}]
+    set lane_side [[$buffer findITerm $pin] getNet]
+    set others [lsearch -all -inline -not -exact [$lane_side getITerms] [$buffer findITerm $pin]]
+    if { [llength $others] != 1 || ![[[[lindex $others 0] getInst] getMaster] isBlock] } {
+      error "port [$bterm getName] has buffer [$buffer getName] in front of other than one lane pin"
+    }
+    set lane_pin [lindex $others 0]
+    odb::dbInst_destroy $buffer
+    $lane_pin disconnect
+    $lane_pin connect $port_side
+    odb::dbNet_destroy $lane_side
+    incr unbuffered
+    break
+  }
+}
+puts "Lane ports: $unbuffered port buffers removed"
+
 set groups {}
 set location {}
 foreach inst [$block getInsts] {
@@ -37,7 +66,7 @@ set chains [chain_ends [dict create \
   0 [loop_order [dict get $groups clk] $location] \
   8 [loop_order [dict get $groups pclk] $location]] $first_stages]
 
-port_buffer_master in0_valid
+port_buffer_master psel
 stitch_chains [dict create 8 [dict get $chains 8]] {8 {scan_in[8] scan_out[8]}}
 
 # Chain 0 ends in a lockup latch ahead of lane 0's first chain. The latch

@@ -1,7 +1,8 @@
 include = "signoff/wfe.limits.toml"
 design = "design.json"
 
-# About 400,000 cells: every tool gets four times its usual time.
+# The top places four copies of the lane's layout, so the flat layout that
+# sign-off reads is still the whole block.
 patience = 4
 
 # ORFS results: the routed design (base) or its timing ECO (-D variant=eco)
@@ -31,7 +32,15 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
-# memories
+# the lane, hardened once and placed four times, in the views that make
+# lane-views writes; its own run under build/signoff/wfe_lane must pass
+[[macro]]
+name = "wfe_lane"
+lef = "build/views/wfe_lane/wfe_lane.lef"
+gds = "build/views/wfe_lane/wfe_lane.gds"
+lib = { slow = "build/views/wfe_lane/wfe_lane_slow.lib", fast = "build/views/wfe_lane/wfe_lane_fast.lib" }
+
+# memories, inside the lane
 [[macro]]
 name = "fakeram_256x128"
 
