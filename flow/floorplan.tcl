@@ -32,7 +32,8 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   $inst setPlacementStatus FIRM
 }
 
-set channel [expr {[lindex $::wfe_core 3] - [lindex [wfe_lane_origin 0] 1] - $::wfe_lane_height}]
-set east [expr {[lindex $::wfe_core 2] - [lindex [wfe_lane_origin 3] 0] - $::wfe_lane_width}]
+set core [$block getCoreArea]
+set channel [expr {double([$core yMax]) / $dbu - [lindex [wfe_lane_origin 0] 1] - $::wfe_lane_height}]
+set east [expr {double([$core xMax]) / $dbu - [lindex [wfe_lane_origin 3] 0] - $::wfe_lane_width}]
 puts [format "Lanes placed: west strip %.3f um, gaps %.3f um, east strip %.3f um, north channel %.2f um" \
   $::wfe_west_strip $::wfe_lane_gap $east $channel]
