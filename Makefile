@@ -163,6 +163,15 @@ clock-report-bad: $(CLOCK_ODB)
 	  | diff - tests/cases/clock_report_bad.expected
 	@echo "clock_report failed on the late lane 2 registers as expected"
 
+# Offset between the top's own clk registers and the lane registers, one
+# corner a session
+.PHONY: clock-offset
+CLOCK_OFFSET = WFE_ODB=$(1) WFE_CORNER=$(2) $(call RUN,scripts/clock_offset.tcl,clock_offset_$(2))
+
+clock-offset: $(CLOCK_ODB)
+	$(call CLOCK_OFFSET,$(CLOCK_ODB),slow)
+	$(call CLOCK_OFFSET,$(CLOCK_ODB),fast)
+
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.cfg
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
