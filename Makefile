@@ -32,8 +32,9 @@ CTS_SCRIPTS := flow/partition.tcl flow/clock.tcl flow/cts_tree.tcl \
 
 # The clock tree stage re-reads the constraints after the tree, so the SDC
 # counts among its inputs.
-INPUTS_synth := $(sort $(RTL)) $(SDC) flow/synth.tcl flow/clock_gate_open.v \
-  flow/synth_arrays.tcl flow/scan_swap.tcl flow/abc_logic.script $(WFE_LANE_LEF)
+INPUTS_netlist := $(sort $(RTL)) $(SDC) flow/synth.tcl flow/clock_gate_open.v \
+  flow/synth_arrays.tcl flow/abc_logic.script
+INPUTS_synth := $(INPUTS_netlist) flow/scan_swap.tcl $(WFE_LANE_LEF)
 INPUTS_floorplan := $(FLOORPLAN_SCRIPTS) $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
@@ -73,6 +74,7 @@ $(STAMPS)/%.cfg: FORCE
 	  sha1sum $(INPUTS_$*); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+NEXT_SECTION_netlist := floorplan
 NEXT_SECTION_synth := floorplan
 NEXT_SECTION_floorplan := placement
 NEXT_SECTION_place := clock tree
@@ -88,7 +90,7 @@ NEXT_SECTION_eco := end of file
 TOP_NETLIST := $(WORK)/results/asap7/wfe/top/1_2_yosys.v
 NETLIST := $(WORK)/synth/wfe.v
 
-$(TOP_NETLIST): $(STAMPS)/synth.cfg
+$(TOP_NETLIST): $(STAMPS)/netlist.cfg
 	rm -f $(dir $@)1_*
 	$(ORFS) FLOW_VARIANT=top SYNTH_BLACKBOXES=wfe_lane \
 	  do-yosys-canonicalize do-yosys
@@ -101,13 +103,15 @@ $(NETLIST): $(TOP_NETLIST)
 	mv $@.new $@
 
 # The lane's views are built by lane-views unless WFE_LANE_VIEWS names
-# stand-ins. Their content counts in the stamps: the abstract from
-# synthesis on, the timing models from the floorplan and the GDS at the end.
-LANE_VIEW_LEF := $(WFE_LANE_LEF)
-LANE_VIEW_LIBS := $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
+# stand-ins. Their content counts in the stamps: the abstract from the
+# top's database on, the timing models from the floorplan and the GDS at
+# the end. The top's netlist needs none of them.
+$(STAMPS)/synth.cfg: | $(WFE_LANE_LEF)
+$(STAMPS)/floorplan.cfg: | $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
+$(STAMPS)/final.cfg: | $(WFE_LANE_GDS)
 
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg | $(LANE_VIEW_LEF)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg
 	$(MAKE) $(NETLIST)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
@@ -117,8 +121,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg | $(LANE_VIEW_LEF)
 # Later stages start from the saved database of the one before, so they
 # run ORFS's do- targets and leave the dependencies to this file.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.cfg \
-  | $(LANE_VIEW_LIBS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.cfg
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-floorplan
 
@@ -180,7 +183,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.cfg
 # fill, extraction, the final database and netlist, then the GDS with the
 # lane's GDS merged
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.cfg | $(WFE_LANE_GDS)
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.cfg
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 
