@@ -22,26 +22,30 @@ RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 RTL := $(wildcard rtl/*.sv)
 SDC := flow/constraints/func.sdc
-FLOORPLAN_SCRIPTS := flow/geometry.tcl flow/pins.tcl flow/floorplan.tcl \
+FLOORPLAN_SCRIPTS := flow/partition.tcl flow/pins.tcl flow/floorplan.tcl \
+  flow/supply_sites.tcl \
   flow/pdn.tcl flow/layer_rc.tcl
-PLACE_SCRIPTS := flow/scan.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
+PLACE_SCRIPTS := flow/partition.tcl flow/scan.tcl flow/post_global_place.tcl \
   flow/post_resize.tcl flow/place_repair.tcl
-CTS_SCRIPTS := flow/geometry.tcl flow/cts_tree.tcl flow/cts_balance.tcl \
+CTS_SCRIPTS := flow/partition.tcl flow/clock.tcl flow/cts_tree.tcl \
   flow/cts_post.tcl
 
 # The clock tree stage re-reads the constraints after the tree, so the SDC
 # counts among its inputs.
-INPUTS_synth := $(sort $(RTL)) $(SDC) flow/synth.tcl flow/clock_gate_open.v \
-  flow/synth_arrays.tcl flow/scan_swap.tcl flow/abc_logic.script
-INPUTS_floorplan := $(FLOORPLAN_SCRIPTS)
+INPUTS_netlist := $(sort $(RTL)) $(SDC) flow/synth.tcl flow/clock_gate_open.v \
+  flow/synth_arrays.tcl flow/abc_logic.script
+INPUTS_synth := $(INPUTS_netlist) flow/scan_swap.tcl $(WFE_LANE_LEF)
+INPUTS_floorplan := $(FLOORPLAN_SCRIPTS) $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
 INPUTS_place := $(PLACE_SCRIPTS)
 INPUTS_cts := $(CTS_SCRIPTS) $(SDC)
-INPUTS_route := $(SDC) flow/grt_pre.tcl
+INPUTS_route := $(SDC)
+INPUTS_final := $(WFE_LANE_GDS)
 INPUTS_eco := $(SDC) flow/eco.tcl
 
 # settings that can come from the command line
+VARS_synth := WFE_LANE_VIEWS
 VARS_place := WFE_PLACE_REPAIR
-VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
+VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR WFE_LANE_TREE_ODB WFE_LANE_INSERTION
 VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
 VARS_eco := WFE_ECO_SETUP WFE_ECO_HOLD
 
@@ -70,42 +74,45 @@ $(STAMPS)/%.cfg: FORCE
 	  sha1sum $(INPUTS_$*); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+NEXT_SECTION_netlist := floorplan
 NEXT_SECTION_synth := floorplan
 NEXT_SECTION_floorplan := placement
 NEXT_SECTION_place := clock tree
 NEXT_SECTION_cts := routing
 NEXT_SECTION_route := end of file
+NEXT_SECTION_final := end of file
 NEXT_SECTION_eco := end of file
 
-# Synthesis in two parts that run side by side: one lane, and the top with
-# the lane as a black box. The four lanes then share one netlist module and
-# still keep their own registers, and Yosys maps the lane once, not four times.
-# The black box instances carry the lane's local parameter, which the lane
-# module no longer has, so it is dropped when the parts are joined.
-LANE_NETLIST := $(WORK)/results/asap7/wfe/lane/1_2_yosys.v
+# The top is synthesised with wfe_lane as a black box, which the later
+# stages place as the lane's hardened layout. The black box instances carry
+# the lane's local parameter, which the lane's views do not have, so it is
+# dropped from the netlist that the top's stages read.
 TOP_NETLIST := $(WORK)/results/asap7/wfe/top/1_2_yosys.v
 NETLIST := $(WORK)/synth/wfe.v
 
-$(LANE_NETLIST): $(STAMPS)/synth.cfg
-	rm -f $(dir $@)1_*
-	$(ORFS) FLOW_VARIANT=lane DESIGN_NAME=wfe_lane $(WFE_LANE_SYNTH) \
-	  do-yosys-canonicalize do-yosys
-
-$(TOP_NETLIST): $(STAMPS)/synth.cfg
+$(TOP_NETLIST): $(STAMPS)/netlist.cfg
 	rm -f $(dir $@)1_*
 	$(ORFS) FLOW_VARIANT=top SYNTH_BLACKBOXES=wfe_lane \
 	  do-yosys-canonicalize do-yosys
 
-$(NETLIST): $(LANE_NETLIST) $(TOP_NETLIST)
+$(NETLIST): $(TOP_NETLIST)
 	mkdir -p $(dir $@)
-	cat $^ | perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' > $@.new
-	@! grep -h '^module ' $@.new | sort | uniq -d | grep . \
-	  || { echo "modules defined twice in $@"; exit 1; }
+	perl -0pe 's/\bwfe_lane\s+#\((?:[^()]|\([^()]*\))*\)/wfe_lane/g' $< > $@.new
+	@! grep -q '^module wfe_lane\b' $@.new \
+	  || { echo "$@ defines wfe_lane, which must stay a black box"; exit 1; }
 	mv $@.new $@
+
+# The lane's views are built by lane-views unless WFE_LANE_VIEWS names
+# stand-ins. Their content counts in the stamps: the abstract from the
+# top's database on, the timing models from the floorplan and the GDS at
+# the end. The top's netlist needs none of them.
+$(STAMPS)/synth.cfg: | $(WFE_LANE_LEF)
+$(STAMPS)/floorplan.cfg: | $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
+$(STAMPS)/final.cfg: | $(WFE_LANE_GDS)
 
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg
-	$(MAKE) -j2 $(NETLIST)
+	$(MAKE) $(NETLIST)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
 	  do-yosys-canonicalize do-yosys do-1_synth
@@ -159,14 +166,24 @@ clock-report-bad: $(CLOCK_ODB)
 	  | diff - tests/cases/clock_report_bad.expected
 	@echo "clock_report failed on the late lane 2 registers as expected"
 
+# Offset between the top's own clk registers and the lane registers, one
+# corner a session
+.PHONY: clock-offset
+CLOCK_OFFSET = WFE_ODB=$(1) WFE_CORNER=$(2) $(call RUN,scripts/clock_offset.tcl,clock_offset_$(2))
+
+clock-offset: $(CLOCK_ODB)
+	$(call CLOCK_OFFSET,$(CLOCK_ODB),slow)
+	$(call CLOCK_OFFSET,$(CLOCK_ODB),fast)
+
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.cfg
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-route
 
-# fill, extraction, the final database and netlist, then the GDS
+# fill, extraction, the final database and netlist, then the GDS with the
+# lane's GDS merged
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.cfg
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 
