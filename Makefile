@@ -288,6 +288,10 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	rm -f $(LANE_RESULTS)/6_*
 	$(LANE_ORFS) do-finish do-gds
 
+# the final stage writes the database beside the GDS
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/6_final.gds
+	test -s $@
+
 # Lane checks on the globally placed lane after repair_design, as CI places
 # it. LANE_CHECK_ODB names another lane database for the floorplan check.
 LANE_PLACED := $(LANE_RESULTS)/3_4_place_resized.odb

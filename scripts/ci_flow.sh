@@ -14,7 +14,7 @@ flow() {
 lane_logs=build/flow/logs/asap7/wfe_lane/base
 lane_results=build/flow/results/asap7/wfe_lane/base
 lane_placed=$lane_results/3_4_place_resized.odb
-top_netlist=build/flow/results/asap7/wfe/top/1_2_yosys.v
+top_netlist=build/flow/synth/wfe.v
 failures=()
 
 stage() {
