@@ -1120,12 +1120,12 @@ The slots follow from the block's core of 759.78 by 148.5 um
 ==================== ============ ===========================================
 region               size         contents
 ==================== ============ ===========================================
-west strip           19.98 um     clock and reset entry, reset synchronisers,
+west strip           19.872 um    clock and reset entry, reset synchronisers,
                                   APB registers, crossings, configuration root
 lane slots           4 x 181.224  one ``wfe_lane`` each, R0, flush with the
                      by 140.4 um  south core edge
-gaps                 3 x 2.16 um  the configuration hop from lane to lane
-east strip           8.424 um     scan ports and chain ends
+gaps                 3 x 2.376 um the configuration hop from lane to lane
+east strip           7.884 um     scan ports and chain ends
 north channel        8.1 um       the top's buffers and tree, status, reset
                                   and scan wires, the drops from the north
                                   pins to the lane pins
@@ -1136,8 +1136,12 @@ The channel's depth is the late change's strip (0.03 x 152.82 = 4.58 um) and
 run along it (status and reset per lane, the scan enable and chains) and the
 rows hold the clock buffers and the top's repair buffers, which take a few
 hundred cells. The lane's height is 148.5 - 8.1 = 140.4 um, 520 rows, and
-its width (759.78 - 19.98 - 8.424 - 3 x 2.16) / 4 = 181.224 um. Its core
-lies 0.54 um inside its outline, 180.144 by 139.32 um.
+its width 181.224 um, about a quarter of the core less the strips. Every lane
+origin is a multiple of 0.432 um, the least common multiple of the 0.054 um
+site and the 0.048 um pitch of the M4 and M5 tracks, so that the lane's pins
+fall on the top's tracks; with a 19.98 um west strip and 2.16 um gaps they
+fell a quarter pitch off. The lanes therefore stand at a pitch of 183.6 um.
+The lane's core lies 0.54 um inside its outline, 180.144 by 139.32 um.
 
 Inside the lane the six macros stand in one row on its south core edge as in
 the flat floorplan, with channels of
@@ -1171,6 +1175,43 @@ pins                            edge   place
 
 The lane's supply pins are its M7 straps (0.544 um wide, 10.8 um pitch). The
 top's M8 straps cross them, and the vias at the crossings feed the lane.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top's own cells sit in rows in the west strip, the channel, the east
+strip and the gaps, 1,929 cells after routing with stand-in lane views
+(320 um2). The block's north pins ``inK_*`` stand exactly above lane K's
+``in_*`` pins, and its south pins ``outK_*`` exactly below its ``out_*`` pins,
+both on M5, so each is a straight drop in the channel or the 2.16 um below
+the lanes. These ports have no port buffer in the top: the flow's
+``buffer_ports`` put its buffers beside the lanes, and their wires then
+crossed the lane abstracts. Each is driven and loaded by the lane's own
+cells, within the lane's budget. The west pins (``clk`` at the top, down to
+``irq``) and the east pins (``scan_en``, ``test_mode``, then each chain's
+``scan_in`` and ``scan_out``) lie on M4 at 0.576 um pitch below 140 um, under
+the cut line of 148.24 um.
+
+The top's grid has M1 and M2 rails in its rows, M5 to M7 straps for its own
+cells, M8 straps across the whole block and M9 straps with the block's
+supply pins. The M8 straps are 1.6 um wide at a 10.8 um pitch, VDD centred
+2.0 um above the south core edge and VSS 3.2 um above VDD. In lane
+coordinates VDD lies at 1.2 to 2.8 um and VSS at 4.4 to 6.0 um, plus
+10.8 um steps, in both outlines. They cross the lane's 17 M7 straps of each
+net in 13 rows, 221 vias of each net over each lane (``flow/supply_sites.tcl``
+writes their places), and the lane's drop run is fed at exactly those
+vias. M9 straps are 1.6 um wide at a 21.6 um pitch.
+
+The top's clock tree runs an unloaded trunk of ``BUFx12f`` from the west pin
+to the middle of the lanes along the channel (at 144.32 um, inside what is
+left after the cut), then a two-level H to the four lane clock pins. The
+top's own ``clk`` registers hang on a tail from lane 0's tap that copies the
+lane's clock path from its pin down to two levels above its gate copies,
+cell for cell and wire for wire, so that they follow the lane registers at
+both corners. With stand-in lane views the top registers came 6.1 ps before
+the lane registers at SS and 14.8 ps after them at FF (``make
+clock-offset``), where a plain buffer chain matched at SS came 21 ps early at
+SS and 85 ps early at FF. ``pclk`` gets a stock tree.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
