@@ -348,6 +348,15 @@ lane-check-floorplan-bad: $(LANE_CHECK_ODB)
 	  | diff - tests/cases/lane_floorplan_bad.expected
 	@echo "check_floorplan failed on the bad lane as expected"
 
+# Feed points of the lane's drop run: the vias where the top's M8 straps
+# cross the lane's M7 supply pins, as the top's floorplan writes them. The
+# lane's sign-off holds signoff/wfe_lane_supply.toml to this file.
+LANE_SUPPLY := $(RESULTS)/wfe_lane_supply.toml
+.PHONY: lane-supply
+lane-supply: $(LANE_SUPPLY)
+$(LANE_SUPPLY): $(RESULTS)/2_floorplan.odb scripts/lane_supply_sources.py
+	python3 scripts/lane_supply_sources.py $(RESULTS)/wfe_lane_supply_sites.txt $@
+
 # Checks on the globally placed design after repair_design, run with the
 # flow's settings. Without the buffers that repair adds, the utilization
 # would be judged short of the design that goes on.

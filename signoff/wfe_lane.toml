@@ -1,4 +1,4 @@
-include = "signoff/wfe_lane.limits.toml"
+include = ["signoff/wfe_lane.limits.toml", "signoff/wfe_lane_supply.toml"]
 design = "designs/wfe_lane.json"
 
 # ORFS results of the lane partition: the routed lane (base) or its timing
@@ -89,3 +89,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added after synthesis"
+
+# The drop run's feed points are the top's vias over the lane. The committed
+# list must equal the one written from the top's floorplan (make lane-supply).
+[[rebuilt]]
+built = "build/flow/results/asap7/wfe/base/wfe_lane_supply.toml"
+committed = "signoff/wfe_lane_supply.toml"
