@@ -483,19 +483,13 @@ check-outlines-bad: $(CHECK_ODB)
 	  | diff - tests/cases/outlines_bad.expected
 	@echo "check_outlines failed on the moved south pin as expected"
 
-# Sign-off: every stage to GDS, the command, then our own checks on the
-# final database. Each check has its planted fault, which must fail.
-FINAL_ODB := $(RESULTS)/6_final.odb
-
-signoff: final
-	signoff run signoff/wfe.toml
-	scripts/reset_x_check.sh
-	! WORK=build/reset_x_bad scripts/reset_x_check.sh \
-	  $(CURDIR)/tests/cases/reset_x_no_count_reset.patch
-	$(MAKE) -o $(FINAL_ODB) CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) \
-	  SCAN_ODB=$(FINAL_ODB) check-vt check-vt-bad check-pins check-pins-bad \
-	  check-utilization check-utilization-bad \
-	  clock-report clock-report-bad scan-sim scan-sim-bad
+# Sign-off of both levels from a clean checkout: the lane to its GDS and
+# views, the top's floorplan for the lane's feed points, the lane's sign-off,
+# the top to its GDS and its sign-off, then our own checks with their planted
+# faults (scripts/signoff_levels.sh). RECORD=1 renews runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	scripts/signoff_levels.sh
 
 # The frame unit against its copy whose top key entry is also written on a
 # one-row step, a mutant that sign-off's own proof leaves undecided, and the
