@@ -9,6 +9,11 @@ STAMPS := $(WORK)/stamps
 
 include flow/config.mk
 
+# The top's settings are read here for the lane views that its stages name.
+# Each ORFS call reads its own configuration, so none of them is exported: the
+# lane's flow would otherwise take the top's hooks through the environment.
+unexport $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' flow/config.mk)
+
 # The platform overwrites DONT_USE_CELLS from the design configuration, so the
 # list goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
