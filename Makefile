@@ -297,6 +297,24 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/6_final.gds
 	test -s $@
 
+# Timing ECO on the routed lane, as for the top: repair on extracted
+# parasitics, the changed nets routed again, then the final report and GDS in
+# the eco variant. The views and the lane's sign-off read it with
+# LANE_FINAL_ODB and -D variant=eco.
+LANE_ECO_RESULTS := $(WORK)/results/asap7/wfe_lane/eco
+LANE_INPUTS_eco := $(LANE_SDC) flow/eco.tcl
+.PHONY: lane-eco
+lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane_eco.cfg
+	rm -rf $(LANE_ECO_RESULTS)
+	WFE_ECO_RESULTS=$(LANE_ECO_RESULTS) WFE_ECO_SETUP=$(WFE_ECO_SETUP) \
+	  WFE_ECO_HOLD=$(WFE_ECO_HOLD) $(call LANE_RUN,flow/eco.tcl,7_eco)
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Lane checks on the globally placed lane after repair_design, as CI places
 # it. LANE_CHECK_ODB names another lane database for the floorplan check.
 LANE_PLACED := $(LANE_RESULTS)/3_4_place_resized.odb
