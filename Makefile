@@ -526,15 +526,22 @@ formal:
 	  $(CURDIR)/tests/cases/top_key_entry_never_written.patch
 	grep -qE 'DONE \((FAIL|UNKNOWN)' build/formal_key_entry_bad/sby.log
 
-# layout picture for the README
+# layout pictures for the README, in um per pixel
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
 PICTURE_KIND ?= routed
+LANE_PICTURE_ODB ?= $(LANE_RESULTS)/6_final.odb
 
-.PHONY: picture
+.PHONY: picture lane-picture
 picture:
 	test -f $(PICTURE_ODB)
 	WFE_ODB=$(PICTURE_ODB) WFE_PICTURE=$(CURDIR)/runs/wfe_$(PICTURE_KIND).png \
-	  WFE_PICTURE_KIND=$(PICTURE_KIND) \
+	  WFE_PICTURE_KIND=$(PICTURE_KIND) WFE_PICTURE_RESOLUTION=0.75 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
+lane-picture:
+	test -f $(LANE_PICTURE_ODB)
+	WFE_ODB=$(LANE_PICTURE_ODB) WFE_PICTURE=$(CURDIR)/runs/wfe_lane_$(PICTURE_KIND).png \
+	  WFE_PICTURE_KIND=$(PICTURE_KIND) WFE_PICTURE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
 clean-flow:

@@ -4,6 +4,7 @@
 read_db $::env(WFE_ODB)
 set ::wfe_picture $::env(WFE_PICTURE)
 set ::wfe_routed [expr { $::env(WFE_PICTURE_KIND) eq "routed" }]
+set ::wfe_resolution $::env(WFE_PICTURE_RESOLUTION)
 
 proc wfe_draw { } {
   gui::fit
@@ -26,7 +27,7 @@ proc wfe_draw { } {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   }
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.75 $::wfe_picture
+  save_image -resolution $::wfe_resolution $::wfe_picture
 }
 
 gui::show "wfe_draw" false
