@@ -1042,7 +1042,10 @@ Floorplan
 ---------
 
 The outline is 5:1, width to height, between the sort engine to the north and
-the result writer to the south. The four lanes lie west to east, lane 0 at the
+the result writer to the south. This section derives the block's outline as
+the flat implementation did. Since the lane is hardened on its own, each slice
+is a lane slot of the top (see "Lane partition" for the slots, the channel and
+the lane's own floorplan). The four lanes lie west to east, lane 0 at the
 west. Each slice holds its six macros upright in one row, flush with the south
 core edge. The macros' pins lie on one vertical edge, so they stay R0 or MY and
 face each other in pairs across three channels:
