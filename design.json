@@ -76,7 +76,8 @@
   "model": "model/wfe_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "wfe_lane"
   ],
   "platform": "asap7",
   "flow": {
