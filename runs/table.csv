@@ -56,3 +56,8 @@ place-21,wfe (flat),53cc1c2,53cc1c2 (outline 764.1 x 152.82),detailed placement 
 cts-6,wfe (flat),53cc1c2,a50c83d (flow of 53cc1c2),clock tree without repair (placement of place-21),-214.8 before repair (placement parasitics),-128.1,-134.9 (SS) before repair,,not run,,,,cts_6.rst
 gate-enables-1,wfe (flat),4cab95a,4cab95a,timing read of the cts-6 database at SS (placement parasitics); lane synthesis (flow),-253.8 at cts-6 (enables; 489 gate checks failing),-130.9 at cts-6,not run,,not run,36563 logic cells per lane (36976 at fef2751),,,gate_enables_1.rst
 ci-lane-1,wfe_lane,94486de,8af0ac7 (lane slot 181.224 x 140.4),lane global placement without timing and repair_design,not run,not run,not run,,not run,43264 standard cells with taps (check_utilization),6787 (check_floorplan),56.1 of the lane core (check_floorplan),ci_lane_1.rst
+lane-1,wfe_lane,fef2751,738dfd8,detailed placement with setup repair,-2.85 (SS; placement parasitics),-0.004,not run,,not run,,,54.5 at the floorplan (13680 um2),lane_1.rst
+lane-cts-1,wfe_lane,fef2751,31b2167,clock tree; setup repair stopped after 450 iterations,-160.3 before repair; -71 when stopped,-27.5 before repair,-88.7 before repair,,not run,,,,lane_1.rst
+lane-grt-1,wfe_lane,fef2751,31b2167 (lane-cts-1 tree before repair),global route; then again with M2 0.45 and M3 0.35; detailed route trial to 0 violations in 50 min on 4 threads,-233.6 at busy (global-route parasitics),,,0 (M2 37.2% then 41.5% of the reserved capacity),0 after the detailed route trial,,,,lane_1.rst
+lane-3,wfe_lane,2153f39,2153f39,clock tree with setup and hold repair; global route with repair,-5.6 placed; -48.5 after the tree before repair; -2.45 after repair; -26.3 after global-route repair,-0.034 placed; -6.2; -0.005; -1.3,+9.9 after the tree; +10.0 after global route,0,see lane_1.rst,41874 synthesised (sign-off size),,54.9 at the floorplan (13784 um2),lane_1.rst
+top-standin-1,wfe,fef2751,067422f (stand-in lane views of lane-1),detailed route,-11.1 routed (estimate; stand-in views),,-106 (SS) and -65 (FF) at the lane inputs (estimate),0,0 (router),1929 top cells routed (1703 synthesised),320 (top cells),,top_1.rst

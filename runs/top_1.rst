@@ -1,0 +1,69 @@
+The top over four stand-in lanes
+================================
+
+The run is ``top-standin-1``: the top's flow (``flow/config.mk``, RTL and
+flow of ``067422f``) from its synthesis to detailed routing on 4 threads,
+with stand-in lane views made from the lane's database of ``lane-1``: an
+abstract of its floorplan and timing models of its tree before repair. Every
+timing figure here rests on those models and on placement parasitics, so all
+of them are estimates. The lane's own insertion in the tail of the top's tree
+(``WFE_LANE_INSERTION``) is typed in from the same tree.
+
+Floorplan and grid
+------------------
+
+The top's synthesis gave 1,703 cells of its own (limit 4,000), 1,929 after
+routing (320 um2). The rows: 520 in the west strip, 30 in the channel, 520 in
+the east strip and 3 x 520 in the gaps. ``check_power_grid`` found every VDD
+and VSS shape connected. Over lane 0 the M8 straps cross the lane's M7
+supply pins in 13 rows of 17 vias for each net::
+
+  VDD strap y 1.200 to 2.800: 17 vias at x 3.044 13.844 ... 175.844
+  VSS strap y 4.400 to 6.000: 17 vias at x 1.540 12.340 ... 174.340
+
+The floorplan of the cut outline (die top at 148.24 um) wrote the same via
+sites, moved all 368 north pins down by exactly 4.58 um at the same x, and
+left all 562 south, west and east pins where they were.
+
+Two first attempts failed and changed the flow:
+
+- With a 19.98 um west strip and 2.16 um gaps every lane pin fell 0.012 um
+  off the top's M5 tracks. The lane origins are now multiples of 0.432 um
+  (west strip 19.872 um, gaps 2.376 um).
+- ``buffer_ports`` put 824 port buffers beside the lanes, whose wires then
+  crossed the lane abstracts, and global routing went into its overflow
+  iterations and was stopped. The north and south ports now drop straight to
+  the lane pins with no buffer of the top's.
+
+Clock tree
+----------
+
+Arrival at the lane clock pins at SS: 367.0, 363.8, 363.1 and 362.6 ps, lane 0
+latest because its tap also drives the tail of the top's registers. The
+offset of the top's registers from the lane registers' mean
+(``make clock-offset``, one corner a session)::
+
+  slow: top 721.0 ps, lanes 727.1 ps, PASS -6.1 ps
+  fast: top 481.3 ps, lanes 466.4 ps, PASS +14.8 ps
+
+A first tail of plain buffers, matched at SS, came about 21 ps early at SS
+and about 85 ps early at FF, the drift of review row T1. The tail that copies
+the lane's own clock path, cell for cell and wire for wire, removed it.
+
+Routing and timing
+------------------
+
+Global routing had no overflow (38,229 um of wire), and the detailed router
+went 643, 62, 6, 5 and 0 violations. Read again at the routed stage, one
+corner a session, functional mode:
+
+- setup at SS: -11.1 ps at ``u_lane0/scan_in[1]``, chain 1's wire from the
+  east edge;
+- hold: -106 ps at SS and -65 ps at FF at the lanes' ``in_*`` pins, against
+  the stand-in model's 374 ps hold time there, taken from the lane's tree
+  before its repair;
+- hold at FF: -1.8 ps at ``u_cfg_cdc/held*/SI`` on ``pclk``.
+
+No hold repair ran at the top: with the stand-ins it stopped with RSZ-0060
+after about 1,700 buffers, all at lane inputs. The final stage, the GDS, the
+drop and sign-off wait for the lane's real views.
