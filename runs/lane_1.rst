@@ -108,3 +108,22 @@ total fell, and then closed::
 
 The stage took 21 minutes on 7 threads. Its report lists no slew,
 capacitance or fanout violation.
+
+Mutants on the lane's new gate enable
+-------------------------------------
+
+CI's mutant check at ``d04c2ba`` (the bench without ``rate_misses``) caught
+28 of 30 and 18 of 20, above the bars of 26 and 14. Besides the top key
+entry's enable (proved equivalent by ``make formal``), three survive on the
+lane gate's enable, which the RTL of ``gate-enables-1`` built from
+flip-flops::
+
+  survivor 1 (all): rtl/wfe_lane.sv:81: u_lane3.lane_rst stuck at 0 in 'lane_rst || lane_busy'
+  survivor 103 (control): rtl/wfe_lane.sv:81: u_lane2.lane_rst stuck at 0 in 'lane_rst || lane_busy'
+  survivor 109 (control): rtl/wfe_lane.sv:69: u_lane2.lane_busy stuck at 1
+
+Without the reset term an idle lane's gate opens one edge later in reset,
+because ``lane_busy`` takes the reset level a cycle later, and every reset
+lasts at least four edges. With ``lane_busy`` stuck at 1 the gate never
+closes, which costs power only. The bench cannot reach inside the lane to
+see its clock, and we have neither a test nor a proof for these three yet.

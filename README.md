@@ -41,7 +41,7 @@ estimates.
 | global route, lane | no overflow | none; M2 43.5% of its reserved capacity | `lane-3` |
 | routing, lane | no violation | see `runs/lane_1.rst` | `lane-3` |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.8% of branches; 29 of 30 and 20 of 20, the survivor proved equivalent by `make formal` | CI's copy without `rate_misses` (`runs/mutants_3.rst`) |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable (`runs/lane_1.rst`) | CI's copy without `rate_misses`, at `d04c2ba` |
 
 Open:
 
