@@ -193,3 +193,14 @@ flat-timing-inputs: top-standin
 	    $(call RUN,tests/cases/flat_timing_inputs.tcl,flat_timing_inputs_$$corner) \
 	    NUM_CORES=$(VIEW_THREADS) || exit 1; \
 	done
+
+# Mean clock arrival at the lane's registers from its clk pin, at each
+# corner, for the top's tree (WFE_LANE_INSERTION)
+.PHONY: lane-insertion
+lane-insertion: $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/wfe_lane_$(corner).spef)
+	for corner in $(VIEW_CORNERS); do \
+	  WFE_ODB=$(LANE_FINAL_ODB) WFE_CORNER=$$corner WFE_SPEF=$(LANE_VIEWS)/wfe_lane_$$corner.spef \
+	    $(call LANE_RUN,scripts/lane_insertion.tcl,lane_insertion_$$corner) \
+	    NUM_CORES=$(VIEW_THREADS) || exit 1; \
+	done
+	grep -h '^LANE INSERTION' $(LANE_LOGS)/lane_insertion_*.log
