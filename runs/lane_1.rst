@@ -127,3 +127,29 @@ because ``lane_busy`` takes the reset level a cycle later, and every reset
 lasts at least four edges. With ``lane_busy`` stuck at 1 the gate never
 closes, which costs power only. The bench cannot reach inside the lane to
 see its clock, and we have neither a test nor a proof for these three yet.
+
+lane-3: routing
+---------------
+
+Global routing with the adjustments of ``flow/lane/grt_pre.tcl`` had no
+overflow, and the repair on its parasitics (1,203 s) ended at -26.3 ps, TNS
+-1.3 ns on 153 endpoints, with hold at its 10 ps margin::
+
+  M2              318785        138736           43.52%
+  M3              517548        180824           34.94%
+  final |       6 |    1368 |      172 |      6 |   208 |    +0.1% |  -26.289 |     -938.8 |    -1295.8 |    153 | u_frame.b\[10\]$_SDFFE_PP0P_/D
+  final |       0 |     174 |            0 |    +0.1% |  10.004 |   0.000 | u_input.error_bits[296]$_DFFE_PP_/SI
+
+The worst path runs from ``u_frame.rebuild_last`` through 34 cells, all SLVT,
+into ``u_frame.b``, whose registers sit on a branch about 48 ps earlier than
+the launching register's. The detailed router reached no violation after its
+eighth pass, in 32 minutes on 7 threads at a peak of 20 GB::
+
+  Number of violations = 17555.
+  Number of violations = 2793.
+  Number of violations = 2029.
+  Number of violations = 69.
+  Number of violations = 5.
+  Number of violations = 0.
+
+The final stage then wrote the database and the GDS.

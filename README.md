@@ -13,7 +13,7 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 ![Routed lane](runs/wfe_lane_routed.png)
 
 The routed lane, 181.224 x 140.4 um, with its six macros on the south edge
-(run `lane-3`, drawn by `make picture` from its routed database).
+(run `lane-3`, signal layers M2 to M7, drawn by `make lane-picture` from its final database).
 
 ## Status
 
@@ -39,7 +39,7 @@ estimates.
 | utilization, cells and macros of both levels over the block's core | 50% at freeze, 56% at most after the cut | 50.2% in CI's fast placement (lane 56.1% of its own core) | `check_utilization` on CI's lane with a top stand-in |
 | SLVT share over both levels | 32% at most | 17.36% | `check_vt`, same databases |
 | global route, lane | no overflow | none; M2 43.5% of its reserved capacity | `lane-3` |
-| routing, lane | no violation | see `runs/lane_1.rst` | `lane-3` |
+| detailed routing, lane | no violation | 0 after the router's eighth pass (32 min on 7 threads, 20 GB) | `lane-3` |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable (`runs/lane_1.rst`) | CI's copy without `rate_misses`, at `d04c2ba` |
 
