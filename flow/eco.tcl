@@ -62,6 +62,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first: sign-off of the routed lane read five pins just
+# over the 320 ps slew limit (lane-signoff-1), which only repair_design mends.
+repair_design -slew_margin 5
 if { $::env(WFE_ECO_SETUP) } {
   repair_timing -setup -repair_tns 20 -setup_margin 0
 }
