@@ -67,10 +67,13 @@ export MACRO_PLACEMENT_TCL = $(WFE_ROOT)/flow/floorplan.tcl
 # The macro placer still runs after the script and only checks the placed
 # lanes, but with its default halo of 10 um a lane no longer fits the core.
 export MACRO_PLACE_HALO = 0 0
-# Rows run right up to the lanes. The gaps between lanes are 2.16 um wide,
-# and any halo would leave them without rows.
+# Rows run right up to the lanes' sides, since the gaps between lanes are
+# 2.376 um wide and any halo would leave them without rows. Above the lanes
+# one row is left out: with rows from the lanes' top edge the first row's
+# VSS rail on M2 touched each lane's obstruction, which sign-off's routing
+# check reads as a short (top-1).
 export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(WFE_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(WFE_ROOT)/flow/supply_sites.tcl
 export LAYER_PARASITICS_FILE = $(WFE_ROOT)/flow/layer_rc.tcl

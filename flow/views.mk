@@ -108,9 +108,10 @@ top-standin: $(TOP_NETLIST)
 # corner, written from the lane's final database
 LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
 LANE_VIEWS := $(CURDIR)/build/views/wfe_lane
+LANE_VIEW_CORNERS := $(VIEW_CORNERS) typical
 LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,wfe_lane.gds wfe_lane.lef \
   wfe_lane.v wfe_lane_pg.v \
-  $(foreach corner,$(VIEW_CORNERS),wfe_lane_$(corner).spef wfe_lane_$(corner).lib) \
+  $(foreach corner,$(LANE_VIEW_CORNERS),wfe_lane_$(corner).spef wfe_lane_$(corner).lib) \
   wfe_lane_model.sdc wfe_lane.pins)
 
 .PHONY: lane-views
@@ -152,6 +153,7 @@ $(LANE_VIEWS)/wfe_lane_%.lib $(LANE_VIEWS)/wfe_lane_%.spef: $(LANE_FINAL_ODB) \
 	test -s $(LANE_VIEWS)/wfe_lane_$*.lib && test -s $(LANE_VIEWS)/wfe_lane_$*.spef
 
 $(LANE_VIEWS)/wfe_lane_fast.lib: | $(LANE_VIEWS)/wfe_lane_slow.lib
+$(LANE_VIEWS)/wfe_lane_typical.lib: | $(LANE_VIEWS)/wfe_lane_fast.lib
 
 # Flat timing across both levels from each level's sign-off output: both
 # netlists, the top's parasitics and the lane's read at each lane instance,

@@ -7,10 +7,13 @@ foreach name {WFE_ODB WFE_MODEL_SDC} {
   }
 }
 set corner $::env(WFE_CORNER)
+# The typical view serves the top's power and drop analysis, which sign-off
+# runs at TT.
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
   fast { set libraries $::env(FAST_LIB_FILES) }
-  default { error "corner $corner is neither slow nor fast" }
+  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  default { error "corner $corner is not slow, fast or typical" }
 }
 set name $::env(DESIGN_NAME)
 set spef [file join $::env(WFE_VIEWS) ${name}_$corner.spef]

@@ -38,7 +38,7 @@ output_ns = [0.0, 0.1]
 name = "wfe_lane"
 lef = "build/views/wfe_lane/wfe_lane.lef"
 gds = "build/views/wfe_lane/wfe_lane.gds"
-lib = { slow = "build/views/wfe_lane/wfe_lane_slow.lib", fast = "build/views/wfe_lane/wfe_lane_fast.lib" }
+lib = { slow = "build/views/wfe_lane/wfe_lane_slow.lib", fast = "build/views/wfe_lane/wfe_lane_fast.lib", typical = "build/views/wfe_lane/wfe_lane_typical.lib" }
 
 # memories, inside the lane
 [[macro]]
