@@ -52,7 +52,7 @@ VARS_synth := WFE_LANE_VIEWS
 VARS_place := WFE_PLACE_REPAIR
 VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR WFE_LANE_TREE_ODB WFE_LANE_INSERTION
 VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
-VARS_eco := WFE_ECO_SETUP WFE_ECO_HOLD
+VARS_eco := WFE_ECO_SETUP WFE_ECO_HOLD WFE_ECO_REROUTE
 
 .PHONY: all synth floorplan place cts route final eco ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE

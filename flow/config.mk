@@ -110,3 +110,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR ?= 0
 export DETAILED_ROUTE_END_ITERATION ?= 64
+
+# timing ECO on the routed database: which nets are routed again (flow/eco.tcl)
+export WFE_ECO_REROUTE ?= all

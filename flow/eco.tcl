@@ -109,55 +109,71 @@ utl::info FLW 241 "$changed nets changed in the ECO"
 # New and moved cells can sit under the wires of nets that did not change,
 # and the router then fails on those nets' pins. Nets whose guides reach
 # within a micron of such a cell lose their wires too.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {10 * $dbu}]
-set margin $dbu
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if { [dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] $x $y] } {
-    continue
-  }
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  for { set bx [expr {[lindex $area 0] / $bin}] } { $bx <= [lindex $area 2] / $bin } { incr bx } {
-    for { set by [expr {[lindex $area 1] / $bin}] } { $by <= [lindex $area 3] / $bin } { incr by } {
-      dict lappend boxes $bx,$by $area
+# Nets to route again. With WFE_ECO_REROUTE=near, the unchanged nets whose
+# guides pass within 1 um of a new or moved cell lose their wires too. On
+# the routed lane that took 13,185 nets beside 824 changed ones, and the
+# router's first pass grew to 489,303 violations (lane-eco-1). With all (the
+# default), every signal wire goes and the guides stay, so the router works
+# as on a whole design.
+if { $::env(WFE_ECO_REROUTE) eq "near" } {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {10 * $dbu}]
+  set margin $dbu
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if { [dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] $x $y] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for { set bx [expr {[lindex $area 0] / $bin}] } { $bx <= [lindex $area 2] / $bin } { incr bx } {
+      for { set by [expr {[lindex $area 1] / $bin}] } { $by <= [lindex $area 3] / $bin } { incr by } {
+        dict lappend boxes $bx,$by $area
+      }
     }
   }
-}
-set covered 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" } continue
-  set hit 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    for { set bx [expr {$x0 / $bin}] } { !$hit && $bx <= $x1 / $bin } { incr bx } {
-      for { set by [expr {$y0 / $bin}] } { !$hit && $by <= $y1 / $bin } { incr by } {
-        if { ![dict exists $boxes $bx,$by] } continue
-        foreach area [dict get $boxes $bx,$by] {
-          lassign $area ax0 ay0 ax1 ay1
-          if { $x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0 } {
-            set hit 1
-            break
+  set covered 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } continue
+    set hit 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      for { set bx [expr {$x0 / $bin}] } { !$hit && $bx <= $x1 / $bin } { incr bx } {
+        for { set by [expr {$y0 / $bin}] } { !$hit && $by <= $y1 / $bin } { incr by } {
+          if { ![dict exists $boxes $bx,$by] } continue
+          foreach area [dict get $boxes $bx,$by] {
+            lassign $area ax0 ay0 ax1 ay1
+            if { $x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0 } {
+              set hit 1
+              break
+            }
           }
         }
       }
+      if { $hit } break
     }
-    if { $hit } break
+    if { $hit } {
+      odb::dbWire_destroy [$net getWire]
+      incr covered
+    }
   }
-  if { $hit } {
+  utl::info FLW 242 "$covered unchanged nets near new or moved cells rerouted"
+} else {
+  set covered 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } continue
     odb::dbWire_destroy [$net getWire]
     incr covered
   }
+  utl::info FLW 243 "every signal net rerouted ($covered)"
 }
-utl::info FLW 242 "$covered unchanged nets near new or moved cells rerouted"
 global_route -end_incremental
 
 # detailed route of the changed nets

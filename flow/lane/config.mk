@@ -85,3 +85,6 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(WFE_ROOT)/flow/lane/grt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# timing ECO on the routed database: which nets are routed again (flow/eco.tcl)
+export WFE_ECO_REROUTE ?= all
