@@ -196,8 +196,9 @@ fixed.
      - The top's M8 straps have a pitch and offset fixed from the south core
        edge, equal in both outlines, and the lane's drop run is fed at the
        vias where they cross the lane's M7 supply pins.
-     - Open: sign-off ``ir`` at each level with those feed points, and the
-       top's power read against four lanes' own.
+     - Sign-off ``ir`` of the lane fed at the 221 vias of each net: 0.77%
+       against 2% (``lane-signoff-1``). Open: the top's ``ir`` and its power
+       read against four lanes' own.
    * - T4
      - ``rst_n`` falls between two edges while ``in3_valid`` and
        ``in3_ready`` are high. A lane that gates its ports with the west
@@ -381,9 +382,12 @@ fixed.
        the scan input of a lane 3 start-window flop stuck at -48.3 ps. Its
        ``-max_iterations`` did not stop it.
      - high
-     - Open. A run that needs the tree leaves hold to the routed ECO until
-       the stuck endpoint is understood.
-     - ``place-7`` (two attempts, both stopped).
+     - Fixed in the lane's own flow. The skid buffer runs on the free clock
+       (P26), and hold repair after the lane's tree, with a 10 ps margin,
+       found 4,022 endpoints and closed them with 3,421 buffers in one run.
+     - ``lane-3`` (+9.9 ps after the tree's repair, ``runs/lane_1.rst``);
+       sign-off of the routed lane reads -0.4 ps at FF at three SRAM data
+       pins, none at the skid registers (``lane-signoff-1``).
    * - P17
      - ``route-2``: sign-off's RTL comparison fails on 384 registers of the
        frame unit's window array, whose flip-flops synthesis names as two
@@ -519,9 +523,11 @@ fixed.
        sit behind split gate copies of row P22, which drive up to 24
        registers within 40 um straight from an ``ICGx3`` with no buffer.
      - high
-     - Open. The tree stage needs smaller groups or stronger copies. Not
-       tried on any tree yet.
-     - Sign-off on ``route-4`` (``runs/route_4.rst``).
+     - Partly fixed. The lane's tree copies each gate for at most 16
+       registers within 30 um on ``ICGx5``. One register clock pin of 8,478
+       is still over, at 62.5 ps.
+     - Sign-off on ``route-4`` (``runs/route_4.rst``); sign-off of the
+       routed lane (``lane-signoff-1``, ``runs/lane_signoff_1.rst``).
    * - P25
      - ``place-20``: with the end window's keys held in slots, every compare
        of the fast path passed a 16-way select into row order before the
@@ -562,9 +568,17 @@ fixed.
        registers must change exactly when a row finishes or the start moves.
        The hand-off's decision misses at D inputs as well (``part_next``,
        -143.2 ps), so enable muxes, 775 cells a lane, would not close it.
-       The pointers' finish decision needs a shorter path.
+       The pointers' finish decision needs a shorter path. These registers,
+       with the rebuild's word row, keep their enable muxes in the lane's
+       synthesis (``flow/synth.tcl``), which took synthesis from 120 gates to
+       108, so that their enables meet the registers' own clock and setup.
+       The lane's tree before repair then read -48.5 ps and 6.2 ns in all,
+       against -160.3 ps and 27.5 ns without these changes, and repair
+       closed it to -2.5 ps. Routed, the worst paths run into ``u_frame.b``
+       and ``back_key`` at D, not at an enable (-9.2 ps).
      - ``gate-enables-1`` (run record "Clock-gate enables on the tree of
        place-21"): the measurement, the synthesised cones and the quick
        bench (``frames``, ``commit``, ``rates``, ``workload``,
        ``overflow``, ``wide``, ``floor_repeats``) with the same results and
-       cycle counts. The next tree on this RTL is still to show the slacks.
+       cycle counts. ``lane-cts-1`` and ``lane-3`` (``runs/lane_1.rst``),
+       ``lane-signoff-1``.
