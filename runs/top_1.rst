@@ -67,3 +67,44 @@ corner a session, functional mode:
 No hold repair ran at the top: with the stand-ins it stopped with RSZ-0060
 after about 1,700 buffers, all at lane inputs. The final stage, the GDS, the
 drop and sign-off wait for the lane's real views.
+
+top-2: the top over the routed lane
+-----------------------------------
+
+The same flow of ``62c90d9`` with the views of the routed lane of ``lane-3``:
+its abstract, its GDS and its timing models for the slow, fast and typical
+corners, each written in a session of its own from the lane's SDC without
+``set_driving_cell``. The lane's registers arrive 365.7 ps (SS) and 218.1 ps
+(FF) after its clock pin on its extracted parasitics (``make
+lane-insertion``), and the top's tail was balanced to that. One row above the
+lanes is left out (the M2 rail of the first row touched the lanes'
+obstruction in ``top-1``, which sign-off read as a short).
+
+::
+
+  Scan stitch: chain 8, 343 flops
+  Scan stitch: chain 0, 130 flops and a lockup latch into u_lane0
+  [INFO FLW-0243] tail of 6 cells over 317.8 um
+  [INFO FLW-0241] u_lane0/clk arrival 367.9 ps
+  [INFO FLW-0241] u_lane3/clk arrival 362.6 ps
+  [INFO FLW-0242] top clk registers 131, mean arrival 728.3 ps, lane registers about 733.6 ps (slow)
+
+After the tree and its repair the top read 0 ps of setup and +9.6 ps of hold
+with placement parasitics. Global routing had no overflow, and the detailed
+router reached no violation in 8 min 23 s. The offset of the top's
+registers from the lane registers on the final database (``make
+clock-offset``, one corner a session, placement estimates of the wires)::
+
+  PASS offset -1.7 ps at slow (aim 20 ps, bound 55.6 ps)
+  PASS offset 17.0 ps at fast (aim 20 ps, bound 55.6 ps)
+
+Cells and macros of both levels over the block's core, from the final
+databases of ``lane-3`` and ``top-2`` (``make check-utilization
+check-vt``)::
+
+  PASS utilization 54.1%, limit 56%
+  PASS SLVT share 16.81%, limit 32%
+
+The figure of 54.1% is for the routed block, with the lane's tree, repair
+and hold buffers. The target of 50% is for placement at the RTL freeze, and
+CI's fast placement of the lane with the top reads 50.2%.
