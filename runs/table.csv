@@ -62,5 +62,5 @@ lane-grt-1,wfe_lane,fef2751,31b2167 (lane-cts-1 tree before repair),global route
 lane-3,wfe_lane,2153f39,2153f39,clock tree with setup and hold repair; global route with repair,-5.6 placed; -48.5 after the tree before repair; -2.45 after repair; -26.3 after global-route repair,-0.034 placed; -6.2; -0.005; -1.3,+9.9 after the tree; +10.0 after global route,0,see lane_1.rst,41874 synthesised (sign-off size),,54.9 at the floorplan (13784 um2),lane_1.rst
 top-standin-1,wfe,fef2751,067422f (stand-in lane views of lane-1),detailed route,-11.1 routed (estimate; stand-in views),,-106 (SS) and -65 (FF) at the lane inputs (estimate),0,0 (router),1929 top cells routed (1703 synthesised),320 (top cells),,top_1.rst
 lane-signoff-1,wfe_lane,2153f39,2153f39 (sign-off configuration of 1b641fc),"sign-off of the final database of lane-3 (FAIL: gatesim on rate_misses, slack, clocks, electrical, record)",-9.2 (func SS; 36 endpoints),-0.136,-0.4 (func FF; 3 endpoints),0,0 (router); 0 judged by the deck on 57 of 285 windows,51990 placed (38105 logic),7722.9,60.3 of the lane core,lane_signoff_1.rst
-lane-eco-1,wfe_lane,2153f39,9a83b0c (flow/eco.tcl with the nets near the changes routed again),"ECO repair, then detailed route stopped in its first pass at 489303 violations","+0.49 after repair (extracted, before routing)",,+10.0 after repair (362 buffers),,,,,,lane_signoff_1.rst
+lane-eco-1,wfe_lane,2153f39,3f84a38 (flow/eco.tcl with the nets near the changes routed again),"ECO repair, then detailed route stopped in its first pass at 489303 violations","+0.49 after repair (extracted, before routing)",,+10.0 after repair (362 buffers),,,,,,lane_signoff_1.rst
 top-2,wfe,2153f39,62c90d9 (views of lane-3),GDS,0 after the tree (placement parasitics),,+9.6 after the tree,0,0 (router),,,"54.1 of the block core, both levels routed (check_utilization)",top_1.rst
