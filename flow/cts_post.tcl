@@ -33,6 +33,20 @@ set lane_insertion [lindex $::env(WFE_LANE_INSERTION) 0]
 set target [expr {[get_property [lindex $lane_pins 0] arrival_max_rise] + $lane_insertion}]
 wfe_balance [dict create clk_tail [wfe_branch $tail $target]]
 
+# The free groups (synchronisers, the reset stage, the lockup latch) hang on
+# buffers at the tail's end with no tree below them, so they come ahead of
+# the gated registers. The block's port budgets count from these registers,
+# and in top-2 sign-off took a synchroniser of a free group as the reference,
+# ahead of the lane registers, so hold at the lane inputs missed by 40.6 ps.
+# Each group is delayed to the lane registers' arrival.
+set branches {}
+foreach inst [$block getInsts] {
+  if { [string match clk_free_* [$inst getName]] } {
+    dict set branches [$inst getName] [wfe_branch $inst $target]
+  }
+}
+wfe_balance $branches
+
 set head [$block findInst [lindex $::wfe_tail_cells 0]]
 set top_pins [concat {*}[dict values [wfe_leaves [[$head findITerm Y] getNet] 1]]]
 utl::info FLW 242 [format "top clk registers %d, mean arrival %.1f ps, lane registers about %.1f ps (slow)" \
