@@ -17,6 +17,11 @@ if {!$scan_free} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# The reserved result flag bit is a constant 0 inside each lane, and the
+# lane's timing model gives that pin no arc, so the port it drives would be
+# an unconstrained endpoint.
+set_case_analysis 0 [get_pins {u_lane0/out_flags[7] u_lane1/out_flags[7] u_lane2/out_flags[7] u_lane3/out_flags[7]}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
