@@ -78,3 +78,15 @@ The detailed router's first pass then grew to 489,303 violations at 60% of
 the lane, against 17,555 for the whole lane in ``lane-3``, and we stopped it.
 The ECO now routes every signal net again from the kept guides unless
 ``WFE_ECO_REROUTE=near`` asks for the old way.
+
+The second ECO (``lane-eco-2``, flow of ``e31d4b3``) repaired the same way,
+then routed every signal net again from the kept guides: the router went
+17,304, 2,562, 1,856 and on to no violation. Its own extraction afterwards::
+
+  Timing after the ECO
+  worst slack max -13.64
+  worst slack min 7.47
+  tns max -229.62
+
+Hold and the slew nets are closed there, but the full reroute moved setup on
+the rebuild paths to -13.6 ps, worse than the -9.2 ps it started from.

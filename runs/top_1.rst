@@ -108,3 +108,71 @@ check-vt``)::
 The figure of 54.1% is for the routed block, with the lane's tree, repair
 and hold buffers. The target of 50% is for placement at the RTL freeze, and
 CI's fast placement of the lane with the top reads 50.2%.
+
+Sign-off of top-2
+-----------------
+
+``signoff run signoff/wfe.toml -j 4`` on ``top-2``'s final database, with
+the lane's views and its sign-off of ``lane-signoff-1``. We stopped it after
+29 checks, once ``top-3`` was under way. Placement, size, design, routing,
+parasitics, corners, grid, clocks (the tree and port skew), exceptions,
+sdc, macros and lvs passed. What failed, and what followed:
+
+==================== ==========================================================
+check                miss and what followed
+==================== ==========================================================
+slack                hold -40.6 ps at SS (166 endpoints) and -22.5 ps at FF
+                     from the north ports into the lanes' ``in_*`` pins; the
+                     routed top's ECO repairs it (below)
+electrical           five pins up to 404 ps of slew at SS on the status wires
+                     and their repair buffers; the ECO's repair_design
+structure            the lockup latch into lane 0 was not listed; now allowed
+crossings,           the lanes' reserved flag bit has no arc in their timing
+constrained          model, so it read as asynchronous and its ports as
+                     unconstrained; it is now held at its constant 0 in the
+                     SDC and named as a static crossing
+equiv, rtl           lane 0's ``scan_in[0]`` differs from synthesis, where
+                     chain 0 reaches it through the top's registers and the
+                     lockup latch; it is now listed as inserted in the layout
+power, ir            the locked limits give the SRAMs' power at the top,
+                     where the lanes hold them, so both checks stop (listed
+                     in ``tb/pending``)
+==================== ==========================================================
+
+The hold misses come from where the port budgets count from. Sign-off took
+a synchroniser on a free group of the top's tree as the reference of the
+block's ports (``u_cfg_cdc/u_toggle_sync/first_stage``), 593 ps after the
+clock pin at SS with the early derate, while lane 1's clock pin came at
+370 ps with the late derate and its model asks 261 ps of hold behind it. The
+shared trunk carries about 37 ps of that derate twice, and no reconvergence
+credit comes back on a path from a port.
+
+top-3: free groups balanced, and the ECO
+----------------------------------------
+
+The tree of ``top-3`` (flow of ``bad5601``) also delays each free group of
+the top's registers to the lane registers' arrival::
+
+  [INFO FLW-0212] clk_free_31468: 7 registers, 694.2 ps before, 1 delay buffers, 721.3 ps after, target 733.6 ps
+  [INFO FLW-0242] top clk registers 131, mean arrival 738.1 ps, lane registers about 733.6 ps (slow)
+
+These are placement estimates of the clock wires, which read the tail about
+75 ps slower than its extraction did in ``top-2``. The ECO on the routed top
+(``make eco``) then read its own extracted parasitics::
+
+  Timing before the ECO
+  worst slack max 19.02
+  worst slack min -35.70
+  tns min -2772.21
+  [INFO RSZ-0034] Found 5 slew violations.
+  [INFO RSZ-0046] Found 221 endpoints with hold violations.
+  final |       0 |     205 |            0 |    +0.0% |  10.004 |   0.000 | u_cfg_cdc/held[45]$_DFFE_PP_/SI
+  [INFO FLW-0243] every signal net rerouted (3021)
+  Timing after the ECO
+  worst slack max -11.96
+  worst slack min 9.68
+
+205 hold buffers at the lane inputs and two for slew closed hold, and the
+detailed router went back to no violation. Routing every net again moved
+setup at ``scan_out[1]`` to -12.0 ps, chain 1's wire from lane 0 to the east
+edge against its nominal 100 ps outside in the functional mode.
