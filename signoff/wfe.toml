@@ -94,6 +94,6 @@ reason = "event bits held stable while their send is in flight, taken when the s
 # scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in[0]"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added after synthesis; chain 0 reaches lane 0 through the top's registers and a lockup latch"
