@@ -174,9 +174,14 @@ fixed.
        types and levels, aiming at 20 ps from the lane registers' mean at SS
        and FF. Hold padding on top-to-lane paths sits in the west strip, and
        a lockup latch at chain 0's hop into lane 0.
-     - Open: the flat timing run's hold on every path between the top's
-       registers and lane pins, both corners and modes, and the clock
-       report's offset per corner and outline. Neither has run yet.
+     - ``make clock-offset`` on the routed top over the routed lane
+       (``top-2``): the top's registers -1.7 ps from the lane registers at SS
+       and +17.0 ps at FF, where a plain buffer chain matched at SS came
+       85 ps early at FF (``runs/top_1.rst``). Sign-off of ``top-2`` then
+       missed hold by 40.6 ps at the lane inputs, against a free group of
+       the top's registers; ``top-3`` delays those groups too and its ECO
+       closed hold. Open: the flat timing run on the routed levels and the
+       cut outline.
    * - T2
      - A lane input budget of 400 ps plus the channel wire counts from the
        lane's own registers, while the block's counts from the top registers'
@@ -187,8 +192,11 @@ fixed.
        tree's part of the clock (10 ps) to the block's budget and the top's
        wire (specification, "Partition budgets"). The one lane layout is held
        to the worse of the two tops.
-     - Lane sign-off's port budgets (``signoff/wfe_lane.toml``). Open: the
-       flat timing run's port paths in both outlines.
+     - Lane sign-off's port budgets (``signoff/wfe_lane.toml``). Sign-off of
+       ``top-2`` shows the same loss on hold, which the budgets reserve only
+       for setup: 40.6 ps at the lane inputs, taken up by hold buffers in
+       the top's ECO (``top-3``). Open: the flat timing run's port paths in
+       both outlines.
    * - T3
      - The lane's drop run fed at its whole supply pins counts the strap
        metal between the top's vias at neither level.
@@ -226,8 +234,10 @@ fixed.
      - The 50% and 56% targets are block figures, cells and macros of both
        levels over the block's core. The lane's own figure, 56.0% of its
        core, follows from them (specification, "Lane partition").
-     - The lane's floorplan came to 54.5% (run lane-1). Open: the
-       utilization script on both outlines.
+     - The lane's floorplan came to 54.5% (run lane-1). ``make
+       check-utilization`` on the routed lane and top reads 54.1% for the
+       block (``top-2``), under 56%; CI's fast placement reads 50.2%. Open:
+       the cut outline.
    * - P1
      - 510 PRECEDING AND CURRENT ROW on consecutive keys, a 511-row frame:
        at row 601 the floor, (602 | 1) - 511 = 92, cuts the true start 91,
