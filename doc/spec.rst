@@ -1244,7 +1244,12 @@ lane ports           block      lane budget         what the rest covers
 ``scan_out``                    5.0 ns (shift)
 ==================== ========== =================== ============================
 
-Every hold budget is 0 ps from the mean, as at the block.
+Every hold budget is 0 ps from the mean, as at the block. At the top the
+reference of the block's ports is one of the top's own registers, and the
+derates on the shared trunk come twice with no reconvergence credit on a path
+from a port, so the lane inputs lost 40.6 ps of hold at SS in ``top-2``. The
+top's ECO takes that up with hold buffers on the drops from the north pins,
+in the channel (``top-3``).
 
 Power grid and IR drop
 ----------------------
