@@ -13,51 +13,62 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 ![Routed lane](runs/wfe_lane_routed.png)
 
 The routed lane, 181.224 x 140.4 um, with its six macros on the south edge
-(run `lane-3`, signal layers M2 to M7, drawn by `make lane-picture` from its final database).
+(run `lane-3`, signal layers M2 to M7, drawn by `make lane-picture` from its
+final database).
 
 ## Status
 
-The block is **not signed off**. Neither level has been through a whole
-`make signoff` yet. The figures below come from the runs named, on RTL and
-flow of this commit's parents unless a run says otherwise; `runs/table.csv`
-gives each run's commits and `runs/*.rst` its record. Figures that rest on the
-SRAMs' typical-only views, or on stand-in lane views at the top, are
-estimates.
+The block is **not signed off**. Sign-off of the routed lane fails on four
+small timing and slew misses, and sign-off of the routed top on a functional
+scan-port path, slew and port buffers; both levels list what is left in
+`tb/pending`. `make signoff` has not yet run from a clean checkout: the runs
+below ran its stages one by one on RTL `2153f39` (the lane's RTL is the same
+at this commit). `runs/table.csv` gives each run's commits and `runs/*.rst`
+its record. Figures that rest on the SRAMs' typical-only views, or on
+placement estimates of wires, are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.635 | bench `workload` |
 | frames of 1 to 512 rows, one- and two-row partitions | 2.6 | 2.671 to 4.000, every lane held to its floor | bench `rates` |
 | 448 PRECEDING on the 448/56 key pattern | 2.6 where no pointer passes more than 4 rows for a row | 2.662 over 1,512 rows; 2.492 and 2.464 over 2,016 rows, where the start passes 8 rows for one row (the rate does not bind there) | bench `rates`, `rate_misses` |
-| frames of about 512 rows reaching ahead, frames ending below the floor | 2.6 | 0.826 to 1.249 and 1.128, **missed**, listed | bench `rate_misses` (`tb/pending`) |
-| cells, lane | 75,000 at most | 41,874 (sign-off `size`) | `lane-3` synthesis |
-| cells, top's own logic | 4,000 at most | 1,703 synthesised, 1,929 after routing with stand-in lanes | top flow on stand-ins |
-| setup at SS, lane | 0 | -2.5 ps after the tree and repair; -26.3 ps after global-route repair (153 endpoints) | `lane-3` (`runs/lane_1.rst`) |
-| hold at SS and FF, lane | 0 | +9.9 ps after the tree's repair | `lane-3` |
-| clock insertion, lane registers | well below the flat 765 ps | 392.5 ps mean at SS | `lane-3` |
-| top registers against lane registers | within 55.6 ps, aim 20 | -6.1 ps (SS), +14.8 ps (FF), estimates on stand-in lanes | `make clock-offset` on the top's tree |
-| utilization, cells and macros of both levels over the block's core | 50% at freeze, 56% at most after the cut | 50.2% in CI's fast placement (lane 56.1% of its own core) | `check_utilization` on CI's lane with a top stand-in |
-| SLVT share over both levels | 32% at most | 17.36% | `check_vt`, same databases |
-| global route, lane | no overflow | none; M2 43.5% of its reserved capacity | `lane-3` |
-| detailed routing, lane | no violation | 0 after the router's eighth pass (32 min on 7 threads, 20 GB) | `lane-3` |
+| frames of about 512 rows reaching ahead, frames ending below the floor | 2.6 | 0.826 to 1.249 and 1.128, **missed**, listed | bench `rate_misses` |
+| cells, lane | 75,000 at most | 41,874 | sign-off `size`, `lane-signoff-1` |
+| cells, top's own logic | 4,000 at most | passes (1,703 synthesised) | sign-off `size`, `top-3` |
+| setup at SS, lane | 0 | -9.2 ps, 36 of 18,334 endpoints (the rebuild paths into `u_frame.b` and `back_key`), **missed** | `lane-signoff-1` |
+| hold at SS and FF, lane | 0 | -0.4 ps at FF at three SRAM data pins, **missed** | `lane-signoff-1` |
+| setup and hold, top | 0 | hold met at every corner; setup -12.5 ps at `scan_out[1]` (chain 1's wire to the east edge against its nominal 100 ps in the functional mode), **missed** | `top-3` with its ECO |
+| clock insertion, lane registers | well below the flat 765 ps | 340 ps at SS (365.7 ps mean from the lane's pin, extracted) | `lane-signoff-1`, `make lane-insertion` |
+| port registers against the mean | within 55.6 ps | 21.4 ps in the lane; the top's registers -1.7 ps (SS) and +17.0 ps (FF) from the lane registers | `lane-signoff-1`; `make clock-offset` on `top-2` |
+| clock slew at TT | 60 ps | 62.5 ps at one of 8,478 lane register clock pins, **missed**; the top passes | `lane-signoff-1`, `top-3` |
+| slew at SS | 320 ps | lane: five gate enable pins at 321.3 ps; top: five pins up to 408 ps on long status and port wires, **missed** | `lane-signoff-1`, `top-3` |
+| static IR drop | 2% in the lane, 1% in the top | lane 0.77%, fed at the 221 vias of each net under the top's M8 straps; top not judged (locked SRAM power entry, listed) | `lane-signoff-1` |
+| power at full activity | | 39.65 mW a lane (macros 24.0, clock 5.9), an estimate | `lane-signoff-1` |
+| utilization, cells and macros of both levels over the block's core | 50% at freeze, 56% at most after the cut | 54.1% routed; 50.2% in CI's fast placement | `check_utilization` on `lane-3` and `top-2`; CI |
+| SLVT share over both levels | 32% at most | 16.81% | `check_vt` on `lane-3` and `top-2` |
+| routing | no violation | lane: 0 (router and sign-off); top: 0 | `lane-3`, `top-3` |
+| DRC, LVS | no violation | lane: pass (57 of 285 windows), LVS pass; top: LVS pass | `lane-signoff-1`; `top-2` |
+| equivalence, RTL | proved | lane: pass; top: lane 0's scan input, stitched in the layout, differs (a limit of the command's `[[inserted]]`, listed) | `lane-signoff-1`, `top-3` |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable (`runs/lane_1.rst`) | CI's copy without `rate_misses`, at `d04c2ba` |
 
 Open:
 
-- Neither level has run through `make signoff`, so no sign-off verdict,
-  drop, DRC or LVS figure stands for the two-level block. The lane's views for
-  the top come from its routed database once that exists.
-- Lane setup after global route, -26.3 ps on the frame unit's rebuild paths
-  into `b`, whose registers sit on an early branch. The routed ECO
-  (`make lane-eco`) is the next step.
-- The partition's flat timing across both levels, the top's hold into the
-  lane pins and the scan shift through all nine chains have run only on
-  stand-ins.
+- Lane: setup -9.2 ps on the rebuild paths, hold -0.4 ps, one clock pin at
+  62.5 ps of slew and five enable pins at 321 ps. Two routed ECOs did not
+  close them: the first rerouted too much around its changes, the second
+  closed hold and slew but left setup at -13.6 ps (`runs/lane_signoff_1.rst`).
+- Top: `scan_out[1]` in the functional mode, slew on long status and port
+  wires, and no top buffer at the north and south ports, which drop straight
+  onto the lane pins (`runs/top_1.rst`). The top's drop and power stop on
+  the locked SRAM power entry, since the lanes hold the SRAMs.
+- Not yet run: `make signoff` from a clean checkout and `runs/signoff.csv`,
+  flat timing of the routed levels, the scan shift through all nine chains on
+  the two netlists, and the cut outline with its coordinate comparison.
 - `rate_misses` stays a listed miss, and an event taken less than 12 `pclk`
   cycles before `rst_n` falls may be dropped (specification, "Resets").
-- The history of the flat block, its size rounds and runs up to `route-4`,
-  is in `runs/flat_block.rst`.
+- The flat block's history, its size rounds and runs up to `route-4`, is in
+  `runs/flat_block.rst`.
 
 ## Using it
 
@@ -69,8 +80,8 @@ Icarus Verilog, SymbiYosys with Yices, GNU make, bash, Python 3.
 |---|---|
 | `.ci/run` | the test command: sign-off's lock, design and bench checks; coverage and mutants on a copy whose bench leaves out the listed `rate_misses`; the four-state reset check and the proof of the top key entry, each with its planted fault; `scripts/ci_flow.sh` (the lane through global placement with its gates, `signoff run --early` of both levels, the lane's floorplan and scan check) |
 | `make lane-synth` ... `make lane-grt`, `make lane-route`, `make lane-final`, `make lane-eco` | the lane's stages; each restarts from the database of the one before, and reruns when the content of its inputs changes |
-| `make lane-views` | the lane's abstract, netlists, GDS and a timing model for each corner, one corner a session, for the top |
-| `make synth` ... `make final` | the top's stages over four copies of the lane's views (`WFE_LANE_VIEWS` can name stand-ins) |
+| `make lane-views`, `make lane-insertion`, `make lane-supply` | the lane's abstract, netlists, GDS and timing models (slow, fast, typical; one corner a session); its registers' clock arrival for the top's tree; its drop run's feed points from the top's floorplan |
+| `make synth` ... `make final`, `make eco` | the top's stages over four copies of the lane's views (`WFE_LANE_VIEWS` can name another folder) |
 | `make signoff` | both levels from a clean checkout to their GDS and sign-off, then our own checks (`scripts/signoff_levels.sh`) |
 | `make lane-check-floorplan`, `make check-utilization`, `make check-vt`, `make clock-offset`, `make flat-timing` | our own checks; each has a `-bad` case that must fail |
 | `make formal` | the proof that the top key entry's write enable mutant is equivalent, and its planted change |
@@ -82,7 +93,7 @@ Make `build/` a link to a folder with room (the flow writes several GB).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `wfe_pkg.sv` holds the sizes |
-| `model/`, `tb/` | reference model and the self-checking top-level testbench; `tb/pending` lists the bench's misses |
+| `model/`, `tb/` | reference model and the self-checking top-level testbench; `tb/pending` lists what is not met yet |
 | `designs/` | the lane's design description for its sign-off |
 | `flow/` | the top's ORFS configuration and hooks, `flow/lane/` the lane's, `flow/partition.tcl` the geometry both share, `flow/constraints/` the SDC by level and mode |
 | `scripts/` | CI flow, own checks, layout picture, views |
