@@ -184,6 +184,11 @@ detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# The database is written before the extraction, which drops the router's
+# patches: written after it, the top's ECO database broke M2 to M5 minimum
+# area at 2,403 places (top-3).
+write_db [file join $eco_dir 6_1_fill.odb]
+
 # timing after the ECO, extracted again
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -193,5 +198,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 wfe_report "after the ECO"
-
-write_db [file join $eco_dir 6_1_fill.odb]
