@@ -64,3 +64,6 @@ top-standin-1,wfe,fef2751,067422f (stand-in lane views of lane-1),detailed route
 lane-signoff-1,wfe_lane,2153f39,2153f39 (sign-off configuration of 1b641fc),"sign-off of the final database of lane-3 (FAIL: gatesim on rate_misses, slack, clocks, electrical, record)",-9.2 (func SS; 36 endpoints),-0.136,-0.4 (func FF; 3 endpoints),0,0 (router); 0 judged by the deck on 57 of 285 windows,51990 placed (38105 logic),7722.9,60.3 of the lane core,lane_signoff_1.rst
 lane-eco-1,wfe_lane,2153f39,3f84a38 (flow/eco.tcl with the nets near the changes routed again),"ECO repair, then detailed route stopped in its first pass at 489303 violations","+0.49 after repair (extracted, before routing)",,+10.0 after repair (362 buffers),,,,,,lane_signoff_1.rst
 top-2,wfe,2153f39,62c90d9 (views of lane-3),GDS,0 after the tree (placement parasitics),,+9.6 after the tree,0,0 (router),,,"54.1 of the block core, both levels routed (check_utilization)",top_1.rst
+lane-eco-2,wfe_lane,2153f39,e31d4b3 (every net routed again),ECO with its final stage and GDS; sign-off stopped after 14 checks,-13.6 after the ECO (its own extraction); -13.6 sign-off,-0.230,+7.5; -0.3 at FF in sign-off,,0 (router); sign-off lvs found 6 database wires missing from the GDS,,,,lane_signoff_1.rst
+top-2-signoff,wfe,2153f39,62c90d9 (configuration of aee97d9),"sign-off of top-2, stopped after 29 checks",setup met,,-40.6 (SS) and -22.5 (FF) at the lane inputs,,routing passes,,,,top_1.rst
+top-3,wfe,2153f39,bad5601 (views of lane-3),GDS; ECO (make eco) with every net routed again,-12.0 after the ECO at scan_out[1],,-35.7 before the ECO; +9.7 after (205 buffers),0,"0 (router); the ECO database lost the router patches (2,403 minimum-area and 181 corner-spacing markers in sign-off)",,,,top_1.rst
