@@ -55,14 +55,6 @@ names = ["scan_lockup_lane0"]
 reason = "lockup latch where chain 0 passes from the top's registers into lane 0, so that the bit holds across the clock offset between them (review row T1)"
 
 # crossings
-# The lane's timing model gives its reserved flag bit no arc, since the bit
-# is a constant 0 inside the lane, so the path to the block's pin reads as
-# asynchronous.
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.out_flags"]
-to = ["out*_flags"]
-reason = "result flag bit 7 is reserved and is a constant 0 inside the lane (specification, Results); the other bits leave lane registers and are timed"
 # Shift only moves the chains, which are built from scan flops, so it is not
 # searched and the test_mode path around the reset synchronisers needs no entry.
 [[crossing]]
