@@ -176,3 +176,25 @@ These are placement estimates of the clock wires, which read the tail about
 detailed router went back to no violation. Routing every net again moved
 setup at ``scan_out[1]`` to -12.0 ps, chain 1's wire from lane 0 to the east
 edge against its nominal 100 ps outside in the functional mode.
+
+The ECO's first database was written after its extraction, which drops the
+router's patches, and sign-off's routing check found 2,403 minimum-area and
+181 corner-spacing markers on it. With the database written before the
+extraction (``1b2e96b``) the same ECO gave the same timing and a clean
+routing check.
+
+Sign-off of top-3's ECO
+-----------------------
+
+``signoff run signoff/wfe.toml -D variant=eco -j 5`` on the second ECO
+database, with the lane's views and ``lane-signoff-1``:
+
+- Pass: lock, placement, size, structure, parasitics, corners, design,
+  clocks (tree and port skew), constrained, exceptions, sdc, routing, grid,
+  macros and lvs. Crossings passed once its entry for the flag bit, which
+  the SDC now holds at its constant, was removed (``--only crossings``).
+- Listed misses: setup -12.5 ps at ``scan_out[1]`` in func (hold met at
+  every corner); slew up to 408 ps at five pins and 634 unbuffered north and
+  south ports; equiv and rtl on lane 0's stitched scan input; power and ir
+  on the locked SRAM power entry; the listed ``rate_misses`` in bench,
+  gatesim, coverage and mutants.

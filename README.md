@@ -19,9 +19,9 @@ final database).
 ## Status
 
 The block is **not signed off**. Sign-off of the routed lane fails on four
-small timing and slew misses, and sign-off of the routed top on a functional
-scan-port path, slew and port buffers; both levels list what is left in
-`tb/pending`. `make signoff` has not yet run from a clean checkout: the runs
+small timing and slew misses, and sign-off of the routed top (after its ECO)
+on a functional scan-port path, slew and port buffers, and on the lane's
+own verdict; both levels list what is left in `tb/pending`. `make signoff` has not yet run from a clean checkout: the runs
 below ran its stages one by one on RTL `2153f39` (the lane's RTL is the same
 at this commit). `runs/table.csv` gives each run's commits and `runs/*.rst`
 its record. Figures that rest on the SRAMs' typical-only views, or on
@@ -46,8 +46,8 @@ placement estimates of wires, are estimates.
 | power at full activity | | 39.65 mW a lane (macros 24.0, clock 5.9), an estimate | `lane-signoff-1` |
 | utilization, cells and macros of both levels over the block's core | 50% at freeze, 56% at most after the cut | 54.1% routed; 50.2% in CI's fast placement | `check_utilization` on `lane-3` and `top-2`; CI |
 | SLVT share over both levels | 32% at most | 16.81% | `check_vt` on `lane-3` and `top-2` |
-| routing | no violation | lane: 0 (router and sign-off); top: 0 | `lane-3`, `top-3` |
-| DRC, LVS | no violation | lane: pass (57 of 285 windows), LVS pass; top: LVS pass | `lane-signoff-1`; `top-2` |
+| routing | no violation | lane: 0; top: 0 after its ECO (the ECO's first database lost the router's patches) | sign-off on `lane-3` and on `top-3`'s ECO |
+| DRC, LVS | no violation | lane: DRC pass (57 of 285 windows), LVS pass; top: LVS pass | `lane-signoff-1`; sign-off on `top-3`'s ECO |
 | equivalence, RTL | proved | lane: pass; top: lane 0's scan input, stitched in the layout, differs (a limit of the command's `[[inserted]]`, listed) | `lane-signoff-1`, `top-3` |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable (`runs/lane_1.rst`) | CI's copy without `rate_misses`, at `d04c2ba` |
