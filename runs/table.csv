@@ -67,3 +67,4 @@ top-2,wfe,2153f39,62c90d9 (views of lane-3),GDS,0 after the tree (placement para
 lane-eco-2,wfe_lane,2153f39,e31d4b3 (every net routed again),ECO with its final stage and GDS; sign-off stopped after 14 checks,-13.6 after the ECO (its own extraction); -13.6 sign-off,-0.230,+7.5; -0.3 at FF in sign-off,,0 (router); sign-off lvs found 6 database wires missing from the GDS,,,,lane_signoff_1.rst
 top-2-signoff,wfe,2153f39,62c90d9 (configuration of aee97d9),"sign-off of top-2, stopped after 29 checks",setup met,,-40.6 (SS) and -22.5 (FF) at the lane inputs,,routing passes,,,,top_1.rst
 top-3,wfe,2153f39,bad5601 (views of lane-3),GDS; ECO (make eco) with every net routed again,-12.0 after the ECO at scan_out[1],,-35.7 before the ECO; +9.7 after (205 buffers),0,"0 (router); the ECO database lost the router patches (2,403 minimum-area and 181 corner-spacing markers in sign-off)",,,,top_1.rst
+top-3-signoff,wfe,2153f39,1b2e96b (ECO database written before extraction; configuration of cf74070),sign-off of top-3 ECO (FAIL on a crossing entry since removed; the rest listed),-12.5 (func SS; scan_out[1]),-0.0125,+9.7,0,0 router; deck pass on 247 of 1232 windows,1533 top logic cells; 153953 over both levels,,,top_1.rst

@@ -198,3 +198,15 @@ database, with the lane's views and ``lane-signoff-1``:
   south ports; equiv and rtl on lane 0's stitched scan input; power and ir
   on the locked SRAM power entry; the listed ``rate_misses`` in bench,
   gatesim, coverage and mutants.
+
+The whole run took 28 min 29 s, half of it in the DRC deck::
+
+  PASS  drc          3 of 3 items passed, 1704 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF FAIL wfe (not signed off): 17 passed; failed: crossings; open: bench, coverage, mutants, gatesim, equiv, rtl, power, ir, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+  figures: synth_cells=1703 logic_cells=1533 all_levels_cells=153953 die_area_um2=116769.8
+           setup_slack_ns=-0.012526 hold_slack_ns=0.009684 port_skew_ns=0.0127 clock_slew_ps=24.0
+
+The deck ran on 247 of the die's 1,232 windows. ``levels`` is open because
+the lane's own run says FAIL, and ``record`` because no ``runs/signoff.csv``
+exists yet.

@@ -18,10 +18,13 @@ final database).
 
 ## Status
 
-The block is **not signed off**. Sign-off of the routed lane fails on four
-small timing and slew misses, and sign-off of the routed top (after its ECO)
-on a functional scan-port path, slew and port buffers, and on the lane's
-own verdict; both levels list what is left in `tb/pending`. `make signoff` has not yet run from a clean checkout: the runs
+The block is **not signed off**. Sign-off of the routed lane says FAIL on
+four small timing and slew misses (`lane-signoff-1`). Sign-off of the routed
+top after its ECO says FAIL only on a crossing entry that has since been
+removed (`--only crossings` then passed); everything else that fails there
+is listed in `tb/pending`: a functional scan-port path, slew and port
+buffers, the lane's own verdict, and the checks that the locked SRAM power
+entry stops. `make signoff` has not yet run from a clean checkout: the runs
 below ran its stages one by one on RTL `2153f39` (the lane's RTL is the same
 at this commit). `runs/table.csv` gives each run's commits and `runs/*.rst`
 its record. Figures that rest on the SRAMs' typical-only views, or on
@@ -34,7 +37,8 @@ placement estimates of wires, are estimates.
 | 448 PRECEDING on the 448/56 key pattern | 2.6 where no pointer passes more than 4 rows for a row | 2.662 over 1,512 rows; 2.492 and 2.464 over 2,016 rows, where the start passes 8 rows for one row (the rate does not bind there) | bench `rates`, `rate_misses` |
 | frames of about 512 rows reaching ahead, frames ending below the floor | 2.6 | 0.826 to 1.249 and 1.128, **missed**, listed | bench `rate_misses` |
 | cells, lane | 75,000 at most | 41,874 | sign-off `size`, `lane-signoff-1` |
-| cells, top's own logic | 4,000 at most | passes (1,703 synthesised) | sign-off `size`, `top-3` |
+| cells, top's own logic | 4,000 at most | 1,533 logic cells (1,703 synthesised); 153,953 over both levels | sign-off `size`, `top-3` |
+| die area (freeze outline) | 116,800 um2 at most | 116,770 um2 | sign-off `goals`, `top-3` |
 | setup at SS, lane | 0 | -9.2 ps, 36 of 18,334 endpoints (the rebuild paths into `u_frame.b` and `back_key`), **missed** | `lane-signoff-1` |
 | hold at SS and FF, lane | 0 | -0.4 ps at FF at three SRAM data pins, **missed** | `lane-signoff-1` |
 | setup and hold, top | 0 | hold met at every corner; setup -12.5 ps at `scan_out[1]` (chain 1's wire to the east edge against its nominal 100 ps in the functional mode), **missed** | `top-3` with its ECO |
@@ -47,7 +51,7 @@ placement estimates of wires, are estimates.
 | utilization, cells and macros of both levels over the block's core | 50% at freeze, 56% at most after the cut | 54.1% routed; 50.2% in CI's fast placement | `check_utilization` on `lane-3` and `top-2`; CI |
 | SLVT share over both levels | 32% at most | 16.81% | `check_vt` on `lane-3` and `top-2` |
 | routing | no violation | lane: 0; top: 0 after its ECO (the ECO's first database lost the router's patches) | sign-off on `lane-3` and on `top-3`'s ECO |
-| DRC, LVS | no violation | lane: DRC pass (57 of 285 windows), LVS pass; top: LVS pass | `lane-signoff-1`; sign-off on `top-3`'s ECO |
+| DRC, LVS | no violation | lane: DRC pass (57 of 285 windows), LVS pass; top: DRC pass (247 of 1,232 windows), LVS pass | `lane-signoff-1`; sign-off on `top-3`'s ECO |
 | equivalence, RTL | proved | lane: pass; top: lane 0's scan input, stitched in the layout, differs (a limit of the command's `[[inserted]]`, listed) | `lane-signoff-1`, `top-3` |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable (`runs/lane_1.rst`) | CI's copy without `rate_misses`, at `d04c2ba` |
