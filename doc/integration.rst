@@ -5,9 +5,11 @@ Compass-WFE sits in each query pipeline between the sort engine to the north
 and the result writer to the south, as one hard block of 5:1 outline. Rows
 enter on the north edge over their own lane, results leave on the south edge
 under their own lane, and the clocks, resets and APB enter at the west end.
-The behaviour at the ports and registers is in the Compass-WFE interface
-document, and the timing of configuration and resets in the Compass-WFE
-specification.
+Inside, the block is built in two levels: one lane layout, hardened as
+``wfe_lane``, placed four times by the top beside its own logic at the west
+end. It integrates as one hard block all the same. The behaviour at the ports
+and registers is in the Compass-WFE interface document, and the timing of
+configuration and resets in the Compass-WFE specification.
 
 Ports and edges
 ---------------
@@ -28,7 +30,8 @@ ready, and its south pins its 112 bits of result plus valid and ready. Pins
 keep lane order west to east and bit order within a bus, at a fixed pitch per
 edge, and the pin file lists their coordinates. Each pin is 0.24 um long and
 lies inside the die with its outer end on the edge, so the pin file gives
-centres 0.12 um inside the die line (north pins at y = 181.32 um).
+centres 0.12 um inside the die line (north pins at y = 152.70 um on the
+base outline of 764.1 by 152.82 um).
 
 Every port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and loaded with
 5 fF. Budgets count from the mean clock arrival at the block's port registers.
