@@ -3,9 +3,19 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 WORK := $(CURDIR)/build/flow
-RESULTS := $(WORK)/results/asap7/wfe/base
-REPORTS := $(WORK)/reports/asap7/wfe/base
+
+# The block comes in two outlines (flow/config.mk): base, and cut with the
+# north edge lowered by the late change. Each has its own results and
+# stamps; the cut takes the base's synthesised netlist.
+WFE_OUTLINE ?= base
+ifeq ($(filter base cut,$(WFE_OUTLINE)),)
+  $(error WFE_OUTLINE is $(WFE_OUTLINE), not base or cut)
+endif
+BASE_RESULTS := $(WORK)/results/asap7/wfe/base
+RESULTS := $(WORK)/results/asap7/wfe/$(WFE_OUTLINE)
+REPORTS := $(WORK)/reports/asap7/wfe/$(WFE_OUTLINE)
 STAMPS := $(WORK)/stamps
+TOP_STAMPS := $(STAMPS)$(if $(filter cut,$(WFE_OUTLINE)),/cut)
 
 include flow/config.mk
 
@@ -20,7 +30,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+  WFE_OUTLINE=$(WFE_OUTLINE) FLOW_VARIANT=$(WFE_OUTLINE)
 
 # an OpenROAD script of our own in the flow's environment
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
@@ -52,7 +63,7 @@ VARS_synth := WFE_LANE_VIEWS
 VARS_place := WFE_PLACE_REPAIR
 VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR WFE_LANE_TREE_ODB WFE_LANE_INSERTION
 VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
-VARS_eco := WFE_ECO_SETUP WFE_ECO_HOLD WFE_ECO_REROUTE
+VARS_eco := WFE_ECO_SETUP WFE_ECO_HOLD WFE_ECO_REROUTE WFE_ECO_SETUP_MARGIN
 
 .PHONY: all synth floorplan place cts route final eco ci-flow ci-place ci-check \
   check-floorplan check-floorplan-bad check-ci-bad signoff clean-flow FORCE
@@ -70,14 +81,17 @@ endif
 # Each stage sees config.mk up to the end of its own section and the
 # checksums of its scripts, so a change of content reruns that stage and the
 # ones after it, and a new date alone does not. The placement mode counts too.
-$(STAMPS)/%.cfg: FORCE
-	@mkdir -p $(STAMPS)
+# Each make writes its own temporary file, because make signoff runs the two
+# outlines side by side and both rewrite the lane's stamps.
+$(TOP_STAMPS)/%.cfg: FORCE
+	@mkdir -p $(TOP_STAMPS)
 	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' flow/config.mk; \
 	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
+	  echo 'WFE_OUTLINE = $(WFE_OUTLINE)'; \
 	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) \
 	  $(foreach v,$(VARS_$*),echo '$(v) = $($(v))';) \
-	  sha1sum $(INPUTS_$*); } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	  sha1sum $(INPUTS_$*); } > $@.$$$$; \
+	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
 
 NEXT_SECTION_netlist := floorplan
 NEXT_SECTION_synth := floorplan
@@ -95,7 +109,7 @@ NEXT_SECTION_eco := end of file
 TOP_NETLIST := $(WORK)/results/asap7/wfe/top/1_2_yosys.v
 NETLIST := $(WORK)/synth/wfe.v
 
-$(TOP_NETLIST): $(STAMPS)/netlist.cfg
+$(TOP_NETLIST): $(TOP_STAMPS)/netlist.cfg
 	rm -f $(dir $@)1_*
 	$(ORFS) FLOW_VARIANT=top SYNTH_BLACKBOXES=wfe_lane \
 	  do-yosys-canonicalize do-yosys
@@ -111,29 +125,52 @@ $(NETLIST): $(TOP_NETLIST)
 # stand-ins. Their content counts in the stamps: the abstract from the
 # top's database on, the timing models from the floorplan and the GDS at
 # the end. The top's netlist needs none of them.
-$(STAMPS)/synth.cfg: | $(WFE_LANE_LEF)
-$(STAMPS)/floorplan.cfg: | $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
-$(STAMPS)/final.cfg: | $(WFE_LANE_GDS)
+$(TOP_STAMPS)/synth.cfg: | $(WFE_LANE_LEF)
+$(TOP_STAMPS)/floorplan.cfg: | $(WFE_LANE_SLOW_LIB) $(WFE_LANE_FAST_LIB)
+$(TOP_STAMPS)/final.cfg: | $(WFE_LANE_GDS)
 
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.cfg
+ifeq ($(WFE_OUTLINE),base)
+$(RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.cfg
 	$(MAKE) $(NETLIST)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) SYNTH_NETLIST_FILES=$(NETLIST) \
 	  do-yosys-canonicalize do-yosys do-1_synth
 	$(call RUN,flow/scan_swap.tcl,1_3_scan_swap)
+else
+# The cut outline starts from the base outline's synthesised netlist and
+# its scan flops, copied unchanged.
+$(BASE_RESULTS)/1_synth.odb: FORCE
+	$(MAKE) --no-print-directory synth WFE_OUTLINE=base
+
+$(RESULTS)/1_synth.odb: $(BASE_RESULTS)/1_synth.odb
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/1_2_yosys.v $(BASE_RESULTS)/1_2_yosys.sdc \
+	  $(BASE_RESULTS)/1_synth.sdc $(RESULTS)/
+	cp $(BASE_RESULTS)/1_synth.odb $@
+endif
 
 # Later stages start from the saved database of the one before, so they
 # run ORFS's do- targets and leave the dependencies to this file.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.cfg
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.cfg
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.cfg
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.cfg
 	rm -f $(RESULTS)/3_*
 	$(ORFS) $(PLACE_ARGS) \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The cut outline stitches its chains in the base outline's order, so the
+# base is placed first (make signoff does so before both go on).
+ifeq ($(WFE_OUTLINE),cut)
+$(RESULTS)/3_3_place_gp.odb: $(BASE_RESULTS)/scan_chains.txt
+$(BASE_RESULTS)/scan_chains.txt:
+	@echo "$@ is missing: place the base outline first (make place)"
+	@exit 1
+endif
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
@@ -145,7 +182,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.cfg
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(TOP_STAMPS)/cts.cfg
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-cts
 
@@ -181,14 +218,14 @@ clock-offset: $(CLOCK_ODB)
 	$(call CLOCK_OFFSET,$(CLOCK_ODB),fast)
 
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.cfg
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(TOP_STAMPS)/route.cfg
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-route
 
 # fill, extraction, the final database and netlist, then the GDS with the
 # lane's GDS merged
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.cfg
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(TOP_STAMPS)/final.cfg
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 
@@ -197,10 +234,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.cfg
 # result in a flow variant of its own.
 WFE_ECO_SETUP ?= 1
 WFE_ECO_HOLD ?= 1
-ECO_RESULTS := $(WORK)/results/asap7/wfe/eco
+ECO_VARIANT := $(if $(filter cut,$(WFE_OUTLINE)),cut_eco,eco)
+ECO_RESULTS := $(WORK)/results/asap7/wfe/$(ECO_VARIANT)
 
 eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.cfg
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(TOP_STAMPS)/eco.cfg
 	rm -rf $(ECO_RESULTS)
 	WFE_ECO_RESULTS=$(ECO_RESULTS) WFE_ECO_SETUP=$(WFE_ECO_SETUP) \
 	  WFE_ECO_HOLD=$(WFE_ECO_HOLD) $(call RUN,flow/eco.tcl,7_eco)
@@ -208,7 +246,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.cfg
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Lane partition
 # The lane is hardened once as wfe_lane and placed four times by the top. Its
@@ -230,7 +268,7 @@ LANE_INPUTS_floorplan := flow/partition.tcl flow/lane/pins.tcl \
   flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/layer_rc.tcl
 LANE_INPUTS_place := flow/scan.tcl flow/lane/post_global_place.tcl \
   flow/post_resize.tcl flow/place_repair.tcl
-LANE_INPUTS_cts := flow/lane/cts_tree.tcl flow/lane/cts_post.tcl $(LANE_SDC)
+LANE_INPUTS_cts := flow/clock.tcl flow/lane/cts_tree.tcl flow/lane/cts_post.tcl $(LANE_SDC)
 LANE_INPUTS_route := $(LANE_SDC) flow/lane/grt_pre.tcl
 
 $(STAMPS)/lane_%.cfg: FORCE
@@ -239,8 +277,8 @@ $(STAMPS)/lane_%.cfg: FORCE
 	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
 	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) \
 	  $(foreach v,$(VARS_$*),echo '$(v) = $($(v))';) \
-	  sha1sum $(LANE_INPUTS_$*); } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	  sha1sum $(LANE_INPUTS_$*); } > $@.$$$$; \
+	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final
 lane: lane-final
@@ -505,6 +543,35 @@ check-outlines-bad: $(CHECK_ODB)
 	grep -E '^(FAIL |  )' $(WORK)/bad/check_outlines.log | sed -E 's/\([-0-9. ]+\)/(x y)/g' \
 	  | diff - tests/cases/outlines_bad.expected
 	@echo "check_outlines failed on the moved south pin as expected"
+
+# Pins of the cut outline against the base outline, each database with its
+# pin file, from the timing ECOs' final databases unless named otherwise
+COMPARE_BASE_ODB ?= $(WORK)/results/asap7/wfe/eco/6_final.odb
+COMPARE_CUT_ODB ?= $(WORK)/results/asap7/wfe/cut_eco/6_final.odb
+COMPARE_BASE_PINS ?= $(BASE_RESULTS)/wfe.pins
+COMPARE_CUT_PINS ?= $(WORK)/results/asap7/wfe/cut/wfe.pins
+COMPARE = WFE_BASE_ODB=$(COMPARE_BASE_ODB) WFE_CUT_ODB=$(1) \
+  WFE_BASE_PINS=$(COMPARE_BASE_PINS) WFE_CUT_PINS=$(COMPARE_CUT_PINS) \
+  openroad -exit -no_init -threads 2 $(CURDIR)/scripts/compare_outlines.tcl
+
+.PHONY: compare-outlines compare-outlines-bad
+compare-outlines:
+	@mkdir -p $(WORK)
+	$(call COMPARE,$(COMPARE_CUT_ODB)) > $(WORK)/compare_outlines.log 2>&1 \
+	  || { cat $(WORK)/compare_outlines.log; exit 1; }
+	grep -v '^OpenROAD\|^Features\|^This program\|^license' $(WORK)/compare_outlines.log
+
+# The cut database with one south pin moved by a track must fail on that pin
+# alone, against its pin file and against the base outline.
+compare-outlines-bad:
+	mkdir -p $(WORK)/bad
+	WFE_ODB=$(COMPARE_CUT_ODB) WFE_BAD_ODB=$(WORK)/bad/compare_outlines_bad.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/compare_outlines_bad.tcl \
+	  > $(WORK)/bad/compare_outlines_plant.log 2>&1
+	! $(call COMPARE,$(WORK)/bad/compare_outlines_bad.odb) > $(WORK)/bad/compare_outlines.log 2>&1
+	grep '^FAIL' $(WORK)/bad/compare_outlines.log | sed -E 's/\([-0-9. ]+\)/(x y)/g' \
+	  | diff - tests/cases/compare_outlines_bad.expected
+	@echo "compare_outlines failed on the moved south pin as expected"
 
 # Sign-off of both levels from a clean checkout: the lane to its GDS and
 # views, the top's floorplan for the lane's feed points, the lane's sign-off,

@@ -233,6 +233,16 @@ proc wfe_sram_pins_back { } {
     }
     $iterm connect $best
     utl::info FLW 210 "$pin_name on [$best getName], driver [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+
+    # An SRAM clock pin weighs like several registers. The leaf that took
+    # the delay line's pins beside nine registers reached 62.5 ps of clock
+    # slew at TT after routing, against 60 (lane-signoff-1), so such a leaf
+    # gets the next larger buffer.
+    set driver [[$best getFirstOutput] getInst]
+    if { [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L" } {
+      $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+      utl::info FLW 215 "[$driver getName] resized to BUFx16f_ASAP7_75t_L for $pin_name"
+    }
   }
 }
 

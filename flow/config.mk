@@ -58,9 +58,19 @@ export WFE_UNGATE_DEEP_ENABLES ?= 0
 
 # floorplan
 export SKIP_REPORT_METRICS = 1
-# The block's outline of the base floorplan (flow/partition.tcl).
+# The block's outline (flow/partition.tcl). The cut outline of the late
+# change lowers the north edge by 4.58 um, 3% of the base's 152.82 um; the
+# south, west and east edges, the lanes and the west strip stay where they
+# are.
+WFE_OUTLINE ?= base
+export WFE_OUTLINE
+ifeq ($(WFE_OUTLINE),cut)
+export DIE_AREA = 0 0 764.1 148.24
+export CORE_AREA = 2.16 2.16 761.94 146.08
+else
 export DIE_AREA = 0 0 764.1 152.82
 export CORE_AREA = 2.16 2.16 761.94 150.66
+endif
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(WFE_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(WFE_ROOT)/flow/floorplan.tcl
@@ -81,6 +91,9 @@ export LAYER_PARASITICS_FILE = $(WFE_ROOT)/flow/layer_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(WFE_ROOT)/flow/post_global_place.tcl
+ifeq ($(WFE_OUTLINE),cut)
+export WFE_SCAN_ORDER = $(WFE_ROOT)/build/flow/results/asap7/wfe/base/scan_chains.txt
+endif
 export POST_RESIZE_TCL = $(WFE_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(WFE_ROOT)/flow/place_repair.tcl
 export WFE_PLACE_REPAIR ?= 1
@@ -113,3 +126,4 @@ export DETAILED_ROUTE_END_ITERATION ?= 64
 
 # timing ECO on the routed database: which nets are routed again (flow/eco.tcl)
 export WFE_ECO_REROUTE ?= all
+export WFE_ECO_SETUP_MARGIN ?= 0

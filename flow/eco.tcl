@@ -66,7 +66,7 @@ global_route -start_incremental
 # over the 320 ps slew limit (lane-signoff-1), which only repair_design mends.
 repair_design -slew_margin 5
 if { $::env(WFE_ECO_SETUP) } {
-  repair_timing -setup -repair_tns 20 -setup_margin 0
+  repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN)
 }
 if { $::env(WFE_ECO_HOLD) } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
@@ -115,7 +115,13 @@ utl::info FLW 241 "$changed nets changed in the ECO"
 # router's first pass grew to 489,303 violations (lane-eco-1). With all (the
 # default), every signal wire goes and the guides stay, so the router works
 # as on a whole design.
-if { $::env(WFE_ECO_REROUTE) eq "near" } {
+set reroute $::env(WFE_ECO_REROUTE)
+if { $reroute ni {changed near all} } {
+  utl::error FLW 248 "WFE_ECO_REROUTE is $reroute, not changed, near or all"
+}
+if { $reroute eq "changed" } {
+  utl::info FLW 245 "only the changed nets are routed again"
+} elseif { $reroute eq "near" } {
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {10 * $dbu}]
   set margin $dbu
@@ -179,7 +185,23 @@ global_route -end_incremental
 # detailed route of the changed nets
 set route_args [list -output_drc [file join $eco_dir route_drc.rpt] -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
+# With only the changed nets unrouted, the router can stop on a pin that it
+# finds no access to (DRT-1231). Then every signal wire goes, the guides
+# stay, and the router runs again as on a whole design.
+if { [catch { detailed_route {*}$route_args } message] } {
+  if { $reroute ne "changed" || ![string match "*DRT-1231*" $message] } {
+    error $message
+  }
+  utl::warn FLW 246 "detailed route of the changed nets stopped: $message"
+  set covered 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } continue
+    odb::dbWire_destroy [$net getWire]
+    incr covered
+  }
+  utl::info FLW 247 "every signal net rerouted after the stop ($covered)"
+  detailed_route {*}$route_args
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -66,6 +66,23 @@ set chains [chain_ends [dict create \
   0 [loop_order [dict get $groups clk] $location] \
   8 [loop_order [dict get $groups pclk] $location]] $first_stages]
 
+# The cut outline takes the base outline's chain order, so that both
+# outlines carry the same netlist apart from buffers and sizes.
+if { [info exists ::env(WFE_SCAN_ORDER)] && $::env(WFE_SCAN_ORDER) ne "" } {
+  set listed [read_chain_orders $::env(WFE_SCAN_ORDER)]
+  foreach chain {0 8} {
+    if { ![dict exists $listed $chain] } {
+      error "$::env(WFE_SCAN_ORDER) has no chain $chain"
+    }
+    set order [dict get $listed $chain]
+    if { [lsort $order] ne [lsort [dict get $chains $chain]] } {
+      error "chain $chain of $::env(WFE_SCAN_ORDER) holds other flops than this netlist"
+    }
+    dict set chains $chain $order
+  }
+  puts "Scan stitch: chains 0 and 8 in the order of $::env(WFE_SCAN_ORDER)"
+}
+
 port_buffer_master psel
 stitch_chains [dict create 8 [dict get $chains 8]] {8 {scan_in[8] scan_out[8]}}
 

@@ -290,6 +290,30 @@ proc remove_dead_driver { net } {
 # Each chain from scan_in[N] through its flops to scan_out[N], listed in the
 # chain file. The ports are named by chain_ports, a dict of chain to
 # {scan_in scan_out} port names.
+proc read_chain_orders { path } {
+  set orders {}
+  set channel [open $path]
+  set chain ""
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^chain (\d+) length (\d+) } $line -> chain length] } {
+      dict set orders $chain {}
+      dict set lengths $chain $length
+    } elseif { [regexp {^  (\S+)$} $line -> name] && $chain ne "" } {
+      dict lappend orders $chain $name
+    } elseif { [string trim $line] ne "" } {
+      close $channel
+      error "$path: unread line: $line"
+    }
+  }
+  close $channel
+  dict for {chain order} $orders {
+    if { [llength $order] != [dict get $lengths $chain] } {
+      error "$path: chain $chain lists [llength $order] flops, not [dict get $lengths $chain]"
+    }
+  }
+  return $orders
+}
+
 proc stitch_chains { chains chain_ports } {
   set block [ord::get_db_block]
   set chain_file [open [file join $::env(RESULTS_DIR) scan_chains.txt] w]

@@ -1,15 +1,15 @@
-# Hand-off views of the base outline
+# Hand-off views of each outline (WFE_OUTLINE), from its timing ECO
 
-FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 FINAL_GDS ?= $(basename $(FINAL_ODB)).gds
-FINAL_PINS ?= $(dir $(FINAL_ODB))wfe.pins
-VIEWS := $(CURDIR)/build/views
+FINAL_PINS ?= $(RESULTS)/wfe.pins
+VIEWS := $(CURDIR)/build/views/$(WFE_OUTLINE)
 VIEW_THREADS := 4
 VIEW_CORNERS := slow fast
 
 VIEW_FILES := $(addprefix $(VIEWS)/,wfe.gds wfe.lef wfe.v wfe_pg.v \
   $(foreach corner,$(VIEW_CORNERS),wfe_$(corner).spef wfe_$(corner).lib) \
-  wfe.sdc wfe_model.sdc wfe.pins)
+  wfe_func.sdc wfe_shift.sdc wfe_model.sdc wfe.pins)
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -23,7 +23,11 @@ $(VIEWS)/wfe.pins: $(FINAL_PINS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/wfe.sdc: $(SDC)
+$(VIEWS)/wfe_func.sdc: $(SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/wfe_shift.sdc: flow/constraints/shift.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
