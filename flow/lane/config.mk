@@ -87,5 +87,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(WFE_ROOT)/flow/lane/grt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # timing ECO on the routed database: which nets are routed again (flow/eco.tcl)
-export WFE_ECO_REROUTE ?= changed
+export WFE_ECO_REROUTE ?= all
 export WFE_ECO_SETUP_MARGIN ?= 5
