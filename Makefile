@@ -593,6 +593,19 @@ formal:
 	  $(CURDIR)/tests/cases/top_key_entry_never_written.patch
 	grep -qE 'DONE \((FAIL|UNKNOWN)' build/formal_key_entry_bad/sby.log
 
+# The lane clock gate against its contract on the RTL, and two planted faults
+# that it must fail on. A patch that stops the compile also fails the check,
+# so each bad run must print the bench's own FAIL line.
+.PHONY: lane-gate
+lane-gate:
+	scripts/lane_gate_check.sh
+	! WORK=build/lane_gate_no_reset_term scripts/lane_gate_check.sh \
+	  $(CURDIR)/tests/cases/lane_gate_no_reset_term.patch
+	grep -q '^LANE GATE FAIL' build/lane_gate_no_reset_term/run.log
+	! WORK=build/lane_gate_busy_held scripts/lane_gate_check.sh \
+	  $(CURDIR)/tests/cases/lane_gate_busy_held.patch
+	grep -q '^LANE GATE FAIL' build/lane_gate_busy_held/run.log
+
 # layout pictures for the README, in um per pixel
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
 PICTURE_KIND ?= routed

@@ -101,6 +101,7 @@ step "pins of the two outlines" compare_outlines make compare-outlines compare-o
 step "four-state reset" reset_x scripts/reset_x_check.sh
 step "four-state reset fails on a planted fault" reset_x_bad bash -c \
   '! WORK=build/reset_x_bad scripts/reset_x_check.sh "$PWD/tests/cases/reset_x_no_count_reset.patch" && grep -q "^RESET X FAIL" build/reset_x_bad/run.log'
+step "lane clock gate and its planted faults" lane_gate make lane-gate
 step "lane floorplan and scan" lane_floorplan make lane-check-floorplan lane-check-floorplan-bad \
   LANE_CHECK_ODB="$PWD/$lane_final"
 step "utilization and SLVT of both levels, base outline" utilization_base \
