@@ -55,7 +55,9 @@ fixed.
        synchronised reset level. The level is in every clock gate enable.
      - ``resets``: ``rst_n`` in each tenth of the cycle with rows offered.
        ``reset_sweep``: random start. The four-state reset simulation
-       (``scripts/reset_x_check.sh``).
+       (``scripts/reset_x_check.sh``). The lane gate check (``make
+       lane-gate``): every lane's gate is open on each edge of its reset,
+       four of them on a stopped clock.
    * - R5
      - 3 PRECEDING AND CURRENT ROW: the start copy carries writes, refills and
        rebuild reads, 7 cycles per 4 rows, 2.29 rows per cycle for the block.

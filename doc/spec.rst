@@ -677,6 +677,19 @@ idle, which changes nothing because an idle lane has no work to do. A waiting
 row enables the gate directly, so a row that arrives at an idle lane is taken
 from the skid buffer in the next cycle, as before.
 
+Two rules hold the gate to its purpose. First, the gate must pass every
+``clk`` edge on which the lane's reset level is high, that is edges 4 to
+N + 3 of a reset in which ``rst_n`` is low across N edges, so every lane
+register takes its reset on each of them. A lane whose clock was stopped when
+the reset arrived depends on the reset term alone for edge 4, because the
+registered busy state takes the reset level one edge late. Second, we call a
+lane idle in a cycle in which its reset level is low, no work is pending, no
+row waits in the skid buffer and ``inK_ready`` is high. The gate must be closed
+in every cycle in which the lane is idle and was idle in the cycle before, so
+it closes one cycle after the lane's work ends. Neither rule can be seen at
+the ports, so the top-level testbench cannot check them. ``make lane-gate``
+probes the enable of every lane on the RTL instead.
+
 The skid buffer's free entry copies the row port in every cycle in which
 ``inK_ready`` is high, and only a row offered with ``inK_valid`` is counted.
 ``inK_valid`` therefore ends at flip-flops and reaches no gate's enable.
