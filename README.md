@@ -54,7 +54,8 @@ placement estimates of wires, are estimates.
 | DRC, LVS | no violation | lane: DRC pass (57 of 285 windows), LVS pass; top: DRC pass (247 of 1,232 windows), LVS pass | `lane-signoff-1`; sign-off on `top-3`'s ECO |
 | equivalence, RTL | proved | lane: pass; top: lane 0's scan input, stitched in the layout, differs (a limit of the command's `[[inserted]]`, listed) | `lane-signoff-1`, `top-3` |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable (`runs/lane_1.rst`) | CI's copy without `rate_misses`, at `d04c2ba` |
+| lane clock gate | open on every edge of a lane's reset, closed after a cycle of idle | pass on every lane; fails on the three surviving gate mutants, applied by hand, and on both planted faults | `make lane-gate` in CI, `lane-gate-1` |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable, which the bench cannot see and `make lane-gate` fails on (run `lane-gate-1`) | CI's copy without `rate_misses`, at `d04c2ba`; the same at `474eef2` (`lane-gate-1`) |
 
 Open:
 
@@ -82,13 +83,14 @@ Icarus Verilog, SymbiYosys with Yices, GNU make, bash, Python 3.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: sign-off's lock, design and bench checks; coverage and mutants on a copy whose bench leaves out the listed `rate_misses`; the four-state reset check and the proof of the top key entry, each with its planted fault; `scripts/ci_flow.sh` (the lane through global placement with its gates, `signoff run --early` of both levels, the lane's floorplan and scan check) |
+| `.ci/run` | the test command: sign-off's lock, design and bench checks; coverage and mutants on a copy whose bench leaves out the listed `rate_misses`; the four-state reset check, the lane gate check and the proof of the top key entry, each with its planted faults; `scripts/ci_flow.sh` (the lane through global placement with its gates, `signoff run --early` of both levels, the lane's floorplan and scan check) |
 | `make lane-synth` ... `make lane-grt`, `make lane-route`, `make lane-final`, `make lane-eco` | the lane's stages; each restarts from the database of the one before, and reruns when the content of its inputs changes |
 | `make lane-views`, `make lane-insertion`, `make lane-supply` | the lane's abstract, netlists, GDS and timing models (slow, fast, typical; one corner a session); its registers' clock arrival for the top's tree; its drop run's feed points from the top's floorplan |
 | `make synth` ... `make final`, `make eco` | the top's stages over four copies of the lane's views (`WFE_LANE_VIEWS` can name another folder) |
 | `make signoff` | both levels from a clean checkout to their GDS and sign-off, then our own checks (`scripts/signoff_levels.sh`) |
 | `make lane-check-floorplan`, `make check-utilization`, `make check-vt`, `make clock-offset`, `make flat-timing` | our own checks; each has a `-bad` case that must fail |
 | `make formal` | the proof that the top key entry's write enable mutant is equivalent, and its planted change |
+| `make lane-gate` | the lane clock gate against its two rules on the RTL, and the two planted faults that it must fail on |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
 
@@ -105,4 +107,4 @@ Make `build/` a link to a folder with room (the flow writes several GB).
 | `formal/` | the key entry proof |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
-| `tests/` | the four-state reset bench and the planted faults that checks must catch |
+| `tests/` | the four-state reset and lane gate benches, and the planted faults that checks must catch |
