@@ -479,16 +479,14 @@ scan-sim-bad: $(SCAN_ODB)
 	  | diff - $(SCAN_WORK)_bad/scan_bad.expected
 	@echo "the scan shift simulation failed on the bad design as expected"
 
-# SLVT share, pins against the pin file, and the two outlines of the late
-# change, on the placed design unless CHECK_ODB names another database.
-# check-outlines also needs CUT_ODB, the reduced-height database. The SLVT
+# SLVT share and pins against the pin file, on the placed design unless
+# CHECK_ODB names another database. The SLVT
 # share counts both levels, the top's database (TOP_CHECK_ODB) with the lane's
 # (LANE_CHECK_ODB) in each slot, and a missing one fails the check.
 CHECK_ODB ?= $(PLACED)
 TOP_CHECK_ODB ?= $(CHECK_ODB)
 PIN_FILE ?= $(RESULTS)/wfe.pins
-.PHONY: check-vt check-vt-bad check-pins check-pins-bad check-outlines \
-  check-outlines-bad
+.PHONY: check-vt check-vt-bad check-pins check-pins-bad
 
 check-vt:
 	WFE_LANE_ODB=$(LANE_CHECK_ODB) WFE_TOP_ODB=$(TOP_CHECK_ODB) \
@@ -497,11 +495,6 @@ check-vt:
 check-pins: $(CHECK_ODB)
 	WFE_ODB=$(CHECK_ODB) WFE_PIN_FILE=$(PIN_FILE) \
 	  $(call RUN,scripts/check_pins.tcl,check_pins)
-
-check-outlines: $(CHECK_ODB)
-	$(if $(CUT_ODB),,$(error CUT_ODB must name the reduced-height database))
-	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(CUT_ODB) \
-	  $(call RUN,scripts/check_pins.tcl,check_outlines)
 
 # The lane's logic cells swapped to SLVT until 35% of them are SLVT must fail
 # the check of both levels. The share follows the top's own cells and is not
@@ -529,20 +522,6 @@ check-pins-bad: $(CHECK_ODB)
 	grep -E '^(FAIL |  )' $(WORK)/bad/check_pins.log | sed -E 's/\([-0-9. ]+\)/(x y)/g' \
 	  | diff - tests/cases/pins_bad.expected
 	@echo "check_pins failed on the bad pins as expected"
-
-# A reduced outline made from the placed design must pass, and the same with
-# one south pin moved by a track must fail on that pin alone.
-check-outlines-bad: $(CHECK_ODB)
-	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(WORK)/bad/outline_cut.odb \
-	  WFE_CUT_BAD_ODB=$(WORK)/bad/outline_cut_moved.odb \
-	  $(call RUN,tests/cases/outlines_bad.tcl,outlines_bad)
-	WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(WORK)/bad/outline_cut.odb \
-	  $(call RUN,scripts/check_pins.tcl,check_outlines_cut)
-	! WFE_ODB=$(CHECK_ODB) WFE_CUT_ODB=$(WORK)/bad/outline_cut_moved.odb \
-	  $(call RUN,scripts/check_pins.tcl,check_outlines_bad) > $(WORK)/bad/check_outlines.log 2>&1
-	grep -E '^(FAIL |  )' $(WORK)/bad/check_outlines.log | sed -E 's/\([-0-9. ]+\)/(x y)/g' \
-	  | diff - tests/cases/outlines_bad.expected
-	@echo "check_outlines failed on the moved south pin as expected"
 
 # Pins of the cut outline against the base outline, each database with its
 # pin file, from the timing ECOs' final databases unless named otherwise

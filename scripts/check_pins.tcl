@@ -1,6 +1,4 @@
-# Pins of a database against the pin file (make check-pins: WFE_ODB and
-# WFE_PIN_FILE), or of the reduced-height outline against the base outline
-# (make check-outlines: WFE_ODB and WFE_CUT_ODB).
+# Pins of a database against the pin file (make check-pins)
 
 source [file join [file dirname [info script]] .. flow geometry.tcl]
 
@@ -64,11 +62,6 @@ proc expected_edge { name } {
   return none
 }
 
-proc shape_text { shape } {
-  lassign $shape layer x0 y0 x1 y1
-  return "$layer ([um $x0] [um $y0]) to ([um $x1] [um $y1])"
-}
-
 if { ![info exists ::env(WFE_ODB)] } {
   stop "WFE_ODB names no database"
 }
@@ -81,103 +74,6 @@ set die [$block getDieArea]
 set ports [port_shapes $block]
 if { [dict size $ports] == 0 } {
   stop "$::env(WFE_ODB) has no signal ports"
-}
-
-if { [info exists ::env(WFE_CUT_ODB)] } {
-  # The base outline is read by the flow's command and the reduced one into
-  # a second database of its own.
-  set cut_db [odb::dbDatabase_create]
-  if { [catch { odb::read_db $cut_db $::env(WFE_CUT_ODB) } message] ||
-       [$cut_db getChip] == "NULL" } {
-    stop "$::env(WFE_CUT_ODB) not read"
-  }
-  set cut_block [[$cut_db getChip] getBlock]
-  set cut_die [$cut_block getDieArea]
-  set cut_ports [port_shapes $cut_block]
-  if { [$cut_block getDbUnitsPerMicron] != $::dbu } {
-    stop "the two databases differ in database units"
-  }
-
-  # outlines
-  set problems {}
-  foreach edge {xMin yMin xMax} {
-    if { [$die $edge] != [$cut_die $edge] } {
-      lappend problems "die $edge [um [$die $edge]] in the base, [um [$cut_die $edge]] in the reduced outline"
-    }
-  }
-  set height [expr {[$die yMax] - [$die yMin]}]
-  set cut [expr {[$die yMax] - [$cut_die yMax]}]
-  set cut_share [expr {100.0 * $cut / $height}]
-  puts [format "north edge lowered by %s um, %.3f%% of the base height of %s um" \
-    [um $cut] $cut_share [um $height]]
-  # The cut may be rounded to whole rows, so 3% holds to 0.05 points.
-  if { abs($cut_share - 3.0) >= 0.05 } {
-    lappend problems [format "north edge lowered by %.3f%% of the height, not 3%%" $cut_share]
-  }
-  verdict "outlines differ only at the north edge" $problems
-
-  # same ports
-  set problems {}
-  foreach name [dict keys $ports] {
-    if { ![dict exists $cut_ports $name] } {
-      lappend problems "$name is missing from the reduced outline"
-    }
-  }
-  foreach name [dict keys $cut_ports] {
-    if { ![dict exists $ports $name] } {
-      lappend problems "$name is not a port of the base outline"
-    }
-  }
-  verdict "same ports in both outlines" $problems
-
-  # kept edges, exact coordinates
-  set problems {}
-  set kept 0
-  dict for {name shapes} $ports {
-    if { [expected_edge $name] eq "north" || ![dict exists $cut_ports $name] } {
-      continue
-    }
-    incr kept
-    set cut_shapes [dict get $cut_ports $name]
-    if { $shapes ne $cut_shapes } {
-      lappend problems "$name: base [join [lmap shape $shapes {shape_text $shape}] {, }],\
-        reduced [join [lmap shape $cut_shapes {shape_text $shape}] {, }]"
-    }
-  }
-  puts "south, west and east pins compared: $kept"
-  verdict "south, west and east pins at the same coordinates" $problems
-
-  # North pins keep x and their depth below the edge. Equal x offsets also
-  # keep the order.
-  set problems {}
-  set north 0
-  dict for {name shapes} $ports {
-    if { [expected_edge $name] ne "north" || ![dict exists $cut_ports $name] } {
-      continue
-    }
-    incr north
-    set offsets {}
-    foreach outline [list $die $cut_die] pin_shapes [list $shapes [dict get $cut_ports $name]] {
-      set relative {}
-      foreach shape $pin_shapes {
-        lassign $shape layer x0 y0 x1 y1
-        set top [$outline yMax]
-        set west [$outline xMin]
-        lappend relative [list $layer [expr {$x0 - $west}] [expr {$y0 - $top}] \
-          [expr {$x1 - $west}] [expr {$y1 - $top}]]
-      }
-      lappend offsets $relative
-    }
-    if { [lindex $offsets 0] ne [lindex $offsets 1] } {
-      lappend problems "$name: base [join [lmap shape $shapes {shape_text $shape}] {, }],\
-        reduced [join [lmap shape [dict get $cut_ports $name] {shape_text $shape}] {, }]"
-    }
-  }
-  puts "north pins compared: $north"
-  verdict "north pins at the same x offsets and depth below the edge" $problems
-
-  puts "check_outlines: $::passed passed, $::failed failed"
-  exit [expr {$::failed > 0}]
 }
 
 # pin file
