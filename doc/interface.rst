@@ -57,10 +57,11 @@ while ``inK_valid`` is high and ``inK_ready`` is low. ``outK_valid`` and the
 result stay until taken. ``outK_ready`` may be held low for any time, and the
 lane then stops accepting rows once its buffers are full.
 
-The sort engine must not wait for ``inK_ready`` before it raises
-``inK_valid``. The ready register runs on the lane's gated clock, so after a
-core reset a lane that holds a set but has seen no row yet raises
-``inK_ready`` only in the cycle after ``inK_valid`` rises.
+The ready register and the two-entry skid buffer behind it run on the free
+clock, ahead of the lane's clock gate, so a lane that holds a set raises
+``inK_ready`` in the cycle after its reset ends, with no row offered. The sort
+engine should still not wait for ``inK_ready`` before it raises ``inK_valid``,
+since a lane that holds no set keeps ``inK_ready`` low.
 
 Registers
 ---------
