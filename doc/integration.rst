@@ -67,14 +67,12 @@ clock            ``func``  ``shift`` sinks
 ================ ========= ========= ==========================================
 
 The two clocks are asynchronous to each other in ``func``, and the block
-crosses between them itself. The ``clk`` tree inside the block takes about
-740 ps from the pin to the registers at SS and about 490 ps at FF (run
-``route-1`` after the tree, placement parasitics, an estimate until the block
-is routed). The
-port budgets count from the mean arrival at the port registers, so the
-neighbours' clocks must arrive that much after the block's ``clk`` pin for the
-budgets above to hold. Both must run while either reset is asserted,
-because each reset is synchronised on its own clock.
+crosses between them itself. Inside the block the ``clk`` tree reaches the
+port registers {{INSERTION}}. The port budgets count from the mean arrival at
+the port registers, so the neighbours' clocks must arrive that much after the
+block's ``clk`` pin for the budgets above to hold. Both clocks must run while
+either reset is asserted, because each reset is synchronised on its own
+clock.
 
 Each reset must be low across at least 4 rising edges of its own clock, alone
 or together with the other in any order. At power-up both resets must be
@@ -123,14 +121,39 @@ EVENT has one sticky bit per lane for wide frames, index errors and SUM
 overflow. Software clears a bit by writing 1 to it, and an event in the cycle
 of the clear keeps the bit set. STATUS gives each lane's busy and holds-a-set levels.
 
+Row indices
+-----------
+
+The lanes do not store a row's index. Within a partition the sort engine must
+send consecutive indices: row ``j`` of a partition carries the first row's
+index plus ``j``, modulo 2^24. Each result carries the index that the lane
+expects from this rule, so after a break in the sequence every result of the
+partition keeps the expected index rather than the row's own. The lane marks
+the row that breaks the sequence with the index-error flag and sets its EVENT
+bit, which software can take as an interrupt.
+
+Supply
+------
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS, 0.77 V at FF) and VSS, brought in on M9. The M9
+straps run north to south, 1.6 um wide at a 21.6 um pitch. Below them the
+top's M8 straps run east to west, 1.6 um wide at a 10.8 um pitch from the
+south core edge, and feed each lane's M7 supply pins through their vias. The
+block's 3% of static drop is shared as 1% in the top's grid and 2% inside each
+lane, and the lane's drop run is fed at the same vias ({{LANE_IR}}).
+
 Scan
 ----
 
 The block has full scan in nine chains, inserted and stitched in the layout.
-Chains 0 to 7 are on ``clk``, two a lane with lane 0 west, and chain 8 is on
-``pclk``. Each chain enters from ``scan_in`` on the east edge, runs west
-through the northern half of its flip-flops and returns east through the
-southern half to ``scan_out``.
+Chains 2K and 2K+1 run through lane K alone, on ``clk``. Chain 0 first takes
+the top's own ``clk`` registers and then enters lane 0's first chain through a
+lockup latch, which holds the last top bit through the high phase of the
+clock, so the hop keeps its hold whichever of the two levels is clocked
+first. Chain 8 holds the ``pclk`` registers. Every chain enters at its
+``scan_in`` and leaves at its ``scan_out`` on the east edge.
+
+{{CHAINS}}
 
 =========== =========== ============= ========================================
 mode        ``scan_en`` ``test_mode`` clocks
@@ -149,15 +172,15 @@ one shift cycle; the shift constraints assume it.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set of the base outline into
-``build/views/`` from the routed database (``FINAL_ODB``, by default the
-flow's ``6_final.odb``). For the reduced outline the same target runs with
-``FINAL_ODB`` naming its database and ``VIEWS`` naming another folder.
+``make views`` writes the hand-off set of each outline from the final database
+of its timing ECO, into ``build/views/base`` and (with ``WFE_OUTLINE=cut``)
+``build/views/cut``. The lane's own views, which the top reads, are in
+``build/views/wfe_lane``.
 
 ==================================== =========================================
 file                                 contents
 ==================================== =========================================
-``wfe.gds``                          the flow's GDS
+``wfe.gds``                          the flow's GDS, with the lane's merged in
 ``wfe.lef``                          abstract, with the occupied routing layers
                                      blocked
 ``wfe.v``                            netlist without power pins, taps, fill and
@@ -166,11 +189,12 @@ file                                 contents
                                      LVS
 ``wfe_slow.spef``,                   parasitics extracted with the platform's
 ``wfe_fast.spef``                    rules
-``wfe_slow.lib``, ``wfe_fast.lib``   timing models of the functional mode
-``wfe.sdc``                          the functional constraints
-``wfe_model.sdc``                    the same without ``set_driving_cell``, read
-                                     by the timing models
-``wfe.pins``                         the pin file of the floorplan
+``wfe_slow.lib``, ``wfe_fast.lib``   timing models of the functional mode at SS
+                                     and FF
+``wfe_func.sdc``, ``wfe_shift.sdc``  the constraints of each mode
+``wfe_model.sdc``                    the functional constraints without
+                                     ``set_driving_cell``, read by the models
+``wfe.pins``                         the pin file of the outline
 ==================================== =========================================
 
 Each timing model is written in a session of its own that holds only its
@@ -181,23 +205,24 @@ port's driver to every arc. The scan controls are held at 0, as in ``func``,
 so the models carry no arcs on ``scan_en`` and ``test_mode``, and no model of
 scan shift is written. The models contain the 5% on-chip variation of the
 constraints and the macros' 10%, and their figures rest on the typical-only
-SRAM views, so they are estimates. The handed-off SDC still sources the
-sign-off tool's port-budget procedures, so it is not yet self-contained.
+SRAM views, so they are estimates. The handed-off SDC sources the sign-off
+tool's port-budget procedures (``/opt/signoff/sdc.tcl``), so it is not
+self-contained.
 
-The block has not been routed to the end yet (run ``route-1`` stopped in
-detailed routing), so no view set has been written from a routed database.
-The abstract and both netlists were written from the placed database of
-``place-6``, and the timing sessions ran on a clock-tree database with
-placement parasitics in place of extraction.
+{{VIEWS}}
 
-Late north-edge cut
--------------------
+Two outlines
+------------
 
-The sort engine's growth takes a strip of 3% of the block's height off the
-north edge, 4.58 um of the present 152.82 um. The north pins move down with
-the edge and keep their order and x offsets. The south, west and east pins
-keep their exact coordinates, so the west and east pin columns lie below the
-cut line in both outlines. The macros are flush with the south edge and do not
-move, and the cells may move, resize or gain buffers. A comparison of the pin
-coordinates of the south, west and east edges between the two outlines shows
-that they are unchanged.
+The sort engine may take a strip of 3% of the block's height off the north
+edge, so the block comes in two outlines from the same synthesised netlists.
+The base outline is 764.1 by 152.82 um, and the cut outline lowers the north
+edge by 4.58 um to 148.24 um. The four lanes, the lane GDS, the west strip and
+every south, west and east pin keep their exact coordinates. The north pins
+move down with the edge (centres at y = 148.12 um) and keep their order, x
+offsets and layer. In the cut the top's cells may move, resize or gain
+buffers, and its chains follow the base's order. The north channel above the
+lanes is 8.1 um deep in the base and 3.52 um in the cut, and carries the top's
+clock spine and status wires in both.
+
+{{OUTLINES}}

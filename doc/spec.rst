@@ -1253,8 +1253,10 @@ lane ports           block      lane budget         what the rest covers
                                                     wire and the lanes' offset
 ``rst``, ``busy``,   none       650 ps              the top's wire of up to
 ``loaded``, ``ev_*``                                600 um in the channel
-``scan_in``,         none       100 ps (func),      as the block's scan ports
-``scan_out``                    5.0 ns (shift)
+``scan_in``,         100 ps     800 ps (func),      the top's wire between lane
+``scan_out``         (func)     5.0 ns (shift)      0 and the east edge, 660 ps
+                                                    at SS in ``top-3``, offset
+                                                    20, top tree OCV 10
 ==================== ========== =================== ============================
 
 Every hold budget is 0 ps from the mean, as at the block. At the top the

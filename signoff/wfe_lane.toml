@@ -55,13 +55,14 @@ modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
-# Scan ports carry nothing in func, but the stitched chains reach them, so
-# they keep a nominal 100 ps outside.
+# Scan ports carry nothing in func, but the stitched chains reach them. The
+# block's nominal 100 ps outside, plus the top's wire between lane 0 and the
+# east edge (specification, "Partition budgets").
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["*"]

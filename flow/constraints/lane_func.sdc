@@ -72,11 +72,13 @@ set_input_delay {*}$lane_clock -max 650 [get_ports rst]
 set_input_delay {*}$lane_clock -min 0 [get_ports rst]
 
 # scan chains
-# Nothing outside reads the chains in functional operation. A nominal 100 ps
-# outside keeps their paths timed.
-set_input_delay {*}$lane_clock -max 100 [get_ports scan_in*]
+# Nothing outside reads the chains in functional operation, and the block
+# gives its scan ports a nominal 100 ps outside. Lane 0's chain ends reach the
+# east edge over about 740 um of the top's channel, which took 660 ps at SS in
+# top-3, so the lane keeps 800 ps of the cycle outside.
+set_input_delay {*}$lane_clock -max 800 [get_ports scan_in*]
 set_input_delay {*}$lane_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$lane_clock -max 100 [get_ports scan_out*]
+set_output_delay {*}$lane_clock -max 800 [get_ports scan_out*]
 set_output_delay {*}$lane_clock -min 0 [get_ports scan_out*]
 
 # free scan enable, flow only

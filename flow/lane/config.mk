@@ -65,6 +65,9 @@ export LAYER_PARASITICS_FILE = $(WFE_ROOT)/flow/layer_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# repair_design after placement and global routing aims 10% under the slew
+# limit: the routed lane-3 read five enable pins at 321.3 ps against 320.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(WFE_ROOT)/flow/lane/post_global_place.tcl
 export POST_RESIZE_TCL = $(WFE_ROOT)/flow/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(WFE_ROOT)/flow/place_repair.tcl
