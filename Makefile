@@ -523,6 +523,28 @@ check-pins-bad: $(CHECK_ODB)
 	  | diff - tests/cases/pins_bad.expected
 	@echo "check_pins failed on the bad pins as expected"
 
+# A buffer at every north and south port: the top's own, or the lane's at
+# the lane pin straight below or above the port. Sign-off takes the lane as a
+# macro and does not see the lane's buffers.
+.PHONY: check-port-buffers check-port-buffers-bad
+PORT_CHECK = WFE_TOP_ODB=$(1) WFE_LANE_ODB=$(2) \
+  openroad -exit -no_init -threads 2 $(CURDIR)/scripts/check_port_buffers.tcl
+
+check-port-buffers:
+	$(call PORT_CHECK,$(TOP_CHECK_ODB),$(LANE_CHECK_ODB))
+
+# The lane with one output port's buffer taken out must fail on that port.
+check-port-buffers-bad:
+	mkdir -p $(WORK)/bad
+	WFE_ODB=$(LANE_CHECK_ODB) WFE_BAD_ODB=$(WORK)/bad/port_buffers_bad.odb \
+	  openroad -exit -no_init -threads 2 tests/cases/port_buffers_bad.tcl \
+	  > $(WORK)/bad/port_buffers_plant.log 2>&1
+	! $(call PORT_CHECK,$(TOP_CHECK_ODB),$(WORK)/bad/port_buffers_bad.odb) \
+	  > $(WORK)/bad/check_port_buffers.log 2>&1
+	grep '^FAIL' $(WORK)/bad/check_port_buffers.log | grep -v '^FAIL PORT' \
+	  | sed -E 's/meets [^ ]+ \([^)]*\)/meets CELL/' | diff - tests/cases/port_buffers_bad.expected
+	@echo "check_port_buffers failed on the lane port without its buffer as expected"
+
 # Pins of the cut outline against the base outline, each database with its
 # pin file, from the timing ECOs' final databases unless named otherwise
 COMPARE_BASE_ODB ?= $(WORK)/results/asap7/wfe/eco/6_final.odb

@@ -110,6 +110,11 @@ step "utilization and SLVT of both levels, base outline" utilization_base \
 step "utilization and SLVT of both levels, cut outline" utilization_cut \
   make check-utilization check-vt WFE_OUTLINE=cut LANE_CHECK_ODB="$PWD/$lane_final" \
   TOP_CHECK_ODB="$PWD/$cut_final"
+step "buffers at the north and south ports, base outline" port_buffers_base \
+  make check-port-buffers check-port-buffers-bad \
+  LANE_CHECK_ODB="$PWD/$lane_final" TOP_CHECK_ODB="$PWD/$base_final"
+step "buffers at the north and south ports, cut outline" port_buffers_cut \
+  make check-port-buffers LANE_CHECK_ODB="$PWD/$lane_final" TOP_CHECK_ODB="$PWD/$cut_final"
 step "top registers against the lane registers, base outline" clock_offset_base \
   make clock-offset CLOCK_ODB="$PWD/$base_final"
 step "top registers against the lane registers, cut outline" clock_offset_cut \
