@@ -62,9 +62,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance first: sign-off of the routed lane read five pins just
-# over the 320 ps slew limit (lane-signoff-1), which only repair_design mends.
-repair_design -slew_margin 5
+
+# Slew and capacitance first, on the global routes' parasitics: with only
+# the extraction read, the resizer priced its new nets by wire load models,
+# and long status wires in the top stayed at up to 574 ps (cut-1). Placement
+# estimates read 281 ps on a wire that the extraction gave 403 ps and the
+# global routes 446. The extraction is read again for the timing repair.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 if { $::env(WFE_ECO_SETUP) } {
   repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN)
 }
