@@ -457,27 +457,29 @@ check-ci-bad: $(PLACED)
 	grep -q "WARNING STA-0366.*in0_keys" $(WORK)/logs/asap7/wfe/base/ci_checks_bad.log
 	@echo "the CI gate failed on the bad constraints as expected"
 
-# Scan shift through every chain of the placed netlist, in Verilator
-SCAN_ODB ?= $(PLACED)
+# Scan shift through every chain of both levels' final netlists, in Verilator
+SCAN_TOP_ODB ?= $(WORK)/results/asap7/wfe/eco/6_final.odb
+SCAN_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 SCAN_WORK ?= $(WORK)/scan_shift
 
 .PHONY: scan-sim scan-sim-bad
-scan-sim: $(SCAN_ODB)
-	SCAN_WORK=$(SCAN_WORK) scripts/scan_shift_sim.sh $(SCAN_ODB)
+scan-sim:
+	SCAN_WORK=$(SCAN_WORK) scripts/scan_shift_sim.sh $(SCAN_TOP_ODB) $(SCAN_LANE_ODB)
 
-# A placed design with two chains crossed over and one opened must fail the
-# simulation with exactly the misses that the planting script writes from the
-# chains' lengths.
-scan-sim-bad: $(SCAN_ODB)
+# Two chains crossed over in the top and one chain opened in the lane must
+# fail the simulation with exactly the misses that the planting script writes
+# from the chains' lengths.
+scan-sim-bad:
 	mkdir -p $(SCAN_WORK)_bad
-	WFE_ODB=$(SCAN_ODB) WFE_BAD_ODB=$(SCAN_WORK)_bad/scan_bad.odb \
+	WFE_ODB=$(SCAN_TOP_ODB) WFE_LANE_ODB=$(SCAN_LANE_ODB) \
+	  WFE_BAD_ODB=$(SCAN_WORK)_bad/scan_bad.odb WFE_BAD_LANE_ODB=$(SCAN_WORK)_bad/scan_bad_lane.odb \
 	  openroad -exit -no_init -threads 3 tests/cases/scan_bad.tcl \
 	  > $(SCAN_WORK)_bad/scan_bad.log 2>&1
-	! SCAN_WORK=$(SCAN_WORK)_bad/sim scripts/scan_shift_sim.sh \
-	  $(SCAN_WORK)_bad/scan_bad.odb > $(SCAN_WORK)_bad/scan_shift_sim.log 2>&1
+	! SCAN_WORK=$(SCAN_WORK)_bad/sim scripts/scan_shift_sim.sh $(SCAN_WORK)_bad/scan_bad.odb \
+	  $(SCAN_WORK)_bad/scan_bad_lane.odb > $(SCAN_WORK)_bad/scan_shift_sim.log 2>&1
 	grep '^FAIL' $(SCAN_WORK)_bad/scan_shift_sim.log | LC_ALL=C sort -u \
 	  | diff - $(SCAN_WORK)_bad/scan_bad.expected
-	@echo "the scan shift simulation failed on the bad design as expected"
+	@echo "the scan shift simulation failed on the bad levels as expected"
 
 # SLVT share and pins against the pin file, on the placed design unless
 # CHECK_ODB names another database. The SLVT

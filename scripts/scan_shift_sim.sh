@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a placed database: scripts/scan_shift_sim.sh [DATABASE]
+# Scan shift simulation of both levels: scripts/scan_shift_sim.sh [TOP_DATABASE [LANE_DATABASE]]
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
-odb="${1:-${WFE_ODB:-$root/build/flow/results/asap7/wfe/base/3_4_place_resized.odb}}"
+results="$root/build/flow/results/asap7"
+top_odb="${1:-${SCAN_TOP_ODB:-$results/wfe/eco/6_final.odb}}"
+lane_odb="${2:-${SCAN_LANE_ODB:-$results/wfe_lane/base/6_final.odb}}"
 work="${SCAN_WORK:-$root/build/scan_shift}"
 threads="${SCAN_THREADS:-3}"
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
@@ -32,7 +34,8 @@ step() {
   fi
 }
 
-[ -r "$odb" ] || fail "database $odb cannot be read"
+[ -r "$top_odb" ] || fail "top database $top_odb cannot be read"
+[ -r "$lane_odb" ] || fail "lane database $lane_odb cannot be read"
 simulator="${SCAN_SIMULATOR:-verilator}"
 tools=(openroad yosys bc verilator)
 [ "$simulator" = icarus ] && tools=(openroad yosys bc iverilog vvp)
@@ -41,14 +44,21 @@ for tool in "${tools[@]}"; do
 done
 rm -rf "$work"
 mkdir -p "$work"
-echo "database $odb"
+echo "top database $top_odb"
+echo "lane database $lane_odb"
 
-# netlist, flop counts and chain traces
-WFE_ODB="$odb" WFE_NETLIST="$work/wfe.v" WFE_CHAINS="$work/chains.txt" \
+# netlists of both levels, flop counts and chain traces
+WFE_ODB="$lane_odb" WFE_NETLIST="$work/wfe_lane.v" \
+  step lane_netlist "${SCAN_NETLIST_TIMEOUT:-900}" \
+  openroad -exit -no_init -threads "$threads" "$root/scripts/write_netlist.tcl"
+WFE_ODB="$top_odb" WFE_NETLIST="$work/wfe.v" WFE_LANE_ODB="$lane_odb" WFE_CHAINS="$work/chains.txt" \
   step netlist "${SCAN_NETLIST_TIMEOUT:-900}" \
   openroad -exit -no_init -threads "$threads" "$root/scripts/write_netlist.tcl"
-[ -s "$work/wfe.v" ] && [ -s "$work/chains.txt" ] || fail "no netlist or chain counts written"
-grep -q '^module wfe ' "$work/wfe.v" || fail "netlist has no module wfe"
+[ -s "$work/wfe.v" ] && [ -s "$work/wfe_lane.v" ] && [ -s "$work/chains.txt" ] \
+  || fail "no netlist or chain counts written"
+grep -q '^module wfe ' "$work/wfe.v" || fail "top netlist has no module wfe"
+grep -q '^module wfe_lane ' "$work/wfe_lane.v" || fail "lane netlist has no module wfe_lane"
+grep -q '^module wfe_lane ' "$work/wfe.v" && fail "top netlist defines wfe_lane itself"
 
 # Cell models from the Liberty files: every cell of the netlist is a gate,
 # flop or tie cell there. The clock gates have no function in Liberty, so
@@ -65,8 +75,10 @@ step cells "${SCAN_CELLS_TIMEOUT:-600}" \
   yosys -q -p "${libraries[*]} opt_clean; write_verilog -noattr $work/cells.v"
 used_cells() {
   comm -23 \
-    <(grep -oE '^ [A-Za-z_][A-Za-z0-9_]* ' "$work/wfe.v" | tr -d ' ' | grep -vxE 'input|output|wire|assign' | sort -u) \
-    <(grep -ohE '^module [A-Za-z_][A-Za-z0-9_]*' "$work/cells.v" "$work/gates.v" "$root"/sim/*.v | cut -d' ' -f2 | sort -u)
+    <(grep -ohE '^ [A-Za-z_][A-Za-z0-9_]* ' "$work/wfe.v" "$work/wfe_lane.v" | tr -d ' ' \
+      | grep -vxE 'input|output|wire|assign' | sort -u) \
+    <(grep -ohE '^module [A-Za-z_][A-Za-z0-9_]*' "$work/cells.v" "$work/gates.v" "$root"/sim/*.v \
+      "$work/wfe_lane.v" | cut -d' ' -f2 | sort -u)
 }
 
 # Repair swaps clock gates to other sizes and thresholds. They all share one
@@ -91,6 +103,15 @@ for chain in 0 1 2 3 4 5 6 7 8; do
     echo "FAIL chain $chain: the netlist trace from scan_out[$chain] ends at $source after $(echo "$trace" | awk '{ print $4 }') flops"
     inversions=-1
     traced_badly=1
+  else
+    # A lockup latch is transparent for half a cycle and adds no shift
+    # cycle, so the simulation cannot see one missing.
+    latches=$(echo "$trace" | awk '{ print $8 }')
+    wanted=$([ "$chain" -eq 0 ] && echo 1 || echo 0)
+    if [ "$latches" != "$wanted" ]; then
+      echo "FAIL chain $chain: $latches lockup latches in the netlist trace, $wanted expected"
+      traced_badly=1
+    fi
   fi
   plusargs+=("+expected_$chain=$expected" "+inversions_$chain=$inversions")
   [ "$expected" -gt "$longest" ] && longest=$expected
@@ -102,7 +123,8 @@ grep '^flops' "$work/chains.txt"
 # A window of twice the longest expected chain lets a chain that runs into
 # another one still be measured.
 plusargs[0]="+window=$((2 * longest + 64))"
-sources=("$work/cells.v" "$work/gates.v" "$root"/sim/*.v "$work/wfe.v" "$root/tests/scan/wfe_scan_tb.sv")
+sources=("$work/cells.v" "$work/gates.v" "$root"/sim/*.v "$work/wfe_lane.v" "$work/wfe.v"
+  "$root/tests/scan/wfe_scan_tb.sv")
 
 # Icarus keeps unknowns, so one run from an unknown start judges them.
 # It takes about 0.16 s a shift cycle here, against 0.4 ms in Verilator.
@@ -139,6 +161,16 @@ else
     fi
   done
 fi
+
+# lengths against the counts, -1 where no single walking 1 came out
+runs=("$work"/run_*.log)
+printf 'lengths: chain, expected, measured in %s\n' "$(basename -a "${runs[@]}" | tr '\n' ' ')"
+for chain in 0 1 2 3 4 5 6 7 8; do
+  expected=$(awk -v c="$chain" '$1 == "expected" && $2 == c { print $3 }' "$work/chains.txt")
+  measured=$(awk -v c="$chain:" '$1 == "chain" && $2 == c && $3 == "measured" { sub(",", "", $4); print $4 }' \
+    "${runs[@]}" | tr '\n' ' ')
+  printf '  %s %6s   %s\n' "$chain" "$expected" "${measured:-none}"
+done
 
 if [ -n "${run_failed:-}" ] || [ -n "${traced_badly:-}" ] || [ "${unclocked:-1}" -ne 0 ]; then
   echo "SCAN SIM FAIL"

@@ -102,6 +102,8 @@ step "four-state reset" reset_x scripts/reset_x_check.sh
 step "four-state reset fails on a planted fault" reset_x_bad bash -c \
   '! WORK=build/reset_x_bad scripts/reset_x_check.sh "$PWD/tests/cases/reset_x_no_count_reset.patch" && grep -q "^RESET X FAIL" build/reset_x_bad/run.log'
 step "lane clock gate and its planted faults" lane_gate make lane-gate
+step "scan shift through both levels, base outline, and its planted faults" scan_sim \
+  make scan-sim scan-sim-bad
 step "lane floorplan and scan" lane_floorplan make lane-check-floorplan lane-check-floorplan-bad \
   LANE_CHECK_ODB="$PWD/$lane_final"
 step "utilization and SLVT of both levels, base outline" utilization_base \
@@ -124,7 +126,7 @@ step "flat timing of both levels, cut outline" flat_timing_cut \
   make flat-timing WFE_OUTLINE=cut TOP_SIGNOFF_OUT="$PWD/build/signoff/wfe_cut"
 step "top key entry proof" formal make formal
 
-grep -h '^LANE INSERTION\|^CLOCK OFFSET\|^PASS\|^FAIL\|^FLAT\|^COMPARE\|^north\|^south\|^west\|^east' \
+grep -h '^LANE INSERTION\|^CLOCK OFFSET\|^SCAN SIM\|^PASS\|^FAIL\|^FLAT\|^COMPARE\|^north\|^south\|^west\|^east' \
   "$logs"/*.log > "$logs/summary.txt" 2>/dev/null
 if [ ${#failed[@]} -gt 0 ]; then
   printf 'signoff_levels: FAIL %s\n' "${failed[@]}"

@@ -1,22 +1,28 @@
-# Placed design with two faults for scripts/scan_shift_sim.sh: chains 4 and 6
-# cross over at flop 1000 of chain 4 and flop 3000 of chain 6, and chain 1 is
-# opened at its flop 2000. The simulation must fail with exactly the lines
-# written beside WFE_BAD_ODB, which follow from the chains' lengths. Run under
-# openroad with WFE_ODB and WFE_BAD_ODB set.
+# Both levels with two faults for scripts/scan_shift_sim.sh: in the top,
+# chain 8 crosses over at its flop 101 with chain 3 where chain 3 enters
+# u_lane1, and in the lane, chain 0 is opened at its flop 2,000, which opens
+# block chains 0, 2, 4 and 6 in all four lanes. The simulation must fail with
+# exactly the lines written beside WFE_BAD_ODB, which follow from the chains'
+# lengths. Run under openroad with WFE_ODB, WFE_LANE_ODB, WFE_BAD_ODB and
+# WFE_BAD_LANE_ODB set.
 
 read_db $::env(WFE_ODB)
 set block [ord::get_db_block]
+set lane_db [odb::dbDatabase_create]
+odb::read_db $lane_db $::env(WFE_LANE_ODB)
+set lane_block [[$lane_db getChip] getBlock]
 
-# flops of a chain from scan_in on, traced back from scan_out
-proc chain_flops { chain } {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+# flops of a chain within one level, from its scan input on, traced back
+# from a net
+proc chain_flops { net } {
   set flops {}
   while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
     set inst [[$net getFirstOutput] getInst]
     if { [string match SDFH* [[$inst getMaster] getName]] } {
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
+    } elseif { [[$inst getMaster] isBlock] } {
+      break
     } else {
       set net [[$inst findITerm A] getNet]
     }
@@ -24,29 +30,38 @@ proc chain_flops { chain } {
   return [lreverse $flops]
 }
 
+proc port_net { block name } {
+  return [[$block findBTerm $name] getNet]
+}
+
 # misses that the simulation must report, from the lengths before the faults
-set length1 [llength [chain_flops 1]]
-set length4 [llength [chain_flops 4]]
-set length6 [llength [chain_flops 6]]
-set after4 [expr {$length4 - 999 + 2999}]
-set after6 [expr {$length6 - 2999 + 999}]
+set lane_chain0 [chain_flops [port_net $lane_block {scan_out[0]}]]
+set lane_chain1 [chain_flops [port_net $lane_block {scan_out[1]}]]
+set top_chain8 [chain_flops [port_net $block {scan_out[8]}]]
+set open_after [expr {[llength $lane_chain0] - 1999}]
+set after8 [expr {[llength $top_chain8] - 100}]
+set after3 [expr {100 + [llength $lane_chain1]}]
 set expected [list \
-  "FAIL chain 1: scan_out after the flush depends on the initial state (unknown)" \
-  "FAIL chain 1: scan_out does not follow a flush of ones" \
-  "FAIL chain 1: the netlist trace from scan_out\[1\] ends at open after [expr {$length1 - 1999}] flops" \
-  "FAIL chain 1: walking 1 after -1 cycles, walking 0 after -1 (-1: none or several)" \
-  "FAIL chain 4: pseudo-random pattern not returned after $after4 cycles" \
-  "FAIL chain 4: the netlist trace from scan_out\[4\] ends at scan_in\[6\] after $after4 flops" \
-  "FAIL chain 6: pseudo-random pattern not returned after $after6 cycles" \
-  "FAIL chain 6: the netlist trace from scan_out\[6\] ends at scan_in\[4\] after $after6 flops"]
+  "FAIL chain 3: pseudo-random pattern not returned after $after3 cycles" \
+  "FAIL chain 3: the netlist trace from scan_out\[3\] ends at scan_in\[8\] after $after3 flops" \
+  "FAIL chain 8: pseudo-random pattern not returned after $after8 cycles" \
+  "FAIL chain 8: the netlist trace from scan_out\[8\] ends at scan_in\[3\] after $after8 flops"]
+foreach chain {0 2 4 6} {
+  set lane [expr {$chain / 2}]
+  lappend expected \
+    "FAIL chain $chain: scan_out after the flush depends on the initial state (unknown)" \
+    "FAIL chain $chain: scan_out does not follow a flush of ones" \
+    "FAIL chain $chain: the netlist trace from scan_out\[$chain\] ends at open in u_lane$lane after $open_after flops" \
+    "FAIL chain $chain: walking 1 after -1 cycles, walking 0 after -1 (-1: none or several)"
+}
 file mkdir [file dirname $::env(WFE_BAD_ODB)]
 set out [open [file join [file dirname $::env(WFE_BAD_ODB)] scan_bad.expected] w]
 puts $out [join [lsort $expected] "\n"]
 close $out
 
-# crossover
-set first [[lindex [chain_flops 4] 999] findITerm SI]
-set second [[lindex [chain_flops 6] 2999] findITerm SI]
+# crossover in the top
+set first [[lindex $top_chain8 100] findITerm SI]
+set second [$block findITerm {u_lane1/scan_in[1]}]
 set first_net [$first getNet]
 set second_net [$second getNet]
 $first disconnect
@@ -54,8 +69,8 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 
-# open chain
-[[lindex [chain_flops 1] 1999] findITerm SI] disconnect
+# open chain in the lane
+[[lindex $lane_chain0 1999] findITerm SI] disconnect
 
-file mkdir [file dirname $::env(WFE_BAD_ODB)]
 write_db $::env(WFE_BAD_ODB)
+odb::write_db $lane_db $::env(WFE_BAD_LANE_ODB)

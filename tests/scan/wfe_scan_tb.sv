@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Scan shift through all nine chains of the placed netlist at the 10 ns shift period
+// Scan shift through all nine chains of the block's netlist at the 10 ns shift period
 module wfe_scan_tb;
 
   localparam int CHAINS = 9;
@@ -183,6 +183,7 @@ module wfe_scan_tb;
       walking_zero = pulse(chain, 3 * window, ~level);
       parity = level ? "inverting" : "non-inverting";
       good = 1'b1;
+      $display("chain %0d: measured %0d, expected %0d", chain, length, expected_length[chain]);
 
       if (unknown[chain] > 0) begin
         fail($sformatf("chain %0d: scan_out unknown in %0d cycles after the flush", chain, unknown[chain]));
@@ -205,8 +206,7 @@ module wfe_scan_tb;
         continue;
       end
 
-      $display("chain %0d: length %0d, expected %0d from the netlist; %s by flush, %0d inversions in the netlist",
-               chain, length, expected_length[chain], parity, netlist_inversions[chain]);
+      $display("chain %0d: %s by flush, %0d inversions in the netlist", chain, parity, netlist_inversions[chain]);
       if (length != expected_length[chain]) begin
         fail($sformatf("chain %0d: length %0d, expected %0d", chain, length, expected_length[chain]));
       end
