@@ -1,10 +1,11 @@
-# Both levels with two faults for scripts/scan_shift_sim.sh: in the top,
-# chain 8 crosses over at its flop 101 with chain 3 where chain 3 enters
-# u_lane1, and in the lane, chain 0 is opened at its flop 2,000, which opens
-# block chains 0, 2, 4 and 6 in all four lanes. The simulation must fail with
-# exactly the lines written beside WFE_BAD_ODB, which follow from the chains'
-# lengths. Run under openroad with WFE_ODB, WFE_LANE_ODB, WFE_BAD_ODB and
-# WFE_BAD_LANE_ODB set.
+# Both levels with three faults for scripts/scan_shift_sim.sh. In the top,
+# chain 8 crosses over at its flop 101 with chain 2 where chain 2 enters
+# u_lane1, and the lockup latch of chain 0 is taken out, which only the
+# netlist trace can see. In the lane, chain 1 is opened at its flop 2,000,
+# which opens block chains 1, 3, 5 and 7 in all four lanes. The simulation
+# must fail with exactly the lines written beside WFE_BAD_ODB, which follow
+# from the chains' lengths. Run under openroad with WFE_ODB, WFE_LANE_ODB,
+# WFE_BAD_ODB and WFE_BAD_LANE_ODB set.
 
 read_db $::env(WFE_ODB)
 set block [ord::get_db_block]
@@ -38,15 +39,16 @@ proc port_net { block name } {
 set lane_chain0 [chain_flops [port_net $lane_block {scan_out[0]}]]
 set lane_chain1 [chain_flops [port_net $lane_block {scan_out[1]}]]
 set top_chain8 [chain_flops [port_net $block {scan_out[8]}]]
-set open_after [expr {[llength $lane_chain0] - 1999}]
+set open_after [expr {[llength $lane_chain1] - 1999}]
 set after8 [expr {[llength $top_chain8] - 100}]
-set after3 [expr {100 + [llength $lane_chain1]}]
+set after2 [expr {100 + [llength $lane_chain0]}]
 set expected [list \
-  "FAIL chain 3: pseudo-random pattern not returned after $after3 cycles" \
-  "FAIL chain 3: the netlist trace from scan_out\[3\] ends at scan_in\[8\] after $after3 flops" \
+  "FAIL chain 0: 0 lockup latches in the netlist trace, 1 expected" \
+  "FAIL chain 2: pseudo-random pattern not returned after $after2 cycles" \
+  "FAIL chain 2: the netlist trace from scan_out\[2\] ends at scan_in\[8\] after $after2 flops" \
   "FAIL chain 8: pseudo-random pattern not returned after $after8 cycles" \
-  "FAIL chain 8: the netlist trace from scan_out\[8\] ends at scan_in\[3\] after $after8 flops"]
-foreach chain {0 2 4 6} {
+  "FAIL chain 8: the netlist trace from scan_out\[8\] ends at scan_in\[2\] after $after8 flops"]
+foreach chain {1 3 5 7} {
   set lane [expr {$chain / 2}]
   lappend expected \
     "FAIL chain $chain: scan_out after the flush depends on the initial state (unknown)" \
@@ -61,7 +63,7 @@ close $out
 
 # crossover in the top
 set first [[lindex $top_chain8 100] findITerm SI]
-set second [$block findITerm {u_lane1/scan_in[1]}]
+set second [$block findITerm {u_lane1/scan_in[0]}]
 set first_net [$first getNet]
 set second_net [$second getNet]
 $first disconnect
@@ -69,8 +71,18 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 
+# lockup latch bypassed
+set latch [$block findInst scan_lockup_lane0]
+set lane_input [$block findITerm {u_lane0/scan_in[0]}]
+set latch_input [[$latch findITerm D] getNet]
+set latch_output [[$latch findITerm Q] getNet]
+odb::dbInst_destroy $latch
+$lane_input disconnect
+odb::dbNet_destroy $latch_output
+$lane_input connect $latch_input
+
 # open chain in the lane
-[[lindex $lane_chain0 1999] findITerm SI] disconnect
+[[lindex $lane_chain1 1999] findITerm SI] disconnect
 
 write_db $::env(WFE_BAD_ODB)
 odb::write_db $lane_db $::env(WFE_BAD_LANE_ODB)
