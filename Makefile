@@ -466,9 +466,9 @@ SCAN_WORK ?= $(WORK)/scan_shift
 scan-sim:
 	SCAN_WORK=$(SCAN_WORK) scripts/scan_shift_sim.sh $(SCAN_TOP_ODB) $(SCAN_LANE_ODB)
 
-# Two chains crossed over and the lockup latch taken out in the top, and one
-# chain opened in the lane, must fail the simulation with exactly the misses
-# that the planting script writes from the chains' lengths.
+# Two chains crossed over and chain 0 short of a flop and its lockup latch in
+# the top, and one chain opened in the lane, must fail the simulation with
+# exactly the misses that the planting script writes from the chains' lengths.
 scan-sim-bad:
 	mkdir -p $(SCAN_WORK)_bad
 	WFE_ODB=$(SCAN_TOP_ODB) WFE_LANE_ODB=$(SCAN_LANE_ODB) \

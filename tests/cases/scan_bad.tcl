@@ -1,11 +1,12 @@
-# Both levels with three faults for scripts/scan_shift_sim.sh. In the top,
+# Both levels with four faults for scripts/scan_shift_sim.sh. In the top,
 # chain 8 crosses over at its flop 101 with chain 2 where chain 2 enters
-# u_lane1, and the lockup latch of chain 0 is taken out, which only the
-# netlist trace can see. In the lane, chain 1 is opened at its flop 2,000,
-# which opens block chains 1, 3, 5 and 7 in all four lanes. The simulation
-# must fail with exactly the lines written beside WFE_BAD_ODB, which follow
-# from the chains' lengths. Run under openroad with WFE_ODB, WFE_LANE_ODB,
-# WFE_BAD_ODB and WFE_BAD_LANE_ODB set.
+# u_lane1, and chain 0 skips its flop 51 and loses its lockup latch. The
+# missing latch changes no length, so only the netlist trace can see it. In
+# the lane, chain 1 is opened at its flop 2,000, which opens block chains 1,
+# 3, 5 and 7 in all four lanes. The simulation must fail with exactly the
+# lines written beside WFE_BAD_ODB, which follow from the chains' lengths.
+# Run under openroad with WFE_ODB, WFE_LANE_ODB, WFE_BAD_ODB and
+# WFE_BAD_LANE_ODB set.
 
 read_db $::env(WFE_ODB)
 set block [ord::get_db_block]
@@ -39,11 +40,15 @@ proc port_net { block name } {
 set lane_chain0 [chain_flops [port_net $lane_block {scan_out[0]}]]
 set lane_chain1 [chain_flops [port_net $lane_block {scan_out[1]}]]
 set top_chain8 [chain_flops [port_net $block {scan_out[8]}]]
+set latch [$block findInst scan_lockup_lane0]
+set top_chain0 [chain_flops [[$latch findITerm D] getNet]]
+set length0 [expr {[llength $top_chain0] + [llength $lane_chain0]}]
 set open_after [expr {[llength $lane_chain1] - 1999}]
 set after8 [expr {[llength $top_chain8] - 100}]
 set after2 [expr {100 + [llength $lane_chain0]}]
 set expected [list \
   "FAIL chain 0: 0 lockup latches in the netlist trace, 1 expected" \
+  "FAIL chain 0: length [expr {$length0 - 1}], expected $length0" \
   "FAIL chain 2: pseudo-random pattern not returned after $after2 cycles" \
   "FAIL chain 2: the netlist trace from scan_out\[2\] ends at scan_in\[8\] after $after2 flops" \
   "FAIL chain 8: pseudo-random pattern not returned after $after8 cycles" \
@@ -71,8 +76,11 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 
-# lockup latch bypassed
-set latch [$block findInst scan_lockup_lane0]
+# flop skipped and lockup latch bypassed in chain 0
+set skipped [[[lindex $top_chain0 50] findITerm SI] getNet]
+set next [[lindex $top_chain0 51] findITerm SI]
+$next disconnect
+$next connect $skipped
 set lane_input [$block findITerm {u_lane0/scan_in[0]}]
 set latch_input [[$latch findITerm D] getNet]
 set latch_output [[$latch findITerm Q] getNet]
