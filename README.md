@@ -53,6 +53,7 @@ placement estimates of wires, are estimates.
 | routing | no violation | lane: 0; top: 0 after its ECO (the ECO's first database lost the router's patches) | sign-off on `lane-3` and on `top-3`'s ECO |
 | DRC, LVS | no violation | lane: DRC pass (57 of 285 windows), LVS pass; top: DRC pass (247 of 1,232 windows), LVS pass | `lane-signoff-1`; sign-off on `top-3`'s ECO |
 | equivalence, RTL | proved | lane: pass; top: lane 0's scan input, stitched in the layout, differs (a limit of the command's `[[inserted]]`, listed) | `lane-signoff-1`, `top-3` |
+| scan shift | every chain at its length | all nine chains at their counted lengths (4,369 for chain 0 with the top's 130 flops, 4,239 for chains 1 to 7, 343 for chain 8); fails on its four planted faults | `make scan-sim` and `scan-sim-bad` on `top-3`'s ECO and `lane-3` (`scan-shift-2`) |
 | four-state reset | no unknown control output | pass | `scripts/reset_x_check.sh` in CI |
 | lane clock gate | open on every edge of a lane's reset, closed after a cycle of idle | pass on every lane; fails on the three surviving gate mutants, applied by hand, and on both planted faults | `make lane-gate` in CI, `lane-gate-1` |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30 and 18 of 20: the top key entry's enable, proved equivalent by `make formal`, and three on the lane gate's enable, which the bench cannot see and `make lane-gate` fails on (run `lane-gate-1`) | CI's copy without `rate_misses`, at `d04c2ba`; the same at `474eef2` (`lane-gate-1`) |
@@ -68,8 +69,8 @@ Open:
   onto the lane pins (`runs/top_1.rst`). The top's drop and power stop on
   the locked SRAM power entry, since the lanes hold the SRAMs.
 - Not yet run: `make signoff` from a clean checkout and `runs/signoff.csv`,
-  flat timing of the routed levels, the scan shift through all nine chains on
-  the two netlists, and the cut outline with its coordinate comparison.
+  flat timing of the routed levels, and the cut outline with its coordinate
+  comparison and scan shift.
 - `rate_misses` stays a listed miss, and an event taken less than 12 `pclk`
   cycles before `rst_n` falls may be dropped (specification, "Resets").
 - The flat block's history, its size rounds and runs up to `route-4`, is in
@@ -89,6 +90,7 @@ Icarus Verilog, SymbiYosys with Yices, GNU make, bash, Python 3.
 | `make synth` ... `make final`, `make eco` | the top's stages over four copies of the lane's views (`WFE_LANE_VIEWS` can name another folder) |
 | `make signoff` | both levels from a clean checkout to their GDS and sign-off, then our own checks (`scripts/signoff_levels.sh`) |
 | `make lane-check-floorplan`, `make check-utilization`, `make check-vt`, `make clock-offset`, `make flat-timing` | our own checks; each has a `-bad` case that must fail |
+| `make scan-sim`, `make scan-sim-bad` | scan shift through all nine chains of the top's and the lane's final databases (`SCAN_TOP_ODB`, `SCAN_LANE_ODB`), and the planted faults that it must fail on |
 | `make formal` | the proof that the top key entry's write enable mutant is equivalent, and its planted change |
 | `make lane-gate` | the lane clock gate against its two rules on the RTL, and the two planted faults that it must fail on |
 
