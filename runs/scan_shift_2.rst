@@ -117,7 +117,16 @@ in 416 s, then the 22 above).
 
 A lane database that cannot be read, the two databases given in the wrong
 order (the lane's place then holds ``wfe``) and a build cut off by a 20 s
-limit each ended in ``SCAN SIM FAIL``.
+limit each ended in ``SCAN SIM FAIL``. A copy of the top database with the
+clock pin of one chain 8 flop left open (``u_cfg_cdc/held[75]``) gave::
+
+  FAIL 1 scan flops have no clock from clk or pclk
+  flops top_pclk 342
+
+and its build was cut off on purpose, so the simulation of that copy was
+not run. The comparison of each chain's parity by flush with the inversions
+of its trace has not been seen to fail: no planted cell makes the two
+disagree, because the trace counts every inverter that it passes.
 
 Not checked
 -----------
