@@ -237,9 +237,16 @@ proc wfe_sram_pins_back { } {
     # An SRAM clock pin weighs like several registers. The leaf that took
     # the delay line's pins beside nine registers reached 62.5 ps of clock
     # slew at TT after routing, against 60 (lane-signoff-1), so such a leaf
-    # gets the next larger buffer.
+    # gets the next larger buffer. A net that also drives clock buffers is
+    # left alone, since a larger buffer there would move its whole subtree.
     set driver [[$best getFirstOutput] getInst]
-    if { [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L" } {
+    set drives_buffers 0
+    foreach load [$best getITerms] {
+      if { [$load isInputSignal] && [wfe_is_buffer [$load getInst]] } {
+        set drives_buffers 1
+      }
+    }
+    if { !$drives_buffers && [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L" } {
       $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
       utl::info FLW 215 "[$driver getName] resized to BUFx16f_ASAP7_75t_L for $pin_name"
     }
