@@ -90,3 +90,11 @@ then routed every signal net again from the kept guides: the router went
 
 Hold and the slew nets are closed there, but the full reroute moved setup on
 the rebuild paths to -13.6 ps, worse than the -9.2 ps it started from.
+
+A third ECO (``lane-eco-3``, flow of ``3ec8e97``) routed only the nets whose
+pins changed, with a 5 ps setup margin. Its repair left the placement at
++5.2 ps of setup (35 resized cells) and +10.0 ps of hold (364 buffers), but
+the router's first pass reached 630,483 violations halfway through, and we
+stopped it. Routing only the changed nets diverges on this lane as routing
+the nets near them did, so the lane has no routed ECO, and ``make signoff``
+takes the lane's final database as the flow writes it.

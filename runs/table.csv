@@ -68,7 +68,7 @@ lane-eco-2,wfe_lane,2153f39,e31d4b3 (every net routed again),ECO with its final 
 top-2-signoff,wfe,2153f39,62c90d9 (configuration of aee97d9),"sign-off of top-2, stopped after 29 checks",setup met,,-40.6 (SS) and -22.5 (FF) at the lane inputs,,routing passes,,,,top_1.rst
 top-3,wfe,2153f39,bad5601 (views of lane-3),GDS; ECO (make eco) with every net routed again,-12.0 after the ECO at scan_out[1],,-35.7 before the ECO; +9.7 after (205 buffers),0,"0 (router); the ECO database lost the router patches (2,403 minimum-area and 181 corner-spacing markers in sign-off)",,,,top_1.rst
 top-3-signoff,wfe,2153f39,1b2e96b (ECO database written before extraction; configuration of cf74070),sign-off of top-3 ECO (FAIL on a crossing entry since removed; the rest listed),-12.5 (func SS; scan_out[1]),-0.0125,+9.7,0,0 router; deck pass on 247 of 1232 windows,1533 top logic cells; 153953 over both levels,,,top_1.rst
-lane-eco-3,wfe_lane,2153f39,3ec8e97 (only the changed nets routed again; setup margin 5 ps),"ECO on lane-3, stopped in the router's first pass",+5.2 after repair (placement of the changes),,+10.0 after repair (364 buffers),,"630,483 in the first pass, stopped",,,,cut_1.rst
+lane-eco-3,wfe_lane,2153f39,3ec8e97 (only the changed nets routed again; setup margin 5 ps),"ECO on lane-3, stopped in the router's first pass",+5.2 after repair (placement of the changes),,+10.0 after repair (364 buffers),,"630,483 in the first pass, stopped",,,,lane_signoff_1.rst
 top-4,wfe,2153f39,3ec8e97 (views of lane-3),GDS; ECO; sign-off timing checks only,+5.9 (sign-off),,+10.0 (sign-off),0,0 (router),,,,cut_1.rst
 cut-1,wfe (cut outline),2153f39,3ec8e97 (views of lane-3; base netlist and chain order),GDS; ECO; sign-off timing and frozen checks only,+12.2 (sign-off),,+1.1 (sign-off),0,0 (router),,,,cut_1.rst
 cut-1-eco2,wfe (cut outline),2153f39,fe40d19 (ECO's repair_design on global routes),ECO of cut-1 again; sign-off timing checks only,+62.2 (sign-off),,+1.8 (sign-off),0,0 (router),,,,cut_1.rst
