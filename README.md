@@ -69,8 +69,11 @@ Open:
   onto the lane pins (`runs/top_1.rst`). The top's drop and power stop on
   the locked SRAM power entry, since the lanes hold the SRAMs.
 - Not yet run: `make signoff` from a clean checkout and `runs/signoff.csv`,
-  flat timing of the routed levels, and the cut outline with its coordinate
-  comparison and scan shift.
+  and flat timing of the routed levels. The cut outline (`WFE_OUTLINE=cut`,
+  `signoff/wfe_cut.toml`) has run to its ECO on lane-3's views (`cut-1`,
+  `runs/cut_1.rst`): the pin comparison passed, `frozen` passed, and its
+  timing checks left only the port buffer item, which sign-off cannot judge
+  through the lane macro (`make check-port-buffers` stands in).
 - `rate_misses` stays a listed miss, and an event taken less than 12 `pclk`
   cycles before `rst_n` falls may be dropped (specification, "Resets").
 - The flat block's history, its size rounds and runs up to `route-4`, is in
