@@ -271,12 +271,20 @@ LANE_INPUTS_place := flow/scan.tcl flow/lane/post_global_place.tcl \
 LANE_INPUTS_cts := flow/clock.tcl flow/lane/cts_tree.tcl flow/lane/cts_post.tcl $(LANE_SDC)
 LANE_INPUTS_route := $(LANE_SDC) flow/lane/grt_pre.tcl
 
+# The lane's own settings from the command line. The top's lists must stay
+# out of these stamps: with them, the top's WFE_LANE_INSERTION reran the
+# lane's tree and everything after it once the lane was done.
+LANE_VARS_place := WFE_PLACE_REPAIR
+LANE_VARS_cts := WFE_CTS_SETUP_REPAIR WFE_CTS_HOLD_REPAIR
+LANE_VARS_route := SKIP_INCREMENTAL_REPAIR DETAILED_ROUTE_END_ITERATION
+LANE_VARS_eco := $(VARS_eco)
+
 $(STAMPS)/lane_%.cfg: FORCE
 	@mkdir -p $(STAMPS)
 	@{ sed '/^# $(NEXT_SECTION_$*)$$/,$$d' $(LANE_CONFIG); \
 	  echo 'DONT_USE_CELLS = $(DONT_USE)'; \
 	  $(if $(filter place,$*),echo 'PLACE_MODE = $(PLACE_MODE)';) \
-	  $(foreach v,$(VARS_$*),echo '$(v) = $($(v))';) \
+	  $(foreach v,$(LANE_VARS_$*),echo '$(v) = $($(v))';) \
 	  sha1sum $(LANE_INPUTS_$*); } > $@.$$$$; \
 	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
 
