@@ -188,7 +188,11 @@ if { $reroute eq "changed" } {
   }
   utl::info FLW 243 "every signal net rerouted ($covered)"
 }
-global_route -end_incremental
+
+# The hold buffers on the lanes' drops crowd the channel, and the incremental
+# global route of the base outline stopped on its congestion (top-5). The
+# detailed router takes what overflow is left.
+global_route -end_incremental -allow_congestion
 
 # detailed route of the changed nets
 set route_args [list -output_drc [file join $eco_dir route_drc.rpt] -verbose 1 \
