@@ -127,3 +127,6 @@ export DETAILED_ROUTE_END_ITERATION ?= 64
 # timing ECO on the routed database: which nets are routed again (flow/eco.tcl)
 export WFE_ECO_REROUTE ?= all
 export WFE_ECO_SETUP_MARGIN ?= 0
+# The top's hold repair may add buffers up to a fifth of its own cells: at 5%
+# the base outline's ECO ran out with 204 lane inputs to mend (top-5).
+export WFE_ECO_HOLD_BUFFER_PCT ?= 20

@@ -73,11 +73,17 @@ repair_design -slew_margin 10 -cap_margin 10
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# A status wire that the global routes priced under the margin read 451 ps
+# from the extraction (top-5), so the misses that the extraction still shows
+# are repaired once more.
+repair_design -slew_margin 10 -cap_margin 10
 if { $::env(WFE_ECO_SETUP) } {
   repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN)
 }
 if { $::env(WFE_ECO_HOLD) } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(WFE_ECO_HOLD_BUFFER_PCT)
 }
 
 # Only the new and resized cells move in legalisation.

@@ -92,3 +92,4 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # timing ECO on the routed database: which nets are routed again (flow/eco.tcl)
 export WFE_ECO_REROUTE ?= all
 export WFE_ECO_SETUP_MARGIN ?= 5
+export WFE_ECO_HOLD_BUFFER_PCT ?= 5
