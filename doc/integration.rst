@@ -68,7 +68,10 @@ clock            ``func``  ``shift`` sinks
 
 The two clocks are asynchronous to each other in ``func``, and the block
 crosses between them itself. Inside the block the ``clk`` tree reaches the
-port registers {{INSERTION}}. The port budgets count from the mean arrival at
+port registers about 700 ps after the ``clk`` pin at SS and about 420 ps at
+FF, which is the top's tree to the lane pins followed by the lane's own 363.7
+ps and 216.9 ps (runs ``top-5`` and ``lane-4``). The port budgets count from
+the mean arrival at
 the port registers, so the neighbours' clocks must arrive that much after the
 block's ``clk`` pin for the budgets above to hold. Both clocks must run while
 either reset is asserted, because each reset is synchronised on its own
@@ -119,7 +122,8 @@ Interrupt
 IRQ_ENABLE bit. It is registered and follows EVENT one ``pclk`` cycle later.
 EVENT has one sticky bit per lane for wide frames, index errors and SUM
 overflow. Software clears a bit by writing 1 to it, and an event in the cycle
-of the clear keeps the bit set. STATUS gives each lane's busy and holds-a-set levels.
+of the clear keeps the bit set. STATUS gives each lane's busy and holds-a-set
+levels.
 
 Row indices
 -----------
@@ -135,12 +139,17 @@ bit, which software can take as an interrupt.
 Supply
 ------
 
-The block has one supply, VDD at 0.7 V nominal (0.63 V at SS, 0.77 V at FF) and VSS, brought in on M9. The M9
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS, 0.77 V at FF)
+and VSS, brought in on M9. The M9
 straps run north to south, 1.6 um wide at a 21.6 um pitch. Below them the
 top's M8 straps run east to west, 1.6 um wide at a 10.8 um pitch from the
 south core edge, and feed each lane's M7 supply pins through their vias. The
 block's 3% of static drop is shared as 1% in the top's grid and 2% inside each
-lane, and the lane's drop run is fed at the same vias ({{LANE_IR}}).
+lane, and the lane's drop run is fed at the same vias (0.68% on VDD and 0.77%
+on VSS of the lane's 2% in ``lane-signoff-2``, an estimate, since the SRAMs'
+power is the nominal figure of the limits). The top's own 1% is not judged
+yet, because sign-off's drop run stops on the limits' SRAM power entry, which
+names the SRAMs at the top while the lanes hold them.
 
 Scan
 ----
@@ -179,7 +188,8 @@ In ``shift`` every clock gate is open and ``test_mode`` bypasses the reset
 synchronisers, so ``rst_n`` and ``presetn`` act on the registers directly.
 ``scan_en`` and ``test_mode`` may change only while the clocks are stopped.
 The tester must hold both resets inactive (high) during shift, because the
-bypass would otherwise reach ``inK_ready``, ``outK_valid`` and ``pready`` within
+bypass would otherwise reach ``inK_ready``, ``outK_valid`` and ``pready``
+within
 one shift cycle; the shift constraints assume it.
 
 Hand-off views
@@ -222,7 +232,9 @@ SRAM views, so they are estimates. The handed-off SDC sources the sign-off
 tool's port-budget procedures (``/opt/signoff/sdc.tcl``), so it is not
 self-contained.
 
-{{VIEWS}}
+Both view sets so far were written from the ECO databases of ``top-5`` and
+``cut-2``, over the views of ``lane-4`` (run record ``release_1``). Neither
+outline is signed off yet, and the README lists what is open.
 
 Two outlines
 ------------
@@ -238,4 +250,10 @@ buffers, and its chains follow the base's order. The north channel above the
 lanes is 8.1 um deep in the base and 3.52 um in the cut, and carries the top's
 clock spine and status wires in both.
 
-{{OUTLINES}}
+In ``top-5`` and ``cut-2``, ``make compare-outlines`` found the 368 north pins
+lowered by exactly 4.580 um and the 456 south, 86 west and 20 east pins
+unchanged, with a worst difference of 0.000 um on each edge. The cells and
+macros of both levels fill 54.0% of the base core and 55.7% of the cut's,
+against a limit of 56%. The top's own registers land within 0.3 ps (SS) and
+15.2 ps (FF) of the lanes' registers in the base, and within 36.7 ps and 48.6
+ps in the cut, against a bound of 55.6 ps.

@@ -72,3 +72,8 @@ lane-eco-3,wfe_lane,2153f39,3ec8e97 (only the changed nets routed again; setup m
 top-4,wfe,2153f39,3ec8e97 (views of lane-3),GDS; ECO; sign-off timing checks only,+5.9 (sign-off),,+10.0 (sign-off),0,0 (router),,,,cut_1.rst
 cut-1,wfe (cut outline),2153f39,3ec8e97 (views of lane-3; base netlist and chain order),GDS; ECO; sign-off timing and frozen checks only,+12.2 (sign-off),,+1.1 (sign-off),0,0 (router),,,,cut_1.rst
 cut-1-eco2,wfe (cut outline),2153f39,fe40d19 (ECO's repair_design on global routes),ECO of cut-1 again; sign-off timing checks only,+62.2 (sign-off),,+1.8 (sign-off),0,0 (router),,,,cut_1.rst
+release-1,wfe_lane and wfe,cdaf49b,cdaf49b (make signoff RECORD=1 from a clean checkout),"lane to its views in 76 min, then stopped: the lane stamps rerun its tree (fixed in 80b2190)",,,,,,,,,release_1.rst
+lane-4,wfe_lane,cdaf49b,cdaf49b (14 threads; finished again from its tree on 8 threads with identical netlists and abstract),GDS and views,-13.5 (sign-off),-0.127,+3.8 (sign-off),0,0 (router); deck pass on 57 of 285 windows,41874 synthesised; 38105 logic,7706,,release_1.rst
+lane-signoff-2,wfe_lane,cdaf49b,cdaf49b,whole sign-off: SIGNOFF OPEN (23 passed; open: bench coverage mutants gatesim slack),-13.5,-0.127,+3.8,,pass,41874,7706,,release_1.rst
+top-5,wfe,cdaf49b,80b2190 (views of lane-4); ECO of ce081ef,GDS; ECO; whole sign-off: FAIL (hold and slew),+50.4,,-29.0 (FF; out1_ready),0,0 (router); deck pass,1533 logic cells,360,54.0 (both levels),release_1.rst
+cut-2,wfe (cut outline),cdaf49b,80b2190 (views of lane-4; base netlist and chain order),GDS; ECO; whole sign-off: FAIL only on frozen (start database being rewritten); frozen passed alone afterwards,+161.2,,+4.3,0,0 (router); deck pass,1533 logic cells,348,55.7 (both levels),release_1.rst
