@@ -98,7 +98,20 @@ afterwards on its own (``--only frozen``), it passed 2 of 2. The base's hold
 miss is a south input, whose lane pin lies 2.16 um from the edge with no
 rows for a buffer, and its slew is a status wire that the ECO's repair
 priced on the global routes. ``e7c80ee`` raises the top's hold buffer cap to
-20% and repairs the extraction's slews once more, and has not been run.
+20% and repairs the extraction's slews once more. Its ECO, run by hand a
+second time on top-5's ECO database (``top-5-eco2``, 14 nets changed),
+closed the slews (4 buffers in 4 nets) but inserted no hold buffer at all
+on ``out1_ready``'s net::
+
+  [INFO RSZ-0046] Found 5 endpoints with hold violations.
+      0 |       0 |       0 |            0 |    +0.0% | -28.538 | -34.128 | u_lane1/out_ready
+  final |       0 |       0 |            0 |    +0.0% | -28.283 | -33.618 | u_lane1/out_ready
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+So the cap was not what stopped it, and the hold at that pin needs a buffer
+placed by hand in the rows of the gap beside lane 1, or a lane pin further
+from the edge. Sign-off of top-5-eco2 left hold -28.9 ps there and the port
+buffer item, and passed every slew (``SIGNOFF FAIL wfe (not signed off): 19 passed; failed: slack``, setup +48.8 ps, DRC pass on the deck's windows).
 
 Own checks on these databases
 -----------------------------

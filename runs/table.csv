@@ -77,3 +77,4 @@ lane-4,wfe_lane,cdaf49b,cdaf49b (14 threads; finished again from its tree on 8 t
 lane-signoff-2,wfe_lane,cdaf49b,cdaf49b,whole sign-off: SIGNOFF OPEN (23 passed; open: bench coverage mutants gatesim slack),-13.5,-0.127,+3.8,,pass,41874,7706,,release_1.rst
 top-5,wfe,cdaf49b,80b2190 (views of lane-4); ECO of ce081ef,GDS; ECO; whole sign-off: FAIL (hold and slew),+50.4,,-29.0 (FF; out1_ready),0,0 (router); deck pass,1533 logic cells,360,54.0 (both levels),release_1.rst
 cut-2,wfe (cut outline),cdaf49b,80b2190 (views of lane-4; base netlist and chain order),GDS; ECO; whole sign-off: FAIL only on frozen (start database being rewritten); frozen passed alone afterwards,+161.2,,+4.3,0,0 (router); deck pass,1533 logic cells,348,55.7 (both levels),release_1.rst
+top-5-eco2,wfe,cdaf49b,e7c80ee (its ECO run by hand on top-5's ECO database),second ECO and whole sign-off,+47.3 (own extraction),,-28.9 (FF; out1_ready; no buffer inserted),0,0 (router),,,,release_1.rst

@@ -29,7 +29,7 @@ from one clean checkout, and no release is tagged. The sign-off verdicts:
 | level | verdict | what fails |
 |---|---|---|
 | `wfe_lane` (`lane-signoff-2`) | SIGNOFF OPEN, 23 checks pass | all listed: `rate_misses` (bench, coverage, mutants, gatesim) and setup -13.5 ps on the rebuild paths |
-| `wfe`, base outline (`top-5`) | SIGNOFF FAIL | hold -29.0 ps at FF into lane 1's `out_ready` and slew 451 ps at one status pin (misses of the ECO, now listed); the port buffer item, a limit of the command (`make check-port-buffers` stands in); the lane not PASS; SRAM power entry of the locked limits |
+| `wfe`, base outline (`top-5`) | SIGNOFF FAIL | hold -29.0 ps at FF into lane 1's `out_ready` and slew 451 ps at one status pin, neither listed at the time (the slew closed in `top-5-eco2`, the hold did not); the port buffer item, a limit of the command (`make check-port-buffers` stands in); the lane not PASS; SRAM power entry of the locked limits |
 | `wfe_cut`, cut outline (`cut-2`) | SIGNOFF FAIL | `frozen` could not read its start database, which was being rewritten; alone afterwards it passed. The rest is listed as for the base, with setup and hold met |
 
 | target | specification | base outline | cut outline | run |
@@ -61,9 +61,12 @@ Open:
 
 - Lane: setup -13.5 ps on the rebuild paths, which neither repair nor
   routing shortens, and a routed ECO that diverges on the lane.
-- Base outline: hold at lane 1's `out_ready` (a south input with no rows
-  for a buffer) and one status wire's slew. `e7c80ee` raises the ECO's hold
-  buffer cap and repairs the extraction's slews again; it has not been run.
+- Base outline: hold at lane 1's `out_ready`, a south input with no rows
+  for a buffer, where the ECO's hold repair inserts nothing even at a cap of
+  20%. Sign-off of `top-5-eco2` fails on that hold alone (19 checks pass,
+  the rest listed). The status wire's slew closed when the ECO of `e7c80ee` ran again on
+  top-5's ECO database by hand (`top-5-eco2`); `make eco` has not run with
+  it from the routed database.
 - `make flat-timing` fails on the routed levels because its port budgets do
   not find the lanes' registers, so its figures say nothing yet.
 - The locked limits give the SRAMs' power at the top, where the lanes now
