@@ -286,6 +286,7 @@ module wfe_tb;
   int current_partition [LANES];
   int candidates [LANES][$];
   int lane_min_commit [LANES];
+  int lane_due_commit [LANES];
   bit out_pending [LANES];
   result_t out_pending_value [LANES];
 
@@ -393,6 +394,13 @@ module wfe_tb;
     end
     if (low < lane_min_commit[lane])
       low = lane_min_commit[lane];
+    if (lane_due_commit[lane] > top) begin
+      fail($sformatf("lane %0d accepted the first row of partition %0d at %0.3f ns before commit %0d, which it must hold by then",
+                     lane, part, start, lane_due_commit[lane]));
+      return;
+    end
+    if (low < lane_due_commit[lane])
+      low = lane_due_commit[lane];
     candidates[lane].delete();
     for (int j = low; j <= top; j++)
       candidates[lane].push_back(j);
@@ -512,6 +520,7 @@ module wfe_tb;
       candidates[lane].delete();
       current_partition[lane] = -1;
       lane_min_commit[lane] = 0;
+      lane_due_commit[lane] = 0;
       out_pending[lane] = 0;
     end
   endfunction
@@ -1522,6 +1531,110 @@ module wfe_tb;
     clear_events();
   endtask
 
+  // A set waits in the hop register for a slot and is replaced there by a
+  // later one. Outputs are released d cycles after the replacing commit, so
+  // that for some d the older slot frees in the cycle in which the replacing
+  // set arrives. Where an open partition has bound the replacing set, the
+  // set after it goes into the other slot as soon as that slot drains, and
+  // a partition that starts after CONTROL reads 0 must use it.
+  task automatic wait_accepted(int rows);
+    bit short;
+    do begin
+      @(posedge clk);
+      short = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        short = short || lanes[lane].rows() < rows;
+    end while (short);
+  endtask
+
+  task automatic test_slot_race();
+    frame_set_t older;
+    frame_set_t newer;
+    frame_set_t waiting;
+    frame_set_t replacing;
+    frame_set_t last;
+    int replaced;
+    int bound_replaced [LANES];
+    int rows;
+    power_up(0);
+    older = make_set(START_UNBOUNDED, 0, END_CURRENT, 0, AGG_COUNT, 0, 1);
+    newer = make_set(START_CURRENT, 0, END_FOLLOWING, 2, AGG_MAX, 1, 1);
+    waiting = make_set(START_PRECEDING, 1, END_FOLLOWING, 1, AGG_SUM, 0, 2);
+    replacing = make_set(START_PRECEDING, 3, END_CURRENT, 0, AGG_MIN, 0, 1);
+    last = make_set(START_UNBOUNDED, 0, END_CURRENT, 0, AGG_SUM, 1, 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_generator(lane, 1, 1, 1, 0, VALUES_SMALL);
+      set_pressure(lane, 0, 1, 100);
+    end
+    stall_allowed = 1;
+    rows = 0;
+    bound_replaced = '{default: 0};
+    for (int d = 0; d < 48 && !failed; d++) begin
+      commit_and_settle(older);
+      for (int lane = 0; lane < LANES; lane++) begin
+        out_hold[lane] = 1;
+        push_partition(lane, 6);
+      end
+      rows += 6;
+      wait_accepted(rows);
+
+      commit_and_settle(newer);
+      for (int lane = 0; lane < LANES; lane++)
+        push_partition(lane, 40);
+      rows += 40;
+      wait_accepted(rows);
+
+      commit(waiting);
+      commit(replacing);
+      replaced = commit_set.size() - 1;
+      run_cycles(d);
+      for (int lane = 0; lane < LANES; lane++)
+        out_hold[lane] = 0;
+      run_cycles(12);
+
+      // the replacing set binds a partition that stays open
+      for (int lane = 0; lane < LANES; lane++) begin
+        out_hold[lane] = 1;
+        push_row(lane, 100, 1, next_index[lane], 2'b01, 0);
+        push_row(lane, 101, 2, next_index[lane] + 24'd1, 2'b00, 0);
+        push_row(lane, 102, 3, next_index[lane] + 24'd2, 2'b00, 0);
+        next_index[lane] += 24'd3;
+        lane_closed[lane] = 0;
+      end
+      rows += 3;
+      wait_accepted(rows);
+      for (int lane = 0; lane < LANES; lane++)
+        out_hold[lane] = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        wait (out_count[lane] >= rows - 2);
+
+      commit(last);
+      do begin
+        read_register(ADDR_CONTROL);
+      end while (apb_last_data[0]);
+      repeat (4) @(posedge pclk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (candidates[lane].size() == 1 && candidates[lane][0] == replaced) begin
+          lane_due_commit[lane] = commit_set.size() - 1;
+          bound_replaced[lane]++;
+        end
+        push_row(lane, 200, -5, next_index[lane], 2'b01, 0);
+        push_row(lane, 201, -4, next_index[lane] + 24'd1, 2'b10, 0);
+        next_index[lane] += 24'd2;
+        lane_closed[lane] = 1;
+      end
+      rows += 2;
+      drain(4000);
+      for (int lane = 0; lane < LANES; lane++)
+        lane_due_commit[lane] = 0;
+    end
+    stall_allowed = 0;
+    check_quiet();
+    for (int lane = 0; lane < LANES; lane++)
+      if (bound_replaced[lane] == 0)
+        fail($sformatf("lane %0d never bound the replacing set to the open partition", lane));
+  endtask
+
   // each reset alone in mid-traffic, after one and after two commits
   task automatic test_resets();
     frame_set_t sets [6];
@@ -2044,6 +2157,7 @@ module wfe_tb;
       candidates[lane].delete();
       current_partition[lane] = -1;
       lane_min_commit[lane] = 0;
+      lane_due_commit[lane] = 0;
       out_pending[lane] = 0;
       out_pending_value[lane] = '0;
       row_queue[lane].delete();
@@ -2064,6 +2178,7 @@ module wfe_tb;
     case (test_name)
       "frames": test_frames();
       "commit": test_commit();
+      "slot_race": test_slot_race();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "wide": test_wide();
