@@ -43,10 +43,12 @@ module wfe_lane_config
       loaded <= 1'b0;
       newest <= 1'b0;
     end else begin
-      if (cfg_out_valid) begin
-        pending <= 1'b1;
-      end else if (take) begin
+      // A set that arrives as the slot frees is the one the slot takes, so
+      // the clear wins.
+      if (take) begin
         pending <= 1'b0;
+      end else if (cfg_out_valid) begin
+        pending <= 1'b1;
       end
       if (take) begin
         loaded <= 1'b1;
