@@ -63,6 +63,7 @@
       "+test=commit",
       "+test=commit +seed=2",
       "+test=slot_race",
+      "+test=busy_status",
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2",
       "+test=wide",

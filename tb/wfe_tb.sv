@@ -1635,6 +1635,36 @@ module wfe_tb;
         fail($sformatf("lane %0d never bound the replacing set to the open partition", lane));
   endtask
 
+  // STATUS clears a lane's busy bit within the status delay of its last
+  // result, also while the lane still rebuilds in the background. Read data
+  // is taken at the edge that ends the setup phase, a pclk cycle before the
+  // transfer completes.
+  task automatic test_busy_status();
+    int lengths [3] = '{506, 456, 306};
+    int preceding [3] = '{1000, 900, 600};
+    real last_result;
+    real sampled;
+    int rows;
+    power_up(0);
+    rows = 0;
+    for (int i = 0; i < 3 && !failed; i++) begin
+      commit_and_settle(make_set(START_PRECEDING, preceding[i], END_CURRENT, 0, AGG_SUM, 0, 1));
+      push_pattern(0, lengths[i], KEYS_CONSECUTIVE, VALUES_SMALL, 0);
+      rows += lengths[i];
+      wait (out_count[0] == rows);
+      last_result = $realtime;
+      do begin
+        apb_push(0, ADDR_STATUS, 0, CHECK_NONE, 0, 0);
+        apb_finish();
+        sampled = $realtime - PCLK_PERIOD_NS;
+        if (apb_last_data[0] && sampled > last_result + status_delay_ns)
+          fail($sformatf("STATUS reads 0x%02h %0.1f pclk cycles after lane 0 gave its last result of %0d PRECEDING on %0d rows",
+                         apb_last_data[7:0], (sampled - last_result) / PCLK_PERIOD_NS, preceding[i], lengths[i]));
+      end while (!failed && sampled < last_result + status_delay_ns + 40 * PCLK_PERIOD_NS);
+    end
+    check_quiet();
+  endtask
+
   // each reset alone in mid-traffic, after one and after two commits
   task automatic test_resets();
     frame_set_t sets [6];
@@ -2179,6 +2209,7 @@ module wfe_tb;
       "frames": test_frames();
       "commit": test_commit();
       "slot_race": test_slot_race();
+      "busy_status": test_busy_status();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "wide": test_wide();
