@@ -64,6 +64,7 @@ module wfe_lane
   logic input_waiting;
   logic result_valid;
 
+  logic rows_pending;
   logic work_pending;
 
   always_ff @(posedge clk) begin
@@ -71,9 +72,10 @@ module wfe_lane
   end
 
   // Status leaves the lane from registers, because its wire to the west end
-  // takes most of the cycle.
+  // takes most of the cycle. It follows the rows, while the clock also
+  // waits for a background rebuild.
   always_ff @(posedge clk) begin
-    busy <= work_pending;
+    busy <= rows_pending;
   end
 
   wfe_clock_gate u_lane_gate (
@@ -256,6 +258,7 @@ module wfe_lane
   logic                done_wide;
   logic [31:0]         done_fast_value [RECENT_ROWS];
   logic                frame_idle;
+  logic                frame_rows_idle;
 
   wfe_lane_frame u_frame (
     .clk                 (lane_clk),
@@ -325,6 +328,7 @@ module wfe_lane
     .done_error          (done_error),
     .done_wide           (done_wide),
     .done_fast_value     (done_fast_value),
+    .rows_idle           (frame_rows_idle),
     .idle                (frame_idle)
   );
 
@@ -445,6 +449,7 @@ module wfe_lane
   );
 
   assign work_pending = !(input_idle && current_idle && frame_idle && result_idle);
+  assign rows_pending = !(input_idle && current_idle && frame_rows_idle && result_idle);
 
   // row buffer, three copies written together
   wfe_sram_256x128 u_rowbuf_cur (

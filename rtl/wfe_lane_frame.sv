@@ -91,6 +91,7 @@ module wfe_lane_frame
   output logic                done_wide,
   output logic [31:0]         done_fast_value [RECENT_ROWS],
 
+  output logic                rows_idle,
   output logic                idle
 );
 
@@ -1826,6 +1827,9 @@ module wfe_lane_frame
     end
   end
 
-  assign idle = !busy && !done_valid && !waiting_rebuild && !rebuild_busy;
+  // A background rebuild can run on after the last row has left, so the
+  // rows and the clock have their own idle.
+  assign rows_idle = !busy && !done_valid;
+  assign idle = rows_idle && !waiting_rebuild && !rebuild_busy;
 
 endmodule
