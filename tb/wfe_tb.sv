@@ -2067,25 +2067,50 @@ module wfe_tb;
       fail($sformatf("%0d lane rates below their floor:%s", floor_misses, floor_report));
   endtask
 
-  // Frames known to miss the rate: frames of about 512 rows that reach ahead
-  // of the current row, and frames that end below the floor. Every result is
+  // Frames that miss the rate: frames of 507 rows or more that end after the
+  // current row, and frames that end below the floor. The 448/56 key pattern
+  // lies outside the requirement, since its sparse rows move the start 8 rows
+  // for one row, and is timed here on long partitions as well. Every result is
   // checked as usual.
+  //
+  // These rates fall as partitions grow to about 4,000 rows, so the
+  // partitions here are long enough to give the sustained figures
+  // (+miss_rows and +pattern_rows set other lengths). On the 448/56 pattern
+  // the timed 70% of 14,400 rows is exactly 20 periods of 504 rows.
   task automatic test_rate_misses();
+    bit [31:0] reach [5] = '{32'd506, 32'd507, 32'd511, 32'd600, 32'd1000};
+    int miss_rows;
+    int pattern_rows;
+    miss_rows = 6000;
+    pattern_rows = 14400;
+    void'($value$plusargs("miss_rows=%d", miss_rows));
+    void'($value$plusargs("pattern_rows=%d", pattern_rows));
+    // the long partitions run past the usual time limit
+    deadline_ns = 1000000.0;
     power_up(0);
-    frame_rate("CURRENT ROW AND 511 FOLLOWING", make_set(START_CURRENT, 0, END_FOLLOWING, 511, AGG_SUM, 1, 1), 0,
-               2000, 1, KEYS_CONSECUTIVE);
+
+    // reaching ahead
+    for (int i = 0; i < 5; i++)
+      frame_rate($sformatf("CURRENT ROW AND %0d FOLLOWING", reach[i]),
+                 make_set(START_CURRENT, 0, END_FOLLOWING, reach[i], 2'(i % 4), i % 2, 7'(i * 25 + 1)), i % 2,
+                 miss_rows, 1, KEYS_CONSECUTIVE);
     frame_rate("100 PRECEDING AND 411 FOLLOWING", make_set(START_PRECEDING, 100, END_FOLLOWING, 411, AGG_MAX, 0, 2), 1,
-               2000, 1, KEYS_CONSECUTIVE);
+               miss_rows, 1, KEYS_CONSECUTIVE);
     frame_rate("300 PRECEDING AND 211 FOLLOWING", make_set(START_PRECEDING, 300, END_FOLLOWING, 211, AGG_MIN, 1, 0), 0,
-               2000, 1, KEYS_CONSECUTIVE);
+               miss_rows, 1, KEYS_CONSECUTIVE);
+    frame_rate("400 PRECEDING AND 299 FOLLOWING", make_set(START_PRECEDING, 400, END_FOLLOWING, 299, AGG_SUM, 0, 127),
+               1, miss_rows, 1, KEYS_CONSECUTIVE);
 
+    // below the floor
     frame_rate("520 PRECEDING AND 505 PRECEDING, keys repeating", make_set(START_PRECEDING, 520, END_PRECEDING, 505,
-               AGG_COUNT, 0, 80), 1, 1500, 1, KEYS_REPEATS);
+               AGG_COUNT, 0, 80), 1, miss_rows, 1, KEYS_REPEATS);
 
-    // the 448/56 pattern of the rates run over four periods instead of three
+    // outside the requirement
     for (int parity = 0; parity < 2; parity++)
-      frame_rate($sformatf("448 PRECEDING, keys 448/56, 2016 rows from %0s rows", parity ? "odd" : "even"),
-                 make_set(START_PRECEDING, 448, END_CURRENT, 0, AGG_MIN, 0, 1), parity, 2016, 1, KEYS_448_56);
+      frame_rate($sformatf("448 PRECEDING, keys 448/56, from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_PRECEDING, 448, END_CURRENT, 0, AGG_MIN, 0, 1), parity, pattern_rows, 1, KEYS_448_56);
+    frame_rate("448 FOLLOWING, keys 448/56, from odd rows", make_set(START_CURRENT, 0, END_FOLLOWING, 448, AGG_MAX, 1,
+               1), 1, pattern_rows, 1, KEYS_448_56);
     check_quiet();
   endtask
 
