@@ -67,7 +67,7 @@ fixed.
        rebuild reads. The fast path and the middle segment came later (S2).
      - ``rates``: 1 to 9 rows at 4.000, 64 rows at 3.586 and 3.582,
        512 rows at 3.862 and 3.857 from even and odd starts (``d601db4``).
-       Frames of about 512 rows that reach ahead of the current row stay
+       Frames of 507 rows or more whose end lies after the current row stay
        open (S4)
    * - R6
      - One-row partitions on all lanes, with only two partitions tracked:
@@ -136,8 +136,9 @@ fixed.
        the rows that the front stack does not hold, so frames of 512 rows
        behind the current row run at 3.846 and 3.844 rows per cycle from even
        and odd starts (``4924e89``, 0.987 and 0.986 before the write limit).
-       Frames of about 512 rows that reach ahead of the current row run at
-       0.826 to 1.249. Open for those.
+       Frames of 507 rows or more whose end lies after the current row run
+       at 0.723 to 1.981 on 6,000-row partitions (run rate-misses-1). Open
+       for those.
      - ``wide``; ``rates``. The frames that reach ahead fail in
        ``rate_misses``, listed as a miss
    * - S5
@@ -146,15 +147,17 @@ fixed.
        slowly while the back region grows fast leaves most of the back to a
        rebuild that the start waits for.
      - high
-     - Fixed. The background rebuild weighs a slowly draining front stack
-       four times and one that pops two or more entries at a time half, a
-       second middle segment follows the first behind a slow front stack and
-       is timed to finish as the front runs out, a partition's first rebuild
-       runs in the background, and a rebuild reads every free cycle.
-       FOLLOWING runs at 2.681 and PRECEDING at 2.616 (``31cd92e``, 2.319
-       and 2.111 at ``4e8d0e6``). The start window still refills two entries
-       a read, so the margin is small.
-     - ``rates``: FOLLOWING at 2.700 and PRECEDING at 2.656 (``d601db4``)
+     - Outside the requirement, because the pointer passes 8 rows for one
+       row, more than ``KEYS_PER_CYCLE = 4``. The background rebuild weighs
+       a slowly draining front stack four times and one that pops two or
+       more entries at a time half, a second middle segment follows the first
+       behind a slow front stack and is timed to finish as the front runs
+       out, a partition's first rebuild runs in the background, and a
+       rebuild reads every free cycle. On 14,400-row partitions FOLLOWING
+       runs at 2.662 and PRECEDING at 2.600 and 2.566 from even and odd
+       starts (run rate-misses-1).
+     - ``rate_misses`` on 14,400-row partitions; ``rates`` holds each lane
+       to its floor on 1,512-row partitions
    * - S6
      - A one-cycle lane event is lost while it crosses to ``pclk``, or
        cleared by a write in the same cycle.

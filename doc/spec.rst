@@ -829,51 +829,45 @@ port is fully booked only at one row per cycle, where the lane stops anyway.
 A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
-The figures below come from the top-level testbench on the RTL at commit
-``53cc1c2``, built with Verilator outside the sign-off command (run size-4).
-The boundary queue of 10 entries and the start window in slots moved the
-one-row partitions and the frames of 16 to 64 rows, and nothing else. Earlier
-figures came from the bench check of the sign-off command (``--only
-lock,design,bench``) at commit d601db4,
-run ``rates`` and ``workload`` for the requirement met and run ``rate_misses``
-for the misses. Inputs are always valid and outputs always ready, and a
-segment's rate is measured between 15% and 85% of its results. Each lane is
-also timed over 15% to 85% of its own results and must reach 0.65 rows per
-cycle, since a slow lane barely moves the block's figure. In every segment the
-four lanes run at the same rate. The frames of 512 rows ran at 0.987 and 0.986
-until the write limit ``k`` of Frame pointers (3.153 at 4e8d0e6). The rebuild's
-read test of Front stack then raised every run with rebuilds (the workload from
-3.096 to 3.185). The pace of the background rebuild, the second middle segment
-and the first rebuild of a partition brought the 448/56 pattern from 2.111 and
-2.319 to 2.569 and 2.688, and the last also raised the workload and the frames
-of 64 and 512 rows. Timing the second middle segment to the front's pace, and
-weighing a front stack that pops two or more entries at a time at half its
-rows, then raised 448 PRECEDING to 2.616, and 448 FOLLOWING moved from 2.688 to
-2.681. Sliding frames of 9 to 26 rows ran at 1.463 to 2.575 until the start
-window took the rebuild's entries straight in and kept them across a swap (run
-``rate-sliding-1``), which also raised every other run with rebuilds.
+The figures below come from the bench check of the sign-off command
+(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``857e982``,
+run rate-misses-1: run ``workload`` for the sustained workload, run ``rates``
+for the frames that meet the requirement, and run ``rate_misses`` for the
+rest. Inputs are always valid and outputs always ready, keys are consecutive
+unless the table says otherwise, and a segment's rate is measured between
+15% and 85% of its results. Each lane takes one partition of the length
+given, or a stream of one-row or two-row partitions, 1,500 rows in all. Each
+lane is also timed over 15% to 85% of its own results and must reach 0.65
+rows per cycle, since a slow lane barely moves the block's figure. In every
+segment the four lanes run at the same rate.
 
-=============================================== ============= =============== ============
-run                                             rows / cycle  against 2.6       lane floor
-=============================================== ============= =============== ============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3.635         met               none
-frames of 1, 3, 7, 8 and 9 rows, even and odd   4.000         met               0.980
-frames of 10 rows, even and odd                 2.671, 2.671  met               0.654, 0.654
-frames of 12 rows, even and odd                 2.736, 2.743  met               0.670, 0.672
-frames of 14 rows, even and odd                 2.791, 2.791  met               0.684, 0.684
-frames of 16 rows, even and odd                 2.884, 2.884  met               0.706, 0.706
-frames of 24 rows, even and odd                 3.197, 3.206  met               0.783, 0.785
-frames of 64 rows, even and odd                 3.559, 3.559  met               0.872, 0.872
-frames of 512 rows, even and odd start          3.862, 3.857  met               0.946, 0.944
-one-row partitions                              3.077         met               0.753
-two-row partitions                              4.000         met               0.980
-448 PRECEDING, keys 448 by 1 then 56 by 8       2.662         met               0.652
-448 FOLLOWING, keys 448 by 1 then 56 by 8       2.700         met               0.661
-CURRENT ROW AND 511 FOLLOWING                   0.826         missed            none
-100 PRECEDING AND 411 FOLLOWING                 0.936         missed            none
-300 PRECEDING AND 211 FOLLOWING                 1.249         missed            none
-520 PRECEDING AND 505 PRECEDING, keys repeating 1.128         missed            none
-=============================================== ============= =============== ============
+=============================================== ========= ============= ============= ============
+run                                             partition rows / cycle  against 2.6   lane floor
+                                                rows
+=============================================== ========= ============= ============= ============
+workload, 64 PRECEDING AND CURRENT ROW, MIN     3 x 1,000 3.635         met           none
+frames of 1, 3, 7, 8 and 9 rows, even and odd   1,200     4.000         met           0.980
+frames of 10 rows, even and odd                 1,200     2.671, 2.671  met           0.654, 0.654
+frames of 12 rows, even and odd                 1,200     2.736, 2.743  met           0.670, 0.672
+frames of 14 rows, even and odd                 1,200     2.791, 2.791  met           0.684, 0.684
+frames of 16 rows, even and odd                 1,200     2.884, 2.884  met           0.706, 0.706
+frames of 24 rows, even and odd                 1,200     3.197, 3.206  met           0.783, 0.785
+frames of 64 rows, even and odd                 1,200     3.559, 3.559  met           0.872, 0.872
+frames of 512 rows, even and odd start          2,000     3.862, 3.857  met           0.946, 0.944
+one-row partitions                              1         3.077         met           0.753
+two-row partitions                              2         4.000         met           0.980
+CURRENT ROW AND 506 FOLLOWING                   6,000     1.981         missed        none
+CURRENT ROW AND 507 FOLLOWING                   6,000     1.761         missed        none
+CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
+100 PRECEDING AND 411 FOLLOWING                 6,000     0.879         missed        none
+300 PRECEDING AND 211 FOLLOWING                 6,000     1.324         missed        none
+400 PRECEDING AND 299 FOLLOWING                 6,000     1.324         missed        none
+520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
+448 PRECEDING, keys 448/56, even and odd start  14,400    2.600, 2.566  outside the   0.652
+                                                                        requirement
+448 FOLLOWING, keys 448/56                      14,400    2.662         outside the   0.661
+                                                                        requirement
+=============================================== ========= ============= ============= ============
 
 The rates run also holds every lane to the floor in the last column, in each
 of its segments. The floor is the lane rate that run mutants-3 measured at
@@ -888,9 +882,8 @@ keeps every result right but takes the lanes of the 512-row frames from
 
 The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
 keys. A copy of the testbench outside the bench ran every length from 9 to 64
-rows at d601db4, at 2.671 (10 and 15 rows) to 3.648. In the last segment
-about one key in seven repeats its predecessor. A copy of the testbench with
-more frames of about 512 rows, run outside the bench at 4924e89, checked
+rows at d601db4, at 2.671 (10 and 15 rows) to 3.648. A copy of the testbench
+with more frames of about 512 rows, run outside the bench at 4924e89, checked
 every result and gave these rates for the block:
 
 ================================================ ==============
@@ -899,24 +892,39 @@ frame, consecutive keys, even and odd start      rows / cycle
 510 PRECEDING AND CURRENT ROW                    3.873, 3.870
 600 PRECEDING AND CURRENT ROW                    3.751, 3.748
 611 PRECEDING AND 100 PRECEDING                  2.851
-CURRENT ROW AND 511 FOLLOWING                    0.825
-100 PRECEDING AND 411 FOLLOWING                  0.935
-300 PRECEDING AND 211 FOLLOWING                  1.283
 ================================================ ==============
 
-These cases miss the requirement:
+The 448/56 key pattern steps the key by 1 for 448 rows and by 8 for the next
+56. In the 56 sparse rows a pointer passes 8 rows for one row, more than
+``KEYS_PER_CYCLE = 4``, so the requirement's rate does not bind there and
+both frames lie outside it. Their figures swing with the place of the timed
+window in the 504-row pattern, so ``rate_misses`` times them over 14,400
+rows, where the timed 70% holds exactly 20 periods, and judges them against
+2.6 like its other segments. The rates run keeps both frames on 1,512-row
+partitions (2.662 and 2.700) to hold each lane to its floor. Those two figures
+are not sustained ones.
 
-- Frames of about 512 rows that reach ahead of the current row. For most of
-  their rows the guard lies past ``c``, so ``k`` stays at ``lo``, and ``lo``
-  is the start, which moves a cycle after the row enters. Each row then waits
-  for the start, for ``lo``, and for the write and the read of the row at the
-  reach, as the frames of 512 rows behind the current row did before the write
-  limit. The table's three frames run at 0.826 to 1.249.
+These frames miss the requirement, and ``rate_misses`` stands as a listed
+miss in ``tb/pending``:
+
+- Frames of 507 rows or more whose end lies after the current row, whether
+  the frame starts at the current row or behind it. The shortest in the run
+  is ``CURRENT ROW AND 506 FOLLOWING``. For most of their rows the guard lies
+  past ``c``, so ``k`` stays at ``lo``, and ``lo`` is the start, which moves a
+  cycle after the row enters. Each row then waits for the start, for ``lo``,
+  and for the write and the read of the row at the reach.
 - Frames that end below the floor, such as ``520 PRECEDING AND 505
-  PRECEDING`` on keys that repeat about one time in seven, at 1.128. The ring
+  PRECEDING`` on keys that repeat about one time in seven. The ring
   is full, so each row waits for the one before it to leave the frame stage,
   for the start to reach the new floor, and for the write and the read of the
   next pair.
+
+Their figures in the table are sustained ones. On shorter partitions these
+frames run faster, and their rates stop falling at about 4,000 rows (run
+rate-misses-1 with ``+miss_rows`` at 3,000, 4,000 and 8,000), so
+``rate_misses`` uses 6,000-row partitions. To measure again, run the bench
+check above and read the ``RATE`` and ``LANE`` lines of the ``rate_misses``
+log.
 
 Size and KEYS_PER_CYCLE
 -----------------------

@@ -19,13 +19,14 @@ drawn by `make picture`.
 
 ## Status
 
-The block is **not signed off**. Every figure below comes from `release-2`
-(`runs/release_2.rst`), a `make signoff RECORD=1` at `26fa74e` (tag `v1.0`)
-whose lane was built in the same folder from the same files at `580ecf3`,
-where a quoting fault in `make signoff` had stopped the first attempt before
-the tops. The later commits change the records and documents, the ECO's
-feed step (`c8d4b41`) and the lane floorplan step of `make signoff`
-(`e82dfef`); those two changes have not run through `make signoff`. The
+The block is **not signed off**. Unless a row names another run, every
+figure below comes from `release-2` (`runs/release_2.rst`), a `make signoff
+RECORD=1` at `26fa74e` (tag `v1.0`) whose lane was built in the same folder
+from the same files at `580ecf3`, where a quoting fault in `make signoff` had
+stopped the first attempt before the tops. The later commits change the
+records and documents, the ECO's feed step (`c8d4b41`), the lane floorplan
+step of `make signoff` (`e82dfef`) and the testbench's `rate_misses` run
+(`857e982`); those three changes have not run through `make signoff`. The
 verdicts:
 
 | level | verdict | what is open |
@@ -37,7 +38,7 @@ verdicts:
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload` |
-| frames of about 512 rows reaching ahead | 2.6 | 0.826 to 1.249, **missed**, listed | same RTL | bench `rate_misses` |
+| frames of 507 rows or more whose end lies after the current row, and frames that end below the floor | 2.6 | 0.723 to 1.981 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `rate-misses-1` at `857e982` |
 | cells, lane | 75,000 at most | 41,874 synthesised, 38,105 logic | same lane | `lane-signoff-3` |
 | cells, top's own logic | 4,000 at most | 1,533 | 1,533 | `top-7`, `cut-3` |
 | die area | 116,800 um2 at most | 116,770 | 113,270 | sign-off `goals` |
