@@ -243,12 +243,12 @@ Two outlines
 The sort engine may take a strip of 3% of the block's height off the north
 edge, so the block comes in two outlines from the same synthesised netlists.
 The base outline is 764.1 by 152.82 um, and the cut outline lowers the north
-edge by 4.58 um to 148.24 um. The four lanes, the lane GDS, the west strip and
+edge by 4.59 um (17 rows, at least 3% of 152.82 um) to 148.23 um. The four lanes, the lane GDS, the west strip and
 every south, west and east pin keep their exact coordinates. The north pins
-move down with the edge (centres at y = 148.12 um) and keep their order, x
+move down with the edge (centres at y = 148.11 um) and keep their order, x
 offsets and layer. In the cut the top's cells may move, resize or gain
 buffers, and its chains follow the base's order. The north channel above the
-lanes is 8.1 um deep in the base and 3.52 um in the cut, and carries the top's
+lanes is 8.1 um deep in the base and 3.51 um in the cut, and carries the top's
 clock spine and status wires in both.
 
 In ``top-7`` and ``cut-3``, ``make compare-outlines`` found the 368 north pins

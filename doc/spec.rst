@@ -1123,9 +1123,10 @@ back-to-back gaps each channel is (182.95 - 91.96 - 3.24) / 3 = 29.25 um,
 and the north band is 148.5 - 84.0 = 64.5 um.
 
 The late change takes 3% of the block's height off the north edge,
-0.03 x 152.82 = 4.58 um. The macros, flush with the south edge, stay put, the
-north band shrinks to 59.92 um, and the same cells then fill
-50 / (1 - 4.58 / 148.5) = 51.6% of the core, which leaves 4.4 points below
+0.03 x 152.82 = 4.5846 um, which rounds up to 17 rows of 0.27 um, 4.59 um.
+The macros, flush with the south edge, stay put, the north band shrinks to
+59.91 um, and the same cells then fill 50 / (1 - 4.59 / 148.5) = 51.6% of the
+core, which leaves 4.4 points below
 the 56% limit for the buffers and resizing that the smaller outline needs.
 
 Lane partition
@@ -1155,8 +1156,8 @@ north channel        8.1 um       the top's buffers and tree, status, reset
                                   pins to the lane pins
 ==================== ============ ===========================================
 
-The channel's depth is the late change's strip (0.03 x 152.82 = 4.58 um) and
-13 rows of 0.27 um (3.52 um) that the top keeps after the cut. About 30 wires
+The channel's depth is the late change's strip (17 rows, 4.59 um) and 13
+rows of 0.27 um (3.51 um) that the top keeps after the cut. About 30 wires
 run along it (status and reset per lane, the scan enable and chains) and the
 rows hold the clock buffers and the top's repair buffers, which take a few
 hundred cells. The lane's height is 148.5 - 8.1 = 140.4 um, 520 rows, and
@@ -1214,7 +1215,7 @@ crossed the lane abstracts. Each is driven and loaded by the lane's own
 cells, within the lane's budget. The west pins (``clk`` at the top, down to
 ``irq``) and the east pins (``scan_en``, ``test_mode``, then each chain's
 ``scan_in`` and ``scan_out``) lie on M4 at 0.576 um pitch below 140 um, under
-the cut line of 148.24 um.
+the cut line of 148.23 um.
 
 The top's grid has M1 and M2 rails in its rows, M5 to M7 straps for its own
 cells, M8 straps across the whole block and M9 straps with the block's

@@ -59,14 +59,14 @@ export WFE_UNGATE_DEEP_ENABLES ?= 0
 # floorplan
 export SKIP_REPORT_METRICS = 1
 # The block's outline (flow/partition.tcl). The cut outline of the late
-# change lowers the north edge by 4.58 um, 3% of the base's 152.82 um; the
-# south, west and east edges, the lanes and the west strip stay where they
-# are.
+# change lowers the north edge by 4.59 um (17 rows), the first row count
+# that gives at least 3% of the base's 152.82 um. The south, west and east
+# edges, the lanes and the west strip stay where they are.
 WFE_OUTLINE ?= base
 export WFE_OUTLINE
 ifeq ($(WFE_OUTLINE),cut)
-export DIE_AREA = 0 0 764.1 148.24
-export CORE_AREA = 2.16 2.16 761.94 146.08
+export DIE_AREA = 0 0 764.1 148.23
+export CORE_AREA = 2.16 2.16 761.94 146.07
 else
 export DIE_AREA = 0 0 764.1 152.82
 export CORE_AREA = 2.16 2.16 761.94 150.66

@@ -8,8 +8,8 @@ set ::wfe_row 0.27
 
 # West strip, lane slots and the east strip along the top's core, west to
 # east. The lanes stand in one row on the south core edge, and the north
-# channel above them is 8.1 um deep: the late change's 4.58 um and 13 rows
-# left after the cut.
+# channel above them is 8.1 um deep: the late change's 4.59 um (17 rows)
+# and 13 rows left after the cut.
 # Every lane origin is a multiple of 0.432 um, the least common multiple of
 # the 0.054 um site and the 0.048 um pitch of the M4 and M5 tracks. With a
 # west strip of 19.98 um and gaps of 2.16 um, the lanes' pins fell a quarter
@@ -19,7 +19,7 @@ set ::wfe_lane_gap 2.376
 set ::wfe_lane_width 181.224
 set ::wfe_lane_height 140.4
 set ::wfe_channel 8.1
-set ::wfe_cut 4.58
+set ::wfe_cut 4.59
 
 # the lane's core inside its outline
 set ::wfe_lane_margin 0.54

@@ -17,7 +17,7 @@ foreach name {WFE_BASE_ODB WFE_CUT_ODB WFE_BASE_PINS WFE_CUT_PINS} {
     stop "$name names no file"
   }
 }
-set cut_um 4.58
+set cut_um 4.59
 
 proc read_block { path } {
   set db [odb::dbDatabase_create]

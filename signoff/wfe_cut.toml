@@ -2,7 +2,7 @@ include = ["signoff/wfe.limits.toml", "signoff/wfe_common.toml"]
 design = "design.json"
 
 # The cut outline of the late change: the base outline's north edge lowered
-# by 4.58 um, from the same synthesised netlists. Its other target, cells and
+# by 4.59 um, from the same synthesised netlists. Its other target, cells and
 # macros of both levels at most 56% of the core, is held by make
 # check-utilization on its databases (scripts/signoff_levels.sh).
 patience = 4

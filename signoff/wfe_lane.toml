@@ -46,8 +46,8 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["cfg_in_*", "cfg_out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.581]
+output_ns = [0.0, 0.581]
 
 [[timing.port]]
 name = ["rst", "busy", "loaded", "ev_*"]

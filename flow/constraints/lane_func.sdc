@@ -54,12 +54,13 @@ set_output_delay {*}$lane_clock -min 0 $south_out
 
 # Configuration hop: the register of the lane to the west (or the west end's
 # copy) launches, and this lane's hop register captures. Each side keeps
-# 611 ps of the cycle, and 81 ps cover the gap between the lanes.
+# 500 ps, the setup uncertainty comes once, and 81 ps cover the gap between
+# the lanes, so the outside is 1111 - 30 - 500 = 581 ps.
 set cfg_in [get_ports {cfg_in_valid cfg_in_data*}]
 set cfg_out [get_ports {cfg_out_valid cfg_out_data*}]
-set_input_delay {*}$lane_clock -max 500 $cfg_in
+set_input_delay {*}$lane_clock -max 581 $cfg_in
 set_input_delay {*}$lane_clock -min 0 $cfg_in
-set_output_delay {*}$lane_clock -max 500 $cfg_out
+set_output_delay {*}$lane_clock -max 581 $cfg_out
 set_output_delay {*}$lane_clock -min 0 $cfg_out
 
 # Status levels and events run west in the top's channel to the status
