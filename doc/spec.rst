@@ -1257,9 +1257,9 @@ lane ports           block      lane budget         what the rest covers
 ``in_ready``                                        20, top tree OCV 10
 ``out_*``,           450 ps     500 ps              the same
 ``out_ready``
-``cfg_in_*``,        none       500 ps each side    2 x 500 + 30 uncertainty
-``cfg_out_*``                                       leaves 81 ps for the gap
-                                                    wire and the lanes' offset
+``cfg_in_*``,        none       581 ps, which       2 x 500 + 30 uncertainty
+``cfg_out_*``                   leaves 500 ps       leaves 81 ps for the gap
+                                each side           wire and the lanes' offset
 ``rst``, ``busy``,   none       650 ps              the top's wire of up to
 ``loaded``, ``ev_*``                                600 um in the channel
 ``scan_in``,         100 ps     800 ps (func),      the top's wire between lane
