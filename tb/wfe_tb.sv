@@ -43,6 +43,13 @@ module wfe_tb;
     logic [15:0] gap;
   } row_item_t;
 
+  // a result that a test also checks against fixed values
+  typedef struct packed {
+    logic [31:0] row;
+    logic [47:0] agg;
+    logic [7:0] flags;
+  } watch_t;
+
   typedef struct packed {
     logic write;
     logic [11:0] address;
@@ -292,6 +299,7 @@ module wfe_tb;
 
   // stimulus
   row_item_t row_queue [LANES][$];
+  watch_t watch_queue [LANES][$];
   int ready_percent [LANES];
   bit out_hold [LANES];
   bit feed_on [LANES];
@@ -429,6 +437,14 @@ module wfe_tb;
     int kept [$];
     string report;
     c = out_count[lane];
+    if (watch_queue[lane].size() > 0 && watch_queue[lane][0].row == c) begin
+      if (got.agg != watch_queue[lane][0].agg || got.flags != watch_queue[lane][0].flags) begin
+        fail($sformatf("lane %0d row %0d: got agg 0x%0h flags 0x%02h, expected agg 0x%0h flags 0x%02h", lane, c, got.agg,
+                       got.flags, watch_queue[lane][0].agg, watch_queue[lane][0].flags));
+        return;
+      end
+      void'(watch_queue[lane].pop_front());
+    end
     if (c >= lanes[lane].rows()) begin
       fail($sformatf("lane %0d gave result %0d (%s) with only %0d rows accepted since the core reset", lane, c,
                      show_result(got), lanes[lane].rows()));
@@ -1839,12 +1855,66 @@ module wfe_tb;
   endtask
 
   // frame spans of 380 to 513 rows, wide frames, LEAD and LAG at the ring's edge
+  // Partitions of consecutive keys and value 1 with no flags[1], on which
+  // rows first + watched and the one after have frames that reach R, the
+  // partition's last row. Lanes 0 and 1 end the partition with a flags[0]
+  // row, right after its last row and 2 us later, so both results are exact.
+  // Lanes 2 and 3 go on with one more row of the partition, right after and
+  // 2 us later, so both results are wide and must come out once it arrives.
+  task automatic reach_at_partition_end(frame_set_t set, int parity, int length, int watched, bit check_events);
+    int first;
+    int late;
+    bit [23:0] index;
+    watch_t watch;
+    late = int'(2000.0 / clk_period_ns);
+    if (check_events)
+      clear_events();
+    commit_and_settle(set);
+    for (int lane = 0; lane < LANES; lane++) begin
+      pad_to_parity(lane, parity);
+      first = rows_ahead(lane);
+      index = next_index[lane];
+      for (int j = 0; j < length; j++)
+        push_row(lane, j, 1, index + 24'(j), {1'b0, j == 0}, 0);
+      if (lane < 2) begin
+        push_row(lane, 0, 1, random32(), 2'b01, lane == 1 ? late : 0);
+        lane_closed[lane] = 0;
+      end else begin
+        push_row(lane, length, 1, index + 24'(length), 2'b10, lane == 3 ? late : 0);
+        lane_closed[lane] = 1;
+      end
+      next_index[lane] = index + 24'(length + 1);
+      close_stream(lane);
+      for (int j = 0; j < 2; j++) begin
+        watch.row = first + watched + j;
+        watch.agg = 48'(512 - j);
+        watch.flags = {5'd0, lane >= 2, 1'b0, watched + j == 0};
+        watch_queue[lane].push_back(watch);
+      end
+    end
+    drain(40000);
+    for (int lane = 0; lane < LANES; lane++)
+      if (watch_queue[lane].size() > 0)
+        fail($sformatf("lane %0d gave no result for row %0d", lane, watch_queue[lane][0].row));
+    if (check_events) begin
+      #(status_delay_ns);
+      read_expect(ADDR_EVENT, 32'h0000_000C, 32'h0000_000F);
+    end
+  endtask
+
   task automatic test_wide();
     frame_set_t set;
     bit [6:0] offsets [4] = '{7'd0, 7'd1, 7'd127, 7'd127};
     bit leads [4] = '{1'b1, 1'b1, 1'b1, 1'b0};
     bit [31:0] spans [4] = '{32'd509, 32'd510, 32'd511, 32'd512};
     power_up(0);
+
+    // frames that end on the partition's last row, which only the next row's
+    // flags[0] marks; rows 0 and 1 first, then rows 189 and 190 of a partition
+    // from an odd row
+    reach_at_partition_end(make_set(START_CURRENT, 0, END_UNBOUNDED, 0, AGG_COUNT, 0, 0), 0, 512, 0, 1);
+    reach_at_partition_end(make_set(START_PRECEDING, 100, END_UNBOUNDED, 0, AGG_COUNT, 0, 0), 1, 601, 189, 0);
+    reach_at_partition_end(make_set(START_CURRENT, 0, END_FOLLOWING, 1000, AGG_COUNT, 1, 0), 0, 512, 0, 1);
 
     // 379 PRECEDING with key repeats: row spans from 380 to beyond 513
     for (int variant = 0; variant < 4; variant++) begin
