@@ -381,7 +381,8 @@ flight: first row number, first index, configuration slot and last row. Every
 accepted row writes its number into its partition's last row, and readers use
 that field only once the partition's end is known. The end is known for every
 entry but the partition that the input is still filling, and for that one as
-soon as its last row has come, so it needs no bit of its own. An entry lives
+soon as its last row has come or a ``flags[0]`` row waits in the skid buffer,
+so it needs no bit of its own. An entry lives
 from the partition's first row to its last result, which is about as many
 cycles as the lane's pipeline is long, so one-row partitions at one a cycle
 need that many entries. With 10 entries the one-row partitions of the bench
@@ -461,6 +462,14 @@ row enters, before the start has moved. A row whose floor lies above the start
 but not above the guard loads ``lo`` from that floor as it enters, so the reach
 of a long frame moves with the row. The end pointer counts a look-ahead row
 past the reach as absent, even when its window already holds the row.
+An end that stops at the reach settles only once the row after ``R`` has been
+taken at the port, because a ``flags[0]`` in that row makes ``R`` the
+partition's last row and the result exact. The input often cannot write that
+row yet, because its word would overwrite rows that the frame still needs, so
+a ``flags[0]`` row waiting in the skid buffer already ends the partition.
+For ``CURRENT ROW AND UNBOUNDED FOLLOWING`` on a partition of rows 0 to 511
+with no ``flags[1]``, row 0's result waits until the next row arrives, and is
+exact if that row carries ``flags[0]`` and wide otherwise.
 
 The end pointer also passes every row below the floor without comparing its
 key. Otherwise a frame that ends more than a ring behind the current row

@@ -279,6 +279,8 @@ module wfe_lane
     .part_end_known      (part_end_known),
     .part_last_row       (part_last_row),
     .written_end         (written_end),
+    .accepted_end        (accepted_end),
+    .input_waiting       (input_waiting),
     .ring_oldest         (ring_oldest),
     .ring_busy           (ring_we),
     .end_ce              (end_ce),

@@ -31,6 +31,8 @@ module wfe_lane_frame
   input  logic [PARTITIONS-1:0] part_end_known,
   input  logic [ROW_BITS-1:0] part_last_row [PARTITIONS],
   input  logic [ROW_BITS-1:0] written_end,
+  input  logic [ROW_BITS-1:0] accepted_end,
+  input  logic                input_waiting,
   output logic [ROW_BITS-1:0] ring_oldest,
 
   // end copy
@@ -372,8 +374,22 @@ module wfe_lane_frame
   logic                end_cut;
   logic [4:0]          advance;
 
+  // A frame that reaches R settles there only once the row after R has been
+  // taken at the port, because a flags[0] in that row makes R the
+  // partition's last row and the result exact. While lo holds the ring that
+  // row waits in the skid buffer, so the rows taken count the waiting one.
+  // The count is copied with the same lag as last_known.
+  logic [ROW_BITS-1:0] taken_end;
+  logic                reach_next_taken;
+
+  always_ff @(posedge clk) begin
+    taken_end <= accepted_end + ROW_BITS'(input_waiting);
+  end
+
+  assign reach_next_taken = $signed(taken_end - {lo[ROW_BITS-1:1], 1'b0}) > $signed(ROW_BITS'(RING_ROWS));
+
   assign end_active = busy && !end_done;
-  assign end_settle = end_active && (stop_found || (blocked && lo_final && !skip[0]));
+  assign end_settle = end_active && (stop_found || (blocked && lo_final && reach_next_taken && !skip[0]));
   assign advance = end_active ? step_count : 5'd0;
 
   // A row of this partition steps this cycle. Skipped rows always lead, so

@@ -180,11 +180,18 @@ module wfe_lane_input
 
   assign part_valid = ~part_free;
 
-  // Only the partition that is still taking rows can have its end unknown,
-  // and start_pending tells whether its last row has come.
+  // Only the partition that is still taking rows can have its end unknown.
+  // start_pending tells whether its last row has come, and a flags[0] row in
+  // the skid buffer ends it as well. That row may wait there for as long as
+  // a frame that reaches the partition's last row holds the ring, and that
+  // frame needs to know the end before it can finish.
+  logic first_waiting;
+
+  assign first_waiting = (skid_count != 2'd0) && head_first;
+
   always_comb begin
     for (int entry = 0; entry < PARTITIONS; entry++) begin
-      part_end_known[entry] = part_valid[entry] && (start_pending || part_current != PART_BITS'(entry));
+      part_end_known[entry] = part_valid[entry] && (start_pending || first_waiting || part_current != PART_BITS'(entry));
     end
   end
 
