@@ -132,9 +132,11 @@ The lanes do not store a row's index. Within a partition the sort engine must
 send consecutive indices: row ``j`` of a partition carries the first row's
 index plus ``j``, modulo 2^24. Each result carries the index that the lane
 expects from this rule, so after a break in the sequence every result of the
-partition keeps the expected index rather than the row's own. The lane marks
-the row that breaks the sequence with the index-error flag and sets its EVENT
-bit, which software can take as an interrupt.
+partition keeps the expected index rather than the row's own. The lane flags
+every row whose index is not the first row's index plus its position, so after
+a jump every later row of the partition carries the index-error flag. Each
+such result sets the lane's EVENT bit, which software can take as an
+interrupt.
 
 Supply
 ------

@@ -107,7 +107,8 @@ completes with ``pslverr`` high, reads 0 and changes nothing. Every transfer
 completes in its first access cycle (``pready`` high), except a COMMIT written
 while CONTROL bit 0 reads 1, whose access phase waits with ``pready`` low
 until bit 0 would read 0, that is until the core has acknowledged every send
-in flight or waiting.
+in flight or waiting, and the first transfers after ``presetn`` (below). Read
+data is taken at the edge that ends the setup phase.
 
 Where requests meet
 -------------------
@@ -171,12 +172,28 @@ access in the first cycle after a reset ends     the lanes run from the fourth
                                                  rises, and ``inK_ready`` is
                                                  low until the lane holds the
                                                  resent set, so the row waits;
-                                                 ``outK_valid`` is low. An APB
-                                                 access after ``presetn``
-                                                 completes normally
-read of EVENT in the cycle a bit is set          the read returns the old
-                                                 value; the bit is set from the
-                                                 next cycle
+                                                 ``outK_valid`` is low. Every
+                                                 lane holds the committed set
+                                                 again, and raises
+                                                 ``inK_ready``, within 5
+                                                 ``pclk`` plus 16 ``clk``
+                                                 cycles after ``rst_n`` rises.
+                                                 A transfer whose setup phase
+                                                 is sampled on the first or
+                                                 second ``pclk`` edge after
+                                                 ``presetn`` rises completes on
+                                                 the fourth edge, with wait
+                                                 states, and its read data is
+                                                 taken on the third. Later
+                                                 transfers complete in their
+                                                 first access cycle
+read of EVENT whose setup phase ends on the      the read returns the old
+edge that sets a bit                             value, and the bit reads 1
+                                                 from that edge on. ``irq``
+                                                 follows EVENT one cycle later,
+                                                 so it can be high just after a
+                                                 read that returned the bit
+                                                 clear
 write 1 to an EVENT bit in the cycle it is set   the bit stays set: a new event
 again                                            wins over the clear
 two results with events in one lane before the   the lane keeps them and both

@@ -5,8 +5,10 @@ Compass-WFE computes RANGE-frame window functions over four independent row
 streams. Each lane receives rows sorted by partition and order key, keeps the
 most recent rows on chip, finds each row's frame with two pointers and returns
 one result per row: an aggregate (SUM, COUNT, MIN or MAX) over the frame and a
-LEAD or LAG value. The block is one flat level, ``wfe``, in ASAP7 at 900 MHz
-(SS, 0.63 V, 100 C). The chip carries 16 copies, one per query pipeline.
+LEAD or LAG value. The block, ``wfe``, is built in ASAP7 at 900 MHz (SS,
+0.63 V, 100 C) in two levels: one lane layout, hardened as ``wfe_lane``,
+placed four times by the top beside its own logic at the west end. The chip
+carries 16 copies, one per query pipeline.
 
 The ports and registers are listed in the Compass-WFE interface document, and
 the Compass-WFE integration notes cover clocks, resets, scan and hand-off
@@ -179,7 +181,9 @@ flag bit meaning
 ======== ======================================================================
 
 Every result with flag 2, 4 or 5 also sets the lane's sticky bit of that kind
-in the EVENT register.
+in the EVENT register. The bit is set as the result enters the lane's output
+buffer, before it is taken at ``outK``, so a clear written while the result
+waits there clears it.
 
 Configuration
 -------------
@@ -200,7 +204,8 @@ its entry in the boundary queue names the slot, so rows that are still draining
 keep their own set. A new set goes into the slot that does not hold the lane's
 newest set. It waits in the lane's hop register while a partition in flight, or
 a row still in the lane's input buffer, uses that slot, and a later set that
-arrives meanwhile replaces it. A lane does not accept rows (``inK_ready`` low)
+arrives meanwhile replaces it. A partition is in flight from its first row's
+acceptance until its last result enters the lane's output buffer. A lane does not accept rows (``inK_ready`` low)
 until it holds a set.
 
 When no other send is in flight, a set committed by a COMMIT access reaches
@@ -279,7 +284,13 @@ edge   behaviour
        and ``outK_valid`` is low. A row offered now waits.
 ====== =======================================================================
 
-Each lane raises ``inK_ready`` once the resent set has reached it. The set
+Each lane raises ``inK_ready`` once the resent set has reached it. The
+request takes up to 3 ``clk`` cycles to rise and 3 ``pclk`` cycles to start
+the send, one ``pclk`` cycle more if a send dropped in the reset has to be
+acknowledged first. The set then needs 10 ``clk`` cycles, one of them for the
+synchroniser's phase, to be held by lane 3 and raise its ``inK_ready``. Every
+lane therefore holds the committed set again, and raises ``inK_ready``,
+within 5 ``pclk`` plus 16 ``clk`` cycles after ``rst_n`` rises. The set
 cannot reach a lane that is still in reset. The core side of the configuration
 crossing leaves reset one cycle before the lanes, but the first set that it
 passes on is captured on edge 3 and enters lane 0's hop register on edge 4,

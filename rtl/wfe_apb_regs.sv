@@ -2,7 +2,8 @@
 // Software writes the staging registers, and a COMMIT write copies them into
 // the committed set for the configuration crossing. Every response is
 // registered, so a transfer completes in its first access cycle unless it is
-// a COMMIT that must wait for the previous one to reach the core.
+// a COMMIT that must wait for the previous one to reach the core, or its
+// setup phase falls on the first two edges after the reset.
 module wfe_apb_regs
   import wfe_pkg::*;
 (
