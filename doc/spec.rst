@@ -427,7 +427,10 @@ rows behind the frame end and 8 look-ahead rows, refilled from the end copy
 two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4`` look-ahead
 keys with ``Te`` and the partition's last row, steps over the rows of the
 frame and shifts the keys by the step count, so that every compare reads its
-key straight from a register. The values do not shift. Row ``r``'s value sits
+key straight from a register. The row after the four is compared as well, so
+a step of four rows settles in its own cycle, as it must on keys in groups of
+four peers. That row takes no part in the reach test, which the next cycle's
+first compare makes as before. The values do not shift. Row ``r``'s value sits
 in slot ``r mod 16`` from its load until row ``r + 16`` replaces it, and an
 even row's value always comes from the low half of the word read. Every row
 that the end pointer passes goes to the back aggregate as part of a step
@@ -463,13 +466,15 @@ fell from 3.635 to 3.419 rows per cycle. The next four rows fall into the four
 classes ``r mod 4``, so each class reads one of four slots and compares its
 key with ``Ts``, and the compares are then put back in row order. Each cycle
 the start pointer pops up to 4 entries whose keys lie below ``Ts`` or whose
-rows lie behind the floor. The oldest row still needed, ``lo``, is the start raised
-to the floor, or the current row if that is older (the current row for an
-UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
-to the first row of its region (the guard), and the key of the row just below
-the covered start decides the wide flag, so ``lo`` stays at or below that first
-row until the start has passed it. The floor counts from the cycle after the
-row enters, before the start has moved. A row whose floor lies above the start
+rows lie behind the floor, and the entry after them is compared too, so a pop
+of four entries also settles in its own cycle. The oldest row still needed,
+``lo``, is the start raised to the floor, or the current row if that is older
+(the current row for an UNBOUNDED start), as in the capacity rule. A rebuild
+reads the start copy down to the first row of its region (the guard), and the
+key of the row just below the covered start decides the wide flag, so ``lo``
+stays at or below that first row until the start has passed it. The floor
+counts from the cycle after the row enters, before the start has moved. A row
+whose floor lies above the start
 but not above the guard loads ``lo`` from that floor as it enters, so the reach
 of a long frame moves with the row. The end pointer counts a look-ahead row
 past the reach as absent, even when its window already holds the row.
@@ -481,6 +486,11 @@ a ``flags[0]`` row waiting in the skid buffer already ends the partition.
 For ``CURRENT ROW AND UNBOUNDED FOLLOWING`` on a partition of rows 0 to 511
 with no ``flags[1]``, row 0's result waits until the next row arrives, and is
 exact if that row carries ``flags[0]`` and wide otherwise.
+A peer of the previous row has the same ``Ts``, so its start stays where that
+row's settled while the floor does not pass it. Its ``lo`` is then final from
+its first cycle, and an end held at the reach settles without waiting for the
+start. With ``127 PRECEDING`` on keys in groups of four, the rows after a
+group's first row then no longer wait a cycle for the start.
 
 The end pointer also passes every row below the floor without comparing its
 key. Otherwise a frame that ends more than a ring behind the current row
@@ -566,8 +576,16 @@ out:
   pipeline. A back region of 9 rows, one more than the recent rows, is served
   the same way when its first row cannot hold the start (its key lies below
   ``Ts`` or the row lies below the floor), because the start then lies among
-  the recent rows. Frames of up to 9 rows therefore never rebuild. A background
-  rebuild does not start in the cycle of such a fast move, which changes ``b``.
+  the recent rows. A start found among these rows before the end settles
+  moves there at once, and ``b`` with it, so that a row whose end steps four
+  rows in its first cycle still finds a back region of at most 9 rows in the
+  next. A start that moves onto a recent row keeps that row's value. When the
+  row has left the recent rows, a back region of 9 rows that starts on it is
+  still summed from the window, with the kept value in the step group's entry
+  of row ``e + 4``, which is free whenever the end settles with fewer than four
+  steps. Frames of up to 9 rows therefore never rebuild, on keys with peers as
+  well. A background rebuild does not start in the cycle of a fast move, which
+  changes ``b``.
 - Foreground rebuild. A start that must enter a back region of more than 8
   rows with no middle segment ready waits while the back region is rebuilt.
   The rebuild's entries go straight into the start window.
@@ -626,6 +644,15 @@ word read from the macros enters the window in that cycle. Each macro has its
 own write enable, because the word at a region's edge can hold one row of the
 working front stack. COUNT is a sum of ones here and in every other sum, so no
 unit counts rows by subtraction.
+
+An entry dropped for a word read from the macros is read again by the refill,
+which normally stops at the front stack's end ``b``. When a dropped entry lies
+among the first 8 rows of a middle segment, the refill reads on into that
+segment once its rebuild is done, so the start finds those rows in the window
+at the swap. With ``CURRENT ROW AND 8 FOLLOWING`` on key pairs from an odd
+row, the drops fall on the same rows of every middle segment, and without this
+the start waited for the macros after each swap.
+
 
 Back aggregate
 ~~~~~~~~~~~~~~
@@ -876,6 +903,14 @@ frames of 64 rows, even and odd                 1,200     3.559, 3.559  met     
 frames of 512 rows, even and odd start          2,000     3.862, 3.857  met           0.946, 0.944
 one-row partitions                              1         3.077         met           0.753
 two-row partitions                              2         4.000         met           0.980
+1 PRECEDING AND CURRENT ROW, keys in fours      1,200     4.000         met           0.980
+2 PRECEDING AND CURRENT ROW, keys in threes     1,200     4.000         met           0.980
+127 PRECEDING AND CURRENT ROW, keys in fours    2,000     2.753         met           0.674
+400 PRECEDING AND CURRENT ROW, key pairs        2,000     3.185         met           0.780
+3 PRECEDING AND 3 FOLLOWING, key pairs          1,200     2.902         met           0.710
+20 PRECEDING AND 20 FOLLOWING, keys in fours    1,200     2.756         met           0.675
+CURRENT ROW AND 112 FOLLOWING, keys in fours    1,600     2.936         met           0.719
+CURRENT ROW AND 8 FOLLOWING, pairs, odd start   1,200     3.077         met           0.753
 CURRENT ROW AND 506 FOLLOWING                   6,000     1.981         missed        none
 CURRENT ROW AND 507 FOLLOWING                   6,000     1.761         missed        none
 CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
@@ -898,7 +933,8 @@ the requirement. A lane that falls below its floor fails the run even while
 the block meets 2.6, and a new floor needs a run record that gives the cause.
 For example, a background rebuild that starts too early on an odd start row
 keeps every result right but takes the lanes of the 512-row frames from
-0.964 to 0.753 rows per cycle (run mutants-3).
+0.964 to 0.753 rows per cycle (run mutants-3). The segments on keys in peer
+groups of 2 to 4 take their floors from the rates run with seed 1, less 2%.
 
 The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
 keys. A copy of the testbench outside the bench ran every length from 9 to 64

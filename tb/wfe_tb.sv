@@ -34,6 +34,10 @@ module wfe_tb;
   localparam int KEYS_CONSECUTIVE = 0;
   localparam int KEYS_448_56 = 1;
   localparam int KEYS_REPEATS = 2;
+  // peer groups of 2, 3 and 4 equal keys
+  localparam int KEYS_PAIRS = 3;
+  localparam int KEYS_THREES = 4;
+  localparam int KEYS_FOURS = 5;
 
   typedef struct packed {
     logic [31:0] key;
@@ -630,6 +634,8 @@ module wfe_tb;
       if (pattern == KEYS_448_56 && (j % 504) >= 448)
         step = 8;
       if (pattern == KEYS_REPEATS && chance(15))
+        step = 0;
+      if (pattern >= KEYS_PAIRS && (j + 1) % (pattern - KEYS_PAIRS + 2) != 0)
         step = 0;
       key = key + step;
       if (key > 64'sh7FFF_FFFF)
@@ -1334,6 +1340,14 @@ module wfe_tb;
     lane_floor["one-row partitions, 3 PRECEDING"] = 0.753;
     lane_floor["448 PRECEDING, keys 448 by 1 then 56 by 8"] = 0.652;
     lane_floor["448 FOLLOWING, keys 448 by 1 then 56 by 8"] = 0.661;
+    lane_floor["1 PRECEDING AND CURRENT ROW, keys in fours"] = 0.980;
+    lane_floor["2 PRECEDING AND CURRENT ROW, keys in threes"] = 0.980;
+    lane_floor["127 PRECEDING AND CURRENT ROW, keys in fours"] = 0.674;
+    lane_floor["400 PRECEDING AND CURRENT ROW, key pairs"] = 0.780;
+    lane_floor["3 PRECEDING AND 3 FOLLOWING, key pairs"] = 0.710;
+    lane_floor["20 PRECEDING AND 20 FOLLOWING, keys in fours"] = 0.675;
+    lane_floor["CURRENT ROW AND 112 FOLLOWING, keys in fours"] = 0.719;
+    lane_floor["CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows"] = 0.753;
     floor_misses = 0;
     floor_report = "";
   endfunction
@@ -2128,6 +2142,25 @@ module wfe_tb;
                1), 0, 1512, 1, KEYS_448_56);
     frame_rate("448 FOLLOWING, keys 448 by 1 then 56 by 8", make_set(START_CURRENT, 0, END_FOLLOWING, 448, AGG_MAX, 1,
                1), 1, 1512, 1, KEYS_448_56);
+
+    // peer groups that move no pointer more than KEYS_PER_CYCLE rows a row,
+    // with frames behind, around and ahead of the current row
+    frame_rate("1 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 1, END_CURRENT, 0, AGG_SUM, 0,
+               2), 0, 1200, 1, KEYS_FOURS);
+    frame_rate("2 PRECEDING AND CURRENT ROW, keys in threes", make_set(START_PRECEDING, 2, END_CURRENT, 0, AGG_MAX, 1,
+               1), 1, 1200, 1, KEYS_THREES);
+    frame_rate("127 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 127, END_CURRENT, 0, AGG_MIN,
+               0, 5), 0, 2000, 1, KEYS_FOURS);
+    frame_rate("400 PRECEDING AND CURRENT ROW, key pairs", make_set(START_PRECEDING, 400, END_CURRENT, 0, AGG_COUNT, 1,
+               9), 1, 2000, 1, KEYS_PAIRS);
+    frame_rate("3 PRECEDING AND 3 FOLLOWING, key pairs", make_set(START_PRECEDING, 3, END_FOLLOWING, 3, AGG_SUM, 1, 3),
+               0, 1200, 1, KEYS_PAIRS);
+    frame_rate("20 PRECEDING AND 20 FOLLOWING, keys in fours", make_set(START_PRECEDING, 20, END_FOLLOWING, 20, AGG_MAX,
+               0, 0), 1, 1200, 1, KEYS_FOURS);
+    frame_rate("CURRENT ROW AND 112 FOLLOWING, keys in fours", make_set(START_CURRENT, 0, END_FOLLOWING, 112, AGG_SUM, 0,
+               1), 0, 1600, 1, KEYS_FOURS);
+    frame_rate("CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows", make_set(START_CURRENT, 0, END_FOLLOWING, 8,
+               AGG_MIN, 1, 4), 1, 1200, 1, KEYS_PAIRS);
     check_quiet();
 
     foreach (lane_floor[name])
