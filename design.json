@@ -62,8 +62,6 @@
       "+test=frames +seed=2",
       "+test=commit",
       "+test=commit +seed=2",
-      "+test=slot_race",
-      "+test=busy_status",
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2",
       "+test=wide",

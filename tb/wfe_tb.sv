@@ -1343,11 +1343,11 @@ module wfe_tb;
     lane_floor["1 PRECEDING AND CURRENT ROW, keys in fours"] = 0.980;
     lane_floor["2 PRECEDING AND CURRENT ROW, keys in threes"] = 0.980;
     lane_floor["127 PRECEDING AND CURRENT ROW, keys in fours"] = 0.674;
-    lane_floor["400 PRECEDING AND CURRENT ROW, key pairs"] = 0.780;
-    lane_floor["3 PRECEDING AND 3 FOLLOWING, key pairs"] = 0.710;
-    lane_floor["20 PRECEDING AND 20 FOLLOWING, keys in fours"] = 0.675;
-    lane_floor["CURRENT ROW AND 112 FOLLOWING, keys in fours"] = 0.719;
-    lane_floor["CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows"] = 0.753;
+    lane_floor["400 PRECEDING AND CURRENT ROW, key pairs"] = 0.836;
+    lane_floor["3 PRECEDING AND 3 FOLLOWING, key pairs"] = 0.711;
+    lane_floor["20 PRECEDING AND 20 FOLLOWING, keys in fours"] = 0.695;
+    lane_floor["CURRENT ROW AND 112 FOLLOWING, keys in fours"] = 0.721;
+    lane_floor["CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows"] = 0.754;
     floor_misses = 0;
     floor_report = "";
   endfunction
@@ -1567,13 +1567,15 @@ module wfe_tb;
   // set arrives. Where an open partition has bound the replacing set, the
   // set after it goes into the other slot as soon as that slot drains, and
   // a partition that starts after CONTROL reads 0 must use it.
+  int row_base [LANES];
+
   task automatic wait_accepted(int rows);
     bit short;
     do begin
       @(posedge clk);
       short = 0;
       for (int lane = 0; lane < LANES; lane++)
-        short = short || lanes[lane].rows() < rows;
+        short = short || lanes[lane].rows() < row_base[lane] + rows;
     end while (short);
   endtask
 
@@ -1586,7 +1588,6 @@ module wfe_tb;
     int replaced;
     int bound_replaced [LANES];
     int rows;
-    power_up(0);
     older = make_set(START_UNBOUNDED, 0, END_CURRENT, 0, AGG_COUNT, 0, 1);
     newer = make_set(START_CURRENT, 0, END_FOLLOWING, 2, AGG_MAX, 1, 1);
     waiting = make_set(START_PRECEDING, 1, END_FOLLOWING, 1, AGG_SUM, 0, 2);
@@ -1598,6 +1599,8 @@ module wfe_tb;
     end
     stall_allowed = 1;
     rows = 0;
+    foreach (row_base[lane])
+      row_base[lane] = lanes[lane].rows();
     bound_replaced = '{default: 0};
     for (int d = 0; d < 48 && !failed; d++) begin
       commit_and_settle(older);
@@ -1636,7 +1639,7 @@ module wfe_tb;
       for (int lane = 0; lane < LANES; lane++)
         out_hold[lane] = 0;
       for (int lane = 0; lane < LANES; lane++)
-        wait (out_count[lane] >= rows - 2);
+        wait (out_count[lane] >= row_base[lane] + rows - 2);
 
       commit(last);
       do begin
@@ -1675,8 +1678,7 @@ module wfe_tb;
     real last_result;
     real sampled;
     int rows;
-    power_up(0);
-    rows = 0;
+    rows = lanes[0].rows();
     for (int i = 0; i < 3 && !failed; i++) begin
       commit_and_settle(make_set(START_PRECEDING, preceding[i], END_CURRENT, 0, AGG_SUM, 0, 1));
       push_pattern(0, lengths[i], KEYS_CONSECUTIVE, VALUES_SMALL, 0);
@@ -2144,23 +2146,24 @@ module wfe_tb;
                1), 1, 1512, 1, KEYS_448_56);
 
     // peer groups that move no pointer more than KEYS_PER_CYCLE rows a row,
-    // with frames behind, around and ahead of the current row
+    // with frames behind, around and ahead of the current row, on partitions
+    // long enough to give the sustained figures
     frame_rate("1 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 1, END_CURRENT, 0, AGG_SUM, 0,
-               2), 0, 1200, 1, KEYS_FOURS);
+               2), 0, 6000, 1, KEYS_FOURS);
     frame_rate("2 PRECEDING AND CURRENT ROW, keys in threes", make_set(START_PRECEDING, 2, END_CURRENT, 0, AGG_MAX, 1,
-               1), 1, 1200, 1, KEYS_THREES);
+               1), 1, 6000, 1, KEYS_THREES);
     frame_rate("127 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 127, END_CURRENT, 0, AGG_MIN,
-               0, 5), 0, 2000, 1, KEYS_FOURS);
+               0, 5), 0, 6000, 1, KEYS_FOURS);
     frame_rate("400 PRECEDING AND CURRENT ROW, key pairs", make_set(START_PRECEDING, 400, END_CURRENT, 0, AGG_COUNT, 1,
-               9), 1, 2000, 1, KEYS_PAIRS);
+               9), 1, 6000, 1, KEYS_PAIRS);
     frame_rate("3 PRECEDING AND 3 FOLLOWING, key pairs", make_set(START_PRECEDING, 3, END_FOLLOWING, 3, AGG_SUM, 1, 3),
                0, 1200, 1, KEYS_PAIRS);
     frame_rate("20 PRECEDING AND 20 FOLLOWING, keys in fours", make_set(START_PRECEDING, 20, END_FOLLOWING, 20, AGG_MAX,
-               0, 0), 1, 1200, 1, KEYS_FOURS);
+               0, 0), 1, 6000, 1, KEYS_FOURS);
     frame_rate("CURRENT ROW AND 112 FOLLOWING, keys in fours", make_set(START_CURRENT, 0, END_FOLLOWING, 112, AGG_SUM, 0,
-               1), 0, 1600, 1, KEYS_FOURS);
+               1), 0, 6000, 1, KEYS_FOURS);
     frame_rate("CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows", make_set(START_CURRENT, 0, END_FOLLOWING, 8,
-               AGG_MIN, 1, 4), 1, 1200, 1, KEYS_PAIRS);
+               AGG_MIN, 1, 4), 1, 6000, 1, KEYS_PAIRS);
     check_quiet();
 
     foreach (lane_floor[name])
@@ -2335,9 +2338,19 @@ module wfe_tb;
 
     case (test_name)
       "frames": test_frames();
-      "commit": test_commit();
-      "slot_race": test_slot_race();
-      "busy_status": test_busy_status();
+      "commit": begin
+        test_commit();
+        test_busy_status();
+        test_slot_race();
+      end
+      "slot_race": begin
+        power_up(0);
+        test_slot_race();
+      end
+      "busy_status": begin
+        power_up(0);
+        test_busy_status();
+      end
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "wide": test_wide();
