@@ -877,8 +877,8 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the bench check of the sign-off command
-(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``857e982``,
-run rate-misses-1: run ``workload`` for the sustained workload, run ``rates``
+(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``c6bf9d1``,
+run bench-3: run ``workload`` for the sustained workload, run ``rates``
 for the frames that meet the requirement, and run ``rate_misses`` for the
 rest. Inputs are always valid and outputs always ready, keys are consecutive
 unless the table says otherwise, and a segment's rate is measured between
@@ -903,24 +903,24 @@ frames of 64 rows, even and odd                 1,200     3.559, 3.559  met     
 frames of 512 rows, even and odd start          2,000     3.862, 3.857  met           0.946, 0.944
 one-row partitions                              1         3.077         met           0.753
 two-row partitions                              2         4.000         met           0.980
-1 PRECEDING AND CURRENT ROW, keys in fours      1,200     4.000         met           0.980
-2 PRECEDING AND CURRENT ROW, keys in threes     1,200     4.000         met           0.980
-127 PRECEDING AND CURRENT ROW, keys in fours    2,000     2.753         met           0.674
-400 PRECEDING AND CURRENT ROW, key pairs        2,000     3.185         met           0.780
-3 PRECEDING AND 3 FOLLOWING, key pairs          1,200     2.902         met           0.710
-20 PRECEDING AND 20 FOLLOWING, keys in fours    1,200     2.756         met           0.675
-CURRENT ROW AND 112 FOLLOWING, keys in fours    1,600     2.936         met           0.719
-CURRENT ROW AND 8 FOLLOWING, pairs, odd start   1,200     3.077         met           0.753
-CURRENT ROW AND 506 FOLLOWING                   6,000     1.981         missed        none
-CURRENT ROW AND 507 FOLLOWING                   6,000     1.761         missed        none
+1 PRECEDING AND CURRENT ROW, keys in fours      6,000     4.000         met           0.980
+2 PRECEDING AND CURRENT ROW, keys in threes     6,000     4.000         met           0.980
+400 PRECEDING AND CURRENT ROW, key pairs        6,000     3.414         met           0.836
+3 PRECEDING AND 3 FOLLOWING, key pairs          6,000     2.902         met           0.711
+20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.834         met           0.695
+CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.944         met           0.721
+CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     3.077         met           0.754
+CURRENT ROW AND 506 FOLLOWING                   6,000     1.979         missed        none
+CURRENT ROW AND 507 FOLLOWING                   6,000     1.760         missed        none
 CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
 100 PRECEDING AND 411 FOLLOWING                 6,000     0.879         missed        none
-300 PRECEDING AND 211 FOLLOWING                 6,000     1.324         missed        none
-400 PRECEDING AND 299 FOLLOWING                 6,000     1.324         missed        none
+300 PRECEDING AND 211 FOLLOWING                 6,000     1.326         missed        none
+400 PRECEDING AND 299 FOLLOWING                 6,000     1.326         missed        none
 520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
-448 PRECEDING, keys 448/56, even and odd start  14,400    2.600, 2.566  outside the   0.652
+127 PRECEDING AND CURRENT ROW, keys in fours    6,000     2.594         missed        none
+448 PRECEDING, keys 448/56, even and odd start  14,400    2.607, 2.571  outside the   0.652
                                                                         requirement
-448 FOLLOWING, keys 448/56                      14,400    2.662         outside the   0.661
+448 FOLLOWING, keys 448/56                      14,400    2.623         outside the   0.661
                                                                         requirement
 =============================================== ========= ============= ============= ============
 
@@ -957,7 +957,7 @@ both frames lie outside it. Their figures swing with the place of the timed
 window in the 504-row pattern, so ``rate_misses`` times them over 14,400
 rows, where the timed 70% holds exactly 20 periods, and judges them against
 2.6 like its other segments. The rates run keeps both frames on 1,512-row
-partitions (2.662 and 2.700) to hold each lane to its floor. Those two figures
+partitions (2.666 and 2.700) to hold each lane to its floor. Those two figures
 are not sustained ones.
 
 These frames miss the requirement, and ``rate_misses`` stands as a listed
@@ -974,6 +974,13 @@ miss in ``tb/pending``:
   is full, so each row waits for the one before it to leave the frame stage,
   for the start to reach the new floor, and for the write and the read of the
   next pair.
+- ``127 PRECEDING AND CURRENT ROW`` on keys in groups of four peers. The
+  first row of each group has a frame of 512 rows, so its end settles at the
+  reach only once ``lo`` has followed the start, a cycle after the start has
+  moved, and the group takes 6 cycles for 4 rows. At each swap the refill also
+  waits for the macros, because the new middle segment's first entries are
+  not in the start window. The rate falls with the partition's length, from
+  2.753 on 2,000 rows (the rates run at ``302af55``) to 2.594 on 6,000.
 
 Their figures in the table are sustained ones. On shorter partitions these
 frames run faster, and their rates stop falling at about 4,000 rows (run
