@@ -427,10 +427,7 @@ rows behind the frame end and 8 look-ahead rows, refilled from the end copy
 two rows per read. Each cycle it compares ``KEYS_PER_CYCLE = 4`` look-ahead
 keys with ``Te`` and the partition's last row, steps over the rows of the
 frame and shifts the keys by the step count, so that every compare reads its
-key straight from a register. The row after the four is compared as well, so
-a step of four rows settles in its own cycle, as it must on keys in groups of
-four peers. That row takes no part in the reach test, which the next cycle's
-first compare makes as before. The values do not shift. Row ``r``'s value sits
+key straight from a register. The values do not shift. Row ``r``'s value sits
 in slot ``r mod 16`` from its load until row ``r + 16`` replaces it, and an
 even row's value always comes from the low half of the word read. Every row
 that the end pointer passes goes to the back aggregate as part of a step
@@ -466,15 +463,13 @@ fell from 3.635 to 3.419 rows per cycle. The next four rows fall into the four
 classes ``r mod 4``, so each class reads one of four slots and compares its
 key with ``Ts``, and the compares are then put back in row order. Each cycle
 the start pointer pops up to 4 entries whose keys lie below ``Ts`` or whose
-rows lie behind the floor, and the entry after them is compared too, so a pop
-of four entries also settles in its own cycle. The oldest row still needed,
-``lo``, is the start raised to the floor, or the current row if that is older
-(the current row for an UNBOUNDED start), as in the capacity rule. A rebuild
-reads the start copy down to the first row of its region (the guard), and the
-key of the row just below the covered start decides the wide flag, so ``lo``
-stays at or below that first row until the start has passed it. The floor
-counts from the cycle after the row enters, before the start has moved. A row
-whose floor lies above the start
+rows lie behind the floor. The oldest row still needed, ``lo``, is the start raised
+to the floor, or the current row if that is older (the current row for an
+UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
+to the first row of its region (the guard), and the key of the row just below
+the covered start decides the wide flag, so ``lo`` stays at or below that first
+row until the start has passed it. The floor counts from the cycle after the
+row enters, before the start has moved. A row whose floor lies above the start
 but not above the guard loads ``lo`` from that floor as it enters, so the reach
 of a long frame moves with the row. The end pointer counts a look-ahead row
 past the reach as absent, even when its window already holds the row.
@@ -486,11 +481,6 @@ a ``flags[0]`` row waiting in the skid buffer already ends the partition.
 For ``CURRENT ROW AND UNBOUNDED FOLLOWING`` on a partition of rows 0 to 511
 with no ``flags[1]``, row 0's result waits until the next row arrives, and is
 exact if that row carries ``flags[0]`` and wide otherwise.
-A peer of the previous row has the same ``Ts``, so its start stays where that
-row's settled while the floor does not pass it. Its ``lo`` is then final from
-its first cycle, and an end held at the reach settles without waiting for the
-start. With ``127 PRECEDING`` on keys in groups of four, the rows after a
-group's first row then no longer wait a cycle for the start.
 
 The end pointer also passes every row below the floor without comparing its
 key. Otherwise a frame that ends more than a ring behind the current row
@@ -576,16 +566,12 @@ out:
   pipeline. A back region of 9 rows, one more than the recent rows, is served
   the same way when its first row cannot hold the start (its key lies below
   ``Ts`` or the row lies below the floor), because the start then lies among
-  the recent rows. A start found among these rows before the end settles
-  moves there at once, and ``b`` with it, so that a row whose end steps four
-  rows in its first cycle still finds a back region of at most 9 rows in the
-  next. A start that moves onto a recent row keeps that row's value. When the
-  row has left the recent rows, a back region of 9 rows that starts on it is
-  still summed from the window, with the kept value in the step group's entry
-  of row ``e + 4``, which is free whenever the end settles with fewer than four
-  steps. Frames of up to 9 rows therefore never rebuild, on keys with peers as
-  well. A background rebuild does not start in the cycle of a fast move, which
-  changes ``b``.
+  the recent rows. Frames of up to 9 rows therefore never rebuild on distinct
+  keys. On keys with peers, an end that steps 4 rows at once leaves a back
+  region of up to 12 rows, because ``b`` does not follow the start's fast
+  moves, and the row waits for a foreground rebuild (a listed miss, see
+  Throughput). A background rebuild does not start in the cycle of such a
+  fast move, which changes ``b``.
 - Foreground rebuild. A start that must enter a back region of more than 8
   rows with no middle segment ready waits while the back region is rebuilt.
   The rebuild's entries go straight into the start window.
@@ -644,15 +630,6 @@ word read from the macros enters the window in that cycle. Each macro has its
 own write enable, because the word at a region's edge can hold one row of the
 working front stack. COUNT is a sum of ones here and in every other sum, so no
 unit counts rows by subtraction.
-
-An entry dropped for a word read from the macros is read again by the refill,
-which normally stops at the front stack's end ``b``. When a dropped entry lies
-among the first 8 rows of a middle segment, the refill reads on into that
-segment once its rebuild is done, so the start finds those rows in the window
-at the swap. With ``CURRENT ROW AND 8 FOLLOWING`` on key pairs from an odd
-row, the drops fall on the same rows of every middle segment, and without this
-the start waited for the macros after each swap.
-
 
 Back aggregate
 ~~~~~~~~~~~~~~
@@ -877,8 +854,8 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the bench check of the sign-off command
-(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``c6bf9d1``,
-run bench-3: run ``workload`` for the sustained workload, run ``rates``
+(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``c87c6ae``,
+run bench-4: run ``workload`` for the sustained workload, run ``rates``
 for the frames that meet the requirement, and run ``rate_misses`` for the
 rest. Inputs are always valid and outputs always ready, keys are consecutive
 unless the table says otherwise, and a segment's rate is measured between
@@ -903,24 +880,24 @@ frames of 64 rows, even and odd                 1,200     3.559, 3.559  met     
 frames of 512 rows, even and odd start          2,000     3.862, 3.857  met           0.946, 0.944
 one-row partitions                              1         3.077         met           0.753
 two-row partitions                              2         4.000         met           0.980
-1 PRECEDING AND CURRENT ROW, keys in fours      6,000     4.000         met           0.980
-2 PRECEDING AND CURRENT ROW, keys in threes     6,000     4.000         met           0.980
 400 PRECEDING AND CURRENT ROW, key pairs        6,000     3.414         met           0.836
-3 PRECEDING AND 3 FOLLOWING, key pairs          6,000     2.902         met           0.711
-20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.834         met           0.695
-CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.944         met           0.721
-CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     3.077         met           0.754
-CURRENT ROW AND 506 FOLLOWING                   6,000     1.979         missed        none
-CURRENT ROW AND 507 FOLLOWING                   6,000     1.760         missed        none
+3 PRECEDING AND 3 FOLLOWING, key pairs          6,000     2.909         met           0.711
+CURRENT ROW AND 506 FOLLOWING                   6,000     1.981         missed        none
+CURRENT ROW AND 507 FOLLOWING                   6,000     1.761         missed        none
 CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
 100 PRECEDING AND 411 FOLLOWING                 6,000     0.879         missed        none
-300 PRECEDING AND 211 FOLLOWING                 6,000     1.326         missed        none
-400 PRECEDING AND 299 FOLLOWING                 6,000     1.326         missed        none
+300 PRECEDING AND 211 FOLLOWING                 6,000     1.324         missed        none
+400 PRECEDING AND 299 FOLLOWING                 6,000     1.324         missed        none
 520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
-127 PRECEDING AND CURRENT ROW, keys in fours    6,000     2.594         missed        none
-448 PRECEDING, keys 448/56, even and odd start  14,400    2.607, 2.571  outside the   0.652
+1 PRECEDING AND CURRENT ROW, keys in fours      6,000     1.778           missed        none
+2 PRECEDING AND CURRENT ROW, keys in threes     6,000     2.087           missed        none
+127 PRECEDING AND CURRENT ROW, keys in fours    6,000     1.959           missed        none
+20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.573           missed        none
+CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.592           missed        none
+CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     2.500           missed        none
+448 PRECEDING, keys 448/56, even and odd start  14,400    2.612, 2.566  outside the   0.652
                                                                         requirement
-448 FOLLOWING, keys 448/56                      14,400    2.623         outside the   0.661
+448 FOLLOWING, keys 448/56                      14,400    2.662         outside the   0.661
                                                                         requirement
 =============================================== ========= ============= ============= ============
 
@@ -933,8 +910,8 @@ the requirement. A lane that falls below its floor fails the run even while
 the block meets 2.6, and a new floor needs a run record that gives the cause.
 For example, a background rebuild that starts too early on an odd start row
 keeps every result right but takes the lanes of the 512-row frames from
-0.964 to 0.753 rows per cycle (run mutants-3). The segments on keys in peer
-groups of 2 to 4 take their floors from the rates run with seed 1, less 2%.
+0.964 to 0.753 rows per cycle (run mutants-3). The two segments on key pairs
+take their floors from the rates run with seed 1, less 2%.
 
 The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
 keys. A copy of the testbench outside the bench ran every length from 9 to 64
@@ -957,7 +934,7 @@ both frames lie outside it. Their figures swing with the place of the timed
 window in the 504-row pattern, so ``rate_misses`` times them over 14,400
 rows, where the timed 70% holds exactly 20 periods, and judges them against
 2.6 like its other segments. The rates run keeps both frames on 1,512-row
-partitions (2.666 and 2.700) to hold each lane to its floor. Those two figures
+partitions (2.662 and 2.700) to hold each lane to its floor. Those two figures
 are not sustained ones.
 
 These frames miss the requirement, and ``rate_misses`` stands as a listed
@@ -974,13 +951,15 @@ miss in ``tb/pending``:
   is full, so each row waits for the one before it to leave the frame stage,
   for the start to reach the new floor, and for the write and the read of the
   next pair.
-- ``127 PRECEDING AND CURRENT ROW`` on keys in groups of four peers. The
-  first row of each group has a frame of 512 rows, so its end settles at the
-  reach only once ``lo`` has followed the start, a cycle after the start has
-  moved, and the group takes 6 cycles for 4 rows. At each swap the refill also
-  waits for the macros, because the new middle segment's first entries are
-  not in the start window. The rate falls with the partition's length, from
-  2.753 on 2,000 rows (the rates run at ``302af55``) to 2.594 on 6,000.
+- Frames on keys in peer groups of 2 to ``KEYS_PER_CYCLE`` equal keys,
+  which move no pointer more than 4 rows for one row. The fast path takes a
+  row only while the back region from ``b`` holds at most 8 rows, or 9 with
+  its first row out, and ``b`` does not follow the start's fast moves. When
+  the end steps 4 rows at once the back region holds 12 rows, so a short
+  frame rebuilds in the foreground about once every three key groups. An end
+  that reaches 512 rows behind stops at the reach every other cycle until the
+  start's pop moves ``lo``, and a frame ahead of the current row takes two
+  cycles for each 4-row end step, the second to find the stop.
 
 Their figures in the table are sustained ones. On shorter partitions these
 frames run faster, and their rates stop falling at about 4,000 rows (run
