@@ -188,10 +188,12 @@ fixed.
        closed hold. The lanes' clock pins, 71 ps apart at SS in
        ``top-5-eco2`` through coupling on the west half of the H, come
        within 14 ps with four times the spacing on the trunk and the H
-       (``runs/top_6.rst``). ``make flat-timing`` on ``top-7`` and ``cut-3``
-       over the lane of ``release-2`` reads every path between top registers
+       (``runs/top_6.rst``). ``make flat-timing`` on ``top-8`` and ``cut-4``
+       over the lane of ``release-3`` reads every path between top registers
        and lane pins at SS and FF in both modes, and ``make clock-offset``
-       gives the offset per corner and outline (``runs/release_2.rst``).
+       gives the offset per corner and outline (``runs/release_3.rst``).
+       Open: hold at the lane inputs in the flat run, and the base's offset
+       of 56.1 ps at SS from one delay buffer of the tail.
    * - T2
      - A lane input budget of 400 ps plus the channel wire counts from the
        lane's own registers, while the block's counts from the top registers'
@@ -208,8 +210,8 @@ fixed.
        the top's ECO (``top-3``). The top's ECO repairs hold to 25 ps, and
        puts delay buffers in the nearest rows on the south inputs that feed
        lane pins with no row beside them (``runs/top_6.rst``). The flat
-       timing run of ``release-2`` reads the port paths of both outlines
-       (``runs/release_2.rst``).
+       timing run of ``release-3`` reads the port paths of both outlines
+       (``runs/release_3.rst``).
    * - T3
      - The lane's drop run fed at its whole supply pins counts the strap
        metal between the top's vias at neither level.
@@ -250,8 +252,8 @@ fixed.
      - The lane's floorplan came to 54.5% (run lane-1). ``make
        check-utilization`` on the routed lane and top reads 54.1% for the
        block (``top-2``), under 56%; CI's fast placement reads 50.2%. The
-       cut outline reads 55.8% and the base 54.1% in
-       ``release-2`` (``runs/release_2.rst``).
+       cut outline reads 56.1%, over 56%, and the base 54.4% in
+       ``release-3`` (``runs/release_3.rst``). Open for the cut.
    * - P1
      - 510 PRECEDING AND CURRENT ROW on consecutive keys, a 511-row frame:
        at row 601 the floor, (602 | 1) - 511 = 92, cuts the true start 91,

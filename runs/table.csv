@@ -84,3 +84,9 @@ lane-5,wfe_lane,cdaf49b,580ecf3 (14 threads; byte for byte lane-4),GDS and views
 lane-signoff-3,wfe_lane,cdaf49b,26fa74e,whole sign-off: SIGNOFF OPEN (23 passed; open: bench coverage mutants gatesim slack),-13.5,-0.127,+3.8,,pass,41874,7706,,release_2.rst
 top-7,wfe,cdaf49b,26fa74e (views of lane-5),GDS; ECO; whole sign-off: SIGNOFF OPEN (19 passed; all open items listed),+28.4,,+21.5,0,0 (router); deck pass,1533 logic cells,429.1,54.1 (both levels),release_2.rst
 cut-3,wfe (cut outline),cdaf49b,26fa74e (views of lane-5; base netlist and chain order),GDS; ECO; whole sign-off: SIGNOFF OPEN (20 passed; all open items listed),+160.8,,+23.2,0,0 (router); deck pass,1533 logic cells,410.6,55.8 (both levels),release_2.rst
+bench-3,wfe (RTL),c6bf9d1,c6bf9d1 (bench check of the sign-off command),"bench: peer-group segments on 6,000 rows with the frame unit of 302af55; 127 PRECEDING in fours 2.594, listed",,,,,,,,,release_3.rst
+bench-4,wfe (RTL),c87c6ae,c87c6ae (bench check of the sign-off command),"bench: rate_misses OPEN (frames of 507 rows or more, below the floor, peer groups; 0.723 to 2.592 on 6,000 rows), all other runs pass",,,,,,,,,release_3.rst
+lane-6,wfe_lane,c87c6ae,c87c6ae (14 threads; cfg budget 581 ps),GDS and views,-1.9 (sign-off),-0.003,+0.7 (sign-off),0,0 (router); deck pass,42639 synthesised; 38793 logic,7783,57.2 (placed lane),release_3.rst
+lane-signoff-4,wfe_lane,c87c6ae,c87c6ae,whole sign-off: SIGNOFF OPEN (22 passed; open: bench coverage mutants gatesim slack),-1.9,-0.003,+0.7,,pass,42639,7783,,release_3.rst
+top-8,wfe,c87c6ae,c87c6ae (views of lane-6),GDS; ECO; whole sign-off: SIGNOFF FAIL (19 passed; failed: ir electrical; open items listed),+129.2,,+23.4,0,0 (router); deck pass,1533 logic cells,423.9,54.4 (both levels),release_3.rst
+cut-4,wfe (cut outline),c87c6ae,c87c6ae (views of lane-6; base netlist and chain order; cut 4.59 um),GDS; ECO; whole sign-off: SIGNOFF FAIL (20 passed; failed: ir; open items listed),+63.6,,+12.6,0,0 (router); deck pass,1533 logic cells,393.3,56.1 (both levels),release_3.rst
