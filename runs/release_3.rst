@@ -222,5 +222,8 @@ Sign-off over the lane's timing model passes hold at both tops (+23.4 and
 +12.6 ps), so the model and the flat run still differ at the lane inputs,
 as in release-2. The cause is not traced.
 
-When this record was written, ``make signoff`` itself was still running its
-own checks, so its final line is not given here.
+``make signoff`` itself ran its own steps from 198 minutes: the pins of the
+two outlines, the four-state reset and its planted fault, and the lane clock
+gate with its planted faults all passed by 199 minutes. It was stopped in
+the scan shift step, so that CI could have the machine, and it has no final
+line. The steps after it are the ones of ``own-checks-3`` above.

@@ -21,9 +21,9 @@ drawn by `make picture`.
 
 The block is **not signed off**. Unless a row names another run, every
 figure below comes from `release-3` (`runs/release_3.rst`), a `make signoff
-RECORD=1` from a clean checkout of `c87c6ae`. Where that run had not reached
-our own checks, they ran on its databases from a second checkout of the
-same commit (run `own-checks-3`). The later commits change the records,
+RECORD=1` from a clean checkout of `c87c6ae`, stopped during our own
+checks after its sign-off of all three levels. Our own checks ran on its
+databases from a second checkout of the same commit (run `own-checks-3`). The later commits change the records,
 documents and pending rows only. The verdicts:
 
 | level | verdict | what is open |
