@@ -143,7 +143,7 @@ Supply
 
 The block has one supply, VDD at 0.7 V nominal (0.63 V at SS, 0.77 V at FF)
 and VSS, brought in on M9. The M9
-straps run north to south, 1.6 um wide at a 21.6 um pitch. Below them the
+straps run north to south, 1.6 um wide at a 10.8 um pitch. Below them the
 top's M8 straps run east to west, 1.6 um wide at a 10.8 um pitch from the
 south core edge, and feed each lane's M7 supply pins through their vias. The
 block's 3% of static drop is shared as 1% in the top's grid and 2% inside each

@@ -1267,7 +1267,8 @@ coordinates VDD lies at 1.2 to 2.8 um and VSS at 4.4 to 6.0 um, plus
 10.8 um steps, in both outlines. They cross the lane's 17 M7 straps of each
 net in 13 rows, 221 vias of each net over each lane (``flow/supply_sites.tcl``
 writes their places), and the lane's drop run is fed at exactly those
-vias. M9 straps are 1.6 um wide at a 21.6 um pitch.
+vias. M9 straps are 1.6 um wide at a 10.8 um pitch, so that no point of an
+M8 strap lies more than 5.4 um from an M9 strap.
 
 The top's clock tree runs an unloaded trunk of ``BUFx12f`` from the west pin
 to the middle of the lanes along the channel (at 144.32 um, inside what is

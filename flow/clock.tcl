@@ -285,16 +285,51 @@ proc wfe_branch { head target } {
     arrival $before added 0]
 }
 
+# Takes the delay buffers of a branch out again, their loads back onto the
+# head's net.
+proc wfe_undelay { name branch } {
+  set block [ord::get_db_block]
+  for { set i 0 } { $i < [dict get $branch added] } { incr i } {
+    set inst [$block findInst ${name}_delay_$i]
+    if { $inst == "NULL" } {
+      utl::error FLW 214 "delay buffer ${name}_delay_$i not found"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] == $inst } continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    if { [llength [$output getBTerms]] } {
+      utl::error FLW 215 "delay buffer ${name}_delay_$i drives a port"
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  dict set branch added 0
+  return $branch
+}
+
 # One trial buffer on every branch more than 15 ps short gives the step, then
 # each round adds part of what is still short, never past the target. The
 # first buffer adds less than the later ones, so a step taken from it alone
-# overshot the target by up to 91 ps in place-9.
+# overshot the target by up to 91 ps in place-9. A trial buffer that lands
+# further past the target than the branch was short of it is taken out again
+# (one BUFx4 added 73 ps to a tail 20 ps short in release-3).
 proc wfe_balance { branches } {
   for { set round 0 } { $round < 5 } { incr round } {
     set changed 0
     dict for {name branch} $branches {
       set short [expr {[dict get $branch target] - [dict get $branch arrival]}]
       set added [dict get $branch added]
+      if { $round == 1 && $added == 1
+           && -$short > [dict get $branch target] - [dict get $branch before] } {
+        utl::info FLW 216 [format "%s: trial buffer removed, %.1f ps past the target" $name [expr {-$short}]]
+        dict set branches $name [wfe_undelay $name $branch]
+        set changed 1
+        continue
+      }
       if { $round == 0 } {
         set count [expr {$short > 15.0 ? 1 : 0}]
       } elseif { $added > 0 } {

@@ -77,8 +77,10 @@ foreach corner {slow fast} {
 
 # A status wire that the global routes priced under the margin read 451 ps
 # from the extraction (top-5), so the misses that the extraction still shows
-# are repaired once more.
-repair_design -slew_margin 10 -cap_margin 10
+# are repaired once more. This pass aims 20% under the limit, because every
+# signal net is routed again afterwards: lane_loaded[2] passed both passes
+# at 10% and read 333.8 ps at SS in the routed top-8.
+repair_design -slew_margin 20 -cap_margin 10
 if { $::env(WFE_ECO_SETUP) } {
   repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN)
 }
