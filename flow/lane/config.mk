@@ -81,6 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export WFE_CTS_SDC = $(WFE_ROOT)/flow/constraints/lane_func.sdc
 export WFE_CTS_SETUP_REPAIR ?= 1
 export WFE_CTS_HOLD_REPAIR ?= 1
+# Setup repair after the tree and at global routing aims 5 ps over the
+# limit, since lane-signoff-4 missed setup by 1.9 ps at SS after repair to 0.
+export SETUP_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
