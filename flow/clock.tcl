@@ -269,10 +269,11 @@ proc wfe_delay { name branch count } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   for { set i 0 } { $i < $count } { incr i } {
     set buffer ${name}_delay_[expr {[dict get $branch added] + $i}]
-    insert_buffer -buffer_cell $::wfe_delay_buffer \
+    set inst [insert_buffer -buffer_cell $::wfe_delay_buffer \
       -net [wfe_net [wfe_head_net $head]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $buffer -net_name $buffer
+      -buffer_name $buffer -net_name $buffer]
+    dict lappend branch buffers [get_full_name $inst]
   }
   dict incr branch added $count
   return $branch
@@ -282,17 +283,17 @@ proc wfe_branch { head target } {
   set pins [concat {*}[dict values [wfe_leaves [wfe_head_net $head] 1]]]
   set before [wfe_mean_arrival $pins]
   return [dict create head $head target $target pins $pins before $before \
-    arrival $before added 0]
+    arrival $before added 0 buffers {}]
 }
 
 # Takes the delay buffers of a branch out again, their loads back onto the
 # head's net.
 proc wfe_undelay { name branch } {
   set block [ord::get_db_block]
-  for { set i 0 } { $i < [dict get $branch added] } { incr i } {
-    set inst [$block findInst ${name}_delay_$i]
+  foreach buffer [dict get $branch buffers] {
+    set inst [$block findInst $buffer]
     if { $inst == "NULL" } {
-      utl::error FLW 214 "delay buffer ${name}_delay_$i not found"
+      utl::error FLW 214 "delay buffer $buffer not found"
     }
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -302,12 +303,13 @@ proc wfe_undelay { name branch } {
       $iterm connect $input
     }
     if { [llength [$output getBTerms]] } {
-      utl::error FLW 215 "delay buffer ${name}_delay_$i drives a port"
+      utl::error FLW 215 "delay buffer $buffer drives a port"
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
   dict set branch added 0
+  dict set branch buffers {}
   return $branch
 }
 
