@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_feed.tcl]
 load_design 6_final.odb 6_final.sdc
 
+# The database does not keep the flow's cell list, and without it the
+# repairs below took HB4xp67 delay cells (top-8).
+if { ![env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  error "DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 set eco_dir $::env(WFE_ECO_RESULTS)
 file mkdir $eco_dir
 
