@@ -4,12 +4,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_feed.tcl]
 load_design 6_final.odb 6_final.sdc
 
-# The database does not keep the flow's cell list, and without it the
-# repairs below took HB4xp67 delay cells (top-8).
+# The database does not keep the flow's cell list, so it is set again. The
+# kit's hold buffers stay free: hold at the lane inputs needs tens of ps, and
+# HB4xp67 gives 35 ps at FF for 0.10 um2 where BUFx2 gives 14 ps for 0.07.
 if { ![env_var_exists_and_non_empty DONT_USE_CELLS] } {
   error "DONT_USE_CELLS is not set"
 }
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set eco_dir $::env(WFE_ECO_RESULTS)
 file mkdir $eco_dir
