@@ -875,29 +875,29 @@ frames of 10 rows, even and odd                 1,200     2.671, 2.671  met     
 frames of 12 rows, even and odd                 1,200     2.736, 2.743  met           0.670, 0.672
 frames of 14 rows, even and odd                 1,200     2.791, 2.791  met           0.684, 0.684
 frames of 16 rows, even and odd                 1,200     2.884, 2.884  met           0.706, 0.706
-frames of 24 rows, even and odd                 1,200     3.197, 3.206  met           0.783, 0.785
+frames of 24 rows, even and odd                 1,200     3.197, 3.212  met           0.783, 0.785
 frames of 64 rows, even and odd                 1,200     3.559, 3.559  met           0.872, 0.872
 frames of 512 rows, even and odd start          2,000     3.862, 3.857  met           0.946, 0.944
 one-row partitions                              1         3.077         met           0.753
 two-row partitions                              2         4.000         met           0.980
 400 PRECEDING AND CURRENT ROW, key pairs        6,000     3.414         met           0.836
 3 PRECEDING AND 3 FOLLOWING, key pairs          6,000     2.909         met           0.711
-CURRENT ROW AND 506 FOLLOWING                   6,000     1.981         missed        none
-CURRENT ROW AND 507 FOLLOWING                   6,000     1.761         missed        none
+1 PRECEDING AND CURRENT ROW, keys in fours      6,000     4.000         met           0.980
+2 PRECEDING AND CURRENT ROW, keys in threes     6,000     4.000         met           0.980
+20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.834         met           0.695
+CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.944         met           0.721
+CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     3.077         met           0.754
+CURRENT ROW AND 506 FOLLOWING                   6,000     1.979         missed        none
+CURRENT ROW AND 507 FOLLOWING                   6,000     1.760         missed        none
 CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
 100 PRECEDING AND 411 FOLLOWING                 6,000     0.879         missed        none
-300 PRECEDING AND 211 FOLLOWING                 6,000     1.324         missed        none
-400 PRECEDING AND 299 FOLLOWING                 6,000     1.324         missed        none
+300 PRECEDING AND 211 FOLLOWING                 6,000     1.326         missed        none
+400 PRECEDING AND 299 FOLLOWING                 6,000     1.326         missed        none
 520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
-1 PRECEDING AND CURRENT ROW, keys in fours      6,000     1.778           missed        none
-2 PRECEDING AND CURRENT ROW, keys in threes     6,000     2.087           missed        none
-127 PRECEDING AND CURRENT ROW, keys in fours    6,000     1.959           missed        none
-20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.573           missed        none
-CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.592           missed        none
-CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     2.500           missed        none
-448 PRECEDING, keys 448/56, even and odd start  14,400    2.612, 2.566  outside the   0.652
+127 PRECEDING AND CURRENT ROW, keys in fours    6,000     2.594         missed        none
+448 PRECEDING, keys 448/56, even and odd start  14,400    2.607, 2.571  outside the   0.652
                                                                         requirement
-448 FOLLOWING, keys 448/56                      14,400    2.662         outside the   0.661
+448 FOLLOWING, keys 448/56                      14,400    2.623         outside the   0.661
                                                                         requirement
 =============================================== ========= ============= ============= ============
 

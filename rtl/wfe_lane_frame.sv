@@ -135,6 +135,8 @@ module wfe_lane_frame
   logic                swap;
   logic [4:0]          front_take;
   logic                fast;
+  logic                follow;
+  logic                jump;
   logic [FAST_ROWS:0]  hit_below;
 
   // row in the stage
@@ -284,7 +286,11 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] reach_gap;
   logic [ROW_BITS-1:0] floor_ahead;
   logic [K-1:0]        below;
-  logic [K:0]          end_above;
+  logic [K+1:0]        end_above;
+  logic                close_stop;
+  logic                back_kept;
+  logic                first_kept;
+  logic                first_reloaded;
 
   // Probe row i lies past the reach, the last row r with (r | 1) <= lo + 511,
   // when e - (lo & ~1) > 510 - i. The input may have written such a row
@@ -304,7 +310,7 @@ module wfe_lane_frame
 
   // keys above Te, row e first, then the probe rows
   always_comb begin
-    for (int i = 0; i <= K; i++) begin
+    for (int i = 0; i <= K + 1; i++) begin
       end_above[i] = $signed(entry_key[RECENT-1+i]) > $signed(end_threshold);
     end
   end
@@ -325,6 +331,15 @@ module wfe_lane_frame
       step[i] = present[i] && !stop[i];
     end
   end
+
+  // The row after a full step is compared as well, so that a step of K rows
+  // settles in its own cycle. It takes no part in the reach, which the next
+  // cycle's first probe tests as before. A back region kept by its first row
+  // takes no such settle, because its fast sum has no group entry to spare.
+  assign close_stop = !back_kept && !(ROW_BITS'(K) < skip_left) && !($signed(floor_ahead) > $signed(ROW_BITS'(K)))
+                   && ((last_known && $signed(end_past_last + ROW_BITS'(K + 1)) > 0)
+                    || (5'(K) < ahead && !($signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - K)))
+                        && !end_unbounded && end_above[K+1]));
 
   // leading steps this cycle
   // The ring test is taken from the first entry that does not step, like the
@@ -351,7 +366,7 @@ module wfe_lane_frame
     end
     if (&step) begin
       step_count = 5'(K);
-      stop_found = 1'b0;
+      stop_found = close_stop;
       blocked = 1'b0;
       last_above = end_above[K];
     end
@@ -632,7 +647,8 @@ module wfe_lane_frame
   // The back aggregate does not depend on the order of a group's rows, so
   // group entry g takes the row among e + 1 to e + K whose number is g mod
   // K. That row is step_place[g] steps past e, and its value can only lie in
-  // one of WINDOW / K slots.
+  // one of WINDOW / K slots. A kept first row is b = e - RECENT, whose slot
+  // is one of the same group's.
   logic [K-1:0]           group_stepped;
   logic [$clog2(K)-1:0]   step_place [K];
   logic [SLOT_BITS-1:0]   step_slot [K];
@@ -646,6 +662,9 @@ module wfe_lane_frame
     for (int g = 0; g < K; g++) begin
       step_place[g] = $clog2(K)'(g) - $clog2(K)'(e + 1'b1);
       step_slot[g] = SLOT_BITS'(e + 1'b1) + SLOT_BITS'(step_place[g]);
+      if (back_kept && $clog2(K)'(e) == $clog2(K)'(g)) begin
+        step_slot[g] = SLOT_BITS'(e - ROW_BITS'(RECENT));
+      end
       step_value[g] = '0;
       for (int q = g; q < WINDOW; q += K) begin
         step_value[g] = step_value[g] | ({32{step_slot[g] == SLOT_BITS'(q)}} & window_value[q]);
@@ -665,7 +684,7 @@ module wfe_lane_frame
     group_shift_n <= !(swap && second_valid);
     group_aggregate_n <= ~cfg.aggregate;
     for (int g = 0; g < K; g++) begin
-      group_mask_n[g] <= !step_in[g];
+      group_mask_n[g] <= !(step_in[g] || (back_kept && $clog2(K)'(e) == $clog2(K)'(g)));
       group_value_n[g] <= ~(cfg.aggregate == AGG_COUNT ? 32'd1 : step_value[g]);
     end
   end
@@ -868,6 +887,29 @@ module wfe_lane_frame
     end
   end
 
+  // The entry after a full pop is compared as well, so that a pop of K
+  // entries settles in its own cycle. Its slot comes from s alone.
+  logic [FRONT_BITS-1:0] close_slot;
+  logic [31:0]           close_key;
+  logic                  close_have;
+  logic                  close_in_front;
+  logic                  close_found;
+
+  assign close_slot = FRONT_BITS'(s) + FRONT_BITS'(K);
+
+  always_comb begin
+    close_key = '0;
+    close_have = 1'b0;
+    for (int q = 0; q < FRONT; q++) begin
+      close_key = close_key | ({32{close_slot == FRONT_BITS'(q)}} & front_key[q]);
+      close_have = close_have || (close_slot == FRONT_BITS'(q) && front_valid[q]);
+    end
+  end
+
+  assign close_in_front = $signed(front_left) > $signed(ROW_BITS'(K));
+  assign close_found = close_have && close_in_front && !($signed(floor_gap) > $signed(ROW_BITS'(K)))
+                    && $signed({{2{close_key[31]}}, close_key}) >= $signed(start_threshold);
+
   // outcome of the front search this cycle
   logic       front_active;
   logic       front_found;
@@ -875,8 +917,8 @@ module wfe_lane_frame
 
   assign front_active = busy && !start_done && !waiting_rebuild && !start_unbounded
                      && front_left != '0;
-  assign front_found = front_active && |(pop_stop[K-1:0] & have & in_front);
-  assign front_exhausted = front_active && |(pop_stop[K-1:0] & ~in_front);
+  assign front_found = front_active && (|(pop_stop[K-1:0] & have & in_front) || (pop_stop[K] && close_found));
+  assign front_exhausted = front_active && (|(pop_stop[K-1:0] & ~in_front) || (pop_stop[K] && !close_in_front));
   assign front_take = front_active ? pop_count : 5'd0;
 
   // back region and the fast path
@@ -905,8 +947,16 @@ module wfe_lane_frame
   // rows meet on every row.
   assign back_at_least = $signed({{2{back_key[31]}}, back_key}) >= $signed(start_threshold);
   assign back_first_out = !back_at_least || $signed(b - floor_row) < 0;
-  assign fast_ok = back_short || (back_span == ROW_BITS'(RECENT + 1) && back_first_out);
+  assign fast_ok = back_short || (back_span == ROW_BITS'(RECENT + 1) && (back_first_out || back_kept));
   assign back_holds_start = back_ok && !back_first_out;
+
+  // A start that moved onto a recent row by the fast search is marked
+  // (first_kept). Once the row has left the recent rows, a back region of
+  // RECENT + 1 rows that starts there is still summed by the fast path. Its
+  // first row's value is read from its own value slot into the step group's
+  // entry of row e + K, which no row takes while the end settles with fewer
+  // than K steps.
+  assign back_kept = first_kept && !back_ok && back_span == ROW_BITS'(RECENT + 1) && !back_first_out;
   assign empty_back = $signed(e_final - b) < 0;
 
   // fast path over the recent rows and the rows stepped this cycle
@@ -1005,7 +1055,8 @@ module wfe_lane_frame
 
   assign fast_hit = |at_least;
   assign start_offset = s - e + ROW_BITS'(RECENT - 1);
-  assign fast_moves = fast && start_offset != ROW_BITS'(fast_start);
+  assign jump = (fast && !back_kept) || follow;
+  assign fast_moves = jump && start_offset != ROW_BITS'(fast_start);
 
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
@@ -1019,8 +1070,13 @@ module wfe_lane_frame
   // because that word goes into the start window in the same cycle.
   assign middle_done = mid_ready || (rebuild_done && !second_valid && !waiting_rebuild);
 
+  // A start found among the recent rows before the end settles moves there at
+  // once (follow), and b with it. Otherwise a row whose end steps K rows in
+  // its first cycle would find a back region of RECENT + K rows in the next
+  // and rebuild, although the whole frame lies among the recent rows.
   always_comb begin
     fast = 1'b0;
+    follow = 1'b0;
     need_rebuild = 1'b0;
     start_settle = 1'b0;
     swap = 1'b0;
@@ -1046,6 +1102,8 @@ module wfe_lane_frame
         end
       end else if (!fast_ok) begin
         need_rebuild = 1'b1;
+      end else begin
+        follow = fast_hit && !back_kept;
       end
     end
     if (front_found) begin
@@ -1075,7 +1133,7 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] back_rows;
 
   always_ff @(posedge clk) begin
-    if (rst || partition_reset || need_rebuild || fast || swap) begin
+    if (rst || partition_reset || need_rebuild || fast || follow || swap) begin
       pop_gap <= '0;
       slow <= 1'b0;
       wide_pops <= 1'b0;
@@ -1129,7 +1187,7 @@ module wfe_lane_frame
   // the same cycle, so the rebuild then waits a cycle for the new b. In a
   // frame of 10 to 14 rows the back holds 9 rows only once the front has run
   // out, so there the middle segment starts from 5 back rows instead.
-  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !need_rebuild && !fast
+  assign background_start = busy && !mid_valid && !rebuild_busy && !waiting_rebuild && !need_rebuild && !fast && !follow
                          && !start_unbounded && !partition_reset
                          && ($signed(back_rows - ROW_BITS'(RECENT)) > 0
                           || ($signed(back_rows - ROW_BITS'(4)) > 0 && $signed(e - s - ROW_BITS'(RECENT)) > 0
@@ -1228,6 +1286,19 @@ module wfe_lane_frame
   // frame end, so a blocked end pointer is held by the current row alone.
   assign waiting_end_only = back_phase && back_short && !back_holds_start;
 
+  // A peer of the row before has the same start threshold, so its start stays
+  // where that row's settled unless the floor has passed it. lo is then final
+  // from the row's first cycle, and the end need not wait for start_done.
+  logic start_repeats;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_repeats <= 1'b0;
+    end else if (entering) begin
+      start_repeats <= !row_new_partition && row_start_threshold == start_threshold;
+    end
+  end
+
   // lo has reached the rule's value, tested with parallel compares so that the
   // end decision gains no logic level; a guard that held lo back fails it
   logic lo_reached;
@@ -1237,7 +1308,8 @@ module wfe_lane_frame
                    || (lo == s && !s_below_floor && s_below_c)
                    || (lo == floor_row && s_below_floor);
   assign lo_final = lo_reached
-                 && (start_unbounded || start_done || waiting_end_only || $signed(c - s) <= 0);
+                 && (start_unbounded || start_done || waiting_end_only || $signed(c - s) <= 0
+                  || (start_repeats && !s_below_floor));
 
   // finishing the row
   logic end_ready;
@@ -1295,7 +1367,7 @@ module wfe_lane_frame
 
   always_comb begin
     s_next = s + ROW_BITS'(front_take);
-    if (fast) begin
+    if (jump) begin
       s_next = fast_s;
     end
   end
@@ -1348,7 +1420,7 @@ module wfe_lane_frame
       back_ok_update = 1'b1;
     end else if (swap) begin
       b_update = mid_end + 1'b1;
-    end else if (fast) begin
+    end else if (jump) begin
       if (!fast_hit) begin
         b_update = e_final + 1'b1;
         back_ok_update = 1'b1;
@@ -1395,7 +1467,7 @@ module wfe_lane_frame
   always_comb begin
     gap_kept = floor_gap - ROW_BITS'(front_take);
     gap_entered = row_floor - s - ROW_BITS'(front_take);
-    if (fast) begin
+    if (jump) begin
       gap_kept = -(window_past_floor + ROW_BITS'(fast_start));
       gap_entered = row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
     end
@@ -1435,6 +1507,27 @@ module wfe_lane_frame
     end
   end
 
+  // Row b keeps its value slot until row b + WINDOW is loaded there, which
+  // can happen while b is still RECENT rows behind e, for example while the
+  // output holds back its peers. The mark is dropped then, so that such a
+  // frame is rebuilt rather than summed from a reloaded slot. The other moves
+  // of b set back_ok, which is cleared again only by a fast move that renews
+  // the mark, or are swaps, which need mid_valid, so the mark is gone by the
+  // edge that moves b. The registered mid_valid is used rather than the
+  // start's late outcomes.
+  assign first_reloaded = load_valid && (b[0] ? (load_slot | SLOT_BITS'(1)) == SLOT_BITS'(b) && (load_odd || load_rows == 2'd2)
+                                                : load_slot == SLOT_BITS'(b));
+
+  always_ff @(posedge clk) begin
+    if (rst || partition_reset) begin
+      first_kept <= 1'b0;
+    end else if (start_moves) begin
+      first_kept <= fast_moves && |fast_first[RECENT-1:0];
+    end else if (first_reloaded || mid_valid) begin
+      first_kept <= 1'b0;
+    end
+  end
+
   // the key of the back region's first row
   logic back_empty_now;
   assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
@@ -1446,7 +1539,7 @@ module wfe_lane_frame
   logic        back_from_fast;
   logic [31:0] kept_key;
 
-  assign back_from_fast = fast && fast_hit;
+  assign back_from_fast = jump && fast_hit;
 
   always_comb begin
     kept_key = '0;
@@ -1482,7 +1575,7 @@ module wfe_lane_frame
 
   // the window restarts whenever the start leaves the front stack other than
   // by popping or by a swap
-  assign front_flush = partition_reset || need_rebuild || fast;
+  assign front_flush = partition_reset || need_rebuild || fast || follow;
 
   // the fetch address restarts from the registered start a cycle later
   logic front_restart;
@@ -1491,10 +1584,26 @@ module wfe_lane_frame
     if (rst) begin
       front_restart <= 1'b0;
     end else begin
-      front_restart <= need_rebuild || fast;
+      front_restart <= need_rebuild || fast || follow;
     end
   end
-  assign front_end = b;
+
+  // A rebuild entry that meets a word read from the macros is dropped. When
+  // that happens to the first rows of the middle segment, the refill reads on
+  // into it once its rebuild is done, so the swap finds those entries back in
+  // the window instead of waiting for the macros.
+  logic mid_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst || partition_reset || need_rebuild || fast || follow || background_start || swap) begin
+      mid_dropped <= 1'b0;
+    end else if (entry_valid && front_load_valid && mid_valid && !second_valid
+                 && entry_row - b < ROW_BITS'(RECENT)) begin
+      mid_dropped <= 1'b1;
+    end
+  end
+
+  assign front_end = mid_ready && mid_dropped ? mid_end + 1'b1 : b;
 
   // A word whose rows the window already holds, or which the start has
   // passed, is skipped without a read.

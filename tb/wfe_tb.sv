@@ -1340,8 +1340,13 @@ module wfe_tb;
     lane_floor["one-row partitions, 3 PRECEDING"] = 0.753;
     lane_floor["448 PRECEDING, keys 448 by 1 then 56 by 8"] = 0.652;
     lane_floor["448 FOLLOWING, keys 448 by 1 then 56 by 8"] = 0.661;
+    lane_floor["1 PRECEDING AND CURRENT ROW, keys in fours"] = 0.980;
+    lane_floor["2 PRECEDING AND CURRENT ROW, keys in threes"] = 0.980;
     lane_floor["400 PRECEDING AND CURRENT ROW, key pairs"] = 0.836;
     lane_floor["3 PRECEDING AND 3 FOLLOWING, key pairs"] = 0.711;
+    lane_floor["20 PRECEDING AND 20 FOLLOWING, keys in fours"] = 0.695;
+    lane_floor["CURRENT ROW AND 112 FOLLOWING, keys in fours"] = 0.721;
+    lane_floor["CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows"] = 0.754;
     floor_misses = 0;
     floor_report = "";
   endfunction
@@ -1424,6 +1429,18 @@ module wfe_tb;
         set_pressure(lane, 10, 3, 80);
         push_random_rows(lane, 120);
         close_stream(lane);
+      end
+      drain(40000);
+    end
+
+    // Peers of a 9-row frame whose first row has left the recent rows, with
+    // the output held back, so that the end window reloads that row's value
+    // slot while the start still keeps it.
+    for (int phase = 0; phase < 3; phase++) begin
+      commit_and_settle(make_set(START_PRECEDING, 2, END_CURRENT, 0, AGG_SUM, 0, 1));
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_pressure(lane, 0, 1, 20 + 15 * phase + 5 * lane);
+        push_pattern(lane, 600, KEYS_THREES, VALUES_RANDOM, random_range(-100000, 100000));
       end
       drain(40000);
     end
@@ -2140,12 +2157,22 @@ module wfe_tb;
                1), 1, 1512, 1, KEYS_448_56);
 
     // peer groups that move no pointer more than KEYS_PER_CYCLE rows a row,
-    // with frames behind and around the current row, on partitions long
-    // enough to give the sustained figures
+    // with frames behind, around and ahead of the current row, on partitions
+    // long enough to give the sustained figures
+    frame_rate("1 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 1, END_CURRENT, 0, AGG_SUM, 0,
+               2), 0, 6000, 1, KEYS_FOURS);
+    frame_rate("2 PRECEDING AND CURRENT ROW, keys in threes", make_set(START_PRECEDING, 2, END_CURRENT, 0, AGG_MAX, 1,
+               1), 1, 6000, 1, KEYS_THREES);
     frame_rate("400 PRECEDING AND CURRENT ROW, key pairs", make_set(START_PRECEDING, 400, END_CURRENT, 0, AGG_COUNT, 1,
                9), 1, 6000, 1, KEYS_PAIRS);
     frame_rate("3 PRECEDING AND 3 FOLLOWING, key pairs", make_set(START_PRECEDING, 3, END_FOLLOWING, 3, AGG_SUM, 1, 3),
                0, 6000, 1, KEYS_PAIRS);
+    frame_rate("20 PRECEDING AND 20 FOLLOWING, keys in fours", make_set(START_PRECEDING, 20, END_FOLLOWING, 20, AGG_MAX,
+               0, 0), 1, 6000, 1, KEYS_FOURS);
+    frame_rate("CURRENT ROW AND 112 FOLLOWING, keys in fours", make_set(START_CURRENT, 0, END_FOLLOWING, 112, AGG_SUM, 0,
+               1), 0, 6000, 1, KEYS_FOURS);
+    frame_rate("CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows", make_set(START_CURRENT, 0, END_FOLLOWING, 8,
+               AGG_MIN, 1, 4), 1, 6000, 1, KEYS_PAIRS);
     check_quiet();
 
     foreach (lane_floor[name])
@@ -2156,8 +2183,8 @@ module wfe_tb;
   endtask
 
   // Frames that miss the rate: frames of 507 rows or more that end after the
-  // current row, frames that end below the floor, and frames on keys in peer
-  // groups of up to KEYS_PER_CYCLE. The 448/56 key pattern
+  // current row, frames that end below the floor, and 127 PRECEDING on keys in
+  // groups of four peers. The 448/56 key pattern
   // lies outside the requirement, since its sparse rows move the start 8 rows
   // for one row, and is timed here on long partitions as well. Every result is
   // checked as usual.
@@ -2194,17 +2221,8 @@ module wfe_tb;
     frame_rate("520 PRECEDING AND 505 PRECEDING, keys repeating", make_set(START_PRECEDING, 520, END_PRECEDING, 505,
                AGG_COUNT, 0, 80), 1, miss_rows, 1, KEYS_REPEATS);
 
-    // peer groups of up to KEYS_PER_CYCLE keys
-    frame_rate("1 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 1, END_CURRENT, 0, AGG_SUM, 0,
-               2), 0, miss_rows, 1, KEYS_FOURS);
-    frame_rate("2 PRECEDING AND CURRENT ROW, keys in threes", make_set(START_PRECEDING, 2, END_CURRENT, 0, AGG_MAX, 1,
-               1), 1, miss_rows, 1, KEYS_THREES);
-    frame_rate("20 PRECEDING AND 20 FOLLOWING, keys in fours", make_set(START_PRECEDING, 20, END_FOLLOWING, 20, AGG_MAX,
-               0, 0), 1, miss_rows, 1, KEYS_FOURS);
-    frame_rate("CURRENT ROW AND 112 FOLLOWING, keys in fours", make_set(START_CURRENT, 0, END_FOLLOWING, 112, AGG_SUM, 0,
-               1), 0, miss_rows, 1, KEYS_FOURS);
-    frame_rate("CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows", make_set(START_CURRENT, 0, END_FOLLOWING, 8,
-               AGG_MIN, 1, 4), 1, miss_rows, 1, KEYS_PAIRS);
+    // peers that wait a cycle for lo at the reach, then for the macros at a
+    // swap
     frame_rate("127 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 127, END_CURRENT, 0, AGG_MIN,
                0, 5), 0, miss_rows, 1, KEYS_FOURS);
 
