@@ -4,7 +4,7 @@ Compass-WFE design review
 The plan was reviewed twice, each time from the requirements and the plan
 alone, by working concrete cases through it. The first review gave findings R1
 to R8 and the second S1 to S6. When the block was split into the lane and the
-top, the partition was reviewed the same way and gave T1 to T5. Rows P1 to P26 are faults found while the block
+top, the partition was reviewed the same way and gave T1 to T5. Rows P1 to P27 are faults found while the block
 was built. Bench runs name the top-level testbench's test (for example
 ``wide``). Severity is high where a result is wrong, the lane deadlocks or a
 target is missed, medium where the neighbours must follow a rule or a margin
@@ -608,3 +608,25 @@ fixed.
        ``overflow``, ``wide``, ``floor_repeats``) with the same results and
        cycle counts. ``lane-cts-1`` and ``lane-3`` (``runs/lane_1.rst``),
        ``lane-signoff-1``.
+   * - P27
+     - Keys in peer groups of 2 to 4 equal keys: ``1 PRECEDING AND CURRENT
+       ROW`` in fours ran at 1.778 rows per cycle, because an end that steps
+       4 rows leaves a back region of 12 rows from ``b``, and the row waits
+       for a foreground rebuild about once every three key groups. Frames
+       ahead of the row took two cycles for each 4-row end step, and frames
+       of about 512 rows behind stopped at the reach every other cycle.
+     - high
+     - Partly fixed. The start follows to a recent row before the end
+       settles, and ``b`` with it. A start left on a recent row is marked,
+       so that a 9-row back region from it is still summed from the window
+       slot of its first row. The row after a full end step and the entry
+       after a full pop are compared in the same cycle, and a peer of the row
+       before keeps its start, so ``lo`` is final from its first cycle. Five
+       peer-group segments now meet 2.6 (2.834 to 4.000). Open:
+       ``127 PRECEDING AND CURRENT ROW`` in fours, 2.594, where the end waits
+       a cycle for ``lo`` at the reach and the refill waits for the macros
+       after a swap.
+     - ``rates``: five peer-group segments on 6,000-row partitions;
+       ``frames``: 2 PRECEDING in threes with the output ready 20% to 65% of
+       cycles, where a kept row's slot is loaded again; ``rate_misses``:
+       127 PRECEDING in fours, listed

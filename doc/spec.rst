@@ -567,11 +567,17 @@ out:
   the same way when its first row cannot hold the start (its key lies below
   ``Ts`` or the row lies below the floor), because the start then lies among
   the recent rows. Frames of up to 9 rows therefore never rebuild on distinct
-  keys. On keys with peers, an end that steps 4 rows at once leaves a back
-  region of up to 12 rows, because ``b`` does not follow the start's fast
-  moves, and the row waits for a foreground rebuild (a listed miss, see
-  Throughput). A background rebuild does not start in the cycle of such a
-  fast move, which changes ``b``.
+  keys. On keys with peers the end can step 4 rows at once, so a start
+  found among the recent rows moves there before the end settles
+  (``follow``), and ``b`` with it. Otherwise the back region would hold up
+  to 12 rows and the row would wait for a foreground rebuild. A start that
+  the fast search left on a recent row is marked (``first_kept``). Once
+  that row has left the recent rows, a back region of 9 rows that begins
+  there is still summed by the fast path, with the row's value read from its
+  own window slot, which is one of the step group's. The mark drops when the
+  end window loads that slot again and while a middle segment is pending, and
+  the frame is then rebuilt as before. A background rebuild does not start in
+  the cycle of a fast move or a follow, which change ``b``.
 - Foreground rebuild. A start that must enter a back region of more than 8
   rows with no middle segment ready waits while the back region is rebuilt.
   The rebuild's entries go straight into the start window.
@@ -911,7 +917,8 @@ the block meets 2.6, and a new floor needs a run record that gives the cause.
 For example, a background rebuild that starts too early on an odd start row
 keeps every result right but takes the lanes of the 512-row frames from
 0.964 to 0.753 rows per cycle (run mutants-3). The two segments on key pairs
-take their floors from the rates run with seed 1, less 2%.
+take their floors from the rates run with seed 1, less 2%, and so do the five
+peer-group segments, from the rates run at ``302af55``.
 
 The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
 keys. A copy of the testbench outside the bench ran every length from 9 to 64
@@ -951,15 +958,11 @@ miss in ``tb/pending``:
   is full, so each row waits for the one before it to leave the frame stage,
   for the start to reach the new floor, and for the write and the read of the
   next pair.
-- Frames on keys in peer groups of 2 to ``KEYS_PER_CYCLE`` equal keys,
-  which move no pointer more than 4 rows for one row. The fast path takes a
-  row only while the back region from ``b`` holds at most 8 rows, or 9 with
-  its first row out, and ``b`` does not follow the start's fast moves. When
-  the end steps 4 rows at once the back region holds 12 rows, so a short
-  frame rebuilds in the foreground about once every three key groups. An end
-  that reaches 512 rows behind stops at the reach every other cycle until the
-  start's pop moves ``lo``, and a frame ahead of the current row takes two
-  cycles for each 4-row end step, the second to find the stop.
+- ``127 PRECEDING AND CURRENT ROW`` on keys in groups of four equal keys,
+  at 2.594 rows per cycle and 0.649 a lane. Its frames of about 508 rows end
+  at the reach, where the end waits a cycle for ``lo``, and after each swap
+  the window's refill waits for the macros. The other peer-group frames of
+  the table meet the requirement.
 
 Their figures in the table are sustained ones. On shorter partitions these
 frames run faster, and their rates stop falling at about 4,000 rows (run
