@@ -137,7 +137,7 @@ fixed.
        behind the current row run at 3.846 and 3.844 rows per cycle from even
        and odd starts (``4924e89``, 0.987 and 0.986 before the write limit).
        Frames of 507 rows or more whose end lies after the current row run
-       at 0.723 to 1.981 on 6,000-row partitions (run bench-4). Open
+       at 0.723 to 1.979 on 6,000-row partitions (run bench-5). Open
        for those.
      - ``wide``; ``rates``. The frames that reach ahead fail in
        ``rate_misses``, listed as a miss
@@ -154,8 +154,9 @@ fixed.
        behind a slow front stack and is timed to finish as the front runs
        out, a partition's first rebuild runs in the background, and a
        rebuild reads every free cycle. On 14,400-row partitions FOLLOWING
-       runs at 2.662 and PRECEDING at 2.612 and 2.566 from even and odd
-       starts (run bench-4).
+       runs at 2.623 and PRECEDING at 2.607 and 2.571 from even and odd
+       starts (run bench-5), against 2.662, 2.612 and 2.566 before the
+       peer-group changes of row P27.
      - ``rate_misses`` on 14,400-row partitions; ``rates`` holds each lane
        to its floor on 1,512-row partitions
    * - S6

@@ -860,8 +860,8 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the bench check of the sign-off command
-(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``c87c6ae``,
-run bench-4: run ``workload`` for the sustained workload, run ``rates``
+(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``0ccda58``,
+run bench-5: run ``workload`` for the sustained workload, run ``rates``
 for the frames that meet the requirement, and run ``rate_misses`` for the
 rest. Inputs are always valid and outputs always ready, keys are consecutive
 unless the table says otherwise, and a segment's rate is measured between
@@ -941,7 +941,7 @@ both frames lie outside it. Their figures swing with the place of the timed
 window in the 504-row pattern, so ``rate_misses`` times them over 14,400
 rows, where the timed 70% holds exactly 20 periods, and judges them against
 2.6 like its other segments. The rates run keeps both frames on 1,512-row
-partitions (2.662 and 2.700) to hold each lane to its floor. Those two figures
+partitions (2.666 and 2.700) to hold each lane to its floor. Those two figures
 are not sustained ones.
 
 These frames miss the requirement, and ``rate_misses`` stands as a listed
