@@ -90,3 +90,5 @@ lane-6,wfe_lane,c87c6ae,c87c6ae (14 threads; cfg budget 581 ps),GDS and views,-1
 lane-signoff-4,wfe_lane,c87c6ae,c87c6ae,whole sign-off: SIGNOFF OPEN (22 passed; open: bench coverage mutants gatesim slack),-1.9,-0.003,+0.7,,pass,42639,7783,,release_3.rst
 top-8,wfe,c87c6ae,c87c6ae (views of lane-6),GDS; ECO; whole sign-off: SIGNOFF FAIL (19 passed; failed: ir electrical; open items listed),+129.2,,+23.4,0,0 (router); deck pass,1533 logic cells,423.9,54.4 (both levels),release_3.rst
 cut-4,wfe (cut outline),c87c6ae,c87c6ae (views of lane-6; base netlist and chain order; cut 4.59 um),GDS; ECO; whole sign-off: SIGNOFF FAIL (20 passed; failed: ir; open items listed),+63.6,,+12.6,0,0 (router); deck pass,1533 logic cells,393.3,56.1 (both levels),release_3.rst
+top-9,wfe,c87c6ae,cf7e286 (views of lane-6; floorplan at 8eac839),GDS; ECO; sign-off ir electrical slack clocks only: pass but the stale pending rows,+128.1,,+24.0,,,,,,top_9.rst
+bench-5,wfe (RTL),0ccda58,0ccda58 (bench check of the sign-off command in CI's copy),"bench: rate_misses OPEN (frames of 507 rows or more, below the floor, 127 PRECEDING in fours; 0.723 to 2.594 on 6,000 rows), all other runs pass; coverage 100% of lines, 99.83% of branches; mutants 28 of 30 and 19 of 20",,,,,,,,,top_9.rst
