@@ -38,6 +38,8 @@ module wfe_tb;
   localparam int KEYS_PAIRS = 3;
   localparam int KEYS_THREES = 4;
   localparam int KEYS_FOURS = 5;
+  // steps of one, with a step of three after every eleventh row
+  localparam int KEYS_SPARSE_THREES = 6;
 
   typedef struct packed {
     logic [31:0] key;
@@ -635,8 +637,10 @@ module wfe_tb;
         step = 8;
       if (pattern == KEYS_REPEATS && chance(15))
         step = 0;
-      if (pattern >= KEYS_PAIRS && (j + 1) % (pattern - KEYS_PAIRS + 2) != 0)
+      if (pattern >= KEYS_PAIRS && pattern <= KEYS_FOURS && (j + 1) % (pattern - KEYS_PAIRS + 2) != 0)
         step = 0;
+      if (pattern == KEYS_SPARSE_THREES && (j + 1) % 11 == 0)
+        step = 3;
       key = key + step;
       if (key > 64'sh7FFF_FFFF)
         key = 64'sh7FFF_FFFF;
@@ -1384,6 +1388,7 @@ module wfe_tb;
     int end_mode;
     bit [31:0] preceding_offsets [4] = '{32'd40, 32'd64, 32'd100, 32'd160};
     int preceding_lengths [4] = '{100, 164, 244, 356};
+    bit [31:0] following_offsets [3] = '{32'd4, 32'd9, 32'd17};
     power_up(0);
     check_register_map();
     for (int phase = 0; phase < 16; phase++) begin
@@ -1481,6 +1486,19 @@ module wfe_tb;
         pad_to_parity(lane, lane % 2);
         for (int p = 0; p < 4; p++)
           push_pattern(lane, preceding_lengths[variant], KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
+      end
+      drain(40000);
+    end
+
+    // End steps of one and of three rows with a full end window. A step of
+    // three in the current key moves the end three rows over consecutive
+    // keys, and the end then stops on each of the next rows, whose keys must
+    // have shifted in with the step. Output stalls let the window fill first.
+    foreach (following_offsets[variant]) begin
+      commit_and_settle(make_set(START_CURRENT, 0, END_FOLLOWING, following_offsets[variant], AGG_SUM, 0, 1));
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_pressure(lane, 0, 1, 25 + 20 * lane);
+        push_pattern(lane, 160, KEYS_SPARSE_THREES, VALUES_RANDOM, random_range(-5000, 5000));
       end
       drain(40000);
     end
