@@ -1,42 +1,42 @@
 name,figure,value
 wfe,bench_rows_per_cycle,3.635
-wfe,cell_area_um2,423.884
+wfe,cell_area_um2,433.74
 wfe,core_area_um2,112827
 wfe,die_area_um2,116770
 wfe,excepted_endpoints,331
 wfe,exceptions,22
-wfe,hold_slack_ns,0.023351
+wfe,hold_slack_ns,0.022399
 wfe,max_delays_ns,11.111
 wfe,period_ns,1.111
-wfe,power_mw,158.765
-wfe,setup_slack_ns,0.129158
+wfe,power_mw,160.519
+wfe,setup_slack_ns,0.008216
 wfe,synth_cells,1703
 wfe,timed_endpoints,4299
-wfe,wire_length_um,34611.7
+wfe,wire_length_um,34667.6
 wfe_cut,bench_rows_per_cycle,3.635
-wfe_cut,cell_area_um2,393.281
+wfe_cut,cell_area_um2,418.738
 wfe_cut,core_area_um2,109340
 wfe_cut,die_area_um2,113263
 wfe_cut,excepted_endpoints,331
 wfe_cut,exceptions,22
-wfe_cut,hold_slack_ns,0.012632
+wfe_cut,hold_slack_ns,0.010994
 wfe_cut,max_delays_ns,11.111
 wfe_cut,period_ns,1.111
-wfe_cut,power_mw,158.746
-wfe_cut,setup_slack_ns,0.063585
+wfe_cut,power_mw,160.496
+wfe_cut,setup_slack_ns,-0.015876
 wfe_cut,synth_cells,1703
 wfe_cut,timed_endpoints,4299
-wfe_cut,wire_length_um,33993.2
+wfe_cut,wire_length_um,33564.7
 wfe_lane,bench_rows_per_cycle,3.635
-wfe_lane,cell_area_um2,7782.66
+wfe_lane,cell_area_um2,7995.82
 wfe_lane,core_area_um2,25097.7
 wfe_lane,die_area_um2,25443.8
 wfe_lane,excepted_endpoints,0
 wfe_lane,exceptions,3
-wfe_lane,hold_slack_ns,0.000653
+wfe_lane,hold_slack_ns,0.000977
 wfe_lane,period_ns,1.111
-wfe_lane,power_mw,39.5892
-wfe_lane,setup_slack_ns,-0.001901
-wfe_lane,synth_cells,42639
-wfe_lane,timed_endpoints,37099
-wfe_lane,wire_length_um,344476
+wfe_lane,power_mw,40.0215
+wfe_lane,setup_slack_ns,-0.030588
+wfe_lane,synth_cells,43330
+wfe_lane,timed_endpoints,37231
+wfe_lane,wire_length_um,359851

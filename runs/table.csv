@@ -92,3 +92,7 @@ top-8,wfe,c87c6ae,c87c6ae (views of lane-6),GDS; ECO; whole sign-off: SIGNOFF FA
 cut-4,wfe (cut outline),c87c6ae,c87c6ae (views of lane-6; base netlist and chain order; cut 4.59 um),GDS; ECO; whole sign-off: SIGNOFF FAIL (20 passed; failed: ir; open items listed),+63.6,,+12.6,0,0 (router); deck pass,1533 logic cells,393.3,56.1 (both levels),release_3.rst
 top-9,wfe,c87c6ae,cf7e286 (views of lane-6; floorplan at 8eac839),GDS; ECO; sign-off ir electrical slack clocks only: pass but the stale pending rows,+128.1,,+24.0,,,,,,top_9.rst
 bench-5,wfe (RTL),0ccda58,0ccda58 (bench check of the sign-off command in CI's copy),"bench: rate_misses OPEN (frames of 507 rows or more, below the floor, 127 PRECEDING in fours; 0.723 to 2.594 on 6,000 rows), all other runs pass; coverage 100% of lines, 99.83% of branches; mutants 28 of 30 and 19 of 20",,,,,,,,,top_9.rst
+lane-7,wfe_lane,0ccda58,0ccda58 (14 threads; setup repair margin 5 ps),GDS and views,-30.6 (sign-off),-1.897,+1.0 (sign-off),0,0 (router); deck pass,43330 synthesised; 39450 without buffers and ties,7996,57.8 (placed lane),release_4.rst
+lane-signoff-5,wfe_lane,0ccda58,0ccda58,whole sign-off: SIGNOFF FAIL (21 passed; failed: electrical; open: bench coverage mutants gatesim slack),-30.6,-1.897,+1.0,,pass,43330,7996,,release_4.rst
+top-10,wfe,0ccda58,0ccda58 (views of lane-7),GDS; ECO; whole sign-off: SIGNOFF FAIL (19 passed; failed: ir electrical on stale pending rows only),+8.2,,+22.4,0,0 (router); deck pass,1533 logic cells,433.7,55.1 (both levels),release_4.rst
+cut-5,wfe (cut outline),0ccda58,0ccda58 (views of lane-7; base netlist and chain order),GDS; ECO; whole sign-off: SIGNOFF FAIL (19 passed; failed: ir on a stale pending row; slack -15.9 ps at a chain output),-15.9,-0.016,+11.0,0,0 (router); deck pass,1533 logic cells,418.7,56.9 (both levels),release_4.rst

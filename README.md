@@ -12,84 +12,83 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 
 ![Routed block, base outline](runs/wfe_routed.png)
 
-The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-8` of
-`release-3`): four copies of the routed lane on the south core edge, the
+The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-10` of
+`release-4`): four copies of the routed lane on the south core edge, the
 top's logic in the west strip and its clock spine in the north channel,
 drawn by `make picture`.
 
 ## Status
 
 The block is **not signed off**. Unless a row names another run, every
-figure below comes from `release-3` (`runs/release_3.rst`), a `make signoff
-RECORD=1` from a clean checkout of `c87c6ae`, stopped during our own
-checks after its sign-off of all three levels. Our own checks ran on its
-databases from a second checkout of the same commit (run `own-checks-3`). The later commits change the records,
-documents and pending rows only. The verdicts:
+figure below comes from `release-4` (`runs/release_4.rst`), a `make signoff
+RECORD=1` from a clean checkout of `0ccda58`. Our own checks ran on its
+databases from a second checkout with the same RTL and flow (run
+`own-checks-4`). The later commits change the testbench (one `frames`
+segment), the records, documents and pending rows only. The verdicts:
 
 | level | verdict | what is open |
 |---|---|---|
-| `wfe_lane` (`lane-signoff-4`) | SIGNOFF OPEN, 22 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim) and setup -1.9 ps at SS on 2 endpoints |
-| `wfe`, base outline (`top-8`) | SIGNOFF FAIL, 19 checks pass | failed, and listed since the run: the top's VDD drop, 1.03% against 1% (ir), and one pin at 333.8 ps against 320 ps at SS, `u_status1/_72_/B` (electrical); open and listed: `rate_misses` (bench, coverage, mutants, gatesim), the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
-| `wfe_cut`, cut outline (`cut-4`) | SIGNOFF FAIL, 20 checks pass, `frozen` among them | failed, and listed since the run: the VDD drop, 1.03% (ir); the rest as for the base, all listed |
+| `wfe_lane` (`lane-signoff-5`) | SIGNOFF FAIL, 21 checks pass | failed: 18 pins of one net over the slew limit at SS, up to 326.1 ps (electrical), now listed; listed: `rate_misses` (bench, coverage, mutants, gatesim) and setup -30.6 ps at SS on 163 endpoints |
+| `wfe`, base outline (`top-10`) | SIGNOFF FAIL, 19 checks pass | failed only on pending rows that the run's checkout still held for the drop and the slew pin, both now met and removed; open and listed: `rate_misses` (bench, coverage, mutants, gatesim), the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
+| `wfe_cut`, cut outline (`cut-5`) | SIGNOFF FAIL, 19 checks pass, `frozen` among them | failed: output setup -15.9 ps at SS, `u_lane1/scan_out[1]` to `scan_out[3]` (slack), now listed, and the stale drop row as for the base; the rest as for the base, all listed |
 
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload` |
-| frames of 507 rows or more whose end lies after the current row, frames that end below the floor, and frames on keys in peer groups of 2 to 4 | 2.6 | 0.723 to 2.592 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-4` at `c87c6ae` |
-| cells, lane | 75,000 at most | 42,639 synthesised, 38,793 logic | same lane | `lane-signoff-4` |
-| cells, top's own logic | 4,000 at most | 1,533 | 1,533 | `top-8`, `cut-4` |
+| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.834 to 4.000 on five segments; `127 PRECEDING AND CURRENT ROW` in fours 2.594, **missed**, listed | same RTL | bench `rates`, `rate_misses`, run `bench-5` at `0ccda58` |
+| frames of 507 rows or more whose end lies after the current row, and frames that end below the floor | 2.6 | 0.723 to 1.979 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-5` |
+| cells, lane | 75,000 at most | 43,330 synthesised, 39,450 without buffers and ties | same lane | `lane-signoff-5` |
+| cells, top's own logic | 4,000 at most | 1,533 | 1,533 | `top-10`, `cut-5` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
-| setup at SS, 5% OCV | 0 | lane -1.9 ps, **missed**; top +129.2 ps | top +63.6 ps | `lane-signoff-4`, `top-8`, `cut-4` |
-| hold at SS and FF | 0 | lane +0.7 ps; top +23.4 ps | top +12.6 ps | as above |
-| flat timing of both levels | 0 | setup -1.9 ps (the lane's own miss); hold -14.6 ps at FF in func, a chain input of lane 2, and -1.8 ps at FF in shift, **missed** | setup -1.9 ps; hold -33.1 ps at SS and -29.3 ps at FF in func, skid registers of lanes 2 and 1, and -17.4 ps at FF in shift, **missed** | `make flat-timing`, `own-checks-3` |
-| clock slew at TT | 60 ps | lane 52.4 ps; top 23.5 ps | 27.2 ps | sign-off `clocks` |
-| port registers against their mean | 55.6 ps | lane 14.0 ps | same lane | `lane-signoff-4` |
-| top registers against the lane registers | 55.6 ps (20 aimed) | 56.1 ps SS, **missed**; 35.6 ps FF (estimated wires) | 34.3 ps SS, 45.3 ps FF (estimated wires) | `make clock-offset`, `own-checks-3` |
-| slew at SS | 320 ps | lane passes; top one pin at 333.8 ps, **missed**, listed | pass | sign-off `electrical` |
-| static IR drop | 2% in the lane, 1% in the top | lane 0.80% (estimate); top 1.03% VDD, **missed**, listed (estimate) | 1.03% VDD, **missed**, listed (estimate) | sign-off `ir` |
-| power at TT | | 39.59 mW a lane (estimate); 158.8 mW the block (estimate) | 158.7 mW (estimate) | sign-off `power` |
-| utilization of both levels over the core | 56% at most after the cut | 54.4% | 56.1%, **missed** | `make check-utilization`, `own-checks-3` |
-| SLVT share | 32% at most | 16.90% | 16.92% | `make check-vt`, `own-checks-3` |
+| setup at SS, 5% OCV | 0 | lane -30.6 ps, **missed**, listed; top +8.2 ps (a chain output; +100.9 ps register to register) | top -15.9 ps at `scan_out[3]`, **missed**, listed | `lane-signoff-5`, `top-10`, `cut-5` |
+| hold at SS and FF | 0 | lane +1.0 ps; top +22.4 ps | top +11.0 ps | as above |
+| flat timing of both levels | 0 | func: setup -30.6 ps (the lane's own miss), hold -17.0 ps at FF into a chain input of lane 2, **missed**; shift runs had not ended when these records were written | func: setup -30.6 ps; hold -8.1 ps at SS and -18.5 ps at FF, **missed**; shift not read | `make flat-timing`, `own-checks-4` |
+| clock slew at TT | 60 ps | lane 55.5 ps; top 24.4 ps | 28.7 ps | sign-off `clocks` |
+| port registers against their mean | 55.6 ps | lane 47.1 ps | same lane | `lane-signoff-5` |
+| top registers against the lane registers | 55.6 ps (20 aimed) | 13.6 ps SS, 29.0 ps FF (estimated wires) | 31.4 ps SS, 44.5 ps FF (estimated wires) | `make clock-offset`, `own-checks-4` |
+| slew at SS | 320 ps | lane 18 pins of one net at up to 326.1 ps, **missed**, listed; top pass (272.9 ps worst) | pass (250.2 ps worst) | sign-off `electrical` |
+| static IR drop | 2% in the lane, 1% in the top | lane 0.68% VDD, 0.77% VSS (estimate); top 0.90% VDD, 0.30% VSS (estimate) | 0.90% VDD, 0.30% VSS (estimate) | sign-off `ir` |
+| power at TT | | 40.02 mW a lane (estimate); 160.5 mW the block (estimate) | 160.5 mW (estimate) | sign-off `power` |
+| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.8% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 55.1% | 56.9%, **missed**, listed | `make lane-check-floorplan`, `make check-utilization`, `own-checks-4` |
+| SLVT share | 32% at most | 17.88% | 17.89% | `make check-vt`, `own-checks-4` |
 | routing, DRC, LVS | no violation | pass at both levels | pass | sign-off |
-| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-3` |
-| scan shift | every chain at its length | all nine chains (4,375, 4,245 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-3` |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30, 18 of 20 | same RTL | CI's copy at `ac4b81e` |
+| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-4` |
+| scan shift | every chain at its length | all nine chains (4,376, 4,247 and 4,246 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-4` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30, 19 of 20 | same RTL | CI's copy at `0ccda58` (`bench-5`) |
 
 Figures that rest on the SRAMs' typical-only views (power, drop, paths
 through the macros) are estimates.
 
 Open:
 
-- Throughput on keys in peer groups of 2 to 4 equal keys, listed with the
-  long frames in `rate_misses`. A mend in the frame unit (`302af55`) met
-  2.6 on every such segment but 127 PRECEDING in fours (2.594 on 6,000
-  rows), but it added 142 um2 of cells to the placed lane. That took the
-  lane's placed utilization to 57.60% against its floorplan target of 55.9%
-  +/- 1.7 and would take the cut past 56%, so the layout does not carry it
-  (`c87c6ae`).
-- The cut outline fills 56.1% of its core, against 56% at most. The lane
-  copies hold 7,884 um2 of cells each and the top 552 um2, about 0.26
-  points more than release-2's 55.8% in all.
-- Lane setup -1.9 ps at SS on two endpoints, `u_frame.group_aggregate_n[0]`
-  into `u_back.group_total[21]`. The lane's routed ECO diverges, and the
-  lane was not laid out again for these 2 ps.
-- The base's top registers sit 56.1 ps after the lane registers at SS, over
-  the 55.6 ps bound (placement-estimated wires). The tail's balancing step
-  added one delay buffer when the tail was 20.3 ps short, and that buffer
-  took it 52.8 ps past its target (`FLW-0212`: 713.3 ps before, 786.4 ps
-  after, target 733.6 ps). The step's trial buffer needs to be dropped when
-  it overshoots by more than the shortfall; `flow/clock.tcl` has not been
-  changed.
-- The top's drop check runs now that the locked limits leave the SRAMs'
-  power to the lane, and reads 1.03% on VDD in both outlines, against 1%,
-  at lane 2 (an estimate on the SRAMs' typical-only views). The base also
-  has one pin over the slew limit, `u_status1/_72_/B` at 333.8 ps at SS.
-  Both are listed; neither cause has been traced.
-- Flat timing misses hold at the lane inputs in both outlines, where
-  sign-off over the lane's timing model passes; the difference between the
-  model and the flat run is not traced (`own:flat-timing`).
-- The top's ECO session does not apply `DONT_USE_CELLS`, and `make
-  clock-offset` estimates the clock wires from placement.
+- Throughput: `127 PRECEDING AND CURRENT ROW` on keys in fours runs at
+  2.594 rows per cycle (0.649 a lane). Its frames of about 508 rows end at
+  the reach, where the end waits a cycle for `lo`, and after each swap the
+  refill waits for the macros. Frames of 507 rows or more that end after
+  the current row and frames that end below the floor stay listed as
+  before. The peer-group changes lowered four figures of `rate_misses`:
+  `CURRENT ROW AND 506 FOLLOWING` 1.981 to 1.979, `507 FOLLOWING` 1.761 to
+  1.760, and the 448/56 pattern, outside the requirement, 2.612 to 2.607
+  (PRECEDING from an even row) and 2.662 to 2.623 (FOLLOWING).
+- The lane misses setup by 30.6 ps at SS on 163 endpoints, from
+  `u_frame.s[0]` into clock-gate enables and `u_frame.back_key`. The
+  peer-group changes lengthened the frame unit's start and finish paths
+  (-62.5 ps before repair at the tree, and repair at global routing stopped
+  at -39.9 ps). Eighteen loads of one net, `net15050`, sit over the slew
+  limit at SS (up to 326.1 ps). The lane has no routed ECO that converges,
+  so both wait for the lane's next layout.
+- Utilization: the lane's timing-driven placement holds 7,205 um2 of cells
+  (57.8% of its core, over its 57.6% share of the block's 50%), and the cut
+  outline fills 56.9% of its core, against 56% at most. The peer-group
+  changes cost about 160 um2 a lane at placement and 213 um2 routed.
+- Flat timing misses hold at the lane inputs in both outlines (-17.0 ps at
+  FF in the base, -18.5 ps in the cut, in func), where sign-off over the
+  lane's timing model passes. The models are written one corner a session
+  and without the driving cell, and reading the lane's parasitics with or
+  without reduction gave the same model. The difference is not traced
+  (`own:flat-timing`). The shift-mode flat runs of `own-checks-4` had not
+  ended when the records were written.
+- `make clock-offset` estimates the clock wires from placement.
 - Limits of the `signoff` command (`tool:` rows): `[[inserted]]` cannot
   name the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl), and the
   port buffer item cannot see the lane's buffers (`make
@@ -103,6 +102,12 @@ Open:
   `commit` runs.
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
+
+Closed since release-3: the top's drop (1.03% to 0.90% on VDD, with M9
+straps at a 10.8 um pitch), the base's slew pin (the ECO's second slew repair
+aims 20% under the limit), the base's clock offset (the tail's trial buffer is
+taken out when it overshoots; in release-4 the tail needed none), and the
+ECO's cell list (it now applies, with the kit's hold buffers left free).
 
 ## Using it
 
