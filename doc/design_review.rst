@@ -253,8 +253,10 @@ fixed.
      - The lane's floorplan came to 54.5% (run lane-1). ``make
        check-utilization`` on the routed lane and top reads 54.1% for the
        block (``top-2``), under 56%; CI's fast placement reads 50.2%. The
-       cut outline reads 56.1%, over 56%, and the base 54.4% in
-       ``release-3`` (``runs/release_3.rst``). Open for the cut.
+       cut outline reads 56.9%, over 56%, and the base 55.1% in
+       ``release-4`` (``runs/release_4.rst``), where the lane's placement
+       also reads 57.8% against its 55.9% +/- 1.7. Open for the cut and the
+       lane.
    * - P1
      - 510 PRECEDING AND CURRENT ROW on consecutive keys, a 511-row frame:
        at row 601 the floor, (602 | 1) - 511 = 92, cuts the true start 91,

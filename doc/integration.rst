@@ -148,10 +148,9 @@ top's M8 straps run east to west, 1.6 um wide at a 10.8 um pitch from the
 south core edge, and feed each lane's M7 supply pins through their vias. The
 block's 3% of static drop is shared as 1% in the top's grid and 2% inside each
 lane, and the lane's drop run is fed at the same vias (0.68% on VDD and 0.77%
-on VSS of the lane's 2% in ``lane-signoff-4``, an estimate, since the SRAMs'
-power is the nominal figure of the limits). The top's own grid reads 1.03% on
-VDD and 0.49% on VSS in ``top-8`` and ``cut-4``, also an estimate, so VDD is
-0.03 points over its 1%.
+on VSS of the lane's 2% in ``lane-signoff-5``, an estimate, since the SRAMs'
+power is the nominal figure of the limits). The top's own grid reads 0.90% on
+VDD and 0.30% on VSS in ``top-10`` and ``cut-5``, also an estimate.
 
 Scan
 ----
@@ -235,8 +234,8 @@ tool's port-budget procedures (``/opt/signoff/sdc.tcl``), so it is not
 self-contained.
 
 Both view sets were written by ``make signoff`` from the ECO databases of
-``top-8`` and ``cut-4``, over the views of ``lane-6`` (run record
-``release_3``): twelve files for each outline. Neither outline is
+``top-10`` and ``cut-5``, over the views of ``lane-7`` (run record
+``release_4``): twelve files for each outline. Neither outline is
 signed off, and the README lists what is open.
 
 Two outlines
@@ -253,11 +252,11 @@ buffers, and its chains follow the base's order. The north channel above the
 lanes is 8.1 um deep in the base and 3.51 um in the cut, and carries the top's
 clock spine and status wires in both.
 
-In ``top-8`` and ``cut-4``, ``make compare-outlines`` found the 368 north pins
+In ``top-10`` and ``cut-5``, ``make compare-outlines`` found the 368 north pins
 lowered by exactly 4.590 um and the 456 south, 86 west and 20 east pins
 unchanged, with a worst difference of 0.000 um on each edge. The cells and
-macros of both levels fill 54.4% of the base core and 56.1% of the cut's,
+macros of both levels fill 55.1% of the base core and 56.9% of the cut's,
 against a limit of 56%, so the cut is over it. The top's own registers land
-56.1 ps (SS) and 35.6 ps (FF) after the lanes' registers in the base, over
-the bound of 55.6 ps at SS, and 34.3 ps and 45.3 ps in the cut, by ``make
+13.6 ps (SS) and 29.0 ps (FF) after the lanes' registers in the base, and
+31.4 ps and 44.5 ps in the cut, within the bound of 55.6 ps, by ``make
 clock-offset``, which estimates the clock wires from placement.
