@@ -36,6 +36,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The lanes are read as macros, and their timing views carry no slew limit
+# at their pins, so the kit's 320 ps is set on the design: repair then
+# buffers the long nets into the lanes, and sign-off judges the slew there.
+# Without it, release-4's top reached 712 ps at FF at lane inputs (rst of
+# u_lane3; 640 ps at scan_in[0] of u_lane1), which no repair had seen.
+set_max_transition 320 [current_design]
 
 # budgets from the mean clock arrival, half the shift period outside
 source /opt/signoff/sdc.tcl

@@ -98,8 +98,19 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 if { $::env(WFE_CTS_SETUP_REPAIR) } {
   repair_timing_helper -setup
 }
+# The platform's dont-use list bars the kit's hold buffers (HB*xp67) with
+# every *xp* cell, so lane-7's hold repair strung 5,683 BUFx2, most on the
+# scan hops. An HB4xp67 delays 2.4 times as long as a BUFx2 (35 against
+# 14 ps at FF, RVT, light load) in 1.4 times its area. They are freed for
+# hold repair alone, in RVT and LVT.
 if { $::env(WFE_CTS_HOLD_REPAIR) } {
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  if { ![llength $hold_cells] } {
+    error "no hold buffer cells HB*xp67 in the libraries"
+  }
+  unset_dont_use $hold_cells
   repair_timing_helper -hold
+  set_dont_use $hold_cells
 }
 detailed_placement
 utl::info FLW 220 "Placement violations after the tree [check_placement -verbose]."

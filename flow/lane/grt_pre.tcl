@@ -7,3 +7,8 @@
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# lane-7 kept one net of 18 loads at up to 326.1 ps at SS after routing,
+# with the flow's slew margin of 10% at every repair. The repair on global
+# route parasitics aims 20% under the limits instead.
+set ::env(SLEW_MARGIN) 20
