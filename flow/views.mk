@@ -191,7 +191,8 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  WFE_SCAN_FREE=$(if $(filter func-%,$*),0,1)
 
 # Budgets that count from the ideal clock edge, as the functional
-# constraints read before the clocks were propagated, must fail the run.
+# constraints read before the clocks were propagated, must fail the run, and
+# so must a lane's parasitics without the net of its chain input scan_in[0].
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	mkdir -p $(WORK)/bad
@@ -203,6 +204,14 @@ flat-timing-bad:
 	grep '^FAIL flat timing: ' $(WORK)/bad/flat_timing.log | sed -E 's/[0-9]+ of [0-9]+/N of M/' \
 	  | diff - tests/cases/flat_timing_bad.expected
 	@echo "flat timing failed on budgets from the ideal clock edge as expected"
+	perl -0pe 's/\*D_NET [^\n]*\n\*CONN\n\*P scan_in\[0\] I\n.*?\*END\n//s' \
+	  $(FLAT_LANE_SPEF_fast) > $(WORK)/bad/lane_no_scan_in.spef
+	! cmp -s $(FLAT_LANE_SPEF_fast) $(WORK)/bad/lane_no_scan_in.spef
+	! $(MAKE) --no-print-directory flat-timing-func-fast \
+	  FLAT_LANE_SPEF_fast=$(WORK)/bad/lane_no_scan_in.spef > $(WORK)/bad/flat_unannotated.log 2>&1
+	grep '^FAIL flat timing: ' $(WORK)/bad/flat_unannotated.log | sed -E 's/[0-9]+/N/g' \
+	  | diff - tests/cases/flat_unannotated_bad.expected
+	@echo "flat timing failed on a lane net without parasitics as expected"
 
 # Netlists and placement-estimated parasitics of the CI-placed lane and the
 # top's stand-in, to try the flat run before the levels are routed

@@ -1,6 +1,8 @@
 # Flat timing of the block across both levels, one mode and corner a session
 # Run through the flow (make flat-timing) with WFE_TOP_NETLIST, WFE_LANE_NETLIST,
-# WFE_TOP_SPEF, WFE_LANE_SPEF, WFE_SDC, WFE_MODE and WFE_CORNER set.
+# WFE_TOP_SPEF, WFE_LANE_SPEF, WFE_SDC, WFE_MODE and WFE_CORNER set. This
+# checks the settings and picks the corner's libraries from the flow;
+# scripts/flat_timing_sta.tcl times the block in OpenSTA.
 
 proc fail { message } {
   puts "FAIL flat timing: $message"
@@ -27,142 +29,20 @@ switch $corner {
 if { $mode ni {func shift} } {
   fail "mode $mode is neither func nor shift"
 }
-set_thread_count $::env(NUM_CORES)
 
-# views of one corner, and the LEF that OpenROAD needs to link
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+# The timing itself runs in OpenSTA, on the flow's libraries for the corner
+# without the lane's timing model, which would stand in for its netlist.
+set lane_models [lsearch -all -inline -glob $libraries */wfe_lane_*.lib]
+if { [llength $lane_models] != 1 } {
+  fail "[llength $lane_models] lane timing models among the libraries, not 1"
 }
-foreach library $libraries {
-  read_liberty $library
-}
-
-# The lane's netlist is read first, so that the top's instances link to its
-# module and not to a black box. The hierarchy is kept, so that each lane's
-# parasitics can be read at its instance.
-read_verilog $::env(WFE_LANE_NETLIST)
-read_verilog $::env(WFE_TOP_NETLIST)
-if { [catch { link_design -hier wfe } message] } {
-  fail "the two netlists do not link ($message)"
-}
-set lanes {}
-set lane_inputs {}
-set lane_outputs {}
-for { set lane 0 } { $lane < 4 } { incr lane } {
-  set inst [get_cells -quiet u_lane$lane]
-  if { [llength $inst] != 1 } {
-    fail "no instance u_lane$lane in the top"
+set ::env(WFE_LIBRARIES) [lsearch -all -inline -not -glob $libraries */wfe_lane_*.lib]
+set script [file join [file dirname [info script]] flat_timing_sta.tcl]
+if { [catch { exec sta -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr } message options] } {
+  set code [lindex [dict get $options -errorcode] end]
+  if { [lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" } {
+    fail "sta did not run ($message)"
   }
-  # OpenROAD names each copy's module after its instance when it keeps the
-  # hierarchy (wfe_lane_u_lane1).
-  if { ![regexp "^wfe_lane(_u_lane$lane)?\$" [get_property $inst ref_name]] } {
-    fail "u_lane$lane is [get_property $inst ref_name], not wfe_lane"
-  }
-  lappend lanes u_lane$lane
-  lappend lane_inputs {*}[get_pins -of_objects $inst -filter "direction == input"]
-  lappend lane_outputs {*}[get_pins -of_objects $inst -filter "direction == output"]
+  exit $code
 }
-
-# Each level's own extraction. The lane's is read once for each instance,
-# because every lane is the same layout.
-sta::redirect_string_begin
-read_spef $::env(WFE_TOP_SPEF)
-foreach lane $lanes {
-  read_spef -path $lane $::env(WFE_LANE_SPEF)
-}
-set spef_log [sta::redirect_string_end]
-set spef_warnings [regexp -all -line {^\[WARNING} $spef_log]
-if { $spef_warnings > 0 } {
-  puts [join [lrange [split [string trim $spef_log] "\n"] 0 9] "\n"]
-  fail "$spef_warnings warnings while reading the parasitics"
-}
-
-# The constraints' port budgets count from the mean clock arrival of the
-# registers of both levels, which the sign-off helper measures only on a
-# propagated clock. Read before the clocks were propagated, every budget
-# counted from the ideal clock edge, 706 ps ahead of the registers at SS
-# (flat timing of top-5).
-set ::clock_tree_built 1
-read_sdc $::env(WFE_SDC)
-set_propagated_clock [all_clocks]
-puts "flat timing: mode $mode, corner $corner, lanes [join $lanes {, }]"
-
-# Every port's budget must have its reference register.
-set written $::env(WFE_SDC_OUT)
-write_sdc -no_timestamp $written
-set stream [open $written]
-set unreferenced {}
-set port_delays 0
-foreach line [split [read $stream] "\n"] {
-  if { ![regexp {^set_(input|output)_delay .*-clock } $line] } continue
-  incr port_delays
-  if { ![string match "*-reference_pin *" $line] } {
-    lappend unreferenced $line
-  }
-}
-close $stream
-if { $port_delays == 0 } {
-  fail "no port budget in $::env(WFE_SDC)"
-}
-if { [llength $unreferenced] } {
-  puts [join [lrange $unreferenced 0 4] "\n"]
-  fail "[llength $unreferenced] of $port_delays port budgets count from the ideal clock edge"
-}
-puts "flat timing: $port_delays port budgets, each from a reference register"
-
-# Every endpoint must be timed. In shift, OpenSTA passes no edge through a
-# clock gate whose test enable is held at 1, so only the functional mode is
-# held to this.
-set problems {}
-if { $mode eq "func" } {
-  sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints
-  set unconstrained [string trim [sta::redirect_string_end]]
-  if { $unconstrained ne "" } {
-    puts $unconstrained
-    lappend problems "unconstrained endpoints"
-  }
-}
-
-# Worst slack, overall and on the paths that cross between the levels.
-# Setup is judged at the slow corner only, hold at both.
-set checks [expr {$corner eq "slow" ? {max min} : {min}}]
-puts [format "%-22s %6s %12s  %s" "paths" "check" "slack (ps)" "endpoint"]
-foreach check $checks {
-  foreach group {all "top to lane" "lane to top"} {
-    switch $group {
-      all { set through {} }
-      "top to lane" { set through [list -through $lane_inputs] }
-      "lane to top" { set through [list -through $lane_outputs] }
-    }
-    set ends [find_timing_paths -path_delay $check {*}$through -group_path_count 1 -sort_by_slack]
-    if { [llength $ends] == 0 } {
-      lappend problems "no $check path for $group"
-      continue
-    }
-    set end [lindex $ends 0]
-    set slack [get_property $end slack]
-    set endpoint [get_full_name [get_property $end endpoint]]
-    set label [expr {$check eq "max" ? "setup" : "hold"}]
-    puts [format "%-22s %6s %12.1f  %s" $group $label $slack $endpoint]
-    if { $slack < 0.0 } {
-      lappend problems [format "%s %s slack %.1f ps at %s" $group $label $slack $endpoint]
-    }
-  }
-}
-
-# worst paths for the record
-foreach check $checks {
-  report_checks -path_delay $check -group_path_count 1 -fields {slew cap fanout} -digits 1
-}
-
-if { [llength $problems] > 0 } {
-  puts "FAIL flat timing $mode $corner"
-  foreach problem $problems {
-    puts "  $problem"
-  }
-  exit 1
-}
-puts "PASS flat timing $mode $corner"
 exit 0
