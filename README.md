@@ -42,7 +42,7 @@ segment), the records, documents and pending rows only. The verdicts:
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
 | setup at SS, 5% OCV | 0 | lane -30.6 ps, **missed**, listed; top +8.2 ps (a chain output; +100.9 ps register to register) | top -15.9 ps at `scan_out[3]`, **missed**, listed | `lane-signoff-5`, `top-10`, `cut-5` |
 | hold at SS and FF | 0 | lane +1.0 ps; top +22.4 ps | top +11.0 ps | as above |
-| flat timing of both levels | 0 | func: setup -30.6 ps (the lane's own miss), hold -17.0 ps at FF into a chain input of lane 2, **missed**; shift runs had not ended when these records were written | func: setup -30.6 ps; hold -8.1 ps at SS and -18.5 ps at FF, **missed**; shift not read | `make flat-timing`, `own-checks-4` |
+| flat timing of both levels | 0; slew 320 ps | setup -30.6 ps (the lane's own miss), hold +1.0 ps, slew over the limit at 15 pins beside the lane's own net, **missed** | not read again | `make flat-timing` in OpenSTA on release-4, `flat-timing-1` |
 | clock slew at TT | 60 ps | lane 55.5 ps; top 24.4 ps | 28.7 ps | sign-off `clocks` |
 | port registers against their mean | 55.6 ps | lane 47.1 ps | same lane | `lane-signoff-5` |
 | top registers against the lane registers | 55.6 ps (20 aimed) | 13.6 ps SS, 29.0 ps FF (estimated wires) | 31.4 ps SS, 44.5 ps FF (estimated wires) | `make clock-offset`, `own-checks-4` |
@@ -81,13 +81,17 @@ Open:
   (57.8% of its core, over its 57.6% share of the block's 50%), and the cut
   outline fills 56.9% of its core, against 56% at most. The peer-group
   changes cost about 160 um2 a lane at placement and 213 um2 routed.
-- Flat timing misses hold at the lane inputs in both outlines (-17.0 ps at
-  FF in the base, -18.5 ps in the cut, in func), where sign-off over the
-  lane's timing model passes. The models are written one corner a session
-  and without the driving cell, and reading the lane's parasitics with or
-  without reduction gave the same model. The difference is not traced
-  (`own:flat-timing`). The shift-mode flat runs of `own-checks-4` had not
-  ended when the records were written.
+- Flat timing read hold -17.0 ps at the lane inputs in `own-checks-4`, which
+  came from OpenROAD's hierarchical link: it left the nets across the lane
+  pins without parasitics. `make flat-timing` now runs in OpenSTA and fails
+  on any loaded driver without them. Release-4 read again so (run
+  `flat-timing-1`, base outline, `runs/flat_timing_1.rst`) passes hold
+  (+1.0 ps at FF) and misses setup by the lane's own 30.6 ps, and it shows
+  slew over the limit at 15 pins that sign-off does not judge: the chain
+  outputs `scan_out[0]` to `[7]` at up to 1,615 ps at SS and lane inputs at
+  up to 795 ps, with no slew limit on the ports or the lane model's pins.
+  The top's constraints now set the kit's 320 ps on the design, so that
+  repair and sign-off see them (`own:flat-timing`).
 - `make clock-offset` estimates the clock wires from placement.
 - Limits of the `signoff` command (`tool:` rows): `[[inserted]]` cannot
   name the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl), and the
@@ -112,8 +116,9 @@ ECO's cell list (it now applies, with the kit's hold buffers left free).
 ## Using it
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, SymbiYosys with Yices, GNU make, bash, Python 3.
+`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA
+(`sta`, for `make flat-timing`), Verilator, Icarus Verilog, SymbiYosys with
+Yices, GNU make, bash, Python 3.
 
 | command | what it does |
 |---|---|
