@@ -89,7 +89,13 @@ foreach corner {slow fast} {
 # are repaired once more. This pass aims 20% under the limit, because every
 # signal net is routed again afterwards: lane_loaded[2] passed both passes
 # at 10% and read 333.8 ps at SS in the routed top-8.
-repair_design -slew_margin 20 -cap_margin 10
+# The chain outputs scan_out[0] to [7] run about 300 um along the north edge
+# on M2 from their last buffer, and read up to 1,369 ps at SS once the
+# constraints gave the ports a slew limit (trial top-11). The resizer priced
+# the new wires from placement and left them whole, so no wire of this pass
+# is longer than 100 um: the slew grows with the square of the length, and
+# a third of the run reads about a ninth of it.
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 if { $::env(WFE_ECO_SETUP) } {
   repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN)
 }
