@@ -96,3 +96,6 @@ lane-7,wfe_lane,0ccda58,0ccda58 (14 threads; setup repair margin 5 ps),GDS and v
 lane-signoff-5,wfe_lane,0ccda58,0ccda58,whole sign-off: SIGNOFF FAIL (21 passed; failed: electrical; open: bench coverage mutants gatesim slack),-30.6,-1.897,+1.0,,pass,43330,7996,,release_4.rst
 top-10,wfe,0ccda58,0ccda58 (views of lane-7),GDS; ECO; whole sign-off: SIGNOFF FAIL (19 passed; failed: ir electrical on stale pending rows only),+8.2,,+22.4,0,0 (router); deck pass,1533 logic cells,433.7,55.1 (both levels),release_4.rst
 cut-5,wfe (cut outline),0ccda58,0ccda58 (views of lane-7; base netlist and chain order),GDS; ECO; whole sign-off: SIGNOFF FAIL (19 passed; failed: ir on a stale pending row; slack -15.9 ps at a chain output),-15.9,-0.016,+11.0,0,0 (router); deck pass,1533 logic cells,418.7,56.9 (both levels),release_4.rst
+flat-timing-1,wfe (both levels),0ccda58,1cca0be (flat timing in OpenSTA over release-4's sign-off folders),"flat timing, base outline: setup -30.6 (the lane's own), hold +1.0 at FF; slew over the limit at 87 pins at SS, 15 at FF",-30.6,,+1.0,,,,,,flat_timing_1.rst
+top-11,wfe,0ccda58,7060e42 (views of lane-7; slew limit on the design),"GDS; ECO; sign-off --only electrical,slack,clocks: electrical FAIL (8 chain outputs, up to 1,369 ps at SS); slack and clocks pass",+69.6,,+21.7,0,0 (router),,,,top_11.rst
+top-12,wfe,0ccda58,fd52468 (top-11's routed top; ECO with wires under 100 um),ECO ended by the out-of-memory killer in detailed routing,,,,,,,,,top_11.rst
