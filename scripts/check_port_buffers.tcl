@@ -29,8 +29,10 @@ set top [read_block $::env(WFE_TOP_ODB)]
 set lane [read_block $::env(WFE_LANE_ODB)]
 set dbu [$top getDbUnitsPerMicron]
 
-# Inside the lane every signal port meets exactly one cell pin: a buffer's,
-# or a tie cell's for a constant output.
+# Inside the lane every signal port meets exactly one cell pin: a buffer's
+# (the kit's hold buffers HB*xp67 among them, which the lane's hold repair
+# puts at its inputs, as the top's does at its ports), or a tie cell's for a
+# constant output.
 set buffered 0
 set tied 0
 foreach bterm [$lane getBTerms] {
@@ -47,7 +49,7 @@ foreach bterm [$lane getBTerms] {
   }
   set master [[[lindex $iterms 0] getInst] getMaster]
   set function [$master getName]
-  if { [string match BUF* $function] } {
+  if { [regexp {^(BUF|HB)} $function] } {
     incr buffered
   } elseif { [$bterm getIoType] eq "OUTPUT" && [string match TIE* $function] } {
     incr tied
