@@ -99,3 +99,7 @@ cut-5,wfe (cut outline),0ccda58,0ccda58 (views of lane-7; base netlist and chain
 flat-timing-1,wfe (both levels),0ccda58,1cca0be (flat timing in OpenSTA over release-4's sign-off folders),"flat timing, base outline: setup -30.6 (the lane's own), hold +1.0 at FF; slew over the limit at 87 pins at SS, 15 at FF",-30.6,,+1.0,,,,,,flat_timing_1.rst
 top-11,wfe,0ccda58,7060e42 (views of lane-7; slew limit on the design),"GDS; ECO; sign-off --only electrical,slack,clocks: electrical FAIL (8 chain outputs, up to 1,369 ps at SS); slack and clocks pass",+69.6,,+21.7,0,0 (router),,,,top_11.rst
 top-12,wfe,0ccda58,fd52468 (top-11's routed top; ECO with wires under 100 um),ECO ended by the out-of-memory killer in detailed routing,,,,,,,,,top_11.rst
+lane-8,wfe_lane,0ccda58,1cca0be (14 threads; hold buffers HB*xp67 after the tree; global-route slew margin 20%),GDS and views,-35.3 (sign-off),-1.455,+2.8 (sign-off),0,0 (router); deck pass,43330 synthesised,7954,57.8 (placed lane),release_5.rst
+lane-signoff-6,wfe_lane,0ccda58,1cca0be,whole sign-off: SIGNOFF OPEN (21 passed; open: bench coverage mutants gatesim slack electrical),-35.3,-1.455,+2.8,,pass,43330,7954,,release_5.rst
+top-13,wfe,0ccda58,fd52468 (views of lane-8; slew limit on the design; ECO wires under 100 um),GDS; ECO; whole sign-off: SIGNOFF OPEN (20 passed; open: bench coverage mutants gatesim equiv rtl electrical levels),+43.5,,+19.9,0,0 (router); deck pass,1703 logic cells,450.5,55.0 (both levels),release_5.rst
+cut-6,wfe (cut outline),0ccda58,fd52468 (views of lane-8; base netlist and chain order),GDS; ECO; whole sign-off: SIGNOFF FAIL (20 passed; failed: slack on a stale pending row only),+110.2,,+15.5,0,0 (router); deck pass,1703 logic cells,422.7,56.7 (both levels),release_5.rst

@@ -12,48 +12,51 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 
 ![Routed block, base outline](runs/wfe_routed.png)
 
-The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-10` of
-`release-4`): four copies of the routed lane on the south core edge, the
+The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-13` of
+`release-5`): four copies of the routed lane on the south core edge, the
 top's logic in the west strip and its clock spine in the north channel,
 drawn by `make picture`.
 
 ## Status
 
 The block is **not signed off**. Unless a row names another run, every
-figure below comes from `release-4` (`runs/release_4.rst`), a `make signoff
-RECORD=1` from a clean checkout of `0ccda58`. Our own checks ran on its
-databases from a second checkout with the same RTL and flow (run
-`own-checks-4`). The later commits change the testbench (one `frames`
-segment), the records, documents and pending rows only. The verdicts:
+figure below comes from `release-5` (`runs/release_5.rst`), a `make signoff
+RECORD=1` from a clean checkout of `1cca0be`, fast-forwarded to `fd52468`
+before the tops' ECO stage (its only flow change is the ECO's wire length,
+and no input of an earlier stage differs). Our own checks ran on its
+databases from a second checkout at `6d844e1` (run `own-checks-5`), which
+counts the kit's hold buffers at lane ports as buffers in `make
+check-port-buffers`. The later commits change records, documents and
+pending rows only. The verdicts:
 
 | level | verdict | what is open |
 |---|---|---|
-| `wfe_lane` (`lane-signoff-5`) | SIGNOFF FAIL, 21 checks pass | failed: 18 pins of one net over the slew limit at SS, up to 326.1 ps (electrical), now listed; listed: `rate_misses` (bench, coverage, mutants, gatesim) and setup -30.6 ps at SS on 163 endpoints |
-| `wfe`, base outline (`top-10`) | SIGNOFF FAIL, 19 checks pass | failed only on pending rows that the run's checkout still held for the drop and the slew pin, both now met and removed; open and listed: `rate_misses` (bench, coverage, mutants, gatesim), the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
-| `wfe_cut`, cut outline (`cut-5`) | SIGNOFF FAIL, 19 checks pass, `frozen` among them | failed: output setup -15.9 ps at SS, `u_lane1/scan_out[1]` to `scan_out[3]` (slack), now listed, and the stale drop row as for the base; the rest as for the base, all listed |
+| `wfe_lane` (`lane-signoff-6`) | SIGNOFF OPEN, 21 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim), setup -35.3 ps at SS on 93 endpoints, and 2 pins of one net at 320.1 and 320.0 ps at SS against 320 (electrical) |
+| `wfe`, base outline (`top-13`) | SIGNOFF OPEN, 20 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim), the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
+| `wfe_cut`, cut outline (`cut-6`) | SIGNOFF FAIL, 20 checks pass, `frozen` among them | failed only on the stale pending row of its chain output, which now has +110.2 ps and whose row is removed; the rest as for the base, all listed |
 
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload` |
 | frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.834 to 4.000 on five segments; `127 PRECEDING AND CURRENT ROW` in fours 2.594, **missed**, listed | same RTL | bench `rates`, `rate_misses`, run `bench-5` at `0ccda58` |
 | frames of 507 rows or more whose end lies after the current row, and frames that end below the floor | 2.6 | 0.723 to 1.979 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-5` |
-| cells, lane | 75,000 at most | 43,330 synthesised, 39,450 without buffers and ties | same lane | `lane-signoff-5` |
-| cells, top's own logic | 4,000 at most | 1,533 | 1,533 | `top-10`, `cut-5` |
+| cells, lane | 75,000 at most | 43,330 synthesised | same lane | `lane-signoff-6` |
+| cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-13`, `cut-6` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
-| setup at SS, 5% OCV | 0 | lane -30.6 ps, **missed**, listed; top +8.2 ps (a chain output; +100.9 ps register to register) | top -15.9 ps at `scan_out[3]`, **missed**, listed | `lane-signoff-5`, `top-10`, `cut-5` |
-| hold at SS and FF | 0 | lane +1.0 ps; top +22.4 ps | top +11.0 ps | as above |
-| flat timing of both levels | 0; slew 320 ps | setup -30.6 ps (the lane's own miss), hold +1.0 ps, slew over the limit at 15 pins beside the lane's own net, **missed** | not read again | `make flat-timing` in OpenSTA on release-4, `flat-timing-1` |
-| clock slew at TT | 60 ps | lane 55.5 ps; top 24.4 ps | 28.7 ps | sign-off `clocks` |
-| port registers against their mean | 55.6 ps | lane 47.1 ps | same lane | `lane-signoff-5` |
-| top registers against the lane registers | 55.6 ps (20 aimed) | 13.6 ps SS, 29.0 ps FF (estimated wires) | 31.4 ps SS, 44.5 ps FF (estimated wires) | `make clock-offset`, `own-checks-4` |
-| slew at SS | 320 ps | lane 18 pins of one net at up to 326.1 ps, **missed**, listed; top pass (272.9 ps worst) | pass (250.2 ps worst) | sign-off `electrical` |
+| setup at SS, 5% OCV | 0 | lane -35.3 ps, **missed**, listed; top +43.5 ps | top +110.2 ps | `lane-signoff-6`, `top-13`, `cut-6` |
+| hold at SS and FF | 0 | lane +2.8 ps; top +19.9 ps | top +15.5 ps | as above |
+| flat timing of both levels | 0; slew 320 ps | setup -59.0 ps at SS into lane 2 from `out2_ready`, and the lane's own -35.3 ps, **missed**; hold +2.8 ps; slew: the lane's own 2 pins in each copy | setup: the lane's own; hold -8.9 ps at FF into lane 1 from `in1_key[2]`, **missed** | `make flat-timing` in OpenSTA, `own-checks-5` |
+| clock slew at TT | 60 ps | lane 53.5 ps; top 25.0 ps | 24.7 ps | sign-off `clocks` |
+| port registers against their mean | 55.6 ps | lane 50.2 ps | same lane | `lane-signoff-6` |
+| top registers against the lane registers | 55.6 ps (20 aimed) | -6.8 ps SS, 10.8 ps FF (estimated wires) | 22.2 ps SS, 36.0 ps FF (estimated wires) | `make clock-offset`, `own-checks-5` |
+| slew at SS | 320 ps | lane 2 pins at 320.1 and 320.0 ps, **missed**, listed; top pass (231.1 ps worst, ports and lane pins now judged) | pass (218.2 ps worst) | sign-off `electrical` |
 | static IR drop | 2% in the lane, 1% in the top | lane 0.68% VDD, 0.77% VSS (estimate); top 0.90% VDD, 0.30% VSS (estimate) | 0.90% VDD, 0.30% VSS (estimate) | sign-off `ir` |
-| power at TT | | 40.02 mW a lane (estimate); 160.5 mW the block (estimate) | 160.5 mW (estimate) | sign-off `power` |
-| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.8% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 55.1% | 56.9%, **missed**, listed | `make lane-check-floorplan`, `make check-utilization`, `own-checks-4` |
-| SLVT share | 32% at most | 17.88% | 17.89% | `make check-vt`, `own-checks-4` |
+| power at TT | | 39.87 mW a lane (estimate); 159.9 mW the block (estimate) | 159.9 mW (estimate) | sign-off `power` |
+| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.8% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 55.0% | 56.7%, **missed**, listed | `make lane-check-floorplan`, `make check-utilization`, `own-checks-5` |
+| SLVT share | 32% at most | 18.40% | 18.43% | `make check-vt`, `own-checks-5` |
 | routing, DRC, LVS | no violation | pass at both levels | pass | sign-off |
-| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-4` |
-| scan shift | every chain at its length | all nine chains (4,376, 4,247 and 4,246 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-4` |
+| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-5` |
+| scan shift | every chain at its length | all nine chains (4,376, 4,247 and 4,246 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-5` |
 | coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30, 19 of 20 | same RTL | CI's copy at `0ccda58` (`bench-5`) |
 
 Figures that rest on the SRAMs' typical-only views (power, drop, paths
@@ -66,37 +69,35 @@ Open:
   the reach, where the end waits a cycle for `lo`, and after each swap the
   refill waits for the macros. Frames of 507 rows or more that end after
   the current row and frames that end below the floor stay listed as
-  before. The peer-group changes lowered four figures of `rate_misses`:
-  `CURRENT ROW AND 506 FOLLOWING` 1.981 to 1.979, `507 FOLLOWING` 1.761 to
-  1.760, and the 448/56 pattern, outside the requirement, 2.612 to 2.607
-  (PRECEDING from an even row) and 2.662 to 2.623 (FOLLOWING).
-- The lane misses setup by 30.6 ps at SS on 163 endpoints, from
-  `u_frame.s[0]` into clock-gate enables and `u_frame.back_key`. The
-  peer-group changes lengthened the frame unit's start and finish paths
-  (-62.5 ps before repair at the tree, and repair at global routing stopped
-  at -39.9 ps). Eighteen loads of one net, `net15050`, sit over the slew
-  limit at SS (up to 326.1 ps). The lane has no routed ECO that converges,
-  so both wait for the lane's next layout.
+  before. The peer-group changes of release-4 lowered four figures of
+  `rate_misses`: `CURRENT ROW AND 506 FOLLOWING` 1.981 to 1.979, `507
+  FOLLOWING` 1.761 to 1.760, and the 448/56 pattern, outside the
+  requirement, 2.612 to 2.607 (PRECEDING from an even row) and 2.662 to
+  2.623 (FOLLOWING).
+- The lane misses setup by 35.3 ps at SS on 93 endpoints (lane-7: 30.6 ps on
+  163), from `u_frame.s[1]` into `u_frame.back_key`, `front_valid`, `guard`
+  and `lo`. The frame unit's start and finish paths need to be shorter in
+  the RTL. Two loads of one net sit at 320.1 and 320.0 ps at SS, over the
+  320 ps limit, where lane-7 had 18 up to 326.1 ps. The lane has no routed
+  ECO that converges.
+- Flat timing (`own:flat-timing`): in the base, setup -59.0 ps at SS from
+  `out2_ready` into lane 2, where a kit hold buffer on each side of the lane
+  pin takes about 128 ps at SS (40 ps at FF), and the top's sign-off, over
+  the lane model's single setup value at the pin, reads +43.5 ps; in the
+  cut, hold -8.9 ps at FF from `in1_key[2]` into lane 1, where flat timing
+  counts the budget from the mean of both levels and the top's sign-off
+  from the top's own registers (+24.0 ps). Both need the levels laid out
+  again: hold delay at the lane inputs chosen with the slow corner in view,
+  and timing models written with a driving cell on the data inputs.
 - Utilization: the lane's timing-driven placement holds 7,205 um2 of cells
   (57.8% of its core, over its 57.6% share of the block's 50%), and the cut
-  outline fills 56.9% of its core, against 56% at most. The peer-group
-  changes cost about 160 um2 a lane at placement and 213 um2 routed.
-- Flat timing read hold -17.0 ps at the lane inputs in `own-checks-4`, which
-  came from OpenROAD's hierarchical link: it left the nets across the lane
-  pins without parasitics. `make flat-timing` now runs in OpenSTA and fails
-  on any loaded driver without them. Release-4 read again so (run
-  `flat-timing-1`, base outline, `runs/flat_timing_1.rst`) passes hold
-  (+1.0 ps at FF) and misses setup by the lane's own 30.6 ps, and it shows
-  slew over the limit at 15 pins that sign-off does not judge: the chain
-  outputs `scan_out[0]` to `[7]` at up to 1,615 ps at SS and lane inputs at
-  up to 795 ps, with no slew limit on the ports or the lane model's pins.
-  The top's constraints now set the kit's 320 ps on the design, so that
-  repair and sign-off see them (`own:flat-timing`).
+  outline fills 56.7% of its core, against 56% at most.
 - `make clock-offset` estimates the clock wires from placement.
-- Limits of the `signoff` command (`tool:` rows): `[[inserted]]` cannot
-  name the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl), and the
-  port buffer item cannot see the lane's buffers (`make
-  check-port-buffers` stands in and passes on both outlines).
+- Limits of the `signoff` command (`tool:` rows), tried again in
+  release-5 and still open: `[[inserted]]` cannot name the stitched macro
+  input `u_lane0/scan_in[0]` (equiv, rtl), and the port buffer item cannot
+  see the lane's buffers (`make check-port-buffers` stands in and passes on
+  both outlines).
 - An event taken less than 12 `pclk` cycles before `rst_n` falls may be
   dropped (specification, "Resets").
 - The testbench's scoreboard does not model the two configuration slots in
@@ -107,11 +108,21 @@ Open:
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
 
-Closed since release-3: the top's drop (1.03% to 0.90% on VDD, with M9
-straps at a 10.8 um pitch), the base's slew pin (the ECO's second slew repair
-aims 20% under the limit), the base's clock offset (the tail's trial buffer is
-taken out when it overshoots; in release-4 the tail needed none), and the
-ECO's cell list (it now applies, with the kit's hold buffers left free).
+Closed since release-4:
+
+- Flat timing's hold -17.0 ps of `own-checks-4` came from OpenROAD's
+  hierarchical link, which left the nets across the lane pins without
+  parasitics. `make flat-timing` runs in OpenSTA, fails on any loaded
+  driver without parasitics, and checks slew at every pin
+  (`runs/flat_timing_1.rst`).
+- Slew at the top's chain outputs (up to 1,615 ps) and at lane inputs (up to
+  795 ps), which no check judged: the top's constraints set the kit's 320 ps
+  on the design, and the ECO's second slew repair keeps its wires under
+  100 um (`runs/top_11.rst`). Both outlines pass, ports and lane pins
+  included.
+- The cut's chain output (-15.9 ps in cut-5) has +110.2 ps.
+- The lane's hold repair after the tree uses the kit's hold buffers: 3,788
+  HB4xp67 and 212 BUFx2 in place of 6,116 BUFx2, and 2,438 fewer instances.
 
 ## Using it
 
