@@ -193,8 +193,13 @@ fixed.
        over the lane of ``release-3`` reads every path between top registers
        and lane pins at SS and FF in both modes, and ``make clock-offset``
        gives the offset per corner and outline (``runs/release_3.rst``).
-       Open: hold at the lane inputs in the flat run, and the base's offset
-       of 56.1 ps at SS from one delay buffer of the tail.
+       The flat run now runs in OpenSTA: OpenROAD's hierarchical link had
+       left the nets across the lane pins without parasitics
+       (``runs/flat_timing_1.rst``). Open in ``release-5``: hold -8.9 ps at
+       FF into a lane input of the cut, and setup -59.0 ps at SS into lane
+       2's ``out_ready`` in the base, behind a kit hold buffer on each side
+       of the lane pin (``own:flat-timing``). The base's offset is -6.8 ps at
+       SS and 10.8 ps at FF.
    * - T2
      - A lane input budget of 400 ps plus the channel wire counts from the
        lane's own registers, while the block's counts from the top registers'

@@ -34,7 +34,9 @@ centres 0.12 um inside the die line (north pins at y = 152.70 um on the
 base outline of 764.1 by 152.82 um).
 
 Every port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and loaded with
-5 fF. Budgets count from the mean clock arrival at the block's port registers.
+5 fF, and the constraints hold every pin, the ports among them, to the kit's
+320 ps of slew. Budgets count from the mean clock arrival at the block's port
+registers.
 In ``func`` they are:
 
 ==================================== ========== ==================================
@@ -148,9 +150,9 @@ top's M8 straps run east to west, 1.6 um wide at a 10.8 um pitch from the
 south core edge, and feed each lane's M7 supply pins through their vias. The
 block's 3% of static drop is shared as 1% in the top's grid and 2% inside each
 lane, and the lane's drop run is fed at the same vias (0.68% on VDD and 0.77%
-on VSS of the lane's 2% in ``lane-signoff-5``, an estimate, since the SRAMs'
+on VSS of the lane's 2% in ``lane-signoff-6``, an estimate, since the SRAMs'
 power is the nominal figure of the limits). The top's own grid reads 0.90% on
-VDD and 0.30% on VSS in ``top-10`` and ``cut-5``, also an estimate.
+VDD and 0.30% on VSS in ``top-13`` and ``cut-6``, also an estimate.
 
 Scan
 ----
@@ -234,8 +236,8 @@ tool's port-budget procedures (``/opt/signoff/sdc.tcl``), so it is not
 self-contained.
 
 Both view sets were written by ``make signoff`` from the ECO databases of
-``top-10`` and ``cut-5``, over the views of ``lane-7`` (run record
-``release_4``): twelve files for each outline. Neither outline is
+``top-13`` and ``cut-6``, over the views of ``lane-8`` (run record
+``release_5``): twelve files for each outline. Neither outline is
 signed off, and the README lists what is open.
 
 Two outlines
