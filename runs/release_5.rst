@@ -135,7 +135,7 @@ check                                       result
 ``make scan-sim`` and ``-bad``              PASS, nine chains (4,376, 4,247
                                             and 4,246, 343 flops)
 reset-x and its fault, lane-gate, formal    PASS, each with its planted fault
-``make flat-timing-bad``                     PASS: budgets from the ideal edge
+``make flat-timing-bad``                    PASS: budgets from the ideal edge
                                             and a lane net without parasitics
                                             both fail the run
 ``make flat-timing``, base                  **FAIL** (below)
