@@ -1569,6 +1569,9 @@ module wfe_lane_frame
   logic                front_load_valid;
   logic [ROW_BITS-1:0] front_read_row;
   logic [ROW_BITS-1:0] front_load_row;
+  logic                front_request_both;
+  logic                front_read_both;
+  logic                front_load_both;
   logic [127:0]        front_load_even;
   logic [127:0]        front_load_odd;
   logic                front_flush;
@@ -1643,15 +1646,22 @@ module wfe_lane_frame
     end
   end
 
+  // A read carries the rows that it was issued for to its load. The refill's
+  // end moves up when a middle segment becomes ready, which may happen while
+  // a read is in flight; an odd row that lay past the end at the issue may
+  // have been written by the rebuild after the read reached the macros.
   always_ff @(posedge clk) begin
     if (front_issue) begin
       front_request_row <= front_fetch;
+      front_request_both <= fetch_both;
     end
     if (front_request) begin
       front_read_row <= front_request_row;
+      front_read_both <= front_request_both;
     end
     if (front_read_valid) begin
       front_load_row <= front_read_row;
+      front_load_both <= front_read_both;
       front_load_even <= front_even_rdata;
       front_load_odd <= front_odd_rdata;
     end
@@ -1680,7 +1690,7 @@ module wfe_lane_frame
     add_odd_suffix = front_load_odd[SUFFIX_BITS-1:0];
     if (front_load_valid) begin
       add_even = !front_load_row[0];
-      add_odd = front_load_row[0] || $signed(front_load_row + 1'b1 - front_end) < 0;
+      add_odd = front_load_row[0] || front_load_both;
     end else if (entry_valid) begin
       add_even = entry_even_ok;
       add_odd = entry_odd_ok;

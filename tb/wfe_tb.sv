@@ -1380,6 +1380,35 @@ module wfe_tb;
   // -------------------------------------------------------------------------
   // Tests
 
+  // A refill read that is still in flight when a middle segment becomes ready
+  // must not load a row that the segment's rebuild wrote after the read: on
+  // keys in threes, the rebuild's entries meet the refill's reads, and the
+  // refill's end moves up while a read is on its way. First CURRENT ROW AND 9
+  // FOLLOWING from lane row 1, right after the reset, then n PRECEDING AND
+  // CURRENT ROW from even and odd rows.
+  task automatic refill_in_flight();
+    bit [31:0] offsets [15] = '{32'd26, 32'd33, 32'd38, 32'd42, 32'd44, 32'd45, 32'd47, 32'd48, 32'd49, 32'd50,
+                                32'd51, 32'd52, 32'd57, 32'd61, 32'd75};
+    commit_and_settle(make_set(START_CURRENT, 0, END_FOLLOWING, 9, AGG_SUM, 0, 1));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rows_ahead(lane) != 0)
+        fail($sformatf("lane %0d holds %0d rows before the first refill case", lane, rows_ahead(lane)));
+      set_pressure(lane, 0, 1, 100);
+      pad_to_parity(lane, 1);
+      push_pattern(lane, 100, KEYS_THREES, VALUES_RANDOM, 0);
+    end
+    drain(40000);
+    foreach (offsets[i])
+      for (int parity = 0; parity < 2; parity++) begin
+        commit_and_settle(make_set(START_PRECEDING, offsets[i], END_CURRENT, 0, AGG_SUM, 0, 1));
+        for (int lane = 0; lane < LANES; lane++) begin
+          pad_to_parity(lane, parity);
+          push_pattern(lane, 600, KEYS_THREES, VALUES_RANDOM, random_range(-100000, 100000));
+        end
+        drain(40000);
+      end
+  endtask
+
   // every start and end mode with every aggregate, LEAD and LAG, short and
   // long partitions, peers, index errors and back-pressure
   task automatic test_frames();
@@ -1391,6 +1420,7 @@ module wfe_tb;
     bit [31:0] following_offsets [3] = '{32'd4, 32'd9, 32'd17};
     power_up(0);
     check_register_map();
+    refill_in_flight();
     for (int phase = 0; phase < 16; phase++) begin
       start_mode = phase / 4;
       end_mode = phase % 4;
