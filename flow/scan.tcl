@@ -147,7 +147,73 @@ proc serpentine { names location westward } {
   return $order
 }
 
-proc loop_order { names location } {
+# The clock gate (or port) that drives a flop's clock pin before the tree
+proc clock_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+# Serpentine through 10 um tiles of flops, in which the flops of one clock
+# branch follow each other. Each branch gets its own part of the tree, and
+# a hop between branches carries their skew: in lane-8, 3,073 of the 3,210
+# hold buffers on scan hops sat on hops between branches. A tile starts with
+# the branch that the tile before it ended on.
+proc branch_serpentine { names location branch westward } {
+  set tiles {}
+  foreach name $names {
+    lassign [dict get $location $name] x y
+    set column [expr {int(floor($x / 10.0))}]
+    set row [expr {int(floor($y / 10.0))}]
+    dict lappend tiles $column [list $name $y [dict get $branch $name] $row]
+  }
+  set keys [lsort -integer [dict keys $tiles]]
+  if { $westward } {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set up 1
+  set last ""
+  foreach key $keys {
+    set rows {}
+    foreach entry [dict get $tiles $key] {
+      dict lappend rows [lindex $entry 3] $entry
+    }
+    set row_keys [lsort -integer [dict keys $rows]]
+    if { !$up } {
+      set row_keys [lreverse $row_keys]
+    }
+    foreach row $row_keys {
+      set entries [lsort -real -index 1 [dict get $rows $row]]
+      if { !$up } {
+        set entries [lreverse $entries]
+      }
+      set groups {}
+      foreach entry $entries {
+        dict lappend groups [lindex $entry 2] [lindex $entry 0]
+      }
+      set group_names [dict keys $groups]
+      set first [lsearch -exact $group_names $last]
+      if { $first > 0 } {
+        set group_names [linsert [lreplace $group_names $first $first] 0 $last]
+      }
+      foreach group $group_names {
+        lappend order {*}[dict get $groups $group]
+        set last $group
+      }
+    }
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+proc loop_order { names location {branch {}} } {
   set ys {}
   foreach name $names {
     lappend ys [lindex [dict get $location $name] 1]
@@ -162,6 +228,10 @@ proc loop_order { names location } {
     } else {
       lappend south $name
     }
+  }
+  if { [dict size $branch] } {
+    return [concat [branch_serpentine $north $location $branch 1] \
+      [branch_serpentine $south $location $branch 0]]
   }
   return [concat [serpentine $north $location 1] [serpentine $south $location 0]]
 }

@@ -31,14 +31,13 @@ $(VIEWS)/wfe_shift.sdc: flow/constraints/shift.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# The timing models read the constraints without set_driving_cell, because
+# The timing models keep the driving cell on the data inputs only, because
 # write_timing_model would count the clock port's driver into every arc.
 $(VIEWS)/wfe_model.sdc: $(SDC)
 	@mkdir -p $(VIEWS)
-	grep -q '^set_driving_cell' $<
-	! grep -n '^set_driving_cell.*\\$$' $<
-	grep -v '^set_driving_cell' $< > $@.new
-	! grep -n 'set_driving_cell' $@.new
+	grep -q '^set_driving_cell .*\[all_inputs\]$$' $<
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.new
 	mv $@.new $@
 
 $(VIEWS)/wfe.lef $(VIEWS)/wfe.v $(VIEWS)/wfe_pg.v &: $(FINAL_ODB) \
@@ -132,10 +131,9 @@ $(LANE_VIEWS)/wfe_lane.pins: $(LANE_RESULTS)/wfe_lane.pins
 
 $(LANE_VIEWS)/wfe_lane_model.sdc: $(LANE_SDC)
 	@mkdir -p $(LANE_VIEWS)
-	grep -q '^set_driving_cell' $<
-	! grep -n '^set_driving_cell.*\\$$' $<
-	grep -v '^set_driving_cell' $< > $@.new
-	! grep -n 'set_driving_cell' $@.new
+	grep -q '^set_driving_cell .*\[all_inputs\]$$' $<
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.new
 	mv $@.new $@
 
 $(LANE_VIEWS)/wfe_lane.lef $(LANE_VIEWS)/wfe_lane.v $(LANE_VIEWS)/wfe_lane_pg.v &: \
