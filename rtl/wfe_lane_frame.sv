@@ -820,6 +820,7 @@ module wfe_lane_frame
 
   logic [K-1:0]        pop;
   logic [K-1:0]        in_front;
+  logic [FRONT-1:0]    start_slots;
   logic [K-1:0]        have;
   logic [K-1:0]        front_at_least;
   logic [ROW_BITS-1:0] front_left;
@@ -832,19 +833,17 @@ module wfe_lane_frame
   logic [K-1:0]         class_valid;
   logic [31:0]          class_key [K];
   logic [K-1:0]         class_at_least;
-  logic [FRONT_BITS-1:0] class_slot [K];
-  logic [$clog2(K)-1:0] class_place [K];
   logic [$clog2(K)-1:0] place_class [K];
 
+  // Any K slots in a row hold one slot of each class, so class c reads the
+  // slot of start_slots that lies in it.
   always_comb begin
     for (int c = 0; c < K; c++) begin
-      class_place[c] = $clog2(K)'(c) - $clog2(K)'(s);
-      class_slot[c] = FRONT_BITS'(s) + FRONT_BITS'(class_place[c]);
       class_key[c] = '0;
       class_valid[c] = 1'b0;
       for (int q = c; q < FRONT; q += K) begin
-        class_key[c] = class_key[c] | ({32{class_slot[c] == FRONT_BITS'(q)}} & front_key[q]);
-        class_valid[c] = class_valid[c] || (class_slot[c] == FRONT_BITS'(q) && front_valid[q]);
+        class_key[c] = class_key[c] | ({32{start_slots[q]}} & front_key[q]);
+        class_valid[c] = class_valid[c] || (start_slots[q] && front_valid[q]);
       end
       class_at_least[c] = $signed({{2{class_key[c][31]}}, class_key[c]}) >= $signed(start_threshold);
     end
@@ -888,21 +887,21 @@ module wfe_lane_frame
   end
 
   // The entry after a full pop is compared as well, so that a pop of K
-  // entries settles in its own cycle. Its slot comes from s alone.
-  logic [FRONT_BITS-1:0] close_slot;
+  // entries settles in its own cycle. Its slot is the one just past the run
+  // of start_slots.
+  logic [FRONT-1:0]      close_slot;
   logic [31:0]           close_key;
   logic                  close_have;
   logic                  close_in_front;
   logic                  close_found;
 
-  assign close_slot = FRONT_BITS'(s) + FRONT_BITS'(K);
-
   always_comb begin
     close_key = '0;
     close_have = 1'b0;
     for (int q = 0; q < FRONT; q++) begin
-      close_key = close_key | ({32{close_slot == FRONT_BITS'(q)}} & front_key[q]);
-      close_have = close_have || (close_slot == FRONT_BITS'(q) && front_valid[q]);
+      close_slot[q] = start_slots[(q + FRONT - 1) % FRONT] && !start_slots[q];
+      close_key = close_key | ({32{close_slot[q]}} & front_key[q]);
+      close_have = close_have || (close_slot[q] && front_valid[q]);
     end
   end
 
@@ -1504,6 +1503,45 @@ module wfe_lane_frame
   always_ff @(posedge clk) begin
     if (start_moves) begin
       prev_key <= popped_key;
+    end
+  end
+
+  // slots of the K rows from s
+  // Bit q is set when (q - s) mod FRONT < K, so the start window's selects
+  // come from a register instead of an adder and a decode of s. It follows
+  // s_update, and a pop turns the ring by the one-hot pop count.
+  function automatic logic [FRONT-1:0] slots_from(input logic [ROW_BITS-1:0] row);
+    for (int q = 0; q < FRONT; q++) begin
+      slots_from[q] = FRONT_BITS'(FRONT_BITS'(q) - FRONT_BITS'(row)) < FRONT_BITS'(K);
+    end
+  endfunction
+
+  logic [K:0]       take_by;
+  logic [FRONT-1:0] slots_update;
+
+  always_comb begin
+    for (int i = 0; i <= K; i++) begin
+      take_by[i] = front_active ? pop_stop[i] : i == 0;
+    end
+    for (int q = 0; q < FRONT; q++) begin
+      slots_update[q] = 1'b0;
+      for (int i = 0; i <= K; i++) begin
+        slots_update[q] = slots_update[q] || (take_by[i] && start_slots[(q + FRONT - i) % FRONT]);
+      end
+    end
+    if (jump) begin
+      slots_update = slots_from(fast_s);
+    end
+    if (partition_reset) begin
+      slots_update = slots_from(row_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_slots <= slots_from('0);
+    end else begin
+      start_slots <= slots_update;
     end
   end
 
