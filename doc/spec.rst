@@ -462,13 +462,12 @@ end when it was issued. That end moves up when a middle segment's rebuild is
 done, and a word read before the rebuild wrote it still holds old entries,
 which a valid slot would then keep. The refill reads at most 8 rows past
 ``s``, because reading further took the front-stack port from the rebuild and
-the workload
-fell from 3.635 to 3.419 rows per cycle. The next four rows fall into the four
-classes ``r mod 4``, so each class reads one of four slots and compares its
-key with ``Ts``, and the compares are then put back in row order. The slots of
-those four rows are kept as a 16-bit mask that turns with every pop, so the
-selects do not wait for a decode of ``s``. Each cycle
-the start pointer pops up to 4 entries whose keys lie below ``Ts`` or whose
+the workload fell from 3.635 to 3.419 rows per cycle. The next four rows fall
+into the four classes ``r mod 4``, so each class reads one of four slots and
+compares its key with ``Ts``, and the compares are then put back in row order.
+The slots of those four rows are kept as a 16-bit mask that turns with every
+pop, so the selects do not wait for a decode of ``s``. Each cycle the start
+pointer pops up to 4 entries whose keys lie below ``Ts`` or whose
 rows lie behind the floor. The oldest row still needed, ``lo``, is the start raised
 to the floor, or the current row if that is older (the current row for an
 UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
