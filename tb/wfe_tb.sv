@@ -2230,12 +2230,14 @@ module wfe_tb;
       fail($sformatf("%0d lane rates below their floor:%s", floor_misses, floor_report));
   endtask
 
-  // Frames that miss the rate: frames of 507 rows or more that end after the
-  // current row, frames that end below the floor, and 127 PRECEDING on keys in
-  // groups of four peers. The 448/56 key pattern
-  // lies outside the requirement, since its sparse rows move the start 8 rows
-  // for one row, and is timed here on long partitions as well. Every result is
-  // checked as usual.
+  // Frames that miss the rate: frames that end after the current row within 5
+  // rows of the reach or past it, short frames that start after the current
+  // row and end just before the reach, frames that start near or below the
+  // floor and end behind the current row, frames that end below the floor,
+  // 15 rows behind the current row, and 127 PRECEDING on keys in groups of
+  // four peers. The 448/56 key pattern lies outside the requirement, since its
+  // sparse rows move the start 8 rows for one row, and is timed here on long
+  // partitions as well. Every result is checked as usual.
   //
   // These rates fall as partitions grow to about 4,000 rows, so the
   // partitions here are long enough to give the sustained figures
@@ -2264,6 +2266,24 @@ module wfe_tb;
                miss_rows, 1, KEYS_CONSECUTIVE);
     frame_rate("400 PRECEDING AND 299 FOLLOWING", make_set(START_PRECEDING, 400, END_FOLLOWING, 299, AGG_SUM, 0, 127),
                1, miss_rows, 1, KEYS_CONSECUTIVE);
+    frame_rate("10 FOLLOWING AND 515 FOLLOWING", make_set(START_FOLLOWING, 10, END_FOLLOWING, 515, AGG_COUNT, 1, 3), 0,
+               miss_rows, 1, KEYS_CONSECUTIVE);
+
+    // short frames just before the reach
+    frame_rate("490 FOLLOWING AND 505 FOLLOWING", make_set(START_FOLLOWING, 490, END_FOLLOWING, 505, AGG_MIN, 0, 6), 1,
+               miss_rows, 1, KEYS_CONSECUTIVE);
+
+    // starting near or below the floor
+    frame_rate("510 PRECEDING AND 500 PRECEDING", make_set(START_PRECEDING, 510, END_PRECEDING, 500, AGG_SUM, 1, 4), 0,
+               miss_rows, 1, KEYS_CONSECUTIVE);
+    frame_rate("600 PRECEDING AND 450 PRECEDING", make_set(START_PRECEDING, 600, END_PRECEDING, 450, AGG_MAX, 0, 9), 1,
+               miss_rows, 1, KEYS_CONSECUTIVE);
+    frame_rate("600 PRECEDING AND 505 PRECEDING", make_set(START_PRECEDING, 600, END_PRECEDING, 505, AGG_COUNT, 1, 2), 0,
+               miss_rows, 1, KEYS_CONSECUTIVE);
+
+    // 15 rows behind the current row
+    frame_rate("64 PRECEDING AND 50 PRECEDING", make_set(START_PRECEDING, 64, END_PRECEDING, 50, AGG_SUM, 0, 7), 1,
+               miss_rows, 1, KEYS_CONSECUTIVE);
 
     // below the floor
     frame_rate("520 PRECEDING AND 505 PRECEDING, keys repeating", make_set(START_PRECEDING, 520, END_PRECEDING, 505,
