@@ -868,7 +868,10 @@ The figures below come from the bench check of the sign-off command
 (``signoff run signoff/wfe.toml --only lock,design,bench``) at ``0ccda58``,
 run bench-5: run ``workload`` for the sustained workload, run ``rates``
 for the frames that meet the requirement, and run ``rate_misses`` for the
-rest. Inputs are always valid and outputs always ready, keys are consecutive
+rest. The six ``rate_misses`` segments from ``10 FOLLOWING AND 515
+FOLLOWING`` to ``64 PRECEDING AND 50 PRECEDING`` come from the same check at
+``9adf2cf``, run bench-6, which gave the other ``rate_misses`` segments
+the figures of bench-5. Inputs are always valid and outputs always ready, keys are consecutive
 unless the table says otherwise, and a segment's rate is measured between
 15% and 85% of its results. Each lane takes one partition of the length
 given, or a stream of one-row or two-row partitions, 1,500 rows in all. Each
@@ -904,6 +907,12 @@ CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed  
 100 PRECEDING AND 411 FOLLOWING                 6,000     0.879         missed        none
 300 PRECEDING AND 211 FOLLOWING                 6,000     1.326         missed        none
 400 PRECEDING AND 299 FOLLOWING                 6,000     1.326         missed        none
+10 FOLLOWING AND 515 FOLLOWING                  6,000     0.884         missed        none
+490 FOLLOWING AND 505 FOLLOWING                 6,000     2.400         missed        none
+510 PRECEDING AND 500 PRECEDING                 6,000     1.500         missed        none
+600 PRECEDING AND 450 PRECEDING                 6,000     2.388         missed        none
+600 PRECEDING AND 505 PRECEDING                 6,000     0.889         missed        none
+64 PRECEDING AND 50 PRECEDING                   6,000     2.571         missed        none
 520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
 127 PRECEDING AND CURRENT ROW, keys in fours    6,000     2.594         missed        none
 448 PRECEDING, keys 448/56, even and odd start  14,400    2.607, 2.571  outside the   0.652
@@ -950,19 +959,47 @@ partitions (2.666 and 2.700) to hold each lane to its floor. Those two figures
 are not sustained ones.
 
 These frames miss the requirement, and ``rate_misses`` stands as a listed
-miss in ``tb/pending``:
+miss in ``tb/pending``. Each class is placed by where the frame's start and
+end lie against the current row ``c``, the reach ``R`` and the floor ``f``
+of the capacity rule. The floor lies 510 rows behind an even ``c`` and 509
+behind an odd one. For a start at or behind ``c`` and not below the floor,
+``lo`` is the start and ``R`` lies 510 or 511 rows past it. For a start after
+``c``, ``lo`` is ``c`` and ``R`` lies 510 or 511 rows ahead of ``c``.
+Figures in the list that the table above does not give come from run
+rate-misses-2, described below.
 
-- Frames of 507 rows or more whose end lies after the current row, whether
-  the frame starts at the current row or behind it. The shortest in the run
-  is ``CURRENT ROW AND 506 FOLLOWING``. For most of their rows the guard lies
-  past ``c``, so ``k`` stays at ``lo``, and ``lo`` is the start, which moves a
-  cycle after the row enters. Each row then waits for the start, for ``lo``,
-  and for the write and the read of the row at the reach.
+- Frames whose end lies after ``c`` and 506 rows or more past ``lo``, so
+  within 5 rows of ``R`` or past it. With a start at or behind ``c`` these
+  are the frames of 507 rows or more. The shortest in the run is ``CURRENT
+  ROW AND 506 FOLLOWING``, while ``CURRENT ROW AND 505 FOLLOWING`` runs at
+  2.650. For most of their rows the
+  guard lies past ``c``, so ``k`` stays at ``lo``, and ``lo`` is the start,
+  which moves a cycle after the row enters. Each row then waits for the
+  start, for ``lo``, and for the write and the read of the row at the reach.
+  With a start after ``c`` they are the frames that end 506 FOLLOWING or
+  further, and those that start at or past ``R`` are among them
+  (``510 FOLLOWING AND 520 FOLLOWING`` runs at 0.889).
+- Frames that start 476 to 496 rows after ``c`` and end 491 to 505 rows
+  after it, 5 to 20 rows short of ``R``. About a third of them miss, at 2.182 to
+  2.588, most of them frames of 10 to 16 rows such as ``490 FOLLOWING AND
+  505 FOLLOWING``.
+- Frames that start 504 rows or more behind ``c``, so at most 6 rows above
+  the floor or below it, and end behind ``c``. The nearer the end lies to the
+  floor, the slower they run. With a start 506 or more rows back, nearly
+  every end from ``460 PRECEDING`` down to the floor misses. With the start
+  509 or more rows back, at or below the floor, an end within 8 rows above
+  the floor (``502 PRECEDING`` or further back) runs at 0.889, as a frame
+  that ends below the floor does. Further up the misses thin out, and none was found with its end
+  after ``227 PRECEDING``.
 - Frames that end below the floor, such as ``520 PRECEDING AND 505
   PRECEDING`` on keys that repeat about one time in seven. The ring
   is full, so each row waits for the one before it to leave the frame stage,
   for the start to reach the new floor, and for the write and the read of the
   next pair.
+- Frames of 15 rows that lie behind ``c`` (``n PRECEDING AND n - 14
+  PRECEDING``), at 2.570 to 2.598 for most ``n``, and at some places frames
+  of 21 to 27 rows behind ``c``, at 2.513 to 2.563. A frame of 15 rows that
+  ends at ``c`` meets the requirement (2.668).
 - ``127 PRECEDING AND CURRENT ROW`` on keys in groups of four equal keys,
   at 2.594 rows per cycle and 0.649 a lane. Its frames of about 508 rows end
   at the reach, where the end waits a cycle for ``lo``, and after each swap
@@ -975,6 +1012,39 @@ rate-misses-1 with ``+miss_rows`` at 3,000, 4,000 and 8,000), so
 ``rate_misses`` uses 6,000-row partitions. To measure again, run the bench
 check above and read the ``RATE`` and ``LANE`` lines of the ``rate_misses``
 log.
+
+The class edges come from a copy of the testbench outside the bench, whose
+test takes its frames from a plusarg and times each as ``rate_misses`` does,
+on 6,000-row partitions of consecutive keys with every result checked (run
+rate-misses-2, RTL of ``9adf2cf``). Its segments, counted over even and odd
+starts:
+
+=================================================== ======== ====== ==============
+frames timed (start, end)                           segments missed rows / cycle of
+                                                                    the misses
+=================================================== ======== ====== ==============
+CURRENT ROW, 440 to 520 FOLLOWING                   82       16     0.723 to 1.979
+1 to 600 FOLLOWING, 506 to 520 FOLLOWING            1,536    1,536  0.816 to 2.286
+476 to 496 FOLLOWING, 491 to 505 FOLLOWING          746      241    2.182 to 2.588
+other n FOLLOWING AND m FOLLOWING, m up to 505      2,942    0
+506 PRECEDING or more, 460 PRECEDING to the floor   1,432    1,427  0.889 to 2.592
+504 or 505 PRECEDING, 460 PRECEDING to the floor    325      200    2.058 to 2.598
+504 PRECEDING or more, 227 to 459 PRECEDING         4,464    1,759  2.234 to 2.599
+504 PRECEDING or more, 0 to 226 PRECEDING           947      0
+15 rows behind ``c``, 14 to 503 PRECEDING start     308      180    2.570 to 2.598
+21 and 23 rows behind ``c``                         525      410    2.513 to 2.550
+10 to 500 rows behind ``c``, other lengths          4,058    2      2.534 to 2.545
+frames of 10 to 24 rows around ``c``                249      0
+=================================================== ======== ====== ==============
+
+A frame's figure near 2.6 also depends on the frame that the lane ran before
+it, and we have not traced what the lane carries from one segment to the
+next. ``301 PRECEDING AND 281 PRECEDING`` gives 2.666 after the reset and
+2.537 when it follows itself, ``300 PRECEDING AND 286 PRECEDING`` 2.570 and
+2.626, and ``600 PRECEDING AND 400 PRECEDING`` 2.613 and 2.581. Most of the
+grid's segments follow a frame one row away from their own. The bench runs
+its segments in a fixed order, so its figures repeat from run to run, but a
+frame listed here as met can fall below 2.6 in another order.
 
 Size and KEYS_PER_CYCLE
 -----------------------

@@ -103,3 +103,5 @@ lane-8,wfe_lane,0ccda58,1cca0be (14 threads; hold buffers HB*xp67 after the tree
 lane-signoff-6,wfe_lane,0ccda58,1cca0be,whole sign-off: SIGNOFF OPEN (21 passed; open: bench coverage mutants gatesim slack electrical),-35.3,-1.455,+2.8,,pass,43330,7954,,release_5.rst
 top-13,wfe,0ccda58,fd52468 (views of lane-8; slew limit on the design; ECO wires under 100 um),GDS; ECO; whole sign-off: SIGNOFF OPEN (20 passed; open: bench coverage mutants gatesim equiv rtl electrical levels),+43.5,,+19.9,0,0 (router); deck pass,1703 logic cells,450.5,55.0 (both levels),release_5.rst
 cut-6,wfe (cut outline),0ccda58,fd52468 (views of lane-8; base netlist and chain order),GDS; ECO; whole sign-off: SIGNOFF FAIL (20 passed; failed: slack on a stale pending row only),+110.2,,+15.5,0,0 (router); deck pass,1703 logic cells,422.7,56.7 (both levels),release_5.rst
+rate-misses-2,wfe (RTL),1db796e,none,"copy of the testbench outside the repository: 19,395 rate segments of 12,658 frames on 6,000-row partitions, every result checked; edges of the listed rate misses (0.723 to 2.599 over the misses)",,,,,,,,,rate_misses_2.rst
+bench-6,wfe (RTL),9adf2cf,9adf2cf (bench check of the sign-off command),"bench: rate_misses OPEN (six new segments at 0.884 to 2.571; the others as in bench-5, 0.723 to 2.594 on 6,000 rows), all other runs pass",,,,,,,,,rate_misses_2.rst

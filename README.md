@@ -39,7 +39,7 @@ pending rows only. The verdicts:
 |---|---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload` |
 | frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.834 to 4.000 on five segments; `127 PRECEDING AND CURRENT ROW` in fours 2.594, **missed**, listed | same RTL | bench `rates`, `rate_misses`, run `bench-5` at `0ccda58` |
-| frames of 507 rows or more whose end lies after the current row, and frames that end below the floor | 2.6 | 0.723 to 1.979 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-5` |
+| frames that end after the current row within 5 rows of the reach or past it (507 rows or more from a start at or behind the current row, 506 FOLLOWING or further from a start after it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end behind the current row; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.723 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, runs `bench-5` and `bench-6` (`9adf2cf`); class edges from run `rate-misses-2` |
 | cells, lane | 75,000 at most | 43,330 synthesised | same lane | `lane-signoff-6` |
 | cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-13`, `cut-6` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
@@ -67,13 +67,15 @@ Open:
 - Throughput: `127 PRECEDING AND CURRENT ROW` on keys in fours runs at
   2.594 rows per cycle (0.649 a lane). Its frames of about 508 rows end at
   the reach, where the end waits a cycle for `lo`, and after each swap the
-  refill waits for the macros. Frames of 507 rows or more that end after
-  the current row and frames that end below the floor stay listed as
-  before. The peer-group changes of release-4 lowered four figures of
-  `rate_misses`: `CURRENT ROW AND 506 FOLLOWING` 1.981 to 1.979, `507
-  FOLLOWING` 1.761 to 1.760, and the 448/56 pattern, outside the
-  requirement, 2.612 to 2.607 (PRECEDING from an even row) and 2.662 to
-  2.623 (FOLLOWING).
+  refill waits for the macros. The other frame classes of the targets
+  table stay listed, and the specification's Throughput section places them
+  against the current row, the reach and the floor. A frame's figure near
+  2.6 also depends on the frame run before it (`301 PRECEDING AND 281
+  PRECEDING` 2.666 after the reset, 2.537 after itself). The peer-group
+  changes of release-4 lowered four figures of `rate_misses`: `CURRENT ROW
+  AND 506 FOLLOWING` 1.981 to 1.979, `507 FOLLOWING` 1.761 to 1.760, and the
+  448/56 pattern, outside the requirement, 2.612 to 2.607 (PRECEDING from an
+  even row) and 2.662 to 2.623 (FOLLOWING).
 - The lane misses setup by 35.3 ps at SS on 93 endpoints (lane-7: 30.6 ps on
   163), from `u_frame.s[1]` into `u_frame.back_key`, `front_valid`, `guard`
   and `lo`. The frame unit's start and finish paths need to be shorter in
