@@ -284,6 +284,9 @@ module wfe_lane_frame
   logic [K-1:0]        probe_blocked;
   logic [K-1:0]        present;
   logic [ROW_BITS-1:0] reach_gap;
+  logic [ROW_BITS-1:0] start_reach_gap;
+  logic                start_reach_valid;
+  logic [K:0]          past_reach;
   logic [ROW_BITS-1:0] floor_ahead;
   logic [K-1:0]        below;
   logic [K+1:0]        end_above;
@@ -296,6 +299,17 @@ module wfe_lane_frame
   // when e - (lo & ~1) > 510 - i. The input may have written such a row
   // already, so it counts as absent from the window.
   assign reach_gap = e - {lo[ROW_BITS-1:1], 1'b0};
+
+  // lo follows a moved start a cycle late. A bounded start at or below c
+  // never lies above the rule's lo, so a probe row within the start's own
+  // reach is present as well. Both gaps start at registers and are compared
+  // side by side, so the end decision gains one AND gate.
+  always_comb begin
+    for (int i = 0; i <= K; i++) begin
+      past_reach[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i))
+                   && (!start_reach_valid || $signed(start_reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i)));
+    end
+  end
 
   // Window entry j holds the key of row e - RECENT + 1 + j. Each key is
   // widened into its own signal first, since Icarus cannot replicate a bit of
@@ -321,7 +335,7 @@ module wfe_lane_frame
 
   always_comb begin
     for (int i = 0; i < K; i++) begin
-      probe_blocked[i] = $signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - i));
+      probe_blocked[i] = past_reach[i];
       present[i] = (i < ahead) && !probe_blocked[i];
       skip[i] = ROW_BITS'(i) < skip_left;
       below[i] = $signed(floor_ahead) > $signed(ROW_BITS'(i));
@@ -338,7 +352,7 @@ module wfe_lane_frame
   // takes no such settle, because its fast sum has no group entry to spare.
   assign close_stop = !back_kept && !(ROW_BITS'(K) < skip_left) && !($signed(floor_ahead) > $signed(ROW_BITS'(K)))
                    && ((last_known && $signed(end_past_last + ROW_BITS'(K + 1)) > 0)
-                    || (5'(K) < ahead && !($signed(reach_gap) > $signed(ROW_BITS'(RING_ROWS - 2 - K)))
+                    || (5'(K) < ahead && !past_reach[K]
                         && !end_unbounded && end_above[K+1]));
 
   // leading steps this cycle
@@ -396,6 +410,8 @@ module wfe_lane_frame
   // The count is copied with the same lag as last_known.
   logic [ROW_BITS-1:0] taken_end;
   logic                reach_next_taken;
+  logic                start_next_taken;
+  logic                start_final;
 
   always_ff @(posedge clk) begin
     taken_end <= accepted_end + ROW_BITS'(input_waiting);
@@ -404,7 +420,8 @@ module wfe_lane_frame
   assign reach_next_taken = $signed(taken_end - {lo[ROW_BITS-1:1], 1'b0}) > $signed(ROW_BITS'(RING_ROWS));
 
   assign end_active = busy && !end_done;
-  assign end_settle = end_active && (stop_found || (blocked && lo_final && reach_next_taken && !skip[0]));
+  assign end_settle = end_active && (stop_found || (blocked && !skip[0] && ((lo_final && reach_next_taken)
+                                                                          || (start_final && start_next_taken))));
   assign advance = end_active ? step_count : 5'd0;
 
   // A row of this partition steps this cycle. Skipped rows always lead, so
@@ -759,12 +776,37 @@ module wfe_lane_frame
 
   assign s_below_floor = $signed(s - floor_row) < 0;
   assign s_below_c = $signed(s - c) < 0;
+  assign start_reach_gap = e - {s[ROW_BITS-1:1], 1'b0};
+  assign start_reach_valid = !start_unbounded && $signed(c - s) >= 0;
+  assign start_next_taken = $signed(taken_end - {s[ROW_BITS-1:1], 1'b0}) > $signed(ROW_BITS'(RING_ROWS));
   assign guard_below_s = $signed(guard - s) < 0;
   assign guard_below_floor = $signed(guard - floor_row) < 0;
 
+  // A CURRENT ROW start on a new key, or a FOLLOWING start with an offset
+  // above 0, settles at or after c, so lo is c from the row's first cycle and
+  // not only once the start has moved. The rows that the start still passes
+  // lie in the front stack or at or above the guard, whose branch of the write
+  // limit stays as it is. A PRECEDING end may still read rows below c from the
+  // ring and is left out.
+  logic start_from_row;
+  logic row_starts_at_row;
+
+  assign row_starts_at_row = row_config.end_mode != END_PRECEDING
+                          && ((row_config.start_mode == START_CURRENT
+                               && (row_new_partition || row_start_threshold != start_threshold))
+                           || (row_config.start_mode == START_FOLLOWING && row_config.start_offset != '0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_from_row <= 1'b0;
+    end else if (entering) begin
+      start_from_row <= row_starts_at_row;
+    end
+  end
+
   assign lo_free = s_below_floor ? floor_row : (s_below_c ? s : c);
   assign lo_bound = guard_below_s ? s : guard;
-  assign lo_now = start_unbounded ? c
+  assign lo_now = start_unbounded || start_from_row ? c
                 : ((guard_below_s ? s_below_floor : guard_below_floor) ? lo_bound : lo_free);
 
   // A row whose floor lies above the start but not above the guard takes lo
@@ -808,9 +850,19 @@ module wfe_lane_frame
                          : !guard_below_c ? lo_now
                          : (guard_below_s ? (s_below_c ? s : c) : guard);
 
+  // Such a row also sets the write limit to its own number as it enters, a
+  // cycle before ring_oldest_now gives it. The guard's next value is b, the
+  // rebuild's first row (at or above b) or the guard itself, so both are
+  // tested against the row.
+  logic oldest_entered;
+
+  assign oldest_entered = row_starts_at_row && $signed(guard - row_number) >= 0 && $signed(b - row_number) >= 0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_oldest_n <= '1;
+    end else if (entering && oldest_entered) begin
+      ring_oldest_n <= ~row_number;
     end else begin
       ring_oldest_n <= ~ring_oldest_now;
     end
@@ -1302,12 +1354,15 @@ module wfe_lane_frame
   // end decision gains no logic level; a guard that held lo back fails it
   logic lo_reached;
 
-  assign lo_reached = start_unbounded ? lo == c
+  assign lo_reached = start_unbounded || start_from_row ? lo == c
                     : (lo == c && !s_below_c)
                    || (lo == s && !s_below_floor && s_below_c)
                    || (lo == floor_row && s_below_floor);
+  // A settled start between the floor and c is the rule's lo itself, so the
+  // end can stop at its reach while lo still holds the start's old value.
+  assign start_final = start_reach_valid && !s_below_floor && (start_done || start_repeats || !s_below_c);
   assign lo_final = lo_reached
-                 && (start_unbounded || start_done || waiting_end_only || $signed(c - s) <= 0
+                 && (start_unbounded || start_from_row || start_done || waiting_end_only || $signed(c - s) <= 0
                   || (start_repeats && !s_below_floor));
 
   // finishing the row

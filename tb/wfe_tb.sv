@@ -1351,6 +1351,13 @@ module wfe_tb;
     lane_floor["20 PRECEDING AND 20 FOLLOWING, keys in fours"] = 0.695;
     lane_floor["CURRENT ROW AND 112 FOLLOWING, keys in fours"] = 0.721;
     lane_floor["CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows"] = 0.754;
+    lane_floor["127 PRECEDING AND CURRENT ROW, keys in fours"] = 0.778;
+    lane_floor["254 PRECEDING AND CURRENT ROW, key pairs from even rows"] = 0.641;
+    lane_floor["254 PRECEDING AND CURRENT ROW, key pairs from odd rows"] = 0.952;
+    lane_floor["169 PRECEDING AND CURRENT ROW, keys in threes from even rows"] = 0.730;
+    lane_floor["169 PRECEDING AND CURRENT ROW, keys in threes from odd rows"] = 0.728;
+    lane_floor["CURRENT ROW AND 125 FOLLOWING, keys in fours from even rows"] = 0.652;
+    lane_floor["CURRENT ROW AND 125 FOLLOWING, keys in fours from odd rows"] = 0.652;
     floor_misses = 0;
     floor_report = "";
   endfunction
@@ -2221,6 +2228,21 @@ module wfe_tb;
                1), 0, 6000, 1, KEYS_FOURS);
     frame_rate("CURRENT ROW AND 8 FOLLOWING, key pairs from odd rows", make_set(START_CURRENT, 0, END_FOLLOWING, 8,
                AGG_MIN, 1, 4), 1, 6000, 1, KEYS_PAIRS);
+
+    // peer groups whose frames end at the ring's last rows
+    frame_rate("127 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 127, END_CURRENT, 0, AGG_MIN,
+               0, 5), 0, 6000, 1, KEYS_FOURS);
+    for (int parity = 0; parity < 2; parity++) begin
+      frame_rate($sformatf("254 PRECEDING AND CURRENT ROW, key pairs from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_PRECEDING, 254, END_CURRENT, 0, AGG_SUM, parity, 7'(2 + parity)), parity, 6000, 1,
+                 KEYS_PAIRS);
+      frame_rate($sformatf("169 PRECEDING AND CURRENT ROW, keys in threes from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_PRECEDING, 169, END_CURRENT, 0, AGG_MAX, 1 - parity, 7'(6 + parity)), parity, 6000, 1,
+                 KEYS_THREES);
+      frame_rate($sformatf("CURRENT ROW AND 125 FOLLOWING, keys in fours from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_CURRENT, 0, END_FOLLOWING, 125, AGG_MIN, parity, 7'(1 + parity)), parity, 6000, 1,
+                 KEYS_FOURS);
+    end
     check_quiet();
 
     foreach (lane_floor[name])
@@ -2234,10 +2256,10 @@ module wfe_tb;
   // rows of the reach or past it, short frames that start after the current
   // row and end just before the reach, frames that start near or below the
   // floor and end behind the current row, frames that end below the floor,
-  // 15 rows behind the current row, and 127 PRECEDING on keys in groups of
-  // four peers. The 448/56 key pattern lies outside the requirement, since its
-  // sparse rows move the start 8 rows for one row, and is timed here on long
-  // partitions as well. Every result is checked as usual.
+  // and frames of 15 rows behind the current row. The 448/56 key pattern lies
+  // outside the requirement, since its sparse rows move the start 8 rows for
+  // one row, and is timed here on long partitions as well. Every result is
+  // checked as usual.
   //
   // These rates fall as partitions grow to about 4,000 rows, so the
   // partitions here are long enough to give the sustained figures
@@ -2288,11 +2310,6 @@ module wfe_tb;
     // below the floor
     frame_rate("520 PRECEDING AND 505 PRECEDING, keys repeating", make_set(START_PRECEDING, 520, END_PRECEDING, 505,
                AGG_COUNT, 0, 80), 1, miss_rows, 1, KEYS_REPEATS);
-
-    // peers that wait a cycle for lo at the reach, then for the macros at a
-    // swap
-    frame_rate("127 PRECEDING AND CURRENT ROW, keys in fours", make_set(START_PRECEDING, 127, END_CURRENT, 0, AGG_MIN,
-               0, 5), 0, miss_rows, 1, KEYS_FOURS);
 
     // outside the requirement
     for (int parity = 0; parity < 2; parity++)
