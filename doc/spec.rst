@@ -864,9 +864,8 @@ port is fully booked only at one row per cycle, where the lane stops anyway.
 A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
-The figures below come from the bench check of the sign-off command
-(``signoff run signoff/wfe.toml --only lock,design,bench``) at ``0ccda58``,
-run bench-5: run ``workload`` for the sustained workload, run ``rates``
+The figures below come from the testbench built with Verilator at ``c29e36e``,
+run peer-reach-1: run ``workload`` for the sustained workload, run ``rates``
 for the frames that meet the requirement, and run ``rate_misses`` for the
 rest. The six ``rate_misses`` segments from ``10 FOLLOWING AND 515
 FOLLOWING`` to ``64 PRECEDING AND 50 PRECEDING`` come from the same check at
@@ -914,10 +913,9 @@ CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed  
 600 PRECEDING AND 505 PRECEDING                 6,000     0.889         missed        none
 64 PRECEDING AND 50 PRECEDING                   6,000     2.571         missed        none
 520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
-127 PRECEDING AND CURRENT ROW, keys in fours    6,000     2.594         missed        none
 448 PRECEDING, keys 448/56, even and odd start  14,400    2.607, 2.571  outside the   0.652
                                                                         requirement
-448 FOLLOWING, keys 448/56                      14,400    2.623         outside the   0.661
+448 FOLLOWING, keys 448/56                      14,400    2.602         outside the   0.661
                                                                         requirement
 =============================================== ========= ============= ============= ============
 
@@ -932,7 +930,9 @@ For example, a background rebuild that starts too early on an odd start row
 keeps every result right but takes the lanes of the 512-row frames from
 0.964 to 0.753 rows per cycle (run mutants-3). The two segments on key pairs
 take their floors from the rates run with seed 1, less 2%, and so do the five
-peer-group segments, from the rates run at ``302af55``.
+peer-group segments, from the rates run at ``302af55``. The segments of 127,
+169 and 254 PRECEDING and 125 FOLLOWING on peer groups take theirs from run
+peer-reach-1, less 2%.
 
 The frames of 1 to 24 rows are ``n PRECEDING AND CURRENT ROW`` on consecutive
 keys. A copy of the testbench outside the bench ran every length from 9 to 64
@@ -955,7 +955,7 @@ both frames lie outside it. Their figures swing with the place of the timed
 window in the 504-row pattern, so ``rate_misses`` times them over 14,400
 rows, where the timed 70% holds exactly 20 periods, and judges them against
 2.6 like its other segments. The rates run keeps both frames on 1,512-row
-partitions (2.666 and 2.700) to hold each lane to its floor. Those two figures
+partitions (2.666 and 2.679) to hold each lane to its floor. Those two figures
 are not sustained ones.
 
 These frames miss the requirement, and ``rate_misses`` stands as a listed
