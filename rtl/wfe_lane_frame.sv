@@ -751,8 +751,14 @@ module wfe_lane_frame
   // the rebuild's last read. The guard follows b a cycle late, which only
   // holds lo back. The rebuild of a second middle segment starts past the
   // first, whose rows the front-stack macros already hold, so its guard is
-  // its own first row.
+  // its own first row. For the same reason a ready middle segment moves the
+  // guard past its last row, so that a frame cut by the floor does not wait
+  // at the swap for a word that the middle's rows held back. The guard stays
+  // behind the current row, where the write limit would fall back to lo.
   logic [ROW_BITS-1:0] guard;
+  logic [ROW_BITS-1:0] guard_idle;
+
+  assign guard_idle = mid_ready && $signed(mid_end + 1'b1 - c) < 0 ? mid_end + 1'b1 : b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -760,7 +766,7 @@ module wfe_lane_frame
     end else if (rebuild_start) begin
       guard <= rebuild_first;
     end else if (!rebuild_busy) begin
-      guard <= b;
+      guard <= guard_idle;
     end
   end
 
@@ -1234,6 +1240,14 @@ module wfe_lane_frame
   assign start_gap = 36'($signed({{2{back_key[31]}}, back_key}) - $signed(start_threshold));
   assign start_near = $signed(start_gap) > 0 && $signed({start_gap[34:0], 1'b0} - {4'd0, cfg.start_offset}) <= 0;
 
+  // A frame wider than the ring first moves its start at the floor, 511 rows
+  // after the partition's first row whatever the offset. So the first rebuild
+  // also starts once the floor lies less than half the ring below that row
+  // (floor_gap is the floor - s, and s is the first row while untouched).
+  logic floor_near;
+
+  assign floor_near = $signed(floor_gap) > -$signed(ROW_BITS'(RING_ROWS / 2));
+
   // A fast move of a back region one row past the recent rows changes b in
   // the same cycle, so the rebuild then waits a cycle for the new b. In a
   // frame of 10 to 14 rows the back holds 9 rows only once the front has run
@@ -1244,7 +1258,7 @@ module wfe_lane_frame
                           || ($signed(back_rows - ROW_BITS'(4)) > 0 && $signed(e - s - ROW_BITS'(RECENT)) > 0
                               && $signed(e - s - ROW_BITS'(2 * RECENT - 2)) < 0))
                          && (($signed(s - b) < 0 && front_time <= {2'b00, back_rows} + (ROW_BITS+2)'(8))
-                          || (untouched && back_ok && start_near));
+                          || (untouched && back_ok && (start_near || floor_near)));
 
   // Behind a ready middle segment and a front stack that drains slowly, or a
   // start that has not moved yet, the back region is rebuilt as a second

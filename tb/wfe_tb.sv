@@ -1358,6 +1358,12 @@ module wfe_tb;
     lane_floor["169 PRECEDING AND CURRENT ROW, keys in threes from odd rows"] = 0.728;
     lane_floor["CURRENT ROW AND 125 FOLLOWING, keys in fours from even rows"] = 0.652;
     lane_floor["CURRENT ROW AND 125 FOLLOWING, keys in fours from odd rows"] = 0.652;
+    lane_floor["599 PRECEDING AND CURRENT ROW, key pairs from even rows"] = 0.656;
+    lane_floor["599 PRECEDING AND CURRENT ROW, key pairs from odd rows"] = 0.956;
+    lane_floor["255 PRECEDING AND CURRENT ROW, keys in fours from even rows"] = 0.655;
+    lane_floor["255 PRECEDING AND CURRENT ROW, keys in fours from odd rows"] = 0.782;
+    lane_floor["599 PRECEDING AND CURRENT ROW, key pairs from even rows, 6,000 rows"] = 0.651;
+    lane_floor["255 PRECEDING AND CURRENT ROW, keys in fours from even rows, 6,000 rows"] = 0.651;
     floor_misses = 0;
     floor_report = "";
   endfunction
@@ -2243,6 +2249,19 @@ module wfe_tb;
                  make_set(START_CURRENT, 0, END_FOLLOWING, 125, AGG_MIN, parity, 7'(1 + parity)), parity, 6000, 1,
                  KEYS_FOURS);
     end
+    // peer groups in frames wider than the ring, which the floor cuts
+    for (int parity = 0; parity < 2; parity++) begin
+      frame_rate($sformatf("599 PRECEDING AND CURRENT ROW, key pairs from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_PRECEDING, 599, END_CURRENT, 0, parity ? AGG_MAX : AGG_SUM, parity, 7'(parity * 60 + 2)),
+                 parity, 3000, 1, KEYS_PAIRS);
+      frame_rate($sformatf("255 PRECEDING AND CURRENT ROW, keys in fours from %0s rows", parity ? "odd" : "even"),
+                 make_set(START_PRECEDING, 255, END_CURRENT, 0, parity ? AGG_COUNT : AGG_MIN, !parity, 7'(parity * 30 + 7)),
+                 parity, 3000, 1, KEYS_FOURS);
+    end
+    frame_rate("599 PRECEDING AND CURRENT ROW, key pairs from even rows, 6,000 rows", make_set(START_PRECEDING, 599,
+               END_CURRENT, 0, AGG_SUM, 0, 1), 0, 6000, 1, KEYS_PAIRS);
+    frame_rate("255 PRECEDING AND CURRENT ROW, keys in fours from even rows, 6,000 rows", make_set(START_PRECEDING, 255,
+               END_CURRENT, 0, AGG_MAX, 1, 3), 0, 6000, 1, KEYS_FOURS);
     check_quiet();
 
     foreach (lane_floor[name])
