@@ -890,16 +890,20 @@ frames of 14 rows, even and odd                 1,200     2.791, 2.791  met     
 frames of 16 rows, even and odd                 1,200     2.884, 2.884  met           0.706, 0.706
 frames of 24 rows, even and odd                 1,200     3.197, 3.212  met           0.783, 0.785
 frames of 64 rows, even and odd                 1,200     3.559, 3.559  met           0.872, 0.872
-frames of 512 rows, even and odd start          2,000     3.862, 3.857  met           0.946, 0.944
+frames of 512 rows, even and odd start          2,000     3.886, 3.886  met           0.946, 0.944
 one-row partitions                              1         3.077         met           0.753
 two-row partitions                              2         4.000         met           0.980
-400 PRECEDING AND CURRENT ROW, key pairs        6,000     3.414         met           0.836
+400 PRECEDING AND CURRENT ROW, key pairs        6,000     3.901         met           0.836
 3 PRECEDING AND 3 FOLLOWING, key pairs          6,000     2.909         met           0.711
 1 PRECEDING AND CURRENT ROW, keys in fours      6,000     4.000         met           0.980
 2 PRECEDING AND CURRENT ROW, keys in threes     6,000     4.000         met           0.980
 20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.834         met           0.695
 CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.944         met           0.721
 CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     3.077         met           0.754
+599 PRECEDING AND CURRENT ROW, pairs, even, odd 3,000     2.679, 3.905  met           0.656, 0.956
+255 PRECEDING AND CURRENT ROW, fours, even, odd 3,000     2.677, 3.191  met           0.655, 0.782
+599 PRECEDING AND CURRENT ROW, pairs, even      6,000     2.660         met           0.651
+255 PRECEDING AND CURRENT ROW, fours, even      6,000     2.660         met           0.651
 CURRENT ROW AND 506 FOLLOWING                   6,000     1.979         missed        none
 CURRENT ROW AND 507 FOLLOWING                   6,000     1.760         missed        none
 CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
@@ -1000,11 +1004,6 @@ rate-misses-2, described below.
   PRECEDING``), at 2.570 to 2.598 for most ``n``, and at some places frames
   of 21 to 27 rows behind ``c``, at 2.513 to 2.563. A frame of 15 rows that
   ends at ``c`` meets the requirement (2.668).
-- ``127 PRECEDING AND CURRENT ROW`` on keys in groups of four equal keys,
-  at 2.594 rows per cycle and 0.649 a lane. Its frames of about 508 rows end
-  at the reach, where the end waits a cycle for ``lo``, and after each swap
-  the window's refill waits for the macros. The other peer-group frames of
-  the table meet the requirement.
 
 Their figures in the table are sustained ones. On shorter partitions these
 frames run faster, and their rates stop falling at about 4,000 rows (run
