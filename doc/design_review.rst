@@ -624,17 +624,18 @@ fixed.
        ahead of the row took two cycles for each 4-row end step, and frames
        of about 512 rows behind stopped at the reach every other cycle.
      - high
-     - Partly fixed. The start follows to a recent row before the end
+     - Fixed. The start follows to a recent row before the end
        settles, and ``b`` with it. A start left on a recent row is marked,
        so that a 9-row back region from it is still summed from the window
        slot of its first row. The row after a full end step and the entry
        after a full pop are compared in the same cycle, and a peer of the row
-       before keeps its start, so ``lo`` is final from its first cycle. Five
-       peer-group segments now meet 2.6 (2.834 to 4.000). Open:
-       ``127 PRECEDING AND CURRENT ROW`` in fours, 2.594, where the end waits
-       a cycle for ``lo`` at the reach and the refill waits for the macros
-       after a swap.
-     - ``rates``: five peer-group segments on 6,000-row partitions;
-       ``frames``: 2 PRECEDING in threes with the output ready 20% to 65% of
-       cycles, where a kept row's slot is loaded again; ``rate_misses``:
-       127 PRECEDING in fours, listed
+       before keeps its start, so ``lo`` is final from its first cycle. The
+       end also counts rows within the reach of a bounded start at or below
+       the current row, and may settle there once that start is final, so it
+       does not wait for ``lo`` to take a moved start. Five peer-group
+       segments meet 2.6 (2.834 to 4.000), and ``127 PRECEDING AND CURRENT
+       ROW`` in fours runs at 3.176 (run peer-reach-1).
+     - ``rates``: peer-group segments on 6,000-row partitions,
+       127 PRECEDING in fours among them; ``frames``: 2 PRECEDING in threes
+       with the output ready 20% to 65% of cycles, where a kept row's slot is
+       loaded again

@@ -467,22 +467,57 @@ into the four classes ``r mod 4``, so each class reads one of four slots and
 compares its key with ``Ts``, and the compares are then put back in row order.
 The slots of those four rows are kept as a 16-bit mask that turns with every
 pop, so the selects do not wait for a decode of ``s``. Each cycle the start
-pointer pops up to 4 entries whose keys lie below ``Ts`` or whose
-rows lie behind the floor. The oldest row still needed, ``lo``, is the start raised
-to the floor, or the current row if that is older (the current row for an
-UNBOUNDED start), as in the capacity rule. A rebuild reads the start copy down
-to the first row of its region (the guard), and the key of the row just below
-the covered start decides the wide flag, so ``lo`` stays at or below that first
-row until the start has passed it. The floor counts from the cycle after the
-row enters, before the start has moved. A row whose floor lies above the start
-but not above the guard loads ``lo`` from that floor as it enters, so the reach
-of a long frame moves with the row. The end pointer counts a look-ahead row
-past the reach as absent, even when its window already holds the row.
-An end that stops at the reach settles only once the row after ``R`` has been
-taken at the port, because a ``flags[0]`` in that row makes ``R`` the
-partition's last row and the result exact. The input often cannot write that
-row yet, because its word would overwrite rows that the frame still needs, so
-a ``flags[0]`` row waiting in the skid buffer already ends the partition.
+pointer pops up to 4 entries whose keys lie below ``Ts`` or whose rows lie
+behind the floor.
+
+The oldest row still needed, ``lo``, is the start raised to the floor, or the
+current row if that is older (the current row for an UNBOUNDED start), as in
+the capacity rule. It is registered from the registered start, so it takes a
+moved start one cycle after ``s`` does. A rebuild reads the start copy down to
+the first row of its region (the guard), and the key of the row just below the
+covered start decides the wide flag, so ``lo`` stays at or below the guard
+until the start has passed it. While no rebuild runs, the guard follows ``b``
+a cycle later. Once a middle segment is ready, the guard moves to the row
+after the middle's last row instead, as long as that row lies behind the
+current row. The front-stack macros already hold the middle's rows, and a
+frame that the floor cuts would otherwise wait at every swap for a word that
+those rows held back. The guard is kept behind the current row because the
+write limit falls back to ``lo`` once the guard reaches it (see below).
+
+The floor counts from the cycle after the row enters, before the start has
+moved. A row whose floor lies above the start but not above the guard loads
+``lo`` from that floor as it enters, so the reach of a long frame moves with
+the row. A CURRENT ROW start on a new key, or a FOLLOWING start with an offset
+above 0, always settles at or after ``c``, where the rule's ``lo`` is ``c``.
+For such a row ``lo`` is therefore loaded with ``c`` at the end of the row's
+first cycle, whatever the start does in that cycle (``start_from_row``, set as
+the row enters). This is the one case in which ``lo`` may lie above the guard,
+and the rows that a rebuild still reads are then kept by the guard term of the
+write limit. A row with a PRECEDING end is left out, because its end can still
+read rows below ``c`` from the ring.
+
+The end pointer counts a look-ahead row past the reach as absent, even when
+its window already holds the row. For a bounded start at or below ``c``, a row
+also counts as present while it lies within the reach counted from ``s`` in
+the same way as from ``lo``, so the end need not wait for ``lo`` to take a
+moved start. This is safe because within one row ``s`` never lies above the
+rule's ``lo``. The start only moves up, towards the true start or the floor,
+and here lies at or below ``c``. Every bound that the end uses (``lo``, ``s``
+or ``c``) thus lies at or below the rule's ``lo``, and the end never reads a
+row past the rule's reach ``R``. The two reach compares start at registers and
+are ANDed, so the end decision gains one gate.
+
+An end that stops at the reach settles only once the row after that reach has
+been taken at the port, because a ``flags[0]`` in that row makes the reach the
+partition's last row and the result exact. It settles at the reach of ``lo``
+once ``lo`` holds the rule's value for the row and the start can no longer move
+it, for example once the start has settled. It may also settle at the reach of
+``s`` once that start is final and lies between the floor and ``c``. A start is
+final when it has settled, when the row is a peer of the row before and keeps
+its start, or when ``s`` equals ``c``, and such a start is the rule's ``lo``
+itself. The input often cannot write the row after the reach yet, because its
+word would overwrite rows that the frame still needs, so a ``flags[0]`` row
+waiting in the skid buffer already ends the partition.
 For ``CURRENT ROW AND UNBOUNDED FOLLOWING`` on a partition of rows 0 to 511
 with no ``flags[1]``, row 0's result waits until the next row arrives, and is
 exact if that row carries ``flags[0]`` and wide otherwise.
@@ -512,6 +547,16 @@ already written, and no row waits for the one before it to enter the frame
 stage. Where the guard has reached the current row, ``k`` stays at ``lo``,
 because earlier writes there delayed the end window's refill in the 448/56
 pattern and brought no such frame to the required rate.
+
+A row with such a start (a CURRENT ROW start on a new key or a FOLLOWING start,
+as above) also loads ``k`` with its own number as it enters, a cycle before
+``k`` would take ``c`` from ``lo``, when the guard and ``b`` both lie at or
+above that row. This only brings forward the value that ``k`` takes anyway. The
+rows below ``c`` that the start still passes are read from the front stack, and
+the rows that a rebuild still reads lie at or above the guard. After the row
+enters, the guard's next value is ``b``, the first row of a new rebuild (at or
+above ``b``) or the guard itself, so testing both against the row covers every
+case.
 
 An UNBOUNDED start has no front stack, and its ``k`` is the older of ``c`` and
 the next row that the end window will read. The rows after a PRECEDING end
@@ -559,13 +604,20 @@ out:
   middle one. Its rebuild reads the ring down to its own first row, which is
   then the guard.
 - First rebuild of a partition. Until the start first moves, a partition has
-  no front stack. With a PRECEDING start, the back region is rebuilt in the
-  background once the start threshold lies at most half the offset below the
-  key of the partition's first row. With ``448 PRECEDING`` on consecutive
-  keys, for example, that is at the partition's row 224, so rows 0 to 224
-  form the middle segment when the start first moves at row 449. A second
-  middle segment may follow while the start has not moved, once the back
-  holds more than 8 rows and at least as many as the first segment.
+  no front stack. The back region is rebuilt in the background once the
+  start threshold lies at most half the PRECEDING offset below the key of the
+  partition's first row, or once the floor lies less than 256 rows (half the
+  ring) below that row (``floor_near``), whichever comes first. With ``448
+  PRECEDING`` on consecutive keys, for example, the threshold comes first, at
+  the partition's row 224, so rows 0 to 224 form the middle segment when the
+  start first moves at row 449. The floor test is needed because a frame
+  wider than the ring first moves its start at the floor, at the partition's
+  row 511 whatever the offset, and the threshold alone would then leave the
+  whole back region of 512 rows to a foreground rebuild. With ``599
+  PRECEDING AND CURRENT ROW`` on key pairs the floor starts the first rebuild
+  at about row 255, and the segments behind it hold about 256 rows each. A
+  second middle segment may follow while the start has not moved, once the
+  back holds more than 8 rows and at least as many as the first segment.
 - Fast path. A start that lies among the 8 recent rows, or the rows stepped in
   this cycle, is summed straight from the window by a tree in the result
   pipeline. A back region of 9 rows, one more than the recent rows, is served
@@ -976,10 +1028,13 @@ rate-misses-2, described below.
   within 5 rows of ``R`` or past it. With a start at or behind ``c`` these
   are the frames of 507 rows or more. The shortest in the run is ``CURRENT
   ROW AND 506 FOLLOWING``, while ``CURRENT ROW AND 505 FOLLOWING`` runs at
-  2.650. For most of their rows the
-  guard lies past ``c``, so ``k`` stays at ``lo``, and ``lo`` is the start,
-  which moves a cycle after the row enters. Each row then waits for the
-  start, for ``lo``, and for the write and the read of the row at the reach.
+  2.650. For most of their rows the guard lies past ``c``, so ``k`` stays
+  at ``lo``, and the row at the reach can be written only once ``k`` holds
+  the row's own ``lo``. With a PRECEDING start that is the start, which
+  ``lo`` takes a cycle after ``s``, so each row waits for the start, for
+  ``lo`` and for the write and the read of the row at the reach. With a
+  CURRENT ROW or FOLLOWING start ``k`` takes ``c`` as the row enters, and each
+  row still waits for the write and the read of the row at the reach.
   With a start after ``c`` they are the frames that end 506 FOLLOWING or
   further, and those that start at or past ``R`` are among them
   (``510 FOLLOWING AND 520 FOLLOWING`` runs at 0.889).
