@@ -584,13 +584,8 @@ module wfe_lane_frame
       insert_first[q] = load_valid && 5'(q) == 5'(RECENT) + ahead;
       insert_second[q] = load_valid && load_rows == 2'd2 && 5'(q) == 5'(RECENT) + ahead + 5'd1;
     end
-    // taken from the steps, not decoded from advance
     for (int a = 0; a <= K; a++) begin
-      advance_by[a] = a == K || !step[a % K];
-      for (int m = 0; m < a; m++) begin
-        advance_by[a] = advance_by[a] && step[m];
-      end
-      advance_by[a] = end_active ? advance_by[a] : a == 0;
+      advance_by[a] = advance == 5'(a);
     end
   end
 
@@ -983,19 +978,9 @@ module wfe_lane_frame
   assign front_exhausted = front_active && (|(pop_stop[K-1:0] & ~in_front) || (pop_stop[K] && !close_in_front));
   assign front_take = front_active ? pop_count : 5'd0;
 
-  // front_take one-hot, for the selects that replace adders after the pops
-  logic [K:0] take_hot;
-
-  always_comb begin
-    for (int i = 0; i <= K; i++) begin
-      take_hot[i] = front_active ? pop_stop[i] : i == 0;
-    end
-  end
-
   // back region and the fast path
   logic                back_phase;
   logic [ROW_BITS-1:0] e_final;
-  logic [ROW_BITS-1:0] e_past;
   logic                end_known_now;
   logic [ROW_BITS-1:0] back_span;
   logic                back_short;
@@ -1010,17 +995,7 @@ module wfe_lane_frame
   assign back_phase = busy && !start_done && !waiting_rebuild
                    && (start_unbounded || front_left == '0);
   assign end_known_now = end_done || end_settle;
-
-  // The adds come off e alone and the one-hot advance picks one.
-  always_comb begin
-    e_final = '0;
-    e_past = '0;
-    for (int a = 0; a <= K; a++) begin
-      e_final = e_final | ({ROW_BITS{advance_by[a]}} & (e + ROW_BITS'(a)));
-      e_past = e_past | ({ROW_BITS{advance_by[a]}} & (e + ROW_BITS'(a + 1)));
-    end
-  end
-
+  assign e_final = e + ROW_BITS'(advance);
   assign back_span = e - b + 1'b1;
   assign back_short = $signed(back_span - ROW_BITS'(RECENT)) <= 0;
 
@@ -1061,6 +1036,7 @@ module wfe_lane_frame
   logic [FAST_ROWS-1:0] window_at_least;
   logic [ROW_BITS-1:0] window_past_b;
   logic [ROW_BITS-1:0] window_past_floor;
+  logic [4:0]          fast_start;
   logic [ROW_BITS-1:0] fast_s;
 
   // Window row i is e - RECENT + 1 + i. Its distances to b and to the floor
@@ -1076,11 +1052,19 @@ module wfe_lane_frame
     end
   end
 
-  // The start registers take the key where the search stops and the one
-  // before it, through one-hot selects over FAST_ROWS + 1 entries rather than
-  // a mux over the whole window. The one-hot is taken straight from the hits:
-  // the first row that hits, or without a hit the row after this cycle's last
-  // step.
+  always_comb begin
+    fast_start = 5'(RECENT) + advance;
+    for (int i = FAST_ROWS - 1; i >= 0; i--) begin
+      if (at_least[i]) begin
+        fast_start = 5'(i);
+      end
+    end
+  end
+
+  // The start registers take the key at fast_start and the one before it,
+  // through one-hot selects over FAST_ROWS + 1 entries rather than a mux over
+  // the whole window. The one-hot is taken straight from the hits: the first
+  // row that hits, or without a hit the row after this cycle's last step.
   // hit_below[i] is set when a row below row i hits, which also gives the
   // mask of the rows that the fast path sums.
   logic [FAST_ROWS:0]  fast_first;
@@ -1117,6 +1101,8 @@ module wfe_lane_frame
     end
   end
 
+  assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
+
   // Without a hit the search ends one row past the frame end (fast_s is
   // e_final + 1). The start's own place in the window is found from
   // registers, so a move of the start is one small compare after the search.
@@ -1126,33 +1112,8 @@ module wfe_lane_frame
 
   assign fast_hit = |at_least;
   assign start_offset = s - e + ROW_BITS'(RECENT - 1);
-
-  // fast_first marks the row where the search stops, so fast_s and its
-  // compares with b, the start and the floor are picked from values formed
-  // off the registers.
-  logic                fast_moves_b;
-  logic                fast_on_start;
-  logic [ROW_BITS-1:0] fast_gap_kept;
-  logic [ROW_BITS-1:0] fast_gap_entered;
-
-  always_comb begin
-    fast_s = '0;
-    fast_moves_b = 1'b0;
-    fast_on_start = 1'b0;
-    fast_gap_kept = '0;
-    fast_gap_entered = '0;
-    for (int i = 0; i <= FAST_ROWS; i++) begin
-      fast_s = fast_s | ({ROW_BITS{fast_first[i]}} & (e - ROW_BITS'(RECENT - 1) + ROW_BITS'(i)));
-      fast_moves_b = fast_moves_b || (fast_first[i] && window_past_b != -ROW_BITS'(i));
-      fast_on_start = fast_on_start || (fast_first[i] && start_offset == ROW_BITS'(i));
-      fast_gap_kept = fast_gap_kept | ({ROW_BITS{fast_first[i]}} & -(window_past_floor + ROW_BITS'(i)));
-      fast_gap_entered = fast_gap_entered
-                       | ({ROW_BITS{fast_first[i]}} & (row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(i)));
-    end
-  end
-
   assign jump = (fast && !back_kept) || follow;
-  assign fast_moves = jump && !fast_on_start;
+  assign fast_moves = jump && start_offset != ROW_BITS'(fast_start);
 
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
@@ -1235,10 +1196,10 @@ module wfe_lane_frame
       wide_pops <= 1'b0;
       paced <= 1'b0;
       pace <= '0;
-    end else if (!take_hot[0]) begin
+    end else if (front_take != 5'd0) begin
       pop_gap <= '0;
       slow <= pop_gap >= 4'd3;
-      wide_pops <= |take_hot[K:2];
+      wide_pops <= front_take >= 5'd2;
       paced <= 1'b1;
       if (paced) begin
         pace <= (&pop_gap) ? pop_gap : pop_gap + 1'b1;
@@ -1473,10 +1434,7 @@ module wfe_lane_frame
   end
 
   always_comb begin
-    s_next = '0;
-    for (int i = 0; i <= K; i++) begin
-      s_next = s_next | ({ROW_BITS{take_hot[i]}} & (s + ROW_BITS'(i)));
-    end
+    s_next = s + ROW_BITS'(front_take);
     if (jump) begin
       s_next = fast_s;
     end
@@ -1532,14 +1490,14 @@ module wfe_lane_frame
       b_update = mid_end + 1'b1;
     end else if (jump) begin
       if (!fast_hit) begin
-        b_update = e_past;
+        b_update = e_final + 1'b1;
         back_ok_update = 1'b1;
-      end else if (fast_moves_b) begin
+      end else if (fast_s != b) begin
         b_update = fast_s;
         back_ok_update = 1'b0;
       end
     end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
-      b_update = e_past;
+      b_update = e_final + 1'b1;
       back_ok_update = 1'b1;
     end
     if (partition_reset) begin
@@ -1559,10 +1517,7 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] gap_entered;
 
   always_comb begin
-    left_update = '0;
-    for (int i = 0; i <= K; i++) begin
-      left_update = left_update | ({ROW_BITS{take_hot[i]}} & (front_left - ROW_BITS'(i)));
-    end
+    left_update = front_left - ROW_BITS'(front_take);
     if (need_rebuild) begin
       left_update = e - s + 1'b1;
     end else if (swap) begin
@@ -1578,15 +1533,11 @@ module wfe_lane_frame
   end
 
   always_comb begin
-    gap_kept = '0;
-    gap_entered = '0;
-    for (int i = 0; i <= K; i++) begin
-      gap_kept = gap_kept | ({ROW_BITS{take_hot[i]}} & (floor_gap - ROW_BITS'(i)));
-      gap_entered = gap_entered | ({ROW_BITS{take_hot[i]}} & (row_floor - s - ROW_BITS'(i)));
-    end
+    gap_kept = floor_gap - ROW_BITS'(front_take);
+    gap_entered = row_floor - s - ROW_BITS'(front_take);
     if (jump) begin
-      gap_kept = fast_gap_kept;
-      gap_entered = fast_gap_entered;
+      gap_kept = -(window_past_floor + ROW_BITS'(fast_start));
+      gap_entered = row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
     end
   end
 
@@ -1889,10 +1840,7 @@ module wfe_lane_frame
         front_write[q] = add_odd && odd_inside && FRONT_BITS'(add_row) == FRONT_BITS'(q - 1);
       end
       popped_place[q] = FRONT_BITS'(q) - FRONT_BITS'(s);
-      front_popped[q] = 1'b0;
-      for (int i = 1; i <= K; i++) begin
-        front_popped[q] = front_popped[q] || (take_hot[i] && 5'(popped_place[q]) < 5'(i));
-      end
+      front_popped[q] = 5'(popped_place[q]) < front_take;
     end
   end
 
