@@ -1364,6 +1364,8 @@ module wfe_tb;
     lane_floor["255 PRECEDING AND CURRENT ROW, keys in fours from odd rows"] = 0.782;
     lane_floor["599 PRECEDING AND CURRENT ROW, key pairs from even rows, 6,000 rows"] = 0.651;
     lane_floor["255 PRECEDING AND CURRENT ROW, keys in fours from even rows, 6,000 rows"] = 0.651;
+    lane_floor["CURRENT ROW AND 506 FOLLOWING"] = 0.649;
+    lane_floor["600 PRECEDING AND 450 PRECEDING"] = 0.663;
     floor_misses = 0;
     floor_report = "";
   endfunction
@@ -2262,6 +2264,12 @@ module wfe_tb;
                END_CURRENT, 0, AGG_SUM, 0, 1), 0, 6000, 1, KEYS_PAIRS);
     frame_rate("255 PRECEDING AND CURRENT ROW, keys in fours from even rows, 6,000 rows", make_set(START_PRECEDING, 255,
                END_CURRENT, 0, AGG_MAX, 1, 3), 0, 6000, 1, KEYS_FOURS);
+
+    // ends just short of the reach ahead, and near the floor behind
+    frame_rate("CURRENT ROW AND 506 FOLLOWING", make_set(START_CURRENT, 0, END_FOLLOWING, 506, AGG_SUM, 0, 1), 0, 6000,
+               1, KEYS_CONSECUTIVE);
+    frame_rate("600 PRECEDING AND 450 PRECEDING", make_set(START_PRECEDING, 600, END_PRECEDING, 450, AGG_MAX, 0, 9), 1,
+               6000, 1, KEYS_CONSECUTIVE);
     check_quiet();
 
     foreach (lane_floor[name])
@@ -2296,8 +2304,8 @@ module wfe_tb;
     deadline_ns = 1000000.0;
     power_up(0);
 
-    // reaching ahead
-    for (int i = 0; i < 5; i++)
+    // reaching ahead; 506 FOLLOWING meets the rate and runs in rates
+    for (int i = 1; i < 5; i++)
       frame_rate($sformatf("CURRENT ROW AND %0d FOLLOWING", reach[i]),
                  make_set(START_CURRENT, 0, END_FOLLOWING, reach[i], 2'(i % 4), i % 2, 7'(i * 25 + 1)), i % 2,
                  miss_rows, 1, KEYS_CONSECUTIVE);
@@ -2316,8 +2324,6 @@ module wfe_tb;
 
     // starting near or below the floor
     frame_rate("510 PRECEDING AND 500 PRECEDING", make_set(START_PRECEDING, 510, END_PRECEDING, 500, AGG_SUM, 1, 4), 0,
-               miss_rows, 1, KEYS_CONSECUTIVE);
-    frame_rate("600 PRECEDING AND 450 PRECEDING", make_set(START_PRECEDING, 600, END_PRECEDING, 450, AGG_MAX, 0, 9), 1,
                miss_rows, 1, KEYS_CONSECUTIVE);
     frame_rate("600 PRECEDING AND 505 PRECEDING", make_set(START_PRECEDING, 600, END_PRECEDING, 505, AGG_COUNT, 1, 2), 0,
                miss_rows, 1, KEYS_CONSECUTIVE);
