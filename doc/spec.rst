@@ -916,64 +916,70 @@ port is fully booked only at one row per cycle, where the lane stops anyway.
 A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
-The figures below come from the testbench built with Verilator at ``c29e36e``,
-run peer-reach-1: run ``workload`` for the sustained workload, run ``rates``
-for the frames that meet the requirement, and run ``rate_misses`` for the
-rest. The six ``rate_misses`` segments from ``10 FOLLOWING AND 515
-FOLLOWING`` to ``64 PRECEDING AND 50 PRECEDING`` come from the same check at
-``9adf2cf``, run bench-6, which gave the other ``rate_misses`` segments
-the figures of bench-5. Inputs are always valid and outputs always ready, keys are consecutive
-unless the table says otherwise, and a segment's rate is measured between
-15% and 85% of its results. Each lane takes one partition of the length
-given, or a stream of one-row or two-row partitions, 1,500 rows in all. Each
-lane is also timed over 15% to 85% of its own results and must reach 0.65
-rows per cycle, since a slow lane barely moves the block's figure. In every
-segment the four lanes run at the same rate.
+The figures below come from the bench check of the sign-off command
+(``signoff run signoff/wfe.toml --only lock,design,bench``) of release-6, run
+bench-7: run ``workload`` for the sustained workload, run ``rates`` for the
+frames that meet the requirement, and run ``rate_misses`` for the rest.
+Inputs are always valid and outputs always ready, keys are consecutive unless
+the table says otherwise, and a segment's rate is measured between 15% and
+85% of its results. Each lane takes one partition of the length given, or a
+stream of one-row or two-row partitions, 1,500 rows in all. Each lane is also
+timed over 15% to 85% of its own results and must reach 0.65 rows per cycle,
+since a slow lane barely moves the block's figure. In every segment the four
+lanes run at the same rate.
 
-=============================================== ========= ============= ============= ============
-run                                             partition rows / cycle  against 2.6   lane floor
-                                                rows
-=============================================== ========= ============= ============= ============
-workload, 64 PRECEDING AND CURRENT ROW, MIN     3 x 1,000 3.635         met           none
-frames of 1, 3, 7, 8 and 9 rows, even and odd   1,200     4.000         met           0.980
-frames of 10 rows, even and odd                 1,200     2.671, 2.671  met           0.654, 0.654
-frames of 12 rows, even and odd                 1,200     2.736, 2.743  met           0.670, 0.672
-frames of 14 rows, even and odd                 1,200     2.791, 2.791  met           0.684, 0.684
-frames of 16 rows, even and odd                 1,200     2.884, 2.884  met           0.706, 0.706
-frames of 24 rows, even and odd                 1,200     3.197, 3.212  met           0.783, 0.785
-frames of 64 rows, even and odd                 1,200     3.559, 3.559  met           0.872, 0.872
-frames of 512 rows, even and odd start          2,000     3.886, 3.886  met           0.946, 0.944
-one-row partitions                              1         3.077         met           0.753
-two-row partitions                              2         4.000         met           0.980
-400 PRECEDING AND CURRENT ROW, key pairs        6,000     3.901         met           0.836
-3 PRECEDING AND 3 FOLLOWING, key pairs          6,000     2.909         met           0.711
-1 PRECEDING AND CURRENT ROW, keys in fours      6,000     4.000         met           0.980
-2 PRECEDING AND CURRENT ROW, keys in threes     6,000     4.000         met           0.980
-20 PRECEDING AND 20 FOLLOWING, keys in fours    6,000     2.834         met           0.695
-CURRENT ROW AND 112 FOLLOWING, keys in fours    6,000     2.944         met           0.721
-CURRENT ROW AND 8 FOLLOWING, pairs, odd start   6,000     3.077         met           0.754
-599 PRECEDING AND CURRENT ROW, pairs, even, odd 3,000     2.679, 3.905  met           0.656, 0.956
-255 PRECEDING AND CURRENT ROW, fours, even, odd 3,000     2.677, 3.191  met           0.655, 0.782
-599 PRECEDING AND CURRENT ROW, pairs, even      6,000     2.660         met           0.651
-255 PRECEDING AND CURRENT ROW, fours, even      6,000     2.660         met           0.651
-CURRENT ROW AND 506 FOLLOWING                   6,000     1.979         missed        none
-CURRENT ROW AND 507 FOLLOWING                   6,000     1.760         missed        none
-CURRENT ROW AND 511, 600 and 1000 FOLLOWING     6,000     0.723         missed        none
-100 PRECEDING AND 411 FOLLOWING                 6,000     0.879         missed        none
-300 PRECEDING AND 211 FOLLOWING                 6,000     1.326         missed        none
-400 PRECEDING AND 299 FOLLOWING                 6,000     1.326         missed        none
-10 FOLLOWING AND 515 FOLLOWING                  6,000     0.884         missed        none
-490 FOLLOWING AND 505 FOLLOWING                 6,000     2.400         missed        none
-510 PRECEDING AND 500 PRECEDING                 6,000     1.500         missed        none
-600 PRECEDING AND 450 PRECEDING                 6,000     2.388         missed        none
-600 PRECEDING AND 505 PRECEDING                 6,000     0.889         missed        none
-64 PRECEDING AND 50 PRECEDING                   6,000     2.571         missed        none
-520 PRECEDING AND 505 PRECEDING, keys repeating 6,000     0.889         missed        none
-448 PRECEDING, keys 448/56, even and odd start  14,400    2.607, 2.571  outside the   0.652
-                                                                        requirement
-448 FOLLOWING, keys 448/56                      14,400    2.602         outside the   0.661
-                                                                        requirement
-=============================================== ========= ============= ============= ============
+================================================= ========= ============= ============= ============
+run                                               partition rows / cycle  against 2.6   lane floor
+                                                  rows
+================================================= ========= ============= ============= ============
+workload, 64 PRECEDING AND CURRENT ROW, MIN       3 x 1,000 3.635         met           none
+frames of 1, 3, 7, 8 and 9 rows, even and odd     1,200     4.000         met           0.980
+frames of 10 rows, even and odd                   1,200     2.671, 2.671  met           0.654, 0.654
+frames of 12 rows, even and odd                   1,200     2.736, 2.743  met           0.670, 0.672
+frames of 14 rows, even and odd                   1,200     2.791, 2.791  met           0.684, 0.684
+frames of 16 rows, even and odd                   1,200     2.884, 2.884  met           0.706, 0.706
+frames of 24 rows, even and odd                   1,200     3.197, 3.212  met           0.783, 0.785
+frames of 64 rows, even and odd                   1,200     3.559, 3.559  met           0.872, 0.872
+frames of 512 rows, even and odd start            2,000     3.886, 3.886  met           0.946, 0.944
+one-row partitions                                1         3.077         met           0.753
+two-row partitions                                2         4.000         met           0.980
+448 PRECEDING, keys 448/56                        1,512     2.666         outside the   0.652
+                                                                          requirement
+448 FOLLOWING, keys 448/56                        1,512     2.679         outside the   0.661
+                                                                          requirement
+400 PRECEDING AND CURRENT ROW, key pairs          6,000     3.901         met           0.836
+3 PRECEDING AND 3 FOLLOWING, key pairs            6,000     2.909         met           0.711
+1 PRECEDING AND CURRENT ROW, keys in fours        6,000     4.000         met           0.980
+2 PRECEDING AND CURRENT ROW, keys in threes       6,000     4.000         met           0.980
+20 PRECEDING AND 20 FOLLOWING, keys in fours      6,000     2.834         met           0.695
+CURRENT ROW AND 112 FOLLOWING, keys in fours      6,000     2.944         met           0.721
+CURRENT ROW AND 8 FOLLOWING, pairs, odd start     6,000     3.077         met           0.754
+127 PRECEDING AND CURRENT ROW, keys in fours      6,000     3.184         met           0.778
+254 PRECEDING AND CURRENT ROW, pairs, even, odd   6,000     2.660, 3.906  met           0.641, 0.952
+169 PRECEDING AND CURRENT ROW, threes, even, odd  6,000     2.982, 2.933  met           0.730, 0.728
+CURRENT ROW AND 125 FOLLOWING, fours, even, odd   6,000     2.665, 2.665  met           0.652, 0.652
+599 PRECEDING AND CURRENT ROW, pairs, even, odd   3,000     2.679, 3.905  met           0.656, 0.956
+255 PRECEDING AND CURRENT ROW, fours, even, odd   3,000     2.677, 3.191  met           0.655, 0.782
+599 PRECEDING AND CURRENT ROW, pairs, even        6,000     2.660         met           0.651
+255 PRECEDING AND CURRENT ROW, fours, even        6,000     2.660         met           0.651
+CURRENT ROW AND 506 FOLLOWING                     6,000     2.652         met           0.649
+600 PRECEDING AND 450 PRECEDING                   6,000     2.709         met           0.663
+CURRENT ROW AND 507 FOLLOWING                     6,000     2.256         missed        none
+CURRENT ROW AND 511, 600 and 1000 FOLLOWING       6,000     0.994         missed        none
+100 PRECEDING AND 411 FOLLOWING                   6,000     1.037         missed        none
+300 PRECEDING AND 211 FOLLOWING                   6,000     1.996         missed        none
+400 PRECEDING AND 299 FOLLOWING                   6,000     1.996         missed        none
+10 FOLLOWING AND 515 FOLLOWING                    6,000     0.994         missed        none
+490 FOLLOWING AND 505 FOLLOWING                   6,000     2.322         missed        none
+510 PRECEDING AND 500 PRECEDING                   6,000     1.846         missed        none
+600 PRECEDING AND 505 PRECEDING                   6,000     0.889         missed        none
+64 PRECEDING AND 50 PRECEDING                     6,000     2.571         missed        none
+520 PRECEDING AND 505 PRECEDING, keys repeating   6,000     0.889         missed        none
+448 PRECEDING, keys 448/56, even and odd start    14,400    2.607, 2.571  outside the   none
+                                                                          requirement
+448 FOLLOWING, keys 448/56                        14,400    2.608         outside the   none
+                                                                          requirement
+================================================= ========= ============= ============= ============
 
 The rates run also holds every lane to the floor in the last column, in each
 of its segments. The floor is the lane rate that run mutants-3 measured at
@@ -1022,34 +1028,33 @@ behind an odd one. For a start at or behind ``c`` and not below the floor,
 ``lo`` is the start and ``R`` lies 510 or 511 rows past it. For a start after
 ``c``, ``lo`` is ``c`` and ``R`` lies 510 or 511 rows ahead of ``c``.
 Figures in the list that the table above does not give come from run
-rate-misses-2, described below.
+rate-misses-3, described below.
 
-- Frames whose end lies after ``c`` and 506 rows or more past ``lo``, so
-  within 5 rows of ``R`` or past it. With a start at or behind ``c`` these
-  are the frames of 507 rows or more. The shortest in the run is ``CURRENT
-  ROW AND 506 FOLLOWING``, while ``CURRENT ROW AND 505 FOLLOWING`` runs at
-  2.650. For most of their rows the guard lies past ``c``, so ``k`` stays
-  at ``lo``, and the row at the reach can be written only once ``k`` holds
-  the row's own ``lo``. With a PRECEDING start that is the start, which
-  ``lo`` takes a cycle after ``s``, so each row waits for the start, for
-  ``lo`` and for the write and the read of the row at the reach. With a
-  CURRENT ROW or FOLLOWING start ``k`` takes ``c`` as the row enters, and each
-  row still waits for the write and the read of the row at the reach.
-  With a start after ``c`` they are the frames that end 506 FOLLOWING or
-  further, and those that start at or past ``R`` are among them
-  (``510 FOLLOWING AND 520 FOLLOWING`` runs at 0.889).
+- Frames whose end lies after ``c`` and 507 rows or more past ``lo``, so
+  within 4 rows of ``R`` or past it. With a start at or behind ``c`` these
+  are the frames of 508 rows or more. The shortest in the run is ``CURRENT
+  ROW AND 507 FOLLOWING`` (2.256), while ``CURRENT ROW AND 506 FOLLOWING``
+  runs at 2.652. With a start after ``c`` every frame that ends 507
+  FOLLOWING or further misses, and about a third of those that end at 506
+  FOLLOWING (2.182 to 2.597). Those that start at or past ``R`` are among
+  them (``510 FOLLOWING AND 520 FOLLOWING`` runs at 1.000). For most of
+  their rows the guard lies past ``c``, so ``k`` stays at ``lo``, and the row
+  at the reach can be written only once ``k`` holds the row's own ``lo``.
+  With a PRECEDING start that is the start, which ``lo`` takes a cycle
+  after ``s``. With a CURRENT ROW or FOLLOWING start ``k`` takes ``c`` as the
+  row enters. Either way each row still waits for the write and the read of
+  the row at the reach.
 - Frames that start 476 to 496 rows after ``c`` and end 491 to 505 rows
-  after it, 5 to 20 rows short of ``R``. About a third of them miss, at 2.182 to
-  2.588, most of them frames of 10 to 16 rows such as ``490 FOLLOWING AND
-  505 FOLLOWING``.
+  after it, 5 to 20 rows short of ``R``. About a third of them miss, at
+  2.200 to 2.588, most of them frames of 10 to 16 rows such as ``490
+  FOLLOWING AND 505 FOLLOWING``.
 - Frames that start 504 rows or more behind ``c``, so at most 6 rows above
-  the floor or below it, and end behind ``c``. The nearer the end lies to the
-  floor, the slower they run. With a start 506 or more rows back, nearly
-  every end from ``460 PRECEDING`` down to the floor misses. With the start
-  509 or more rows back, at or below the floor, an end within 8 rows above
-  the floor (``502 PRECEDING`` or further back) runs at 0.889, as a frame
-  that ends below the floor does. Further up the misses thin out, and none was found with its end
-  after ``227 PRECEDING``.
+  the floor or below it, and end within 46 rows above the floor
+  (``464 PRECEDING`` or further back). The nearer the end lies to the floor,
+  the slower they run, and with the start 509 or more rows back an end
+  within 8 rows above the floor (``502 PRECEDING`` or further back) runs at
+  0.889, as a frame that ends below the floor does. No such frame with its
+  end nearer ``c`` than ``464 PRECEDING`` was found to miss.
 - Frames that end below the floor, such as ``520 PRECEDING AND 505
   PRECEDING`` on keys that repeat about one time in seven. The ring
   is full, so each row waits for the one before it to leave the frame stage,
@@ -1057,7 +1062,7 @@ rate-misses-2, described below.
   next pair.
 - Frames of 15 rows that lie behind ``c`` (``n PRECEDING AND n - 14
   PRECEDING``), at 2.570 to 2.598 for most ``n``, and at some places frames
-  of 21 to 27 rows behind ``c``, at 2.513 to 2.563. A frame of 15 rows that
+  of 21 to 27 rows behind ``c``, at 2.513 to 2.550. A frame of 15 rows that
   ends at ``c`` meets the requirement (2.668).
 
 Their figures in the table are sustained ones. On shorter partitions these
@@ -1070,23 +1075,23 @@ log.
 The class edges come from a copy of the testbench outside the bench, whose
 test takes its frames from a plusarg and times each as ``rate_misses`` does,
 on 6,000-row partitions of consecutive keys with every result checked (run
-rate-misses-2, RTL of ``9adf2cf``). Its segments, counted over even and odd
-starts:
+rate-misses-3, RTL of ``5eab4ad``, whose frame unit behaves as release-6's in
+every cycle). Its segments, counted over even and odd starts:
 
 =================================================== ======== ====== ==============
 frames timed (start, end)                           segments missed rows / cycle of
                                                                     the misses
 =================================================== ======== ====== ==============
-CURRENT ROW, 440 to 520 FOLLOWING                   82       16     0.723 to 1.979
-1 to 600 FOLLOWING, 506 to 520 FOLLOWING            1,536    1,536  0.816 to 2.286
-476 to 496 FOLLOWING, 491 to 505 FOLLOWING          746      241    2.182 to 2.588
+CURRENT ROW, 440 to 520 FOLLOWING                   82       14     0.994 to 1.327
+1 to 600 FOLLOWING, 506 to 520 FOLLOWING            1,536    1,473  0.909 to 2.597
+476 to 496 FOLLOWING, 491 to 505 FOLLOWING          746      231    2.200 to 2.588
 other n FOLLOWING AND m FOLLOWING, m up to 505      2,942    0
-506 PRECEDING or more, 460 PRECEDING to the floor   1,432    1,427  0.889 to 2.592
-504 or 505 PRECEDING, 460 PRECEDING to the floor    325      200    2.058 to 2.598
-504 PRECEDING or more, 227 to 459 PRECEDING         4,464    1,759  2.234 to 2.599
+506 PRECEDING or more, 460 PRECEDING to the floor   1,432    1,018  0.889 to 2.599
+504 or 505 PRECEDING, 460 PRECEDING to the floor    325      66     2.286 to 2.572
+504 PRECEDING or more, 227 to 459 PRECEDING         4,464    0
 504 PRECEDING or more, 0 to 226 PRECEDING           947      0
 15 rows behind ``c``, 14 to 503 PRECEDING start     308      180    2.570 to 2.598
-21 and 23 rows behind ``c``                         525      410    2.513 to 2.550
+21 and 23 rows behind ``c``                         525      407    2.513 to 2.550
 10 to 500 rows behind ``c``, other lengths          4,058    2      2.534 to 2.545
 frames of 10 to 24 rows around ``c``                249      0
 =================================================== ======== ====== ==============
@@ -1095,7 +1100,7 @@ A frame's figure near 2.6 also depends on the frame that the lane ran before
 it, and we have not traced what the lane carries from one segment to the
 next. ``301 PRECEDING AND 281 PRECEDING`` gives 2.666 after the reset and
 2.537 when it follows itself, ``300 PRECEDING AND 286 PRECEDING`` 2.570 and
-2.626, and ``600 PRECEDING AND 400 PRECEDING`` 2.613 and 2.581. Most of the
+2.626, and ``600 PRECEDING AND 450 PRECEDING`` 2.644 and 2.826. Most of the
 grid's segments follow a frame one row away from their own. The bench runs
 its segments in a fixed order, so its figures repeat from run to run, but a
 frame listed here as met can fall below 2.6 in another order.
