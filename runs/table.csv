@@ -107,3 +107,4 @@ rate-misses-2,wfe (RTL),1db796e,none,"copy of the testbench outside the reposito
 bench-6,wfe (RTL),9adf2cf,9adf2cf (bench check of the sign-off command),"bench: rate_misses OPEN (six new segments at 0.884 to 2.571; the others as in bench-5, 0.723 to 2.594 on 6,000 rows), all other runs pass",,,,,,,,,rate_misses_2.rst
 peer-reach-1,wfe (RTL),c29e36e,none,"bench in Verilator (every run of design.json; rate_misses OPEN as listed, 0.889 to 2.652 on 6,000 rows); lane synthesis; unwired STA at SS of the lane netlist",,,,,,43427 per lane (43134 at 1db796e),13367.4 per lane (13346.3 at 1db796e),,peer_reach_1.rst
 rate-misses-3,wfe (RTL),5eab4ad,none,"copy of the testbench outside the repository: the grid of rate-misses-2 again, 19,395 segments, every result checked; 0.889 to 2.599 over the misses",,,,,,,,,rate_misses_3.rst
+write-limit-refill-1,wfe (RTL),5eab4ad,none,"trial in a scratch copy (not in the RTL): entry load of the write limit gated on the end window's rows left; 448 FOLLOWING on 448/56 2.703 (1,512 rows) and 2.626 (14,400 rows), no other bench figure changed",,,,,,,,,write_limit_refill_1.rst
