@@ -37,9 +37,9 @@ pending rows only. The verdicts:
 
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload` |
-| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.834 to 4.000 on five segments; `127 PRECEDING AND CURRENT ROW` in fours 2.594, **missed**, listed | same RTL | bench `rates`, `rate_misses`, run `bench-5` at `0ccda58` |
-| frames that end after the current row within 5 rows of the reach or past it (507 rows or more from a start at or behind the current row, 506 FOLLOWING or further from a start after it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end behind the current row; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.723 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, runs `bench-5` and `bench-6` (`9adf2cf`); class edges from run `rate-misses-2` |
+| throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload`, run `bench-7` |
+| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.660 to 4.000 on 20 segments, frames behind, around and ahead of the current row and wider than the ring, from even and odd rows | same RTL | bench `rates`, run `bench-7` |
+| frames that end after the current row and 507 rows or more past `lo` (within 4 rows of the reach or past it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end within 46 rows above the floor; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.889 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-7`; class edges from run `rate-misses-3` |
 | cells, lane | 75,000 at most | 43,330 synthesised | same lane | `lane-signoff-6` |
 | cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-13`, `cut-6` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
