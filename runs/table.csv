@@ -108,3 +108,4 @@ bench-6,wfe (RTL),9adf2cf,9adf2cf (bench check of the sign-off command),"bench: 
 peer-reach-1,wfe (RTL),c29e36e,none,"bench in Verilator (every run of design.json; rate_misses OPEN as listed, 0.889 to 2.652 on 6,000 rows); lane synthesis; unwired STA at SS of the lane netlist",,,,,,43427 per lane (43134 at 1db796e),13367.4 per lane (13346.3 at 1db796e),,peer_reach_1.rst
 rate-misses-3,wfe (RTL),5eab4ad,none,"copy of the testbench outside the repository: the grid of rate-misses-2 again, 19,395 segments, every result checked; 0.889 to 2.599 over the misses",,,,,,,,,rate_misses_3.rst
 write-limit-refill-1,wfe (RTL),5eab4ad,none,"trial in a scratch copy (not in the RTL): entry load of the write limit gated on the end window's rows left; 448 FOLLOWING on 448/56 2.703 (1,512 rows) and 2.626 (14,400 rows), no other bench figure changed",,,,,,,,,write_limit_refill_1.rst
+mutants-4,wfe (RTL),1e6dc4b,none,"bench in Verilator (every run of design.json but rate_misses) on the RTL, on a copy with mutants 24, 90, 97 and 106 applied by hand and on the check's mutated netlist with the new testbench: 97 fails wide, 106 fails frames at seeds 1 and 2, 24 and 90 pass (judged equivalent)",,,,,,,,,mutants_4.rst

@@ -40,6 +40,8 @@ module wfe_tb;
   localparam int KEYS_FOURS = 5;
   // steps of one, with a step of three after every eleventh row
   localparam int KEYS_SPARSE_THREES = 6;
+  // 300 steps of one, then a step of five after every fourth step of one
+  localparam int KEYS_FIVES_AFTER_300 = 7;
 
   typedef struct packed {
     logic [31:0] key;
@@ -641,6 +643,8 @@ module wfe_tb;
         step = 0;
       if (pattern == KEYS_SPARSE_THREES && (j + 1) % 11 == 0)
         step = 3;
+      if (pattern == KEYS_FIVES_AFTER_300 && j >= 300 && j % 5 == 3)
+        step = 5;
       key = key + step;
       if (key > 64'sh7FFF_FFFF)
         key = 64'sh7FFF_FFFF;
@@ -1547,6 +1551,20 @@ module wfe_tb;
       end
       drain(40000);
     end
+
+    // Start moves of five rows among the front-stack entries. A pop of four
+    // must settle on the key of the entry after them alone, whichever window
+    // slot that entry holds, so a one-row partition before each pass moves
+    // every row five slots on.
+    commit_and_settle(make_set(START_PRECEDING, 290, END_CURRENT, 0, AGG_COUNT, 0, 1));
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_pressure(lane, 0, 1, 100);
+      for (int pass = 0; pass < 3; pass++) begin
+        push_row(lane, 0, 1, random32(), 2'b11, 0);
+        push_pattern(lane, 420, KEYS_FIVES_AFTER_300, VALUES_RANDOM, 0);
+      end
+    end
+    drain(40000);
     check_quiet();
   endtask
 
@@ -2005,6 +2023,11 @@ module wfe_tb;
     reach_at_partition_end(make_set(START_CURRENT, 0, END_UNBOUNDED, 0, AGG_COUNT, 0, 0), 0, 512, 0, 1);
     reach_at_partition_end(make_set(START_PRECEDING, 100, END_UNBOUNDED, 0, AGG_COUNT, 0, 0), 1, 601, 189, 0);
     reach_at_partition_end(make_set(START_CURRENT, 0, END_FOLLOWING, 1000, AGG_COUNT, 1, 0), 0, 512, 0, 1);
+
+    // Row 538 is the first whose start reach covers the last row. The end
+    // steps there in the cycle the start moves, a cycle before lo follows, so
+    // it must still wait for the late row and not settle from lo's old reach.
+    reach_at_partition_end(make_set(START_PRECEDING, 400, END_UNBOUNDED, 0, AGG_COUNT, 0, 0), 0, 650, 538, 0);
 
     // 379 PRECEDING with key repeats: row spans from 380 to beyond 513
     for (int variant = 0; variant < 4; variant++) begin
