@@ -155,17 +155,16 @@ run                             tb at f91f3e3        tb with the new cases
 0.80 s before. The ``rates`` run printed the same 255 RATE and LANE lines as
 before, on the RTL and on the netlist with mutant 24, mutant 90 or none.
 
-Not run
--------
-
-The check itself was not run again, so its counts on this testbench are not
-measured. The mutants in the copy of the RTL were applied by hand. Mutant 90
-is judged equivalent from the reasoning above and from the eleven runs, not
-from a proof. The older survivors 1, 103 and 2 were not looked at again.
-
 ``.ci/run`` on a clean clone of ``fe7f69c``, which holds the new cases,
 passed 8 of 8. Its mutant check on the copy without ``rate_misses`` caught
 27 of 30 mutants of the whole draw and 18 of 20 of the control draw. The
 survivors are 1 and 103 (``lane_rst`` in the lane gate's enable), 2 (the end
 window's entry constant), and 24 and 90 above. Coverage was 100% of lines
 and 99.83% of branches.
+
+Not run
+-------
+
+The mutants in the copy of the RTL were applied by hand. Mutant 90
+is judged equivalent from the reasoning above and from the eleven runs, not
+from a proof. The older survivors 1, 103 and 2 were not looked at again.

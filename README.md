@@ -64,42 +64,22 @@ through the macros) are estimates.
 
 Open:
 
-- Throughput: `127 PRECEDING AND CURRENT ROW` on keys in fours runs at
-  2.594 rows per cycle (0.649 a lane). Its frames of about 508 rows end at
-  the reach, where the end waits a cycle for `lo`, and after each swap the
-  refill waits for the macros. The other frame classes of the targets
-  table stay listed, and the specification's Throughput section places them
-  against the current row, the reach and the floor. A frame's figure near
-  2.6 also depends on the frame run before it (`301 PRECEDING AND 281
-  PRECEDING` 2.666 after the reset, 2.537 after itself). The peer-group
-  changes of release-4 lowered four figures of `rate_misses`: `CURRENT ROW
-  AND 506 FOLLOWING` 1.981 to 1.979, `507 FOLLOWING` 1.761 to 1.760, and the
-  448/56 pattern, outside the requirement, 2.612 to 2.607 (PRECEDING from an
-  even row) and 2.662 to 2.623 (FOLLOWING).
-- The lane misses setup by 35.3 ps at SS on 93 endpoints (lane-7: 30.6 ps on
-  163), from `u_frame.s[1]` into `u_frame.back_key`, `front_valid`, `guard`
-  and `lo`. The frame unit's start and finish paths need to be shorter in
-  the RTL. Two loads of one net sit at 320.1 and 320.0 ps at SS, over the
-  320 ps limit, where lane-7 had 18 up to 326.1 ps. The lane has no routed
-  ECO that converges.
-- Flat timing (`own:flat-timing`): in the base, setup -59.0 ps at SS from
-  `out2_ready` into lane 2, where a kit hold buffer on each side of the lane
-  pin takes about 128 ps at SS (40 ps at FF), and the top's sign-off, over
-  the lane model's single setup value at the pin, reads +43.5 ps; in the
-  cut, hold -8.9 ps at FF from `in1_key[2]` into lane 1, where flat timing
-  counts the budget from the mean of both levels and the top's sign-off
-  from the top's own registers (+24.0 ps). Both need the levels laid out
-  again: hold delay at the lane inputs chosen with the slow corner in view,
-  and timing models written with a driving cell on the data inputs.
-- Utilization: the lane's timing-driven placement holds 7,205 um2 of cells
-  (57.8% of its core, over its 57.6% share of the block's 50%), and the cut
-  outline fills 56.7% of its core, against 56% at most.
+- Throughput: the frame classes of the targets table stay listed, and the
+  specification's Throughput section places them against the current row,
+  the reach and the floor (run `rate-misses-3`). A frame's figure near 2.6
+  also depends on the frame run before it (`301 PRECEDING AND 281
+  PRECEDING` 2.666 after the reset, 2.537 after itself); the cause is not
+  traced.
+- Two stated figures of the 448/56 pattern, outside the requirement, fell
+  with the write limit's entry load: `448 FOLLOWING` from 2.700 to 2.679 on
+  1,512 rows (rates) and from 2.623 to 2.608 on 14,400 rows (`rate_misses`),
+  where release-3 had 2.662. The early load moves the input's word write
+  ahead of the end window's refill read. A trial that takes the load only
+  while the end window has at most 8 written rows left gave 2.703 and 2.626
+  with no other bench figure changed (`runs/write_limit_refill_1.rst`). It
+  came after this release's layout and is not in its RTL.
+«LAYOUT_OPEN»
 - `make clock-offset` estimates the clock wires from placement.
-- Limits of the `signoff` command (`tool:` rows), tried again in
-  release-5 and still open: `[[inserted]]` cannot name the stitched macro
-  input `u_lane0/scan_in[0]` (equiv, rtl), and the port buffer item cannot
-  see the lane's buffers (`make check-port-buffers` stands in and passes on
-  both outlines).
 - An event taken less than 12 `pclk` cycles before `rst_n` falls may be
   dropped (specification, "Resets").
 - The testbench's scoreboard does not model the two configuration slots in
@@ -107,24 +87,34 @@ Open:
   newest, so a lane that keeps an older set for whole partitions after
   CONTROL reads 0 passes there. The slot race has a directed test in the
   `commit` runs.
+- Mutants 24 and 90 of sign-off's draw survive and are judged equivalent by
+  reasoning and by the bench on the netlist, not by a proof
+  (`runs/mutants_4.rst`).
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
 
-Closed since release-4:
+Closed since release-5:
 
-- Flat timing's hold -17.0 ps of `own-checks-4` came from OpenROAD's
-  hierarchical link, which left the nets across the lane pins without
-  parasitics. `make flat-timing` runs in OpenSTA, fails on any loaded
-  driver without parasitics, and checks slew at every pin
-  (`runs/flat_timing_1.rst`).
-- Slew at the top's chain outputs (up to 1,615 ps) and at lane inputs (up to
-  795 ps), which no check judged: the top's constraints set the kit's 320 ps
-  on the design, and the ECO's second slew repair keeps its wires under
-  100 um (`runs/top_11.rst`). Both outlines pass, ports and lane pins
-  included.
-- The cut's chain output (-15.9 ps in cut-5) has +110.2 ps.
-- The lane's hold repair after the tree uses the kit's hold buffers: 3,788
-  HB4xp67 and 212 BUFx2 in place of 6,116 BUFx2, and 2,438 fewer instances.
+- Wrong results on keys in threes: a front-stack read still in flight when a
+  middle segment became ready loaded an old entry into the start window. A
+  read now carries the rows it was issued for to its load, and the frames
+  run holds the failing cases.
+- Peer-group frames that end at the ring's last rows (`254 PRECEDING` on
+  pairs, `169 PRECEDING` on threes, `CURRENT ROW AND 125 FOLLOWING` and `127
+  PRECEDING` on fours) waited for `lo` at every new key. The end's reach is
+  also counted from a final start, and a CURRENT ROW or FOLLOWING start
+  takes `lo` and the write limit from the row as it enters. All meet 2.6
+  and 0.65 a lane from even and odd rows, and `127 PRECEDING` in fours
+  leaves the listed misses at 3.184.
+- Peer-group frames wider than the ring (`599 PRECEDING` on pairs, `255
+  PRECEDING` on fours) stopped for 269 cycles where the floor first passed
+  the partition's first row, and ran at 0.649 a lane after. The first
+  background rebuild also starts from the floor, and the guard moves past a
+  ready middle segment. All meet 2.6 and 0.65 a lane.
+- The reach change lifted the frames that reach ahead: `CURRENT ROW AND 506
+  FOLLOWING` 1.979 to 2.652 (now met), `507 FOLLOWING` 1.760 to 2.256 and
+  `300 PRECEDING AND 211 FOLLOWING` 1.326 to 1.996.
+«LAYOUT_CLOSED»
 
 ## Using it
 
