@@ -28,15 +28,15 @@ wfe_cut,synth_cells,1703
 wfe_cut,timed_endpoints,4299
 wfe_cut,wire_length_um,33844.5
 wfe_lane,bench_rows_per_cycle,3.635
-wfe_lane,cell_area_um2,7953.91
+wfe_lane,cell_area_um2,7755.98
 wfe_lane,core_area_um2,25097.7
 wfe_lane,die_area_um2,25443.8
 wfe_lane,excepted_endpoints,0
 wfe_lane,exceptions,3
-wfe_lane,hold_slack_ns,0.00283
+wfe_lane,hold_slack_ns,0.004127
 wfe_lane,period_ns,1.111
-wfe_lane,power_mw,39.8664
-wfe_lane,setup_slack_ns,-0.035266
-wfe_lane,synth_cells,43330
-wfe_lane,timed_endpoints,37231
-wfe_lane,wire_length_um,356805
+wfe_lane,power_mw,39.6295
+wfe_lane,setup_slack_ns,-0.020873
+wfe_lane,synth_cells,43127
+wfe_lane,timed_endpoints,37207
+wfe_lane,wire_length_um,357074

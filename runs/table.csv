@@ -109,3 +109,7 @@ peer-reach-1,wfe (RTL),c29e36e,none,"bench in Verilator (every run of design.jso
 rate-misses-3,wfe (RTL),5eab4ad,none,"copy of the testbench outside the repository: the grid of rate-misses-2 again, 19,395 segments, every result checked; 0.889 to 2.599 over the misses",,,,,,,,,rate_misses_3.rst
 write-limit-refill-1,wfe (RTL),5eab4ad,none,"trial in a scratch copy (not in the RTL): entry load of the write limit gated on the end window's rows left; 448 FOLLOWING on 448/56 2.703 (1,512 rows) and 2.626 (14,400 rows), no other bench figure changed",,,,,,,,,write_limit_refill_1.rst
 mutants-4,wfe (RTL),1e6dc4b,none,"bench in Verilator (every run of design.json but rate_misses) on the RTL, on a copy with mutants 24, 90, 97 and 106 applied by hand and on the check's mutated netlist with the new testbench: 97 fails wide, 106 fails frames at seeds 1 and 2, 24 and 90 pass (judged equivalent)",,,,,,,,,mutants_4.rst
+lane-9,wfe_lane,1e6dc4b,1e6dc4b (14 threads; chains by clock branch; views with driven data inputs),GDS; views,-33.3 (global route),,,0,0 (router),43127,7187 placed,57.7 (placed),release_6.rst
+lane-signoff-7,wfe_lane,1e6dc4b,fe7f69c (testbench and records only since 1e6dc4b),whole sign-off: SIGNOFF FAIL (20 passed; failed: clocks on one pin and electrical on two stale rows; open: bench coverage mutants gatesim slack),-20.9,-0.091,+4.1,,pass,43127,7756,,release_6.rst
+own-checks-6,wfe_lane,1e6dc4b,fe7f69c,"lane floorplan FAIL (57.7%, six other items pass); reset-x, lane-gate and formal PASS with their planted faults",,,,,,,7187,57.7 (placed),release_6.rst
+bench-7,wfe (RTL),1e6dc4b,fe7f69c (bench check of the lane's sign-off),"bench: rate_misses OPEN (0.889 to 2.571 on 6,000 rows, 484,852 results checked), all other runs pass",,,,,,,,,release_6.rst

@@ -15,49 +15,50 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-13` of
 `release-5`): four copies of the routed lane on the south core edge, the
 top's logic in the west strip and its clock spine in the north channel,
-drawn by `make picture`.
+drawn by `make picture`. The routed lane of `release-6` (run `lane-9`) is in
+`runs/wfe_lane_routed.png`, drawn by `make lane-picture`.
 
 ## Status
 
-The block is **not signed off**. Unless a row names another run, every
-figure below comes from `release-5` (`runs/release_5.rst`), a `make signoff
-RECORD=1` from a clean checkout of `1cca0be`, fast-forwarded to `fd52468`
-before the tops' ECO stage (its only flow change is the ECO's wire length,
-and no input of an earlier stage differs). Our own checks ran on its
-databases from a second checkout at `6d844e1` (run `own-checks-5`), which
-counts the kit's hold buffers at lane ports as buffers in `make
-check-port-buffers`. The later commits change records, documents and
-pending rows only. The verdicts:
+The block is **not signed off**. The RTL of this tree is that of
+`release-6` (`runs/release_6.rst`), a `make signoff RECORD=1` from a clean
+checkout of `1e6dc4b`, fast-forwarded to later commits that change the
+testbench, records and documents only. It laid out and signed off the
+lane (`lane-9`, `lane-signoff-7`). Both outlines of the top were in their
+ECO stage over the lane's new views when this record was written, so the
+top's figures below still come from `release-5` (`runs/release_5.rst`, runs
+`top-13` and `cut-6` over lane-8's views, `own-checks-5`), whose RTL lacked
+this release's frame-unit changes. The verdicts:
 
 | level | verdict | what is open |
 |---|---|---|
-| `wfe_lane` (`lane-signoff-6`) | SIGNOFF OPEN, 21 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim), setup -35.3 ps at SS on 93 endpoints, and 2 pins of one net at 320.1 and 320.0 ps at SS against 320 (electrical) |
-| `wfe`, base outline (`top-13`) | SIGNOFF OPEN, 20 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim), the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
-| `wfe_cut`, cut outline (`cut-6`) | SIGNOFF FAIL, 20 checks pass, `frozen` among them | failed only on the stale pending row of its chain output, which now has +110.2 ps and whose row is removed; the rest as for the base, all listed |
+| `wfe_lane` (`lane-signoff-7`) | SIGNOFF FAIL, 20 checks pass | failed on the two slew rows of lane-8, which are now stale (every pin meets 320 ps) and removed, and on one clock pin at 65.8 ps at TT against 60 ps, now listed; listed: `rate_misses` (bench, coverage, mutants, gatesim) and setup -20.9 ps at SS on 9 endpoints |
+| `wfe`, base outline | not signed off in `release-6`; `top-13` of `release-5`: SIGNOFF OPEN, 20 checks pass | listed: `rate_misses`, the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
+| `wfe_cut`, cut outline | not signed off in `release-6`; `cut-6` of `release-5`: SIGNOFF FAIL only on a stale row, since removed | as for the base |
 
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
 | throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload`, run `bench-7` |
 | frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.660 to 4.000 on 20 segments, frames behind, around and ahead of the current row and wider than the ring, from even and odd rows | same RTL | bench `rates`, run `bench-7` |
 | frames that end after the current row and 507 rows or more past `lo` (within 4 rows of the reach or past it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end within 46 rows above the floor; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.889 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-7`; class edges from run `rate-misses-3` |
-| cells, lane | 75,000 at most | 43,330 synthesised | same lane | `lane-signoff-6` |
-| cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-13`, `cut-6` |
+| cells, lane | 75,000 at most | 43,127 synthesised | same lane | `lane-signoff-7` |
+| cells, top's own logic | 4,000 at most | 1,703 (release-5) | 1,703 (release-5) | `top-13`, `cut-6` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
-| setup at SS, 5% OCV | 0 | lane -35.3 ps, **missed**, listed; top +43.5 ps | top +110.2 ps | `lane-signoff-6`, `top-13`, `cut-6` |
-| hold at SS and FF | 0 | lane +2.8 ps; top +19.9 ps | top +15.5 ps | as above |
-| flat timing of both levels | 0; slew 320 ps | setup -59.0 ps at SS into lane 2 from `out2_ready`, and the lane's own -35.3 ps, **missed**; hold +2.8 ps; slew: the lane's own 2 pins in each copy | setup: the lane's own; hold -8.9 ps at FF into lane 1 from `in1_key[2]`, **missed** | `make flat-timing` in OpenSTA, `own-checks-5` |
-| clock slew at TT | 60 ps | lane 53.5 ps; top 25.0 ps | 24.7 ps | sign-off `clocks` |
-| port registers against their mean | 55.6 ps | lane 50.2 ps | same lane | `lane-signoff-6` |
+| setup at SS, 5% OCV | 0 | lane -20.9 ps on 9 endpoints, **missed**, listed; top +43.5 ps (release-5) | top +110.2 ps (release-5) | `lane-signoff-7`, `top-13`, `cut-6` |
+| hold at SS and FF | 0 | lane +4.1 ps; top +19.9 ps (release-5) | top +15.5 ps (release-5) | as above |
+| flat timing of both levels | 0; slew 320 ps | not run on `release-6`, whose tops were not finished; `own-checks-5` read setup -59.0 ps into lane 2 from `out2_ready` and the lane's own miss, **missed** | `own-checks-5`: hold -8.9 ps at FF into lane 1, **missed** | `make flat-timing` in OpenSTA |
+| clock slew at TT | 60 ps | lane 65.8 ps on one pin, **missed**, listed; top 25.0 ps (release-5) | 24.7 ps (release-5) | sign-off `clocks` |
+| port registers against their mean | 55.6 ps | lane 16.2 ps | same lane | `lane-signoff-7` |
 | top registers against the lane registers | 55.6 ps (20 aimed) | -6.8 ps SS, 10.8 ps FF (estimated wires) | 22.2 ps SS, 36.0 ps FF (estimated wires) | `make clock-offset`, `own-checks-5` |
-| slew at SS | 320 ps | lane 2 pins at 320.1 and 320.0 ps, **missed**, listed; top pass (231.1 ps worst, ports and lane pins now judged) | pass (218.2 ps worst) | sign-off `electrical` |
-| static IR drop | 2% in the lane, 1% in the top | lane 0.68% VDD, 0.77% VSS (estimate); top 0.90% VDD, 0.30% VSS (estimate) | 0.90% VDD, 0.30% VSS (estimate) | sign-off `ir` |
-| power at TT | | 39.87 mW a lane (estimate); 159.9 mW the block (estimate) | 159.9 mW (estimate) | sign-off `power` |
-| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.8% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 55.0% | 56.7%, **missed**, listed | `make lane-check-floorplan`, `make check-utilization`, `own-checks-5` |
-| SLVT share | 32% at most | 18.40% | 18.43% | `make check-vt`, `own-checks-5` |
-| routing, DRC, LVS | no violation | pass at both levels | pass | sign-off |
-| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-5` |
-| scan shift | every chain at its length | all nine chains (4,376, 4,247 and 4,246 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-5` |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 28 of 30, 19 of 20 | same RTL | CI's copy at `0ccda58` (`bench-5`) |
+| slew at SS | 320 ps | lane pass; top pass (231.1 ps worst, release-5) | pass (218.2 ps worst, release-5) | sign-off `electrical` |
+| static IR drop | 2% in the lane, 1% in the top | lane 0.68% VDD, 0.77% VSS (estimate); top 0.90% VDD, 0.30% VSS (release-5, estimate) | 0.90% VDD, 0.30% VSS (release-5, estimate) | sign-off `ir` |
+| power at TT | | 39.63 mW a lane (estimate); 159.9 mW the block (release-5, estimate) | 159.9 mW (release-5, estimate) | sign-off `power` |
+| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.7% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 55.0% (release-5) | 56.7% (release-5), **missed**, listed | `make lane-check-floorplan`, `make check-utilization`, `own-checks-6` |
+| SLVT share | 32% at most | 18.40% (release-5) | 18.43% (release-5) | `make check-vt`, `own-checks-5` |
+| routing, DRC, LVS | no violation | lane: routing and LVS pass, DRC pass; top pass (release-5) | pass (release-5) | sign-off |
+| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge (release-5) | `make compare-outlines`, `own-checks-5` |
+| scan shift | every chain at its length | all nine chains of release-5 (4,376, 4,247 and 4,246 (seven) and 343 flops), from both initial states; release-6's chains (4,386, 4,257, 4,256, 343) not yet shifted | same netlist | `make scan-sim`, `own-checks-5` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 27 of 30, 18 of 20 | same RTL | CI's copy at `fe7f69c` (`mutants-4`) |
 
 Figures that rest on the SRAMs' typical-only views (power, drop, paths
 through the macros) are estimates.
@@ -78,7 +79,30 @@ Open:
   while the end window has at most 8 written rows left gave 2.703 and 2.626
   with no other bench figure changed (`runs/write_limit_refill_1.rst`). It
   came after this release's layout and is not in its RTL.
-«LAYOUT_OPEN»
+- The lane misses setup by 20.9 ps at SS on 9 endpoints (-0.091 ns in
+  all; lane-8: -35.3 ps on 93), from `u_frame.end_threshold` into
+  `u_frame.done_wide_n`, and into six bits of `u_frame.b`, one of
+  `u_back.group_total` and one of `u_frame.back_key`. The start window's slot
+  mask took the paths from `s` off the top, and the end decision now leads.
+  One clock pin, `u_result.emit_from_buffer/CLK`, reads 65.8 ps at TT
+  against 60 ps, on a leaf net of six loads; the cause is not traced. The
+  lane has no routed ECO that converges.
+- The lane's timing-driven placement holds 7,187 um2 of cells (57.7% of its
+  core, over its 57.6% share of the block's 50%). CI's fast placement reads
+  7,090 um2 (57.3%) and passes.
+- The tops of `release-6` were not finished when this record was written:
+  sign-off of both outlines over the new lane, `make flat-timing`, `make
+  scan-sim`, `make compare-outlines`, `make check-port-buffers` and `make
+  clock-offset` were not run on them, and their figures above are
+  release-5's. Release-5's own misses there stay open: flat timing (setup
+  -59.0 ps at SS into lane 2 from `out2_ready`, where a kit hold buffer on
+  each side of the lane pin takes about 128 ps at SS, and hold -8.9 ps at FF
+  into lane 1 in the cut), and the cut outline's 56.7% against 56%.
+- Limits of the `signoff` command (`tool:` rows), last tried in release-5:
+  `[[inserted]]` cannot name the stitched macro input `u_lane0/scan_in[0]`
+  (equiv, rtl), and the port buffer item cannot see the lane's buffers
+  (`make check-port-buffers` stands in and passed on both outlines of
+  release-5).
 - `make clock-offset` estimates the clock wires from placement.
 - An event taken less than 12 `pclk` cycles before `rst_n` falls may be
   dropped (specification, "Resets").
@@ -114,7 +138,19 @@ Closed since release-5:
 - The reach change lifted the frames that reach ahead: `CURRENT ROW AND 506
   FOLLOWING` 1.979 to 2.652 (now met), `507 FOLLOWING` 1.760 to 2.256 and
   `300 PRECEDING AND 211 FOLLOWING` 1.326 to 1.996.
-«LAYOUT_CLOSED»
+- The start window's slot selects come from a 16-bit mask that turns with
+  each pop instead of a decode of `s` (a k-induction proof shows every
+  register unchanged). The lane's setup miss fell from 35.3 ps on 93
+  endpoints to 20.9 ps on 9.
+- The lane's slew: every pin meets 320 ps at SS (lane-8 had 2 pins at
+  320.1 and 320.0 ps).
+- Hold buffers on the lane's scan hops: 3,073 of lane-8's 3,210 sat on hops
+  between two clock branches, whose skew the hop carries. The chains now
+  follow the clock branches within 10 um tiles, and the final lane holds
+  2,294 HB4xp67 and 132 BUFx2 hold buffers (244 um2), against 3,788 and 201
+  (402 um2) in lane-8.
+- The lane's timing models keep the driving cell on the data inputs, and
+  only the clock port goes without one.
 
 ## Using it
 
