@@ -859,10 +859,19 @@ module wfe_lane_frame
   // Such a row also sets the write limit to its own number as it enters, a
   // cycle before ring_oldest_now gives it. The guard's next value is b, the
   // rebuild's first row (at or above b) or the guard itself, so both are
-  // tested against the row.
-  logic oldest_entered;
+  // tested against the row. The early load is taken only while the end
+  // window has at most REFILL_NEAR written rows left to read: further behind,
+  // it moves the input's word write into the cycle of the end window's
+  // refill read, which then slips a cycle (448/56 keys, 448 FOLLOWING). The
+  // write limit is then the one that ring_oldest_now gives a cycle later.
+  localparam int REFILL_NEAR = 8;
 
-  assign oldest_entered = row_starts_at_row && $signed(guard - row_number) >= 0 && $signed(b - row_number) >= 0;
+  logic oldest_entered;
+  logic refill_caught_up;
+
+  assign refill_caught_up = (written_end - fetch_row) <= ROW_BITS'(REFILL_NEAR);
+  assign oldest_entered = row_starts_at_row && refill_caught_up
+                       && $signed(guard - row_number) >= 0 && $signed(b - row_number) >= 0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
