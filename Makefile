@@ -363,6 +363,37 @@ $(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane_eco
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
 	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# Threshold ECO on the routed lane (flow/lane/vt_eco.tcl): cells on the
+# failing setup paths go to their SLVT twins, which have the same size, pins
+# and blockages, so no wire changes. The final report and GDS are then made
+# in the vt variant, which the views, the top and the lane's sign-off read.
+# Its settings stay out of flow/lane/config.mk, whose whole text stamps the
+# routing stage: the setup margin at the slow corner that the swaps aim for,
+# the hold floor at both corners below which a swap is taken back, and the
+# most rounds.
+LANE_VT_RESULTS := $(WORK)/results/asap7/wfe_lane/vt
+WFE_VT_SETUP_MARGIN ?= 3
+WFE_VT_HOLD_MARGIN ?= 10
+WFE_VT_ROUNDS ?= 40
+LANE_INPUTS_vt := $(LANE_SDC) flow/lane/vt_eco.tcl
+LANE_VARS_vt := WFE_VT_SETUP_MARGIN WFE_VT_HOLD_MARGIN WFE_VT_ROUNDS
+NEXT_SECTION_vt := end of file
+.PHONY: lane-vt
+lane-vt: $(LANE_VT_RESULTS)/6_final.gds
+$(LANE_VT_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane_vt.cfg
+	rm -rf $(LANE_VT_RESULTS)
+	WFE_VT_RESULTS=$(LANE_VT_RESULTS) WFE_VT_SETUP_MARGIN=$(WFE_VT_SETUP_MARGIN) \
+	  WFE_VT_HOLD_MARGIN=$(WFE_VT_HOLD_MARGIN) WFE_VT_ROUNDS=$(WFE_VT_ROUNDS) \
+	  $(call LANE_RUN,flow/lane/vt_eco.tcl,7_vt)
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VT_RESULTS)/6_1_fill.sdc
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VT_RESULTS)/6_final.sdc
+
+$(LANE_VT_RESULTS)/6_final.gds: $(LANE_VT_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) FLOW_VARIANT=vt do-6_report do-gds
+
+$(LANE_VT_RESULTS)/6_final.odb: $(LANE_VT_RESULTS)/6_final.gds
+	test -s $@
+
 # Lane checks on the globally placed lane after repair_design, as CI places
 # it. LANE_CHECK_ODB names another lane database for the floorplan check.
 LANE_PLACED := $(LANE_RESULTS)/3_4_place_resized.odb
@@ -469,7 +500,7 @@ check-ci-bad: $(PLACED)
 
 # Scan shift through every chain of both levels' final netlists, in Verilator
 SCAN_TOP_ODB ?= $(WORK)/results/asap7/wfe/eco/6_final.odb
-SCAN_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+SCAN_LANE_ODB ?= $(LANE_FINAL_ODB)
 SCAN_WORK ?= $(WORK)/scan_shift
 
 .PHONY: scan-sim scan-sim-bad
@@ -622,7 +653,7 @@ lane-gate:
 # layout pictures for the README, in um per pixel
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
 PICTURE_KIND ?= routed
-LANE_PICTURE_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_PICTURE_ODB ?= $(LANE_FINAL_ODB)
 
 .PHONY: picture lane-picture
 picture:

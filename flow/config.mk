@@ -112,7 +112,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # arrival behind the lane's clock pin, slow then fast corner in ps. The
 # default is the lane's tree before its timing repair, an estimate until the
 # routed lane's clock report replaces it.
-export WFE_LANE_TREE_ODB ?= $(WFE_ROOT)/build/flow/results/asap7/wfe_lane/base/6_final.odb
+export WFE_LANE_TREE_ODB ?= $(WFE_ROOT)/build/flow/results/asap7/wfe_lane/vt/6_final.odb
 export WFE_LANE_INSERTION ?= 363 220
 export WFE_CTS_SDC = $(WFE_ROOT)/flow/constraints/func.sdc
 export WFE_CTS_SETUP_REPAIR ?= 1

@@ -109,7 +109,7 @@ top-standin: $(TOP_NETLIST)
 
 # Lane views for the top: abstract, netlists, GDS and a timing model for each
 # corner, written from the lane's final database
-LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
+LANE_FINAL_ODB ?= $(LANE_VT_RESULTS)/6_final.odb
 LANE_VIEWS := $(CURDIR)/build/views/wfe_lane
 LANE_VIEW_CORNERS := $(VIEW_CORNERS) typical
 LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/,wfe_lane.gds wfe_lane.lef \

@@ -4,7 +4,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 results="$root/build/flow/results/asap7"
 top_odb="${1:-${SCAN_TOP_ODB:-$results/wfe/eco/6_final.odb}}"
-lane_odb="${2:-${SCAN_LANE_ODB:-$results/wfe_lane/base/6_final.odb}}"
+lane_odb="${2:-${SCAN_LANE_ODB:-$results/wfe_lane/vt/6_final.odb}}"
 work="${SCAN_WORK:-$root/build/scan_shift}"
 threads="${SCAN_THREADS:-3}"
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"

@@ -10,7 +10,7 @@ logs=build/signoff_levels
 rm -rf "$logs"
 mkdir -p "$logs"
 results=build/flow/results/asap7
-lane_final=$results/wfe_lane/base/6_final.odb
+lane_final=$results/wfe_lane/vt/6_final.odb
 lane_placed=$results/wfe_lane/base/3_place.odb
 base_final=$results/wfe/eco/6_final.odb
 cut_final=$results/wfe/cut_eco/6_final.odb

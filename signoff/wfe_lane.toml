@@ -1,10 +1,11 @@
 include = ["signoff/wfe_lane.limits.toml", "signoff/wfe_lane_supply.toml"]
 design = "designs/wfe_lane.json"
 
-# ORFS results of the lane partition: the routed lane (base) or its timing
+# ORFS results of the lane partition: the routed lane after its threshold
+# ECO (vt), the routed lane before it (-D variant=base), or the trial timing
 # ECO (-D variant=eco)
 [vars]
-variant = "base"
+variant = "vt"
 
 [files]
 synth = "build/flow/results/asap7/wfe_lane/base/1_2_yosys.v"
