@@ -551,7 +551,11 @@ pattern and brought no such frame to the required rate.
 A row with such a start (a CURRENT ROW start on a new key or a FOLLOWING start,
 as above) also loads ``k`` with its own number as it enters, a cycle before
 ``k`` would take ``c`` from ``lo``, when the guard and ``b`` both lie at or
-above that row. This only brings forward the value that ``k`` takes anyway. The
+above that row, and while the end window has at most 8 written rows left to
+read. Further behind, the early load moves the input's word write into the
+cycle of the end window's refill read, which then slips a cycle (``448
+FOLLOWING`` on the 448/56 keys), and ``k`` takes ``c`` a cycle later as
+without the load. This only brings forward the value that ``k`` takes anyway. The
 rows below ``c`` that the start still passes are read from the front stack, and
 the rows that a rebuild still reads lie at or above the guard. After the row
 enters, the guard's next value is ``b``, the first row of a new rebuild (at or

@@ -1347,7 +1347,7 @@ module wfe_tb;
     lane_floor["two-row partitions"] = 0.980;
     lane_floor["one-row partitions, 3 PRECEDING"] = 0.753;
     lane_floor["448 PRECEDING, keys 448 by 1 then 56 by 8"] = 0.652;
-    lane_floor["448 FOLLOWING, keys 448 by 1 then 56 by 8"] = 0.661;
+    lane_floor["448 FOLLOWING, keys 448 by 1 then 56 by 8"] = 0.675;
     lane_floor["1 PRECEDING AND CURRENT ROW, keys in fours"] = 0.980;
     lane_floor["2 PRECEDING AND CURRENT ROW, keys in threes"] = 0.980;
     lane_floor["400 PRECEDING AND CURRENT ROW, key pairs"] = 0.836;
