@@ -14,7 +14,7 @@
 # WFE_VT_SETUP_MARGIN and WFE_VT_HOLD_MARGIN in ps; WFE_VT_ROUNDS, the most
 # rounds; WFE_CTS_SDC, the constraints with the tree's port budgets. For a
 # trial on an earlier stage, WFE_VT_ODB names another database of the
-# results folder and WFE_VT_PARASITICS=placement prices the wires from
+# results folder (WFE_VT_SDC its constraints) and WFE_VT_PARASITICS=placement prices the wires from
 # placement instead of extracting them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,7 +22,11 @@ set vt_odb 6_final.odb
 if { [info exists ::env(WFE_VT_ODB)] } {
   set vt_odb $::env(WFE_VT_ODB)
 }
-load_design $vt_odb [file rootname $vt_odb].sdc
+set vt_sdc [file rootname $vt_odb].sdc
+if { [info exists ::env(WFE_VT_SDC)] } {
+  set vt_sdc $::env(WFE_VT_SDC)
+}
+load_design $vt_odb $vt_sdc
 
 set out_dir $::env(WFE_VT_RESULTS)
 file mkdir $out_dir
@@ -36,22 +40,33 @@ set_propagated_clock [all_clocks]
 
 # The kit's extraction rules have a single model, so both corners read the
 # same parasitics.
-if { [info exists ::env(WFE_VT_PARASITICS)] && $::env(WFE_VT_PARASITICS) eq "placement" } {
+# A swap can drop the parasitics of the nets on the cell's pins, so they are
+# read again after every round of swaps: the wires do not change.
+set ::vt_estimate [expr {[info exists ::env(WFE_VT_PARASITICS)] \
+                           && $::env(WFE_VT_PARASITICS) eq "placement"}]
+set ::vt_spef [file join $out_dir before.spef]
+if { $::vt_estimate } {
   utl::warn FLW 268 "trial: wires priced from placement, not extracted"
-  estimate_parasitics -placement
 } else {
-  set spef [file join $out_dir before.spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  write_spef $::vt_spef
+}
+
+proc vt_parasitics {} {
+  if { $::vt_estimate } {
+    estimate_parasitics -placement
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::vt_spef
+    }
   }
 }
+vt_parasitics
 
 proc vt_worst { corner delay } {
   set ends [find_timing_paths -corner $corner -path_delay $delay \
-    -group_path_count 1 -endpoint_path_count 1]
+    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if { [llength $ends] == 0 } {
     utl::error FLW 260 "no $delay path at the $corner corner"
   }
@@ -64,6 +79,8 @@ proc vt_report { label } {
   report_tns
   report_checks -corner slow -path_delay max -group_path_count 10 \
     -endpoint_path_count 1 -format end
+  report_checks -corner fast -path_delay min -group_path_count 1 \
+    -endpoint_path_count 1 -sort_by_slack
 }
 
 # The SLVT twin of a cell of another threshold, or "" where it has none.
@@ -151,11 +168,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     replace_cell $name $twin
     dict set swapped $name $from
   }
+  vt_parasitics
   utl::info FLW 263 [format "round %d: %d endpoints under %.1f ps, %d cells swapped, worst %.2f ps" \
     $round [llength $ends] $setup_margin [dict size $picked] [vt_worst slow max]]
 
-  # A faster cell can break hold at either corner: the swaps on a path
-  # under the hold margin go back and stay barred.
+  # A faster cell can break hold at either corner, on its own path or, by
+  # its input capacitance, on a path through a net that it loads: the swaps
+  # on a path under the hold floor, or on its nets, go back and stay barred.
   set hold_floor [expr {min($hold_margin, $hold_before)}]
   set hold_floor_slow [expr {min($hold_margin, $hold_before_slow)}]
   foreach {corner floor} [list fast $hold_floor slow $hold_floor_slow] {
@@ -163,16 +182,24 @@ for { set round 1 } { $round <= $rounds } { incr round } {
                    -endpoint_path_count 1 -slack_max $floor] {
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
-        set inst_name [get_full_name [get_cells -of_objects $pin]]
-        if { [dict exists $swapped $inst_name] } {
-          replace_cell $inst_name [dict get $swapped $inst_name]
-          dict unset swapped $inst_name
-          dict set barred $inst_name 1
-          utl::info FLW 264 "$inst_name back to its own cell: hold at $corner"
+        set names [list [get_full_name [get_cells -of_objects $pin]]]
+        foreach net [get_nets -quiet -of_objects $pin] {
+          foreach load [get_pins -quiet -of_objects $net] {
+            lappend names [get_full_name [get_cells -of_objects $load]]
+          }
+        }
+        foreach inst_name $names {
+          if { [dict exists $swapped $inst_name] } {
+            replace_cell $inst_name [dict get $swapped $inst_name]
+            dict unset swapped $inst_name
+            dict set barred $inst_name 1
+            utl::info FLW 264 "$inst_name back to its own cell: hold at $corner"
+          }
         }
       }
     }
   }
+  vt_parasitics
 }
 
 vt_report "after the swap"
