@@ -113,3 +113,4 @@ lane-9,wfe_lane,1e6dc4b,1e6dc4b (14 threads; chains by clock branch; views with 
 lane-signoff-7,wfe_lane,1e6dc4b,fe7f69c (testbench and records only since 1e6dc4b),whole sign-off: SIGNOFF FAIL (20 passed; failed: clocks on one pin and electrical on two stale rows; open: bench coverage mutants gatesim slack),-20.9,-0.091,+4.1,,pass,43127,7756,,release_6.rst
 own-checks-6,wfe_lane,1e6dc4b,fe7f69c,"lane floorplan FAIL (57.7%, six other items pass); reset-x, lane-gate and formal PASS with their planted faults",,,,,,,7187,57.7 (placed),release_6.rst
 bench-7,wfe (RTL),1e6dc4b,fe7f69c (bench check of the lane's sign-off),"bench: rate_misses OPEN (0.889 to 2.571 on 6,000 rows, 484,852 results checked), all other runs pass",,,,,,,,,release_6.rst
+rate-order-1,wfe (RTL),4cebea4,none,"copy of the testbench outside the repository, lane 0 traced: 301 PRECEDING AND 281 PRECEDING 2.666 after the reset and 2.537 after itself, from the rows in hand at the first background rebuilds; trial in a scratch copy (not in the RTL): rebuild priority also needs 16 rows past the current row, 3.035 and 3.145, and in the 12 bench runs 600 PRECEDING AND 450 PRECEDING 2.709 to 2.918, 64 PRECEDING AND 50 PRECEDING 2.571 to 2.666, workload 3.635 to 3.588",,,,,,,,,rate_order_1.rst
