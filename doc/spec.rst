@@ -1101,9 +1101,13 @@ frames of 10 to 24 rows around ``c``                249      0
 =================================================== ======== ====== ==============
 
 A frame's figure near 2.6 also depends on the frame that the lane ran before
-it, and we have not traced what the lane carries from one segment to the
-next. ``301 PRECEDING AND 281 PRECEDING`` gives 2.666 after the reset and
-2.537 when it follows itself, ``300 PRECEDING AND 286 PRECEDING`` 2.570 and
+it. A frame that ends far behind the current row keeps the rebuild's reads
+ahead of the input's writes, so the first background rebuilds cut the front
+stack's segments by the rows that the input has already written, and every
+later rebuild keeps those sizes. Segments that start on odd rows then cost a
+rebuild word more per segment. ``301 PRECEDING AND 281 PRECEDING`` gives 2.666
+after the reset and 2.537 when it follows itself, whose last frames left the
+ring full, ``300 PRECEDING AND 286 PRECEDING`` 2.570 and
 2.626, and ``600 PRECEDING AND 450 PRECEDING`` 2.644 and 2.826. Most of the
 grid's segments follow a frame one row away from their own. The bench runs
 its segments in a fixed order, so its figures repeat from run to run, but a

@@ -71,14 +71,9 @@ Open:
   also depends on the frame run before it (`301 PRECEDING AND 281
   PRECEDING` 2.666 after the reset, 2.537 after itself); the cause is not
   traced.
-- Two stated figures of the 448/56 pattern, outside the requirement, fell
-  with the write limit's entry load: `448 FOLLOWING` from 2.700 to 2.679 on
-  1,512 rows (rates) and from 2.623 to 2.608 on 14,400 rows (`rate_misses`),
-  where release-3 had 2.662. The early load moves the input's word write
-  ahead of the end window's refill read. A trial that takes the load only
-  while the end window has at most 8 written rows left gave 2.703 and 2.626
-  with no other bench figure changed (`runs/write_limit_refill_1.rst`). It
-  came after this release's layout and is not in its RTL.
+- `448 FOLLOWING` on the 448/56 pattern, outside the requirement, reads
+  2.639 on 14,400 rows (`rate_misses`, run `bench-8`), below release-3's
+  2.662.
 - The lane misses setup by 20.9 ps at SS on 9 endpoints (-0.091 ns in
   all; lane-8: -35.3 ps on 93), from `u_frame.end_threshold` into
   `u_frame.done_wide_n`, and into six bits of `u_frame.b`, one of
@@ -163,6 +158,7 @@ Yices, GNU make, bash, Python 3.
 |---|---|
 | `.ci/run` | the test command: sign-off's lock, design and bench checks; coverage and mutants on a copy whose bench leaves out the listed `rate_misses`; the four-state reset check, the lane gate check and the proof of the top key entry, each with its planted faults; `scripts/ci_flow.sh` (the lane through global placement with its gates, `signoff run --early` of both levels, the lane's floorplan and scan check) |
 | `make lane-synth` ... `make lane-grt`, `make lane-route`, `make lane-final` | the lane's stages; each restarts from the database of the one before, and reruns when the content of its inputs changes |
+| `make lane-vt` | the lane's threshold ECO: cells on the routed lane's failing setup paths go to their SLVT twins, which keep every wire, and any swap that breaks hold goes back; the views, the top and the lane's sign-off read its result |
 | `make lane-views`, `make lane-insertion`, `make lane-supply` | the lane's abstract, netlists, GDS and timing models (slow, fast, typical; one corner a session); its registers' clock arrival for the top's tree; its drop run's feed points from the top's floorplan |
 | `make synth` ... `make final`, `make eco` | the top's stages over four copies of the lane's views (`WFE_LANE_VIEWS` can name another folder); `WFE_OUTLINE=cut` builds the cut outline from the base's netlist and chain order |
 | `make views` | the hand-off views of an outline (`WFE_OUTLINE=base` or `cut`) into `build/views/` |
