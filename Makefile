@@ -637,6 +637,17 @@ formal:
 	  $(CURDIR)/tests/cases/top_key_entry_never_written.patch
 	grep -qE 'DONE \((FAIL|UNKNOWN)' build/formal_key_entry_bad/sby.log
 
+# The frame unit against its copy with bit 4 of 'guard - row_number' stuck at
+# 0 in oldest_entered, a mutant that sign-off's own proof leaves undecided,
+# and the planted change (the sign bit stuck at 0) that the check must fail
+# on. The proof took 7 min 54 s and the planted run 3 min 46 s on one core.
+.PHONY: formal-oldest-entered
+formal-oldest-entered:
+	scripts/formal_frame_mutant.sh oldest_entered
+	! WORK=build/formal_oldest_entered_bad scripts/formal_frame_mutant.sh oldest_entered \
+	  $(CURDIR)/tests/cases/oldest_entered_sign_bit.patch
+	grep -qE 'DONE \((FAIL|UNKNOWN)' build/formal_oldest_entered_bad/sby.log
+
 # The lane clock gate against its contract on the RTL, and two planted faults
 # that it must fail on. A patch that stops the compile also fails the check,
 # so each bad run must print the bench's own FAIL line.
