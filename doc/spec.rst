@@ -507,6 +507,14 @@ or ``c``) thus lies at or below the rule's ``lo``, and the end never reads a
 row past the rule's reach ``R``. The two reach compares start at registers and
 are ANDed, so the end decision gains one gate.
 
+In the first cycle of a partition's first row, ``lo`` still holds its value
+for the row before. A look-ahead row past that old reach counts as absent
+there, even for an UNBOUNDED start, so an end that stops on that row settles
+in the row's second cycle. The ``wide`` run checks this at the result port.
+After a partition whose last frame spans 508 rows from an even row, a
+partition with an UNBOUNDED start on keys in fours gives its first result at
+least two cycles after the last result before it.
+
 An end that stops at the reach settles only once the row after that reach has
 been taken at the port, because a ``flags[0]`` in that row makes the reach the
 partition's last row and the result exact. It settles at the reach of ``lo``
@@ -556,6 +564,9 @@ read. Further behind, the early load moves the input's word write into the
 cycle of the end window's refill read, which then slips a cycle (``448
 FOLLOWING`` on the 448/56 keys), and ``k`` takes ``c`` a cycle later as
 without the load. This only brings forward the value that ``k`` takes anyway. The
+tests against the row read only the sign of each difference, and ``make
+formal-oldest-entered`` proves that bit 4 of ``guard - row_number`` changes
+nothing, which sign-off's mutant check leaves undecided (run mutants-5). The
 rows below ``c`` that the start still passes are read from the front stack, and
 the rows that a rebuild still reads lie at or above the guard. After the row
 enters, the guard's next value is ``b``, the first row of a new rebuild (at or
