@@ -106,9 +106,13 @@ Open:
   newest, so a lane that keeps an older set for whole partitions after
   CONTROL reads 0 passes there. The slot race has a directed test in the
   `commit` runs.
-- Mutants 24 and 90 of sign-off's draw survive and are judged equivalent by
-  reasoning and by the bench on the netlist, not by a proof
-  (`runs/mutants_4.rst`).
+- Mutants 24 and 90 of sign-off's draw (`runs/mutants_4.rst`), run
+  `mutants-5` (`runs/mutants_5.rst`): 24 is proved equivalent by `make
+  formal-oldest-entered`. 90 is not equivalent. It settles the end of an
+  UNBOUNDED start's first row a cycle early, with the same results, and the
+  `wide` run now fails on it by the gap before that row's result. Sign-off's
+  mutant check has not run since, and the gap check holds only while the end
+  window is full at that row.
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
 
@@ -167,6 +171,7 @@ Yices, GNU make, bash, Python 3.
 | `make lane-check-floorplan`, `make check-utilization`, `make check-vt`, `make clock-offset`, `make flat-timing` | our own checks; each has a `-bad` case that must fail |
 | `make scan-sim`, `make scan-sim-bad` | scan shift through all nine chains of the top's and the lane's final databases (`SCAN_TOP_ODB`, `SCAN_LANE_ODB`), and the planted faults that it must fail on |
 | `make formal` | the proof that the top key entry's write enable mutant is equivalent, and its planted change |
+| `make formal-oldest-entered` | the proof that bit 4 of `guard - row_number` in `oldest_entered` changes nothing (mutant 24), and its planted change |
 | `make lane-gate` | the lane clock gate against its two rules on the RTL, and the two planted faults that it must fail on |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
@@ -189,7 +194,7 @@ at `5fb8fae`).
 | `flow/` | the top's ORFS configuration and hooks, `flow/lane/` the lane's, `flow/partition.tcl` the geometry both share, `flow/constraints/` the SDC by level and mode |
 | `scripts/` | CI flow, own checks, layout picture, views |
 | `signoff/` | sign-off configuration of each level; `*.limits.toml` are the specification's locked limits |
-| `formal/` | the key entry proof |
+| `formal/` | the key entry proof and the frame unit's miter for mutant 24 |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 | `tests/` | the four-state reset and lane gate benches, and the planted faults that checks must catch |
