@@ -640,7 +640,8 @@ formal:
 # The frame unit against its copy with bit 4 of 'guard - row_number' stuck at
 # 0 in oldest_entered, a mutant that sign-off's own proof leaves undecided,
 # and the planted change (the sign bit stuck at 0) that the check must fail
-# on. The proof took 7 min 54 s and the planted run 3 min 46 s on one core.
+# on. The proof took 7 min 54 s and 7 min 2 s on one core in two runs, the
+# planted change 3 min 46 s and 3 min 2 s, and the target 10 min 5 s in all.
 .PHONY: formal-oldest-entered
 formal-oldest-entered:
 	scripts/formal_frame_mutant.sh oldest_entered

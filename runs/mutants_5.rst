@@ -29,10 +29,12 @@ check cell::
   SBY 16:42:20 [frame_mutant] DONE (PASS, rc=0)
   FORMAL PASS
 
-The proof took 7 min 54 s on one core. The planted change
-``tests/cases/oldest_entered_sign_bit.patch`` holds bit 11, the sign bit,
-at 0 instead. It fails in the induction step after 3 min 46 s, on
-``ring_oldest`` and ``ring_oldest_n``::
+The proof took 7 min 54 s on one core, and 7 min 2 s when ``make
+formal-oldest-entered`` ran it again on the final script, which took
+10 min 5 s with its planted change. That change
+(``tests/cases/oldest_entered_sign_bit.patch``) holds bit 11, the sign bit,
+at 0 instead. It fails in the induction step after 3 min 46 s (3 min 2 s in
+the second run), on ``ring_oldest`` and ``ring_oldest_n``::
 
   SBY 16:50:10 [frame_mutant] summary:   failed assertion frame_miter._witness_.check_9501 at frame_miter.sv:391.5-391.55
   SBY 16:50:10 [frame_mutant] DONE (UNKNOWN, rc=4)
@@ -81,17 +83,20 @@ applied, 6 of the 8 lane passes settle early and the run stops at the first::
 Results
 -------
 
-All runs are single-thread Verilator builds of ``design.json``'s files at
-``+period_ns=1.111``, seed 1.
+The bench runs are single-thread Verilator builds of ``design.json``'s files
+at ``+period_ns=1.111``, seed 1, and the proofs ran on one core.
 
 ================================= ==================== ======================
-run                               testbench before     testbench with the case
+check                             before (mutants-4)   this run
 ================================= ==================== ======================
 ``wide`` on the RTL               86,584 rows,         92,394 rows,
                                   69,903 cycles, pass  71,739 cycles, pass
-``wide``, mutant 90 in the copy   pass (mutants-4)     fails at lane 0 row 2884
-mutant 24                         undecided            proved, 7 min 54 s
-planted sign bit                                       fails, 3 min 46 s
+``wide``, mutant 90 in the copy   pass                 fails at lane 0 row
+                                                       2884
+mutant 24                         undecided            proved, 7 min 2 s to
+                                                       7 min 54 s
+planted sign bit for mutant 24    not run              fails, 3 min 2 s to
+                                                       3 min 46 s
 ================================= ==================== ======================
 
 ``wide`` took 1.03 s of wall time against 1.07 s before. The other ten runs

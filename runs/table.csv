@@ -114,4 +114,4 @@ lane-signoff-7,wfe_lane,1e6dc4b,fe7f69c (testbench and records only since 1e6dc4
 own-checks-6,wfe_lane,1e6dc4b,fe7f69c,"lane floorplan FAIL (57.7%, six other items pass); reset-x, lane-gate and formal PASS with their planted faults",,,,,,,7187,57.7 (placed),release_6.rst
 bench-7,wfe (RTL),1e6dc4b,fe7f69c (bench check of the lane's sign-off),"bench: rate_misses OPEN (0.889 to 2.571 on 6,000 rows, 484,852 results checked), all other runs pass",,,,,,,,,release_6.rst
 rate-order-1,wfe (RTL),4cebea4,none,"copy of the testbench outside the repository, lane 0 traced: 301 PRECEDING AND 281 PRECEDING 2.666 after the reset and 2.537 after itself, from the rows in hand at the first background rebuilds; trial in a scratch copy (not in the RTL): rebuild priority also needs 16 rows past the current row, 3.035 and 3.145, and in the 12 bench runs 600 PRECEDING AND 450 PRECEDING 2.709 to 2.918, 64 PRECEDING AND 50 PRECEDING 2.571 to 2.666, workload 3.635 to 3.588",,,,,,,,,rate_order_1.rst
-mutants-5,wfe (RTL),4cebea4,none,"mutant 24 proved equivalent by k-induction on the frame unit (7 min 54 s, planted sign bit fails in 3 min 46 s); mutant 90 not equivalent (a result one cycle early, same results): bench in Verilator, wide fails on the copy with mutant 90 at lane 0 row 2884 and passes on the RTL, the other ten runs but rate_misses pass",,,,,,,,,mutants_5.rst
+mutants-5,wfe (RTL),4cebea4,none,"mutant 24 proved equivalent by k-induction on the frame unit (7 min 2 s to 7 min 54 s, planted sign bit fails in 3 min 2 s to 3 min 46 s); mutant 90 not equivalent (a result one cycle early, same results): bench in Verilator, wide fails on the copy with mutant 90 at lane 0 row 2884 and passes on the RTL, the other ten runs but rate_misses pass",,,,,,,,,mutants_5.rst

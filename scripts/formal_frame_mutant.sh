@@ -4,7 +4,7 @@
 # second argument replaces the mutant, to show that the check can fail.
 #   oldest_entered: bit 4 of the 12-bit 'guard - row_number' stuck at 0 in
 #     oldest_entered's sign test, proved by k-induction over two cycles in
-#     7 min 54 s of Yices on one core (run mutants-5)
+#     7 to 8 minutes of Yices on one core (run mutants-5)
 set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 mutant="${1:?usage: formal_frame_mutant.sh oldest_entered [patch]}"
