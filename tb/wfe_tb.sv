@@ -308,6 +308,9 @@ module wfe_tb;
   // stimulus
   row_item_t row_queue [LANES][$];
   watch_t watch_queue [LANES][$];
+  // a result that must leave at least two cycles after the one before it
+  int gap_row [LANES];
+  longint unsigned taken_cycle [LANES];
   int ready_percent [LANES];
   bit out_hold [LANES];
   bit feed_on [LANES];
@@ -741,6 +744,11 @@ module wfe_tb;
         if (out_pending[lane] && (!out_valid[lane] || got != out_pending_value[lane]))
           fail($sformatf("lane %0d withdrew or changed an offered result before it was taken (was %s, now valid %0b %s)",
                          lane, show_result(out_pending_value[lane]), out_valid[lane], show_result(got)));
+        if (out_taken && out_count[lane] == gap_row[lane] && cycle - taken_cycle[lane] < 2)
+          fail($sformatf("lane %0d row %0d: result taken %0d cycle after the one before, expected 2 or more", lane,
+                         gap_row[lane], cycle - taken_cycle[lane]));
+        if (out_taken)
+          taken_cycle[lane] = cycle;
         if (out_taken)
           check_result(lane, got);
         if (in_taken)
@@ -2010,6 +2018,43 @@ module wfe_tb;
     end
   endtask
 
+  // An UNBOUNDED start right after a partition whose last frame spans 508
+  // rows, on keys in fours with a last peer group of 8 rows, each partition
+  // from an even row. While that group passes, the end window fills with the
+  // next partition's rows, which the write limit let in past the reach of the
+  // old start. In the new partition's first cycle lo still holds that start,
+  // so the fifth look-ahead row (the first of the second group of four) lies
+  // past its reach and the end settles a cycle later. With out_ready high the
+  // new partition's first result therefore leaves two cycles after the last
+  // result of the old one. The gap is checked because every result is the
+  // same when the end settles a cycle early.
+  task automatic unbounded_after_reach(int groups);
+    int first;
+    int length;
+    bit [23:0] index;
+    commit_and_settle(make_set(START_PRECEDING, 125, END_CURRENT, 0, AGG_COUNT, 0, 0));
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_pressure(lane, 0, 1, 100);
+      pad_to_parity(lane, 0);
+      length = 4 * (groups + lane);
+      first = rows_ahead(lane);
+      index = next_index[lane];
+      for (int j = 0; j < length; j++)
+        push_row(lane, (j < length - 8 ? j : length - 8) / 4, random32(), index + 24'(j), {j == length - 1, j == 0},
+                 0);
+      next_index[lane] = index + 24'(length);
+      lane_closed[lane] = 1;
+      gap_row[lane] = first + length;
+    end
+    run_cycles(64);
+    commit_and_settle(make_set(START_UNBOUNDED, 0, END_CURRENT, 0, AGG_SUM, 0, 1));
+    for (int lane = 0; lane < LANES; lane++)
+      push_pattern(lane, 40, KEYS_FOURS, VALUES_RANDOM, 1000);
+    drain(40000);
+    for (int lane = 0; lane < LANES; lane++)
+      gap_row[lane] = -1;
+  endtask
+
   task automatic test_wide();
     frame_set_t set;
     bit [6:0] offsets [4] = '{7'd0, 7'd1, 7'd127, 7'd127};
@@ -2028,6 +2073,9 @@ module wfe_tb;
     // steps there in the cycle the start moves, a cycle before lo follows, so
     // it must still wait for the late row and not settle from lo's old reach.
     reach_at_partition_end(make_set(START_PRECEDING, 400, END_UNBOUNDED, 0, AGG_COUNT, 0, 0), 0, 650, 538, 0);
+
+    unbounded_after_reach(150);
+    unbounded_after_reach(190);
 
     // 379 PRECEDING with key repeats: row spans from 380 to beyond 513
     for (int variant = 0; variant < 4; variant++) begin
@@ -2472,6 +2520,7 @@ module wfe_tb;
       row_queue[lane].delete();
       ready_percent[lane] = 100;
       out_hold[lane] = 0;
+      gap_row[lane] = -1;
       feed_on[lane] = 0;
       next_index[lane] = 0;
       lane_closed[lane] = 1;
