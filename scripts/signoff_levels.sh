@@ -134,6 +134,7 @@ step "flat timing of both levels, base outline, and its planted fault" flat_timi
 step "flat timing of both levels, cut outline" flat_timing_cut \
   make -k flat-timing WFE_OUTLINE=cut TOP_SIGNOFF_OUT="$PWD/build/signoff/wfe_cut"
 step "top key entry proof" formal make formal
+step "oldest_entered proof and its planted change" formal_oldest make formal-oldest-entered
 
 grep -h '^LANE INSERTION\|^CLOCK OFFSET\|^SCAN SIM\|^PASS\|^FAIL\|^FLAT\|^COMPARE\|^north\|^south\|^west\|^east' \
   "$logs"/*.log > "$logs/summary.txt" 2>/dev/null
