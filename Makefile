@@ -369,14 +369,16 @@ $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_ECO_RESULTS)/6_1_fill.odb
 # in the vt variant, which the views, the top and the lane's sign-off read.
 # Its settings stay out of flow/lane/config.mk, whose whole text stamps the
 # routing stage: the setup margin at the slow corner that the swaps aim for,
-# the hold floor at both corners below which a swap is taken back, and the
-# most rounds.
+# the hold floor at both corners below which a swap is taken back, the most
+# rounds, and the clock slew at the slow corner that a swapped clock leaf
+# may reach (about 50 ps at TT, against sign-off's 60).
 LANE_VT_RESULTS := $(WORK)/results/asap7/wfe_lane/vt
 WFE_VT_SETUP_MARGIN ?= 3
 WFE_VT_HOLD_MARGIN ?= 10
 WFE_VT_ROUNDS ?= 40
+WFE_VT_CLOCK_SLEW ?= 70
 LANE_INPUTS_vt := $(LANE_SDC) flow/lane/vt_eco.tcl
-LANE_VARS_vt := WFE_VT_SETUP_MARGIN WFE_VT_HOLD_MARGIN WFE_VT_ROUNDS
+LANE_VARS_vt := WFE_VT_SETUP_MARGIN WFE_VT_HOLD_MARGIN WFE_VT_ROUNDS WFE_VT_CLOCK_SLEW
 NEXT_SECTION_vt := end of file
 .PHONY: lane-vt
 lane-vt: $(LANE_VT_RESULTS)/6_final.gds
@@ -384,6 +386,7 @@ $(LANE_VT_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane_vt.c
 	rm -rf $(LANE_VT_RESULTS)
 	WFE_VT_RESULTS=$(LANE_VT_RESULTS) WFE_VT_SETUP_MARGIN=$(WFE_VT_SETUP_MARGIN) \
 	  WFE_VT_HOLD_MARGIN=$(WFE_VT_HOLD_MARGIN) WFE_VT_ROUNDS=$(WFE_VT_ROUNDS) \
+	  WFE_VT_CLOCK_SLEW=$(WFE_VT_CLOCK_SLEW) \
 	  $(call LANE_RUN,flow/lane/vt_eco.tcl,7_vt)
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VT_RESULTS)/6_1_fill.sdc
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VT_RESULTS)/6_final.sdc
