@@ -140,14 +140,22 @@ vt_report "before the swap"
 # Each round takes the paths under the margin, one a failing endpoint, and
 # swaps the cell with the largest stage delay on each that has a twin. A
 # cell whose swap was taken back is not tried again.
+# The rounds stop once a round leaves as many endpoints under the margin as
+# the one before: later swaps then only shave paths that stay failing.
 set swapped {}
 set barred {}
+set previous_count -1
 for { set round 1 } { $round <= $rounds } { incr round } {
   set ends [find_timing_paths -corner slow -path_delay max -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $setup_margin]
   if { [llength $ends] == 0 } {
     break
   }
+  if { $previous_count >= 0 && [llength $ends] >= $previous_count } {
+    utl::info FLW 278 "round $round: still [llength $ends] endpoints under the margin, swaps stop"
+    break
+  }
+  set previous_count [llength $ends]
   set picked {}
   foreach end $ends {
     set best ""
