@@ -115,3 +115,5 @@ own-checks-6,wfe_lane,1e6dc4b,fe7f69c,"lane floorplan FAIL (57.7%, six other ite
 bench-7,wfe (RTL),1e6dc4b,fe7f69c (bench check of the lane's sign-off),"bench: rate_misses OPEN (0.889 to 2.571 on 6,000 rows, 484,852 results checked), all other runs pass",,,,,,,,,release_6.rst
 rate-order-1,wfe (RTL),4cebea4,none,"copy of the testbench outside the repository, lane 0 traced: 301 PRECEDING AND 281 PRECEDING 2.666 after the reset and 2.537 after itself, from the rows in hand at the first background rebuilds; trial in a scratch copy (not in the RTL): rebuild priority also needs 16 rows past the current row, 3.035 and 3.145, and in the 12 bench runs 600 PRECEDING AND 450 PRECEDING 2.709 to 2.918, 64 PRECEDING AND 50 PRECEDING 2.571 to 2.666, workload 3.635 to 3.588",,,,,,,,,rate_order_1.rst
 mutants-5,wfe (RTL),4cebea4,none,"mutant 24 proved equivalent by k-induction on the frame unit (7 min 2 s to 7 min 54 s, planted sign bit fails in 3 min 2 s to 3 min 46 s); mutant 90 not equivalent (a result one cycle early, same results): bench in Verilator, wide fails on the copy with mutant 90 at lane 0 row 2884 and passes on the RTL, the other ten runs but rate_misses pass",,,,,,,,,mutants_5.rst
+bench-8,wfe (RTL),a359886,none,"bench in Verilator, every run of design.json: rate_misses OPEN as listed (0.889 to 2.571 on 6,000 rows, 484,852 results checked), all other runs pass; against the RTL of release-6 only 448 FOLLOWING on 448/56 changed (2.679 to 2.703 on 1,512 rows, 2.608 to 2.639 on 14,400 rows)",,,,,,,,,release_7.rst
+ci-12,wfe (RTL),0d45b7e,0d45b7e,".ci/run on a clean clone: 9 of 9 pass; coverage 100% of lines, 99.83% of branches; mutants 27 of 30 and 19 of 20 (mutant 90 caught by the wide run); CI's fast lane placement 7,078 um2 (57.3%)",,,,,,,,,release_7.rst

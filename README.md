@@ -110,9 +110,10 @@ Open:
   `mutants-5` (`runs/mutants_5.rst`): 24 is proved equivalent by `make
   formal-oldest-entered`. 90 is not equivalent. It settles the end of an
   UNBOUNDED start's first row a cycle early, with the same results, and the
-  `wide` run now fails on it by the gap before that row's result. Sign-off's
-  mutant check has not run since, and the gap check holds only while the end
-  window is full at that row.
+  `wide` run now fails on it by the gap before that row's result, so CI's
+  mutant check catches it (run `ci-12`). Sign-off's check still counts 24
+  as a survivor, and the gap check holds only while the end window is full
+  at that row.
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
 
