@@ -96,8 +96,12 @@ foreach corner {slow fast} {
 # is longer than 100 um: the slew grows with the square of the length, and
 # a third of the run reads about a ninth of it.
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
+# Removing a buffer merges two nets, which the incremental global route
+# cannot take (GRT-0013 on the base outline of release-7), so setup repair
+# keeps the buffers.
 if { $::env(WFE_ECO_SETUP) } {
-  repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN)
+  repair_timing -setup -repair_tns 20 -setup_margin $::env(WFE_ECO_SETUP_MARGIN) \
+    -skip_buffer_removal
 }
 if { $::env(WFE_ECO_HOLD) } {
   repair_timing -hold -hold_margin $::env(WFE_ECO_HOLD_MARGIN) \
