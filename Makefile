@@ -377,7 +377,7 @@ WFE_VT_SETUP_MARGIN ?= 3
 WFE_VT_HOLD_MARGIN ?= 10
 WFE_VT_ROUNDS ?= 40
 WFE_VT_CLOCK_SLEW ?= 70
-LANE_INPUTS_vt := $(LANE_SDC) flow/lane/vt_eco.tcl
+LANE_INPUTS_vt := $(LANE_SDC) flow/lane/vt_eco.tcl flow/lane/vt_apply.tcl
 LANE_VARS_vt := WFE_VT_SETUP_MARGIN WFE_VT_HOLD_MARGIN WFE_VT_ROUNDS WFE_VT_CLOCK_SLEW
 NEXT_SECTION_vt := end of file
 .PHONY: lane-vt
@@ -388,6 +388,8 @@ $(LANE_VT_RESULTS)/6_1_fill.odb: $(LANE_RESULTS)/6_final.gds $(STAMPS)/lane_vt.c
 	  WFE_VT_HOLD_MARGIN=$(WFE_VT_HOLD_MARGIN) WFE_VT_ROUNDS=$(WFE_VT_ROUNDS) \
 	  WFE_VT_CLOCK_SLEW=$(WFE_VT_CLOCK_SLEW) \
 	  $(call LANE_RUN,flow/lane/vt_eco.tcl,7_vt)
+	WFE_VT_ODB=$(LANE_RESULTS)/6_final.odb WFE_VT_SWAPS=$(LANE_VT_RESULTS)/vt_swaps.txt \
+	  WFE_VT_OUT=$(LANE_VT_RESULTS)/6_1_fill.odb $(call LANE_RUN,flow/lane/vt_apply.tcl,7_vt_apply)
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VT_RESULTS)/6_1_fill.sdc
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_VT_RESULTS)/6_final.sdc
 

@@ -413,26 +413,29 @@ if { $hold_after < min($hold_margin, $hold_before) - 0.05 \
   utl::error FLW 265 "hold fell to $hold_after ps at fast and $hold_after_slow ps at slow"
 }
 
+# The swaps go to a listing, and flow/lane/vt_apply.tcl makes them on the
+# routed database as the router left it: the extraction above rewrites the
+# wires in its own order, and a database written from this session lost the
+# router's patches (lane-10: 80% of the wire entries, thousands of M2 and
+# M3 minimum-area and spacing misses at sign-off).
 set listing [open [file join $out_dir vt_swaps.txt] w]
-puts $listing "# cells swapped to their SLVT twin, and clock leaves to another threshold: instance, former cell"
-dict for {name from} $swapped {
-  puts $listing "$name $from"
-}
-dict for {name from} $leaf_swaps {
-  puts $listing "$name $from"
+puts $listing "# threshold swaps on the routed lane: instance, former cell, new cell"
+set block [ord::get_db_block]
+foreach swaps [list $swapped $leaf_swaps] {
+  dict for {name from} $swaps {
+    puts $listing "$name $from [[[$block findInst $name] getMaster] getName]"
+  }
 }
 close $listing
 utl::info FLW 266 "[dict size $swapped] cells swapped to SLVT, [dict size $barred] barred for hold,\
   [dict size $leaf_swaps] clock leaves swapped"
 
-# The masters have the same size and pins, so placement and wires stand.
-set moved 0
-foreach inst [$block getInsts] {
-  if { [dict exists $swapped [$inst getName]] && ![string match *_SL [[$inst getMaster] getName]] } {
-    incr moved
+set unswapped 0
+dict for {name from} $swapped {
+  if { ![string match *_SL [[[$block findInst $name] getMaster] getName]] } {
+    incr unswapped
   }
 }
-if { $moved } {
-  utl::error FLW 267 "$moved listed cells are not SLVT"
+if { $unswapped } {
+  utl::error FLW 267 "$unswapped listed cells are not SLVT"
 }
-write_db [file join $out_dir 6_1_fill.odb]
