@@ -932,8 +932,8 @@ A lone write while the input idles adds one write per word, which costs
 nothing at full input rate.
 
 The figures below come from the bench check of the sign-off command
-(``signoff run signoff/wfe.toml --only lock,design,bench``) of release-6, run
-bench-7: run ``workload`` for the sustained workload, run ``rates`` for the
+(``signoff run signoff/wfe.toml --only lock,design,bench``) of release-7, run
+bench-9: run ``workload`` for the sustained workload, run ``rates`` for the
 frames that meet the requirement, and run ``rate_misses`` for the rest.
 Inputs are always valid and outputs always ready, keys are consecutive unless
 the table says otherwise, and a segment's rate is measured between 15% and
@@ -960,7 +960,7 @@ one-row partitions                                1         3.077         met   
 two-row partitions                                2         4.000         met           0.980
 448 PRECEDING, keys 448/56                        1,512     2.666         outside the   0.652
                                                                           requirement
-448 FOLLOWING, keys 448/56                        1,512     2.679         outside the   0.661
+448 FOLLOWING, keys 448/56                        1,512     2.703         outside the   0.675
                                                                           requirement
 400 PRECEDING AND CURRENT ROW, key pairs          6,000     3.901         met           0.836
 3 PRECEDING AND 3 FOLLOWING, key pairs            6,000     2.909         met           0.711
@@ -992,7 +992,7 @@ CURRENT ROW AND 511, 600 and 1000 FOLLOWING       6,000     0.994         missed
 520 PRECEDING AND 505 PRECEDING, keys repeating   6,000     0.889         missed        none
 448 PRECEDING, keys 448/56, even and odd start    14,400    2.607, 2.571  outside the   none
                                                                           requirement
-448 FOLLOWING, keys 448/56                        14,400    2.608         outside the   none
+448 FOLLOWING, keys 448/56                        14,400    2.639         outside the   none
                                                                           requirement
 ================================================= ========= ============= ============= ============
 

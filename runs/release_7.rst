@@ -1,0 +1,92 @@
+Release run, release-7
+======================
+
+The write limit's entry load is now gated on the end window's rows left,
+and the lane gains a threshold ECO on its routed database. So the lane and
+both outlines were laid out again with ``make signoff RECORD=1``.
+
+The run started at 15:44 from a clean checkout of ``6cce523`` on an empty
+build folder, after a first start from ``a359886`` was stopped in the lane's
+floorplan to take the new stage. At 17:49 and 17:53, once the lane was
+routed and while its threshold ECO was being written, the run was stopped in
+that stage and restarted from ``3118450`` and ``0d45b7e``, which change the
+ECO script, the testbench, the proofs and records. Stages are redone when
+the content of their inputs changes, and no input of the lane's stages up to
+its final database differs between these commits, so the lane's synthesis,
+placement, tree and routing are those of the first start.
+
+Changes
+-------
+
+=================================== ============================================ =====================================
+change                              what and why                                 measured before the run
+=================================== ============================================ =====================================
+write limit's entry load            a CURRENT ROW or FOLLOWING start loads the   bench-8: ``448 FOLLOWING`` on 448/56
+(``a359886``)                       write limit on entry only while the end      2.679 to 2.703 (1,512 rows) and
+                                    window has at most 8 written rows left       2.608 to 2.639 (14,400 rows); no
+                                                                                 other RATE or LANE line changed
+threshold ECO (``6cce523`` to       cells on failing setup paths to their SLVT   the routed lane of this run, below
+``0d45b7e``, ``make lane-vt``)      twins, the macro clock leaves to SLVT, and
+                                    clock leaves of failing paths one threshold
+                                    up or down for useful skew; no wire changes
+=================================== ============================================ =====================================
+
+The lane, lane-10
+-----------------
+
+The lane reached its routed database in 120 minutes with 14 threads: the
+tree stage took 58 minutes, most of it setup repair after the tree, global
+routing 31 (lane-9: 70), detailed routing 18. Its timing-driven placement
+holds 7,182 um2 of cells, 57.7% of the lane's core (lane-9: 7,187 um2). Repair
+at global routing ended at -41.7 ps on 350 endpoints (lane-9: -33.3 ps on
+126); 820 of its 995 resizes were threshold swaps already. Insertion 369.4 ps
+at SS and 221.4 ps at FF (lane-9: 366.4 and 220.5).
+
+The worst paths at global routing ran through 1,593 SLVT cells, 79 LVT and 3
+RVT on the 50 worst, and their launch registers were clocked up to 77 ps
+after their capture registers (``u_frame.last_row[2]`` into
+``u_frame.prev_key[31]``: 404.8 ps against 328.0 ps). So the ECO swaps the
+few remaining cells and moves the clock leaves. On the flow's extraction::
+
+  before the swap: setup -17.59 ps at slow, hold 2.68 ps at fast, 15.43 ps at slow
+  round 1: 67 endpoints under 3.0 ps, 42 cells swapped, worst -14.13 ps
+  ...
+  clock leaves, round 1: 16 tried, 10 kept
+  after the swap: setup -11.29 ps at slow, hold 2.68 ps at fast, 15.43 ps at slow
+  58 cells swapped to SLVT, 0 barred for hold, 15 clock leaves swapped
+
+Of the 15 clock leaves, 5 carry macro clock pins and went to SLVT; a sixth,
+``clkbuf_leaf_137_lane_clk_regs``, kept its cell because hold at FF fell to
+2.65 ps. The other 10 moved for useful skew, 7 of them later (RVT) and 3
+earlier (SLVT).
+
+The total setup miss fell from -325.5 to -86.9 ps. The ECO took 13 minutes,
+and the final report and GDS of the ``vt`` variant 4 more.
+
+One clock pin, ``u_result.emit_from_buffer/CLK``, read 65.3 ps at TT on the
+routed lane in a probe of our own (lane-9: 65.8 ps at sign-off). Its leaf,
+``clkbuf_leaf_3_lane_clk_regs`` (BUFx12), also carries both 25 fF clock pins
+of the delay line's register file, 58 fF in all. The tree stage gives such a
+leaf a BUFx16f, but not where the leaf also drives a clock buffer, and the
+tree builder's dummy load ``clkload60`` (CKINVDCx5p33, no fanout) counts as
+one. The ECO's SLVT twin brought the pin to 61.5 ps, and an SLVT buffer one
+level up gained 0.06 ps more in a probe, so it was not taken.
+
+A first sign-off of this ECO's database (18:13 to 19:03) failed routing,
+DRC and LVS: 15,266 M2 minimum-area and 17,027 V1 enclosure misses, and 8
+wires of the database missing from the GDS. The ECO session had extracted
+the parasitics before it wrote the database, and the extraction rewrites
+each net's wire in its own order. The written lane held 469,394 wire entries
+against the router's 2,539,352. The flow's final report writes its database
+before it extracts, which is why the base variant was clean. The analysis
+now only lists its swaps, and ``flow/lane/vt_apply.tcl`` makes them on the
+routed database; on the same listing that keeps all 2,539,352 entries. The
+lane was taken again from its threshold ECO, at ``3b40d61``, and the tops,
+which had started over the faulty views, were stopped and started again
+over the new ones.
+
+The base outline's first ECO, over the faulty views, had also stopped in
+its setup repair with ``GRT-0013`` (``net1324 is not present in FastRouteCore
+structures``): removing a buffer merges two nets, which the incremental
+global route cannot take. Setup repair in the ECO now keeps its buffers
+(``9b462b0``).

@@ -12,11 +12,12 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 
 ![Routed block, base outline](runs/wfe_routed.png)
 
-The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-13` of
-`release-5`): four copies of the routed lane on the south core edge, the
+The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-14` of
+`release-7`): four copies of the routed lane on the south core edge, the
 top's logic in the west strip and its clock spine in the north channel,
-drawn by `make picture`. The routed lane of `release-6` (run `lane-9`) is in
-`runs/wfe_lane_routed.png`, drawn by `make lane-picture`.
+drawn by `make picture`. The routed lane of `release-7` (run `lane-10`,
+after its threshold ECO) is in `runs/wfe_lane_routed.png`, drawn by `make
+lane-picture`.
 
 ## Status
 
@@ -67,32 +68,36 @@ Open:
 
 - Throughput: the frame classes of the targets table stay listed, and the
   specification's Throughput section places them against the current row,
-  the reach and the floor (run `rate-misses-3`). A frame's figure near 2.6
-  also depends on the frame run before it (`301 PRECEDING AND 281
-  PRECEDING` 2.666 after the reset, 2.537 after itself); the cause is not
-  traced.
+  the reach and the floor (run `rate-misses-3`). A frame that ends far
+  behind the current row keeps the rebuild's reads ahead of the input's
+  writes, so its front-stack segments take their size from the rows in hand
+  at the first background rebuilds and keep it (`301 PRECEDING AND 281
+  PRECEDING` 2.666 after the reset, 2.537 after itself, where the partition
+  before left the ring full, run `rate-order-1`). A trial that gives the
+  rebuild priority only while the ring also holds 16 rows past the current
+  row runs both at 3.035 and 3.145, but lowers the workload from 3.635 to
+  3.588 and `510 PRECEDING AND 500 PRECEDING` from 1.846 to 1.714, and is
+  not in the RTL.
 - `448 FOLLOWING` on the 448/56 pattern, outside the requirement, reads
-  2.639 on 14,400 rows (`rate_misses`, run `bench-8`), below release-3's
+  2.639 on 14,400 rows (`rate_misses`, run `bench-9`), below release-3's
   2.662.
-- The lane misses setup by 20.9 ps at SS on 9 endpoints (-0.091 ns in
-  all; lane-8: -35.3 ps on 93), from `u_frame.end_threshold` into
-  `u_frame.done_wide_n`, and into six bits of `u_frame.b`, one of
-  `u_back.group_total` and one of `u_frame.back_key`. The start window's slot
-  mask took the paths from `s` off the top, and the end decision now leads.
-  One clock pin, `u_result.emit_from_buffer/CLK`, reads 65.8 ps at TT
-  against 60 ps, on a leaf net of six loads; the cause is not traced. The
-  lane has no routed ECO that converges.
-- The lane's timing-driven placement holds 7,187 um2 of cells (57.7% of its
+- The lane misses setup by 11.3 ps at SS on 15 endpoints (-0.087 ns in
+  all), from `u_frame.rebuild_last` into `u_frame.start_slots`, and into
+  `u_frame.s`, `u_frame.b` and `u_frame.done_empty_n`. Repair at global
+  routing stopped at -41.7 ps with the worst paths already 95% SLVT, and
+  their capture registers were clocked up to 77 ps before their launch
+  registers. The threshold ECO took the routed lane from -17.6 to -11.3 ps;
+  the rest needs shorter paths in the frame unit or a tree that clocks those
+  capture registers later.
+- One lane clock pin, `u_result.emit_from_buffer/CLK`, reads 61.5 ps at TT
+  against 60 ps. Its leaf also carries the delay line's two 25 fF
+  register-file clock pins. The tree stage gives such a leaf a larger buffer
+  unless it drives a clock buffer, and the tree builder's dummy load on the
+  leaf counts as one, so the leaf kept its BUFx12; the ECO's SLVT twin took
+  it from 65.3 ps.
+- The lane's timing-driven placement holds 7,182 um2 of cells (57.7% of its
   core, over its 57.6% share of the block's 50%). CI's fast placement reads
-  7,090 um2 (57.3%) and passes.
-- The tops of `release-6` were not finished when this record was written:
-  sign-off of both outlines over the new lane, `make flat-timing`, `make
-  scan-sim`, `make compare-outlines`, `make check-port-buffers` and `make
-  clock-offset` were not run on them, and their figures above are
-  release-5's. Release-5's own misses there stay open: flat timing (setup
-  -59.0 ps at SS into lane 2 from `out2_ready`, where a kit hold buffer on
-  each side of the lane pin takes about 128 ps at SS, and hold -8.9 ps at FF
-  into lane 1 in the cut), and the cut outline's 56.7% against 56%.
+  7,078 um2 (57.3%) and passes.
 - Limits of the `signoff` command (`tool:` rows), last tried in release-5:
   `[[inserted]]` cannot name the stitched macro input `u_lane0/scan_in[0]`
   (equiv, rtl), and the port buffer item cannot see the lane's buffers
@@ -117,40 +122,25 @@ Open:
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
 
-Closed since release-5:
+Closed since release-6:
 
-- Wrong results on keys in threes: a front-stack read still in flight when a
-  middle segment became ready loaded an old entry into the start window. A
-  read now carries the rows it was issued for to its load, and the frames
-  run holds the failing cases.
-- Peer-group frames that end at the ring's last rows (`254 PRECEDING` on
-  pairs, `169 PRECEDING` on threes, `CURRENT ROW AND 125 FOLLOWING` and `127
-  PRECEDING` on fours) waited for `lo` at every new key. The end's reach is
-  also counted from a final start, and a CURRENT ROW or FOLLOWING start
-  takes `lo` and the write limit from the row as it enters. All meet 2.6
-  and 0.65 a lane from even and odd rows, and `127 PRECEDING` in fours
-  leaves the listed misses at 3.184.
-- Peer-group frames wider than the ring (`599 PRECEDING` on pairs, `255
-  PRECEDING` on fours) stopped for 269 cycles where the floor first passed
-  the partition's first row, and ran at 0.649 a lane after. The first
-  background rebuild also starts from the floor, and the guard moves past a
-  ready middle segment. All meet 2.6 and 0.65 a lane.
-- The reach change lifted the frames that reach ahead: `CURRENT ROW AND 506
-  FOLLOWING` 1.979 to 2.652 (now met), `507 FOLLOWING` 1.760 to 2.256 and
-  `300 PRECEDING AND 211 FOLLOWING` 1.326 to 1.996.
-- The start window's slot selects come from a 16-bit mask that turns with
-  each pop instead of a decode of `s` (a k-induction proof shows every
-  register unchanged). The lane's setup miss fell from 35.3 ps on 93
-  endpoints to 20.9 ps on 9.
-- The lane's slew: every pin meets 320 ps at SS (lane-8 had 2 pins at
-  320.1 and 320.0 ps).
-- Hold buffers on the lane's scan hops: 3,073 of lane-8's 3,210 sat on hops
-  between two clock branches, whose skew the hop carries. The chains now
-  follow the clock branches within 10 um tiles, and the final lane holds
-  2,294 HB4xp67 and 132 BUFx2 hold buffers (244 um2), against 3,788 and 201
-  (402 um2) in lane-8.
-- The lane's timing models keep the driving cell on the data inputs, and
-  only the clock port goes without one.
+- `448 FOLLOWING` on the 448/56 pattern is back above its release-5
+  figure: a CURRENT ROW or FOLLOWING start loads the write limit as it
+  enters only while the end window has at most 8 written rows left, so the
+  input's word write no longer takes the end window's refill slot (2.679 to
+  2.703 on 1,512 rows, 2.608 to 2.639 on 14,400 rows, run `bench-9`). The
+  rates run's lane floor for it rises to 0.675, which the RTL of release-6
+  fails at 0.670.
+- The cut outline's cells and macros of both levels fill 55.8% of its core
+  (release-5: 56.7%), under the 56% of the requirement.
+- The lane's setup miss fell from 20.9 ps to 11.3 ps with the threshold ECO
+  (`make lane-vt`), which swaps cells and clock leaves between the kit's
+  thresholds on the routed lane without touching a wire.
+- Mutant 24 is proved equivalent, and mutant 90 is caught by the `wide` run
+  (run `mutants-5`).
+- The base outline's ECO stopped in its setup repair with `GRT-0013`, since
+  removing a buffer merges two nets that the incremental global route
+  cannot take; the repair now keeps its buffers.
 
 ## Using it
 
