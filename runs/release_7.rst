@@ -90,3 +90,100 @@ its setup repair with ``GRT-0013`` (``net1324 is not present in FastRouteCore
 structures``): removing a buffer merges two nets, which the incremental
 global route cannot take. Setup repair in the ECO now keeps its buffers
 (``9b462b0``).
+
+Sign-off of lane-10 (``lane-signoff-9``, ``-j 3`` beside both tops)::
+
+  SIGNOFF OPEN wfe_lane (not signed off): 21 passed; open: bench, coverage,
+  mutants, gatesim, slack, clocks
+
+============================== =========================== ===========================
+item                           lane-9 (release-6)          lane-10
+============================== =========================== ===========================
+setup at SS                    -20.9 ps, 9 endpoints,      -11.3 ps, 15 endpoints,
+                               -0.091 ns in all            -0.087 ns in all
+hold (worst)                   +4.1 ps                     +2.7 ps
+clock slew at TT               65.8 ps on one pin          61.5 ps on the same pin
+port registers, mean           16.2 ps                     20.8 ps
+IR drop, worst rail (est.)     0.77%                       0.77%
+power at TT (estimate)         39.63 mW                    39.47 mW
+cell area (sign-off)           7,756 um2                   7,699 um2
+synthesised cells              43,127                      43,024
+lane placed utilization        57.7%                       57.7%
+routing, DRC, LVS              pass                        pass
+============================== =========================== ===========================
+
+Its bench check (``bench-9``) printed the same RATE and LANE lines as the
+Verilator bench of ``bench-8``, with 484,852 results checked in
+``rate_misses``.
+
+The two outlines
+----------------
+
+Both tops went from the lane's views to their ECO side by side on 6
+threads each; since the lane's Liberty views came out the same from the
+faulty and the mended database, their stages up to the final merge were
+kept, and the merge took the new lane GDS. Their sign-off (``top-14``,
+``cut-7``) ran beside the lane's last minutes, so its ``levels`` item found
+no lane run and its power counted the top's own cells alone (0.43 mW).
+``--only levels,power,ir`` was run again once the lane's run had ended
+(``top-14-levels``, ``cut-7-levels``), and ``--only levels,power --record``
+renewed the two power rows of ``runs/signoff.csv``.
+
+============================ ========================= =========================
+item                         top-14 (base)             cut-7 (cut)
+============================ ========================= =========================
+verdict                      SIGNOFF OPEN, 20 passed   SIGNOFF OPEN, 21 passed
+setup at SS (func)           +67.0 ps (``out2_ready``  +114.6 ps
+                             to ``u_lane2``)
+hold (worst)                 +17.9 ps                  +9.8 ps
+slew at SS, worst pin        215.9 ps                  219.1 ps
+clock slew at TT             30.1 ps                   24.1 ps
+drop, VDD and VSS (est.)     0.89%, 0.29%              0.89%, 0.29%
+power at TT (estimate)       158.3 mW                  158.3 mW
+top logic cells              1,703                     1,703
+cell area (sign-off)         442.3 um2                 424.8 um2
+DRC, LVS, routing            pass                      pass
+============================ ========================= =========================
+
+The open items are the listed ``rate_misses`` runs, the stitched macro input
+``u_lane0/scan_in[0]`` (equiv, rtl) and the port buffer item (470 and 609
+ports), which the command still refuses as before, and ``levels``, since the
+lane is OPEN.
+
+Our own checks
+--------------
+
+From the run's checkout, after the ECOs (run ``own-checks-7``):
+
+=========================================== ==================================
+check                                       result
+=========================================== ==================================
+``make compare-outlines`` and ``-bad``      PASS, north lowered by 4.590 um,
+                                            0.000 um worst difference
+reset-x and its fault, lane-gate            PASS, each with its planted fault
+``make scan-sim`` and ``-bad``              PASS, nine chains (4,386, 4,257,
+                                            4,256 (seven), 343)
+``make lane-check-floorplan`` and ``-bad``  **FAIL** 57.7% (7,182 um2), the
+                                            six other items pass
+``make check-utilization``, ``check-vt``    PASS: base 54.1%, cut 55.8%;
+                                            SLVT 18.89% and 18.91%
+``make check-port-buffers``                 PASS, drops of at most 10.0 and
+                                            5.4 um
+``make clock-offset``                       PASS: base 3.0 ps SS, 15.9 ps FF;
+                                            cut 29.6 ps SS, 38.5 ps FF
+``make flat-timing`` and ``-bad``           **FAIL**: base setup -15.4 ps at
+                                            SS from ``out2_ready`` into lane
+                                            2; cut hold -11.9 ps at FF into
+                                            lane 2 (-8.0 ps in shift) and the
+                                            lane's own -11.3 ps; both planted
+                                            faults fail as they must
+=========================================== ==================================
+
+On the base's flat path from ``out2_ready``, the top's ECO put four BUFx2
+feed buffers (121 ps at SS) ahead of the lane pin, and the lane has its own
+HB4xp67 hold buffer behind it (111 ps), so both levels delay the path for
+hold; release-5 read -59.0 ps there.
+
+Not run or not finished in this record: the two proofs (``make formal`` and
+``make formal-oldest-entered``) were still running when it was written; CI
+ran both on ``0d45b7e`` (``ci-12``) and they passed.

@@ -117,3 +117,11 @@ rate-order-1,wfe (RTL),4cebea4,none,"copy of the testbench outside the repositor
 mutants-5,wfe (RTL),4cebea4,none,"mutant 24 proved equivalent by k-induction on the frame unit (7 min 2 s to 7 min 54 s, planted sign bit fails in 3 min 2 s to 3 min 46 s); mutant 90 not equivalent (a result one cycle early, same results): bench in Verilator, wide fails on the copy with mutant 90 at lane 0 row 2884 and passes on the RTL, the other ten runs but rate_misses pass",,,,,,,,,mutants_5.rst
 bench-8,wfe (RTL),a359886,none,"bench in Verilator, every run of design.json: rate_misses OPEN as listed (0.889 to 2.571 on 6,000 rows, 484,852 results checked), all other runs pass; against the RTL of release-6 only 448 FOLLOWING on 448/56 changed (2.679 to 2.703 on 1,512 rows, 2.608 to 2.639 on 14,400 rows)",,,,,,,,,release_7.rst
 ci-12,wfe (RTL),0d45b7e,0d45b7e,".ci/run on a clean clone: 9 of 9 pass; coverage 100% of lines, 99.83% of branches; mutants 27 of 30 and 19 of 20 (mutant 90 caught by the wide run); CI's fast lane placement 7,078 um2 (57.3%)",,,,,,,,,release_7.rst
+lane-10,wfe_lane,6cce523,6cce523 to 3b40d61 (14 threads; threshold ECO make lane-vt from 3b40d61),GDS; views,-41.7 (global route); -17.6 (routed); -11.3 (after the threshold ECO),-0.087,+2.7,,0 (router),43024,7182 placed,57.7 (placed),release_7.rst
+lane-signoff-8,wfe_lane,6cce523,3118450 (threshold ECO that wrote its database after extraction),whole sign-off: SIGNOFF FAIL on routing DRC and LVS (the database lost 80% of its wire entries); not a result,-11.3,-0.087,+2.7,,fail,43024,7699,,release_7.rst
+lane-signoff-9,wfe_lane,6cce523,3b40d61,whole sign-off: SIGNOFF OPEN (21 passed; open: bench coverage mutants gatesim on rate_misses; slack; clocks on one pin at 61.5 ps at TT),-11.3,-0.087,+2.7,,pass,43024,7699,,release_7.rst
+top-14,wfe,6cce523,9b462b0 (ECO keeps its buffers),whole sign-off: SIGNOFF OPEN (20 passed; open: bench coverage mutants gatesim equiv rtl electrical levels),+67.0,0,+17.9,,pass,1703,442,54.1 (both levels),release_7.rst
+cut-7,wfe_cut,6cce523,9b462b0 (the ECO had no setup miss before the change),whole sign-off: SIGNOFF OPEN (21 passed; open as top-14),+114.6,0,+9.8,,pass,1703,425,55.8 (both levels),release_7.rst
+top-14-levels,wfe,6cce523,9b462b0,"signoff run --only levels,power,ir (and --only levels,power --record) after the lane's sign-off: levels OPEN on the lane, 158.3 mW, drop 0.89% VDD and 0.29% VSS",,,,,,,,,release_7.rst
+cut-7-levels,wfe_cut,6cce523,9b462b0,"as top-14-levels: 158.3 mW, drop 0.89% VDD and 0.29% VSS",,,,,,,,,release_7.rst
+bench-9,wfe (RTL),6cce523,3b40d61 (bench check of the lane's sign-off),"bench: rate_misses OPEN, all other runs pass; every RATE and LANE line as in bench-8",,,,,,,,,release_7.rst

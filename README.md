@@ -21,45 +21,44 @@ lane-picture`.
 
 ## Status
 
-The block is **not signed off**. The RTL of this tree is that of
-`release-6` (`runs/release_6.rst`), a `make signoff RECORD=1` from a clean
-checkout of `1e6dc4b`, fast-forwarded to later commits that change the
-testbench, records and documents only. It laid out and signed off the
-lane (`lane-9`, `lane-signoff-7`). Both outlines of the top were in their
-ECO stage over the lane's new views when this record was written, so the
-top's figures below still come from `release-5` (`runs/release_5.rst`, runs
-`top-13` and `cut-6` over lane-8's views, `own-checks-5`), whose RTL lacked
-this release's frame-unit changes. The verdicts:
+The block is **not signed off**. The figures below come from `release-7`
+(`runs/release_7.rst`), a `make signoff RECORD=1` from a clean checkout of
+`6cce523`, taken forward during the run to `3b40d61` and `9b462b0`, whose
+changes reach only the lane's threshold ECO, the top's ECO, the testbench,
+the proofs and the records; the tree's RTL is that of the run. Its last
+steps, after both ECOs, were run one by one from the same checkout. All
+three levels end SIGNOFF OPEN: every check that fails is on the pending
+list.
 
 | level | verdict | what is open |
 |---|---|---|
-| `wfe_lane` (`lane-signoff-7`) | SIGNOFF FAIL, 20 checks pass | failed on the two slew rows of lane-8, which are now stale (every pin meets 320 ps) and removed, and on one clock pin at 65.8 ps at TT against 60 ps, now listed; listed: `rate_misses` (bench, coverage, mutants, gatesim) and setup -20.9 ps at SS on 9 endpoints |
-| `wfe`, base outline | not signed off in `release-6`; `top-13` of `release-5`: SIGNOFF OPEN, 20 checks pass | listed: `rate_misses`, the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
-| `wfe_cut`, cut outline | not signed off in `release-6`; `cut-6` of `release-5`: SIGNOFF FAIL only on a stale row, since removed | as for the base |
+| `wfe_lane` (`lane-signoff-9`) | SIGNOFF OPEN, 21 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim), setup -11.3 ps at SS on 15 endpoints, and one clock pin at 61.5 ps at TT |
+| `wfe`, base outline (`top-14`) | SIGNOFF OPEN, 20 checks pass | listed: `rate_misses`, the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
+| `wfe_cut`, cut outline (`cut-7`) | SIGNOFF OPEN, 21 checks pass | as for the base |
 
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload`, run `bench-7` |
-| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.660 to 4.000 on 20 segments, frames behind, around and ahead of the current row and wider than the ring, from even and odd rows | same RTL | bench `rates`, run `bench-7` |
-| frames that end after the current row and 507 rows or more past `lo` (within 4 rows of the reach or past it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end within 46 rows above the floor; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.889 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-7`; class edges from run `rate-misses-3` |
-| cells, lane | 75,000 at most | 43,127 synthesised | same lane | `lane-signoff-7` |
-| cells, top's own logic | 4,000 at most | 1,703 (release-5) | 1,703 (release-5) | `top-13`, `cut-6` |
+| throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload`, run `bench-9` |
+| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.660 to 4.000 on 20 segments, frames behind, around and ahead of the current row and wider than the ring, from even and odd rows | same RTL | bench `rates`, run `bench-9` |
+| frames that end after the current row and 507 rows or more past `lo` (within 4 rows of the reach or past it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end within 46 rows above the floor; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.889 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-9`; class edges from run `rate-misses-3` |
+| cells, lane | 75,000 at most | 43,024 synthesised | same lane | `lane-signoff-9` |
+| cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-14`, `cut-7` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
-| setup at SS, 5% OCV | 0 | lane -20.9 ps on 9 endpoints, **missed**, listed; top +43.5 ps (release-5) | top +110.2 ps (release-5) | `lane-signoff-7`, `top-13`, `cut-6` |
-| hold at SS and FF | 0 | lane +4.1 ps; top +19.9 ps (release-5) | top +15.5 ps (release-5) | as above |
-| flat timing of both levels | 0; slew 320 ps | not run on `release-6`, whose tops were not finished; `own-checks-5` read setup -59.0 ps into lane 2 from `out2_ready` and the lane's own miss, **missed** | `own-checks-5`: hold -8.9 ps at FF into lane 1, **missed** | `make flat-timing` in OpenSTA |
-| clock slew at TT | 60 ps | lane 65.8 ps on one pin, **missed**, listed; top 25.0 ps (release-5) | 24.7 ps (release-5) | sign-off `clocks` |
-| port registers against their mean | 55.6 ps | lane 16.2 ps | same lane | `lane-signoff-7` |
-| top registers against the lane registers | 55.6 ps (20 aimed) | -6.8 ps SS, 10.8 ps FF (estimated wires) | 22.2 ps SS, 36.0 ps FF (estimated wires) | `make clock-offset`, `own-checks-5` |
-| slew at SS | 320 ps | lane pass; top pass (231.1 ps worst, release-5) | pass (218.2 ps worst, release-5) | sign-off `electrical` |
-| static IR drop | 2% in the lane, 1% in the top | lane 0.68% VDD, 0.77% VSS (estimate); top 0.90% VDD, 0.30% VSS (release-5, estimate) | 0.90% VDD, 0.30% VSS (release-5, estimate) | sign-off `ir` |
-| power at TT | | 39.63 mW a lane (estimate); 159.9 mW the block (release-5, estimate) | 159.9 mW (release-5, estimate) | sign-off `power` |
-| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.7% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 55.0% (release-5) | 56.7% (release-5), **missed**, listed | `make lane-check-floorplan`, `make check-utilization`, `own-checks-6` |
-| SLVT share | 32% at most | 18.40% (release-5) | 18.43% (release-5) | `make check-vt`, `own-checks-5` |
-| routing, DRC, LVS | no violation | lane: routing and LVS pass, DRC pass; top pass (release-5) | pass (release-5) | sign-off |
-| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge (release-5) | `make compare-outlines`, `own-checks-5` |
-| scan shift | every chain at its length | all nine chains of release-5 (4,376, 4,247 and 4,246 (seven) and 343 flops), from both initial states; release-6's chains (4,386, 4,257, 4,256, 343) not yet shifted | same netlist | `make scan-sim`, `own-checks-5` |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 27 of 30, 18 of 20 | same RTL | CI's copy at `fe7f69c` (`mutants-4`) |
+| setup at SS, 5% OCV | 0 | lane -11.3 ps on 15 endpoints, **missed**, listed; top +67.0 ps | top +114.6 ps | `lane-signoff-9`, `top-14`, `cut-7` |
+| hold at SS and FF | 0 | lane +2.7 ps; top +17.9 ps | top +9.8 ps | as above |
+| flat timing of both levels | 0; slew 320 ps | setup -15.4 ps at SS into lane 2 from `out2_ready`, **missed**, listed; hold and shift met | setup -11.3 ps (the lane's own), hold -11.9 ps at FF into lane 2, -8.0 ps in shift, **missed**, listed | `make flat-timing` in OpenSTA, `own-checks-7` |
+| clock slew at TT | 60 ps | lane 61.5 ps on one pin, **missed**, listed; top 30.1 ps | 24.1 ps | sign-off `clocks` |
+| port registers against their mean | 55.6 ps | lane 20.8 ps | same lane | `lane-signoff-9` |
+| top registers against the lane registers | 55.6 ps (20 aimed) | 3.0 ps SS, 15.9 ps FF (estimated wires) | 29.6 ps SS, 38.5 ps FF (estimated wires) | `make clock-offset`, `own-checks-7` |
+| slew at SS | 320 ps | lane 263.3 ps worst; top 215.9 ps | 219.1 ps | sign-off `electrical` |
+| static IR drop | 2% in the lane, 1% in the top | lane 0.67% VDD, 0.77% VSS (estimate); top 0.89% VDD, 0.29% VSS (estimate) | 0.89% VDD, 0.29% VSS (estimate) | sign-off `ir` (`top-14-levels`, `cut-7-levels` for the tops) |
+| power at TT | | 39.47 mW a lane (estimate); 158.3 mW the block (estimate) | 158.3 mW (estimate) | sign-off `power` (`top-14-levels`, `cut-7-levels`) |
+| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.7% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 54.1% | 55.8% | `make lane-check-floorplan`, `make check-utilization`, `own-checks-7` |
+| SLVT share | 32% at most | 18.89% | 18.91% | `make check-vt`, `own-checks-7` |
+| routing, DRC, LVS | no violation | lane pass; top pass | pass | sign-off |
+| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-7` |
+| scan shift | every chain at its length | all nine chains (4,386, 4,257 and 4,256 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-7` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 27 of 30, 19 of 20 | same RTL | CI's copy at `0d45b7e` (`ci-12`) |
 
 Figures that rest on the SRAMs' typical-only views (power, drop, paths
 through the macros) are estimates.
@@ -98,11 +97,24 @@ Open:
 - The lane's timing-driven placement holds 7,182 um2 of cells (57.7% of its
   core, over its 57.6% share of the block's 50%). CI's fast placement reads
   7,078 um2 (57.3%) and passes.
-- Limits of the `signoff` command (`tool:` rows), last tried in release-5:
-  `[[inserted]]` cannot name the stitched macro input `u_lane0/scan_in[0]`
-  (equiv, rtl), and the port buffer item cannot see the lane's buffers
-  (`make check-port-buffers` stands in and passed on both outlines of
-  release-5).
+- Limits of the `signoff` command (`tool:` rows), tried again in
+  release-7 with the same result: `[[inserted]]` cannot name the stitched
+  macro input `u_lane0/scan_in[0]` (equiv, rtl), and the port buffer item
+  cannot see the lane's buffers (470 ports in `top-14`, 609 in `cut-7`).
+  `make check-port-buffers` stands in and passed on both outlines
+  (`own-checks-7`).
+- The tops' sign-off runs started before the lane's ended, so their
+  `levels` item found no lane run and their power counted the top's own
+  cells alone (0.43 mW). `--only levels,power,ir` was run again on both
+  outlines once the lane's run had ended (`top-14-levels`,
+  `cut-7-levels`); its figures are in the table and in `runs/signoff.csv`.
+- Flat timing across both levels (`own-checks-7`): the base misses setup
+  by 15.4 ps at SS from `out2_ready` into lane 2, where the top's ECO put
+  four BUFx2 feed buffers (121 ps) ahead of the lane pin and the lane has its
+  own HB4xp67 hold buffer behind it (111 ps); release-5 read -59.0 ps there.
+  The cut misses hold at FF into lane 2's inputs by 11.9 ps (8.0 ps in the
+  shift mode). The tops' own sign-off, over the lane's timing models, reads
+  both outlines met.
 - `make clock-offset` estimates the clock wires from placement.
 - An event taken less than 12 `pclk` cycles before `rst_n` falls may be
   dropped (specification, "Resets").
