@@ -177,7 +177,7 @@ chain   clock     flops in shift order                           length
 8       ``pclk``  the top's 343 ``pclk`` flops                   343
 ======= ========= ============================================== ==========
 
-The lengths count scan flops, as the layout of release-6 stitched them, so a
+The lengths count scan flops, as the layout of release-7 stitched them, so a
 pattern appears at ``scan_out`` after that many shift edges, and every chain
 returns it inverted, because the scan flops
 (``SDFHx1``) have only an inverted output (run ``scan-shift-2``, ``make
