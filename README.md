@@ -23,9 +23,9 @@ lane-picture`.
 
 The block is **not signed off**. The figures below come from `release-7`
 (`runs/release_7.rst`), a `make signoff RECORD=1` from a clean checkout of
-`6cce523`, taken forward during the run to `3b40d61` and `9b462b0`, whose
-changes reach only the lane's threshold ECO, the top's ECO, the testbench,
-the proofs and the records; the tree's RTL is that of the run. Its last
+`6cce523`, taken forward during the run to `3b40d61`, whose changes reach
+only the lane's threshold ECO, the top's ECO, the testbench, the proofs and
+the records; the tree's RTL is that of the run. Its last
 steps, after both ECOs, were run one by one from the same checkout. All
 three levels end SIGNOFF OPEN: every check that fails is on the pending
 list.
