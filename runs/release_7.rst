@@ -177,6 +177,8 @@ reset-x and its fault, lane-gate            PASS, each with its planted fault
                                             lane 2 (-8.0 ps in shift) and the
                                             lane's own -11.3 ps; both planted
                                             faults fail as they must
+``make formal``, ``formal-oldest-entered``  PASS, each with its planted
+                                            change
 =========================================== ==================================
 
 On the base's flat path from ``out2_ready``, the top's ECO put four BUFx2
@@ -184,6 +186,10 @@ feed buffers (121 ps at SS) ahead of the lane pin, and the lane has its own
 HB4xp67 hold buffer behind it (111 ps), so both levels delay the path for
 hold; release-5 read -59.0 ps there.
 
-Not run or not finished in this record: the two proofs (``make formal`` and
-``make formal-oldest-entered``) were still running when it was written; CI
-ran both on ``0d45b7e`` (``ci-12``) and they passed.
+``make formal`` and ``make formal-oldest-entered`` passed on the run's
+checkout (9 and 8 minutes), and their planted changes failed as they must.
+``.ci/run`` on a clean clone of ``4a28951`` passed 9 of 9 (run ``ci-13``).
+
+Not run in this release: a routed ECO of the lane's clock leaf for the
+61.5 ps pin, and any change to the tree stage's rule for macro leaves, which
+would need the lane's tree again.
