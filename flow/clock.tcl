@@ -18,6 +18,21 @@ proc wfe_is_buffer { inst } {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
+# A clock buffer whose output reaches at least one pin
+proc wfe_drives_sinks { inst } {
+  if { ![wfe_is_buffer $inst] } {
+    return 0
+  }
+  foreach out [$inst getITerms] {
+    if { ![$out isOutputSignal] } continue
+    set net [$out getNet]
+    if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Gated nets below a clock net, at every depth.
 proc wfe_gated_nets { net } {
   set gated {}
@@ -239,10 +254,14 @@ proc wfe_sram_pins_back { } {
     # slew at TT after routing, against 60 (lane-signoff-1), so such a leaf
     # gets the next larger buffer. A net that also drives clock buffers is
     # left alone, since a larger buffer there would move its whole subtree.
+    # The tree builder's dummy loads (clkload*, an inverter whose output
+    # drives nothing) only balance the net and move no subtree, so they do
+    # not count: with them counted, the leaf of the delay line's pins kept
+    # its BUFx12 and read 61.5 ps at TT (lane-signoff-9).
     set driver [[$best getFirstOutput] getInst]
     set drives_buffers 0
     foreach load [$best getITerms] {
-      if { [$load isInputSignal] && [wfe_is_buffer [$load getInst]] } {
+      if { [$load isInputSignal] && [wfe_drives_sinks [$load getInst]] } {
         set drives_buffers 1
       }
     }
