@@ -229,14 +229,20 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   vt_parasitics
 }
 
-# Useful skew on the clock leaves
+# Useful skew on the clock leaves and the branches above them
 # The failing paths are mostly SLVT already, and the rest of each miss is
 # skew: the capture register's leaf of the LVT tree runs early, or the
 # launch register's late. A leaf buffer's RVT twin delays its registers by a
-# few ps and its SLVT twin advances them, with no wire changed. Each swap is
-# tried alone and kept only if the worst setup slack at the slow corner
-# rises, or stays and the total improves, while both hold floors stand and
-# the leaf's clock slew stays under WFE_VT_CLOCK_SLEW at the slow corner.
+# few ps and its SLVT twin advances them, with no wire changed. The buffer
+# that drives the leaf moves the leaf and its neighbours together, which
+# serves where the leaf alone runs out of thresholds or carries the launch
+# register of another failing path. Each swap is tried alone and kept only
+# if the worst setup slack at the slow corner rises, or stays and the total
+# improves, while both hold floors stand and the buffer's clock slew stays
+# under WFE_VT_CLOCK_SLEW at the slow corner. Each buffer is tried once in
+# each direction, so that a leaf swapped later for one path can come back
+# when it launches a worse one (lane-10: clkbuf_leaf_162, swapped to RVT
+# as a capture leaf in round 1, launched the worst path at sign-off).
 set clock_slew_limit $::env(WFE_VT_CLOCK_SLEW)
 
 proc vt_leaf { inst } {
@@ -253,6 +259,25 @@ proc vt_leaf { inst } {
     return ""
   }
   return $leaf
+}
+
+# The clock buffer that drives a leaf buffer, or ""
+proc vt_branch { leaf } {
+  foreach iterm [$leaf getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set net [$iterm getNet]
+    if { $net eq "NULL" } continue
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set branch [$driver getInst]
+    if { ![regexp {^BUF} [[$branch getMaster] getName]] } {
+      return ""
+    }
+    return $branch
+  }
+  return ""
 }
 
 proc vt_state {} {
@@ -311,7 +336,8 @@ dict for {name to} $macro_leaves {
          && $hold_fast >= min($hold_margin, $hold_before) - 0.01 \
          && $hold_slow >= min($hold_margin, $hold_before_slow) - 0.01 } {
     dict set leaf_swaps $name $from
-    dict set leaf_tried $name 1
+    dict set leaf_tried "$name earlier" 1
+    dict set leaf_tried "$name later" 1
     set state $trial
     utl::info FLW 276 [format "%s %s to %s for its macro clock pins: worst %.2f ps" $name $from $to $wns_new]
   } else {
@@ -343,10 +369,13 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       if { $cell eq "" } continue
       set leaf [vt_leaf [sta::sta_to_db_inst $cell]]
       if { $leaf eq "" } continue
-      set key [$leaf getName]
-      if { [dict exists $leaf_tried $key] } continue
-      dict set leaf_tried $key 1
-      lappend trials $leaf $direction
+      foreach buffer [list $leaf [vt_branch $leaf]] {
+        if { $buffer eq "" } continue
+        set key "[$buffer getName] $direction"
+        if { [dict exists $leaf_tried $key] } continue
+        dict set leaf_tried $key 1
+        lappend trials $buffer $direction
+      }
     }
   }
   if { [llength $trials] == 0 } {
@@ -388,7 +417,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
                       && $hold_slow >= min($hold_margin, $hold_before_slow) - 0.01 \
                       && [vt_leaf_slew $leaf] <= $clock_slew_limit}]
     if { $better && $safe } {
-      dict set leaf_swaps $name $from
+      if { ![dict exists $leaf_swaps $name] } {
+        dict set leaf_swaps $name $from
+      }
       set state $trial
       incr kept
       utl::info FLW 271 [format "%s %s to %s (%s): worst %.2f ps, total %.2f ps" \
@@ -423,12 +454,21 @@ puts $listing "# threshold swaps on the routed lane: instance, former cell, new 
 set block [ord::get_db_block]
 foreach swaps [list $swapped $leaf_swaps] {
   dict for {name from} $swaps {
-    puts $listing "$name $from [[[$block findInst $name] getMaster] getName]"
+    set to [[[$block findInst $name] getMaster] getName]
+    if { $to ne $from } {
+      puts $listing "$name $from $to"
+    }
   }
 }
 close $listing
+set clock_swaps 0
+dict for {name from} $leaf_swaps {
+  if { [[[$block findInst $name] getMaster] getName] ne $from } {
+    incr clock_swaps
+  }
+}
 utl::info FLW 266 "[dict size $swapped] cells swapped to SLVT, [dict size $barred] barred for hold,\
-  [dict size $leaf_swaps] clock leaves swapped"
+  $clock_swaps clock buffers swapped"
 
 set unswapped 0
 dict for {name from} $swapped {
