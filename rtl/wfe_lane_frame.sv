@@ -119,6 +119,30 @@ module wfe_lane_frame
   localparam logic [1:0] SOURCE_FRONT = 2'd2;
   localparam logic [1:0] SOURCE_FAST = 2'd3;
 
+  // A row number plus or minus a late one-hot place (0 to FAST_ROWS). Each
+  // place is added to the low four bits only, and the carry then picks the
+  // upper bits or their neighbour, so the late place passes one AND-OR
+  // rather than an adder.
+  function automatic logic [ROW_BITS-1:0] plus_place(input logic [ROW_BITS-1:0] base,
+                                                     input logic [FAST_ROWS:0] place);
+    logic [4:0] low;
+    low = '0;
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      low = low | ({5{place[i]}} & (5'(base[3:0]) + 5'(i)));
+    end
+    plus_place = {low[4] ? base[ROW_BITS-1:4] + 1'b1 : base[ROW_BITS-1:4], low[3:0]};
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] minus_place(input logic [ROW_BITS-1:0] base,
+                                                      input logic [FAST_ROWS:0] place);
+    logic [4:0] low;
+    low = '0;
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      low = low | ({5{place[i]}} & (5'(base[3:0]) - 5'(i)));
+    end
+    minus_place = {low[4] ? base[ROW_BITS-1:4] - 1'b1 : base[ROW_BITS-1:4], low[3:0]};
+  endfunction
+
   // shared between the pointers
   logic [ROW_BITS-1:0] lo;
   logic [ROW_BITS-1:0] lo_now;
@@ -402,6 +426,7 @@ module wfe_lane_frame
   logic                end_wide;
   logic                end_cut;
   logic [4:0]          advance;
+  logic [FAST_ROWS:0]  advance_place;
 
   // A frame that reaches R settles there only once the row after R has been
   // taken at the port, because a flags[0] in that row makes R the
@@ -454,7 +479,7 @@ module wfe_lane_frame
     if (rst) begin
       skip_left <= '0;
     end else if (partition_reset) begin
-      skip_left <= row_first - (e + ROW_BITS'(advance)) - 1'b1;
+      skip_left <= minus_place(row_first - e - 1'b1, advance_place);
     end else begin
       skip_left <= skip_left - ROW_BITS'(skip_count);
     end
@@ -470,7 +495,7 @@ module wfe_lane_frame
     if (rst) begin
       floor_ahead <= '0;
     end else if (entering) begin
-      floor_ahead <= row_floor - (e + ROW_BITS'(advance)) - 1'b1;
+      floor_ahead <= minus_place(row_floor - e - 1'b1, advance_place);
     end else begin
       floor_ahead <= floor_ahead - ROW_BITS'(advance);
     end
@@ -588,6 +613,8 @@ module wfe_lane_frame
       advance_by[a] = advance == 5'(a);
     end
   end
+
+  assign advance_place = (FAST_ROWS+1)'(advance_by);
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
@@ -727,6 +754,7 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] s;
   logic [ROW_BITS-1:0] s_next;
   logic [ROW_BITS-1:0] b;
+  logic [ROW_BITS-1:0] back_gap;
   logic                waiting_end_only;
   logic                start_front_hold;
   logic                back_ok;
@@ -989,10 +1017,9 @@ module wfe_lane_frame
 
   // back region and the fast path
   logic                back_phase;
-  logic [ROW_BITS-1:0] e_final;
   logic                end_known_now;
-  logic [ROW_BITS-1:0] back_span;
   logic                back_short;
+  logic [K:0]          gap_negative;
   logic                back_at_least;
   logic                back_first_out;
   logic                fast_ok;
@@ -1004,16 +1031,14 @@ module wfe_lane_frame
   assign back_phase = busy && !start_done && !waiting_rebuild
                    && (start_unbounded || front_left == '0);
   assign end_known_now = end_done || end_settle;
-  assign e_final = e + ROW_BITS'(advance);
-  assign back_span = e - b + 1'b1;
-  assign back_short = $signed(back_span - ROW_BITS'(RECENT)) <= 0;
+  assign back_short = $signed(back_gap - ROW_BITS'(RECENT - 1)) <= 0;
 
   // A back region one row longer than the recent rows is summed from them as
   // well when its first row cannot hold the start, which frames of RECENT + 1
   // rows meet on every row.
   assign back_at_least = $signed({{2{back_key[31]}}, back_key}) >= $signed(start_threshold);
   assign back_first_out = !back_at_least || $signed(b - floor_row) < 0;
-  assign fast_ok = back_short || (back_span == ROW_BITS'(RECENT + 1) && (back_first_out || back_kept));
+  assign fast_ok = back_short || (back_gap == ROW_BITS'(RECENT) && (back_first_out || back_kept));
   assign back_holds_start = back_ok && !back_first_out;
 
   // A start that moved onto a recent row by the fast search is marked
@@ -1022,8 +1047,16 @@ module wfe_lane_frame
   // first row's value is read from its own value slot into the step group's
   // entry of row e + K, which no row takes while the end settles with fewer
   // than K steps.
-  assign back_kept = first_kept && !back_ok && back_span == ROW_BITS'(RECENT + 1) && !back_first_out;
-  assign empty_back = $signed(e_final - b) < 0;
+  assign back_kept = first_kept && !back_ok && back_gap == ROW_BITS'(RECENT) && !back_first_out;
+
+  // back region empty after this cycle's steps, one compare per step count
+  always_comb begin
+    for (int a = 0; a <= K; a++) begin
+      gap_negative[a] = $signed(back_gap + ROW_BITS'(a)) < 0;
+    end
+  end
+
+  assign empty_back = |(gap_negative & advance_by);
 
   // fast path over the recent rows and the rows stepped this cycle
   logic [FAST_ROWS-1:0] reach;
@@ -1043,34 +1076,20 @@ module wfe_lane_frame
   end
   logic [FAST_ROWS-1:0] at_least;
   logic [FAST_ROWS-1:0] window_at_least;
-  logic [ROW_BITS-1:0] window_past_b;
-  logic [ROW_BITS-1:0] window_past_floor;
-  logic [4:0]          fast_start;
   logic [ROW_BITS-1:0] fast_s;
 
-  // Window row i is e - RECENT + 1 + i. Its distances to b and to the floor
-  // are taken from row 0's, one subtraction each, plus a constant.
-  assign window_past_b = e - ROW_BITS'(RECENT - 1) - b;
-  assign window_past_floor = e - ROW_BITS'(RECENT - 1) - floor_row;
-
+  // Window row i is e - RECENT + 1 + i. Its distance past b is the kept gap
+  // plus a constant, and its distance past the floor is ~floor_ahead plus a
+  // constant, since floor_ahead holds the floor - e - 1.
   always_comb begin
     for (int i = 0; i < FAST_ROWS; i++) begin
-      reach[i] = $signed(window_past_b + ROW_BITS'(i)) >= 0 && passed[i];
+      reach[i] = $signed(back_gap + ROW_BITS'(i - (RECENT - 1))) >= 0 && passed[i];
       window_at_least[i] = $signed(entry_key[i]) >= $signed(start_threshold);
-      at_least[i] = reach[i] && window_at_least[i] && $signed(window_past_floor + ROW_BITS'(i)) >= 0;
+      at_least[i] = reach[i] && window_at_least[i] && $signed(~floor_ahead + ROW_BITS'(i - (RECENT - 1))) >= 0;
     end
   end
 
-  always_comb begin
-    fast_start = 5'(RECENT) + advance;
-    for (int i = FAST_ROWS - 1; i >= 0; i--) begin
-      if (at_least[i]) begin
-        fast_start = 5'(i);
-      end
-    end
-  end
-
-  // The start registers take the key at fast_start and the one before it,
+  // The start registers take the key at the new start and the one before it,
   // through one-hot selects over FAST_ROWS + 1 entries rather than a mux over
   // the whole window. The one-hot is taken straight from the hits: the first
   // row that hits, or without a hit the row after this cycle's last step.
@@ -1110,19 +1129,28 @@ module wfe_lane_frame
     end
   end
 
-  assign fast_s = e - ROW_BITS'(RECENT - 1) + ROW_BITS'(fast_start);
+  assign fast_s = plus_place(e - ROW_BITS'(RECENT - 1), fast_first);
 
   // Without a hit the search ends one row past the frame end (fast_s is
-  // e_final + 1). The start's own place in the window is found from
-  // registers, so a move of the start is one small compare after the search.
+  // e + advance + 1). The place of b in the window is decoded from the kept
+  // gap, so the search's one-hot tells whether the start stays at b. A jump
+  // leaves an empty front stack, where s is b, so the start moves exactly
+  // when it leaves b.
   logic                fast_hit;
-  logic [ROW_BITS-1:0] start_offset;
+  logic [FAST_ROWS:0]  place_at_b;
+  logic                fast_at_b;
   logic                fast_moves;
 
+  always_comb begin
+    for (int i = 0; i <= FAST_ROWS; i++) begin
+      place_at_b[i] = back_gap == ROW_BITS'(RECENT - 1 - i);
+    end
+  end
+
   assign fast_hit = |at_least;
-  assign start_offset = s - e + ROW_BITS'(RECENT - 1);
+  assign fast_at_b = |(fast_first & place_at_b);
   assign jump = (fast && !back_kept) || follow;
-  assign fast_moves = jump && start_offset != ROW_BITS'(fast_start);
+  assign fast_moves = jump && !fast_at_b;
 
   // a settle in the back region finishes the row in the same cycle, so it
   // waits for room in the result pipeline
@@ -1157,7 +1185,7 @@ module wfe_lane_frame
         end
       end else if (rebuild_busy) begin
         start_settle = 1'b0;
-      end else if ($signed(e - b) >= 0 && back_holds_start) begin
+      end else if (!back_gap[ROW_BITS-1] && back_holds_start) begin
         start_settle = 1'b1;
       end else if (end_known_now) begin
         if (!fast_ok) begin
@@ -1221,7 +1249,7 @@ module wfe_lane_frame
   assign front_time = slow ? {front_left, 2'b00}
                     : wide_pops ? {3'b000, front_left[ROW_BITS-1:1]}
                     : {2'b00, front_left};
-  assign back_rows = e - b + 1'b1;
+  assign back_rows = back_gap + 1'b1;
 
   // cycles until the front stack runs out at its pace
   // A front stack's first pop follows the window's refill, so its pace is
@@ -1487,6 +1515,9 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] s_update;
   logic [ROW_BITS-1:0] b_update;
   logic                back_ok_update;
+  logic                empty_settle;
+
+  assign empty_settle = start_settle && back_phase && !start_unbounded && empty_back && end_known_now;
 
   always_comb begin
     s_update = s_next;
@@ -1498,15 +1529,14 @@ module wfe_lane_frame
     end else if (swap) begin
       b_update = mid_end + 1'b1;
     end else if (jump) begin
+      b_update = fast_s;
       if (!fast_hit) begin
-        b_update = e_final + 1'b1;
         back_ok_update = 1'b1;
-      end else if (fast_s != b) begin
-        b_update = fast_s;
+      end else if (!fast_at_b) begin
         back_ok_update = 1'b0;
       end
-    end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
-      b_update = e_final + 1'b1;
+    end else if (empty_settle) begin
+      b_update = plus_place(e + 1'b1, advance_place);
       back_ok_update = 1'b1;
     end
     if (partition_reset) begin
@@ -1524,6 +1554,7 @@ module wfe_lane_frame
   logic [ROW_BITS-1:0] left_update;
   logic [ROW_BITS-1:0] gap_kept;
   logic [ROW_BITS-1:0] gap_entered;
+  logic [ROW_BITS-1:0] back_gap_update;
 
   always_comb begin
     left_update = front_left - ROW_BITS'(front_take);
@@ -1533,8 +1564,8 @@ module wfe_lane_frame
       left_update = mid_end - s + 1'b1;
     end else if (fast) begin
       left_update = '0;
-    end else if (start_settle && back_phase && !start_unbounded && empty_back && end_known_now) begin
-      left_update = e - s + ROW_BITS'(advance) + 1'b1;
+    end else if (empty_settle) begin
+      left_update = plus_place(e - s + 1'b1, advance_place);
     end
     if (partition_reset) begin
       left_update = '0;
@@ -1545,8 +1576,28 @@ module wfe_lane_frame
     gap_kept = floor_gap - ROW_BITS'(front_take);
     gap_entered = row_floor - s - ROW_BITS'(front_take);
     if (jump) begin
-      gap_kept = -(window_past_floor + ROW_BITS'(fast_start));
-      gap_entered = row_floor - e + ROW_BITS'(RECENT - 1) - ROW_BITS'(fast_start);
+      gap_kept = minus_place(floor_ahead + ROW_BITS'(RECENT), fast_first);
+      gap_entered = minus_place(row_floor - e + ROW_BITS'(RECENT - 1), fast_first);
+    end
+  end
+
+  // e - b, kept so that the start decision compares a register with
+  // constants. Each outcome adds this cycle's steps to an early difference.
+  // A jump moves b to fast_s, which lies RECENT - 1 - i rows past the old e
+  // for the search's one-hot i.
+  always_comb begin
+    back_gap_update = plus_place(back_gap, advance_place);
+    if (need_rebuild) begin
+      back_gap_update = ROW_BITS'(advance) - 1'b1;
+    end else if (swap) begin
+      back_gap_update = plus_place(e - mid_end - 1'b1, advance_place);
+    end else if (jump) begin
+      back_gap_update = minus_place(ROW_BITS'(advance) + ROW_BITS'(RECENT - 1), fast_first);
+    end else if (empty_settle) begin
+      back_gap_update = '1;
+    end
+    if (partition_reset) begin
+      back_gap_update = plus_place(e - row_first, advance_place);
     end
   end
 
@@ -1554,6 +1605,7 @@ module wfe_lane_frame
     if (rst) begin
       s <= '0;
       b <= '0;
+      back_gap <= '1;
       back_ok <= 1'b1;
       prev_ok <= 1'b0;
       front_left <= '0;
@@ -1561,6 +1613,7 @@ module wfe_lane_frame
     end else begin
       s <= s_update;
       b <= b_update;
+      back_gap <= back_gap_update;
       back_ok <= back_ok_update;
       front_left <= left_update;
       if (partition_reset) begin
@@ -1596,6 +1649,10 @@ module wfe_lane_frame
 
   logic [K:0]       take_by;
   logic [FRONT-1:0] slots_update;
+  logic [FRONT-1:0] window_slots;
+
+  // slots of window row 0, turned by the search's one-hot after a jump
+  assign window_slots = slots_from(e - ROW_BITS'(RECENT - 1));
 
   always_comb begin
     for (int i = 0; i <= K; i++) begin
@@ -1608,7 +1665,12 @@ module wfe_lane_frame
       end
     end
     if (jump) begin
-      slots_update = slots_from(fast_s);
+      for (int q = 0; q < FRONT; q++) begin
+        slots_update[q] = 1'b0;
+        for (int i = 0; i <= FAST_ROWS; i++) begin
+          slots_update[q] = slots_update[q] || (fast_first[i] && window_slots[(q + 2 * FRONT - i) % FRONT]);
+        end
+      end
     end
     if (partition_reset) begin
       slots_update = slots_from(row_first);
@@ -1646,7 +1708,9 @@ module wfe_lane_frame
 
   // the key of the back region's first row
   logic back_empty_now;
-  assign back_empty_now = $signed(e - (second_valid ? second_end + 1'b1 : mid_valid ? mid_end + 1'b1 : b)) < 0
+  assign back_empty_now = (second_valid ? $signed(e - second_end - 1'b1) < 0
+                          : mid_valid ? $signed(e - mid_end - 1'b1) < 0
+                          : back_gap[ROW_BITS-1])
                        || need_rebuild || background_start || second_start;
 
   // The new first row of the back region is the fast search's first row or
@@ -1894,6 +1958,8 @@ module wfe_lane_frame
   logic                frame_empty;
   logic                start_wide;
   logic [ROW_BITS-1:0] start_ahead;
+  logic [2*K:0]        ahead_by;
+  logic                ahead_matches;
   logic [1:0]          source;
   logic [SUFFIX_BITS-1:0] pop_suffix;
 
@@ -1906,11 +1972,26 @@ module wfe_lane_frame
   end
 
   // The frame is empty once the start lies just past the end. A settled
-  // start takes no pops, and a fast search without a hit ends there.
+  // start takes no pops, and a fast search without a hit ends there. The
+  // test start_ahead + front_take == advance is made from early compares of
+  // start_ahead, one for each difference of the two late counts.
   assign start_ahead = s - e - 1'b1;
+
+  always_comb begin
+    for (int d = 0; d <= 2 * K; d++) begin
+      ahead_by[d] = start_ahead == ROW_BITS'(d - K);
+    end
+    ahead_matches = 1'b0;
+    for (int a = 0; a <= K; a++) begin
+      for (int t = 0; t <= K; t++) begin
+        ahead_matches = ahead_matches || (advance_by[a] && take_by[t] && ahead_by[a - t + K]);
+      end
+    end
+  end
+
   assign frame_empty = start_unbounded ? !(stepped || stepping)
                      : fast ? !fast_hit
-                     : start_ahead + ROW_BITS'(front_take) == ROW_BITS'(advance);
+                     : ahead_matches;
 
   // suffix of the first entry not popped
   // The one-hot stop is turned into a one-hot slot through the places of the
