@@ -654,6 +654,22 @@ formal-oldest-entered:
 	  $(CURDIR)/tests/cases/oldest_entered_sign_bit.patch
 	grep -qE 'DONE \((FAIL|UNKNOWN)' build/formal_oldest_entered_bad/sby.log
 
+# The frame unit against its version before the start pointer kept e - b
+# (run frame-timing-1), every output and every register of that version equal
+# in every cycle after a reset, and the planted change that the check must
+# fail on (the slots after a jump turned by one). A planted patch that stops
+# the compile also fails the check, so the bad run must leave a signal
+# unproved or give a model. The proof took 8 min 14 s on one core.
+FRAME_BASE = 54c345ebad0e1e60d0fd603d854e5a92ab8da0db
+
+.PHONY: formal-frame-timing
+formal-frame-timing:
+	scripts/formal_frame_equiv.sh $(FRAME_BASE)
+	! WORK=build/formal_frame_equiv_bad scripts/formal_frame_equiv.sh $(FRAME_BASE) \
+	  $(CURDIR)/tests/cases/frame_jump_slots_turned.patch
+	grep -qE 'are proven and [1-9][0-9]* are unproven|SAT proof finished - model found' \
+	  build/formal_frame_equiv_bad/yosys.log
+
 # The lane clock gate against its contract on the RTL, and two planted faults
 # that it must fail on. A patch that stops the compile also fails the check,
 # so each bad run must print the bench's own FAIL line.

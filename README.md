@@ -175,6 +175,7 @@ Yices, GNU make, bash, Python 3.
 | `make scan-sim`, `make scan-sim-bad` | scan shift through all nine chains of the top's and the lane's final databases (`SCAN_TOP_ODB`, `SCAN_LANE_ODB`), and the planted faults that it must fail on |
 | `make formal` | the proof that the top key entry's write enable mutant is equivalent, and its planted change |
 | `make formal-oldest-entered` | the proof that bit 4 of `guard - row_number` in `oldest_entered` changes nothing (mutant 24), and its planted change |
+| `make formal-frame-timing` | the proof that the frame unit behaves exactly as it did before it kept `e - b` (run `frame-timing-1`), and its planted change |
 | `make lane-gate` | the lane clock gate against its two rules on the RTL, and the two planted faults that it must fail on |
 
 Make `build/` a link to a folder with room (the flow writes several GB).
@@ -197,7 +198,7 @@ at `5fb8fae`).
 | `flow/` | the top's ORFS configuration and hooks, `flow/lane/` the lane's, `flow/partition.tcl` the geometry both share, `flow/constraints/` the SDC by level and mode |
 | `scripts/` | CI flow, own checks, layout picture, views |
 | `signoff/` | sign-off configuration of each level; `*.limits.toml` are the specification's locked limits |
-| `formal/` | the key entry proof and the frame unit's miter for mutant 24 |
+| `formal/` | the key entry proof, the frame unit's miter for mutant 24, and its equivalence with an earlier version |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 | `tests/` | the four-state reset and lane gate benches, and the planted faults that checks must catch |
