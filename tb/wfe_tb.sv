@@ -1436,6 +1436,75 @@ module wfe_tb;
       end
   endtask
 
+  // A partition whose first row lies on row 16n and whose frame ends before
+  // that row. The end steps from the last row of the partition before onto
+  // row 16n - 1 as the start settles there, a step that carries into bit 4 of
+  // the row number. The second row's end steps onto the first row while the
+  // result queue is full, so its start settles there a cycle later and stays
+  // until row 41. The back region must then be rebuilt in the background from
+  // row 20 on, and the first move must not wait for a foreground rebuild,
+  // which takes 21 cycles or more for those 41 rows. With out_ready high no
+  // result may therefore leave more than 16 cycles after the one before.
+  // Which row waits depends on the depth of the result pipeline, so the
+  // number of rows finished under the held output is swept.
+  task automatic first_rebuild_after_empty_row();
+    int first [LANES];
+    int seen [LANES];
+    int longest [LANES];
+    int longest_row [LANES];
+    longint unsigned last_taken [LANES];
+    bit waiting;
+    commit_and_settle(make_set(START_PRECEDING, 40, END_PRECEDING, 1, AGG_SUM, 0, 1));
+    for (int pass = 0; pass < 16; pass++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_pressure(lane, 0, 1, 100);
+        while (((rows_ahead(lane) + pass) & 15) != 0)
+          push_row(lane, 0, generate_value(VALUES_SMALL), random32(), 2'b11, 0);
+        lane_closed[lane] = 1;
+      end
+      drain(4000);
+
+      // rows held behind the output
+      for (int lane = 0; lane < LANES; lane++) begin
+        out_hold[lane] = 1;
+        for (int p = 0; p < pass; p++)
+          push_row(lane, 0, generate_value(VALUES_SMALL), random32(), 2'b11, 0);
+        first[lane] = rows_ahead(lane);
+        push_pattern(lane, 64, KEYS_CONSECUTIVE, VALUES_RANDOM, random_range(-5000, 5000));
+      end
+      run_cycles(200);
+
+      // gaps after the release
+      for (int lane = 0; lane < LANES; lane++) begin
+        out_hold[lane] = 0;
+        seen[lane] = out_count[lane];
+        longest[lane] = 0;
+        longest_row[lane] = 0;
+        last_taken[lane] = cycle;
+      end
+      do begin
+        @(posedge clk);
+        #(EPSILON_NS);
+        waiting = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (out_count[lane] != seen[lane]) begin
+            if (seen[lane] > first[lane] && int'(cycle - last_taken[lane]) > longest[lane]) begin
+              longest[lane] = int'(cycle - last_taken[lane]);
+              longest_row[lane] = seen[lane];
+            end
+            seen[lane] = out_count[lane];
+            last_taken[lane] = cycle;
+          end
+          waiting = waiting || out_count[lane] < first[lane] + 64;
+        end
+      end while (waiting && !failed);
+      for (int lane = 0; lane < LANES && !failed; lane++)
+        if (longest[lane] > 16)
+          fail($sformatf("lane %0d row %0d: result taken %0d cycles after the one before with out_ready high, expected at most 16 (partition from row %0d, %0d one-row partitions held)",
+                         lane, longest_row[lane], longest[lane], first[lane], pass));
+    end
+  endtask
+
   // every start and end mode with every aggregate, LEAD and LAG, short and
   // long partitions, peers, index errors and back-pressure
   task automatic test_frames();
@@ -1573,6 +1642,7 @@ module wfe_tb;
       end
     end
     drain(40000);
+    first_rebuild_after_empty_row();
     check_quiet();
   endtask
 
