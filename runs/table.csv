@@ -128,3 +128,4 @@ bench-9,wfe (RTL),6cce523,3b40d61 (bench check of the lane's sign-off),"bench: r
 own-checks-7,wfe and wfe_lane,6cce523,3b40d61,"compare-outlines, reset-x, lane-gate, scan-sim (nine chains), port buffers, clock offset, utilization (base 54.1%, cut 55.8%), SLVT (18.89%, 18.91%), formal and formal-oldest-entered PASS with their planted faults; lane floorplan FAIL (57.7%); flat timing FAIL (base setup -15.4 ps from out2_ready, cut hold -11.9 ps at FF)",,,,,,,7182,57.7 (placed),release_7.rst
 ci-13,wfe (RTL),4a28951,4a28951,".ci/run on a clean clone: 9 of 9 pass",,,,,,,,,release_7.rst
 frame-timing-1,wfe_lane_frame (RTL),1f177ac,none,"unit alone: Yosys and ABC on SLVT SS, OpenSTA with no wires; worst path 879.1 ps (1014.3 ps at 54c345e), e to b 858.2 ps (1014.3 ps); make formal-frame-timing PASS with its planted change; bench: all 12 runs as at 54c345e",,,,,,24593 (unit),3452 (unit),,frame_timing_1.rst
+mutants-6,wfe (RTL),9fd798e,none,"mutant 28 (carry of b in the empty settle) changes result timing only: the frames run now holds the results of a partition from row 16n after an empty first row to gaps of 16 cycles, passes on the RTL (longest gap 5 or 6) and fails at seeds 1 and 2 on the copy with tests/cases/b_update_carry_lost.patch (34 cycles at row 41); the other ten runs as before, rate_misses fails as listed",,,,,,,,,mutants_6.rst
