@@ -168,20 +168,20 @@ first. Chain 8 holds the ``pclk`` registers. Every chain enters at its
 ======= ========= ============================================== ==========
 chain   clock     flops in shift order                           length
 ======= ========= ============================================== ==========
-0       ``clk``   the top's 130 ``clk`` flops, the lockup latch, 4,386
+0       ``clk``   the top's 130 ``clk`` flops, the lockup latch, 4,392
                   lane 0's first chain
-1       ``clk``   lane 0's second chain                          4,257
-2 to 7  ``clk``   lanes 1 to 3, two chains each                  4,256 (even
+1       ``clk``   lane 0's second chain                          4,263
+2 to 7  ``clk``   lanes 1 to 3, two chains each                  4,262 (even
                                                                  chains),
-                                                                 4,257 (odd)
+                                                                 4,263 (odd)
 8       ``pclk``  the top's 343 ``pclk`` flops                   343
 ======= ========= ============================================== ==========
 
-The lengths count scan flops, as the layout of release-7 stitched them, so a
-pattern appears at ``scan_out`` after that many shift edges, and every chain
-returns it inverted, because the scan flops
-(``SDFHx1``) have only an inverted output (run ``scan-shift-2``, ``make
-scan-sim``).
+The lengths count scan flops, as the layout of release-8 stitched them, so a
+pattern appears at ``scan_out`` after that many shift edges. The scan flops
+(``SDFHx1``) have only an inverted output, so a chain of odd length returns
+the pattern inverted and one of even length returns it as it went in (run
+``own-checks-8``, ``make scan-sim``).
 
 =========== =========== ============= ========================================
 mode        ``scan_en`` ``test_mode`` clocks

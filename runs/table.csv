@@ -129,3 +129,16 @@ own-checks-7,wfe and wfe_lane,6cce523,3b40d61,"compare-outlines, reset-x, lane-g
 ci-13,wfe (RTL),4a28951,4a28951,".ci/run on a clean clone: 9 of 9 pass",,,,,,,,,release_7.rst
 frame-timing-1,wfe_lane_frame (RTL),1f177ac,none,"unit alone: Yosys and ABC on SLVT SS, OpenSTA with no wires; worst path 879.1 ps (1014.3 ps at 54c345e), e to b 858.2 ps (1014.3 ps); make formal-frame-timing PASS with its planted change; bench: all 12 runs as at 54c345e",,,,,,24593 (unit),3452 (unit),,frame_timing_1.rst
 mutants-6,wfe (RTL),9fd798e,none,"mutant 28 (carry of b in the empty settle) changes result timing only: the frames run now holds the results of a partition from row 16n after an empty first row to gaps of 16 cycles, passes on the RTL (longest gap 5 or 6) and fails at seeds 1 and 2 on the copy with tests/cases/b_update_carry_lost.patch (34 cycles at row 41); the other ten runs as before, rate_misses fails as listed",,,,,,,,,mutants_6.rst
+place-keep-1,wfe_lane,6cce523 (lane-10's netlist),1b8b74f (not kept),"placement with GPL_KEEP_OVERFLOW = 0.3: the repair at 19% overflow added 2,369 buffers (664 um2); placement repair ended -1.4 ps; stopped in the tree stage",-1.4 (placement),,,,,,7329 placed,58.3 (placed),release_8.rst
+vt-trial-1,wfe_lane,6cce523 (lane-10's routed database),5c79546,"threshold ECO with branch buffers and both directions on lane-10: 17 clock buffers swapped",-10.05 (flow's extraction),-0.055,+2.7,,,,,,release_8.rst
+skew-probe-1,wfe_lane,6cce523 (lane-10's routed database),none,"worst setup by group at SS: from s -17.0, b -6.6, start_slots -11.2, e -17.6 ps; from done_empty_n +849.3, prev_key +267.2 ps",,,,,,,,,release_8.rst
+lane-11,wfe_lane,6cce523,54c345e (8 threads; lane-10's placement),"routed; threshold ECO stopped at -25.9 ps and the run ended: -22.3 ps after the tree, -43.3 ps on 247 at global route, -32.1 ps routed, hold -0.66 ps at FF; delay line's clock pin 59.3 ps at TT before the ECO (probe)",-32.1 (routed),,-0.7,,0 (router),43024,,,release_8.rst
+lane-12,wfe_lane,9fd798e,9fd798e (14 threads),GDS; views,+5.0 (after the tree); -9.7 on 18 (global route); +11.1 (routed and after the threshold ECO),0,+0.6,,0 (router),43525,7111 placed,57.4 (placed),release_8.rst
+lane-signoff-10,wfe_lane,9fd798e,9fd798e to 4152ac4,whole sign-off: SIGNOFF FAIL (21 passed; failed: slack on the stale pending row; open: bench coverage mutants gatesim on rate_misses; clocks on one pin at 61.3 ps at TT),+11.1,0,+0.6,,pass,43525,7678,,release_8.rst
+lane-signoff-10-slack,wfe_lane,9fd798e,4152ac4,"signoff run --only slack after the setup row was removed: PARTIAL, slack passed",+11.1,0,+0.6,,,,,,release_8.rst
+top-15,wfe,9fd798e,9fd798e to 4152ac4,whole sign-off: SIGNOFF OPEN (20 passed; open: bench coverage mutants gatesim equiv rtl electrical levels),+98.6,0,+18.4,,pass,1703,440,54.0 (both levels),release_8.rst
+cut-8,wfe_cut,9fd798e,9fd798e to 4152ac4,whole sign-off: SIGNOFF OPEN (21 passed; open as top-15),+87.6,0,+9.3,,pass,1703,412,55.7 (both levels),release_8.rst
+ci-14,wfe (RTL),9fd798e,9fd798e,".ci/run on a clean clone: 9 of 9 pass; coverage 100% of lines, 99.84% of branches; mutants 26 of 30 (new survivor 28) and 19 of 20",,,,,,,,,release_8.rst
+ci-15,wfe (RTL),f9b36d3,f9b36d3,".ci/run on a clean clone: 9 of 9 pass; coverage 100% of lines, 99.84% of branches; mutants 27 of 30 (28 caught by the frames run) and 19 of 20",,,,,,,,,release_8.rst
+own-checks-8,wfe and wfe_lane,9fd798e,4152ac4,"compare-outlines, reset-x, lane-gate, scan-sim (nine chains), lane floorplan (57.4%), utilization (base 54.0%, cut 55.7%), SLVT (17.43%, 17.45%), port buffers, clock offset PASS; flat timing base PASS, cut FAIL (hold -21.5 ps at SS, -25.9 ps at FF into lane 0; shift not ended at the record); formal and formal-oldest-entered not ended at the record",,,,,,,7111,57.4 (placed),release_8.rst
+formal-frame-timing-2,wfe_lane_frame (RTL),9fd798e,9fd798e,"make formal-frame-timing on the release checkout: PASS, planted change fails",,,,,,,,,release_8.rst

@@ -12,53 +12,49 @@ west end. The flow is OpenROAD-flow-scripts with our own Tcl hooks.
 
 ![Routed block, base outline](runs/wfe_routed.png)
 
-The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-14` of
-`release-7`): four copies of the routed lane on the south core edge, the
+The base outline, 764.1 x 152.82 um, after its timing ECO (run `top-15` of
+`release-8`): four copies of the routed lane on the south core edge, the
 top's logic in the west strip and its clock spine in the north channel,
-drawn by `make picture`. The routed lane of `release-7` (run `lane-10`,
-after its threshold ECO) is in `runs/wfe_lane_routed.png`, drawn by `make
-lane-picture`.
+drawn by `make picture`. The routed lane of `release-8` (run `lane-12`) is
+in `runs/wfe_lane_routed.png`, drawn by `make lane-picture`.
 
 ## Status
 
-The block is **not signed off**. The figures below come from `release-7`
-(`runs/release_7.rst`), a `make signoff RECORD=1` from a clean checkout of
-`6cce523`, taken forward during the run to `3b40d61`, whose changes reach
-only the lane's threshold ECO, the top's ECO, the testbench, the proofs and
-the records; the tree's RTL is that of the run. Its last
-steps, after both ECOs, were run one by one from the same checkout. All
-three levels end SIGNOFF OPEN: every check that fails is on the pending
-list.
+The block is **not signed off**. The figures below come from `release-8`
+(`runs/release_8.rst`), a `make signoff RECORD=1` from a clean checkout of
+`9fd798e`, taken forward during the run to `4152ac4`, which changes only the
+pending list. The testbench gained a case in the `frames` run after the
+run (`f9b36d3`, run `mutants-6`); CI passed on it (`ci-15`).
 
 | level | verdict | what is open |
 |---|---|---|
-| `wfe_lane` (`lane-signoff-9`) | SIGNOFF OPEN, 21 checks pass | listed: `rate_misses` (bench, coverage, mutants, gatesim), setup -11.3 ps at SS on 15 endpoints, and one clock pin at 61.5 ps at TT |
-| `wfe`, base outline (`top-14`) | SIGNOFF OPEN, 20 checks pass | listed: `rate_misses`, the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
-| `wfe_cut`, cut outline (`cut-7`) | SIGNOFF OPEN, 21 checks pass | as for the base |
+| `wfe_lane` (`lane-signoff-10`) | SIGNOFF FAIL, 21 checks pass | the one failure is the pending list's setup row, which the run still carried while setup passed; `signoff run --only slack` with the row removed passes (`lane-signoff-10-slack`). Listed: `rate_misses` (bench, coverage, mutants, gatesim) and one clock pin at 61.3 ps at TT |
+| `wfe`, base outline (`top-15`) | SIGNOFF OPEN, 20 checks pass | listed: `rate_misses`, the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl) and the port buffer item, both limits of the command, and the lane not PASS (levels) |
+| `wfe_cut`, cut outline (`cut-8`) | SIGNOFF OPEN, 21 checks pass | as for the base |
 
 | target | specification | base outline | cut outline | run |
 |---|---|---|---|---|
-| throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload`, run `bench-9` |
-| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.660 to 4.000 on 20 segments, frames behind, around and ahead of the current row and wider than the ring, from even and odd rows | same RTL | bench `rates`, run `bench-9` |
+| throughput, sustained workload | 2.6 rows per cycle | 3.635 | 3.635 | bench `workload`, `lane-signoff-10` |
+| frames on keys in peer groups of 2 to 4 | 2.6, 0.65 a lane | 2.660 to 4.000 on 20 segments, frames behind, around and ahead of the current row and wider than the ring, from even and odd rows | same RTL | bench `rates`, run `bench-9`; every bench run unchanged since (`frame-timing-1`, `mutants-6`) |
 | frames that end after the current row and 507 rows or more past `lo` (within 4 rows of the reach or past it); frames that start 476 to 496 rows ahead and end 5 to 20 rows short of the reach; frames that start 504 rows or more back (at most 6 rows above the floor, or below it) and end within 46 rows above the floor; frames that end below the floor; frames of 15 rows, and at some places 21 to 27 rows, behind the current row | 2.6 | 0.889 to 2.599 on 6,000-row partitions, **missed**, listed | same RTL | bench `rate_misses`, run `bench-9`; class edges from run `rate-misses-3` |
-| cells, lane | 75,000 at most | 43,024 synthesised | same lane | `lane-signoff-9` |
-| cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-14`, `cut-7` |
+| cells, lane | 75,000 at most | 43,525 synthesised | same lane | `lane-signoff-10` |
+| cells, top's own logic | 4,000 at most | 1,703 | 1,703 | `top-15`, `cut-8` |
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
-| setup at SS, 5% OCV | 0 | lane -11.3 ps on 15 endpoints, **missed**, listed; top +67.0 ps | top +114.6 ps | `lane-signoff-9`, `top-14`, `cut-7` |
-| hold at SS and FF | 0 | lane +2.7 ps; top +17.9 ps | top +9.8 ps | as above |
-| flat timing of both levels | 0; slew 320 ps | setup -15.4 ps at SS into lane 2 from `out2_ready`, **missed**, listed; hold and shift met | setup -11.3 ps (the lane's own), hold -11.9 ps at FF into lane 2, -8.0 ps in shift, **missed**, listed | `make flat-timing` in OpenSTA, `own-checks-7` |
-| clock slew at TT | 60 ps | lane 61.5 ps on one pin, **missed**, listed; top 30.1 ps | 24.1 ps | sign-off `clocks` |
-| port registers against their mean | 55.6 ps | lane 20.8 ps | same lane | `lane-signoff-9` |
-| top registers against the lane registers | 55.6 ps (20 aimed) | 3.0 ps SS, 15.9 ps FF (estimated wires) | 29.6 ps SS, 38.5 ps FF (estimated wires) | `make clock-offset`, `own-checks-7` |
-| slew at SS | 320 ps | lane 263.3 ps worst; top 215.9 ps | 219.1 ps | sign-off `electrical` |
-| static IR drop | 2% in the lane, 1% in the top | lane 0.67% VDD, 0.77% VSS (estimate); top 0.89% VDD, 0.29% VSS (estimate) | 0.89% VDD, 0.29% VSS (estimate) | sign-off `ir` (`top-14-levels`, `cut-7-levels` for the tops) |
-| power at TT | | 39.47 mW a lane (estimate); 158.3 mW the block (estimate) | 158.3 mW (estimate) | sign-off `power` (`top-14-levels`, `cut-7-levels`) |
-| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.7% of its own core against its share of 55.9% +/- 1.7, **missed**, listed; both levels 54.1% | 55.8% | `make lane-check-floorplan`, `make check-utilization`, `own-checks-7` |
-| SLVT share | 32% at most | 18.89% | 18.91% | `make check-vt`, `own-checks-7` |
+| setup at SS, 5% OCV | 0 | lane +11.1 ps; top +98.6 ps | top +87.6 ps | `lane-signoff-10`, `top-15`, `cut-8` |
+| hold at SS and FF | 0 | lane +0.6 ps; top +18.4 ps | top +9.3 ps | as above |
+| flat timing of both levels | 0; slew 320 ps | met: setup +11.1 ps at SS (the lane's own), +34.7 ps from the top into a lane; hold +15.8 ps at SS and +0.6 ps at FF (the lane's own), +12.8 ps from the top; shift met | setup met (+11.1 ps); hold -21.5 ps at SS and -25.9 ps at FF from the ports into lane 0's input skid buffer, **missed**, listed | `make flat-timing` in OpenSTA, `own-checks-8` |
+| clock slew at TT | 60 ps | lane 61.3 ps on one pin, **missed**, listed; top 28.2 ps | 26.2 ps | sign-off `clocks` |
+| port registers against their mean | 55.6 ps | lane 18.7 ps | same lane | `lane-signoff-10` |
+| top registers against the lane registers | 55.6 ps (20 aimed) | -5.7 ps SS, 11.1 ps FF (estimated wires) | 23.6 ps SS, 37.0 ps FF (estimated wires) | `make clock-offset`, `own-checks-8` |
+| slew at SS | 320 ps | lane 267.6 ps worst; top 268.1 ps | 222.8 ps | sign-off `electrical` |
+| static IR drop | 2% in the lane, 1% in the top | lane 0.68% VDD, 0.77% VSS (estimate); top 0.90% VDD, 0.30% VSS (estimate) | 0.90% VDD, 0.32% VSS (estimate) | sign-off `ir` |
+| power at TT | | 39.75 mW a lane (estimate); 159.4 mW the block (estimate) | 159.4 mW (estimate) | sign-off `power` |
+| utilization of both levels over the core | 50% at freeze, 56% at most after the cut | lane placed at 57.4% of its own core against its share of 55.9% +/- 1.7; both levels 54.0% | 55.7% | `make lane-check-floorplan`, `make check-utilization`, `own-checks-8` |
+| SLVT share | 32% at most | 17.43% | 17.45% | `make check-vt`, `own-checks-8` |
 | routing, DRC, LVS | no violation | lane pass; top pass | pass | sign-off |
-| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-7` |
-| scan shift | every chain at its length | all nine chains (4,386, 4,257 and 4,256 (seven) and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-7` |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.83% of branches; 27 of 30, 19 of 20 | same RTL | CI's copy at `0d45b7e` (`ci-12`) |
+| pins of the two outlines | south, west and east unchanged, north lowered by the cut | | north lowered by exactly 4.590 um, 0.000 um worst difference on every edge | `make compare-outlines`, `own-checks-8` |
+| scan shift | every chain at its length | all nine chains (4,392, seven of 4,262 or 4,263, and 343 flops), from both initial states | same netlist | `make scan-sim`, `own-checks-8` |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines, 99.84% of branches; 27 of 30, 19 of 20 | same RTL | CI's copy at `f9b36d3` (`ci-15`) |
 
 Figures that rest on the SRAMs' typical-only views (power, drop, paths
 through the macros) are estimates.
@@ -80,41 +76,28 @@ Open:
 - `448 FOLLOWING` on the 448/56 pattern, outside the requirement, reads
   2.639 on 14,400 rows (`rate_misses`, run `bench-9`), below release-3's
   2.662.
-- The lane misses setup by 11.3 ps at SS on 15 endpoints (-0.087 ns in
-  all), from `u_frame.rebuild_last` into `u_frame.start_slots`, and into
-  `u_frame.s`, `u_frame.b` and `u_frame.done_empty_n`. Repair at global
-  routing stopped at -41.7 ps with the worst paths already 95% SLVT, and
-  their capture registers were clocked up to 77 ps before their launch
-  registers. The threshold ECO took the routed lane from -17.6 to -11.3 ps;
-  the rest needs shorter paths in the frame unit or a tree that clocks those
-  capture registers later.
-- One lane clock pin, `u_result.emit_from_buffer/CLK`, reads 61.5 ps at TT
-  against 60 ps. Its leaf also carries the delay line's two 25 fF
-  register-file clock pins. The tree stage gives such a leaf a larger buffer
-  unless it drives a clock buffer, and the tree builder's dummy load on the
-  leaf counts as one, so the leaf kept its BUFx12; the ECO's SLVT twin took
-  it from 65.3 ps.
-- The lane's timing-driven placement holds 7,182 um2 of cells (57.7% of its
-  core, over its 57.6% share of the block's 50%). CI's fast placement reads
-  7,078 um2 (57.3%) and passes.
+- One lane clock pin, `u_front_stack.first_word/CLK`, reads 61.3 ps at TT
+  against 60 ps (`lane-signoff-10`). The tree builder hung this register
+  straight on a branch net whose BUFx12 also drives seven leaf buffers and
+  reaches the register 52 um away. One of those leaves is now a BUFx16f for
+  the front stack's macro clock pins, which loads the branch more. The
+  delay line's leaf, over the limit in release-7, is now under it.
+- The lane's sign-off verdict of the run is FAIL, because the pending list
+  still carried the setup row when setup passed. The row was removed during
+  the run, and `--only slack` then passed (`lane-signoff-10-slack`); the
+  lane's whole sign-off was not run again, so the tops' `levels` item read
+  the FAIL verdict.
+- Hold at FF in the lane is met by 0.6 ps only (`lane-signoff-10`), where the
+  flow's repair aims at 10 ps on estimated wires.
+- Flat timing across both levels (`own-checks-8`): the base meets setup,
+  hold and shift. The cut misses hold from its ports into lane 0's input
+  skid buffer by 21.5 ps at SS and 25.9 ps at FF, where the top's sign-off,
+  over the lane's timing models, reads +9.3 ps (`cut-8`); release-7 read
+  -11.9 ps at FF there. The base's ECO added 6 feed delays at lane pins, the
+  cut's none.
 - Limits of the `signoff` command (`tool:` rows), tried again in
-  release-7 with the same result: `[[inserted]]` cannot name the stitched
-  macro input `u_lane0/scan_in[0]` (equiv, rtl), and the port buffer item
-  cannot see the lane's buffers (470 ports in `top-14`, 609 in `cut-7`).
-  `make check-port-buffers` stands in and passed on both outlines
-  (`own-checks-7`).
-- The tops' sign-off runs started before the lane's ended, so their
-  `levels` item found no lane run and their power counted the top's own
-  cells alone (0.43 mW). `--only levels,power,ir` was run again on both
-  outlines once the lane's run had ended (`top-14-levels`,
-  `cut-7-levels`); its figures are in the table and in `runs/signoff.csv`.
-- Flat timing across both levels (`own-checks-7`): the base misses setup
-  by 15.4 ps at SS from `out2_ready` into lane 2, where the top's ECO put
-  four BUFx2 feed buffers (121 ps) ahead of the lane pin and the lane has its
-  own HB4xp67 hold buffer behind it (111 ps); release-5 read -59.0 ps there.
-  The cut misses hold at FF into lane 2's inputs by 11.9 ps (8.0 ps in the
-  shift mode). The tops' own sign-off, over the lane's timing models, reads
-  both outlines met.
+  release-8: `[[inserted]]` cannot name the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl), and the port buffer item cannot see the lanes' buffers (478 ports in `top-15`, 726 in `cut-8`).
+  `make check-port-buffers` stands in (`own-checks-8`).
 - `make clock-offset` estimates the clock wires from placement.
 - An event taken less than 12 `pclk` cycles before `rst_n` falls may be
   dropped (specification, "Resets").
@@ -123,36 +106,37 @@ Open:
   newest, so a lane that keeps an older set for whole partitions after
   CONTROL reads 0 passes there. The slot race has a directed test in the
   `commit` runs.
-- Mutants 24 and 90 of sign-off's draw (`runs/mutants_4.rst`), run
-  `mutants-5` (`runs/mutants_5.rst`): 24 is proved equivalent by `make
-  formal-oldest-entered`. 90 is not equivalent. It settles the end of an
-  UNBOUNDED start's first row a cycle early, with the same results, and the
-  `wide` run now fails on it by the gap before that row's result, so CI's
-  mutant check catches it (run `ci-12`). Sign-off's check still counts 24
-  as a survivor, and the gap check holds only while the end window is full
-  at that row.
+- Mutants of sign-off's draw: 24 is proved equivalent by `make
+  formal-oldest-entered` (run `mutants-5`), but sign-off's check still
+  counts it as a survivor. 90 and 28 are caught by checks on result timing
+  that the specification does not fix. The `wide` run fails on 90 by the
+  gap before an UNBOUNDED start's first result, which holds only while the
+  end window is full at that row. The `frames` run fails on 28 by a 34-cycle
+  gap after a one-row partition (the limit is 16), which needs one of its
+  16 passes to hold the second row in a full result queue, so a change of
+  the queue's depth could hide it again (run `mutants-6`).
+- `make formal-frame-timing` starts its base case from the all-zero state,
+  so registers without a reset are taken as equal and zero in both units
+  at the start.
 - The history of the flat block, the size rounds and the closure runs is in
   `runs/` (`runs/table.csv` and the records).
 
-Closed since release-6:
+Closed since release-7:
 
-- `448 FOLLOWING` on the 448/56 pattern is back above its release-5
-  figure: a CURRENT ROW or FOLLOWING start loads the write limit as it
-  enters only while the end window has at most 8 written rows left, so the
-  input's word write no longer takes the end window's refill slot (2.679 to
-  2.703 on 1,512 rows, 2.608 to 2.639 on 14,400 rows, run `bench-9`). The
-  rates run's lane floor for it rises to 0.675, which the RTL of release-6
-  fails at 0.670.
-- The cut outline's cells and macros of both levels fill 55.8% of its core
-  (release-5: 56.7%), under the 56% of the requirement.
-- The lane's setup miss fell from 20.9 ps to 11.3 ps with the threshold ECO
-  (`make lane-vt`), which swaps cells and clock leaves between the kit's
-  thresholds on the routed lane without touching a wire.
-- Mutant 24 is proved equivalent, and mutant 90 is caught by the `wide` run
-  (run `mutants-5`).
-- The base outline's ECO stopped in its setup repair with `GRT-0013`, since
-  removing a buffer merges two nets that the incremental global route
-  cannot take; the repair now keeps its buffers.
+- Lane setup at SS: +11.1 ps (release-7: -11.3 ps on 15 endpoints). The
+  frame unit keeps `e - b` in a register and forms the fast start's sums
+  from one-hot places, which took 118 to 179 ps off its paths from `e` in a
+  synthesis proxy (run `frame-timing-1`). Every bench run gives the same
+  results, and `make formal-frame-timing` proves the unit equal to its
+  earlier version at every output and register. The lane's tree stage took
+  13 minutes instead of 58, and the threshold ECO had no setup path to mend.
+- The lane's placement holds 7,111 um2 of cells, 57.4% of its core, inside
+  its share of the block's 50% (release-7: 57.7%).
+- The delay line's clock leaf gets its BUFx16f: the tree builder's dummy
+  loads no longer count as clock buffers (`u_result.emit_from_buffer/CLK`:
+  61.5 ps in release-7, under the limit now).
+- Mutant 28, which the frame unit's change brought into sign-off's draw, is
+  caught by the `frames` run (`mutants-6`, CI `ci-15`).
 
 ## Using it
 
