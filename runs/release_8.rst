@@ -181,7 +181,7 @@ buffers at the north and south ports            PASS, longest drop 10.0 um (base
 top registers against the lane registers        PASS, base -5.7 ps SS and 11.1 ps FF, cut 23.6 ps
                                                 and 37.0 ps (estimated wires)
 flat timing of both levels                      base PASS; cut FAIL on hold at SS and FF into lane 0
-                                                (shift mode: see below)
+                                                (shift: hold -10.0 ps at FF)
 =============================================== ===================================================
 
 Flat timing reads both netlists with every copy's parasitics in OpenSTA.
@@ -199,8 +199,10 @@ input skid buffer::
 The cut's own sign-off reads hold +9.3 ps on these inputs over the lane's
 timing models (``in0_key[22]`` into ``u_lane0/in_key[22]``), and its ECO
 added no feed delay. The models and the flat netlist differ by about 30 ps
-here, against 14 ps when the ECO's margin was set (top-5). The shift mode's
-flat run of the cut had not ended when this record was written.
+here, against 14 ps when the ECO's margin was set (top-5). In the shift
+mode the cut meets setup and hold at SS and misses hold at FF by 10.0 ps,
+from ``in0_valid`` into ``u_lane0/u_input.skid_count[0]`` (release-7:
+-8.0 ps).
 
 ``make formal-frame-timing`` ran on the run's checkout beside it and passed,
 with its planted change failing as it must. ``make formal`` and ``make

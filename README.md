@@ -42,7 +42,7 @@ run (`f9b36d3`, run `mutants-6`); CI passed on it (`ci-15`).
 | die area | 116,800 um2 at most | 116,770 | 113,262 | sign-off `goals` |
 | setup at SS, 5% OCV | 0 | lane +11.1 ps; top +98.6 ps | top +87.6 ps | `lane-signoff-10`, `top-15`, `cut-8` |
 | hold at SS and FF | 0 | lane +0.6 ps; top +18.4 ps | top +9.3 ps | as above |
-| flat timing of both levels | 0; slew 320 ps | met: setup +11.1 ps at SS (the lane's own), +34.7 ps from the top into a lane; hold +15.8 ps at SS and +0.6 ps at FF (the lane's own), +12.8 ps from the top; shift met | setup met (+11.1 ps); hold -21.5 ps at SS and -25.9 ps at FF from the ports into lane 0's input skid buffer, **missed**, listed | `make flat-timing` in OpenSTA, `own-checks-8` |
+| flat timing of both levels | 0; slew 320 ps | met: setup +11.1 ps at SS (the lane's own), +34.7 ps from the top into a lane; hold +15.8 ps at SS and +0.6 ps at FF (the lane's own), +12.8 ps from the top; shift met | setup met (+11.1 ps); hold -21.5 ps at SS and -25.9 ps at FF from the ports into lane 0's input skid buffer, -10.0 ps at FF in shift, **missed**, listed | `make flat-timing` in OpenSTA, `own-checks-8` |
 | clock slew at TT | 60 ps | lane 61.3 ps on one pin, **missed**, listed; top 28.2 ps | 26.2 ps | sign-off `clocks` |
 | port registers against their mean | 55.6 ps | lane 18.7 ps | same lane | `lane-signoff-10` |
 | top registers against the lane registers | 55.6 ps (20 aimed) | -5.7 ps SS, 11.1 ps FF (estimated wires) | 23.6 ps SS, 37.0 ps FF (estimated wires) | `make clock-offset`, `own-checks-8` |
@@ -93,8 +93,9 @@ Open:
   hold and shift. The cut misses hold from its ports into lane 0's input
   skid buffer by 21.5 ps at SS and 25.9 ps at FF, where the top's sign-off,
   over the lane's timing models, reads +9.3 ps (`cut-8`); release-7 read
-  -11.9 ps at FF there. The base's ECO added 6 feed delays at lane pins, the
-  cut's none.
+  -11.9 ps at FF there. In the shift mode it misses hold at FF by 10.0 ps
+  into the same buffer's count (release-7: -8.0 ps). The base's ECO added 6
+  feed delays at lane pins, the cut's none.
 - Limits of the `signoff` command (`tool:` rows), tried again in
   release-8: `[[inserted]]` cannot name the stitched macro input `u_lane0/scan_in[0]` (equiv, rtl), and the port buffer item cannot see the lanes' buffers (478 ports in `top-15`, 726 in `cut-8`).
   `make check-port-buffers` stands in (`own-checks-8`).
