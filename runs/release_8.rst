@@ -205,10 +205,11 @@ from ``in0_valid`` into ``u_lane0/u_input.skid_count[0]`` (release-7:
 -8.0 ps).
 
 ``make formal-frame-timing`` ran on the run's checkout beside it and passed,
-with its planted change failing as it must. ``make formal`` and ``make
-formal-oldest-entered``, the last two steps of ``make signoff``, had not
-ended when this record was written; CI ran both on ``f9b36d3`` and passed
-(``ci-15``).
+with its planted change failing as it must. ``make formal`` passed in the
+run. ``make formal-oldest-entered``, the last step, was stopped unfinished
+to land the release; CI ran it on ``f9b36d3`` (``ci-15``) and on
+``9cff25a`` (``ci-16``, 9 of 9), where it passed with its planted change
+failing.
 
 CI
 --

@@ -140,5 +140,6 @@ top-15,wfe,9fd798e,9fd798e to 4152ac4,whole sign-off: SIGNOFF OPEN (20 passed; o
 cut-8,wfe_cut,9fd798e,9fd798e to 4152ac4,whole sign-off: SIGNOFF OPEN (21 passed; open as top-15),+87.6,0,+9.3,,pass,1703,412,55.7 (both levels),release_8.rst
 ci-14,wfe (RTL),9fd798e,9fd798e,".ci/run on a clean clone: 9 of 9 pass; coverage 100% of lines, 99.84% of branches; mutants 26 of 30 (new survivor 28) and 19 of 20",,,,,,,,,release_8.rst
 ci-15,wfe (RTL),f9b36d3,f9b36d3,".ci/run on a clean clone: 9 of 9 pass; coverage 100% of lines, 99.84% of branches; mutants 27 of 30 (28 caught by the frames run) and 19 of 20",,,,,,,,,release_8.rst
-own-checks-8,wfe and wfe_lane,9fd798e,4152ac4,"compare-outlines, reset-x, lane-gate, scan-sim (nine chains), lane floorplan (57.4%), utilization (base 54.0%, cut 55.7%), SLVT (17.43%, 17.45%), port buffers, clock offset PASS; flat timing base PASS, cut FAIL (hold -21.5 ps at SS, -25.9 ps at FF into lane 0; shift -10.0 ps at FF); formal and formal-oldest-entered not ended at the record",,,,,,,7111,57.4 (placed),release_8.rst
+own-checks-8,wfe and wfe_lane,9fd798e,4152ac4,"compare-outlines, reset-x, lane-gate, scan-sim (nine chains), lane floorplan (57.4%), utilization (base 54.0%, cut 55.7%), SLVT (17.43%, 17.45%), port buffers, clock offset PASS; flat timing base PASS, cut FAIL (hold -21.5 ps at SS, -25.9 ps at FF into lane 0; shift -10.0 ps at FF); make formal PASS; formal-oldest-entered stopped unfinished (passed in ci-15 and ci-16)",,,,,,,7111,57.4 (placed),release_8.rst
 formal-frame-timing-2,wfe_lane_frame (RTL),9fd798e,9fd798e,"make formal-frame-timing on the release checkout: PASS, planted change fails",,,,,,,,,release_8.rst
+ci-16,wfe (RTL),9cff25a,9cff25a,".ci/run on a clean clone: 9 of 9 pass",,,,,,,,,release_8.rst
